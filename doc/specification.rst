@@ -1,0 +1,373 @@
+Issoudun-FMX specification
+==========================
+
+Issoudun-FMX is the framer of a KVM extender. One part serves either end of a fiber link. In the transmit role it
+takes 24-bit RGB video with its syncs, eight channels of I2S audio, a full-speed USB bus and three GPIOs, packs them
+into superframes, protects them with RS(255,239), interleaves them four codewords deep and sends them on a 24-bit,
+100 MHz source-synchronous port to an external serializer (2.4 Gb/s). In the receive role it finds the superframes,
+deinterleaves, decodes and corrects them, delivers the streams again and regenerates the pixel clock by steering an
+external VCXO. A 2-bit, 100 MHz return link carries USB and GPIO upstream. Software controls the part over an SPI slave.
+
+The part is built in IHP SG13G2 as a full chip with 96 bonded pads in a 100-pin LQFP. Ports and registers are specified
+in :doc:`interface`, the units in the documents under ``doc/units``, and the physical design in :doc:`units/flow`.
+
+Levels
+------
+
+The chip has two levels. The codec is hardened once and placed in the top as a block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Clocks
+   * - ``fmx_chip``
+     - The pad ring and ``fmx_core``: every unit except the codec, four 512x32 SRAMs and one 256x32 SRAM
+     - All
+   * - ``fmx_fec``
+     - RS encoder and decoder (syndromes, key-equation solver, Chien search, Forney) with the decoder's 256x32 delay SRAM
+     - Core only
+
+``GF_MULTS`` is the count of general GF(2^8) multipliers in the key-equation solver. It is set at the top of
+``fmx_fec`` (planned 8, legal 4 to 17). Every value keeps one codeword per 85 core cycles, as derived in
+:doc:`units/fec`.
+
+Data path
+---------
+
+In the transmit role, video enters at the pixel clock and is written one entry a pixel clock into the video ingress
+SRAM. The core clock reads it back and turns it into tokens: a pixel word for each active pixel and a run word for up
+to 64 blanking entries with constant syncs. The multiplexer builds each codeword's payload from a header and then video,
+audio, auxiliary and idle words in fixed priority, scrambles it and hands 80 words a codeword to the encoder. The
+encoder adds 16 parity symbols and emits 85 words a codeword, one a cycle. The interleaver writes them into its SRAM
+in the core domain and the wide port reads them out in line order at 100 MHz.
+
+In the receive role, the wide port searches the line for the superframe marker and writes complete blocks into the
+interleaver SRAM. The core domain reads each block in codeword order into the decoder, which corrects up to eight
+symbols a codeword and passes the data on in 80 words a codeword. The demultiplexer descrambles each payload, checks
+its header and sends pixel and run words to the egress buffer, audio samples to the alignment buffer and auxiliary
+words to the USB and GPIO units. The pixel side expands run items into one entry a pixel clock, and the egress
+buffer's fill level, counted in pixel clocks, steers the VCXO through a PI loop and a sigma-delta modulator.
+
+The return link runs the other way at all times. The receive end sends a frame with its USB messages and GPIO inputs
+every 28 clocks of 100 MHz, and the transmit end checks each frame's CRC-16.
+
+Line format
+-----------
+
+Codewords and words
+~~~~~~~~~~~~~~~~~~~
+
+Symbols are elements of GF(2^8) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha = 0x02. The code
+is systematic RS(255,239) with t = 8 and the generator g(x) = (x - alpha^0)(x - alpha^1)...(x - alpha^15). Symbol 0
+of a codeword is sent first and is the coefficient of x^254. Symbols 0 to 238 are data and 239 to 254 parity.
+
+A 24-bit word carries three symbols, the first in bits [23:16]. A codeword is 85 words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0 to 78
+     - Data symbols 0 to 236
+   * - 79
+     - Data symbols 237 and 238 in bits [23:8] (the tail), parity symbol 0 in bits [7:0]
+   * - 80 to 84
+     - Parity symbols 1 to 15
+
+The encoder therefore takes 80 words a codeword and emits 85, one every cycle. The 85-cycle codeword period sets the
+core's throughput: 118 MHz / 85 = 1.39 M codewords/s against the line's 100 MHz / 85 = 1.18 M.
+
+Superframe
+~~~~~~~~~~
+
+A superframe is eight codewords (0 to 7), 680 line words. It is interleaved in two blocks of four codewords, and line
+word ``j`` of a block carries word ``j div 4`` of codeword ``j mod 4``. Data word 0 of codeword 0 is the marker
+``0xD29C35``, which therefore leads the superframe on the line.
+
+The payload of a codeword is words 1 to 78 of codeword 0 and words 0 to 78 of the others. Its first word is the header,
+so 77 words follow it in codeword 0 and 78 in the others. A superframe carries 8 x 79 - 1 - 8 = 623 payload words,
+91.6 M words/s on the line, against 62.4 M words/s that 1080p30 needs on average and 74.25 M/s during active video.
+
+Header and payload
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+     - Meaning
+   * - [23:17]
+     - ``n_pix_a``
+     - Pixel words that follow the header
+   * - [16:10]
+     - ``n_run``
+     - Run words after them
+   * - [9:3]
+     - ``n_pix_b``
+     - Pixel words after the runs
+   * - [2:1]
+     - ``n_aud``
+     - Audio words (0 to 3)
+   * - [0]
+     - ``n_aux``
+     - One auxiliary word (always 1 in codeword 0)
+
+The payload holds these words in this order and is filled up with idle words (0 before scrambling). A header is valid
+when ``n_pix_a + n_run + n_pix_b + n_aud + n_aux`` does not exceed the capacity and, in codeword 0, ``n_aux`` is 1.
+The receiver tells pixel and run words apart only by these counts, never by their values, so every 24-bit value is a
+legal pixel. A codeword's video section can hold the end of one active line, its horizontal blanking and the start of
+the next line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Format
+   * - Pixel
+     - ``{R[7:0], G[7:0], B[7:0]}`` as sampled on ``pix_data[23:0]``
+   * - Run
+     - Bits [23:8] zero, [7] VS, [6] HS, [5:0] length - 1 (1 to 64 entries with DE low)
+   * - Audio
+     - One 24-bit sample. A superframe carries whole frames of eight samples in channel order, so the count of audio
+       words within the superframe, modulo 8, is the channel (channel = 2 x lane + WS)
+   * - Auxiliary
+     - [23] GPIO valid, [22:20] GPIO, [19] USB valid, [18:0] USB message (:doc:`units/usb_gpio`)
+   * - Idle
+     - 0
+
+During active video HS and VS are those of the last blanking entry, since pixel words do not carry them. A run is
+closed after 64 entries or when HS, VS or DE change, so the transmitter never holds back more than 64 pixel clocks of
+blanking.
+
+The tail in word 79 is ``{superframe_count[12:0], codeword_index[2:0]}``. The superframe count starts at 0 after a
+reset of the multiplexer and wraps.
+
+Scrambling
+~~~~~~~~~~
+
+Every data word except the marker is scrambled so that payload cannot imitate the marker for long. The sequence comes
+from a 23-bit Fibonacci LFSR for x^23 + x^18 + 1 that is set to all ones at the start of every superframe. Each step
+produces ``state[22] XOR state[17]`` and shifts it in at bit 0. Data slot ``w = 80c + k`` of codeword ``c`` and word
+``k`` (0 to 79) takes the 24 bits ``s[24w]`` to ``s[24w + 23]``, the first into bit 23. The marker's slot (w = 0) is
+sent as is, and in word 79 only the tail, bits [23:8], is scrambled. The reference model's scrambler is the authority
+on bit order.
+
+Idle line word
+~~~~~~~~~~~~~~
+
+The wide port sends ``0x555555`` until the first block can be read after a reset, and whenever a block is not ready.
+
+Interleaver
+-----------
+
+The interleaver works in place on one 512x32 SRAM with 340 words in use. In transmit, block 0 after a reset is
+written at addresses 0 to 339 in stream order. Block ``n`` is read in line order ``j`` at ``a(j) = s(n) j mod 339``
+for ``j < 339`` and at 339 for ``j = 339``, with ``s(0) = 85`` and ``s(n+1) = 85 s(n) mod 339``. The writer of block
+``n + 1`` puts its stream word ``i`` at the address from which block ``n``'s line word ``i`` was read, and it never
+passes the reader. Because 4 x 85 = 340 leaves 1 modulo 339, this gives exactly the line order of the format above.
+
+In receive, block 0 is written from a marker at addresses 0 to 339 in line order. Block ``n`` is read in stream order
+``i`` at ``t(n) i mod 339`` (339 at 339), with ``t(0) = 4`` and ``t(n+1) = 4 t(n) mod 339``, and the writer of block
+``n + 1`` puts line word ``j`` where block ``n``'s stream word ``j`` was read.
+
+A block is read only when it is completely written. The two sides exchange their counts, which wrap at 340, in an
+offset Gray code: the 9-bit reflected Gray code of ``count + 86``, which changes one bit at the wrap because 86 + 425 =
+511. In steady state the transmit writer runs ahead of the line's needs, so the line never waits, and the receive
+reader empties a block in 340 core cycles while the line fills the next one in 401.
+
+Receive lock
+------------
+
+The wide port takes a marker position after three markers at 680-word spacing, and the deinterleaver's writer starts
+at the next marker. Lock is declared only when all eight codewords of the following superframe decode and their
+headers are valid. Until then the demultiplexer delivers nothing. Lock is lost after four missed markers in a row or
+four uncorrectable codewords in a row, and the search starts again with the deinterleaver and the decoder cleared.
+A flat field in the marker's colour cannot hold a false lock, because it is scrambled on the line and would have to
+decode with valid headers.
+
+Return link
+-----------
+
+A return frame is 56 bits, sent MSB first two bits a clock, the earlier bit on ``ret_data[1]``. It contains the sync
+word ``0xE8B4``, one auxiliary word and a CRC-16 over that word (polynomial 0x1021, initial value 0xFFFF, MSB first, no
+reflection and no final XOR). Frames follow each other with no gap. The receiver takes frame alignment after two good
+frames in a row, drops and counts a frame whose CRC fails and hunts again after four failed frames in a row. There is
+no retransmission at this level.
+
+Memories
+--------
+
+Every memory is a two-port IHP SRAM macro behind a wrapper that registers read data in the first flop after the pin,
+so read data is valid on the second edge after the address. A port never reads and writes the same address in one
+cycle. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Port A
+     - Port B
+     - Use
+   * - ``u_vid_ram``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - pix, write
+     - core, read
+     - Video ingress, 512 entries
+   * - ``u_egress_ram0``, ``u_egress_ram1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - core, write
+     - pix, read
+     - Egress buffer, 1,024 items
+   * - ``u_ilv_ram``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - core, write (transmit) or read (receive)
+     - wide, read (transmit) or write (receive)
+     - Interleaver
+   * - ``u_fec/u_delay_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - core, write
+     - core, read
+     - Decoder delay ring, 255 of 256 words
+   * - ``u_aud_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - core, write
+     - core, read
+     - Audio alignment
+
+Each pointer that crosses between domains is Gray coded and synchronized in two flops. A reset of either side of a
+buffer resets the whole buffer. The far side sees that reset through its own synchronizer and reports the buffer empty
+until both sides are out of reset.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source, transmit
+     - Source, receive
+     - Period
+     - Domain
+   * - ``clk_core``
+     - ``core_clk``
+     - ``core_clk``
+     - 8.474 ns
+     - Core and ``fmx_fec``
+   * - ``clk_line``
+     - ``line_ref_clk``
+     - ``line_ref_clk``
+     - 10 ns
+     - Wide (transmit), return (receive)
+   * - ``clk_rxf``
+     - ``ret_clk``
+     - ``fiber_clk``
+     - 10 ns
+     - Return (transmit), wide (receive)
+   * - ``clk_pix``
+     - ``pix_clk``
+     - ``vcxo_clk``
+     - 13.468 ns
+     - Pixel
+   * - ``clk_fiber_fwd``
+     - On ``fiber_clk`` from ``clk_line``
+     -
+     - 10 ns
+     - Forwarded
+   * - ``clk_pix_fwd``, ``clk_ret_fwd``
+     -
+     - On ``pix_clk`` from ``clk_pix``, on ``ret_clk`` from ``clk_line``
+     - 13.468 ns, 10 ns
+     - Forwarded
+   * - ``clk_scan``
+     - ``core_clk`` in shift
+     - ``core_clk`` in shift
+     - 40 ns
+     - Every domain
+
+All clocks are mutually asynchronous. The wide, return and pixel domains each take their clock from one kit
+multiplexer cell in ``fmx_clk_mux``, selected by the role bit (pixel: the pixel source bit) and by ``test_mode``. Each
+multiplexer output is the root of its domain's tree. The role and the pixel source change only while ``CTRL.run`` is
+0, which holds every datapath domain in reset. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+
+``rst_n`` is asynchronous. Each domain has its own synchronizer, which asserts at once and releases after two edges of
+the domain's clock. The SPI slave and the register file are reset only by ``rst_n``. The core datapath, pixel, wide and
+return domains are also held in reset while ``CTRL.run`` is 0 or while their bit in ``RESET`` is set. No port accepts a
+transfer while the logic behind it is in reset. In ``test_mode`` the synchronizers are bypassed by ``rst_n`` and the
+register requests are blocked.
+
+The top has three modes: ``tx`` and ``rx`` (the role bit by case analysis, ``test_mode`` 0) and ``shift``
+(``test_mode`` 1, ``scan_en`` 1, ``clk_scan`` at 25 MHz). ``fmx_fec`` has ``func`` and ``shift``.
+
+Every clock gate is an integrated gating cell (``sg13g2_slgcp_1``) behind ``fmx_clk_gate`` with ``scan_en`` on its
+test enable. Gates stop the encoder in receive, the decoder in transmit, and the solver, Chien search and Forney when
+no codeword is in their slot. No gating check is disabled.
+
+Test
+----
+
+The chip has full scan with 16 chains, shifted at 25 MHz from ``core_clk``. In ``test_mode`` the chains enter on
+``pix_data[15:0]`` and leave on ``fiber_data[15:0]``, and those pads are forced to input and output. Every other
+bidirectional pad is an input in ``test_mode``, whatever the registers hold, so that shifting never turns a pad
+around. Every domain is clocked from ``clk_scan`` through its multiplexer. A chain that passes from one domain's tree
+to another's goes through a lockup latch (``sg13g2_dllrq_1``). Chains 12 to 15 pass through ``fmx_fec`` on its
+``scan_in[3:0]`` and ``scan_out[3:0]`` ports, which its RTL declares. No chain ends on the first stage of a
+synchronizer. Scan ports are timed at the tester at 8.0 ns max and 1.0 ns min for inputs and 8.0/-1.0 ns for outputs
+against ``clk_scan``.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Derivation
+   * - SRAM read in the core domain
+     - 0.94 ns for wire and skew
+     - 8.474 - 0.255 (uncertainty) - 1.05 x 6.64 (access with 5% derate) - 0.31 (flop setup and margin), with the
+       read-data flops at the pins and the SRAM clock pin early
+   * - Encoder parity update
+     - Under 6 ns at the slow corner
+     - About 15 XOR levels from three input symbols to sixteen parity registers
+   * - Insertion delay
+     - 3.5 ns from any clock pad, every mode
+     - Core: about 2.6 ns over 3.8 mm of trunk and tree. Shift: its own trunk to the domain multiplexers
+   * - Skew
+     - 0.7 ns in each domain, SRAM clock pins included
+     - Target 0.4 ns
+   * - Pixel output window
+     - Data changes 1.05 to 7.07 ns after the forwarded edge at the pin
+     - 13.468 - 6.0 - 0.405 for setup, 1.0 + 0.05 for hold. About 1 ns (fast corner) of delay after each output
+       register, because the clock pad is slower than a data pad
+   * - Fiber output window
+     - 1.05 to 5.2 ns after the forwarded edge
+     - 10 - 4.5 - 0.3 for setup, 1.0 + 0.05 for hold. Delay between about 0.9 and 1.2 ns at the fast corner
+   * - VCXO loop
+     - Fill sample to ``vcxo_ctrl`` in at most 8 pixel clocks
+     - Fill, PI (two stages), sigma-delta and output register make 5, and the fill's synchronizer 2
+   * - Hold buffers
+     - Under 8% of standard-cell area
+     - About 1.5% expected, for the SRAM inputs, the output delays and the source-synchronous inputs
+   * - IR drop
+     - 3% a rail
+     - 2% at the top and 1% in ``fmx_fec``, because the drops of the two levels add
+   * - Payload
+     - 623 words a superframe, 91.6 M words/s
+     - 1080p30 needs about 62.4 M words/s
+
+Verification
+------------
+
+The reference model in ``model/fmxmodel`` implements the line format, the code, the interleaver, the lock rules, the
+video tokens, the audio framing and the return link. ``model/gen_cases.py`` and ``model/gen_chip_cases.py`` write the
+testbenches' stimulus and expected results into ``tests/cases``. Each level has a self-checking testbench written from
+this specification: ``tb/fmx_fec_tb.sv`` (:doc:`units/verification_fec`) and ``tb/fmx_chip_tb.sv``
+(:doc:`units/verification_chip`). The faults found in the plan and the tests that cover them are listed in
+:doc:`design_review`.
