@@ -1,0 +1,13 @@
+// Input pad
+
+module fmx_pad_in (
+  inout  wire  pad,
+  output logic p2c
+);
+
+  sg13g2_IOPadIn u_cell (
+    .pad (pad),
+    .p2c (p2c)
+  );
+
+endmodule

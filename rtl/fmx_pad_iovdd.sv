@@ -1,0 +1,8 @@
+// Supply pad
+
+module fmx_pad_iovdd ();
+
+  (* keep *)
+  sg13g2_IOPadIOVdd u_cell ();
+
+endmodule

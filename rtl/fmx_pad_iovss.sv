@@ -1,0 +1,8 @@
+// Supply pad
+
+module fmx_pad_iovss ();
+
+  (* keep *)
+  sg13g2_IOPadIOVss u_cell ();
+
+endmodule

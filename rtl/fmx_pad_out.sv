@@ -1,0 +1,13 @@
+// Output pad
+
+module fmx_pad_out (
+  inout  wire  pad,
+  input  logic c2p
+);
+
+  sg13g2_IOPadOut16mA u_cell (
+    .pad (pad),
+    .c2p (c2p)
+  );
+
+endmodule

@@ -1,0 +1,8 @@
+// Supply pad
+
+module fmx_pad_vdd ();
+
+  (* keep *)
+  sg13g2_IOPadVdd u_cell ();
+
+endmodule

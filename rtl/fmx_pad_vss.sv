@@ -1,0 +1,8 @@
+// Supply pad
+
+module fmx_pad_vss ();
+
+  (* keep *)
+  sg13g2_IOPadVss u_cell ();
+
+endmodule
