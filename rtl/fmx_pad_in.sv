@@ -1,7 +1,7 @@
 // Input pad
 
 module fmx_pad_in (
-  inout  wire  pad,
+  input  wire  pad,
   output logic p2c
 );
 

@@ -1,7 +1,7 @@
 // Output pad
 
 module fmx_pad_out (
-  inout  wire  pad,
+  output wire  pad,
   input  logic c2p
 );
 
