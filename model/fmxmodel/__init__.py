@@ -1,0 +1,1 @@
+"""Issoudun-FMX reference model."""
