@@ -1,0 +1,549 @@
+Issoudun-FMX interface
+======================
+
+Issoudun-FMX has 80 signal pads and 16 supply pads. One part serves either end of the link, and software chooses the
+role over an SPI slave after reset. Until software enables them, every bidirectional pad is an input. This document
+gives what you see at the pads and in the registers, so that you can drive the chip and check it from outside.
+
+Pads
+----
+
+Each signal pad is one kit cell behind a wrapper, placed as instance ``u_pad_<port>`` for a scalar port and
+``u_pad_<port>_<bit>`` for a bus bit. The columns for the two roles give the direction while ``test_mode`` is 0. An
+output in the table drives only while its enable condition holds, and is an input otherwise. The reset column gives
+the pad while ``rst_n`` is low and after its release, until software writes a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 18 18 14 10 10
+
+   * - Port
+     - Pad cell
+     - Transmit (``CTRL.role`` 0)
+     - Receive (``CTRL.role`` 1)
+     - ``test_mode`` 1
+     - Reset
+     - Timing
+   * - ``core_clk``
+     - ``sg13g2_IOPadIn``
+     - Input
+     - Input
+     - Input, scan clock
+     - Input
+     - Clock
+   * - ``line_ref_clk``
+     - ``sg13g2_IOPadIn``
+     - Input
+     - Input
+     - Input
+     - Input
+     - Clock
+   * - ``vcxo_clk``
+     - ``sg13g2_IOPadIn``
+     - Input
+     - Input
+     - Input
+     - Input
+     - Clock
+   * - ``rst_n``
+     - ``sg13g2_IOPadIn``
+     - Input
+     - Input
+     - Input, resets every domain
+     - Input
+     - Asynchronous
+   * - ``test_mode``
+     - ``sg13g2_IOPadIn``
+     - Input, held at 0
+     - Input, held at 0
+     - Input
+     - Input
+     - Static
+   * - ``scan_en``
+     - ``sg13g2_IOPadIn``
+     - Input, held at 0
+     - Input, held at 0
+     - Input
+     - Input
+     - Scan
+   * - ``pix_data[23:16]``
+     - ``sg13g2_IOPadInOut16mA``
+     - Input
+     - Output if ``OE.pix``
+     - Input
+     - Input
+     - Pixel
+   * - ``pix_data[15:0]``
+     - ``sg13g2_IOPadInOut16mA``
+     - Input
+     - Output if ``OE.pix``
+     - Input, scan in of chains 15 to 0
+     - Input
+     - Pixel, scan
+   * - ``pix_hs``, ``pix_vs``, ``pix_de``
+     - ``sg13g2_IOPadInOut16mA``
+     - Input
+     - Output if ``OE.pix``
+     - Input
+     - Input
+     - Pixel
+   * - ``pix_clk``
+     - ``sg13g2_IOPadInOut16mA``
+     - Input, pixel clock
+     - Output if ``OE.pix``, forwarded pixel clock
+     - Input
+     - Input
+     - Clock
+   * - ``vcxo_ctrl``
+     - ``sg13g2_IOPadOut16mA``
+     - Output
+     - Output
+     - Output
+     - Low
+     - Asynchronous
+   * - ``i2s_sck``, ``i2s_ws``, ``i2s_sd[3:0]``
+     - ``sg13g2_IOPadInOut16mA``
+     - Input
+     - Output if ``OE.i2s``
+     - Input
+     - Input
+     - Asynchronous
+   * - ``usb_dp``, ``usb_dm``
+     - ``sg13g2_IOPadInOut16mA``
+     - Output while the USB unit sends and ``OE.usb``
+     - As transmit
+     - Input
+     - Input
+     - Asynchronous
+   * - ``usb_oe_n``
+     - ``sg13g2_IOPadOut16mA``
+     - Output, low exactly while ``usb_dp`` and ``usb_dm`` drive
+     - As transmit
+     - High
+     - High
+     - Asynchronous
+   * - ``usb_rcv``
+     - ``sg13g2_IOPadIn``
+     - Input
+     - Input
+     - Input
+     - Input
+     - Asynchronous
+   * - ``gpio[2:0]``
+     - ``sg13g2_IOPadInOut16mA``
+     - Output where ``GPIO_DIR`` is 1
+     - As transmit
+     - Input
+     - Input
+     - Asynchronous
+   * - ``fiber_data[23:16]``
+     - ``sg13g2_IOPadInOut30mA``
+     - Output if ``OE.fiber`` and the wide domain runs
+     - Input
+     - Input
+     - Input
+     - Fiber
+   * - ``fiber_data[15:0]``
+     - ``sg13g2_IOPadInOut30mA``
+     - Output if ``OE.fiber`` and the wide domain runs
+     - Input
+     - Output, scan out of chains 15 to 0
+     - Input
+     - Fiber, scan
+   * - ``fiber_clk``
+     - ``sg13g2_IOPadInOut30mA``
+     - Output if ``OE.fiber`` and the wide domain runs, forwarded line clock
+     - Input, received wide clock
+     - Input
+     - Input
+     - Clock
+   * - ``ret_data[1:0]``
+     - ``sg13g2_IOPadInOut30mA``
+     - Input
+     - Output if ``OE.ret`` and the return domain runs
+     - Input
+     - Input
+     - Fiber
+   * - ``ret_clk``
+     - ``sg13g2_IOPadInOut30mA``
+     - Input, received return clock
+     - Output if ``OE.ret`` and the return domain runs, forwarded line clock
+     - Input
+     - Input
+     - Clock
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - ``sg13g2_IOPadIn``
+     - Input
+     - Input
+     - Input
+     - Input
+     - SPI
+   * - ``spi_miso``
+     - ``sg13g2_IOPadOut16mA``
+     - Output
+     - Output
+     - Output
+     - Low
+     - SPI
+
+The pixel, I2S and GPIO enables follow the register in the core cycle after the write. The fiber and return-link
+enables are synchronized into the domain that drives the pins, so they follow three edges of that domain's clock after
+the write and stay off while the domain is in reset. ``usb_dp`` and ``usb_dm`` drive only while the USB unit sends a
+packet. ``test_mode`` overrides every enable at once. Chain ``k`` enters at ``pix_data[k]``
+and leaves at ``fiber_data[k]``. Chains 12 to 15 pass through the codec partition. The chip drives ``fiber_data[11:0]``
+low in ``test_mode`` until scan insertion connects the chains.
+
+The supply pads are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Instances
+   * - West
+     - ``u_pad_vdd_w``, ``u_pad_vss_w``, ``u_pad_iovdd_w``
+   * - North
+     - ``u_pad_vdd_n``, ``u_pad_vss_n``, ``u_pad_iovss_n``
+   * - East
+     - ``u_pad_vdd_e``, ``u_pad_vss_e``, ``u_pad_iovdd_e``
+   * - South
+     - ``u_pad_vdd_s``, ``u_pad_vss_s``, ``u_pad_iovdd_s0``, ``u_pad_iovdd_s1``, ``u_pad_iovss_s0``,
+       ``u_pad_iovss_s1``, ``u_pad_iovss_s2``
+
+Timing classes
+--------------
+
+The clocks are mutually asynchronous. The figures below are those the board must meet at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Reference
+     - Figures
+   * - Clock
+     - Own pin
+     - ``core_clk`` 118 MHz (8.474 ns), ``line_ref_clk``, ``fiber_clk`` and ``ret_clk`` 100 MHz, ``pix_clk`` and
+       ``vcxo_clk`` 74.25 MHz (13.468 ns)
+   * - Pixel, transmit
+     - ``pix_clk`` at the pin
+     - Input valid from 5.4 ns after the rising edge to 1.0 ns after the next
+   * - Pixel, receive
+     - Forwarded ``pix_clk`` at the pin
+     - The board's flops need 6.0 ns setup and 1.0 ns hold, with at most 10 pF on each output
+   * - Fiber, input
+     - ``fiber_clk`` (receive) or ``ret_clk`` (transmit) at the pin
+     - Input valid from 4.5 ns after the rising edge to 1.0 ns after the next
+   * - Fiber, output
+     - Forwarded ``fiber_clk`` (transmit) or ``ret_clk`` (receive) at the pin
+     - The board's flops need 4.5 ns setup and 1.0 ns hold, with 8 pF on each output
+   * - Asynchronous
+     - No clock
+     - Synchronized on chip in two flops of the domain that uses the pin, 10 pF at most on an output
+   * - SPI
+     - ``spi_sclk``
+     - See `SPI frames`_
+   * - Scan
+     - ``core_clk`` in ``test_mode``, 25 MHz
+     - Inputs valid from 8.0 ns after a rising edge to 1.0 ns after the next, outputs held by the tester to 8.0 ns
+       setup and 1.0 ns hold
+
+SPI frames
+----------
+
+The SPI slave works in mode 0. A frame starts when ``spi_cs_n`` falls. The master then sends 8 command bits
+``{rw, addr[6:0]}`` (``rw`` 1 reads) and 32 data bits, MSB first. The chip samples ``spi_mosi`` on rising ``spi_sclk``
+edges. In a read frame the chip drives ``spi_miso`` after falling edges: bit 31 after the falling edge that follows
+the eighth rising edge, and bit 0 after the 39th. The master samples ``spi_miso`` on the rising edges 9 to 40. In
+write frames, before the data phase and between frames ``spi_miso`` is low.
+
+Every pin of the slave is oversampled by the core clock through a two-flop synchronizer, so the chip sees an SCLK
+edge 2 to 3 core cycles after the pin. These limits follow from that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Limit
+   * - SCLK frequency
+     - 10 MHz at most
+   * - SCLK high time and low time
+     - 40 ns at least
+   * - ``spi_cs_n`` falling to the first rising SCLK edge
+     - 50 ns at least
+   * - The 40th rising SCLK edge to ``spi_cs_n`` rising
+     - 50 ns at least
+   * - ``spi_cs_n`` high between frames
+     - 100 ns at least
+   * - Falling SCLK edge to ``spi_miso`` valid
+     - 35 ns at most (3 core cycles and the pad delays)
+
+A write takes effect when the chip sees the 40th rising edge, about 4 core cycles after the pin. A read takes its
+value when the chip sees the eighth rising edge. A frame in which ``spi_cs_n`` rises before the 40th rising edge is
+ignored. Only one register is accessed a frame, and bits after the 40th are ignored until ``spi_cs_n`` rises.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore writes. Addresses not listed read 0
+and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 12 14 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x464D5801
+     -
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``run``, [1] ``role``, [2] ``pix_src``
+   * - 0x02
+     - ``OE``
+     - RW
+     - 0
+     - [0] ``pix``, [1] ``fiber``, [2] ``ret``, [3] ``i2s``, [4] ``usb``
+   * - 0x03
+     - ``GPIO_DIR``
+     - RW
+     - 0
+     - [2:0] direction of ``gpio[2:0]``, 1 = output
+   * - 0x04
+     - ``RESET``
+     - RW
+     - 0
+     - [0] ``pix``, [1] ``wide``, [2] ``ret``, [3] ``core_dp``
+   * - 0x05
+     - ``STATUS``
+     - RO
+     - 0 after ``rst_n``
+     - [0] ``locked``, [1] ``searching``
+   * - 0x06
+     - ``LOOP``
+     - RW
+     - 0x00400810
+     - [7:0] ``kp``, [15:8] ``ki``, [27:16] ``setpoint`` in pixel clocks
+   * - 0x07
+     - ``AUDIO``
+     - RW
+     - 0x00000020
+     - [7:0] alignment fill setpoint in samples
+   * - 0x08
+     - ``FILL``
+     - RO
+     - 0 after ``rst_n``
+     - [11:0] egress fill in pixel clocks
+   * - 0x10
+     - ``CNT_CORRECTED``
+     - RO, clear on read
+     - 0
+     - [15:0] symbols corrected
+   * - 0x11
+     - ``CNT_UNCORRECTABLE``
+     - RO, clear on read
+     - 0
+     - [15:0] uncorrectable codewords
+   * - 0x12
+     - ``CNT_HEADER_FAULT``
+     - RO, clear on read
+     - 0
+     - [15:0] codewords with an invalid header
+   * - 0x13
+     - ``CNT_MARKER_MISS``
+     - RO, clear on read
+     - 0
+     - [15:0] missed markers
+   * - 0x14
+     - ``CNT_RET_CRC``
+     - RO, clear on read
+     - 0
+     - [15:0] return frames dropped for their CRC
+   * - 0x15
+     - ``CNT_EGRESS``
+     - RO, clear on read
+     - 0
+     - [15:0] egress underflows, [31:16] egress overflows
+   * - 0x16
+     - ``CNT_INGRESS``
+     - RO, clear on read
+     - 0
+     - [15:0] ingress overflows
+   * - 0x17
+     - ``CNT_USB_DROP``
+     - RO, clear on read
+     - 0
+     - [15:0] USB messages dropped
+
+The control fields act as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Effect
+   * - ``CTRL.run``
+     - 0 holds the core datapath, wide, return and pixel domains in reset. 1 releases each domain whose ``RESET``
+       bit is 0, two edges of its own clock after the write.
+   * - ``CTRL.role``
+     - 0 transmit, 1 receive. Selects the clocks of the wide and return domains, the pad directions and the units'
+       behaviour. Written only while ``run`` is 0.
+   * - ``CTRL.pix_src``
+     - 0 takes the pixel clock from ``pix_clk``, 1 from ``vcxo_clk``. Use 0 in transmit and 1 in receive. Written
+       only while ``run`` is 0.
+   * - ``OE`` bits
+     - Enable the outputs of their group in the role that drives it, as in `Pads`_.
+   * - ``GPIO_DIR``
+     - Drives each ``gpio`` pin set to 1 with the GPIO state received from the far end.
+   * - ``RESET`` bits
+     - Hold one domain in reset while 1, as if ``run`` were 0 for that domain alone.
+   * - ``LOOP``
+     - Gains and fill setpoint of the pixel-clock loop (receive).
+   * - ``AUDIO``
+     - Fill setpoint of the audio alignment buffer (receive).
+
+Counters
+~~~~~~~~
+
+Every counter is 16 bits wide and saturates at 0xFFFF. ``CNT_CORRECTED`` adds the number of symbols that the
+decoder corrected in each codeword (0 to 8), and the others count one for each event. ``CNT_EGRESS`` holds two
+counters, which a read of it clears together.
+
+A read frame takes the counter's value in the core cycle in which the chip sees the eighth rising SCLK edge, and that
+value is shifted out. When the chip sees the 40th rising edge of the same frame, it subtracts the value that was shifted
+out, rather than writing 0. A count that arrives in the capture cycle, during the frame or in the cycle of the
+subtraction therefore stays in the counter for the next read. A read frame cut short by ``spi_cs_n`` leaves the
+counter as it was. Counts that arrive while a counter stands at 0xFFFF are lost.
+
+Status
+~~~~~~
+
+``STATUS.searching`` is 1 while the receiver hunts for the superframe marker, and ``STATUS.locked`` is 1 from the
+confirmation of lock until lock is lost. Both are 0 in transmit and while the receiving domains are in reset.
+``FILL`` reads the egress buffer's fill in pixel clocks, as the pixel-clock loop sees it. Status values cross into the
+core domain through synchronizers, so a read shows them a few cycles late.
+
+Resets
+------
+
+``rst_n`` is asynchronous and resets the whole chip at once. Each domain leaves reset through its own synchronizer,
+two edges of its own clock after the last of its reset conditions ends. A domain whose clock is stopped stays in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Domain
+     - Held in reset by
+     - Contents
+   * - Core
+     - ``rst_n``
+     - SPI slave and register file
+   * - Core datapath
+     - ``rst_n``, ``CTRL.run`` 0, ``RESET.core_dp``
+     - Multiplexer, demultiplexer, codec partition, video packer and unpacker, I2S, USB and GPIO units, and the core
+       side of every buffer that crosses into another domain
+   * - Wide
+     - ``rst_n``, ``CTRL.run`` 0, ``RESET.wide``
+     - Wide port transmitter and receiver, line side of the interleaver
+   * - Return
+     - ``rst_n``, ``CTRL.run`` 0, ``RESET.ret``
+     - Return-link framer (receive) and receiver (transmit)
+   * - Pixel
+     - ``rst_n``, ``CTRL.run`` 0, ``RESET.pix``
+     - Video capture, video output, pixel-clock loop
+
+In ``test_mode`` only ``rst_n`` resets the domains, and the synchronizers pass it straight through. ``CTRL.run`` and
+``RESET`` have no effect on resets then.
+
+A reset of one domain alone leaves every register as it is, including the counters. It empties every buffer that
+crosses between that domain and another, on both sides. The far side learns of the reset through its own
+synchronizer and reads the buffer as empty until both sides are out of reset, so no port accepts a transfer while the
+logic behind it is in reset. The table gives what you see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Domain reset alone
+     - Transmit
+     - Receive
+   * - Core datapath
+     - The multiplexer restarts at superframe 0, and the packer and the I2S unit restart with it. The wide port sends
+       the idle word 0x555555 until a new superframe can be read. The return receiver keeps its alignment, and
+       frames that arrive during the reset are not delivered.
+     - The marker search keeps its position, and the demultiplexer confirms lock again before it delivers video,
+       audio and USB messages, so ``STATUS.locked`` is 0 until then. The pixel-clock loop holds its integral, and
+       the I2S pins are low during the reset. The return framer keeps sending frames with the last GPIO state.
+   * - Wide
+     - ``fiber_data`` and ``fiber_clk`` are released. After the reset the line carries 0x555555 until the
+       interleaver writer has restarted at the next superframe, and then whole superframes. The far receiver loses
+       lock and locks again at the new marker position.
+     - The marker search starts again and the decoder is flushed. Lock is confirmed again after three markers and
+       one good superframe.
+   * - Return
+     - The return receiver hunts for frame alignment again. USB messages and GPIO states from the far end stop
+       until two good frames arrive.
+     - ``ret_data`` and ``ret_clk`` are released. The framer then restarts, so the far receiver drops up to four
+       frames and hunts again. A USB message that the return domain had already taken is lost.
+   * - Pixel
+     - Video capture restarts with the first entry after the release. Tokens that the multiplexer had already
+       planned are sent as zero words.
+     - ``pix_data``, ``pix_hs``, ``pix_vs``, ``pix_de`` and ``vcxo_ctrl`` are low and ``FILL`` reads 0. Words that
+       arrive are dropped without being counted. Output restarts when the egress fill reaches the ``LOOP``
+       setpoint.
+
+A reset must last at least three periods of the slower of the two clocks on each side of a buffer, so that the far
+side sees it. A ``RESET`` bit written over SPI always meets this, and ``rst_n`` must be held low for at least 100 ns
+with the clocks running.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A counter is read in the cycle in which it counts
+     - The value read excludes that count, and the count stays in the counter after the read.
+   * - A counter counts in the cycle in which a read of it completes
+     - The count stays in the counter after the read.
+   * - A read frame of a counter is cut short
+     - The counter keeps every count.
+   * - ``CTRL`` is written while ``run`` is 1
+     - ``run`` takes the written value. ``role`` and ``pix_src`` keep their values, whatever the write holds. A write
+       of 0 to ``run`` with a new role therefore stops the chip in the old role.
+   * - ``CTRL`` is written while ``run`` is 0
+     - All three fields take the written values in the same cycle. Writing ``run`` 1 together with a new role is
+       allowed, and the domains then leave reset in their new clocks.
+   * - ``RESET`` is written while ``run`` is 0
+     - The bits are stored. They hold their domains in reset once ``run`` is 1.
+   * - A ``RESET`` bit is cleared while ``run`` is 1
+     - That domain leaves reset two edges of its clock later, with its buffers empty.
+   * - ``OE`` or ``GPIO_DIR`` is written, or the role changes, while outputs are enabled
+     - The pixel, I2S and GPIO pads follow in the next core cycle, and drive the reset values of their units while
+       those are in reset. The fiber and return-link pads follow once their domain runs, as in `Pads`_.
+   * - A register is written while ``test_mode`` is 1
+     - The write is stored, but ``OE``, ``GPIO_DIR``, ``CTRL.run`` and ``RESET`` have no effect until ``test_mode``
+       is 0.
+   * - ``rst_n`` falls during a frame
+     - The frame is lost and every register returns to its reset value.
+   * - A write to a read-only or unmapped address
+     - The frame completes and the write is ignored.
+   * - The USB unit offers a message, or a message arrives from the far end
+     - Only the path of the current role is connected: the multiplexer sends and the return receiver delivers in
+       transmit, and the return framer sends and the demultiplexer delivers in receive.
