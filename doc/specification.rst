@@ -174,10 +174,20 @@ In receive, block 0 is written from a marker at addresses 0 to 339 in line order
 ``i`` at ``t(n) i mod 339`` (339 at 339), with ``t(0) = 4`` and ``t(n+1) = 4 t(n) mod 339``, and the writer of block
 ``n + 1`` puts line word ``j`` where block ``n``'s stream word ``j`` was read.
 
-A block is read only when it is completely written. The two sides exchange their counts, which wrap at 340, in an
-offset Gray code: the 9-bit reflected Gray code of ``count + 86``, which changes one bit at the wrap because 86 + 425 =
-511. In steady state the transmit writer runs ahead of the line's needs, so the line never waits, and the receive
-reader empties a block in 340 core cycles while the line fills the next one in 401.
+A word is read only after it is written, and the writer never passes the reader. A block cannot wait until it is
+complete, because its last address is freed only when the previous block's last word is read, so the reader follows
+the writer within the block:
+
+- In transmit, line word ``j`` is read once ``min(257 + j div 4, 340)`` words of its block are written, which covers
+  stream word ``85 (j mod 4) + j div 4`` and every word before it.
+- In receive, a block is started once 300 of its line words are written and is then read on 340 consecutive core
+  cycles. The reader stays behind the line and ahead of the next block's writer for any core clock between the line
+  clock and about 2.3 times it.
+
+The two sides exchange their counts, which wrap at 340, in an offset Gray code: the 9-bit reflected Gray code of
+``count + 86``, which changes one bit at the wrap because 86 + 425 = 511. In steady state the transmit writer runs
+ahead of the line's needs, so the line never waits. If a transmit word is not ready, the wide port sends the idle word
+and counts an underrun. A receive word that would pass the reader restarts the marker search.
 
 Receive lock
 ------------
