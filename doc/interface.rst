@@ -382,6 +382,11 @@ and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the 
      - RO, clear on read
      - 0
      - [15:0] USB messages dropped
+   * - 0x18
+     - ``CNT_LINE_UNDERRUN``
+     - RO, clear on read
+     - 0
+     - [15:0] transmit line words sent idle because the interleaver's word was not written in time
 
 The control fields act as follows.
 

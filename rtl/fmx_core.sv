@@ -112,6 +112,7 @@ module fmx_core (
   logic        cnt_egress_overflow;
   logic        cnt_ingress_overflow;
   logic        cnt_usb_drop;
+  logic        cnt_line_underrun;
   logic [11:0] stat_fill;
 
   // Video to multiplexer
@@ -361,6 +362,7 @@ module fmx_core (
     .cnt_egress_overflow  (cnt_egress_overflow),
     .cnt_ingress_overflow (cnt_ingress_overflow),
     .cnt_usb_drop         (cnt_usb_drop),
+    .cnt_line_underrun    (cnt_line_underrun),
     .stat_fill            (stat_fill)
   );
 
@@ -698,7 +700,7 @@ module fmx_core (
     .dec_in_first      (dec_in_first),
     .dec_in_sf         (dec_in_sf),
     .rx_restart        (rx_restart),
-    .cnt_line_underrun (),
+    .cnt_line_underrun (cnt_line_underrun),
     .wide_tx_word      (wide_tx_word),
     .wide_rx_word      (wide_rx_word),
     .wide_rx_run       (wide_rx_run),

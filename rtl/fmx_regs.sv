@@ -40,6 +40,7 @@ module fmx_regs (
   input  logic        cnt_egress_overflow,
   input  logic        cnt_ingress_overflow,
   input  logic        cnt_usb_drop,
+  input  logic        cnt_line_underrun,
   input  logic [11:0] stat_fill
 );
 
@@ -62,8 +63,9 @@ module fmx_regs (
   localparam logic [6:0] ADDR_CNT_EGRESS = 7'h15;
   localparam logic [6:0] ADDR_CNT_INGRESS = 7'h16;
   localparam logic [6:0] ADDR_CNT_USB_DROP = 7'h17;
+  localparam logic [6:0] ADDR_CNT_LINE_UNDERRUN = 7'h18;
 
-  localparam int COUNTERS = 9;
+  localparam int COUNTERS = 10;
   localparam int CORRECTED = 0;
   localparam int UNCORRECTABLE = 1;
   localparam int HEADER_FAULT = 2;
@@ -73,6 +75,7 @@ module fmx_regs (
   localparam int EGRESS_OVERFLOW = 6;
   localparam int INGRESS_OVERFLOW = 7;
   localparam int USB_DROP = 8;
+  localparam int LINE_UNDERRUN = 9;
 
   logic        write_ctrl;
   logic [15:0] count_q [COUNTERS];
@@ -170,6 +173,7 @@ module fmx_regs (
   assign count_step[EGRESS_OVERFLOW] = {4'd0, cnt_egress_overflow};
   assign count_step[INGRESS_OVERFLOW] = {4'd0, cnt_ingress_overflow};
   assign count_step[USB_DROP] = {4'd0, cnt_usb_drop};
+  assign count_step[LINE_UNDERRUN] = {4'd0, cnt_line_underrun};
 
   // Select counter for a completed read
   always_comb begin
@@ -191,6 +195,7 @@ module fmx_regs (
         end
         ADDR_CNT_INGRESS: count_commit[INGRESS_OVERFLOW] = 1'b1;
         ADDR_CNT_USB_DROP: count_commit[USB_DROP] = 1'b1;
+        ADDR_CNT_LINE_UNDERRUN: count_commit[LINE_UNDERRUN] = 1'b1;
         default: ;
       endcase
     end
@@ -239,6 +244,7 @@ module fmx_regs (
       ADDR_CNT_EGRESS: read_value = {count_q[EGRESS_OVERFLOW], count_q[EGRESS_UNDERFLOW]};
       ADDR_CNT_INGRESS: read_value = {16'd0, count_q[INGRESS_OVERFLOW]};
       ADDR_CNT_USB_DROP: read_value = {16'd0, count_q[USB_DROP]};
+      ADDR_CNT_LINE_UNDERRUN: read_value = {16'd0, count_q[LINE_UNDERRUN]};
       default: read_value = '0;
     endcase
   end
