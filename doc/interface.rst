@@ -330,7 +330,7 @@ and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the 
    * - 0x06
      - ``LOOP``
      - RW
-     - 0x00400810
+     - 0x02000810
      - [7:0] ``kp``, [15:8] ``ki``, [27:16] ``setpoint`` in pixel clocks
    * - 0x07
      - ``AUDIO``

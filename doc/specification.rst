@@ -36,9 +36,9 @@ The chip has two levels. The codec is hardened once and placed in the top as a b
 Data path
 ---------
 
-In the transmit role, video enters at the pixel clock and is written one entry a pixel clock into the video ingress
-SRAM. The core clock reads it back and turns it into tokens: a pixel word for each active pixel and a run word for up
-to 64 blanking entries with constant syncs. The multiplexer builds each codeword's payload from a header and then video,
+In the transmit role, the pixel side turns the video into tokens, a pixel word for each active pixel and a run word
+for up to 64 blanking entries with constant syncs, and writes at most one token a pixel clock into the video ingress
+SRAM. The core clock plans the tokens for the multiplexer and reads them back as it takes them. The multiplexer builds each codeword's payload from a header and then video,
 audio, auxiliary and idle words in fixed priority, scrambles it and hands 80 words a codeword to the encoder. The
 encoder adds 16 parity symbols and emits 85 words a codeword, one a cycle. The interleaver writes them into its SRAM
 in the core domain and the wide port reads them out in line order at 100 MHz.

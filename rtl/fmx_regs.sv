@@ -147,7 +147,7 @@ module fmx_regs (
     if (!rst_n) begin
       loop_kp <= 8'h10;
       loop_ki <= 8'h08;
-      loop_setpoint <= 12'h040;
+      loop_setpoint <= 12'h200;
     end else if (reg_write && reg_addr == ADDR_LOOP) begin
       loop_kp <= reg_wdata[7:0];
       loop_ki <= reg_wdata[15:8];

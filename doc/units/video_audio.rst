@@ -1,0 +1,450 @@
+Video and audio
+===============
+
+In the transmit role, the video units take 24-bit RGB with HS, VS and DE from the pixel pads. They turn it into pixel words and run words for the multiplexer. The audio unit receives four I2S lanes and hands whole eight-channel frames to the multiplexer. In the receive role, the demultiplexer's video words fill an egress buffer. The buffer is emptied at the pixel clock, which an external VCXO generates and a PI loop steers from the buffer's fill level. The audio unit then drives the four lanes from an alignment buffer with a bit clock that it trims from that buffer's fill.
+
+Six modules do this work.
+
+============================ ======= ======================================================
+Module                       Domain  Job
+============================ ======= ======================================================
+``fmx_vid_in``               pix     captures the pins and writes tokens into ``u_vid_ram``
+``fmx_vid_pack``             core    plans and hands tokens to the multiplexer
+``fmx_vid_unpack``           core    writes received words into ``u_egress_ram0/1``
+``fmx_vid_out``              pix     expands items to pixel clocks and drives the pins
+``fmx_pixclk_loop``          pix     PI loop and sigma-delta output to ``vcxo_ctrl``
+``fmx_i2s``                  core    I2S receiver (transmit) or transmitter (receive)
+============================ ======= ======================================================
+
+Transmit video
+--------------
+
+Tokens
+~~~~~~
+
+``fmx_vid_in`` registers the pins on every pixel clock and keeps one entry of look-ahead. Each entry with DE high becomes a pixel token. Blanking entries (DE low) with the same HS and VS are gathered into a run token. Because the unit sees the next entry, it writes a run in the pixel clock after the run's last entry, when HS, VS or DE changes or when the run reaches 64 entries. Blanking therefore waits at most 64 pixel clocks in the unit, plus its three pipeline registers, and every pixel clock writes at most one token.
+
+``u_vid_ram`` is the token buffer. It holds 512 tokens, one a word.
+
+========= ==========================================================================
+Bits      Content
+========= ==========================================================================
+[24]      1 for a run token, 0 for a pixel token
+[23:0]    the pixel word ``{R, G, B}`` or the run word ``{16'b0, vs, hs, length - 1}`` of the line format
+========= ==========================================================================
+
+Tokens of one kind in a row form a segment. At every change of kind, ``fmx_vid_in`` writes a segment record (the kind and the index of its first token) into one of eight record registers. A video line uses two segments, so the buffer never holds more than three or four in normal operation. A token is dropped, and counted in CNT_INGRESS, when the buffer is full or when it starts a segment while all eight records are in use.
+
+Planner
+~~~~~~~
+
+``fmx_vid_pack`` answers the multiplexer's plan request from the records and the write pointer alone, and reads token data from the RAM only when the multiplexer pops it.
+
+A plan covers the tokens that follow those of earlier plans. It takes as many tokens as ``vid_plan_cap`` allows, in the order pixel tokens, run tokens, pixel tokens, and stops at the first token of a fourth group or at the last written token. ``vid_plan_ack`` rises exactly four core cycles after ``vid_plan_req``. The multiplexer may ask for the next plan before it has popped all tokens of the last one. It must not raise a request while the planner is busy, which is the three cycles after a request, and an assertion checks this.
+
+The unit fetches tokens ahead of the pops into four word slots. ``vid_word`` shows the next planned token from the cycle after the answer, and the multiplexer can pop one token on every cycle from then on.
+
+Receive video
+-------------
+
+Egress buffer
+~~~~~~~~~~~~~
+
+``fmx_vid_unpack`` writes each word that arrives with ``rx_vid_valid`` into the egress buffer as one item, in the next cycle. The buffer holds 1,024 items, items 0 to 511 in ``u_egress_ram0`` and 512 to 1,023 in ``u_egress_ram1``. Item bit 24 is ``rx_vid_is_run`` and bits 23 to 0 are the word. A word that finds the buffer full is dropped and counted in CNT_EGRESS bits 31 to 16.
+
+Fill level
+~~~~~~~~~~
+
+The fill is counted in buffered pixel clocks, not items. A pixel item counts 1 and a run item counts its length. During vertical blanking the buffer holds few items for many pixel clocks, so a count of items would show the loop a false error of several hundred. In the bench the fill averaged 479.4 pixel clocks over active lines and 470.9 over blanking lines, while the item count averaged 414.9 and 10.7.
+
+The core side keeps two running totals, items written (11 bits) and pixel clocks written (17 bits). It hands both to the pixel side with a four-phase handshake. ``written_req`` rises with the totals held, the pixel side takes them when its synchronized copy of the request is high and raises ``written_ack``, and both then return low. A round trip takes about ten pixel clocks. The pixel side counts the pixel clocks it has sent, and the fill is the difference, saturated to 12 bits (4,095). It includes items fetched ahead and the rest of the run being expanded. The fill travels back with each acknowledge (``fill_held``), and ``fmx_vid_unpack`` presents it as ``stat_fill`` in the core domain, already synchronized for the FILL register.
+
+Output
+~~~~~~
+
+``fmx_vid_out`` waits until the fill reaches ``LOOP.setpoint``, then sends one entry each pixel clock. A pixel item gives DE high, its RGB, and the HS and VS of the last blanking entry. A run item gives its length in entries with DE low, its HS and VS, and RGB 0. While the unit waits, it sends DE low, RGB 0 and the last HS and VS.
+
+An underflow happens when an entry is due and no item is fetched. The unit then sends the waiting entry, counts one underflow in CNT_EGRESS bits 15 to 0, and waits for the setpoint again, so a drained buffer is counted once.
+
+The output registers drive the pads directly. ``pix_oe`` is ``role`` AND ``OE.pix``. The forwarded pixel clock is ``clk_pix`` itself and is driven by the core, not by this unit.
+
+Choose the setpoint with the item limit in mind. During active video every pixel clock is one item, so the fill cannot pass 1,024 there, and the setpoint must leave room for the link's bursts above and below it. In the bench the fill swung about 120 pixel clocks around its level, and 512 is the recommended setpoint. The reset value of 64 underflowed twice in 1.2 ms, and 4,095 cannot be reached during active video. After you change the setpoint, reset the pixel domain (RESET.pix) so that the output starts again at the new level.
+
+Pixel clock loop
+----------------
+
+Arithmetic
+~~~~~~~~~~
+
+``fmx_pixclk_loop`` compares the fill with the setpoint once each pixel clock and sets the duty of a first-order sigma-delta output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Quantity
+     - Definition
+     - Format
+   * - fill *f*
+     - from ``fmx_vid_out``
+     - unsigned, 12 bits
+   * - setpoint *s*
+     - ``LOOP[27:16]``
+     - unsigned, 12 bits
+   * - error *e*
+     - *f* − *s*
+     - signed, 13 bits
+   * - gains *kp*, *ki*
+     - ``LOOP[7:0]``, ``LOOP[15:8]``
+     - unsigned integers, 8 bits
+   * - proportional *p*
+     - *kp* · *e*
+     - signed, 21 bits
+   * - step *q*
+     - *ki* · *e*
+     - signed, 21 bits
+   * - integral *I*
+     - *I* + *q* each pixel clock, held within ±(2\ :sup:`33` − 1)
+     - signed, 34 bits
+   * - duty *d*
+     - 32768 + 8\ *p* + ⌊\ *I* / 2\ :sup:`18`\ ⌋, held within 0 and 65536
+     - unsigned, 17 bits
+
+The sigma-delta adds *d* to a 16-bit accumulator each pixel clock, and its carry is ``vcxo_ctrl``. The pin is therefore high for *d*/65536 of the pixel clocks, and it stays steady at either rail. A higher fill raises the duty, which must raise the VCXO frequency. Your board's low-pass filter between the pin and the VCXO must remove the 74.25 MHz pulse stream.
+
+While the output waits for the setpoint, and in the transmit role, *p* and *q* are 0. The integral is then held, and the duty stays at 32768 + ⌊\ *I* / 2\ :sup:`18`\ ⌋. In the transmit role ``vcxo_ctrl`` is held low.
+
+Gains
+~~~~~
+
+Let *K* be the VCXO's pull over the whole control range as a fraction of its frequency, and *f*\ :sub:`pix` = 74.25 MHz. One step of duty then moves the pixel clock by *K*\ :sub:`d` = *f*\ :sub:`pix` · *K* / 65536 Hz. The loop is of second order, with this natural frequency and damping:
+
+* natural frequency ω\ :sub:`n` = √(*K*\ :sub:`d` · *ki* · *f*\ :sub:`pix` / 2\ :sup:`18`),
+* damping ζ = 8 · *K*\ :sub:`d` · *kp* / (2 ω\ :sub:`n`).
+
+For a VCXO that pulls ±100 ppm (*K* = 2 × 10\ :sup:`−4`) the reset gains (*kp* = 16, *ki* = 8) give ω\ :sub:`n` ≈ 22.7 rad/s and ζ ≈ 0.64. The fill then swings about 160 pixel clocks when the source moves by 100 ppm. With a VCXO of another pull, scale both gains by 1/*K* to keep the same response.
+
+Latency
+~~~~~~~
+
+A fill sample reaches the pin through five registers.
+
+===== ============================================== ==================================
+Edge  Register                                       Module
+===== ============================================== ==================================
+0     fill                                           ``fmx_vid_out``
+1     proportional and step                          ``fmx_pixclk_loop``
+2     duty and integral                              ``fmx_pixclk_loop``
+3     sigma-delta accumulator and carry              ``fmx_pixclk_loop``
+4     ``vcxo_ctrl``                                  ``fmx_pixclk_loop``
+===== ============================================== ==================================
+
+``vcxo_ctrl`` therefore follows the fill register by 4 pixel clocks. A new written total reaches the fill register on the fourth pixel clock after ``written_req`` rises (two synchronizer flops, the capture and the fill), so the pin follows the core's total by 8 pixel clocks. An assertion in ``fmx_pixclk_loop`` checks that a change of the fill changes the duty two pixel clocks later unless the duty is at a rail. This holds because a change of *p* moves the duty by at least 8, and the integral moves it by at most 4 a clock.
+
+The LOOP fields cross from the core domain through a 28-bit two-flop synchronizer. A new value is taken once two successive samples agree, within 5 pixel clocks of the register write.
+
+Audio
+-----
+
+Receiver
+~~~~~~~~
+
+In the transmit role ``fmx_i2s`` samples ``i2s_sck``, ``i2s_ws`` and ``i2s_sd[3:0]`` through a two-flop synchronizer at the core clock and acts on each rising edge of the synchronized bit clock. After each change of word select, it shifts in 24 bits on each lane and ignores the rest of the slot. The sample of lane *n* in the slot with word select *w* is channel 2\ *n* + *w*. The receiver needs at least four core cycles a bit clock, so it works up to a bit clock of about 29 MHz.
+
+``u_aud_ram`` serves as the sample buffer. A frame of eight samples lies at addresses 8 × frame + channel, and the RAM holds 32 frames. The left samples open a frame only if a frame slot is free. Otherwise the whole frame is dropped, so the channel order is never broken. A frame is complete when its right samples are written.
+
+``aud_frames`` counts complete frames that the multiplexer has not begun, and stops at 7. A frame is counted five cycles after its last sample reaches the RAM port, by which time its first samples are fetched into four word slots. ``aud_word`` shows the next sample in channel order 0 to 7, and the multiplexer can pop one on every cycle.
+
+Transmitter
+~~~~~~~~~~~
+
+In the receive role the unit writes each ``rx_aud_word`` at address 8 × frame + ``rx_aud_channel``. A frame must arrive in channel order. A word out of order abandons the frame, and channel 0 starts a new one if a frame slot is free. The fill of the alignment buffer is 8 × (complete frames) minus the samples already sent, in samples.
+
+The bit clock comes from a 24-bit phase accumulator that adds a step *R* each core cycle. Each carry toggles ``i2s_sck``, so the bit clock is *f*\ :sub:`core` · *R* / 2\ :sup:`25`. The step is set once a frame to
+
+*R* = 873553 + 16 · (*F* − *S*),
+
+where *S* is AUDIO[7:0] and *F* is the fill averaged over frames with a weight of 1/64 (*F* has six fractional bits, and its integer part is used). At 118 MHz the nominal step gives 3.072 MHz, 64 bit clocks for each 48 kHz frame. The trim spans ±0.47 %.
+
+``i2s_ws`` and ``i2s_sd`` change together with each falling edge of ``i2s_sck``. Word select changes one bit clock before the most significant bit, and each slot sends 24 bits, most significant first, then eight zeros. Before each slot the unit reads the slot's four samples (channels 0, 2, 4, 6 for the left slot, 1, 3, 5, 7 for the right one) from the buffer.
+
+The first frame is sent once the fill reaches the setpoint and a whole frame is buffered. Until then, and after an underrun (no complete frame when one is due), the lanes send zeros with the bit clock and word select running, and the unit waits for the setpoint again. ``i2s_oe`` is ``role`` AND ``OE.i2s``.
+
+Resets
+------
+
+Each unit that shares a buffer with another domain learns of that domain's reset through a two-flop synchronizer of the reset net. While either side is in reset, the buffer reads empty on both sides. A reset must last at least three periods of the slower clock so that the other side sees it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset alone
+     - Transmit role
+     - Receive role
+   * - pix (``rst_pix_n``)
+     - ``fmx_vid_in`` clears its pointers and records. ``fmx_vid_pack`` drops its fetched tokens, and tokens
+       already planned but not popped are popped as zero words. The stream continues with the first entry
+       after release.
+     - ``fmx_vid_out`` and the loop reset. The pins go low, the integral returns to 0 and the duty to 32768.
+       ``fmx_vid_unpack`` empties the buffer, drops arriving words without counting them, and reports a fill
+       of 0. Output starts again when the fill reaches the setpoint.
+   * - core datapath (``rst_dp_n``)
+     - ``fmx_vid_pack`` and ``fmx_i2s`` reset with the multiplexer. ``fmx_vid_in`` clears its pointers and
+       writes nothing until release.
+     - ``fmx_vid_unpack`` and ``fmx_i2s`` reset. ``fmx_vid_out`` drops its items, sends waiting entries and
+       waits for the setpoint. The loop holds its integral, so the VCXO keeps its frequency. The I2S pins are
+       low during the reset and send zeros until the setpoint is reached.
+
+Ports
+-----
+
+``fmx_vid_in`` (``clk`` = ``clk_pix``)
+
+=================== ===== ====== ============================================================
+Port                Dir   Width  Description
+=================== ===== ====== ============================================================
+clk, rst_n          in    1      ``clk_pix``, ``rst_pix_n``
+core_rst_n          in    1      ``rst_dp_n``, synchronized inside
+role                in    1      ``CTRL.role`` (tokens in transmit only)
+pix_data_i          in    24     pixel data pads
+pix_hs_i, pix_vs_i  in    1      sync pads
+pix_de_i            in    1      data enable pad
+ram_wr_en           out   1      ``u_vid_ram`` ``a_en``
+ram_wr_addr         out   9      ``u_vid_ram`` ``a_addr``
+ram_wr_data         out   25     ``u_vid_ram`` ``a_wdata[24:0]``
+wr_gray             out   10     token write pointer, Gray code
+rd_gray             in    10     fetch pointer from ``fmx_vid_pack``
+segments            out   88     eight records of ``{run, start[9:0]}``, record *n* in bits 11\ *n* + 10 … 11\ *n*
+segment_wr_gray     out   4      record write pointer, Gray code
+segment_rd_gray     in    4      record read pointer from ``fmx_vid_pack``
+overflow_gray       out   2      dropped tokens, Gray-coded count
+=================== ===== ====== ============================================================
+
+``fmx_vid_pack`` (``clk`` = ``clk_core``)
+
+==================== ===== ====== ============================================================
+Port                 Dir   Width  Description
+==================== ===== ====== ============================================================
+clk, rst_n           in    1      ``clk_core``, ``rst_dp_n``
+pix_rst_n            in    1      ``rst_pix_n``, synchronized inside
+ram_rd_en            out   1      ``u_vid_ram`` ``b_en``
+ram_rd_addr          out   9      ``u_vid_ram`` ``b_addr``
+ram_rd_data          in    24     ``u_vid_ram`` ``b_rdata[23:0]``
+wr_gray              in    10     from ``fmx_vid_in``
+rd_gray              out   10     fetch pointer, Gray code
+segments             in    88     from ``fmx_vid_in``
+segment_wr_gray      in    4      from ``fmx_vid_in``
+segment_rd_gray      out   4      record read pointer, Gray code
+overflow_gray        in    2      from ``fmx_vid_in``
+cnt_ingress_overflow out   1      count pulse for CNT_INGRESS
+vid_plan_req         in    1      plan request
+vid_plan_cap         in    7      most video words wanted
+vid_plan_ack         out   1      one-cycle answer, four cycles after the request
+vid_plan_pix_a       out   7      pixel tokens first
+vid_plan_run         out   7      run tokens next
+vid_plan_pix_b       out   7      pixel tokens last
+vid_pop              in    1      takes ``vid_word`` in the same cycle
+vid_word             out   24     next planned token
+==================== ===== ====== ============================================================
+
+``fmx_vid_unpack`` (``clk`` = ``clk_core``)
+
+==================== ===== ====== ============================================================
+Port                 Dir   Width  Description
+==================== ===== ====== ============================================================
+clk, rst_n           in    1      ``clk_core``, ``rst_dp_n``
+pix_rst_n            in    1      ``rst_pix_n``, synchronized inside
+rx_vid_word          in    24     word from the demultiplexer
+rx_vid_is_run        in    1      1 for a run word
+rx_vid_valid         in    1      one word a cycle at most
+ram0_wr_en           out   1      ``u_egress_ram0`` ``a_en``
+ram1_wr_en           out   1      ``u_egress_ram1`` ``a_en``
+ram_wr_addr          out   9      ``a_addr`` of both RAMs
+ram_wr_data          out   25     ``a_wdata[24:0]`` of both RAMs
+written_req          out   1      handshake request
+written_items        out   11     items written, held with the request
+written_clocks       out   17     pixel clocks written, held with the request
+written_ack          in    1      from ``fmx_vid_out``
+fill_held            in    12     from ``fmx_vid_out``
+rd_gray              in    11     item read pointer from ``fmx_vid_out``
+underflow_gray       in    2      from ``fmx_vid_out``
+stat_fill            out   12     fill in pixel clocks, core domain, for FILL
+cnt_egress_overflow  out   1      count pulse for CNT_EGRESS[31:16]
+cnt_egress_underflow out   1      count pulse for CNT_EGRESS[15:0]
+==================== ===== ====== ============================================================
+
+``fmx_vid_out`` (``clk`` = ``clk_pix``)
+
+=================== ===== ====== ============================================================
+Port                Dir   Width  Description
+=================== ===== ====== ============================================================
+clk, rst_n          in    1      ``clk_pix``, ``rst_pix_n``
+core_rst_n          in    1      ``rst_dp_n``, synchronized inside
+role                in    1      ``CTRL.role`` (output in receive only)
+oe_pix              in    1      ``OE.pix``
+ram0_rd_en          out   1      ``u_egress_ram0`` ``b_en``
+ram1_rd_en          out   1      ``u_egress_ram1`` ``b_en``
+ram_rd_addr         out   9      ``b_addr`` of both RAMs
+ram0_rd_data        in    25     ``u_egress_ram0`` ``b_rdata[24:0]``
+ram1_rd_data        in    25     ``u_egress_ram1`` ``b_rdata[24:0]``
+written_req         in    1      from ``fmx_vid_unpack``
+written_items       in    11     from ``fmx_vid_unpack``
+written_clocks      in    17     from ``fmx_vid_unpack``
+written_ack         out   1      handshake acknowledge
+fill_held           out   12     fill at the acknowledge
+rd_gray             out   11     item read pointer, Gray code
+underflow_gray      out   2      underflows, Gray-coded count
+fill_reached        in    1      from ``fmx_pixclk_loop``
+fill                out   12     fill in pixel clocks
+running             out   1      output is sending items
+pix_data_o          out   24     pixel data pads
+pix_hs_o, pix_vs_o  out   1      sync pads
+pix_de_o            out   1      data enable pad
+pix_oe              out   1      enable for every pixel pad
+=================== ===== ====== ============================================================
+
+``fmx_pixclk_loop`` (``clk`` = ``clk_pix``)
+
+=================== ===== ====== ============================================================
+Port                Dir   Width  Description
+=================== ===== ====== ============================================================
+clk, rst_n          in    1      ``clk_pix``, ``rst_pix_n``
+role                in    1      ``CTRL.role``
+loop_kp             in    8      ``LOOP[7:0]``, core domain, synchronized inside
+loop_ki             in    8      ``LOOP[15:8]``, core domain, synchronized inside
+loop_setpoint       in    12     ``LOOP[27:16]``, core domain, synchronized inside
+fill                in    12     from ``fmx_vid_out``
+running             in    1      from ``fmx_vid_out``
+fill_reached        out   1      fill at or above the setpoint
+vcxo_ctrl           out   1      sigma-delta output to the pad
+=================== ===== ====== ============================================================
+
+``fmx_i2s`` (``clk`` = ``clk_core``)
+
+=================== ===== ====== ============================================================
+Port                Dir   Width  Description
+=================== ===== ====== ============================================================
+clk, rst_n          in    1      ``clk_core``, ``rst_dp_n``
+role                in    1      ``CTRL.role``
+oe_i2s              in    1      ``OE.i2s``
+aud_setpoint        in    8      AUDIO[7:0], samples
+i2s_sck_i           in    1      bit clock pad
+i2s_ws_i            in    1      word select pad
+i2s_sd_i            in    4      data pads
+i2s_sck_o           out   1      bit clock in receive
+i2s_ws_o            out   1      word select in receive
+i2s_sd_o            out   4      data in receive
+i2s_oe              out   1      enable for every I2S pad
+aud_frames          out   3      complete frames, up to 7
+aud_pop             in    1      takes ``aud_word`` in the same cycle
+aud_word            out   24     next sample in channel order
+rx_aud_word         in    24     sample from the demultiplexer
+rx_aud_channel      in    3      its channel
+rx_aud_valid        in    1      one sample a cycle at most
+ram_wr_en           out   1      ``u_aud_ram`` ``a_en``
+ram_wr_addr         out   8      ``u_aud_ram`` ``a_addr``
+ram_wr_data         out   24     ``u_aud_ram`` ``a_wdata[23:0]``
+ram_rd_en           out   1      ``u_aud_ram`` ``b_en``
+ram_rd_addr         out   8      ``u_aud_ram`` ``b_addr``
+ram_rd_data         in    24     ``u_aud_ram`` ``b_rdata[23:0]``
+=================== ===== ====== ============================================================
+
+Integration
+-----------
+
+Tie each RAM's write port to ``we`` = 1 and each read port to ``we`` = 0. Set every bit mask to all ones, and fill the unused high data bits with zeros. Port A of ``u_vid_ram`` and port B of the egress RAMs take ``clk_pix`` and ``rst_pix_n``. The other ports take ``clk_core`` and ``rst_dp_n``.
+
+Ports of the same name join ``fmx_vid_in`` with ``fmx_vid_pack`` and ``fmx_vid_unpack`` with ``fmx_vid_out``. ``fill``, ``running`` and ``fill_reached`` join ``fmx_vid_out`` and ``fmx_pixclk_loop``. ``pix_oe`` and ``i2s_oe`` feed every output enable of their pads, and the core adds the test-mode override.
+
+The sign-off configuration needs these crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Signal
+     - Scheme
+   * - ``rst_pix_n`` and ``rst_dp_n`` into the far unit
+     - synchronizer
+   * - ``fmx_vid_in``: ``wr_gray``, ``segment_wr_gray``, ``overflow_gray``
+     - synchronizer (Gray counts)
+   * - ``fmx_vid_pack``: ``rd_gray``, ``segment_rd_gray``
+     - synchronizer (Gray counts)
+   * - ``fmx_vid_in``: ``segments``
+     - qualified, copied while the synchronized record pointer shows them
+   * - ``fmx_vid_unpack``: ``written_req``
+     - synchronizer
+   * - ``fmx_vid_unpack``: ``written_items``, ``written_clocks``
+     - qualified, taken when the synchronized request is high and the acknowledge low
+   * - ``fmx_vid_out``: ``written_ack``
+     - synchronizer
+   * - ``fmx_vid_out``: ``fill_held``
+     - qualified, taken when the synchronized acknowledge and the request are high
+   * - ``fmx_vid_out``: ``rd_gray``, ``underflow_gray``
+     - synchronizer (Gray counts)
+   * - LOOP fields into ``fmx_pixclk_loop``
+     - synchronizer, taken after two equal samples
+   * - ``role`` and ``oe_pix`` into the pixel domain
+     - static while the domain runs
+   * - I2S pins
+     - synchronizer
+
+Verification
+------------
+
+The smoke tests are run with ``python3 tests/video/run.py``, which lints each unit with the kit's cell and SRAM models, builds two testbenches under ``build/video`` and prints a line for each step. The video bench joins both video paths through a model of the multiplexer and the link. The multiplexer model asks for a plan every 85 core cycles, sometimes before the last plan is drained, and pops with random gaps. The link delays each word by 1,000 core cycles. The source has 1080p line timing (2,200 pixel clocks a line) with 13 lines a frame, six of them active. One active line a frame holds pixels equal to run words and full white. Every output entry is compared with the captured input, and a behavioural model of the loop is compared with ``vcxo_ctrl`` bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Scenario
+     - What it shows
+     - Result
+   * - round_trip
+     - output equals input, answers within 8 cycles, fill the same over active and blanking lines, loop
+       latency
+     - 84,625 entries equal, every answer in 4 cycles, fill 479.4 over active and 470.9 over blanking lines,
+       written total in the fill register on the fourth pixel clock, no overflow or underflow
+   * - loop
+     - VCXO model with 10 % pull follows a source 0.2 % fast
+     - 0.999977 receive clocks for each source clock, fill 444 to 567 with the setpoint at 512
+   * - stress
+     - random DE and sync patterns, caps down to 46
+     - 95,577 entries equal, no overflow or underflow
+   * - resets
+     - each domain's reset alone in mid-traffic, with planned tokens pending at the pixel reset
+     - output locks again after each of the four resets, 41 planned tokens pending at the pixel reset, no
+       transfer while the far side is in reset
+   * - overload
+     - multiplexer pause and an unreachable setpoint
+     - 3,441 ingress overflows, 19,126 egress overflows and 1 underflow counted, 77,986 entries equal after the
+       pixel domain is reset
+   * - saturate
+     - integral and duty at both limits, steady pin at the rail
+     - model equal over 156,081 pixel clocks, ``vcxo_ctrl`` steady for 100 µs at the upper rail
+   * - tx
+     - I2S frames to the multiplexer
+     - 143 frames in order, none lost
+   * - tx_full
+     - multiplexer pause
+     - 17 frames dropped whole, ``aud_frames`` at 7
+   * - rx
+     - I2S output, bit clock and trim
+     - bit clock 3.0717 MHz near the setpoint (step 873,425) and 3.0742 MHz after six extra frames (step
+       874,161), 283 frames equal
+
+The tests do not reach a fill above 4,095 pixel clocks. Trial synthesis of each unit alone at the slow corner gave these estimates.
+
+=================== ======= ========== ==================
+Module              Cells   Registers  Clock
+=================== ======= ========== ==================
+``fmx_vid_in``      701     261        13.468 ns, met
+``fmx_vid_pack``    2,206   469        8.474 ns, met
+``fmx_vid_unpack``  400     152        8.474 ns, met
+``fmx_vid_out``     1,062   258        13.468 ns, met
+``fmx_pixclk_loop`` 1,537   224        13.468 ns, met
+``fmx_i2s``         1,765   379        8.474 ns, met
+=================== ======= ========== ==================
+

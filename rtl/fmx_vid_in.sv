@@ -1,0 +1,206 @@
+// Video ingress tokenizer
+
+module fmx_vid_in (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        role,
+  input  logic [23:0] pix_data_i,
+  input  logic        pix_hs_i,
+  input  logic        pix_vs_i,
+  input  logic        pix_de_i,
+  output logic        ram_wr_en,
+  output logic [8:0]  ram_wr_addr,
+  output logic [24:0] ram_wr_data,
+  output logic [9:0]  wr_gray,
+  input  logic [9:0]  rd_gray,
+  output logic [87:0] segments,
+  output logic [3:0]  segment_wr_gray,
+  input  logic [3:0]  segment_rd_gray,
+  output logic [1:0]  overflow_gray
+);
+
+  logic        core_alive;
+  logic [9:0]  rd_gray_sync;
+  logic [9:0]  rd_gray_q;
+  logic [9:0]  rd_ptr;
+  logic [3:0]  segment_rd_sync;
+  logic [3:0]  segment_rd_q;
+  logic [3:0]  segment_rd;
+
+  logic [23:0] next_rgb;
+  logic        next_hs;
+  logic        next_vs;
+  logic        next_de;
+  logic        next_valid;
+  logic [23:0] cur_rgb;
+  logic        cur_hs;
+  logic        cur_vs;
+  logic        cur_de;
+  logic        cur_valid;
+  logic [5:0]  run_count;
+  logic        run_continues;
+
+  logic        token_valid;
+  logic        token_run;
+  logic [23:0] token_word;
+  logic        new_segment;
+  logic        token_room;
+  logic        segment_room;
+  logic        accept;
+  logic [9:0]  wr_ptr;
+  logic [3:0]  segment_wr;
+  logic        segment_open;
+  logic        last_run;
+
+  // Synchronize the core reset and both read pointers
+  fmx_sync #(.WIDTH(1)) u_core_rst_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_rst_n),
+    .q     (core_alive)
+  );
+
+  fmx_sync #(.WIDTH(10)) u_rd_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (rd_gray),
+    .q     (rd_gray_sync)
+  );
+
+  fmx_sync #(.WIDTH(4)) u_segment_rd_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (segment_rd_gray),
+    .q     (segment_rd_sync)
+  );
+
+  // Hold the pointers one more cycle so that a core reset is always seen before the pointers it clears.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_gray_q    <= '0;
+      segment_rd_q <= '0;
+    end else begin
+      rd_gray_q    <= rd_gray_sync;
+      segment_rd_q <= segment_rd_sync;
+    end
+  end
+
+  // Convert the read pointers to binary
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      rd_ptr[i] = ^(rd_gray_q >> i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      segment_rd[i] = ^(segment_rd_q >> i);
+    end
+  end
+
+  // Register the pins, then keep one entry of look-ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_rgb   <= '0;
+      next_hs    <= 1'b0;
+      next_vs    <= 1'b0;
+      next_de    <= 1'b0;
+      next_valid <= 1'b0;
+      cur_rgb    <= '0;
+      cur_hs     <= 1'b0;
+      cur_vs     <= 1'b0;
+      cur_de     <= 1'b0;
+      cur_valid  <= 1'b0;
+    end else begin
+      next_rgb   <= pix_data_i;
+      next_hs    <= pix_hs_i;
+      next_vs    <= pix_vs_i;
+      next_de    <= pix_de_i;
+      next_valid <= !role && core_alive;
+      cur_rgb    <= next_rgb;
+      cur_hs     <= next_hs;
+      cur_vs     <= next_vs;
+      cur_de     <= next_de;
+      cur_valid  <= next_valid && core_alive;
+    end
+  end
+
+  // Close a run at its last entry, known from the look-ahead, or at 64 entries
+  assign run_continues = next_valid && !next_de && next_hs == cur_hs && next_vs == cur_vs && run_count != 6'd63;
+
+  always_comb begin
+    token_valid = 1'b0;
+    token_run   = 1'b0;
+    token_word  = cur_rgb;
+    if (cur_valid && cur_de) begin
+      token_valid = 1'b1;
+    end else if (cur_valid && !run_continues) begin
+      token_valid = 1'b1;
+      token_run   = 1'b1;
+      token_word  = {16'b0, cur_vs, cur_hs, run_count};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_count <= '0;
+    end else if (cur_valid && !cur_de && run_continues) begin
+      run_count <= run_count + 6'd1;
+    end else begin
+      run_count <= '0;
+    end
+  end
+
+  // Check room for the token and, at a change of kind, for a segment record
+  assign new_segment  = !segment_open || token_run != last_run;
+  assign token_room   = !((wr_ptr[9] != rd_ptr[9]) && (wr_ptr[8:0] == rd_ptr[8:0]));
+  assign segment_room = !((segment_wr[3] != segment_rd[3]) && (segment_wr[2:0] == segment_rd[2:0]));
+  assign accept       = token_valid && token_room && (!new_segment || segment_room);
+
+  // Write the token and record where each segment starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_wr_en     <= 1'b0;
+      ram_wr_addr   <= '0;
+      ram_wr_data   <= '0;
+      wr_ptr        <= '0;
+      segments      <= '0;
+      segment_wr    <= '0;
+      segment_open  <= 1'b0;
+      last_run      <= 1'b0;
+      overflow_gray <= '0;
+    end else if (!core_alive) begin
+      ram_wr_en     <= 1'b0;
+      wr_ptr        <= '0;
+      segment_wr    <= '0;
+      segment_open  <= 1'b0;
+      overflow_gray <= '0;
+    end else begin
+      ram_wr_en   <= accept;
+      ram_wr_addr <= wr_ptr[8:0];
+      ram_wr_data <= {token_run, token_word};
+      if (accept) begin
+        wr_ptr       <= wr_ptr + 10'd1;
+        segment_open <= 1'b1;
+        last_run     <= token_run;
+      end
+      if (accept && new_segment) begin
+        segments[11 * segment_wr[2:0] +: 11] <= {token_run, wr_ptr};
+        segment_wr                          <= segment_wr + 4'd1;
+      end
+      if (token_valid && !accept) begin
+        overflow_gray <= {overflow_gray[0], !overflow_gray[1]};
+      end
+    end
+  end
+
+  // Publish both write pointers in Gray code
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_gray         <= '0;
+      segment_wr_gray <= '0;
+    end else begin
+      wr_gray         <= wr_ptr ^ (wr_ptr >> 1);
+      segment_wr_gray <= segment_wr ^ (segment_wr >> 1);
+    end
+  end
+
+endmodule

@@ -1,0 +1,1022 @@
+// Video path smoke test
+
+`timescale 1ns / 1fs
+
+module link_tb;
+
+  localparam int H_ACTIVE = 1920;
+  localparam int H_FRONT = 88;
+  localparam int H_SYNC = 44;
+  localparam int H_BACK = 148;
+  localparam int H_TOTAL = H_ACTIVE + H_FRONT + H_SYNC + H_BACK;
+  localparam int V_ACTIVE = 6;
+  localparam int V_FRONT = 2;
+  localparam int V_SYNC = 2;
+  localparam int V_BACK = 3;
+  localparam int V_TOTAL = V_ACTIVE + V_FRONT + V_SYNC + V_BACK;
+  localparam int LINK_DELAY = 1000;
+  localparam real CORE_NS = 8.474;
+  localparam real PIX_NS = 13.468;
+
+  string       test_name;
+  int          errors;
+  int          frames;
+  real         vcxo_pull;
+  real         tx_period;
+  real         rx_period;
+  real         vcxo_level;
+
+  logic        clk_core;
+  logic        clk_tx_pix;
+  logic        clk_rx_pix;
+  logic        rst_tx_core_n;
+  logic        rst_tx_pix_n;
+  logic        rst_rx_core_n;
+  logic        rst_rx_pix_n;
+
+  logic [7:0]  loop_kp;
+  logic [7:0]  loop_ki;
+  logic [11:0] loop_setpoint;
+
+  logic [23:0] pix_data_i;
+  logic        pix_hs_i;
+  logic        pix_vs_i;
+  logic        pix_de_i;
+
+  logic        in_wr_en;
+  logic [8:0]  in_wr_addr;
+  logic [24:0] in_wr_data;
+  logic        in_rd_en;
+  logic [8:0]  in_rd_addr;
+  logic [31:0] in_rd_data;
+  logic [9:0]  in_wr_gray;
+  logic [9:0]  in_rd_gray;
+  logic [1:0]  in_overflow_gray;
+  logic [87:0] in_segments;
+  logic [3:0]  in_segment_wr_gray;
+  logic [3:0]  in_segment_rd_gray;
+  logic        cnt_ingress_overflow;
+
+  logic        vid_plan_req;
+  logic [6:0]  vid_plan_cap;
+  logic        vid_plan_ack;
+  logic [6:0]  vid_plan_pix_a;
+  logic [6:0]  vid_plan_run;
+  logic [6:0]  vid_plan_pix_b;
+  logic        vid_pop;
+  logic [23:0] vid_word;
+
+  logic [23:0] rx_vid_word;
+  logic        rx_vid_is_run;
+  logic        rx_vid_valid;
+
+  logic        eg_wr_en0;
+  logic        eg_wr_en1;
+  logic [8:0]  eg_wr_addr;
+  logic [24:0] eg_wr_data;
+  logic        eg_rd_en0;
+  logic        eg_rd_en1;
+  logic [8:0]  eg_rd_addr;
+  logic [31:0] eg_rd_data0;
+  logic [31:0] eg_rd_data1;
+  logic        written_req;
+  logic [10:0] written_items;
+  logic [16:0] written_clocks;
+  logic        written_ack;
+  logic [11:0] fill_held;
+  logic [10:0] eg_rd_gray;
+  logic [1:0]  underflow_gray;
+  logic [11:0] stat_fill;
+  logic        cnt_egress_overflow;
+  logic        cnt_egress_underflow;
+  logic        fill_reached;
+  logic [11:0] fill;
+  logic        running;
+  logic [23:0] pix_data_o;
+  logic        pix_hs_o;
+  logic        pix_vs_o;
+  logic        pix_de_o;
+  logic        pix_oe;
+  logic        vcxo_ctrl;
+
+  // Transmit side
+  fmx_vid_in u_vid_in (
+    .clk           (clk_tx_pix),
+    .rst_n         (rst_tx_pix_n),
+    .core_rst_n    (rst_tx_core_n),
+    .role          (1'b0),
+    .pix_data_i    (pix_data_i),
+    .pix_hs_i      (pix_hs_i),
+    .pix_vs_i      (pix_vs_i),
+    .pix_de_i      (pix_de_i),
+    .ram_wr_en     (in_wr_en),
+    .ram_wr_addr   (in_wr_addr),
+    .ram_wr_data   (in_wr_data),
+    .wr_gray       (in_wr_gray),
+    .rd_gray         (in_rd_gray),
+    .segments        (in_segments),
+    .segment_wr_gray (in_segment_wr_gray),
+    .segment_rd_gray (in_segment_rd_gray),
+    .overflow_gray   (in_overflow_gray)
+  );
+
+  fmx_ram_512x32 u_vid_ram (
+    .a_clk   (clk_tx_pix),
+    .a_rst_n (rst_tx_pix_n),
+    .a_en    (in_wr_en),
+    .a_we    (1'b1),
+    .a_addr  (in_wr_addr),
+    .a_wdata ({7'b0, in_wr_data}),
+    .a_bm    ('1),
+    .a_rdata (),
+    .b_clk   (clk_core),
+    .b_rst_n (rst_tx_core_n),
+    .b_en    (in_rd_en),
+    .b_we    (1'b0),
+    .b_addr  (in_rd_addr),
+    .b_wdata ('0),
+    .b_bm    ('0),
+    .b_rdata (in_rd_data)
+  );
+
+  fmx_vid_pack u_vid_pack (
+    .clk                  (clk_core),
+    .rst_n                (rst_tx_core_n),
+    .pix_rst_n            (rst_tx_pix_n),
+    .ram_rd_en            (in_rd_en),
+    .ram_rd_addr          (in_rd_addr),
+    .ram_rd_data          (in_rd_data[23:0]),
+    .wr_gray              (in_wr_gray),
+    .rd_gray              (in_rd_gray),
+    .segments             (in_segments),
+    .segment_wr_gray      (in_segment_wr_gray),
+    .segment_rd_gray      (in_segment_rd_gray),
+    .overflow_gray        (in_overflow_gray),
+    .cnt_ingress_overflow (cnt_ingress_overflow),
+    .vid_plan_req         (vid_plan_req),
+    .vid_plan_cap         (vid_plan_cap),
+    .vid_plan_ack         (vid_plan_ack),
+    .vid_plan_pix_a       (vid_plan_pix_a),
+    .vid_plan_run         (vid_plan_run),
+    .vid_plan_pix_b       (vid_plan_pix_b),
+    .vid_pop              (vid_pop),
+    .vid_word             (vid_word)
+  );
+
+  // Receive side
+  fmx_vid_unpack u_vid_unpack (
+    .clk                  (clk_core),
+    .rst_n                (rst_rx_core_n),
+    .pix_rst_n            (rst_rx_pix_n),
+    .rx_vid_word          (rx_vid_word),
+    .rx_vid_is_run        (rx_vid_is_run),
+    .rx_vid_valid         (rx_vid_valid),
+    .ram0_wr_en           (eg_wr_en0),
+    .ram1_wr_en           (eg_wr_en1),
+    .ram_wr_addr          (eg_wr_addr),
+    .ram_wr_data          (eg_wr_data),
+    .written_req          (written_req),
+    .written_items        (written_items),
+    .written_clocks       (written_clocks),
+    .written_ack          (written_ack),
+    .fill_held            (fill_held),
+    .rd_gray              (eg_rd_gray),
+    .underflow_gray       (underflow_gray),
+    .stat_fill            (stat_fill),
+    .cnt_egress_overflow  (cnt_egress_overflow),
+    .cnt_egress_underflow (cnt_egress_underflow)
+  );
+
+  fmx_ram_512x32 u_egress_ram0 (
+    .a_clk   (clk_core),
+    .a_rst_n (rst_rx_core_n),
+    .a_en    (eg_wr_en0),
+    .a_we    (1'b1),
+    .a_addr  (eg_wr_addr),
+    .a_wdata ({7'b0, eg_wr_data}),
+    .a_bm    ('1),
+    .a_rdata (),
+    .b_clk   (clk_rx_pix),
+    .b_rst_n (rst_rx_pix_n),
+    .b_en    (eg_rd_en0),
+    .b_we    (1'b0),
+    .b_addr  (eg_rd_addr),
+    .b_wdata ('0),
+    .b_bm    ('0),
+    .b_rdata (eg_rd_data0)
+  );
+
+  fmx_ram_512x32 u_egress_ram1 (
+    .a_clk   (clk_core),
+    .a_rst_n (rst_rx_core_n),
+    .a_en    (eg_wr_en1),
+    .a_we    (1'b1),
+    .a_addr  (eg_wr_addr),
+    .a_wdata ({7'b0, eg_wr_data}),
+    .a_bm    ('1),
+    .a_rdata (),
+    .b_clk   (clk_rx_pix),
+    .b_rst_n (rst_rx_pix_n),
+    .b_en    (eg_rd_en1),
+    .b_we    (1'b0),
+    .b_addr  (eg_rd_addr),
+    .b_wdata ('0),
+    .b_bm    ('0),
+    .b_rdata (eg_rd_data1)
+  );
+
+  fmx_vid_out u_vid_out (
+    .clk            (clk_rx_pix),
+    .rst_n          (rst_rx_pix_n),
+    .core_rst_n     (rst_rx_core_n),
+    .role           (1'b1),
+    .oe_pix         (1'b1),
+    .ram0_rd_en     (eg_rd_en0),
+    .ram1_rd_en     (eg_rd_en1),
+    .ram_rd_addr    (eg_rd_addr),
+    .ram0_rd_data   (eg_rd_data0[24:0]),
+    .ram1_rd_data   (eg_rd_data1[24:0]),
+    .written_req    (written_req),
+    .written_items  (written_items),
+    .written_clocks (written_clocks),
+    .written_ack    (written_ack),
+    .fill_held      (fill_held),
+    .rd_gray        (eg_rd_gray),
+    .underflow_gray (underflow_gray),
+    .fill_reached   (fill_reached),
+    .fill           (fill),
+    .running        (running),
+    .pix_data_o     (pix_data_o),
+    .pix_hs_o       (pix_hs_o),
+    .pix_vs_o       (pix_vs_o),
+    .pix_de_o       (pix_de_o),
+    .pix_oe         (pix_oe)
+  );
+
+  fmx_pixclk_loop u_loop (
+    .clk           (clk_rx_pix),
+    .rst_n         (rst_rx_pix_n),
+    .role          (1'b1),
+    .loop_kp       (loop_kp),
+    .loop_ki       (loop_ki),
+    .loop_setpoint (loop_setpoint),
+    .fill          (fill),
+    .running       (running),
+    .fill_reached  (fill_reached),
+    .vcxo_ctrl     (vcxo_ctrl)
+  );
+
+  // Run the clocks, the receive pixel clock from a VCXO model when vcxo_pull is set
+  initial begin
+    clk_core = 1'b0;
+    forever begin
+      #(CORE_NS / 2.0);
+      clk_core = !clk_core;
+    end
+  end
+
+  initial begin
+    clk_tx_pix = 1'b0;
+    #1.3;
+    forever begin
+      #(tx_period / 2.0);
+      clk_tx_pix = !clk_tx_pix;
+    end
+  end
+
+  initial begin
+    clk_rx_pix = 1'b0;
+    #2.9;
+    forever begin
+      #(rx_period / 2.0);
+      clk_rx_pix = !clk_rx_pix;
+    end
+  end
+
+  longint tx_edges;
+  longint rx_edges;
+
+  always @(posedge clk_tx_pix) begin
+    tx_edges++;
+  end
+
+  always @(posedge clk_rx_pix) begin
+    rx_edges++;
+  end
+
+  always @(posedge clk_rx_pix) begin
+    if (vcxo_pull != 0.0) begin
+      vcxo_level = vcxo_level + ((vcxo_ctrl ? 1.0 : 0.0) - vcxo_level) / 256.0;
+      rx_period  = PIX_NS / (1.0 + vcxo_pull * (vcxo_level - 0.5));
+    end
+  end
+
+  // Drive 1080p lines, a few a frame, from vertical sync on
+
+  logic        random_source;
+  logic        segment_de;
+  int          segment_left;
+  logic        random_hs;
+  logic        random_vs;
+  int          src_x;
+  int          src_y;
+  int          src_cycle;
+  int unsigned src_pixel_count;
+  logic [26:0] src_entry [int];
+
+  always @(negedge clk_tx_pix) begin
+    logic        de;
+    logic        hs;
+    logic        vs;
+    logic [23:0] rgb;
+    de = src_y < V_ACTIVE && src_x < H_ACTIVE;
+    hs = src_x >= H_ACTIVE + H_FRONT && src_x < H_ACTIVE + H_FRONT + H_SYNC;
+    vs = src_y >= V_ACTIVE + V_FRONT && src_y < V_ACTIVE + V_FRONT + V_SYNC;
+    rgb = 24'($urandom);
+    if (random_source) begin
+      if (segment_left == 0) begin
+        segment_de   = !segment_de;
+        segment_left = $urandom_range(0, 15) == 0 ? $urandom_range(1, 3) : segment_de ? $urandom_range(1, 300) : $urandom_range(1, 200);
+      end
+      segment_left--;
+      if ($urandom_range(0, 49) == 0) begin
+        random_hs = 1'($urandom);
+        random_vs = 1'($urandom);
+      end
+      de = segment_de;
+      hs = random_hs;
+      vs = random_vs;
+    end
+    if (de && src_y == 1 && src_x < 256) begin
+      rgb = {16'b0, 8'(src_x)};
+    end else if (de && src_y == 1 && src_x < 512) begin
+      rgb = 24'hFFFFFF;
+    end else if (de) begin
+      rgb = {1'b1, 23'(src_pixel_count)};
+      src_pixel_count++;
+    end
+    pix_de_i <= de;
+    pix_hs_i <= hs;
+    pix_vs_i <= vs;
+    pix_data_i <= rgb;
+    src_entry[src_cycle] = {de, vs, hs, rgb};
+    if (src_entry.exists(src_cycle - 8)) begin
+      src_entry.delete(src_cycle - 8);
+    end
+    src_cycle++;
+    src_x++;
+    if (src_x == H_TOTAL) begin
+      src_x = 0;
+      src_y++;
+      if (src_y == V_TOTAL) begin
+        src_y = 0;
+        frames++;
+      end
+    end
+  end
+
+  // Record the captured entries as the expected stream
+
+  logic [26:0] expected [$];
+  int          expected_base;
+  int          pixel_index [logic [23:0]];
+  logic        last_hs;
+  logic        last_vs;
+
+  always @(posedge clk_tx_pix) begin
+    logic [26:0] entry;
+    if (u_vid_in.next_valid) begin
+      entry = {u_vid_in.next_de, u_vid_in.next_vs, u_vid_in.next_hs, u_vid_in.next_rgb};
+      if (!src_entry.exists(src_cycle - 2) || entry != src_entry[src_cycle - 2]) begin
+        errors++;
+        $display("ERROR captured entry %h does not match the source", entry);
+      end
+      if (entry[26]) begin
+        entry[25] = last_vs;
+        entry[24] = last_hs;
+        if (pixel_index.exists(entry[23:0])) begin
+          pixel_index[entry[23:0]] = -1;
+        end else begin
+          pixel_index[entry[23:0]] = expected_base + expected.size();
+        end
+      end else begin
+        last_vs = entry[25];
+        last_hs = entry[24];
+        entry[23:0] = '0;
+      end
+      expected.push_back(entry);
+    end
+  end
+
+  // Model the multiplexer, a plan each 85-cycle codeword slot
+
+  typedef struct {
+    int pix_a;
+    int run;
+    int pix_b;
+  } plan_t;
+
+  typedef struct {
+    logic        is_run;
+    logic [23:0] word;
+    longint      due;
+  } item_t;
+
+  longint      core_cycle;
+  int          slot_timer;
+  int          codeword;
+  int          ack_wait;
+  logic        waiting_ack;
+  int          plan_cap;
+  plan_t       plans [$];
+  int          token_in_plan;
+  item_t       link [$];
+  int          plans_made;
+  int          plans_early;
+  int          tokens_sent;
+  int          runs_sent;
+  int          max_ack_wait;
+  int          pop_hold;
+  logic        mux_pause;
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+  end
+
+  always @(posedge clk_core or negedge rst_tx_core_n) begin
+    if (!rst_tx_core_n) begin
+      vid_plan_req  <= 1'b0;
+      vid_plan_cap  <= '0;
+      vid_pop       <= 1'b0;
+      slot_timer    = 0;
+      waiting_ack   = 1'b0;
+      plans.delete();
+      token_in_plan = 0;
+      pop_hold      = 0;
+    end else begin
+      plan_t current;
+      int    position;
+      logic  want_pop;
+
+      // Take the token popped in the last cycle
+      if (vid_pop) begin
+        item_t item;
+        current  = plans[0];
+        position = token_in_plan;
+        item.is_run = position >= current.pix_a && position < current.pix_a + current.run;
+        item.word   = vid_word;
+        item.due    = core_cycle + LINK_DELAY;
+        if (item.is_run && item.word[23:8] != '0) begin
+          errors++;
+          $display("ERROR run token %h has bits above the run fields", item.word);
+        end
+        link.push_back(item);
+        tokens_sent++;
+        runs_sent += int'(item.is_run);
+        token_in_plan++;
+        if (token_in_plan == current.pix_a + current.run + current.pix_b) begin
+          void'(plans.pop_front());
+          token_in_plan = 0;
+          pop_hold = $urandom_range(0, 3) == 0 ? $urandom_range(0, 60) : 0;
+        end
+      end
+
+      // Ask for a plan at each slot start, sometimes before the last plan is drained
+      vid_plan_req <= 1'b0;
+      if (slot_timer == 0 && !waiting_ack && !mux_pause) begin
+        plan_cap = ((codeword % 8) == 0 ? 76 : 78) - (random_source ? $urandom_range(0, 30) : $urandom_range(0, 3));
+        vid_plan_req <= 1'b1;
+        vid_plan_cap <= 7'(plan_cap);
+        waiting_ack = 1'b1;
+        ack_wait    = 0;
+        plans_early += int'(plans.size() != 0);
+      end else if (waiting_ack && vid_plan_ack) begin
+        plan_t plan;
+        plan.pix_a = vid_plan_pix_a;
+        plan.run   = vid_plan_run;
+        plan.pix_b = vid_plan_pix_b;
+        if (plan.pix_a + plan.run + plan.pix_b > plan_cap) begin
+          errors++;
+          $display("ERROR plan %0d+%0d+%0d exceeds the cap %0d", plan.pix_a, plan.run, plan.pix_b, plan_cap);
+        end
+        if (ack_wait > max_ack_wait) begin
+          max_ack_wait = ack_wait;
+        end
+        if (plan.pix_a + plan.run + plan.pix_b != 0) begin
+          plans.push_back(plan);
+        end
+        plans_made++;
+        waiting_ack = 1'b0;
+      end else if (waiting_ack) begin
+        ack_wait++;
+        if (ack_wait > 8) begin
+          errors++;
+          $display("ERROR no plan answer within 8 cycles");
+          waiting_ack = 1'b0;
+        end
+      end
+      slot_timer = (slot_timer == 84) ? 0 : slot_timer + 1;
+      codeword += int'(slot_timer == 0);
+
+      // Pop planned tokens with a few bubbles
+      if (pop_hold != 0) begin
+        pop_hold--;
+      end
+      want_pop = plans.size() != 0 && pop_hold == 0 && !mux_pause && $urandom_range(0, 7) != 0;
+      vid_pop <= want_pop;
+    end
+  end
+
+  // Deliver items after the link delay, one a cycle
+  always @(posedge clk_core) begin
+    if (link.size() != 0 && link[0].due <= core_cycle) begin
+      item_t item;
+      item = link.pop_front();
+      rx_vid_valid  <= 1'b1;
+      rx_vid_is_run <= item.is_run;
+      rx_vid_word   <= item.word;
+    end else begin
+      rx_vid_valid  <= 1'b0;
+      rx_vid_is_run <= 1'b0;
+      rx_vid_word   <= '0;
+    end
+  end
+
+  // Lock to a known pixel, then compare every entry
+
+  typedef enum {SEARCH, LOCKED} check_state_t;
+
+  check_state_t check_state;
+  realtime     search_from;
+  int          check_index;
+  int          matched;
+  int          mismatches;
+  int          lock_count;
+
+  always @(negedge clk_rx_pix) begin
+    logic [26:0] seen;
+    seen = {pix_de_o, pix_vs_o, pix_hs_o, pix_data_o};
+    if (check_state == SEARCH) begin
+      if ($realtime >= search_from && pix_de_o && pixel_index.exists(pix_data_o) && pixel_index[pix_data_o] >= 0) begin
+        check_index = pixel_index[pix_data_o] + 1;
+        check_state = LOCKED;
+        lock_count++;
+        $display("[%0t] output locked to input entry %0d", $realtime, check_index - 1);
+      end
+    end else if (check_index - expected_base >= expected.size()) begin
+      mismatches++;
+      if (mismatches < 5) begin
+        $display("ERROR output %h at %0t runs ahead of the input", seen, $realtime);
+      end
+    end else if (seen != expected[check_index - expected_base]) begin
+      mismatches++;
+      if (mismatches < 5) begin
+        $display("ERROR output %h at %0t, expected %h (entry %0d)", seen, $realtime,
+                 expected[check_index - expected_base], check_index);
+      end
+      check_index++;
+    end else begin
+      matched++;
+      check_index++;
+    end
+  end
+
+  // Trim the expected stream behind the checker
+  always @(posedge clk_tx_pix) begin
+    if (check_state == LOCKED && check_index - expected_base > 20000) begin
+      for (int i = 0; i < 10000; i++) begin
+        void'(expected.pop_front());
+      end
+      expected_base += 10000;
+    end
+  end
+
+  // Average the fill by output line
+
+  longint      line_fill_sum;
+  int          line_length;
+  logic        line_active;
+  logic        hs_before;
+  real         active_fill_sum;
+  real         blank_fill_sum;
+  int          active_lines;
+  int          blank_lines;
+  int          fill_min;
+  int          fill_max;
+  longint      line_items_sum;
+  real         active_items_sum;
+  real         blank_items_sum;
+  logic        measuring;
+
+  always @(negedge clk_rx_pix) begin
+    line_fill_sum  += fill;
+    line_items_sum += longint'(11'(u_vid_out.items_seen - u_vid_out.rd_ptr)) + longint'(u_vid_out.item_count);
+    line_length++;
+    line_active |= pix_de_o;
+    if (measuring && running) begin
+      fill_min = (fill < fill_min) ? fill : fill_min;
+      fill_max = (fill > fill_max) ? fill : fill_max;
+    end
+    if (pix_hs_o && !hs_before) begin
+      if (measuring && line_length == H_TOTAL) begin
+        if (line_active) begin
+          active_fill_sum  += real'(line_fill_sum) / line_length;
+          active_items_sum += real'(line_items_sum) / line_length;
+          active_lines++;
+        end else begin
+          blank_fill_sum  += real'(line_fill_sum) / line_length;
+          blank_items_sum += real'(line_items_sum) / line_length;
+          blank_lines++;
+        end
+      end
+      line_fill_sum  = 0;
+      line_items_sum = 0;
+      line_length    = 0;
+      line_active    = 1'b0;
+    end
+    hs_before = pix_hs_o;
+  end
+
+  // Model the loop with its stated latency
+
+  logic signed [20:0] model_proportional;
+  logic signed [20:0] model_step;
+  logic signed [33:0] model_integral;
+  logic [16:0]        model_duty;
+  logic [16:0]        model_sigma;
+  logic               model_vcxo;
+  int                 model_errors;
+  int                 model_checks;
+
+  always @(posedge clk_rx_pix or negedge rst_rx_pix_n) begin
+    if (!rst_rx_pix_n) begin
+      model_proportional <= '0;
+      model_step         <= '0;
+      model_integral     <= '0;
+      model_duty         <= 17'h08000;
+      model_sigma        <= '0;
+      model_vcxo         <= 1'b0;
+    end else begin
+      logic signed [12:0] error;
+      logic signed [34:0] sum;
+      logic signed [24:0] duty;
+      error = $signed({1'b0, fill}) - $signed({1'b0, u_loop.setpoint});
+      if (running) begin
+        model_proportional <= $signed({1'b0, u_loop.kp}) * error;
+        model_step         <= $signed({1'b0, u_loop.ki}) * error;
+      end else begin
+        model_proportional <= '0;
+        model_step         <= '0;
+      end
+      sum = 35'(model_integral) + 35'(model_step);
+      if (sum > 35'sh1_FFFF_FFFF) begin
+        sum = 35'sh1_FFFF_FFFF;
+      end
+      if (sum < -35'sh1_FFFF_FFFF) begin
+        sum = -35'sh1_FFFF_FFFF;
+      end
+      model_integral <= 34'(sum);
+      duty = 25'sd32768 + (25'(model_proportional) <<< 3) + 25'(model_integral >>> 18);
+      model_duty  <= (duty < 0) ? 17'h00000 : (duty > 25'sd65536) ? 17'h10000 : duty[16:0];
+      model_sigma <= {1'b0, model_sigma[15:0]} + model_duty;
+      model_vcxo  <= model_sigma[16];
+    end
+  end
+
+  always @(negedge clk_rx_pix) begin
+    if (rst_rx_pix_n) begin
+      model_checks++;
+      if (vcxo_ctrl != model_vcxo) begin
+        model_errors++;
+        if (model_errors < 4) begin
+          $display("ERROR vcxo_ctrl %b at %0t, model %b", vcxo_ctrl, $realtime, model_vcxo);
+        end
+      end
+    end
+  end
+
+  // Count edges of the control pin
+  int vcxo_edges;
+
+  always @(vcxo_ctrl) begin
+    vcxo_edges++;
+  end
+
+  // Measure pixel clocks from a new write total to the fill that shows it
+  int          crossing_worst;
+  int          crossing_count;
+  int          crossing_age;
+  logic        crossing_open;
+  logic [16:0] clocks_before;
+  logic [11:0] fill_before;
+
+  always @(posedge clk_rx_pix) begin
+    if (crossing_open) begin
+      crossing_age++;
+      if (fill > fill_before) begin
+        crossing_open = 1'b0;
+        crossing_count++;
+        if (crossing_age - 1 > crossing_worst) begin
+          crossing_worst = crossing_age - 1;
+        end
+      end else if (crossing_age > 10) begin
+        crossing_open = 1'b0;
+      end
+    end
+    fill_before = fill;
+  end
+
+  always @(posedge written_req) begin
+    #0.01;
+    if (running && written_clocks - clocks_before >= 17'd2 && fill < 12'd4000) begin
+      crossing_open = 1'b1;
+      crossing_age  = 0;
+    end
+    clocks_before = written_clocks;
+  end
+
+  // Count events and check idle ports in reset
+
+  int ingress_overflows;
+  int egress_overflows;
+  int egress_underflows;
+  int idle_violations;
+
+  always @(posedge clk_core) begin
+    ingress_overflows += int'(cnt_ingress_overflow);
+    egress_overflows  += int'(cnt_egress_overflow);
+    egress_underflows += int'(cnt_egress_underflow);
+  end
+
+  int tx_core_reset_age;
+  int rx_pix_reset_age;
+  int tx_pix_reset_age;
+  int rx_core_reset_age;
+
+  always @(posedge clk_tx_pix) begin
+    tx_core_reset_age = rst_tx_core_n ? 0 : tx_core_reset_age + 1;
+    if (tx_core_reset_age > 4 && in_wr_en) begin
+      idle_violations++;
+      $display("ERROR ingress written while the core side is in reset");
+    end
+  end
+
+  always @(posedge clk_core) begin
+    tx_pix_reset_age = rst_tx_pix_n ? 0 : tx_pix_reset_age + 1;
+    rx_pix_reset_age = rst_rx_pix_n ? 0 : rx_pix_reset_age + 1;
+    if (tx_pix_reset_age > 4 && in_rd_en) begin
+      idle_violations++;
+      $display("ERROR ingress read while the pixel side is in reset");
+    end
+    if (rx_pix_reset_age > 4 && (eg_wr_en0 || eg_wr_en1)) begin
+      idle_violations++;
+      $display("ERROR egress written while the pixel side is in reset");
+    end
+  end
+
+  always @(posedge clk_rx_pix) begin
+    rx_core_reset_age = rst_rx_core_n ? 0 : rx_core_reset_age + 1;
+    if (rx_core_reset_age > 4 && (eg_rd_en0 || eg_rd_en1 || pix_de_o)) begin
+      idle_violations++;
+      $display("ERROR egress read or output while the core side is in reset");
+    end
+  end
+
+  // Run a scenario
+
+  task automatic wait_frames(input int count);
+    int target;
+    target = frames + count;
+    while (frames < target) begin
+      @(posedge clk_tx_pix);
+    end
+  endtask
+
+  task automatic check(input string what, input logic ok);
+    if (!ok) begin
+      errors++;
+      $display("ERROR %s", what);
+    end
+  endtask
+
+  task automatic pulse_reset(input string name);
+    $display("[%0t] %s reset", $realtime, name);
+    check_state = SEARCH;
+    search_from = $realtime + 43000.0;
+    if (name == "tx pixel") begin
+      @(posedge vid_plan_ack);
+      $display("[%0t] plan answered, outstanding %0d", $realtime, u_vid_pack.outstanding);
+    end
+    case (name)
+      "tx pixel": rst_tx_pix_n = 1'b0;
+      "tx core": rst_tx_core_n = 1'b0;
+      "rx pixel": rst_rx_pix_n = 1'b0;
+      default: rst_rx_core_n = 1'b0;
+    endcase
+    #3000;
+    rst_tx_pix_n  = 1'b1;
+    rst_tx_core_n = 1'b1;
+    rst_rx_pix_n  = 1'b1;
+    rst_rx_core_n = 1'b1;
+  endtask
+
+  task automatic report();
+    real active_fill;
+    real blank_fill;
+    active_fill = active_lines != 0 ? active_fill_sum / active_lines : 0.0;
+    blank_fill  = blank_lines != 0 ? blank_fill_sum / blank_lines : 0.0;
+    $display("  plans %0d (%0d early), worst answer %0d cycles, tokens %0d, runs %0d",
+             plans_made, plans_early, max_ack_wait, tokens_sent, runs_sent);
+    $display("  output entries matched %0d, mismatched %0d, locks %0d", matched, mismatches, lock_count);
+    $display("  fill by line: active %0.1f, blanking %0.1f pixel clocks (%0d and %0d lines), range %0d to %0d",
+             active_fill, blank_fill, active_lines, blank_lines, fill_min, fill_max);
+    $display("  items by line: active %0.1f, blanking %0.1f",
+             active_lines != 0 ? active_items_sum / active_lines : 0.0,
+             blank_lines != 0 ? blank_items_sum / blank_lines : 0.0);
+    $display("  loop model %0d checks, %0d mismatches; write total to fill within %0d pixel clocks (%0d samples)",
+             model_checks, model_errors, crossing_worst, crossing_count);
+    $display("  counts: ingress overflow %0d, egress overflow %0d, egress underflow %0d",
+             ingress_overflows, egress_overflows, egress_underflows);
+  endtask
+
+  int setpoint_arg;
+
+  initial begin
+    errors = 0;
+    frames = 0;
+    vcxo_pull = 0.0;
+    vcxo_level = 0.5;
+    tx_period = PIX_NS;
+    rx_period = PIX_NS;
+    src_x = 0;
+    src_y = V_ACTIVE + V_FRONT;
+    check_state = SEARCH;
+    search_from = 0.0;
+    random_source = 1'b0;
+    mux_pause = 1'b0;
+    segment_de = 1'b0;
+    segment_left = 0;
+    fill_min = 4095;
+    fill_max = 0;
+    measuring = 1'b0;
+    loop_kp = 8'h10;
+    loop_ki = 8'h08;
+    loop_setpoint = 12'd512;
+    rx_vid_valid = 1'b0;
+    rst_tx_core_n = 1'b0;
+    rst_tx_pix_n = 1'b0;
+    rst_rx_core_n = 1'b0;
+    rst_rx_pix_n = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "round_trip";
+    end
+    if ($value$plusargs("setpoint=%d", setpoint_arg)) begin
+      loop_setpoint = 12'(setpoint_arg);
+    end
+    if (test_name == "loop") begin
+      vcxo_pull = 0.1;
+      tx_period = PIX_NS / 1.002;
+      loop_kp = 8'd4;
+      loop_ki = 8'd255;
+    end
+    $timeformat(-6, 1, " us", 0);
+    $display("[%0t] test %s", $realtime, test_name);
+
+    #200;
+    rst_tx_core_n = 1'b1;
+    rst_tx_pix_n = 1'b1;
+    rst_rx_core_n = 1'b1;
+    rst_rx_pix_n = 1'b1;
+
+    if (test_name == "round_trip") begin
+      wait_frames(1);
+      $display("[%0t] steady state, measuring", $realtime);
+      measuring = 1'b1;
+      wait_frames(3);
+      report();
+      check("output mismatches", mismatches == 0);
+      check("too few entries checked", matched > 2 * V_TOTAL * H_TOTAL);
+      check("fill differs between active and blanking lines",
+            active_lines > 0 && blank_lines > 0 &&
+            (active_fill_sum / active_lines - blank_fill_sum / blank_lines) < 64.0 &&
+            (blank_fill_sum / blank_lines - active_fill_sum / active_lines) < 64.0);
+      check("fill left the band around the setpoint", fill_min > 256 && fill_max < 900);
+      check("underflow or overflow", ingress_overflows + egress_overflows + egress_underflows == 0);
+      check("loop output differs from the model", model_errors == 0 && model_checks > 50000);
+      check("write total too slow to reach the fill", crossing_count > 100 && crossing_worst <= 4);
+      check("stat_fill not reported", stat_fill > 12'd256 && stat_fill < 12'd900);
+    end else if (test_name == "loop") begin
+      longint tx_start;
+      longint rx_start;
+      real    ratio;
+      wait_frames(5);
+      $display("[%0t] loop settled, measuring", $realtime);
+      measuring = 1'b1;
+      tx_start = tx_edges;
+      rx_start = rx_edges;
+      wait_frames(3);
+      ratio = real'(rx_edges - rx_start) / real'(tx_edges - tx_start);
+      report();
+      $display("  receive pixel clocks per transmit pixel clock %0.6f, source offset %0.6f", ratio, PIX_NS / tx_period);
+      check("output mismatches", mismatches == 0);
+      check("fill left the band around the setpoint", fill_min > 400 && fill_max < 624);
+      check("underflow or overflow", ingress_overflows + egress_overflows + egress_underflows == 0);
+      check("receive clock does not follow", ratio > 0.9999 && ratio < 1.0001);
+    end else if (test_name == "stress") begin
+      random_source = 1'b1;
+      wait_frames(4);
+      report();
+      check("output mismatches", mismatches == 0);
+      check("too few entries checked", matched > 2 * V_TOTAL * H_TOTAL);
+      check("underflow or overflow", ingress_overflows + egress_overflows + egress_underflows == 0);
+    end else if (test_name == "overload") begin
+      wait_frames(2);
+      $display("[%0t] multiplexer pauses, setpoint raised to 4095", $realtime);
+      measuring = 1'b1;
+      mux_pause = 1'b1;
+      loop_setpoint = 12'd4095;
+      loop_kp = 8'd255;
+      loop_ki = 8'd255;
+      check_state = SEARCH;
+      search_from = 1.0e12;
+      #60us;
+      mux_pause = 1'b0;
+      wait_frames(2);
+      report();
+      check("ingress overflow not counted", ingress_overflows > 0);
+      check("egress overflow not counted", egress_overflows > 0);
+      check("egress underflow not counted", egress_underflows > 0);
+      check("output started above the buffer's reach", !running);
+      $display("[%0t] setpoint back to 512, pixel domain restarted", $realtime);
+      loop_setpoint = 12'd512;
+      loop_kp = 8'h10;
+      loop_ki = 8'h08;
+      #1us;
+      pulse_reset("rx pixel");
+      search_from = $realtime + 100000.0;
+      mismatches = 0;
+      matched = 0;
+      wait_frames(3);
+      report();
+      check("output mismatches after recovery", mismatches == 0);
+      check("too few entries checked after recovery", matched > V_TOTAL * H_TOTAL);
+    end else if (test_name == "saturate") begin
+      wait_frames(2);
+      $display("[%0t] gains at 255, setpoint 100", $realtime);
+      loop_kp = 8'd255;
+      loop_ki = 8'd255;
+      loop_setpoint = 12'd100;
+      while (u_loop.integral != 34'sh1_FFFF_FFFF && frames < 12) begin
+        @(posedge clk_rx_pix);
+      end
+      check("integral did not reach its upper limit", u_loop.integral == 34'sh1_FFFF_FFFF);
+      check("duty not at its upper rail", u_loop.duty == 17'h10000 && vcxo_ctrl);
+      vcxo_edges = 0;
+      #100us;
+      check("vcxo_ctrl toggles at the upper rail", vcxo_edges == 0);
+      $display("[%0t] integral at its upper limit, setpoint 4000", $realtime);
+      loop_setpoint = 12'd4000;
+      while (u_loop.integral != -34'sh1_FFFF_FFFF && frames < 14) begin
+        @(posedge clk_rx_pix);
+      end
+      check("integral did not reach its lower limit", u_loop.integral == -34'sh1_FFFF_FFFF);
+      check("duty not at its lower rail", u_loop.duty == 17'h00000 && !vcxo_ctrl);
+      $display("[%0t] integral at its lower limit", $realtime);
+      report();
+      check("loop output differs from the model", model_errors == 0 && model_checks > 50000);
+    end else if (test_name == "resets") begin
+      wait_frames(2);
+      pulse_reset("tx pixel");
+      wait_frames(1);
+      pulse_reset("tx core");
+      wait_frames(1);
+      pulse_reset("rx pixel");
+      wait_frames(1);
+      pulse_reset("rx core");
+      wait_frames(2);
+      report();
+      check("output mismatches after recovery", mismatches == 0);
+      check("not every reset recovered", lock_count == 5);
+      check("too few entries checked after the last reset", matched > 3 * V_TOTAL * H_TOTAL);
+      check("transfers while the far side is in reset", idle_violations == 0);
+    end else begin
+      check("unknown test", 1'b0);
+    end
+
+    errors += idle_violations;
+    if (errors == 0) begin
+      $display("TEST %s PASS", test_name);
+    end else begin
+      $display("TEST %s FAIL (%0d errors)", test_name, errors);
+    end
+    $finish;
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #20ms;
+    $display("TEST %s FAIL (watchdog)", test_name);
+    $finish;
+  end
+
+endmodule
