@@ -189,7 +189,7 @@ module smoke_tb;
     expect_reg("OE reset", 7'h02, 32'h0000_0000);
     expect_reg("GPIO_DIR reset", 7'h03, 32'h0000_0000);
     expect_reg("RESET reset", 7'h04, 32'h0000_0000);
-    expect_reg("LOOP reset", 7'h06, 32'h0040_0810);
+    expect_reg("LOOP reset", 7'h06, 32'h0200_0810);
     expect_reg("AUDIO reset", 7'h07, 32'h0000_0020);
     expect_reg("unmapped 0x09", 7'h09, 32'h0000_0000);
     expect_reg("unmapped 0x7F", 7'h7F, 32'h0000_0000);
