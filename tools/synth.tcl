@@ -1,0 +1,43 @@
+# Synthesis of one level
+
+set top $::env(SYNTH_TOP)
+set_thread_count $::env(THREADS)
+
+# Read the slow corner, macros last since the first library sets the units
+foreach lib $::env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+set_dont_use $::env(DONT_USE)
+foreach lef $::env(SYNTH_LEFS) {
+    read_lef $lef
+}
+
+# Keep registers as the RTL writes them, so that sign-off can pair them by name
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the design, hardened blocks as boxes; modules missing from the list come from rtl/
+set boxes {}
+foreach box $::env(SYNTH_BLACKBOXES) {
+    lappend boxes -blackbox $box
+}
+read_rtl -top $top -library_dir rtl {*}$boxes {*}$::env(SYNTH_FILES)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Keep every clock gate that the RTL instantiates, and infer none
+set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+puts "synth: [llength $gates] clock gates kept"
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+
+synthesize -stages $::env(SYNTH_STAGES)
+
+# Reports and netlist
+set reports $::env(SYNTH_REPORTS)
+report_results > $reports/synth_results.txt
+report_cell_usage > $reports/synth_cells.txt
+report_checks -path_count 10 > $reports/synth_paths.txt
+write_netlist $::env(SYNTH_OUT)
+puts "synth: $top written to $::env(SYNTH_OUT)"

@@ -1,0 +1,21 @@
+# Tool commands
+
+THREADS := 4
+
+# Synthesis reads its settings from the environment
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Place and route takes OpenROAD's Tcl; the hook holds its own settings
+PNR = laypnr -exit -no_splash -threads $(THREADS)
+PNR_HOOK = tools/hooks/pnr_setup.tcl
+
+# Equivalence: reference from the RTL, then the job
+EQUIV_REFERENCE = gatesyn ref
+EQUIV_JOB = python3 tools/hooks/equiv_job.py
+EQUIV = eqcheck --config
+
+# Simulation
+SIMULATE = poppy sim
+
+# Router warnings that mean a constraint matched nothing
+UNMATCHED_CONSTRAINT = \[WARNING STA-[0-9]+\] .*(not found|does nothing)
