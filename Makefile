@@ -1,0 +1,236 @@
+# Issoudun-FMX build
+
+LEVEL ?= fmx_fec
+BUILD := build/$(LEVEL)
+
+include flow/config.mk
+include flow/$(LEVEL)/config.mk
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan globalplace place timing views picture equiv early ring-trial ring-drc ci clean FORCE
+
+# RTL files of the level, from its design description where there is one
+DESIGN_JSON := designs/$(LEVEL).json
+RTL_FILES := $(shell test -f $(DESIGN_JSON) && python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+ifeq ($(RTL_FILES),)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+
+# Modes: the first is the one that layout optimises
+MODES_fmx_fec := func shift
+MODES_fmx_chip := tx rx shift
+MODES := $(MODES_$(LEVEL))
+SDC_FILES := $(wildcard constraints/$(LEVEL)*.sdc)
+FLOW_SDC := constraints/$(LEVEL)_$(firstword $(MODES)).sdc
+
+# Equivalence settings
+EQUIV_CLOCK_fmx_fec := clk
+SCAN_ENABLE_PORT_fmx_fec := scan_en
+SCAN_OUTPUT_PORT_fmx_fec := scan_out
+
+# Hardened blocks that the level reads as macros
+BLOCKS_fmx_chip := fmx_fec
+BLOCKS := $(BLOCKS_$(LEVEL))
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/views/$(block).lef build/$(block)/views/$(block)_slow.lib)
+
+export PDK_ROOT THREADS LEVEL BUILD MODES FLOW_SDC DONT_USE PLACE_DENSITY PNR_HOOK
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO
+export DIE_SIDE BAND CHANNEL SCAN_ENABLE SCAN_CHAINS
+export PAD_LIST := $(BUILD)/pads.csv
+export EXTRA_LEFS := $(if $(filter fmx_chip,$(LEVEL)),build/kit/bondpad_70x70.lef) $(filter %.lef,$(BLOCK_VIEWS))
+export EXTRA_LIBS := $(filter %.lib,$(BLOCK_VIEWS))
+
+# Write the checksums of a stage's inputs and settings, and replace the file only
+# when they change, so that a stage reruns on new content and never on a new date
+define checksum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "make: $(@F) changed"; fi
+endef
+
+# Fail a layout stage whose log shows a constraint that matches nothing
+define constraints_matched
+	@if grep -E '$(UNMATCHED_CONSTRAINT)' $(1); then echo "make: a constraint in $(FLOW_SDC) matches nothing"; exit 1; fi
+endef
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.def
+globalplace: $(BUILD)/globalplace.def
+place: $(BUILD)/place.def
+
+# Kit views made at run time
+build/kit/bondpad_70x70.lef: flow/pads.py
+	@mkdir -p $(@D)
+	python3 flow/pads.py lef $@
+
+build/kit/bondpad_70x70.gds: flow/bondpad.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -r flow/bondpad.py -rd size=70 -rd output=$@
+
+build/kit/sealring.gds:
+	@mkdir -p $(@D)
+	$(KLAYOUT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	    -rd width=$(RING_DIE_SIDE) -rd height=$(RING_DIE_SIDE) -rd output=$(abspath $@)
+
+KLAYOUT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz
+
+# Synthesis, after the views of any hardened block that the level holds
+$(BUILD)/synth.sum: $(BLOCK_VIEWS) FORCE
+	$(call checksum,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(BLOCK_VIEWS),$(SYNTH_LIBS) $(DONT_USE) $(BLOCKS))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	@mkdir -p $(BUILD)/reports
+	SYNTH_TOP=$(LEVEL) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_LIBS="$(SYNTH_LIBS) $(EXTRA_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS) $(filter %.lef,$(BLOCK_VIEWS))" \
+	SYNTH_BLACKBOXES="$(BLOCKS)" SYNTH_STAGES=$(BUILD)/stages SYNTH_REPORTS=$(BUILD)/reports \
+	SYNTH_OUT=$@ $(SYNTHESIZE) 2>&1 | tee $(BUILD)/synth.log
+
+# Floorplan, pad ring, scan flops and power grid
+FLOORPLAN_SCRIPTS := flow/common.tcl flow/read_constraints.tcl flow/floorplan.tcl flow/tracks.tcl flow/$(LEVEL)/floorplan.tcl \
+                     flow/scan_swap.tcl flow/$(LEVEL)/pdn.tcl flow/check_floorplan.tcl flow/floorplan.py \
+                     $(if $(filter fmx_chip,$(LEVEL)),flow/pads.py flow/padring.tcl)
+
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v $(EXTRA_LEFS) FORCE
+	$(call checksum,$(BUILD)/synth.v $(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(EXTRA_LEFS),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(DIE_SIDE) $(BAND) $(CHANNEL) $(SCAN_ENABLE))
+
+$(BUILD)/floorplan.def: $(BUILD)/floorplan.sum
+	python3 flow/floorplan.py $(LEVEL) $(BUILD)
+	$(PNR) -log $(BUILD)/floorplan.log flow/floorplan.tcl
+	$(call constraints_matched,$(BUILD)/floorplan.log)
+
+# Global placement and scan stitching
+$(BUILD)/globalplace.sum: $(BUILD)/floorplan.def FORCE
+	$(call checksum,$(BUILD)/floorplan.def flow/common.tcl flow/read_constraints.tcl flow/rc.tcl flow/globalplace.tcl \
+	    flow/scan_stitch.tcl flow/$(LEVEL)/scan.tcl $(SDC_FILES),$(PLACE_DENSITY) $(SCAN_CHAINS))
+
+$(BUILD)/globalplace.def: $(BUILD)/globalplace.sum
+	$(PNR) -log $(BUILD)/globalplace.log flow/globalplace.tcl
+	$(call constraints_matched,$(BUILD)/globalplace.log)
+
+# Legal placement and placed timing
+$(BUILD)/place.sum: $(BUILD)/globalplace.def FORCE
+	$(call checksum,$(BUILD)/globalplace.def flow/common.tcl flow/read_constraints.tcl flow/place.tcl flow/rc.tcl \
+	    $(SDC_FILES),$(DONT_USE))
+
+$(BUILD)/place.def: $(BUILD)/place.sum
+	$(PNR) -log $(BUILD)/place.log flow/place.tcl
+	$(call constraints_matched,$(BUILD)/place.log)
+
+# Placed timing of every mode at the slow corner
+timing: $(BUILD)/place.def
+	for mode in $(MODES); do \
+	    TIMING_DB=$(BUILD)/place.odb STAGE=place MODE=$$mode CORNER=slow \
+	        $(PNR) -log $(BUILD)/timing_$$mode.log flow/report_timing.tcl; \
+	done
+
+# Views of a hardened block for the level above, one corner a session
+views: $(BUILD)/views/$(LEVEL).lef
+
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/place.def flow/views.tcl
+	for corner in slow typ fast; do \
+	    CORNER=$$corner $(PNR) -log $(BUILD)/views_$$corner.log flow/views.tcl; \
+	done
+
+build/fmx_fec/views/fmx_fec_slow.lib build/fmx_fec/views/fmx_fec_typ.lib build/fmx_fec/views/fmx_fec_fast.lib: build/fmx_fec/views/fmx_fec.lef ;
+
+# A level above the codec block has its views made by the block's own flow
+ifneq ($(LEVEL),fmx_fec)
+build/fmx_fec/views/fmx_fec.lef: FORCE
+	$(MAKE) --no-print-directory LEVEL=fmx_fec views
+endif
+
+# Picture of the placed level
+picture: runs/$(LEVEL)_placed.png
+
+runs/$(LEVEL)_placed.png: $(BUILD)/place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl
+
+# Equivalence of the globally placed netlist with the RTL, scan held off
+equiv: $(BUILD)/globalplace.def
+	python3 tools/equiv.py --top $(LEVEL) --netlist $(BUILD)/globalplace.v --out $(BUILD)/equiv \
+	    $(foreach lib,$(SYNTH_LIBS) $(EXTRA_LIBS),--lib $(lib)) --clock $(EQUIV_CLOCK_$(LEVEL)) \
+	    --constant $(SCAN_ENABLE_PORT_$(LEVEL))=0 --remove-port $(SCAN_OUTPUT_PORT_$(LEVEL)) \
+	    --stages $(BUILD)/stages --threads $(THREADS) $(RTL_FILES)
+
+# Constraints and taps of the placed level
+early: $(BUILD)/place.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def --out build/flow/early_$(LEVEL)
+
+# Pad ring trial: pads, corners, fillers, bond pads and seal ring, then DRC
+RING := build/padring
+RING_DIE_SIDE ?= 2560
+ring-trial: $(RING)/ring_trial.gds
+
+$(RING)/ring_trial.def: flow/pads.py flow/padring.tcl flow/ring_trial.tcl flow/common.tcl build/kit/bondpad_70x70.lef
+	@mkdir -p $(RING)
+	python3 flow/pads.py verilog $(RING)/ring_trial.v
+	python3 flow/pads.py csv $(RING)/pads.csv --die $(RING_DIE_SIDE)
+	BUILD=$(RING) DIE_SIDE=$(RING_DIE_SIDE) PAD_LIST=$(RING)/pads.csv EXTRA_LEFS=build/kit/bondpad_70x70.lef \
+	    $(PNR) -log $(RING)/ring_trial.log flow/ring_trial.tcl
+
+$(RING)/ring_trial.gds: $(RING)/ring_trial.def flow/merge_gds.py build/kit/bondpad_70x70.gds build/kit/sealring.gds
+	$(KLAYOUT) -r flow/merge_gds.py -rd design=$< -rd output=$@ -rd seal=build/kit/sealring.gds \
+	    -rd lefs="$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef build/kit/bondpad_70x70.lef" \
+	    -rd gds="$(KIT)/sg13g2_io/gds/sg13g2_io.gds build/kit/bondpad_70x70.gds"
+
+ring-drc: $(RING)/ring_trial.gds
+	rm -rf $(RING)/drc
+	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$< \
+	    --topcell=fmx_ring_trial --mp=$(THREADS) --density_thr=1 --run_dir=$(RING)/drc 2>&1 | tee $(RING)/drc.log
+
+# Continuous integration: each step on its own, then the count
+CI_STEPS := ci-signoff-fec ci-signoff-chip ci-flow-fec ci-equiv-fec ci-floorplan-fec ci-floorplan-bad \
+            ci-early-fec ci-early-chip
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	    fi; \
+	done; \
+	mkdir -p build/ci; \
+	echo "$$passed passed, $$failed failed" | tee build/ci/summary.txt; \
+	test $$failed -eq 0
+
+ci-signoff-fec:
+	signoff run signoff/fmx_fec.toml --only lock,design,bench --out build/ci/signoff_fec
+
+ci-signoff-chip:
+	if test -f designs/fmx_chip.json; then \
+	    signoff run signoff/fmx_chip.toml --only lock,design,bench --out build/ci/signoff_chip; \
+	else \
+	    echo "ci: no chip design description yet"; \
+	fi
+
+ci-flow-fec:
+	$(MAKE) --no-print-directory LEVEL=fmx_fec globalplace
+
+ci-equiv-fec:
+	$(MAKE) --no-print-directory LEVEL=fmx_fec equiv
+
+ci-floorplan-fec:
+	$(MAKE) --no-print-directory LEVEL=fmx_fec place
+	python3 tests/check_floorplan.py --level fmx_fec --def build/fmx_fec/place.def
+
+ci-floorplan-bad:
+	python3 tests/check_floorplan.py --level fmx_fec --def tests/cases/floorplan_bad.def --expect-fail
+
+ci-early-fec:
+	$(MAKE) --no-print-directory LEVEL=fmx_fec place
+	signoff run signoff/fmx_fec.toml --early build/fmx_fec/place.def --out build/ci/early_fec
+
+ci-early-chip:
+	$(MAKE) --no-print-directory LEVEL=fmx_fec views
+	$(MAKE) --no-print-directory LEVEL=fmx_chip place
+	signoff run signoff/fmx_chip.toml --early build/fmx_chip/place.def --out build/ci/early_chip
+
+clean:
+	rm -rf $(BUILD)

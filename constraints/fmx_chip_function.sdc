@@ -1,0 +1,92 @@
+# Chip interfaces in function
+
+# The pad of a clock that enters in this role would send the domain's clock back out
+# and close a loop through its own input: its driver, which the role holds off, is cut
+if {$mode eq "tx"} {
+    set clock_inputs [get_cells {u_pad_pix_clk*.u_cell u_pad_ret_clk*.u_cell}]
+} else {
+    set clock_inputs [get_cells {u_pad_fiber_clk*.u_cell}]
+}
+set_disable_timing -from c2p -to pad $clock_inputs
+set_disable_timing -from c2p_en -to pad $clock_inputs
+
+# Video port at the pins: 5.4 ns max and 1.0 ns min in, in transmit, against pix_clk;
+# 6.0 ns setup and 1.0 ns hold out, in receive, against the forwarded pixel clock
+set video_ports [get_ports {pix_data[*] pix_hs pix_vs pix_de}]
+if {$mode eq "tx"} {
+    set_input_delay -clock clk_pix -max 5.4 $video_ports
+    set_input_delay -clock clk_pix -min 1.0 $video_ports
+} else {
+    set_output_delay -clock clk_pix_fwd -max 6.0 $video_ports
+    set_output_delay -clock clk_pix_fwd -min -1.0 $video_ports
+}
+
+# Wide port at the pins: 4.5 ns max and 1.0 ns min in, 4.5 ns setup and 1.0 ns hold
+# out, against the fiber clock at its pad
+set wide_ports [get_ports {fiber_data[*]}]
+if {$mode eq "tx"} {
+    set_output_delay -clock clk_fiber_fwd -max 4.5 $wide_ports
+    set_output_delay -clock clk_fiber_fwd -min -1.0 $wide_ports
+    set_input_delay -clock clk_fiber_fwd -max 4.5 $wide_ports
+    set_input_delay -clock clk_fiber_fwd -min 1.0 $wide_ports
+} else {
+    set_input_delay -clock clk_rxf -max 4.5 $wide_ports
+    set_input_delay -clock clk_rxf -min 1.0 $wide_ports
+}
+
+# Return link: as the wide port, against ret_clk
+set return_ports [get_ports {ret_data[*]}]
+if {$mode eq "tx"} {
+    set_input_delay -clock clk_rxf -max 4.5 $return_ports
+    set_input_delay -clock clk_rxf -min 1.0 $return_ports
+} else {
+    set_output_delay -clock clk_ret_fwd -max 4.5 $return_ports
+    set_output_delay -clock clk_ret_fwd -min -1.0 $return_ports
+    set_input_delay -clock clk_ret_fwd -max 4.5 $return_ports
+    set_input_delay -clock clk_ret_fwd -min 1.0 $return_ports
+}
+
+# Pins that the specification calls asynchronous, synchronized on chip, and the idle
+# side of each port, which the role holds off: the video pins in receive, the wide
+# port's outputs in receive and the return link's outputs in transmit
+set async_inputs [get_ports {spi_sclk spi_cs_n spi_mosi usb_rcv usb_dp usb_dm gpio[*] i2s_sck i2s_ws i2s_sd[*] rst_n}]
+set async_outputs [get_ports {spi_miso usb_oe_n usb_dp usb_dm gpio[*] i2s_sck i2s_ws i2s_sd[*] vcxo_ctrl}]
+if {$mode eq "tx"} {
+    lappend async_outputs {*}$video_ports {*}$return_ports
+} else {
+    lappend async_inputs {*}$video_ports
+    lappend async_outputs {*}$wide_ports
+}
+
+# All of them reach their registers, or leave them, within one core period; hold has
+# no meaning for them
+set_max_delay -ignore_clock_latency $core_period -from $async_inputs
+set_false_path -hold -from $async_inputs ;# a synchronizer's first stage has no hold to meet
+set_max_delay -ignore_clock_latency $core_period -to $async_outputs
+set_false_path -hold -to $async_outputs ;# the far end does not sample these pins on our clock
+
+# A bidirectional asynchronous pin is read back through its synchronizer while the
+# chip drives it, as the GPIO sample does: that loop through the pad is bounded too
+set async_returns [get_pins {u_pad_usb_dp*/p2c u_pad_usb_dm*/p2c u_pad_gpio_*/p2c u_pad_i2s_*/p2c}]
+set_max_delay -ignore_clock_latency $core_period -through $async_returns
+set_false_path -hold -through $async_returns ;# the pin is synchronized, not timed
+
+# Output enables come from register bits (role and enable) that are static while a
+# port runs: each is bounded to its pad's enable pin, and its change does not count
+# against the clock of the port's pins
+set enables [get_pins {u_pad_*/c2p_en}]
+set_max_delay -ignore_clock_latency $core_period -to $enables
+set_false_path -hold -to $enables ;# static while the port runs
+
+# Every two function clocks are asynchronous. The core meets each other domain through
+# synchronizers and Gray pointers, and the scan chains pass between any two through
+# lockup latches: each crossing is bounded by one core period, the shortest of them
+set function_clocks {clk_core clk_line clk_rxf clk_pix}
+foreach from $function_clocks {
+    foreach to $function_clocks {
+        if {$from eq $to} continue
+        # Bound the crossing, and drop its hold check, which asynchronous clocks lack
+        set_max_delay -ignore_clock_latency $core_period -from [get_clocks $from] -to [get_clocks $to]
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to] ;# asynchronous clocks
+    }
+}

@@ -1,0 +1,284 @@
+Physical design
+===============
+
+Issoudun-FMX is laid out in two levels. The codec partition ``fmx_fec`` is
+hardened on its own and placed in the chip as a block. The chip ``fmx_chip``
+holds the pad ring, five SRAMs, the codec block and the rest of the logic. Both
+levels go through the same stages under make, each stage saving its database
+and a DEF under ``build/<level>/``:
+
+=================  ==========================================================
+Make target        What the stage does
+=================  ==========================================================
+``synth``          synthesis at the slow corner, with the level's function-mode
+                   constraints
+``floorplan``      die and core, pad ring, macros, pins, scan flops, power grid
+``globalplace``    global placement, scan chains stitched by place
+``place``          repair of slew, load and fanout, setup repair, legal placement
+``timing``         placed timing of every mode at the slow corner
+``views``          LEF and one Liberty view per corner of a hardened block
+=================  ==========================================================
+
+Run a stage with ``make <target> LEVEL=fmx_fec`` or ``LEVEL=fmx_chip``. A stage
+reruns only when the checksum of its inputs changes: its scripts, constraints,
+settings and the output of the stage before. Touching a file changes nothing.
+The settings of every stage stand in ``flow/config.mk`` and in each level's
+``flow/<level>/config.mk``. Every run uses four threads. The tools behind the
+targets are listed in ``tools/README.rst``, the only part of the project that
+names them.
+
+Codec partition floorplan
+-------------------------
+
+The block is square, sized from the synthesized netlist. ``flow/floorplan.py``
+adds up the cell area with every flop counted as the scan flop that replaces it,
+adds the delay RAM, and divides by the utilization of 54%. The core is at least
+as wide as the RAM with its 10 um halo. A margin of 10 um, rounded to the site
+grid, lies between core and die.
+
+The delay RAM ``u_delay_ram`` sits on the south edge of the core, centred, in
+orientation MX, so that its pins face north into the decoder's logic. The pins
+face the block's neighbours in the chip:
+
+=========  ==================================================================
+Edge       Pins
+=========  ==================================================================
+West       ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``enc_enable``,
+           ``dec_enable``, ``dec_flush``, ``scan_in``, ``enc_in_*``,
+           ``dec_out_*`` (from the multiplexer, to the demultiplexer)
+North      ``enc_out_*``, ``dec_in_*`` (to and from the interleaver above)
+East       ``scan_out`` (towards the fiber pads)
+=========  ==================================================================
+
+Signal pins are on Metal3 (west and east) and Metal4 (north). Signals route on
+Metal2 to Metal5. The supply pins are the block's TopMetal1 straps.
+
+Chip floorplan
+--------------
+
+The die is square. Its side is the larger of the pad-limited side and the side of
+a core at 54% utilization, and it is frozen with the RTL in
+``flow/fmx_chip/config.mk``. The core starts 36 um inside the inner edge of the pad
+ring, which leaves room for the core supply ring. A band of 100 um of standard
+cells runs along every edge of the core for the port registers, the clock
+multiplexers and the pad logic. Macros stay out of the band, keep 80 um channels
+between each other, and are never turned: a RAM turned by a quarter would have its
+Metal4 supply pins parallel to the Metal5 straps that must cross them.
+
+=============  ========================================================================
+Region         Contents
+=============  ========================================================================
+Northwest      ``u_vid_ram``, ``u_egress_ram0``, ``u_egress_ram1`` in a column along the
+               west band, from the top, pins facing south into their channels
+North centre   ``u_aud_ram`` along the north band, east of the column, pins facing south
+Southeast      the ``fmx_fec`` block in the corner of the bands, with ``u_ilv_ram``
+               above it, pins facing south into the channel between them
+Centre         multiplexer, demultiplexer and the core clock's root
+Bands          port registers, clock multiplexers, pad logic
+=============  ========================================================================
+
+The macros are placed by ``flow/place_macros.tcl``, which finds each one by its
+master and instance name. Soft blockages of 40 um cover the open ends of the
+channels, where the placer would otherwise crowd the way in for the routes.
+
+Pad ring
+--------
+
+The ring has 24 pads a side at the PDK's pitch of 80 um, corner cells, a 70 um
+bond pad outside each pad cell and the seal ring 70 um from the die edge. The
+pad list is ``flow/pads.py``. It gives each side in row order (west to east, south
+to north), which is also the left-to-right order of the pad cells as the ring
+orients them, and writes the CSV that the router places from.
+
+=======  ===============================================================================
+Side     Pads in row order
+=======  ===============================================================================
+West     ``pix_data[0:4]``, IOVDD, ``pix_data[5:9]``, VDD, VSS, ``pix_data[10:20]``
+North    ``core_clk`` at the northwest corner, ``pix_data[21:23]``, ``pix_hs``, ``pix_vs``,
+         ``pix_de``, ``pix_clk``, IOVSS, ``vcxo_clk``, ``vcxo_ctrl``, VDD, VSS, ``i2s_sck``,
+         ``i2s_ws``, ``i2s_sd[0:3]``, ``usb_dp``, ``usb_dm``, ``usb_oe_n``, ``usb_rcv``,
+         ``gpio[0]``
+East     ``fiber_data[20:10]``, VSS, VDD, ``fiber_data[9:5]``, IOVDD, ``fiber_data[4:0]``
+South    ``gpio[2:1]``, IOVSS, ``scan_en``, ``test_mode``, ``rst_n``, IOVDD, ``spi_miso``,
+         ``spi_mosi``, ``spi_cs_n``, ``spi_sclk``, VSS, VDD, ``ret_clk``, ``ret_data[1:0]``,
+         IOVSS, ``line_ref_clk``, IOVDD, ``fiber_clk``, ``fiber_data[23]``, IOVSS,
+         ``fiber_data[22:21]``
+=======  ===============================================================================
+
+Each side's core VDD and VSS pair stands near its middle, where the core ring is
+fed. The fiber pads, which switch the largest currents, have an IOVDD or IOVSS pad
+among them.
+
+Some of the PDK's supply pads break its rules where they abut another pad. A
+check of every pair showed which: an IOVDD pad followed (to its right) by a supply
+pad or an input pad, and a core VDD pad followed by a VDD or IOVDD pad. Every
+other pair abuts cleanly. ``pads.py`` puts a 10 um I/O filler between such a pair
+and counts the fillers of the busiest side into the die. The order above has no
+such pair, so no filler is needed. The trial ring on a 2,560 um die passed the
+PDK's deck at every abutment. What else it reported comes from the PDK's own pad
+cells and bond pad, or from the density rules, which a ring without core and fill
+cannot meet.
+
+The pad-limited side follows:
+
+.. math::
+
+   2\,(70 + 70 + 180) + 24 \times 80 + 10\,n_\mathrm{fillers} = 2560\ \mathrm{um}
+   \quad (n_\mathrm{fillers} = 0)
+
+``make ring-trial`` builds this ring alone (pads, corners, fillers, bond pads and the
+PDK's seal ring) and ``make ring-drc`` runs the PDK's DRC deck on it. The result
+stands in the run records.
+
+Die side
+--------
+
+The core-limited side is :math:`2\,(320 + 36) + \sqrt{A / 0.54}`, where *A* is
+the area of the cells, counted as the scan flops that replace the flops, and of
+all macros. From the first synthesis of the whole chip:
+
+==================================  ===============
+Part of *A*                         Area
+==================================  ===============
+Cells outside the codec block       0.508 mm²
+Codec block (783.4 x 782.5 um)      0.613 mm²
+Four 512x32 RAMs                    0.603 mm²
+256x32 audio RAM                    0.096 mm²
+Total                               1.820 mm²
+==================================  ===============
+
+That gives a core-limited side of 2,548 um, so the die is pad-limited at
+2,560 um, by 12 um. The cell area can grow by about 1% before the core sets the
+side. ``floorplan.py`` recomputes the core-limited side from each synthesized
+netlist and stops the flow if it passes the frozen side.
+
+Power grid
+----------
+
+The chip's core supply enters at the eight core supply pads, one VDD and one VSS
+on each side. A core ring of 10 um straps on TopMetal1 and TopMetal2 runs in the
+36 um between pad ring and core and is joined to those pads. Over the core a mesh
+of TopMetal1 straps (vertical, 4 um, 60 um pitch) and TopMetal2 straps
+(horizontal, 6 um, 60 um pitch) reaches down by stacked vias to the Metal1 rails
+of the rows. The I/O supplies stay in the pad ring.
+
+The SRAMs have their supply pins on Metal4, upright. Horizontal Metal5 straps of
+2 um at a 12 um pitch cross every one of them and are tied up to the TopMetal1
+straps above.
+
+The codec block has the same Metal1 rails, TopMetal1 straps of 4 um at a 60 um
+pitch as its supply pins, and the same Metal5 straps over its RAM. In the chip,
+the TopMetal2 mesh crosses the block and is tied down to its TopMetal1 pins every
+60 um. The IR-drop limit of 3% a rail is split: 1% for the block and 2% for the
+chip above it.
+
+Clocking plan
+-------------
+
+The trees are built in the stage after placement, to this plan. ``clk_core``
+enters at ``core_clk`` beside the northwest corner. A buffered trunk on Metal4 and
+Metal5 carries it to a root at the centre of the core domain's
+registers, from which the tree is built, and which also feeds the codec block's
+``clk`` pin on its west edge. The wide, return and pixel domains each have their
+root at the output of their ``fmx_clk_mux``, which sits in the band next to the
+domain's pads. A second trunk, tapped from ``core_clk`` ahead of the core root,
+carries the scan clock to the three multiplexers and is kept out of the core
+tree's balancing, so that insertion in shift stays within 3.5 ns too.
+
+The four clock gates of the codec block and those of the chip are the
+``fmx_clk_gate`` instances of the RTL. Synthesis infers none. Their enable setup
+and hold are timed in every mode.
+
+Scan
+----
+
+After the floorplan every flop is replaced by a scan flop of the same name and
+drive (``flow/scan_swap.tcl``), with its scan enable on the ``scan_en`` net. After
+global placement ``flow/scan_stitch.tcl`` shares the flops out by place: the
+codec block's four chains take bands of equal count from south to north, matched
+to the height of their ``scan_in`` pins, and each snakes through 40 um columns
+from west to east. A chain never ends on the first stage of a synchronizer. The
+chip's 16 chains enter at ``pix_data[15:0]`` and leave at ``fiber_data[15:0]``. A
+chain that passes from one domain's tree to another's goes through a lockup latch
+(``sg13g2_dllrq_1``), and chains 12 to 15 pass through the codec block.
+
+Port budgets of the codec block
+-------------------------------
+
+Every port of the block connects to core registers of the chip. Each side of the
+boundary gets 40% of the period, counted from the mean clock arrival at the
+registers, and the wire between the two gets the remaining 20%:
+
+=====================  =================  =================
+Figure                 Function           Shift
+=====================  =================  =================
+Input delay, max       3.39 ns            16.0 ns
+Input delay, min       0.1 ns             0.1 ns
+Output delay, max      3.39 ns            16.0 ns
+Output delay, min      0.0 ns             0.0 ns
+Driver                 ``sg13g2_buf_4``   ``sg13g2_buf_4``
+Load                   20 fF              20 fF
+=====================  =================  =================
+
+The block's timing views are written without the driver, since the chip times
+its own.
+
+Constraints
+-----------
+
+The constraints are in ``constraints/``, one file for each level and mode that
+sources the level's common file:
+
+===============  =======================  ====================================================
+Level            Modes                    Clocks
+===============  =======================  ====================================================
+``fmx_fec``      ``func``, ``shift``      ``clk_core`` or ``clk_scan`` on ``clk``
+``fmx_chip``     ``tx``, ``rx``,          ``clk_core``, ``clk_line``, ``clk_rxf``, ``clk_pix``
+                 ``shift``                and the forwarded ``clk_fiber_fwd`` (tx),
+                                          ``clk_pix_fwd`` and ``clk_ret_fwd`` (rx);
+                                          ``clk_scan`` alone in shift
+===============  =======================  ====================================================
+
+Setup uncertainty is 3% of each period, rounded up to the picosecond, and hold
+uncertainty 50 ps. Derates of 5% apply early and late to cells and nets. The
+function modes hold ``test_mode`` and ``scan_en`` at 0, and the role and
+pixel-source bits where they select the domain clocks, at the clock multiplexers.
+The rest of the logic keeps both roles, so that each bidirectional pad is timed in
+both directions:
+
+================  ==========================================  ==========================================
+Port              Transmit                                    Receive
+================  ==========================================  ==========================================
+Video pins        in: 5.4/1.0 ns at ``pix_clk``;              out: 6.0/-1.0 ns at ``clk_pix_fwd``;
+                  out: bounded by one core period             in: bounded by one core period
+Wide port         out and in: 4.5 ns at ``clk_fiber_fwd``     in: 4.5/1.0 ns at ``clk_rxf``;
+                                                              out: bounded by one core period
+Return link       in: 4.5/1.0 ns at ``clk_rxf``;              out and in: 4.5 ns at ``clk_ret_fwd``
+                  out: bounded by one core period
+SPI, I2S, USB,    bounded by one core period both ways        bounded by one core period both ways
+GPIO, reset
+================  ==========================================  ==========================================
+
+Every pair of function clocks is bounded by one core period with its hold check
+removed: the core meets each domain through synchronizers and Gray pointers, and
+the scan chains pass between any two through lockup latches. Output enables,
+which are static while a port runs, are bounded to the pads' enable pins. In
+shift the tester drives and samples every pin against ``clk_scan`` at 8.0 and
+1.0 ns, and holds the three clock pins at 0.
+
+The router times a change of an output enable through the pad to the port, which
+sign-off does not. ``constraints/fmx_chip_layout.sdc`` cuts those paths for the
+layout stages only, so that repair does not chase them.
+
+What has been run
+-----------------
+
+Both levels have been taken through placement, and CI runs the codec block's flow
+to its legal placement on every landing. Placed timing at the slow corner, with
+scan flops, clock gates, derates and uncertainty and with ideal clocks, meets 5%
+of the period in every domain. The outputs of the source-synchronous ports read
+short by up to 2.0 ns against their forwarded clocks, since those clocks have no
+latency until the trees are built. Hold misses of up to 0.68 ns lie at the SRAMs'
+inputs and wait for the repair after the trees. The clock trees, routing,
+extraction, the typical and fast corners, the power grid's drop and the fill have
+not been run.

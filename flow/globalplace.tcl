@@ -1,0 +1,44 @@
+# Global placement stage
+
+source flow/common.tcl
+read_db $::env(BUILD)/floorplan.odb
+if {[file exists $::env(PNR_HOOK)]} {
+    source $::env(PNR_HOOK)
+}
+set sdc_file $::env(FLOW_SDC)
+source flow/read_constraints.tcl
+source flow/rc.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Stitch the chains by place, then let the placer settle the new loads
+source flow/scan_stitch.tcl
+global_placement -incremental -density $::env(PLACE_DENSITY)
+
+# Fail on an endpoint that no constraint reaches. A clock's own port, and an endpoint
+# that a delay bound times (an asynchronous pin's synchronizer), count as reached
+check_setup -unconstrained_endpoints -verbose > $::env(BUILD)/reports/globalplace_unconstrained.txt
+set report [open $::env(BUILD)/reports/globalplace_unconstrained.txt]
+set listed [lrange [split [read $report] "\n"] 1 end]
+close $report
+set loose 0
+foreach name $listed {
+    set name [string trim $name]
+    if {$name eq ""} continue
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [sta::is_clock_src [sta::get_port_pin $port]]} continue
+    set endpoint [expr {[llength $port] ? $port : [get_pins -quiet $name]}]
+    with_output_to_variable paths {report_checks -to $endpoint -format end}
+    if {[regexp {\((MET|VIOLATED)\)} $paths]} continue
+    puts "globalplace: nothing constrains $name"
+    incr loose
+}
+if {$loose} {
+    error "globalplace: $loose unconstrained endpoints"
+}
+
+write_db $::env(BUILD)/globalplace.odb
+write_verilog $::env(BUILD)/globalplace.v
+write_def $::env(BUILD)/globalplace.def

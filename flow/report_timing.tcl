@@ -1,0 +1,25 @@
+# Timing of one mode at one corner
+
+source flow/common.tcl
+read_db $::env(TIMING_DB)
+set sdc_file constraints/$::env(LEVEL)_$::env(MODE).sdc
+source flow/read_constraints.tcl
+source flow/rc.tcl
+estimate_parasitics -placement
+
+set prefix $::env(BUILD)/reports/$::env(STAGE)_$::env(MODE)_$corner
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 > ${prefix}_setup.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 > ${prefix}_hold.txt
+report_checks -path_delay max -group_path_count 1 -format end > ${prefix}_groups.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.txt
+
+# One line of figures for the run table
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+set hold [sta::worst_slack -min]
+set summary [open ${prefix}_summary.txt w]
+puts $summary [format "mode %s corner %s wns_ns %.3f tns_ns %.3f hold_ns %.3f" \
+    $::env(MODE) $corner [expr {min($wns, 0.0)}] $tns $hold]
+close $summary
+puts [format "timing: %s %s worst setup slack %.3f ns, total %.3f ns, worst hold slack %.3f ns" \
+    $::env(MODE) $corner $wns $tns $hold]

@@ -1,0 +1,120 @@
+# Scan chains stitched by place
+
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+set column [ord::microns_to_dbu 40]
+
+# Chain heads and tails of the level: chain_head and chain_tail
+source flow/$::env(LEVEL)/scan.tcl
+
+# The net on an instance's output pin, made where nothing reads it yet
+proc output_net {block inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName].scan_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# A net tied high, made on first use
+proc tie_high {block} {
+    set net [$block findNet scan_tie_high]
+    if {$net eq "NULL"} {
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_tie_high_cell]
+        set net [odb::dbNet_create $block scan_tie_high]
+        [$cell findITerm L_HI] connect $net
+    }
+    return $net
+}
+
+# The root of a flop's clock: back through buffers, inverters and clock gates
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } else {
+            return "[$cell getName]/[[$driver getMTerm] getName]"
+        }
+    }
+    return ""
+}
+
+# Collect the scan flops with their clock roots and centres
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend flops [list $inst [clock_root $inst] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set roots [lsort -unique [lmap flop $flops {lindex $flop 1}]]
+puts "scan_stitch: [llength $flops] flops on [llength $roots] clock roots"
+
+# Keep each domain together, and within it run in bands from south to north
+set flops [lsort -integer -index 3 $flops]
+set flops [lsort -index 1 $flops]
+set per [expr {([llength $flops] + $chains - 1) / $chains}]
+
+set lengths {}
+set lockups 0
+for {set k 0} {$k < $chains} {incr k} {
+    set members [lrange $flops [expr {$k * $per}] [expr {($k + 1) * $per - 1}]]
+
+    # Snake through columns from west to east inside each domain's share
+    set keyed {}
+    foreach flop $members {
+        lassign $flop inst root x y
+        set col [expr {$x / $column}]
+        lappend keyed [list $inst $root $col [expr {$col % 2 ? -$y : $y}]]
+    }
+    set keyed [lsort -integer -index 3 $keyed]
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -index 1 $keyed]
+
+    # Move a synchronizer's first stage from the end of the chain to its start
+    set tries [llength $keyed]
+    while {$tries > 0 && [string match *stage1_q* [[lindex $keyed end 0] getName]]} {
+        set keyed [linsert [lrange $keyed 0 end-1] 0 [lindex $keyed end]]
+        incr tries -1
+    }
+
+    # Stitch from the head over SCD and Q, with a lockup latch where the clock root
+    # changes, since the two trees are not balanced against each other
+    set previous [chain_head $block $k]
+    set previous_root ""
+    set previous_inst ""
+    foreach flop $keyed {
+        lassign $flop inst root
+        if {$previous_root ne "" && $root ne $previous_root} {
+            set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] \
+                "scan_lockup_${k}_$lockups"]
+            [$latch findITerm D] connect $previous
+            [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+            [$latch findITerm RESET_B] connect [tie_high $block]
+            set previous [output_net $block $latch Q]
+            incr lockups
+        }
+        set pin [$inst findITerm SCD]
+        if {[$pin getNet] ne "NULL"} {
+            $pin disconnect
+        }
+        $pin connect $previous
+        set previous [output_net $block $inst Q]
+        set previous_root $root
+        set previous_inst $inst
+    }
+    chain_tail $block $k $previous
+    lappend lengths [llength $keyed]
+}
+puts "scan_stitch: $chains chains of [join $lengths {, }] flops, $lockups lockup latches"
