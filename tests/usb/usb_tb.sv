@@ -1,0 +1,665 @@
+// Two USB ends back to back over a link model
+
+`timescale 1ns / 1ps
+
+module usb_tb;
+
+  import usb_model_pkg::*;
+
+  parameter int EP0_SIZE = 64;
+  parameter int MAX_PACKET = 64;
+  parameter bit FAST_TIMERS = 1'b1;
+
+  // Shortened timers, or the chip's values
+  localparam int ATTACH_MS = FAST_TIMERS ? 1 : 4;
+  localparam int DOWN_MS = FAST_TIMERS ? 1 : 2;
+  localparam int RESET_MS = FAST_TIMERS ? 1 : 10;
+  localparam int RESUME_MS = FAST_TIMERS ? 2 : 20;
+  localparam int WAKEUP_MS = FAST_TIMERS ? 1 : 2;
+
+  localparam real CLOCK_UP_NS = 8.474;
+  localparam real CLOCK_DOWN_NS = 8.476;
+  localparam real LINK_DELAY_NS = 6000.0;
+  localparam int  FORWARD_SPACING = 100;
+  localparam int  RETURN_SPACING = 33;
+  localparam int  REPORTS = 12;
+
+  logic        clk_up;
+  logic        clk_down;
+  logic        rst_n;
+  logic        rst_up_n;
+  logic        rst_down_n;
+
+  // Host's bus and the upstream end
+  logic        host_dp;
+  logic        host_dm;
+  logic        host_rcv;
+  logic        host_oe;
+  logic        host_drive_dp;
+  logic        host_drive_dm;
+  logic        up_dp_o;
+  logic        up_dm_o;
+  logic        up_dp_oe;
+  logic        up_dm_oe;
+  logic        up_oe_n;
+  logic [18:0] up_out_msg;
+  logic        up_out_valid;
+  logic        up_out_pop;
+  logic [18:0] up_in_msg;
+  logic        up_in_valid;
+  logic        up_drop;
+
+  // Device's bus and the downstream end
+  logic        device_dp;
+  logic        device_dm;
+  logic        device_rcv;
+  logic        device_oe;
+  logic        device_drive_dp;
+  logic        device_drive_dm;
+  logic        device_attached;
+  logic        down_dp_o;
+  logic        down_dm_o;
+  logic        down_dp_oe;
+  logic        down_dm_oe;
+  logic        down_oe_n;
+  logic [18:0] down_out_msg;
+  logic        down_out_valid;
+  logic        down_out_pop;
+  logic [18:0] down_in_msg;
+  logic        down_in_valid;
+  logic        down_drop;
+
+  int          passed;
+  int          failed;
+  int          loss_per_mille;
+  bit          targeted;
+  bit          forward_dropped[16];
+  bit          return_dropped[16];
+  int          forward_packets;
+  int          return_packets;
+  int          forward_word;
+  int          return_word;
+  int          targeted_drops;
+  int          collisions;
+  int          overlaps;
+  int          oe_mismatches;
+  int          messages_forward;
+  int          messages_return;
+  int          messages_lost;
+  int          drops_up;
+  int          drops_down;
+  int          host_k_seen;
+  int          host_se0_seen;
+  realtime     host_k_start;
+  realtime     host_se0_start;
+
+  // Clocks of two separate chips
+  initial begin
+    clk_up = 1'b0;
+    forever #(CLOCK_UP_NS / 2.0) clk_up = !clk_up;
+  end
+
+  initial begin
+    clk_down = 1'b0;
+    forever #(CLOCK_DOWN_NS / 2.0) clk_down = !clk_down;
+  end
+
+  // Host's bus with the extender's pull-up on D+
+  assign host_dp = up_dp_oe ? up_dp_o : (host_oe ? host_drive_dp : 1'b1);
+  assign host_dm = up_dm_oe ? up_dm_o : (host_oe ? host_drive_dm : 1'b0);
+
+  // Device's bus with the extender's pull-downs and the device's pull-up
+  assign device_dp = down_dp_oe ? down_dp_o : (device_oe ? device_drive_dp : device_attached);
+  assign device_dm = down_dm_oe ? down_dm_o : (device_oe ? device_drive_dm : 1'b0);
+
+  // Differential receivers hold their last value through SE0
+  initial begin
+    host_rcv = 1'b1;
+    device_rcv = 1'b0;
+  end
+
+  always @(host_dp or host_dm) begin
+    if (host_dp != host_dm) begin
+      host_rcv = host_dp;
+    end
+  end
+
+  always @(device_dp or device_dm) begin
+    if (device_dp != device_dm) begin
+      device_rcv = device_dp;
+    end
+  end
+
+  fmx_usb #(
+    .MAX_PACKET (MAX_PACKET),
+    .ATTACH_MS  (ATTACH_MS),
+    .DOWN_MS    (DOWN_MS),
+    .RESET_MS   (RESET_MS),
+    .RESUME_MS  (RESUME_MS),
+    .WAKEUP_MS  (WAKEUP_MS)
+  ) u_up (
+    .clk           (clk_up),
+    .rst_n         (rst_n && rst_up_n),
+    .role          (1'b0),
+    .oe_usb        (1'b1),
+    .usb_dp_i      (host_dp),
+    .usb_dm_i      (host_dm),
+    .usb_rcv_i     (host_rcv),
+    .usb_dp_o      (up_dp_o),
+    .usb_dm_o      (up_dm_o),
+    .usb_dp_oe     (up_dp_oe),
+    .usb_dm_oe     (up_dm_oe),
+    .usb_oe_n_o    (up_oe_n),
+    .usb_out_msg   (up_out_msg),
+    .usb_out_valid (up_out_valid),
+    .usb_out_pop   (up_out_pop),
+    .usb_in_msg    (up_in_msg),
+    .usb_in_valid  (up_in_valid),
+    .cnt_usb_drop  (up_drop)
+  );
+
+  fmx_usb #(
+    .MAX_PACKET (MAX_PACKET),
+    .ATTACH_MS  (ATTACH_MS),
+    .DOWN_MS    (DOWN_MS),
+    .RESET_MS   (RESET_MS),
+    .RESUME_MS  (RESUME_MS),
+    .WAKEUP_MS  (WAKEUP_MS)
+  ) u_down (
+    .clk           (clk_down),
+    .rst_n         (rst_n && rst_down_n),
+    .role          (1'b1),
+    .oe_usb        (1'b1),
+    .usb_dp_i      (device_dp),
+    .usb_dm_i      (device_dm),
+    .usb_rcv_i     (device_rcv),
+    .usb_dp_o      (down_dp_o),
+    .usb_dm_o      (down_dm_o),
+    .usb_dp_oe     (down_dp_oe),
+    .usb_dm_oe     (down_dm_oe),
+    .usb_oe_n_o    (down_oe_n),
+    .usb_out_msg   (down_out_msg),
+    .usb_out_valid (down_out_valid),
+    .usb_out_pop   (down_out_pop),
+    .usb_in_msg    (down_in_msg),
+    .usb_in_valid  (down_in_valid),
+    .cnt_usb_drop  (down_drop)
+  );
+
+  usb_host_model #(
+    .BIT_NS      (1000.0 / 12.0),
+    .PEER_BIT_NS (CLOCK_UP_NS * 59.0 / 6.0)
+  ) u_host (
+    .bus_dp   (host_dp),
+    .bus_dm   (host_dm),
+    .drive_oe (host_oe),
+    .drive_dp (host_drive_dp),
+    .drive_dm (host_drive_dm)
+  );
+
+  usb_device_model #(
+    .BIT_NS      (1000.0 / 12.0 * 1.001),
+    .PEER_BIT_NS (CLOCK_DOWN_NS * 59.0 / 6.0),
+    .EP0_SIZE    (EP0_SIZE)
+  ) u_device (
+    .bus_dp   (device_dp),
+    .bus_dm   (device_dm),
+    .drive_oe (device_oe),
+    .drive_dp (device_drive_dp),
+    .drive_dm (device_drive_dm),
+    .attached (device_attached)
+  );
+
+  // Drop the first message of each kind once, and the second data word of one packet each way
+  function automatic bit drop_forward(input logic [18:0] message);
+    if (!targeted) begin
+      return 1'b0;
+    end
+    if (message[18]) begin
+      forward_word++;
+      return (forward_packets == 3) && (forward_word == 2);
+    end
+    forward_word = 0;
+    if (message[17:14] != 4'd1) begin
+      forward_packets++;
+    end
+    if (!forward_dropped[message[17:14]]) begin
+      forward_dropped[message[17:14]] = 1'b1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit drop_return(input logic [18:0] message);
+    if (!targeted) begin
+      return 1'b0;
+    end
+    if (message[18]) begin
+      return_word++;
+      return (return_packets == 4) && (return_word == 2);
+    end
+    return_word = 0;
+    if (message[17:14] != 4'd1) begin
+      return_packets++;
+    end
+    if (!return_dropped[message[17:14]]) begin
+      return_dropped[message[17:14]] = 1'b1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Link model with 6 us each way, a forward word each 100 cycles and a return frame each 33
+  logic [18:0] forward_msg[$];
+  realtime     forward_due[$];
+  logic [18:0] return_msg[$];
+  realtime     return_due[$];
+  int          forward_wait;
+  int          return_wait;
+
+  always @(posedge clk_up) begin
+    up_out_pop <= 1'b0;
+    if (forward_wait > 0) begin
+      forward_wait--;
+    end else if (up_out_valid && !up_out_pop) begin
+      up_out_pop <= 1'b1;
+      forward_wait = FORWARD_SPACING;
+      messages_forward++;
+      if (drop_forward(up_out_msg)) begin
+        messages_lost++;
+        targeted_drops++;
+      end else if ($urandom_range(999) < loss_per_mille) begin
+        messages_lost++;
+      end else begin
+        forward_msg.push_back(up_out_msg);
+        forward_due.push_back($realtime + LINK_DELAY_NS);
+      end
+    end
+  end
+
+  always @(posedge clk_down) begin
+    down_in_valid <= 1'b0;
+    if ((forward_due.size() != 0) && (forward_due[0] <= $realtime)) begin
+      down_in_valid <= 1'b1;
+      down_in_msg <= forward_msg.pop_front();
+      void'(forward_due.pop_front());
+    end
+  end
+
+  always @(posedge clk_down) begin
+    down_out_pop <= 1'b0;
+    if (return_wait > 0) begin
+      return_wait--;
+    end else if (down_out_valid && !down_out_pop) begin
+      down_out_pop <= 1'b1;
+      return_wait = RETURN_SPACING;
+      messages_return++;
+      if (drop_return(down_out_msg)) begin
+        messages_lost++;
+        targeted_drops++;
+      end else if ($urandom_range(999) < loss_per_mille) begin
+        messages_lost++;
+      end else begin
+        return_msg.push_back(down_out_msg);
+        return_due.push_back($realtime + LINK_DELAY_NS);
+      end
+    end
+  end
+
+  always @(posedge clk_up) begin
+    up_in_valid <= 1'b0;
+    if ((return_due.size() != 0) && (return_due[0] <= $realtime)) begin
+      up_in_valid <= 1'b1;
+      up_in_msg <= return_msg.pop_front();
+      void'(return_due.pop_front());
+    end
+  end
+
+  // Two drivers may share a level only in resume signalling
+  always @(posedge clk_up) begin
+    if (up_dp_oe && host_oe) begin
+      overlaps++;
+      if ((up_dp_o != host_drive_dp) || (up_dm_o != host_drive_dm) || up_dp_o || !up_dm_o) begin
+        collisions++;
+      end
+    end
+    if (up_oe_n != !up_dp_oe) begin
+      oe_mismatches++;
+    end
+    if (up_drop) begin
+      drops_up++;
+    end
+  end
+
+  always @(posedge clk_down) begin
+    if (down_dp_oe && device_oe) begin
+      overlaps++;
+      if ((down_dp_o != device_drive_dp) || (down_dm_o != device_drive_dm) || down_dp_o || !down_dm_o) begin
+        collisions++;
+      end
+    end
+    if (down_oe_n != !down_dp_oe) begin
+      oe_mismatches++;
+    end
+    if (down_drop) begin
+      drops_down++;
+    end
+  end
+
+  // K from a wakeup and SE0 from a detach, as the host sees them
+  always @(host_dp or host_dm) begin
+    if (!host_oe && !host_dp && host_dm) begin
+      host_k_start = $realtime;
+    end else if ((host_k_start > 0.0) && ($realtime - host_k_start > 2500.0)) begin
+      host_k_seen++;
+      host_k_start = 0.0;
+    end else begin
+      host_k_start = 0.0;
+    end
+    if (!host_oe && !host_dp && !host_dm) begin
+      host_se0_start = $realtime;
+    end else begin
+      host_se0_start = 0.0;
+    end
+  end
+
+  task automatic check(input string name, input bit condition, input string detail);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+    end
+    $display("%s  %-44s %s", condition ? "PASS" : "FAIL", name, detail);
+  endtask
+
+  task automatic note(input string text);
+    $display("[%9.1f us] %s", $realtime / 1000.0, text);
+  endtask
+
+  function automatic bytes_t request(input byte unsigned request_type, input byte unsigned code,
+                                     input int value, input int index, input int length);
+    bytes_t setup;
+    setup = '{request_type, code, 8'(value), 8'(value >> 8), 8'(index), 8'(index >> 8), 8'(length), 8'(length >> 8)};
+    return setup;
+  endfunction
+
+  // Reset one end alone between two host transactions
+  task automatic reset_end(input bit downstream);
+    u_host.acquire();
+    if (downstream) begin
+      rst_down_n = 1'b0;
+    end else begin
+      rst_up_n = 1'b0;
+    end
+    #(1000.0);
+    rst_down_n = 1'b1;
+    rst_up_n = 1'b1;
+    u_host.busy = 1'b0;
+  endtask
+
+  // Wait for the disconnect and the new attach, then enumerate as a host does
+  task automatic enumerate_again(output bit disconnected, output bit ok);
+    realtime deadline;
+    bit connected;
+    bytes_t nothing;
+    disconnected = 1'b0;
+    ok = 1'b0;
+    deadline = $realtime + 20.0e6;
+    while (!disconnected && ($realtime < deadline)) begin
+      #(1000.0);
+      disconnected = (host_se0_start > 0.0) && ($realtime - host_se0_start > 2500.0);
+    end
+    u_host.sof_enable = 1'b0;
+    u_host.wait_connect(40.0e6, connected);
+    if (!connected) begin
+      return;
+    end
+    u_host.bus_reset(1.2e6);
+    u_host.sof_enable = 1'b1;
+    #((RESET_MS + 1) * 1.0e6);
+    u_host.control_write(0, request(8'h00, 8'h05, 5, 0, 0), nothing, 20.0e6, ok);
+    if (ok) begin
+      u_host.control_write(5, request(8'h00, 8'h09, 1, 0, 0), nothing, 20.0e6, ok);
+    end
+  endtask
+
+  // Poll the report endpoint until the expected reports are in
+  task automatic collect_reports(input int count, input real budget_ns, output logic [63:0] received[$]);
+    answer_t result;
+    bytes_t payload;
+    logic [63:0] report;
+    realtime deadline;
+    deadline = $realtime + budget_ns;
+    while ((received.size() < count) && ($realtime < deadline)) begin
+      u_host.in_transaction(5, 1, result, payload);
+      if ((result == ANSWER_DATA) && (payload.size() == 8)) begin
+        for (int i = 0; i < 8; i++) begin
+          report[8 * i +: 8] = payload[i];
+        end
+        received.push_back(report);
+      end
+      #(250_000.0);
+    end
+  endtask
+
+  initial begin
+    bytes_t data;
+    bytes_t expected;
+    bytes_t nothing;
+    logic [63:0] sent[$];
+    logic [63:0] received[$];
+    bit ok;
+    bit connected;
+    bit in_order;
+    int sofs_before;
+    int reports_before;
+
+    passed = 0;
+    failed = 0;
+    collisions = 0;
+    overlaps = 0;
+    oe_mismatches = 0;
+    messages_forward = 0;
+    messages_return = 0;
+    messages_lost = 0;
+    drops_up = 0;
+    drops_down = 0;
+    host_k_seen = 0;
+    host_k_start = 0.0;
+    host_se0_start = 0.0;
+    forward_wait = 0;
+    return_wait = 0;
+    device_attached = 1'b0;
+    if (!$value$plusargs("loss=%d", loss_per_mille)) begin
+      loss_per_mille = 0;
+    end
+    targeted = $test$plusargs("targeted");
+    forward_packets = 0;
+    return_packets = 0;
+    forward_word = 0;
+    return_word = 0;
+    targeted_drops = 0;
+    $display("USB forwarding test: EP0 max packet %0d, buffers %0d bytes, %s timers, link loss %0d per mille%s",
+             EP0_SIZE, MAX_PACKET, FAST_TIMERS ? "short" : "chip", loss_per_mille,
+             targeted ? ", first message of each kind dropped" : "");
+
+    // Reset both ends
+    rst_up_n = 1'b1;
+    rst_down_n = 1'b1;
+    rst_n = 1'b0;
+    #(200.0);
+    rst_n = 1'b1;
+    #(20_000.0);
+    note("ends out of reset");
+    check("host end holds SE0 without a device", (host_dp == 1'b0) && (host_dm == 1'b0) && up_dp_oe, "");
+
+    // Attach
+    device_attached = 1'b1;
+    note("device attached");
+    u_host.wait_connect(20.0e6, connected);
+    note("host sees the device");
+    check("attach reaches the host", connected, $sformatf("at %0.1f us", $realtime / 1000.0));
+
+    // Bus reset
+    u_host.bus_reset(1.2e6);
+    u_host.sof_enable = 1'b1;
+    #((RESET_MS + 1) * 1.0e6);
+    check("bus reset reaches the device", (u_device.resets == 1) && (u_device.reset_shortest_us >= RESET_MS * 1000.0),
+          $sformatf("%0d resets, %0.1f us", u_device.resets, u_device.reset_shortest_us));
+    #(1.0e6);
+
+    // Enumeration
+    note("get device descriptor");
+    u_host.control_read(0, request(8'h80, 8'h06, 16'h0100, 0, 64), EP0_SIZE, 20.0e6, data, ok);
+    expected = u_device.device_descriptor();
+    check("device descriptor at address 0", ok && (data == expected), hex_string(data));
+
+    note("set address 5");
+    u_host.control_write(0, request(8'h00, 8'h05, 5, 0, 0), nothing, 20.0e6, ok);
+    #(100_000.0);
+    check("set address", ok && (u_device.address == 7'd5), $sformatf("device address %0d", u_device.address));
+
+    note("get configuration descriptor");
+    u_host.control_read(5, request(8'h80, 8'h06, 16'h0200, 0, 34), EP0_SIZE, 20.0e6, data, ok);
+    expected = u_device.configuration_descriptor();
+    check("configuration descriptor at address 5", ok && (data == expected), $sformatf("%0d bytes", data.size()));
+
+    note("set configuration");
+    u_host.control_write(5, request(8'h00, 8'h09, 1, 0, 0), nothing, 20.0e6, ok);
+    check("set configuration", ok && (u_device.configuration == 8'd1), "");
+
+    note("set report");
+    u_host.control_write(5, request(8'h21, 8'h09, 16'h0200, 0, 1), '{8'h05}, 20.0e6, ok);
+    #(100_000.0);
+    check("control write data reaches the device", ok && (u_device.report_out.size() == 1)
+          && (u_device.report_out[0] == 8'h05), "");
+
+    // Interrupt reports behind NAKs
+    note("interrupt reports");
+    fork
+      begin
+        for (int i = 0; i < REPORTS; i++) begin
+          sent.push_back({8'(i), 8'h00, 8'(i * 3), 8'(8'h04 + i), 32'h0000_0000 + i});
+          u_device.reports.push_back(sent[i]);
+          #(700_000.0);
+        end
+      end
+      begin
+        collect_reports(REPORTS, 60.0e6, received);
+      end
+    join
+    in_order = (received.size() == REPORTS);
+    foreach (received[i]) begin
+      if ((i < REPORTS) && (received[i] != sent[i])) begin
+        in_order = 1'b0;
+      end
+    end
+    check("every report once and in order", in_order,
+          $sformatf("%0d of %0d, device NAKs %0d", received.size(), REPORTS, u_device.naks_sent));
+
+    // Suspend and resume from the host
+    note("suspend");
+    u_host.sof_enable = 1'b0;
+    #(6.0e6);
+    check("suspend reaches the device", u_device.suspends >= 1, $sformatf("%0d suspends", u_device.suspends));
+    note("resume");
+    sofs_before = u_device.sofs;
+    u_host.resume(3.0e6);
+    u_host.sof_enable = 1'b1;
+    #((RESUME_MS + 2) * 1.0e6);
+    check("resume reaches the device", (u_device.k_seen >= 1) && (u_device.sofs > sofs_before),
+          $sformatf("K %0d, SOF %0d after", u_device.k_seen, u_device.sofs - sofs_before));
+
+    // Remote wakeup from the device
+    note("remote wakeup");
+    u_host.sof_enable = 1'b0;
+    #(6.0e6);
+    u_device.line.hold(SYMBOL_K, 2.0e6);
+    #((WAKEUP_MS + 1) * 1.0e6);
+    check("remote wakeup reaches the host", host_k_seen >= 1, $sformatf("%0d K periods", host_k_seen));
+    u_host.resume(3.0e6);
+    u_host.sof_enable = 1'b1;
+    #((RESUME_MS + 1) * 1.0e6);
+    reports_before = u_device.reports_sent;
+    received = {};
+    sent = {};
+    sent.push_back(64'h0000_0000_0000_2A01);
+    u_device.reports.push_back(sent[0]);
+    collect_reports(1, 20.0e6, received);
+    check("reports flow after resume", (received.size() == 1) && (received[0] == sent[0]), "");
+
+    // Timing and bus checks
+    check("every IN answered within 16 bit times", (u_host.late_answers == 0) && (u_host.answers > 0),
+          $sformatf("%0d answers, longest %0.2f bit times", u_host.answers, u_host.turnaround_max_bits));
+    check("upstream transmit jitter", (u_host.line.jitter_single <= 3.5) && (u_host.line.jitter_paired <= 4.0),
+          $sformatf("%0.2f ns next, %0.2f ns paired", u_host.line.jitter_single, u_host.line.jitter_paired));
+    check("downstream transmit jitter",
+          (u_device.line.jitter_single <= 3.5) && (u_device.line.jitter_paired <= 4.0),
+          $sformatf("%0.2f ns next, %0.2f ns paired", u_device.line.jitter_single, u_device.line.jitter_paired));
+    check("SOF every millisecond", (u_device.sof_gap_min_us > 999.5),
+          $sformatf("%0d SOF, gaps %0.2f to %0.2f us", u_device.sofs, u_device.sof_gap_min_us,
+                    u_device.sof_gap_max_us));
+    check("no bus collision", (collisions == 0) && (oe_mismatches == 0),
+          $sformatf("%0d cycles with both ends driving K", overlaps));
+    check("no unexpected packet at the device", u_device.unexpected == 0, $sformatf("%0d", u_device.unexpected));
+
+    // Each end reset alone while reports are polled
+    for (int side = 1; side >= 0; side--) begin
+      note(side ? "downstream end reset alone" : "upstream end reset alone");
+      sent = {};
+      received = {};
+      sent.push_back(64'h0000_0000_0000_3B00 + side);
+      u_device.reports.push_back(sent[0]);
+      fork
+        begin
+          collect_reports(1, 2.0e6, received);
+        end
+        begin
+          #(500_000.0);
+          reset_end(side);
+        end
+      join
+      enumerate_again(connected, ok);
+      check(side ? "downstream reset alone: host sees a detach" : "upstream reset alone: host sees a detach",
+            connected, "");
+      check(side ? "downstream reset alone: enumeration again" : "upstream reset alone: enumeration again",
+            ok && (u_device.address == 7'd5) && (u_device.configuration == 8'd1), "");
+      u_device.reports = {};
+      sent = {64'h0000_0000_0000_4C00 + side};
+      u_device.reports.push_back(sent[0]);
+      received = {};
+      collect_reports(1, 20.0e6, received);
+      check(side ? "downstream reset alone: reports flow" : "upstream reset alone: reports flow",
+            (received.size() == 1) && (received[0] == sent[0]), $sformatf("%0d received", received.size()));
+    end
+
+    // Detach
+    note("device detached");
+    device_attached = 1'b0;
+    #(1.0e6);
+    check("detach reaches the host", (host_se0_start > 0.0) && ($realtime - host_se0_start > 2500.0), "");
+
+    $display("link: %0d forward, %0d return, %0d lost; drops counted %0d upstream, %0d downstream",
+             messages_forward, messages_return, messages_lost, drops_up, drops_down);
+    if (loss_per_mille > 0) begin
+      check("messages were lost and recovered", messages_lost > 0, $sformatf("%0d lost", messages_lost));
+    end
+    if (targeted) begin
+      check("every planned drop happened",
+            forward_dropped[1] && forward_dropped[2] && forward_dropped[4] && forward_dropped[5]
+            && return_dropped[1] && return_dropped[8] && return_dropped[9] && (return_dropped[12] || return_dropped[13])
+            && (targeted_drops >= 10), $sformatf("%0d dropped", targeted_drops));
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(400.0e6);
+    $display("FAIL  watchdog at %0.1f us", $realtime / 1000.0);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
