@@ -43,7 +43,8 @@
       "+test=workload",
       "+test=encoder",
       "+test=gaps",
-      "+test=reset"
+      "+test=reset",
+      "+test=framing"
     ]
   },
   "spec": "doc/specification.rst",

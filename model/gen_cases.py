@@ -7,15 +7,18 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fmxmodel import line, rs  # noqa: E402
+from fmxmodel import gf, line, rs  # noqa: E402
 
 SEED_FEC_PAYLOAD = 20261220
 SEED_FEC_WORKLOAD = 20261221
 SEED_FEC_ENCODER = 20261223
 
-DECODER_CODEWORDS = 120
+DECODER_CODEWORDS = 125
 ENCODER_CODEWORDS = 32
 UNCORRECTABLE_EVERY = 10
+LONG_LOCATOR = 120
+LANE_CASES = range(121, 125)
+LONG_LOCATOR_SHIFT = 100
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -66,8 +69,26 @@ def corrupt(codeword, positions, rng, values=None):
     return received
 
 
+def long_locator_error():
+    """Return positions and values of an error whose first 15 syndromes vanish and S_15 does not."""
+    # Make e(x) a multiple of (x - alpha^0)...(x - alpha^14) placed in the data
+    factor = [1]
+    for j in range(rs.PARITY - 1):
+        factor = gf.poly_mul(factor, [gf.alpha_power(j), 1])
+    terms = [(rs.N - 1 - LONG_LOCATOR_SHIFT - k, value) for k, value in enumerate(factor) if value]
+    return [position for position, _ in terms], [value for _, value in terms]
+
+
+def lane_positions(rng, index):
+    """Put eight errors into one Chien lane, each alone in its search step."""
+    lane = index - LANE_CASES.start
+    return sorted(4 * step + lane for step in rng.sample(range(63), rs.T))
+
+
 def error_positions(rng, index):
     """Pick the symbol positions to corrupt in decoder codeword `index`."""
+    if index in LANE_CASES:
+        return lane_positions(rng, index)
     if index % UNCORRECTABLE_EVERY == UNCORRECTABLE_EVERY - 1:
         return rng.sample(range(rs.N), rng.randrange(rs.T + 1, 2 * rs.T + 1))
 
@@ -87,7 +108,7 @@ def error_positions(rng, index):
     return rng.sample(range(rs.N), index % (rs.T + 1))
 
 
-FAILURE_KINDS = {9: ("length",), 19: ("degree",)}
+FAILURE_KINDS = {9: ("length",), 19: ("degree",), LONG_LOCATOR: ("length",)}
 
 
 def failure_kind(received):
@@ -116,8 +137,11 @@ def decoder_cases():
     for index, words in enumerate(inputs):
         clean = rs.encode(rs.words_to_symbols(words)[:rs.K])
         while True:
-            positions = error_positions(rng, index)
-            values = [0xFF] * len(positions) if index == 4 else None
+            if index == LONG_LOCATOR:
+                positions, values = long_locator_error()
+            else:
+                positions = error_positions(rng, index)
+                values = [0xFF] * len(positions) if index == 4 else None
             received = corrupt(clean, positions, rng, values)
             result = rs.decode(received)
             if len(positions) <= rs.T:
@@ -129,6 +153,9 @@ def decoder_cases():
                 break
         if not result.fail:
             assert result.codeword == clean and result.nerr == len(positions)
+        if index == LONG_LOCATOR:
+            syndrome = rs.syndromes(received)
+            assert not any(syndrome[:-1]) and syndrome[-1] and result.fail
         received_words += rs.symbols_to_words(received)
         expected_words += rs.symbols_to_words(result.codeword)[:rs.WORDS_IN]
         first_of_superframe = index % line.CODEWORDS == 0

@@ -4,11 +4,12 @@
 
 module fmx_fec_tb;
 
-  localparam int DEC_CODEWORDS = 120;
+  localparam int DEC_CODEWORDS = 125;
   localparam int ENC_CODEWORDS = 32;
   localparam int WORDS_IN = 80;
   localparam int WORDS_OUT = 85;
   localparam int SLOT_CYCLES = 85;
+  localparam int DECODER_LATENCY = 258;
   localparam int DRAIN_CYCLES = 1200;
   localparam int QUIET_CYCLES = 100;
   localparam int ERROR_LIMIT = 10;
@@ -107,6 +108,7 @@ module fmx_fec_tb;
   longint      dec_sent [$];
   int          dec_current = -1;
   logic        dec_cut_allowed = 1'b0;
+  logic        rst_n_sampled = 1'b1;
   int          dec_latency_min = 0;
   int          dec_latency_max = 0;
   int          dec_word = 0;
@@ -116,6 +118,8 @@ module fmx_fec_tb;
   int          dec_worst_spacing = 0;
 
   int          enc_expected [$];
+  int          enc_expected_words [$];
+  int          enc_in_words = WORDS_IN;
   int          enc_word = 0;
   int          enc_checked = 0;
   int          enc_in_case = 0;
@@ -188,22 +192,26 @@ module fmx_fec_tb;
     end
   endtask
 
-  // Send one codeword, or its first `words` words
-  task automatic decoder_send(int index, int words = WORDS_OUT);
+  // Send one codeword, or its first `words` words. A codeword that must not come out is
+  // sent with wanted low, and flagged low sends its words without dec_in_first.
+  task automatic decoder_send(int index, int words = WORDS_OUT, bit wanted = 1'b1, bit flagged = 1'b1);
     for (int w = 0; w < words; w++) begin
       tick();
       if (!rst_n) begin
         decoder_idle_inputs();
         return;
       end
-      if (w == 0) begin
+      if (w == 0 && wanted) begin
         dec_expected.push_back(index);
         dec_sent.push_back(cycle + 1);
       end
+      idle_state = xorshift(idle_state);
       dec_in_valid = 1'b1;
       dec_in_word = dec_in_mem[index * WORDS_OUT + w];
-      dec_in_first = (w == 0);
-      dec_in_sf = (w == 0) && dec_status_mem[index][5];
+      dec_in_first = flagged && (w == 0);
+
+      // Put noise on dec_in_sf after word 0, where the decoder must ignore it
+      dec_in_sf = (w == 0) ? dec_status_mem[index][5] : idle_state[7];
     end
   endtask
 
@@ -216,11 +224,13 @@ module fmx_fec_tb;
     end
   endtask
 
-  // Offer encoder input; gap_percent of the cycles without a word stay idle
-  task automatic encoder_send(int first, int count, int gap_percent);
+  // Offer encoder input; gap_percent of the cycles without a word stay idle. With
+  // cut_words below 80 only the first words of one codeword are offered.
+  task automatic encoder_send(int first, int count, int gap_percent, int cut_words = WORDS_IN);
     int word = 0;
-    int total = count * WORDS_IN;
+    int total = (cut_words < WORDS_IN) ? cut_words : count * WORDS_IN;
     logic [31:0] draw;
+    enc_in_words = (cut_words < WORDS_IN) ? cut_words : WORDS_OUT;
     while (1) begin
       tick();
       if (enc_in_fire) begin
@@ -228,6 +238,7 @@ module fmx_fec_tb;
       end
       if (word == total || !rst_n) begin
         encoder_idle_inputs();
+        enc_in_words = WORDS_OUT;
         return;
       end
       gap_state = xorshift(gap_state);
@@ -253,15 +264,15 @@ module fmx_fec_tb;
     dec_flush = 1'b0;
   endtask
 
-  // Assert reset a little after a falling edge; every transfer in flight is lost
-  task automatic assert_reset(int hold_cycles);
-    tick();
+  // Assert reset a little after this falling edge; every transfer in flight is lost
+  task automatic reset_now(int hold_cycles);
     #(period_ns / 8.0);
     rst_n = 1'b0;
     dec_expected.delete();
     dec_sent.delete();
     dec_cut_allowed = 1'b0;
     enc_expected.delete();
+    enc_expected_words.delete();
     dec_current = -1;
     dec_word = 0;
     enc_word = 0;
@@ -276,11 +287,42 @@ module fmx_fec_tb;
     end
   endtask
 
+  task automatic assert_reset(int hold_cycles);
+    tick();
+    reset_now(hold_cycles);
+  endtask
+
   task automatic reset_after(int cycles, int hold_cycles);
     repeat (cycles) begin
       tick();
     end
     assert_reset(hold_cycles);
+  endtask
+
+  // Assert reset in the cycle in which an output shows the marker
+  task automatic reset_on_output(string marker, int hold_cycles);
+    int waited = 0;
+    logic seen;
+    while (1) begin
+      @(negedge clk);
+      if (marker == "decoder sf") begin
+        seen = dec_out_valid && dec_out_first && dec_out_sf;
+      end else if (marker == "decoder last") begin
+        seen = dec_out_valid && dec_out_last;
+      end else begin
+        seen = enc_out_valid && enc_out_first && enc_out_sf;
+      end
+      if (seen) begin
+        break;
+      end
+      waited++;
+      if (waited > DRAIN_CYCLES) begin
+        mismatch($sformatf("%s marker never seen on the outputs", marker));
+        return;
+      end
+    end
+    $display("reset asserted at cycle %0d with the %s marker on the outputs", cycle + 1, marker);
+    reset_now(hold_cycles);
   endtask
 
   // Wait until every expected codeword has come out, then for quiet outputs
@@ -295,6 +337,7 @@ module fmx_fec_tb;
         dec_expected.delete();
         dec_sent.delete();
         enc_expected.delete();
+        enc_expected_words.delete();
         dec_current = -1;
         enc_word = 0;
       end
@@ -334,6 +377,10 @@ module fmx_fec_tb;
       end else begin
         dec_current = dec_expected.pop_front();
         latency = int'(longint'(cycle) - dec_sent.pop_front());
+        if (latency != DECODER_LATENCY) begin
+          mismatch($sformatf("decoder codeword %0d: first word out %0d cycles after its first word in, not %0d",
+                             dec_current, latency, DECODER_LATENCY));
+        end
         if (dec_latency_min == 0 || latency < dec_latency_min) begin
           dec_latency_min = latency;
         end
@@ -362,8 +409,9 @@ module fmx_fec_tb;
         mismatch($sformatf("decoder codeword %0d word %0d: first %b last %b",
                            dec_current, dec_word, dec_out_first, dec_out_last));
       end
-      if (dec_word == 0 && dec_out_sf !== status[5]) begin
-        mismatch($sformatf("decoder codeword %0d: sf expected %b got %b", dec_current, status[5], dec_out_sf));
+      if (dec_out_sf !== (dec_word == 0 && status[5])) begin
+        mismatch($sformatf("decoder codeword %0d word %0d: sf expected %b got %b",
+                           dec_current, dec_word, dec_word == 0 && status[5], dec_out_sf));
       end
       if (dec_out_fail !== status[4] || dec_out_nerr !== status[3:0]) begin
         mismatch($sformatf("decoder codeword %0d word %0d: expected fail %b nerr %0d, got fail %b nerr %0d",
@@ -412,11 +460,11 @@ module fmx_fec_tb;
     if (enc_out_first !== (enc_word == 0)) begin
       mismatch($sformatf("encoder codeword %0d word %0d: first %b", index, enc_word, enc_out_first));
     end
+    if (enc_out_sf !== (enc_word == 0 && enc_status_mem[index][5])) begin
+      mismatch($sformatf("encoder codeword %0d word %0d: sf expected %b got %b",
+                         index, enc_word, enc_word == 0 && enc_status_mem[index][5], enc_out_sf));
+    end
     if (enc_word == 0) begin
-      if (enc_out_sf !== enc_status_mem[index][5]) begin
-        mismatch($sformatf("encoder codeword %0d: sf expected %b got %b",
-                           index, enc_status_mem[index][5], enc_out_sf));
-      end
       if (enc_rate_window && enc_last_first >= 0) begin
         spacing = int'(longint'(cycle) - enc_last_first);
         if (spacing > enc_worst_spacing) begin
@@ -427,8 +475,9 @@ module fmx_fec_tb;
     end
 
     enc_word++;
-    if (enc_word == WORDS_OUT) begin
+    if (enc_word == enc_expected_words[0]) begin
       void'(enc_expected.pop_front());
+      void'(enc_expected_words.pop_front());
       enc_word = 0;
       enc_checked++;
     end
@@ -441,12 +490,17 @@ module fmx_fec_tb;
       #(period_ns / 4.0);
       cycle++;
       if (!rst_n) begin
-        if (dec_out_valid !== 1'b0 || enc_out_valid !== 1'b0 || enc_in_ready !== 1'b0) begin
-          mismatch($sformatf("in reset: dec_out_valid %b enc_out_valid %b enc_in_ready %b",
-                             dec_out_valid, enc_out_valid, enc_in_ready));
+        if ({dec_out_valid, dec_out_first, dec_out_last, dec_out_sf} !== 4'b0000 ||
+            {enc_out_valid, enc_out_first, enc_out_sf, enc_in_ready} !== 4'b0000) begin
+          mismatch($sformatf("in reset: dec_out valid %b first %b last %b sf %b, enc_out valid %b first %b sf %b, enc_in_ready %b",
+                             dec_out_valid, dec_out_first, dec_out_last, dec_out_sf,
+                             enc_out_valid, enc_out_first, enc_out_sf, enc_in_ready));
         end
         enc_in_fire = 1'b0;
       end else begin
+        if (!rst_n_sampled && enc_in_ready !== 1'b0) begin
+          mismatch("enc_in_ready high in the first cycle after reset");
+        end
         check_decoder();
         check_encoder();
 
@@ -459,8 +513,10 @@ module fmx_fec_tb;
         enc_in_fire = enc_in_valid && enc_in_ready;
         if (enc_in_fire && enc_in_first) begin
           enc_expected.push_back(enc_in_case);
+          enc_expected_words.push_back(enc_in_words);
         end
       end
+      rst_n_sampled = rst_n;
     end
   end
 
@@ -532,8 +588,19 @@ module fmx_fec_tb;
     ready_mode = 0;
     drain("encoder bursts");
 
-    if (enc_checked != ENC_CODEWORDS) begin
-      mismatch($sformatf("encoder: %0d of %0d codewords checked", enc_checked, ENC_CODEWORDS));
+    $display("encoder: codewords cut short by the next first word");
+    encoder_send(0, 1, 0, 40);
+    encoder_send(1, 1, 0);
+    ready_mode = 1;
+    encoder_send(2, 1, 20, 1);
+    encoder_send(3, 1, 20);
+    ready_mode = 0;
+    encoder_send(4, 1, 0, WORDS_IN - 1);
+    encoder_send(5, 1, 0);
+    drain("encoder cut");
+
+    if (enc_checked != ENC_CODEWORDS + 6) begin
+      mismatch($sformatf("encoder: %0d of %0d codewords checked", enc_checked, ENC_CODEWORDS + 6));
     end
   endtask
 
@@ -627,6 +694,24 @@ module fmx_fec_tb;
     idle(1);
     drain("reset decoder output");
 
+    $display("reset: decoder reset as word 0 of a superframe leaves");
+    decoder_stream(24, 2);
+    idle(1);
+    reset_on_output("decoder sf", 3);
+    release_pending = 1'b1;
+    decoder_stream(26, 2);
+    idle(1);
+    drain("reset decoder first word");
+
+    $display("reset: decoder reset as word 79 leaves");
+    decoder_send(28);
+    idle(1);
+    reset_on_output("decoder last", 3);
+    release_pending = 1'b1;
+    decoder_stream(29, 2);
+    idle(1);
+    drain("reset decoder last word");
+
     $display("reset: encoder reset in mid-traffic");
     assert_reset(2);
     dec_enable = 1'b0;
@@ -642,6 +727,51 @@ module fmx_fec_tb;
     encoder_send(4, 4, 10);
     ready_mode = 0;
     drain("reset encoder");
+
+    $display("reset: encoder reset as word 0 of a superframe leaves");
+    fork
+      encoder_send(8, 2, 0);
+      reset_on_output("encoder sf", 4);
+    join
+    release_pending = 1'b1;
+    encoder_send(10, 2, 0);
+    drain("reset encoder first word");
+  endtask
+
+  task automatic run_framing();
+    dec_enable = 1'b1;
+    assert_reset(4);
+    release_pending = 1'b1;
+
+    $display("framing: a codeword that lost its first flag");
+    decoder_send(30, WORDS_OUT, 1'b0, 1'b0);
+    decoder_stream(31, 2);
+    idle(1);
+    drain("framing unflagged");
+
+    $display("framing: a codeword cut after 84 words by the next first word");
+    decoder_send(33, WORDS_OUT - 1, 1'b0);
+    decoder_stream(34, 2);
+    idle(1);
+    drain("framing cut");
+
+    $display("framing: words keep coming after a flush inside a codeword");
+    decoder_send(36, 30, 1'b0);
+    flush_pulse();
+    decoder_send(37, WORDS_OUT - 30, 1'b0, 1'b0);
+    decoder_stream(38, 2);
+    idle(1);
+    drain("framing flush");
+
+    $display("framing: stray words between codewords");
+    decoder_send(40);
+    decoder_send(41, 20, 1'b0, 1'b0);
+    decoder_send(42);
+    idle(3);
+    decoder_send(43, 1, 1'b0, 1'b0);
+    decoder_stream(44, 2);
+    idle(1);
+    drain("framing stray");
   endtask
 
   // Watchdog
@@ -684,6 +814,8 @@ module fmx_fec_tb;
       run_gaps();
     end else if (test_name == "reset") begin
       run_reset();
+    end else if (test_name == "framing") begin
+      run_framing();
     end else begin
       mismatch($sformatf("unknown test %s", test_name));
     end

@@ -20,7 +20,7 @@ line. Two decoder codewords carry all-zero and all-one data instead.
    * - File
      - Contents
    * - ``fec_dec_in.hex``
-     - 120 received codewords of 85 words, with symbol errors added
+     - 125 received codewords of 85 words, with symbol errors added
    * - ``fec_dec_out.hex``
      - The 80 words that the decoder must deliver for each of them
    * - ``fec_dec_status.hex``
@@ -32,12 +32,18 @@ line. Two decoder codewords carry all-zero and all-one data instead.
    * - ``fec_enc_status.hex``
      - One line a codeword: [5] superframe start
 
-The decoder codewords carry 0 to 8 random symbol errors (the count cycles through 0 to 8), and every tenth codeword
-carries 9 to 16. The early codewords place errors at the edges: symbol 0, symbol 254, the two tail symbols with parity
-symbol 0, eight errors of value 0xFF in the last eight parity symbols, eight errors at the start, eight in three
-adjacent words, the first eight parity symbols, and parity symbol 0 alone. An uncorrectable pattern is kept only when the
-model detects it, so no case depends on a miscorrection. Two of them are chosen so that the solver's locator grows
-longer than 8 or ends with a degree below its length, and the others fail in the Chien search.
+Decoder codewords 0 to 119 carry 0 to 8 random symbol errors (the count cycles through 0 to 8), and every tenth
+codeword carries 9 to 16. The early codewords place errors at the edges: symbol 0, symbol 254, the two tail symbols
+with parity symbol 0, eight errors of value 0xFF in the last eight parity symbols, eight errors at the start, eight in
+three adjacent words, the first eight parity symbols, and parity symbol 0 alone. An uncorrectable pattern is kept only
+when the model detects it, so no case depends on a miscorrection. Two of them are chosen so that the solver's locator
+grows longer than 8 or ends with a degree below its length, and the others fail in the Chien search.
+
+Five more codewords aim at the solver and the Chien search. The error of codeword 120 is a multiple of
+(x - alpha^0)...(x - alpha^14) over 16 data symbols, so syndromes 0 to 14 are zero and only syndrome 15 is not. The
+locator's length then jumps from 0 to 16 in the last round, and the codeword must fail. Codewords 121 to 124 each carry
+eight errors in one lane of the Chien search (symbols 4c + l for lane l), one error in each search step, so that every
+entry of the error list is filled from that lane.
 
 .. list-table::
    :header-rows: 1
@@ -62,14 +68,15 @@ longer than 8 or ends with a degree below its length, and the others fail in the
      - Testbench: ``enc_out_ready`` pattern
    * - ``SEED_IDLE``
      - 20261226
-     - Testbench: noise on the inputs while their valid is low
+     - Testbench: noise on the inputs while their valid is low, and on ``dec_in_sf`` after word 0
 
 After a change to the model, regenerate the files and run the model's own test::
 
    python3 model/gen_cases.py
    python3 tests/test_model.py
 
-The model test ends with a line such as ``18 passed, 0 failed`` and also runs under pytest.
+The generator prints the decoder codewords by corrected count (``0: 12, 1: 14, 2: 11, 3: 12, 4: 11, 5: 11, 6: 11,
+7: 11, 8: 19, fail: 13``). The model test ends with a line such as ``18 passed, 0 failed`` and also runs under pytest.
 
 Runs
 ----
@@ -85,22 +92,30 @@ with a reset and offers its first word in the first cycle after the reset ends.
      - Stimulus
      - Checks beyond the common ones
    * - ``workload``
-     - All 120 decoder codewords back to back, one word on every cycle
-     - All 120 come out, and successive output codewords start at most 85 cycles apart
+     - All 125 decoder codewords back to back, one word on every cycle
+     - All 125 come out, and successive output codewords start at most 85 cycles apart
    * - ``encoder``
      - 8 codewords at full rate, then 12 with random input gaps and ``enc_out_ready`` low 30% of the cycles, then 12
-       with ``enc_out_ready`` low in bursts of 10 to 100 cycles
+       with ``enc_out_ready`` low in bursts of 10 to 100 cycles. Last come six codewords, three of which are cut
+       after 40, 1 and 79 words by the next word flagged first
      - Parity equals the model's. At full rate the output codewords start 85 cycles apart. While
-       ``enc_out_ready`` is low the output holds
+       ``enc_out_ready`` is low the output holds. The words of a cut codeword pass unchanged with no parity after
+       them, and the codeword that follows has the right parity
    * - ``gaps``
      - Blocks of 4 codewords and 61 idle cycles, codewords with 1 to 7 idle cycles between them, and eight flushes
      - A codeword comes out even when no input follows it, and a flush drops every codeword whose output has not
        started
    * - ``reset``
-     - Reset during decoder input and output, reset during decoder output alone, then reset during encoder traffic
-       after the role changed in reset
-     - While ``rst_n`` is low, ``dec_out_valid``, ``enc_out_valid`` and ``enc_in_ready`` are 0. After release only the
-       new codewords come out, correct
+     - Reset during decoder input and output, and during decoder output alone. Reset in the cycle in which word 0 of
+       a superframe's first codeword leaves the decoder, and in the cycle in which word 79 leaves it. Then reset
+       during encoder traffic after the role changed in reset, and in the cycle in which word 0 of a superframe's
+       first codeword leaves the encoder
+     - After release only the new codewords come out, correct
+   * - ``framing``
+     - A codeword sent without ``dec_in_first``, a codeword cut after 84 words by the next first word, the last 55
+       words of a codeword after a flush 30 words into it, and stray words between codewords, each followed by
+       normal codewords
+     - None of the unframed or cut words comes out, and the codewords around them decode normally
 
 The flushes of ``gaps`` come 1, 2, 4, 101 and 181 cycles after the last word of a codeword, 40 words into a codeword,
 10 words into the second of two codewords while the first (with 8 errors) is being solved, and with nothing in flight.
@@ -112,16 +127,22 @@ Common checks
 -------------
 
 On every decoder output codeword the testbench checks that its 80 words come on consecutive cycles, that
-``dec_out_first`` and ``dec_out_last`` mark words 0 and 79, and that ``dec_out_sf`` on word 0 repeats the input's
-flag. ``dec_out_fail`` and ``dec_out_nerr`` are compared on every word. A corrected codeword must equal the sent data,
-and ``dec_out_nerr`` the count of symbol errors, parity symbols included. An uncorrectable codeword must be flagged,
-with ``dec_out_nerr`` 0 and the received words passed on unchanged. Only bits [23:8] of word 79 are compared, since
-[7:0] carries no data.
+``dec_out_first`` and ``dec_out_last`` mark words 0 and 79, and that ``dec_out_sf`` is high on word 0 exactly when
+the input's word 0 carried ``dec_in_sf`` and low on the other words. The input carries noise on ``dec_in_sf`` in words
+1 to 84. Word 0 of every codeword must come out 258 cycles after the cycle in which its input word 0 was offered.
+``dec_out_fail`` and ``dec_out_nerr`` are compared on every word. A corrected codeword must equal the sent data, and
+``dec_out_nerr`` the count of symbol errors, parity symbols included. An uncorrectable codeword must be flagged, with
+``dec_out_nerr`` 0 and the received words passed on unchanged. Only bits [23:8] of word 79 are compared, since [7:0]
+carries no data.
 
-On every encoder output word it checks the word and ``enc_out_first``, and ``enc_out_sf`` on word 0. The inputs carry
-random values whenever their valid is low, and an output codeword that was never sent is an error. The testbench
-samples the outputs a quarter period after the falling edge, on which it drives the inputs, so a gated clock inside
-the partition cannot race it.
+On every encoder output word it checks the word, ``enc_out_first``, and ``enc_out_sf``, which must be high only on
+word 0 of a superframe's first codeword. The inputs carry random values whenever their valid is low, and an output
+codeword that was never sent is an error. The testbench samples the outputs a quarter period after the falling edge,
+on which it drives the inputs, so a gated clock inside the partition cannot race it.
+
+While ``rst_n`` is low, ``dec_out_valid``, ``dec_out_first``, ``dec_out_last``, ``dec_out_sf``, ``enc_out_valid``,
+``enc_out_first``, ``enc_out_sf`` and ``enc_in_ready`` must be 0. ``enc_in_ready`` must also be 0 in the first cycle
+after release.
 
 A run ends after every expected codeword has come out and the outputs have stayed quiet for 100 cycles. A codeword
 still missing 1,200 cycles after the input stopped is an error, and a watchdog ends any run after 60,000 cycles. The
@@ -136,44 +157,136 @@ words of successive output codewords. Sign-off takes it as ``bench_cycles_per_co
 Running
 -------
 
-Sign-off builds the testbench with Verilator and runs the four runs::
+Sign-off builds the testbench with Verilator and runs the five runs::
 
    signoff run signoff/fmx_fec.toml --only design,bench --out build/fec/so
 
-The build takes about 14 s, and the four runs together take well under a second of simulation time on the host.
+The build takes about 14 s, and the five runs together take about 0.15 s on the host.
 
 Results
 -------
 
-The RTL at ``GF_MULTS`` = 8 passes every run. The decoder's latency, from a codeword's first word in to its first
-word out, is 258 cycles. The flush 181 cycles after a codeword's end meets that codeword's output after 8 words, and
-the RTL stops it there.
+The RTL at ``GF_MULTS`` = 8 passes every run, with ``cycles_per_codeword`` 85. The decoder's latency is 258 cycles
+for every codeword. The flush 181 cycles after a codeword's end meets that codeword's output after 8 words, and the RTL
+stops it there.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result
      - Codewords checked
      - Cycles
    * - ``workload``
-     - Pass, ``cycles_per_codeword`` 85
-     - 120 decoded, 12 of them uncorrectable
-     - 10,558
+     - 125 decoded, 13 of them uncorrectable
+     - 10,983
    * - ``encoder``
-     - Pass, 85 cycles a codeword at full rate
-     - 32 encoded
-     - 4,324
+     - 38 encoded, 3 of them cut
+     - 4,782
    * - ``gaps``
-     - Pass
      - 34 decoded
      - 7,208
    * - ``reset``
-     - Pass
-     - 12 decoded, 7 encoded
-     - 3,249
+     - 16 decoded, 9 encoded
+     - 5,160
+   * - ``framing``
+     - 10 decoded
+     - 2,550
 
-The same four runs also pass with ``GF_MULTS`` set to 4, 5, 12 and 17 in a copy of ``fmx_fec``, each with
-``cycles_per_codeword`` 85. The testbench itself never overrides the parameter.
+The same five runs also pass with ``GF_MULTS`` set to 4, 5, 12 and 17 in a copy of ``fmx_fec``, each with
+``cycles_per_codeword`` 85. The testbench itself never overrides the parameter. The gate-level runs of sign-off
+(``--only gatesim``) pass all five runs on the synthesis netlist and on the layout netlist, from three random starts
+and from all ones.
 
-Gate-level runs, coverage and mutants are run by sign-off on the full configuration and are not reported here.
+Coverage and mutants
+--------------------
+
+Sign-off measures line and branch coverage over the five runs together and must see 90% of each. It also draws 30
+mutants over all modules, of which the runs must catch 26, and 20 more in control logic, of which they must catch 14.
+The figures below come from these two runs, the second with another draw of mutants::
+
+   signoff run signoff/fmx_fec.toml --only coverage,mutants -j 4
+   signoff run signoff/fmx_fec.toml --only coverage,mutants --seed 2 -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Lines
+     - Branches
+     - Mutants, all modules
+     - Mutants, control logic
+   * - Default
+     - 98.8% (500 of 506)
+     - 98.1% (155 of 158)
+     - 28 of 30
+     - 19 of 20
+   * - 2
+     - 98.8% (500 of 506)
+     - 98.1% (155 of 158)
+     - 27 of 30
+     - 17 of 20
+
+The lines and branches that are not reached all lie in ``fmx_rs_solver``. They are the ``else`` arms of the ``if``
+statements at lines 166, 196 and 206, with lines 171 to 173 and 220 to 222, which move a discrepancy or update step on
+to a further group of multipliers. At ``GF_MULTS`` 8 one group holds all eight products of such a step, so these arms run only with fewer
+multipliers. The solver cycle test at ``GF_MULTS`` 4 (see :doc:`fec`) runs them, but sign-off does not count it.
+
+No mutant that survives can be caught from the ports with legal input. The table gives each survivor by its number
+in ``mutants/mutants.csv`` of the sign-off output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 40 44
+
+   * - Seed
+     - Mutant
+     - Change
+     - Why no port sees it
+   * - Default
+     - 5
+     - Bit 2 of the Horner step's first term inverted in one syndrome ``S_j`` with ``j`` of 1 or more
+       (``fmx_rs_syndrome``)
+     - The same constant enters at each of the 85 words and is multiplied by ``beta = alpha^(3j)`` at each step.
+       After 85 words it sums to the constant times ``(beta^85 - 1) / (beta - 1)``, which is 0 because
+       ``beta^85 = 1``, so the solver loads the right syndromes.
+   * - Default
+     - 10
+     - Enable of ``u_search_gate`` stuck at 1
+     - The Chien search and the Forney step change nothing while idle. After a flush they finish the dropped
+       codeword, and the next load replaces their results before any is used. The open gate changes only power.
+   * - Default
+     - 90
+     - ``last_evaluator_group`` stuck at 0 (``fmx_rs_solver``)
+     - The evaluate flag stays high after the evaluator is done, but no group is selected by then and the evaluator
+       holds. The flag only keeps the solver's gate open until the next load clears it.
+   * - 2
+     - 0
+     - Bit 0 of the solver's group count set outside the update step
+     - At ``GF_MULTS`` 8 every step ends after group 0 whatever the count, and the evaluator starts from the group 0
+       that the last update step sets.
+   * - 2
+     - 7
+     - Test enable of ``u_solver_gate`` stuck at 1
+     - The solver changes nothing while idle. After a flush it finishes the dropped codeword, and the next codeword's
+       solve rewrites every register that the Chien search reads.
+   * - 2
+     - 8
+     - Bit 1 of the ``S_15`` register inverted at its output
+     - This is the sum of mutant 5 with ``beta = alpha^45``, which again cancels after 85 words.
+   * - 2
+     - 94
+     - ``dec_out_nerr`` loaded in every cycle, not only with a word
+     - It differs only after a flush in the cycle of the handoff to the output stage, and then only while
+       ``dec_out_valid`` is low, where the specification gives ``dec_out_nerr`` no value.
+   * - 2
+     - 99
+     - Syndrome registers loaded in every cycle
+     - They differ only if a codeword's words are not consecutive, which the input rules forbid. After the last word
+       the solver takes the syndromes before an idle cycle changes them.
+   * - 2
+     - 105
+     - ``u_search_gate`` open while the search is idle
+     - As for mutant 10, the open gate changes only power.
+
+Sign-off set aside mutants 15 and 28 of the default draw, which change only RAM pins that no output uses, and drew
+others in their place.
