@@ -43,7 +43,7 @@ audio, auxiliary and idle words in fixed priority, scrambles it and hands 80 wor
 encoder adds 16 parity symbols and emits 85 words a codeword, one a cycle. The interleaver writes them into its SRAM
 in the core domain and the wide port reads them out in line order at 100 MHz.
 
-In the receive role, the wide port searches the line for the superframe marker and writes complete blocks into the
+In the receive role, the wide port searches the line for the superframe marker and writes the blocks into the
 interleaver SRAM. The core domain reads each block in codeword order into the decoder, which corrects up to eight
 symbols a codeword and passes the data on in 80 words a codeword. The demultiplexer descrambles each payload, checks
 its header and sends pixel and run words to the egress buffer, audio samples to the alignment buffer and auxiliary

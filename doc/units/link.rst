@@ -68,8 +68,9 @@ message, and pulses ``vid_plan_req`` with ``vid_plan_cap`` set to the capacity t
 that come back with ``vid_plan_ack`` complete the header. The packer therefore always plans tokens that follow the last
 one popped. If the plan has not arrived when the header slot is reached, the multiplexer waits.
 
-The encoder holds its input for five cycles after word 79, and the plan request overlaps that hold. With an 8-cycle
-answer the multiplexer loses at most a few cycles a codeword, which leaves the transmit writer ahead of the line.
+The encoder holds its input for five cycles after word 79, and the plan request overlaps that hold. The packer
+answers in 4 cycles (the interface allows 8), so the multiplexer loses at most a few cycles a codeword, which leaves
+the transmit writer ahead of the line.
 
 Audio and aux words
 ~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and
+the plan. Each finding below was shown with a failing case. The table gives the fix that the design carries and the
+test or run that must show it. A second set of cases (rows 12 to 16) came from a later reading of the plan and the
+requirements, in which nothing was run. Rows 17 to 20 come from a review of three changes made to the plan during
+implementation: video tokens formed on the pixel side, interleaver reads that follow the writer within a block, and
+the egress fill counted in pixel clocks with its setpoint at 512. That review worked cases by hand and in simulation
+and found the interleaver rules sound at every reset order and at 118 and 100 MHz with 100 ppm at each end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - USB line-state replay cannot meet the full-speed turnaround. An IN token needs at least 5.5 us through the
+       interleaver and the decoder, and the host waits about 1.5 us, so every transaction times out.
+     - High
+     - Transaction forwarding: each end recovers packets and answers handshakes locally. Control and interrupt
+       transfers are carried, bulk and isochronous are not (:doc:`units/usb_gpio`).
+     - Chip testbench, USB runs at the host side and the device side
+   * - 2
+     - Pixel and run words cannot be told apart by value, because every 24-bit value is a legal pixel.
+     - High
+     - The header counts pixel and run words in the order pixels, runs, pixels.
+     - Chip testbench, frames with white pixels and pixels equal to run-word patterns
+   * - 3
+     - Uncapped blanking runs. A 2,156-entry vertical blanking run is known only at its end and exceeds the egress
+       buffer, and expanding a long run at one entry a cycle would stall the decoder.
+     - High
+     - Runs of at most 64 entries. The egress buffer stores items and the pixel side expands runs.
+     - Chip testbench workload with vertical blanking lines
+   * - 4
+     - False lock on payload equal to the marker. A flat field in the marker's colour matches at 680-word spacing.
+     - Medium
+     - Payload scrambled per superframe. Lock only after the next superframe decodes with valid headers, lost after
+       four missed markers or four uncorrectable codewords.
+     - Chip testbench, marker run with a flat field in the marker's colour
+   * - 5
+     - Bidirectional pads drive in reset until software writes the role.
+     - High
+     - Every output enable is the role's direction and a register bit that resets to 0.
+     - Four-state check after reset, and the chip testbench's pad-drive run
+   * - 6
+     - A reset of the wide domain alone misframes the interleaver for good.
+     - High
+     - The multiplexer tags superframes. After a reset the transmit writer discards words until the next tag and the
+       line sends idle words. Receive restarts at a marker and a block-start flag.
+     - Chip testbench, each domain's reset alone in both roles
+   * - 7
+     - Scan shift toggles pad directions, and register reset bits clear synchronizer flops in shift.
+     - Medium
+     - In ``test_mode`` every bidirectional pad is an input except the scan outputs, and register reset requests are
+       blocked.
+     - Scan shift simulation through every chain
+   * - 8
+     - The pad ring does not fit 2,560 um, because the supply pads need fillers.
+     - High
+     - The die side includes the fillers of the busiest side, confirmed by DRC of a trial ring.
+     - Trial pad ring DRC (:doc:`units/flow`)
+   * - 9
+     - Forwarded-clock outputs miss hold at the fast corner by about 0.85 ns.
+     - Medium
+     - About 1 ns (fast corner) of delay after each output register.
+     - Sign-off output hold and setup of the fiber, return and pixel outputs
+   * - 10
+     - The interleaver SRAM turned to face west cannot be powered.
+     - Medium
+     - Every macro unrotated, pins facing north or south.
+     - Floorplan check in CI
+   * - 11
+     - Insertion in ``shift`` exceeds 3.5 ns when ``clk_scan`` is balanced as a core sink.
+     - Medium
+     - A separate trunk from ``core_clk`` to the domain multiplexers.
+     - Clock report per domain and mode
+   * - 12
+     - USB packets acknowledged locally are lost for good when a return frame fails its CRC or a codeword is
+       uncorrectable, and the data toggle then goes out of step.
+     - High
+     - See :doc:`units/usb_gpio` for the message numbering and its status.
+     - USB unit test with message loss
+   * - 13
+     - The pixel-clock loop measured buffer items, which are not a fixed time, so it saw a false error of about 500
+       during vertical blanking.
+     - High
+     - The fill level is counted in buffered pixel clocks, each run item at its remaining length.
+     - Video unit test and chip workload across vertical blanking
+   * - 14
+     - USB bus reset and device attachment are line states, not packets, so they do not cross the link.
+     - High
+     - See :doc:`units/usb_gpio` for the link events and their status.
+     - USB unit test
+   * - 15
+     - A transmit bit clock made of whole core cycles gives one bit in six 7.06 ns short, beyond the 3.5 ns source
+       jitter of full speed.
+     - Medium
+     - See :doc:`units/usb_gpio`.
+     - Open
+   * - 16
+     - Scan capture between clock domains is never timed for hold, since no mode clocks all domains from
+       ``clk_scan`` with ``scan_en`` at 0.
+     - Medium
+     - A capture mode to be added to the constraints and sign-off, timed across domains at both corners.
+     - Open
+   * - 17
+     - Dense DE toggling (one-clock DE gaps every 40 pixels) uses up the eight segment records on the pixel side.
+       Tokens were then dropped whole, lines came out short and the egress buffer underflowed.
+     - Low
+     - Entries that find no free record join the open segment as its kind and are counted, so line length and fill
+       are kept and only content is lost.
+     - Video unit test with DE gaps every 40 pixels
+   * - 18
+     - The written pixel-clock total crossed by a four-phase handshake, so a write could take about 18 pixel clocks to
+       reach ``vcxo_ctrl`` against the 8 that the loop is designed for.
+     - Low
+     - See :doc:`units/video_audio`, section on the fill sample and its latency.
+     - Video unit test from an egress write burst to ``vcxo_ctrl``
+   * - 19
+     - ``LOOP.setpoint`` accepts values that overflow the egress buffer (1,000 at 1080p gave 7 overflows in 1 ms).
+     - Low
+     - The usable range is derived and stated with the register (:doc:`interface`).
+     - Video unit test at the range limits
+   * - 20
+     - Three passages of the documents still described the earlier design (setpoint 64, complete receive blocks, an
+       8-cycle plan answer).
+     - Low
+     - Corrected.
+     - Document review
