@@ -30,8 +30,10 @@ The chip has two levels. The codec is hardened once and placed in the top as a b
      - Core only
 
 ``GF_MULTS`` is the count of general GF(2^8) multipliers in the key-equation solver. It is set at the top of
-``fmx_fec`` (planned 8, legal 4 to 17). Every value keeps one codeword per 85 core cycles, as derived in
-:doc:`units/fec`.
+``fmx_fec``. It was planned at 8 and may be set anywhere from 4 to 17, and every value keeps one codeword per 85 core
+cycles, as derived in :doc:`units/fec`. It is set to 4, the value that brings the chip nearest the planned 32,000
+cells. At 4 the chip counts about 36,500 cells after synthesis, still about 14% above the estimate, and the solver
+takes 78 of its 85 cycles.
 
 Data path
 ---------

@@ -1,7 +1,7 @@
 // RS codec partition
 
 module fmx_fec #(
-  parameter int GF_MULTS = 8
+  parameter int GF_MULTS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -5,7 +5,8 @@ The codec partition ``fmx_fec`` holds the RS(255,239) encoder ``u_rsenc``, the d
 delay SRAM ``u_delay_ram``. It runs on the core clock alone and is hardened once. The encoder works in the transmit
 role and the decoder in the receive role, and each is clock gated while the other role is in use. The parameter
 ``GF_MULTS`` at the top of ``fmx_fec`` sets the number of general GF(2^8) multipliers in the key-equation solver. It
-is 8 as planned and may be set anywhere from 4 to 17. The field, code and word formats are those of the line format
+is 4, the value that brings the chip nearest its planned 32,000 cells (see the sizing run record), and may be set
+anywhere from 4 to 17. The field, code and word formats are those of the line format
 in :doc:`../specification`.
 
 Ports
