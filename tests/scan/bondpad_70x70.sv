@@ -1,0 +1,6 @@
+// Bond pad for simulation
+
+module bondpad_70x70 (
+  inout wire pad
+);
+endmodule
