@@ -1,0 +1,276 @@
+Chip verification
+=================
+
+The chip is checked by the self-checking testbench ``tb/fmx_chip_tb.sv``, which was written from the specification and
+:doc:`../interface` and not from the RTL. It instantiates ``fmx_chip`` once as ``dut`` and reaches it only through its
+pins. Around it stand models of the board: the HDMI receiver or transmitter, the audio codec, the serializer and its
+return link, a USB transceiver with a host or a device behind it, the VCXO and the host processor on SPI. Each run
+selects its role and traffic with a plusarg, prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL``. A
+watchdog ends a run that hangs.
+
+Board models
+------------
+
+Every bidirectional pin has a board pull-up (``usb_dm`` a pull-down), and the models drive a pin only in the role in
+which the chip takes it as an input. A monitor compares every pin that the bench drives with the level seen on the net
+at each core clock, so a chip output that drives against the board is reported in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Module
+     - Function
+   * - ``fmx_tb_spi_master``
+     - SPI mode 0 at 10 MHz, one register a frame, with frames cut short on request
+   * - ``fmx_tb_video_source``
+     - Pixel clock and entries with 1080p30 or 720p60 line timing (or a short line), shortened to a few lines a
+       frame, and the list of entries sent
+   * - ``fmx_tb_video_sink``
+     - Compares a stream of entries with an expected list, sampled at the pins on the falling edge of the forwarded
+       ``pix_clk`` or fed from the line checker
+   * - ``fmx_tb_i2s_source``, ``fmx_tb_i2s_sink``
+     - Four Philips I2S lanes at 48 kHz with 24-bit samples in 32-bit slots, and a receiver that rebuilds the
+       eight-channel frames
+   * - ``fmx_tb_fiber_far_end``
+     - Sends a line stream from a case file or builds superframes of its own, and checks the transmit line
+   * - ``fmx_tb_ret_far_end``
+     - Sends return frames with chosen CRC errors and bit slips, and receives and checks the chip's frames
+   * - ``fmx_tb_usb_model``
+     - Full-speed packets with NRZI coding, bit stuffing, CRC5 and CRC16, as the host on the transmit chip's bus and
+       as the device on the receive chip's bus
+   * - ``fmx_tb_vcxo``
+     - 74.25 MHz clock pulled by ±100 ppm from ``vcxo_ctrl`` through a 2 us filter
+
+The USB cable is modelled as a transceiver. While ``usb_oe_n`` is low the chip drives the cable. Otherwise the
+transceiver drives ``usb_dp`` and ``usb_dm`` with the cable's state and ``usb_rcv`` with its differential level. The
+model and the chip must never drive the cable at once.
+
+Stimulus and expected results
+-----------------------------
+
+``model/gen_chip_cases.py`` writes three receive cases with the reference model in ``model/fmxmodel``. The module
+``chipcases.py`` builds the video entries, packs them into tokens at the times at which a transmitter can send them
+(one entry every 13.468 ns against one line word every 10 ns), adds audio frames, the GPIO state and USB messages,
+and lets the model build, scramble, encode and interleave the superframes. Symbol errors are then added to the encoded
+codewords. An uncorrectable pattern is kept only when the model's decoder reports it. Each file is read with
+``$readmemh`` and begins with a comment that says it is generated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Contents
+   * - ``chip_workload.hex``
+     - 58 superframes. A frame of 1080p30 lines and one of 720p60 lines, each with three vertical blanking lines and
+       three active lines, then part of a third frame that is not checked. 0 to 8 symbol errors in every codeword of superframes 8 to 51
+       (1,596 in all), audio from superframe 6 and a USB state message every 15 superframes
+   * - ``chip_lock.hex``
+     - 46 superframes of short lines. Three missed markers from superframe 10, four from 16, three uncorrectable
+       codewords in superframe 26, four in 31, an invalid header in superframe 41, and a flat field of the marker's
+       colour over the search after the second loss of lock
+   * - ``chip_resets.hex``
+     - 76 superframes of short lines without errors, for the reset and VCXO runs
+
+Every file holds a header of 32 words (counts, expected counters and event superframes), then the line words, the
+expected entries ``{de, vs, hs, rgb}``, the audio samples in channel order, the GPIO state of each superframe and the
+USB messages. The first pixel of each active line carries a unique key (0xC3 and the line number), and the lines
+cycle through full white, all 256 run-word patterns in the low byte, the marker's colour and hashed values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Value
+     - Use
+   * - ``SEED_CHIP_WORKLOAD``
+     - 20261230
+     - Error positions and values of the workload
+   * - ``SEED_CHIP_LOCK``
+     - 20261231
+     - Uncorrectable patterns of the lock case
+   * - ``SEED_CHIP_RESETS``
+     - 20261232
+     - Reset case (no errors drawn)
+
+The transmit runs need no file. The bench generates their video, audio and GPIO and checks the line against what it
+sent. The USB device run builds its superframes in the far-end model, with its own RS encoder, so that the link can
+stay locked for the 5 ms that the device's attach takes.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``workload``
+     - Receive role at the nominal clocks with ``chip_workload.hex``. Every pixel clock at the pins equals the
+       expected entry from entry 0 to entry 23,099, with no egress underflow or overflow. Audio plays from frame 0 in
+       order, the GPIO outputs step through every superframe's value, the return link sends good frames back to back
+       with the USB state every 128 us, and ``CNT_CORRECTED`` equals the symbols added. ``FILL`` is sampled
+       throughout. The run gives the activity for power and prints ``FIGURE cycles``.
+     - Review rows 2, 3 and 13, payload throughput
+   * - ``transmit``
+     - Transmit role with 1080p30 lines. The line carries idle words and then a marker every 680 words. Every
+       codeword has zero syndromes, a valid header, the right tail and idle words equal to 0, and the superframe count
+       steps by one. The video tokens, rebuilt into entries, equal the entries sent from the first one captured. Audio
+       words form whole frames in order, and the GPIO samples follow the pins.
+     - Review row 2, encoder and interleaver
+   * - ``registers``
+     - Reset value and every field of each register with three patterns, read-only and unmapped addresses, frames cut
+       after 20 and 39 bits, a ``CTRL`` write while ``run`` is 1, a read right after ``rst_n``. Thirty corrupted
+       return frames are counted while ``CNT_RET_CRC`` is read over and over, and the reads must add up to 30. A read
+       cut short keeps the count.
+     - Register map, clear on read
+   * - ``pads``
+     - No bidirectional pad drives while ``rst_n`` is low, after it, in either role with ``OE`` at 0, or with the
+       other role's enables. Each ``OE`` bit and ``GPIO_DIR`` turns on exactly its own pads. In ``test_mode`` only
+       ``fiber_data[15:0]`` drive, with bits 11 to 0 low. ``rst_n`` turns every pad off at once.
+     - Review row 5
+   * - ``retlink``
+     - Transmit role. Three failed frames are dropped and counted and their GPIO value never appears, four start a new
+       hunt, and a one-bit slip is found again, with ``CNT_RET_CRC`` at 3, 4 and 4. Receive role: every frame is good,
+       back to back, and carries the GPIO inputs.
+     - Return link
+   * - ``usb_host``
+     - Transmit role with the host model. The port holds SE0 until the far end reports Attached. IN is NAKed until the
+       forwarded IN command's DATA1 result returns, then the data arrive with the right PID and CRC. SETUP and OUT are
+       acknowledged and forwarded byte for byte. Every answer starts within 16 bit times of the host's EOP.
+     - Review rows 1 and 14
+   * - ``usb_device``
+     - Receive role with the device model. After Attached, an IN command gives a NAK result, the next one a DATA1
+       result with the device's data and an ACK to the device. SETUP and OUT commands reach the device byte for byte
+       and return ACK results with the command's session, sequence bit, address and endpoint.
+     - Review rows 1 and 14
+   * - ``lock``
+     - Lock holds through three missed markers and three uncorrectable codewords without a video gap from the
+       misses, falls at the fourth of each, and returns no sooner than three markers and one superframe later, with
+       the second search in a flat field of the marker's colour. Counters are checked event by event:
+       ``CNT_MARKER_MISS`` 3 and 4, ``CNT_UNCORRECTABLE`` 3 and 4, ``CNT_HEADER_FAULT`` 1. Video and audio resume
+       after each gap.
+     - Review row 4
+   * - ``resets_tx``
+     - Transmit role. ``RESET.pix``, ``RESET.ret``, ``RESET.wide``, ``RESET.core_dp`` and ``rst_n`` one after the
+       other in mid-traffic. The line regains its framing, the rebuilt video follows the pins again, audio resumes,
+       and a return reset leaves the line and video untouched while the GPIO outputs follow the far end again.
+     - Review row 6, first access after each reset
+   * - ``resets_rx``
+     - Receive role, the same five resets. The pixel reset holds ``pix_de`` and ``vcxo_ctrl`` low and ``FILL`` at 0,
+       and keeps lock. The wide and core datapath resets and ``rst_n`` relock the link. The return reset leaves video
+       untouched. After each, video follows the stream again for 1,000 entries, return frames and GPIO resume, and
+       audio plays again after ``rst_n``.
+     - Review row 6, first access after each reset
+   * - ``vcxo``
+     - Latency from a step of the egress fill to ``vcxo_ctrl``, at most 8 pixel clocks (see below).
+     - VCXO loop budget
+
+Traffic never pauses in the reset runs, so the first cycle after each reset always carries a pixel, a line word, an
+I2S bit or a return bit. After ``rst_n`` the next SPI frame starts in the core cycle in which ``rst_n`` rises.
+
+How the checks work
+-------------------
+
+Video is compared entry by entry. A checker aligns at the first line start whose key is in its list and then walks
+back through the entries it has already seen. In the workload and transmit runs those earlier entries must match back
+to the first entry sent or captured. Runs that expect gaps may search again after a mismatch, and must then follow the
+stream for a set number of entries.
+
+The transmit line checker deinterleaves each superframe, computes the sixteen syndromes of every codeword in GF(2^8)
+with its own tables, descrambles the data words with its own LFSR and parses the headers. It shares no code with the
+model or the RTL.
+
+A pad counts as driven when it leaves its pull level with the bench off, or leaves the level at which the bench holds
+it. The bench samples each pad 40 times over 150 ns, so a clock or a toggling output is seen too.
+
+The VCXO latency is measured at the pins. The run first times a register write from the 40th SCLK edge to the pixel
+pads turning on (28 ns, since an output enable has no register after the ``OE`` flop). It then holds ``ki`` at 0 from
+the start, so that the integral stays 0, and writes ``kp`` 255 and setpoint 0 without restarting the output. The duty
+then stands at its top rail and ``vcxo_ctrl`` stays high. A write of ``RESET.core_dp`` empties the egress buffer, the
+stopped output sets the proportional term to 0 and the duty falls to exactly half. The step is taken at the 40th SCLK
+edge of that write plus the measured write delay, and the run counts the rising ``vcxo_clk`` edges up to the first
+edge of ``vcxo_ctrl``. The count includes the pixel domain's synchronizer of the reset and one clock of modulator
+phase.
+
+Note that this path leaves out the handshake that carries the core's written total into the pixel domain. The
+handshake takes a new total about once every ten pixel clocks, so a word written into the egress buffer can wait that
+long before the loop samples it. The pins give no time reference for the write itself (the GPIO state of the same
+codeword reaches its pin about 250 ns after ``vcxo_ctrl`` has moved), so the bench does not measure that wait.
+
+Running the bench
+-----------------
+
+Run the design and bench checks from the project's root:
+
+.. code-block:: sh
+
+   signoff run signoff/fmx_chip.toml --only design,bench --out build/chipbench/so
+
+Each run's log is ``build/chipbench/so/bench/run.test=NAME.log``. To build the bench yourself, give Verilator
+``--binary --timing --timescale 1ns/1ps`` with the kit's cell, pad and SRAM models, the RTL and the bench files of
+``designs/fmx_chip.json``, and start it from the root with ``+test=NAME +period_ns=8.474``. Regenerate the cases with
+``python3 model/gen_chip_cases.py``.
+
+Results
+-------
+
+All eleven runs pass on the RTL. Together they simulate 10.8 ms in 24.2 s, and they reach 93.5 % of the RTL's lines
+and 90.2 % of its branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Run
+     - Simulated
+     - Figures
+   * - ``workload``
+     - 424 us
+     - 23,100 entries at 74.25 M entries/s, up to 505 video words in one superframe, ``FILL`` 455 to 557 pixel clocks
+       with the setpoint at 512, 104 audio samples, 54 GPIO steps, 1,423 return frames, 1,596 corrected symbols,
+       38,660 core cycles
+   * - ``transmit``
+     - 177 us
+     - 23 superframes, 184 codewords, 11,398 entries, 48 audio samples, up to 542 of 623 payload words of video in
+       one superframe
+   * - ``registers``
+     - 460 us
+     - 30 dropped frames counted over several reads
+   * - ``pads``
+     - 87 us
+     - 25 fiber pads in transmit, 38 pads in receive, 16 in ``test_mode``
+   * - ``retlink``
+     - 106 us
+     - 108 frames received, 73 compared with the pins
+   * - ``usb_host``
+     - 3.1 ms
+     - SE0 released 3.00 ms after ``run``, data after 1 NAK, slowest answer 2.80 bit times
+   * - ``usb_device``
+     - 5.2 ms
+     - Attached 5.00 ms after ``run``, lock 46 us after the line starts
+   * - ``lock``
+     - 340 us
+     - Lock lost in superframes 21 and 34 and regained in 27 and 40
+   * - ``resets_tx``
+     - 305 us
+     - 33 superframes, 4 video gaps for 4 resets that cut the stream
+   * - ``resets_rx``
+     - 438 us
+     - Video back 14 to 17 us after each reset, 4 gaps, 1,340 return frames
+   * - ``vcxo``
+     - 133 us
+     - ``vcxo_ctrl`` changes on the 6th to 8th pixel clock after the step, depending on the phase of the clocks
+
+Limits
+------
+
+* The USB runs wait for the 2 ms and 4 ms timers of the ports at their default values, which makes them the longest
+  runs. Suspend, resume, remote wakeup, bus reset and message loss are covered by the USB unit's own testbench
+  (:doc:`usb_gpio`), and so is the SOF period, since the device run ends within a frame of the attach.
+* The scan chains are not shifted here. ``test_mode`` is checked only for the pad directions.
+* Clock frequencies are nominal. The VCXO moves by at most 100 ppm, and no run offsets the other clocks.
+* No run reaches a fill above 4,095 pixel clocks, a counter at saturation or a 64-byte USB packet.

@@ -1,0 +1,2087 @@
+// Chip testbench
+
+module fmx_chip_tb;
+
+  localparam logic [6:0] ID = 7'h00;
+  localparam logic [6:0] CTRL = 7'h01;
+  localparam logic [6:0] OE = 7'h02;
+  localparam logic [6:0] GPIO_DIR = 7'h03;
+  localparam logic [6:0] RESET = 7'h04;
+  localparam logic [6:0] STATUS = 7'h05;
+  localparam logic [6:0] LOOP = 7'h06;
+  localparam logic [6:0] AUDIO = 7'h07;
+  localparam logic [6:0] FILL = 7'h08;
+  localparam logic [6:0] CNT_CORRECTED = 7'h10;
+  localparam logic [6:0] CNT_UNCORRECTABLE = 7'h11;
+  localparam logic [6:0] CNT_HEADER_FAULT = 7'h12;
+  localparam logic [6:0] CNT_MARKER_MISS = 7'h13;
+  localparam logic [6:0] CNT_RET_CRC = 7'h14;
+  localparam logic [6:0] CNT_EGRESS = 7'h15;
+  localparam logic [6:0] CNT_INGRESS = 7'h16;
+  localparam logic [6:0] CNT_USB_DROP = 7'h17;
+
+  localparam logic [31:0] ID_VALUE = 32'h464D5801;
+  localparam logic [31:0] LOOP_RESET = 32'h02000810;
+
+  localparam logic [4:0] OE_PIX = 5'b00001;
+  localparam logic [4:0] OE_FIBER = 5'b00010;
+  localparam logic [4:0] OE_RET = 5'b00100;
+  localparam logic [4:0] OE_I2S = 5'b01000;
+  localparam logic [4:0] OE_USB = 5'b10000;
+
+  localparam bit TRANSMIT = 1'b0;
+  localparam bit RECEIVE = 1'b1;
+
+  // Bidirectional pads as one vector, pixel group first
+  localparam int PADS = 67;
+  localparam logic [PADS-1:0] PULLED_UP = ~{35'd0, 1'b1, 31'd0};
+  localparam logic [PADS-1:0] PADS_PIX = {28'hFFFFFFF, 39'd0};
+  localparam logic [PADS-1:0] PADS_I2S = {28'd0, 6'h3F, 33'd0};
+  localparam logic [PADS-1:0] PADS_USB = {34'd0, 2'h3, 31'd0};
+  localparam logic [PADS-1:0] PADS_GPIO = {36'd0, 3'h7, 28'd0};
+  localparam logic [PADS-1:0] PADS_FIBER = {39'd0, 25'h1FFFFFF, 3'd0};
+  localparam logic [PADS-1:0] PADS_SCAN_OUT = {39'd0, 8'd0, 16'hFFFF, 4'd0};
+  localparam logic [PADS-1:0] PADS_RET = {64'd0, 3'h7};
+
+  // Run state
+  string       test = "registers";
+  realtime     core_period = 8.474ns;
+  realtime     watchdog = 1ms;
+  int          errors = 0;
+  longint      core_cycles = 0;
+  bit          role = TRANSMIT;
+  logic [2:0]  gpio_dir = 3'b000;
+
+  // LOOP in receive runs: setpoint 512, ki 8, kp 16
+  logic [31:0] receive_loop = 32'h02000810;
+
+  // Chip pins
+  logic       core_clk = 1'b0;
+  logic       line_ref_clk = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
+  wire        usb_rcv;
+  wire [23:0] pix_data;
+  wire        pix_hs;
+  wire        pix_vs;
+  wire        pix_de;
+  wire        pix_clk;
+  wire        vcxo_clk;
+  wire        vcxo_ctrl;
+  wire        i2s_sck;
+  wire        i2s_ws;
+  wire [3:0]  i2s_sd;
+  wire        usb_dp;
+  wire        usb_dm;
+  wire        usb_oe_n;
+  wire [2:0]  gpio;
+  wire [23:0] fiber_data;
+  wire        fiber_clk;
+  wire [1:0]  ret_data;
+  wire        ret_clk;
+  wire        spi_sclk;
+  wire        spi_cs_n;
+  wire        spi_mosi;
+  wire        spi_miso;
+
+  // Board pull-ups on every bidirectional pin
+  pullup pull_pix_data [23:0] (pix_data);
+  pullup pull_pix_hs (pix_hs);
+  pullup pull_pix_vs (pix_vs);
+  pullup pull_pix_de (pix_de);
+  pullup pull_pix_clk (pix_clk);
+  pullup pull_i2s_sck (i2s_sck);
+  pullup pull_i2s_ws (i2s_ws);
+  pullup pull_i2s_sd [3:0] (i2s_sd);
+  pullup pull_usb_dp (usb_dp);
+  pulldown pull_usb_dm (usb_dm);
+  pullup pull_gpio [2:0] (gpio);
+  pullup pull_fiber_data [23:0] (fiber_data);
+  pullup pull_fiber_clk (fiber_clk);
+  pullup pull_ret_data [1:0] (ret_data);
+  pullup pull_ret_clk (ret_clk);
+
+  // Bench drivers
+  bit         probe = 0;
+  bit         drive_pix = 0;
+  bit         drive_i2s = 0;
+  bit         drive_fiber = 0;
+  bit         drive_ret = 0;
+  logic       drive_usb;
+  logic [2:0] drive_gpio = 3'b000;
+  logic [2:0] gpio_in = 3'b000;
+  logic       usb_dp_in;
+  logic       usb_dm_in;
+
+  logic        source_clk;
+  logic [23:0] source_rgb;
+  logic        source_hs;
+  logic        source_vs;
+  logic        source_de;
+  logic        i2s_source_sck;
+  logic        i2s_source_ws;
+  logic [3:0]  i2s_source_sd;
+  logic        far_clk;
+  logic [23:0] far_data;
+  logic        ret_far_clk;
+  logic [1:0]  ret_far_data;
+
+  assign pix_data = probe ? 24'h000000 : drive_pix ? source_rgb : 24'hzzzzzz;
+  assign pix_hs = probe ? 1'b0 : drive_pix ? source_hs : 1'bz;
+  assign pix_vs = probe ? 1'b0 : drive_pix ? source_vs : 1'bz;
+  assign pix_de = probe ? 1'b0 : drive_pix ? source_de : 1'bz;
+  assign pix_clk = probe ? 1'b0 : drive_pix ? source_clk : 1'bz;
+  assign i2s_sck = probe ? 1'b0 : drive_i2s ? i2s_source_sck : 1'bz;
+  assign i2s_ws = probe ? 1'b0 : drive_i2s ? i2s_source_ws : 1'bz;
+  assign i2s_sd = probe ? 4'h0 : drive_i2s ? i2s_source_sd : 4'hz;
+  assign usb_dp = probe ? 1'b0 : drive_usb ? usb_dp_in : 1'bz;
+  assign usb_dm = probe ? 1'b1 : drive_usb ? usb_dm_in : 1'bz;
+  assign gpio[0] = probe ? 1'b0 : drive_gpio[0] ? gpio_in[0] : 1'bz;
+  assign gpio[1] = probe ? 1'b0 : drive_gpio[1] ? gpio_in[1] : 1'bz;
+  assign gpio[2] = probe ? 1'b0 : drive_gpio[2] ? gpio_in[2] : 1'bz;
+  assign fiber_data = probe ? 24'h000000 : drive_fiber ? far_data : 24'hzzzzzz;
+  assign fiber_clk = probe ? 1'b0 : drive_fiber ? far_clk : 1'bz;
+  assign ret_data = probe ? 2'b00 : drive_ret ? ret_far_data : 2'bzz;
+  assign ret_clk = probe ? 1'b0 : drive_ret ? ret_far_clk : 1'bz;
+
+  // USB cable: the chip drives it while usb_oe_n is low, the transceiver shows it on the pins otherwise
+  bit   usb_transceiver = 0;
+  bit   usb_device_pullup = 0;
+  logic bus_dp;
+  logic bus_dm;
+  logic usb_model_drive;
+  logic usb_model_dp;
+  logic usb_model_dm;
+  logic usb_receiver = 1'b1;
+
+  always_comb begin
+    if (usb_transceiver && usb_oe_n === 1'b0) begin
+      bus_dp = usb_dp;
+      bus_dm = usb_dm;
+    end else if (usb_model_drive) begin
+      bus_dp = usb_model_dp;
+      bus_dm = usb_model_dm;
+    end else if (role == TRANSMIT || usb_device_pullup) begin
+      bus_dp = 1'b1;
+      bus_dm = 1'b0;
+    end else begin
+      bus_dp = 1'b0;
+      bus_dm = 1'b0;
+    end
+  end
+
+  assign drive_usb = usb_transceiver && usb_oe_n !== 1'b0;
+  assign usb_dp_in = bus_dp;
+  assign usb_dm_in = bus_dm;
+
+  always @(bus_dp or bus_dm) begin
+    if (bus_dp != bus_dm) begin
+      usb_receiver = bus_dp;
+    end
+  end
+
+  assign usb_rcv = usb_transceiver ? usb_receiver : usb_dp & ~usb_dm;
+
+  // Two drivers may meet on the cable only while both drive K
+  always @(usb_oe_n or usb_model_drive or usb_model_dp or usb_model_dm or usb_dp or usb_dm) begin
+    if (usb_transceiver && usb_oe_n === 1'b0 && usb_model_drive &&
+        !(usb_dp === 1'b0 && usb_dm === 1'b1 && usb_model_dp === 1'b0 && usb_model_dm === 1'b1)) begin
+      error("the chip and the USB model drive the cable at once");
+    end
+  end
+
+  fmx_chip dut (
+    .core_clk     (core_clk),
+    .line_ref_clk (line_ref_clk),
+    .vcxo_clk     (vcxo_clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .pix_data     (pix_data),
+    .pix_hs       (pix_hs),
+    .pix_vs       (pix_vs),
+    .pix_de       (pix_de),
+    .pix_clk      (pix_clk),
+    .vcxo_ctrl    (vcxo_ctrl),
+    .i2s_sck      (i2s_sck),
+    .i2s_ws       (i2s_ws),
+    .i2s_sd       (i2s_sd),
+    .usb_dp       (usb_dp),
+    .usb_dm       (usb_dm),
+    .usb_oe_n     (usb_oe_n),
+    .usb_rcv      (usb_rcv),
+    .gpio         (gpio),
+    .fiber_data   (fiber_data),
+    .fiber_clk    (fiber_clk),
+    .ret_data     (ret_data),
+    .ret_clk      (ret_clk),
+    .spi_sclk     (spi_sclk),
+    .spi_cs_n     (spi_cs_n),
+    .spi_mosi     (spi_mosi),
+    .spi_miso     (spi_miso)
+  );
+
+  // Board models
+  fmx_tb_spi_master u_spi (
+    .sclk (spi_sclk),
+    .cs_n (spi_cs_n),
+    .mosi (spi_mosi),
+    .miso (spi_miso)
+  );
+
+  fmx_tb_vcxo u_vcxo (
+    .ctrl (vcxo_ctrl),
+    .clk  (vcxo_clk)
+  );
+
+  fmx_tb_video_source u_video_source (
+    .clk (source_clk),
+    .rgb (source_rgb),
+    .hs  (source_hs),
+    .vs  (source_vs),
+    .de  (source_de)
+  );
+
+  fmx_tb_video_sink u_video_sink (
+    .clk (pix_clk),
+    .rgb (pix_data),
+    .hs  (pix_hs),
+    .vs  (pix_vs),
+    .de  (pix_de)
+  );
+
+  fmx_tb_video_sink u_video_check (
+    .clk (1'b0),
+    .rgb (24'h000000),
+    .hs  (1'b0),
+    .vs  (1'b0),
+    .de  (1'b0)
+  );
+
+  fmx_tb_i2s_source u_i2s_source (
+    .sck (i2s_source_sck),
+    .ws  (i2s_source_ws),
+    .sd  (i2s_source_sd)
+  );
+
+  fmx_tb_i2s_sink u_i2s_sink (
+    .sck (i2s_sck),
+    .ws  (i2s_ws),
+    .sd  (i2s_sd)
+  );
+
+  fmx_tb_fiber_far_end u_fiber (
+    .clk_out  (far_clk),
+    .data_out (far_data),
+    .clk_in   (fiber_clk),
+    .data_in  (fiber_data)
+  );
+
+  fmx_tb_usb_model u_usb (
+    .bus_dp (bus_dp),
+    .bus_dm (bus_dm),
+    .drive  (usb_model_drive),
+    .dp     (usb_model_dp),
+    .dm     (usb_model_dm)
+  );
+
+  fmx_tb_ret_far_end u_ret (
+    .clk_out  (ret_far_clk),
+    .data_out (ret_far_data),
+    .clk_in   (ret_clk),
+    .data_in  (ret_data)
+  );
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      core_period = period_ns * 1ns;
+    end
+    #(1.7ns);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycles++;
+  end
+
+  bit line_ref_on = 1;
+
+  initial begin
+    #(4.1ns);
+    forever begin
+      #(5ns);
+      line_ref_clk = line_ref_on ? ~line_ref_clk : 1'b0;
+    end
+  end
+
+  task automatic error(input string text);
+    errors++;
+    if (errors <= 24) begin
+      $display("%t ERROR %s", $realtime, text);
+    end
+  endtask
+
+  task automatic note(input string text);
+    $display("%t %s: %s", $realtime, test, text);
+  endtask
+
+  // Register access
+  task automatic write_reg(input logic [6:0] address, input logic [31:0] value);
+    u_spi.write(address, value);
+  endtask
+
+  task automatic read_reg(input logic [6:0] address, output logic [31:0] value);
+    u_spi.read(address, value);
+  endtask
+
+  task automatic expect_reg(input logic [6:0] address, input logic [31:0] value, input string what);
+    logic [31:0] got;
+    read_reg(address, got);
+    if (got !== value) begin
+      error($sformatf("%s: register 0x%02h reads %08h, expected %08h", what, address, got, value));
+    end
+  endtask
+
+  // Pad directions
+  task automatic set_gpio_dir(input logic [2:0] value);
+    drive_gpio = drive_gpio & ~value;
+    write_reg(GPIO_DIR, {29'd0, value});
+    gpio_dir = value;
+    drive_gpio = ~value;
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    gpio_dir = 3'b000;
+    drive_gpio = 3'b111;
+    #(200ns);
+    @(posedge core_clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Program the role, then release the datapath, then enable the outputs
+  task automatic start_chip(input bit new_role, input logic [4:0] enables, input logic [2:0] directions);
+    logic [2:0] mode;
+    mode = {new_role, new_role, 1'b0};
+    role = new_role;
+    write_reg(CTRL, {29'd0, mode});
+    set_gpio_dir(directions);
+    write_reg(CTRL, {29'd0, mode | 3'b001});
+    write_reg(OE, {27'd0, enables});
+  endtask
+
+  task automatic stop_chip();
+    write_reg(OE, 32'd0);
+    write_reg(CTRL, {29'd0, role, role, 1'b0});
+  endtask
+
+  task automatic pulse_reset(input logic [3:0] bits, input realtime hold);
+    write_reg(RESET, {28'd0, bits});
+    #(hold);
+    write_reg(RESET, 32'd0);
+  endtask
+
+  task automatic wait_status(input logic [1:0] mask, input logic [1:0] value, input realtime limit,
+                             output bit reached);
+    logic [31:0] status;
+    realtime start;
+    start = $realtime;
+    reached = 0;
+    while ($realtime - start < limit) begin
+      read_reg(STATUS, status);
+      if ((status[1:0] & mask) == value) begin
+        reached = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_locked(input realtime limit, input string what);
+    bit reached;
+    realtime start;
+    start = $realtime;
+    wait_status(2'b01, 2'b01, limit, reached);
+    if (!reached) begin
+      error($sformatf("%s: no lock within %0.1f us", what, limit / 1us));
+    end else begin
+      note($sformatf("%s: locked after %0.1f us", what, ($realtime - start) / 1us));
+    end
+  endtask
+
+  task automatic clear_counters();
+    logic [31:0] value;
+    for (int address = CNT_CORRECTED; address <= CNT_USB_DROP; address++) begin
+      read_reg(7'(address), value);
+    end
+  endtask
+
+  // Sense which bidirectional pads the chip drives
+  function automatic logic [PADS-1:0] pad_levels();
+    return {pix_data, pix_hs, pix_vs, pix_de, pix_clk, i2s_sck, i2s_ws, i2s_sd, usb_dp, usb_dm, gpio,
+            fiber_data, fiber_clk, ret_data, ret_clk};
+  endfunction
+
+  function automatic string pad_name(input int index);
+    if (index >= 43) return $sformatf("pix_data[%0d]", index - 43);
+    if (index == 42) return "pix_hs";
+    if (index == 41) return "pix_vs";
+    if (index == 40) return "pix_de";
+    if (index == 39) return "pix_clk";
+    if (index == 38) return "i2s_sck";
+    if (index == 37) return "i2s_ws";
+    if (index >= 33) return $sformatf("i2s_sd[%0d]", index - 33);
+    if (index == 32) return "usb_dp";
+    if (index == 31) return "usb_dm";
+    if (index >= 28) return $sformatf("gpio[%0d]", index - 28);
+    if (index >= 4) return $sformatf("fiber_data[%0d]", index - 4);
+    if (index == 3) return "fiber_clk";
+    if (index >= 1) return $sformatf("ret_data[%0d]", index - 1);
+    return "ret_clk";
+  endfunction
+
+  // A pad that leaves its pull level, or the level at which the bench holds it, is driven by the chip
+  task automatic sense_pads(input int samples, output logic [PADS-1:0] driven);
+    logic [PADS-1:0] pulled;
+    logic [PADS-1:0] held;
+    bit [7:0] saved;
+    saved = {drive_pix, drive_i2s, drive_fiber, drive_ret, drive_usb, drive_gpio};
+    {drive_pix, drive_i2s, drive_fiber, drive_ret, drive_usb, drive_gpio} = '0;
+    driven = '0;
+    for (int sample = 0; sample < samples; sample++) begin
+      probe = 0;
+      #(0.4ns);
+      pulled = pad_levels();
+      probe = 1;
+      #(0.4ns);
+      held = pad_levels();
+      probe = 0;
+      driven |= (pulled ^ PULLED_UP) | (held ^ ~PULLED_UP);
+      if (((pulled ^ PULLED_UP) | (held ^ ~PULLED_UP)) & PADS_USB && usb_oe_n !== 1'b0) begin
+        error("usb_dp or usb_dm drives while usb_oe_n is high");
+      end
+      #(2.93ns);
+    end
+    {drive_pix, drive_i2s, drive_fiber, drive_ret, drive_usb, drive_gpio} = saved;
+  endtask
+
+  // With OE.usb set the USB pads may drive, and sense_pads checks them against usb_oe_n
+  task automatic expect_pads(input logic [PADS-1:0] expected, input string what, input bit usb_free = 0);
+    logic [PADS-1:0] driven;
+    int shown;
+    sense_pads(40, driven);
+    if (usb_free) begin
+      driven = (driven & ~PADS_USB) | (expected & PADS_USB);
+    end
+    if (driven !== expected) begin
+      shown = 0;
+      for (int index = PADS - 1; index >= 0; index--) begin
+        if (driven[index] != expected[index] && shown < 6) begin
+          error($sformatf("%s: %s is %s", what, pad_name(index), driven[index] ? "driven" : "not driven"));
+          shown++;
+        end
+      end
+    end else begin
+      note($sformatf("%s: %0d pads driven as expected", what, $countones(expected)));
+    end
+  endtask
+
+  // Drivers on the bench side must never meet a driving chip
+  logic [PADS-1:0] bench_value;
+  logic [PADS-1:0] bench_mask;
+  logic [PADS-1:0] previous_value = '0;
+  logic [PADS-1:0] previous_mask = '0;
+
+  always_comb begin
+    bench_mask = {{28{drive_pix}}, {6{drive_i2s}}, {2{drive_usb}}, drive_gpio, {25{drive_fiber}}, {3{drive_ret}}};
+    bench_value = {source_rgb, source_hs, source_vs, source_de, source_clk, i2s_source_sck, i2s_source_ws,
+                   i2s_source_sd, usb_dp_in, usb_dm_in, gpio_in, far_data, far_clk, ret_far_data, ret_far_clk};
+  end
+
+  function automatic int first_set(input logic [PADS-1:0] value);
+    for (int index = PADS - 1; index >= 0; index--) begin
+      if (value[index]) begin
+        return index;
+      end
+    end
+    return 0;
+  endfunction
+
+  always @(negedge core_clk) begin
+    logic [PADS-1:0] stable;
+    logic [PADS-1:0] clash;
+    stable = bench_mask & previous_mask & ~(bench_value ^ previous_value);
+    clash = (pad_levels() ^ bench_value) & stable;
+    if (!probe && clash != '0) begin
+      error($sformatf("chip drives against the bench on %s", pad_name(first_set(clash))));
+    end
+    previous_value = bench_value;
+    previous_mask = bench_mask;
+  end
+
+  // Case files from the reference model
+  localparam int CASE_DEPTH = 262144;
+  logic [31:0] case_data [CASE_DEPTH];
+  int          case_line = 0;
+  int          case_entries = 0;
+  int          case_checked = 0;
+  int          case_samples = 0;
+  int          case_gpio = 0;
+  int          case_usb = 0;
+  logic [31:0] case_header [32];
+  logic [2:0]  expected_gpio [$];
+  logic [18:0] expected_usb [$];
+
+  task automatic load_case(input string name);
+    string path;
+    int offset;
+    path = {"tests/cases/chip_", name, ".hex"};
+    for (int index = 0; index < 32; index++) begin
+      case_data[index] = '0;
+    end
+    $readmemh(path, case_data);
+    for (int index = 0; index < 32; index++) begin
+      case_header[index] = case_data[index];
+    end
+    if (case_header[0] != 32'h464D5843) begin
+      error($sformatf("%s does not hold a chip case", path));
+      return;
+    end
+    case_line = case_header[1];
+    case_entries = case_header[2];
+    case_checked = case_header[3];
+    case_samples = case_header[4];
+    case_gpio = case_header[6];
+    case_usb = case_header[7];
+    offset = 32;
+    for (int index = 0; index < case_line; index++) begin
+      u_fiber.words[index] = case_data[offset + index][23:0];
+    end
+    u_fiber.word_count = case_line;
+    offset += case_line;
+    u_video_sink.clear();
+    for (int index = 0; index < case_entries; index++) begin
+      u_video_sink.expect_entry(case_data[offset + index][26:0]);
+    end
+    u_video_sink.check_limit = case_checked;
+    offset += case_entries;
+    u_i2s_sink.expected.delete();
+    for (int index = 0; index < case_samples; index++) begin
+      u_i2s_sink.expected.push_back(case_data[offset + index][23:0]);
+    end
+    offset += case_samples;
+    expected_gpio.delete();
+    for (int index = 0; index < case_gpio; index++) begin
+      expected_gpio.push_back(case_data[offset + index][2:0]);
+    end
+    offset += case_gpio;
+    expected_usb.delete();
+    for (int index = 0; index < case_usb; index++) begin
+      expected_usb.push_back(case_data[offset + index][18:0]);
+    end
+    note($sformatf("%s: %0d line words, %0d entries (%0d checked), %0d samples", path, case_line, case_entries,
+                   case_checked, case_samples));
+  endtask
+
+  // GPIO outputs follow the far end's values in superframe order
+  bit  gpio_watch = 0;
+  bit  gpio_allow_skip = 0;
+  int  gpio_index = -1;
+  int  gpio_changes = 0;
+  int  gpio_errors = 0;
+
+  always @(gpio) begin
+    logic [2:0] value;
+    int found;
+    #(1ns);
+    value = gpio;
+    if (gpio_watch && gpio_dir == 3'b111) begin
+      found = -1;
+      for (int index = gpio_index + 1; index < expected_gpio.size(); index++) begin
+        if (expected_gpio[index] == value) begin
+          found = index;
+          break;
+        end
+        if (gpio_index >= 0 && !gpio_allow_skip) begin
+          break;
+        end
+      end
+      if (found < 0) begin
+        gpio_errors++;
+        if (gpio_errors <= 4) begin
+          error($sformatf("gpio shows %03b, not the value after superframe %0d", value, gpio_index));
+        end
+      end else begin
+        gpio_index = found;
+        gpio_changes++;
+      end
+    end
+  end
+
+  // Receive-side traffic
+  task automatic start_receive_traffic();
+    drive_fiber = 1;
+    u_fiber.clock_on = 1;
+  endtask
+
+  task automatic start_stream();
+    u_fiber.position = 0;
+    u_fiber.playing = 1;
+  endtask
+
+  task automatic start_receive_checks();
+    u_video_sink.sample_pins = 1;
+    u_i2s_sink.enable = 1;
+    u_ret.capture = 1;
+    gpio_watch = 1;
+  endtask
+
+  // Transmit-side traffic
+  task automatic start_transmit_traffic();
+    gpio_sent.push_back(gpio_in);
+    u_video_source.active = 1;
+    drive_pix = 1;
+    u_i2s_source.active = 1;
+    drive_i2s = 1;
+    u_ret.clock_on = 1;
+    u_ret.sending = 1;
+    drive_ret = 1;
+  endtask
+
+  // Feed the transmit checkers from the line
+  bit transmit_checks = 0;
+  int audio_index = -1;
+  int audio_checked = 0;
+  bit audio_allow_resync = 0;
+  logic [2:0] gpio_sent [$];
+  int gpio_sent_index = -1;
+  int gpio_seen = 0;
+  bit gpio_sent_skip = 0;
+
+  always @(u_video_source.sent) begin
+    if (transmit_checks) begin
+      u_video_check.expect_entry(u_video_source.last_entry);
+    end
+  end
+
+  always @(u_fiber.parsed) begin
+    logic [23:0] sample;
+    logic [2:0] value;
+    int found;
+    while (u_fiber.entries.size() > 0) begin
+      u_video_check.push(u_fiber.entries.pop_front());
+    end
+    while (u_fiber.audio.size() > 0) begin
+      sample = u_fiber.audio.pop_front();
+      if (audio_index < 0) begin
+        for (int index = 0; index < u_i2s_source.sent.size(); index += 8) begin
+          if (u_i2s_source.sent[index] == sample) begin
+            audio_index = index;
+            break;
+          end
+        end
+        if (audio_index < 0) begin
+          error($sformatf("audio word %06h is not the start of a sent frame", sample));
+          continue;
+        end
+        note($sformatf("audio aligned at frame %0d", audio_index / 8));
+      end
+      if (audio_index >= u_i2s_source.sent.size() || u_i2s_source.sent[audio_index] != sample) begin
+        if (audio_allow_resync) begin
+          note($sformatf("audio word %06h out of order, searching again", sample));
+        end else begin
+          error($sformatf("audio sample %0d is %06h, expected %06h", audio_index, sample,
+                          audio_index < u_i2s_source.sent.size() ? u_i2s_source.sent[audio_index] : 24'h0));
+        end
+        audio_index = -1;
+        for (int index = 0; index < u_i2s_source.sent.size(); index += 8) begin
+          if (u_i2s_source.sent[index] == sample) begin
+            audio_index = index;
+            break;
+          end
+        end
+        if (audio_index < 0) begin
+          continue;
+        end
+      end
+      audio_index++;
+      audio_checked++;
+    end
+    while (u_fiber.gpio_values.size() > 0) begin
+      value = u_fiber.gpio_values.pop_front();
+      gpio_seen++;
+      if (gpio_sent_index >= 0 && gpio_sent[gpio_sent_index] == value) begin
+        continue;
+      end
+      found = -1;
+      for (int index = gpio_sent_index + 1; index < gpio_sent.size(); index++) begin
+        if (gpio_sent[index] == value) begin
+          found = index;
+          break;
+        end
+        if (gpio_sent_index >= 0 && !gpio_sent_skip) begin
+          break;
+        end
+      end
+      if (found < 0) begin
+        error($sformatf("line carries GPIO %03b, not the next value set", value));
+      end else begin
+        gpio_sent_index = found;
+      end
+    end
+  end
+
+  // Step the GPIO inputs more slowly than one superframe
+  bit gpio_stepping = 0;
+  always begin
+    #(9.1us);
+    if (gpio_stepping) begin
+      gpio_in = gpio_in + 3'd3;
+      gpio_sent.push_back(gpio_in);
+    end
+  end
+
+  // Registers
+  task automatic run_registers();
+    logic [31:0] value;
+    int total;
+    int corrupted;
+
+    power_on();
+    note("first frame right after rst_n");
+    expect_reg(ID, ID_VALUE, "ID after reset");
+
+    note("reset values");
+    expect_reg(CTRL, 32'h0, "CTRL reset");
+    expect_reg(OE, 32'h0, "OE reset");
+    expect_reg(GPIO_DIR, 32'h0, "GPIO_DIR reset");
+    expect_reg(RESET, 32'h0, "RESET reset");
+    expect_reg(STATUS, 32'h0, "STATUS reset");
+    expect_reg(LOOP, LOOP_RESET, "LOOP reset");
+    expect_reg(AUDIO, 32'h20, "AUDIO reset");
+    expect_reg(FILL, 32'h0, "FILL reset");
+    for (int address = CNT_CORRECTED; address <= CNT_USB_DROP; address++) begin
+      expect_reg(7'(address), 32'h0, "counter reset");
+    end
+    for (int address = 9; address < 128; address += (address < 24 ? 1 : 13)) begin
+      if (address < CNT_CORRECTED || address > CNT_USB_DROP) begin
+        expect_reg(7'(address), 32'h0, "unmapped");
+      end
+    end
+
+    note("read and write every field");
+    for (int pass = 0; pass < 3; pass++) begin
+      logic [31:0] pattern;
+      pattern = pass == 0 ? 32'hFFFFFFFF : pass == 1 ? 32'hA5A5A5A5 : 32'h5A5A5A5A;
+      write_reg(CTRL, pattern & 32'h6);
+      expect_reg(CTRL, pattern & 32'h6, "CTRL");
+      set_gpio_dir(pattern[2:0]);
+      expect_reg(GPIO_DIR, pattern & 32'h7, "GPIO_DIR");
+      write_reg(RESET, pattern);
+      expect_reg(RESET, pattern & 32'hF, "RESET");
+      write_reg(LOOP, pattern);
+      expect_reg(LOOP, pattern & 32'h0FFFFFFF, "LOOP");
+      write_reg(AUDIO, pattern);
+      expect_reg(AUDIO, pattern & 32'hFF, "AUDIO");
+      write_reg(OE, pattern & 32'h1F);
+      expect_reg(OE, pattern & 32'h1F, "OE");
+    end
+    write_reg(OE, 32'h0);
+    set_gpio_dir(3'b000);
+    write_reg(RESET, 32'h0);
+    write_reg(CTRL, 32'h0);
+
+    note("read-only and unmapped addresses ignore writes");
+    write_reg(ID, 32'h0);
+    expect_reg(ID, ID_VALUE, "ID after write");
+    write_reg(STATUS, 32'hFFFFFFFF);
+    expect_reg(STATUS, 32'h0, "STATUS after write");
+    write_reg(FILL, 32'hFFFFFFFF);
+    expect_reg(FILL, 32'h0, "FILL after write");
+    write_reg(CNT_RET_CRC, 32'h1234);
+    expect_reg(CNT_RET_CRC, 32'h0, "CNT_RET_CRC after write");
+    write_reg(7'h09, 32'hFFFFFFFF);
+    expect_reg(7'h09, 32'h0, "unmapped 0x09 after write");
+    write_reg(7'h7F, 32'hFFFFFFFF);
+    expect_reg(7'h7F, 32'h0, "unmapped 0x7F after write");
+    expect_reg(LOOP, 32'h0A5A5A5A & 32'h0FFFFFFF, "LOOP after unmapped writes");
+
+    note("frames cut short are ignored");
+    write_reg(LOOP, LOOP_RESET);
+    u_spi.write_cut(LOOP, 32'h01234567, 20);
+    u_spi.write_cut(LOOP, 32'h01234567, 39);
+    expect_reg(LOOP, LOOP_RESET, "LOOP after cut frames");
+
+    note("CTRL keeps its role while run is 1");
+    write_reg(CTRL, 32'h1);
+    write_reg(CTRL, 32'h7);
+    expect_reg(CTRL, 32'h1, "CTRL role written while running");
+    write_reg(CTRL, 32'h0);
+    expect_reg(CTRL, 32'h0, "CTRL stopped");
+
+    note("return frames with bad CRCs count, and every read clears what it returned");
+    u_ret.clock_on = 1;
+    u_ret.sending = 1;
+    drive_ret = 1;
+    start_chip(TRANSMIT, 5'b00000, 3'b000);
+    #(3us);
+    read_reg(CNT_RET_CRC, value);
+    if (value != 0) begin
+      error($sformatf("CNT_RET_CRC counts %0d with good frames", value));
+    end
+    total = 0;
+    corrupted = 0;
+    fork
+      begin
+        for (int frame = 0; frame < 60; frame++) begin
+          @(u_ret.frame_started);
+          if (frame % 2 == 0) begin
+            u_ret.corrupt_frames = 1;
+          end
+        end
+      end
+      begin
+        while (u_ret.corrupted_sent < 30) begin
+          read_reg(CNT_RET_CRC, value);
+          total += value;
+        end
+      end
+    join
+    #(1us);
+    read_reg(CNT_RET_CRC, value);
+    total += value;
+    corrupted = u_ret.corrupted_sent;
+    if (total != corrupted) begin
+      error($sformatf("reads of CNT_RET_CRC add up to %0d, %0d frames were corrupted", total, corrupted));
+    end else begin
+      note($sformatf("%0d dropped frames counted over several reads", total));
+    end
+    expect_reg(CNT_RET_CRC, 32'h0, "CNT_RET_CRC after the last read");
+
+    note("a read cut short keeps the count");
+    u_ret.corrupt_frames = 1;
+    #(1us);
+    begin
+      logic [31:0] unused;
+      u_spi.transfer(1'b1, CNT_RET_CRC, 32'h0, unused, 30);
+    end
+    expect_reg(CNT_RET_CRC, 32'h1, "CNT_RET_CRC after a cut read");
+    stop_chip();
+  endtask
+
+  // Bidirectional pads stay inputs until enabled
+  task automatic run_pads();
+    logic [PADS-1:0] none;
+    none = '0;
+    rst_n = 1'b0;
+    drive_gpio = 3'b000;
+    #(20ns);
+    expect_pads(none, "rst_n low");
+    #(100ns);
+    @(posedge core_clk);
+    rst_n = 1'b1;
+    expect_pads(none, "after rst_n");
+    expect_reg(ID, ID_VALUE, "ID");
+    expect_pads(none, "after the first frame");
+
+    note("transmit, outputs disabled");
+    write_reg(CTRL, 32'h0);
+    write_reg(CTRL, 32'h1);
+    #(2us);
+    expect_pads(none, "transmit running, OE 0");
+    write_reg(OE, {27'd0, OE_PIX | OE_RET | OE_I2S});
+    expect_pads(none, "transmit, receive-side enables");
+    write_reg(OE, {27'd0, OE_FIBER});
+    expect_pads(PADS_FIBER, "transmit, OE.fiber");
+    write_reg(OE, 32'h1F);
+    expect_pads(PADS_FIBER, "transmit, every enable", 1);
+    write_reg(GPIO_DIR, 32'h5);
+    gpio_dir = 3'b101;
+    expect_pads(PADS_FIBER | {36'd0, 3'b101, 28'd0}, "transmit, GPIO_DIR 101", 1);
+    write_reg(GPIO_DIR, 32'h0);
+    gpio_dir = 3'b000;
+    write_reg(OE, 32'h0);
+    expect_pads(none, "transmit, OE cleared");
+
+    note("receive, outputs disabled");
+    write_reg(CTRL, 32'h1);
+    write_reg(CTRL, 32'h0);
+    write_reg(CTRL, 32'h6);
+    write_reg(CTRL, 32'h7);
+    #(2us);
+    expect_pads(none, "receive running, OE 0");
+    write_reg(OE, {27'd0, OE_FIBER});
+    expect_pads(none, "receive, OE.fiber");
+    write_reg(OE, {27'd0, OE_PIX});
+    expect_pads(PADS_PIX, "receive, OE.pix");
+    write_reg(OE, {27'd0, OE_I2S});
+    expect_pads(PADS_I2S, "receive, OE.i2s");
+    write_reg(OE, {27'd0, OE_RET});
+    expect_pads(PADS_RET, "receive, OE.ret");
+    write_reg(OE, 32'h1F);
+    write_reg(GPIO_DIR, 32'h2);
+    gpio_dir = 3'b010;
+    expect_pads(PADS_PIX | PADS_I2S | PADS_RET | {36'd0, 3'b010, 28'd0}, "receive, every enable", 1);
+
+    note("test mode turns every pad to input except the scan outputs");
+    test_mode = 1'b1;
+    #(100ns);
+    expect_pads(PADS_SCAN_OUT, "test_mode");
+    if (fiber_data[11:0] !== 12'h000) begin
+      error($sformatf("fiber_data[11:0] reads %03h in test_mode, expected 0", fiber_data[11:0]));
+    end
+    test_mode = 1'b0;
+    #(100ns);
+    expect_pads(PADS_PIX | PADS_I2S | PADS_RET | {36'd0, 3'b010, 28'd0}, "test_mode released", 1);
+
+    note("rst_n turns every pad to input at once");
+    rst_n = 1'b0;
+    #(1ns);
+    expect_pads(none, "rst_n low with outputs enabled");
+    if (usb_oe_n !== 1'b1) begin
+      error("usb_oe_n is not high in reset");
+    end
+    if (spi_miso !== 1'b0 || vcxo_ctrl !== 1'b0) begin
+      error("spi_miso or vcxo_ctrl is not low in reset");
+    end
+    #(100ns);
+    rst_n = 1'b1;
+    expect_pads(none, "after the second rst_n");
+    gpio_dir = 3'b000;
+  endtask
+
+  // Sustained receive workload at nominal clocks
+  task automatic run_workload();
+    logic [31:0] value;
+    longint start_cycles;
+    realtime start_time;
+    realtime video_time;
+    real video_rate;
+    int fill_low;
+    int fill_high;
+    int fill_reads;
+    bit done;
+
+    load_case("workload");
+    power_on();
+    start_receive_traffic();
+    expect_reg(ID, ID_VALUE, "ID");
+    write_reg(LOOP, receive_loop);
+    start_chip(RECEIVE, OE_PIX | OE_RET | OE_I2S, 3'b111);
+    start_receive_checks();
+    start_stream();
+    wait_locked(80us, "workload");
+    clear_counters();
+    start_cycles = core_cycles;
+    start_time = $realtime;
+
+    // Sample FILL while the stream runs
+    fill_low = 4096;
+    fill_high = 0;
+    fill_reads = 0;
+    done = 0;
+    while (!done) begin
+      read_reg(FILL, value);
+      if (u_video_sink.state != 0) begin
+        fill_reads++;
+        if (value[11:0] < fill_low) fill_low = value[11:0];
+        if (value[11:0] > fill_high) fill_high = value[11:0];
+      end
+      if (u_fiber.position >= 54 * 680 && u_video_sink.state == 2) begin
+        done = 1;
+      end
+      if (u_fiber.position >= u_fiber.word_count) begin
+        error("workload: the stream ended before every entry was checked");
+        done = 1;
+      end
+    end
+    video_time = u_video_sink.done_time - u_video_sink.aligned_time;
+    video_rate = (u_video_sink.index - u_video_sink.aligned_index) / (video_time / 1us);
+
+    note("counters");
+    expect_reg(CNT_CORRECTED, case_header[8], "CNT_CORRECTED");
+    expect_reg(CNT_UNCORRECTABLE, 32'h0, "CNT_UNCORRECTABLE");
+    expect_reg(CNT_HEADER_FAULT, 32'h0, "CNT_HEADER_FAULT");
+    expect_reg(CNT_MARKER_MISS, 32'h0, "CNT_MARKER_MISS");
+    expect_reg(CNT_EGRESS, 32'h0, "CNT_EGRESS");
+    expect_reg(CNT_USB_DROP, 32'h0, "CNT_USB_DROP");
+    expect_reg(STATUS, 32'h1, "STATUS");
+
+    if (u_video_sink.checked < case_checked) begin
+      error($sformatf("workload: %0d of %0d entries checked", u_video_sink.checked, case_checked));
+    end
+    if (u_i2s_sink.checked < case_samples - 40) begin
+      error($sformatf("workload: %0d of %0d audio samples played", u_i2s_sink.checked, case_samples));
+    end
+    if (gpio_changes < 40) begin
+      error($sformatf("workload: gpio changed %0d times", gpio_changes));
+    end
+    if (u_ret.frames_good < int'(($realtime - start_time) / 280ns) - 4) begin
+      error($sformatf("workload: %0d return frames received", u_ret.frames_good));
+    end
+
+    // The downstream port reports Detached on the return link at least every 128 us
+    if (usb_states_seen < int'(($realtime - start_time) / 128us) - 1 || far_state != 3'd0) begin
+      error($sformatf("workload: %0d USB state messages returned, last state %0d", usb_states_seen, far_state));
+    end
+    note($sformatf("FILL between %0d and %0d pixel clocks over %0d reads", fill_low, fill_high, fill_reads));
+    note($sformatf("%0d entries at %0.2f M entries/s, %0d audio samples, %0d GPIO changes, %0d return frames",
+                   u_video_sink.checked, video_rate, u_i2s_sink.checked, gpio_changes, u_ret.frames_good));
+    note($sformatf("%0d USB state messages returned", usb_states_seen));
+    note($sformatf("the stream carries up to %0d video words in one superframe", case_header[14]));
+    $display("FIGURE cycles %0d", core_cycles - start_cycles);
+  endtask
+
+  // Transmit: rebuild the streams from the line
+  task automatic run_transmit();
+    logic [31:0] value;
+    u_video_source.format_1080p(2, 3);
+    u_video_check.name = "transmit video";
+    u_video_check.strict_start = 0;
+    u_video_check.clear();
+    transmit_checks = 1;
+    power_on();
+    start_transmit_traffic();
+    gpio_stepping = 1;
+
+    // Enable the line before run so that the checker sees it from the end of the wide reset
+    write_reg(CTRL, 32'h0);
+    write_reg(OE, {27'd0, OE_FIBER});
+    write_reg(CTRL, 32'h1);
+    #(100ns);
+    u_fiber.capture = 1;
+    wait (u_video_source.line_key >= 2 && u_video_source.y == 0);
+    #(20us);
+    expect_reg(CNT_INGRESS, 32'h0, "CNT_INGRESS");
+    expect_reg(CNT_USB_DROP, 32'h0, "CNT_USB_DROP");
+    if (u_fiber.superframes < 15) begin
+      error($sformatf("transmit: %0d superframes", u_fiber.superframes));
+    end
+    if (u_video_check.state != 1 || u_video_check.checked < 2 * 1920 + 3 * 2200) begin
+      error($sformatf("transmit: %0d entries checked", u_video_check.checked));
+    end
+    if (audio_checked < 40) begin
+      error($sformatf("transmit: %0d audio samples checked", audio_checked));
+    end
+    if (gpio_sent_index < int'(gpio_sent.size()) - 3) begin
+      error($sformatf("transmit: GPIO reached value %0d of %0d", gpio_sent_index, gpio_sent.size()));
+    end
+    note($sformatf("%0d superframes, %0d codewords, %0d entries, %0d audio samples, %0d GPIO samples",
+                   u_fiber.superframes, u_fiber.codewords, u_video_check.checked, audio_checked, gpio_seen));
+    note($sformatf("most video words in one superframe: %0d of 623", u_fiber.max_video_words));
+  endtask
+
+  // Wait until a checker has found the stream again after a gap and followed it for a while
+  task automatic wait_video(input int gaps, input int entries, input realtime limit, input string what);
+    realtime start;
+    start = $realtime;
+    while ($realtime - start < limit) begin
+      if (u_video_sink.resyncs >= gaps && u_video_sink.state == 1 && u_video_sink.checked_since_sync >= entries) begin
+        note($sformatf("%s: video follows the stream again after %0.1f us", what, ($realtime - start) / 1us));
+        return;
+      end
+      #(1us);
+    end
+    error($sformatf("%s: video not back within %0.1f us", what, limit / 1us));
+  endtask
+
+  task automatic wait_line_video(input int gaps, input int entries, input realtime limit, input string what);
+    realtime start;
+    start = $realtime;
+    while ($realtime - start < limit) begin
+      if (u_video_check.resyncs >= gaps && u_video_check.state == 1 &&
+          u_video_check.checked_since_sync >= entries) begin
+        note($sformatf("%s: line video follows the pins again after %0.1f us", what, ($realtime - start) / 1us));
+        return;
+      end
+      #(1us);
+    end
+    error($sformatf("%s: line video not back within %0.1f us", what, limit / 1us));
+  endtask
+
+  task automatic wait_gpio(input logic [2:0] value, input realtime limit, input string what);
+    realtime start;
+    start = $realtime;
+    while (gpio !== value && $realtime - start < limit) begin
+      #(20ns);
+    end
+    if (gpio !== value) begin
+      error($sformatf("%s: gpio reads %03b, expected %03b", what, gpio, value));
+    end
+  endtask
+
+  // Return link in both roles
+  logic [2:0] gpio_forbidden = 3'b000;
+  bit         gpio_forbid = 0;
+
+  always @(gpio) begin
+    if (gpio_forbid && gpio_dir == 3'b111 && gpio === gpio_forbidden) begin
+      error($sformatf("gpio shows %03b from a dropped frame", gpio));
+    end
+  end
+
+  task automatic corrupt_frames(input int count, input logic [2:0] dropped_value, input logic [2:0] next_value);
+    int target;
+    @(u_ret.frame_started);
+    gpio_forbidden = dropped_value;
+    gpio_forbid = 1;
+    target = u_ret.corrupted_sent + count;
+    u_ret.gpio = dropped_value;
+    u_ret.corrupt_frames = count;
+    wait (u_ret.corrupted_sent >= target);
+    u_ret.gpio = next_value;
+  endtask
+
+  task automatic run_retlink();
+    logic [31:0] value;
+    int frames;
+    int checked;
+    logic [2:0] held;
+    realtime changed;
+
+    note("transmit: frames from the far end set the GPIO outputs");
+    power_on();
+    u_ret.gpio = 3'b001;
+    u_ret.clock_on = 1;
+    u_ret.sending = 1;
+    drive_ret = 1;
+    start_chip(TRANSMIT, OE_FIBER, 3'b111);
+    wait_gpio(3'b001, 5us, "first frames");
+    expect_reg(CNT_RET_CRC, 32'h0, "CNT_RET_CRC with good frames");
+    foreach (held[bit_index]) begin
+      u_ret.gpio = 3'b001 << bit_index;
+      wait_gpio(3'b001 << bit_index, 2us, "good frame");
+    end
+
+    note("three failed frames in a row are dropped");
+    corrupt_frames(3, 3'b011, 3'b110);
+    wait_gpio(3'b110, 2us, "frame after three failures");
+    gpio_forbid = 0;
+    expect_reg(CNT_RET_CRC, 32'h3, "CNT_RET_CRC after three failures");
+
+    note("four failed frames in a row start a new hunt");
+    corrupt_frames(4, 3'b101, 3'b010);
+    wait_gpio(3'b010, 3us, "frames after the hunt");
+    gpio_forbid = 0;
+    expect_reg(CNT_RET_CRC, 32'h4, "CNT_RET_CRC after four failures");
+
+    note("a slip of one bit is found again");
+    @(u_ret.frame_started);
+    u_ret.slip_bits = 1;
+    u_ret.gpio = 3'b111;
+    wait_gpio(3'b111, 4us, "frames after a bit slip");
+    #(2us);
+    expect_reg(CNT_RET_CRC, 32'h4, "CNT_RET_CRC after a bit slip");
+    stop_chip();
+    u_ret.sending = 0;
+    u_ret.clock_on = 0;
+    drive_ret = 0;
+
+    note("receive: the chip sends the GPIO inputs");
+    start_chip(RECEIVE, OE_RET, 3'b000);
+    u_ret.capture = 1;
+    held = 3'b000;
+    changed = $realtime;
+    checked = 0;
+    frames = 0;
+    for (int step = 0; step < 12; step++) begin
+      gpio_in = 3'(step * 5 + 1);
+      held = gpio_in;
+      changed = $realtime;
+      repeat (9) begin
+        @(u_ret.frame_received);
+        frames++;
+        value = {8'd0, u_ret.received[$]};
+        if (!value[23] || value[19]) begin
+          error($sformatf("return frame %06h: GPIO not valid or a USB message without traffic", value[23:0]));
+        end
+        if ($realtime - changed > 1us) begin
+          checked++;
+          if (value[22:20] != held) begin
+            error($sformatf("return frame carries GPIO %03b, pins held %03b", value[22:20], held));
+          end
+        end
+      end
+    end
+    if (u_ret.frames_bad != 0 || checked < 30) begin
+      error($sformatf("receive: %0d bad frames, %0d frames checked", u_ret.frames_bad, checked));
+    end
+    note($sformatf("%0d frames received, %0d checked against the pins", frames, checked));
+    stop_chip();
+  endtask
+
+  // Marker loss, uncorrectable codewords and relock
+  task automatic run_lock();
+    logic [31:0] status;
+    logic [31:0] misses;
+    logic [31:0] failures;
+    int superframe;
+    int lost_at [$];
+    int locked_at [$];
+    int window_misses [2];
+    int window_failures [2];
+    bit locked;
+    int events [5];
+
+    load_case("lock");
+    for (int index = 0; index < 5; index++) begin
+      events[index] = case_header[16 + index];
+    end
+    power_on();
+    start_receive_traffic();
+    write_reg(LOOP, receive_loop);
+    write_reg(AUDIO, 32'h10);
+    start_chip(RECEIVE, OE_PIX | OE_RET | OE_I2S, 3'b111);
+    u_video_sink.allow_resync = 1;
+    u_i2s_sink.allow_resync = 1;
+    gpio_allow_skip = 1;
+    start_receive_checks();
+    start_stream();
+    wait_locked(80us, "lock");
+    clear_counters();
+    locked = 1;
+    window_misses = '{0, 0};
+    window_failures = '{0, 0};
+
+    // Follow STATUS and the counters superframe by superframe
+    while (u_fiber.position < u_fiber.word_count - 2 * 680) begin
+      read_reg(STATUS, status);
+      read_reg(CNT_MARKER_MISS, misses);
+      read_reg(CNT_UNCORRECTABLE, failures);
+      superframe = u_fiber.position / 680;
+      if (superframe >= events[1] && superframe < events[1] + 2 && u_video_sink.resyncs != 0) begin
+        error($sformatf("lock: video lost %0d times across three missed markers", u_video_sink.resyncs));
+      end
+      if (misses != 0) begin
+        note($sformatf("%0d missed markers counted by superframe %0d", misses, superframe));
+        if (superframe >= events[0] && superframe < events[0] + 6) begin
+          window_misses[0] += misses;
+        end else if (superframe >= events[1] && superframe < events[1] + 6) begin
+          window_misses[1] += misses;
+        end else begin
+          error($sformatf("lock: %0d missed markers counted in superframe %0d", misses, superframe));
+        end
+      end
+      if (failures != 0) begin
+        note($sformatf("%0d uncorrectable codewords counted by superframe %0d", failures, superframe));
+        if (superframe >= events[2] && superframe < events[2] + 4) begin
+          window_failures[0] += failures;
+        end else if (superframe >= events[3] && superframe < events[3] + 4) begin
+          window_failures[1] += failures;
+        end else begin
+          error($sformatf("lock: %0d uncorrectable codewords counted in superframe %0d", failures, superframe));
+        end
+      end
+      if (locked && !status[0]) begin
+        note($sformatf("lock lost in superframe %0d", superframe));
+        lost_at.push_back(superframe);
+      end
+      if (!locked && status[0]) begin
+        note($sformatf("lock regained in superframe %0d", superframe));
+        locked_at.push_back(superframe);
+      end
+      locked = status[0];
+    end
+    expect_reg(CNT_HEADER_FAULT, case_header[15], "CNT_HEADER_FAULT");
+    if (window_misses[0] != 3 || window_misses[1] != 4) begin
+      error($sformatf("lock: %0d and %0d missed markers counted, expected 3 and 4", window_misses[0],
+                      window_misses[1]));
+    end
+    if (window_failures[0] != 3 || window_failures[1] != 4) begin
+      error($sformatf("lock: %0d and %0d uncorrectable codewords counted, expected 3 and 4", window_failures[0],
+                      window_failures[1]));
+    end
+
+    // Lock holds through three misses or failures, falls at the fourth, and returns at the true position
+    if (lost_at.size() != 2 || locked_at.size() != 2) begin
+      error($sformatf("lock: lost %0d times and regained %0d times, expected twice each", lost_at.size(),
+                      locked_at.size()));
+    end else begin
+      if (lost_at[0] < events[1] + 3 || lost_at[0] > events[1] + 5) begin
+        error($sformatf("lock: lost in superframe %0d after misses from %0d", lost_at[0], events[1]));
+      end
+      if (lost_at[1] < events[3] || lost_at[1] > events[3] + 3) begin
+        error($sformatf("lock: lost in superframe %0d after uncorrectable codewords in %0d", lost_at[1],
+                        events[3]));
+      end
+      for (int index = 0; index < 2; index++) begin
+        if (locked_at[index] - lost_at[index] < 4) begin
+          error($sformatf("lock: regained %0d superframes after the loss, before three markers and a check",
+                          locked_at[index] - lost_at[index]));
+        end
+      end
+    end
+    if (u_video_sink.state == 0 || u_video_sink.checked_since_sync < 1000) begin
+      error($sformatf("lock: video followed %0d entries after the last gap", u_video_sink.checked_since_sync));
+    end
+    if (u_i2s_sink.state != 1 || u_i2s_sink.aligned_time < locked_at[$] * 6.8us) begin
+      error("lock: audio did not come back after the last relock");
+    end
+    note($sformatf("video: %0d entries checked, %0d gaps; audio: %0d samples, %0d gaps", u_video_sink.checked,
+                   u_video_sink.resyncs, u_i2s_sink.checked, u_i2s_sink.resyncs));
+  endtask
+
+  // Each domain reset alone in mid-traffic
+  realtime last_reset = 0;
+
+  task automatic reset_receive_domain(input string what, input logic [3:0] bits);
+    int resyncs;
+    int frames;
+    int changes;
+    bit reached;
+    resyncs = u_video_sink.resyncs;
+    frames = u_ret.frames_good;
+    changes = gpio_changes;
+    note($sformatf("reset %s", what));
+    if (bits == 4'b0000) begin
+      gpio_dir = 3'b000;
+      rst_n = 1'b0;
+      #(1ns);
+      expect_pads('0, "receive, rst_n in mid-traffic");
+      #(300ns);
+      @(posedge core_clk);
+      rst_n = 1'b1;
+      last_reset = $realtime;
+      expect_reg(ID, ID_VALUE, "ID right after rst_n");
+      write_reg(LOOP, receive_loop);
+      write_reg(AUDIO, 32'h10);
+      start_chip(RECEIVE, OE_PIX | OE_RET | OE_I2S, 3'b111);
+    end else begin
+      write_reg(RESET, {28'd0, bits});
+      if (bits[0]) begin
+        #(1us);
+        if (vcxo_ctrl !== 1'b0 || pix_de !== 1'b0) begin
+          error("pixel reset: vcxo_ctrl or pix_de not low");
+        end
+        expect_reg(FILL, 32'h0, "FILL in pixel reset");
+      end
+      #(2us);
+      write_reg(RESET, 32'd0);
+      last_reset = $realtime;
+    end
+
+    // Lock falls only with the wide or core datapath reset
+    if (bits[1] || bits[3] || bits == 4'b0000) begin
+      wait_status(2'b01, 2'b01, 80us, reached);
+      if (!reached) begin
+        error($sformatf("%s: no relock", what));
+      end
+    end else begin
+      expect_reg(STATUS, 32'h1, $sformatf("%s: lock kept", what));
+    end
+    if (bits == 4'b0100) begin
+      #(10us);
+      if (u_video_sink.resyncs != resyncs) begin
+        error("return reset disturbed the video");
+      end
+    end else begin
+      wait_video(resyncs + 1, 1000, 100us, what);
+    end
+    #(4us);
+    if (u_ret.frames_good < frames + 10) begin
+      error($sformatf("%s: %0d return frames after the reset", what, u_ret.frames_good - frames));
+    end
+    if (gpio_changes <= changes) begin
+      error($sformatf("%s: no GPIO change after the reset", what));
+    end
+  endtask
+
+  task automatic wait_audio_after(input realtime since, input realtime limit, input string what);
+    realtime start;
+    start = $realtime;
+    while (!(u_i2s_sink.state == 1 && u_i2s_sink.aligned_time > since && u_i2s_sink.checked_since_sync >= 16) &&
+           $realtime - start < limit) begin
+      #(1us);
+    end
+    if (!(u_i2s_sink.state == 1 && u_i2s_sink.aligned_time > since)) begin
+      error($sformatf("%s: audio not back within %0.1f us", what, limit / 1us));
+    end
+  endtask
+
+  task automatic run_resets_receive();
+    load_case("resets");
+    power_on();
+    start_receive_traffic();
+    write_reg(LOOP, receive_loop);
+    write_reg(AUDIO, 32'h10);
+    start_chip(RECEIVE, OE_PIX | OE_RET | OE_I2S, 3'b111);
+    u_video_sink.allow_resync = 1;
+    u_i2s_sink.allow_resync = 1;
+    u_ret.allow_loss = 1;
+    gpio_allow_skip = 1;
+    start_receive_checks();
+    start_stream();
+    wait_locked(80us, "resets");
+    wait_video(0, 1000, 100us, "start");
+    reset_receive_domain("pixel", 4'b0001);
+    reset_receive_domain("return", 4'b0100);
+    reset_receive_domain("wide", 4'b0010);
+    reset_receive_domain("core datapath", 4'b1000);
+    reset_receive_domain("rst_n", 4'b0000);
+    wait_audio_after(last_reset, 120us, "rst_n");
+    if (u_fiber.position >= u_fiber.word_count) begin
+      error("resets: the stream ran out");
+    end
+    note($sformatf("video: %0d entries, %0d gaps; audio %0d samples, %0d gaps; %0d return frames",
+                   u_video_sink.checked, u_video_sink.resyncs, u_i2s_sink.checked, u_i2s_sink.resyncs,
+                   u_ret.frames_good));
+  endtask
+
+  task automatic reset_transmit_domain(input string what, input logic [3:0] bits);
+    int losses;
+    int resyncs;
+    int superframes;
+    int samples;
+    realtime start;
+    losses = u_fiber.losses;
+    resyncs = u_video_check.resyncs;
+    superframes = u_fiber.superframes;
+    samples = audio_checked;
+    note($sformatf("reset %s", what));
+    if (bits == 4'b0000) begin
+      gpio_dir = 3'b000;
+      rst_n = 1'b0;
+      #(1ns);
+      u_fiber.capture = 0;
+      #(300ns);
+      @(posedge core_clk);
+      rst_n = 1'b1;
+      expect_reg(ID, ID_VALUE, "ID right after rst_n");
+      start_chip(TRANSMIT, OE_FIBER, 3'b111);
+      u_fiber.capture = 1;
+    end else begin
+      pulse_reset(bits, 2us);
+    end
+    if (bits == 4'b0100) begin
+      u_ret.gpio = u_ret.gpio + 3'd1;
+      wait_gpio(u_ret.gpio, 5us, "GPIO after the return reset");
+      #(10us);
+      if (u_fiber.losses != losses || u_video_check.resyncs != resyncs) begin
+        error("return reset disturbed the line");
+      end
+    end else begin
+      wait_line_video(resyncs + 1, 1000, 120us, what);
+      if (bits == 4'b0001 && u_fiber.losses != losses) begin
+        error("pixel reset disturbed the line framing");
+      end
+    end
+    if (u_fiber.superframes < superframes + 2) begin
+      error($sformatf("%s: %0d superframes after the reset", what, u_fiber.superframes - superframes));
+    end
+    start = $realtime;
+    while (audio_checked < samples + 16 && $realtime - start < 80us) begin
+      #(1us);
+    end
+    if (audio_checked < samples + 16) begin
+      error($sformatf("%s: no audio on the line after the reset", what));
+    end
+  endtask
+
+  task automatic run_resets_transmit();
+    u_video_source.format_720p(40, 3);
+    u_video_source.h_active = 320;
+    u_video_source.h_front = 32;
+    u_video_source.h_sync = 16;
+    u_video_source.h_back = 48;
+    u_video_check.name = "transmit video";
+    u_video_check.strict_start = 0;
+    u_video_check.allow_resync = 1;
+    u_video_check.clear();
+    u_fiber.allow_resync = 1;
+    audio_allow_resync = 1;
+    gpio_sent_skip = 1;
+    transmit_checks = 1;
+    power_on();
+    start_transmit_traffic();
+    gpio_stepping = 1;
+    u_ret.gpio = 3'b001;
+    start_chip(TRANSMIT, OE_FIBER, 3'b111);
+    #(200ns);
+    u_fiber.capture = 1;
+    wait_line_video(0, 2000, 100us, "start");
+    reset_transmit_domain("pixel", 4'b0001);
+    reset_transmit_domain("return", 4'b0100);
+    reset_transmit_domain("wide", 4'b0010);
+    reset_transmit_domain("core datapath", 4'b1000);
+    reset_transmit_domain("rst_n", 4'b0000);
+    note($sformatf("%0d superframes, %0d framing losses, %0d entries, %0d gaps, %0d audio samples",
+                   u_fiber.superframes, u_fiber.losses, u_video_check.checked, u_video_check.resyncs,
+                   audio_checked));
+  endtask
+
+  // Fill step to the VCXO control pin
+  realtime ctrl_edges [$];
+  realtime pixel_edges [$];
+
+  always @(vcxo_ctrl) begin
+    ctrl_edges.push_back($realtime);
+    if (ctrl_edges.size() > 4096) begin
+      void'(ctrl_edges.pop_front());
+    end
+  end
+
+  always @(posedge vcxo_clk) begin
+    pixel_edges.push_back($realtime);
+    if (pixel_edges.size() > 4096) begin
+      void'(pixel_edges.pop_front());
+    end
+  end
+
+  function automatic int pixel_clocks_between(input realtime start_time, input realtime end_time);
+    int clocks;
+    clocks = 0;
+    foreach (pixel_edges[index]) begin
+      if (pixel_edges[index] > start_time && pixel_edges[index] <= end_time) begin
+        clocks++;
+      end
+    end
+    return clocks;
+  endfunction
+
+  function automatic realtime first_ctrl_edge(input realtime after);
+    foreach (ctrl_edges[index]) begin
+      if (ctrl_edges[index] > after) begin
+        return ctrl_edges[index];
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic run_vcxo();
+    logic [31:0] value;
+    realtime enabled;
+    realtime write_delay;
+    realtime step;
+    realtime first_edge;
+    int clocks;
+
+    // Hold ki at 0 so that the integral stays 0 and the duty returns to exactly half when the output stops
+    load_case("resets");
+    power_on();
+    write_reg(LOOP, 32'h02000010);
+    start_chip(RECEIVE, OE_RET | OE_I2S, 3'b000);
+    start_receive_traffic();
+    start_stream();
+    wait_locked(80us, "vcxo");
+    #(20us);
+    read_reg(FILL, value);
+    if (value[11:0] < 256) begin
+      error($sformatf("vcxo: FILL is %0d with video flowing", value[11:0]));
+    end
+
+    note("measure the register write delay on the pixel pads");
+    fork
+      write_reg(OE, {27'd0, OE_PIX | OE_RET | OE_I2S});
+      begin
+        wait (pix_de === 1'b0 || pix_hs === 1'b0 || pix_vs === 1'b0 || pix_data !== 24'hFFFFFF);
+        enabled = $realtime;
+      end
+    join
+    write_delay = enabled - u_spi.last_edge;
+    note($sformatf("a write reaches the pads %0.1f ns after the 40th SCLK edge", write_delay / 1ns));
+
+    // Drop the setpoint to 0 without restarting the output, so that kp 255 drives the duty to its top rail
+    note("kp 255, ki 0, setpoint 0, then RESET.core_dp");
+    write_reg(LOOP, 32'h000000FF);
+    #(3us);
+    if (ctrl_edges.size() > 0 && $realtime - ctrl_edges[$] < 2.5us) begin
+      error($sformatf("vcxo: vcxo_ctrl still toggles with the loop saturated (last edge %0.1f ns ago)",
+                      ($realtime - ctrl_edges[$]) / 1ns));
+    end
+    if (vcxo_ctrl !== 1'b1) begin
+      error("vcxo: vcxo_ctrl is not high with the fill above the setpoint");
+    end
+
+    // The core datapath reset empties the egress buffer, and the stopped output leaves the duty at half
+    write_reg(RESET, 32'h8);
+    step = u_spi.last_edge + write_delay;
+    #(1us);
+    first_edge = first_ctrl_edge(step);
+    if (first_edge == 0) begin
+      error("vcxo: vcxo_ctrl did not move after the fill step");
+    end else begin
+      clocks = pixel_clocks_between(step, first_edge);
+      note($sformatf("vcxo_ctrl changes %0.1f ns after the step, on pixel clock %0d", (first_edge - step) / 1ns,
+                     clocks));
+      $display("FIGURE vcxo_latency_clocks %0d", clocks);
+      if (clocks > 8) begin
+        error($sformatf("vcxo: %0d pixel clocks from the fill step to vcxo_ctrl", clocks));
+      end
+    end
+    write_reg(RESET, 32'h0);
+    write_reg(LOOP, receive_loop);
+    wait_locked(80us, "after the step");
+  endtask
+
+  // USB link messages: state, commands and results
+  localparam int KIND_STATE = 1;
+  localparam int KIND_SETUP = 2;
+  localparam int KIND_OUT0 = 3;
+  localparam int KIND_OUT1 = 4;
+  localparam int KIND_IN = 5;
+  localparam int KIND_ACK = 8;
+  localparam int KIND_NAK = 9;
+  localparam int KIND_DATA0 = 12;
+  localparam int KIND_DATA1 = 13;
+
+  logic [18:0] packet_header [$];
+  logic [7:0]  packet_bytes [$][$];
+  logic [2:0]  far_state = 3'd7;
+  logic [7:0]  assembling [$];
+  logic [18:0] assembling_header = '0;
+  bit          assembling_open = 0;
+  int          usb_states_seen = 0;
+
+  function automatic logic [18:0] usb_header(input int kind, input logic [1:0] session, input bit toggle,
+                                             input logic [6:0] address, input logic [3:0] endpoint);
+    return {1'b0, 4'(kind), session, toggle, address, endpoint};
+  endfunction
+
+  // Cut a data packet into data messages, CRC16 included
+  task automatic usb_packet_messages(input logic [18:0] header, input logic [7:0] data [$],
+                                     ref logic [18:0] messages [$]);
+    logic [7:0] bytes [$];
+    logic [15:0] crc;
+    messages.push_back(header);
+    crc = u_usb.crc16(data);
+    bytes = data;
+    bytes.push_back(crc[7:0]);
+    bytes.push_back(crc[15:8]);
+    for (int index = 0; index < bytes.size(); index += 2) begin
+      if (index + 1 < bytes.size()) begin
+        messages.push_back({1'b1, index + 2 >= bytes.size(), 1'b0, bytes[index], bytes[index + 1]});
+      end else begin
+        messages.push_back({1'b1, 1'b1, 1'b1, bytes[index], 8'h00});
+      end
+    end
+  endtask
+
+  // Reassemble messages from the far side of the chip
+  task automatic take_usb_message(input logic [18:0] message);
+    if (!message[18]) begin
+      if (assembling_open) begin
+        error($sformatf("USB packet %05h cut short by %05h", assembling_header, message));
+        assembling_open = 0;
+      end
+      if (message[17:14] == KIND_STATE) begin
+        far_state = message[2:0];
+        usb_states_seen++;
+      end else if (message[17:14] inside {KIND_SETUP, KIND_OUT0, KIND_OUT1, KIND_DATA0, KIND_DATA1}) begin
+        assembling_header = message;
+        assembling.delete();
+        assembling_open = 1;
+      end else begin
+        packet_header.push_back(message);
+        packet_bytes.push_back(assembling);
+      end
+    end else if (assembling_open) begin
+      assembling.push_back(message[15:8]);
+      if (!message[16]) begin
+        assembling.push_back(message[7:0]);
+      end
+      if (message[17]) begin
+        packet_header.push_back(assembling_header);
+        packet_bytes.push_back(assembling);
+        assembling_open = 0;
+      end
+    end else begin
+      error($sformatf("USB data message %05h outside a packet", message));
+    end
+  endtask
+
+  always @(u_fiber.parsed) begin
+    while (u_fiber.usb_messages.size() > 0) begin
+      take_usb_message(u_fiber.usb_messages.pop_front());
+    end
+  end
+
+  always @(u_ret.frame_received) begin
+    if (role == RECEIVE && u_ret.received[$][19]) begin
+      take_usb_message(u_ret.received[$][18:0]);
+    end
+  end
+
+  // Wait for a packet of one kind and return its header and bytes
+  task automatic wait_packet(input int kind, input realtime limit, output logic [18:0] header,
+                             output logic [7:0] bytes [$], output bit found);
+    realtime start;
+    start = $realtime;
+    found = 0;
+    while ($realtime - start < limit) begin
+      while (packet_header.size() > 0) begin
+        header = packet_header.pop_front();
+        bytes = packet_bytes.pop_front();
+        if (header[17:14] == kind) begin
+          found = 1;
+          return;
+        end
+      end
+      #(1us);
+    end
+  endtask
+
+  function automatic bit same_bytes(input logic [7:0] got [$], input logic [7:0] expected [$]);
+    if (got.size() != expected.size()) begin
+      return 0;
+    end
+    foreach (got[index]) begin
+      if (got[index] != expected[index]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // A forwarded packet: its CRC holds and its data are as expected
+  function automatic bit packet_ok(input logic [7:0] bytes [$], input logic [7:0] expected [$]);
+    return u_usb.crc_ok(bytes, 0) && same_bytes(u_usb.payload(bytes, 0), expected);
+  endfunction
+
+  // Keep the far port's state alive on the link
+  bit          usb_beacon = 0;
+  logic [18:0] usb_beacon_message = '0;
+
+  always begin
+    #(100us);
+    if (usb_beacon) begin
+      if (role == TRANSMIT) begin
+        u_ret.usb_queue.push_back(usb_beacon_message);
+      end else begin
+        u_fiber.usb_send.push_back(usb_beacon_message);
+      end
+    end
+  end
+
+  // One host transaction: token, the chip's answer and its delay in bit times
+  real usb_worst_answer = 0;
+  int  usb_answers = 0;
+
+  task automatic host_expect_answer(input string what, output logic [7:0] bytes [$], output bit got);
+    realtime sync_time;
+    realtime eop;
+    real delay;
+    eop = u_usb.eop_end;
+    u_usb.receive_packet(20 * u_usb.bit_time, bytes, got, sync_time);
+    if (!got) begin
+      error($sformatf("usb: no answer to %s within 16 bit times", what));
+      return;
+    end
+    delay = (sync_time - eop) / u_usb.bit_time;
+    usb_answers++;
+    if (delay > usb_worst_answer) begin
+      usb_worst_answer = delay;
+    end
+    if (delay > 16.0) begin
+      error($sformatf("usb: %s answered after %0.2f bit times", what, delay));
+    end
+  endtask
+
+  // Far downstream port for the transmit chip: answer every forwarded command and keep it for the checks
+  bit          far_port = 0;
+  logic [7:0]  far_report [$];
+  int          far_reports = 0;
+  logic [18:0] command_header [$];
+  logic [7:0]  command_bytes [$][$];
+
+  always @(u_fiber.parsed) begin
+    logic [18:0] header;
+    logic [18:0] messages [$];
+    #(1ns);
+    while (far_port && packet_header.size() > 0) begin
+      header = packet_header.pop_front();
+      command_header.push_back(header);
+      command_bytes.push_back(packet_bytes.pop_front());
+      messages.delete();
+      if (header[17:14] == KIND_IN && far_reports == 0) begin
+        usb_packet_messages({1'b0, 4'(KIND_DATA1), header[13:0]}, far_report, messages);
+        far_reports++;
+      end else if (header[17:14] == KIND_IN) begin
+        messages.push_back({1'b0, 4'(KIND_NAK), header[13:0]});
+      end else begin
+        messages.push_back({1'b0, 4'(KIND_ACK), header[13:0]});
+      end
+      foreach (messages[index]) begin
+        u_ret.usb_queue.push_back(messages[index]);
+      end
+    end
+  end
+
+  task automatic find_command(input int kind, input logic [10:0] target, input realtime limit,
+                              output logic [18:0] header, output logic [7:0] bytes [$], output bit found);
+    realtime start;
+    start = $realtime;
+    found = 0;
+    while (!found && $realtime - start < limit) begin
+      foreach (command_header[index]) begin
+        if (command_header[index][17:14] == kind && command_header[index][10:0] == target) begin
+          header = command_header[index];
+          bytes = command_bytes[index];
+          found = 1;
+        end
+      end
+      #(1us);
+    end
+  endtask
+
+  task automatic run_usb_host();
+    logic [7:0] bytes [$];
+    logic [7:0] data [$];
+    logic [18:0] header;
+    bit got;
+    bit found;
+    int naks;
+    realtime start;
+
+    // Hold the line reference until the port attaches, since only the core and return domains take part
+    note("transmit chip: upstream port facing the host model");
+    u_vcxo.running = 0;
+    line_ref_on = 0;
+    gpio_sent.push_back(gpio_in);
+    power_on();
+    u_ret.clock_on = 1;
+    u_ret.sending = 1;
+    drive_ret = 1;
+    usb_transceiver = 1;
+    usb_beacon_message = 19'h04001;
+    usb_beacon = 1;
+    u_ret.usb_queue.push_back(19'h04001);
+    far_report = '{8'h01, 8'h02, 8'h80, 8'hFF};
+    far_port = 1;
+    write_reg(CTRL, 32'h0);
+    write_reg(OE, {27'd0, OE_FIBER | OE_USB});
+    write_reg(CTRL, 32'h1);
+    #(100ns);
+    u_fiber.capture = 1;
+
+    // The port holds SE0 until the far end reports a device and it has been down long enough
+    start = $realtime;
+    while (!(usb_oe_n === 1'b1 && bus_dp === 1'b1) && $realtime - start < 4ms) begin
+      if (!(bus_dp === 1'b0 && bus_dm === 1'b0) && $realtime - start > 1us) begin
+        error("usb: the bus is not held in SE0 before the attach");
+        break;
+      end
+      #(1us);
+    end
+    if (usb_oe_n !== 1'b1) begin
+      error("usb: the upstream port never released SE0");
+      return;
+    end
+    note($sformatf("the upstream port releases SE0 %0.2f ms after run", ($realtime - start) / 1ms));
+    line_ref_on = 1;
+    #(10us);
+
+    note("IN to an interrupt endpoint: NAK until the device's data has come back");
+    u_usb.send_sof(11'd1);
+    naks = 0;
+    found = 0;
+    for (int poll = 0; poll < 40 && !found; poll++) begin
+      u_usb.send_token(u_usb.PID_IN, 7'd5, 4'd1);
+      host_expect_answer("IN", bytes, got);
+      if (got && bytes[0] == u_usb.PID_NAK) begin
+        naks++;
+      end else if (got && bytes[0] == u_usb.PID_DATA1) begin
+        found = 1;
+        if (!u_usb.data_ok(bytes) || !same_bytes(u_usb.payload(bytes, 1), far_report)) begin
+          error($sformatf("usb: IN data %s, expected %s", u_usb.show(bytes), u_usb.show(far_report)));
+        end
+        #(2 * u_usb.bit_time);
+        u_usb.send_handshake(u_usb.PID_ACK);
+      end else if (got) begin
+        error($sformatf("usb: IN answered with %s", u_usb.show(bytes)));
+      end
+      #(15us);
+    end
+    if (!found || naks == 0) begin
+      error($sformatf("usb: %0d NAKs, data %s", naks, found ? "delivered" : "never delivered"));
+    end else begin
+      note($sformatf("IN data delivered after %0d NAKs", naks));
+    end
+
+    note("SETUP is acknowledged at once and forwarded");
+    data = '{8'h80, 8'h06, 8'h00, 8'h01, 8'h00, 8'h00, 8'h40, 8'h00};
+    got = 0;
+    for (int attempt = 0; attempt < 6 && !got; attempt++) begin
+      u_usb.send_token(u_usb.PID_SETUP, 7'd0, 4'd0);
+      u_usb.send_data(u_usb.PID_DATA0, data);
+      u_usb.receive_packet(20 * u_usb.bit_time, bytes, got, start);
+      if (got && bytes[0] != u_usb.PID_ACK) begin
+        error($sformatf("usb: SETUP answered with %02h", bytes[0]));
+      end
+      if (!got) begin
+        note("SETUP not answered while the port is busy, sending it again");
+        #(20us);
+      end
+    end
+    find_command(KIND_SETUP, 11'd0, 60us, header, bytes, found);
+    if (!found || !packet_ok(bytes, data)) begin
+      error($sformatf("usb: SETUP command %s, data %s", found ? "wrong" : "missing", u_usb.show(bytes)));
+    end
+
+    note("OUT with DATA1 is acknowledged and forwarded with its toggle");
+    data = '{8'h5A, 8'hA5, 8'h3C};
+    got = 0;
+    for (int attempt = 0; attempt < 6 && !(got && bytes[0] == u_usb.PID_ACK); attempt++) begin
+      u_usb.send_token(u_usb.PID_OUT, 7'd5, 4'd2);
+      u_usb.send_data(u_usb.PID_DATA1, data);
+      host_expect_answer("OUT", bytes, got);
+      if (got && bytes[0] == u_usb.PID_NAK) begin
+        #(20us);
+      end else if (got && bytes[0] != u_usb.PID_ACK) begin
+        error($sformatf("usb: OUT answered with %02h", bytes[0]));
+      end
+    end
+    find_command(KIND_OUT1, {7'd5, 4'd2}, 60us, header, bytes, found);
+    if (!found || !packet_ok(bytes, data)) begin
+      error($sformatf("usb: OUT command %s, data %s", found ? "wrong" : "missing", u_usb.show(bytes)));
+    end
+    note($sformatf("%0d answers, the slowest after %0.2f bit times; %0d commands forwarded", usb_answers,
+                   usb_worst_answer, command_header.size()));
+    $display("FIGURE usb_answer_bits %0d", int'($ceil(usb_worst_answer)));
+  endtask
+
+  task automatic run_usb_device();
+    logic [7:0] bytes [$];
+    logic [7:0] data [$];
+    logic [18:0] header;
+    logic [18:0] messages [$];
+    bit found;
+    realtime start;
+
+    // Start the line only once the port has attached, since the debounce needs only the core and return domains
+    note("receive chip: downstream port facing the device model");
+    u_vcxo.running = 0;
+    power_on();
+    usb_transceiver = 1;
+    usb_device_pullup = 1;
+    u_usb.device_on = 1;
+    u_usb.nak_in = 1;
+    u_usb.in_data = '{8'h12, 8'h34, 8'h56, 8'h78, 8'h9A};
+    start_chip(RECEIVE, OE_RET | OE_USB, 3'b000);
+    u_ret.capture = 1;
+    start = $realtime;
+    while (far_state !== 3'd1 && $realtime - start < 6ms) begin
+      #(10us);
+    end
+    if (far_state !== 3'd1) begin
+      error($sformatf("usb: the downstream port never reported Attached (state %0d)", far_state));
+      return;
+    end
+    note($sformatf("the downstream port reports Attached %0.2f ms after run", ($realtime - start) / 1ms));
+
+    u_fiber.live = 1;
+    usb_beacon_message = 19'h04009;
+    usb_beacon = 1;
+    u_fiber.usb_send.push_back(19'h04009);
+    start_receive_traffic();
+    start_stream();
+    wait_locked(80us, "usb");
+    u_fiber.usb_send.push_back(19'h04009);
+    #(20us);
+    packet_header.delete();
+    packet_bytes.delete();
+
+    note("IN command: the device NAKs once, then returns DATA1");
+    u_fiber.usb_send.push_back(usb_header(KIND_IN, 2'd1, 1'b0, 7'd5, 4'd1));
+    wait_packet(KIND_NAK, 60us, header, bytes, found);
+    if (!found || header != usb_header(KIND_NAK, 2'd1, 1'b0, 7'd5, 4'd1)) begin
+      error($sformatf("usb: NAK result %s (%05h)", found ? "wrong" : "missing", header));
+    end
+    u_fiber.usb_send.push_back(usb_header(KIND_IN, 2'd1, 1'b1, 7'd5, 4'd1));
+    wait_packet(KIND_DATA1, 60us, header, bytes, found);
+    if (!found || header != usb_header(KIND_DATA1, 2'd1, 1'b1, 7'd5, 4'd1) || !packet_ok(bytes, u_usb.in_data)) begin
+      error($sformatf("usb: DATA1 result %05h with %s", header, u_usb.show(bytes)));
+    end
+    if (u_usb.acks_seen != 1) begin
+      error($sformatf("usb: the device saw %0d ACKs for its data", u_usb.acks_seen));
+    end
+
+    note("SETUP command reaches the device and returns ACK");
+    data = '{8'h00, 8'h05, 8'h05, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    messages.delete();
+    usb_packet_messages(usb_header(KIND_SETUP, 2'd1, 1'b0, 7'd0, 4'd0), data, messages);
+    foreach (messages[index]) begin
+      u_fiber.usb_send.push_back(messages[index]);
+    end
+    wait_packet(KIND_ACK, 60us, header, bytes, found);
+    if (!found || header != usb_header(KIND_ACK, 2'd1, 1'b0, 7'd0, 4'd0) || !same_bytes(u_usb.last_setup, data)) begin
+      error($sformatf("usb: SETUP gave %05h, device saw %s", header, u_usb.show(u_usb.last_setup)));
+    end
+
+    note("OUT command with DATA1 reaches the device and returns ACK");
+    data = '{8'hC0, 8'hFF, 8'hEE};
+    messages.delete();
+    usb_packet_messages(usb_header(KIND_OUT1, 2'd1, 1'b1, 7'd5, 4'd2), data, messages);
+    foreach (messages[index]) begin
+      u_fiber.usb_send.push_back(messages[index]);
+    end
+    wait_packet(KIND_ACK, 60us, header, bytes, found);
+    if (!found || header != usb_header(KIND_ACK, 2'd1, 1'b1, 7'd5, 4'd2) || !same_bytes(u_usb.last_out, data)) begin
+      error($sformatf("usb: OUT gave %05h, device saw %s", header, u_usb.show(u_usb.last_out)));
+    end
+    note($sformatf("device saw %0d SOF, %0d IN, %0d SETUP, %0d OUT", u_usb.sofs, u_usb.ins, u_usb.setups,
+                   u_usb.outs));
+    if (u_usb.sofs >= 2) begin
+      if (u_usb.sof_times[$] - u_usb.sof_times[$-1] < 995us || u_usb.sof_times[$] - u_usb.sof_times[$-1] > 1005us) begin
+        error($sformatf("usb: SOF period %0.1f us", (u_usb.sof_times[$] - u_usb.sof_times[$-1]) / 1us));
+      end
+    end
+  endtask
+
+  task automatic finish();
+    int total;
+    total = errors + u_video_sink.errors + u_video_check.errors + u_i2s_sink.errors + u_fiber.errors + u_ret.errors + u_usb.errors;
+    $display("%t %s: %0d errors (bench %0d, video %0d/%0d, audio %0d, line %0d, return %0d, usb %0d)", $realtime,
+             test, total, errors, u_video_sink.errors, u_video_check.errors, u_i2s_sink.errors, u_fiber.errors,
+             u_ret.errors, u_usb.errors);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches", total);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    case (test)
+      "workload": watchdog = 600us;
+      "transmit": watchdog = 400us;
+      "registers": watchdog = 800us;
+      "pads": watchdog = 200us;
+      "usb_host": watchdog = 4.5ms;
+      "usb_device": watchdog = 6.5ms;
+      default: watchdog = 1ms;
+    endcase
+    $display("%t %s: start, core clock %0.3f ns", $realtime, test, core_period / 1ns);
+    case (test)
+      "registers": run_registers();
+      "pads": run_pads();
+      "workload": run_workload();
+      "transmit": run_transmit();
+      "retlink": run_retlink();
+      "lock": run_lock();
+      "resets_tx": run_resets_transmit();
+      "resets_rx": run_resets_receive();
+      "vcxo": run_vcxo();
+      "usb_host": run_usb_host();
+      "usb_device": run_usb_device();
+      default: error($sformatf("unknown test %s", test));
+    endcase
+    finish();
+  end
+
+  initial begin
+    #(1ps);
+    #(watchdog);
+    error($sformatf("watchdog expired after %0.1f us", watchdog / 1us));
+    finish();
+  end
+
+endmodule
