@@ -114,18 +114,21 @@ and found the interleaver rules sound at every reset order and at 118 and 100 MH
      - Low
      - Entries that find no free record join the open segment as its kind and are counted, so line length and fill
        are kept and only content is lost.
-     - Video unit test with DE gaps every 40 pixels
+     - Video unit test, scenario ``glitch`` (gaps every 64 and 40 pixels, then random syncs with gaps every 5)
    * - 18
      - The written pixel-clock total crossed by a four-phase handshake, so a write could take about 18 pixel clocks to
        reach ``vcxo_ctrl`` against the 8 that the loop is designed for.
      - Low
-     - See :doc:`units/video_audio`, section on the fill sample and its latency.
-     - Video unit test from an egress write burst to ``vcxo_ctrl``
+     - The written totals cross by a two-phase handshake. A sample is taken when the request synchronizer's first
+       flop takes a new request and reaches the pad 6 pixel clocks later. From an arbitrary egress write the pad lags
+       6 to 10.6 pixel clocks, which no handshake through two-flop synchronizers brings under 8.
+     - Video unit test, scenario ``latency`` (200 bursts: exactly 6 from the sample, 6 to 10 from the write)
    * - 19
      - ``LOOP.setpoint`` accepts values that overflow the egress buffer (1,000 at 1080p gave 7 overflows in 1 ms).
      - Low
-     - The usable range is derived and stated with the register (:doc:`interface`).
-     - Video unit test at the range limits
+     - The usable range, 320 to 750 pixel clocks, is derived and stated with the register (:doc:`interface`). No
+       clamp, since the range depends on the VCXO's pull and the gains.
+     - Video unit test, scenarios ``range`` and ``range_720p`` (setpoints 162 and 908)
    * - 20
      - Three passages of the documents still described the earlier design (setpoint 64, complete receive blocks, an
        8-cycle plan answer).

@@ -331,7 +331,7 @@ and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the 
      - ``LOOP``
      - RW
      - 0x02000810
-     - [7:0] ``kp``, [15:8] ``ki``, [27:16] ``setpoint`` in pixel clocks
+     - [7:0] ``kp``, [15:8] ``ki``, [27:16] ``setpoint`` in pixel clocks (usable 320 to 750)
    * - 0x07
      - ``AUDIO``
      - RW
@@ -376,7 +376,8 @@ and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the 
      - ``CNT_INGRESS``
      - RO, clear on read
      - 0
-     - [15:0] ingress overflows
+     - [15:0] video entries lost at ingress, replaced because DE changed faster than the format carries or dropped
+       because the 512-token buffer was full
    * - 0x17
      - ``CNT_USB_DROP``
      - RO, clear on read
@@ -412,7 +413,10 @@ The control fields act as follows.
    * - ``RESET`` bits
      - Hold one domain in reset while 1, as if ``run`` were 0 for that domain alone.
    * - ``LOOP``
-     - Gains and fill setpoint of the pixel-clock loop (receive).
+     - Gains and fill setpoint of the pixel-clock loop (receive). Use a setpoint from 320 to 750 pixel clocks.
+       Other values are stored and read back as written, but the egress buffer can then underflow or overflow.
+       The range holds for a VCXO that pulls ±100 ppm with the reset gains, as derived in
+       :doc:`units/video_audio`.
    * - ``AUDIO``
      - Fill setpoint of the audio alignment buffer (receive).
 

@@ -46,7 +46,8 @@ encoder adds 16 parity symbols and emits 85 words a codeword, one a cycle. The i
 in the core domain and the wide port reads them out in line order at 100 MHz.
 
 In the receive role, the wide port searches the line for the superframe marker and writes the blocks into the
-interleaver SRAM. The core domain reads each block in codeword order into the decoder, which corrects up to eight
+interleaver SRAM. The core domain starts to read a block in codeword order once 300 of its 340 line words are written
+and feeds the decoder, which corrects up to eight
 symbols a codeword and passes the data on in 80 words a codeword. The demultiplexer descrambles each payload, checks
 its header and sends pixel and run words to the egress buffer, audio samples to the alignment buffer and auxiliary
 words to the USB and GPIO units. The pixel side expands run items into one entry a pixel clock, and the egress
@@ -143,7 +144,8 @@ the next line.
 
 During active video HS and VS are those of the last blanking entry, since pixel words do not carry them. A run is
 closed after 64 entries or when HS, VS or DE change, so the transmitter never holds back more than 64 pixel clocks of
-blanking.
+blanking. In the long run the format carries one pixel segment and one blanking segment a codeword, a DE period of
+about 63 pixel clocks. Faster DE changes are carried with replaced entries, as :doc:`units/video_audio` describes.
 
 The tail in word 79 is ``{superframe_count[12:0], codeword_index[2:0]}``. The superframe count starts at 0 after a
 reset of the multiplexer and wraps.
@@ -363,7 +365,9 @@ Budgets
      - 10 - 4.5 - 0.3 for setup, 1.0 + 0.05 for hold. Delay between about 0.9 and 1.2 ns at the fast corner
    * - VCXO loop
      - Fill sample to ``vcxo_ctrl`` in at most 8 pixel clocks
-     - Fill, PI (two stages), sigma-delta and output register make 5, and the fill's synchronizer 2
+     - A sample is taken when the first flop of the request synchronizer takes a new request. The second flop, the
+       capture of the totals, the fill, the PI loop (two stages) and the sigma-delta output register make 6 pixel
+       clocks to the pad
    * - Hold buffers
      - Under 8% of standard-cell area
      - About 1.5% expected, for the SRAM inputs, the output delays and the source-synchronous inputs

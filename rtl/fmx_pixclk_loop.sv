@@ -33,7 +33,7 @@ module fmx_pixclk_loop (
   logic signed [24:0]  duty_sum;
   logic [16:0]         duty;
   logic [15:0]         sigma;
-  logic                sigma_bit;
+  logic [16:0]         sigma_sum;
 
   // Synchronize the loop register
   fmx_sync #(.WIDTH(28)) u_settings_sync (
@@ -112,29 +112,30 @@ module fmx_pixclk_loop (
     end
   end
 
-  // Modulate the duty with a first-order sigma-delta. The duty reaches 65536, so the pin stays steady at either rail.
+  // Modulate the duty with a first-order sigma-delta and drive the pin from its carry, low in transmit. The duty
+  // reaches 65536, so the pin stays steady at either rail.
+  assign sigma_sum = {1'b0, sigma} + duty;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sigma     <= '0;
-      sigma_bit <= 1'b0;
-    end else begin
-      {sigma_bit, sigma} <= {1'b0, sigma} + duty;
-    end
-  end
-
-  // Drive the pin from a register, low in transmit
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       vcxo_ctrl <= 1'b0;
     end else begin
-      vcxo_ctrl <= role && sigma_bit;
+      sigma     <= sigma_sum[15:0];
+      vcxo_ctrl <= role && sigma_sum[16];
     end
   end
 
-  // Check that a fill sample moves the sigma-delta input two cycles later
+  // Check that a fill sample moves the duty two pixel clocks later and the pin one pixel clock after that
   assert property (@(posedge clk) disable iff (!rst_n)
     ($past(fill, 2) != $past(fill, 3) && $past(settings, 2) == $past(settings, 3) && $past(kp, 2) != '0
       && $past(active, 2) && $past(active, 3))
     |-> (duty != $past(duty) || duty == '0 || duty == 17'(FULL_SCALE) || $past(duty) == '0 || $past(duty) == 17'(FULL_SCALE)));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    duty == 17'(FULL_SCALE) |=> vcxo_ctrl == role);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    duty == '0 |=> !vcxo_ctrl);
 
 endmodule

@@ -36,10 +36,22 @@ module fmx_vid_in (
   logic [23:0] cur_rgb;
   logic        cur_hs;
   logic        cur_vs;
-  logic        cur_de;
+  logic        cur_pixel;
   logic        cur_valid;
+  logic        cur_replaced;
   logic [5:0]  run_count;
   logic        run_continues;
+
+  logic        record_pending;
+  logic [3:0]  records_used;
+  logic        open_pixel;
+  logic        held_hs;
+  logic        held_vs;
+  logic        sync_changes;
+  logic        next_pixel;
+  logic        next_replaced;
+  logic        next_sync_hs;
+  logic        next_sync_vs;
 
   logic        token_valid;
   logic        token_run;
@@ -48,6 +60,7 @@ module fmx_vid_in (
   logic        token_room;
   logic        segment_room;
   logic        accept;
+  logic        lost;
   logic [9:0]  wr_ptr;
   logic [3:0]  segment_wr;
   logic        segment_open;
@@ -96,41 +109,79 @@ module fmx_vid_in (
     end
   end
 
+  // Count the records in use, with the one that the current entry will open
+  assign record_pending = cur_valid && (!segment_open || last_run == cur_pixel);
+  assign records_used   = segment_wr - segment_rd + 4'(record_pending);
+  assign open_pixel     = cur_valid && cur_pixel;
+  assign sync_changes   = next_hs != held_hs || next_vs != held_vs;
+
+  // Send an entry as the open kind when its own kind would take a reserved record. Blanking that keeps HS and VS needs
+  // three free records and pixels need two, so that blanking that moves HS or VS always finds one.
+  always_comb begin
+    next_pixel    = next_de;
+    next_replaced = 1'b0;
+    if (next_de && !open_pixel && records_used > 4'd6) begin
+      next_pixel    = 1'b0;
+      next_replaced = 1'b1;
+    end else if (!next_de && open_pixel && records_used > 4'd5 && !sync_changes) begin
+      next_pixel    = 1'b1;
+      next_replaced = 1'b1;
+    end
+  end
+
+  // Give a pixel sent as blanking the syncs that the receiver would show with it
+  assign next_sync_hs = (next_de && !next_pixel) ? held_hs : next_hs;
+  assign next_sync_vs = (next_de && !next_pixel) ? held_vs : next_vs;
+
   // Register the pins, then keep one entry of look-ahead
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_rgb   <= '0;
-      next_hs    <= 1'b0;
-      next_vs    <= 1'b0;
-      next_de    <= 1'b0;
-      next_valid <= 1'b0;
-      cur_rgb    <= '0;
-      cur_hs     <= 1'b0;
-      cur_vs     <= 1'b0;
-      cur_de     <= 1'b0;
-      cur_valid  <= 1'b0;
+      next_rgb     <= '0;
+      next_hs      <= 1'b0;
+      next_vs      <= 1'b0;
+      next_de      <= 1'b0;
+      next_valid   <= 1'b0;
+      cur_rgb      <= '0;
+      cur_hs       <= 1'b0;
+      cur_vs       <= 1'b0;
+      cur_pixel    <= 1'b0;
+      cur_valid    <= 1'b0;
+      cur_replaced <= 1'b0;
     end else begin
-      next_rgb   <= pix_data_i;
-      next_hs    <= pix_hs_i;
-      next_vs    <= pix_vs_i;
-      next_de    <= pix_de_i;
-      next_valid <= !role && core_alive;
-      cur_rgb    <= next_rgb;
-      cur_hs     <= next_hs;
-      cur_vs     <= next_vs;
-      cur_de     <= next_de;
-      cur_valid  <= next_valid && core_alive;
+      next_rgb     <= pix_data_i;
+      next_hs      <= pix_hs_i;
+      next_vs      <= pix_vs_i;
+      next_de      <= pix_de_i;
+      next_valid   <= !role && core_alive;
+      cur_rgb      <= next_de ? next_rgb : 24'h000000;
+      cur_hs       <= next_sync_hs;
+      cur_vs       <= next_sync_vs;
+      cur_pixel    <= next_pixel;
+      cur_valid    <= next_valid && core_alive;
+      cur_replaced <= next_valid && next_replaced;
+    end
+  end
+
+  // Keep the syncs of the last blanking entry, which the receiver shows during pixels
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_hs <= 1'b0;
+      held_vs <= 1'b0;
+    end else if (next_valid && !next_pixel) begin
+      held_hs <= next_sync_hs;
+      held_vs <= next_sync_vs;
     end
   end
 
   // Close a run at its last entry, known from the look-ahead, or at 64 entries
-  assign run_continues = next_valid && !next_de && next_hs == cur_hs && next_vs == cur_vs && run_count != 6'd63;
+  assign run_continues = next_valid && !next_pixel && next_sync_hs == cur_hs && next_sync_vs == cur_vs
+                         && run_count != 6'd63;
 
   always_comb begin
     token_valid = 1'b0;
     token_run   = 1'b0;
     token_word  = cur_rgb;
-    if (cur_valid && cur_de) begin
+    if (cur_valid && cur_pixel) begin
       token_valid = 1'b1;
     end else if (cur_valid && !run_continues) begin
       token_valid = 1'b1;
@@ -142,18 +193,19 @@ module fmx_vid_in (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_count <= '0;
-    end else if (cur_valid && !cur_de && run_continues) begin
+    end else if (cur_valid && !cur_pixel && run_continues) begin
       run_count <= run_count + 6'd1;
     end else begin
       run_count <= '0;
     end
   end
 
-  // Check room for the token and, at a change of kind, for a segment record
+  // Check room for the token
   assign new_segment  = !segment_open || token_run != last_run;
   assign token_room   = !((wr_ptr[9] != rd_ptr[9]) && (wr_ptr[8:0] == rd_ptr[8:0]));
   assign segment_room = !((segment_wr[3] != segment_rd[3]) && (segment_wr[2:0] == segment_rd[2:0]));
-  assign accept       = token_valid && token_room && (!new_segment || segment_room);
+  assign accept       = token_valid && token_room;
+  assign lost         = (token_valid && !accept) || (cur_valid && cur_replaced);
 
   // Write the token and record where each segment starts
   always_ff @(posedge clk or negedge rst_n) begin
@@ -186,7 +238,7 @@ module fmx_vid_in (
         segments[11 * segment_wr[2:0] +: 11] <= {token_run, wr_ptr};
         segment_wr                          <= segment_wr + 4'd1;
       end
-      if (token_valid && !accept) begin
+      if (lost) begin
         overflow_gray <= {overflow_gray[0], !overflow_gray[1]};
       end
     end
@@ -202,5 +254,8 @@ module fmx_vid_in (
       segment_wr_gray <= segment_wr ^ (segment_wr >> 1);
     end
   end
+
+  // Check that every new segment finds a record
+  assert property (@(posedge clk) disable iff (!rst_n) core_alive && token_valid && new_segment |-> segment_room);
 
 endmodule

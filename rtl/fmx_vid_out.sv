@@ -32,6 +32,7 @@ module fmx_vid_out (
 
   logic        core_alive;
   logic        req_sync;
+  logic        take_totals;
   logic [10:0] items_seen;
   logic [16:0] clocks_seen;
   logic [16:0] clocks_out;
@@ -55,6 +56,7 @@ module fmx_vid_out (
   logic        item_last;
   logic        take;
   logic        underflow;
+  logic        sending;
   logic        last_hs;
   logic        last_vs;
 
@@ -73,7 +75,9 @@ module fmx_vid_out (
     .q     (req_sync)
   );
 
-  // Take the written totals and return the fill
+  // Take the written totals at each toggle and return the fill
+  assign take_totals = core_alive && req_sync != written_ack;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       written_ack <= 1'b0;
@@ -85,13 +89,11 @@ module fmx_vid_out (
       items_seen  <= '0;
       clocks_seen <= '0;
       fill_held   <= '0;
-    end else if (req_sync && !written_ack) begin
-      written_ack <= 1'b1;
+    end else if (take_totals) begin
+      written_ack <= req_sync;
       items_seen  <= written_items;
       clocks_seen <= written_clocks;
       fill_held   <= fill;
-    end else if (!req_sync && written_ack) begin
-      written_ack <= 1'b0;
     end
   end
 
@@ -167,24 +169,28 @@ module fmx_vid_out (
   assign item_word  = item_slot[item_rd_idx][23:0];
   assign item_last  = !item_run || run_done == item_word[5:0];
 
+  // Stop the loop as soon as a core reset is seen. Totals taken just before it may already be cleared, and the fill they
+  // give must not reach the loop.
+  assign running = sending && core_alive;
+
   // Start once the fill reaches the setpoint, and wait again after an underflow
   assign take      = running && item_valid && item_last;
   assign underflow = running && !item_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running        <= 1'b0;
+      sending        <= 1'b0;
       run_done       <= '0;
       underflow_gray <= '0;
     end else if (!core_alive) begin
-      running        <= 1'b0;
+      sending        <= 1'b0;
       run_done       <= '0;
       underflow_gray <= '0;
     end else begin
-      if (!running) begin
-        running <= role && fill_reached && item_valid;
+      if (!sending) begin
+        sending <= role && fill_reached && item_valid;
       end else if (underflow) begin
-        running        <= 1'b0;
+        sending        <= 1'b0;
         underflow_gray <= {underflow_gray[0], !underflow_gray[1]};
       end
       if (take) begin
@@ -248,5 +254,9 @@ module fmx_vid_out (
 
   // Enable the pixel pads in receive
   assign pix_oe = role && oe_pix;
+
+  // Check that a request is taken in the pixel clock after it leaves the synchronizer
+  assert property (@(posedge clk) disable iff (!rst_n)
+    core_alive && $changed(req_sync) |-> take_totals);
 
 endmodule

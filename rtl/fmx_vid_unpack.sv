@@ -33,8 +33,11 @@ module fmx_vid_unpack (
   logic [1:0]  underflow_seen;
   logic [10:0] wr_ptr;
   logic [16:0] wr_clocks;
+  logic [10:0] next_ptr;
+  logic [16:0] next_clocks;
   logic        full;
   logic        accept;
+  logic        launch;
 
   // Synchronize the pixel side
   fmx_sync #(.WIDTH(1)) u_pix_rst_sync (
@@ -87,6 +90,19 @@ module fmx_vid_unpack (
   assign full   = (wr_ptr[10] != rd_ptr[10]) && (wr_ptr[9:0] == rd_ptr[9:0]);
   assign accept = rx_vid_valid && pix_alive && !full;
 
+  // Count the item in both totals
+  always_comb begin
+    next_ptr    = wr_ptr;
+    next_clocks = wr_clocks;
+    if (accept && rx_vid_is_run) begin
+      next_ptr    = wr_ptr + 11'd1;
+      next_clocks = wr_clocks + 17'(rx_vid_word[5:0]) + 17'd1;
+    end else if (accept) begin
+      next_ptr    = wr_ptr + 11'd1;
+      next_clocks = wr_clocks + 17'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram0_wr_en          <= 1'b0;
@@ -105,17 +121,17 @@ module fmx_vid_unpack (
       if (!pix_alive) begin
         wr_ptr    <= '0;
         wr_clocks <= '0;
-      end else if (accept && rx_vid_is_run) begin
-        wr_ptr    <= wr_ptr + 11'd1;
-        wr_clocks <= wr_clocks + 17'(rx_vid_word[5:0]) + 17'd1;
-      end else if (accept) begin
-        wr_ptr    <= wr_ptr + 11'd1;
-        wr_clocks <= wr_clocks + 17'd1;
+      end else begin
+        wr_ptr    <= next_ptr;
+        wr_clocks <= next_clocks;
       end
     end
   end
 
-  // Hand the written totals over and take the fill back
+  // Hand the totals over with a toggle as soon as the last hand-over is acknowledged. They include the item accepted in
+  // this cycle, which is written a core cycle later, well before the far side can take the totals.
+  assign launch = written_req == ack_sync;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       written_req    <= 1'b0;
@@ -127,13 +143,11 @@ module fmx_vid_unpack (
       written_items  <= '0;
       written_clocks <= '0;
       stat_fill      <= '0;
-    end else if (!written_req && !ack_sync) begin
-      written_req    <= 1'b1;
-      written_items  <= wr_ptr;
-      written_clocks <= wr_clocks;
-    end else if (written_req && ack_sync) begin
-      written_req <= 1'b0;
-      stat_fill   <= fill_held;
+    end else if (launch) begin
+      written_req    <= !written_req;
+      written_items  <= next_ptr;
+      written_clocks <= next_clocks;
+      stat_fill      <= fill_held;
     end
   end
 

@@ -33,7 +33,14 @@ Bits      Content
 [23:0]    the pixel word ``{R, G, B}`` or the run word ``{16'b0, vs, hs, length - 1}`` of the line format
 ========= ==========================================================================
 
-Tokens of one kind in a row form a segment. At every change of kind, ``fmx_vid_in`` writes a segment record (the kind and the index of its first token) into one of eight record registers. A video line uses two segments, so the buffer never holds more than three or four in normal operation. A token is dropped, and counted in CNT_INGRESS, when the buffer is full or when it starts a segment while all eight records are in use.
+Tokens of one kind in a row form a segment. At every change of kind, ``fmx_vid_in`` writes a segment record (the kind and the index of its first token) into one of eight record registers. A video line uses two segments, so the buffer never holds more than three or four in normal operation.
+
+Segments and DE
+~~~~~~~~~~~~~~~
+
+A codeword carries at most three groups (pixels, runs, pixels), and in the long run the multiplexer completes one pixel segment and one blanking segment a codeword. A codeword lasts 850 ns, or 63 pixel clocks at 74.25 MHz. A DE segment of any length, down to one pixel clock, is carried exactly as long as DE changes no more than twice in 63 pixel clocks on average. The records absorb a burst of about four extra changes. In the testbench's 1,920-pixel lines, a one-clock DE gap every 60 pixels is still carried exactly, while a gap every 58 pixels is not.
+
+When DE changes faster, an entry that would open a segment without a spare record is sent as the kind of the open segment. Blanking then becomes black pixels with DE high, and pixels become blanking entries with RGB 0 and the HS and VS that the receiver shows at that point. Blanking that keeps HS and VS opens a segment only while three records are free, and pixels only while two are free, so blanking that changes HS or VS always finds a record. Line length, HS and VS timing and the fill are therefore kept, and only DE and RGB of the replaced entries are lost. CNT_INGRESS counts one for each pixel clock in which an entry is replaced or a token is dropped because the buffer is full.
 
 Planner
 ~~~~~~~
@@ -55,9 +62,13 @@ Egress buffer
 Fill level
 ~~~~~~~~~~
 
-The fill is counted in buffered pixel clocks, not items. A pixel item counts 1 and a run item counts its length. During vertical blanking the buffer holds few items for many pixel clocks, so a count of items would show the loop a false error of several hundred. In the bench the fill averaged 479.4 pixel clocks over active lines and 470.9 over blanking lines, while the item count averaged 414.9 and 10.7.
+The fill is counted in buffered pixel clocks, not items. A pixel item counts 1 and a run item counts its length. During vertical blanking the buffer holds few items for many pixel clocks, so a count of items would show the loop a false error of several hundred. In the testbench the fill averaged 482.0 pixel clocks over active lines and 473.5 over blanking lines, while the item count averaged 417.1 and 10.8.
 
-The core side keeps two running totals, items written (11 bits) and pixel clocks written (17 bits). It hands both to the pixel side with a four-phase handshake. ``written_req`` rises with the totals held, the pixel side takes them when its synchronized copy of the request is high and raises ``written_ack``, and both then return low. A round trip takes about ten pixel clocks. The pixel side counts the pixel clocks it has sent, and the fill is the difference, saturated to 12 bits (4,095). It includes items fetched ahead and the rest of the run being expanded. The fill travels back with each acknowledge (``fill_held``), and ``fmx_vid_unpack`` presents it as ``stat_fill`` in the core domain, already synchronized for the FILL register.
+The core side keeps two running totals, items written (11 bits) and pixel clocks written (17 bits). It hands both to the pixel side with a two-phase handshake. As soon as the last hand-over is acknowledged, it loads ``written_items`` and ``written_clocks``, including the item accepted in that cycle, and toggles ``written_req``. The pixel side takes the totals in the pixel clock after its synchronized copy of the request changes, and sets ``written_ack`` to the same level. With *T*\ :sub:`pix` and *T*\ :sub:`core` the two clock periods, a hand-over starts every 2 *T*\ :sub:`pix` + 2 *T*\ :sub:`core` to 3 *T*\ :sub:`pix` + 3 *T*\ :sub:`core` (3.3 to 4.9 pixel clocks), or up to 6.5 pixel clocks if each synchronizer loses a clock to metastability. The testbench sees one every 4.0 pixel clocks on average.
+
+The pixel side counts the pixel clocks it has sent, and the fill is the difference, saturated to 12 bits (4,095). It includes items fetched ahead and the rest of the run being expanded. ``fill_held`` returns the fill with each acknowledge, and ``fmx_vid_unpack`` takes it as ``stat_fill`` at the next hand-over, already synchronized for the FILL register.
+
+A core reset clears the totals while a hand-over may be in flight, so the pixel side can take cleared totals before it sees the reset. ``running`` therefore falls in the pixel clock in which the synchronized core reset does, one clock before a fill computed from cleared totals could reach the loop.
 
 Output
 ~~~~~~
@@ -68,7 +79,26 @@ An underflow happens when an entry is due and no item is fetched. The unit then 
 
 The output registers drive the pads directly. ``pix_oe`` is ``role`` AND ``OE.pix``. The forwarded pixel clock is ``clk_pix`` itself and is driven by the core, not by this unit.
 
-Choose the setpoint with the item limit in mind. During active video every pixel clock is one item, so the fill cannot pass 1,024 there, and the setpoint must leave room for the link's bursts above and below it. In the bench the fill swung about 120 pixel clocks around its level, and 512 is the recommended setpoint. The reset value of 64 underflowed twice in 1.2 ms, and 4,095 cannot be reached during active video. After you change the setpoint, reset the pixel domain (RESET.pix) so that the output starts again at the new level.
+Setpoint range
+~~~~~~~~~~~~~~
+
+The setpoint must leave room for the fill's movements on both sides. At the bottom the output underflows once the fill nears 0, and 8 pixel clocks are kept as a margin. At the top, every pixel clock of active video is one item, so the fill cannot pass 1,024 there without an overflow. Two terms move the fill away from the setpoint.
+
+* The link delivers words in bursts. In the testbench, with the multiplexer at the line rate and codewords delivered at the decoder's pace, the fill stayed between 148 below and 115 above the setpoint over 93 start times each at 1080p and at 720p. The spread includes the start itself, because the output starts at the first fill sample at or above the setpoint and the loop removes that offset only slowly.
+* A step of 100 ppm in the source frequency moves the fill by 158 pixel clocks with the reset gains (see `Gains`_).
+
+=========================== ============ ============
+Term                        Lower limit  Upper limit
+=========================== ============ ============
+End of the range            8            1,024
+Link bursts and the start   148          115
+Source step of 100 ppm      158          158
+Usable setpoint             314          751
+=========================== ============ ============
+
+Use a setpoint from 320 to 750 pixel clocks. The reset value of 512 lies near the middle. The LOOP register accepts any 12-bit value and reads it back as written, and the unit does not clamp it, because the step term depends on the VCXO's pull and the gains. With another VCXO or other gains, recompute that term and the limits. Video whose DE changes faster than the format carries also holds tokens longer on the transmit side, which lowered the fill by a further 65 pixel clocks in the testbench with a DE gap every 40 pixels.
+
+After you change the setpoint, reset the pixel domain (RESET.pix) so that the output starts again at the new level.
 
 Pixel clock loop
 ----------------
@@ -110,7 +140,7 @@ Arithmetic
      - 32768 + 8\ *p* + ⌊\ *I* / 2\ :sup:`18`\ ⌋, held within 0 and 65536
      - unsigned, 17 bits
 
-The sigma-delta adds *d* to a 16-bit accumulator each pixel clock, and its carry is ``vcxo_ctrl``. The pin is therefore high for *d*/65536 of the pixel clocks, and it stays steady at either rail. A higher fill raises the duty, which must raise the VCXO frequency. Your board's low-pass filter between the pin and the VCXO must remove the 74.25 MHz pulse stream.
+The sigma-delta adds *d* to a 16-bit accumulator each pixel clock, and its carry drives ``vcxo_ctrl``. The pin is therefore high for *d*/65536 of the pixel clocks, and it stays steady at either rail. A higher fill raises the duty, which must raise the VCXO frequency. Your board's low-pass filter between the pin and the VCXO must remove the 74.25 MHz pulse stream.
 
 While the output waits for the setpoint, and in the transmit role, *p* and *q* are 0. The integral is then held, and the duty stays at 32768 + ⌊\ *I* / 2\ :sup:`18`\ ⌋. In the transmit role ``vcxo_ctrl`` is held low.
 
@@ -127,19 +157,25 @@ For a VCXO that pulls ±100 ppm (*K* = 2 × 10\ :sup:`−4`) the reset gains (*k
 Latency
 ~~~~~~~
 
-A fill sample reaches the pin through five registers.
+A fill sample is taken at the pixel clock edge at which the first flop of ``u_req_sync`` in ``fmx_vid_out`` takes a new level of ``written_req``. The sample holds the totals that the core loaded with that request, which count every item accepted up to the core clock edge that toggled it. Metastability in that flop can only delay the edge at which the sample is taken, not the count of registers after it.
 
 ===== ============================================== ==================================
 Edge  Register                                       Module
 ===== ============================================== ==================================
-0     fill                                           ``fmx_vid_out``
-1     proportional and step                          ``fmx_pixclk_loop``
-2     duty and integral                              ``fmx_pixclk_loop``
-3     sigma-delta accumulator and carry              ``fmx_pixclk_loop``
-4     ``vcxo_ctrl``                                  ``fmx_pixclk_loop``
+0     request synchronizer, first flop               ``fmx_vid_out``
+1     request synchronizer, second flop              ``fmx_vid_out``
+2     written totals and acknowledge                 ``fmx_vid_out``
+3     fill                                           ``fmx_vid_out``
+4     proportional and step                          ``fmx_pixclk_loop``
+5     duty and integral                              ``fmx_pixclk_loop``
+6     ``vcxo_ctrl``, the sigma-delta carry           ``fmx_pixclk_loop``
 ===== ============================================== ==================================
 
-``vcxo_ctrl`` therefore follows the fill register by 4 pixel clocks. A new written total reaches the fill register on the fourth pixel clock after ``written_req`` rises (two synchronizer flops, the capture and the fill), so the pin follows the core's total by 8 pixel clocks. An assertion in ``fmx_pixclk_loop`` checks that a change of the fill changes the duty two pixel clocks later unless the duty is at a rail. This holds because a change of *p* moves the duty by at least 8, and the integral moves it by at most 4 a clock.
+``vcxo_ctrl`` drives the pad directly, so the pad follows a sample by 6 pixel clocks, within the 8 for which the loop's gains are designed.
+
+An item written into the egress buffer waits for the next hand-over. It reaches the pad between 6 pixel clocks and 10 *T*\ :sub:`pix` + *T*\ :sub:`core` (10.6 pixel clocks, 143 ns) after the RAM write, or up to 12 *T*\ :sub:`pix` + 2 *T*\ :sub:`core` (13.3 pixel clocks) if each synchronizer loses a clock to metastability. The testbench measured 6 to 10 pixel clocks, 8.0 on average, over 200 bursts.
+
+Assertions check the loop's share. A change of the fill changes the duty two pixel clocks later unless the duty is at a rail, which holds because a change of *p* moves the duty by at least 8 and the integral moves it by at most 4 a clock. With the duty at a rail, the pin follows one pixel clock later. An assertion in ``fmx_vid_out`` checks that a request is taken in the pixel clock after it leaves the synchronizer.
 
 The LOOP fields cross from the core domain through a 28-bit two-flop synchronizer. A new value is taken once two successive samples agree, within 5 pixel clocks of the register write.
 
@@ -218,7 +254,7 @@ rd_gray             in    10     fetch pointer from ``fmx_vid_pack``
 segments            out   88     eight records of ``{run, start[9:0]}``, record *n* in bits 11\ *n* + 10 … 11\ *n*
 segment_wr_gray     out   4      record write pointer, Gray code
 segment_rd_gray     in    4      record read pointer from ``fmx_vid_pack``
-overflow_gray       out   2      dropped tokens, Gray-coded count
+overflow_gray       out   2      lost entries, Gray-coded count
 =================== ===== ====== ============================================================
 
 ``fmx_vid_pack`` (``clk`` = ``clk_core``)
@@ -262,10 +298,10 @@ ram0_wr_en           out   1      ``u_egress_ram0`` ``a_en``
 ram1_wr_en           out   1      ``u_egress_ram1`` ``a_en``
 ram_wr_addr          out   9      ``a_addr`` of both RAMs
 ram_wr_data          out   25     ``a_wdata[24:0]`` of both RAMs
-written_req          out   1      handshake request
+written_req          out   1      handshake request, toggles
 written_items        out   11     items written, held with the request
 written_clocks       out   17     pixel clocks written, held with the request
-written_ack          in    1      from ``fmx_vid_out``
+written_ack          in    1      from ``fmx_vid_out``, toggles
 fill_held            in    12     from ``fmx_vid_out``
 rd_gray              in    11     item read pointer from ``fmx_vid_out``
 underflow_gray       in    2      from ``fmx_vid_out``
@@ -291,13 +327,13 @@ ram1_rd_data        in    25     ``u_egress_ram1`` ``b_rdata[24:0]``
 written_req         in    1      from ``fmx_vid_unpack``
 written_items       in    11     from ``fmx_vid_unpack``
 written_clocks      in    17     from ``fmx_vid_unpack``
-written_ack         out   1      handshake acknowledge
+written_ack         out   1      handshake acknowledge, toggles
 fill_held           out   12     fill at the acknowledge
 rd_gray             out   11     item read pointer, Gray code
 underflow_gray      out   2      underflows, Gray-coded count
 fill_reached        in    1      from ``fmx_pixclk_loop``
 fill                out   12     fill in pixel clocks
-running             out   1      output is sending items
+running             out   1      output is sending items, low once a core reset is seen
 pix_data_o          out   24     pixel data pads
 pix_hs_o, pix_vs_o  out   1      sync pads
 pix_de_o            out   1      data enable pad
@@ -374,13 +410,13 @@ The sign-off configuration needs these crossings.
    * - ``fmx_vid_in``: ``segments``
      - qualified, copied while the synchronized record pointer shows them
    * - ``fmx_vid_unpack``: ``written_req``
-     - synchronizer
+     - synchronizer (toggle)
    * - ``fmx_vid_unpack``: ``written_items``, ``written_clocks``
-     - qualified, taken when the synchronized request is high and the acknowledge low
+     - qualified, taken when the synchronized request differs from the acknowledge
    * - ``fmx_vid_out``: ``written_ack``
-     - synchronizer
+     - synchronizer (toggle)
    * - ``fmx_vid_out``: ``fill_held``
-     - qualified, taken when the synchronized acknowledge and the request are high
+     - qualified, taken when the synchronized acknowledge equals the request
    * - ``fmx_vid_out``: ``rd_gray``, ``underflow_gray``
      - synchronizer (Gray counts)
    * - LOOP fields into ``fmx_pixclk_loop``
@@ -393,7 +429,7 @@ The sign-off configuration needs these crossings.
 Verification
 ------------
 
-The smoke tests are run with ``python3 tests/video/run.py``, which lints each unit with the kit's cell and SRAM models, builds two testbenches under ``build/video`` and prints a line for each step. The video bench joins both video paths through a model of the multiplexer and the link. The multiplexer model asks for a plan every 85 core cycles, sometimes before the last plan is drained, and pops with random gaps. The link delays each word by 1,000 core cycles. The source has 1080p line timing (2,200 pixel clocks a line) with 13 lines a frame, six of them active. One active line a frame holds pixels equal to run words and full white. Every output entry is compared with the captured input, and a behavioural model of the loop is compared with ``vcxo_ctrl`` bit for bit.
+The smoke tests are run with ``python3 tests/video/run.py``, which lints each unit with the kit's cell and SRAM models, builds two testbenches under ``build/video`` and prints a line for each step. The video bench joins both video paths through a model of the multiplexer and the link. The multiplexer model asks for a plan every 85 core cycles, sometimes before the last plan is drained, and pops with random gaps. In the scenarios marked *line rate* it asks every 100 core cycles with caps of 73 and 74 words, as the line allows. The link delays each word by 1,000 core cycles. At the line rate, each codeword of a four-codeword block is delayed 15 core cycles less than the one before it, as the decoder delivers them. The source has 1080p line timing (2,200 pixel clocks a line), or 720p timing (1,650) where stated, with 13 lines a frame, six of them active. One active line a frame holds pixels equal to run words and full white. Every output entry is compared with the captured input, and a behavioural model of the loop is compared with ``vcxo_ctrl`` bit for bit.
 
 .. list-table::
    :header-rows: 1
@@ -403,27 +439,44 @@ The smoke tests are run with ``python3 tests/video/run.py``, which lints each un
      - What it shows
      - Result
    * - round_trip
-     - output equals input, answers within 8 cycles, fill the same over active and blanking lines, loop
+     - output equals input, answers within 8 cycles, fill the same over active and blanking lines, sample
        latency
-     - 84,625 entries equal, every answer in 4 cycles, fill 479.4 over active and 470.9 over blanking lines,
-       written total in the fill register on the fourth pixel clock, no overflow or underflow
+     - 84,625 entries equal, every answer in 4 cycles, fill 482.0 over active and 473.5 over blanking lines,
+       every sample in the fill register 3 pixel clocks after it is taken, no overflow or underflow
    * - loop
      - VCXO model with 10 % pull follows a source 0.2 % fast
-     - 0.999977 receive clocks for each source clock, fill 444 to 567 with the setpoint at 512
+     - 0.999988 receive clocks for each source clock, fill 448 to 567 with the setpoint at 512
    * - stress
      - random DE and sync patterns, caps down to 46
-     - 95,577 entries equal, no overflow or underflow
+     - 95,581 entries equal, no overflow or underflow
    * - resets
      - each domain's reset alone in mid-traffic, with planned tokens pending at the pixel reset
      - output locks again after each of the four resets, 41 planned tokens pending at the pixel reset, no
        transfer while the far side is in reset
+   * - core_resets
+     - 40 receive core resets at random times, gains as at reset
+     - the integral moves by at most 2,040 across a reset, where one fill from cleared totals would move it by
+       28,664, and no transfer while the far side is in reset
    * - overload
      - multiplexer pause and an unreachable setpoint
      - 3,441 ingress overflows, 19,126 egress overflows and 1 underflow counted, 77,986 entries equal after the
        pixel domain is reset
    * - saturate
      - integral and duty at both limits, steady pin at the rail
-     - model equal over 156,081 pixel clocks, ``vcxo_ctrl`` steady for 100 µs at the upper rail
+     - model equal over 155,470 pixel clocks, ``vcxo_ctrl`` steady for 100 µs at the upper rail
+   * - glitch
+     - line rate, one-clock DE gaps every 64 and then every 40 pixels in every active line, then random DE and
+       syncs with gaps every 5 pixels
+     - no entry replaced with gaps every 64. With gaps every 40, 489 entries replaced and counted, every other
+       entry equal, every output line 2,200 and every frame 28,600 pixel clocks, no egress overflow or
+       underflow. With random syncs, 15,822 entries replaced and every HS and VS equal
+   * - latency
+     - a burst of run items written into the egress buffer, with kp 255 and ki 0, drives ``vcxo_ctrl`` from
+       its low rail to its high rail, 200 times at varied phases
+     - 6 to 10 pixel clocks from the RAM write to the pin (8.0 on average), exactly 6 from the sample
+   * - range, range_720p
+     - line rate, setpoints 162 and 908, the usable limits moved by a 100 ppm source step, four starts each
+     - lowest fill 71, highest 991 (1080p), 88 and 991 (720p), no overflow or underflow
    * - tx
      - I2S frames to the multiplexer
      - 143 frames in order, none lost
@@ -440,11 +493,11 @@ The tests do not reach a fill above 4,095 pixel clocks. Trial synthesis of each 
 =================== ======= ========== ==================
 Module              Cells   Registers  Clock
 =================== ======= ========== ==================
-``fmx_vid_in``      701     261        13.468 ns, met
+``fmx_vid_in``      771     264        13.468 ns, met
 ``fmx_vid_pack``    2,206   469        8.474 ns, met
-``fmx_vid_unpack``  400     152        8.474 ns, met
-``fmx_vid_out``     1,062   258        13.468 ns, met
-``fmx_pixclk_loop`` 1,537   224        13.468 ns, met
+``fmx_vid_unpack``  434     152        8.474 ns, met
+``fmx_vid_out``     1,059   260        13.468 ns, met
+``fmx_pixclk_loop`` 1,537   223        13.468 ns, met
 ``fmx_i2s``         1,765   379        8.474 ns, met
 =================== ======= ========== ==================
 

@@ -4,11 +4,6 @@
 
 module link_tb;
 
-  localparam int H_ACTIVE = 1920;
-  localparam int H_FRONT = 88;
-  localparam int H_SYNC = 44;
-  localparam int H_BACK = 148;
-  localparam int H_TOTAL = H_ACTIVE + H_FRONT + H_SYNC + H_BACK;
   localparam int V_ACTIVE = 6;
   localparam int V_FRONT = 2;
   localparam int V_SYNC = 2;
@@ -18,6 +13,11 @@ module link_tb;
   localparam real CORE_NS = 8.474;
   localparam real PIX_NS = 13.468;
 
+  int          h_active = 1920;
+  int          h_front = 88;
+  int          h_sync = 44;
+  int          h_back = 148;
+  int          h_total = 2200;
   string       test_name;
   int          errors;
   int          frames;
@@ -311,9 +311,10 @@ module link_tb;
     end
   end
 
-  // Drive 1080p lines, a few a frame, from vertical sync on
+  // Drive 1080p or 720p lines, a few a frame, from vertical sync on
 
   logic        random_source;
+  int          gap_every;
   logic        segment_de;
   int          segment_left;
   logic        random_hs;
@@ -329,8 +330,8 @@ module link_tb;
     logic        hs;
     logic        vs;
     logic [23:0] rgb;
-    de = src_y < V_ACTIVE && src_x < H_ACTIVE;
-    hs = src_x >= H_ACTIVE + H_FRONT && src_x < H_ACTIVE + H_FRONT + H_SYNC;
+    de = src_y < V_ACTIVE && src_x < h_active;
+    hs = src_x >= h_active + h_front && src_x < h_active + h_front + h_sync;
     vs = src_y >= V_ACTIVE + V_FRONT && src_y < V_ACTIVE + V_FRONT + V_SYNC;
     rgb = 24'($urandom);
     if (random_source) begin
@@ -346,6 +347,9 @@ module link_tb;
       de = segment_de;
       hs = random_hs;
       vs = random_vs;
+    end
+    if (gap_every != 0 && de && src_x % gap_every == gap_every - 1) begin
+      de = 1'b0;
     end
     if (de && src_y == 1 && src_x < 256) begin
       rgb = {16'b0, 8'(src_x)};
@@ -365,7 +369,7 @@ module link_tb;
     end
     src_cycle++;
     src_x++;
-    if (src_x == H_TOTAL) begin
+    if (src_x == h_total) begin
       src_x = 0;
       src_y++;
       if (src_y == V_TOTAL) begin
@@ -438,6 +442,10 @@ module link_tb;
   int          max_ack_wait;
   int          pop_hold;
   logic        mux_pause;
+  logic        line_rate;
+  logic        block_delivery;
+  logic        direct_rx;
+  item_t       direct_items [$];
 
   always @(posedge clk_core) begin
     core_cycle++;
@@ -465,7 +473,7 @@ module link_tb;
         position = token_in_plan;
         item.is_run = position >= current.pix_a && position < current.pix_a + current.run;
         item.word   = vid_word;
-        item.due    = core_cycle + LINK_DELAY;
+        item.due    = core_cycle + LINK_DELAY + (block_delivery ? 15 * (3 - codeword % 4) : 0);
         if (item.is_run && item.word[23:8] != '0) begin
           errors++;
           $display("ERROR run token %h has bits above the run fields", item.word);
@@ -485,6 +493,9 @@ module link_tb;
       vid_plan_req <= 1'b0;
       if (slot_timer == 0 && !waiting_ack && !mux_pause) begin
         plan_cap = ((codeword % 8) == 0 ? 76 : 78) - (random_source ? $urandom_range(0, 30) : $urandom_range(0, 3));
+        if (line_rate) begin
+          plan_cap = (codeword % 8) == 0 ? 73 : 74;
+        end
         vid_plan_req <= 1'b1;
         vid_plan_cap <= 7'(plan_cap);
         waiting_ack = 1'b1;
@@ -515,7 +526,7 @@ module link_tb;
           waiting_ack = 1'b0;
         end
       end
-      slot_timer = (slot_timer == 84) ? 0 : slot_timer + 1;
+      slot_timer = (slot_timer == (line_rate ? 99 : 84)) ? 0 : slot_timer + 1;
       codeword += int'(slot_timer == 0);
 
       // Pop planned tokens with a few bubbles
@@ -527,9 +538,15 @@ module link_tb;
     end
   end
 
-  // Deliver items after the link delay, one a cycle
+  // Deliver items after the link delay, or the test's own items, one a cycle
   always @(posedge clk_core) begin
-    if (link.size() != 0 && link[0].due <= core_cycle) begin
+    if (direct_rx && direct_items.size() != 0) begin
+      item_t item;
+      item = direct_items.pop_front();
+      rx_vid_valid  <= 1'b1;
+      rx_vid_is_run <= item.is_run;
+      rx_vid_word   <= item.word;
+    end else if (!direct_rx && link.size() != 0 && link[0].due <= core_cycle) begin
       item_t item;
       item = link.pop_front();
       rx_vid_valid  <= 1'b1;
@@ -551,6 +568,8 @@ module link_tb;
   int          check_index;
   int          matched;
   int          mismatches;
+  int          replaced;
+  logic        allow_replaced;
   int          lock_count;
 
   always @(negedge clk_rx_pix) begin
@@ -568,6 +587,10 @@ module link_tb;
       if (mismatches < 5) begin
         $display("ERROR output %h at %0t runs ahead of the input", seen, $realtime);
       end
+    end else if (allow_replaced && seen == {!expected[check_index - expected_base][26],
+                                            expected[check_index - expected_base][25:24], 24'h000000}) begin
+      replaced++;
+      check_index++;
     end else if (seen != expected[check_index - expected_base]) begin
       mismatches++;
       if (mismatches < 5) begin
@@ -618,7 +641,7 @@ module link_tb;
       fill_max = (fill > fill_max) ? fill : fill_max;
     end
     if (pix_hs_o && !hs_before) begin
-      if (measuring && line_length == H_TOTAL) begin
+      if (measuring && line_length == h_total) begin
         if (line_active) begin
           active_fill_sum  += real'(line_fill_sum) / line_length;
           active_items_sum += real'(line_items_sum) / line_length;
@@ -643,7 +666,7 @@ module link_tb;
   logic signed [20:0] model_step;
   logic signed [33:0] model_integral;
   logic [16:0]        model_duty;
-  logic [16:0]        model_sigma;
+  logic [15:0]        model_sigma;
   logic               model_vcxo;
   int                 model_errors;
   int                 model_checks;
@@ -660,6 +683,7 @@ module link_tb;
       logic signed [12:0] error;
       logic signed [34:0] sum;
       logic signed [24:0] duty;
+      logic [16:0]        carry_sum;
       error = $signed({1'b0, fill}) - $signed({1'b0, u_loop.setpoint});
       if (running) begin
         model_proportional <= $signed({1'b0, u_loop.kp}) * error;
@@ -678,8 +702,9 @@ module link_tb;
       model_integral <= 34'(sum);
       duty = 25'sd32768 + (25'(model_proportional) <<< 3) + 25'(model_integral >>> 18);
       model_duty  <= (duty < 0) ? 17'h00000 : (duty > 25'sd65536) ? 17'h10000 : duty[16:0];
-      model_sigma <= {1'b0, model_sigma[15:0]} + model_duty;
-      model_vcxo  <= model_sigma[16];
+      carry_sum = {1'b0, model_sigma} + model_duty;
+      model_sigma <= carry_sum[15:0];
+      model_vcxo  <= carry_sum[16];
     end
   end
 
@@ -702,37 +727,143 @@ module link_tb;
     vcxo_edges++;
   end
 
-  // Measure pixel clocks from a new write total to the fill that shows it
-  int          crossing_worst;
-  int          crossing_count;
-  int          crossing_age;
-  logic        crossing_open;
-  logic [16:0] clocks_before;
-  logic [11:0] fill_before;
+  // Measure pixel clocks from each sample, the edge at which the request synchronizer's first flop takes a new
+  // level, to the fill register that shows its totals
 
-  always @(posedge clk_rx_pix) begin
-    if (crossing_open) begin
-      crossing_age++;
-      if (fill > fill_before) begin
-        crossing_open = 1'b0;
-        crossing_count++;
-        if (crossing_age - 1 > crossing_worst) begin
-          crossing_worst = crossing_age - 1;
-        end
-      end else if (crossing_age > 10) begin
-        crossing_open = 1'b0;
+  typedef struct {
+    longint      at;
+    logic [16:0] clocks;
+  } sample_t;
+
+  sample_t     samples [$];
+  int          sample_next;
+  logic        stage1_before;
+  logic        ack_before;
+  int          sample_fill_min;
+  int          sample_fill_max;
+  int          sample_count;
+
+  always @(negedge clk_rx_pix) begin
+    if (!rst_rx_pix_n || !u_vid_out.core_alive) begin
+      samples.delete();
+      sample_next = 0;
+    end else begin
+      if (u_vid_out.u_req_sync.stage1_q != stage1_before) begin
+        sample_t sample;
+        sample.at     = rx_edges;
+        sample.clocks = written_clocks;
+        samples.push_back(sample);
+      end
+      if (u_vid_out.written_ack != ack_before && sample_next < samples.size()) begin
+        int clocks;
+        clocks = int'(rx_edges - samples[sample_next].at) + 1;
+        sample_next++;
+        sample_count++;
+        sample_fill_min = (clocks < sample_fill_min) ? clocks : sample_fill_min;
+        sample_fill_max = (clocks > sample_fill_max) ? clocks : sample_fill_max;
+      end
+      if (samples.size() > 64) begin
+        void'(samples.pop_front());
+        sample_next--;
       end
     end
-    fill_before = fill;
+    stage1_before = u_vid_out.u_req_sync.stage1_q;
+    ack_before    = u_vid_out.written_ack;
   end
 
-  always @(posedge written_req) begin
-    #0.01;
-    if (running && written_clocks - clocks_before >= 17'd2 && fill < 12'd4000) begin
-      crossing_open = 1'b1;
-      crossing_age  = 0;
+  // Time the output lines and frames
+
+  longint      hs_last;
+  longint      vs_last;
+  logic        hs_seen;
+  logic        vs_seen;
+  int          hs_periods;
+  int          hs_wrong;
+  int          vs_periods;
+  int          vs_wrong;
+
+  always @(negedge clk_rx_pix) begin
+    if (!running || check_state != LOCKED) begin
+      hs_last = 0;
+      vs_last = 0;
+    end else begin
+      if (pix_hs_o && !hs_seen) begin
+        if (hs_last != 0) begin
+          hs_periods++;
+          hs_wrong += int'(rx_edges - hs_last != h_total);
+        end
+        hs_last = rx_edges;
+      end
+      if (pix_vs_o && !vs_seen) begin
+        if (vs_last != 0) begin
+          vs_periods++;
+          vs_wrong += int'(rx_edges - vs_last != h_total * V_TOTAL);
+        end
+        vs_last = rx_edges;
+      end
     end
-    clocks_before = written_clocks;
+    hs_seen = pix_hs_o;
+    vs_seen = pix_vs_o;
+  end
+
+  // Feed the egress side directly at the output rate, and time a burst from its egress write to vcxo_ctrl
+
+  logic        feeding;
+  real         feed_phase;
+  int          feed_skip;
+  logic        burst_armed;
+  logic        burst_written;
+  longint      burst_write_edge;
+  logic [16:0] burst_total;
+  int          write_to_pin_min;
+  int          write_to_pin_max;
+  real         write_to_pin_sum;
+  int          sample_to_pin_min;
+  int          sample_to_pin_max;
+  int          bursts;
+
+  always @(posedge clk_core) begin
+    if (feeding) begin
+      item_t item;
+      feed_phase += CORE_NS / PIX_NS;
+      if (feed_phase >= 1.0) begin
+        feed_phase -= 1.0;
+        if (feed_skip > 0) begin
+          feed_skip--;
+        end else begin
+          item.is_run = 1'b0;
+          item.word   = 24'h8000C0;
+          direct_items.push_back(item);
+        end
+      end
+    end
+    if (burst_armed && (eg_wr_en0 || eg_wr_en1) && eg_wr_data[24] && eg_wr_data[5:0] == 6'd63) begin
+      burst_armed      = 1'b0;
+      burst_written    = 1'b1;
+      burst_write_edge = rx_edges;
+      burst_total      = u_vid_unpack.wr_clocks;
+    end
+  end
+
+  always @(negedge clk_rx_pix) begin
+    if (burst_written && vcxo_ctrl) begin
+      int write_to_pin;
+      int sample_to_pin;
+      burst_written = 1'b0;
+      bursts++;
+      write_to_pin  = int'(rx_edges - burst_write_edge);
+      sample_to_pin = -1;
+      foreach (samples[index]) begin
+        if (sample_to_pin < 0 && $signed(samples[index].clocks - burst_total) >= 0) begin
+          sample_to_pin = int'(rx_edges - samples[index].at);
+        end
+      end
+      write_to_pin_min  = (write_to_pin < write_to_pin_min) ? write_to_pin : write_to_pin_min;
+      write_to_pin_max  = (write_to_pin > write_to_pin_max) ? write_to_pin : write_to_pin_max;
+      write_to_pin_sum += write_to_pin;
+      sample_to_pin_min = (sample_to_pin < sample_to_pin_min) ? sample_to_pin : sample_to_pin_min;
+      sample_to_pin_max = (sample_to_pin > sample_to_pin_max) ? sample_to_pin : sample_to_pin_max;
+    end
   end
 
   // Count events and check idle ports in reset
@@ -827,19 +958,23 @@ module link_tb;
     blank_fill  = blank_lines != 0 ? blank_fill_sum / blank_lines : 0.0;
     $display("  plans %0d (%0d early), worst answer %0d cycles, tokens %0d, runs %0d",
              plans_made, plans_early, max_ack_wait, tokens_sent, runs_sent);
-    $display("  output entries matched %0d, mismatched %0d, locks %0d", matched, mismatches, lock_count);
+    $display("  output entries matched %0d, replaced %0d, mismatched %0d, locks %0d", matched, replaced, mismatches,
+             lock_count);
+    $display("  output lines %0d (%0d of another length), frames %0d (%0d of another length)",
+             hs_periods, hs_wrong, vs_periods, vs_wrong);
     $display("  fill by line: active %0.1f, blanking %0.1f pixel clocks (%0d and %0d lines), range %0d to %0d",
              active_fill, blank_fill, active_lines, blank_lines, fill_min, fill_max);
     $display("  items by line: active %0.1f, blanking %0.1f",
              active_lines != 0 ? active_items_sum / active_lines : 0.0,
              blank_lines != 0 ? blank_items_sum / blank_lines : 0.0);
-    $display("  loop model %0d checks, %0d mismatches; write total to fill within %0d pixel clocks (%0d samples)",
-             model_checks, model_errors, crossing_worst, crossing_count);
+    $display("  loop model %0d checks, %0d mismatches; sample to fill register %0d to %0d pixel clocks (%0d samples)",
+             model_checks, model_errors, sample_fill_min, sample_fill_max, sample_count);
     $display("  counts: ingress overflow %0d, egress overflow %0d, egress underflow %0d",
              ingress_overflows, egress_overflows, egress_underflows);
   endtask
 
   int setpoint_arg;
+  int range_setpoints [2] = '{162, 908};
 
   initial begin
     errors = 0;
@@ -853,7 +988,20 @@ module link_tb;
     check_state = SEARCH;
     search_from = 0.0;
     random_source = 1'b0;
+    gap_every = 0;
     mux_pause = 1'b0;
+    line_rate = 1'b0;
+    block_delivery = 1'b0;
+    direct_rx = 1'b0;
+    allow_replaced = 1'b0;
+    feeding = 1'b0;
+    feed_phase = 0.0;
+    feed_skip = 0;
+    burst_armed = 1'b0;
+    burst_written = 1'b0;
+    sample_fill_min = 1000;
+    write_to_pin_min = 1000;
+    sample_to_pin_min = 1000;
     segment_de = 1'b0;
     segment_left = 0;
     fill_min = 4095;
@@ -873,6 +1021,19 @@ module link_tb;
     if ($value$plusargs("setpoint=%d", setpoint_arg)) begin
       loop_setpoint = 12'(setpoint_arg);
     end
+    if (test_name == "range_720p") begin
+      h_active = 1280;
+      h_front  = 110;
+      h_sync   = 40;
+      h_back   = 220;
+      h_total  = 1650;
+    end
+    line_rate = test_name == "glitch" || test_name == "range" || test_name == "range_720p";
+    block_delivery = line_rate;
+    allow_replaced = test_name == "glitch";
+    if (test_name == "glitch") begin
+      gap_every = 64;
+    end
     if (test_name == "loop") begin
       vcxo_pull = 0.1;
       tx_period = PIX_NS / 1.002;
@@ -883,8 +1044,10 @@ module link_tb;
     $display("[%0t] test %s", $realtime, test_name);
 
     #200;
-    rst_tx_core_n = 1'b1;
-    rst_tx_pix_n = 1'b1;
+    if (test_name != "latency") begin
+      rst_tx_core_n = 1'b1;
+      rst_tx_pix_n = 1'b1;
+    end
     rst_rx_core_n = 1'b1;
     rst_rx_pix_n = 1'b1;
 
@@ -895,7 +1058,7 @@ module link_tb;
       wait_frames(3);
       report();
       check("output mismatches", mismatches == 0);
-      check("too few entries checked", matched > 2 * V_TOTAL * H_TOTAL);
+      check("too few entries checked", matched > 2 * V_TOTAL * h_total);
       check("fill differs between active and blanking lines",
             active_lines > 0 && blank_lines > 0 &&
             (active_fill_sum / active_lines - blank_fill_sum / blank_lines) < 64.0 &&
@@ -903,7 +1066,8 @@ module link_tb;
       check("fill left the band around the setpoint", fill_min > 256 && fill_max < 900);
       check("underflow or overflow", ingress_overflows + egress_overflows + egress_underflows == 0);
       check("loop output differs from the model", model_errors == 0 && model_checks > 50000);
-      check("write total too slow to reach the fill", crossing_count > 100 && crossing_worst <= 4);
+      check("sample not in the fill register three pixel clocks later",
+            sample_count > 100 && sample_fill_min == 3 && sample_fill_max == 3);
       check("stat_fill not reported", stat_fill > 12'd256 && stat_fill < 12'd900);
     end else if (test_name == "loop") begin
       longint tx_start;
@@ -927,7 +1091,7 @@ module link_tb;
       wait_frames(4);
       report();
       check("output mismatches", mismatches == 0);
-      check("too few entries checked", matched > 2 * V_TOTAL * H_TOTAL);
+      check("too few entries checked", matched > 2 * V_TOTAL * h_total);
       check("underflow or overflow", ingress_overflows + egress_overflows + egress_underflows == 0);
     end else if (test_name == "overload") begin
       wait_frames(2);
@@ -959,7 +1123,7 @@ module link_tb;
       wait_frames(3);
       report();
       check("output mismatches after recovery", mismatches == 0);
-      check("too few entries checked after recovery", matched > V_TOTAL * H_TOTAL);
+      check("too few entries checked after recovery", matched > V_TOTAL * h_total);
     end else if (test_name == "saturate") begin
       wait_frames(2);
       $display("[%0t] gains at 255, setpoint 100", $realtime);
@@ -997,8 +1161,138 @@ module link_tb;
       report();
       check("output mismatches after recovery", mismatches == 0);
       check("not every reset recovered", lock_count == 5);
-      check("too few entries checked after the last reset", matched > 3 * V_TOTAL * H_TOTAL);
+      check("too few entries checked after the last reset", matched > 3 * V_TOTAL * h_total);
       check("transfers while the far side is in reset", idle_violations == 0);
+    end else if (test_name == "glitch") begin
+      int lines_before;
+      int replaced_before;
+      wait_frames(1);
+      $display("[%0t] DE gaps every %0d pixels, multiplexer at the line rate", $realtime, gap_every);
+      measuring = 1'b1;
+      wait_frames(2);
+      report();
+      check("entries replaced with a DE gap every 64 pixels", ingress_overflows == 0 && replaced == 0);
+      gap_every = 40;
+      wait_frames(1);
+      $display("[%0t] DE gaps every %0d pixels", $realtime, gap_every);
+      lines_before = hs_periods;
+      replaced_before = replaced;
+      wait_frames(3);
+      report();
+      check("output mismatches", mismatches == 0);
+      check("too few entries checked", matched > 4 * V_TOTAL * h_total);
+      check("no entry replaced", replaced > replaced_before);
+      check("replaced entries not counted", ingress_overflows >= replaced);
+      check("egress underflow or overflow", egress_overflows + egress_underflows == 0);
+      check("output line length changed", hs_periods - lines_before > 2 * V_TOTAL && hs_wrong == 0);
+      check("output frame length changed", vs_periods >= 4 && vs_wrong == 0);
+      random_source = 1'b1;
+      gap_every = 5;
+      $display("[%0t] random DE and syncs, DE gaps every %0d pixels", $realtime, gap_every);
+      replaced_before = replaced;
+      wait_frames(2);
+      report();
+      check("output mismatches with random syncs", mismatches == 0);
+      check("no entry replaced with random syncs", replaced > replaced_before);
+      check("egress underflow or overflow with random syncs", egress_overflows + egress_underflows == 0);
+    end else if (test_name == "core_resets") begin
+      int moved;
+      int worst_move;
+      moved = 0;
+      worst_move = 0;
+      wait_frames(1);
+      $display("[%0t] 40 receive core resets at random times", $realtime);
+      check_state = SEARCH;
+      search_from = 1.0e12;
+      repeat (40) begin
+        logic signed [33:0] start_value;
+        logic signed [33:0] change;
+        #($urandom_range(20000, 60000) * 1.0);
+        start_value = u_loop.integral;
+        rst_rx_core_n = 1'b0;
+        #($urandom_range(400, 2000) * 1.0);
+        change = u_loop.integral - start_value;
+        change = (change < 0) ? -change : change;
+        worst_move = (int'(change) > worst_move) ? int'(change) : worst_move;
+        moved += int'(change >= 34'sd8192);
+        rst_rx_core_n = 1'b1;
+      end
+      wait_frames(1);
+      report();
+      $display("  integral moved by at most %0d across a reset", worst_move);
+      check("integral moved by a fill from cleared totals", moved == 0);
+      check("transfers while the far side is in reset", idle_violations == 0);
+    end else if (test_name == "range" || test_name == "range_720p") begin
+      int low_fill;
+      int high_fill;
+      low_fill = 4095;
+      high_fill = 0;
+      foreach (range_setpoints[limit]) begin
+        loop_setpoint = 12'(range_setpoints[limit]);
+        for (int start = 0; start < 4; start++) begin
+          #(start * 9.7us);
+          $display("[%0t] setpoint %0d, restart %0d", $realtime, loop_setpoint, start);
+          pulse_reset("rx pixel");
+          wait_frames(1);
+          fill_min = 4095;
+          fill_max = 0;
+          measuring = 1'b1;
+          wait_frames(2);
+          measuring = 1'b0;
+          $display("  fill %0d to %0d", fill_min, fill_max);
+          low_fill = (fill_min < low_fill) ? fill_min : low_fill;
+          high_fill = (fill_max > high_fill) ? fill_max : high_fill;
+        end
+      end
+      report();
+      $display("  lowest fill %0d, highest fill %0d", low_fill, high_fill);
+      check("output mismatches", mismatches == 0);
+      check("egress underflow or overflow", egress_overflows + egress_underflows == 0);
+      check("fill below 8 pixel clocks", low_fill >= 8);
+      check("fill above 1,024 pixel clocks", high_fill <= 1024);
+    end else if (test_name == "latency") begin
+      item_t item;
+      direct_rx = 1'b1;
+      loop_kp = 8'd255;
+      loop_ki = 8'd0;
+      loop_setpoint = 12'd512;
+      $display("[%0t] kp 255, ki 0, setpoint 512, fill held 30 below the setpoint", $realtime);
+      #1us;
+      item.is_run = 1'b1;
+      item.word   = 24'h00003F;
+      repeat (9) begin
+        direct_items.push_back(item);
+      end
+      wait (running);
+      wait (fill <= 12'd482);
+      feeding = 1'b1;
+      #5us;
+      repeat (200) begin
+        int edges_before;
+        edges_before = vcxo_edges;
+        #1us;
+        check("vcxo_ctrl not steady low before the burst", vcxo_edges == edges_before && !vcxo_ctrl);
+        repeat ($urandom_range(0, 60)) begin
+          @(posedge clk_core);
+        end
+        repeat (4) begin
+          direct_items.push_back(item);
+        end
+        burst_armed = 1'b1;
+        feed_skip += 256;
+        #5us;
+        check("vcxo_ctrl did not rise after the burst", !burst_armed && !burst_written);
+      end
+      $display("[%0t] %0d bursts", $realtime, bursts);
+      $display("  egress write to vcxo_ctrl %0d to %0d pixel clocks, mean %0.2f", write_to_pin_min, write_to_pin_max,
+               write_to_pin_sum / bursts);
+      $display("  sample to vcxo_ctrl %0d to %0d pixel clocks", sample_to_pin_min, sample_to_pin_max);
+      report();
+      check("too few bursts", bursts == 200);
+      check("sample to vcxo_ctrl not 6 pixel clocks", sample_to_pin_min == 6 && sample_to_pin_max == 6);
+      check("egress write to vcxo_ctrl outside 6 to 11 pixel clocks", write_to_pin_min >= 6 && write_to_pin_max <= 11);
+      check("egress underflow or overflow", egress_overflows + egress_underflows == 0);
+      check("loop output differs from the model", model_errors == 0);
     end else begin
       check("unknown test", 1'b0);
     end

@@ -19,7 +19,8 @@ KIT_MODELS = [
     SRAM / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
 BENCHES = {
-    "link_tb": ["round_trip", "loop", "stress", "resets", "overload", "saturate"],
+    "link_tb": ["round_trip", "loop", "stress", "resets", "core_resets", "overload", "saturate", "glitch", "latency",
+                "range", "range_720p"],
     "i2s_tb": ["tx", "tx_full", "rx"],
 }
 
