@@ -340,6 +340,7 @@ module fmx_usb #(
     .link_packet_length  (up_packet_length),
     .link_packet_zero    (up_packet_zero),
     .link_packet_taken   (link_packet_taken),
+    .link_busy           (link_busy),
     .link_state_valid    (link_state_valid),
     .link_state_in       (link_state_in[2:0]),
     .link_packet_end     (link_packet_end),

@@ -502,11 +502,16 @@ module fmx_usb_downstream #(
 
       // Forget commands of an old session or of a port that went away
       if (exchange == IDLE) begin
-        if (host_down) begin
+        if (host_code == HOST_DOWN) begin
           if (command != ACTIVE) begin
             command <= NONE;
           end
           history <= 1'b0;
+        end else if (host_down) begin
+          if (command == READY) begin
+            command <= NONE;
+            history <= 1'b0;
+          end
         end else if ((command != ACTIVE) && ((mode == BUS_RESET) || session_changed)) begin
           command <= NONE;
           history <= 1'b0;

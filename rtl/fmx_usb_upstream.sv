@@ -52,6 +52,7 @@ module fmx_usb_upstream #(
   output logic [6:0]  link_packet_length,
   output logic        link_packet_zero,
   input  logic        link_packet_taken,
+  input  logic        link_busy,
 
   // Link receiver
   input  logic        link_state_valid,
@@ -219,6 +220,7 @@ module fmx_usb_upstream #(
   logic        new_buffer;
   logic        result_match;
   logic        result_done;
+  logic        result_done_q;
   logic [6:0]  token_addr_in;
   logic [3:0]  token_endpoint_in;
   logic        token_ok;
@@ -507,7 +509,8 @@ module fmx_usb_upstream #(
             token_endpoint_next = token_endpoint_in;
             accept_queue_next = !pending_valid_next;
             accept_store_next = !((inflight_valid_next && inflight_buffer_next)
-                                  || (pending_valid_next && pending_buffer_next));
+                                  || (pending_valid_next && pending_buffer_next))
+                                && !link_busy && !link_packet_request;
             wait_cycles_next = '0;
           end else if (token_ok && (rx_pid == PID_IN)) begin
             if ((cache_state == FULL) && cache_hit) begin
@@ -664,7 +667,7 @@ module fmx_usb_upstream #(
       end
 
       // Resend when the result is late
-      if (link_packet_taken && inflight_valid && !result_done) begin
+      if (link_packet_taken && inflight_valid && !result_done && !result_done_q) begin
         inflight_sent_next = 1'b1;
         retry_us_next = '0;
       end else if (us_tick && (retry_us != 11'(RETRY_US))) begin
@@ -677,6 +680,14 @@ module fmx_usb_upstream #(
       cache_age_ms_next = '0;
     end else if (ms_tick && (cache_age_ms != 10'(CACHE_AGE_MS))) begin
       cache_age_ms_next = cache_age_ms + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_done_q <= 1'b0;
+    end else begin
+      result_done_q <= result_done;
     end
   end
 

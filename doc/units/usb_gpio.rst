@@ -583,16 +583,18 @@ control stage once.
      - 64-byte buffers, 3 % of messages dropped at random
    * - ``chiptimers``
      - 64-byte buffers and the chip's timer values, no loss
+   * - ``directed64``
+     - 64-byte buffers, the attach and then the four link cases of the section Protocol model
    * - ``gpio``
      - Sampling, output strobe and reset of ``fmx_gpio``
 
-Each USB run checks attach, bus reset, enumeration (device and configuration descriptors, SET_ADDRESS,
-SET_CONFIGURATION), a control write, twelve interrupt reports delivered once and in order, suspend, resume and remote
-wakeup. It then resets each end alone while the host polls, and checks that the host sees a detach, enumerates the
-device again and receives its next report. The run ends with a detach. Throughout the run the testbench checks that
-each IN is answered within 16 bit times, that transition spacing stays within 3.5 ns (consecutive) and 4.0 ns
-(paired) on both buses, that SOF comes every millisecond, and that two drivers meet on a bus only while both drive K
-in resume signalling.
+Each USB run except ``directed64`` checks attach, bus reset, enumeration (device and configuration descriptors,
+SET_ADDRESS, SET_CONFIGURATION), a control write, twelve interrupt reports delivered once and in order, suspend,
+resume and remote wakeup. It then resets each end alone while the host polls, and checks that the host sees a detach,
+enumerates the device again and receives its next report. The run ends with a detach. Throughout the run the testbench
+checks that each IN is answered within 16 bit times, that transition spacing stays within 3.5 ns (consecutive) and
+4.0 ns (paired) on both buses, that SOF comes every millisecond, and that two drivers meet on a bus only while both
+drive K in resume signalling.
 
 .. list-table::
    :header-rows: 1
@@ -601,10 +603,218 @@ in resume signalling.
    * - Result
      - Value
    * - Checks, lint included
-     - 118 passed, 0 failed
+     - 128 passed, 3 failed (the three open faults of the section Protocol model)
    * - Longest answer to a host token
      - 2.79 bit times
    * - Transition spacing error, upstream and downstream
      - 2.82 and 2.83 ns, consecutive and paired
    * - Messages lost and recovered
      - 10 (``targeted8``), 58 (``loss64``)
+
+Protocol model
+--------------
+
+The ordering and replay rules of the link protocol are model-checked with two Murphi models in ``model/protocol``.
+``usb_link.m`` models the messages between the two ports. ``usb_upstream.m`` models the upstream port and its link
+sender cycle by cycle. You run both with ``make model``, which calls ``model/protocol/run_models.sh``. The script
+generates each verifier with rumur on four threads, compiles it with ``-O2 -mcx16``, runs it with a limit of five
+minutes and writes everything under ``build/model``. It is not part of CI.
+
+Message model
+~~~~~~~~~~~~~
+
+The upstream port holds its session, its sequence bit, one command in flight and one in the queue. It sends the
+command in flight again at any time, which covers every value of the 2 ms repeat timer. The downstream port holds its
+history (session and sequence bit of the last command taken) and the command it has taken, which waits for the bus,
+runs on it or is kept with its result. Each link keeps the order of its messages and can lose any of them. The
+forward link can also go silent for 16 ms while the return link works. The downstream port then takes no new command
+and, as built, forgets its history and drops a waiting or kept command, until a state message arrives. Commands are
+numbered in the order in which the host gives them, and a packet is one message, because a packet with a damaged data
+message fails its CRC and is the same as a lost one.
+
+A message that a port does not expect in its present state is an error. For example, a result of the current session
+with the other sequence bit must repeat a result that has been taken, and a result with the current sequence bit may
+only come while a command is in flight and has been sent. The model checks these properties:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Property
+     - Check
+   * - Data
+     - A result that the upstream port takes belongs to the command in flight. A command that the downstream port
+       takes as a repeat is the command that it holds.
+   * - Order
+     - Results are taken in command order.
+   * - Once
+     - A command runs at most once on the device's bus. A result is taken at most once, and only after its command ran.
+   * - Progress
+     - From every state, every command can complete once bus resets stop (a liveness property). Rumur's deadlock
+       check is on as well.
+
+The model runs at the smallest size at which requests collide. Three commands fill the slot in flight and the queue
+with one more waiting. A link depth of two lets a repeat follow its command, or a state message travel beside a
+command. Four sessions are the two-bit session number, which has to wrap for the fault below. The script also runs
+four commands at a depth of three.
+
+The writer had to take these decisions:
+
+* A bus reset, which starts a new session, is allowed only when the downstream port has acted on a state message of
+  the current session and nothing of an earlier session is on a link, waits to be sent or runs. This stands for the
+  timing of the chip, where a session lasts at least 2 ms (a host's bus reset lasts 10 ms), a crossing takes 6 to 13 us
+  and a state message leaves every 128 us. Without it the two-bit session number could wrap before the downstream port
+  hears of the sessions in between.
+* The downstream port acts on a state message only while no command runs on the device's bus, as the RTL does. A state
+  message that the RTL ignores for another reason (an SOF in progress) has the effect of a lost one.
+* Silence may begin whenever the forward link is empty and no result waits to be sent, also while a command waits or
+  runs, as an OUT does that the device NAKs for a long time. The upstream port keeps its session meanwhile, since it
+  still hears the downstream port.
+* Addresses, endpoints and kinds are left out, and results are matched on session and sequence bit alone. The RTL
+  compares address and endpoint as well, so it takes no result that the model would not take.
+
+The model leaves out the data messages, the IN cache and the port states other than the session and the silence. A
+port that goes down and the bus reset on the device's side make the downstream port forget its history in more cases
+than a state message of another session. Each of them comes with a new session, and the link delivers it after
+everything that the upstream port sent in the old one.
+
+``usb_link.m`` has two constants for the rules of the downstream port. ``FORGET_ON_SESSION`` is true as built and
+false for the earlier rule. ``SILENCE_FORGETS_RUN`` is true as built and must be set to false when a silence drops only
+a command that waits. With that rule the model explores 265,600 states without an error in 2 s, and 3,291,816 states
+at four commands and a depth of three in 42 s.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The upstream port reads its protocol state in one cycle and writes it later. Its link sender takes the header of the
+command in flight at one clock edge and reports it one cycle later (``link_packet_taken``), which sets the sent mark.
+It then reads the data of the command from the uplink buffer for as long as the link takes the data messages. A result
+or a new packet from the host can arrive in between. ``usb_upstream.m`` models ``fmx_usb_upstream`` (queue, sequence
+bit, sent mark, repeat timer, host exchange and uplink buffer) with ``fmx_usb_link_tx``. One rule firing is one clock
+edge, and every input is chosen freely in each cycle: a token or the end of a host packet, an IN poll, a result, a pop
+by the link, a state message that is due and the end of the repeat timer. A result comes only for a command whose
+packet has left, and never for an older command than the last result, since both links keep their order. The model has
+only the bypasses of the RTL. A token and the IN poll see the queue as it will be after the edge, and the report of a
+taken header is ignored in the cycle of a result.
+
+The model adds two properties to those of the message model. A command is marked sent only after its own header has
+left, and the link sender reads only the data of the command that it sends. It runs with three commands and two data
+messages in a packet with data, so that a read can follow a write. It leaves out session changes, which the message
+model covers, and the IN cache.
+
+The downstream port needs no such model. It starts a command only while its link sender is idle and no result waits
+to be sent, its link sender takes a result only while no command waits or runs, and link data are stored only in the
+same states. A buffer is therefore never written while it is read for another command.
+
+``usb_upstream.m`` has two constants for the guards that the RTL lacks (``SENT_GUARD`` and ``BUFFER_GUARD``). They are
+false as built and must be set when the RTL has the guards. The script runs the model as built and once without each
+guard, which must stop on the fault that the guard prevents. With both guards the model explores 4,086 states without
+an error.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Run
+     - Size
+     - Result
+     - States, time
+   * - ``usb_link``
+     - 3 commands, depth 2, 4 sessions
+     - A command runs twice after a silence
+     - 1,500 to 15,000, 1 s
+   * - ``usb_link_wide``
+     - 4 commands, depth 3, 4 sessions
+     - A command runs twice after a silence
+     - 6,000 to 36,000, 1 s
+   * - ``usb_link_old_rule``
+     - 3 commands, depth 2, 4 sessions
+     - Stale result for a new command, as expected
+     - 13,000 to 70,000, 1 s
+   * - ``usb_link_silence``
+     - 3 commands, depth 2, 4 sessions
+     - A command runs twice after a silence, as expected
+     - 1,500 to 15,000, 1 s
+   * - ``usb_upstream``
+     - 3 commands, 2 data messages
+     - Fault of the sent mark
+     - 100 to 2,000, 1 s
+   * - ``usb_upstream_no_sent_guard``
+     - 3 commands, 2 data messages
+     - Fault of the sent mark, as expected
+     - 100 to 2,000, 1 s
+   * - ``usb_upstream_no_buffer_guard``
+     - 3 commands, 2 data messages
+     - Fault of the uplink buffer, as expected
+     - 100 to 2,000, 1 s
+
+The script ends with 4 passed, 3 failed until both ports are corrected. The earlier rule is checked with the corrected
+silence rule, so that it stops on the stale result. The number of states at which a verifier stops on an error depends
+on the scheduling of its threads, and the table gives the range seen over repeated runs.
+
+Faults found
+~~~~~~~~~~~~
+
+Each counterexample is a case of the ``directed64`` run of the unit test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Fault
+     - Counterexample and effect
+     - Status and test
+   * - Stale result after four session changes
+     - In an earlier rule the downstream port forgot its history only when the upstream port went down. The host gives
+       a command, a bus reset follows and the downstream port runs the command of the old session. Three more bus
+       resets with nothing sent bring the session back, and the next command has the same session and sequence bit.
+       The downstream port answers it from the kept result and never runs it.
+     - Corrected. The downstream port forgets on a new session and during the bus reset. Test: four bus resets with a
+       command outstanding.
+   * - Sent mark of the wrong command
+     - The result of a command arrives in the cycle in which the link sender takes a repeat of it. The queue moves on
+       at that edge, and the report of the taken header marks the next command sent one cycle later, although its
+       header never left. That command waits 2 ms for its repeat.
+     - Open. Test: result in the cycle that a repeat leaves (fails, the next command leaves after 2.0 ms).
+   * - Uplink buffer given away during a repeat
+     - The result of a command with data arrives while its repeat is on the link. The uplink buffer is free at once,
+       and a SETUP or OUT from the host overwrites it while the link sender still reads the repeat. The repeat reaches
+       the downstream port damaged and is counted in ``cnt_usb_drop``.
+     - Open. Test: result during the repeat of a command with data (fails, the repeat carries the host's new bytes).
+   * - Command run twice after a silence
+     - A command runs and its result is lost on the return link. Before the repeat gets through, the forward link is
+       silent for 16 ms while the return link works. The downstream port forgets the command with its history, the
+       upstream port keeps its session, and the repeat runs the command again. An IN then loses the data of the first
+       run.
+     - Open. Test: result lost, then the forward link silent for 17 ms (fails, neither report reaches the host).
+
+The two faults of the upstream port cost a delay of 2 ms or a wrong count, and no packet is lost or delivered twice.
+They are corrected in ``fmx_usb_upstream`` by two guards. The report of a taken header must be ignored in the cycle
+after a result was taken. A token must not get the uplink buffer while the link sender is busy or the port requests a
+packet. The fault of the silence loses or repeats a packet, but needs a lost result and a long outage of the forward
+link alone at the same time. It is corrected in ``fmx_usb_downstream`` if a silence drops only a command that waits,
+together with its history, and keeps a command that has run. A port that goes down still makes the downstream port
+forget everything.
+
+The four cases work as follows. In each case the testbench first resets the bus, so that the device is at address 0
+and the session starts with sequence bit 0.
+
+* **Four bus resets with a command outstanding.** The testbench link keeps back the results of a SETUP
+  (GET_DESCRIPTOR) while the host resets the bus four times, 100 us each at 300 us spacing. The host then reads the
+  configuration descriptor. The case checks that the new SETUP has the session and sequence bit of the old one and
+  that the device receives it and returns the right data.
+* **Result during the repeat of a command with data.** The testbench link holds the result of a SETUP (SET_REPORT)
+  until its repeat starts 2 ms later, then lets it through and slows the link to one message each 40 us for the rest
+  of the repeat. The host's data stage is refused while the SETUP holds the buffer and retried every 10 us, so it lands
+  during the repeat. The case compares every repeat with the first sending.
+* **Result in the cycle that a repeat leaves.** The testbench link holds a state message of the upstream port from
+  shortly before the repeat of a SETUP (SET_CONFIGURATION) is due, injects the held result and releases the state
+  message one cycle later. The port then takes the result at the same edge as its link sender takes the repeat, and the
+  IN of the status stage is loaded as the next command. The case checks this alignment and that the IN leaves within
+  200 us.
+* **Result lost, then the forward link silent for 17 ms.** The device is configured at address 0 and has two reports.
+  The testbench link drops the first data result of the report endpoint and then every forward message for 17 ms. The
+  case checks that the host receives both reports once and in order.

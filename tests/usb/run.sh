@@ -48,6 +48,7 @@ declare -A runs=(
   [targeted8]="usb8/Vusb_tb +targeted"
   [loss64]="usb64/Vusb_tb +loss=30 +verilator+seed+7"
   [chiptimers]="usbchip/Vusb_tb"
+  [directed64]="usb64/Vusb_tb +directed"
   [gpio]="gpio/Vgpio_tb"
 )
 for name in "${!runs[@]}"; do

@@ -93,6 +93,40 @@ module usb_tb;
   realtime     host_k_start;
   realtime     host_se0_start;
 
+  // Directed link cases
+  localparam int SLOW_SPACING = 4720;
+  localparam real OUTAGE_NS = 17.0e6;
+  localparam int ALIGN_OFF = 0;
+  localparam int ALIGN_HOLD = 1;
+  localparam int ALIGN_INJECT = 2;
+  localparam int ALIGN_POP = 3;
+  localparam int ALIGN_CHECK = 4;
+
+  bit          directed;
+  logic [18:0] forward_log[$];
+  realtime     forward_log_time[$];
+  int          result_filter;
+  logic [10:0] filter_target;
+  logic [18:0] held_result;
+  bit          held_valid;
+  int          messages_hidden;
+  bit          hiding_data;
+  realtime     outage_until;
+  logic [18:0] slow_header;
+  int          slow_sendings;
+  bit          slow_packet;
+  bit          inject_request;
+  realtime     inject_time;
+  bit          align_armed;
+  int          align_step;
+  int          align_wait;
+  realtime     align_from;
+  realtime     align_until;
+  realtime     align_release;
+  logic [18:0] align_header;
+  bit          aligned;
+  bit          align_done;
+
   // Clocks of two separate chips
   initial begin
     clk_up = 1'b0;
@@ -249,6 +283,32 @@ module usb_tb;
     return 1'b0;
   endfunction
 
+  // Hide ACK results for one address and endpoint, or keep the first of them for later. In mode 3 hide the first
+  // data result with its data messages and cut the forward link.
+  function automatic bit hide_result(input logic [18:0] message);
+    if (hiding_data && message[18]) begin
+      hiding_data = !message[17];
+      return 1'b1;
+    end
+    hiding_data = 1'b0;
+    if ((result_filter == 3) && !message[18] && ((message[17:14] == 4'd12) || (message[17:14] == 4'd13))
+        && (message[10:0] == filter_target)) begin
+      result_filter = 0;
+      hiding_data = 1'b1;
+      outage_until = $realtime + OUTAGE_NS;
+      return 1'b1;
+    end
+    if ((result_filter == 0) || (result_filter == 3) || message[18] || (message[17:14] != 4'd8)
+        || (message[10:0] != filter_target)) begin
+      return 1'b0;
+    end
+    if ((result_filter == 2) && !held_valid) begin
+      held_result = message;
+      held_valid = 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
   // Link model with 6 us each way, a forward word each 100 cycles and a return frame each 33
   logic [18:0] forward_msg[$];
   realtime     forward_due[$];
@@ -257,24 +317,73 @@ module usb_tb;
   int          forward_wait;
   int          return_wait;
 
+  task automatic take_forward(input logic [18:0] message);
+    up_out_pop <= 1'b1;
+    messages_forward++;
+    if (directed) begin
+      forward_log.push_back(message);
+      forward_log_time.push_back($realtime);
+    end
+    if (drop_forward(message)) begin
+      messages_lost++;
+      targeted_drops++;
+    end else if (($urandom_range(999) < loss_per_mille) || ($realtime < outage_until)) begin
+      messages_lost++;
+    end else begin
+      forward_msg.push_back(message);
+      forward_due.push_back($realtime + LINK_DELAY_NS);
+    end
+
+    // Stretch the second sending of a watched packet
+    if (!message[18] && (message == slow_header)) begin
+      slow_sendings++;
+      slow_packet = (slow_sendings == 2);
+    end else if (message[18] && message[17]) begin
+      slow_packet = 1'b0;
+    end
+    forward_wait = slow_packet ? SLOW_SPACING : FORWARD_SPACING;
+  endtask
+
+  // Forward pops. A held message is released one cycle after a result is injected, so that the upstream port
+  // takes the result in the same cycle as its link sender takes the next packet.
   always @(posedge clk_up) begin
     up_out_pop <= 1'b0;
-    if (forward_wait > 0) begin
-      forward_wait--;
-    end else if (up_out_valid && !up_out_pop) begin
-      up_out_pop <= 1'b1;
-      forward_wait = FORWARD_SPACING;
-      messages_forward++;
-      if (drop_forward(up_out_msg)) begin
-        messages_lost++;
-        targeted_drops++;
-      end else if ($urandom_range(999) < loss_per_mille) begin
-        messages_lost++;
-      end else begin
-        forward_msg.push_back(up_out_msg);
-        forward_due.push_back($realtime + LINK_DELAY_NS);
+    inject_request <= 1'b0;
+    case (align_step)
+      ALIGN_HOLD: begin
+        if ($realtime >= align_release) begin
+          inject_request <= 1'b1;
+          align_step = ALIGN_INJECT;
+        end
       end
-    end
+      ALIGN_INJECT: begin
+        align_step = ALIGN_POP;
+      end
+      ALIGN_POP: begin
+        take_forward(up_out_msg);
+        align_wait = 0;
+        align_step = ALIGN_CHECK;
+      end
+      ALIGN_CHECK: begin
+        align_wait++;
+        if (align_wait == 3) begin
+          aligned = up_out_valid && (up_out_msg == align_header);
+          align_done = 1'b1;
+          align_step = ALIGN_OFF;
+        end
+      end
+      default: begin
+        if (forward_wait > 0) begin
+          forward_wait--;
+        end else if (up_out_valid && !up_out_pop) begin
+          if (align_armed && ($realtime >= align_from) && ($realtime < align_until)) begin
+            align_step = ALIGN_HOLD;
+          end else begin
+            take_forward(up_out_msg);
+          end
+        end
+      end
+    endcase
   end
 
   always @(posedge clk_down) begin
@@ -294,7 +403,9 @@ module usb_tb;
       down_out_pop <= 1'b1;
       return_wait = RETURN_SPACING;
       messages_return++;
-      if (drop_return(down_out_msg)) begin
+      if (hide_result(down_out_msg)) begin
+        messages_hidden++;
+      end else if (drop_return(down_out_msg)) begin
         messages_lost++;
         targeted_drops++;
       end else if ($urandom_range(999) < loss_per_mille) begin
@@ -308,7 +419,13 @@ module usb_tb;
 
   always @(posedge clk_up) begin
     up_in_valid <= 1'b0;
-    if ((return_due.size() != 0) && (return_due[0] <= $realtime)) begin
+    if (inject_request) begin
+      up_in_valid <= 1'b1;
+      up_in_msg <= held_result;
+      held_valid = 1'b0;
+      result_filter = 0;
+      inject_time = $realtime;
+    end else if ((return_due.size() != 0) && (return_due[0] <= $realtime)) begin
       up_in_valid <= 1'b1;
       up_in_msg <= return_msg.pop_front();
       void'(return_due.pop_front());
@@ -442,6 +559,245 @@ module usb_tb;
     end
   endtask
 
+  // Forward log of the directed cases
+  function automatic int find_header(input logic [3:0] kind, input realtime after);
+    foreach (forward_log[i]) begin
+      if (!forward_log[i][18] && (forward_log[i][17:14] == kind) && (forward_log_time[i] >= after)) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int find_message(input logic [18:0] message, input realtime after);
+    foreach (forward_log[i]) begin
+      if ((forward_log[i] == message) && (forward_log_time[i] >= after)) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string packet_data(input int index);
+    string text;
+    text = "";
+    for (int i = index + 1; (i < forward_log.size()) && forward_log[i][18]; i++) begin
+      text = {text, $sformatf(" %05x", forward_log[i])};
+      if (forward_log[i][17]) begin
+        break;
+      end
+    end
+    return text;
+  endfunction
+
+  // Start a case from a reset bus and an empty log
+  task automatic fresh_bus();
+    u_host.bus_reset(1.2e6);
+    #((RESET_MS + 1) * 1.0e6);
+    forward_log = {};
+    forward_log_time = {};
+  endtask
+
+  // Four bus resets while a command waits for its result, then a command with the same header
+  task automatic case_session_wrap();
+    bytes_t setup;
+    bytes_t data;
+    bytes_t expected;
+    bit ok;
+    int first;
+    int next;
+    realtime deadline;
+    note("four bus resets with a command outstanding");
+    fresh_bus();
+    result_filter = 1;
+    filter_target = '0;
+    setup = request(8'h80, 8'h06, 16'h0100, 0, 18);
+    u_host.setup_stage(0, setup, ok);
+    deadline = $realtime + 2.0e6;
+    while ((u_device.last_setup != setup) && ($realtime < deadline)) begin
+      #(1000.0);
+    end
+    first = find_header(4'd2, 0.0);
+    check("command outstanding at the device", ok && (u_device.last_setup == setup) && (first >= 0),
+          $sformatf("%0d kept back", messages_hidden));
+
+    // Four session changes with nothing sent between them
+    for (int i = 0; i < 4; i++) begin
+      u_host.bus_reset(100_000.0);
+      #(200_000.0);
+    end
+    #((RESET_MS + 1) * 1.0e6);
+    result_filter = 0;
+
+    setup = request(8'h80, 8'h06, 16'h0200, 0, 9);
+    u_host.control_read(0, setup, EP0_SIZE, 20.0e6, data, ok);
+    next = (first >= 0) ? find_header(4'd2, forward_log_time[first] + 1.0e6) : -1;
+    check("new command repeats the old header", (first >= 0) && (next >= 0)
+          && (forward_log[next][17:0] == forward_log[first][17:0]),
+          (next >= 0) ? $sformatf("header %05x", forward_log[next]) : "no command");
+    expected = u_device.configuration_descriptor();
+    while (expected.size() > 9) begin
+      void'(expected.pop_back());
+    end
+    check("new command runs, stale result not taken", ok && (data == expected) && (u_device.last_setup == setup),
+          hex_string(data));
+  endtask
+
+  // A result that arrives while the repeat of its command is on the link
+  task automatic case_repeat_data();
+    bytes_t payload;
+    bit ok;
+    int first;
+    int repeats;
+    int differing;
+    note("result during the repeat of a command with data");
+    fresh_bus();
+    result_filter = 2;
+    filter_target = '0;
+    held_valid = 1'b0;
+    slow_sendings = 0;
+    payload = '{8'hA0, 8'hA1, 8'hA2, 8'hA3, 8'hA4, 8'hA5, 8'hA6, 8'hA7};
+    fork
+      begin
+        u_host.control_write(0, request(8'h21, 8'h09, 16'h0200, 0, 8), payload, 20.0e6, ok);
+      end
+      begin
+        while (find_header(4'd2, 0.0) < 0) begin
+          #(1000.0);
+        end
+        slow_header = forward_log[find_header(4'd2, 0.0)];
+        slow_sendings = 1;
+        while ((slow_sendings < 2) && ($realtime < forward_log_time[0] + 5.0e6)) begin
+          #(100.0);
+        end
+
+        // Let the result through once the repeat has started
+        result_filter = 0;
+        if (held_valid) begin
+          return_msg.push_back(held_result);
+          return_due.push_back($realtime);
+          held_valid = 1'b0;
+        end
+      end
+    join
+
+    // Compare every repeat with the first sending
+    first = find_message(slow_header, 0.0);
+    repeats = 0;
+    differing = -1;
+    for (int i = first + 1; (first >= 0) && (i < forward_log.size()); i++) begin
+      if (forward_log[i] == slow_header) begin
+        repeats++;
+        if (packet_data(i) != packet_data(first)) begin
+          differing = i;
+        end
+      end
+    end
+    slow_header = '1;
+    check("command repeated while its result arrives", repeats > 0, $sformatf("%0d repeats", repeats));
+    check("repeat carries the data of the command", (repeats > 0) && (differing < 0),
+          (differing >= 0) ? {"repeat", packet_data(differing)} : "");
+    check("control write after it", ok && (u_device.report_out == payload), hex_string(u_device.report_out));
+  endtask
+
+  // A result taken in the same cycle as the link sender takes the repeat of its command
+  task automatic case_repeat_timing();
+    bytes_t nothing;
+    bit ok;
+    int index;
+    int next;
+    int poll;
+    realtime start;
+    note("result in the cycle that a repeat leaves");
+    fresh_bus();
+    result_filter = 2;
+    filter_target = '0;
+    held_valid = 1'b0;
+    align_done = 1'b0;
+    aligned = 1'b0;
+    fork
+      begin
+        u_host.control_write(0, request(8'h00, 8'h09, 1, 0, 0), nothing, 30.0e6, ok);
+      end
+      begin
+        while (find_header(4'd2, 0.0) < 0) begin
+          #(1000.0);
+        end
+        index = find_header(4'd2, 0.0);
+        align_header = forward_log[index];
+        start = forward_log_time[index];
+
+        // Hold a state message from just before the repeat is due, at most four tries. A hold stays under the
+        // 128 us state period, so that no new state message is due when it ends and the repeat leaves next.
+        for (int attempt = 0; (attempt < 4) && !align_done; attempt++) begin
+          align_from = start + 1_881_000.0;
+          align_until = start + 1_999_000.0;
+          align_release = start + 2_002_000.0;
+          align_armed = 1'b1;
+          next = -1;
+          while (!align_done && (next < 0)) begin
+            #(1000.0);
+            next = find_message(align_header, start + 1_990_000.0);
+          end
+          align_armed = 1'b0;
+          if (!align_done) begin
+            start = forward_log_time[next];
+          end
+        end
+        if (!align_done) begin
+          result_filter = 0;
+          return_msg.push_back(held_result);
+          return_due.push_back($realtime);
+          held_valid = 1'b0;
+        end
+      end
+    join
+    poll = align_done ? find_header(4'd5, inject_time) : -1;
+    check("result meets the repeat in one cycle", align_done && aligned, "");
+    check("next command leaves at once", (poll >= 0) && (forward_log_time[poll] - inject_time < 200_000.0),
+          (poll >= 0) ? $sformatf("after %0.1f us", (forward_log_time[poll] - inject_time) / 1000.0) : "none");
+    check("control write after it", ok && (u_device.configuration == 8'd1), "");
+  endtask
+
+  // A result lost just before the forward link goes silent for longer than 16 ms
+  task automatic case_silence();
+    bytes_t nothing;
+    bytes_t payload;
+    answer_t result;
+    logic [63:0] sent[$];
+    logic [63:0] received[$];
+    logic [63:0] report;
+    realtime deadline;
+    bit ok;
+    int reports_before;
+    note("result lost, then the forward link silent for 17 ms");
+    fresh_bus();
+    u_host.control_write(0, request(8'h00, 8'h09, 1, 0, 0), nothing, 20.0e6, ok);
+    reports_before = u_device.reports_sent;
+    sent = '{64'h0000_0000_0000_5D01, 64'h0000_0000_0000_5D02};
+    u_device.reports = sent;
+    result_filter = 3;
+    filter_target = 11'h001;
+
+    // Poll the report endpoint at address 0
+    deadline = $realtime + 40.0e6;
+    while ((received.size() < sent.size()) && ($realtime < deadline)) begin
+      u_host.in_transaction(0, 1, result, payload);
+      if ((result == ANSWER_DATA) && (payload.size() == 8)) begin
+        for (int i = 0; i < 8; i++) begin
+          report[8 * i +: 8] = payload[i];
+        end
+        received.push_back(report);
+      end
+      #(250_000.0);
+    end
+    result_filter = 0;
+    check("forward link cut after a lost result", ok && (outage_until > 0.0), "");
+    check("reports after the silence once and in order", received == sent,
+          $sformatf("%0d of %0d, device sent %0d", received.size(), sent.size(),
+                    u_device.reports_sent - reports_before));
+  endtask
+
   initial begin
     bytes_t data;
     bytes_t expected;
@@ -474,6 +830,18 @@ module usb_tb;
       loss_per_mille = 0;
     end
     targeted = $test$plusargs("targeted");
+    directed = $test$plusargs("directed");
+    result_filter = 0;
+    held_valid = 1'b0;
+    messages_hidden = 0;
+    hiding_data = 1'b0;
+    outage_until = 0.0;
+    slow_header = '1;
+    slow_sendings = 0;
+    slow_packet = 1'b0;
+    align_armed = 1'b0;
+    align_step = ALIGN_OFF;
+    align_done = 1'b0;
     forward_packets = 0;
     return_packets = 0;
     forward_word = 0;
@@ -499,6 +867,19 @@ module usb_tb;
     u_host.wait_connect(20.0e6, connected);
     note("host sees the device");
     check("attach reaches the host", connected, $sformatf("at %0.1f us", $realtime / 1000.0));
+
+    // Directed link cases instead of the full run
+    if (directed) begin
+      u_host.sof_enable = 1'b1;
+      case_session_wrap();
+      case_repeat_data();
+      case_repeat_timing();
+      case_silence();
+      $display("link: %0d forward, %0d return, %0d kept back; drops counted %0d upstream, %0d downstream",
+               messages_forward, messages_return, messages_hidden, drops_up, drops_down);
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     // Bus reset
     u_host.bus_reset(1.2e6);
