@@ -434,6 +434,10 @@ Limits
   answer and the host retries it.
 * Only one endpoint at a time has its IN data cached. Two busy interrupt endpoints share the cache, and one of them can
   wait up to the other's polling interval for its data.
+* Cached IN data that ages out (512 ms) are freed without regard to an exchange in progress. If the host polls the
+  cached endpoint at exactly that time while another endpoint is wanted, the result of the new IN can be written into
+  the downlink buffer while the transmitter still sends the old data. This was found by reading the RTL. No model or
+  test covers the IN cache, so the case is neither shown nor excluded.
 
 ``cnt_usb_drop`` gives one pulse for each packet lost for good: a link packet discarded as incomplete, damaged or of an
 unknown kind, a command that ended without an answer, and cached data that aged out.
@@ -603,7 +607,7 @@ drive K in resume signalling.
    * - Result
      - Value
    * - Checks, lint included
-     - 128 passed, 3 failed (the three open faults of the section Protocol model)
+     - 131 passed, 0 failed
    * - Longest answer to a host token
      - 2.79 bit times
    * - Transition spacing error, upstream and downstream
@@ -628,7 +632,8 @@ command in flight again at any time, which covers every value of the 2 ms repeat
 history (session and sequence bit of the last command taken) and the command it has taken, which waits for the bus,
 runs on it or is kept with its result. Each link keeps the order of its messages and can lose any of them. The
 forward link can also go silent for 16 ms while the return link works. The downstream port then takes no new command
-and, as built, forgets its history and drops a waiting or kept command, until a state message arrives. Commands are
+and drops a command that still waits, with its history, until a state message arrives. A command that has run is
+kept. Commands are
 numbered in the order in which the host gives them, and a packet is one message, because a packet with a damaged data
 message fails its CRC and is the same as a lost one.
 
@@ -679,9 +684,8 @@ than a state message of another session. Each of them comes with a new session, 
 everything that the upstream port sent in the old one.
 
 ``usb_link.m`` has two constants for the rules of the downstream port. ``FORGET_ON_SESSION`` is true as built and
-false for the earlier rule. ``SILENCE_FORGETS_RUN`` is true as built and must be set to false when a silence drops only
-a command that waits. With that rule the model explores 265,600 states without an error in 2 s, and 3,291,816 states
-at four commands and a depth of three in 42 s.
+false for the earlier rule. ``SILENCE_FORGETS_RUN`` is false as built, so a silence drops only a command that waits,
+and true for the earlier rule that dropped a command that had run as well.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -706,10 +710,9 @@ The downstream port needs no such model. It starts a command only while its link
 to be sent, its link sender takes a result only while no command waits or runs, and link data are stored only in the
 same states. A buffer is therefore never written while it is read for another command.
 
-``usb_upstream.m`` has two constants for the guards that the RTL lacks (``SENT_GUARD`` and ``BUFFER_GUARD``). They are
-false as built and must be set when the RTL has the guards. The script runs the model as built and once without each
-guard, which must stop on the fault that the guard prevents. With both guards the model explores 4,086 states without
-an error.
+``usb_upstream.m`` has two constants for the guards that the model found missing (``SENT_GUARD`` and
+``BUFFER_GUARD``). Both are true as built. The script runs the model as built and once without each guard, which must
+stop on the fault that the guard prevents.
 
 Results
 ~~~~~~~
@@ -724,36 +727,36 @@ Results
      - States, time
    * - ``usb_link``
      - 3 commands, depth 2, 4 sessions
-     - A command runs twice after a silence
-     - 1,500 to 15,000, 1 s
+     - No error
+     - 265,600, 2 s
    * - ``usb_link_wide``
      - 4 commands, depth 3, 4 sessions
-     - A command runs twice after a silence
-     - 6,000 to 36,000, 1 s
+     - No error
+     - 3,291,816, 37 s
    * - ``usb_link_old_rule``
      - 3 commands, depth 2, 4 sessions
      - Stale result for a new command, as expected
-     - 13,000 to 70,000, 1 s
+     - 53,932, under 1 s
    * - ``usb_link_silence``
      - 3 commands, depth 2, 4 sessions
      - A command runs twice after a silence, as expected
-     - 1,500 to 15,000, 1 s
+     - 5,127, under 1 s
    * - ``usb_upstream``
      - 3 commands, 2 data messages
-     - Fault of the sent mark
-     - 100 to 2,000, 1 s
+     - No error
+     - 4,086, 1 s
    * - ``usb_upstream_no_sent_guard``
      - 3 commands, 2 data messages
      - Fault of the sent mark, as expected
-     - 100 to 2,000, 1 s
+     - 340, under 1 s
    * - ``usb_upstream_no_buffer_guard``
      - 3 commands, 2 data messages
      - Fault of the uplink buffer, as expected
-     - 100 to 2,000, 1 s
+     - 1,133, under 1 s
 
-The script ends with 4 passed, 3 failed until both ports are corrected. The earlier rule is checked with the corrected
-silence rule, so that it stops on the stale result. The number of states at which a verifier stops on an error depends
-on the scheduling of its threads, and the table gives the range seen over repeated runs.
+The script ends with 7 passed, 0 failed. The earlier rules are checked as variants built from the models at run time,
+each of which must stop on its fault. The number of states at which a verifier stops on an error depends on the
+scheduling of its threads, so those figures vary from run to run.
 
 Faults found
 ~~~~~~~~~~~~
@@ -778,26 +781,25 @@ Each counterexample is a case of the ``directed64`` run of the unit test.
      - The result of a command arrives in the cycle in which the link sender takes a repeat of it. The queue moves on
        at that edge, and the report of the taken header marks the next command sent one cycle later, although its
        header never left. That command waits 2 ms for its repeat.
-     - Open. Test: result in the cycle that a repeat leaves (fails, the next command leaves after 2.0 ms).
+     - Corrected. The report of a taken header is ignored in the cycle after a result was taken. Test: result in the
+       cycle that a repeat leaves (the next command leaves within 200 us).
    * - Uplink buffer given away during a repeat
      - The result of a command with data arrives while its repeat is on the link. The uplink buffer is free at once,
        and a SETUP or OUT from the host overwrites it while the link sender still reads the repeat. The repeat reaches
        the downstream port damaged and is counted in ``cnt_usb_drop``.
-     - Open. Test: result during the repeat of a command with data (fails, the repeat carries the host's new bytes).
+     - Corrected. A token gets the uplink buffer only while the link sender is idle and no packet is requested.
+       Test: result during the repeat of a command with data.
    * - Command run twice after a silence
      - A command runs and its result is lost on the return link. Before the repeat gets through, the forward link is
        silent for 16 ms while the return link works. The downstream port forgets the command with its history, the
        upstream port keeps its session, and the repeat runs the command again. An IN then loses the data of the first
        run.
-     - Open. Test: result lost, then the forward link silent for 17 ms (fails, neither report reaches the host).
+     - Corrected. A silence drops only a command that waits. Test: result lost, then the forward link silent for
+       17 ms (both reports reach the host once and in order).
 
-The two faults of the upstream port cost a delay of 2 ms or a wrong count, and no packet is lost or delivered twice.
-They are corrected in ``fmx_usb_upstream`` by two guards. The report of a taken header must be ignored in the cycle
-after a result was taken. A token must not get the uplink buffer while the link sender is busy or the port requests a
-packet. The fault of the silence loses or repeats a packet, but needs a lost result and a long outage of the forward
-link alone at the same time. It is corrected in ``fmx_usb_downstream`` if a silence drops only a command that waits,
-together with its history, and keeps a command that has run. A port that goes down still makes the downstream port
-forget everything.
+The two faults of the upstream port cost a delay of 2 ms or a wrong count, and no packet was lost or delivered twice.
+The fault of the silence lost or repeated a packet, but needed a lost result and a long outage of the forward link
+alone at the same time. A port that goes down still makes the downstream port forget everything.
 
 The four cases work as follows. In each case the testbench first resets the bus, so that the device is at address 0
 and the session starts with sequence bit 0.
