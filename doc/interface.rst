@@ -90,7 +90,7 @@ the pad while ``rst_n`` is low and after its release, until software writes a re
    * - ``pix_clk``
      - ``sg13g2_IOPadInOut16mA``
      - Input, pixel clock
-     - Output if ``OE.pix``, forwarded pixel clock
+     - Output if ``OE.pix`` and ``CTRL.pix_src``, forwarded pixel clock
      - Input
      - Input
      - Clock
@@ -405,7 +405,8 @@ The control fields act as follows.
        behaviour. Written only while ``run`` is 0.
    * - ``CTRL.pix_src``
      - 0 takes the pixel clock from ``pix_clk``, 1 from ``vcxo_clk``. Use 0 in transmit and 1 in receive. Written
-       only while ``run`` is 0.
+       only while ``run`` is 0. The ``pix_clk`` pad is driven only while this bit is 1, since the pad would otherwise
+       feed its own clock multiplexer.
    * - ``OE`` bits
      - Enable the outputs of their group in the role that drives it, as in `Pads`_.
    * - ``GPIO_DIR``

@@ -842,7 +842,8 @@ module fmx_core (
   assign pix_hs_oe = function_mode & vid_pix_oe;
   assign pix_vs_oe = function_mode & vid_pix_oe;
   assign pix_de_oe = function_mode & vid_pix_oe;
-  assign pix_clk_oe = function_mode & vid_pix_oe;
+  // Forward the pixel clock only when it comes from the VCXO, or the pad would feed its own multiplexer
+  assign pix_clk_oe = function_mode & vid_pix_oe & ctrl_pix_src;
   assign vcxo_ctrl_o = vcxo_ctrl;
 
   // Drive audio pins

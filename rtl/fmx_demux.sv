@@ -335,7 +335,14 @@ module fmx_demux (
     end
   end
 
-  assign lock_confirm = (lock_state == LOCK_DONE) & ~lock_fail;
+  // Register the lock level, since it crosses into the wide domain's synchronizer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_confirm <= 1'b0;
+    end else begin
+      lock_confirm <= (lock_state == LOCK_DONE) & ~lock_fail;
+    end
+  end
 
   // Report decoder and header results
   always_ff @(posedge clk or negedge rst_n) begin

@@ -22,7 +22,13 @@ module fmx_rst_sync (
     end
   end
 
-  // In test mode the pad reset drives every flop directly, so that the tester controls reset.
-  assign rst_out_n = test_mode ? rst_n_pad : stage2_q;
+  // In test mode the pad reset drives every flop directly, so that the tester controls reset. One kit cell selects,
+  // so that synthesis cannot merge the pad reset into the synchronized release.
+  sg13g2_mux2_1 u_bypass (
+    .X  (rst_out_n),
+    .A0 (stage2_q),
+    .A1 (rst_n_pad),
+    .S  (test_mode)
+  );
 
 endmodule
