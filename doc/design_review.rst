@@ -24,46 +24,48 @@ and found the interleaver rules sound at every reset order and at 118 and 100 MH
      - High
      - Transaction forwarding: each end recovers packets and answers handshakes locally. Control and interrupt
        transfers are carried, bulk and isochronous are not (:doc:`units/usb_gpio`).
-     - Chip testbench, USB runs at the host side and the device side
+     - Chip testbench runs ``usb_host`` (slowest answer 2.8 bit times) and ``usb_device``
    * - 2
      - Pixel and run words cannot be told apart by value, because every 24-bit value is a legal pixel.
      - High
      - The header counts pixel and run words in the order pixels, runs, pixels.
-     - Chip testbench, frames with white pixels and pixels equal to run-word patterns
+     - Chip testbench runs ``workload`` and ``transmit`` (lines of full white, all 256 run-word patterns in the
+       low byte and the marker's colour)
    * - 3
      - Uncapped blanking runs. A 2,156-entry vertical blanking run is known only at its end and exceeds the egress
        buffer, and expanding a long run at one entry a cycle would stall the decoder.
      - High
      - Runs of at most 64 entries. The egress buffer stores items and the pixel side expands runs.
-     - Chip testbench workload with vertical blanking lines
+     - Chip testbench run ``workload`` (1080p30 and 720p60 lines with vertical blanking, no egress underflow)
    * - 4
      - False lock on payload equal to the marker. A flat field in the marker's colour matches at 680-word spacing.
      - Medium
      - Payload scrambled per superframe. Lock only after the next superframe decodes with valid headers, lost after
        four missed markers or four uncorrectable codewords.
-     - Chip testbench, marker run with a flat field in the marker's colour
+     - Chip testbench run ``lock`` (search over a flat field of the marker's colour)
    * - 5
      - Bidirectional pads drive in reset until software writes the role.
      - High
      - Every output enable is the role's direction and a register bit that resets to 0.
-     - Four-state check after reset, and the chip testbench's pad-drive run
+     - Four-state check after reset (``tests/top/xcheck_tb.sv``, 113 checks) and the chip testbench run ``pads``
    * - 6
      - A reset of the wide domain alone misframes the interleaver for good.
      - High
      - The multiplexer tags superframes. After a reset the transmit writer discards words until the next tag and the
        line sends idle words. Receive restarts at a marker and a block-start flag.
-     - Chip testbench, each domain's reset alone in both roles
+     - Chip testbench runs ``resets_tx`` and ``resets_rx``, and the link loopback test (``tests/link``)
    * - 7
      - Scan shift toggles pad directions, and register reset bits clear synchronizer flops in shift.
      - Medium
      - In ``test_mode`` every bidirectional pad is an input except the scan outputs, and register reset requests are
        blocked.
-     - Scan shift simulation through every chain
+     - Scan shift check through all 16 chains (``tests/scan``), which also watches every pad enable
    * - 8
      - The pad ring does not fit 2,560 um, because the supply pads need fillers.
      - High
      - The die side includes the fillers of the busiest side, confirmed by DRC of a trial ring.
-     - Trial pad ring DRC (:doc:`units/flow`)
+     - Trial pad ring DRC at a 2,560 um side: no fault at any abutment, with a pad order that avoids the clashing
+       supply pairs, so no filler is needed (``runs/ring_trial.rst``)
    * - 9
      - Forwarded-clock outputs miss hold at the fast corner by about 0.85 ns.
      - Medium
@@ -83,25 +85,28 @@ and found the interleaver rules sound at every reset order and at 118 and 100 MH
      - USB packets acknowledged locally are lost for good when a return frame fails its CRC or a codeword is
        uncorrectable, and the data toggle then goes out of step.
      - High
-     - See :doc:`units/usb_gpio` for the message numbering and its status.
-     - USB unit test with message loss
+     - USB messages carry a sequence bit and a session number, are repeated after 2 ms and answered once from a
+       kept result, and no packet is taken from a bus without a free buffer (:doc:`units/usb_gpio`).
+     - USB unit test (``tests/usb``, runs ``targeted8``, ``loss64``, ``directed64``) and the link protocol models
+       (``make model``)
    * - 13
      - The pixel-clock loop measured buffer items, which are not a fixed time, so it saw a false error of about 500
        during vertical blanking.
      - High
      - The fill level is counted in buffered pixel clocks, each run item at its remaining length.
-     - Video unit test and chip workload across vertical blanking
+     - Video unit test (fill 479 in active lines, 471 in blanking) and chip run ``workload`` (``FILL`` 455 to 557)
    * - 14
      - USB bus reset and device attachment are line states, not packets, so they do not cross the link.
      - High
-     - See :doc:`units/usb_gpio` for the link events and their status.
-     - USB unit test
+     - Attach, detach, bus reset, suspend and resume cross as state messages, and each end reproduces them on its
+       bus (:doc:`units/usb_gpio`).
+     - USB unit test (attach, bus reset, suspend, resume, remote wakeup and detach) and chip run ``usb_host``
    * - 15
      - A transmit bit clock made of whole core cycles gives one bit in six 7.06 ns short, beyond the 3.5 ns source
        jitter of full speed.
      - Medium
-     - See :doc:`units/usb_gpio`.
-     - Open
+     - Bit edges on both core clock edges (:doc:`units/usb_gpio`).
+     - USB unit test: worst edge spacing error 2.82 ns against the limit of 3.5 ns
    * - 16
      - Scan capture between clock domains is never timed for hold, since no mode clocks all domains from
        ``clk_scan`` with ``scan_en`` at 0.
