@@ -16,8 +16,8 @@ create_clock -name $clock -period $period [get_ports clk]
 set_clock_uncertainty -setup [expr {ceil(30.0 * $period) / 1000.0}] [get_clocks $clock]
 set_clock_uncertainty -hold 0.05 [get_clocks $clock]
 
-# Test controls: constant 0 in function, 1 in scan shift
-set_case_analysis [expr {$mode eq "shift"}] [get_ports {test_mode scan_en}]
+# Scan enable: constant 0 in function, 1 in scan shift
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 
 # On-chip variation of 5%
 set_timing_derate -early 0.95 -cell_delay

@@ -653,7 +653,6 @@ module fmx_core (
     .clk           (clk_core),
     .rst_n         (rst_dp_n),
     .scan_en       (scan_en_i),
-    .test_mode     (test_mode),
     .enc_enable    (~ctrl_role),
     .dec_enable    (ctrl_role),
     .scan_in       (pix_data_i[15:12]),

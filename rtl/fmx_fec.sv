@@ -6,7 +6,6 @@ module fmx_fec #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        test_mode,
   input  logic        enc_enable,
   input  logic        dec_enable,
   input  logic [3:0]  scan_in,

@@ -57,7 +57,6 @@ module fmx_fec_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
     .enc_enable    (enc_enable),
     .dec_enable    (dec_enable),
     .scan_in       (4'b0000),

@@ -32,10 +32,10 @@ Ports
      - in
      - 1
      - Clock enables of the encoder and the decoder, static while out of reset
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
      - 1
-     - Scan shift enable, which is the test enable of every clock gate, and test mode, which the partition does not use
+     - Scan shift enable, which is the test enable of every clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4

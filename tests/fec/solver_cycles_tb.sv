@@ -44,7 +44,6 @@ module solver_cycles_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
     .enc_enable    (1'b1),
     .dec_enable    (1'b1),
     .scan_in       (4'b0000),
