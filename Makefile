@@ -10,7 +10,7 @@ include tools/tools.mk
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan globalplace place timing views picture equiv early ring-trial ring-drc ci clean FORCE
+.PHONY: synth floorplan globalplace place cts grt route final timing views picture picture-final equiv early ring-trial ring-drc ci clean FORCE
 
 # RTL files of the level, from its design description where there is one
 DESIGN_JSON := designs/$(LEVEL).json
@@ -21,7 +21,8 @@ endif
 
 # Modes: the first is the one that layout optimises
 MODES_fmx_fec := func shift
-MODES_fmx_chip := tx rx shift
+MODES_fmx_chip := tx rx shift capture
+FORWARD_MODES_fmx_chip := tx rx
 MODES := $(MODES_$(LEVEL))
 SDC_FILES := $(wildcard constraints/$(LEVEL)*.sdc)
 FLOW_SDC := constraints/$(LEVEL)_$(firstword $(MODES)).sdc
@@ -38,7 +39,9 @@ BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/views/$(block).lef build
 
 export PDK_ROOT THREADS LEVEL BUILD MODES FLOW_SDC DONT_USE PLACE_DENSITY PNR_HOOK
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO
-export DIE_SIDE BAND CHANNEL SCAN_ENABLE SCAN_CHAINS
+export DIE_SIDE BAND CHANNEL SCAN_ENABLE SCAN_CHAINS BUFFER_PORTS
+export LAYOUT_DONT_USE CTS_CLUSTER_SIZE CTS_BUFFERS CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+export ROUTING_ADJUSTMENTS ROUTE_SETUP_LIMIT ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS RCX_RULES
 export PAD_LIST := $(BUILD)/pads.csv
 export EXTRA_LEFS := $(if $(filter fmx_chip,$(LEVEL)),build/kit/bondpad_70x70.lef) $(filter %.lef,$(BLOCK_VIEWS))
 export EXTRA_LIBS := $(filter %.lib,$(BLOCK_VIEWS))
@@ -113,39 +116,110 @@ $(BUILD)/globalplace.def: $(BUILD)/globalplace.sum
 # Legal placement and placed timing
 $(BUILD)/place.sum: $(BUILD)/globalplace.def FORCE
 	$(call checksum,$(BUILD)/globalplace.def flow/common.tcl flow/read_constraints.tcl flow/place.tcl flow/rc.tcl \
-	    $(SDC_FILES),$(DONT_USE))
+	    $(SDC_FILES),$(DONT_USE) $(BUFFER_PORTS))
 
 $(BUILD)/place.def: $(BUILD)/place.sum
 	$(PNR) -log $(BUILD)/place.log flow/place.tcl
 	$(call constraints_matched,$(BUILD)/place.log)
 
-# Placed timing of every mode at the slow corner
-timing: $(BUILD)/place.def
+# Clock tree, and repair of setup and hold at the slow and fast corners
+cts: $(BUILD)/cts.def
+
+$(BUILD)/cts.sum: $(BUILD)/place.def FORCE
+	$(call checksum,$(BUILD)/place.def flow/common.tcl flow/read_constraints.tcl flow/rc.tcl flow/cts.tcl \
+	    $(PNR_HOOK) $(SDC_FILES),$(LAYOUT_DONT_USE) $(CTS_CLUSTER_SIZE) $(CTS_BUFFERS) $(CTS_MAX_SKEW) \
+	    $(REPAIR_CORNERS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+
+$(BUILD)/cts.def: $(BUILD)/cts.sum
+	CORNERS="$(REPAIR_CORNERS)" $(PNR) -log $(BUILD)/cts.log flow/cts.tcl
+	$(call constraints_matched,$(BUILD)/cts.log)
+
+# Global routing, with antenna and timing repair on its wires
+grt: $(BUILD)/grt.def
+
+$(BUILD)/grt.sum: $(BUILD)/cts.def FORCE
+	$(call checksum,$(BUILD)/cts.def flow/common.tcl flow/read_constraints.tcl flow/rc.tcl flow/grt.tcl \
+	    $(wildcard flow/$(LEVEL)/route.tcl) $(PNR_HOOK) $(SDC_FILES),$(LAYOUT_DONT_USE) $(ROUTING_ADJUSTMENTS) $(ROUTE_SETUP_LIMIT) \
+	    $(ANTENNA_DIODE) $(ANTENNA_MARGIN) $(REPAIR_CORNERS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+
+$(BUILD)/grt.def: $(BUILD)/grt.sum
+	CORNERS="$(REPAIR_CORNERS)" $(PNR) -log $(BUILD)/grt.log flow/grt.tcl
+	$(call constraints_matched,$(BUILD)/grt.log)
+
+# Detailed routing
+route: $(BUILD)/route.def
+
+$(BUILD)/route.sum: $(BUILD)/grt.def FORCE
+	$(call checksum,$(BUILD)/grt.def flow/common.tcl flow/read_constraints.tcl flow/rc.tcl flow/route.tcl \
+	    $(PNR_HOOK) $(SDC_FILES),$(LAYOUT_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(RCX_RULES) \
+	    $(REPAIR_CORNERS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+
+$(BUILD)/route.def: $(BUILD)/route.sum
+	CORNERS="$(REPAIR_CORNERS)" $(PNR) -log $(BUILD)/route.log flow/route.tcl
+	$(call constraints_matched,$(BUILD)/route.log)
+
+# Fill cells and the final database, then the layout with the cells' own and metal fill
+final: $(BUILD)/final.gds
+
+$(BUILD)/final.sum: $(BUILD)/route.def FORCE
+	$(call checksum,$(BUILD)/route.def flow/common.tcl flow/final.tcl flow/merge_gds.py flow/fill.py $(PNR_HOOK) \
+	    $(LAYOUT_LEFS) $(LAYOUT_GDS),$(FILL_CELLS))
+
+$(BUILD)/final.def: $(BUILD)/final.sum
+	$(PNR) -log $(BUILD)/final.log flow/final.tcl
+	$(KLAYOUT) -r flow/merge_gds.py -rd design=$@ -rd output=$(BUILD)/final_cells.gds \
+	    -rd lefs="$(LAYOUT_LEFS)" -rd gds="$(LAYOUT_GDS)" 2>&1 | tee $(BUILD)/final_gds.log
+	$(KLAYOUT) -r flow/fill.py -rd input=$(BUILD)/final_cells.gds -rd output=$(BUILD)/final.gds \
+	    -rd macro_names="$(SRAMS)" 2>&1 | tee -a $(BUILD)/final_gds.log
+
+$(BUILD)/final.gds: $(BUILD)/final.def ;
+
+# Timing of every mode after a stage: the slow corner at placement, where the outputs
+# of the forwarded clocks are timed at both corners with each clock pad as a tree
+# leaf, and both corners from the tree on
+STAGE ?= place
+TIMING_CORNERS := $(if $(filter place,$(STAGE)),slow,slow fast)
+FORWARD_MODES := $(if $(filter place,$(STAGE)),$(FORWARD_MODES_$(LEVEL)))
+
+timing: $(BUILD)/$(STAGE).def
 	for mode in $(MODES); do \
-	    TIMING_DB=$(BUILD)/place.odb STAGE=place MODE=$$mode CORNER=slow \
-	        $(PNR) -log $(BUILD)/timing_$$mode.log flow/report_timing.tcl; \
+	    for corner in $(TIMING_CORNERS); do \
+	        TIMING_DB=$(BUILD)/$(STAGE).odb STAGE=$(STAGE) MODE=$$mode CORNER=$$corner \
+	            $(PNR) -log $(BUILD)/timing_$(STAGE)_$${mode}_$$corner.log flow/report_timing.tcl; \
+	    done; \
+	done
+	for mode in $(FORWARD_MODES); do \
+	    for corner in slow fast; do \
+	        TIMING_DB=$(BUILD)/$(STAGE).odb STAGE=$(STAGE) MODE=$$mode CORNER=$$corner \
+	            $(PNR) -log $(BUILD)/forwarded_$${mode}_$$corner.log flow/forwarded.tcl; \
+	    done; \
 	done
 
 # Views of a hardened block for the level above, one corner a session
 views: $(BUILD)/views/$(LEVEL).lef
 
-$(BUILD)/views/$(LEVEL).lef: $(BUILD)/place.def flow/views.tcl
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/final.def flow/views.tcl flow/common.tcl
 	for corner in slow typ fast; do \
 	    CORNER=$$corner $(PNR) -log $(BUILD)/views_$$corner.log flow/views.tcl; \
 	done
 
 build/fmx_fec/views/fmx_fec_slow.lib build/fmx_fec/views/fmx_fec_typ.lib build/fmx_fec/views/fmx_fec_fast.lib: build/fmx_fec/views/fmx_fec.lef ;
 
-# A level above the codec block has its views made by the block's own flow
+# A level above the codec block has its views made by the block's own flow. Settings
+# that only the chip has are cleared, or the block's checksums would change with them
 ifneq ($(LEVEL),fmx_fec)
 build/fmx_fec/views/fmx_fec.lef: FORCE
-	$(MAKE) --no-print-directory LEVEL=fmx_fec views
+	$(MAKE) --no-print-directory LEVEL=fmx_fec DIE_SIDE= BAND= CHANNEL= views
 endif
 
-# Picture of the placed level
+# Pictures of the placed and the routed level
 picture: runs/$(LEVEL)_placed.png
+picture-final: runs/$(LEVEL)_final.png
 
 runs/$(LEVEL)_placed.png: $(BUILD)/place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl
+
+runs/$(LEVEL)_final.png: $(BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl
 
 # Equivalence of the globally placed netlist with the RTL, scan held off

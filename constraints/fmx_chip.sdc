@@ -7,15 +7,16 @@ set link_period 10.0
 set pixel_period 13.468
 set scan_period 40.0
 
-# Core clock, or the scan clock on the same pad in shift
-if {$mode eq "shift"} {
+# Core clock, or the scan clock on the same pad in test mode
+set test [expr {$mode in {shift capture}}]
+if {$test} {
     create_clock -name clk_scan -period $scan_period [get_ports core_clk]
 } else {
     create_clock -name clk_core -period $core_period [get_ports core_clk]
 }
 
 # Line reference from the serializer: wide port in transmit, return link in receive
-if {$mode ne "shift"} {
+if {!$test} {
     create_clock -name clk_line -period $link_period [get_ports line_ref_clk]
 }
 
@@ -58,13 +59,15 @@ foreach clock [all_clocks] {
 # Role and pixel source are register bits that change only while the datapath is in
 # reset. Each function mode holds them where they select the domain clocks; the data
 # logic keeps both roles, so that every pad is timed both ways
-if {$mode ne "shift"} {
+if {!$test} {
     set role [expr {$mode eq "rx"}]
     set_case_analysis $role [get_pins {u_core?u_clk_rst?u_mux_wide?u_mux/S0 u_core?u_clk_rst?u_mux_ret?u_mux/S0}]
     set_case_analysis $role [get_pins {u_core?u_clk_rst?u_mux_pix?u_mux/S0}]
 }
-# Test mode and scan enable are tied off by the board in function, and set in shift
-set_case_analysis [expr {$mode eq "shift"}] [get_ports {test_mode scan_en}]
+# Test mode and scan enable are tied off by the board in function. The tester holds
+# test mode in shift and capture, and scan enable in shift alone
+set_case_analysis $test [get_ports test_mode]
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 
 # On-chip variation of 5%
 set_timing_derate -early 0.95 -cell_delay

@@ -23,3 +23,34 @@ PLACE_DENSITY := 0.62
 # Routing layers
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
+
+# Layout cells: hold repair needs the delay cells, antenna repair the diode
+LAYOUT_DONT_USE := $(filter-out sg13g2_dlygate* sg13g2_antennanp,$(DONT_USE))
+
+# Clock tree: the kit's Liberty allows a fanout of 8, on clock nets too
+CTS_CLUSTER_SIZE := 8
+CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_MAX_SKEW := 0.15
+
+# Repair after the tree, at both corners that sign-off times
+REPAIR_CORNERS := slow fast
+SETUP_SLACK_MARGIN := 0.05
+HOLD_SLACK_MARGIN := 0.1
+
+# Global routing: share of each layer's capacity held back, and antenna repair
+ROUTING_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ROUTE_SETUP_LIMIT := 0.25
+ANTENNA_DIODE := sg13g2_antennanp
+ANTENNA_MARGIN := 10
+
+# Fill cells only: the decap cells break Metal1 spacing next to some cells
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Extraction rules of the open flow's platform, as sign-off extracts
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Abstracts and layouts that the layout is streamed with
+LAYOUT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+               $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+LAYOUT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+              $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)

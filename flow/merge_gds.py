@@ -38,5 +38,8 @@ missing = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
 if missing:
     raise SystemExit(f"merge_gds.py: no layout for {', '.join(sorted(missing))}")
 
-layout.write(output)
+# Write no time stamps, so that the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
 print(f"merge_gds.py: {top_cell.name} written to {output}")

@@ -11,6 +11,12 @@ source flow/rc.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Give each port of a block its own buffer, so that the level above drives and
+# loads one known cell. Ports that the constraints hold constant keep none
+if {$::env(BUFFER_PORTS)} {
+    buffer_ports -inputs -outputs
+}
+
 # Repair slew, load and fanout, scan enable among them, then legalise
 estimate_parasitics -placement
 repair_design

@@ -11,3 +11,28 @@ fmx_chip_place_2_shift,fmx_chip,place,7.113,0.000,-0.661,0.0994,,533682,uncommit
 fmx_chip_place_3_tx,fmx_chip,place,-0.925,-4.146,-0.683,0.0991,,535190,uncommitted
 fmx_chip_place_3_rx,fmx_chip,place,-1.968,-2.319,-0.683,0.0991,,535190,uncommitted
 fmx_chip_place_3_shift,fmx_chip,place,7.870,0.000,-0.683,0.0991,,535190,uncommitted
+fmx_chip_place_4_tx,fmx_chip,place,-0.925,-4.146,-0.683,0.0991,,536409,uncommitted
+fmx_chip_place_4_rx,fmx_chip,place,-1.968,-2.319,-0.683,0.0991,,536409,uncommitted
+fmx_chip_place_4_shift,fmx_chip,place,7.870,0.000,-0.683,0.0991,,536409,uncommitted
+fmx_chip_place_4_capture,fmx_chip,place,7.870,0.000,-0.683,0.0991,,536409,uncommitted
+fmx_chip_place_4_forwarded_tx,fmx_chip,place (forwarded estimate),2.895,0.000,-1.319,0.0991,,536409,uncommitted
+fmx_chip_place_4_forwarded_rx,fmx_chip,place (forwarded estimate),1.852,0.000,-1.339,0.0991,,536409,uncommitted
+fmx_chip_early_capture_2,fmx_chip,early sign-off,,,,,,,uncommitted
+fmx_fec_place_3_func,fmx_fec,place,1.552,0.000,-0.516,0.0992,,217674,uncommitted
+fmx_fec_cts_1,fmx_fec,cts,1.760,0.000,0.101,,,222924,uncommitted
+fmx_fec_grt_1,fmx_fec,grt,2.221,0.000,0.101,0,,223552,uncommitted
+fmx_fec_route_1_no_wires,fmx_fec,route,2.246,0.000,-0.094,0,0,224623,uncommitted
+fmx_fec_route_2,fmx_fec,route,1.535,0.000,0.144,0,0,224623,uncommitted
+fmx_fec_signoff_layout_1,fmx_fec,sign-off checks,1.571,0.000,0.144,0,0,224620,uncommitted
+fmx_fec_place_4_func,fmx_fec,place,1.632,0.000,-0.516,0.0992,,,uncommitted
+fmx_fec_cts_2,fmx_fec,cts,1.552,0.000,0.100,,,,uncommitted
+fmx_fec_grt_2,fmx_fec,grt,2.219,0.000,0.101,0,,,uncommitted
+fmx_fec_route_3,fmx_fec,route,1.647,0.000,0.142,0,0,225265,uncommitted
+fmx_fec_signoff_1,fmx_fec,sign-off,1.757,0.000,0.140,0,0,225265,uncommitted
+fmx_chip_place_5_tx,fmx_chip,place,-0.553,-2.866,-0.665,0.0989,,536230,uncommitted
+fmx_chip_place_5_rx,fmx_chip,place,-0.731,-1.366,-0.665,0.0989,,536230,uncommitted
+fmx_chip_place_5_shift,fmx_chip,place,7.353,0.000,-0.665,0.0989,,536230,uncommitted
+fmx_chip_place_5_capture,fmx_chip,place,7.353,0.000,-0.665,0.0989,,536230,uncommitted
+fmx_chip_place_5_forwarded_tx,fmx_chip,place (forwarded estimate),3.267,0.000,-1.265,0.0989,,536230,uncommitted
+fmx_chip_place_5_forwarded_rx,fmx_chip,place (forwarded estimate),3.089,0.000,-1.352,0.0989,,536230,uncommitted
+fmx_fec_decks_2,fmx_fec,sign-off drc lvs routing,,,,,0,225265,uncommitted

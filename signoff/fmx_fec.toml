@@ -6,7 +6,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [files]
 synth = "build/fmx_fec/synth.v"
-def = "build/fmx_fec/place.def"
+def = "build/fmx_fec/final.def"
+gds = "build/fmx_fec/final.gds"
 
 [[mode]]
 name = "func"

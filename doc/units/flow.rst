@@ -14,8 +14,14 @@ Make target        What the stage does
                    constraints
 ``floorplan``      die and core, pad ring, macros, pins, scan flops, power grid
 ``globalplace``    global placement, scan chains stitched by place
-``place``          repair of slew, load and fanout, setup repair, legal placement
-``timing``         placed timing of every mode at the slow corner
+``place``          port buffers of a block, repair of slew, load and fanout,
+                   setup repair, legal placement
+``cts``            clock tree, setup and hold repair at the slow and fast corners
+``grt``            global routing, repair on its wires, antenna repair
+``route``          detailed routing, repair on extracted wires, routing again
+``final``          fill cells, the final database, DEF and netlist, and the
+                   layout with metal fill
+``timing``         timing of every mode after the stage given by ``STAGE``
 ``views``          LEF and one Liberty view per corner of a hardened block
 =================  ==========================================================
 
@@ -23,9 +29,11 @@ Run a stage with ``make <target> LEVEL=fmx_fec`` or ``LEVEL=fmx_chip``. A stage
 reruns only when the checksum of its inputs changes: its scripts, constraints,
 settings and the output of the stage before. Touching a file changes nothing.
 The settings of every stage stand in ``flow/config.mk`` and in each level's
-``flow/<level>/config.mk``. Every run uses four threads. The tools behind the
-targets are listed in ``tools/README.rst``, the only part of the project that
-names them.
+``flow/<level>/config.mk``. Every run uses four threads unless you set
+``THREADS``. ``make timing STAGE=route`` times the routed level at the slow and
+fast corners, and ``STAGE=place`` (the default) the placed level at the slow corner.
+The tools behind the targets are listed in ``tools/README.rst``, the only part of
+the project that names them.
 
 Codec partition floorplan
 -------------------------
@@ -43,7 +51,7 @@ face the block's neighbours in the chip:
 =========  ==================================================================
 Edge       Pins
 =========  ==================================================================
-West       ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``enc_enable``,
+West       ``clk``, ``rst_n``, ``scan_en``, ``enc_enable``,
            ``dec_enable``, ``dec_flush``, ``scan_in``, ``enc_in_*``,
            ``dec_out_*`` (from the multiplexer, to the demultiplexer)
 North      ``enc_out_*``, ``dec_in_*`` (to and from the interleaver above)
@@ -189,6 +197,41 @@ The four clock gates of the codec block and those of the chip are the
 ``fmx_clk_gate`` instances of the RTL. Synthesis infers none. Their enable setup
 and hold are timed in every mode.
 
+The ``cts`` stage builds each tree with the router's own builder. The kit's
+Liberty limits fanout to 8 on clock nets too, so no tree buffer drives more than 8
+sinks (``CTS_CLUSTER_SIZE``). Without a bound the builder spends skew on data
+paths, which the port budgets and the SRAM clock pins cannot afford, so
+``CTS_MAX_SKEW`` holds it to 0.15 ns. The builder balances the branches behind the
+clock gates against the rest. Once the tree is built the stage sets
+``clock_tree_built`` and reads the constraints again, so that the port budgets
+count from the registers' mean arrival, and then repairs setup and hold with the
+slow and fast corners loaded together. The hold margin of 0.1 ns
+(``HOLD_SLACK_MARGIN``) covers the SRAM inputs, whose hold time is about 1 ns at the
+slow corner.
+
+Forwarded clocks
+----------------
+
+Each forwarded clock (``fiber_clk`` in tx, ``pix_clk`` and ``ret_clk`` in rx) leaves
+through a pad of the same kind as its data. Before the tree every clock is ideal,
+so the forwarded edge would leave its port at time 0 while the data pays a whole
+pad. ``make timing LEVEL=fmx_chip`` therefore also runs ``flow/forwarded.tcl``,
+which gives each forwarded clock the delay of its own pad, derated by 5%, and times
+its outputs at the slow and fast corners, one corner a session. The data must
+change between 1.05 and 5.2 ns after the forwarded edge on the fiber and return
+ports, and between 1.05 and 7.07 ns on the video port. At placement every output
+meets the late bound at both corners and misses the early bound at the fast corner
+by up to 1.34 ns.
+
+A chain of delay cells after each output register closes that miss. It is sized
+per output in the chip's ``cts`` stage, after the tree, in a session with the fast
+corner alone, from the output's hold slack plus 0.1 ns, and marked ``dont_touch``.
+A session with the slow corner then checks the late bound. Repair with both
+corners loaded is not used here, because a generated clock's latency would mix
+them. The delay cell of choice (``sg13g2_dlygate4sd3_1``) gives about 0.30 ns at the
+fast corner and 0.65 ns at the slow one, and the placed estimate leaves every
+output at least 0.3 ns of its late bound with its chain.
+
 Scan
 ----
 
@@ -234,9 +277,9 @@ Level            Modes                    Clocks
 ===============  =======================  ====================================================
 ``fmx_fec``      ``func``, ``shift``      ``clk_core`` or ``clk_scan`` on ``clk``
 ``fmx_chip``     ``tx``, ``rx``,          ``clk_core``, ``clk_line``, ``clk_rxf``, ``clk_pix``
-                 ``shift``                and the forwarded ``clk_fiber_fwd`` (tx),
+                 ``shift``, ``capture``   and the forwarded ``clk_fiber_fwd`` (tx),
                                           ``clk_pix_fwd`` and ``clk_ret_fwd`` (rx);
-                                          ``clk_scan`` alone in shift
+                                          ``clk_scan`` alone in shift and capture
 ===============  =======================  ====================================================
 
 Setup uncertainty is 3% of each period, rounded up to the picosecond, and hold
@@ -262,23 +305,105 @@ GPIO, reset
 Every pair of function clocks is bounded by one core period with its hold check
 removed: the core meets each domain through synchronizers and Gray pointers, and
 the scan chains pass between any two through lockup latches. Output enables,
-which are static while a port runs, are bounded to the pads' enable pins. In
-shift the tester drives and samples every pin against ``clk_scan`` at 8.0 and
-1.0 ns, and holds the three clock pins at 0.
+which are static while a port runs, are bounded to the pads' enable pins.
+
+The two test modes hold ``test_mode`` at 1, and the tester drives and samples every
+pin against ``clk_scan`` at 8.0 and 1.0 ns and holds the three clock pins at 0
+(``fmx_chip_test.sdc``). Shift holds ``scan_en`` at 1. Capture holds it at 0, and
+since ``clk_scan`` then clocks every domain through its multiplexer, a register of
+one domain that feeds a register of another is a plain synchronous path there.
+Capture reads none of the function modes' exceptions between domains, so those
+paths keep their hold check, which depends on how far apart the domains' trees
+start. The tree stage of the chip must repair hold in capture too. The codec block
+has a single clock, so its function mode already times every path that capture
+would, and it has no capture mode.
 
 The router times a change of an output enable through the pad to the port, which
 sign-off does not. ``constraints/fmx_chip_layout.sdc`` cuts those paths for the
 layout stages only, so that repair does not chase them.
 
+Routing and fill
+----------------
+
+The ``grt`` stage first puts a diode (``sg13g2_antennanp``) on each input of a
+hardened block, next to its pin. The level above sees the block through an
+abstract without antenna values, so its long wires into the block are never checked
+against the gates inside. Global routing then holds back part of each layer's
+capacity, because pin access crowds the lower layers and detailed routing slows
+down where the global route filled them:
+
+==========  ============
+Layer       Held back
+==========  ============
+Metal2      65%
+Metal3      50%
+Metal4      15%
+Metal5      15%
+==========  ============
+
+The stage repairs setup and hold on the global routes, and antennas with diodes at
+a margin of 10%. Detailed routing does not mend what the global route shows, so the
+stage stops when the global route overflows or setup still misses by more than
+0.25 ns (``ROUTE_SETUP_LIMIT``, 3% of the core period). Judge a change of floorplan
+or settings at this stage, where a run takes seconds.
+
+The ``route`` stage routes in detail, extracts the wires with the open flow's
+extraction rules for IHP, which sign-off also uses, and repairs setup and hold once
+more on the extracted wires before it routes the changes. On the codec block the
+global-route estimates read setup about 0.6 ns better than the extraction and hold
+within 0.03 ns of it, and the last repair found three endpoints under the hold
+margin.
+
+The ``final`` stage fills the rows with fill cells alone, since the kit's decap
+cells break its Metal1 spacing rule beside some cells, and writes the database, the
+DEF and the netlist. The DEF is then streamed with the cells' and macros' own
+layouts (``flow/merge_gds.py``), and ``flow/fill.py`` adds metal fill in tiles of
+200 um. It keeps 0.6 um from drawn metal and from other fill on Metal1 to Metal5
+(the kit asks for 0.42 um) and 3.05 um on TopMetal1, stays 1 um off the macros and
+the die edge, and puts in squares of 3.8 um at a 5 um pitch, then of 1.2 um at a
+1.8 um pitch in the gaps, and squares of 5 um at an 8.05 um pitch on TopMetal1. The
+metal density of the filled codec block:
+
+===========  ===========  =========
+Layer        All metal    Fill
+===========  ===========  =========
+Metal1       30.5%        4.6%
+Metal2       26.0%        13.0%
+Metal3       29.1%        13.3%
+Metal4       33.0%        20.4%
+Metal5       37.4%        29.2%
+TopMetal1    28.4%        15.5%
+===========  ===========  =========
+
+Every layer is above the kit's 25% for any 800 um window, and Metal2 to Metal4 are
+below its 35% for the whole die, which the chip must make up outside the block.
+Activ and GatPoly are not filled in the block.
+
+Views of the codec block
+------------------------
+
+``make views LEVEL=fmx_fec`` writes the block's LEF from its final database and a
+Liberty view for each corner from its extracted wires, one corner a session. With
+several corners loaded, every view would get the slow corner's clock-to-output,
+which would hide hold misses at the chip. The views are timed with propagated
+clocks and without the drivers of the level above.
+
 What has been run
 -----------------
 
-Both levels have been taken through placement, and CI runs the codec block's flow
-to its legal placement on every landing. Placed timing at the slow corner, with
+The codec block has been taken to its routed and filled layout and its views, and
+one whole sign-off of it passed every check but one. The RTL left the block's
+``test_mode`` input unread, and the port has since been removed. At sign-off its setup
+slack is +1.757 ns at the slow corner and its hold slack +0.140 ns at the fast one,
+with a clock latency of 1.22 ns and a skew of 0.08 ns, and DRC and LVS are clean.
+CI runs the codec block's flow to its legal placement on every landing.
+
+The chip has been taken through placement. Placed timing at the slow corner, with
 scan flops, clock gates, derates and uncertainty and with ideal clocks, meets 5%
-of the period in every domain. The outputs of the source-synchronous ports read
-short by up to 2.0 ns against their forwarded clocks, since those clocks have no
-latency until the trees are built. Hold misses of up to 0.68 ns lie at the SRAMs'
-inputs and wait for the repair after the trees. The clock trees, routing,
-extraction, the typical and fast corners, the power grid's drop and the fill have
-not been run.
+of the period in every domain. Its forwarded-clock outputs meet their late bounds
+and miss their early bounds at the fast corner by up to 1.34 ns, which the delay
+chains of the tree stage are to close. Capture mode holds by about 0.5 ns between
+domains before the trees. Hold misses of up to 0.68 ns lie at the SRAMs' inputs
+and wait for the repair after the trees. The chip's trees, routing, extraction,
+power grid drop and fill have not been run, and the chip has not been placed with
+the routed block's views.

@@ -1,0 +1,38 @@
+# Clock tree stage
+
+source flow/common.tcl
+read_db $::env(BUILD)/place.odb
+if {[file exists $::env(PNR_HOOK)]} {
+    source $::env(PNR_HOOK)
+}
+set sdc_file $::env(FLOW_SDC)
+source flow/read_constraints.tcl
+source flow/rc.tcl
+set_dont_use $::env(LAYOUT_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Build the trees. The kit's Liberty allows a fanout of 8 on clock nets too, so no
+# buffer of the tree drives more sinks than that. The skew bound keeps the tree from
+# spending skew on data paths, which the port budgets and the SRAM pins cannot afford
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_BUFFERS) \
+    -max_skew $::env(CTS_MAX_SKEW)
+detailed_placement
+
+# Read the constraints again with the tree built, so that the port budgets count
+# from the registers' mean arrival
+set ::clock_tree_built 1
+source flow/read_constraints.tcl
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $::env(BUILD)/reports/cts_skew.txt
+
+# Repair setup, then hold at every corner with a margin for the SRAM inputs, whose
+# hold time is about 1 ns at the slow corner
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 8
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $::env(BUILD)/cts.odb
+write_def $::env(BUILD)/cts.def
