@@ -1,0 +1,246 @@
+Target checks
+=============
+
+Issoudun-FMX is signed off one level at a time, first the codec block ``fmx_fec`` and then the chip
+``fmx_chip``. The sign-off command leaves four of the targets unjudged: the clock report with insertion delay,
+skew and the spread at the SRAMs, the area of the hold buffers, DC current density in the supply grid, and timing
+across both levels at once. The project checks these with its own scripts in ``tests/targets/``. They read the
+files of a finished sign-off run under ``build/signoff/<level>/`` and run no layout step of their own.
+
+=======================================  ==========================================================
+Target                                   Limit
+=======================================  ==========================================================
+Insertion delay                          3.5 ns from the clock pad, or the block's clock port
+Skew in each domain                      0.7 ns, SRAM clock pins included
+Hold buffers                             under 8% of the standard-cell area
+DC current                               the technology LEF's ``DCCURRENTDENSITY`` on every layer
+Flat setup and hold                      no negative slack in any mode at the slow and fast corners
+=======================================  ==========================================================
+
+Every script prints its steps as it goes, writes its tables under ``build/targets/<level>/`` and ends with a
+line such as ``21 passed, 0 failed``. It exits with 1 when any check fails, and also when an input is
+missing or cannot be read. Each run also feeds the script one bad input of its own, which must fail. That
+expected failure is counted as a passed check named ``bad input rejected``.
+
+Inputs and timing sessions
+--------------------------
+
+The timing scripts start one session for each mode and corner, four at a time. Each session links the level's
+netlist from the sign-off run (``layout/final.v``), reads the run's extracted SPEF of the corner
+(``parasitics/slow_1p08V_125C.spef`` or ``fast_1p32V_m40C.spef``), and then reads the constraints of the mode
+as ``signoff/<level>.toml`` lists them, with ``clock_tree_built`` set and every clock propagated. The modes are
+``func`` and ``shift`` for the block, and ``tx``, ``rx``, ``shift`` and ``capture`` for the chip. At the chip,
+the block's netlist is linked in place of its abstract and its own SPEF is read under ``u_core.u_fec``.
+
+Note that sign-off times the standard cells with the open flow's copy of the PDK's Liberty (revision 0.1.3),
+while the flow's own stages read the copy in ``$PDK_ROOT`` (revision 0.1.4). The scripts read the same copy
+as sign-off, so that their slacks equal sign-off's to the picosecond. With the copy in ``$PDK_ROOT`` the block's
+worst setup slack at the slow corner reads 1.479 ns instead of 1.757 ns.
+
+Clock report
+------------
+
+``tests/targets/clock_report.py`` measures when the clock edge reaches every register clock pin and every SRAM
+clock pin, from the clock's source port. At the chip the clocks are defined on the pads' outer pins, so the
+figure includes the input pad. Each arrival is taken midway between the early and late arrival, which leaves out
+the 5% derates of the constraints. A falling-edge register is measured from the clock's fall.
+
+A function mode names each sink's domain by the clock that reaches it:
+
+===========  ===============  ===============
+Domain       ``tx``           ``rx``
+===========  ===============  ===============
+core         ``clk_core``     ``clk_core``
+wide         ``clk_line``     ``clk_rxf``
+ret          ``clk_rxf``      ``clk_line``
+pix          ``clk_pix``      ``clk_pix``
+===========  ===============  ===============
+
+In ``shift`` and ``capture``, ``clk_scan`` reaches every domain through its multiplexer, and each sink keeps the
+domain that it has in ``tx``. In every mode and at both corners the script reports, per clock and domain, the
+earliest and latest arrival, which is the insertion delay, and their difference, which is the skew.
+
+For each port of each SRAM it also finds the flops of that port. These are the registers that drive the port's
+inputs through logic, and the registers that its read data (``*_DOUT``) reaches. The spread is the arrival at
+each of these flops minus the arrival at the port's clock pin. A positive spread means that the SRAM clock pin
+leads its flops. Both SRAM pins and flops belong to the domain, so the spread is held to the skew limit.
+
+The report is written as ``clock_report.txt`` and as ``clock_report.rst``, a snippet with the same tables for
+the documents. Run it on a level whose sign-off run has finished::
+
+   python3 tests/targets/clock_report.py --level fmx_fec
+
+Before the chip is routed, you can estimate its trees from a placed layout with ``--def``. The session then
+reads the DEF in OpenROAD, estimates the wires with the flow's own values (``flow/rc.tcl``) and sees the codec
+block as its Liberty view. The block's clock pin stands for the block's earliest and latest sink, each delayed by
+the block's own tree from its last clock report, so run the block's report first::
+
+   python3 tests/targets/clock_report.py --level fmx_chip --def build/fmx_chip/cts.def
+
+The bad input is ``tests/cases/clock_skewed.v``. In it one flop and the read-data flop of an SRAM hang behind
+eight delay cells, so insertion, skew and spread must all fail.
+
+Hold-buffer area
+----------------
+
+``tests/targets/hold_area.py`` reads the components of a DEF and the sizes of their masters from the PDK's LEFs.
+The standard-cell area counts every core cell except fill and decap cells, as sign-off does. A cell counts as a
+hold buffer when its name is ``hold`` and a number, which is how the repair names the buffers that it inserts for
+hold, or when its master is one of the delay cells (``sg13g2_dlygate*``). Synthesis never uses the delay cells,
+so each of them was put in by repair. This also counts a buffer that the hold repair later resized into a delay
+cell.
+
+As a check of that rule the script compares the layout with the level's ``globalplace.def``, from before any
+repair. Every cell that it counts must be new since then, or have been resized into a delay cell. Note that
+repair of setup at placement already inserts a few hold buffers, so placement is not the boundary.
+
+By default the script reads the sign-off run's layout. For the chip, add the block's layout so that the total
+covers both levels::
+
+   python3 tests/targets/hold_area.py --level fmx_fec
+   python3 tests/targets/hold_area.py --level fmx_chip --block build/signoff/fmx_fec/layout/final.def
+
+Without a sign-off run the script reads the level's latest stage, and ``--def`` names any layout. The bad input
+is a small DEF that the script writes, in which 4 of 24 cells are hold buffers.
+
+Current density
+---------------
+
+The ``ir`` check of sign-off solves the static drop of each supply net and writes ``ir/NET.current.csv``, the
+current in amperes of every wire segment and via of the grid, and ``ir/NET.voltage.csv``, the voltage at every
+supply pin. ``tests/targets/current_density.py`` compares each segment of these tables with the limit of its
+layer in the technology LEF:
+
+=============================  =========================  =============================
+Layers                         Limit                      Applies to
+=============================  =========================  =============================
+Metal1                         1 mA per um of width       wire
+Metal2 to Metal5               2 mA per um                wire
+TopMetal1, TopMetal2           15 and 16 mA per um        wire
+Via1 to Via4                   0.4 mA per cut             via
+TopVia1, TopVia2               1.4 and 10 mA per cut      via
+=============================  =========================  =============================
+
+The width of a wire segment is that of the widest supply shape that holds it, taken across the segment. The
+shapes are the special wires of the DEF, the level's supply pins, and the supply pins of every placed cell, SRAM
+and pad. A segment that joins two overlapping shapes gets the narrower of the two. A via segment is divided
+among the cuts of the nearest via on its cut layer. The grid solver puts the upper node of a via on that layer's
+own node grid, up to a few microns from the via, so the via is looked for near either end of the segment. A
+segment with no shape or via of its own is judged at the layer's least width or at one cut, and the script says
+how many there were.
+
+The worst ratio of current to limit is reported for each net, layer and kind of connection. A connection to a
+supply pad is reported as ``pad``, a connection to the level's own supply pins as ``pin``, and the rest as
+``grid``. Any ratio above 1.0 fails. The bad input is the first net's own table with every current multiplied by
+100::
+
+   python3 tests/targets/current_density.py --level fmx_fec
+
+Note that at the block the solver feeds each net over all of its TopMetal1 pins. The pins are then ideal sources
+and carry no current of their own in the table, and the block's feed shows in the TopVia1 cuts below them. The
+TopMetal1 straps of the block carry current only in the chip's own run.
+
+Flat timing
+-----------
+
+``tests/targets/flat_timing.py`` times every level together. It links the chip's netlist with the block's
+netlist, reads the chip's SPEF and the block's SPEF with ``-path u_core.u_fec``, and reports the worst setup and
+hold slack in every mode at both corners. Every path into, out of and inside the block is then timed with the
+block's own gates and wires, which the chip's sign-off, working from the block's Liberty view, does not do.
+
+The script also counts the nets that have loads but no parasitics, by level. A net that crosses the block's
+boundary gets the parasitics of one level only, since each SPEF holds its own part of the net. These nets are
+counted apart as ``boundary`` and are not judged. The port buffers of both levels keep the missing part short.
+Any other net without parasitics fails the check, because the timer would time it with no wire at all. The bad
+input is the last SPEF cut after 100 nets, which must leave nets without parasitics::
+
+   python3 tests/targets/flat_timing.py --level fmx_chip
+
+The figures matter only once the chip is routed. Until then the script was tested on the block alone, where it
+reads the same netlist and SPEF as sign-off. To check the link of both levels before routing, you can give the
+chip's placed netlist and leave out its parasitics. The block's nets are then judged and timing is reported but
+not judged, so the run fails::
+
+   python3 tests/targets/flat_timing.py --level fmx_chip --netlist build/fmx_chip/place.v --unrouted
+
+Results on the codec block
+--------------------------
+
+The block was measured on its sign-off run of the routed layout of the second run in the run record "Codec
+partition, placement to GDS". The clock report shows the same figures in ``func`` and ``shift``:
+
+========  ======  ============  ============  ========  =================================
+Mode      Corner  Earliest, ns  Latest, ns    Skew, ns  Result
+========  ======  ============  ============  ========  =================================
+func      slow    1.166         1.253         0.087     passed (1,547 flops, 2 SRAM pins)
+func      fast    0.470         0.515         0.045     passed
+shift     slow    1.166         1.253         0.087     passed
+shift     fast    0.470         0.515         0.045     passed
+========  ======  ============  ============  ========  =================================
+
+The delay RAM's clock pins are the earliest sinks, and lead the flops of their ports:
+
+==================  ===========  ==========  ======================  ======================
+Pin                 Input flops  Read flops  Spread at slow, ns      Spread at fast, ns
+==================  ===========  ==========  ======================  ======================
+``u_sram/A_CLK``    33           0           +0.019 to +0.059        +0.014 to +0.030
+``u_sram/B_CLK``    9            24          +0.029 to +0.057        +0.014 to +0.026
+==================  ===========  ==========  ======================  ======================
+
+==========================================  =========================================================
+Check                                       Result
+==========================================  =========================================================
+Hold buffers                                253 cells (250 inserted, 3 resized into delay cells),
+                                            2,257 of 225,265 um², 1.00%
+Current density, worst ratio                0.109 (VSS, Metal1, in a cell's own supply pin)
+Current density, straps and vias            0.0113 (VSS, Metal4 SRAM pin), 0.0114 (VSS, TopVia1 at the
+                                            pins), 0.0103 (VSS, Metal5), 0.0098 (VDD, Via1 to Via4)
+Flat setup, slow and fast                   +1.757 and +3.847 ns (``func``), +20.341 and +21.817 ns
+                                            (``shift``)
+Flat hold, slow and fast                    +0.354 and +0.140 ns in both modes
+==========================================  =========================================================
+
+Every check passed, and every bad input failed as expected:
+
+========================  =======================================  ===============================
+Script                    Bad input                                Result
+========================  =======================================  ===============================
+``clock_report.py``       ``clock_skewed.v``                       insertion 4.580 ns, skew and
+                                                                   spread 4.469 ns
+``hold_area.py``          4 hold buffers among 20 NAND gates       16.67%
+``current_density.py``    ``VDD`` table with currents times 100    worst ratio 9.55
+``flat_timing.py``        block SPEF cut after 100 nets            14,267 nets without parasitics
+========================  =======================================  ===============================
+
+The flat slacks equal sign-off's own. The current density stays two orders of magnitude below the limits, because
+the block draws 18 mW.
+
+State of the chip
+-----------------
+
+The chip has a clock tree but no routing and no sign-off run, so the clock report, the current density and the
+flat timing cannot be judged on it yet, and those scripts fail for want of their inputs. What can be run gives
+these figures.
+
+The hold repair of the tree stage (``build/fmx_chip/cts.def``) left 1,262 hold cells with 15,811 um², 2.79% of the
+chip's own cell area, and 2.28% with the block. The clock estimate from the same layout, at the slow corner:
+
+===================  ================  =================  ===========  ===========================
+Domain               Function modes    Test modes         Skew         Note
+===================  ================  =================  ===========  ===========================
+core                 2.50 to 3.82 ns   2.50 to 3.82 ns    1.318 ns     two falling-edge flops of
+                                                                       ``u_usb.u_tx`` at 3.82 ns,
+                                                                       the rest by 2.68 ns
+wide                 1.84 to 1.96 ns   5.34 to 5.39 ns    0.051 ns
+ret                  1.84 to 1.93 ns   5.39 to 5.44 ns    0.051 ns
+pix                  2.04 to 2.19 ns   4.12 to 4.20 ns    0.075 ns
+===================  ================  =================  ===========  ===========================
+
+The estimate takes wires on the slow side, so it overstates the insertion. Two problems show all the same. The
+falling-edge flops ``u_usb.u_tx.negedge_q[0:1]`` sit behind their inverter, about 1.15 ns after the rest of the
+core tree, and break both limits at the slow corner. In the test modes the scan clock reaches the wide, return and
+pixel domains 4.1 to 5.4 ns after the pad, over the insertion limit. At the fast corner every insertion is within
+the limit and the core skew is 0.979 ns, again from the two flops.
+
+The flat link of both levels was tried with the chip's placed netlist. It linked, and the block's SPEF annotated
+every net under ``u_core.u_fec``, with 130 nets across the boundary.
