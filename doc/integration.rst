@@ -4,8 +4,7 @@ Integrating Issoudun-FMX
 Issoudun-FMX sits between an HDMI receiver or transmitter, an I2S codec, a full-speed USB transceiver and a fiber
 serializer, and is controlled by a host processor over SPI. The same board design can serve both ends of the link,
 because every bidirectional pin is an input until software enables it. The pins, registers and timing are given in
-:doc:`interface`. This document gives the order in which you bring the chip up and the rules that the board must
-follow.
+:doc:`interface`.
 
 Board
 -----
@@ -43,17 +42,22 @@ Connect each group of pins to its partner as follows.
      - The host processor
      - The host processor
 
-Hold ``test_mode`` and ``scan_en`` low on a board. Every input pad lacks a pull resistor, so no input may float:
-drive or pull each pin that the board's role leaves as an input, the unused ``vcxo_clk`` and the USB pins of an
-unpopulated transceiver included. Pull ``usb_oe_n`` high on the board as well, so that the transceiver does not
-drive before the chip is powered.
+Hold ``test_mode`` and ``scan_en`` low on a board. No input pad has a pull resistor, so drive or pull every pin that
+the board's role leaves as an input, the unused ``vcxo_clk`` and the USB pins of an unpopulated transceiver included.
+Pull ``usb_oe_n`` high on the board as well, so that the transceiver does not drive before the chip is powered.
+
+The USB bus needs a 1.5 kohm pull-up from D+ to 3.3 V at the transmit end, which faces the host, and 15 kohm
+pull-downs on D+ and D- at the receive end, which faces the device. No pin switches the pull-up, so until ``OE.usb``
+is set the host sees a device that does not answer. Keep ``core_clk`` within 500 ppm of 118 MHz, because the USB bit
+rate and frame period are taken from it and full speed allows the 1 ms frame a tolerance of 0.05%.
 
 Keep each output load within the figures of :doc:`interface`: 8 pF on the fiber and return-link pins, and 10 pF on
 every other output, the pixel outputs included. The pixel and fiber outputs are timed against the forwarded clock at
 the chip's pins, so route each forwarded clock with its data group and match their lengths.
 
-The core supply and the I/O supply have four pad pairs each, three on each side and seven on the south side. Connect
-every one of them, because the power grid and its IR-drop budget assume all 16.
+The core supply and the I/O supply have four pad pairs each. Three of the 16 pads are placed on each of the west,
+north and east sides and seven on the south side. Connect every one of them, because the power grid and its IR-drop
+budget assume all 16.
 
 Power-up
 --------
@@ -67,9 +71,9 @@ Then program the chip in this order:
 
 1. Read ``ID`` and check that it holds 0x464D5801.
 2. Write ``CTRL`` with the role and the pixel source and with ``run`` at 0: 0x0 for transmit, 0x6 for receive.
-3. In receive, write ``LOOP`` with the fill setpoint and the gains for your VCXO, as derived in
-   :doc:`units/video_audio`, whose recommended setpoint lies well above the reset value. Write ``AUDIO`` if its
-   reset value does not suit the codec.
+3. In receive, write ``LOOP`` if the reset value does not suit your VCXO. The reset value sets the fill setpoint to 512
+   pixel clocks and the gains for a VCXO that pulls ±100 ppm. For another VCXO, scale the gains and recompute the usable
+   setpoint range as :doc:`units/video_audio` derives them. Write ``AUDIO`` if its reset value does not suit the codec.
 4. Write ``GPIO_DIR`` for the pins that are to drive.
 5. Write ``CTRL`` again with ``run`` at 1 (0x1 for transmit, 0x7 for receive).
 6. Write ``OE`` with the groups that the role drives: 0x02 (fiber) and 0x10 (USB) in transmit, 0x0D (pixel, return,
@@ -79,7 +83,8 @@ Then program the chip in this order:
 Write ``CTRL`` twice, as in steps 2 and 5, rather than once. The role selects the clocks of the wide, return and pixel
 domains, and a multiplexer that switches in the same cycle as the reset request lifts can give the domain's reset
 synchronizer a short pulse as its first edge. Enabling the outputs after ``run`` avoids driving reset values onto the
-board, although doing it earlier is harmless.
+board, although doing it earlier is harmless. In receive, ``CTRL.pix_src`` must be 1, because the ``pix_clk`` pad
+forwards the pixel clock only from ``vcxo_clk``.
 
 Each domain needs its clock to leave reset. In transmit these are ``line_ref_clk`` (wide), ``ret_clk`` (return) and
 ``pix_clk`` (pixel). In receive they are ``fiber_clk`` (wide), ``line_ref_clk`` (return) and ``vcxo_clk`` (pixel).

@@ -2,8 +2,7 @@ Issoudun-FMX interface
 ======================
 
 Issoudun-FMX has 80 signal pads and 16 supply pads. One part serves either end of the link, and software chooses the
-role over an SPI slave after reset. Until software enables them, every bidirectional pad is an input. This document
-gives what you see at the pads and in the registers, so that you can drive the chip and check it from outside.
+role over an SPI slave after reset. Until software enables them, every bidirectional pad is an input.
 
 Pads
 ----
@@ -110,14 +109,14 @@ the pad while ``rst_n`` is low and after its release, until software writes a re
      - Asynchronous
    * - ``usb_dp``, ``usb_dm``
      - ``sg13g2_IOPadInOut16mA``
-     - Output while the USB unit sends and ``OE.usb``
+     - Output while the USB unit drives the bus and ``OE.usb`` is 1
      - As transmit
      - Input
      - Input
      - Asynchronous
    * - ``usb_oe_n``
      - ``sg13g2_IOPadOut16mA``
-     - Output, low exactly while ``usb_dp`` and ``usb_dm`` drive
+     - Output, low while ``usb_dp`` and ``usb_dm`` drive and high otherwise
      - As transmit
      - High
      - High
@@ -188,10 +187,14 @@ the pad while ``rst_n`` is low and after its release, until software writes a re
 
 The pixel, I2S and GPIO enables follow the register in the core cycle after the write. The fiber and return-link
 enables are synchronized into the domain that drives the pins, so they follow three edges of that domain's clock after
-the write and stay off while the domain is in reset. ``usb_dp`` and ``usb_dm`` drive only while the USB unit sends a
-packet. ``test_mode`` overrides every enable at once. Chain ``k`` enters at ``pix_data[k]``
-and leaves at ``fiber_data[k]``. Chains 12 to 15 pass through the codec partition. The chip drives ``fiber_data[11:0]``
-low in ``test_mode`` until scan insertion connects the chains.
+the write and stay off while the domain is in reset. ``usb_dp`` and ``usb_dm`` drive while the USB unit sends a
+packet and while it holds a line state on the bus. The transmit end holds SE0 while no device is attached at the far
+end and drives K for 2 to 3 ms to pass on a remote wakeup. The receive end drives SE0 for a bus reset and K for a
+resume.
+
+``test_mode`` overrides every enable at once. Chain ``k`` enters at ``pix_data[k]`` and leaves at ``fiber_data[k]``.
+Chains 12 to 15 pass through the codec partition. In the RTL, ``fiber_data[11:0]`` carry 0 in ``test_mode``, and scan
+insertion connects chains 0 to 11 to them.
 
 The supply pads are placed as follows.
 
@@ -245,7 +248,7 @@ The clocks are mutually asynchronous. The figures below are those the board must
      - See `SPI frames`_
    * - Scan
      - ``core_clk`` in ``test_mode``, 25 MHz
-     - Inputs valid from 8.0 ns after a rising edge to 1.0 ns after the next, outputs held by the tester to 8.0 ns
+     - Inputs valid from 8.0 ns after a rising edge to 1.0 ns after the next. The tester samples outputs with 8.0 ns
        setup and 1.0 ns hold
 
 SPI frames
@@ -253,9 +256,9 @@ SPI frames
 
 The SPI slave works in mode 0. A frame starts when ``spi_cs_n`` falls. The master then sends 8 command bits
 ``{rw, addr[6:0]}`` (``rw`` 1 reads) and 32 data bits, MSB first. The chip samples ``spi_mosi`` on rising ``spi_sclk``
-edges. In a read frame the chip drives ``spi_miso`` after falling edges: bit 31 after the falling edge that follows
-the eighth rising edge, and bit 0 after the 39th. The master samples ``spi_miso`` on the rising edges 9 to 40. In
-write frames, before the data phase and between frames ``spi_miso`` is low.
+edges. In a read frame the chip changes ``spi_miso`` after falling edges. Bit 31 appears after the falling edge that
+follows the eighth rising edge, and bit 0 after the 39th. The master samples ``spi_miso`` on the rising edges 9 to
+40. In write frames, before the data phase and between frames ``spi_miso`` is low.
 
 Every pin of the slave is oversampled by the core clock through a two-flop synchronizer, so the chip sees an SCLK
 edge 2 to 3 core cycles after the pin. These limits follow from that.
@@ -331,7 +334,7 @@ and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the 
      - ``LOOP``
      - RW
      - 0x02000810
-     - [7:0] ``kp``, [15:8] ``ki``, [27:16] ``setpoint`` in pixel clocks (usable 320 to 750)
+     - [7:0] ``kp``, [15:8] ``ki``, [27:16] ``setpoint`` in pixel clocks
    * - 0x07
      - ``AUDIO``
      - RW
@@ -356,7 +359,7 @@ and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the 
      - ``CNT_HEADER_FAULT``
      - RO, clear on read
      - 0
-     - [15:0] codewords with an invalid header
+     - [15:0] decoded codewords with an invalid header, a missing marker (codeword 0) or a wrong tail
    * - 0x13
      - ``CNT_MARKER_MISS``
      - RO, clear on read
@@ -366,7 +369,7 @@ and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the 
      - ``CNT_RET_CRC``
      - RO, clear on read
      - 0
-     - [15:0] return frames dropped for their CRC
+     - [15:0] return frames dropped because their sync word or CRC failed at the aligned position
    * - 0x15
      - ``CNT_EGRESS``
      - RO, clear on read
@@ -382,12 +385,13 @@ and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the 
      - ``CNT_USB_DROP``
      - RO, clear on read
      - 0
-     - [15:0] USB messages dropped
+     - [15:0] USB packets lost for good (:doc:`units/usb_gpio`)
    * - 0x18
      - ``CNT_LINE_UNDERRUN``
      - RO, clear on read
      - 0
-     - [15:0] transmit line words sent idle because the interleaver's word was not written in time
+     - [15:0] gaps in the transmit line, each a run of idle words sent because the interleaver's word was not
+       written in time
 
 The control fields act as follows.
 
@@ -402,10 +406,10 @@ The control fields act as follows.
        bit is 0, two edges of its own clock after the write.
    * - ``CTRL.role``
      - 0 transmit, 1 receive. Selects the clocks of the wide and return domains, the pad directions and the units'
-       behaviour. Written only while ``run`` is 0.
+       behaviour. Written only by a write with ``run`` at 0 while ``run`` is 0.
    * - ``CTRL.pix_src``
      - 0 takes the pixel clock from ``pix_clk``, 1 from ``vcxo_clk``. Use 0 in transmit and 1 in receive. Written
-       only while ``run`` is 0. The ``pix_clk`` pad is driven only while this bit is 1, since the pad would otherwise
+       only by a write with ``run`` at 0 while ``run`` is 0. The ``pix_clk`` pad is driven only while this bit is 1, since the pad would otherwise
        feed its own clock multiplexer.
    * - ``OE`` bits
      - Enable the outputs of their group in the role that drives it, as in `Pads`_.
@@ -538,8 +542,9 @@ The table gives the outcome wherever two requests can meet on one register or re
      - ``run`` takes the written value. ``role`` and ``pix_src`` keep their values, whatever the write holds. A write
        of 0 to ``run`` with a new role therefore stops the chip in the old role.
    * - ``CTRL`` is written while ``run`` is 0
-     - All three fields take the written values in the same cycle. Writing ``run`` 1 together with a new role is
-       allowed, and the domains then leave reset in their new clocks.
+     - With ``run`` at 0 in the write, all three fields take the written values. A write that sets ``run`` to 1 keeps
+       ``role`` and ``pix_src``, so that no clock multiplexer switches in the cycle in which the domains' resets
+       release. Write the role and pixel source with ``run`` at 0 first, as in :doc:`integration`.
    * - ``RESET`` is written while ``run`` is 0
      - The bits are stored. They hold their domains in reset once ``run`` is 1.
    * - A ``RESET`` bit is cleared while ``run`` is 1
@@ -555,5 +560,5 @@ The table gives the outcome wherever two requests can meet on one register or re
    * - A write to a read-only or unmapped address
      - The frame completes and the write is ignored.
    * - The USB unit offers a message, or a message arrives from the far end
-     - Only the path of the current role is connected: the multiplexer sends and the return receiver delivers in
-       transmit, and the return framer sends and the demultiplexer delivers in receive.
+     - Only the path of the current role is connected. In transmit the multiplexer sends and the return receiver
+       delivers, and in receive the return framer sends and the demultiplexer delivers.

@@ -8,8 +8,7 @@ into superframes, protects them with RS(255,239), interleaves them four codeword
 deinterleaves, decodes and corrects them, delivers the streams again and regenerates the pixel clock by steering an
 external VCXO. A 2-bit, 100 MHz return link carries USB and GPIO upstream. Software controls the part over an SPI slave.
 
-The part is built in IHP SG13G2 as a full chip with 96 bonded pads in a 100-pin LQFP. Ports and registers are specified
-in :doc:`interface`, the units in the documents under ``doc/units``, and the physical design in :doc:`units/flow`.
+The part is built in IHP SG13G2 as a full chip with 96 bonded pads in a 100-pin LQFP.
 
 Levels
 ------
@@ -23,10 +22,11 @@ The chip has two levels. The codec is hardened once and placed in the top as a b
      - Contents
      - Clocks
    * - ``fmx_chip``
-     - The pad ring and ``fmx_core``: every unit except the codec, four 512x32 SRAMs and one 256x32 SRAM
+     - The pad ring and ``fmx_core``, which holds every unit except the codec, four 512x32 SRAMs and one 256x32 SRAM
      - All
    * - ``fmx_fec``
-     - RS encoder and decoder (syndromes, key-equation solver, Chien search, Forney) with the decoder's 256x32 delay SRAM
+     - RS encoder and decoder (syndromes, key-equation solver, Chien search, Forney) with the decoder's 256x32
+       delay SRAM
      - Core only
 
 ``GF_MULTS`` is the count of general GF(2^8) multipliers in the key-equation solver. It is set at the top of
@@ -40,18 +40,19 @@ Data path
 
 In the transmit role, the pixel side turns the video into tokens, a pixel word for each active pixel and a run word
 for up to 64 blanking entries with constant syncs, and writes at most one token a pixel clock into the video ingress
-SRAM. The core clock plans the tokens for the multiplexer and reads them back as it takes them. The multiplexer builds each codeword's payload from a header and then video,
-audio, auxiliary and idle words in fixed priority, scrambles it and hands 80 words a codeword to the encoder. The
-encoder adds 16 parity symbols and emits 85 words a codeword, one a cycle. The interleaver writes them into its SRAM
-in the core domain and the wide port reads them out in line order at 100 MHz.
+SRAM. The core clock plans the tokens for the multiplexer and reads them back as it takes them. The multiplexer
+builds each codeword's payload from a header and then video, audio, auxiliary and idle words in fixed priority,
+scrambles it and hands 80 words a codeword to the encoder. The encoder adds 16 parity symbols and emits 85 words a
+codeword, one a cycle. The interleaver writes them into its SRAM in the core domain, and the wide port reads them out
+in line order at 100 MHz.
 
 In the receive role, the wide port searches the line for the superframe marker and writes the blocks into the
 interleaver SRAM. The core domain starts to read a block in codeword order once 300 of its 340 line words are written
-and feeds the decoder, which corrects up to eight
-symbols a codeword and passes the data on in 80 words a codeword. The demultiplexer descrambles each payload, checks
-its header and sends pixel and run words to the egress buffer, audio samples to the alignment buffer and auxiliary
-words to the USB and GPIO units. The pixel side expands run items into one entry a pixel clock, and the egress
-buffer's fill level, counted in pixel clocks, steers the VCXO through a PI loop and a sigma-delta modulator.
+and feeds the decoder, which corrects up to eight symbols a codeword and passes the data on in 80 words a codeword.
+The demultiplexer descrambles each payload, checks its header and sends pixel and run words to the egress buffer,
+audio samples to the alignment buffer and auxiliary words to the USB and GPIO units. The pixel side expands run items
+into one entry a pixel clock, and the egress buffer's fill level, counted in pixel clocks, steers the VCXO through a
+PI loop and a sigma-delta modulator.
 
 The return link runs the other way at all times. The receive end sends a frame with its USB messages and GPIO inputs
 every 28 clocks of 100 MHz, and the transmit end checks each frame's CRC-16.
@@ -66,7 +67,7 @@ Symbols are elements of GF(2^8) with the field polynomial x^8 + x^4 + x^3 + x^2 
 is systematic RS(255,239) with t = 8 and the generator g(x) = (x - alpha^0)(x - alpha^1)...(x - alpha^15). Symbol 0
 of a codeword is sent first and is the coefficient of x^254. Symbols 0 to 238 are data and 239 to 254 parity.
 
-A 24-bit word carries three symbols, the first in bits [23:16]. A codeword is 85 words:
+A 24-bit word carries three symbols, the first in bits [23:16]. A codeword is 85 words.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +82,7 @@ A 24-bit word carries three symbols, the first in bits [23:16]. A codeword is 85
      - Parity symbols 1 to 15
 
 The encoder therefore takes 80 words a codeword and emits 85, one every cycle. The 85-cycle codeword period sets the
-core's throughput: 118 MHz / 85 = 1.39 M codewords/s against the line's 100 MHz / 85 = 1.18 M.
+core's throughput, 118 MHz / 85 = 1.39 M codewords/s against the line's 100 MHz / 85 = 1.18 M.
 
 Superframe
 ~~~~~~~~~~
@@ -163,7 +164,7 @@ on bit order.
 Idle line word
 ~~~~~~~~~~~~~~
 
-The wide port sends ``0x555555`` until the first block can be read after a reset, and whenever a block is not ready.
+The wide port sends ``0x555555`` until the first block can be read after a reset, and whenever a word is not ready.
 
 Interleaver
 -----------
@@ -172,15 +173,15 @@ The interleaver works in place on one 512x32 SRAM with 340 words in use. In tran
 written at addresses 0 to 339 in stream order. Block ``n`` is read in line order ``j`` at ``a(j) = s(n) j mod 339``
 for ``j < 339`` and at 339 for ``j = 339``, with ``s(0) = 85`` and ``s(n+1) = 85 s(n) mod 339``. The writer of block
 ``n + 1`` puts its stream word ``i`` at the address from which block ``n``'s line word ``i`` was read, and it never
-passes the reader. Because 4 x 85 = 340 leaves 1 modulo 339, this gives exactly the line order of the format above.
+passes the reader. Because 4 x 85 = 340 leaves 1 modulo 339, this gives the line order of the format above.
 
 In receive, block 0 is written from a marker at addresses 0 to 339 in line order. Block ``n`` is read in stream order
 ``i`` at ``t(n) i mod 339`` (339 at 339), with ``t(0) = 4`` and ``t(n+1) = 4 t(n) mod 339``, and the writer of block
 ``n + 1`` puts line word ``j`` where block ``n``'s stream word ``j`` was read.
 
 A word is read only after it is written, and the writer never passes the reader. A block cannot wait until it is
-complete, because its last address is freed only when the previous block's last word is read, so the reader follows
-the writer within the block:
+complete, because its last address is freed only when the previous block's last word is read. The reader therefore
+follows the writer within the block.
 
 - In transmit, line word ``j`` is read once ``min(257 + j div 4, 340)`` words of its block are written, which covers
   stream word ``85 (j mod 4) + j div 4`` and every word before it.
@@ -188,20 +189,21 @@ the writer within the block:
   cycles. The reader stays behind the line and ahead of the next block's writer for any core clock between the line
   clock and about 2.3 times it.
 
-The two sides exchange their counts, which wrap at 340, in an offset Gray code: the 9-bit reflected Gray code of
-``count + 86``, which changes one bit at the wrap because 86 + 425 = 511. In steady state the transmit writer runs
-ahead of the line's needs, so the line never waits. If a transmit word is not ready, the wide port sends the idle word
-and counts an underrun. A receive word that would pass the reader restarts the marker search.
+The two sides exchange their counts, which wrap at 340, in an offset Gray code. It is the 9-bit reflected Gray code
+of ``count + 86``, which changes one bit at the wrap because 86 + 425 = 511. In steady state the transmit writer runs
+ahead of the line's needs, so the line never waits. If a transmit word is not ready, the wide port sends idle words
+and counts the gap once in ``CNT_LINE_UNDERRUN``. A receive word that would pass the reader restarts the marker
+search.
 
 Receive lock
 ------------
 
-The wide port takes a marker position after three markers at 680-word spacing, and the deinterleaver's writer starts
-at the next marker. Lock is declared only when all eight codewords of the following superframe decode and their
-headers are valid. Until then the demultiplexer delivers nothing. Lock is lost after four missed markers in a row or
-four uncorrectable codewords in a row, and the search starts again with the deinterleaver and the decoder cleared.
-A flat field in the marker's colour cannot hold a false lock, because it is scrambled on the line and would have to
-decode with valid headers.
+The wide port takes a marker position after three markers at 680-word spacing, and the deinterleaver's writer starts at
+the fourth marker. Lock is confirmed when all eight codewords of the superframe that starts there decode and their
+headers are valid, and delivery starts with the superframe of the fifth marker. Until then the demultiplexer delivers
+nothing. Lock is lost after four missed markers in a row or four uncorrectable codewords in a row, and the search starts
+again with the deinterleaver and the decoder cleared. A flat field in the marker's colour cannot hold a false lock,
+because it is scrambled on the line and would have to decode with valid headers.
 
 Return link
 -----------
@@ -209,8 +211,9 @@ Return link
 A return frame is 56 bits, sent MSB first two bits a clock, the earlier bit on ``ret_data[1]``. It contains the sync
 word ``0xE8B4``, one auxiliary word and a CRC-16 over that word (polynomial 0x1021, initial value 0xFFFF, MSB first, no
 reflection and no final XOR). Frames follow each other with no gap. The receiver takes frame alignment after two good
-frames in a row, drops and counts a frame whose CRC fails and hunts again after four failed frames in a row. There is
-no retransmission at this level.
+frames in a row. A frame that fails its sync word or its CRC at the aligned position is dropped and counted. After a
+slip the receiver keeps its alignment until the fourth failed frame in a row, so a slip costs four counted frames,
+and frames are not counted while it hunts. There is no retransmission at this level.
 
 Memories
 --------
@@ -253,9 +256,10 @@ cycle. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs to 0.
      - core, read
      - Audio alignment
 
-Each pointer that crosses between domains is Gray coded and synchronized in two flops. A reset of either side of a
-buffer resets the whole buffer. The far side sees that reset through its own synchronizer and reports the buffer empty
-until both sides are out of reset.
+Each pointer that crosses between domains is Gray coded and synchronized in two flops. The egress buffer's written
+totals are the exception and cross by a two-phase handshake. A reset of either side of a buffer resets the whole
+buffer. The far side sees that reset through its own synchronizer and reports the buffer empty until both sides are
+out of reset.
 
 Clocks, resets and modes
 ------------------------
@@ -299,15 +303,17 @@ Clocks, resets and modes
      - 13.468 ns, 10 ns
      - Forwarded
    * - ``clk_scan``
-     - ``core_clk`` in shift
-     - ``core_clk`` in shift
+     - ``core_clk`` in test mode
+     - ``core_clk`` in test mode
      - 40 ns
      - Every domain
 
 All clocks are mutually asynchronous. The wide, return and pixel domains each take their clock from one kit
-multiplexer cell in ``fmx_clk_mux``, selected by the role bit (pixel: the pixel source bit) and by ``test_mode``. Each
-multiplexer output is the root of its domain's tree. The role and the pixel source change only while ``CTRL.run`` is
-0, which holds every datapath domain in reset. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+multiplexer cell in ``fmx_clk_mux``, selected by the role bit (the pixel source bit for the pixel domain) and by
+``test_mode``. Each multiplexer output is the root of its domain's tree. The role and the pixel source change only
+while ``CTRL.run`` is 0, which holds every datapath domain in reset. The ``pix_clk`` pad forwards ``clk_pix`` only
+while the pixel source is ``vcxo_clk``, because the pad would otherwise feed its own multiplexer input. Setup
+uncertainty is 3% of each period and hold uncertainty 50 ps.
 
 ``rst_n`` is asynchronous. Each domain has its own synchronizer, which asserts at once and releases after two edges of
 the domain's clock. The SPI slave and the register file are reset only by ``rst_n``. The core datapath, pixel, wide and
@@ -315,8 +321,10 @@ return domains are also held in reset while ``CTRL.run`` is 0 or while their bit
 transfer while the logic behind it is in reset. In ``test_mode`` the synchronizers are bypassed by ``rst_n`` and the
 register requests are blocked.
 
-The top has three modes: ``tx`` and ``rx`` (the role bit by case analysis, ``test_mode`` 0) and ``shift``
-(``test_mode`` 1, ``scan_en`` 1, ``clk_scan`` at 25 MHz). ``fmx_fec`` has ``func`` and ``shift``.
+The top has four modes. In ``tx`` and ``rx`` the role bit is set by case analysis and ``test_mode`` is 0. In ``shift``
+``test_mode`` and ``scan_en`` are 1 and ``clk_scan`` runs at 25 MHz. ``capture`` holds ``test_mode`` at 1 and
+``scan_en`` at 0, so that ``clk_scan`` times the paths between domains, hold included. ``fmx_fec`` has ``func`` and
+``shift``.
 
 Every clock gate is an integrated gating cell (``sg13g2_slgcp_1``) behind ``fmx_clk_gate`` with ``scan_en`` on its
 test enable. Gates stop the encoder in receive, the decoder in transmit, and the solver, Chien search and Forney when
@@ -331,8 +339,8 @@ bidirectional pad is an input in ``test_mode``, whatever the registers hold, so 
 around. Every domain is clocked from ``clk_scan`` through its multiplexer. A chain that passes from one domain's tree
 to another's goes through a lockup latch (``sg13g2_dllrq_1``). Chains 12 to 15 pass through ``fmx_fec`` on its
 ``scan_in[3:0]`` and ``scan_out[3:0]`` ports, which its RTL declares. No chain ends on the first stage of a
-synchronizer. Scan ports are timed at the tester at 8.0 ns max and 1.0 ns min for inputs and 8.0/-1.0 ns for outputs
-against ``clk_scan``.
+synchronizer. Scan inputs are timed at the tester at 8.0 ns max and 1.0 ns min against ``clk_scan``, and the tester
+samples scan outputs with 8.0 ns setup and 1.0 ns hold.
 
 Budgets
 -------
@@ -349,10 +357,12 @@ Budgets
        read-data flops at the pins and the SRAM clock pin early
    * - Encoder parity update
      - Under 6 ns at the slow corner
-     - About 15 XOR levels from three input symbols to sixteen parity registers
+     - About eight XOR levels from three input symbols to sixteen parity registers, once the three division steps are
+       folded into one
    * - Insertion delay
      - 3.5 ns from any clock pad, every mode
-     - Core: about 2.6 ns over 3.8 mm of trunk and tree. Shift: its own trunk to the domain multiplexers
+     - The core tree takes about 2.6 ns over 3.8 mm of trunk and tree. The test modes get a trunk of their own to the
+       domain multiplexers
    * - Skew
      - 0.7 ns in each domain, SRAM clock pins included
      - Target 0.4 ns
@@ -384,6 +394,21 @@ Verification
 The reference model in ``model/fmxmodel`` implements the line format, the code, the interleaver, the lock rules, the
 video tokens, the audio framing and the return link. ``model/gen_cases.py`` and ``model/gen_chip_cases.py`` write the
 testbenches' stimulus and expected results into ``tests/cases``. Each level has a self-checking testbench written from
-this specification: ``tb/fmx_fec_tb.sv`` (:doc:`units/verification_fec`) and ``tb/fmx_chip_tb.sv``
-(:doc:`units/verification_chip`). The faults found in the plan and the tests that cover them are listed in
-:doc:`design_review`.
+this specification, ``tb/fmx_fec_tb.sv`` for the codec and ``tb/fmx_chip_tb.sv`` for the chip. The faults found in
+the design and the tests that cover them are listed in :doc:`design_review`.
+
+Documents
+---------
+
+The ports, registers and resets are specified in :doc:`interface`, and the board and bring-up in :doc:`integration`.
+Each unit and each check has a document of its own:
+
+- :doc:`units/link` (multiplexer, interleaver, wide ports, demultiplexer and return link)
+- :doc:`units/fec` (codec partition)
+- :doc:`units/video_audio` (video capture and output, pixel-clock loop, I2S)
+- :doc:`units/usb_gpio` (USB forwarding and GPIO)
+- :doc:`units/flow` (floorplan, clocking and layout)
+- :doc:`units/verification_fec` (codec testbench)
+- :doc:`units/verification_chip` (chip testbench)
+- :doc:`units/scan_check` (scan shift check)
+- :doc:`units/target_checks` (clock, hold-buffer, current and flat timing checks)

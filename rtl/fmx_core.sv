@@ -682,7 +682,6 @@ module fmx_core (
   );
 
   // Interleave through the SRAM
-  // The line underrun count has no register, so it is left open.
   fmx_ilv u_ilv (
     .clk_core          (clk_core),
     .rst_core_n        (rst_dp_n),

@@ -87,8 +87,8 @@ module fmx_regs (
   logic [31:0] read_value;
 
   // Write control registers
-  // Role and pixel source take a write only while run is 0, so that no clock multiplexer switches under a
-  // running domain.
+  // Role and pixel source take only a write that leaves run at 0, so that no clock multiplexer switches under a
+  // running domain or in the cycle in which the domains' resets release.
   assign write_ctrl = reg_write & (reg_addr == ADDR_CTRL);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,7 +98,7 @@ module fmx_regs (
       ctrl_pix_src <= 1'b0;
     end else if (write_ctrl) begin
       ctrl_run <= reg_wdata[0];
-      if (!ctrl_run) begin
+      if (!ctrl_run && !reg_wdata[0]) begin
         ctrl_role <= reg_wdata[1];
         ctrl_pix_src <= reg_wdata[2];
       end

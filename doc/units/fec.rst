@@ -2,12 +2,11 @@ Codec partition
 ===============
 
 The codec partition ``fmx_fec`` holds the RS(255,239) encoder ``u_rsenc``, the decoder ``u_rsdec`` and the decoder's
-delay SRAM ``u_delay_ram``. It runs on the core clock alone and is hardened once. The encoder works in the transmit
-role and the decoder in the receive role, and each is clock gated while the other role is in use. The parameter
-``GF_MULTS`` at the top of ``fmx_fec`` sets the number of general GF(2^8) multipliers in the key-equation solver. It
-is 4, the value that brings the chip nearest its planned 32,000 cells (see the sizing run record), and may be set
-anywhere from 4 to 17. The field, code and word formats are those of the line format
-in :doc:`../specification`.
+delay SRAM ``u_delay_ram``. It runs on the core clock alone and is hardened once. The encoder works in the transmit role
+and the decoder in the receive role, and each is clock gated while the other role is in use. The parameter ``GF_MULTS``
+at the top of ``fmx_fec`` sets the number of general GF(2^8) multipliers in the key-equation solver. It is 4, the value
+that brings the chip nearest its planned 32,000 cells (run record "Sizing the solver"), and may be set anywhere from 4
+to 17. The field, code and word formats are those of the line format in :doc:`../specification`.
 
 Ports
 -----
@@ -288,8 +287,9 @@ Every gate is an ``fmx_clk_gate`` with ``scan_en`` on its test enable.
 Size and timing
 ---------------
 
-The table gives the results of synthesis at the slow corner (1.08 V, 125 C) with an 8.474 ns clock. The cell counts
-include the SRAM macro, and the area includes its 96,267 um². The figures come before layout and are estimates.
+The table gives the results of the flow's synthesis at the slow corner (1.08 V, 125 C) with an 8.474 ns clock, from
+the run record "Sizing the solver". The cell counts include the SRAM macro, and the area includes its 96,267 um². The
+figures come before scan and layout and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -298,33 +298,30 @@ include the SRAM macro, and the area includes its 96,267 um². The figures come 
      - Cells
      - Registers
      - Area (um²)
-     - Slack with estimated wires
    * - 4
-     - 12,330
-     - 1,544
-     - 282,509
-     - 0.18 ns
+     - 12,451
+     - 1,547
+     - 283,775
    * - 8
-     - 12,880
-     - 1,541
-     - 288,444
-     - 0.08 ns
+     - 13,003
+     - 1,544
+     - 289,674
    * - 17
-     - 14,095
-     - 1,539
-     - 301,358
-     - 0.09 ns
+     - 14,259
+     - 1,542
+     - 302,652
 
-Synthesis spends spare time on area, so the slack is close to zero at every size. It reports that a build for speed
-would leave about 3 ns. The latest paths are the solver's multiply and add, from the step flags through the operand
-multiplexers and a multiplier into the discrepancy or evaluator register, and the encoder's parity update. Each
-multiplier adds about 140 cells, and each inverse table about 360.
+Synthesis spends spare time on area, so its slack is close to zero (0.10 ns at 4). It reports that a build for speed
+would leave about 3 ns. The routed block at 4 has 1.757 ns of setup slack at the slow corner in sign-off. The latest
+paths are the solver's multiply and add, from the step flags through the operand multiplexers and a multiplier into the
+discrepancy or evaluator register, and the encoder's parity update. Each multiplier adds about 140 cells, and each
+inverse table about 360.
 
 Tests
 -----
 
-The official testbench of the partition is described in :doc:`verification_fec`. It runs at the planned
-``GF_MULTS``. To check the ends of the range, run::
+The testbench of the partition is described in :doc:`verification_fec`. It runs at the value set in ``fmx_fec``,
+which is 4. To check the ends of the range, run::
 
    python3 tests/fec/test_solver_cycles.py
 

@@ -7,7 +7,7 @@ words into line order and ``fmx_wide_tx`` drives them on ``fiber_data``. In the 
 superframe marker, ``fmx_ilv`` restores codeword order for the decoder and the demultiplexer ``fmx_demux`` descrambles
 and parses the decoded words into the streams. The return link runs the other way, from ``fmx_ret_tx`` at the receive
 end to ``fmx_ret_rx`` at the transmit end. The line and frame formats are those of the specification (sections Line
-format, Interleaver and Return link). This section describes how the units implement them.
+format, Interleaver and Return link).
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +177,7 @@ is always the safe side. The rules that use it are these:
 A block is not waited for until it is complete. In transmit the writer can finish block ``n + 1`` only after the reader
 has read address 339 of block ``n``, so a reader that waited for the whole block would leave a gap in the line at every
 block boundary. In receive the line cannot wait, and the writer of block ``n + 1`` overwrites word 0 of block ``n`` in
-the cycle after block ``n`` is complete. The receive reader therefore relies on the clock ratio: it reads one word a
+the cycle after block ``n`` is complete. The receive reader therefore relies on the clock ratio. It reads one word a
 core cycle, so it stays behind the line and ahead of the next block's writer for any core clock between the line clock
 and about 2.3 times the line clock.
 
@@ -214,9 +214,9 @@ writer starts at the first line word with ``wide_rx_sf`` while ``wide_rx_run`` i
 falls. When the receive reader leaves DRAIN it pulses ``rx_restart``, and the demultiplexer flushes the decoder.
 
 The transmit reader sends ``0x555555`` whenever it has no word to read. After the first word of a session such a gap is
-an underrun, and each underrun pulses ``cnt_line_underrun`` once in the core domain. A receive word that would pass the
-reader pulses ``wide_rx_overrun``, which ends the session and sends the marker search back to the start. Neither happens
-at the nominal clocks.
+an underrun, and each underrun pulses ``cnt_line_underrun`` once in the core domain, whatever its length
+(``CNT_LINE_UNDERRUN`` counts gaps, not words). A receive word that would pass the reader pulses ``wide_rx_overrun``,
+which ends the session and sends the marker search back to the start. Neither happens at the nominal clocks.
 
 .. list-table:: ``fmx_ilv`` ports
    :header-rows: 1
@@ -530,9 +530,10 @@ role.
 ``fmx_ret_rx`` shifts the two bits of each clock into a 57-bit history and checks, on every clock, the frames that end
 on either of the two new bits. A frame is good when its SYNC matches and its CRC checks. Two good frames 28 clocks apart
 at the same bit offset take the alignment, and the second is delivered. While aligned, each frame is checked at its
-place. A frame that fails is dropped and counted on ``cnt_ret_crc_fail``, and the fourth failed frame in a row returns
-to the hunt. Good frames reach the core domain through a ``fmx_mailbox``. A new frame comes every 280 ns and a handshake
-takes well under 100 ns, so none is lost.
+place. A frame whose SYNC or CRC fails there is dropped and counted on ``cnt_ret_crc_fail``. The alignment is kept until
+the fourth failed frame in a row returns to the hunt, so a slip of the line costs four counted frames, and frames seen
+during the hunt are not counted. Good frames reach the core domain through a ``fmx_mailbox``. A new frame comes every
+280 ns and a handshake takes well under 100 ns, so none is lost.
 
 .. list-table:: ``fmx_ret_tx`` ports
    :header-rows: 1

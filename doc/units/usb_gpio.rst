@@ -11,7 +11,7 @@ the downstream port. Both ports are built into every chip and the static ``role`
 Control and interrupt transfers are carried, which covers keyboards, mice and other HID devices. Bulk and isochronous
 transfers are not carried.
 
-``fmx_gpio`` carries three general-purpose pins in both directions. It is described at the end of this section.
+``fmx_gpio`` carries three general-purpose pins in both directions.
 
 Structure
 ---------
@@ -303,11 +303,11 @@ The ports act on these states as follows.
   resume signalling, which reaches the device side as Resuming after the device is already awake. The
   downstream port keeps sending SOF until the upstream port leaves Suspended or 20 ms have passed.
 
-The board needs a 1.5 kohm pull-up from D+ to 3.3 V on the host's side and 15 kohm pull-downs on both lines on the
-device's side. The pad list has no pin for a switched pull-up, and no GPIO is used for it. The upstream port signals
-a detach by holding SE0 instead. The transceiver then draws about 2.2 mA through the pull-up while no device is
-present. Until ``OE.usb`` is set, and while the unit is in reset, the host sees a device that does not answer, and
-may report it as failed before the first real enumeration.
+The pull-up on D+ at the host's side is fixed, because the pad list has no pin for a switched pull-up and no GPIO is
+used for it (the resistors are given in :doc:`../integration`). The upstream port signals a detach by holding SE0
+instead. The transceiver then draws about 2.2 mA through the pull-up while no device is present. Until ``OE.usb`` is
+set, and while the unit is in reset, the host sees a device that does not answer, and may report it as failed before
+the first real enumeration.
 
 Timing figures
 --------------
@@ -366,8 +366,8 @@ Timing figures
      - ``CACHE_AGE_MS``
 
 Millisecond times are counted in ticks and so carry up to one millisecond of error. The shortest times of attach,
-down, reset, resume and wakeup are not shortened by it. The SOF period and the bit rate follow the core clock, so the
-1 ms ± 0.05 % frame of full speed needs a core clock within 500 ppm.
+down, reset, resume and wakeup are not shortened by it. The SOF period and the bit rate follow the core clock, which
+sets the tolerance of ``core_clk`` given in :doc:`../integration`.
 
 Buffers and size
 ----------------
@@ -398,27 +398,25 @@ flight.
 These are estimates from a trial synthesis with the slow library, without scan or repair. The longest path in that
 netlist leaves 1.5 ns of slack at 118 MHz with an ideal clock.
 
-Review findings
----------------
+Hazards
+-------
+
+The table gives three hazards of the USB unit and the design that answers each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 40 60
 
-   * - Case
-     - Status
+   * - Hazard
      - Design
    * - A packet acknowledged on one bus is lost when a return frame fails its CRC or a codeword cannot be corrected
-     - Built
      - Commands carry a sequence bit and a session. The upstream port repeats a command until its result arrives, the
        downstream port answers a repeated command from the kept result, and a port takes a packet from its bus only
        when a buffer is free. Tested with the first message of each kind dropped and with 3 % random loss.
    * - Attach, detach, bus reset, suspend and resume are line levels and do not cross the link
-     - Built
      - State messages carry them both ways. A detach is shown to the host by holding SE0, since no pin switches the
        host-side pull-up.
    * - Bit edges on whole core cycles give bits of 9 and 10 cycles, 7.06 ns short once in six bits
-     - Built
      - Edges on both clock edges, 2.82 ns worst spacing error, measured in the testbench
 
 Limits
@@ -436,8 +434,8 @@ Limits
   wait up to the other's polling interval for its data.
 * Cached IN data that ages out (512 ms) are freed without regard to an exchange in progress. If the host polls the
   cached endpoint at exactly that time while another endpoint is wanted, the result of the new IN can be written into
-  the downlink buffer while the transmitter still sends the old data. This was found by reading the RTL. No model or
-  test covers the IN cache, so the case is neither shown nor excluded.
+  the downlink buffer while the transmitter still sends the old data. No model or test covers the IN cache, so the
+  case is neither shown nor excluded.
 
 ``cnt_usb_drop`` gives one pulse for each packet lost for good: a link packet discarded as incomplete, damaged or of an
 unknown kind, a command that ended without an answer, and cached data that aged out.
@@ -633,9 +631,8 @@ history (session and sequence bit of the last command taken) and the command it 
 runs on it or is kept with its result. Each link keeps the order of its messages and can lose any of them. The
 forward link can also go silent for 16 ms while the return link works. The downstream port then takes no new command
 and drops a command that still waits, with its history, until a state message arrives. A command that has run is
-kept. Commands are
-numbered in the order in which the host gives them, and a packet is one message, because a packet with a damaged data
-message fails its CRC and is the same as a lost one.
+kept. Commands are numbered in the order in which the host gives them, and a packet is one message, because a packet
+with a damaged data message fails its CRC and is the same as a lost one.
 
 A message that a port does not expect in its present state is an error. For example, a result of the current session
 with the other sequence bit must repeat a result that has been taken, and a result with the current sequence bit may
@@ -663,7 +660,7 @@ with one more waiting. A link depth of two lets a repeat follow its command, or 
 command. Four sessions are the two-bit session number, which has to wrap for the fault below. The script also runs
 four commands at a depth of three.
 
-The writer had to take these decisions:
+The models rest on these decisions.
 
 * A bus reset, which starts a new session, is allowed only when the downstream port has acted on a state message of
   the current session and nothing of an earlier session is on a link, waits to be sent or runs. This stands for the
@@ -761,7 +758,7 @@ scheduling of its threads, so those figures vary from run to run.
 Faults found
 ~~~~~~~~~~~~
 
-Each counterexample is a case of the ``directed64`` run of the unit test.
+All four faults are corrected in the RTL. Each counterexample is a case of the ``directed64`` run of the unit test.
 
 .. list-table::
    :header-rows: 1
@@ -769,33 +766,33 @@ Each counterexample is a case of the ``directed64`` run of the unit test.
 
    * - Fault
      - Counterexample and effect
-     - Status and test
+     - Fix and test
    * - Stale result after four session changes
      - In an earlier rule the downstream port forgot its history only when the upstream port went down. The host gives
        a command, a bus reset follows and the downstream port runs the command of the old session. Three more bus
        resets with nothing sent bring the session back, and the next command has the same session and sequence bit.
        The downstream port answers it from the kept result and never runs it.
-     - Corrected. The downstream port forgets on a new session and during the bus reset. Test: four bus resets with a
-       command outstanding.
+     - The downstream port forgets on a new session and during the bus reset. Tested with four bus resets while a
+       command is outstanding.
    * - Sent mark of the wrong command
      - The result of a command arrives in the cycle in which the link sender takes a repeat of it. The queue moves on
        at that edge, and the report of the taken header marks the next command sent one cycle later, although its
        header never left. That command waits 2 ms for its repeat.
-     - Corrected. The report of a taken header is ignored in the cycle after a result was taken. Test: result in the
+     - The report of a taken header is ignored in the cycle after a result was taken. Tested with a result in the
        cycle that a repeat leaves (the next command leaves within 200 us).
    * - Uplink buffer given away during a repeat
      - The result of a command with data arrives while its repeat is on the link. The uplink buffer is free at once,
        and a SETUP or OUT from the host overwrites it while the link sender still reads the repeat. The repeat reaches
        the downstream port damaged and is counted in ``cnt_usb_drop``.
-     - Corrected. A token gets the uplink buffer only while the link sender is idle and no packet is requested.
-       Test: result during the repeat of a command with data.
+     - A token gets the uplink buffer only while the link sender is idle and no packet is requested. Tested with a
+       result during the repeat of a command with data.
    * - Command run twice after a silence
      - A command runs and its result is lost on the return link. Before the repeat gets through, the forward link is
        silent for 16 ms while the return link works. The downstream port forgets the command with its history, the
        upstream port keeps its session, and the repeat runs the command again. An IN then loses the data of the first
        run.
-     - Corrected. A silence drops only a command that waits. Test: result lost, then the forward link silent for
-       17 ms (both reports reach the host once and in order).
+     - A silence drops only a command that waits. Tested with a lost result followed by 17 ms of silence on the
+       forward link (both reports reach the host once and in order).
 
 The two faults of the upstream port cost a delay of 2 ms or a wrong count, and no packet was lost or delivered twice.
 The fault of the silence lost or repeated a packet, but needed a lost result and a long outage of the forward link

@@ -62,13 +62,13 @@ entry of the error list is filled from that lane.
      - Payloads of the encoder codewords
    * - ``SEED_GAPS``
      - 20261224
-     - Testbench: input gaps
+     - Input gaps in the testbench
    * - ``SEED_READY``
      - 20261225
-     - Testbench: ``enc_out_ready`` pattern
+     - ``enc_out_ready`` pattern in the testbench
    * - ``SEED_IDLE``
      - 20261226
-     - Testbench: noise on the inputs while their valid is low, and on ``dec_in_sf`` after word 0
+     - Noise that the testbench puts on the inputs while their valid is low, and on ``dec_in_sf`` after word 0
 
 After a change to the model, regenerate the files and run the model's own test::
 
@@ -161,14 +161,14 @@ Sign-off builds the testbench with Verilator and runs the five runs::
 
    signoff run signoff/fmx_fec.toml --only design,bench --out build/fec/so
 
-The build takes about 14 s, and the five runs together take about 0.15 s on the host.
+The build and the five runs take about 30 s on two cores, of which the runs take 0.2 s.
 
 Results
 -------
 
-The RTL at ``GF_MULTS`` = 8 passes every run, with ``cycles_per_codeword`` 85. The decoder's latency is 258 cycles
-for every codeword. The flush 181 cycles after a codeword's end meets that codeword's output after 8 words, and the RTL
-stops it there.
+The RTL at ``GF_MULTS`` = 4, the value set in ``fmx_fec``, passes every run, with ``cycles_per_codeword`` 85. The
+decoder's latency is 258 cycles for every codeword. The flush 181 cycles after a codeword's end meets that codeword's
+output after 8 words, and the RTL stops it there.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ stops it there.
      - 10 decoded
      - 2,550
 
-The same five runs also pass with ``GF_MULTS`` set to 4, 5, 12 and 17 in a copy of ``fmx_fec``, each with
+The same five runs also passed with ``GF_MULTS`` set to 5, 8, 12 and 17 in a copy of ``fmx_fec``, each with
 ``cycles_per_codeword`` 85. The testbench itself never overrides the parameter. The gate-level runs of sign-off
 (``--only gatesim``) pass all five runs on the synthesis netlist and on the layout netlist, from three random starts
 and from all ones.
@@ -202,7 +202,8 @@ Coverage and mutants
 
 Sign-off measures line and branch coverage over the five runs together and must see 90% of each. It also draws 30
 mutants over all modules, of which the runs must catch 26, and 20 more in control logic, of which they must catch 14.
-The figures below come from these two runs, the second with another draw of mutants::
+The figures below were measured while ``GF_MULTS`` was still 8, and have not been measured again at 4. They come from
+these two runs, the second with another draw of mutants::
 
    signoff run signoff/fmx_fec.toml --only coverage,mutants -j 4
    signoff run signoff/fmx_fec.toml --only coverage,mutants --seed 2 -j 4
@@ -228,11 +229,12 @@ The figures below come from these two runs, the second with another draw of muta
 
 The lines and branches that are not reached all lie in ``fmx_rs_solver``. They are the ``else`` arms of the ``if``
 statements at lines 166, 196 and 206, with lines 171 to 173 and 220 to 222, which move a discrepancy or update step on
-to a further group of multipliers. At ``GF_MULTS`` 8 one group holds all eight products of such a step, so these arms run only with fewer
-multipliers. The solver cycle test at ``GF_MULTS`` 4 (see :doc:`fec`) runs them, but sign-off does not count it.
+to a further group of multipliers. At ``GF_MULTS`` 8 one group holds all eight products of such a step, so these arms
+run only with fewer multipliers. At 4, the value now set, the testbench reaches them in every codeword that is
+solved.
 
-No mutant that survives can be caught from the ports with legal input. The table gives each survivor by its number
-in ``mutants/mutants.csv`` of the sign-off output.
+No mutant that survived at ``GF_MULTS`` 8 can be caught from the ports with legal input. The table gives each
+survivor by its number in ``mutants/mutants.csv`` of the sign-off output.
 
 .. list-table::
    :header-rows: 1

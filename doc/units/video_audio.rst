@@ -77,7 +77,7 @@ Output
 
 An underflow happens when an entry is due and no item is fetched. The unit then sends the waiting entry, counts one underflow in CNT_EGRESS bits 15 to 0, and waits for the setpoint again, so a drained buffer is counted once.
 
-The output registers drive the pads directly. ``pix_oe`` is ``role`` AND ``OE.pix``. The forwarded pixel clock is ``clk_pix`` itself and is driven by the core, not by this unit.
+The output registers drive the pads directly. ``pix_oe`` is ``role`` AND ``OE.pix``. The forwarded pixel clock is ``clk_pix`` itself and is driven by the core, not by this unit. The core enables the ``pix_clk`` pad only while ``CTRL.pix_src`` is 1 as well, because with the pixel clock taken from ``pix_clk`` the pad would feed its own clock multiplexer.
 
 Setpoint range
 ~~~~~~~~~~~~~~
@@ -391,7 +391,7 @@ Integration
 
 Tie each RAM's write port to ``we`` = 1 and each read port to ``we`` = 0. Set every bit mask to all ones, and fill the unused high data bits with zeros. Port A of ``u_vid_ram`` and port B of the egress RAMs take ``clk_pix`` and ``rst_pix_n``. The other ports take ``clk_core`` and ``rst_dp_n``.
 
-Ports of the same name join ``fmx_vid_in`` with ``fmx_vid_pack`` and ``fmx_vid_unpack`` with ``fmx_vid_out``. ``fill``, ``running`` and ``fill_reached`` join ``fmx_vid_out`` and ``fmx_pixclk_loop``. ``pix_oe`` and ``i2s_oe`` feed every output enable of their pads, and the core adds the test-mode override.
+Ports of the same name join ``fmx_vid_in`` with ``fmx_vid_pack`` and ``fmx_vid_unpack`` with ``fmx_vid_out``. ``fill``, ``running`` and ``fill_reached`` join ``fmx_vid_out`` and ``fmx_pixclk_loop``. ``pix_oe`` and ``i2s_oe`` feed every output enable of their pads, and the core adds the test-mode override and, for ``pix_clk``, ``CTRL.pix_src``.
 
 The sign-off configuration needs these crossings.
 
