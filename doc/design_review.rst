@@ -111,8 +111,10 @@ and found the interleaver rules sound at every reset order and at 118 and 100 MH
      - Scan capture between clock domains is never timed for hold, since no mode clocks all domains from
        ``clk_scan`` with ``scan_en`` at 0.
      - Medium
-     - A capture mode to be added to the constraints and sign-off, timed across domains at both corners.
-     - Open
+     - A capture mode (``test_mode`` 1, ``scan_en`` 0, ``clk_scan`` in every domain, no asynchronous exceptions
+       between the domains) in the constraints and in the chip's sign-off modes.
+     - Capture-mode timing at both corners (``runs/fmx_chip_capture.rst``). With ideal clocks the paths between
+       domains hold by +0.49 ns or more. The figure that counts comes with the clock trees.
    * - 17
      - Dense DE toggling (one-clock DE gaps every 40 pixels) uses up the eight segment records on the pixel side.
        Tokens were then dropped whole, lines came out short and the egress buffer underflowed.
