@@ -1,6 +1,7 @@
 # Tool commands
 
-THREADS := 4
+# Threads a run: the chip's stages take eight, the block's four
+THREADS := $(if $(filter fmx_chip,$(LEVEL)),8,4)
 
 # Synthesis reads its settings from the environment
 SYNTHESIZE = gatesyn tools/synth.tcl
