@@ -10,7 +10,7 @@ include tools/tools.mk
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan globalplace place cts grt route final timing views picture picture-final equiv early ring-trial ring-drc ci clean FORCE
+.PHONY: synth floorplan globalplace place cts grt route final timing views picture picture-routed picture-final equiv early ring-trial ring-drc ci clean FORCE
 
 # RTL files of the level, from its design description where there is one
 DESIGN_JSON := designs/$(LEVEL).json
@@ -24,6 +24,9 @@ MODES_fmx_fec := func shift
 MODES_fmx_chip := tx rx shift capture
 FORWARD_MODES_fmx_chip := tx rx
 MODES := $(MODES_$(LEVEL))
+# Modes whose hold the tree stage repairs after the first, which it ends with again
+HOLD_MODES_fmx_chip := rx shift capture tx
+HOLD_MODES := $(HOLD_MODES_$(LEVEL))
 SDC_FILES := $(wildcard constraints/$(LEVEL)*.sdc)
 FLOW_SDC := constraints/$(LEVEL)_$(firstword $(MODES)).sdc
 
@@ -36,6 +39,18 @@ SCAN_OUTPUT_PORT_fmx_fec := scan_out
 BLOCKS_fmx_chip := fmx_fec
 BLOCKS := $(BLOCKS_$(LEVEL))
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/views/$(block).lef build/$(block)/views/$(block)_slow.lib)
+
+# Layouts that the chip adds to the kit's: the codec block, bond pads and seal ring.
+# Fill keeps off the block, which has its own, and inside the pad ring, whose inner
+# edge lies 70 + 70 + 180 um from the die edge
+LEVEL_GDS_fmx_chip := $(foreach block,$(BLOCKS),build/$(block)/final.gds) build/kit/bondpad_70x70.gds
+LEVEL_GDS := $(LEVEL_GDS_$(LEVEL))
+SEAL_RING_fmx_chip := build/kit/sealring.gds
+SEAL_RING := $(SEAL_RING_$(LEVEL))
+FILL_KEEP_OUT_fmx_chip := $(BLOCKS)
+FILL_KEEP_OUT := $(FILL_KEEP_OUT_$(LEVEL))
+FILL_KEEP_IN_fmx_chip := 320 320 2240 2240
+FILL_KEEP_IN := $(FILL_KEEP_IN_$(LEVEL))
 
 export PDK_ROOT THREADS LEVEL BUILD MODES FLOW_SDC DONT_USE PLACE_DENSITY PNR_HOOK
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO
@@ -125,14 +140,28 @@ $(BUILD)/place.def: $(BUILD)/place.sum
 # Clock tree, and repair of setup and hold at the slow and fast corners
 cts: $(BUILD)/cts.def
 
-$(BUILD)/cts.sum: $(BUILD)/place.def FORCE
-	$(call checksum,$(BUILD)/place.def flow/common.tcl flow/read_constraints.tcl flow/rc.tcl flow/cts.tcl \
-	    $(PNR_HOOK) $(SDC_FILES),$(LAYOUT_DONT_USE) $(CTS_CLUSTER_SIZE) $(CTS_BUFFERS) $(CTS_MAX_SKEW) \
-	    $(REPAIR_CORNERS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+CTS_SCRIPTS := flow/common.tcl flow/read_constraints.tcl flow/rc.tcl flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl) \
+               $(if $(HOLD_MODES),flow/repair_mode.tcl flow/write_def.tcl) $(if $(FORWARD_MODES_$(LEVEL)),flow/$(LEVEL)/delay_chains.tcl)
 
+$(BUILD)/cts.sum: $(BUILD)/place.def FORCE
+	$(call checksum,$(BUILD)/place.def $(CTS_SCRIPTS) $(PNR_HOOK) $(SDC_FILES),$(LAYOUT_DONT_USE) $(CTS_CLUSTER_SIZE) \
+	    $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(REPAIR_CORNERS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+
+# The tree and the main mode's repair, the delay chains of the forwarded outputs,
+# sized at the fast corner and checked at the slow one, then hold in the other modes
+# and the main one again
 $(BUILD)/cts.def: $(BUILD)/cts.sum
 	CORNERS="$(REPAIR_CORNERS)" $(PNR) -log $(BUILD)/cts.log flow/cts.tcl
 	$(call constraints_matched,$(BUILD)/cts.log)
+	for mode in $(FORWARD_MODES_$(LEVEL)); do \
+	    MODE=$$mode CORNER=fast $(PNR) -log $(BUILD)/cts_chains_$$mode.log flow/$(LEVEL)/delay_chains.tcl; \
+	    MODE=$$mode CORNER=slow $(PNR) -log $(BUILD)/cts_chains_$${mode}_check.log flow/$(LEVEL)/delay_chains.tcl; \
+	done
+	for mode in $(HOLD_MODES); do \
+	    REPAIR_DB=$(BUILD)/cts.odb MODE=$$mode CORNERS="$(REPAIR_CORNERS)" \
+	        $(PNR) -log $(BUILD)/cts_repair_$$mode.log flow/repair_mode.tcl; \
+	done
+	$(if $(HOLD_MODES),WRITE_DB=$(BUILD)/cts.odb $(PNR) -log $(BUILD)/cts_def.log flow/write_def.tcl)
 
 # Global routing, with antenna and timing repair on its wires
 grt: $(BUILD)/grt.def
@@ -146,40 +175,45 @@ $(BUILD)/grt.def: $(BUILD)/grt.sum
 	CORNERS="$(REPAIR_CORNERS)" $(PNR) -log $(BUILD)/grt.log flow/grt.tcl
 	$(call constraints_matched,$(BUILD)/grt.log)
 
-# Detailed routing
+# Detailed routing, and the delay chains lengthened on the extracted wires
 route: $(BUILD)/route.def
 
 $(BUILD)/route.sum: $(BUILD)/grt.def FORCE
 	$(call checksum,$(BUILD)/grt.def flow/common.tcl flow/read_constraints.tcl flow/rc.tcl flow/route.tcl \
-	    $(PNR_HOOK) $(SDC_FILES),$(LAYOUT_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(RCX_RULES) \
+	    $(if $(FORWARD_MODES_$(LEVEL)),flow/$(LEVEL)/route_chains.tcl) $(PNR_HOOK) $(SDC_FILES),$(LAYOUT_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(RCX_RULES) \
 	    $(REPAIR_CORNERS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
 
 $(BUILD)/route.def: $(BUILD)/route.sum
 	CORNERS="$(REPAIR_CORNERS)" $(PNR) -log $(BUILD)/route.log flow/route.tcl
 	$(call constraints_matched,$(BUILD)/route.log)
+	for mode in $(FORWARD_MODES_$(LEVEL)); do \
+	    MODE=$$mode CORNER=fast $(PNR) -log $(BUILD)/route_chains_$$mode.log flow/$(LEVEL)/route_chains.tcl; \
+	done
 
 # Fill cells and the final database, then the layout with the cells' own and metal fill
 final: $(BUILD)/final.gds
 
-$(BUILD)/final.sum: $(BUILD)/route.def FORCE
+$(BUILD)/final.sum: $(BUILD)/route.def $(LEVEL_GDS) $(SEAL_RING) FORCE
 	$(call checksum,$(BUILD)/route.def flow/common.tcl flow/final.tcl flow/merge_gds.py flow/fill.py $(PNR_HOOK) \
-	    $(LAYOUT_LEFS) $(LAYOUT_GDS),$(FILL_CELLS))
+	    $(LAYOUT_LEFS) $(LAYOUT_GDS) $(LEVEL_GDS),$(FILL_CELLS) $(FILL_KEEP_OUT) $(FILL_KEEP_IN))
 
-$(BUILD)/final.def: $(BUILD)/final.sum
+$(BUILD)/final.def: $(BUILD)/final.sum $(LEVEL_GDS) $(SEAL_RING)
 	$(PNR) -log $(BUILD)/final.log flow/final.tcl
 	$(KLAYOUT) -r flow/merge_gds.py -rd design=$@ -rd output=$(BUILD)/final_cells.gds \
-	    -rd lefs="$(LAYOUT_LEFS)" -rd gds="$(LAYOUT_GDS)" 2>&1 | tee $(BUILD)/final_gds.log
+	    -rd lefs="$(LAYOUT_LEFS) $(EXTRA_LEFS)" -rd gds="$(LAYOUT_GDS) $(LEVEL_GDS)" \
+	    $(if $(SEAL_RING),-rd seal=$(SEAL_RING)) 2>&1 | tee $(BUILD)/final_gds.log
 	$(KLAYOUT) -r flow/fill.py -rd input=$(BUILD)/final_cells.gds -rd output=$(BUILD)/final.gds \
-	    -rd macro_names="$(SRAMS)" 2>&1 | tee -a $(BUILD)/final_gds.log
+	    -rd macro_names="$(SRAMS) $(FILL_KEEP_OUT)" $(if $(FILL_KEEP_IN),-rd keep_in="$(FILL_KEEP_IN)") \
+	    2>&1 | tee -a $(BUILD)/final_gds.log
 
 $(BUILD)/final.gds: $(BUILD)/final.def ;
 
-# Timing of every mode after a stage: the slow corner at placement, where the outputs
-# of the forwarded clocks are timed at both corners with each clock pad as a tree
-# leaf, and both corners from the tree on
+# Timing of every mode after a stage, the slow corner at placement and both corners
+# from the tree on. The outputs of the forwarded clocks are timed at both corners, one
+# corner a session, at placement with each clock pad as a tree leaf
 STAGE ?= place
 TIMING_CORNERS := $(if $(filter place,$(STAGE)),slow,slow fast)
-FORWARD_MODES := $(if $(filter place,$(STAGE)),$(FORWARD_MODES_$(LEVEL)))
+FORWARD_SCRIPT := $(if $(filter place,$(STAGE)),flow/forwarded.tcl,flow/$(LEVEL)/forwarded_check.tcl)
 
 timing: $(BUILD)/$(STAGE).def
 	for mode in $(MODES); do \
@@ -188,10 +222,10 @@ timing: $(BUILD)/$(STAGE).def
 	            $(PNR) -log $(BUILD)/timing_$(STAGE)_$${mode}_$$corner.log flow/report_timing.tcl; \
 	    done; \
 	done
-	for mode in $(FORWARD_MODES); do \
+	for mode in $(FORWARD_MODES_$(LEVEL)); do \
 	    for corner in slow fast; do \
 	        TIMING_DB=$(BUILD)/$(STAGE).odb STAGE=$(STAGE) MODE=$$mode CORNER=$$corner \
-	            $(PNR) -log $(BUILD)/forwarded_$${mode}_$$corner.log flow/forwarded.tcl; \
+	            $(PNR) -log $(BUILD)/forwarded_$(STAGE)_$${mode}_$$corner.log $(FORWARD_SCRIPT); \
 	    done; \
 	done
 
@@ -214,9 +248,13 @@ endif
 
 # Pictures of the placed and the routed level
 picture: runs/$(LEVEL)_placed.png
+picture-routed: runs/$(LEVEL)_routed.png
 picture-final: runs/$(LEVEL)_final.png
 
 runs/$(LEVEL)_placed.png: $(BUILD)/place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl
+
+runs/$(LEVEL)_routed.png: $(BUILD)/route.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl
 
 runs/$(LEVEL)_final.png: $(BUILD)/final.def flow/picture.tcl
@@ -256,8 +294,8 @@ ring-drc: $(RING)/ring_trial.gds
 	    --topcell=fmx_ring_trial --mp=$(THREADS) --density_thr=1 --run_dir=$(RING)/drc 2>&1 | tee $(RING)/drc.log
 
 # Continuous integration: each step on its own, then the count
-CI_STEPS := ci-signoff-fec ci-signoff-chip ci-flow-fec ci-equiv-fec ci-floorplan-fec ci-floorplan-bad \
-            ci-early-fec ci-early-chip
+CI_STEPS := ci-model ci-signoff-fec ci-signoff-chip ci-units ci-xcheck ci-flow-fec ci-equiv-fec ci-floorplan-fec \
+            ci-floorplan-bad ci-early-fec ci-early-chip ci-scan-shift
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -274,15 +312,32 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee build/ci/summary.txt; \
 	test $$failed -eq 0
 
+# Sign-off's function checks take a share of the machine of their own
+CI_JOBS ?= 12
+
+ci-model:
+	python3 tests/test_model.py
+
 ci-signoff-fec:
-	signoff run signoff/fmx_fec.toml --only lock,design,bench --out build/ci/signoff_fec
+	signoff run signoff/fmx_fec.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/ci/signoff_fec
 
 ci-signoff-chip:
-	if test -f designs/fmx_chip.json; then \
-	    signoff run signoff/fmx_chip.toml --only lock,design,bench --out build/ci/signoff_chip; \
-	else \
-	    echo "ci: no chip design description yet"; \
-	fi
+	signoff run signoff/fmx_chip.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/ci/signoff_chip
+
+ci-units:
+	bash tests/top/run.sh
+	bash tests/link/run.sh
+	python3 tests/video/run.py
+	bash tests/usb/run.sh
+	python3 tests/fec/test_solver_cycles.py
+
+ci-xcheck:
+	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck
+
+ci-scan-shift:
+	$(MAKE) --no-print-directory LEVEL=fmx_fec place
+	$(MAKE) --no-print-directory LEVEL=fmx_chip place
+	python3 tests/scan/run_scan_shift.py
 
 ci-flow-fec:
 	$(MAKE) --no-print-directory LEVEL=fmx_fec globalplace
@@ -305,6 +360,47 @@ ci-early-chip:
 	$(MAKE) --no-print-directory LEVEL=fmx_fec views
 	$(MAKE) --no-print-directory LEVEL=fmx_chip place
 	signoff run signoff/fmx_chip.toml --early build/fmx_chip/place.def --out build/ci/early_chip
+
+# Every level to GDS, then the sign-off command on each and the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory LEVEL=fmx_fec final views
+	signoff run signoff/fmx_fec.toml -j 8 --out build/signoff/fmx_fec
+	$(MAKE) --no-print-directory LEVEL=fmx_fec targets
+	$(MAKE) --no-print-directory LEVEL=fmx_chip final
+	signoff run signoff/fmx_chip.toml -j 8 --out build/signoff/fmx_chip
+	$(MAKE) --no-print-directory LEVEL=fmx_chip targets
+	$(MAKE) --no-print-directory scan-shift xcheck
+
+# Link protocol models, outside CI
+.PHONY: model xcheck scan-shift targets targets-clock targets-hold targets-current targets-flat
+model:
+	bash model/protocol/run_models.sh
+
+# Four-state check after reset
+xcheck:
+	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck
+
+# Scan shift through every chain of both placed levels
+scan-shift:
+	$(MAKE) --no-print-directory LEVEL=fmx_fec place
+	$(MAKE) --no-print-directory LEVEL=fmx_chip place
+	python3 tests/scan/run_scan_shift.py
+
+# Targets that sign-off does not judge, on the level's whole sign-off run
+targets: targets-clock targets-hold targets-current targets-flat
+
+targets-clock:
+	python3 tests/targets/clock_report.py --level $(LEVEL)
+
+targets-hold:
+	python3 tests/targets/hold_area.py --level $(LEVEL) $(foreach block,$(BLOCKS),--block build/signoff/$(block)/layout/final.def)
+
+targets-current:
+	python3 tests/targets/current_density.py --level $(LEVEL)
+
+targets-flat:
+	python3 tests/targets/flat_timing.py --level $(LEVEL)
 
 clean:
 	rm -rf $(BUILD)

@@ -4,3 +4,29 @@
 # against the clock of the port's pins; sign-off does not, and the enables are static
 # while a port runs. Cut those paths so that repair does not chase them
 set_false_path -through [get_pins {u_pad_*/c2p_en}] -to [get_ports {pix_data[*] pix_hs pix_vs pix_de fiber_data[*] ret_data[*]}]
+
+# The forwarded outputs get their delay chains in a session with one corner, and are
+# checked in another. Repair with both corners loaded would mix the forwarded clocks'
+# latencies, and the timer gives a forwarded clock no early latency through its pad
+# (STA-1062), so repair leaves the ports timed against these clocks alone
+set forwarded_clocks [get_clocks -quiet {clk_fiber_fwd clk_pix_fwd clk_ret_fwd}]
+set clock_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$clock_tree_built && [llength $forwarded_clocks]} {
+    set_false_path -to $forwarded_clocks
+    set_false_path -from $forwarded_clocks
+}
+
+# The chip's constraints leave the clocks ideal, and sign-off propagates them. Do the
+# same once the tree is built, so that the forwarded clocks carry their own pads too
+if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Scan data inputs are never selected in a function mode, where scan enable is held
+# at 0, but the scan flops' setup checks on them stay. The hold cells that shift needs
+# between the scan-in pins and the chain heads would otherwise count against the
+# video inputs' budget in the function modes, where they are kept as they are
+set scan_data [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == SCD"]
+if {[llength [get_clocks -quiet clk_core]] && [llength $scan_data]} {
+    set_false_path -to $scan_data
+}

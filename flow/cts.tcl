@@ -11,12 +11,20 @@ source flow/rc.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Put in the level's own trunks, which name the nets that get a tree
+estimate_parasitics -placement
+set clock_nets {}
+set level_script flow/$::env(LEVEL)/cts.tcl
+if {[file exists $level_script]} {
+    source $level_script
+}
+
 # Build the trees. The kit's Liberty allows a fanout of 8 on clock nets too, so no
 # buffer of the tree drives more sinks than that. The skew bound keeps the tree from
 # spending skew on data paths, which the port budgets and the SRAM pins cannot afford
-estimate_parasitics -placement
+set tree_nets [expr {[llength $clock_nets] ? [list -clk_nets $clock_nets] : {}}]
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_BUFFERS) \
-    -max_skew $::env(CTS_MAX_SKEW)
+    -max_skew $::env(CTS_MAX_SKEW) {*}$tree_nets
 detailed_placement
 
 # Read the constraints again with the tree built, so that the port budgets count

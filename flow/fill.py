@@ -37,6 +37,11 @@ for inst in top.each_inst():
 macros.size(um(EDGE))
 area = pya.Region(die.enlarged(-um(EDGE), -um(EDGE))) - macros
 
+# A chip keeps its fill inside the pad ring, clear of the bond pads and the seal ring
+if "keep_in" in globals() and keep_in:
+    left, bottom, right, top_edge = (um(float(value)) for value in keep_in.split())
+    area &= pya.Region(pya.Box(left, bottom, right, top_edge))
+
 # Place the squares in a cell of their own, flattened at the end
 holder = layout.create_cell("fill_squares")
 

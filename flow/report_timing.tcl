@@ -31,6 +31,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}
 if {$::clock_tree_built} {
     report_clock_skew -digits 3 > ${prefix}_skew.txt
     report_clock_latency -digits 3 > ${prefix}_latency.txt
+    set level_report flow/$::env(LEVEL)/clock_report.tcl
+    if {[file exists $level_report]} {
+        source $level_report
+    }
 }
 
 # One line of figures for the run table

@@ -36,3 +36,37 @@ fmx_chip_place_5_capture,fmx_chip,place,7.353,0.000,-0.665,0.0989,,536230,uncomm
 fmx_chip_place_5_forwarded_tx,fmx_chip,place (forwarded estimate),3.267,0.000,-1.265,0.0989,,536230,uncommitted
 fmx_chip_place_5_forwarded_rx,fmx_chip,place (forwarded estimate),3.089,0.000,-1.352,0.0989,,536230,uncommitted
 fmx_fec_decks_2,fmx_fec,sign-off drc lvs routing,,,,,0,225265,uncommitted
+fmx_fec_signoff_2,fmx_fec,sign-off structure lvs drc slack,1.497,0.000,0.121,0,0,224922,uncommitted
+fmx_chip_cts_2_tx,fmx_chip,cts,-1.768,-68.731,0.101,,,,uncommitted
+fmx_chip_cts_2_rx,fmx_chip,cts,-1.792,-15.110,-0.055,,,,uncommitted
+fmx_chip_cts_2_shift,fmx_chip,cts,9.716,0.000,-1.644,,,,uncommitted
+fmx_chip_cts_3_tx,fmx_chip,cts,-1.718,-28.869,0.100,,,,uncommitted
+fmx_chip_cts_3_rx,fmx_chip,cts,-1.241,-14.342,0.100,,,,uncommitted
+fmx_chip_cts_3_shift,fmx_chip,cts,7.364,0.000,-0.384,,,,uncommitted
+fmx_chip_cts_4_tx,fmx_chip,cts,0.037,0.000,0.100,,,,uncommitted
+fmx_chip_cts_4_rx,fmx_chip,cts,0.106,0.000,0.100,,,,uncommitted
+fmx_chip_cts_4_shift,fmx_chip,cts,8.418,0.000,-0.147,,,,uncommitted
+fmx_chip_cts_4_capture,fmx_chip,cts,8.418,0.000,-0.147,,,,uncommitted
+fmx_chip_cts_4_forwarded_tx,fmx_chip,cts (forwarded check),-0.244,,0.100,,,,uncommitted
+fmx_chip_cts_4_forwarded_rx,fmx_chip,cts (forwarded check),-0.418,,0.100,,,,uncommitted
+fmx_chip_grt_1,fmx_chip,grt (channel mouths held back 80/70/40/40%),0.249,0.000,0.101,121,,566557,uncommitted
+fmx_chip_grt_2,fmx_chip,grt (channel mouths held back 70/55/20/20%),,,,202,,,uncommitted
+fmx_chip_cts_5_tx,fmx_chip,cts,0.028,0.000,0.100,,,,uncommitted
+fmx_chip_cts_5_rx,fmx_chip,cts,0.098,0.000,0.100,,,,uncommitted
+fmx_chip_cts_5_shift,fmx_chip,cts,8.611,0.000,-0.003,,,,uncommitted
+fmx_chip_grt_3,fmx_chip,grt,,,,0,,,uncommitted
+fmx_chip_route_1,fmx_chip,route,,,,0,0,,uncommitted
+fmx_chip_cts_6_forwarded_tx,fmx_chip,cts (forwarded check),0.053,,0.100,,,,uncommitted
+fmx_chip_cts_6_forwarded_rx,fmx_chip,cts (forwarded check),-0.341,,0.100,,,,uncommitted
+fmx_chip_grt_4,fmx_chip,grt,0.113,0.000,0.100,0,,567871,uncommitted
+fmx_chip_route_2_forwarded_tx,fmx_chip,route (forwarded check),0.223,,-0.181,0,0,568486,uncommitted
+fmx_chip_route_2_forwarded_rx,fmx_chip,route (forwarded check),0.539,,-0.032,0,0,568486,uncommitted
+fmx_chip_route_3_forwarded_tx,fmx_chip,route (chains to 0.1 ns),-0.376,,0.083,0,0,,uncommitted
+fmx_chip_route_3_forwarded_rx,fmx_chip,route (chains to 0.1 ns),-0.060,,0.105,0,0,,uncommitted
+fmx_chip_route_4_tx,fmx_chip,route,0.015,0.000,0.131,0,0,568486,uncommitted
+fmx_chip_route_4_rx,fmx_chip,route,0.598,0.000,0.131,0,0,568486,uncommitted
+fmx_chip_route_4_shift,fmx_chip,route,9.434,0.000,0.039,0,0,568486,uncommitted
+fmx_chip_route_4_capture,fmx_chip,route,9.434,0.000,0.039,0,0,568486,uncommitted
+fmx_chip_route_4_forwarded_tx,fmx_chip,route (forwarded check),0.146,,0.057,0,0,568486,uncommitted
+fmx_chip_route_4_forwarded_rx,fmx_chip,route (forwarded check),-0.058,,0.040,0,0,568486,uncommitted
+fmx_chip_signoff_1,fmx_chip,sign-off (drc unfinished),-4.543,,,0,,568486,uncommitted

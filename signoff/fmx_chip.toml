@@ -22,7 +22,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [files]
 synth = "build/fmx_chip/synth.v"
-def = "build/fmx_chip/place.def"
+def = "build/fmx_chip/final.def"
+gds = "build/fmx_chip/final.gds"
 
 [[mode]]
 name = "tx"
@@ -67,6 +68,8 @@ name = "fmx_fec"
 lef = "build/fmx_fec/views/fmx_fec.lef"
 gds = "build/fmx_fec/final.gds"
 lib = { slow = "build/fmx_fec/views/fmx_fec_slow.lib", typical = "build/fmx_fec/views/fmx_fec_typ.lib", fast = "build/fmx_fec/views/fmx_fec_fast.lib" }
+# DRC and LVS of this same GDS passed in a run of the block alone
+report = "build/flow/so_fec_check/report.json"
 
 # The flow reads the PDK's own LEFs, whose via rules the layout names, and a bond
 # pad abstract made from the PDK's bond pad
@@ -250,3 +253,9 @@ from = ["pix_data", "pix_hs", "pix_vs", "pix_de"]
 to = ["u_core.u_vid_in.next_rgb", "u_core.u_vid_in.next_hs", "u_core.u_vid_in.next_vs", "u_core.u_vid_in.next_de"]
 modes = ["rx"]
 reason = "In the receive role the video pins are outputs and fmx_vid_in holds next_valid low, so nothing that its pin registers take is used."
+
+# Mutants
+
+[[mutants.keep]]
+module = "fmx_vid_in"
+reason = "the simulator misreads the netlist form of the variable part-select that writes a segment record (a base below zero), so every record after the first reads 0 and the transmit runs fail without a mutant"

@@ -16,11 +16,14 @@ Make target        What the stage does
 ``globalplace``    global placement, scan chains stitched by place
 ``place``          port buffers of a block, repair of slew, load and fanout,
                    setup repair, legal placement
-``cts``            clock tree, setup and hold repair at the slow and fast corners
-``grt``            global routing, repair on its wires, antenna repair
-``route``          detailed routing, repair on extracted wires, routing again
+``cts``            clock trunks and trees, setup and hold repair at the slow and
+                   fast corners in every mode, delay chains of forwarded outputs
+``grt``            diodes at a hardened block's edges, global routing, repair on
+                   its wires, antenna repair
+``route``          detailed routing, repair on extracted wires, routing again,
+                   delay chains lengthened on the extracted wires
 ``final``          fill cells, the final database, DEF and netlist, and the
-                   layout with metal fill
+                   layout with metal fill, bond pads and seal ring
 ``timing``         timing of every mode after the stage given by ``STAGE``
 ``views``          LEF and one Liberty view per corner of a hardened block
 =================  ==========================================================
@@ -29,8 +32,8 @@ Run a stage with ``make <target> LEVEL=fmx_fec`` or ``LEVEL=fmx_chip``. A stage
 reruns only when the checksum of its inputs changes: its scripts, constraints,
 settings and the output of the stage before. Touching a file changes nothing.
 The settings of every stage stand in ``flow/config.mk`` and in each level's
-``flow/<level>/config.mk``. Every run uses four threads unless you set
-``THREADS``. ``make timing STAGE=route`` times the routed level at the slow and
+``flow/<level>/config.mk``. The codec block's runs use four threads and the
+chip's eight, unless you set ``THREADS``. ``make timing STAGE=route`` times the routed level at the slow and
 fast corners, and ``STAGE=place`` (the default) the placed level at the slow corner.
 The tools behind the targets are listed in ``tools/README.rst``, the only part of
 the project that names them.
@@ -183,31 +186,54 @@ chip above it.
 Clocking plan
 -------------
 
-The trees are built in the stage after placement, to this plan. ``clk_core``
-enters at ``core_clk`` beside the northwest corner. A buffered trunk on Metal4 and
-Metal5 carries it to a root at the centre of the core domain's
-registers, from which the tree is built, and which also feeds the codec block's
-``clk`` pin on its west edge. The wide, return and pixel domains each have their
-root at the output of their ``fmx_clk_mux``, which sits in the band next to the
-domain's pads. A second trunk, tapped from ``core_clk`` ahead of the core root,
-carries the scan clock to the three multiplexers and is kept out of the core
-tree's balancing, so that insertion in shift stays within 3.5 ns too.
+``clk_core`` enters at ``core_clk`` beside the northwest corner. A trunk of
+``sg13g2_buf_16`` carries it east in the north band and south in the channel east
+of the RAM column to a root at the centre of the core domain's 3,920 clock pins,
+near 1,504 um and 1,560 um. The tree is built from there, and it also feeds the
+codec block's ``clk`` pin on its west edge. A second trunk of the same buffers,
+tapped at the pad ahead of the core trunk, runs beside it and carries the scan
+clock past the pixel multiplexer to the wide and return multiplexers in the south
+band. The trunks have a buffer every 800 um, because over that length the wire
+adds little to a buffer's own delay, and fewer stages keep insertion down. The
+router chooses their layers. Each of the wide, return and pixel domains has its
+root at a ``sg13g2_buf_16`` placed beside its ``fmx_clk_mux``, which drives the
+domain's tree. The multiplexer alone is too weak for the wire to the tree.
 
-The four clock gates of the codec block and those of the chip are the
-``fmx_clk_gate`` instances of the RTL. Synthesis infers none. Their enable setup
-and hold are timed in every mode.
+The four clock gates of the codec block are the ``fmx_clk_gate`` instances of the
+RTL, and the chip has no others. Synthesis infers none. Their enable setup and
+hold are timed in every mode.
 
 The ``cts`` stage builds each tree with the router's own builder. The kit's
 Liberty limits fanout to 8 on clock nets too, so no tree buffer drives more than 8
 sinks (``CTS_CLUSTER_SIZE``). Without a bound the builder spends skew on data
 paths, which the port budgets and the SRAM clock pins cannot afford, so
 ``CTS_MAX_SKEW`` holds it to 0.15 ns. The builder balances the branches behind the
-clock gates against the rest. Once the tree is built the stage sets
-``clock_tree_built`` and reads the constraints again, so that the port budgets
-count from the registers' mean arrival, and then repairs setup and hold with the
-slow and fast corners loaded together. The hold margin of 0.1 ns
-(``HOLD_SLACK_MARGIN``) covers the SRAM inputs, whose hold time is about 1 ns at the
-slow corner.
+clock gates against the rest. At the chip, ``flow/fmx_chip/cts.tcl`` lays the
+trunks first and then names the nets that get a tree. These are the core root,
+the three domain roots and any net behind a clock gate on them. The builder then
+keeps the trunks as laid and does not balance the multiplexers as core sinks. It
+takes the codec block's own latency into account and clocks its pin about 1.2 ns
+ahead of the core registers.
+
+Once the tree is built the stage sets ``clock_tree_built`` and reads the
+constraints again, so that the port budgets count from the registers' mean
+arrival, and then repairs setup and hold with the slow and fast corners loaded
+together. The hold margin of 0.1 ns (``HOLD_SLACK_MARGIN``) covers the SRAM inputs,
+whose hold time is about 1 ns at the slow corner. The chip's constraints leave
+every clock ideal, so ``constraints/fmx_chip_layout.sdc`` propagates them once the
+tree is built.
+
+The chip is repaired in the first mode, tx, and then by ``flow/repair_mode.tcl``
+in rx, shift and capture and once more in tx, one mode a session. Each session
+repairs hold and then setup, and marks its hold cells ``dont_touch``, because
+setup repair in a later mode would take them out as useless buffers. Shift needs
+the most, on the scan-in paths, since the tester drives ``pix_data[15:0]`` 1.0 ns
+after ``clk_scan`` at the pin and the chain heads see that clock through the trunk,
+a multiplexer and a tree. The scan data pins are cut in the function modes for
+the layout alone, where scan enable is held at 0, so that those hold cells do not
+count against the video inputs' budget. ``make timing`` also writes the insertion
+and skew of each domain, with the SRAM clock pins, and the lead of each SRAM's
+clock pin over its read-data registers (``flow/fmx_chip/clock_report.tcl``).
 
 Forwarded clocks
 ----------------
@@ -223,14 +249,39 @@ ports, and between 1.05 and 7.07 ns on the video port. At placement every output
 meets the late bound at both corners and misses the early bound at the fast corner
 by up to 1.34 ns.
 
-A chain of delay cells after each output register closes that miss. It is sized
-per output in the chip's ``cts`` stage, after the tree, in a session with the fast
-corner alone, from the output's hold slack plus 0.1 ns, and marked ``dont_touch``.
-A session with the slow corner then checks the late bound. Repair with both
-corners loaded is not used here, because a generated clock's latency would mix
-them. The delay cell of choice (``sg13g2_dlygate4sd3_1``) gives about 0.30 ns at the
-fast corner and 0.65 ns at the slow one, and the placed estimate leaves every
-output at least 0.3 ns of its late bound with its chain.
+A chain of delay cells after each output register closes that miss. The tree
+stage first feeds each forwarded pad from its domain's root buffer, ahead of the
+tree, as the budgets assume. On a leaf of the tree the pad took 0.8 ns more chain
+at the fast corner, and the chain also lies on the pad's idle side in the other
+role, which is bounded by one core period. ``flow/fmx_chip/delay_chains.tcl`` then
+sizes a chain per output in a session with the fast corner alone, from the
+output's hold slack plus 0.1 ns, marks the cells ``dont_touch``, and checks the
+late bound in a session with the slow corner. Repair with both corners loaded is
+not used here, because a generated clock's latency would mix them. The delay cell
+(``sg13g2_dlygate4sd3_1``) gives about 0.27 ns at the fast corner and 0.6 ns at the
+slow one, so every cell that hold needs costs twice as much setup.
+
+Note that the timer gives a forwarded clock its latency through its pad on the
+hold side only, and about 0.2 ns on the setup side (STA-1062). The checks
+therefore take the late latency from a hold path, less the board's 1.0 ns and the
+hold uncertainty of 0.05 ns, and the early latency from it by the derates. The
+layout's constraints leave the ports of the forwarded clocks out of repair.
+
+The extracted wires of the routed chip are faster than the placement estimates,
+which left hold at the fast corner short by up to 0.18 ns. The ``route`` stage
+therefore times the extracted layout at the fast corner once more and lengthens
+each chain whose output is under 0.02 ns (``flow/fmx_chip/route_chains.tcl``), and
+``make timing`` checks the outputs at both corners (``flow/fmx_chip/forwarded_check.tcl``):
+
+=========  ================  ================  ==============================
+Mode       Setup, slow       Hold, fast        Delay cells (tree, route)
+=========  ================  ================  ==============================
+tx         +0.146 ns         +0.057 ns         71, 18
+rx         -0.058 ns         +0.040 ns         119, 6
+=========  ================  ================  ==============================
+
+The one miss is ``ret_data[1]``, whose window does not hold a chain that meets
+both corners with the tree as it is.
 
 Scan
 ----
@@ -318,9 +369,12 @@ start. The tree stage of the chip must repair hold in capture too. The codec blo
 has a single clock, so its function mode already times every path that capture
 would, and it has no capture mode.
 
-The router times a change of an output enable through the pad to the port, which
-sign-off does not. ``constraints/fmx_chip_layout.sdc`` cuts those paths for the
-layout stages only, so that repair does not chase them.
+``constraints/fmx_chip_layout.sdc`` adds what the layout stages alone need. The
+router times a change of an output enable through the pad to the port, which
+sign-off does not, so those paths are cut and repair does not chase them. Once the
+tree is built it propagates every clock, cuts the ports of the forwarded clocks,
+which the tree stage times by itself, and in the function modes cuts the scan data
+pins of the scan flops.
 
 Routing and fill
 ----------------
@@ -328,7 +382,9 @@ Routing and fill
 The ``grt`` stage first puts a diode (``sg13g2_antennanp``) on each input of a
 hardened block, next to its pin. The level above sees the block through an
 abstract without antenna values, so its long wires into the block are never checked
-against the gates inside. Global routing then holds back part of each layer's
+against the gates inside. The chip in turn puts a diode just outside each input pin
+of the codec block and beside each gate that one of the block's outputs drives
+(``flow/fmx_chip/route.tcl``). Global routing then holds back part of each layer's
 capacity, because pin access crowds the lower layers and detailed routing slows
 down where the global route filled them:
 
@@ -345,7 +401,10 @@ The stage repairs setup and hold on the global routes, and antennas with diodes 
 a margin of 10%. Detailed routing does not mend what the global route shows, so the
 stage stops when the global route overflows or setup still misses by more than
 0.25 ns (``ROUTE_SETUP_LIMIT``, 3% of the core period). Judge a change of floorplan
-or settings at this stage, where a run takes seconds.
+or settings at this stage, where a run takes seconds. At the chip, holding back
+more capacity at the mouths of the RAM channels overflowed them, since every
+read-data wire of the west RAMs leaves through them, so the mouths are kept free
+of cells by the floorplan's soft blockages alone.
 
 The ``route`` stage routes in detail, extracts the wires with the open flow's
 extraction rules for IHP, which sign-off also uses, and repairs setup and hold once
@@ -379,6 +438,11 @@ Every layer is above the kit's 25% for any 800 um window, and Metal2 to Metal4 a
 below its 35% for the whole die, which the chip must make up outside the block.
 Activ and GatPoly are not filled in the block.
 
+At the chip the stream also takes the codec block's own layout, the bond pads and
+the PDK's seal ring at the die origin. Fill keeps off the codec block, which has
+its own, and stays inside the pad ring (320 um to 2,240 um on both axes), clear of
+the pad cells, the bond pads and the seal ring.
+
 Views of the codec block
 ------------------------
 
@@ -391,19 +455,33 @@ clocks and without the drivers of the level above.
 What has been run
 -----------------
 
-The codec block has been taken to its routed and filled layout and its views, and
-one whole sign-off of it passed every check but one. The RTL left the block's
-``test_mode`` input unread, and the port has since been removed. At sign-off its setup
-slack is +1.757 ns at the slow corner and its hold slack +0.140 ns at the fast one,
-with a clock latency of 1.22 ns and a skew of 0.08 ns, and DRC and LVS are clean.
-CI runs the codec block's flow to its legal placement on every landing.
+The codec block was rebuilt from its tree to its filled layout and views after its
+unread ``test_mode`` input was removed. Its structure, LVS, DRC and timing checks
+pass, with a setup slack of +1.497 ns at the slow corner and a hold slack of
++0.121 ns at the fast one. CI runs the codec block's flow to its legal placement on
+every landing.
 
-The chip has been taken through placement. Placed timing at the slow corner, with
-scan flops, clock gates, derates and uncertainty and with ideal clocks, meets 5%
-of the period in every domain. Its forwarded-clock outputs meet their late bounds
-and miss their early bounds at the fast corner by up to 1.34 ns, which the delay
-chains of the tree stage are to close. Capture mode holds by about 0.5 ns between
-domains before the trees. Hold misses of up to 0.68 ns lie at the SRAMs' inputs
-and wait for the repair after the trees. The chip's trees, routing, extraction,
-power grid drop and fill have not been run, and the chip has not been placed with
-the routed block's views.
+The chip has been placed with the block's views and taken through its trunks and
+trees, repair in every mode, the delay chains, global and detailed routing and
+fill to a GDS with bond pads and seal ring. The routed layout has no router
+violation and no antenna break by the router's check. On the extracted wires every
+mode meets setup and hold at both corners, with at least +0.015 ns of setup (tx at
+the slow corner) and +0.039 ns of hold (shift and capture at the slow corner).
+Insertion from the clock pad is at most 2.58 ns (the wide domain in shift) and
+skew within a domain at most 0.134 ns with the SRAM clock pins, whose largest lead
+over their read-data registers is 0.076 ns. Hold cells take 2.2% of the standard
+cell area and the delay chains another 0.6%. The forwarded outputs meet their
+windows but for ``ret_data[1]``, 0.058 ns short of setup at the slow corner. The
+run records of the chip's trees and routing give the steps and the reports.
+
+The first whole sign-off of the chip passes structure, equivalence, the bench,
+crossings, grid, IR drop, clocks, constraints, placement, antenna and power. It
+fails setup on the forwarded outputs, because its timer gives a forwarded clock no
+latency through its bidirectional pad on the setup side (STA-1062), and on nine
+scan-in paths in tx that the function modes' constraints do not cut yet. The 16 mA
+pads see 10.29 pF against their tables' 10 pF, the bond pads put 80 port nets on
+TopMetal2, and the gate-level pads test expects the RTL's 0 on the scan outputs in
+test mode. LVS passes once the configuration names the block's own DRC and LVS run.
+The DRC deck had not finished, and its finished parts show the metal fill breaking
+its rules where two fill tiles meet, and Metal1 and Metal2 short of density. The
+failing items stand in ``signoff/pending``.
