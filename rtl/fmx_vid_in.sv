@@ -235,8 +235,12 @@ module fmx_vid_in (
         last_run     <= token_run;
       end
       if (accept && new_segment) begin
-        segments[11 * segment_wr[2:0] +: 11] <= {token_run, wr_ptr};
-        segment_wr                          <= segment_wr + 4'd1;
+        for (int slot = 0; slot < 8; slot++) begin
+          if (segment_wr[2:0] == slot[2:0]) begin
+            segments[11 * slot +: 11] <= {token_run, wr_ptr};
+          end
+        end
+        segment_wr <= segment_wr + 4'd1;
       end
       if (lost) begin
         overflow_gray <= {overflow_gray[0], !overflow_gray[1]};

@@ -255,7 +255,3 @@ modes = ["rx"]
 reason = "In the receive role the video pins are outputs and fmx_vid_in holds next_valid low, so nothing that its pin registers take is used."
 
 # Mutants
-
-[[mutants.keep]]
-module = "fmx_vid_in"
-reason = "the simulator misreads the netlist form of the variable part-select that writes a segment record (a base below zero), so every record after the first reads 0 and the transmit runs fail without a mutant"
