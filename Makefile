@@ -330,6 +330,7 @@ ci-units:
 	python3 tests/video/run.py
 	bash tests/usb/run.sh
 	python3 tests/fec/test_solver_cycles.py
+	python3 tests/layers/check_signal_layers.py --def tests/cases/signal_layer_bad.def --expect-fail
 
 ci-xcheck:
 	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck
@@ -373,7 +374,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift xcheck
 
 # Link protocol models, outside CI
-.PHONY: model xcheck scan-shift targets targets-clock targets-hold targets-current targets-flat
+.PHONY: model xcheck scan-shift targets targets-clock targets-hold targets-current targets-flat targets-layers
 model:
 	bash model/protocol/run_models.sh
 
@@ -388,7 +389,7 @@ scan-shift:
 	python3 tests/scan/run_scan_shift.py
 
 # Targets that sign-off does not judge, on the level's whole sign-off run
-targets: targets-clock targets-hold targets-current targets-flat
+targets: targets-clock targets-hold targets-current targets-flat targets-layers
 
 targets-clock:
 	python3 tests/targets/clock_report.py --level $(LEVEL)
@@ -401,6 +402,11 @@ targets-current:
 
 targets-flat:
 	python3 tests/targets/flat_timing.py --level $(LEVEL)
+
+# Signal wires on Metal1 to Metal5 only, the pads' own pins aside
+targets-layers:
+	python3 tests/layers/check_signal_layers.py --def tests/cases/signal_layer_bad.def --expect-fail
+	python3 tests/layers/check_signal_layers.py --def $(BUILD)/final.def
 
 clean:
 	rm -rf $(BUILD)
