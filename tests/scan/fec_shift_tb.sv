@@ -14,7 +14,6 @@ module fec_shift_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic scan_en = 1'b1;
-  logic test_mode = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
@@ -25,7 +24,6 @@ module fec_shift_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .enc_enable   (1'b0),
     .dec_enable   (1'b0),
     .scan_in      (scan_in),
