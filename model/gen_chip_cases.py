@@ -33,13 +33,15 @@ def workload():
 
 def lock():
     scenario = Scenario("lock", 46, SEED_CHIP_LOCK,
-                        "marker misses, uncorrectable codewords and a search in a flat field of the marker's colour")
+                        "marker misses, uncorrectable codewords, faulty headers and tails, and a search in a flat "
+                        "field of the marker's colour")
     scenario.frames = [Frame("short", 3, 20), Frame("short", 3, 17, flat=True), Frame("short", 3, 10)]
     scenario.check_frames = 2
     scenario.marker_miss = {10, 11, 12, 16, 17, 18, 19}
     scenario.uncorrectable = {(26, 2): 12, (26, 3): 12, (26, 4): 12,
                               (31, 1): 12, (31, 2): 12, (31, 3): 12, (31, 4): 12}
     scenario.bad_header = {(41, 5)}
+    scenario.bad_tail = {(41, 6)}
     scenario.no_audio = {26, 31, 41}
     scenario.events = [10, 16, 26, 31, 41]
     return scenario

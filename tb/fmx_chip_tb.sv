@@ -19,6 +19,7 @@ module fmx_chip_tb;
   localparam logic [6:0] CNT_EGRESS = 7'h15;
   localparam logic [6:0] CNT_INGRESS = 7'h16;
   localparam logic [6:0] CNT_USB_DROP = 7'h17;
+  localparam logic [6:0] CNT_LINE_UNDERRUN = 7'h18;
 
   localparam logic [31:0] ID_VALUE = 32'h464D5801;
   localparam logic [31:0] LOOP_RESET = 32'h02000810;
@@ -417,7 +418,7 @@ module fmx_chip_tb;
 
   task automatic clear_counters();
     logic [31:0] value;
-    for (int address = CNT_CORRECTED; address <= CNT_USB_DROP; address++) begin
+    for (int address = CNT_CORRECTED; address <= CNT_LINE_UNDERRUN; address++) begin
       read_reg(7'(address), value);
     end
   endtask
@@ -766,11 +767,11 @@ module fmx_chip_tb;
     expect_reg(LOOP, LOOP_RESET, "LOOP reset");
     expect_reg(AUDIO, 32'h20, "AUDIO reset");
     expect_reg(FILL, 32'h0, "FILL reset");
-    for (int address = CNT_CORRECTED; address <= CNT_USB_DROP; address++) begin
+    for (int address = CNT_CORRECTED; address <= CNT_LINE_UNDERRUN; address++) begin
       expect_reg(7'(address), 32'h0, "counter reset");
     end
-    for (int address = 9; address < 128; address += (address < 24 ? 1 : 13)) begin
-      if (address < CNT_CORRECTED || address > CNT_USB_DROP) begin
+    for (int address = 9; address < 128; address += (address < 26 ? 1 : 13)) begin
+      if (address < CNT_CORRECTED || address > CNT_LINE_UNDERRUN) begin
         expect_reg(7'(address), 32'h0, "unmapped");
       end
     end
@@ -932,10 +933,8 @@ module fmx_chip_tb;
     note("test mode turns every pad to input except the scan outputs");
     test_mode = 1'b1;
     #(100ns);
+    // Take no values from the scan outputs, which the stitched chains drive in the netlists
     expect_pads(PADS_SCAN_OUT, "test_mode");
-    if (fiber_data[11:0] !== 12'h000) begin
-      error($sformatf("fiber_data[11:0] reads %03h in test_mode, expected 0", fiber_data[11:0]));
-    end
     test_mode = 1'b0;
     #(100ns);
     expect_pads(PADS_PIX | PADS_I2S | PADS_RET | {36'd0, 3'b010, 28'd0}, "test_mode released", 1);
@@ -1138,6 +1137,16 @@ module fmx_chip_tb;
     u_ret.gpio = next_value;
   endtask
 
+  // Send frames with varied aux words, none of which may fail
+  task automatic varied_frames(input string what);
+    for (int frame = 0; frame < 24; frame++) begin
+      u_ret.usb_queue.push_back(19'(frame * 32'h2F3A5 ^ 32'h1B7C3));
+    end
+    wait (u_ret.usb_queue.size() == 0);
+    #(1us);
+    expect_reg(CNT_RET_CRC, 32'h0, what);
+  endtask
+
   task automatic run_retlink();
     logic [31:0] value;
     int frames;
@@ -1170,14 +1179,25 @@ module fmx_chip_tb;
     wait_gpio(3'b010, 3us, "frames after the hunt");
     gpio_forbid = 0;
     expect_reg(CNT_RET_CRC, 32'h4, "CNT_RET_CRC after four failures");
+    varied_frames("CNT_RET_CRC after varied frames");
 
-    note("a slip of one bit is found again");
+    // Slip the frames that first carry the new value, so that it shows only after the hunt
+    note("a slip of one bit drops four frames, then the hunt finds the new offset");
     @(u_ret.frame_started);
     u_ret.slip_bits = 1;
+    @(u_ret.frame_started);
     u_ret.gpio = 3'b111;
+    changed = $realtime;
     wait_gpio(3'b111, 4us, "frames after a bit slip");
+    if ($realtime - changed < 6 * 280ns) begin
+      error($sformatf("retlink: slipped value delivered %0.2f us after the slip, before the new alignment",
+                      ($realtime - changed) / 1us));
+    end
+    note($sformatf("slipped value on the pins %0.2f us after the slip", ($realtime - changed) / 1us));
+    expect_reg(CNT_RET_CRC, 32'h4, "CNT_RET_CRC once the slipped frames are delivered");
     #(2us);
-    expect_reg(CNT_RET_CRC, 32'h4, "CNT_RET_CRC after a bit slip");
+    expect_reg(CNT_RET_CRC, 32'h0, "CNT_RET_CRC after the new alignment");
+    varied_frames("CNT_RET_CRC after varied frames at the new offset");
     stop_chip();
     u_ret.sending = 0;
     u_ret.clock_on = 0;
@@ -1222,6 +1242,7 @@ module fmx_chip_tb;
     logic [31:0] misses;
     logic [31:0] failures;
     int superframe;
+    int status_superframe;
     int lost_at [$];
     int locked_at [$];
     int window_misses [2];
@@ -1252,6 +1273,7 @@ module fmx_chip_tb;
     // Follow STATUS and the counters superframe by superframe
     while (u_fiber.position < u_fiber.word_count - 2 * 680) begin
       read_reg(STATUS, status);
+      status_superframe = u_fiber.position / 680;
       read_reg(CNT_MARKER_MISS, misses);
       read_reg(CNT_UNCORRECTABLE, failures);
       superframe = u_fiber.position / 680;
@@ -1279,16 +1301,19 @@ module fmx_chip_tb;
         end
       end
       if (locked && !status[0]) begin
-        note($sformatf("lock lost in superframe %0d", superframe));
-        lost_at.push_back(superframe);
+        note($sformatf("lock lost in superframe %0d", status_superframe));
+        lost_at.push_back(status_superframe);
       end
       if (!locked && status[0]) begin
-        note($sformatf("lock regained in superframe %0d", superframe));
-        locked_at.push_back(superframe);
+        note($sformatf("lock regained in superframe %0d", status_superframe));
+        locked_at.push_back(status_superframe);
       end
       locked = status[0];
     end
     expect_reg(CNT_HEADER_FAULT, case_header[15], "CNT_HEADER_FAULT");
+
+    // The egress buffer runs dry once in each loss of lock
+    expect_reg(CNT_EGRESS, {16'd0, 16'(lost_at.size())}, "CNT_EGRESS after the losses of lock");
     if (window_misses[0] != 3 || window_misses[1] != 4) begin
       error($sformatf("lock: %0d and %0d missed markers counted, expected 3 and 4", window_misses[0],
                       window_misses[1]));
@@ -1354,6 +1379,16 @@ module fmx_chip_tb;
       start_chip(RECEIVE, OE_PIX | OE_RET | OE_I2S, 3'b111);
     end else begin
       write_reg(RESET, {28'd0, bits});
+      // Released return pads rest at their pull-ups, while a driven ret_clk toggles
+      if (bits[2]) begin
+        repeat (40) begin
+          if (ret_clk !== 1'b1 || ret_data !== 2'b11) begin
+            error("return reset: ret_data or ret_clk still driven");
+            break;
+          end
+          #(3.7ns);
+        end
+      end
       if (bits[0]) begin
         #(1us);
         if (vcxo_ctrl !== 1'b0 || pix_de !== 1'b0) begin
@@ -1439,6 +1474,7 @@ module fmx_chip_tb;
     int superframes;
     int samples;
     realtime start;
+    logic [2:0] held;
     losses = u_fiber.losses;
     resyncs = u_video_check.resyncs;
     superframes = u_fiber.superframes;
@@ -1455,11 +1491,19 @@ module fmx_chip_tb;
       expect_reg(ID, ID_VALUE, "ID right after rst_n");
       start_chip(TRANSMIT, OE_FIBER, 3'b111);
       u_fiber.capture = 1;
+    end else if (bits == 4'b0100) begin
+      write_reg(RESET, {28'd0, bits});
+      held = gpio;
+      u_ret.gpio = u_ret.gpio + 3'd1;
+      #(2us);
+      if (gpio !== held) begin
+        error("return reset: GPIO state delivered while the receiver is in reset");
+      end
+      write_reg(RESET, 32'd0);
     end else begin
       pulse_reset(bits, 2us);
     end
     if (bits == 4'b0100) begin
-      u_ret.gpio = u_ret.gpio + 3'd1;
       wait_gpio(u_ret.gpio, 5us, "GPIO after the return reset");
       #(10us);
       if (u_fiber.losses != losses || u_video_check.resyncs != resyncs) begin
@@ -1480,6 +1524,64 @@ module fmx_chip_tb;
     end
     if (audio_checked < samples + 16) begin
       error($sformatf("%s: no audio on the line after the reset", what));
+    end
+  endtask
+
+  // Tokens that the source completes, counted as the transmit rules form them
+  bit         token_counting = 0;
+  int         source_tokens = 0;
+  int         source_run = 0;
+  logic [2:0] source_syncs = '0;
+
+  always @(u_video_source.sent) begin
+    logic [26:0] entry;
+    entry = u_video_source.last_entry;
+    if (token_counting) begin
+      if (source_run > 0 && (entry[26] || entry[25:24] != source_syncs[1:0] || source_run == 64)) begin
+        source_tokens++;
+        source_run = 0;
+      end
+      if (entry[26]) begin
+        source_tokens++;
+      end else begin
+        source_run++;
+        source_syncs = {1'b0, entry[25:24]};
+      end
+    end
+  end
+
+  // Hold the line in reset so that the multiplexer stalls and the video overflows the 512-token ingress buffer
+  task automatic run_ingress();
+    logic [31:0] value;
+    int low;
+    int high;
+    u_video_source.format_720p(40, 3);
+    u_video_source.h_active = 320;
+    u_video_source.h_front = 32;
+    u_video_source.h_sync = 16;
+    u_video_source.h_back = 48;
+    power_on();
+    write_reg(CTRL, 32'h0);
+    write_reg(RESET, 32'h2);
+    write_reg(CTRL, 32'h1);
+    #(2us);
+    note("line held in reset, video into the ingress buffer");
+    token_counting = 1;
+    drive_pix = 1;
+    u_video_source.active = 1;
+    wait (source_tokens >= 800);
+    u_video_source.active = 0;
+    #(2us);
+
+    // The last entries may still wait in the pixel pipeline, and the packer's four word slots and the multiplexer's
+    // queue hold a few tokens beyond the buffer
+    read_reg(CNT_INGRESS, value);
+    low = source_tokens - 4 - 512 - 4 - 3;
+    high = source_tokens - 512 - 4;
+    note($sformatf("%0d tokens sent, CNT_INGRESS %0d", source_tokens, value));
+    if (value < low || value > high) begin
+      error($sformatf("ingress: CNT_INGRESS reads %0d, expected %0d to %0d for a 512-token buffer", value, low,
+                      high));
     end
   endtask
 
@@ -1510,20 +1612,80 @@ module fmx_chip_tb;
     reset_transmit_domain("wide", 4'b0010);
     reset_transmit_domain("core datapath", 4'b1000);
     reset_transmit_domain("rst_n", 4'b0000);
+    run_slow_core();
     note($sformatf("%0d superframes, %0d framing losses, %0d entries, %0d gaps, %0d audio samples",
                    u_fiber.superframes, u_fiber.losses, u_video_check.checked, u_video_check.resyncs,
                    audio_checked));
   endtask
 
+  // Idle words inside the transmit line, counted by gap
+  bit      line_gaps_on = 0;
+  bit      line_in_gap = 0;
+  int      line_gaps = 0;
+  int      line_idle_words = 0;
+  realtime line_last_gap = 0;
+
+  always @(negedge fiber_clk) begin
+    if (line_gaps_on && fiber_data === 24'h555555) begin
+      if (!line_in_gap) begin
+        line_gaps++;
+        line_last_gap = $realtime;
+      end
+      line_idle_words++;
+      line_in_gap = 1;
+    end else begin
+      line_in_gap = 0;
+    end
+  end
+
+  // A core clock slower than the line leaves the transmit reader without words
+  task automatic run_slow_core();
+    logic [31:0] value;
+    realtime nominal;
+    int resyncs;
+    note("core clock at 12 ns: the line runs short of words");
+    expect_reg(CNT_LINE_UNDERRUN, 32'h0, "CNT_LINE_UNDERRUN at the nominal clocks");
+    resyncs = u_video_check.resyncs;
+    nominal = core_period;
+    line_gaps = 0;
+    line_idle_words = 0;
+    line_in_gap = 0;
+    line_gaps_on = 1;
+    core_period = 12ns;
+    #(40us);
+    core_period = nominal;
+
+    // Wait until the writer is ahead again and no gap has come for 10 us
+    line_last_gap = $realtime;
+    while ($realtime - line_last_gap < 10us) begin
+      #(1us);
+    end
+    line_gaps_on = 0;
+    read_reg(CNT_LINE_UNDERRUN, value);
+    note($sformatf("%0d idle words in %0d gaps, CNT_LINE_UNDERRUN %0d", line_idle_words, line_gaps, value));
+    if (line_gaps < 2 || value != line_gaps) begin
+      error($sformatf("slow core: CNT_LINE_UNDERRUN reads %0d for %0d gaps in the line", value, line_gaps));
+    end
+    wait_line_video(resyncs + 1, 1000, 120us, "slow core");
+  endtask
+
   // Fill step to the VCXO control pin
   realtime ctrl_edges [$];
+  bit      ctrl_levels [$];
   realtime pixel_edges [$];
+  realtime gpio_edges [$];
 
   always @(vcxo_ctrl) begin
     ctrl_edges.push_back($realtime);
+    ctrl_levels.push_back(vcxo_ctrl === 1'b1);
     if (ctrl_edges.size() > 4096) begin
       void'(ctrl_edges.pop_front());
+      void'(ctrl_levels.pop_front());
     end
+  end
+
+  always @(gpio) begin
+    gpio_edges.push_back($realtime);
   end
 
   always @(posedge vcxo_clk) begin
@@ -1553,6 +1715,69 @@ module fmx_chip_tb;
     return 0;
   endfunction
 
+  // Time each run item of codeword 0 from its egress write to the rising edge of vcxo_ctrl
+  task automatic measure_write_path(output int measured);
+    realtime write_time;
+    realtime latency;
+    realtime shortest;
+    realtime longest;
+    int rise;
+    measured = 0;
+    shortest = 1s;
+    longest = 0;
+    foreach (gpio_edges[index]) begin
+      write_time = gpio_edges[index] - core_period;
+      rise = -1;
+      foreach (ctrl_edges[edge_index]) begin
+        if (ctrl_edges[edge_index] > write_time) begin
+          rise = edge_index;
+          break;
+        end
+      end
+
+      // Take only steps from a steady low pin to a steady high one
+      if (rise < 1 || rise + 1 >= ctrl_edges.size() || !ctrl_levels[rise]) continue;
+      if (write_time - ctrl_edges[rise - 1] < 4 * 13.468ns) continue;
+      if (ctrl_edges[rise + 1] - ctrl_edges[rise] < 6 * 13.468ns) continue;
+      latency = ctrl_edges[rise] - write_time;
+      note($sformatf("egress write at %0.1f ns, vcxo_ctrl rises %0.2f pixel clocks later", write_time / 1ns,
+                     latency / 13.468ns));
+      measured++;
+      if (latency < shortest) shortest = latency;
+      if (latency > longest) longest = latency;
+      if (latency < 6 * 13.467ns || latency > 10 * 13.468ns + core_period + 0.1ns) begin
+        error($sformatf("vcxo: vcxo_ctrl rises %0.1f ns after the egress write", latency / 1ns));
+      end
+    end
+    if (measured < 5) begin
+      error($sformatf("vcxo: %0d egress writes timed to vcxo_ctrl", measured));
+    end else begin
+      note($sformatf("%0d egress writes reach vcxo_ctrl after %0.2f to %0.2f pixel clocks", measured,
+                     shortest / 13.468ns, longest / 13.468ns));
+      $display("FIGURE vcxo_write_clocks %0d", int'($ceil(longest / 13.468ns)));
+    end
+  endtask
+
+  // While the output waits and the integral is 0, the duty is exactly half and the pin changes on every pixel clock
+  task automatic check_half_duty(input string what);
+    int toggles;
+    logic previous;
+    note($sformatf("duty at exactly half %s", what));
+    repeat (20) @(posedge vcxo_clk);
+    #(1ns);
+    toggles = 0;
+    previous = vcxo_ctrl;
+    repeat (200) begin
+      @(posedge vcxo_clk);
+      #(1ns);
+      if (vcxo_ctrl !== previous) toggles++;
+      previous = vcxo_ctrl;
+    end
+    if (toggles != 200) begin
+      error($sformatf("vcxo: vcxo_ctrl changed on %0d of 200 pixel clocks %s", toggles, what));
+    end
+  endtask
+
   task automatic run_vcxo();
     logic [31:0] value;
     realtime enabled;
@@ -1560,18 +1785,28 @@ module fmx_chip_tb;
     realtime step;
     realtime first_edge;
     int clocks;
+    int measured;
 
-    // Hold ki at 0 so that the integral stays 0 and the duty returns to exactly half when the output stops
-    load_case("resets");
+    // Each superframe carries one run of 64 entries in codeword 0, just ahead of the GPIO state, and 442 more in
+    // codeword 4. One entry above the pixel rate makes the fill before codeword 0 creep up through the band in
+    // which a step of 64 crosses both rails of kp 255, starting about 50 below setpoint 300.
+    note("run items written into the egress buffer, kp 255, ki 0, setpoint 300");
+    u_fiber.live_entries = '{64, 0, 0, 0, 442, 0, 0, 0};
+    u_fiber.live_gpio_step = 1;
+    u_fiber.live = 1;
     power_on();
-    write_reg(LOOP, 32'h02000010);
-    start_chip(RECEIVE, OE_RET | OE_I2S, 3'b000);
+    write_reg(LOOP, 32'h012C00FF);
+    start_chip(RECEIVE, OE_RET | OE_I2S, 3'b111);
     start_receive_traffic();
     start_stream();
+
+    check_half_duty("before the output starts");
     wait_locked(80us, "vcxo");
-    #(20us);
+    gpio_edges.delete();
+    #(140us);
+    measure_write_path(measured);
     read_reg(FILL, value);
-    if (value[11:0] < 256) begin
+    if (value[11:0] < 32) begin
       error($sformatf("vcxo: FILL is %0d with video flowing", value[11:0]));
     end
 
@@ -1617,6 +1852,16 @@ module fmx_chip_tb;
     write_reg(RESET, 32'h0);
     write_reg(LOOP, receive_loop);
     wait_locked(80us, "after the step");
+
+    // Build up the integral with setpoint 0 and ki 255, hold it with both gains at 0, then reset the pixel domain
+    // with a setpoint that the output does not reach soon
+    note("RESET.pix clears the integral");
+    write_reg(LOOP, 32'h0000FF00);
+    #(20us);
+    write_reg(LOOP, 32'h0FFF0000);
+    pulse_reset(4'b0001, 1us);
+    #(1us);
+    check_half_duty("after RESET.pix");
   endtask
 
   // USB link messages: state, commands and results
@@ -1627,6 +1872,7 @@ module fmx_chip_tb;
   localparam int KIND_IN = 5;
   localparam int KIND_ACK = 8;
   localparam int KIND_NAK = 9;
+  localparam int KIND_SILENT = 11;
   localparam int KIND_DATA0 = 12;
   localparam int KIND_DATA1 = 13;
 
@@ -1706,6 +1952,14 @@ module fmx_chip_tb;
       take_usb_message(u_ret.received[$][18:0]);
     end
   end
+
+  // Fill a packet of the largest size, so that every word of the chip's packet buffers is written
+  task automatic long_packet(input logic [7:0] first, output logic [7:0] bytes [$]);
+    bytes.delete();
+    for (int index = 0; index < 64; index++) begin
+      bytes.push_back(first + 8'(index * 37));
+    end
+  endtask
 
   // Wait for a packet of one kind and return its header and bytes
   task automatic wait_packet(input int kind, input realtime limit, output logic [18:0] header,
@@ -1851,7 +2105,7 @@ module fmx_chip_tb;
     usb_beacon_message = 19'h04001;
     usb_beacon = 1;
     u_ret.usb_queue.push_back(19'h04001);
-    far_report = '{8'h01, 8'h02, 8'h80, 8'hFF};
+    long_packet(8'h01, far_report);
     far_port = 1;
     write_reg(CTRL, 32'h0);
     write_reg(OE, {27'd0, OE_FIBER | OE_USB});
@@ -1876,7 +2130,7 @@ module fmx_chip_tb;
     line_ref_on = 1;
     #(10us);
 
-    note("IN to an interrupt endpoint: NAK until the device's data has come back");
+    note("IN to an interrupt endpoint: NAK until the device's 64 bytes have come back");
     u_usb.send_sof(11'd1);
     naks = 0;
     found = 0;
@@ -1903,6 +2157,14 @@ module fmx_chip_tb;
       note($sformatf("IN data delivered after %0d NAKs", naks));
     end
 
+    note("the host's ACK frees the cache, so the next IN is NAKed");
+    u_usb.send_token(u_usb.PID_IN, 7'd5, 4'd1);
+    host_expect_answer("IN after the ACK", bytes, got);
+    if (got && bytes[0] != u_usb.PID_NAK) begin
+      error($sformatf("usb: IN after the ACK answered with %s", u_usb.show(bytes)));
+    end
+    #(15us);
+
     note("SETUP is acknowledged at once and forwarded");
     data = '{8'h80, 8'h06, 8'h00, 8'h01, 8'h00, 8'h00, 8'h40, 8'h00};
     got = 0;
@@ -1923,8 +2185,8 @@ module fmx_chip_tb;
       error($sformatf("usb: SETUP command %s, data %s", found ? "wrong" : "missing", u_usb.show(bytes)));
     end
 
-    note("OUT with DATA1 is acknowledged and forwarded with its toggle");
-    data = '{8'h5A, 8'hA5, 8'h3C};
+    note("OUT with 64 bytes in DATA1 is acknowledged and forwarded with its toggle");
+    long_packet(8'h5A, data);
     got = 0;
     for (int attempt = 0; attempt < 6 && !(got && bytes[0] == u_usb.PID_ACK); attempt++) begin
       u_usb.send_token(u_usb.PID_OUT, 7'd5, 4'd2);
@@ -1940,6 +2202,13 @@ module fmx_chip_tb;
     if (!found || !packet_ok(bytes, data)) begin
       error($sformatf("usb: OUT command %s, data %s", found ? "wrong" : "missing", u_usb.show(bytes)));
     end
+    note("a packet cut short by the next header is discarded and counted");
+    expect_reg(CNT_USB_DROP, 32'h0, "CNT_USB_DROP before the cut packet");
+    u_ret.usb_queue.push_back(usb_header(KIND_DATA1, 2'd1, 1'b0, 7'd5, 4'd3));
+    u_ret.usb_queue.push_back({1'b1, 1'b0, 1'b0, 8'h11, 8'h22});
+    u_ret.usb_queue.push_back(usb_header(KIND_NAK, 2'd1, 1'b0, 7'd5, 4'd3));
+    #(5us);
+    expect_reg(CNT_USB_DROP, 32'h1, "CNT_USB_DROP after a cut packet");
     note($sformatf("%0d answers, the slowest after %0.2f bit times; %0d commands forwarded", usb_answers,
                    usb_worst_answer, command_header.size()));
     $display("FIGURE usb_answer_bits %0d", int'($ceil(usb_worst_answer)));
@@ -1952,6 +2221,7 @@ module fmx_chip_tb;
     logic [18:0] messages [$];
     bit found;
     realtime start;
+    int outs;
 
     // Start the line only once the port has attached, since the debounce needs only the core and return domains
     note("receive chip: downstream port facing the device model");
@@ -1961,7 +2231,7 @@ module fmx_chip_tb;
     usb_device_pullup = 1;
     u_usb.device_on = 1;
     u_usb.nak_in = 1;
-    u_usb.in_data = '{8'h12, 8'h34, 8'h56, 8'h78, 8'h9A};
+    long_packet(8'h12, u_usb.in_data);
     start_chip(RECEIVE, OE_RET | OE_USB, 3'b000);
     u_ret.capture = 1;
     start = $realtime;
@@ -1986,14 +2256,14 @@ module fmx_chip_tb;
     packet_header.delete();
     packet_bytes.delete();
 
-    note("IN command: the device NAKs once, then returns DATA1");
+    note("IN command: the device NAKs once, then returns DATA1 with 64 bytes");
     u_fiber.usb_send.push_back(usb_header(KIND_IN, 2'd1, 1'b0, 7'd5, 4'd1));
     wait_packet(KIND_NAK, 60us, header, bytes, found);
     if (!found || header != usb_header(KIND_NAK, 2'd1, 1'b0, 7'd5, 4'd1)) begin
       error($sformatf("usb: NAK result %s (%05h)", found ? "wrong" : "missing", header));
     end
     u_fiber.usb_send.push_back(usb_header(KIND_IN, 2'd1, 1'b1, 7'd5, 4'd1));
-    wait_packet(KIND_DATA1, 60us, header, bytes, found);
+    wait_packet(KIND_DATA1, 150us, header, bytes, found);
     if (!found || header != usb_header(KIND_DATA1, 2'd1, 1'b1, 7'd5, 4'd1) || !packet_ok(bytes, u_usb.in_data)) begin
       error($sformatf("usb: DATA1 result %05h with %s", header, u_usb.show(bytes)));
     end
@@ -2013,16 +2283,64 @@ module fmx_chip_tb;
       error($sformatf("usb: SETUP gave %05h, device saw %s", header, u_usb.show(u_usb.last_setup)));
     end
 
-    note("OUT command with DATA1 reaches the device and returns ACK");
-    data = '{8'hC0, 8'hFF, 8'hEE};
+    note("OUT command with 64 bytes in DATA1 reaches the device and returns ACK");
+    long_packet(8'hC0, data);
     messages.delete();
     usb_packet_messages(usb_header(KIND_OUT1, 2'd1, 1'b1, 7'd5, 4'd2), data, messages);
     foreach (messages[index]) begin
       u_fiber.usb_send.push_back(messages[index]);
     end
-    wait_packet(KIND_ACK, 60us, header, bytes, found);
+    wait_packet(KIND_ACK, 150us, header, bytes, found);
     if (!found || header != usb_header(KIND_ACK, 2'd1, 1'b1, 7'd5, 4'd2) || !same_bytes(u_usb.last_out, data)) begin
       error($sformatf("usb: OUT gave %05h, device saw %s", header, u_usb.show(u_usb.last_out)));
+    end
+
+    note("an ACK with eight trailing bytes is no answer, so the OUT is sent again");
+    outs = u_usb.outs;
+    u_usb.junk_handshakes = 1;
+    data = '{8'h0F, 8'hF0, 8'h55};
+    messages.delete();
+    usb_packet_messages(usb_header(KIND_OUT0, 2'd1, 1'b0, 7'd5, 4'd2), data, messages);
+    foreach (messages[index]) begin
+      u_fiber.usb_send.push_back(messages[index]);
+    end
+    wait_packet(KIND_ACK, 100us, header, bytes, found);
+    if (!found || header != usb_header(KIND_ACK, 2'd1, 1'b0, 7'd5, 4'd2) || u_usb.outs != outs + 2) begin
+      error($sformatf("usb: OUT after a long ACK gave %05h, device saw it %0d times", header, u_usb.outs - outs));
+    end
+
+    note("three answers with trailing bytes give a no-answer result and a dropped packet");
+    expect_reg(CNT_USB_DROP, 32'h0, "CNT_USB_DROP before the unanswered OUT");
+    outs = u_usb.outs;
+    u_usb.junk_handshakes = 3;
+    messages.delete();
+    usb_packet_messages(usb_header(KIND_OUT1, 2'd1, 1'b1, 7'd5, 4'd2), data, messages);
+    foreach (messages[index]) begin
+      u_fiber.usb_send.push_back(messages[index]);
+    end
+    wait_packet(KIND_SILENT, 150us, header, bytes, found);
+    if (!found || header != usb_header(KIND_SILENT, 2'd1, 1'b1, 7'd5, 4'd2) || u_usb.outs != outs + 3) begin
+      error($sformatf("usb: unanswered OUT gave %05h, device saw it %0d times", header, u_usb.outs - outs));
+    end
+    expect_reg(CNT_USB_DROP, 32'h1, "CNT_USB_DROP after the unanswered OUT");
+
+    // Suspended in session 1, as the upstream port reports it
+    note("a device unplugged from the suspended bus is reported detached, and the port never drives");
+    usb_beacon_message = 19'h0400B;
+    u_fiber.usb_send.push_back(19'h0400B);
+    #(30us);
+    u_usb.device_on = 0;
+    usb_device_pullup = 0;
+    start = $realtime;
+    while ($realtime - start < 40us) begin
+      if (usb_oe_n !== 1'b1) begin
+        error("usb: the port drives the bus after the device left the suspended bus");
+        break;
+      end
+      #(20ns);
+    end
+    if (far_state !== 3'd0) begin
+      error($sformatf("usb: the downstream port reports state %0d after the detach", far_state));
     end
     note($sformatf("device saw %0d SOF, %0d IN, %0d SETUP, %0d OUT", u_usb.sofs, u_usb.ins, u_usb.setups,
                    u_usb.outs));
@@ -2070,6 +2388,7 @@ module fmx_chip_tb;
       "resets_tx": run_resets_transmit();
       "resets_rx": run_resets_receive();
       "vcxo": run_vcxo();
+      "ingress": run_ingress();
       "usb_host": run_usb_host();
       "usb_device": run_usb_device();
       default: error($sformatf("unknown test %s", test));

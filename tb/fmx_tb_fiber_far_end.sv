@@ -34,6 +34,8 @@ module fmx_tb_fiber_far_end (
   logic [23:0] live_line [680];
   int          live_index = 0;
   int          live_superframes = 0;
+  int          live_entries [8] = '{default: 0};
+  bit          live_gpio_step = 0;
 
   always begin
     if (!clock_on) begin
@@ -149,20 +151,39 @@ module fmx_tb_fiber_far_end (
   task automatic build_superframe();
     logic [23:0] plain [80];
     logic [23:0] coded [85];
+    int cursor;
+    int runs;
+    int left;
     if (!generator_ready) begin
       make_generator();
+    end
+    if (live_gpio_step) begin
+      live_gpio = live_gpio + 3'd3;
     end
     for (int codeword = 0; codeword < 8; codeword++) begin
       for (int word = 0; word < 80; word++) begin
         plain[word] = 24'h000000;
       end
+
+      // Blanking runs of up to 64 entries after the header, then the aux word
+      cursor = codeword == 0 ? 2 : 1;
+      runs = 0;
+      left = live_entries[codeword];
+      while (left > 0) begin
+        plain[cursor] = {16'd0, 2'b00, 6'((left > 64 ? 64 : left) - 1)};
+        left -= 64;
+        cursor++;
+        runs++;
+      end
       if (codeword == 0) begin
         plain[0] = MARKER;
-        plain[1] = 24'h000001;
-        plain[2] = {1'b1, live_gpio, 20'h00000};
+        plain[1] = {7'd0, 7'(runs), 7'd0, 2'd0, 1'b1};
+        plain[cursor] = {1'b1, live_gpio, 20'h00000};
       end else if (usb_send.size() > 0) begin
-        plain[0] = 24'h000001;
-        plain[1] = {4'b0001, usb_send.pop_front()};
+        plain[0] = {7'd0, 7'(runs), 7'd0, 2'd0, 1'b1};
+        plain[cursor] = {4'b0001, usb_send.pop_front()};
+      end else begin
+        plain[0] = {7'd0, 7'(runs), 7'd0, 2'd0, 1'b0};
       end
       plain[79] = {live_superframes[12:0], codeword[2:0], 8'h00};
       for (int word = 0; word < 80; word++) begin

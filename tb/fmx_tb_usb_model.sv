@@ -152,9 +152,18 @@ module fmx_tb_usb_model (
     send_packet(bytes);
   endtask
 
+  // Handshakes sent with eight trailing bytes, which a receiver must reject
+  int junk_handshakes = 0;
+
   task automatic send_handshake(input logic [7:0] pid);
     logic [7:0] bytes [$];
     bytes = '{pid};
+    if (junk_handshakes > 0) begin
+      junk_handshakes--;
+      repeat (8) begin
+        bytes.push_back(8'hA5);
+      end
+    end
     send_packet(bytes);
   endtask
 

@@ -33,12 +33,13 @@ at each core clock, so a chip output that drives against the board is reported i
      - Four Philips I2S lanes at 48 kHz with 24-bit samples in 32-bit slots, and a receiver that rebuilds the
        eight-channel frames
    * - ``fmx_tb_fiber_far_end``
-     - Sends a line stream from a case file or builds superframes of its own, and checks the transmit line
+     - Sends a line stream from a case file or builds superframes of its own with blanking runs, the GPIO state and
+       USB messages, and checks the transmit line
    * - ``fmx_tb_ret_far_end``
      - Sends return frames with chosen CRC errors and bit slips, and receives and checks the chip's frames
    * - ``fmx_tb_usb_model``
      - Full-speed packets with NRZI coding, bit stuffing, CRC5 and CRC16, as the host on the transmit chip's bus and
-       as the device on the receive chip's bus
+       as the device on the receive chip's bus, with handshakes that carry eight trailing bytes on request
    * - ``fmx_tb_vcxo``
      - 74.25 MHz clock pulled by ±100 ppm from ``vcxo_ctrl`` through a 2 us filter
 
@@ -64,12 +65,13 @@ codewords. An uncorrectable pattern is kept only when the model's decoder report
      - Contents
    * - ``chip_workload.hex``
      - 58 superframes. A frame of 1080p30 lines and one of 720p60 lines, each with three vertical blanking lines and
-       three active lines, then part of a third frame that is not checked. 0 to 8 symbol errors in every codeword of superframes 8 to 51
-       (1,596 in all), audio from superframe 6 and a USB state message every 15 superframes
+       three active lines, then part of a third frame that is not checked. 0 to 8 symbol errors in every codeword of
+       superframes 8 to 51 (1,596 in all), audio from superframe 6 and a USB state message every 15 superframes
    * - ``chip_lock.hex``
      - 46 superframes of short lines. Three missed markers from superframe 10, four from 16, three uncorrectable
-       codewords in superframe 26, four in 31, an invalid header in superframe 41, and a flat field of the marker's
-       colour over the search after the second loss of lock
+       codewords in superframe 26, four in 31, and in superframe 41 an invalid header in codeword 5 and the next
+       superframe's count in the tail of codeword 6. A flat field of the marker's colour covers the search after the
+       second loss of lock
    * - ``chip_resets.hex``
      - 76 superframes of short lines without errors, for the reset and VCXO runs
 
@@ -94,9 +96,10 @@ cycle through full white, all 256 run-word patterns in the low byte, the marker'
      - 20261232
      - Reset case (no errors drawn)
 
-The transmit runs need no file. The bench generates their video, audio and GPIO and checks the line against what it
-sent. The USB device run builds its superframes in the far-end model, with its own RS encoder, so that the link can
-stay locked for the 5 ms that the device's attach takes.
+The transmit runs and the ingress run need no file. The bench generates their video, audio and GPIO and checks the line against what it
+sent. The USB device and VCXO runs build their superframes in the far-end model, with its own RS encoder and
+scrambler. The USB device run needs the link for longer than a case file lasts, and the VCXO run needs runs of
+blanking placed in chosen codewords.
 
 Runs
 ----
@@ -122,52 +125,70 @@ Runs
        words form whole frames in order, and the GPIO samples follow the pins.
      - Review row 2, encoder and interleaver
    * - ``registers``
-     - Reset value and every field of each register with three patterns, read-only and unmapped addresses, frames cut
-       after 20 and 39 bits, a ``CTRL`` write while ``run`` is 1, a read right after ``rst_n``. Thirty corrupted
-       return frames are counted while ``CNT_RET_CRC`` is read over and over, and the reads must add up to 30. A read
-       cut short keeps the count.
+     - Reset value and every field of each register with three patterns, including every counter up to
+       ``CNT_LINE_UNDERRUN``, read-only and unmapped addresses, frames cut after 20 and 39 bits, a ``CTRL`` write
+       while ``run`` is 1, a read right after ``rst_n``. Thirty corrupted return frames are counted while
+       ``CNT_RET_CRC`` is read over and over, and the reads must add up to 30. A read cut short keeps the count.
      - Register map, clear on read
    * - ``pads``
      - No bidirectional pad drives while ``rst_n`` is low, after it, in either role with ``OE`` at 0, or with the
        other role's enables. Each ``OE`` bit and ``GPIO_DIR`` turns on exactly its own pads. In ``test_mode`` only
-       ``fiber_data[15:0]`` drive, with bits 11 to 0 low. ``rst_n`` turns every pad off at once.
+       ``fiber_data[15:0]`` drive. Their values are not checked, because the chains that scan insertion connects
+       drive them in the netlists. ``rst_n`` turns every pad off at once.
      - Review row 5
    * - ``retlink``
-     - Transmit role. Three failed frames are dropped and counted and their GPIO value never appears, four start a new
-       hunt, and a one-bit slip is found again, with ``CNT_RET_CRC`` at 3, 4 and 4. Receive role: every frame is good,
-       back to back, and carries the GPIO inputs.
+     - Transmit role. Three failed frames are dropped and counted and their GPIO value never appears, and four start a
+       new hunt, with ``CNT_RET_CRC`` at 3 and 4. After a one-bit slip the first slipped value reaches the pins no
+       sooner than six frames later, ``CNT_RET_CRC`` then reads 4 and stays at 0 once the new offset is taken. 24
+       frames with varied aux words pass at each offset without a count. Receive role: every frame is good, back to
+       back, and carries the GPIO inputs.
      - Return link
    * - ``usb_host``
      - Transmit role with the host model. The port holds SE0 until the far end reports Attached. IN is NAKed until the
-       forwarded IN command's DATA1 result returns, then the data arrive with the right PID and CRC. SETUP and OUT are
-       acknowledged and forwarded byte for byte. Every answer starts within 16 bit times of the host's EOP.
+       forwarded IN command's DATA1 result returns, then 64 bytes arrive with the right PID and CRC, and the next IN
+       after the host's ACK is NAKed. SETUP and a 64-byte OUT are acknowledged and forwarded byte for byte. A result
+       cut short by the next header counts once in ``CNT_USB_DROP``. Every answer starts within 16 bit times of the
+       host's EOP.
      - Review rows 1 and 14
    * - ``usb_device``
      - Receive role with the device model. After Attached, an IN command gives a NAK result, the next one a DATA1
-       result with the device's data and an ACK to the device. SETUP and OUT commands reach the device byte for byte
-       and return ACK results with the command's session, sequence bit, address and endpoint.
+       result with the device's 64 bytes and an ACK to the device. SETUP and 64-byte OUT commands reach the device
+       byte for byte and return ACK results with the command's session, sequence bit, address and endpoint. An ACK
+       with trailing bytes makes the port send the OUT again, three of them give a no-answer result and one count in
+       ``CNT_USB_DROP``. A device unplugged while the bus is suspended is reported Detached, and the port never drives
+       the bus.
      - Review rows 1 and 14
    * - ``lock``
      - Lock holds through three missed markers and three uncorrectable codewords without a video gap from the
        misses, falls at the fourth of each, and returns no sooner than three markers and one superframe later, with
        the second search in a flat field of the marker's colour. Counters are checked event by event:
-       ``CNT_MARKER_MISS`` 3 and 4, ``CNT_UNCORRECTABLE`` 3 and 4, ``CNT_HEADER_FAULT`` 1. Video and audio resume
-       after each gap.
+       ``CNT_MARKER_MISS`` 3 and 4, ``CNT_UNCORRECTABLE`` 3 and 4, ``CNT_HEADER_FAULT`` 2 (the header and the tail),
+       and ``CNT_EGRESS`` one underflow for each loss of lock. Video and audio resume after each gap.
      - Review row 4
    * - ``resets_tx``
      - Transmit role. ``RESET.pix``, ``RESET.ret``, ``RESET.wide``, ``RESET.core_dp`` and ``rst_n`` one after the
        other in mid-traffic. The line regains its framing, the rebuilt video follows the pins again, audio resumes,
-       and a return reset leaves the line and video untouched while the GPIO outputs follow the far end again.
+       and a return reset leaves the line and video untouched. No GPIO state arrives while the return receiver is in
+       reset, and the outputs follow the far end again after it. Then the core clock runs at 12 ns for 40 us, and
+       ``CNT_LINE_UNDERRUN`` must equal the number of gaps of idle words in the line.
      - Review row 6, first access after each reset
    * - ``resets_rx``
      - Receive role, the same five resets. The pixel reset holds ``pix_de`` and ``vcxo_ctrl`` low and ``FILL`` at 0,
-       and keeps lock. The wide and core datapath resets and ``rst_n`` relock the link. The return reset leaves video
-       untouched. After each, video follows the stream again for 1,000 entries, return frames and GPIO resume, and
-       audio plays again after ``rst_n``.
+       and keeps lock. The wide and core datapath resets and ``rst_n`` relock the link. The return reset releases
+       ``ret_data`` and ``ret_clk`` and leaves video untouched. After each, video follows the stream again for 1,000
+       entries, return frames and GPIO resume, and audio plays again after ``rst_n``.
      - Review row 6, first access after each reset
    * - ``vcxo``
-     - Latency from a step of the egress fill to ``vcxo_ctrl``, at most 8 pixel clocks (see below).
+     - Latency from an egress write to ``vcxo_ctrl``, 6 to 10.6 pixel clocks, and from the stop of the output after
+       ``RESET.core_dp``, at most 8 (see below). While the output waits for its setpoint, at the start and after a
+       ``RESET.pix`` that follows a large integral, the duty is exactly half and the pin changes on every pixel
+       clock.
      - VCXO loop budget
+   * - ``ingress``
+     - Transmit role with ``RESET.wide`` set before ``run``, so that the multiplexer stalls. Video of short lines fills
+       the 512-token ingress buffer, and ``CNT_INGRESS`` must count every later token, within the few that the
+       pixel pipeline, the packer's four word slots and the multiplexer's queue hold.
+     - Ingress buffer limit
 
 Traffic never pauses in the reset runs, so the first cycle after each reset always carries a pixel, a line word, an
 I2S bit or a return bit. After ``rst_n`` the next SPI frame starts in the core cycle in which ``rst_n`` rises.
@@ -187,19 +208,39 @@ model or the RTL.
 A pad counts as driven when it leaves its pull level with the bench off, or leaves the level at which the bench holds
 it. The bench samples each pad 40 times over 150 ns, so a clock or a toggling output is seen too.
 
-The VCXO latency is measured at the pins. The run first times a register write from the 40th SCLK edge to the pixel
-pads turning on (28 ns, since an output enable has no register after the ``OE`` flop). It then holds ``ki`` at 0 from
-the start, so that the integral stays 0, and writes ``kp`` 255 and setpoint 0 without restarting the output. The duty
-then stands at its top rail and ``vcxo_ctrl`` stays high. A write of ``RESET.core_dp`` empties the egress buffer, the
-stopped output sets the proportional term to 0 and the duty falls to exactly half. The step is taken at the 40th SCLK
-edge of that write plus the measured write delay, and the run counts the rising ``vcxo_clk`` edges up to the first
-edge of ``vcxo_ctrl``. The count includes the pixel domain's synchronizer of the reset and one clock of modulator
-phase.
+The VCXO latency is measured at the pins along two paths. In both, ``ki`` is 0 so that the integral stays 0, and
+``kp`` is 255, so that the duty stands at a rail whenever the fill is 17 or more pixel clocks from the setpoint.
 
-Note that this path leaves out the handshake that carries the core's written total into the pixel domain. The
-handshake takes a new total about once every ten pixel clocks, so a word written into the egress buffer can wait that
-long before the loop samples it. The pins give no time reference for the write itself (the GPIO state of the same
-codeword reaches its pin about 250 ns after ``vcxo_ctrl`` has moved), so the bench does not measure that wait.
+The write path starts at an egress write. The far end builds every superframe with one run of 64 blanking entries in
+codeword 0, directly ahead of the aux word with the GPIO state, and 442 entries in codeword 4. The GPIO state changes
+every superframe. The demultiplexer delivers the aux word in the core cycle after the run word, and ``fmx_gpio``
+registers it, so the GPIO pin changes one core cycle after ``fmx_vid_unpack`` takes the run item. The bench takes that
+core edge as the time of the write. With the setpoint at 300 and one entry a superframe above the pixel rate, the fill
+just before codeword 0 creeps up through the band in which the step of 64 moves the duty from the low rail to the high
+one. The bench times the rising edge of ``vcxo_ctrl`` that follows each write. It uses only steps in which the pin
+was low for 4 pixel clocks before the write and stays high for 6 after, so that a single pulse of the modulator is
+never taken for the step. :doc:`video_audio` gives 6 to 10.6 pixel clocks (10 *T*\ :sub:`pix` + *T*\ :sub:`core`)
+for this path, and the run requires at least five timed steps.
+
+The reset path follows in the same run. The run first times a register write from the 40th SCLK edge to the pixel
+pads turning on (26 ns, since an output enable has no register after the ``OE`` flop). It then writes ``kp`` 255 and
+setpoint 0 without restarting the output. The duty then stands at its top rail and ``vcxo_ctrl`` stays high. A write
+of ``RESET.core_dp`` empties the egress buffer, the stopped output sets the proportional term to 0 and the duty falls
+to exactly half. The step is taken at the 40th SCLK edge of that write plus the measured write delay, and the run
+counts the rising ``vcxo_clk`` edges up to the first edge of ``vcxo_ctrl``. The count includes the pixel domain's
+synchronizer of the reset and one clock of modulator phase, and must not exceed 8.
+
+For the slip of the return link, the far end adds one bit after a frame and sends a new GPIO value from the next
+frame on. The receiver keeps its old position until the fourth failed frame. It then finds that frame again one bit
+later, as the first of the two good frames at the new offset, so the new value reaches the pins with the sixth frame
+after the slip and ``CNT_RET_CRC`` reads exactly 4 at that moment. :doc:`../interface` states only that four failed
+frames in a row start a new hunt. The run follows the reference model (``model/fmxmodel/retlink.py``), in which a
+frame that fails its sync word counts as a dropped frame and frames seen during the hunt are never counted.
+
+For the underrun check, ``resets_tx`` runs the core clock at 12 ns for 40 us, slower than the transmit path needs.
+Once the interleaver's writer has used up its lead of one block, the reader finds each block short at its start and
+sends a run of idle words. The bench counts these gaps at the pins, and ``CNT_LINE_UNDERRUN`` must equal their
+number, because the interleaver counts one underrun for each gap, however long.
 
 Running the bench
 -----------------
@@ -210,7 +251,8 @@ Run the design and bench checks from the project's root:
 
    signoff run signoff/fmx_chip.toml --only design,bench --out build/chipbench/so
 
-Each run's log is ``build/chipbench/so/bench/run.test=NAME.log``. To build the bench yourself, give Verilator
+Each run's log is ``build/chipbench/so/bench/run.test=NAME.log``. Coverage and mutants are run as described under
+`Coverage and mutants`_. To build the bench yourself, give Verilator
 ``--binary --timing --timescale 1ns/1ps`` with the kit's cell, pad and SRAM models, the RTL and the bench files of
 ``designs/fmx_chip.json``, and start it from the root with ``+test=NAME +period_ns=8.474``. Regenerate the cases with
 ``python3 model/gen_chip_cases.py``.
@@ -218,8 +260,7 @@ Each run's log is ``build/chipbench/so/bench/run.test=NAME.log``. To build the b
 Results
 -------
 
-All eleven runs pass on the RTL. Together they simulate 10.8 ms in 24.2 s, and they reach 93.5 % of the RTL's lines
-and 90.2 % of its branches.
+All eleven runs pass on the RTL. Together they simulate 11.5 ms, which took 33.7 s in the sign-off run below.
 
 .. list-table::
    :header-rows: 1
@@ -230,47 +271,129 @@ and 90.2 % of its branches.
      - Figures
    * - ``workload``
      - 424 us
-     - 23,100 entries at 74.25 M entries/s, up to 505 video words in one superframe, ``FILL`` 455 to 557 pixel clocks
+     - 23,100 entries at 74.25 M entries/s, up to 505 video words in one superframe, ``FILL`` 451 to 553 pixel clocks
        with the setpoint at 512, 104 audio samples, 54 GPIO steps, 1,423 return frames, 1,596 corrected symbols,
-       38,660 core cycles
+       38,164 core cycles
    * - ``transmit``
      - 177 us
      - 23 superframes, 184 codewords, 11,398 entries, 48 audio samples, up to 542 of 623 payload words of video in
        one superframe
    * - ``registers``
-     - 460 us
+     - 468 us
      - 30 dropped frames counted over several reads
    * - ``pads``
      - 87 us
      - 25 fiber pads in transmit, 38 pads in receive, 16 in ``test_mode``
    * - ``retlink``
-     - 106 us
-     - 108 frames received, 73 compared with the pins
+     - 135 us
+     - Slipped value on the pins 1.76 us after the slip, 108 frames received, 73 compared with the pins
    * - ``usb_host``
-     - 3.1 ms
-     - SE0 released 3.00 ms after ``run``, data after 1 NAK, slowest answer 2.80 bit times
+     - 3.26 ms
+     - SE0 released 3.00 ms after ``run``, 64 bytes of data after 1 NAK, slowest answer 2.80 bit times
    * - ``usb_device``
-     - 5.2 ms
-     - Attached 5.00 ms after ``run``, lock 46 us after the line starts
+     - 5.49 ms
+     - Attached 5.00 ms after ``run``, lock 46 us after the line starts, 6 OUT transactions on the device's bus for
+       4 OUT commands
    * - ``lock``
-     - 340 us
-     - Lock lost in superframes 21 and 34 and regained in 27 and 40
+     - 336 us
+     - Lock lost in superframes 21 and 33 and regained in 26 and 39, as read from ``STATUS``
    * - ``resets_tx``
-     - 305 us
-     - 33 superframes, 4 video gaps for 4 resets that cut the stream
+     - 371 us
+     - 37 superframes, 5 video gaps, 583 idle words in 10 gaps with the slow core, ``CNT_LINE_UNDERRUN`` 10
    * - ``resets_rx``
      - 438 us
-     - Video back 14 to 17 us after each reset, 4 gaps, 1,340 return frames
+     - Video back 14 to 17 us after each reset, 4 gaps, 1,339 return frames
    * - ``vcxo``
-     - 133 us
-     - ``vcxo_ctrl`` changes on the 6th to 8th pixel clock after the step, depending on the phase of the clocks
+     - 258 us
+     - 10 egress writes reach ``vcxo_ctrl`` after 6.29 to 9.96 pixel clocks. After ``RESET.core_dp`` the pin
+       changes on the 5th pixel clock
 
+Coverage and mutants
+--------------------
+
+Sign-off measures line and branch coverage over the twelve runs together and must see 90% of each. It also draws 30
+mutants over all modules, of which the runs must catch 26, and 20 more in control logic, of which they must catch 14.
+The figures below come from these two runs, the second with another draw of mutants::
+
+   signoff run signoff/fmx_chip.toml --only bench,coverage,mutants -j 4
+   signoff run signoff/fmx_chip.toml --only mutants --seed 2 -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Lines
+     - Branches
+     - Mutants, all modules
+     - Mutants, control logic
+   * - Default
+     - 94.4% (3,086 of 3,268)
+     - 91.3% (1,200 of 1,315)
+     - 26 of 30
+     - 18 of 20
+   * - 2
+     - SEED2_LINES
+     - SEED2_BRANCHES
+     - SEED2_ALL
+     - SEED2_CONTROL
+
+Most lines and branches that are not reached lie in the USB ports' suspend, resume, bus reset and error paths, which
+the USB unit's testbench covers. The rest need DE changes faster than the format carries, a full ingress buffer, a
+saturated counter or integral, or rare session and search states of the interleaver and the marker search.
+
+The table gives each survivor by its number in ``mutants/mutants.csv`` of the sign-off output, and why no run sees it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 40 44
+
+   * - Seed
+     - Mutant
+     - Change
+     - Why no run sees it
+   * - Default
+     - 3
+     - ``host_code != HOST_RESUME`` stuck at 1 where ``fmx_usb_downstream`` ends its resume signalling
+     - It acts only when the host resumes a suspended bus, which takes 3 ms of idle bus and 20 ms of resume
+       signalling. No run resumes the bus. The USB unit's testbench covers resume.
+   * - Default
+     - 9
+     - ``device_code`` of ``fmx_usb_upstream`` not reset
+     - Every read of it is gated by a port that is up, and the port comes up only after a state message, which
+       writes ``device_code`` first. Its value after reset is never used.
+   * - Default
+     - 17
+     - ``busy`` stuck at 1 as the condition that steps ``fmx_rs_chien``
+     - The search steps again only while its clock gate stays open for the Forney stage after the last step.
+       Forney takes lanes only until the last one, and the next codeword's start resets the search, so no output
+       changes.
+   * - Default
+     - 22
+     - Bit 6 of ``core_word + 1`` inverted in the receive reader of ``fmx_ilv``
+     - The counter then visits its values in another order, but it still returns to 0 after exactly 85 reads and
+       reaches 84 on the read before. Only those two values are used, so the codeword flags and the drain do not
+       change.
+   * - Default
+     - 97
+     - ``down_q`` inverted in ``fmx_usb_upstream``
+     - The port then flushes in every cycle while it is down rather than once as it goes down. This differs only for
+       link results that arrive while the port holds SE0 after a detach. No run detaches the transmit chip's device,
+       which takes a new attach of at least 2 ms.
+   * - Default
+     - 99
+     - ``core_index == 339`` stuck at 0 in the transmit writer's room test (``fmx_ilv``)
+     - Word 339 of a block then follows the general rule. It is written one read earlier, at an address whose line
+       word has already been read, and the wait for the reader to join a new session is lost. The reader joins a few
+       line clocks after the writer starts, long before the writer can fill a block, so the line does not change.
+SEED2_ROWS
 Limits
 ------
 
 * The USB runs wait for the 2 ms and 4 ms timers of the ports at their default values, which makes them the longest
-  runs. Suspend, resume, remote wakeup, bus reset and message loss are covered by the USB unit's own testbench
-  (:doc:`usb_gpio`), and so is the SOF period, since the device run ends within a frame of the attach.
+  runs. Resume, remote wakeup, bus reset and message loss are covered by the USB unit's own testbench
+  (:doc:`usb_gpio`), and so is the SOF period, since the device run ends within a frame of the attach. The device
+  run suspends the bus only to unplug the device.
 * The scan chains are not shifted here. ``test_mode`` is checked only for the pad directions.
-* Clock frequencies are nominal. The VCXO moves by at most 100 ppm, and no run offsets the other clocks.
-* No run reaches a fill above 4,095 pixel clocks, a counter at saturation or a 64-byte USB packet.
+* Clock frequencies are nominal except for the 12 ns core clock of the underrun check. The VCXO moves by at most
+  100 ppm, and no run offsets the other clocks.
+* No run reaches a fill above 4,095 pixel clocks or a counter at saturation.

@@ -113,6 +113,11 @@ def invalid_header_codeword(superframe, codeword, payload):
     return rs.encode_words(scrambler.scramble_codeword(words, codeword))
 
 
+def wrong_tail_codeword(superframe, codeword, payload):
+    """Encode a codeword whose tail carries the next superframe's count."""
+    return rs.encode_words(line.encoder_input(codeword, superframe + 1, payload))
+
+
 def apply_errors(words, errors):
     words = list(words)
     for position, value in errors.items():
@@ -137,6 +142,7 @@ class Scenario:
         self.marker_miss = set()
         self.uncorrectable = {}
         self.bad_header = set()
+        self.bad_tail = set()
         self.no_audio = set()
         self.usb = []
         self.events = []
@@ -212,6 +218,8 @@ class Scenario:
             for codeword in range(line.CODEWORDS):
                 if (superframe, codeword) in self.bad_header:
                     codewords[codeword] = invalid_header_codeword(superframe, codeword, payloads[codeword])
+                if (superframe, codeword) in self.bad_tail:
+                    codewords[codeword] = wrong_tail_codeword(superframe, codeword, payloads[codeword])
             for codeword in range(line.CODEWORDS):
                 codewords[codeword] = self.damage(superframe, codeword, codewords[codeword])
             words = line.superframe_line(codewords)
@@ -258,7 +266,7 @@ class Scenario:
         values[7] = len(self.usb_sent)
         values[8] = self.corrected
         values[9] = self.uncorrectable_count
-        values[15] = len(self.bad_header)
+        values[15] = len(self.bad_header) + len(self.bad_tail)
         values[10] = self.marker_misses
         values[11] = self.data_from
         values[12] = self.error_from
