@@ -1,4 +1,4 @@
-// USB bench helpers
+// USB bench routines
 
 package usb_model_pkg;
 
