@@ -125,7 +125,8 @@
       "+test=lock",
       "+test=resets_tx",
       "+test=resets_rx",
-      "+test=vcxo"
+      "+test=vcxo",
+      "+test=ingress"
     ],
     "timescale": "1ns/1ps"
   },

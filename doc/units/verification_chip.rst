@@ -260,7 +260,8 @@ Each run's log is ``build/chipbench/so/bench/run.test=NAME.log``. Coverage and m
 Results
 -------
 
-All eleven runs pass on the RTL. Together they simulate 11.5 ms, which took 33.7 s in the sign-off run below.
+All twelve runs pass on the RTL. Together they simulate 11.5 ms, which took 33.2 s in the sign-off run below, on a
+machine shared with other runs.
 
 .. list-table::
    :header-rows: 1
@@ -304,9 +305,12 @@ All eleven runs pass on the RTL. Together they simulate 11.5 ms, which took 33.7
      - 438 us
      - Video back 14 to 17 us after each reset, 4 gaps, 1,339 return frames
    * - ``vcxo``
-     - 258 us
+     - 290 us
      - 10 egress writes reach ``vcxo_ctrl`` after 6.29 to 9.96 pixel clocks. After ``RESET.core_dp`` the pin
        changes on the 5th pixel clock
+   * - ``ingress``
+     - 51 us
+     - 800 tokens sent, ``CNT_INGRESS`` 281, so 519 tokens were held
 
 Coverage and mutants
 --------------------
@@ -327,19 +331,19 @@ The figures below come from these two runs, the second with another draw of muta
      - Mutants, all modules
      - Mutants, control logic
    * - Default
-     - 94.4% (3,086 of 3,268)
-     - 91.3% (1,200 of 1,315)
+     - 94.6% (3,092 of 3,270)
+     - 91.4% (1,204 of 1,317)
      - 26 of 30
      - 18 of 20
    * - 2
-     - SEED2_LINES
-     - SEED2_BRANCHES
-     - SEED2_ALL
-     - SEED2_CONTROL
+     - 94.6% (3,092 of 3,270)
+     - 91.4% (1,204 of 1,317)
+     - 26 of 30
+     - 17 of 20
 
 Most lines and branches that are not reached lie in the USB ports' suspend, resume, bus reset and error paths, which
-the USB unit's testbench covers. The rest need DE changes faster than the format carries, a full ingress buffer, a
-saturated counter or integral, or rare session and search states of the interleaver and the marker search.
+the USB unit's testbench covers. The rest need DE changes faster than the format carries, a saturated counter or
+integral, or rare session and search states of the interleaver and the marker search.
 
 The table gives each survivor by its number in ``mutants/mutants.csv`` of the sign-off output, and why no run sees it.
 
@@ -385,7 +389,44 @@ The table gives each survivor by its number in ``mutants/mutants.csv`` of the si
      - Word 339 of a block then follows the general rule. It is written one read earlier, at an address whose line
        word has already been read, and the wait for the reader to join a new session is lost. The reader joins a few
        line clocks after the writer starts, long before the writer can fill a block, so the line does not change.
-SEED2_ROWS
+   * - 2
+     - 4
+     - Bit 5 of the first bit's tick count inverted in ``fmx_usb_tx`` (54 becomes 22)
+     - The chip's answer then starts about half a bit time sooner, some 2.3 rather than 2.8 bit times after the
+       host's EOP. USB allows a device 2 to 6.5 bit times, so the host sees a valid answer either way.
+   * - 2
+     - 8
+     - ``busy`` stuck at 1 as the condition that steps ``fmx_rs_chien``, in the logic of ``locator_term``
+     - As mutant 17 of the default draw.
+   * - 2
+     - 16
+     - ``command_endpoint`` of ``fmx_usb_downstream`` not reset
+     - It is written with every command that the port takes, and read only for the token of that command and the
+       header of its result. No result is sent before a command, so the value after reset is never used.
+   * - 2
+     - 20
+     - ``dec_in_first`` stuck at 1 where ``fmx_rsdec`` accepts input words
+     - The decoder would then take a word without a first flag while it waits for a new codeword. The interleaver
+       hands over whole codewords only, and ends a session only after its reader has drained the codeword in
+       progress, so such a word never comes.
+   * - 2
+     - 92
+     - ``core_state`` of ``fmx_ilv`` not reset
+     - The wide side drops its run flag when it sees the core reset through its synchronizer, and the core side
+       then falls back to WAIT within a few cycles. Its counts, the encoder and the decoder restart from reset, so
+       no transfer can start in those cycles.
+   * - 2
+     - 101
+     - Bit 7 of ``state_us + 1`` inverted in ``fmx_usb_downstream``
+     - The counter then visits its values in another order, but it still reaches 128, the only value compared,
+       after exactly 128 ticks, so the state messages keep their period.
+   * - 2
+     - 110
+     - The wait for the host's data packet after a SETUP or OUT token starts at 32 instead of 0
+       (``fmx_usb_upstream``)
+     - The port then gives up after 148 core cycles (12.5 bit times) instead of 180. A host starts its data packet
+       within 7.5 bit times of the token, so a conforming host is never cut off.
+
 Limits
 ------
 
