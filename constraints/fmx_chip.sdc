@@ -34,15 +34,18 @@ if {$mode eq "tx"} {
     create_clock -name clk_pix -period $pixel_period [get_ports vcxo_clk]
 }
 
-# Forwarded clocks leave on their pads, each the copy of its domain's clock
+# Forwarded clocks leave on their pads, each the copy of its domain's clock. Each is
+# defined on its pad cell's pad pin, where it leaves the chip: the port adds no delay,
+# and on a bidirectional port the timer finds no path from the master clock
+# (STA-1062), which would leave the clock without its latency through the pad
 if {$mode eq "tx"} {
     create_generated_clock -name clk_fiber_fwd -source [get_ports line_ref_clk] -master_clock clk_line \
-        -divide_by 1 [get_ports fiber_clk]
+        -divide_by 1 [get_pins {u_pad_fiber_clk*.u_cell/pad}]
 } elseif {$mode eq "rx"} {
     create_generated_clock -name clk_pix_fwd -source [get_ports vcxo_clk] -master_clock clk_pix \
-        -divide_by 1 [get_ports pix_clk]
+        -divide_by 1 [get_pins {u_pad_pix_clk*.u_cell/pad}]
     create_generated_clock -name clk_ret_fwd -source [get_ports line_ref_clk] -master_clock clk_line \
-        -divide_by 1 [get_ports ret_clk]
+        -divide_by 1 [get_pins {u_pad_ret_clk*.u_cell/pad}]
 }
 
 # Uncertainty of 3% of each period for setup, rounded up to the picosecond, and 50 ps for hold

@@ -21,20 +21,19 @@ if {$mode eq "tx"} {
     set_output_delay -clock clk_pix_fwd -min -1.0 $video_ports
 }
 
-# Wide port at the pins: 4.5 ns max and 1.0 ns min in, 4.5 ns setup and 1.0 ns hold
-# out, against the fiber clock at its pad
+# Wide port at the pins: 4.5 ns max and 1.0 ns min in, in receive, and 4.5 ns setup
+# and 1.0 ns hold out, in transmit, against the fiber clock at its pad
 set wide_ports [get_ports {fiber_data[*]}]
 if {$mode eq "tx"} {
     set_output_delay -clock clk_fiber_fwd -max 4.5 $wide_ports
     set_output_delay -clock clk_fiber_fwd -min -1.0 $wide_ports
-    set_input_delay -clock clk_fiber_fwd -max 4.5 $wide_ports
-    set_input_delay -clock clk_fiber_fwd -min 1.0 $wide_ports
 } else {
     set_input_delay -clock clk_rxf -max 4.5 $wide_ports
     set_input_delay -clock clk_rxf -min 1.0 $wide_ports
 }
 
-# Return link: as the wide port, against ret_clk
+# Return link: as the wide port, in from ret_clk in transmit, out against the
+# forwarded ret_clk in receive
 set return_ports [get_ports {ret_data[*]}]
 if {$mode eq "tx"} {
     set_input_delay -clock clk_rxf -max 4.5 $return_ports
@@ -42,19 +41,19 @@ if {$mode eq "tx"} {
 } else {
     set_output_delay -clock clk_ret_fwd -max 4.5 $return_ports
     set_output_delay -clock clk_ret_fwd -min -1.0 $return_ports
-    set_input_delay -clock clk_ret_fwd -max 4.5 $return_ports
-    set_input_delay -clock clk_ret_fwd -min 1.0 $return_ports
 }
 
 # Pins that the specification calls asynchronous, synchronized on chip, and the idle
-# side of each port, which the role holds off: the video pins in receive, the wide
-# port's outputs in receive and the return link's outputs in transmit
+# side of each port, which the role holds off: in transmit, the return link's outputs
+# and the wide port's receiver, which hears only the chip's own outputs; in receive,
+# the video pins, the wide port's outputs and the return link's receiver
 set async_inputs [get_ports {spi_sclk spi_cs_n spi_mosi usb_rcv usb_dp usb_dm gpio[*] i2s_sck i2s_ws i2s_sd[*] rst_n}]
 set async_outputs [get_ports {spi_miso usb_oe_n usb_dp usb_dm gpio[*] i2s_sck i2s_ws i2s_sd[*] vcxo_ctrl}]
 if {$mode eq "tx"} {
-    lappend async_outputs {*}$video_ports {*}$return_ports
+    lappend async_outputs {*}$return_ports
+    lappend async_inputs {*}$wide_ports
 } else {
-    lappend async_inputs {*}$video_ports
+    lappend async_inputs {*}$video_ports {*}$return_ports
     lappend async_outputs {*}$wide_ports
 }
 
@@ -64,6 +63,14 @@ set_max_delay -ignore_clock_latency $core_period -from $async_inputs
 set_false_path -hold -from $async_inputs ;# a synchronizer's first stage has no hold to meet
 set_max_delay -ignore_clock_latency $core_period -to $async_outputs
 set_false_path -hold -to $async_outputs ;# the far end does not sample these pins on our clock
+
+# The video pins are the idle side's outputs in transmit too. Their registers run on
+# the pixel clock, and the pins carry the hold chains that receive needs, so they are
+# bounded by one pixel period instead of the core's
+if {$mode eq "tx"} {
+    set_max_delay -ignore_clock_latency $pixel_period -to $video_ports
+    set_false_path -hold -to $video_ports ;# undriven in transmit
+}
 
 # A bidirectional asynchronous pin is read back through its synchronizer while the
 # chip drives it, as the GPIO sample does: that loop through the pad is bounded too
@@ -89,4 +96,14 @@ foreach from $function_clocks {
         set_max_delay -ignore_clock_latency $core_period -from [get_clocks $from] -to [get_clocks $to]
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to] ;# asynchronous clocks
     }
+}
+
+# Scan data pins are selected only while scan enable is 1, and every function mode
+# holds scan_en at 0 above; the flow's timing report checks that each scan flop's
+# enable pin reads a constant 0 in these modes. The scan flops' setup checks on them
+# stay in the library all the same, and would time the chains' hops and the hold
+# cells that shift needs behind the scan-in pins against the function clocks
+set scan_data [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == SCD"]
+if {[llength $scan_data]} {
+    set_false_path -to $scan_data ;# never selected with scan_en at 0
 }

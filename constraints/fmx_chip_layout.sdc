@@ -21,12 +21,3 @@ if {$clock_tree_built && [llength $forwarded_clocks]} {
 if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-
-# Scan data inputs are never selected in a function mode, where scan enable is held
-# at 0, but the scan flops' setup checks on them stay. The hold cells that shift needs
-# between the scan-in pins and the chain heads would otherwise count against the
-# video inputs' budget in the function modes, where they are kept as they are
-set scan_data [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == SCD"]
-if {[llength [get_clocks -quiet clk_core]] && [llength $scan_data]} {
-    set_false_path -to $scan_data
-}

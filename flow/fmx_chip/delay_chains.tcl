@@ -46,6 +46,8 @@ if {$corner eq "fast"} {
 set core [$block getCoreArea]
 set delay_cell sg13g2_dlygate4sd3_1
 set cell_delay 0.30
+set fine_cell sg13g2_dlygate4sd1_1
+set fine_delay 0.10
 set margin $::env(HOLD_SLACK_MARGIN)
 
 # Find each forwarded output and the c2p pin of its pad
@@ -72,23 +74,10 @@ proc output_hold {port c2p} {
     return [get_property [lindex $path 0] slack]
 }
 
-# At the slow corner, check setup with the chains. The timer gives a forwarded clock
-# its late latency through the pad only on the hold side (STA-1062), so take it from
-# there: the outputs' board hold is 1.0 ns and the hold uncertainty 0.05 ns. The early
-# latency follows from the 5% derates
+# At the slow corner, check setup with the chains. Each forwarded clock is defined on
+# its pad cell's pin, so the timer carries its latency through the pad on both sides
 if {$corner eq "slow"} {
     set report [open $::env(BUILD)/reports/cts_delay_chains_$::env(MODE)_$corner.txt w]
-    foreach clock [all_clocks] {
-        if {![get_property $clock is_generated]} continue
-        set name [get_name $clock]
-        set hold_path [lindex [find_timing_paths -path_group $name -path_delay min] 0]
-        if {$hold_path eq ""} continue
-        set late [expr {[get_property $hold_path required] - 1.05}]
-        set early [expr {$late * 0.95 / 1.05}]
-        set_clock_latency -source -late $late $clock
-        set_clock_latency -source -early $early $clock
-        puts [format "delay_chains: %s latency %.3f to %.3f ns" $name $early $late]
-    }
     set worst 1e9
     dict for {port c2p} $outputs {
         set path [lindex [find_timing_paths -through $c2p -to [get_ports $port] -path_delay max] 0]
@@ -102,22 +91,29 @@ if {$corner eq "slow"} {
 }
 
 # Put delay cells ahead of each pad's data pin until its hold slack reaches the margin.
-# The first round sizes each chain from the slack, later rounds add one cell where
-# the estimate fell short
+# The first round sizes each chain from the slack in long cells, leaving less than one
+# of them short; later rounds add one short cell where the estimate fell short, so
+# that no output carries much more delay than its hold needs, since each cell costs
+# the same output's setup about twice as much at the slow corner
 set added 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
     set short 0
     dict for {port c2p} $outputs {
         set slack [output_hold $port $c2p]
         if {$slack >= $margin} continue
         incr short
-        set cells [expr {$round == 0 ? int(ceil(($margin - $slack) / $cell_delay)) : 1}]
+        set cells [expr {$round == 0 ? int(floor(($margin - $slack) / $cell_delay)) : 1}]
+        set cell [expr {$round == 0 ? $delay_cell : $fine_cell}]
+        if {$cells == 0} {
+            set cells 1
+            set cell $fine_cell
+        }
         set iterm [$block findITerm [get_full_name $c2p]]
         set box [$iterm getBBox]
         set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
         set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
         for {set k 0} {$k < $cells} {incr k} {
-            set inst [insert_buffer -load_pins $c2p -buffer_cell $delay_cell -location [list $x $y] \
+            set inst [insert_buffer -load_pins $c2p -buffer_cell $cell -location [list $x $y] \
                 -buffer_name forward_delay -net_name forward_delay]
             set_dont_touch $inst
             incr added

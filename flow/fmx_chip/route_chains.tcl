@@ -21,8 +21,8 @@ read_spef $::env(BUILD)/reports/route_chains_$::env(MODE).spef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set delay_cell sg13g2_dlygate4sd3_1
-set cell_delay 0.27
+set delay_cell sg13g2_dlygate4sd1_1
+set cell_delay 0.09
 
 # Aim only just past zero: these wires are extracted as sign-off extracts them, and
 # each cell costs about 0.6 ns of the same output's setup at the slow corner
