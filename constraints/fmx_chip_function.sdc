@@ -50,12 +50,19 @@ if {$mode eq "tx"} {
 set async_inputs [get_ports {spi_sclk spi_cs_n spi_mosi usb_rcv usb_dp usb_dm gpio[*] i2s_sck i2s_ws i2s_sd[*] rst_n}]
 set async_outputs [get_ports {spi_miso usb_oe_n usb_dp usb_dm gpio[*] i2s_sck i2s_ws i2s_sd[*] vcxo_ctrl}]
 if {$mode eq "tx"} {
-    lappend async_outputs {*}$return_ports
+    lappend async_outputs {*}$video_ports {*}$return_ports
     lappend async_inputs {*}$wide_ports
 } else {
     lappend async_inputs {*}$video_ports {*}$return_ports
     lappend async_outputs {*}$wide_ports
 }
+
+# A forwarded clock's port is bounded the same way. Its clock is defined on the pad
+# cell's pin, so the hop to the port carries no delay, and the pad's input side feeds
+# the clock multiplexer's input that this role leaves unselected
+set forwarded_ports [get_ports [expr {$mode eq "tx" ? "fiber_clk" : "pix_clk ret_clk"}]]
+lappend async_inputs {*}$forwarded_ports
+lappend async_outputs {*}$forwarded_ports
 
 # All of them reach their registers, or leave them, within one core period; hold has
 # no meaning for them
@@ -63,14 +70,6 @@ set_max_delay -ignore_clock_latency $core_period -from $async_inputs
 set_false_path -hold -from $async_inputs ;# a synchronizer's first stage has no hold to meet
 set_max_delay -ignore_clock_latency $core_period -to $async_outputs
 set_false_path -hold -to $async_outputs ;# the far end does not sample these pins on our clock
-
-# The video pins are the idle side's outputs in transmit too. Their registers run on
-# the pixel clock, and the pins carry the hold chains that receive needs, so they are
-# bounded by one pixel period instead of the core's
-if {$mode eq "tx"} {
-    set_max_delay -ignore_clock_latency $pixel_period -to $video_ports
-    set_false_path -hold -to $video_ports ;# undriven in transmit
-}
 
 # A bidirectional asynchronous pin is read back through its synchronizer while the
 # chip drives it, as the GPIO sample does: that loop through the pad is bounded too
@@ -96,14 +95,4 @@ foreach from $function_clocks {
         set_max_delay -ignore_clock_latency $core_period -from [get_clocks $from] -to [get_clocks $to]
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to] ;# asynchronous clocks
     }
-}
-
-# Scan data pins are selected only while scan enable is 1, and every function mode
-# holds scan_en at 0 above; the flow's timing report checks that each scan flop's
-# enable pin reads a constant 0 in these modes. The scan flops' setup checks on them
-# stay in the library all the same, and would time the chains' hops and the hold
-# cells that shift needs behind the scan-in pins against the function clocks
-set scan_data [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == SCD"]
-if {[llength $scan_data]} {
-    set_false_path -to $scan_data ;# never selected with scan_en at 0
 }

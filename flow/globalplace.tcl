@@ -17,8 +17,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl
 global_placement -incremental -density $::env(PLACE_DENSITY)
 
-# Fail on an endpoint that no constraint reaches. A clock's own port, and an endpoint
-# that a delay bound times (an asynchronous pin's synchronizer), count as reached
+# Fail on an endpoint that no constraint reaches. A clock's own port, the port of a
+# clock defined on its pad cell's pin (a forwarded clock), and an endpoint that a delay
+# bound times (an asynchronous pin's synchronizer) count as reached
 check_setup -unconstrained_endpoints -verbose > $::env(BUILD)/reports/globalplace_unconstrained.txt
 set report [open $::env(BUILD)/reports/globalplace_unconstrained.txt]
 set listed [lrange [split [read $report] "\n"] 1 end]
@@ -29,6 +30,7 @@ foreach name $listed {
     if {$name eq ""} continue
     set port [get_ports -quiet $name]
     if {[llength $port] && [sta::is_clock_src [sta::get_port_pin $port]]} continue
+    if {[llength $port] && [llength [lsearch -all -inline -not [lmap pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {sta::is_clock_src $pin}] 0]]} continue
     set endpoint [expr {[llength $port] ? $port : [get_pins -quiet $name]}]
     with_output_to_variable paths {report_checks -to $endpoint -format end}
     if {[regexp {\((MET|VIOLATED)\)} $paths]} continue

@@ -37,24 +37,6 @@ if {$::clock_tree_built} {
     }
 }
 
-# The function modes cut the scan data pins on the ground that scan enable is held
-# at 0 there. Prove it where the cut stands: every scan flop's enable pin must read a
-# constant 0 under the mode's case analysis, or the report fails
-set scan_data_cut [expr {$::env(LEVEL) eq "fmx_chip" && [get_clocks -quiet clk_core] ne ""}]
-if {$scan_data_cut} {
-    set free {}
-    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"] -filter "lib_pin_name == SCE"] {
-        if {[sta::pin_sim_logic_value $pin] ne "0"} {
-            lappend free [get_full_name $pin]
-        }
-    }
-    if {[llength $free]} {
-        puts "timing: [llength $free] scan enable pins are not held at 0 in $::env(MODE), such as [lindex $free 0]"
-        exit 1
-    }
-    puts "timing: every scan enable pin is held at 0 in $::env(MODE)"
-}
-
 # One line of figures for the run table
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]

@@ -50,6 +50,29 @@ proc clock_root {inst} {
     return ""
 }
 
+# Whether a flop takes the falling edge: an odd count of inverters back to its root
+proc falling_edge {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set inverted 0
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            if {[string match sg13g2_inv_* $master]} {
+                set inverted [expr {!$inverted}]
+            }
+            set net [[$cell findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return $inverted
+}
+
 # Collect the scan flops with their clock roots and centres
 set flops {}
 foreach inst [$block getInsts] {
@@ -59,7 +82,24 @@ foreach inst [$block getInsts] {
         [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set roots [lsort -unique [lmap flop $flops {lindex $flop 1}]]
-puts "scan_stitch: [llength $flops] flops on [llength $roots] clock roots"
+puts "scan_stitch: [llength $flops] flops on [llength $roots] clock roots: [join $roots {, }]"
+
+# Set aside one flop a chain, away from synchronizers, in the domain that the level
+# names for chain heads
+set heads {}
+if {[info exists scan_head_root]} {
+    set pool {}
+    foreach flop [lsort -integer -index 2 $flops] {
+        if {[string match $scan_head_root [lindex $flop 1]] && ![string match *stage*_q* [[lindex $flop 0] getName]]} {
+            lappend pool $flop
+        }
+    }
+    set heads [lrange $pool 0 [expr {$chains - 1}]]
+    if {[llength $heads] < $chains} {
+        error "scan_stitch: [llength $heads] flops on $scan_head_root for $chains chain heads"
+    }
+    set flops [lmap flop $flops {if {$flop in $heads} continue; set flop}]
+}
 
 # Keep each domain together, and within it run in bands from south to north
 set flops [lsort -integer -index 3 $flops]
@@ -68,6 +108,7 @@ set per [expr {([llength $flops] + $chains - 1) / $chains}]
 
 set lengths {}
 set lockups 0
+set fallings 0
 for {set k 0} {$k < $chains} {incr k} {
     set members [lrange $flops [expr {$k * $per}] [expr {($k + 1) * $per - 1}]]
 
@@ -76,7 +117,7 @@ for {set k 0} {$k < $chains} {incr k} {
     foreach flop $members {
         lassign $flop inst root x y
         set col [expr {$x / $column}]
-        lappend keyed [list $inst $root $col [expr {$col % 2 ? -$y : $y}]]
+        lappend keyed [list $inst $root $col [expr {$col % 2 ? -$y : $y}] [falling_edge $inst]]
     }
     set keyed [lsort -integer -index 3 $keyed]
     set keyed [lsort -integer -index 2 $keyed]
@@ -89,14 +130,38 @@ for {set k 0} {$k < $chains} {incr k} {
         incr tries -1
     }
 
+    # Put falling-edge flops at the head of the chain. Behind a rising-edge flop such a
+    # flop takes its data half a cycle later and the chain shifts a cycle short; at
+    # the head it takes the scan-in pin half a cycle after the tester drives it
+    set falling [lsearch -all -inline -index 4 $keyed 1]
+    if {[llength $falling]} {
+        set keyed [concat $falling [lsearch -all -inline -not -index 4 $keyed 1]]
+        incr fallings [llength $falling]
+    }
+
+    # Otherwise start the chain on its set-aside head flop. A falling-edge head needs
+    # no hold delay behind the scan-in pin, and neither needs one that counts against
+    # the function mode's timing of that pin
+    if {[llength $heads]} {
+        lassign [lindex $heads $k] inst root x y
+        set col [expr {$x / $column}]
+        set entry [list $inst $root $col [expr {$col % 2 ? -$y : $y}] [falling_edge $inst]]
+        if {[llength $falling]} {
+            set keyed [linsert $keyed [llength $falling] $entry]
+        } else {
+            set keyed [linsert $keyed 0 $entry]
+        }
+    }
+
     # Stitch from the head over SCD and Q, with a lockup latch where the clock root
-    # changes, since the two trees are not balanced against each other
+    # changes, since the two trees are not balanced against each other. A falling-edge
+    # flop needs none after it, since its output changes half a cycle ahead
     set previous [chain_head $block $k]
     set previous_root ""
     set previous_inst ""
     foreach flop $keyed {
         lassign $flop inst root
-        if {$previous_root ne "" && $root ne $previous_root} {
+        if {$previous_root ne "" && $root ne $previous_root && ![falling_edge $previous_inst]} {
             set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] \
                 "scan_lockup_${k}_$lockups"]
             [$latch findITerm D] connect $previous
@@ -117,4 +182,4 @@ for {set k 0} {$k < $chains} {incr k} {
     chain_tail $block $k $previous
     lappend lengths [llength $keyed]
 }
-puts "scan_stitch: $chains chains of [join $lengths {, }] flops, $lockups lockup latches"
+puts "scan_stitch: $chains chains of [join $lengths {, }] flops, $lockups lockup latches, $fallings falling-edge flops at chain heads"

@@ -74,10 +74,24 @@ proc output_hold {port c2p} {
     return [get_property [lindex $path 0] slack]
 }
 
-# At the slow corner, check setup with the chains. Each forwarded clock is defined on
-# its pad cell's pin, so the timer carries its latency through the pad on both sides
+# At the slow corner, check setup with the chains. The router's timer gives a
+# forwarded clock its latency through the pad only on the hold side (STA-1062), even
+# on the pad cell's pin, while sign-off's timer traces it there on both sides. Take
+# the late latency from the hold side: the outputs' board hold is 1.0 ns and the hold
+# uncertainty 0.05 ns, and the early latency follows from the 5% derates
 if {$corner eq "slow"} {
     set report [open $::env(BUILD)/reports/cts_delay_chains_$::env(MODE)_$corner.txt w]
+    foreach clock [all_clocks] {
+        if {![get_property $clock is_generated]} continue
+        set name [get_name $clock]
+        set hold_path [lindex [find_timing_paths -path_group $name -path_delay min] 0]
+        if {$hold_path eq ""} continue
+        set late [expr {[get_property $hold_path required] - 1.05}]
+        set early [expr {$late * 0.95 / 1.05}]
+        set_clock_latency -source -late $late $clock
+        set_clock_latency -source -early $early $clock
+        puts [format "delay_chains: %s latency %.3f to %.3f ns" $name $early $late]
+    }
     set worst 1e9
     dict for {port c2p} $outputs {
         set path [lindex [find_timing_paths -through $c2p -to [get_ports $port] -path_delay max] 0]

@@ -31,12 +31,23 @@ foreach clock [all_clocks] {
     }
 }
 
-# Hold of each output. Each forwarded clock is defined on its pad cell's pin, so the
-# timer carries its latency through the pad on both sides
+# Hold first, with the latency that the timer gives. The router's timer gives a
+# forwarded clock its late latency through the pad only on the hold side (STA-1062),
+# even on the pad cell's pin, so take it from there for setup: the board hold is
+# 1.0 ns and the hold uncertainty 0.05 ns, and the early latency follows from the 5%
+# derates. Sign-off's timer traces the clock on both sides
 set holds {}
 dict for {port c2p} $outputs {
     set path [lindex [find_timing_paths -through $c2p -to [get_ports $port] -path_delay min] 0]
     dict set holds $port [get_property $path slack]
+}
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    set hold_path [lindex [find_timing_paths -path_group [get_name $clock] -path_delay min] 0]
+    if {$hold_path eq ""} continue
+    set late [expr {[get_property $hold_path required] - 1.05}]
+    set_clock_latency -source -late $late $clock
+    set_clock_latency -source -early [expr {$late * 0.95 / 1.05}] $clock
 }
 
 # Write each output's slack, and the worst of each

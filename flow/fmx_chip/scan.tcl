@@ -30,3 +30,8 @@ proc chain_tail {block k net} {
     [$mux findITerm A1] connect $net
     [$mux findITerm S] connect [[pad_pin $block u_pad_test_mode p2c] getNet]
 }
+
+# Chains start in the pixel domain: the scan-in pins are video inputs, timed against
+# pix_clk in transmit, and the hold delay that shift needs behind them then stays
+# inside that domain's own paths
+set scan_head_root "*u_mux_pix*"
