@@ -319,10 +319,10 @@ ci-model:
 	python3 tests/test_model.py
 
 ci-signoff-fec:
-	signoff run signoff/fmx_fec.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/ci/signoff_fec
+	signoff run signoff/fmx_fec.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/signoff_fec
 
 ci-signoff-chip:
-	signoff run signoff/fmx_chip.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/ci/signoff_chip
+	signoff run signoff/fmx_chip.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/signoff_chip
 
 ci-units:
 	bash tests/top/run.sh
