@@ -15,11 +15,20 @@ proc latency {path} {
     return [format %.4f [expr {([$path arrival] - $edge_time) * 1e9}]]
 }
 
-# Write the rise arrival of each register and SRAM clock pin, early and late
+# The clock edge that a path starts from
+proc clock_edge {path} {
+    if {$path eq "NULL" || ![regexp {[\^v](?:max|min) \S+ ([\^v])} [$path tag] -> edge]} {
+        return ""
+    }
+    return [expr {$edge eq "v" ? "fall" : "rise"}]
+}
+
+# Write the rise arrival of each register and SRAM clock pin, early and late, and
+# the clock edge that it follows
 set sinks [all_registers -clock_pins]
 set flop_clock [dict create]
 set file [open $target_output.sinks.csv w]
-puts $file "pin,cell,clocks,early_ns,late_ns"
+puts $file "pin,cell,clocks,early_ns,late_ns,edge"
 foreach pin $sinks {
     set name [get_full_name $pin]
     set cell [get_property [$pin instance] ref_name]
@@ -30,6 +39,7 @@ foreach pin $sinks {
     foreach bound {min max} {
         lappend times [latency [sta::vertex_worst_arrival_path_rf $vertex rise $bound]]
     }
+    lappend times [clock_edge [sta::vertex_worst_arrival_path_rf $vertex rise max]]
     puts $file "$name,$cell,$clocks,[join $times ,]"
 }
 close $file

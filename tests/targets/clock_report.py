@@ -26,6 +26,8 @@ def read_session(output):
             if row["early_ns"] and row["late_ns"]:
                 arrival = (float(row["early_ns"]) + float(row["late_ns"])) / 2
             sinks[row["pin"]] = (row["cell"], row["clocks"], arrival)
+            if row.get("edge") == "fall":
+                FALLING.add(row["pin"])
     ports = defaultdict(list)
     with open(f"{output}.srams.csv") as handle:
         for row in csv.DictReader(handle):
@@ -69,6 +71,11 @@ def add_block_sinks(sinks, level, corner):
     return lacking
 
 
+# Sinks that follow the clock's falling edge, which form a group of their own in each
+# domain, since skew is measured between sinks of one edge
+FALLING = set()
+
+
 def domain_of(pin, clocks, domains, reference):
     """A function mode names the domain by its clock; a test mode by the tree of the reference mode."""
     if domains is not None:
@@ -88,7 +95,10 @@ def measure(sinks, ports, domains, reference):
         if not clocks or arrival is None:
             unclocked.append(pin)
             continue
-        groups[(clocks, domain_of(pin, clocks, domains, reference))].append((arrival, pin, cell))
+        domain = domain_of(pin, clocks, domains, reference)
+        if pin in FALLING:
+            domain += " (falling edge)"
+        groups[(clocks, domain)].append((arrival, pin, cell))
     rows = []
     for (clock, domain), members in sorted(groups.items()):
         members.sort()

@@ -25,6 +25,10 @@ foreach line [split $text \n] {
     }
     set net [$pin net]
     if {$net eq "NULL"} continue
+
+    # A pad cell's pad pin reaches its port through the bond pad's own metal, and the
+    # board's load is set on the port
+    if {[string match sg13g2_IOPad* [get_property [$pin instance] ref_name]]} continue
     set loads 0
     set levels [list [level_of $pin]]
     set members [$net connected_pin_iterator]
