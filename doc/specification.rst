@@ -337,7 +337,8 @@ The chip has full scan with 16 chains, shifted at 25 MHz from ``core_clk``. In `
 ``pix_data[15:0]`` and leave on ``fiber_data[15:0]``, and those pads are forced to input and output. Every other
 bidirectional pad is an input in ``test_mode``, whatever the registers hold, so that shifting never turns a pad
 around. Every domain is clocked from ``clk_scan`` through its multiplexer. A chain that passes from one domain's tree
-to another's goes through a lockup latch (``sg13g2_dllrq_1``). Chains 12 to 15 pass through ``fmx_fec`` on its
+to another's goes through a lockup latch (``sg13g2_dllrq_1``). Each chain that stays in the chip starts on a
+pixel-domain flop, or on the two falling-edge flops of the USB transmitter. Chains 12 to 15 pass through ``fmx_fec`` on its
 ``scan_in[3:0]`` and ``scan_out[3:0]`` ports, which its RTL declares. No chain ends on the first stage of a
 synchronizer. Scan inputs are timed at the tester at 8.0 ns max and 1.0 ns min against ``clk_scan``, and the tester
 samples scan outputs with 8.0 ns setup and 1.0 ns hold.
@@ -387,6 +388,32 @@ Budgets
    * - Payload
      - 623 words a superframe, 91.6 M words/s
      - 1080p30 needs about 62.4 M words/s
+
+Die size and RTL freeze
+-----------------------
+
+The die is a square of 2,560 um, set by the pad ring. Its side is the larger of two figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Derivation
+     - Value
+   * - Pad-limited
+     - 2 x (70 um seal-ring offset + 70 um bond pad + 180 um I/O cell) + 24 pads x 80 um + 10 um per I/O filler of the
+       busiest side. The pad order needs no filler, and the trial ring of this side passed the PDK's DRC at every
+       abutment
+     - 2,560 um
+   * - Core-limited
+     - 2 x (320 um ring + 36 um core margin) + the square root of A / 0.54, where A is the placed standard-cell area
+       (0.536 mm², scan flops, port buffers and repair buffers included) plus the macros (four 512x32 SRAMs, the
+       256x32 SRAM and the ``fmx_fec`` block, 1.298 mm²)
+     - 2,555 um
+
+The cell area is that of the chip's legal placement from the RTL of commit b737cfd, which is the frozen RTL. From
+this freeze the die does not grow, and each change to the RTL names in its commit the report, review finding or
+failing test that calls for it.
 
 Verification
 ------------

@@ -145,23 +145,23 @@ Die side
 --------
 
 The core-limited side is :math:`2\,(320 + 36) + \sqrt{A / 0.54}`, where *A* is
-the area of the cells, counted as the scan flops that replace the flops, and of
-all macros. From the first synthesis of the whole chip:
+the area of the cells and of all macros. At the RTL freeze it was taken from the
+chip's legal placement, with the scan flops, port buffers and repair buffers:
 
 ==================================  ===============
 Part of *A*                         Area
 ==================================  ===============
-Cells outside the codec block       0.508 mm²
-Codec block (783.4 x 782.5 um)      0.613 mm²
+Placed cells outside the block      0.536 mm²
+Codec block (773.8 x 774.9 um)      0.600 mm²
 Four 512x32 RAMs                    0.603 mm²
 256x32 audio RAM                    0.096 mm²
-Total                               1.820 mm²
+Total                               1.834 mm²
 ==================================  ===============
 
-That gives a core-limited side of 2,548 um, so the die is pad-limited at
-2,560 um, by 12 um. The cell area can grow by about 1% before the core sets the
-side. ``floorplan.py`` recomputes the core-limited side from each synthesized
-netlist and stops the flow if it passes the frozen side.
+That gives a core-limited side of 2,555 um, so the die is pad-limited at
+2,560 um, by 5 um. ``floorplan.py`` recomputes the core-limited side from each
+synthesized netlist and stops the flow if it passes the frozen side (2,542 um from
+the synthesized netlist of the frozen RTL).
 
 Power grid
 ----------
@@ -229,9 +229,9 @@ repairs hold and then setup, and marks its hold cells ``dont_touch``, because
 setup repair in a later mode would take them out as useless buffers. Shift needs
 the most, on the scan-in paths, since the tester drives ``pix_data[15:0]`` 1.0 ns
 after ``clk_scan`` at the pin and the chain heads see that clock through the trunk,
-a multiplexer and a tree. The scan data pins are cut in the function modes for
-the layout alone, where scan enable is held at 0, so that those hold cells do not
-count against the video inputs' budget. ``make timing`` also writes the insertion
+a multiplexer and a tree. Those hold cells stay on paths of ``clk_pix`` in the
+function modes, because every chain starts on a pixel-domain flop (see Scan).
+``make timing`` also writes the insertion
 and skew of each domain, with the SRAM clock pins, and the lead of each SRAM's
 clock pin over its read-data registers (``flow/fmx_chip/clock_report.tcl``).
 
@@ -255,17 +255,24 @@ tree, as the budgets assume. On a leaf of the tree the pad took 0.8 ns more chai
 at the fast corner, and the chain also lies on the pad's idle side in the other
 role, which is bounded by one core period. ``flow/fmx_chip/delay_chains.tcl`` then
 sizes a chain per output in a session with the fast corner alone, from the
-output's hold slack plus 0.1 ns, marks the cells ``dont_touch``, and checks the
-late bound in a session with the slow corner. Repair with both corners loaded is
-not used here, because a generated clock's latency would mix them. The delay cell
-(``sg13g2_dlygate4sd3_1``) gives about 0.27 ns at the fast corner and 0.6 ns at the
-slow one, so every cell that hold needs costs twice as much setup.
+output's hold slack plus 0.1 ns, in long delay cells (``sg13g2_dlygate4sd3_1``,
+about 0.27 ns at the fast corner and 0.6 ns at the slow one) up to one cell short
+of the slack and in short ones (``sg13g2_dlygate4sd1_1``) after that, marks the
+cells ``dont_touch``, and checks the late bound in a session with the slow corner.
+Every cell that hold needs costs about twice as much setup, so the short cells keep
+the chains close to what hold needs. After detailed routing,
+``flow/fmx_chip/route_chains.tcl`` adds short cells where the extracted wires leave
+an output under 0.02 ns of hold. Repair with both corners loaded is not used here,
+because a generated clock's latency would mix them.
 
-Note that the timer gives a forwarded clock its latency through its pad on the
-hold side only, and about 0.2 ns on the setup side (STA-1062). The checks
-therefore take the late latency from a hold path, less the board's 1.0 ns and the
-hold uncertainty of 0.05 ns, and the early latency from it by the derates. The
-layout's constraints leave the ports of the forwarded clocks out of repair.
+Each forwarded clock is defined on its pad cell's ``pad`` pin, where it leaves the
+chip. On the port itself, which is bidirectional, the timer finds no path from the
+master clock (STA-1062) and gives the clock no latency, which read -4.3 to -4.5 ns
+at the first sign-off. On the pad pin sign-off's timer traces it on both sides. The
+router's own timer still gives it the latency only on the hold side, so the flow's
+checks take the late latency from a hold path, less the board's 1.0 ns and the hold
+uncertainty of 0.05 ns, and the early latency from it by the derates. The layout's
+constraints leave the ports of the forwarded clocks out of repair.
 
 The extracted wires of the routed chip are faster than the placement estimates,
 which left hold at the fast corner short by up to 0.18 ns. The ``route`` stage
@@ -294,7 +301,13 @@ to the height of their ``scan_in`` pins, and each snakes through 40 um columns
 from west to east. A chain never ends on the first stage of a synchronizer. The
 chip's 16 chains enter at ``pix_data[15:0]`` and leave at ``fiber_data[15:0]``. A
 chain that passes from one domain's tree to another's goes through a lockup latch
-(``sg13g2_dllrq_1``), and chains 12 to 15 pass through the codec block.
+(``sg13g2_dllrq_1``), except behind a falling-edge flop, whose output changes half
+a cycle ahead. Chains 12 to 15 pass through the codec block. The other twelve
+start on a flop of the pixel domain, set aside for them (``scan_head_root`` in
+``flow/fmx_chip/scan.tcl``), since their scan-in pins are video inputs timed
+against ``pix_clk`` in transmit. The chain that holds the two falling-edge flops
+of the USB transmitter starts on them instead: they need no hold delay behind the
+pin.
 
 Port budgets of the codec block
 -------------------------------
@@ -345,10 +358,12 @@ Port              Transmit                                    Receive
 ================  ==========================================  ==========================================
 Video pins        in: 5.4/1.0 ns at ``pix_clk``;              out: 6.0/-1.0 ns at ``clk_pix_fwd``;
                   out: bounded by one core period             in: bounded by one core period
-Wide port         out and in: 4.5 ns at ``clk_fiber_fwd``     in: 4.5/1.0 ns at ``clk_rxf``;
-                                                              out: bounded by one core period
-Return link       in: 4.5/1.0 ns at ``clk_rxf``;              out and in: 4.5 ns at ``clk_ret_fwd``
-                  out: bounded by one core period
+Wide port         out: 4.5/-1.0 ns at ``clk_fiber_fwd``;      in: 4.5/1.0 ns at ``clk_rxf``;
+                  in: bounded by one core period              out: bounded by one core period
+Return link       in: 4.5/1.0 ns at ``clk_rxf``;              out: 4.5/-1.0 ns at ``clk_ret_fwd``;
+                  out: bounded by one core period             in: bounded by one core period
+Forwarded clocks  ``fiber_clk`` bounded by one core period    ``pix_clk``, ``ret_clk`` bounded by one
+                  both ways                                   core period both ways
 SPI, I2S, USB,    bounded by one core period both ways        bounded by one core period both ways
 GPIO, reset
 ================  ==========================================  ==========================================
@@ -372,9 +387,8 @@ would, and it has no capture mode.
 ``constraints/fmx_chip_layout.sdc`` adds what the layout stages alone need. The
 router times a change of an output enable through the pad to the port, which
 sign-off does not, so those paths are cut and repair does not chase them. Once the
-tree is built it propagates every clock, cuts the ports of the forwarded clocks,
-which the tree stage times by itself, and in the function modes cuts the scan data
-pins of the scan flops.
+tree is built it propagates every clock and cuts the ports of the forwarded clocks,
+which the tree stage times by itself.
 
 Routing and fill
 ----------------

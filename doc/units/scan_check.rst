@@ -70,7 +70,7 @@ Results
 -------
 
 The check passed on the placed netlists of both levels, the block with 1,547 scan flops and the rest of the chip
-with 5,338 scan flops and 3 lockup latches:
+with 5,342 scan flops and 14 lockup latches:
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +85,7 @@ with 5,338 scan flops and 3 lockup latches:
      - Failed as expected, chain 0 shifts in 385 cycles
    * - ``fmx_chip`` chains cover every scan cell and match the stitch report
      - Passed
-   * - ``fmx_chip`` shift, 16 chains, 930 shifts, pad enables
+   * - ``fmx_chip`` shift, 16 chains, 932 shifts, pad enables
      - Passed, 16 of 67 pads enabled, no enable change
    * - ``fmx_chip`` copy with a scanned pad enable
      - Failed as expected, 224 enable changes
@@ -99,22 +99,26 @@ The chains of the chip are these:
      - Flops
      - Lockup latches
      - Shift cycles
-   * - 0, 4, 5, 7, 8, 9, 10
-     - 445 each
+   * - 0
+     - 446
      - 0
-     - 445
-   * - 1, 2, 3
-     - 445 each
+     - 446
+   * - 1, 4 to 10
+     - 446 each
      - 1 each
-     - 445
-   * - 6
-     - 445
-     - 0
-     - 443
+     - 446
+   * - 2
+     - 446
+     - 2
+     - 446
+   * - 3
+     - 446
+     - 3
+     - 446
    * - 11
-     - 443
-     - 0
-     - 443
+     - 436, two of them on the falling edge
+     - 1
+     - 435
    * - 12
      - 386, all in the block's chain 0
      - 0
@@ -124,6 +128,9 @@ The chains of the chip are these:
      - 0
      - 387
 
-Chain 6 holds the two falling-edge flops of the USB transmitter (``u_core.u_usb.u_tx.negedge_q[1:0]``) between
-rising-edge flops, so it shifts in 443 cycles although the stitch stage reports 445 flops. Which chain holds them
-depends on placement. A test program must use the shift cycles that the runner prints.
+Every chain of the chip starts on a flop of the pixel domain, except the one that holds the two falling-edge flops
+of the USB transmitter (``u_core.u_usb.u_tx.negedge_q[1:0]``), which start it. The scan-in pins are video inputs,
+timed against ``pix_clk`` in transmit, so the hold delay that shift needs behind them stays on paths of that clock.
+A falling-edge flop at the head takes its bit half a cycle after the tester drives it, so chain 11 shifts in one
+cycle fewer than it has flops. Which chain holds these flops depends on placement. A test program must use the shift
+cycles that the runner prints.
