@@ -109,6 +109,7 @@ set per [expr {([llength $flops] + $chains - 1) / $chains}]
 set lengths {}
 set lockups 0
 set fallings 0
+set orders {}
 for {set k 0} {$k < $chains} {incr k} {
     set members [lrange $flops [expr {$k * $per}] [expr {($k + 1) * $per - 1}]]
 
@@ -130,9 +131,10 @@ for {set k 0} {$k < $chains} {incr k} {
         incr tries -1
     }
 
-    # Put falling-edge flops at the head of the chain. Behind a rising-edge flop such a
-    # flop takes its data half a cycle later and the chain shifts a cycle short; at
-    # the head it takes the scan-in pin half a cycle after the tester drives it
+    # Put falling-edge flops at the head of the chain, where they need no hold delay
+    # behind the scan-in pin. The first takes the pin half a cycle after the tester
+    # drives it, so the chain shifts in one cycle fewer than it has flops, where each
+    # of them behind a rising-edge flop would cost a cycle
     set falling [lsearch -all -inline -index 4 $keyed 1]
     if {[llength $falling]} {
         set keyed [concat $falling [lsearch -all -inline -not -index 4 $keyed 1]]
@@ -152,6 +154,51 @@ for {set k 0} {$k < $chains} {incr k} {
             set keyed [linsert $keyed 0 $entry]
         }
     }
+
+    lappend orders $keyed
+}
+
+# A synchronizer's first stage must feed its second stage and one chain flop of its
+# own clock, never a lockup latch. Where a first stage is the last flop of its domain
+# in a chain, swap it with a flop of the same domain that is no first stage and has
+# one of its own domain behind it, in the same chain or another
+proc first_stage {entry} {
+    return [string match *stage1_q* [[lindex $entry 0] getName]]
+}
+for {set k 0} {$k < $chains} {incr k} {
+    set keyed [lindex $orders $k]
+    for {set i 0} {$i < [llength $keyed] - 1} {incr i} {
+        set entry [lindex $keyed $i]
+        set root [lindex $entry 1]
+        if {![first_stage $entry] || [lindex $keyed $i+1 1] eq $root} continue
+        set found 0
+        for {set m 0} {$m < $chains && !$found} {incr m} {
+            set other [lindex $orders $m]
+            for {set j 0} {$j < [llength $other] - 1} {incr j} {
+                set candidate [lindex $other $j]
+                if {[lindex $candidate 1] ne $root || [lindex $other $j+1 1] ne $root} continue
+                if {[first_stage $candidate] || [lindex $candidate 4] || ($m == $k && $j == $i)} continue
+                if {$m == $k} {
+                    lset keyed $j $entry
+                    lset keyed $i $candidate
+                } else {
+                    lset other $j $entry
+                    lset orders $m $other
+                    lset keyed $i $candidate
+                }
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            error "scan_stitch: no place for [[lindex $entry 0] getName] away from a lockup latch"
+        }
+    }
+    lset orders $k $keyed
+}
+
+for {set k 0} {$k < $chains} {incr k} {
+    set keyed [lindex $orders $k]
 
     # Stitch from the head over SCD and Q, with a lockup latch where the clock root
     # changes, since the two trees are not balanced against each other. A falling-edge

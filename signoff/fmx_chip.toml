@@ -104,6 +104,20 @@ reason = "The fiber_clk, ret_clk and pix_clk pads forward a domain clock in one 
 # Asynchronous pins
 
 [[crossing]]
+scheme = "other"
+from = ["fiber_data"]
+to = ["u_core.u_wide_rx.captured"]
+modes = ["tx"]
+reason = "In transmit the chip drives the wide port itself, so the wide receiver samples the chip's own outputs. The role holds the receiver's search at its start (fmx_wide_rx), so these words never lock and reach nothing."
+
+[[crossing]]
+scheme = "other"
+from = ["ret_data"]
+to = ["u_core.u_ret_rx.captured"]
+modes = ["rx"]
+reason = "In receive the chip drives the return link itself, so the return receiver samples the chip's own outputs. The role keeps the receiver inactive (fmx_ret_rx clears its alignment and delivers no frame)."
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["spi_sclk", "spi_cs_n", "spi_mosi"]
 to = ["u_core.u_spi.u_sync.stage1_q"]
