@@ -41,15 +41,14 @@ BLOCKS := $(BLOCKS_$(LEVEL))
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/views/$(block).lef build/$(block)/views/$(block)_slow.lib)
 
 # Layouts that the chip adds to the kit's: the codec block, bond pads and seal ring.
-# Fill keeps off the block, which has its own, and inside the pad ring, whose inner
-# edge lies 70 + 70 + 180 um from the die edge
+# Fill keeps off the block, which has its own, and inside the seal ring
 LEVEL_GDS_fmx_chip := $(foreach block,$(BLOCKS),build/$(block)/final.gds) build/kit/bondpad_70x70.gds
 LEVEL_GDS := $(LEVEL_GDS_$(LEVEL))
 SEAL_RING_fmx_chip := build/kit/sealring.gds
 SEAL_RING := $(SEAL_RING_$(LEVEL))
 FILL_KEEP_OUT_fmx_chip := $(BLOCKS)
 FILL_KEEP_OUT := $(FILL_KEEP_OUT_$(LEVEL))
-FILL_KEEP_IN_fmx_chip := 320 320 2240 2240
+FILL_KEEP_IN_fmx_chip :=
 FILL_KEEP_IN := $(FILL_KEEP_IN_$(LEVEL))
 
 export PDK_ROOT THREADS LEVEL BUILD MODES FLOW_SDC DONT_USE PLACE_DENSITY PNR_HOOK
