@@ -96,3 +96,58 @@ This run does not include the ``[[mutants.keep]]`` entry for ``fmx_vid_in``, whi
 was added to the configuration afterwards. Two parts of the DRC deck's extra
 rules, and the checks that follow DRC, had not reported by then. The front-end and
 well rules had reported no marker.
+
+Second run, on the frozen RTL
+=============================
+
+The layout was rebuilt from the frozen RTL with the forwarded clocks defined on
+their pad cells' pins (commit a9a5db0), and the whole sign-off ran again. It was
+stopped in its DRC after every other check had reported, because the fill and the
+bond pad were being rebuilt. Every setup and hold item passed, the forwarded
+outputs included, and so did LVS with the codec block's own report, mutants and
+gate-level simulation. The rows that ``signoff/pending`` still held for them were
+removed. These items failed:
+
+.. code-block:: text
+
+   FAIL  crossings    28 of 31 items passed, 196 s
+           fail unlisted/tx: 24 crossings with no [[crossing]] entry: fiber_data[9] (asynchronous) to u_core.u_wide_rx.captured[9] (clk_line)
+           fail unlisted/rx: 2 crossings with no [[crossing]] entry: ret_data[1] (asynchronous) to u_core.u_ret_rx.captured[1] (clk_line)
+           fail synchroniser/u_core.u_ilv.u_underrun_cross.request: ... stage 1 of 2 (u_core.u_wide_rx.u_miss_cross.u_request_sync.stage1_q)
+                must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_3_4, ...stage2_q
+   FAIL  sdc          45 of 47 items passed, 674 s
+           fail output_delay/tx: fiber_data[0], fiber_data[10], fiber_data[11] and 21 more: [-5.727, -0.2269] ns against the pin edge
+           fail output_delay/rx: pix_data[0] ... and 24 more: [-6.276, 0.7244] ns; ret_data[0], ret_data[1]: [-5.706, -0.2061] ns
+
+The idle side's receivers (the wide port in transmit, the return link in receive)
+are bounded as asynchronous inputs since this layout, and sample only the chip's
+own outputs while the role holds them inactive. Both crossings are now listed
+with that reason. The scan stitch had left the wide domain of one chain from a
+synchronizer's first stage into a lockup latch. It now swaps such a flop with a
+flop of the same domain that has one of its own behind it (commit c4ed6ed).
+
+The ``sdc`` items are a limit of the tool for this design. Sign-off counts a
+forwarded clock's data from the pin only when the generated clock stands on its
+output port, while its timer finds no path from the master clock to a
+bidirectional port (STA-1062). On the pad cell's pin the clock carries its pad,
+and slack passes, but the budget check then counts the outputs from the
+registers' mean clock arrival. Both items stand in ``signoff/pending`` as
+``tool:`` rows, and slack's own output items stand in for them.
+
+The DRC decks that had finished showed only the fill and the bond pads:
+
+==========================  =======  ===================================================
+Rules                       Markers  Cause
+==========================  =======  ===================================================
+MxFil.a1, .a2, .b           1,119    fill squares of two tiles at the tile lines
+M1Fil.h, M2Fil.h            21       Metal1 and Metal2 windows under 25%
+M1.j, M2.j, AFil.g, GFil.g  4        global density under the minimum
+Pad.fR on Metal3 to TM2     504      3 um of I/O cell metal beyond the pad opening,
+                                     against 7 um recommended
+==========================  =======  ===================================================
+
+The front-end, well and four of the extra parts of the deck had no marker. The
+last extra part had not finished. The fill now goes on one grid over the whole
+free region inside the seal ring, with Activ and GatPoly fill (commit b64305c),
+and the bond pad's metals run 7 um past its opening towards the I/O cell (commit
+bfac033).

@@ -58,3 +58,24 @@ Density is not judged at this level, and Activ and GatPoly are not filled. The R
 is a black box to DRC and LVS. The IR drop is fed at the block's own pins, so the
 chip's grid above them is not counted. The chip has not yet been placed with these
 views.
+
+Whole run on the frozen RTL
+===========================
+
+After the port removal, the new fill and the views written one corner a session,
+the whole sign-off ran again on the block's final layout (commit bfac033), with
+eight jobs, in 10 minutes. Every check passed:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 63 s
+   PASS  lvs          10 of 10 items passed, 388 s
+   PASS  mutants      2 of 2 items passed, 419 s
+   PASS  drc          3 of 3 items passed, 588 s
+   SIGNOFF PASS fmx_fec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: setup_slack_ns=1.4969 hold_slack_ns=0.12094 power_mw=17.867 cell_area_um2=2.2492e+05
+
+The run was made with ``--record``, and the figures equal those in
+``runs/signoff.csv``. The project's own checks on this run (``make targets
+LEVEL=fmx_fec``) passed: 58 items, each bad input failing as expected. The DRC
+leaves the 256x32 SRAM as a black box and does not judge density at this level.

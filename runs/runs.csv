@@ -70,3 +70,16 @@ fmx_chip_route_4_capture,fmx_chip,route,9.434,0.000,0.039,0,0,568486,uncommitted
 fmx_chip_route_4_forwarded_tx,fmx_chip,route (forwarded check),0.146,,0.057,0,0,568486,uncommitted
 fmx_chip_route_4_forwarded_rx,fmx_chip,route (forwarded check),-0.058,,0.040,0,0,568486,uncommitted
 fmx_chip_signoff_1,fmx_chip,sign-off (drc unfinished),-4.543,,,0,,568486,uncommitted
+fmx_chip_route_5_tx,fmx_chip,route (frozen RTL; chains start in the pixel domain),0.451,0.000,0.118,2,0,,a9a5db0
+fmx_chip_route_5_rx,fmx_chip,route (frozen RTL),0.742,0.000,0.118,2,0,,a9a5db0
+fmx_chip_route_5_shift,fmx_chip,route (frozen RTL),9.104,0.000,0.098,2,0,,a9a5db0
+fmx_chip_route_5_capture,fmx_chip,route (frozen RTL),9.104,0.000,0.098,2,0,,a9a5db0
+fmx_chip_route_5_forwarded_tx,fmx_chip,route (forwarded check; clocks on the pad pins),0.359,,0.027,2,0,,a9a5db0
+fmx_chip_route_5_forwarded_rx,fmx_chip,route (forwarded check; clocks on the pad pins),0.382,,0.024,2,0,,a9a5db0
+fmx_fec_signoff_3,fmx_fec,sign-off (whole run: SIGNOFF PASS),1.497,,0.121,,0,224922,a9a5db0
+fmx_chip_route_6_tx,fmx_chip,route (chains keep first stages from lockups; new fill and bond pad),0.148,0.000,0.125,2,0,,bfac033
+fmx_chip_route_6_rx,fmx_chip,route,0.656,0.000,0.125,2,0,,bfac033
+fmx_chip_route_6_shift,fmx_chip,route,8.416,0.000,0.042,2,0,,bfac033
+fmx_chip_route_6_capture,fmx_chip,route,8.416,0.000,0.042,2,0,,bfac033
+fmx_chip_route_6_forwarded_tx,fmx_chip,route (forwarded check),0.294,,0.016,2,0,,bfac033
+fmx_chip_route_6_forwarded_rx,fmx_chip,route (forwarded check),0.407,,0.038,2,0,,bfac033

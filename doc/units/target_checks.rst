@@ -58,7 +58,9 @@ pix          ``clk_pix``      ``clk_pix``
 
 In ``shift`` and ``capture``, ``clk_scan`` reaches every domain through its multiplexer, and each sink keeps the
 domain that it has in ``tx``. In every mode and at both corners the script reports, per clock and domain, the
-earliest and latest arrival, which is the insertion delay, and their difference, which is the skew.
+earliest and latest arrival, which is the insertion delay, and their difference, which is the skew. Sinks that
+follow the falling edge (the USB transmitter's two ``negedge_q`` flops) form a group of their own in their domain,
+since skew is measured between sinks of one edge.
 
 For each port of each SRAM it also finds the flops of that port. These are the registers that drive the port's
 inputs through logic, and the registers that its read data (``*_DOUT``) reaches. The spread is the arrival at
@@ -151,6 +153,8 @@ block's own gates and wires, which the chip's sign-off, working from the block's
 The script also counts the nets that have loads but no parasitics, by level. A net that crosses the block's
 boundary gets the parasitics of one level only, since each SPEF holds its own part of the net. These nets are
 counted apart as ``boundary`` and are not judged. The port buffers of both levels keep the missing part short.
+The net from a pad cell's ``pad`` pin to its port is left out too: the bond pad's own metal joins them, and the
+board's load is set on the port.
 Any other net without parasitics fails the check, because the timer would time it with no wire at all. The bad
 input is the last SPEF cut after 100 nets, which must leave nets without parasitics::
 
