@@ -15,6 +15,23 @@ proc latency {path} {
     return [format %.4f [expr {([$path arrival] - $edge_time) * 1e9}]]
 }
 
+# The earliest or latest clock arrival at a pin. A pin's worst arrival can be data:
+# in the test modes a clock multiplexer's select comes from a register, whose
+# output reaches the domain's clock pins through the multiplexer
+proc clock_path {vertex bound} {
+    set found NULL
+    set iterator [$vertex path_iterator rise $bound]
+    while {[$iterator has_next]} {
+        set path [$iterator next]
+        if {[string first "(clock prop)" [$path tag]] < 0} continue
+        if {$found eq "NULL" || ($bound eq "max" ? [$path arrival] > [$found arrival] : [$path arrival] < [$found arrival])} {
+            set found $path
+        }
+    }
+    $iterator finish
+    return $found
+}
+
 # The clock edge that a path starts from
 proc clock_edge {path} {
     if {$path eq "NULL" || ![regexp {[\^v](?:max|min) \S+ ([\^v])} [$path tag] -> edge]} {
@@ -37,9 +54,9 @@ foreach pin $sinks {
     set vertex [lindex [$pin vertices] 0]
     set times {}
     foreach bound {min max} {
-        lappend times [latency [sta::vertex_worst_arrival_path_rf $vertex rise $bound]]
+        lappend times [latency [clock_path $vertex $bound]]
     }
-    lappend times [clock_edge [sta::vertex_worst_arrival_path_rf $vertex rise max]]
+    lappend times [clock_edge [clock_path $vertex max]]
     puts $file "$name,$cell,$clocks,[join $times ,]"
 }
 close $file
