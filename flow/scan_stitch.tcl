@@ -85,8 +85,7 @@ set roots [lsort -unique [lmap flop $flops {lindex $flop 1}]]
 puts "scan_stitch: [llength $flops] flops on [llength $roots] clock roots: [join $roots {, }]"
 
 # Set aside one flop a chain, away from synchronizers, in the domain that the level
-# names for chain heads, and one for each chain that enters a hardened block
-set block_inputs [expr {[info commands block_chain_inputs] ne "" ? [block_chain_inputs $block] : {}}]
+# names for chain heads
 set heads {}
 if {[info exists scan_head_root]} {
     set pool {}
@@ -95,10 +94,9 @@ if {[info exists scan_head_root]} {
             lappend pool $flop
         }
     }
-    set wanted [expr {$chains + [llength $block_inputs]}]
-    set heads [lrange $pool 0 [expr {$wanted - 1}]]
-    if {[llength $heads] < $wanted} {
-        error "scan_stitch: [llength $heads] flops on $scan_head_root for $wanted chain heads"
+    set heads [lrange $pool 0 [expr {$chains - 1}]]
+    if {[llength $heads] < $chains} {
+        error "scan_stitch: [llength $heads] flops on $scan_head_root for $chains chain heads"
     }
     set flops [lmap flop $flops {if {$flop in $heads} continue; set flop}]
 }
@@ -231,24 +229,4 @@ for {set k 0} {$k < $chains} {incr k} {
     chain_tail $block $k $previous
     lappend lengths [llength $keyed]
 }
-# A chain that enters a hardened block from its scan-in pin starts on a head flop
-# too, with a lockup latch into the block's domain
-set extra $chains
-foreach iterm $block_inputs {
-    set inst [lindex $heads $extra 0]
-    set scan_in [$iterm getNet]
-    $iterm disconnect
-    set pin [$inst findITerm SCD]
-    if {[$pin getNet] ne "NULL"} {
-        $pin disconnect
-    }
-    $pin connect $scan_in
-    set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] "scan_lockup_${extra}_$lockups"]
-    [$latch findITerm D] connect [output_net $block $inst Q]
-    [$latch findITerm GATE_N] connect [[$inst findITerm CLK] getNet]
-    [$latch findITerm RESET_B] connect [tie_high $block]
-    $iterm connect [output_net $block $latch Q]
-    incr lockups
-    incr extra
-}
-puts "scan_stitch: $chains chains of [join $lengths {, }] flops, $lockups lockup latches, [llength $block_inputs] heads before a block, $fallings falling-edge flops at chain heads"
+puts "scan_stitch: $chains chains of [join $lengths {, }] flops, $lockups lockup latches, $fallings falling-edge flops at chain heads"

@@ -256,10 +256,10 @@ reason = "OE.pix only turns the video pads around, and only in the receive role.
 
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_*"]
+from = ["pix_data", "u_core.u_vid_out.pix_data_o"]
 to = ["u_core.u_fec.scan_in"]
 modes = ["tx", "rx"]
-reason = "Scan inputs of the codec partition, fed from the pixel-domain heads of chains 12 to 15 through their lockup latches. The partition's flops take them only while scan_en is 1, which the function modes hold at 0."
+reason = "Scan inputs of the codec partition, shared with pix_data[15:12]. The partition's flops take them only while scan_en is 1, which the function modes hold at 0."
 
 [[crossing]]
 scheme = "other"

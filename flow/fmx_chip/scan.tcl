@@ -35,10 +35,3 @@ proc chain_tail {block k net} {
 # pix_clk in transmit, and the hold delay that shift needs behind them then stays
 # inside that domain's own paths
 set scan_head_root "*u_mux_pix*"
-
-# Chains 12 to 15 enter the codec block at its scan-in pins, and start on a head of
-# their own in the pixel domain for the same reason
-proc block_chain_inputs {block} {
-    set codec [$block findInst u_core.u_fec]
-    return [lmap k {0 1 2 3} {$codec findITerm "scan_in\[$k\]"}]
-}
