@@ -337,8 +337,8 @@ The chip has full scan with 16 chains, shifted at 25 MHz from ``core_clk``. In `
 ``pix_data[15:0]`` and leave on ``fiber_data[15:0]``, and those pads are forced to input and output. Every other
 bidirectional pad is an input in ``test_mode``, whatever the registers hold, so that shifting never turns a pad
 around. Every domain is clocked from ``clk_scan`` through its multiplexer. A chain that passes from one domain's tree
-to another's goes through a lockup latch (``sg13g2_dllrq_1``). Each chain starts on a pixel-domain flop, or
-on the two falling-edge flops of the USB transmitter. Chains 12 to 15 pass through ``fmx_fec`` on its
+to another's goes through a lockup latch (``sg13g2_dllrq_1``). Each chain that stays in the chip starts on a
+pixel-domain flop, or on the two falling-edge flops of the USB transmitter. Chains 12 to 15 pass through ``fmx_fec`` on its
 ``scan_in[3:0]`` and ``scan_out[3:0]`` ports, which its RTL declares. No chain ends on the first stage of a
 synchronizer. Scan inputs are timed at the tester at 8.0 ns max and 1.0 ns min against ``clk_scan``, and the tester
 samples scan outputs with 8.0 ns setup and 1.0 ns hold.

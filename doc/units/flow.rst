@@ -302,11 +302,10 @@ from west to east. A chain never ends on the first stage of a synchronizer. The
 chip's 16 chains enter at ``pix_data[15:0]`` and leave at ``fiber_data[15:0]``. A
 chain that passes from one domain's tree to another's goes through a lockup latch
 (``sg13g2_dllrq_1``), except behind a falling-edge flop, whose output changes half
-a cycle ahead. Chains 12 to 15 pass through the codec block. Every chain
-starts on a flop of the pixel domain, set aside for it (``scan_head_root`` in
-``flow/fmx_chip/scan.tcl``), since the scan-in pins are video inputs timed
-against ``pix_clk`` in transmit. Chains 12 to 15 reach the block's ``scan_in``
-pins from their head through a lockup latch. The chain that holds the two falling-edge flops
+a cycle ahead. Chains 12 to 15 pass through the codec block. The other twelve
+start on a flop of the pixel domain, set aside for them (``scan_head_root`` in
+``flow/fmx_chip/scan.tcl``), since their scan-in pins are video inputs timed
+against ``pix_clk`` in transmit. The chain that holds the two falling-edge flops
 of the USB transmitter starts on them instead: they need no hold delay behind the
 pin.
 

@@ -70,7 +70,7 @@ Results
 -------
 
 The check passed on the placed netlists of both levels, the block with 1,547 scan flops and the rest of the chip
-with 5,342 scan flops and 18 lockup latches:
+with 5,342 scan flops and 14 lockup latches:
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +84,8 @@ with 5,342 scan flops and 18 lockup latches:
    * - ``fmx_fec`` copy with a skipped flop
      - Failed as expected, chain 0 shifts in 385 cycles
    * - ``fmx_chip`` chains cover every scan cell and match the stitch report
-     - Passed, 5,360 scan cells at the top on 16 chains
-   * - ``fmx_chip`` shift, 16 chains, pad enables
+     - Passed
+   * - ``fmx_chip`` shift, 16 chains, 932 shifts, pad enables
      - Passed, 16 of 67 pads enabled, no enable change
    * - ``fmx_chip`` copy with a scanned pad enable
      - Failed as expected, 224 enable changes
@@ -100,37 +100,36 @@ The chains of the chip are these:
      - Lockup latches
      - Shift cycles
    * - 0
-     - 445
+     - 446
      - 0
-     - 445
+     - 446
    * - 1, 4 to 10
-     - 445 each
+     - 446 each
      - 1 each
-     - 445
+     - 446
    * - 2
-     - 445
+     - 446
      - 2
-     - 445
+     - 446
    * - 3
-     - 445
+     - 446
      - 3
-     - 445
+     - 446
    * - 11
-     - 443, two of them on the falling edge
+     - 436, two of them on the falling edge
      - 1
-     - 442
+     - 435
    * - 12
-     - 387, 386 of them in the block's chain 0
-     - 1
-     - 387
+     - 386, all in the block's chain 0
+     - 0
+     - 386
    * - 13, 14, 15
-     - 388 each, 387 of them in the block's chains 1 to 3
-     - 1 each
-     - 388
+     - 387 each, all in the block's chains 1 to 3
+     - 0
+     - 387
 
-Every chain of the chip starts on a flop of the pixel domain, chains 12 to 15 before the block's scan-in pins too,
-except the one that holds the two falling-edge flops of the USB transmitter (``u_core.u_usb.u_tx.negedge_q[1:0]``),
-which start it. The scan-in pins are video inputs,
+Every chain of the chip starts on a flop of the pixel domain, except the one that holds the two falling-edge flops
+of the USB transmitter (``u_core.u_usb.u_tx.negedge_q[1:0]``), which start it. The scan-in pins are video inputs,
 timed against ``pix_clk`` in transmit, so the hold delay that shift needs behind them stays on paths of that clock.
 A falling-edge flop at the head takes its bit half a cycle after the tester drives it, so chain 11 shifts in one
 cycle fewer than it has flops. Which chain holds these flops depends on placement. A test program must use the shift
