@@ -68,8 +68,8 @@ name = "fmx_fec"
 lef = "build/fmx_fec/views/fmx_fec.lef"
 gds = "build/fmx_fec/final.gds"
 lib = { slow = "build/fmx_fec/views/fmx_fec_slow.lib", typical = "build/fmx_fec/views/fmx_fec_typ.lib", fast = "build/fmx_fec/views/fmx_fec_fast.lib" }
-# DRC and LVS of this same GDS passed in a run of the block alone
-report = "build/flow/so_fec_check/report.json"
+# The block's own whole sign-off run, on this same GDS
+report = "build/signoff/fmx_fec/report.json"
 
 # The flow reads the PDK's own LEFs, whose via rules the layout names, and a bond
 # pad abstract made from the PDK's bond pad
