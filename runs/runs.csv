@@ -83,3 +83,11 @@ fmx_chip_route_6_shift,fmx_chip,route,8.416,0.000,0.042,2,0,,bfac033
 fmx_chip_route_6_capture,fmx_chip,route,8.416,0.000,0.042,2,0,,bfac033
 fmx_chip_route_6_forwarded_tx,fmx_chip,route (forwarded check),0.294,,0.016,2,0,,bfac033
 fmx_chip_route_6_forwarded_rx,fmx_chip,route (forwarded check),0.407,,0.038,2,0,,bfac033
+fmx_chip_route_7_tx,fmx_chip,route (codec chains on pixel-domain heads),0.263,0.000,0.128,1,0,,5301171
+fmx_chip_route_7_rx,fmx_chip,route,0.723,0.000,0.128,1,0,,5301171
+fmx_chip_route_7_shift,fmx_chip,route (router's extraction; gpio[1] to its synchronizer),9.036,0.000,-0.005,1,0,,5301171
+fmx_chip_route_7_capture,fmx_chip,route (router's extraction),9.036,0.000,-0.005,1,0,,5301171
+fmx_chip_route_7_forwarded_tx,fmx_chip,route (forwarded check),0.306,,0.017,1,0,,5301171
+fmx_chip_route_7_forwarded_rx,fmx_chip,route (forwarded check),0.391,,0.041,1,0,,5301171
+fmx_chip_route_8_tx,fmx_chip,route (heads before the block taken back; equal to route_6),0.148,0.000,0.125,2,0,,25f1980
+fmx_chip_route_8_shift,fmx_chip,route (equal to route_6),8.416,0.000,0.042,2,0,,25f1980

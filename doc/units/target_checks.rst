@@ -222,29 +222,32 @@ the block draws 18 mW.
 State of the chip
 -----------------
 
-The chip has a clock tree but no routing and no sign-off run, so the clock report, the current density and the
-flat timing cannot be judged on it yet, and those scripts fail for want of their inputs. What can be run gives
-these figures.
+The four scripts ran on the chip's last whole sign-off run (layout of commit 25f1980, the sign-off's netlists, SPEF
+and current files), with the codec block's final netlist and SPEF beside it:
 
-The hold repair of the tree stage (``build/fmx_chip/cts.def``) left 1,262 hold cells with 15,811 um², 2.79% of the
-chip's own cell area, and 2.28% with the block. The clock estimate from the same layout, at the slow corner:
+==========================================  =========================================================
+Figure                                      Value
+==========================================  =========================================================
+Insertion, slow, every mode                 1.37 to 2.38 ns (rising edge); the two falling-edge flops
+                                            of ``u_usb.u_tx`` at 3.15 ns, in a group of their own
+Skew, slow                                  0.182 ns (core), 0.090 ns or less in the other domains
+SRAM pins against their flops               +0.058 ns at most (``u_delay_ram`` port B in the block)
+Hold cells                                  1,790 with 22,107 um², 2.77% of the cell area of both
+                                            levels (3.47% at the top, 0.96% in the block)
+Current density                             worst ratio 0.32 (Metal1 cell pins), 0.038 or less in the
+                                            pad connections
+Flat setup, slow                            tx -0.047 ns, rx +0.386 ns, shift and capture +8.440 ns
+Flat hold, fast                             +0.038 ns (tx), +0.064 ns (rx), +0.114 ns (test modes)
+==========================================  =========================================================
 
-===================  ================  =================  ===========  ===========================
-Domain               Function modes    Test modes         Skew         Note
-===================  ================  =================  ===========  ===========================
-core                 2.50 to 3.82 ns   2.50 to 3.82 ns    1.318 ns     two falling-edge flops of
-                                                                       ``u_usb.u_tx`` at 3.82 ns,
-                                                                       the rest by 2.68 ns
-wide                 1.84 to 1.96 ns   5.34 to 5.39 ns    0.051 ns
-ret                  1.84 to 1.93 ns   5.39 to 5.44 ns    0.051 ns
-pix                  2.04 to 2.19 ns   4.12 to 4.20 ns    0.075 ns
-===================  ================  =================  ===========  ===========================
+Every figure is within its limit but one. Flat timing reads -0.047 ns in tx at the slow corner on
+``pix_data[12]`` through its pad and the hold cell that shift needs into the codec block's first chain flop
+(``u_core.u_fec/u_rsenc.buffer_word[27]``, scan data pin). That path crosses from ``clk_pix`` to the core and is
+bounded by one core period, and the chip's own sign-off, which sees the block through its Liberty view, does not
+reach the flop behind the block's ``scan_in`` pin. A pixel-domain head before each of the block's scan inputs cleared
+it, but rewired four inputs of the hardened block, and sign-off's equivalence check failed on them. The change was
+taken back, and the miss stands in ``signoff/pending``.
 
-The estimate takes wires on the slow side, so it overstates the insertion. Two problems show all the same. The
-falling-edge flops ``u_usb.u_tx.negedge_q[0:1]`` sit behind their inverter, about 1.15 ns after the rest of the
-core tree, and break both limits at the slow corner. In the test modes the scan clock reaches the wide, return and
-pixel domains 4.1 to 5.4 ns after the pad, over the insertion limit. At the fast corner every insertion is within
-the limit and the core skew is 0.979 ns, again from the two flops.
-
-The flat link of both levels was tried with the chip's placed netlist. It linked, and the block's SPEF annotated
-every net under ``u_core.u_fec``, with 130 nets across the boundary.
+The clock report first read 3.72 and 3.76 ns in the test modes. Those were data arrivals: the role register drives
+each domain multiplexer's select, which the test modes leave free, and reaches the domain's clock pins through it.
+The report now takes clock-propagated arrivals only.
