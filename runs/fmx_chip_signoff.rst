@@ -151,3 +151,76 @@ last extra part had not finished. The fill now goes on one grid over the whole
 free region inside the seal ring, with Activ and GatPoly fill (commit b64305c),
 and the bond pad's metals run 7 um past its opening towards the I/O cell (commit
 bfac033).
+
+Last run, on the final layout
+=============================
+
+Two more layouts followed. The third whole run, on the layout of commit bfac033,
+was stopped once flat timing had shown a miss that a different scan stitch would
+clear: a head flop in the pixel domain before each of the codec block's scan
+inputs. That layout's run then failed equivalence, because the heads rewired four
+inputs of the hardened block:
+
+.. code-block:: text
+
+   FAIL  equiv        6 of 7 items passed, 435 s
+           fail macros: 4 of 1621 macro inputs differ from the synthesised netlist: u_core.u_fec/scan_in[0], ...
+
+The heads were taken back (commit 25f1980), which gives the bfac033 layout again,
+figure for figure, and the whole sign-off ran on it with ``--record``:
+
+.. code-block:: text
+
+   PASS  equiv        7 of 7 items passed, 119 s
+   PASS  crossings    33 of 33 items passed, 210 s
+   OPEN  electrical   25 of 37 items passed, 230 s
+   PASS  slack        96 of 96 items passed, 237 s
+   OPEN  routing      5 of 6 items passed, 452 s
+   PASS  clocks       35 of 35 items passed, 523 s
+   OPEN  sdc          45 of 47 items passed, 569 s
+   PASS  gatesim      24 of 24 items passed, 668 s
+   PASS  ir           2 of 2 items passed, 728 s
+   ERROR lvs          22 of 23 items passed, 1348 s
+           error inside/fmx_fec: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   PASS  mutants      2 of 2 items passed, 1621 s
+   FAIL  drc          3 of 21 items passed, 4484 s
+           fail pending/rule/M5Fil.b: nothing fails under the pending row fmx_chip:drc:rule/M5Fil.b: remove the row
+           ... and 17 more rows of the earlier fill, density and Activ and GatPoly fill
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail fmx_fec: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL fmx_chip (not signed off): 23 passed; failed: drc, lvs, levels; open: routing, electrical, sdc
+
+Every deck of the DRC (front and back end, wells, density and the six extra parts)
+reported no marker on the whole chip. Its 18 failing items are the pending rows of
+the earlier fill, which the run read before they were removed. The extra part with
+the front-end rules took 64 minutes on one thread.
+
+The LVS error came from the configuration, which still named the report of the
+block's earlier DRC and LVS run, made before its new fill. It now names the block's
+own whole sign-off run on the same GDS, and ``--only lvs`` and ``--only levels``
+then passed:
+
+.. code-block:: text
+
+   PASS  lvs          22 of 22 items passed, 1004 s
+   PASS  levels       1 of 1 items passed, 6 s
+
+Slack at sign-off, in ns:
+
+==============  ===============  ===============  ====================================
+Mode            Setup, slow      Hold, fast       Forwarded outputs (setup slow,
+                                                  hold fast)
+==============  ===============  ===============  ====================================
+tx              +0.096           +0.126           +0.316, +0.038
+rx              +0.628           +0.126           +0.386, +0.064
+shift, capture  +11.691          +0.114           (hold at slow +0.075)
+==============  ===============  ===============  ====================================
+
+The global densities of the kit's deck were Activ 37.90%, GatPoly 17.27%, Metal1
+51.66%, Metal2 53.28%, Metal3 to Metal5 50.2 to 51.9%, TopMetal1 40.98% and
+TopMetal2 32.90%, with no window marker. Static drop was 0.30% on VDD and 0.25% on
+VSS.
+
+What stays open is in ``signoff/pending``: the 39 bidirectional pads' load beyond
+their tables, the two ``tool:`` rows (top layer, forwarded clocks' port budgets),
+and the project's own flat timing miss.

@@ -1,4 +1,21 @@
 name,figure,value
+fmx_chip,bench_cycles,38164
+fmx_chip,bench_usb_answer_bits,3
+fmx_chip,bench_vcxo_latency_clocks,5
+fmx_chip,bench_vcxo_write_clocks,10
+fmx_chip,cell_area_um2,573802
+fmx_chip,core_area_um2,3.40103e+06
+fmx_chip,die_area_um2,6.5536e+06
+fmx_chip,excepted_endpoints,3382
+fmx_chip,exceptions,17
+fmx_chip,hold_slack_ns,0.037663
+fmx_chip,max_delays_ns,8.474
+fmx_chip,period_ns,8.474
+fmx_chip,power_mw,213.12
+fmx_chip,setup_slack_ns,0.096144
+fmx_chip,synth_cells,24142
+fmx_chip,timed_endpoints,65852
+fmx_chip,wire_length_um,1.55505e+06
 fmx_fec,bench_cycles_per_codeword,85
 fmx_fec,cell_area_um2,224922
 fmx_fec,core_area_um2,566873
