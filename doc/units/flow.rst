@@ -390,6 +390,11 @@ sign-off does not, so those paths are cut and repair does not chase them. Once t
 tree is built it propagates every clock and cuts the ports of the forwarded clocks,
 which the tree stage times by itself.
 
+Note that the flow reads the standard cells' Liberty from the PDK, and sign-off reads the copies in the OpenROAD flow
+scripts' platform folder. The two differ in pin capacitance ranges, footprints and the syntax of some conditions.
+On the chip's final layout the router's setup slack in tx (+0.148 ns) was 0.052 ns above sign-off's (+0.096 ns), and
+hold agreed within 0.04 ns.
+
 Routing and fill
 ----------------
 
