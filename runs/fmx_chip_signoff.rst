@@ -224,3 +224,17 @@ VSS.
 What stays open is in ``signoff/pending``: the 39 bidirectional pads' load beyond
 their tables, the two ``tool:`` rows (top layer, forwarded clocks' port budgets),
 and the project's own flat timing miss.
+
+With the configuration fixed and the stale rows gone (commit 94537b3), the whole
+run was made once more on the same layout:
+
+.. code-block:: text
+
+   PASS  lvs          22 of 22 items passed, 1176 s
+   PASS  mutants      2 of 2 items passed, 1533 s
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF OPEN fmx_chip (not signed off): 26 passed; open: routing, electrical, sdc; not applicable: frozen, rebuilt, goals, faults, record
+
+It took 48 minutes with eight jobs. Power at the workload read 231 mW and the
+static drop 0.36%.

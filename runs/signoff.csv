@@ -11,7 +11,7 @@ fmx_chip,exceptions,17
 fmx_chip,hold_slack_ns,0.037663
 fmx_chip,max_delays_ns,8.474
 fmx_chip,period_ns,8.474
-fmx_chip,power_mw,213.12
+fmx_chip,power_mw,230.987
 fmx_chip,setup_slack_ns,0.096144
 fmx_chip,synth_cells,24142
 fmx_chip,timed_endpoints,65852
