@@ -92,3 +92,4 @@ fmx_chip_route_7_forwarded_rx,fmx_chip,route (forwarded check),0.391,,0.041,1,0,
 fmx_chip_route_8_tx,fmx_chip,route (heads before the block taken back; equal to route_6),0.148,0.000,0.125,2,0,,25f1980
 fmx_chip_route_8_shift,fmx_chip,route (equal to route_6),8.416,0.000,0.042,2,0,,25f1980
 fmx_chip_signoff_2,fmx_chip,sign-off (whole run; fails only on stale configuration and the open items),0.096,,0.038,,0,573800,25f1980
+fmx_chip_signoff_3,fmx_chip,sign-off (whole run: SIGNOFF OPEN; 26 passed; open items only),0.096,,0.038,,0,573800,94537b3
