@@ -23,6 +23,12 @@ top_supply_layer = "TopMetal2"
 [decks]
 density = true                   # filled chip
 
+# Die side fixed at RTL freeze: 2,560 um, pad-limited (24 pads a side at minimum
+# pitch), above the 2,555 um that the core at 54% utilization needs
+[[goal]]
+figure = "die_area_um2"
+max = 6553600
+
 [timing]
 max_delay_ns = 8.474             # crossings and asynchronous inputs, one core period
 
@@ -50,16 +56,16 @@ name = ["*"]
 modes = ["tx", "rx"]
 uncertainty_ns = [0.05, 0.405]
 
-# Scan shift at 25 MHz from core_clk
+# Scan shift and capture at 25 MHz from core_clk
 [[timing.clock]]
 name = ["clk_scan"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 uncertainty_ns = [0.05, 1.2]
 
 # Board loads: fiber ports 8 pF
@@ -92,7 +98,7 @@ against = "pin"
 # Scan data at the tester
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [1.0, 8.0]
 output_ns = [-1.0, 8.0]
 against = "pin"

@@ -43,25 +43,6 @@ sdc = ["constraints/fmx_chip_shift.sdc"]
 name = "capture"
 sdc = ["constraints/fmx_chip_capture.sdc"]
 
-# Capture runs at the shift clock of 25 MHz from core_clk
-[[timing.clock]]
-name = ["clk_scan"]
-modes = ["capture"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 1.2]
-
-[[timing.clock]]
-name = ["*"]
-modes = ["capture"]
-uncertainty_ns = [0.05, 1.2]
-
-# The tester drives and samples every pin in capture as in shift, at the pads
-[[timing.port]]
-name = ["*"]
-modes = ["capture"]
-input_ns = [1.0, 8.0]
-output_ns = [-1.0, 8.0]
-
 # The codec partition as the flow hardens it
 [[macro]]
 name = "fmx_fec"
