@@ -339,7 +339,8 @@ bidirectional pad is an input in ``test_mode``, whatever the registers hold, so 
 around. Every domain is clocked from ``clk_scan`` through its multiplexer. A chain that passes from one domain's tree
 to another's goes through a lockup latch (``sg13g2_dllrq_1``). Each chain that stays in the chip starts on a
 pixel-domain flop, or on the two falling-edge flops of the USB transmitter. Chains 12 to 15 pass through ``fmx_fec`` on its
-``scan_in[3:0]`` and ``scan_out[3:0]`` ports, which its RTL declares. No chain ends on the first stage of a
+``scan_in[3:0]`` and ``scan_out[3:0]`` ports, which its RTL declares. Those inputs are held at 0 outside
+``test_mode``, so that in the function modes no pixel pin reaches the block's core-clock flops. No chain ends on the first stage of a
 synchronizer. Scan inputs are timed at the tester at 8.0 ns max and 1.0 ns min against ``clk_scan``, and the tester
 samples scan outputs with 8.0 ns setup and 1.0 ns hold.
 
@@ -414,6 +415,21 @@ The die is a square of 2,560 um, set by the pad ring. Its side is the larger of 
 The cell area is that of the chip's legal placement from the RTL of commit b737cfd, which is the frozen RTL. From
 this freeze the die does not grow, and each change to the RTL names in its commit the report, review finding or
 failing test that calls for it.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``fmx_core`` gates the codec block's ``scan_in[3:0]`` with ``test_mode``. They were wired straight to
+       ``pix_data[15:12]``
+     - The flat timing check of both levels (``make targets-flat``) missed by 0.047 ns in tx at the slow corner, from
+       ``pix_data[12]`` through its pad and the shift mode's hold cell into the block's first chain flop. The path
+       crossed from ``clk_pix`` to ``clk_core`` in the function modes, where the top's view of the block hid it. With
+       the gate, case analysis on ``test_mode`` makes the inputs constant in tx and rx
 
 Verification
 ------------

@@ -183,6 +183,7 @@ module fmx_core (
   logic        dec_out_fail;
   logic [3:0]  dec_out_nerr;
   logic        dec_flush;
+  logic [3:0]  fec_scan_in;
   logic [3:0]  fec_scan_out;
 
   // Wide port
@@ -649,13 +650,17 @@ module fmx_core (
   );
 
   // Encode and decode
+  // The codec block's scan inputs are held at 0 outside test mode, so that no pixel
+  // pin reaches its core-clock chain flops in the function modes.
+  assign fec_scan_in = {4{test_mode}} & pix_data_i[15:12];
+
   fmx_fec u_fec (
     .clk           (clk_core),
     .rst_n         (rst_dp_n),
     .scan_en       (scan_en_i),
     .enc_enable    (~ctrl_role),
     .dec_enable    (ctrl_role),
-    .scan_in       (pix_data_i[15:12]),
+    .scan_in       (fec_scan_in),
     .scan_out      (fec_scan_out),
     .enc_in_word   (enc_in_word),
     .enc_in_valid  (enc_in_valid),
