@@ -117,7 +117,7 @@ class Netlist:
 
 
 class Tracer:
-    """Follows each chain over SCD and Q, through buffers, inverters, lockup latches and test muxes."""
+    """Follows each chain over SCD and Q, through buffers, inverters, lockup latches, test muxes and test-mode gates."""
 
     def __init__(self, netlist, test_mode_net=None):
         self.netlist = netlist
@@ -129,8 +129,23 @@ class Tracer:
         select, inverted = self.netlist.trace_back(self.netlist.pins[instance]["S"])
         return select == self.test_mode_net and not inverted
 
+    def test_gate(self, instance, pin):
+        """Whether a two-input gate passes its other input while test_mode is 1, and if so the inversion."""
+        match = re.match(r"sg13g2_(n?and2|n?or2)_", self.netlist.cells[instance])
+        if not match or self.test_mode_net is None or pin not in ("A", "B"):
+            return None
+        other = self.netlist.pins[instance].get("B" if pin == "A" else "A")
+        source, inverted = self.netlist.trace_back(other)
+        if source != self.test_mode_net:
+            return None
+        kind = match.group(1)
+        needed = 1 if kind.endswith("and2") else 0
+        if (0 if inverted else 1) != needed:
+            return None
+        return kind.startswith("n")
+
     def next_stops(self, net, inverted, stops):
-        """Scan elements reachable from a net through buffers, inverters and test muxes."""
+        """Scan elements reachable from a net through buffers, inverters, test muxes and test-mode gates."""
         result = []
         seen = set()
         queue = [(net, inverted)]
@@ -155,6 +170,9 @@ class Tracer:
                         queue.append((out, inverted ^ cell.startswith("sg13g2_inv_")))
                 elif pin == "A1" and self.is_test_mux(instance):
                     queue.append((self.netlist.pins[instance]["X"], inverted))
+                elif (gate := self.test_gate(instance, pin)) is not None:
+                    out = self.netlist.pins[instance].get("X", self.netlist.pins[instance].get("Y"))
+                    queue.append((out, inverted ^ gate))
         return result
 
     def trace(self, name, head, stops):
