@@ -361,16 +361,44 @@ ci-early-chip:
 	$(MAKE) --no-print-directory LEVEL=fmx_chip place
 	signoff run signoff/fmx_chip.toml --early build/fmx_chip/place.def --out build/ci/early_chip
 
-# Every level to GDS, then the sign-off command on each and the project's own checks
-.PHONY: signoff
+# Every level to GDS, then the sign-off command on each and the project's own checks.
+# Each step runs even after one fails, and the summary counts them. Give
+# SIGNOFF_FLAGS=--record for a run of record
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := signoff-fec targets-fec signoff-chip targets-chip scan-shift xcheck
+.PHONY: signoff $(SIGNOFF_STEPS)
+
 signoff:
+	@passed=0; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	    else \
+	        failed="$$failed $$step"; echo "signoff: $$step FAILED"; \
+	    fi; \
+	done; \
+	mkdir -p build/signoff; \
+	{ echo "$$passed passed, failed:$${failed:- none}"; \
+	  for level in fmx_fec fmx_chip; do \
+	      python3 -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
+	          $$level build/signoff/$$level/report.json || echo "$$level: no sign-off report"; \
+	  done; } | tee build/signoff/summary.txt; \
+	test -z "$$failed"
+
+signoff-fec:
 	$(MAKE) --no-print-directory LEVEL=fmx_fec final views
-	signoff run signoff/fmx_fec.toml -j 8 --out build/signoff/fmx_fec
+	signoff run signoff/fmx_fec.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/fmx_fec
+
+targets-fec:
 	$(MAKE) --no-print-directory LEVEL=fmx_fec targets
+
+signoff-chip:
 	$(MAKE) --no-print-directory LEVEL=fmx_chip final
-	signoff run signoff/fmx_chip.toml -j 8 --out build/signoff/fmx_chip
+	signoff run signoff/fmx_chip.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/fmx_chip
+
+targets-chip:
 	$(MAKE) --no-print-directory LEVEL=fmx_chip targets
-	$(MAKE) --no-print-directory scan-shift xcheck
 
 # Link protocol models, outside CI
 .PHONY: model xcheck scan-shift targets targets-clock targets-hold targets-current targets-flat targets-layers
