@@ -245,10 +245,12 @@ build/fmx_fec/views/fmx_fec.lef: FORCE
 	$(MAKE) --no-print-directory LEVEL=fmx_fec DIE_SIDE= BAND= CHANNEL= views
 endif
 
-# Pictures of the placed and the routed level
+# Pictures of the placed and the routed level, and the layout picture of the README
+.PHONY: picture-layout
 picture: runs/$(LEVEL)_placed.png
 picture-routed: runs/$(LEVEL)_routed.png
 picture-final: runs/$(LEVEL)_final.png
+picture-layout: runs/$(LEVEL)_layout.png
 
 runs/$(LEVEL)_placed.png: $(BUILD)/place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl
@@ -258,6 +260,9 @@ runs/$(LEVEL)_routed.png: $(BUILD)/route.def flow/picture.tcl
 
 runs/$(LEVEL)_final.png: $(BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl
+
+runs/$(LEVEL)_layout.png: $(BUILD)/final.def flow/picture.py
+	PICTURE_DEF=$< PICTURE=$@ klayout -zz -r flow/picture.py
 
 # Equivalence of the globally placed netlist with the RTL, scan held off
 equiv: $(BUILD)/globalplace.def
