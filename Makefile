@@ -231,7 +231,7 @@ timing: $(BUILD)/$(STAGE).def
 # Views of a hardened block for the level above, one corner a session
 views: $(BUILD)/views/$(LEVEL).lef
 
-$(BUILD)/views/$(LEVEL).lef: $(BUILD)/final.def flow/views.tcl flow/common.tcl
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/final.def flow/views.tcl flow/common.tcl flow/extract.tcl
 	for corner in slow typ fast; do \
 	    CORNER=$$corner $(PNR) -log $(BUILD)/views_$$corner.log flow/views.tcl; \
 	done

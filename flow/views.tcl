@@ -8,10 +8,12 @@ read_db $::env(BUILD)/final.odb
 set ::env(BLOCK_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc constraints/$::env(LEVEL)_func.sdc
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# Extract as sign-off does, with the corner's capacitance
+source flow/extract.tcl
 file mkdir $::env(BUILD)/views
-write_spef $::env(BUILD)/views/$::env(LEVEL)_$corner.spef
-read_spef $::env(BUILD)/views/$::env(LEVEL)_$corner.spef
+extract_nominal $::env(BUILD)/views/$::env(LEVEL).spef
+read_corner_parasitics $::env(BUILD)/views/$::env(LEVEL).spef $corner
 
 # One corner a session, so that each view has its own corner's delays
 write_timing_model -library_name $::env(LEVEL)_$corner $::env(BUILD)/views/$::env(LEVEL)_$corner.lib
