@@ -442,3 +442,5 @@ targets-layers:
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/handoff.mk

@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from targets import (CORNERS, LEVELS, ROOT, Results, fail_unreadable, level_inputs, missing, progress, run_sessions,
+from targets import (JUDGED_CORNERS, LEVELS, ROOT, Results, fail_unreadable, level_inputs, missing, progress, run_sessions,
                      signoff_modes, write_session)
 
 TAG = "flat"
@@ -52,12 +52,12 @@ def main():
     level = LEVELS[args.level]
     results = Results(TAG)
 
-    # Name a session for every mode and corner
+    # Name a session for every mode at the slow and fast corners
     sessions = []
     outputs = {}
     modes = signoff_modes(args.level)
     for mode, sdcs in modes:
-        for corner in CORNERS:
+        for corner in JUDGED_CORNERS:
             netlists, spefs = level_inputs(args.level, run, corner)
             if args.netlist:
                 netlists[0] = args.netlist.resolve()

@@ -19,13 +19,18 @@ SESSIONS = 4
 # which fmx_fec's setup slack reads 0.28 ns less than sign-off's
 PLATFORM_LIB = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
 
-# Corners that the targets are judged at, with the sign-off run's names
+# Corners of the sign-off run, with its names; the clock report covers all three
+# and flat timing the slow and fast ones, at which the targets are judged
 CORNERS = {
     "slow": {"run": "slow_1p08V_125C", "cells": "slow_1p08V_125C", "pads": "slow_1p08V_3p0V_125C",
              "srams": "slow_1p08V_125C"},
+    "typ": {"run": "typ_1p20V_25C", "cells": "typ_1p20V_25C", "pads": "typ_1p2V_3p3V_25C",
+            "srams": "typ_1p20V_25C"},
     "fast": {"run": "fast_1p32V_m40C", "cells": "fast_1p32V_m40C", "pads": "fast_1p32V_3p6V_m40C",
              "srams": "fast_1p32V_m55C"},
 }
+
+JUDGED_CORNERS = ("slow", "fast")
 
 # Each level's top, the hardened blocks it holds, and the domain of each function clock
 LEVELS = {
