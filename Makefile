@@ -189,11 +189,27 @@ $(BUILD)/route.def: $(BUILD)/route.sum
 	    MODE=$$mode CORNER=fast $(PNR) -log $(BUILD)/route_chains_$$mode.log flow/$(LEVEL)/route_chains.tcl; \
 	done
 
+# ECO on the routed layout: every mode judged at every corner as sign-off times it,
+# one session each, and repaired where it misses, then judged again, for a few rounds
+.PHONY: eco
+eco: $(BUILD)/eco.def
+
+ECO_CORNERS := slow typ fast
+ECO_ROUNDS := 3
+ECO_SCRIPTS := flow/common.tcl flow/rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_judge.tcl flow/eco_repair.tcl flow/write_def.tcl
+
+$(BUILD)/eco.sum: $(BUILD)/route.def FORCE
+	$(call checksum,$(BUILD)/route.def $(ECO_SCRIPTS) $(PNR_HOOK) $(SDC_FILES),$(MODES) $(ECO_CORNERS) $(ECO_ROUNDS) \
+	    $(LAYOUT_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(RCX_RULES) $(ANTENNA_DIODE) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+
+$(BUILD)/eco.def: $(BUILD)/eco.sum
+	PNR="$(PNR)" ECO_CORNERS="$(ECO_CORNERS)" ECO_ROUNDS=$(ECO_ROUNDS) $(PNR) -log $(BUILD)/eco.log flow/eco.tcl
+
 # Fill cells and the final database, then the layout with the cells' own and metal fill
 final: $(BUILD)/final.gds
 
-$(BUILD)/final.sum: $(BUILD)/route.def $(LEVEL_GDS) $(SEAL_RING) FORCE
-	$(call checksum,$(BUILD)/route.def flow/common.tcl flow/final.tcl flow/merge_gds.py flow/fill.py $(PNR_HOOK) \
+$(BUILD)/final.sum: $(BUILD)/eco.def $(LEVEL_GDS) $(SEAL_RING) FORCE
+	$(call checksum,$(BUILD)/eco.def flow/common.tcl flow/final.tcl flow/merge_gds.py flow/fill.py $(PNR_HOOK) \
 	    $(LAYOUT_LEFS) $(LAYOUT_GDS) $(LEVEL_GDS),$(FILL_CELLS) $(FILL_KEEP_OUT) $(FILL_KEEP_IN))
 
 $(BUILD)/final.def: $(BUILD)/final.sum $(LEVEL_GDS) $(SEAL_RING)

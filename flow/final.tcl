@@ -1,7 +1,7 @@
 # Final stage
 
 source flow/common.tcl
-read_db $::env(BUILD)/route.odb
+read_db $::env(BUILD)/eco.odb
 if {[file exists $::env(PNR_HOOK)]} {
     source $::env(PNR_HOOK)
 }

@@ -22,8 +22,11 @@ Make target        What the stage does
                    its wires, antenna repair
 ``route``          detailed routing, repair on extracted wires, routing again,
                    delay chains lengthened on the extracted wires
-``final``          fill cells, the final database, DEF and netlist, and the
-                   layout with metal fill, bond pads and seal ring
+``eco``            every mode judged at every corner as sign-off times it,
+                   repair of what misses and routing of the touched nets
+``final``          fill cells on the ECO's database, the final database, DEF
+                   and netlist, and the layout with metal fill, bond pads and
+                   seal ring
 ``timing``         timing of every mode after the stage given by ``STAGE``
 ``views``          LEF and one Liberty view per corner of a hardened block
 =================  ==========================================================
@@ -432,7 +435,7 @@ global-route estimates read setup about 0.6 ns better than the extraction and ho
 within 0.03 ns of it, and the last repair found three endpoints under the hold
 margin.
 
-The ``final`` stage fills the rows with fill cells alone, since the kit's decap
+The ``final`` stage reads the database of the ``eco`` stage and fills the rows with fill cells alone, since the kit's decap
 cells break its Metal1 spacing rule beside some cells, and writes the database, the
 DEF and the netlist. The DEF is then streamed with the cells' and macros' own
 layouts (``flow/merge_gds.py``), and ``flow/fill.py`` adds metal fill in tiles of
@@ -461,6 +464,106 @@ At the chip the stream also takes the codec block's own layout, the bond pads an
 the PDK's seal ring at the die origin. Fill keeps off the codec block, which has
 its own, and stays inside the pad ring (320 um to 2,240 um on both axes), clear of
 the pad cells, the bond pads and the seal ring.
+
+ECO stage
+---------
+
+The ``eco`` stage sits between ``route`` and ``final`` and mends on the routed
+database what sign-off would still find. It starts from a copy of ``route.odb`` and
+judges every mode of the level (``MODES``) at the slow, typical and fast corners,
+one mode and one corner a session, because with several corners loaded a generated
+clock's latency mixes them. Each session reads the mode's own constraints without
+``constraints/<level>_layout.sdc`` and propagates every clock, as sign-off does, and
+extracts the wires with ``RCX_RULES``, the rules file that sign-off reads, and the
+via resistance of the technology LEF. The rules are nominal, so the session scales
+every capacitance in the SPEF by 1.12 at the slow corner and by 0.88 at the fast
+one, through the file's capacitance unit. The router gives a forwarded clock its
+latency through the pad only on the hold side (STA-1062), so setup at the
+forwarded outputs is timed with the late latency taken from the hold side and the
+early one from the 5% derates.
+
+A session counts the ends that miss setup or hold, the pins over their slew,
+capacitance or fanout limit and the nets that have no wire. Where something can be
+repaired, the session then adds the layout's constraints, which cut the pads'
+output enables and the forwarded clocks, and repairs slew, capacitance and fanout
+with ``repair_design``, setup to ``SETUP_SLACK_MARGIN`` and hold to
+``HOLD_SLACK_MARGIN``. It legalises the new and resized cells with every other
+cell locked, removes the wires of each net whose pins or cells changed, and routes
+those nets again on an incremental global route. When every session of a round
+has run, every mode and corner is judged again. The stage stops when nothing is
+left to repair, or after ``ECO_ROUNDS`` (3) rounds.
+
+The stage never changes the items below. It lists what misses on them as not
+repairable here, with the worst figure and the modes and corners where it misses.
+
+===================================  ============================================
+Item                                 Reason
+===================================  ============================================
+Pad pins to ports                    board load of 8 to 10 pF, beyond the pads'
+                                     Liberty limits, and judged by sign-off
+                                     against the pads' own tables
+Forwarded outputs                    set by their delay chains and pads
+Pad cells, the codec block, SRAMs    fixed cells
+Delay chains (``forward_delay*``)    sized by the chain steps
+Antenna diodes                       placed for the antenna rules
+Clock-network cells                  the trees as built, with the forwarded
+                                     clocks' own buffers
+===================================  ============================================
+
+``build/<level>/reports/eco_changes.rpt`` lists each cell added (master, place and
+nets), resized, moved or removed, and each net routed again, then the worst setup
+and hold slack and the counts of slew, capacitance and fanout violations of every
+mode and corner before and after the stage. When the stage changes nothing, its
+first line says so. The stage always writes ``eco.odb`` and ``eco.def``, and it
+ends with the line ``eco: N violations left``. Read that line before you hand the
+layout to sign-off, because make does not stop on it.
+
+Changes on the routed database are made in three places:
+
+================================================  ===========================================
+Step                                              Changes
+================================================  ===========================================
+``route`` (``flow/route.tcl``)                    detailed routing, setup and hold repair on
+                                                  the extracted wires with the slow and fast
+                                                  corners loaded together, routing of the
+                                                  changes
+``route`` (``flow/fmx_chip/route_chains.tcl``)    short delay cells on the forwarded outputs
+                                                  that are under 0.02 ns of hold at the fast
+                                                  corner, one mode a session
+``eco`` (``flow/eco.tcl``)                        repair of whatever sign-off's view of each
+                                                  mode and corner still finds, the forwarded
+                                                  outputs aside
+================================================  ===========================================
+
+The route chains stay in the ``route`` stage. They follow their own rule, a hold
+target per output on the extracted wires at the fast corner, and they finish the
+chains that the tree stage sized, so the ECO stage can keep to one rule: it never
+changes a forwarded output. A forwarded output that misses at the ECO's judge is
+fixed in the chain steps.
+
+The ECO's judge reads the kit's Liberty, as the flow does, and reads slack worse
+than sign-off, which reads the platform's copies. On the codec block's routed
+database of the last sign-off, setup at the slow corner read +1.152 ns against
+sign-off's +1.497 ns. On the chip, three fiber outputs read -0.007 ns of hold in tx
+at the fast corner, where sign-off read +0.038 ns.
+
+The stage was run on the routed databases of the last whole sign-off, which needed
+no change, and on copies of them with faults put in. Two setup paths of the chip
+got delay cells in place of buffers, the delay cells on two hold paths were taken
+out, and one buffer was taken out so that its driver had 14 loads:
+
+=================  =================  =================  ==============  =======
+Chip, tx           Setup, slow        Hold, slow         Fanout over 8   Time
+=================  =================  =================  ==============  =======
+Routed             +0.063 ns          +0.372 ns          0               30 s
+Faults put in      -0.309 ns          -0.151 ns          1
+After the stage    +0.063 ns          +0.218 ns          0               86 s
+=================  =================  =================  ==============  =======
+
+One repair session made the 24 changes (six cells added, two resized, 16 nets
+routed again) with no routing violation or antenna break, and the second judge
+found nothing left to repair. The codec block's clean run took 10 s, and with four
+hold cells taken out it added one cell, resized three and took 33 s.
 
 Views of the codec block
 ------------------------
