@@ -27,7 +27,7 @@ foreach name $corners {
     set corner_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $name]
     set io_suffix [dict get {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C} $name]
     set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $name]
-    read_liberty {*}$scene $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix.lib
+    read_liberty {*}$scene $::env(STDCELL_LIB_DIR)/sg13g2_stdcell_$corner_suffix.lib
     read_liberty {*}$scene $kit/sg13g2_io/lib/sg13g2_io_$io_suffix.lib
     foreach sram $srams {
         read_liberty {*}$scene $kit/sg13g2_sram/lib/${sram}_$sram_suffix.lib

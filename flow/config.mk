@@ -1,10 +1,14 @@
 # Flow settings by stage
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The standard cells' Liberty that sign-off times with: the copies in the OpenROAD
+# flow scripts' IHP SG13G2 platform. The flow reads the same files, so that its
+# repairs, delay chains and ECO judge what sign-off judges
+STDCELL_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # Synthesis at the slow corner
-SYNTH_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+SYNTH_LIBS := $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
               $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 SYNTH_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \

@@ -393,10 +393,16 @@ sign-off does not, so those paths are cut and repair does not chase them. Once t
 tree is built it propagates every clock and cuts the ports of the forwarded clocks,
 which the tree stage times by itself.
 
-Note that the flow reads the standard cells' Liberty from the PDK, and sign-off reads the copies in the OpenROAD flow
-scripts' platform folder. The two differ in pin capacitance ranges, footprints and the syntax of some conditions.
-On the chip's final layout the router's setup slack in tx (+0.148 ns) was 0.052 ns above sign-off's (+0.096 ns), and
-hold agreed within 0.04 ns.
+The flow reads the standard cells' Liberty that sign-off times with: the copies in the
+OpenROAD flow scripts' IHP SG13G2 platform folder (``STDCELL_LIB_DIR`` in
+``flow/config.mk``), for synthesis and every layout stage. The pads' and SRAMs'
+Liberty comes from the PDK, as in sign-off. The PDK's own standard-cell Liberty
+differs from the platform's copies in pin capacitance ranges, footprints and delay
+tables. While the flow read it, its timing was up to 0.35 ns of setup worse than
+sign-off's on the codec block, and the delay chains of the forwarded outputs were
+lengthened for hold that sign-off found met: in run ``fmx_chip_eco_trial_1`` this
+cost ``pix_vs`` its one-period bound in tx (-0.061 ns at sign-off's slow corner).
+With the same Liberty, run ``fmx_chip_eco_trial_2`` met it (see ``runs/runs.csv``).
 
 Routing and fill
 ----------------
@@ -541,11 +547,9 @@ chains that the tree stage sized, so the ECO stage can keep to one rule: it neve
 changes a forwarded output. A forwarded output that misses at the ECO's judge is
 fixed in the chain steps.
 
-The ECO's judge reads the kit's Liberty, as the flow does, and reads slack worse
-than sign-off, which reads the platform's copies. On the codec block's routed
-database of the last sign-off, setup at the slow corner read +1.152 ns against
-sign-off's +1.497 ns. On the chip, three fiber outputs read -0.007 ns of hold in tx
-at the fast corner, where sign-off read +0.038 ns.
+The ECO's judge reads the Liberty, the extraction rules and the corner scaling that
+sign-off reads, so that what it leaves is what sign-off finds, the forwarded outputs
+aside (see the table above).
 
 The stage was run on the routed databases of the last whole sign-off, which needed
 no change, and on copies of them with faults put in. Two setup paths of the chip

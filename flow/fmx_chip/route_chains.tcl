@@ -6,17 +6,18 @@ if {[file exists $::env(PNR_HOOK)]} {
     source $::env(PNR_HOOK)
 }
 
-# Read the mode alone at the fast corner and time the extracted wires, which run
-# faster than the estimates that sized the chains
+# Read the mode alone at the fast corner and time the extracted wires as sign-off
+# does, with the fast corner's capacitance, since they run faster than the
+# estimates that sized the chains
 set ::clock_tree_built 1
 read_sdc constraints/$::env(LEVEL)_$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 source flow/rc.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD)/reports/route_chains_$::env(MODE).spef
-read_spef $::env(BUILD)/reports/route_chains_$::env(MODE).spef
+source flow/extract.tcl
+extract_nominal $::env(BUILD)/reports/route_chains_$::env(MODE).spef
+read_corner_parasitics $::env(BUILD)/reports/route_chains_$::env(MODE).spef $corner
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

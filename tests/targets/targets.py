@@ -15,8 +15,8 @@ SRAMS = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
 SESSIONS = 4
 
 # Read the standard cells from the open flow's copy of the kit's Liberty (revision
-# 0.1.3), as sign-off does. The flow's own stages read $PDK_ROOT's (0.1.4), with
-# which fmx_fec's setup slack reads 0.28 ns less than sign-off's
+# 0.1.3), as sign-off and the flow's own stages do (STDCELL_LIB_DIR in
+# flow/config.mk)
 PLATFORM_LIB = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
 
 # Corners of the sign-off run, with its names; the clock report covers all three
