@@ -93,3 +93,5 @@ fmx_chip_route_8_tx,fmx_chip,route (heads before the block taken back; equal to 
 fmx_chip_route_8_shift,fmx_chip,route (equal to route_6),8.416,0.000,0.042,2,0,,25f1980
 fmx_chip_signoff_2,fmx_chip,sign-off (whole run; fails only on stale configuration and the open items),0.096,,0.038,,0,573800,25f1980
 fmx_chip_signoff_3,fmx_chip,sign-off (whole run: SIGNOFF OPEN; 26 passed; open items only),0.096,,0.038,,0,573800,94537b3
+fmx_chip_eco_trial_1,fmx_chip,eco and sign-off slack (PDK standard-cell Liberty in the flow; pix_vs misses its one-period bound in tx),-0.061,,0.028,,,,f5908d5
+fmx_chip_eco_trial_2,fmx_chip,eco and sign-off slack (sign-off's standard-cell Liberty in the flow; every slack item passes),0.195,,0.027,,,,393cd28
