@@ -237,13 +237,6 @@ reason = "OE.pix only turns the video pads around, and only in the receive role.
 
 [[crossing]]
 scheme = "other"
-from = ["pix_data", "u_core.u_vid_out.pix_data_o"]
-to = ["u_core.u_fec.scan_in"]
-modes = ["tx", "rx"]
-reason = "Scan inputs of the codec partition, shared with pix_data[15:12]. The partition's flops take them only while scan_en is 1, which the function modes hold at 0."
-
-[[crossing]]
-scheme = "other"
 from = ["pix_data", "pix_hs", "pix_vs", "pix_de"]
 to = ["u_core.u_vid_in.next_rgb", "u_core.u_vid_in.next_hs", "u_core.u_vid_in.next_vs", "u_core.u_vid_in.next_de"]
 modes = ["rx"]
