@@ -95,3 +95,6 @@ fmx_chip_signoff_2,fmx_chip,sign-off (whole run; fails only on stale configurati
 fmx_chip_signoff_3,fmx_chip,sign-off (whole run: SIGNOFF OPEN; 26 passed; open items only),0.096,,0.038,,0,573800,94537b3
 fmx_chip_eco_trial_1,fmx_chip,eco and sign-off slack (PDK standard-cell Liberty in the flow; pix_vs misses its one-period bound in tx),-0.061,,0.028,,,,f5908d5
 fmx_chip_eco_trial_2,fmx_chip,eco and sign-off slack (sign-off's standard-cell Liberty in the flow; every slack item passes),0.195,,0.027,,,,393cd28
+fmx_record_attempt_1,fmx_chip,run of record attempt (make signoff from a clean clone; fec SIGNOFF PASS; chip SIGNOFF FAIL on one stale crossing entry),0.195,,0.027,,0,574261,4dc1e13
+fmx_fec_record,fmx_fec,run of record (make signoff from a clean clone: SIGNOFF PASS; 29 passed),1.834,,0.144,,0,224888,3c91524
+fmx_chip_record,fmx_chip,run of record (make signoff from a clean clone: SIGNOFF OPEN; 27 passed; pad load and two tool rows open),0.195,,0.027,,0,574261,3c91524
