@@ -9,10 +9,10 @@ implementation: video tokens formed on the pixel side, interleaver reads that fo
 the egress fill counted in pixel clocks with its setpoint at 512. That review worked cases by hand and in simulation
 and found the interleaver rules sound at every reset order and at 118 and 100 MHz with 100 ppm at each end.
 
-At commit 25f1980 the test or run named in every row passes: the testbench runs and unit tests in CI, the scan shift
-check, the floorplan check, the trial ring, and the chip's last whole sign-off run, whose output setup and hold items
-(row 9) and capture mode (row 16) pass, with the clock report of its parasitics (row 11, 2.38 ns at most in the test
-modes).
+At commit 3c91524 the test or run named in every row passes: the testbench runs and unit tests in CI, the scan shift
+check, the floorplan check, the trial ring, and the chip's run of record (``runs/run_of_record.rst``), whose output
+setup and hold items (row 9) and capture mode (row 16) pass, with the clock report of its parasitics (row 11, 2.59 ns
+at most in the test modes).
 
 .. list-table::
    :header-rows: 1

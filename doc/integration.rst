@@ -75,8 +75,8 @@ follows.
 Each side's core pair stands near the middle of the side, where the core ring is fed. Connect every supply pin,
 because the power grid and its IR-drop budget assume all 16.
 
-Sign-off's power check gives the chip 231 mW at the typical corner, reported as "231 mW on the run test=workload,
-mode tx, corner typ_1p20V_25C". The switching activity is that of the chip testbench's sustained
+Sign-off's power check gives the chip 231.6 mW at the typical corner, reported as "231.6 mW on the run
+test=workload, mode tx, corner typ_1p20V_25C". The switching activity is that of the chip testbench's sustained
 receive workload at nominal clocks (``+test=workload``), averaged over the whole run of 424 us. In that run the chip
 locks to a stream with up to 8 symbol errors a codeword and drives the pixel, I2S and return-link outputs. The
 session uses the clocks of mode tx, whose periods equal the workload's, and puts the specification's loads of 8 pF and
@@ -91,18 +91,19 @@ session uses the clocks of mode tx, whose periods equal the workload's, and puts
      - 169.9
    * - Registers
      - 25.3
-   * - Macros (five SRAMs, and the codec block at the 17.87 mW of its own sign-off run)
-     - 24.0
+   * - Macros (five SRAMs, and the codec block at the 18.00 mW of its own sign-off run)
+     - 24.2
    * - Clock tree
-     - 10.9
+     - 11.4
    * - Combinational logic
      - 0.9
    * - Total
-     - 231.0
+     - 231.6
 
-These figures are from the chip's last whole sign-off run (``fmx_chip_signoff_3`` in ``runs/runs.csv``, described in
-``runs/fmx_chip_signoff.rst``), on the layout of commit 25f1980 with the configuration of commit 94537b3. They are
-the ``power`` check and ``figures`` of its ``report.json``.
+These figures are from the run of record, the chip's sign-off run at commit 3c91524 (``fmx_chip_record`` in
+``runs/runs.csv``, described in ``runs/run_of_record.rst``). They are the ``power`` check and ``figures`` of its
+``report.json`` in the run's folder (``build/signoff/fmx_chip/`` after ``make signoff``). The codec block's power is
+that of its own run of record (``fmx_fec_record``). The parts are rounded separately, so they add up to 231.7 mW.
 
 Board
 -----
@@ -196,11 +197,11 @@ data. Each forwarded clock is defined on its pad cell's pad pin, so its timing i
 asynchronous pins (SPI, I2S, USB, GPIO, ``rst_n`` and ``vcxo_ctrl``) are synchronized on chip in two flops and need no
 board timing beyond the SPI limits of :doc:`interface`. On chip they are bounded to one core period (8.474 ns).
 
-The slack is that of the chip's last whole sign-off run (``fmx_chip_signoff_3``, see `Supplies`_), read from its
-timing reports (``timing/MODE/CORNER/`` in the run's folder) and from the ``slack`` items of its ``report.json``.
-Each slack is given with the worst pin and the corner (slow, typ or fast) at which it was found. Sign-off's
-``output_setup`` and ``output_hold`` items cover all output pins, and the table gives the forwarded outputs apart
-from the pins that the role leaves idle. Times are in ns.
+The slack is that of the chip's run of record (see `Supplies`_), read from its timing reports at every corner
+(``timing/MODE/CORNER/`` in the run's folder, where ``sta.tsv`` holds the slack of each endpoint) and from the
+``slack`` items of its ``report.json``. Each slack is given with the worst pin and the corner (slow, typ or fast) at
+which it was found. Sign-off's ``output_setup`` and ``output_hold`` items cover all output pins, and the table gives
+the forwarded outputs apart from the pins that the role leaves idle. Times are in ns.
 
 The last column gives the time at which the data changes at the pin after the forwarded clock's rising edge at its
 pin, derived from the slack. The latest change is the period less the setup uncertainty, the board's setup time and
@@ -221,68 +222,68 @@ those of the specification's budgets.
    * - Pixel inputs (``pix_data[23:0]``, ``pix_hs``, ``pix_vs``, ``pix_de``) against ``pix_clk``
      - tx
      - Valid from 5.4 ns after the rising edge to 1.0 ns after the next
-     - +5.734 (``pix_data[15]``, slow)
-     - +0.756 (``pix_vs``, slow)
+     - +5.568 (``pix_data[15]``, slow)
+     - +0.835 (``pix_data[1]``, slow)
      -
    * - Pixel outputs against ``clk_pix_fwd`` on ``pix_clk``
      - rx
      - The board's flops need 6.0 ns setup and 1.0 ns hold, 10 pF
-     - +1.947 (``pix_data[22]``, slow)
-     - +0.064 (``pix_data[0]``, fast)
-     - 1.11 to 5.12, budget 1.05 to 7.07
+     - +2.137 (``pix_data[3]``, slow)
+     - +0.027 (``pix_data[1]``, fast)
+     - 1.08 to 4.93, budget 1.05 to 7.07
    * - Fiber inputs (``fiber_data[23:0]``) against ``fiber_clk``
      - rx
      - Valid from 4.5 ns after the rising edge to 1.0 ns after the next
-     - +2.374 (``fiber_data[8]``, slow)
-     - +1.216 (``fiber_data[20]``, fast)
+     - +2.014 (``fiber_data[6]``, slow)
+     - +1.285 (``fiber_data[23]``, fast)
      -
    * - Fiber outputs against ``clk_fiber_fwd`` on ``fiber_clk``
      - tx
      - The board's flops need 4.5 ns setup and 1.0 ns hold, 8 pF
-     - +0.316 (``fiber_data[0]``, slow)
-     - +0.038 (``fiber_data[21]``, fast)
-     - 1.09 to 4.88, budget 1.05 to 5.2
+     - +0.195 (``fiber_data[0]``, slow)
+     - +0.046 (``fiber_data[22]``, fast)
+     - 1.10 to 5.01, budget 1.05 to 5.2
    * - Return-link inputs (``ret_data[1:0]``) against ``ret_clk``
      - tx
      - Valid from 4.5 ns after the rising edge to 1.0 ns after the next
-     - +2.860 (``ret_data[1]``, slow)
-     - +1.164 (``ret_data[1]``, fast)
+     - +2.902 (``ret_data[1]``, slow)
+     - +1.153 (``ret_data[0]``, fast)
      -
    * - Return-link outputs against ``clk_ret_fwd`` on ``ret_clk``
      - rx
      - The board's flops need 4.5 ns setup and 1.0 ns hold, 8 pF
-     - +0.386 (``ret_data[1]``, slow)
-     - +0.088 (``ret_data[1]``, fast)
-     - 1.14 to 4.81, budget 1.05 to 5.2
+     - +0.384 (``ret_data[0]``, slow)
+     - +0.089 (``ret_data[1]``, fast)
+     - 1.14 to 4.82, budget 1.05 to 5.2
    * - Asynchronous pins
      - tx, rx
      - Bounded on chip to one core period
-     - +1.327 (``usb_oe_n``, slow)
+     - +1.230 (``usb_oe_n``, slow)
      - Not timed
      -
    * - Pins that the role leaves idle (the pixel outputs in tx, for example)
      - tx, rx
      - Bounded on chip to one core period
-     - +0.096 (``pix_data[22]`` in tx, slow)
+     - +0.403 (``ret_data[0]`` in tx, slow)
      - Not timed
      -
    * - Scan inputs (``pix_data[15:0]``) against ``core_clk``
      - shift, capture
      - Valid from 8.0 ns after the rising edge to 1.0 ns after the next
-     - +11.152 (``pix_data[11]``, fast)
-     - +0.126 (``pix_data[15]``, slow)
+     - +11.186 (``pix_data[11]``, fast)
+     - +0.366 (``pix_data[1]``, slow)
      -
    * - Scan outputs (``fiber_data[15:0]``)
      - shift, capture
      - The tester samples with 8.0 ns setup and 1.0 ns hold
-     - +19.276 (``fiber_data[1]``, slow)
+     - +19.389 (``fiber_data[1]``, slow)
      - +2.304 (``fiber_data[5]``, fast)
      -
    * - Other pins at the tester
      - shift, capture
      - As the scan pins
-     - +22.503 (``vcxo_ctrl``, slow)
-     - +0.075 (``gpio[1]``, slow)
+     - +22.343 (``rst_n``, slow)
+     - +0.274 (``gpio[2]``, slow)
      -
 
 Power-up
@@ -442,11 +443,12 @@ and fast, and ``LEVEL_MODE.sdc``.
 Open items
 ----------
 
-The chip is not signed off. Its last whole sign-off run ends in SIGNOFF OPEN, with 26 checks passed and three open
-(electrical, routing and sdc). The chip is signed off only when a whole sign-off run of it passes. Since that run,
-the RTL gates the codec block's scan inputs with ``test_mode``, as listed in the specification's changes after the
-freeze. The layout must therefore be built and signed off again, and the figures of this document will then be
-replaced by those of the run of record. These rows of ``signoff/pending`` are open.
+The chip is not signed off. Its run of record ends in SIGNOFF OPEN, with three checks open (electrical, routing and
+sdc), and the chip is signed off only when a whole sign-off run of it passes. The open rows are listed in
+``signoff/pending`` and below. The routing and sdc rows are limits of the sign-off command, and the stand-ins in the
+table were checked in their place. The project's own timing of the chip with both levels flat, which missed in tx
+before the codec block's scan inputs were gated with ``test_mode``, now passes in every mode at the slow and fast
+corners.
 
 .. list-table::
    :header-rows: 1
@@ -468,8 +470,3 @@ replaced by those of the run of record. These rows of ``signoff/pending`` are op
        on the pad pins, the check counts from the registers' mean clock arrival instead
      - Sign-off's ``output_setup`` and ``output_hold`` items against the clocks on the pad pins, which pass
        (`Timing at the pins`_)
-   * - ``targets:flat_timing:fmx_chip/setup/tx/slow``, the project's own check
-     - With both levels flat, ``pix_data[12]`` misses by 0.047 ns into the codec block's first chain flop through
-       the hold cell that shift needs, a pixel-to-core path in tx
-     - The ``test_mode`` gate on the codec block's scan inputs holds this path constant in tx and rx. A new run must
-       show it

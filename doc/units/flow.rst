@@ -551,7 +551,15 @@ The ECO's judge reads the Liberty, the extraction rules and the corner scaling t
 sign-off reads, so that what it leaves is what sign-off finds, the forwarded outputs
 aside (see the table above).
 
-The stage was run on the routed databases of the last whole sign-off, which needed
+In the run of record (``runs/run_of_record.rst``) the codec block needed no change. At the chip, the route
+stage's setup repair had left ``rebuffer3779`` driving 9 loads against the fanout limit of 8 in every mode and
+corner. The stage split its net with one buffer (``fanout9375``, ``sg13g2_buf_4``), routed the two nets again with
+no routing violation, and found nothing left on its second judge. Its report lists 140 items as not repairable
+here: the pad pins to their ports, whose board load sign-off judges against the pads' own tables. The ECO's judge
+read setup 0.05 ns and hold 0.015 ns below sign-off's at the forwarded outputs, where it takes the forwarded
+clocks' latency from the hold side.
+
+Before that, the stage was tried on the routed databases of run ``fmx_chip_signoff_3``, which needed
 no change, and on copies of them with faults put in. Two setup paths of the chip
 got delay cells in place of buffers, the delay cells on two hold paths were taken
 out, and one buffer was taken out so that its driver had 14 loads:

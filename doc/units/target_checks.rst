@@ -32,10 +32,8 @@ as ``signoff/<level>.toml`` lists them, with ``clock_tree_built`` set and every 
 ``func`` and ``shift`` for the block, and ``tx``, ``rx``, ``shift`` and ``capture`` for the chip. At the chip,
 the block's netlist is linked in place of its abstract and its own SPEF is read under ``u_core.u_fec``.
 
-Note that sign-off times the standard cells with the open flow's copy of the PDK's Liberty (revision 0.1.3),
-while the flow's own stages read the copy in ``$PDK_ROOT`` (revision 0.1.4). The scripts read the same copy
-as sign-off, so that their slacks equal sign-off's to the picosecond. With the copy in ``$PDK_ROOT`` the block's
-worst setup slack at the slow corner reads 1.479 ns instead of 1.757 ns.
+The standard cells are timed with the open flow's copy of the PDK's Liberty (revision 0.1.3), which sign-off and
+the flow's own stages read too, so the scripts' slacks equal sign-off's to the picosecond.
 
 Clock report
 ------------
@@ -222,31 +220,33 @@ the block draws 18 mW.
 State of the chip
 -----------------
 
-The four scripts ran on the chip's last whole sign-off run (layout of commit 25f1980, the sign-off's netlists, SPEF
-and current files), with the codec block's final netlist and SPEF beside it:
+The scripts ran on both levels of the run of record (commit 3c91524, ``runs/run_of_record.rst``), each on its own
+sign-off run, with the codec block's final netlist and SPEF beside the chip's:
 
 ==========================================  =========================================================
 Figure                                      Value
 ==========================================  =========================================================
-Insertion, slow, every mode                 1.37 to 2.38 ns (rising edge); the two falling-edge flops
-                                            of ``u_usb.u_tx`` at 3.15 ns, in a group of their own
-Skew, slow                                  0.182 ns (core), 0.090 ns or less in the other domains
-SRAM pins against their flops               +0.058 ns at most (``u_delay_ram`` port B in the block)
-Hold cells                                  1,790 with 22,107 um², 2.77% of the cell area of both
-                                            levels (3.47% at the top, 0.96% in the block)
-Current density                             worst ratio 0.32 (Metal1 cell pins), 0.038 or less in the
-                                            pad connections
-Flat setup, slow                            tx -0.047 ns, rx +0.386 ns, shift and capture +8.440 ns
-Flat hold, fast                             +0.038 ns (tx), +0.064 ns (rx), +0.114 ns (test modes)
+Insertion, every mode and corner            chip 2.59 ns at most (test modes, slow), 2.15 ns in tx
+                                            and rx; the two falling-edge flops of ``u_usb.u_tx`` at
+                                            3.15 ns, in a group of their own; codec block 1.31 ns
+Skew                                        chip 0.301 ns (core, slow), 0.104 ns or less in the other
+                                            domains; codec block 0.149 ns
+SRAM pins against their flops               -0.045 to +0.122 ns (chip), +0.021 to +0.105 ns (codec
+                                            block)
+Hold cells                                  1,537 with 20,410 um², 2.55% of the cell area of both
+                                            levels (3.30% at the top, 0.64% in the block)
+Current density                             worst ratio 0.40 at the chip (VSS, Metal1 cell pins),
+                                            0.063 or less in the pad connections; 0.095 in the block
+Flat setup, slow                            tx +0.195 ns, rx +0.384 ns, shift and capture +7.994 ns
+Flat hold, fast                             tx +0.046 ns, rx +0.027 ns, shift and capture +0.128 ns
 ==========================================  =========================================================
 
-Every figure is within its limit but one. Flat timing reads -0.047 ns in tx at the slow corner on
-``pix_data[12]`` through its pad and the hold cell that shift needs into the codec block's first chain flop
-(``u_core.u_fec/u_rsenc.buffer_word[27]``, scan data pin). That path crosses from ``clk_pix`` to the core and is
-bounded by one core period, and the chip's own sign-off, which sees the block through its Liberty view, does not
-reach the flop behind the block's ``scan_in`` pin. A pixel-domain head before each of the block's scan inputs cleared
-it, but rewired four inputs of the hardened block, and sign-off's equivalence check failed on them. The change was
-taken back, and the miss stands in ``signoff/pending``.
+Every figure is within its limit, and every bad input failed as expected. The thinnest figure is the hold of the
+pixel outputs at the fast corner in rx (+0.027 ns on ``pix_data[1]``), which the delay chains of the forwarded
+outputs set. Flat timing read -0.047 ns in tx before the codec block's scan inputs were gated with ``test_mode``
+(commit 0a8d2d4), on ``pix_data[12]`` into the block's first chain flop: a clk_pix-to-core path that the chip's
+sign-off, which sees the block through its Liberty view, does not reach. With the gate, case analysis holds those
+inputs constant in the function modes.
 
 The clock report first read 3.72 and 3.76 ns in the test modes. Those were data arrivals: the role register drives
 each domain multiplexer's select, which the test modes leave free, and reaches the domain's clock pins through it.
