@@ -104,9 +104,9 @@ Not run or not judged
 
 * ``signoff run --release`` is not part of ``make signoff``. It was run afterwards at both levels, and
   ``runs/release_1_0.rst`` gives its outcome.
-* The mutants check passed at both levels with survivors, which it lists as notes. The codec block's survivors
-  (numbers 4, 10, 15, 25 and 90 of this draw) are discussed in ``doc/units/verification_fec.rst``, where 15 and 25
-  of this draw are not yet explained.
+* The mutants check passed at both levels with survivors, which it lists as notes: 4, 10, 15, 25 and 90 in the
+  codec block and 3, 9, 17, 22, 97 and 99 in the chip. ``doc/units/verification_fec.rst`` and
+  ``doc/units/verification_chip.rst`` give the reason why no legal input at the ports shows each of them.
 * Sign-off's antenna check and the kit's own antenna deck count a driver that only a higher metal joins, so they
   can miss nets that cross the codec block's edge. A stricter copy of the kit's antenna deck, made at run time
   with protection diodes counted only where their area exceeds 0.16 um², was run by hand with KLayout on the chip's

@@ -202,8 +202,8 @@ Coverage and mutants
 
 Sign-off measures line and branch coverage over the five runs together and must see 90% of each. It also draws 30
 mutants over all modules, of which the runs must catch 26, and 20 more in control logic, of which they must catch 14.
-The figures below were measured while ``GF_MULTS`` was still 8, and have not been measured again at 4. They come from
-these two runs, the second with another draw of mutants::
+A mutant that sign-off proves equivalent to the RTL is not counted, and another is drawn in its place. The figures
+below were measured at ``GF_MULTS`` 4 with these two runs, the second with another draw of mutants::
 
    signoff run signoff/fmx_fec.toml --only coverage,mutants -j 4
    signoff run signoff/fmx_fec.toml --only coverage,mutants --seed 2 -j 4
@@ -216,25 +216,26 @@ these two runs, the second with another draw of mutants::
      - Branches
      - Mutants, all modules
      - Mutants, control logic
+     - Proved equivalent
    * - Default
-     - 98.8% (500 of 506)
-     - 98.1% (155 of 158)
-     - 28 of 30
+     - 100% (506 of 506)
+     - 100% (158 of 158)
+     - 26 of 30
      - 19 of 20
+     - 27, 103
    * - 2
-     - 98.8% (500 of 506)
-     - 98.1% (155 of 158)
-     - 27 of 30
-     - 17 of 20
+     - 100% (506 of 506)
+     - 100% (158 of 158)
+     - 28 of 30
+     - 16 of 20
+     - 3, 21, 98
 
-The lines and branches that are not reached all lie in ``fmx_rs_solver``. They are the ``else`` arms of the ``if``
-statements at lines 166, 196 and 206, with lines 171 to 173 and 220 to 222, which move a discrepancy or update step on
-to a further group of multipliers. At ``GF_MULTS`` 8 one group holds all eight products of such a step, so these arms
-run only with fewer multipliers. At 4, the value now set, the testbench reaches them in every codeword that is
-solved.
+The branches at lines 166, 196 and 206 of ``fmx_rs_solver`` move a discrepancy or update step on to a further group
+of multipliers. They run only with fewer than 8 multipliers, so a copy of the block at ``GF_MULTS`` 8 or more leaves
+them and lines 171 to 173 and 220 to 222 unreached.
 
-No mutant that survived at ``GF_MULTS`` 8 can be caught from the ports with legal input. The table gives each
-survivor by its number in ``mutants/mutants.csv`` of the sign-off output.
+No survivor of either draw can be caught from the ports with legal input. The table gives each survivor by its number
+in ``mutants/mutants.csv`` of the sign-off output.
 
 .. list-table::
    :header-rows: 1
@@ -245,10 +246,9 @@ survivor by its number in ``mutants/mutants.csv`` of the sign-off output.
      - Change
      - Why no port sees it
    * - Default
-     - 5
-     - Bit 2 of the Horner step's first term inverted in one syndrome ``S_j`` with ``j`` of 1 or more
-       (``fmx_rs_syndrome``)
-     - The same constant enters at each of the 85 words and is multiplied by ``beta = alpha^(3j)`` at each step.
+     - 4
+     - Bit 2 of the Horner step's first term inverted in ``S_8`` (``fmx_rs_syndrome``)
+     - The same constant enters at each of the 85 words and is multiplied by ``beta = alpha^24`` at each step.
        After 85 words it sums to the constant times ``(beta^85 - 1) / (beta - 1)``, which is 0 because
        ``beta^85 = 1``, so the solver loads the right syndromes.
    * - Default
@@ -257,29 +257,41 @@ survivor by its number in ``mutants/mutants.csv`` of the sign-off output.
      - The Chien search and the Forney step change nothing while idle. After a flush they finish the dropped
        codeword, and the next load replaces their results before any is used. The open gate changes only power.
    * - Default
+     - 15
+     - ``in_evaluate`` stuck at 1 in the select of the last evaluator product, ``Lambda_7 S_0`` in group 6
+       (``fmx_rs_solver``)
+     - The select still needs ``group_hot[6]``, and only the evaluate step sets that bit, in its last cycle. The
+       discrepancy and update steps use groups 0 and 1 at ``GF_MULTS`` 4, and the shift after group 6 clears the
+       bit until the next load. The operand is therefore selected only while ``in_evaluate`` is high anyway.
+   * - Default
+     - 25
+     - Bit 5 of ``group_reach`` stuck at 0, so that group 7 counts 0 products rather than 32 (``fmx_rs_solver``)
+     - Only group 7 sets bit 5. The group count reaches 7 when the evaluator's last group ends and stays there
+       while the solver is idle, until the next load resets it. Every discrepancy and update step ends by group 1,
+       and the two end tests that read ``group_reach`` act only inside those steps.
+   * - Default
      - 90
      - ``last_evaluator_group`` stuck at 0 (``fmx_rs_solver``)
      - The evaluate flag stays high after the evaluator is done, but no group is selected by then and the evaluator
-       holds. The flag only keeps the solver's gate open until the next load clears it.
+       holds. The flag only keeps the solver's gate open to the end of slot 2, and the next load clears it.
    * - 2
-     - 0
-     - Bit 0 of the solver's group count set outside the update step
-     - At ``GF_MULTS`` 8 every step ends after group 0 whatever the count, and the evaluator starts from the group 0
-       that the last update step sets.
-   * - 2
-     - 7
+     - 6
      - Test enable of ``u_solver_gate`` stuck at 1
      - The solver changes nothing while idle. After a flush it finishes the dropped codeword, and the next codeword's
        solve rewrites every register that the Chien search reads.
    * - 2
-     - 8
+     - 7
      - Bit 1 of the ``S_15`` register inverted at its output
-     - This is the sum of mutant 5 with ``beta = alpha^45``, which again cancels after 85 words.
+     - The inverted bit enters the Horner step at every word and also reaches the solver. As for mutant 4 of the
+       default draw, with ``beta = alpha^45``, the error sums to 0 over the 85 words, and the solver reads the
+       register only after the last of them.
    * - 2
      - 94
      - ``dec_out_nerr`` loaded in every cycle, not only with a word
-     - It differs only after a flush in the cycle of the handoff to the output stage, and then only while
-       ``dec_out_valid`` is low, where the specification gives ``dec_out_nerr`` no value.
+     - ``dec_out_valid`` is high only after an edge at which ``deliver`` loaded ``dec_out_nerr`` anyway, so the
+       two agree on every word. They differ only while ``dec_out_valid`` is low, after a flush has dropped a
+       codeword whose error list was already loaded. The specification gives ``dec_out_nerr`` a value only with a
+       word.
    * - 2
      - 99
      - Syndrome registers loaded in every cycle
@@ -287,8 +299,13 @@ survivor by its number in ``mutants/mutants.csv`` of the sign-off output.
        the solver takes the syndromes before an idle cycle changes them.
    * - 2
      - 105
-     - ``u_search_gate`` open while the search is idle
-     - As for mutant 10, the open gate changes only power.
-
-Sign-off set aside mutants 15 and 28 of the default draw, which change only RAM pins that no output uses, and drew
-others in their place.
+     - ``chien_busy`` inverted in the enable of ``u_search_gate``
+     - The Forney step collects roots for as long as the Chien search runs, so the gate is open then as in the
+       RTL. Once both have finished, it stays open to the end of slot 3, and nothing that they change then is
+       read. As for mutant 10, the open gate changes only power.
+   * - 2
+     - 106
+     - Bit 0 of the group count stuck at 1 where a discrepancy step moves to its next group (``fmx_rs_solver``)
+     - The step then moves from group 0 to group 2 rather than 1. The operands follow ``group_hot``, which still
+       moves to group 1, and group 2 counts 12 products. A step has at most 8, so it still ends after its second
+       cycle, and its end resets the count.
