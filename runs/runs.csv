@@ -98,3 +98,5 @@ fmx_chip_eco_trial_2,fmx_chip,eco and sign-off slack (sign-off's standard-cell L
 fmx_record_attempt_1,fmx_chip,run of record attempt (make signoff from a clean clone; fec SIGNOFF PASS; chip SIGNOFF FAIL on one stale crossing entry),0.195,,0.027,,0,574261,4dc1e13
 fmx_fec_record,fmx_fec,run of record (make signoff from a clean clone: SIGNOFF PASS; 29 passed),1.834,,0.144,,0,224888,3c91524
 fmx_chip_record,fmx_chip,run of record (make signoff from a clean clone: SIGNOFF OPEN; 27 passed; pad load and two tool rows open),0.195,,0.027,,0,574261,3c91524
+fmx_fec_release_1_0,fmx_fec,signoff run --release on the run of record's build: SIGNOFF PASS; 30 passed,1.834,,0.144,,0,224888,3c91524
+fmx_chip_release_1_0,fmx_chip,signoff run --release on the run of record's build: SIGNOFF FAIL on the open items only; 28 passed,0.195,,0.027,,0,574261,3c91524
