@@ -90,6 +90,14 @@ View                                     Bytes  SHA-256
 The pad list and the clock report are also committed as ``doc/pad_list.rst`` and ``doc/clock_report.rst``, from
 this run. ``doc/integration.rst`` says how each view was made.
 
+From a clean clone
+------------------
+
+The README's commands were run as written on clean clones with ``build`` linked to an empty folder: ``make signoff``
+and then ``make handoff`` on commit 3c91524 (the run of record), and ``.ci/run``, which calls ``make ci``, on commit
+4f371e6 with an empty home folder and no settings from the environment (12 steps passed in 10 minutes). None of them
+needed a step that the README does not give.
+
 Not run
 -------
 
