@@ -128,10 +128,10 @@ check of every pair showed which: an IOVDD pad followed (to its right) by a supp
 pad or an input pad, and a core VDD pad followed by a VDD or IOVDD pad. Every
 other pair abuts cleanly. ``pads.py`` puts a 10 um I/O filler between such a pair
 and counts the fillers of the busiest side into the die. The order above has no
-such pair, so no filler is needed. The trial ring on a 2,560 um die passed the
-PDK's deck at every abutment. What else it reported comes from the PDK's own pad
-cells and bond pad, or from the density rules, which a ring without core and fill
-cannot meet.
+such pair, so no filler is needed. In run ``ring_trial_2560`` the trial ring on a
+2,560 um die passed the PDK's deck at every abutment. What else it reported comes
+from the PDK's own pad cells and bond pad, or from the density rules, which a ring
+without core and fill cannot meet.
 
 The pad-limited side follows:
 
@@ -141,15 +141,17 @@ The pad-limited side follows:
    \quad (n_\mathrm{fillers} = 0)
 
 ``make ring-trial`` builds this ring alone (pads, corners, fillers, bond pads and the
-PDK's seal ring) and ``make ring-drc`` runs the PDK's DRC deck on it. The result
-stands in the run records.
+PDK's seal ring) and ``make ring-drc`` runs the PDK's DRC deck on it. The record of
+run ``ring_trial_2560`` is ``runs/ring_trial.rst``.
 
 Die side
 --------
 
 The core-limited side is :math:`2\,(320 + 36) + \sqrt{A / 0.54}`, where *A* is
 the area of the cells and of all macros. At the RTL freeze it was taken from the
-chip's legal placement, with the scan flops, port buffers and repair buffers:
+chip's legal placement of the frozen RTL (commit b737cfd), with the scan flops, port
+buffers and repair buffers. The table gives the freeze's figures, which
+:doc:`../specification` records under "Die size and RTL freeze":
 
 ==================================  ===============
 Part of *A*                         Area
@@ -163,8 +165,9 @@ Total                               1.834 mm²
 
 That gives a core-limited side of 2,555 um, so the die is pad-limited at
 2,560 um, by 5 um. ``floorplan.py`` recomputes the core-limited side from each
-synthesized netlist and stops the flow if it passes the frozen side (2,542 um from
-the synthesized netlist of the frozen RTL).
+synthesized netlist and stops the flow if it passes the frozen side. In the run of
+record (commit 3c91524, ``runs/run_of_record.rst``) the chip's floorplan stage
+passed this check, and the codec block came out at 773.8 x 778.7 um (0.603 mm²).
 
 Power grid
 ----------
@@ -191,8 +194,9 @@ Clocking plan
 
 ``clk_core`` enters at ``core_clk`` beside the northwest corner. A trunk of
 ``sg13g2_buf_16`` carries it east in the north band and south in the channel east
-of the RAM column to a root at the centre of the core domain's 3,920 clock pins,
-near 1,504 um and 1,560 um. The tree is built from there, and it also feeds the
+of the RAM column to a root at the centre of the core domain's clock pins. In the
+run of record the tree stage counted 3,920 of them and put the root at 1,511 um and
+1,572 um. The tree is built from there, and it also feeds the
 codec block's ``clk`` pin on its west edge. A second trunk of the same buffers,
 tapped at the pad ahead of the core trunk, runs beside it and carries the scan
 clock past the pixel multiplexer to the wide and return multiplexers in the south
@@ -215,16 +219,17 @@ clock gates against the rest. At the chip, ``flow/fmx_chip/cts.tcl`` lays the
 trunks first and then names the nets that get a tree. These are the core root,
 the three domain roots and any net behind a clock gate on them. The builder then
 keeps the trunks as laid and does not balance the multiplexers as core sinks. It
-takes the codec block's own latency into account and clocks its pin about 1.2 ns
-ahead of the core registers.
+takes the codec block's own latency into account and clocks the block's pin that
+much ahead of the core registers. In the run of record the block's own insertion
+was 1.17 to 1.31 ns at the slow corner.
 
 Once the tree is built the stage sets ``clock_tree_built`` and reads the
 constraints again, so that the port budgets count from the registers' mean
 arrival, and then repairs setup and hold with the slow and fast corners loaded
 together. The hold margin of 0.1 ns (``HOLD_SLACK_MARGIN``) covers the SRAM inputs,
-whose hold time is about 1 ns at the slow corner. The chip's constraints leave
-every clock ideal, so ``constraints/fmx_chip_layout.sdc`` propagates them once the
-tree is built.
+whose hold time in the SRAMs' slow Liberty reaches about 1 ns. The chip's
+constraints leave every clock ideal, so ``constraints/fmx_chip_layout.sdc``
+propagates them once the tree is built.
 
 The chip is repaired in the first mode, tx, and then by ``flow/repair_mode.tcl``
 in rx, shift and capture and once more in tx, one mode a session. Each session
@@ -248,20 +253,22 @@ pad. ``make timing LEVEL=fmx_chip`` therefore also runs ``flow/forwarded.tcl``,
 which gives each forwarded clock the delay of its own pad, derated by 5%, and times
 its outputs at the slow and fast corners, one corner a session. The data must
 change between 1.05 and 5.2 ns after the forwarded edge on the fiber and return
-ports, and between 1.05 and 7.07 ns on the video port. At placement every output
-meets the late bound at both corners and misses the early bound at the fast corner
-by up to 1.34 ns.
+ports, and between 1.05 and 7.06 ns on the video port. At placement, in runs
+``fmx_chip_place_4_forwarded_tx`` and ``fmx_chip_place_4_forwarded_rx``
+(``runs/fmx_chip_forwarded.rst``), every output met the late bound at both corners
+and missed the early bound at the fast corner by up to 1.34 ns.
 
 A chain of delay cells after each output register closes that miss. The tree
 stage first feeds each forwarded pad from its domain's root buffer, ahead of the
-tree, as the budgets assume. On a leaf of the tree the pad took 0.8 ns more chain
-at the fast corner, and the chain also lies on the pad's idle side in the other
-role, which is bounded by one core period. ``flow/fmx_chip/delay_chains.tcl`` then
-sizes a chain per output in a session with the fast corner alone, from the
-output's hold slack plus 0.1 ns, in long delay cells (``sg13g2_dlygate4sd3_1``,
-about 0.27 ns at the fast corner and 0.6 ns at the slow one) up to one cell short
-of the slack and in short ones (``sg13g2_dlygate4sd1_1``) after that, marks the
-cells ``dont_touch``, and checks the late bound in a session with the slow corner.
+tree, as the budgets assume. On a leaf of the tree the pad needed longer chains
+(run 2 in ``runs/fmx_chip_tree.rst``), and a chain also lies on the pad's idle side
+in the other role, which is bounded by one core period.
+``flow/fmx_chip/delay_chains.tcl`` then sizes a chain per output in a session with
+the fast corner alone, from the output's hold slack plus 0.1 ns, in long delay
+cells (``sg13g2_dlygate4sd3_1``, about 0.27 ns at the fast corner and 0.6 ns at the
+slow one in run 6 of the same record) up to one cell short of the slack and in
+short ones (``sg13g2_dlygate4sd1_1``) after that, marks the cells ``dont_touch``,
+and checks the late bound in a session with the slow corner.
 Every cell that hold needs costs about twice as much setup, so the short cells keep
 the chains close to what hold needs. After detailed routing,
 ``flow/fmx_chip/route_chains.tcl`` adds short cells where the extracted wires leave
@@ -271,27 +278,36 @@ because a generated clock's latency would mix them.
 Each forwarded clock is defined on its pad cell's ``pad`` pin, where it leaves the
 chip. On the port itself, which is bidirectional, the timer finds no path from the
 master clock (STA-1062) and gives the clock no latency, which read -4.3 to -4.5 ns
-at the first sign-off. On the pad pin sign-off's timer traces it on both sides. The
-router's own timer still gives it the latency only on the hold side, so the flow's
-checks take the late latency from a hold path, less the board's 1.0 ns and the hold
-uncertainty of 0.05 ns, and the early latency from it by the derates. The layout's
-constraints leave the ports of the forwarded clocks out of repair.
+in the first whole sign-off, run ``fmx_chip_signoff_1``
+(``runs/fmx_chip_signoff.rst``). On the pad pin sign-off's timer traces it on both
+sides. The router's own timer still gives it the latency only on the hold side, so
+the flow's checks take the late latency from a hold path, less the board's 1.0 ns
+and the hold uncertainty of 0.05 ns, and the early latency from it by the derates.
+The layout's constraints leave the ports of the forwarded clocks out of repair.
 
-The extracted wires of the routed chip are faster than the placement estimates,
-which left hold at the fast corner short by up to 0.18 ns. The ``route`` stage
-therefore times the extracted layout at the fast corner once more and lengthens
-each chain whose output is under 0.02 ns (``flow/fmx_chip/route_chains.tcl``), and
-``make timing`` checks the outputs at both corners (``flow/fmx_chip/forwarded_check.tcl``):
+The extracted wires of the routed chip are faster than the placement estimates.
+In run ``fmx_chip_route_2_forwarded_tx`` (``runs/fmx_chip_routing.rst``) they left
+hold at the fast corner short by up to 0.18 ns. The ``route`` stage therefore times
+the extracted layout at the fast corner once more and lengthens each chain whose
+output is under 0.02 ns (``flow/fmx_chip/route_chains.tcl``), and ``make timing``
+checks the outputs at both corners (``flow/fmx_chip/forwarded_check.tcl``).
 
-=========  ================  ================  ==============================
-Mode       Setup, slow       Hold, fast        Delay cells (tree, route)
-=========  ================  ================  ==============================
-tx         +0.146 ns         +0.057 ns         71, 18
-rx         -0.058 ns         +0.040 ns         119, 6
-=========  ================  ================  ==============================
+In the run of record (``make signoff SIGNOFF_FLAGS=--record`` on commit 3c91524,
+``runs/run_of_record.rst``) every forwarded output came out of detailed routing
+under 0.02 ns of hold, so the route stage lengthened every chain. Sign-off then
+timed the outputs as below. The delay cells are those that the tree and route
+stages added in each mode, 375 in the final layout.
 
-The one miss is ``ret_data[1]``, whose window does not hold a chain that meets
-both corners with the tree as it is.
+=========  =======  ===============================  ===============================  ===========================
+Mode       Outputs  Setup, slow                      Hold, fast                       Delay cells (tree, route)
+=========  =======  ===============================  ===============================  ===========================
+tx         24       +0.195 ns (``fiber_data[0]``)    +0.046 ns (``fiber_data[22]``)   129, 48
+rx         29       +0.384 ns (``ret_data[0]``)      +0.027 ns (``pix_data[1]``)      129, 69
+=========  =======  ===============================  ===============================  ===========================
+
+Every forwarded output meets its window at the slow, typical and fast corners.
+``ret_data[1]``, which missed setup by 0.058 ns in run
+``fmx_chip_route_4_forwarded_rx``, has +0.437 ns at the slow corner.
 
 Scan
 ----
@@ -398,9 +414,10 @@ OpenROAD flow scripts' IHP SG13G2 platform folder (``STDCELL_LIB_DIR`` in
 ``flow/config.mk``), for synthesis and every layout stage. The pads' and SRAMs'
 Liberty comes from the PDK, as in sign-off. The PDK's own standard-cell Liberty
 differs from the platform's copies in pin capacitance ranges, footprints and delay
-tables. While the flow read it, its timing was up to 0.35 ns of setup worse than
-sign-off's on the codec block, and the delay chains of the forwarded outputs were
-lengthened for hold that sign-off found met: in run ``fmx_chip_eco_trial_1`` this
+tables. While the flow read it, the ECO stage's judge read the codec block's
+setup at +1.152 ns on the routed database of run ``fmx_fec_signoff_3``, 0.35 ns
+below sign-off's +1.497 ns. The delay chains of the forwarded outputs were also
+lengthened for hold that sign-off found met. In run ``fmx_chip_eco_trial_1`` this
 cost ``pix_vs`` its one-period bound in tx (-0.061 ns at sign-off's slow corner).
 With the same Liberty, run ``fmx_chip_eco_trial_2`` met it (see ``runs/runs.csv``).
 
@@ -430,46 +447,65 @@ a margin of 10%. Detailed routing does not mend what the global route shows, so 
 stage stops when the global route overflows or setup still misses by more than
 0.25 ns (``ROUTE_SETUP_LIMIT``, 3% of the core period). Judge a change of floorplan
 or settings at this stage, where a run takes seconds. At the chip, holding back
-more capacity at the mouths of the RAM channels overflowed them, since every
-read-data wire of the west RAMs leaves through them, so the mouths are kept free
-of cells by the floorplan's soft blockages alone.
+more capacity at the mouths of the RAM channels overflowed them in runs
+``fmx_chip_grt_1`` and ``fmx_chip_grt_2``, since every read-data wire of the west
+RAMs leaves through them, so the mouths are kept free of cells by the floorplan's
+soft blockages alone.
 
 The ``route`` stage routes in detail, extracts the wires with the open flow's
 extraction rules for IHP, which sign-off also uses, and repairs setup and hold once
-more on the extracted wires before it routes the changes. On the codec block the
+more on the extracted wires before it routes the changes. On the codec block, in
+runs ``fmx_fec_grt_2`` and ``fmx_fec_route_3`` (``runs/fmx_fec_layout.rst``), the
 global-route estimates read setup about 0.6 ns better than the extraction and hold
 within 0.03 ns of it, and the last repair found three endpoints under the hold
-margin.
+margin. In the run of record the same repair on the codec block found no hold
+violation and added 110 hold buffers at 104 endpoints that met hold too narrowly
+for the router.
 
 The ``final`` stage reads the database of the ``eco`` stage and fills the rows with fill cells alone, since the kit's decap
 cells break its Metal1 spacing rule beside some cells, and writes the database, the
 DEF and the netlist. The DEF is then streamed with the cells' and macros' own
-layouts (``flow/merge_gds.py``), and ``flow/fill.py`` adds metal fill in tiles of
-200 um. It keeps 0.6 um from drawn metal and from other fill on Metal1 to Metal5
-(the kit asks for 0.42 um) and 3.05 um on TopMetal1, stays 1 um off the macros and
-the die edge, and puts in squares of 3.8 um at a 5 um pitch, then of 1.2 um at a
-1.8 um pitch in the gaps, and squares of 5 um at an 8.05 um pitch on TopMetal1. The
-metal density of the filled codec block:
+layouts (``flow/merge_gds.py``), and ``flow/fill.py`` adds device and metal fill. The
+fill lies on one grid from the die origin, and each pass fills only what the one
+before left, so fill keeps its spacing to other fill by construction. It stays 1 um
+off the macros and the die edge, and each layer keeps its own space:
 
-===========  ===========  =========
-Layer        All metal    Fill
-===========  ===========  =========
-Metal1       30.5%        4.6%
-Metal2       26.0%        13.0%
-Metal3       29.1%        13.3%
-Metal4       33.0%        20.4%
-Metal5       37.4%        29.2%
-TopMetal1    28.4%        15.5%
-===========  ===========  =========
-
-Every layer is above the kit's 25% for any 800 um window, and Metal2 to Metal4 are
-below its 35% for the whole die, which the chip must make up outside the block.
-Activ and GatPoly are not filled in the block.
+=================  ==============================  ==================================================
+Layer              Space kept                      Fill, pass by pass
+=================  ==============================  ==================================================
+Activ, GatPoly     1.2 um from every cell with     Activ bars of 4.5 by 3.76 um under GatPoly bars in
+                   device layers                   every other column, then Activ squares of 4.5 um
+                                                   at a 5 um pitch and of 2.0 um at a 2.5 um pitch
+Metal1             0.5 um from metal and fill      squares of 4.5 um at a 5 um pitch, then bars of
+                                                   3.0 by 2.2 um between the rails of each row
+Metal2             0.5 um                          squares of 4.5, 2.0 and 1.0 um at pitches of 5,
+                                                   2.5 and 1.5 um
+Metal3 to Metal5   0.6 um                          squares of 3.8 um at a 5 um pitch, then of 1.2 um
+                                                   at a 1.8 um pitch
+TopMetal1          3.05 um                         squares of 5 um at an 8.05 um pitch
+=================  ==============================  ==================================================
 
 At the chip the stream also takes the codec block's own layout, the bond pads and
 the PDK's seal ring at the die origin. Fill keeps off the codec block, which has
-its own, and stays inside the pad ring (320 um to 2,240 um on both axes), clear of
-the pad cells, the bond pads and the seal ring.
+its own, and fills the rest of the die up to 5 um inside the seal ring.
+
+In the run of record the fill covered these shares of each level's die, by the
+fill areas that ``fill.py`` logged:
+
+=================  ===========  ===========
+Layer              Codec block  Chip
+=================  ===========  ===========
+Activ              3.9%         8.1%
+Metal1             13.5%        25.9%
+Metal2             20.7%        40.7%
+Metal3             14.1%        18.9%
+Metal4             22.1%        20.4%
+Metal5             29.9%        22.4%
+TopMetal1          15.7%        9.7%
+=================  ===========  ===========
+
+The chip's sign-off ran the kit's DRC deck with its density rules and found no
+violation. The codec block's own sign-off does not judge density.
 
 ECO stage
 ---------
@@ -555,9 +591,20 @@ In the run of record (``runs/run_of_record.rst``) the codec block needed no chan
 stage's setup repair had left ``rebuffer3779`` driving 9 loads against the fanout limit of 8 in every mode and
 corner. The stage split its net with one buffer (``fanout9375``, ``sg13g2_buf_4``), routed the two nets again with
 no routing violation, and found nothing left on its second judge. Its report lists 140 items as not repairable
-here: the pad pins to their ports, whose board load sign-off judges against the pads' own tables. The ECO's judge
-read setup 0.05 ns and hold 0.015 ns below sign-off's at the forwarded outputs, where it takes the forwarded
-clocks' latency from the hold side.
+here. They are the pad pins to their ports, whose board load sign-off judges against the pads' own tables.
+
+In tx and rx the ECO's judge read less slack than sign-off. Sign-off's worst figures in these modes are all at
+forwarded outputs, where the judge takes the forwarded clocks' latency from the hold side. In shift and capture, which have
+no forwarded clock, the two agree within 0.015 ns.
+
+==================  ===============  ========================================
+Mode and check      ECO's judge      Sign-off
+==================  ===============  ========================================
+tx, setup, slow     +0.145 ns        +0.195 ns (``fiber_data[0]``)
+rx, setup, slow     +0.273 ns        +0.384 ns (``ret_data[0]``)
+tx, hold, fast      +0.016 ns        +0.046 ns (``fiber_data[22]``)
+rx, hold, fast      +0.012 ns        +0.027 ns (``pix_data[1]``)
+==================  ===============  ========================================
 
 Before that, the stage was tried on the routed databases of run ``fmx_chip_signoff_3``, which needed
 no change, and on copies of them with faults put in. Two setup paths of the chip
@@ -574,8 +621,9 @@ After the stage    +0.063 ns          +0.218 ns          0               86 s
 
 One repair session made the 24 changes (six cells added, two resized, 16 nets
 routed again) with no routing violation or antenna break, and the second judge
-found nothing left to repair. The codec block's clean run took 10 s, and with four
-hold cells taken out it added one cell, resized three and took 33 s.
+found nothing left to repair. On the codec block's routed database of the same
+sign-off, a clean run took 10 s, and with four hold cells taken out the stage added
+one cell, resized three and took 33 s.
 
 Views of the codec block
 ------------------------
@@ -589,33 +637,30 @@ clocks and without the drivers of the level above.
 What has been run
 -----------------
 
-The codec block was rebuilt from its tree to its filled layout and views after its
-unread ``test_mode`` input was removed. Its structure, LVS, DRC and timing checks
-pass, with a setup slack of +1.497 ns at the slow corner and a hold slack of
-+0.121 ns at the fast one. CI runs the codec block's flow to its legal placement on
-every landing.
+The run of record is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 3c91524 with an empty
+build folder (``runs/run_of_record.rst``, rows ``fmx_fec_record`` and ``fmx_chip_record`` of ``runs/runs.csv``).
+It took both levels through every stage above, the ECO stage included, signed them off and ran the target checks.
+Its figures:
 
-The chip has been placed with the block's views and taken through its trunks and
-trees, repair in every mode, the delay chains, global and detailed routing and
-fill to a GDS with bond pads and seal ring. The routed layout has no router
-violation and no antenna break by the router's check. On the extracted wires every
-mode meets setup and hold at both corners, with at least +0.015 ns of setup (tx at
-the slow corner) and +0.039 ns of hold (shift and capture at the slow corner).
-Insertion from the clock pad is at most 2.58 ns (the wide domain in shift) and
-skew within a domain at most 0.134 ns with the SRAM clock pins, whose largest lead
-over their read-data registers is 0.076 ns. Hold cells take 2.2% of the standard
-cell area and the delay chains another 0.6%. The forwarded outputs meet their
-windows but for ``ret_data[1]``, 0.058 ns short of setup at the slow corner. The
-run records of the chip's trees and routing give the steps and the reports.
+=====================================  =============================  ========================================
+Figure                                 Codec block                    Chip
+=====================================  =============================  ========================================
+Sign-off verdict                       SIGNOFF PASS, 29 passed        SIGNOFF OPEN, 27 passed
+Worst setup, slow corner               +1.834 ns (func)               +0.195 ns (tx, ``fiber_data[0]``)
+Worst hold, fast corner                +0.144 ns (func and shift)     +0.027 ns (rx, ``pix_data[1]``)
+Router violations, DRC, LVS            0, 0 violations, passed        0, 0 violations, passed
+Standard-cell area                     224,888 um²                    574,261 um²
+Hold cells, delay chains included      0.64% of the cell area         3.30% of the cell area
+Insertion, slow corner                 1.31 ns from the clock port    2.59 ns from the clock pad (wide domain,
+                                                                      shift and capture), 3.15 ns for the two
+                                                                      falling-edge flops
+Skew within a domain, slow corner      0.149 ns                       0.301 ns (core)
+IR drop                                0.04%                          0.34%
+Power, typical corner                  18.0 mW                        231.6 mW
+=====================================  =============================  ========================================
 
-The first whole sign-off of the chip passes structure, equivalence, the bench,
-crossings, grid, IR drop, clocks, constraints, placement, antenna and power. It
-fails setup on the forwarded outputs, because its timer gives a forwarded clock no
-latency through its bidirectional pad on the setup side (STA-1062), and on nine
-scan-in paths in tx that the function modes' constraints do not cut yet. The 16 mA
-pads see 10.29 pF against their tables' 10 pF, the bond pads put 80 port nets on
-TopMetal2, and the gate-level pads test expects the RTL's 0 on the scan outputs in
-test mode. LVS passes once the configuration names the block's own DRC and LVS run.
-The DRC deck had not finished, and its finished parts show the metal fill breaking
-its rules where two fill tiles meet, and Metal1 and Metal2 short of density. The
-failing items stand in ``signoff/pending``.
+The chip stays open on the 12 pad-load rows and the two ``tool:`` rows of ``signoff/pending``, which
+``runs/run_of_record.rst`` lists. Every forwarded output meets its window (see Forwarded clocks), and the ECO
+stage left no violation at either level. CI runs the codec block's flow to its legal placement on every landing.
+The runs that led here, from the first placements to the first whole sign-off of the chip, are the earlier rows
+of ``runs/runs.csv`` and the records in ``runs/``.

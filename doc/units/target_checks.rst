@@ -18,7 +18,7 @@ Flat setup and hold                      no negative slack in any mode at the sl
 =======================================  ==========================================================
 
 Every script prints its steps as it goes, writes its tables under ``build/targets/<level>/`` and ends with a
-line such as ``21 passed, 0 failed``. It exits with 1 when any check fails, and also when an input is
+line such as ``N passed, 0 failed``. It exits with 1 when any check fails, and also when an input is
 missing or cannot be read. Each run also feeds the script one bad input of its own, which must fail. That
 expected failure is counted as a passed check named ``bad input rejected``.
 
@@ -27,10 +27,11 @@ Inputs and timing sessions
 
 The timing scripts start one session for each mode and corner, four at a time. Each session links the level's
 netlist from the sign-off run (``layout/final.v``), reads the run's extracted SPEF of the corner
-(``parasitics/slow_1p08V_125C.spef`` or ``fast_1p32V_m40C.spef``), and then reads the constraints of the mode
-as ``signoff/<level>.toml`` lists them, with ``clock_tree_built`` set and every clock propagated. The modes are
-``func`` and ``shift`` for the block, and ``tx``, ``rx``, ``shift`` and ``capture`` for the chip. At the chip,
-the block's netlist is linked in place of its abstract and its own SPEF is read under ``u_core.u_fec``.
+(``parasitics/slow_1p08V_125C.spef``, ``typ_1p20V_25C.spef`` or ``fast_1p32V_m40C.spef``), and then reads the
+constraints of the mode as ``signoff/<level>.toml`` lists them, with ``clock_tree_built`` set and every clock
+propagated. The modes are ``func`` and ``shift`` for the block, and ``tx``, ``rx``, ``shift`` and ``capture`` for
+the chip. At the chip, the block's netlist is linked in place of its abstract and its own SPEF is read under
+``u_core.u_fec``.
 
 The standard cells are timed with the open flow's copy of the PDK's Liberty (revision 0.1.3), which sign-off and
 the flow's own stages read too, so the scripts' slacks equal sign-off's to the picosecond.
@@ -55,7 +56,7 @@ pix          ``clk_pix``      ``clk_pix``
 ===========  ===============  ===============
 
 In ``shift`` and ``capture``, ``clk_scan`` reaches every domain through its multiplexer, and each sink keeps the
-domain that it has in ``tx``. In every mode and at both corners the script reports, per clock and domain, the
+domain that it has in ``tx``. In every mode and at every corner the script reports, per clock and domain, the
 earliest and latest arrival, which is the insertion delay, and their difference, which is the skew. Sinks that
 follow the falling edge (the USB transmitter's two ``negedge_q`` flops) form a group of their own in their domain,
 since skew is measured between sinks of one edge.
@@ -168,38 +169,40 @@ not judged, so the run fails::
 Results on the codec block
 --------------------------
 
-The block was measured on its sign-off run of the routed layout of the second run in the run record "Codec
-partition, placement to GDS". The clock report shows the same figures in ``func`` and ``shift``:
+The scripts ran on the codec block's sign-off run in the run of record (commit 3c91524,
+``runs/run_of_record.rst``). The clock report shows the same figures in ``func`` and ``shift``, over 1,549 clock
+pins, 2 of them SRAM pins:
 
-========  ======  ============  ============  ========  =================================
-Mode      Corner  Earliest, ns  Latest, ns    Skew, ns  Result
-========  ======  ============  ============  ========  =================================
-func      slow    1.166         1.253         0.087     passed (1,547 flops, 2 SRAM pins)
-func      fast    0.470         0.515         0.045     passed
-shift     slow    1.166         1.253         0.087     passed
-shift     fast    0.470         0.515         0.045     passed
-========  ======  ============  ============  ========  =================================
+========  ==========  ============  ============  ========  ==========
+Mode      Corner      Earliest, ns  Latest, ns    Skew, ns  Result
+========  ==========  ============  ============  ========  ==========
+func      slow        1.166         1.314         0.149     passed
+func      typical     0.726         0.820         0.093     passed
+func      fast        0.476         0.537         0.061     passed
+shift     slow        1.166         1.314         0.149     passed
+shift     typical     0.726         0.820         0.093     passed
+shift     fast        0.476         0.537         0.061     passed
+========  ==========  ============  ============  ========  ==========
 
 The delay RAM's clock pins are the earliest sinks, and lead the flops of their ports:
 
 ==================  ===========  ==========  ======================  ======================
 Pin                 Input flops  Read flops  Spread at slow, ns      Spread at fast, ns
 ==================  ===========  ==========  ======================  ======================
-``u_sram/A_CLK``    33           0           +0.019 to +0.059        +0.014 to +0.030
-``u_sram/B_CLK``    9            24          +0.029 to +0.057        +0.014 to +0.026
+``u_sram/A_CLK``    33           0           +0.053 to +0.093        +0.021 to +0.037
+``u_sram/B_CLK``    9            24          +0.075 to +0.105        +0.033 to +0.044
 ==================  ===========  ==========  ======================  ======================
 
 ==========================================  =========================================================
 Check                                       Result
 ==========================================  =========================================================
-Hold buffers                                253 cells (250 inserted, 3 resized into delay cells),
-                                            2,257 of 225,265 um², 1.00%
-Current density, worst ratio                0.109 (VSS, Metal1, in a cell's own supply pin)
+Hold buffers                                165 cells, 1,446 of 224,888 um², 0.64%
+Current density, worst ratio                0.095 (VDD, Metal1, in a cell's own supply pin)
 Current density, straps and vias            0.0113 (VSS, Metal4 SRAM pin), 0.0114 (VSS, TopVia1 at the
-                                            pins), 0.0103 (VSS, Metal5), 0.0098 (VDD, Via1 to Via4)
-Flat setup, slow and fast                   +1.757 and +3.847 ns (``func``), +20.341 and +21.817 ns
+                                            pins), 0.0103 (VSS, Metal5), 0.0090 (VDD, Via1 to Via4)
+Flat setup, slow and fast                   +1.834 and +3.772 ns (``func``), +20.126 and +21.742 ns
                                             (``shift``)
-Flat hold, slow and fast                    +0.354 and +0.140 ns in both modes
+Flat hold, slow and fast                    +0.338 and +0.144 ns in both modes
 ==========================================  =========================================================
 
 Every check passed, and every bad input failed as expected:
@@ -210,12 +213,12 @@ Script                    Bad input                                Result
 ``clock_report.py``       ``clock_skewed.v``                       insertion 4.580 ns, skew and
                                                                    spread 4.469 ns
 ``hold_area.py``          4 hold buffers among 20 NAND gates       16.67%
-``current_density.py``    ``VDD`` table with currents times 100    worst ratio 9.55
-``flat_timing.py``        block SPEF cut after 100 nets            14,267 nets without parasitics
+``current_density.py``    ``VDD`` table with currents times 100    worst ratio 9.52
+``flat_timing.py``        block SPEF cut after 100 nets            14,189 nets without parasitics
 ========================  =======================================  ===============================
 
-The flat slacks equal sign-off's own. The current density stays two orders of magnitude below the limits, because
-the block draws 18 mW.
+The flat slacks equal sign-off's own. The straps and vias stay two orders of magnitude below their limits and the
+cells' own pins one order, because the block draws 18 mW.
 
 State of the chip
 -----------------
@@ -243,11 +246,13 @@ Flat hold, fast                             tx +0.046 ns, rx +0.027 ns, shift an
 
 Every figure is within its limit, and every bad input failed as expected. The thinnest figure is the hold of the
 pixel outputs at the fast corner in rx (+0.027 ns on ``pix_data[1]``), which the delay chains of the forwarded
-outputs set. Flat timing read -0.047 ns in tx before the codec block's scan inputs were gated with ``test_mode``
-(commit 0a8d2d4), on ``pix_data[12]`` into the block's first chain flop: a clk_pix-to-core path that the chip's
-sign-off, which sees the block through its Liberty view, does not reach. With the gate, case analysis holds those
-inputs constant in the function modes.
+outputs set.
 
-The clock report first read 3.72 and 3.76 ns in the test modes. Those were data arrivals: the role register drives
-each domain multiplexer's select, which the test modes leave free, and reaches the domain's clock pins through it.
-The report now takes clock-propagated arrivals only.
+In run ``fmx_chip_signoff_3``, before the codec block's scan inputs were gated with ``test_mode`` (commit 0a8d2d4),
+flat timing read -0.047 ns in tx on ``pix_data[12]`` into the block's first chain flop. That path crosses from
+``clk_pix`` to the core, and the chip's sign-off, which sees the block through its Liberty view, does not reach it.
+With the gate, case analysis holds those inputs constant in the function modes.
+
+On the files of run ``fmx_chip_signoff_2`` the clock report first read 3.72 and 3.76 ns in the test modes. Those
+were data arrivals. The role register drives each domain multiplexer's select, which the test modes leave free,
+and reaches the domain's clock pins through it. The report now takes clock-propagated arrivals only.
