@@ -50,6 +50,7 @@ LEVELS = {
         },
     },
 }
+LEVELS["fmx_chip_eco1"] = LEVELS["fmx_chip"]
 
 
 class Results:
@@ -82,11 +83,16 @@ def liberty_files(corner):
     return files
 
 
-def signoff_modes(level):
-    """Modes and their constraint files, as the level's sign-off configuration names them."""
-    with open(ROOT / "signoff" / f"{level}.toml", "rb") as handle:
+def signoff_modes(level, path=None):
+    """Modes and their constraint files, as the level's sign-off configuration and the
+    files that it includes name them."""
+    with open(path or ROOT / "signoff" / f"{level}.toml", "rb") as handle:
         config = tomllib.load(handle)
-    return [(mode["name"], mode["sdc"]) for mode in config.get("mode", [])]
+    modes = [(mode["name"], mode["sdc"]) for mode in config.get("mode", [])]
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        modes += signoff_modes(level, ROOT / name)
+    return modes
 
 
 def level_inputs(level, run, corner):
