@@ -303,8 +303,8 @@ and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the 
    * - 0x00
      - ``ID``
      - RO
-     - 0x464D5801
-     -
+     - 0x464D5802
+     - [7:0] revision: 0x01 in release 1.0, 0x02 from release 1.1
    * - 0x01
      - ``CTRL``
      - RW
@@ -392,6 +392,11 @@ and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the 
      - 0
      - [15:0] gaps in the transmit line, each a run of idle words sent because the interleaver's word was not
        written in time
+   * - 0x19
+     - ``CNT_LOCK_LOSS``
+     - RO, clear on read
+     - 0
+     - [15:0] losses of lock of the receiver (from release 1.1, see `Loss of lock`_)
 
 The control fields act as follows.
 
@@ -437,6 +442,41 @@ value is shifted out. When the chip sees the 40th rising edge of the same frame,
 out, rather than writing 0. A count that arrives in the capture cycle, during the frame or in the cycle of the
 subtraction therefore stays in the counter for the next read. A read frame cut short by ``spi_cs_n`` leaves the
 counter as it was. Counts that arrive while a counter stands at 0xFFFF are lost.
+
+Loss of lock
+~~~~~~~~~~~~
+
+From release 1.1, ``CNT_LOCK_LOSS`` counts each time the receiver's marker search leaves LOCKED for SEARCH. In release
+1.0 a loss that recovered between two reads of ``STATUS`` could not be seen, and ``CNT_MARKER_MISS`` and
+``CNT_UNCORRECTABLE`` also count isolated errors that never lose lock, so software could not count the cuts in its
+video. Lock is lost for three causes, and each counts one:
+
+- the fourth missed marker in a row
+- a rising ``lock_fail``, which the demultiplexer raises on an uncorrectable codeword while locked
+- a line overrun, which the interleaver raises when the receive core clock falls behind the line clock
+
+The wide domain takes the transition, holds it for two wide cycles and passes it to the core domain with the same
+request and acknowledge handshake as the other counters' events. The count therefore reaches the counter 8 to 12 core
+cycles after the transition at the nominal clocks. A count that meets a read follows the rule of every counter: a loss
+counted in the capture cycle, during the frame or in the cycle of the subtraction stays in the counter for the next
+read.
+
+These do not count:
+
+- a reset of the wide domain (``rst_n``, ``CTRL.run`` at 0, ``RESET.wide``), which puts the search back to SEARCH
+  without a transition
+- a reset of the core datapath (``CTRL.run`` at 0, ``RESET.core_dp``), which takes LOCKED back to HOLD. As the core's
+  side of the interleaver restarts, it can raise a line overrun one wide cycle before the wide domain sees the reset.
+  A loss is therefore dropped if the wide domain sees the core datapath reset within two wide cycles of it
+- ``CTRL.run`` going to 0, which resets both
+
+The core side of the handshake is reset by ``rst_n`` alone, like the register file. A ``RESET.core_dp`` that asserts
+while a loss is crossing therefore does not reset the crossing, and the loss is counted once. A reset of the wide
+domain within about ten cycles after a loss can drop that loss but never counts it twice.
+
+If ``fiber_clk`` stops while the receiver is LOCKED, the wide domain has no clock and the search freezes. ``STATUS.locked``
+stays 1 and ``CNT_LOCK_LOSS`` does not count the cut. Software can watch the egress instead: ``FILL`` falls towards 0 as
+the egress buffer drains, and ``CNT_EGRESS[15:0]`` counts an underflow once the buffer is empty.
 
 Status
 ~~~~~~

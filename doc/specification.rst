@@ -430,12 +430,19 @@ Changes after the freeze
        ``pix_data[12]`` through its pad and the shift mode's hold cell into the block's first chain flop. The path
        crossed from ``clk_pix`` to ``clk_core`` in the function modes, where the top's view of the block hid it. With
        the gate, case analysis on ``test_mode`` makes the inputs constant in tx and rx
+   * - From release 1.1, ``CNT_LOCK_LOSS`` at 0x19 counts each step of the marker search from LOCKED to SEARCH, and
+       ``ID`` reads 0x464D5802, whose low byte is the revision. The change is a functional ECO on the release 1.0
+       layout (``eco/lock_loss``), and the RTL of release 1.0 stays as it is
+     - ``STATUS.locked`` is a synchronized level, so a loss of lock that recovers between two reads of ``STATUS``
+       cannot be seen. ``CNT_MARKER_MISS`` and ``CNT_UNCORRECTABLE`` also count isolated errors that never lose lock,
+       and lock is also lost on ``lock_fail`` and ``line_overrun``. A receiver could not count how often its video
+       was cut
 
 Verification
 ------------
 
-The reference model in ``model/fmxmodel`` implements the line format, the code, the interleaver, the lock rules, the
-video tokens, the audio framing and the return link. ``model/gen_cases.py`` and ``model/gen_chip_cases.py`` write the
+The reference model in ``model/fmxmodel`` implements the line format, the code, the interleaver, the lock rules and
+the lock-loss count, the video tokens, the audio framing and the return link. ``model/gen_cases.py`` and ``model/gen_chip_cases.py`` write the
 testbenches' stimulus and expected results into ``tests/cases``. Each level has a self-checking testbench written from
 this specification, ``tb/fmx_fec_tb.sv`` for the codec and ``tb/fmx_chip_tb.sv`` for the chip. The faults found in
 the design and the tests that cover them are listed in :doc:`design_review`.

@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
-from fmxmodel import audio, gf, interleaver, line, lock, retlink, rs, scrambler, video  # noqa: E402
+from fmxmodel import audio, gf, interleaver, line, lock, registers, retlink, rs, scrambler, video  # noqa: E402
 
 SEED_MODEL_TEST = 20261222
 
@@ -242,6 +242,40 @@ def test_marker_lock():
     expected = [(start + 680 * m, e) for m, e in
                 ((2, "locked"), (3, "marker"), (4, "miss"), (5, "miss"), (6, "miss"), (7, "lost"))]
     assert events == expected
+
+
+def test_lock_loss_count():
+    rng = random.Random(SEED_MODEL_TEST + 6)
+    stream = []
+    for count in range(12):
+        stream += line.superframe_line(line.build_superframe(count, random_payloads(rng)))
+
+    # Four missed markers lose lock once, and the search locks again
+    for superframe in range(3, 7):
+        stream[680 * superframe] ^= 1
+    search = lock.MarkerLock()
+    search.push_all(stream[:680 * 10])
+    assert search.lock_losses.value == 1 and search.locked
+
+    # A failure while locked counts, one while searching does not, nor does a reset
+    search.abort()
+    search.abort()
+    search.reset()
+    assert search.lock_losses.read() == 2
+    assert search.lock_losses.value == 0
+
+    # A loss between the capture and the subtraction stays for the next read
+    search.lock_losses.count()
+    search.lock_losses.capture()
+    search.lock_losses.count()
+    search.lock_losses.commit()
+    assert search.lock_losses.value == 1
+
+    # The count saturates
+    search.lock_losses.value = registers.COUNTER_MAX
+    search.lock_losses.count()
+    assert search.lock_losses.read() == registers.COUNTER_MAX
+    assert registers.ID == 0x464D5802
 
 
 def test_video_round_trip():

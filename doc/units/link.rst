@@ -343,6 +343,11 @@ interleaver starts at the fourth, the superframe that begins there is checked by
 with the superframe that begins at the fifth marker. ``STATUS.locked`` rises about one superframe after the fifth
 marker, when the checked superframe has been decoded.
 
+From release 1.1, each step from LOCKED back to SEARCH is counted in ``CNT_LOCK_LOSS``. The unit holds the step for two
+wide cycles in ``loss_delay`` and drops it if the core datapath reset arrives meanwhile, then passes it to the core
+domain through its own ``fmx_event_cross`` (``u_loss_cross``), whose core side is reset by the register file's reset
+(``rst_count_n``) rather than the datapath's.
+
 ``line_sf`` marks the word at each marker position while ``line_run`` is high. ``stat_locked`` is high in LOCKED and
 ``stat_searching`` in SEARCH and CHECK. Both are synchronized into the core domain, and a confirmation counts only after
 ``lock_confirm`` has been seen low in HOLD.
@@ -397,6 +402,11 @@ marker, when the checked superframe has been decoded.
      - 1
      - core
      - ``clk_core`` and ``rst_dp_n``
+   * - ``rst_count_n``
+     - in
+     - 1
+     - core
+     - ``rst_core_n``, for the core side of the lock-loss count (from release 1.1)
    * - ``role``
      - in
      - 1
@@ -432,6 +442,11 @@ marker, when the checked superframe has been decoded.
      - 1
      - core
      - One pulse for each missed marker
+   * - ``cnt_lock_loss``
+     - out
+     - 1
+     - core
+     - One pulse for each loss of lock (from release 1.1)
 
 Demultiplexer
 -------------

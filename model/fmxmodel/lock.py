@@ -1,6 +1,6 @@
 """Receive marker search and lock."""
 
-from . import line
+from . import line, registers
 
 SPACING = line.SUPERFRAME_WORDS
 MARKERS_TO_LOCK = 3
@@ -14,7 +14,9 @@ class MarkerLock:
     candidate whose expected word is not a marker is dropped. The third marker
     in a row at one phase takes the position. While locked, a word at the
     expected position that is not the marker is a miss, and the fourth miss in a
-    row returns to the search.
+    row returns to the search. From release 1.1 each return to the search from
+    lock counts in CNT_LOCK_LOSS, whether from missed markers, a rising lock_fail
+    or a line overrun.
     """
 
     def __init__(self):
@@ -24,6 +26,27 @@ class MarkerLock:
         self.misses = 0
         self.candidates = {}
         self.events = []
+        self.lock_losses = registers.Counter()
+
+    def lose(self):
+        self.locked = False
+        self.phase = None
+        self.candidates = {}
+        self.lock_losses.count()
+
+    def abort(self):
+        """A rising lock_fail or a line overrun: counts only while locked."""
+        if self.locked:
+            self.lose()
+            self.events.append((self.index, "lost"))
+
+    def reset(self):
+        """A reset of the receiving domains or of the core datapath: the search starts
+        again and nothing is counted."""
+        self.locked = False
+        self.phase = None
+        self.misses = 0
+        self.candidates = {}
 
     def push(self, word):
         phase = self.index % SPACING
@@ -39,9 +62,7 @@ class MarkerLock:
                     self.misses += 1
                     event = "miss"
                     if self.misses == MISSES_TO_LOSE:
-                        self.locked = False
-                        self.phase = None
-                        self.candidates = {}
+                        self.lose()
                         event = "lost"
         else:
             if is_marker:
