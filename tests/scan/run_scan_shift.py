@@ -139,11 +139,12 @@ def show_chain(chain, out):
              f"{chain['latches']} lockup latches, {chain['cycles']} shift cycles")
 
 
-def compare_with_stitch(level, chains, results):
+def compare_with_stitch(level, chains, results, log=None):
     """Lengths traced against the lengths that the stitch stage printed."""
-    reported, latches = scan_chains.stitch_report(ROOT / "build" / level / "globalplace.log")
+    log = log or ROOT / "build" / level / "globalplace.log"
+    reported, latches = scan_chains.stitch_report(log)
     if reported is None:
-        results.record(f"{level} stitch report", False, "no chain lengths in globalplace.log")
+        results.record(f"{level} stitch report", False, f"no chain lengths in {log.relative_to(ROOT)}")
         return
     traced = [chain["flops"] - chain.get("block_flops", 0) for chain in chains][:len(reported)]
     traced_latches = sum(chain["latches"] - chain.get("block_latches", 0) for chain in chains)
@@ -192,8 +193,8 @@ def check_fec(results, fec_netlist):
                    f"failed as expected ({verdict})" if caught else f"not caught ({verdict})")
 
 
-def check_chip(results, chip_netlist, fec_netlist):
-    folder = BUILD / "fmx_chip"
+def check_chip(results, chip_netlist, fec_netlist, name="fmx_chip", stitch_log=None):
+    folder = BUILD / name
     folder.mkdir(parents=True, exist_ok=True)
 
     # Trace the chip's chains through the block
@@ -202,34 +203,34 @@ def check_chip(results, chip_netlist, fec_netlist):
     total, problems = scan_chains.check_coverage(netlist, chains)
     for chain in chains:
         show_chain(chain, "fiber_data")
-    results.record("fmx_chip chains cover every scan cell", not problems,
+    results.record(f"{name} chains cover every scan cell", not problems,
                    "; ".join(problems) or f"{total} scan cells at the top on {len(chains)} chains")
-    compare_with_stitch("fmx_chip", chains, results)
+    compare_with_stitch(name, chains, results, stitch_log)
     write_chains(folder, chains)
     pads, outputs = write_pad_enables(folder, netlist)
-    progress(f"fmx_chip: {pads} bidirectional pads, {outputs} of them scan outputs")
+    progress(f"{name}: {pads} bidirectional pads, {outputs} of them scan outputs")
 
-    # Shift through the chip with the block's placed netlist inside
-    progress("fmx_chip: shifting")
+    # Shift through the chip with the block's netlist inside
+    progress(f"{name}: shifting")
     verdict = simulate(folder, "chip_shift_tb", [fec_netlist, chip_netlist, HERE / "chip_shift_tb.sv"])
-    results.record("fmx_chip shift and pad enables", verdict.endswith("PASS"), verdict)
+    results.record(f"{name} shift and pad enables", verdict.endswith("PASS"), verdict)
 
     # Drive a pad's enable from a chain flop in a copy: the enable check must fail on it
     pad = scan_chains.pad_instance(netlist, BAD_PAD)
     progress(f"fmx_chip: copy with the enable of {pad} on flop {BAD_POSITION} of chain {BAD_CHAIN}")
-    bad_folder = BUILD / "fmx_chip_enable"
+    bad_folder = BUILD / f"{name}_enable"
     bad_folder.mkdir(parents=True, exist_ok=True)
     bad_netlist = bad_folder / "place.v"
     if not bad_copy("enable", chip_netlist, folder / "chains.json", bad_netlist,
                     "--chain", str(BAD_CHAIN), "--position", str(BAD_POSITION), "--pad", pad):
-        results.record("fmx_chip copy with a scanned pad enable fails", False, "no copy made")
+        results.record(f"{name} copy with a scanned pad enable fails", False, "no copy made")
         return
     shutil.copy(folder / "scan_chains.svh", bad_folder)
     shutil.copy(folder / "pad_enables.svh", bad_folder)
     verdict = simulate(bad_folder, "chip_shift_tb", [fec_netlist, bad_netlist, HERE / "chip_shift_tb.sv"])
     found = re.search(r"FAIL 0 chains, 0 pads in the wrong direction, (\d+) enable changes", verdict)
     caught = found is not None and int(found.group(1)) > 0
-    results.record("fmx_chip copy with a scanned pad enable fails", caught,
+    results.record(f"{name} copy with a scanned pad enable fails", caught,
                    f"failed as expected ({verdict})" if caught else f"not caught ({verdict})")
 
 
@@ -239,10 +240,17 @@ def main():
     parser.add_argument("--make", action="store_true", help="build the netlists of that stage first")
     parser.add_argument("--level", choices=["fmx_fec", "fmx_chip"], action="append",
                         help="check this level only (repeatable)")
+    parser.add_argument("--eco", metavar="NAME",
+                        help="check the chip of this ECO instead (build/NAME/final.v, with the block's final netlist "
+                             "and the chain lengths that the ECO printed in build/NAME/eco_apply.log)")
     arguments = parser.parse_args()
     levels = arguments.level or ["fmx_fec", "fmx_chip"]
     fec_netlist = ROOT / "build" / "fmx_fec" / f"{arguments.stage}.v"
     chip_netlist = ROOT / "build" / "fmx_chip" / f"{arguments.stage}.v"
+    if arguments.eco:
+        levels = ["fmx_chip"]
+        fec_netlist = ROOT / "build" / "fmx_fec" / f"{arguments.stage}.v"
+        chip_netlist = ROOT / "build" / arguments.eco / "final.v"
     results = Results()
     started = time.time()
 
@@ -264,7 +272,10 @@ def main():
         try:
             if "fmx_fec" in levels:
                 check_fec(results, fec_netlist)
-            if "fmx_chip" in levels:
+            if arguments.eco:
+                check_chip(results, chip_netlist, fec_netlist, arguments.eco,
+                           ROOT / "build" / arguments.eco / "eco_apply.log")
+            elif "fmx_chip" in levels:
                 check_chip(results, chip_netlist, fec_netlist)
         except ValueError as problem:
             results.record("chain trace", False, str(problem))

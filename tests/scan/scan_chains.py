@@ -103,7 +103,7 @@ class Netlist:
         while net in self.drivers:
             instance, _ = self.drivers[net]
             cell = self.cells[instance]
-            if re.match(r"sg13g2_(buf|inv)_", cell):
+            if re.match(r"sg13g2_(buf|inv|dlygate)", cell):
                 inverted ^= cell.startswith("sg13g2_inv_")
                 net = self.pins[instance]["A"]
             elif gates and cell.startswith("sg13g2_slgcp"):
@@ -164,7 +164,7 @@ class Tracer:
                     result.append(("latch", instance, "Q", inverted))
                 elif (instance, pin) in stops:
                     result.append(("end", stops[(instance, pin)], None, inverted))
-                elif re.match(r"sg13g2_(buf|inv)_", cell) and pin == "A":
+                elif re.match(r"sg13g2_(buf|inv|dlygate)", cell) and pin == "A":
                     out = self.netlist.pins[instance].get("X", self.netlist.pins[instance].get("Y"))
                     if out is not None:
                         queue.append((out, inverted ^ cell.startswith("sg13g2_inv_")))
