@@ -556,15 +556,19 @@ $(ECO)/route.def: $(ECO)/route.sum
 	$(call constraints_matched,$(ECO)/eco_apply.log)
 
 # Repair what the change broke, in every mode at every corner as in the 1.0 ECO stage,
-# with every 1.0 cell held as it is
+# with every 1.0 cell held as it is. The hold margin is smaller than the flow's, so
+# that the repair mends the change's own misses and leaves released paths that meet
+# hold as they are
 eco-repair: $(ECO)/eco.def
+
+ECO_HOLD_SLACK_MARGIN := 0.03
 
 $(ECO)/eco.sum: $(ECO)/route.def FORCE
 	$(call checksum,$(ECO)/route.def $(ECO_REPAIR_SCRIPTS) $(PNR_HOOK) $(SDC_FILES),$(MODES) $(ECO_CORNERS) $(ECO_ROUNDS) \
-	    $(LAYOUT_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(RCX_RULES) $(ANTENNA_DIODE) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+	    $(LAYOUT_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(RCX_RULES) $(ANTENNA_DIODE) $(SETUP_SLACK_MARGIN) $(ECO_HOLD_SLACK_MARGIN))
 
 $(ECO)/eco.def: $(ECO)/eco.sum
-	BUILD=$(ECO) ECO_BUILD=$(ECO) ECO_BASE_HOOK=$(PNR_HOOK) PNR_HOOK=flow/eco_hold_released.tcl \
+	BUILD=$(ECO) ECO_BUILD=$(ECO) ECO_BASE_HOOK=$(PNR_HOOK) PNR_HOOK=flow/eco_hold_released.tcl HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) \
 	    PNR="$(PNR)" ECO_CORNERS="$(ECO_CORNERS)" ECO_ROUNDS=$(ECO_ROUNDS) $(PNR) -log $(ECO)/eco.log flow/eco.tcl
 
 # Fill cells around the new cells, the final database and the layout, as in 1.0

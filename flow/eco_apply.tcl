@@ -612,5 +612,10 @@ foreach inst $added {
     puts $handle [$inst getName]
 }
 close $handle
+set handle [open $work/eco_nets.txt w]
+foreach name $touched {
+    puts $handle $name
+}
+close $handle
 write_db $work/route.odb
 write_def $work/route.def

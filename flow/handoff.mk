@@ -1,4 +1,4 @@
-# Hand-off views of both levels
+# Hand-off views of the codec block and of each release of the chip
 
 ifndef HANDOFF_RULES
 
@@ -24,9 +24,7 @@ HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF ?= build/handoff
 
 FEC := $(HANDOFF_LAYOUT)/fmx_fec
-CHIP := $(HANDOFF_LAYOUT)/fmx_chip
 FEC_OUT := $(HANDOFF)/fmx_fec
-CHIP_OUT := $(HANDOFF)/fmx_chip
 
 CORNERS := slow typ fast
 FEC_MODES := func shift
@@ -94,18 +92,8 @@ $(FEC_OUT)/fmx_fec_%.lib: $(FEC)/views/fmx_fec_%.lib
 	$(call signoff_read,$(HANDOFF_SIGNOFF)/fmx_chip/report.json,$<,build/fmx_fec/views/fmx_fec_$*.lib)
 	cp $< $@
 
-# Chip: its layout with the block, the SRAMs and the bond pads merged in
-CHIP_VIEWS := $(CHIP_OUT)/fmx_chip.gds
-
-$(CHIP_OUT)/fmx_chip.gds: $(CHIP)/final.gds $(FEC)/final.gds
-	@mkdir -p $(@D)
-	python3 -c "$$HANDOFF_GDS_CHECK" $< fmx_chip fmx_fec $(SRAMS) bondpad_70x70
-	cp $< $@
-
-# Netlists, parasitics and, for the chip, the abstract, in one session a level
+# Netlists and parasitics of the codec block, in one session
 FEC_PHYSICAL := $(FEC_OUT)/fmx_fec.v $(FEC_OUT)/fmx_fec_physical.v $(foreach corner,$(CORNERS),$(FEC_OUT)/fmx_fec_$(corner).spef)
-CHIP_PHYSICAL := $(CHIP_OUT)/fmx_chip.v $(CHIP_OUT)/fmx_chip_physical.v $(foreach corner,$(CORNERS),$(CHIP_OUT)/fmx_chip_$(corner).spef) \
-                 $(CHIP_OUT)/fmx_chip.lef
 PHYSICAL_SCRIPTS := flow/handoff/physical.tcl flow/extract.tcl flow/common.tcl
 
 $(FEC_PHYSICAL) &: $(FEC)/final.odb $(PHYSICAL_SCRIPTS)
@@ -113,44 +101,91 @@ $(FEC_PHYSICAL) &: $(FEC)/final.odb $(PHYSICAL_SCRIPTS)
 	$(HANDOFF_SESSION) LEVEL=fmx_fec HANDOFF_DB=$< HANDOFF_OUT=$(FEC_OUT) \
 	    $(PNR) -log $(FEC_OUT)/logs/physical.log flow/handoff/physical.tcl
 
-$(CHIP_PHYSICAL) &: $(CHIP)/final.odb $(PHYSICAL_SCRIPTS) $(FEC_VIEWS)
-	@mkdir -p $(CHIP_OUT)/logs
-	$(CHIP_SESSION) LEVEL=fmx_chip HANDOFF_DB=$< HANDOFF_OUT=$(CHIP_OUT) HANDOFF_LEF=1 \
-	    $(PNR) -log $(CHIP_OUT)/logs/physical.log flow/handoff/physical.tcl
-	$(call supply_pins,$(CHIP_OUT)/fmx_chip.lef,VDD VSS IOVDD IOVSS)
-
 # Constraints of each mode as sign-off reads them, written out in full
 FEC_SDC := $(foreach mode,$(FEC_MODES),$(FEC_OUT)/fmx_fec_$(mode).sdc)
-CHIP_SDC := $(foreach mode,$(CHIP_MODES),$(CHIP_OUT)/fmx_chip_$(mode).sdc)
 
 $(FEC_SDC): $(FEC_OUT)/fmx_fec_%.sdc: $(FEC)/final.odb flow/handoff/constraints.tcl $(wildcard constraints/fmx_fec*.sdc) \
                                       $(FEC_PHYSICAL)
 	$(HANDOFF_SESSION) LEVEL=fmx_fec MODE=$* CORNERS="$(CORNERS)" HANDOFF_DB=$< HANDOFF_OUT=$(FEC_OUT) \
 	    $(PNR) -log $(FEC_OUT)/logs/constraints_$*.log flow/handoff/constraints.tcl
 
-$(CHIP_SDC): $(CHIP_OUT)/fmx_chip_%.sdc: $(CHIP)/final.odb flow/handoff/constraints.tcl \
-                                         $(wildcard constraints/fmx_chip*.sdc) $(FEC_VIEWS) $(CHIP_PHYSICAL)
-	$(CHIP_SESSION) LEVEL=fmx_chip MODE=$* CORNERS="$(CORNERS)" HANDOFF_DB=$< HANDOFF_OUT=$(CHIP_OUT) \
-	    $(PNR) -log $(CHIP_OUT)/logs/constraints_$*.log flow/handoff/constraints.tcl
+# Views of a release of the chip: $(1) names its layout folder and sign-off run, and
+# the views go to a folder of the same name. Each release is the top cell fmx_chip
+define chip_views
+$(1)_LAYOUT := $(HANDOFF_LAYOUT)/$(1)
+$(1)_OUT := $(HANDOFF)/$(1)
 
-# Interface models of the chip, one mode and corner a session
-CHIP_MODELS := $(foreach mode,$(CHIP_MODEL_MODES),$(foreach corner,$(CORNERS),$(CHIP_OUT)/fmx_chip_$(mode)_$(corner).lib))
+# Its layout with the block, the SRAMs and the bond pads merged in
+$$($(1)_OUT)/fmx_chip.gds: $$($(1)_LAYOUT)/final.gds $(FEC)/final.gds
+	@mkdir -p $$(@D)
+	python3 -c "$$$$HANDOFF_GDS_CHECK" $$< fmx_chip fmx_fec $(SRAMS) bondpad_70x70
+	cp $$< $$@
 
-$(CHIP_MODELS): $(CHIP_OUT)/fmx_chip_%.lib: $(CHIP)/final.odb flow/handoff/model.tcl \
-                                         $(wildcard constraints/fmx_chip*.sdc) $(FEC_VIEWS) $(CHIP_PHYSICAL)
-	$(CHIP_SESSION) LEVEL=fmx_chip MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_DB=$< \
-	    HANDOFF_OUT=$(CHIP_OUT) $(PNR) -log $(CHIP_OUT)/logs/model_$*.log flow/handoff/model.tcl
+# Netlists, parasitics and the abstract, in one session
+$(1)_PHYSICAL := $$($(1)_OUT)/fmx_chip.v $$($(1)_OUT)/fmx_chip_physical.v \
+                 $$(foreach corner,$(CORNERS),$$($(1)_OUT)/fmx_chip_$$(corner).spef) $$($(1)_OUT)/fmx_chip.lef
+
+$$($(1)_PHYSICAL) &: $$($(1)_LAYOUT)/final.odb $(PHYSICAL_SCRIPTS) $(FEC_VIEWS)
+	@mkdir -p $$($(1)_OUT)/logs
+	$(CHIP_SESSION) LEVEL=fmx_chip HANDOFF_DB=$$< HANDOFF_OUT=$$($(1)_OUT) HANDOFF_LEF=1 \
+	    $(PNR) -log $$($(1)_OUT)/logs/physical.log flow/handoff/physical.tcl
+	$$(call supply_pins,$$($(1)_OUT)/fmx_chip.lef,VDD VSS IOVDD IOVSS)
+
+# Constraints of each mode as sign-off reads them, written out in full
+$(1)_SDC := $$(foreach mode,$(CHIP_MODES),$$($(1)_OUT)/fmx_chip_$$(mode).sdc)
+
+$$($(1)_SDC): $$($(1)_OUT)/fmx_chip_%.sdc: $$($(1)_LAYOUT)/final.odb flow/handoff/constraints.tcl \
+                                         $(wildcard constraints/fmx_chip*.sdc) $(FEC_VIEWS) $$($(1)_PHYSICAL)
+	$(CHIP_SESSION) LEVEL=fmx_chip MODE=$$* CORNERS="$(CORNERS)" HANDOFF_DB=$$< HANDOFF_OUT=$$($(1)_OUT) \
+	    $(PNR) -log $$($(1)_OUT)/logs/constraints_$$*.log flow/handoff/constraints.tcl
+
+# Interface models, one mode and corner a session
+$(1)_MODELS := $$(foreach mode,$(CHIP_MODEL_MODES),$$(foreach corner,$(CORNERS),$$($(1)_OUT)/fmx_chip_$$(mode)_$$(corner).lib))
+
+$$($(1)_MODELS): $$($(1)_OUT)/fmx_chip_%.lib: $$($(1)_LAYOUT)/final.odb flow/handoff/model.tcl \
+                                         $(wildcard constraints/fmx_chip*.sdc) $(FEC_VIEWS) $$($(1)_PHYSICAL)
+	$(CHIP_SESSION) LEVEL=fmx_chip MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) HANDOFF_DB=$$< \
+	    HANDOFF_OUT=$$($(1)_OUT) $(PNR) -log $$($(1)_OUT)/logs/model_$$*.log flow/handoff/model.tcl
 
 # Pad list from the placed ring
-$(CHIP_OUT)/pads.csv $(CHIP_OUT)/pad_list.rst &: $(CHIP)/final.def flow/pad_list.py flow/pads.py $(BONDPAD_LEF)
-	@mkdir -p $(CHIP_OUT)
-	python3 flow/pad_list.py --def $< --lef $(KIT_IO_LEF) --lef $(BONDPAD_LEF) \
-	    --csv $(CHIP_OUT)/pads.csv --rst $(CHIP_OUT)/pad_list.rst
+$$($(1)_OUT)/pads.csv $$($(1)_OUT)/pad_list.rst &: $$($(1)_LAYOUT)/final.def flow/pad_list.py flow/pads.py $(BONDPAD_LEF)
+	@mkdir -p $$($(1)_OUT)
+	python3 flow/pad_list.py --def $$< --lef $(KIT_IO_LEF) --lef $(BONDPAD_LEF) \
+	    --csv $$($(1)_OUT)/pads.csv --rst $$($(1)_OUT)/pad_list.rst
 
-doc/pad_list.rst: $(CHIP_OUT)/pad_list.rst
+# Clock report from its sign-off run, which must be of this layout
+$$($(1)_OUT)/clock_report.rst $$($(1)_OUT)/clock_report.csv &: $(HANDOFF_SIGNOFF)/$(1)/report.json \
+                                                            tests/targets/clock_report.py $$($(1)_LAYOUT)/final.def
+	@mkdir -p $$($(1)_OUT)/logs
+	$$(call signoff_read,$$<,$$($(1)_LAYOUT)/final.def,build/$(1)/final.def)
+	python3 tests/targets/clock_report.py --level $(1) --run $(HANDOFF_SIGNOFF)/$(1) \
+	    --out $$($(1)_OUT)/targets --handoff $$($(1)_OUT) > $$($(1)_OUT)/logs/clock_report.log
+	tail -n 1 $$($(1)_OUT)/logs/clock_report.log
+
+$(1)_VIEWS := \
+    $$($(1)_OUT)/fmx_chip.gds:$$($(1)_LAYOUT)/final.gds:$$($(1)_LAYOUT)/final.def \
+    $$($(1)_OUT)/fmx_chip.gds:$$($(1)_LAYOUT)/final.gds:$(FEC)/final.gds \
+    $$(foreach view,$$($(1)_PHYSICAL) $$($(1)_SDC) $$($(1)_MODELS),$$(view):$$(view):$$($(1)_LAYOUT)/final.odb) \
+    $$($(1)_OUT)/pads.csv:$$($(1)_OUT)/pads.csv:$$($(1)_LAYOUT)/final.def \
+    $$($(1)_OUT)/pad_list.rst:$$($(1)_OUT)/pad_list.rst:$$($(1)_LAYOUT)/final.def \
+    $$($(1)_OUT)/clock_report.rst:$(HANDOFF_SIGNOFF)/$(1)/report.json:$$($(1)_LAYOUT)/final.def \
+    $$($(1)_OUT)/clock_report.csv:$(HANDOFF_SIGNOFF)/$(1)/report.json:$$($(1)_LAYOUT)/final.def
+endef
+
+# Release 1.0 and release 1.1, the ECO'd chip. The documents give the current release
+CHIP_RELEASES := fmx_chip fmx_chip_eco1
+CURRENT := fmx_chip_eco1
+$(foreach release,$(CHIP_RELEASES),$(eval $(call chip_views,$(release))))
+
+doc/pad_list.rst: $($(CURRENT)_OUT)/pad_list.rst
 	cp $< $@
 
-# Clock report of each level from its sign-off run, which must be of this layout
+doc/clock_report.rst: $(FEC_OUT)/clock_report.rst $($(CURRENT)_OUT)/clock_report.rst
+	{ printf '%s\n' ".. Generated by make handoff from the levels' tests/targets/clock_report.py --handoff reports." \
+	      "" "=============" "Clock reports" "=============" ""; \
+	  cat $(FEC_OUT)/clock_report.rst; echo; cat $($(CURRENT)_OUT)/clock_report.rst; } > $@
+
+# Clock report of the codec block from its sign-off run, which must be of this layout
 $(FEC_OUT)/clock_report.rst $(FEC_OUT)/clock_report.csv &: $(HANDOFF_SIGNOFF)/fmx_fec/report.json \
                                                           tests/targets/clock_report.py $(FEC)/final.def
 	@mkdir -p $(FEC_OUT)/logs
@@ -158,19 +193,6 @@ $(FEC_OUT)/clock_report.rst $(FEC_OUT)/clock_report.csv &: $(HANDOFF_SIGNOFF)/fm
 	python3 tests/targets/clock_report.py --level fmx_fec --run $(HANDOFF_SIGNOFF)/fmx_fec \
 	    --out $(FEC_OUT)/targets --handoff $(FEC_OUT) > $(FEC_OUT)/logs/clock_report.log
 	tail -n 1 $(FEC_OUT)/logs/clock_report.log
-
-$(CHIP_OUT)/clock_report.rst $(CHIP_OUT)/clock_report.csv &: $(HANDOFF_SIGNOFF)/fmx_chip/report.json \
-                                                            tests/targets/clock_report.py $(CHIP)/final.def
-	@mkdir -p $(CHIP_OUT)/logs
-	$(call signoff_read,$<,$(CHIP)/final.def,build/fmx_chip/final.def)
-	python3 tests/targets/clock_report.py --level fmx_chip --run $(HANDOFF_SIGNOFF)/fmx_chip \
-	    --out $(CHIP_OUT)/targets --handoff $(CHIP_OUT) > $(CHIP_OUT)/logs/clock_report.log
-	tail -n 1 $(CHIP_OUT)/logs/clock_report.log
-
-doc/clock_report.rst: $(FEC_OUT)/clock_report.rst $(CHIP_OUT)/clock_report.rst
-	{ printf '%s\n' ".. Generated by make handoff from the levels' tests/targets/clock_report.py --handoff reports." \
-	      "" "=============" "Clock reports" "=============" ""; \
-	  cat $(FEC_OUT)/clock_report.rst; echo; cat $(CHIP_OUT)/clock_report.rst; } > $@
 
 # Each view, the file that it is made or copied from, and that file's database
 HANDOFF_VIEWS := \
@@ -180,15 +202,9 @@ HANDOFF_VIEWS := \
     $(foreach view,$(FEC_PHYSICAL) $(FEC_SDC),$(view):$(view):$(FEC)/final.odb) \
     $(FEC_OUT)/clock_report.rst:$(HANDOFF_SIGNOFF)/fmx_fec/report.json:$(FEC)/final.def \
     $(FEC_OUT)/clock_report.csv:$(HANDOFF_SIGNOFF)/fmx_fec/report.json:$(FEC)/final.def \
-    $(CHIP_OUT)/fmx_chip.gds:$(CHIP)/final.gds:$(CHIP)/final.def \
-    $(CHIP_OUT)/fmx_chip.gds:$(CHIP)/final.gds:$(FEC)/final.gds \
-    $(foreach view,$(CHIP_PHYSICAL) $(CHIP_SDC) $(CHIP_MODELS),$(view):$(view):$(CHIP)/final.odb) \
-    $(CHIP_OUT)/pads.csv:$(CHIP_OUT)/pads.csv:$(CHIP)/final.def \
-    $(CHIP_OUT)/pad_list.rst:$(CHIP_OUT)/pad_list.rst:$(CHIP)/final.def \
-    $(CHIP_OUT)/clock_report.rst:$(HANDOFF_SIGNOFF)/fmx_chip/report.json:$(CHIP)/final.def \
-    $(CHIP_OUT)/clock_report.csv:$(HANDOFF_SIGNOFF)/fmx_chip/report.json:$(CHIP)/final.def \
-    doc/pad_list.rst:doc/pad_list.rst:$(CHIP)/final.def \
-    doc/clock_report.rst:doc/clock_report.rst:$(CHIP)/final.def
+    $(foreach release,$(CHIP_RELEASES),$($(release)_VIEWS)) \
+    doc/pad_list.rst:doc/pad_list.rst:$($(CURRENT)_LAYOUT)/final.def \
+    doc/clock_report.rst:doc/clock_report.rst:$($(CURRENT)_LAYOUT)/final.def
 
 # Check and list every view
 handoff: $(sort $(foreach entry,$(HANDOFF_VIEWS),$(firstword $(subst :, ,$(entry)))))

@@ -16,17 +16,17 @@ figure = "cells_moved"
 max = 0
 
 # The patch's 596 cells (25 registers and 571 gates), a leaf buffer for each 8 new
-# registers (4) and the repair's buffers and hold cells, bounded at a quarter of the
-# patch (149). The repair added 100 here
+# registers (4), and the repair's buffers and hold cells, bounded at a tenth of the
+# patch (60)
 [[goal]]
 figure = "cells_added"
-max = 749
+max = 660
 
-# The nets whose pins the ECO changed (902 in the change and 170 in the repair), and as
-# many again for the neighbours that the router moves while it routes them
+# The 928 nets whose pins the ECO changed (902 in the change and 26 in the repair), and
+# half as many again for neighbours that the router rips up and routes anew
 [[goal]]
 figure = "nets_rerouted"
-max = 2144
+max = 1392
 
 [[goal]]
 figure = "die_area_um2"
