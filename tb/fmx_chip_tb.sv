@@ -1468,7 +1468,10 @@ module fmx_chip_tb;
                    u_ret.frames_good));
   endtask
 
-  task automatic reset_transmit_domain(input string what, input logic [3:0] bits);
+  // Long enough for the writer to fill a whole block of 340 words
+  localparam realtime LINE_STOP = 10us;
+
+  task automatic reset_transmit_domain(input string what, input logic [3:0] bits, input bit line_stopped = 0);
     int losses;
     int resyncs;
     int superframes;
@@ -1500,6 +1503,14 @@ module fmx_chip_tb;
         error("return reset: GPIO state delivered while the receiver is in reset");
       end
       write_reg(RESET, 32'd0);
+    end else if (line_stopped) begin
+      // The wide side has seen the reset before its clock stops, so the writer restarts without a reader
+      write_reg(RESET, {28'd0, bits});
+      #(2us);
+      line_ref_on = 0;
+      write_reg(RESET, 32'd0);
+      #(LINE_STOP);
+      line_ref_on = 1;
     end else begin
       pulse_reset(bits, 2us);
     end
@@ -1585,7 +1596,7 @@ module fmx_chip_tb;
     end
   endtask
 
-  task automatic run_resets_transmit();
+  task automatic start_resets_transmit();
     u_video_source.format_720p(40, 3);
     u_video_source.h_active = 320;
     u_video_source.h_front = 32;
@@ -1607,6 +1618,10 @@ module fmx_chip_tb;
     #(200ns);
     u_fiber.capture = 1;
     wait_line_video(0, 2000, 100us, "start");
+  endtask
+
+  task automatic run_resets_transmit();
+    start_resets_transmit();
     reset_transmit_domain("pixel", 4'b0001);
     reset_transmit_domain("return", 4'b0100);
     reset_transmit_domain("wide", 4'b0010);
@@ -1616,6 +1631,12 @@ module fmx_chip_tb;
     note($sformatf("%0d superframes, %0d framing losses, %0d entries, %0d gaps, %0d audio samples",
                    u_fiber.superframes, u_fiber.losses, u_video_check.checked, u_video_check.resyncs,
                    audio_checked));
+  endtask
+
+  // Not in the sign-off list, since release 1.0 fails it (see the verification notes)
+  task automatic run_line_stop();
+    start_resets_transmit();
+    reset_transmit_domain("core datapath with the line reference stopped", 4'b1000, 1);
   endtask
 
   // Idle words inside the transmit line, counted by gap
@@ -1879,6 +1900,8 @@ module fmx_chip_tb;
   logic [18:0] packet_header [$];
   logic [7:0]  packet_bytes [$][$];
   logic [2:0]  far_state = 3'd7;
+  logic [1:0]  far_session = 2'd0;
+  logic [4:0]  state_messages [$];
   logic [7:0]  assembling [$];
   logic [18:0] assembling_header = '0;
   bit          assembling_open = 0;
@@ -1917,6 +1940,8 @@ module fmx_chip_tb;
       end
       if (message[17:14] == KIND_STATE) begin
         far_state = message[2:0];
+        far_session = message[4:3];
+        state_messages.push_back(message[4:0]);
         usb_states_seen++;
       end else if (message[17:14] inside {KIND_SETUP, KIND_OUT0, KIND_OUT1, KIND_DATA0, KIND_DATA1}) begin
         assembling_header = message;
@@ -2013,7 +2038,15 @@ module fmx_chip_tb;
   end
 
   // One host transaction: token, the chip's answer and its delay in bit times
+  // The port takes the end of the host's EOP at its next sample, 0.7 to 0.8 bit times late, and then leaves one bit
+  // time undriven and drives one J bit before the SYNC, so its answer starts about 3 bit times after the EOP.
+  localparam real ANSWER_EARLIEST = 2.5;
+  localparam real ANSWER_LATEST = 3.0;
+  localparam int LATE_DATA_BITS = 16;
+  localparam realtime DETACH_WATCH = 150us;
+
   real usb_worst_answer = 0;
+  real usb_first_answer = 16.0;
   int  usb_answers = 0;
 
   task automatic host_expect_answer(input string what, output logic [7:0] bytes [$], output bit got);
@@ -2031,8 +2064,14 @@ module fmx_chip_tb;
     if (delay > usb_worst_answer) begin
       usb_worst_answer = delay;
     end
+    if (delay < usb_first_answer) begin
+      usb_first_answer = delay;
+    end
     if (delay > 16.0) begin
       error($sformatf("usb: %s answered after %0.2f bit times", what, delay));
+    end else if (delay < ANSWER_EARLIEST || delay > ANSWER_LATEST) begin
+      error($sformatf("usb: %s answered after %0.2f bit times, not %0.1f to %0.1f", what, delay, ANSWER_EARLIEST,
+                      ANSWER_LATEST));
     end
   endtask
 
@@ -2202,6 +2241,27 @@ module fmx_chip_tb;
     if (!found || !packet_ok(bytes, data)) begin
       error($sformatf("usb: OUT command %s, data %s", found ? "wrong" : "missing", u_usb.show(bytes)));
     end
+
+    // USB lets a full-speed device give up on the next packet only after 16 bit times from the end of the EOP
+    note($sformatf("OUT whose data packet starts %0d bit times after the token is still taken", LATE_DATA_BITS));
+    data = '{8'h3C, 8'hC3, 8'h01, 8'h80, 8'hFE, 8'h7F, 8'h00, 8'hFF};
+    got = 0;
+    for (int attempt = 0; attempt < 6 && !(got && bytes[0] == u_usb.PID_ACK); attempt++) begin
+      u_usb.send_token(u_usb.PID_OUT, 7'd5, 4'd4);
+      #((LATE_DATA_BITS - 2) * u_usb.bit_time);
+      u_usb.send_data(u_usb.PID_DATA0, data);
+      host_expect_answer("late OUT", bytes, got);
+      if (got && bytes[0] == u_usb.PID_NAK) begin
+        #(20us);
+      end else if (got && bytes[0] != u_usb.PID_ACK) begin
+        error($sformatf("usb: late OUT answered with %02h", bytes[0]));
+      end
+    end
+    find_command(KIND_OUT0, {7'd5, 4'd4}, 60us, header, bytes, found);
+    if (!found || !packet_ok(bytes, data)) begin
+      error($sformatf("usb: late OUT command %s, data %s", found ? "wrong" : "missing", u_usb.show(bytes)));
+    end
+
     note("a packet cut short by the next header is discarded and counted");
     expect_reg(CNT_USB_DROP, 32'h0, "CNT_USB_DROP before the cut packet");
     u_ret.usb_queue.push_back(usb_header(KIND_DATA1, 2'd1, 1'b0, 7'd5, 4'd3));
@@ -2209,9 +2269,70 @@ module fmx_chip_tb;
     u_ret.usb_queue.push_back(usb_header(KIND_NAK, 2'd1, 1'b0, 7'd5, 4'd3));
     #(5us);
     expect_reg(CNT_USB_DROP, 32'h1, "CNT_USB_DROP after a cut packet");
-    note($sformatf("%0d answers, the slowest after %0.2f bit times; %0d commands forwarded", usb_answers,
-                   usb_worst_answer, command_header.size()));
+    host_detach();
+    note($sformatf("%0d answers after %0.2f to %0.2f bit times; %0d commands forwarded", usb_answers,
+                   usb_first_answer, usb_worst_answer, command_header.size()));
     $display("FIGURE usb_answer_bits %0d", int'($ceil(usb_worst_answer)));
+  endtask
+
+  // The far end reports Detached: the port holds SE0 and stays down in a new session
+  task automatic host_detach();
+    logic [1:0] running_session;
+    logic [1:0] down_session;
+    realtime start;
+    int downs;
+    note("detach on the device side");
+    if (far_state !== 3'd1) begin
+      error($sformatf("usb: the port reports state %0d before the detach", far_state));
+    end
+    running_session = far_session;
+    state_messages.delete();
+    usb_beacon_message = 19'h04000;
+    u_ret.usb_queue.push_back(19'h04000);
+    start = $realtime;
+    while (!(usb_oe_n === 1'b0 && bus_dp === 1'b0 && bus_dm === 1'b0) && $realtime - start < 20us) begin
+      #(100ns);
+    end
+    if (usb_oe_n !== 1'b0) begin
+      error("usb: the port does not hold SE0 within 20 us of the detach");
+      return;
+    end
+    note($sformatf("the port holds SE0 %0.1f us after the detach", ($realtime - start) / 1us));
+
+    start = $realtime;
+    while ($realtime - start < DETACH_WATCH) begin
+      if (!(usb_oe_n === 1'b0 && bus_dp === 1'b0 && bus_dm === 1'b0)) begin
+        error("usb: the port leaves SE0 while the device is detached");
+        break;
+      end
+      #(100ns);
+    end
+
+    // Running messages may still be on their way. The first Down message can carry the old session, because the port
+    // opens the new one in the cycle in which it goes down, and the periodic message that follows carries the new one.
+    downs = 0;
+    down_session = running_session;
+    foreach (state_messages[index]) begin
+      if (state_messages[index][2:0] == 3'd0) begin
+        downs++;
+        if (downs == 2) begin
+          down_session = state_messages[index][4:3];
+        end else if (downs > 2 && state_messages[index][4:3] != down_session) begin
+          error($sformatf("usb: Down reported in session %0d after session %0d", state_messages[index][4:3],
+                          down_session));
+        end
+      end else if (downs > 0) begin
+        error($sformatf("usb: state %0d reported while the port is down", state_messages[index][2:0]));
+      end
+    end
+    if (downs < 2 || downs > 1 + int'($floor(DETACH_WATCH / 128us))) begin
+      error($sformatf("usb: %0d Down messages within %0.0f us of the detach", downs, DETACH_WATCH / 1us));
+    end else if (down_session == running_session) begin
+      error($sformatf("usb: the port stays in session %0d after it went down", running_session));
+    end else begin
+      note($sformatf("%0d Down messages, the port ran in session %0d and is down in session %0d", downs,
+                     running_session, down_session));
+    end
   endtask
 
   task automatic run_usb_device();
@@ -2386,6 +2507,7 @@ module fmx_chip_tb;
       "retlink": run_retlink();
       "lock": run_lock();
       "resets_tx": run_resets_transmit();
+      "line_stop": run_line_stop();
       "resets_rx": run_resets_receive();
       "vcxo": run_vcxo();
       "ingress": run_ingress();

@@ -146,9 +146,11 @@ Runs
    * - ``usb_host``
      - Transmit role with the host model. The port holds SE0 until the far end reports Attached. IN is NAKed until the
        forwarded IN command's DATA1 result returns, then 64 bytes arrive with the right PID and CRC, and the next IN
-       after the host's ACK is NAKed. SETUP and a 64-byte OUT are acknowledged and forwarded byte for byte. A result
-       cut short by the next header counts once in ``CNT_USB_DROP``. Every answer starts within 16 bit times of the
-       host's EOP.
+       after the host's ACK is NAKed. SETUP and a 64-byte OUT are acknowledged and forwarded byte for byte, and so is
+       an OUT whose data packet starts 16 bit times after the token. A result cut short by the next header counts once
+       in ``CNT_USB_DROP``. Every answer to an IN or OUT starts 2.5 to 3 bit times after the host's EOP. When the far
+       end reports Detached, the port holds SE0 within 20 us and keeps it, and its state messages report Down in a new
+       session.
      - Review rows 1 and 14
    * - ``usb_device``
      - Receive role with the device model. After Attached, an IN command gives a NAK result, the next one a DATA1
@@ -192,6 +194,15 @@ Runs
 
 Traffic never pauses in the reset runs, so the first cycle after each reset always carries a pixel, a line word, an
 I2S bit or a return bit. After ``rst_n`` the next SPI frame starts in the core cycle in which ``rst_n`` rises.
+
+The bench also holds the run ``line_stop``, which is not in the sign-off list because release 1.0 fails it. It starts
+like ``resets_tx``, asserts ``RESET.core_dp`` for 2 us, then stops ``line_ref_clk`` and releases the reset, and starts
+the clock again 10 us later. The core side of the interleaver restarts and writes a whole block of 340 words before
+the line side, which has no clock, can join the session. The block count then wraps before the line side's tracker
+follows it, both sides wait for each other, and the line carries idle words until the next reset. The run fails
+because the line video does not come back. The specification does not say what the chip does when the line
+reference stops while the wide domain runs, so this is recorded here as an open question for the design rather than
+as a failed requirement. Start it as any other run, with ``+test=line_stop``.
 
 How the checks work
 -------------------
@@ -237,6 +248,19 @@ after the slip and ``CNT_RET_CRC`` reads exactly 4 at that moment. :doc:`../inte
 frames in a row start a new hunt. The run follows the reference model (``model/fmxmodel/retlink.py``), in which a
 frame that fails its sync word counts as a dropped frame and frames seen during the hunt are never counted.
 
+The host model times each answer of the upstream port from the end of its own EOP to the first K of the answer's
+SYNC. The port takes the end of the EOP at its next sample, 0.7 to 0.8 bit times late, and then leaves one bit time
+undriven and drives one J bit before the SYNC. :doc:`usb_gpio` gives about 3 bit times for this, and the run requires
+2.5 to 3 bit times for each answer to an IN or OUT. USB lets a full-speed device give up on the next packet only when
+none has started 16 bit times after the end of the last EOP, so the late OUT starts its data packet exactly that
+late.
+
+After the detach the run watches the port for 150 us. The first Down message can still carry the old session,
+because the port opens its new session in the cycle in which it goes down, and the message takes the field of that
+cycle. The periodic message 128 us later carries the new one. The run therefore requires at least two Down messages,
+no other state after the first, and one session from the second on, which must differ from the session of the
+running port. It also allows no more than one Down message for each 128 us after the first.
+
 For the underrun check, ``resets_tx`` runs the core clock at 12 ns for 40 us, slower than the transmit path needs.
 Once the interleaver's writer has used up its lead of one block, the reader finds each block short at its start and
 sends a run of idle words. The bench counts these gaps at the pins, and ``CNT_LINE_UNDERRUN`` must equal their
@@ -260,8 +284,10 @@ Each run's log is ``build/chipbench/so/bench/run.test=NAME.log``. Coverage and m
 Results
 -------
 
-All twelve runs pass on the RTL. Together they simulate 11.5 ms, which took 33.2 s in the sign-off run below, on a
-machine shared with other runs.
+All twelve runs pass on the RTL. Together they simulate 11.7 ms. In the first sign-off run under `Coverage and
+mutants`_ they took 16.4 s of wall time together, eight at a time, against the 40 s that sign-off allows a bench. The
+two USB runs took 4.7 s (``usb_host``) and 6.4 s (``usb_device``), and no other run took more than 0.8 s. Another run
+of the same bench, on a busier machine, took 18.9 s.
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +315,9 @@ machine shared with other runs.
      - 135 us
      - Slipped value on the pins 1.76 us after the slip, 108 frames received, 73 compared with the pins
    * - ``usb_host``
-     - 3.26 ms
-     - SE0 released 3.00 ms after ``run``, 64 bytes of data after 1 NAK, slowest answer 2.80 bit times
+     - 3.44 ms
+     - SE0 released 3.00 ms after ``run``, 64 bytes of data after 1 NAK, 5 answers after 2.70 to 2.80 bit times, SE0
+       0.6 us after the detach, 2 Down messages in 150 us, in session 1 and then 2
    * - ``usb_device``
      - 5.49 ms
      - Attached 5.00 ms after ``run``, lock 46 us after the line starts, 6 OUT transactions on the device's bus for
@@ -319,8 +346,11 @@ Sign-off measures line and branch coverage over the twelve runs together and mus
 mutants over all modules, of which the runs must catch 26, and 20 more in control logic, of which they must catch 14.
 The figures below come from these two runs, the second with another draw of mutants::
 
-   signoff run signoff/fmx_chip.toml --only bench,coverage,mutants -j 4
-   signoff run signoff/fmx_chip.toml --only mutants --seed 2 -j 4
+   signoff run signoff/fmx_chip.toml --only bench,coverage,mutants -j 8 --out build/bench_mutants/so1
+   signoff run signoff/fmx_chip.toml --only mutants --seed 2 -j 8 --out build/bench_mutants/so2
+
+Only the bench changed for these figures. The RTL and the layout of release 1.0 are the same as before. Coverage does
+not depend on the draw, so the second run does not measure it.
 
 .. list-table::
    :header-rows: 1
@@ -331,101 +361,135 @@ The figures below come from these two runs, the second with another draw of muta
      - Mutants, all modules
      - Mutants, control logic
    * - Default
-     - 94.6% (3,092 of 3,270)
-     - 91.4% (1,204 of 1,317)
+     - 94.6% (3,095 of 3,270)
+     - 91.6% (1,206 of 1,317)
      - 26 of 30
-     - 18 of 20
+     - 19 of 20
    * - 2
-     - 94.6% (3,092 of 3,270)
-     - 91.4% (1,204 of 1,317)
-     - 26 of 30
-     - 17 of 20
+     - Not measured
+     - Not measured
+     - 27 of 30
+     - 18 of 20
 
 Most lines and branches that are not reached lie in the USB ports' suspend, resume, bus reset and error paths, which
 the USB unit's testbench covers. The rest need DE changes faster than the format carries, a saturated counter or
 integral, or rare session and search states of the interleaver and the marker search.
 
-The table gives each survivor by its number in ``mutants/mutants.csv`` of the sign-off output, and why no run sees it.
+The run ``usb_host`` now catches three mutants that survived the earlier bench. The table gives each by its number in
+``mutants/mutants.csv`` of the sign-off output and the check that catches it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 40 44
+   :widths: 8 8 42 42
 
    * - Seed
      - Mutant
      - Change
-     - Why no run sees it
-   * - Default
-     - 3
-     - ``host_code != HOST_RESUME`` stuck at 1 where ``fmx_usb_downstream`` ends its resume signalling
-     - It acts only when the host resumes a suspended bus, which takes 3 ms of idle bus and 20 ms of resume
-       signalling. No run resumes the bus. The USB unit's testbench covers resume.
-   * - Default
-     - 9
-     - ``device_code`` of ``fmx_usb_upstream`` not reset
-     - Every read of it is gated by a port that is up, and the port comes up only after a state message, which
-       writes ``device_code`` first. Its value after reset is never used.
-   * - Default
-     - 17
-     - ``busy`` stuck at 1 as the condition that steps ``fmx_rs_chien``
-     - The search steps again only while its clock gate stays open for the Forney stage after the last step.
-       Forney takes lanes only until the last one, and the next codeword's start resets the search, so no output
-       changes.
-   * - Default
-     - 22
-     - Bit 6 of ``core_word + 1`` inverted in the receive reader of ``fmx_ilv``
-     - The counter then visits its values in another order, but it still returns to 0 after exactly 85 reads and
-       reaches 84 on the read before. Only those two values are used, so the codeword flags and the drain do not
-       change.
+     - Caught by
    * - Default
      - 97
-     - ``down_q`` inverted in ``fmx_usb_upstream``
-     - The port then flushes in every cycle while it is down rather than once as it goes down. This differs only for
-       link results that arrive while the port holds SE0 after a detach. No run detaches the transmit chip's device,
-       which takes a new attach of at least 2 ms.
-   * - Default
-     - 99
-     - ``core_index == 339`` stuck at 0 in the transmit writer's room test (``fmx_ilv``)
-     - Word 339 of a block then follows the general rule. It is written one read earlier, at an address whose line
-       word has already been read, and the wait for the reader to join a new session is lost. The reader joins a few
-       line clocks after the writer starts, long before the writer can fill a block, so the line does not change.
+     - ``down_q`` inverted in ``fmx_usb_upstream``, so that the port opens a new session in every cycle while it is
+       down rather than once as it goes down
+     - The detach. The port sends Down messages as fast as the link takes them, each with the session of that cycle,
+       where the RTL sends one Down message and the periodic one 128 us later.
    * - 2
      - 4
      - Bit 5 of the first bit's tick count inverted in ``fmx_usb_tx`` (54 becomes 22)
-     - The chip's answer then starts about half a bit time sooner, some 2.3 rather than 2.8 bit times after the
-       host's EOP. USB allows a device 2 to 6.5 bit times, so the host sees a valid answer either way.
+     - The answer window. Answers start 2.21 to 2.28 bit times after the host's EOP.
+   * - 2
+     - 110
+     - The wait for the host's data packet after a SETUP or OUT token starts at 32 instead of 0
+       (``fmx_usb_upstream``), so that the port gives up after 148 core cycles instead of 180
+     - The late OUT. The port has given up before the data packet starts and does not answer.
+
+Ten mutants survive, five in each draw. Eight of them are equivalent, because no input sequence within the
+specification makes any pin differ. One needs a long timer. Mutant 99 of the default draw is neither, as its row
+explains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 12 42
+
+   * - Seed
+     - Mutant
+     - Change
+     - Class
+     - Reason
+   * - Default
+     - 3
+     - ``host_code != HOST_RESUME`` stuck at 1 where ``fmx_usb_downstream`` ends its resume signalling
+     - Long timer
+     - The port then ends its resume after 20 to 21 ms (``RESUME_MS`` in millisecond ticks) even while the far end
+       still reports Resuming. A run can put the port into Resuming at once with state messages, but must then hold
+       it for more than 21 ms. At the pace of ``usb_device`` (5.49 ms in 6.4 s) that adds at least 24 s, and the
+       twelve runs would take more than 40 s, the most that sign-off allows. The USB unit's testbench covers resume.
+   * - Default
+     - 9
+     - ``device_code`` of ``fmx_usb_upstream`` not reset
+     - Equivalent
+     - It is read only where the silence count or a port that is up gates it. Reset sets the silence count to its
+       limit and takes the port down, and only a state message brings the count back below the limit, in the same
+       cycle in which it writes ``device_code``. The value that it keeps through a reset is never read.
+   * - Default
+     - 17
+     - ``busy`` stuck at 1 as the condition that steps ``fmx_rs_chien``, in the logic of ``step``
+     - Equivalent
+     - The step count then runs on after the last step. Every output that it reaches is gated by ``busy`` or used by
+       Forney only while ``lanes_valid`` is high, and the next start loads the step and the terms again.
+   * - Default
+     - 22
+     - Bit 6 of ``core_word + 1`` inverted in the receive reader of ``fmx_ilv``
+     - Equivalent
+     - The counter then visits its values in another order, but it still returns to 0 after exactly 85 reads and
+       reaches 84 on the read before. Only those two values are compared, so the codeword flags and the drain do not
+       change.
+   * - Default
+     - 99
+     - ``core_index == 339`` stuck at 0 in the transmit writer's room test (``fmx_ilv``)
+     - Neither
+     - The writer then takes the first word of the next block as soon as the reader's tracked position enters the
+       current block, one line word earlier than the RTL allows. The tracked position lags the reader by about four
+       core cycles, so the reader has always read the word at that address by then. The line carries the same words
+       in the same order, but at some block ends the packing moves by one line clock, which the specification does
+       not bound. So the pins differ, yet no check of the specification can fail. The wait for the reader to join a
+       new session is lost as well, which matters only when the line reference stops (see ``line_stop`` under
+       `Runs`_), where the RTL fails too. A cycle-exact model of the transmit line would be needed to catch it.
    * - 2
      - 8
      - ``busy`` stuck at 1 as the condition that steps ``fmx_rs_chien``, in the logic of ``locator_term``
-     - As mutant 17 of the default draw.
+     - Equivalent
+     - As mutant 17 of the default draw. The locator terms step on, but the lane results that they reach are used
+       only while ``lanes_valid`` is high.
    * - 2
      - 16
      - ``command_endpoint`` of ``fmx_usb_downstream`` not reset
-     - It is written with every command that the port takes, and read only for the token of that command and the
-       header of its result. No result is sent before a command, so the value after reset is never used.
+     - Equivalent
+     - It is read only for the token of a command and the header of its result. Reset clears ``history``, so the first
+       command after it is always taken, and taking a command writes ``command_endpoint``. No result is sent before a
+       command.
    * - 2
      - 20
      - ``dec_in_first`` stuck at 1 where ``fmx_rsdec`` accepts input words
+     - Equivalent
      - The decoder would then take a word without a first flag while it waits for a new codeword. The interleaver
        hands over whole codewords only, and ends a session only after its reader has drained the codeword in
        progress, so such a word never comes.
    * - 2
      - 92
      - ``core_state`` of ``fmx_ilv`` not reset
-     - The wide side drops its run flag when it sees the core reset through its synchronizer, and the core side
-       then falls back to WAIT within a few cycles. Its counts, the encoder and the decoder restart from reset, so
-       no transfer can start in those cycles.
+     - Equivalent
+     - The core clock runs through every reset, since ``rst_n`` must be held for 100 ns with the clocks running and
+       each synchronizer holds the release for two edges. With the synchronizers and pipes held at 0, the state
+       reaches WAIT within one cycle in transmit and IDLE within three in receive. After the release the RTL also
+       passes from WAIT to IDLE in the first cycle, and the mutant differs at most by a missing ``rx_restart`` pulse,
+       which would flush a decoder and demultiplexer that the same reset has just emptied. ``resets_tx`` and
+       ``resets_rx`` assert ``rst_n`` and ``RESET.core_dp`` in mid-traffic and pass with it.
    * - 2
      - 101
      - Bit 7 of ``state_us + 1`` inverted in ``fmx_usb_downstream``
+     - Equivalent
      - The counter then visits its values in another order, but it still reaches 128, the only value compared,
        after exactly 128 ticks, so the state messages keep their period.
-   * - 2
-     - 110
-     - The wait for the host's data packet after a SETUP or OUT token starts at 32 instead of 0
-       (``fmx_usb_upstream``)
-     - The port then gives up after 148 core cycles (12.5 bit times) instead of 180. A host starts its data packet
-       within 7.5 bit times of the token, so a conforming host is never cut off.
 
 Limits
 ------
@@ -434,7 +498,11 @@ Limits
   runs. Resume, remote wakeup, bus reset and message loss are covered by the USB unit's own testbench
   (:doc:`usb_gpio`), and so is the SOF period, since the device run ends within a frame of the attach. The device
   run suspends the bus only to unplug the device.
+* The host run detaches the device once and does not attach it again. The detach alone shows how the port goes
+  down, and a new attach would keep the port down for at least 2 ms more, about 3 s of wall time at that run's pace
+  (3.44 ms in 4.7 s).
 * The scan chains are not shifted here. ``test_mode`` is checked only for the pad directions.
 * Clock frequencies are nominal except for the 12 ns core clock of the underrun check. The VCXO moves by at most
-  100 ppm, and no run offsets the other clocks.
+  100 ppm, and no run offsets the other clocks. Only ``line_stop``, outside the sign-off list, stops a clock while
+  its domain runs.
 * No run reaches a fill above 4,095 pixel clocks or a counter at saturation.
