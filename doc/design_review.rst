@@ -7,7 +7,8 @@ test or run that must show it. A second set of cases (rows 12 to 16) came from a
 requirements, in which nothing was run. Rows 17 to 20 come from a review of three changes made to the plan during
 implementation: video tokens formed on the pixel side, interleaver reads that follow the writer within a block, and
 the egress fill counted in pixel clocks with its setpoint at 512. That review worked cases by hand and in simulation
-and found the interleaver rules sound at every reset order and at 118 and 100 MHz with 100 ppm at each end.
+and found the interleaver rules sound at every reset order and at 118 and 100 MHz with 100 ppm at each end. Rows 21
+to 25 come from the review of release 1.1, the lock-loss counter made as an ECO on the release 1.0 layout.
 
 At commit 3c91524 the test or run named in every row passes: the testbench runs and unit tests in CI, the scan shift
 check, the floorplan check, the trial ring, and the chip's run of record (``runs/run_of_record.rst``), whose output
@@ -147,3 +148,44 @@ at most in the test modes).
      - Low
      - Corrected.
      - Document review
+   * - 21
+     - A counter of entries to SEARCH, or of ``STATUS.locked`` falling, counts a core datapath reset: the reset takes
+       LOCKED to HOLD, and the interleaver's overrun as its core side restarts then sends HOLD to SEARCH.
+     - Medium
+     - The event is the step from LOCKED to SEARCH itself, for any of its three causes. The reset reaches the search
+       two wide cycles ahead of any overrun, and the wide domain also drops a loss that the reset follows within two
+       cycles, as a guard that no test reaches.
+     - Release 1.1 chip testbench runs ``lock`` (one and three losses for each cause) and ``resets_rx`` (no count on
+       ``rst_n``, ``RESET.wide``, ``RESET.core_dp`` or ``CTRL.run`` at 0), from ``eco/lock_loss/tb.patch``
+   * - 22
+     - With the crossing's core side on the datapath reset, as the other counters' crossings are, a ``RESET.core_dp``
+       that asserts after the core side has counted a loss but before the acknowledge returns clears the acknowledge.
+       The request is still high after the reset, so the loss is counted twice.
+     - Medium
+     - The lock-loss crossing's core side is reset by ``rst_n`` alone, like the register file, so the datapath reset
+       leaves it alone.
+     - Release 1.1 chip testbench run ``registers``: ``RESET.core_dp`` two cycles before and in the cycle that the
+       count arrives must count exactly one loss
+   * - 23
+     - Scan stitching of the new flops could put a flop of another clock or a lockup latch behind the new
+       synchronizers' first stages, or end a chain on one, which fails the crossings check after layout.
+     - Medium
+     - The ECO inserts each clock's new flops as one run between two released flops of the same tree, so a first
+       stage always has a flop of its own clock behind it, and no chain ends in the run.
+     - Release 1.1 sign-off ``crossings`` (33 items) and the scan shift check on the ECO'd chip, which reads the
+       ECO's own chain lengths
+   * - 24
+     - Goals set on figures that only the project's scripts measure (clock report, hold cells, current density, flat
+       timing, fill latency) would leave sign-off's goals check with nothing to judge, which fails.
+     - Low
+     - The ECO's goals are cells moved, added and removed, nets rerouted and the die area. The project's scripts judge
+       the 1.0 targets on the ECO'd chip in ``make signoff``.
+     - Release 1.1 sign-off ``goals`` and ``make signoff``'s ``targets-eco``
+   * - 25
+     - Sign-off allows at most 12 runs of a bench. The chip bench has 12, so a new run for each of the counter's
+       cases would break the budget.
+     - Low
+     - The counter's checks go into the runs ``registers``, ``lock`` and ``resets_rx``, and the checks that catch
+       release 1.0's survivors into ``usb_host``. No run was added.
+     - Sign-off ``bench`` of both chip configurations (12 runs each, wall time recorded in
+       :doc:`units/verification_chip`)

@@ -452,12 +452,12 @@ From release 1.1, ``CNT_LOCK_LOSS`` counts each time the receiver's marker searc
 video. Lock is lost for three causes, and each counts one:
 
 - the fourth missed marker in a row
-- a rising ``lock_fail``, which the demultiplexer raises on an uncorrectable codeword while locked
+- a rising ``lock_fail``, which the demultiplexer raises after four uncorrectable codewords in a row while locked
 - a line overrun, which the interleaver raises when the receive core clock falls behind the line clock
 
 The wide domain takes the transition, holds it for two wide cycles and passes it to the core domain with the same
-request and acknowledge handshake as the other counters' events. The count therefore reaches the counter 8 to 12 core
-cycles after the transition at the nominal clocks. A count that meets a read follows the rule of every counter: a loss
+request and acknowledge handshake as the other counters' events. The count reaches the counter 45 to 54 ns after the
+transition at the nominal clocks, about six core cycles. A count that meets a read follows the rule of every counter: a loss
 counted in the capture cycle, during the frame or in the cycle of the subtraction stays in the counter for the next
 read.
 
@@ -465,9 +465,11 @@ These do not count:
 
 - a reset of the wide domain (``rst_n``, ``CTRL.run`` at 0, ``RESET.wide``), which puts the search back to SEARCH
   without a transition
-- a reset of the core datapath (``CTRL.run`` at 0, ``RESET.core_dp``), which takes LOCKED back to HOLD. As the core's
-  side of the interleaver restarts, it can raise a line overrun one wide cycle before the wide domain sees the reset.
-  A loss is therefore dropped if the wide domain sees the core datapath reset within two wide cycles of it
+- a reset of the core datapath (``CTRL.run`` at 0, ``RESET.core_dp``), which takes LOCKED back to HOLD. The
+  interleaver's line side sees the reset two wide cycles before it sees the core's read position return to its
+  start, so an overrun that the restart could raise comes after the search has left LOCKED. As a guard against a
+  synchronizer that resolves a cycle late, a loss is still dropped if the wide domain sees the core datapath reset
+  within two wide cycles of it. No test reaches this guard
 - ``CTRL.run`` going to 0, which resets both
 
 The core side of the handshake is reset by ``rst_n`` alone, like the register file. A ``RESET.core_dp`` that asserts

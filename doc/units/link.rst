@@ -346,7 +346,9 @@ marker, when the checked superframe has been decoded.
 From release 1.1, each step from LOCKED back to SEARCH is counted in ``CNT_LOCK_LOSS``. The unit holds the step for two
 wide cycles in ``loss_delay`` and drops it if the core datapath reset arrives meanwhile, then passes it to the core
 domain through its own ``fmx_event_cross`` (``u_loss_cross``), whose core side is reset by the register file's reset
-(``rst_count_n``) rather than the datapath's.
+(``rst_count_n``) rather than the datapath's. The drop is a guard only: the interleaver's line side sees a core
+datapath reset two wide cycles before the core's read position returns to its start, so no overrun from the restart
+reaches LOCKED in simulation.
 
 ``line_sf`` marks the word at each marker position while ``line_run`` is high. ``stat_locked`` is high in LOCKED and
 ``stat_searching`` in SEARCH and CHECK. Both are synchronized into the core domain, and a confirmation counts only after

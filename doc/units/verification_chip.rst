@@ -491,6 +491,50 @@ explains.
      - The counter then visits its values in another order, but it still reaches 128, the only value compared,
        after exactly 128 ticks, so the state messages keep their period.
 
+Release 1.1 checks
+------------------
+
+``eco/lock_loss/tb.patch`` adds the checks of ``CNT_LOCK_LOSS`` and of the new ``ID`` to three runs, and ``make eco``
+applies it to a copy of this bench with the RTL patch. The release 1.1 configuration
+(``signoff/fmx_chip_eco1.toml``) runs that copy. The far-end model builds its own superframes for these checks, so
+that it can leave out markers or spoil codewords on request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Checks added
+   * - ``lock``
+     - After the case stream the counter reads 3: the loss at the fourth missed marker, the loss at the fourth failed
+       codeword, and one as the stream stops. Three misses, three uncorrectable codewords and the header faults count
+       nothing. Then, for each cause (four missed markers, four uncorrectable codewords, a receive core clock of 12 ns
+       that overruns the line), one loss reads 1 and three losses read 3, and a second read reads 0. While the slow
+       clock is held for 60 us, two more searches reach HOLD and overrun again, and the count stays 1.
+   * - ``registers``
+     - A loss moved one core cycle at a time across a read until it lands in the capture cycle: each read and the next
+       add up to one. A loss in the cycle of the subtraction survives a cut read and a write of 0, then reads 1.
+       ``RESET.core_dp`` two cycles before the count arrives and in its cycle counts exactly one loss.
+       ``RESET.wide`` in the same window counts 0 or 1, never 2. The core clock is set to a fixed phase against the
+       line, so that every trial crosses the same way. ``ID`` reads 0x464D5802.
+   * - ``resets_rx``
+     - ``rst_n``, ``RESET.wide``, ``RESET.core_dp`` at three points of the superframe and ``CTRL.run`` at 0, each held
+       2 us while locked with traffic: the counter reads 0 before, in the first frame after the reset ends, and after
+       lock returns. A read that starts in the core cycle in which ``rst_n`` rises reads 0.
+
+The registers, lock and resets_rx runs simulate 1,204, 1,200 and 737 us with the patch, against 468, 336 and 438 us
+without it. The sign-off bench check of release 1.1 took 30 to 34 s in the runs made while the patch was written,
+against 28 to 34 s without it, on a machine that other runs shared.
+
+Each check was seen to fail on a broken copy of the patched RTL: a counter that never counts, counts entries to HOLD,
+counts a core datapath reset or the fall of ``STATUS.locked``, counts a loss twice when its crossing's core side is on
+the datapath reset, clears on read, loses a count in the capture or subtraction cycle, counts a wide domain leaving
+reset, counts only one of the three causes, or reads the old ``ID``. The exception is the two-cycle drop of a loss that
+the core datapath reset follows: removing it changes nothing that a run can see, because the reset always reaches the
+search first. The double-count check depends on the core clock phase that the bench sets, which was chosen from the
+handshake's timing. If the crossing's timing changes, the check still requires exactly one count but may no longer
+hit that window.
+
 Limits
 ------
 
