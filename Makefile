@@ -589,6 +589,13 @@ $(ECO)/final.def: $(ECO)/final.sum $(LEVEL_GDS) $(SEAL_RING)
 
 $(ECO)/final.gds: $(ECO)/final.def ;
 
+# Layout picture of the ECO'd chip, with the ECO's cells marked
+.PHONY: picture-eco
+picture-eco: runs/fmx_chip_eco1_layout.png
+
+runs/fmx_chip_eco1_layout.png: $(ECO)/final.def flow/picture.py
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_HIGHLIGHT=$(ECO)/eco_cells.txt klayout -zz -r flow/picture.py
+
 # The sign-off's [frozen] table from the ECO's record, against the committed copy
 .PHONY: eco-frozen
 eco-frozen:

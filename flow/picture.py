@@ -32,6 +32,15 @@ MEMORY = ("#2e9e5b", "#7be0a0")
 BLOCK = ("#8e44ad", "#d7a6f0")
 TRUNK = "#ffd21f"
 LABEL = "#ffffff"
+HIGHLIGHT = "#ff3030"
+
+# Cells to mark, such as an ECO's, named one a line in PICTURE_HIGHLIGHT, each drawn
+# as a square of 12 um so that it shows at this scale
+highlight_names = set()
+if os.environ.get("PICTURE_HIGHLIGHT"):
+    with open(os.environ["PICTURE_HIGHLIGHT"]) as lines:
+        highlight_names = {line.strip() for line in lines if line.strip()}
+HIGHLIGHT_SIZE = 12.0
 
 # Read the class and size of every macro
 classes = {}
@@ -89,7 +98,7 @@ side = max(die.width(), die.height())
 picture_layout = pya.Layout()
 picture_layout.dbu = dbu
 picture_top = picture_layout.create_cell("picture")
-names = ["die", "io", "bondpad", "memory", "block", "trunk", "label"]
+names = ["die", "io", "bondpad", "memory", "block", "trunk", "label", "highlight"]
 names += [f"density{k}" for k in range(len(DENSITY))]
 layers = {name: picture_layout.layer(number, 0) for number, name in enumerate(names)}
 
@@ -109,6 +118,10 @@ for instance in top.each_inst():
         continue
     width, height = sizes[master]
     box = pya.Box(0, 0, round(width / dbu), round(height / dbu)).transformed(instance.trans)
+    if highlight_names and instance.property("instance") in highlight_names:
+        half = round(HIGHLIGHT_SIZE / 2 / dbu)
+        insert("highlight", pya.Box(box.center().x - half, box.center().y - half,
+                                    box.center().x + half, box.center().y + half))
     if kind.startswith("CORE"):
         if "SPACER" in kind:
             continue
@@ -193,6 +206,7 @@ show("memory", *MEMORY)
 show("block", *BLOCK)
 show("trunk", TRUNK, TRUNK, width=4)
 show("label", LABEL, LABEL)
+show("highlight", HIGHLIGHT, HIGHLIGHT)
 view.max_hier()
 margin = step
 if os.path.exists(picture):
