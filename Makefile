@@ -499,6 +499,13 @@ ECO_REPAIR_SCRIPTS := flow/common.tcl flow/rc.tcl flow/extract.tcl flow/eco.tcl 
                       flow/write_def.tcl flow/eco_hold_released.tcl
 .PHONY: eco eco-src eco-synth eco-patch eco-apply eco-repair eco-final
 
+# The ECO's files are made from the chip's settings only. With another LEVEL they would
+# take that level's top and scripts and overwrite the ECO's netlist and record, so each
+# step of the ECO stops first
+define eco_level_check
+@test "$(LEVEL)" = fmx_chip || { echo "make: the ECO's files need LEVEL=fmx_chip, not $(LEVEL); run make eco"; exit 1; }
+endef
+
 eco:
 	$(MAKE) --no-print-directory LEVEL=fmx_chip final
 	$(MAKE) --no-print-directory LEVEL=fmx_chip eco-final
@@ -521,6 +528,7 @@ $(ECO)/src/done: $(ECO)/src.sum
 eco-synth: $(ECO)/synth.v
 
 $(ECO)/synth.sum: $(ECO)/src/done $(BLOCK_VIEWS) FORCE
+	$(eco_level_check)
 	$(call checksum,$(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl $(BLOCK_VIEWS),$(SYNTH_LIBS) $(DONT_USE) $(BLOCKS))
 
 $(ECO)/synth.v: $(ECO)/synth.sum
@@ -535,6 +543,7 @@ $(ECO)/synth.v: $(ECO)/synth.sum
 eco-patch: $(ECO)/patch.tcl
 
 $(ECO)/patch.sum: $(ECO)/synth.v $(BUILD)/synth.v $(BUILD)/final.v FORCE
+	$(eco_level_check)
 	$(call checksum,$(BUILD)/synth.v $(ECO)/synth.v $(BUILD)/final.v flow/eco_patch.py,$(SYNTH_LIBS) $(EXTRA_LIBS))
 
 $(ECO)/patch.tcl: $(ECO)/patch.sum
@@ -546,6 +555,7 @@ $(ECO)/patch.tcl: $(ECO)/patch.sum
 eco-apply: $(ECO)/route.def
 
 $(ECO)/route.sum: $(ECO)/patch.tcl $(ECO_START) FORCE
+	$(eco_level_check)
 	$(call checksum,$(ECO)/patch.tcl $(ECO_START) $(ECO_APPLY_SCRIPTS) $(PNR_HOOK) $(SDC_FILES),$(ECO_PREFIX) $(LAYOUT_DONT_USE) \
 	    $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENTS) $(ANTENNA_DIODE) $(SCAN_CHAINS))
 
@@ -564,6 +574,7 @@ eco-repair: $(ECO)/eco.def
 ECO_HOLD_SLACK_MARGIN := 0.03
 
 $(ECO)/eco.sum: $(ECO)/route.def FORCE
+	$(eco_level_check)
 	$(call checksum,$(ECO)/route.def $(ECO_REPAIR_SCRIPTS) $(PNR_HOOK) $(SDC_FILES),$(MODES) $(ECO_CORNERS) $(ECO_ROUNDS) \
 	    $(LAYOUT_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(RCX_RULES) $(ANTENNA_DIODE) $(SETUP_SLACK_MARGIN) $(ECO_HOLD_SLACK_MARGIN))
 
@@ -575,6 +586,7 @@ $(ECO)/eco.def: $(ECO)/eco.sum
 eco-final: $(ECO)/final.gds
 
 $(ECO)/final.sum: $(ECO)/eco.def $(LEVEL_GDS) $(SEAL_RING) FORCE
+	$(eco_level_check)
 	$(call checksum,$(ECO)/eco.def flow/common.tcl flow/final.tcl flow/merge_gds.py flow/fill.py $(PNR_HOOK) \
 	    $(LAYOUT_LEFS) $(LAYOUT_GDS) $(LEVEL_GDS),$(FILL_CELLS) $(FILL_KEEP_OUT) $(FILL_KEEP_IN))
 
@@ -591,7 +603,9 @@ $(ECO)/final.gds: $(ECO)/final.def ;
 
 # Layout picture of the ECO'd chip, with the ECO's cells marked
 .PHONY: picture-eco
-picture-eco: runs/fmx_chip_eco1_layout.png
+picture-eco:
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory LEVEL=fmx_chip runs/fmx_chip_eco1_layout.png
 
 runs/fmx_chip_eco1_layout.png: $(ECO)/final.def flow/picture.py
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_HIGHLIGHT=$(ECO)/eco_cells.txt klayout -zz -r flow/picture.py
