@@ -16,6 +16,23 @@ fmx_chip,setup_slack_ns,0.194995
 fmx_chip,synth_cells,24144
 fmx_chip,timed_endpoints,65831
 fmx_chip,wire_length_um,1.55353e+06
+fmx_chip_eco1,bench_cycles,38164
+fmx_chip_eco1,bench_usb_answer_bits,3
+fmx_chip_eco1,bench_vcxo_latency_clocks,5
+fmx_chip_eco1,bench_vcxo_write_clocks,10
+fmx_chip_eco1,cell_area_um2,579601
+fmx_chip_eco1,core_area_um2,3.40103e+06
+fmx_chip_eco1,die_area_um2,6.5536e+06
+fmx_chip_eco1,excepted_endpoints,3344
+fmx_chip_eco1,exceptions,17
+fmx_chip_eco1,hold_slack_ns,0.027377
+fmx_chip_eco1,max_delays_ns,8.474
+fmx_chip_eco1,period_ns,8.474
+fmx_chip_eco1,power_mw,231.773
+fmx_chip_eco1,setup_slack_ns,0.194996
+fmx_chip_eco1,synth_cells,24291
+fmx_chip_eco1,timed_endpoints,66131
+fmx_chip_eco1,wire_length_um,1.574e+06
 fmx_fec,bench_cycles_per_codeword,85
 fmx_fec,cell_area_um2,224888
 fmx_fec,core_area_um2,569722
