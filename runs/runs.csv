@@ -100,3 +100,7 @@ fmx_fec_record,fmx_fec,run of record (make signoff from a clean clone: SIGNOFF P
 fmx_chip_record,fmx_chip,run of record (make signoff from a clean clone: SIGNOFF OPEN; 27 passed; pad load and two tool rows open),0.195,,0.027,,0,574261,3c91524
 fmx_fec_release_1_0,fmx_fec,signoff run --release on the run of record's build: SIGNOFF PASS; 30 passed,1.834,,0.144,,0,224888,3c91524
 fmx_chip_release_1_0,fmx_chip,signoff run --release on the run of record's build: SIGNOFF FAIL on the open items only; 28 passed,0.195,,0.027,,0,574261,3c91524
+fmx_fec_record_1_1,fmx_fec,run of record of release 1.1 (make signoff from a clean clone: SIGNOFF PASS; 29 passed),1.834,,0.144,,0,224888,58341e9
+fmx_chip_record_1_1,fmx_chip,run of record of release 1.1 (1.0 chip rebuilt: SIGNOFF OPEN; 27 passed; views identical to 1.0),0.195,,0.027,,0,574261,58341e9
+fmx_chip_eco1_record,fmx_chip_eco1,run of record of release 1.1 (ECO'd chip: SIGNOFF OPEN; 28 passed; frozen and equiv pass; pad load and two tool rows open),0.195,,0.027,,0,579601,58341e9
+fmx_chip_eco1_release_1_1,fmx_chip_eco1,signoff run --release on the run of record's build: SIGNOFF FAIL on the open items only; 29 passed,0.195,,0.027,,0,579601,58341e9
