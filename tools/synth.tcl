@@ -32,6 +32,16 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Keep both tie cells of each revision bit, the unused one with its output open
+set ties {}
+foreach master {sg13g2_tiehi sg13g2_tielo} {
+    set ties [concat $ties [get_cells -hierarchical -filter "ref_name == $master" *u_revision*]]
+}
+puts "synth: [llength $ties] revision tie cells kept"
+if {[llength $ties]} {
+    set_dont_touch $ties
+}
+
 synthesize -stages $::env(SYNTH_STAGES)
 
 # Reports and netlist
