@@ -626,3 +626,5 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/handoff.mk
+
+include flow/releases.mk

@@ -172,3 +172,78 @@ Not run or not checked
 - The two-cycle drop of a loss that the core datapath reset follows is a guard that no run reaches
   (the chip verification document, "Release 1.1 checks").
 - As for release 1.0, simulation with back-annotated delays and dynamic IR drop were not run.
+
+Clock nets that the router moved
+--------------------------------
+
+The ret domain's arrival was traced on the rebuild of release 1.1 (``runs/release_rebuild.rst``), whose hand-off
+views have the records' checksums, so its layouts are the released ones. The 1.0 chip is
+``build/release/1.1/tree/build/fmx_chip/final.def`` and the 1.1 chip is
+``build/release/1.1/tree/build/fmx_chip_eco1/final.def``.
+
+The ret tree starts at the ``p2c`` output of the ``ret_clk`` pad (net ``_00613_``). It runs through the domain
+multiplexer ``u_core.u_clk_rst.u_mux_ret.u_mux`` (``_00598_``), the root buffer ``clkbuf_root_u_mux_ret``
+(``u_mux_ret_root``) and five levels of buffers to the ``CLK`` pins of 290 flops and the ``GATE_N`` pin of one lockup
+latch. It has 51 nets and 8,025 um of wire.
+
+No net of the ret tree was rerouted. Each of the 51 nets has the same wires and vias in both DEFs, written alike, and
+the tree's cells, their places and their pins are unchanged. So are the nets on the multiplexer's other inputs
+(``net3176``, ``net996``, ``_00608_`` and ``scan_trunk_net_5``) and on the pad's ``c2p_en`` (``net2104``).
+
+What changed is the coupling to two leaf nets of the wide domain. The ECO joined new wide flops to
+``clknet_leaf_0_u_mux_wide_root`` and ``clknet_leaf_3_u_mux_wide_root``, and their new wires run beside two ret nets.
+The figures are each net's wire capacitance in the hand-off SPEF of its chip at the slow corner.
+
+=================================  ==========  ==========  ==============================================
+Ret net                            1.0 (fF)    1.1 (fF)    New coupling in 1.1
+=================================  ==========  ==========  ==============================================
+``u_mux_ret_root``                 137.30      137.67      1.04 fF to ``clknet_leaf_3_u_mux_wide_root``
+``clknet_3_0__f_u_mux_ret_root``   35.90       36.50       1.54 fF to ``clknet_leaf_0_u_mux_wide_root``
+=================================  ==========  ==========  ==============================================
+
+Coupling shifts on 17 other ret nets change their capacitance by 0.1 fF or less, and no ret net's resistance changed.
+Timed by the flow on both final layouts with the hand-off SPEF and the tx constraints at the slow corner, the ret
+latency moves from 1.2379 to 1.2384 ns at the earliest sink and from 1.4530 to 1.4532 ns at the latest. The coupling
+accounts for at most 0.0006 ns of the 0.011 ns.
+
+The shift in sign-off's clock report does not behave like a change of load either. It is 0.010 to 0.012 ns at every
+corner, and it appears in rx and in shift, where the multiplexer passes another clock. The wide domain's latest
+arrival, which did gain loads, moves by 0.011, 0.009 and 0.005 ns at the slow, typical and fast corners. The cause of
+the ret shift therefore lies outside the ret tree's wires and loads as the flow extracts them, and it is still not
+traced. You need sign-off's own stage delays for both layouts to find it, and this work did not run sign-off.
+
+The router did move other clock nets that the ECO did not touch. The detailed route of ``flow/eco_apply.tcl`` rerouted
+11 clock nets of the core and wide trees whose pins did not change. Their loads are the same, so the router moved
+them when it ripped up and rerouted the neighbours of the 902 nets that the change rewired. The repair and final
+stages left them as the change did. Lengths are in um, and the layers are those whose length changed.
+
+===================================  ===========  ===========  ======  =====================================
+Net                                  Length 1.0   Length 1.1   Vias    Layers
+===================================  ===========  ===========  ======  =====================================
+``clknet_7_5__f_core_trunk_net_3``   232.14       232.62       17, 21  Metal2 69.42 to 64.86, Metal4 39.90
+                                                                       to 44.94
+``clknet_leaf_8_u_mux_wide_root``    281.31       282.75       21, 23  Metal2 127.17 to 126.69, Metal3
+                                                                       118.86 to 120.78
+``clknet_leaf_9_core_trunk_net_3``   84.54        84.54        18, 20  Metal2 54.78 to 48.54, Metal3 29.76
+                                                                       to 29.28, Metal4 0 to 6.72
+``clknet_leaf_24_core_trunk_net_3``  103.56       105.48       19, 19  Metal2 56.52 to 58.44
+``clknet_leaf_31_core_trunk_net_3``  93.36        96.24        16, 16  Metal2 45.90 to 49.74, Metal3 47.46
+                                                                       to 46.50
+``clknet_leaf_32_core_trunk_net_3``  93.24        96.06        14, 14  Metal2 54.84 to 55.32, Metal3 38.40
+                                                                       to 40.74
+``clknet_leaf_34_core_trunk_net_3``  65.70        67.62        19, 21  Metal2 42.18 to 44.10
+``clknet_leaf_35_core_trunk_net_3``  120.84       120.84       23, 23  Metal2 19.80 to 18.96, Metal3 52.32
+                                                                       to 53.16
+``clknet_leaf_39_core_trunk_net_3``  90.96        90.96        17, 19  Metal2 60.24 to 52.68, Metal4 0 to
+                                                                       7.56
+``clknet_leaf_49_core_trunk_net_3``  95.16        96.12        18, 18  Metal2 48.12 to 48.66, Metal3 47.04
+                                                                       to 47.46
+``clknet_leaf_65_core_trunk_net_3``  109.80       109.80       16, 16  none, the same lengths on new tracks
+===================================  ===========  ===========  ======  =====================================
+
+Together they gained 12.42 um and 12 vias, and two of them now climb to Metal4. The six clock nets whose pins the
+ECO changed were rerouted as expected. These are ``clknet_7_4__f_core_trunk_net_3`` (221.34 to 244.02 um),
+``clknet_7_7__f_core_trunk_net_3`` (201.66 to 245.58 um), and ``clknet_leaf_0``, ``_1``, ``_3`` and ``_4`` of
+``u_mux_wide_root`` (52.09 to 139.39, 48.60 to 102.48, 52.20 to 96.72 and 76.50 to 100.74 um). Sign-off's
+``frozen`` check found no clock tree change beyond its exceptions in the same layout, so it does not see these wires.
+A metal-only ECO that must keep the clock wires has to lock or compare them itself.
