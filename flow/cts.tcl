@@ -11,6 +11,16 @@ source flow/rc.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Free the spare flops while the trunks and the tree move their clock pins onto
+# leaves, since a held cell keeps its connections. They are held again before repair
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend spare_flops $inst
+    }
+}
+
 # Put in the level's own trunks, which name the nets that get a tree
 estimate_parasitics -placement
 set clock_nets {}
@@ -26,6 +36,9 @@ set tree_nets [expr {[llength $clock_nets] ? [list -clk_nets $clock_nets] : {}}]
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_BUFFERS) \
     -max_skew $::env(CTS_MAX_SKEW) {*}$tree_nets
 detailed_placement
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
 
 # Read the constraints again with the tree built, so that the port budgets count
 # from the registers' mean arrival

@@ -75,44 +75,100 @@ def cell_area(counts, sizes):
     return cells, macros
 
 
+def cluster_area(args, sizes):
+    """Area of one spare cluster, from the mix of masters and counts."""
+    words = args.spare_mix.split()
+    return sum(int(count) * sizes[master][0] * sizes[master][1] for master, count in zip(words[::2], words[1::2]))
+
+
+def spread(start, end, pitch):
+    """Centres of clusters along a line, at most pitch apart and half that from each end."""
+    count = max(1, math.ceil((end - start) / pitch - 1e-9))
+    step = (end - start) / count
+    return [start + (index + 0.5) * step for index in range(count)]
+
+
+def logic_targets(args):
+    """Clusters over the logic: so many around each named unit, then the rest spread."""
+    words = args.spare_units.split()
+    targets = []
+    for pattern, count in zip(words[::2], words[1::2]):
+        targets += [("unit", pattern)] * int(count)
+    targets += [("logic", "*")] * args.spare_logic
+    return targets
+
+
 def fec_floorplan(args, sizes, counts):
     cells, macros = cell_area(counts, sizes)
     macro_area = sum(count * width * height for count, width, height in macros.values())
     (sram_master, (_, sram_width, sram_height)), = macros.items()
 
-    # Core from the target utilization, no narrower than the SRAM and its halo
-    core_area = (cells + macro_area) / args.utilization
-    width = max(math.sqrt(core_area / args.aspect), sram_width + 2 * args.halo)
-    width = snap(width, SITE_WIDTH * 10)
-    height = snap(core_area / width, ROW_HEIGHT)
+    # The outline is frozen with release 2.0, so the core keeps its size and the spares
+    # must fit inside it
+    die_width, die_height = (float(value) for value in args.outline.split())
     margin_x = snap(args.margin, SITE_WIDTH)
     margin_y = snap(args.margin, ROW_HEIGHT)
-    die = (0, 0, width + 2 * margin_x, height + 2 * margin_y)
+    width = die_width - 2 * margin_x
+    height = die_height - 2 * margin_y
+    die = (0, 0, die_width, die_height)
     core = (margin_x, margin_y, margin_x + width, margin_y + height)
 
     # SRAM on the south edge, mirrored so that its pins face north into the logic
     sram_x = margin_x + snap((width - sram_width) / 2, SITE_WIDTH)
     sram_y = margin_y + args.halo
+
+    # Spares along the SRAM's pin edge, just clear of its halo, then over the logic
+    pin_edge = sram_y + sram_height + args.halo + 2 * ROW_HEIGHT
+    spares = []
+    if args.spare_sram:
+        spares = [("sram", "*", x, pin_edge) for x in spread(sram_x, sram_x + sram_width, sram_width / args.spare_sram)]
+    spares += [(region, pattern, None, None) for region, pattern in logic_targets(args)]
+    spare_area = len(spares) * cluster_area(args, sizes)
+
+    used = (cells + spare_area + macro_area) / (width * height)
+    print(f"floorplan.py: fmx_fec core {width:.2f} x {height:.2f} um, {used:.1%} used with the spares, "
+          f"{(cells + macro_area) / (width * height):.1%} without")
+    if used > args.max_utilization:
+        sys.exit(f"floorplan.py: cells, spares and SRAM fill {used:.1%} of the frozen core, "
+                 f"over the {args.max_utilization:.0%} allowed")
     return {
         "die_area": die,
         "core_area": core,
         "macros": [(sram_master, "*", sram_x, sram_y, "MX")],
         "cell_area": cells,
         "macro_area": macro_area,
+        "spares": spares,
+        "spare_area": spare_area,
     }
+
+
+def channels(boxes, channel, halo):
+    """Gaps of about a channel's width between two macros that face each other, each
+    as its rectangle and its direction along the gap."""
+    found = []
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            across_x = max(a[0], b[0]), min(a[2], b[2])
+            across_y = max(a[1], b[1]), min(a[3], b[3])
+            gap_y = max(b[1] - a[3], a[1] - b[3])
+            gap_x = max(b[0] - a[2], a[0] - b[2])
+            if across_x[1] - across_x[0] > channel and 0 < gap_y <= channel + 2 * halo:
+                bottom = a[3] if b[1] >= a[3] else b[3]
+                found.append(((across_x[0], bottom, across_x[1], bottom + gap_y), "x"))
+            elif across_y[1] - across_y[0] > channel and 0 < gap_x <= channel + 2 * halo:
+                left = a[2] if b[0] >= a[2] else b[2]
+                found.append(((left, across_y[0], left + gap_x, across_y[1]), "y"))
+    return found
 
 
 def chip_floorplan(args, sizes, counts):
     cells, macros = cell_area(counts, sizes)
     macro_area = sum(count * width * height for count, width, height in macros.values())
 
-    # The die is the larger of the pad-limited side and a core at the target utilization
     inset = pads.RING_DEPTH + args.margin
-    core_limited = 2 * inset + math.sqrt((cells + macro_area) / args.utilization)
     die = args.die_side
-    if core_limited > die:
-        sys.exit(f"floorplan.py: a core at {args.utilization:.0%} needs a die of {core_limited:.0f} um, "
-                 f"over the frozen {die} um")
     lx = snap(inset, SITE_WIDTH)
     ly = snap(inset, ROW_HEIGHT)
     ux = lx + math.floor((die - 2 * lx) / SITE_WIDTH) * SITE_WIDTH
@@ -168,6 +224,38 @@ def chip_floorplan(args, sizes, counts):
     interleaver = boxes["u_core?u_ilv_ram?u_sram"]
     left = max(codec[0], interleaver[0])
     mouths.append((left, codec[3], left + mouth, interleaver[1]))
+
+    # Spares in each channel, one for each pitch of its length and at most the set count,
+    # clear of the mouth at its open end
+    spares = []
+    for box, along in channels(boxes, channel, args.halo):
+        start, end = (box[0], box[2]) if along == "x" else (box[1], box[3])
+        middle = (box[1] + box[3]) / 2 if along == "x" else (box[0] + box[2]) / 2
+        count = min(args.spare_channel, math.ceil((end - start - mouth) / args.spare_pitch))
+        for place in spread(start + mouth, end - mouth, (end - start - 2 * mouth) / count):
+            spares.append(("channel", "*", place, middle) if along == "x" else ("channel", "*", middle, place))
+
+    # Spares on the centre line of each port band, at most a pitch apart around the ring
+    centre = band / 2
+    west, south, east, north = lx + centre, ly + centre, ux - centre, uy - centre
+    for x in spread(west, east, args.spare_pitch):
+        spares += [("band", "*", x, south), ("band", "*", west + east - x, north)]
+    for y in spread(south, north, args.spare_pitch):
+        spares += [("band", "*", east, y), ("band", "*", west, south + north - y)]
+    spares += [(region, pattern, None, None) for region, pattern in logic_targets(args)]
+    spare_area = len(spares) * cluster_area(args, sizes)
+
+    # The die is the larger of the pad-limited side and a core at the target utilization,
+    # spares counted
+    bound = (die - 2 * inset) ** 2 * args.utilization
+    core_limited = 2 * inset + math.sqrt((cells + macro_area + spare_area) / args.utilization)
+    print(f"floorplan.py: A is {cells + macro_area:.0f} um2 without spares and {cells + macro_area + spare_area:.0f} um2 "
+          f"with {len(spares)} clusters of spares ({spare_area:.0f} um2), against {bound:.0f} um2 for the frozen die")
+    print(f"floorplan.py: core-limited side {core_limited:.1f} um with spares, "
+          f"{2 * inset + math.sqrt((cells + macro_area) / args.utilization):.1f} um without, die {die:.0f} um")
+    if core_limited > die:
+        sys.exit(f"floorplan.py: the spares overrun the frozen die's area by {cells + macro_area + spare_area - bound:.0f} um2; "
+                 f"a core at {args.utilization:.0%} needs a die of {core_limited:.1f} um, over the frozen {die:.0f} um")
     return {
         "die_area": (0, 0, die, die),
         "core_area": (lx, ly, ux, uy),
@@ -176,6 +264,8 @@ def chip_floorplan(args, sizes, counts):
         "macro_area": macro_area,
         "core_limited": core_limited,
         "mouths": mouths,
+        "spares": spares,
+        "spare_area": spare_area,
     }
 
 
@@ -192,6 +282,15 @@ def write_tcl(path, plan):
         for box in plan.get("mouths", []):
             out.write("    {%s}\n" % " ".join(f"{value:.2f}" for value in box))
         out.write("}\n")
+        out.write("set spare_clusters {\n")
+        counts = {}
+        for region, pattern, x, y in plan["spares"]:
+            name = f"{region}_{counts.setdefault(region, 0)}"
+            counts[region] += 1
+            where = f"{x:.2f} {y:.2f}" if x is not None else "{} {}"
+            out.write(f"    {{{name} {region} {pattern} {where}}}\n")
+        out.write("}\n")
+        out.write(f"set spare_cluster_area {plan['spare_area'] / max(1, len(plan['spares'])):.4f}\n")
 
 
 def main():
@@ -205,6 +304,14 @@ def main():
     parser.add_argument("--die-side", type=float, default=float(os.environ.get("DIE_SIDE") or 0))
     parser.add_argument("--band", type=float, default=float(os.environ.get("BAND") or 100))
     parser.add_argument("--channel", type=float, default=float(os.environ.get("CHANNEL") or 80))
+    parser.add_argument("--outline", default=os.environ.get("OUTLINE", ""))
+    parser.add_argument("--max-utilization", type=float, default=float(os.environ.get("CORE_MAX_UTILIZATION") or 0.55))
+    parser.add_argument("--spare-mix", default=os.environ.get("SPARE_MIX", ""))
+    parser.add_argument("--spare-pitch", type=float, default=float(os.environ.get("SPARE_PITCH") or 300))
+    parser.add_argument("--spare-channel", type=int, default=int(os.environ.get("SPARE_CHANNEL") or 0))
+    parser.add_argument("--spare-sram", type=int, default=int(os.environ.get("SPARE_SRAM") or 0))
+    parser.add_argument("--spare-units", default=os.environ.get("SPARE_UNITS", ""))
+    parser.add_argument("--spare-logic", type=int, default=int(os.environ.get("SPARE_LOGIC") or 0))
     args = parser.parse_args()
 
     lefs = [os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
@@ -218,7 +325,6 @@ def main():
         plan = fec_floorplan(args, sizes, counts)
     elif args.level == "fmx_chip":
         plan = chip_floorplan(args, sizes, counts)
-        print(f"floorplan.py: core-limited side {plan['core_limited']:.0f} um, die {args.die_side} um")
     else:
         sys.exit(f"floorplan.py: no floorplan for {args.level}")
 
@@ -227,7 +333,7 @@ def main():
         pads.write_csv(os.path.join(args.build, "pads.csv"), int(args.die_side))
     die = plan["die_area"]
     print(f"floorplan.py: {args.level} cells {plan['cell_area']:.0f} um2, macros {plan['macro_area']:.0f} um2, "
-          f"die {die[2]:.2f} x {die[3]:.2f} um")
+          f"{len(plan['spares'])} spare clusters {plan['spare_area']:.0f} um2, die {die[2]:.2f} x {die[3]:.2f} um")
 
 
 if __name__ == "__main__":

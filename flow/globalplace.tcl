@@ -13,8 +13,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# Put in the spare clusters, fixed and held, so that their flops join the chains
+source flow/spares.tcl
+
 # Stitch the chains by place, then let the placer settle the new loads
 source flow/scan_stitch.tcl
+protect_spares
 global_placement -incremental -density $::env(PLACE_DENSITY)
 
 # Fail on an endpoint that no constraint reaches. A clock's own port, the port of a

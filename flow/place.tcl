@@ -20,6 +20,7 @@ if {$::env(BUFFER_PORTS)} {
 # Repair slew, load and fanout, scan enable among them, then legalise
 estimate_parasitics -placement
 repair_design
+source flow/share_ties.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -90,7 +90,8 @@ set heads {}
 if {[info exists scan_head_root]} {
     set pool {}
     foreach flop [lsort -integer -index 2 $flops] {
-        if {[string match $scan_head_root [lindex $flop 1]] && ![string match *stage*_q* [[lindex $flop 0] getName]]} {
+        set name [[lindex $flop 0] getName]
+        if {[string match $scan_head_root [lindex $flop 1]] && ![string match *stage*_q* $name] && ![string match spare_* $name]} {
             lappend pool $flop
         }
     }
@@ -129,6 +130,15 @@ for {set k 0} {$k < $chains} {incr k} {
     while {$tries > 0 && [string match *stage1_q* [[lindex $keyed end 0] getName]]} {
         set keyed [linsert [lrange $keyed 0 end-1] 0 [lindex $keyed end]]
         incr tries -1
+    }
+
+    # Start no chain on a spare flop. Placement puts a buffer behind each scan-in pin,
+    # and it can't reconnect a held cell's pin
+    for {set first 0} {$first < [llength $keyed]} {incr first} {
+        if {![string match spare_* [[lindex $keyed $first 0] getName]]} break
+    }
+    if {$first > 0 && $first < [llength $keyed]} {
+        set keyed [linsert [lreplace $keyed $first $first] 0 [lindex $keyed $first]]
     }
 
     # Put falling-edge flops at the head of the chain, where they need no hold delay

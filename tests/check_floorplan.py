@@ -9,6 +9,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "flow"))
 import pads  # noqa: E402
+import check_spares  # noqa: E402
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -199,6 +200,7 @@ def check(level, path):
         check_pads(design, unit, die, fault)
 
     check_scan(level, config, design, fault)
+    check_spares.check(level, path, design, fault)
     return faults
 
 

@@ -328,6 +328,138 @@ against ``pix_clk`` in transmit. The chain that holds the two falling-edge flops
 of the USB transmitter starts on them instead: they need no hold delay behind the
 pin.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a later metal-only change finds
+gates, flops, a delay cell and a diode near the logic it mends. A fix inside the
+hardened codec block can only use the block's own spares. ``flow/spares.tcl`` puts
+them in after global placement and before the chains are stitched, so that the
+spare flops join the chains. Every spare cell and net is named ``spare_*``, a cell
+as ``spare_<region>_<n>_<index>_<cell>``.
+
+==============================  ======  ==========================================
+Cell                            Count   Use
+==============================  ======  ==========================================
+``sg13g2_sdfrbp_1``             2       scan flop with asynchronous reset
+NAND2, NOR2, inverter           2 each  gates of the 1.1 change
+AOI21, AOI22, MUX2, XOR2        2 each  decodes, counters and compares
+``sg13g2_buf_4``                1       drive for a long new wire
+``sg13g2_dlygate4sd3_1``        1       hold delay on a crossing in the test modes
+``sg13g2_antennanp``            1       antenna repair, which metal alone can't add
+``sg13g2_tielo``, ``tiehi``     1 each  input tie, and a constant for the fix
+==============================  ======  ==========================================
+
+A cluster is 21 cells, 333.85 um², laid out on three rows (29.8 x 11.3 um). The
+mix is ``SPARE_MIX`` in ``flow/config.mk``.
+
+Regions and counts
+~~~~~~~~~~~~~~~~~~
+
+``flow/floorplan.py`` plans the clusters from the settings in each level's
+``config.mk`` and writes the list into the floorplan figures. ``flow/spares.tcl``
+places exactly that list and stops if it can't, and writes what it placed to
+``$BUILD/spares_plan.csv``.
+
+=============  =====================================================================  ========  =====
+Level          Region                                                                 Setting   Count
+=============  =====================================================================  ========  =====
+Chip           SRAM channels, one per ``SPARE_PITCH`` of length, at most two each     2         7
+Chip           Centre line of each port band, at most 300 um apart round the ring     300 um    24
+Chip           Units, found by their cells: ``u_regs`` 2, ``u_spi`` 1, ``u_usb*`` 2,  list      9
+               ``u_gpio`` 1, ``u_wide_rx`` 1, ``u_wide_tx`` 1, ``u_ilv`` 1
+Chip           Rest of the logic, each where the cells are farthest from any cluster  4         4
+Codec block    Along the SRAM's pin edge, above its halo                              2         2
+Codec block    Logic, spread as on the chip                                           10        10
+=============  =====================================================================  ========  =====
+
+The four chip channels are the gaps of about ``CHANNEL`` between two facing macros.
+A channel cluster keeps 40 um clear of each end, where the soft blockage of a mouth
+lies. Each cluster snaps to rows and sites, stays two sites clear of the next, and
+keeps off macros with their halos and every blockage. The placer's rows already end
+inside the core ring.
+
+The two tie cells of each revision bit (``u_revision``) are found by name and set
+down side by side next to the load of the one in use, fixed and held. While the
+netlist has none, the script says so and goes on. It stops if a bit lacks one of
+its pair or if no free row lies within 150 um of the load.
+
+Connections
+~~~~~~~~~~~
+
+Every gate input of a cluster, and the D pin of each flop, is on the cluster's
+tie-low cell (``spare_<cluster>_lo``). Outputs, the diode's pin and the tie-high
+cell's output stay open. A spare flop takes its clock from its nearest flop, traced
+back through buffers and clock gates to the ungated net, and its reset from the
+nearest flop on that clock whose reset comes from logic. The tree stage then makes
+it a leaf. Its scan enable is the level's, and the stitcher puts it into the chains
+of its domain like any other flop, but never at a chain's head, since placement puts
+a buffer behind each scan-in pin and can't reconnect a held pin. The chip's
+stitch still needs its 13 lockup latches.
+
+Protection
+~~~~~~~~~~
+
+The spare cells are placed fixed and, once stitched, marked ``dont_touch`` with
+their nets. The flag lives in the database that every later stage reads, so repair,
+hold fixing and the tree neither use, size nor move them. The tree stage frees the
+spare flops only while it moves their clock pins onto leaves, and holds them again
+before repair. Fill goes around them as around any fixed cell.
+
+``tests/check_spares.py``, which ``tests/check_floorplan.py`` calls, compares a
+layout with the plan and with the globally placed layout of the same build: every
+planned cluster present with the mix, every spare cell fixed, of its master and in
+its place, and every spare net with the pins it had. It also bounds the spares'
+share of the standard-cell area. The lower bound, 1.5%, is half of the 3% that the
+plan was sized from, and catches a plan that has lost whole regions. The upper
+bound is what the frozen outline leaves over the netlist: 5.9% on the chip, from
+the die's margin at 54%, and 3.3% on the codec block, from its 55% limit. ``make
+ci-floorplan-spares`` runs it on the placed codec block and on a copy without the
+cluster at the SRAM, which must fail.
+
+Budget
+~~~~~~
+
+``floorplan.py`` counts the spares in *A* and prints *A* with and without them and
+the core-limited side, and stops if the side passes 2,560 um. The codec block's
+outline is frozen at 773.76 x 778.68 um (``OUTLINE``), and the floorplan stops if
+its cells, spares and SRAM fill more than 55% of the core.
+
+==============================================  ==============  ==============
+Figure                                          Without spares  With spares
+==============================================  ==============  ==============
+Chip *A*, synthesized netlist                   1,813,698 um²   1,828,387 um²
+Chip core-limited side                          2,544.7 um      2,552.1 um
+Chip *A*, placed cells and macros               1,842,194 um²   1,856,883 um²
+Codec block, share of the frozen core           53.8%           54.5%
+==============================================  ==============  ==============
+
+The frozen die allows 1,844,156 um² at 54%. On the synthesized netlist the full
+plan fits, with 15,769 um² to spare. Counted as the freeze counted *A*, from the
+legal placement with its scan flops and repair buffers, the chip's 44 clusters
+(14,689 um²) overrun it by 12,727 um², and only about 1,960 um² remain. The plan
+therefore needs area recovered elsewhere, or fewer clusters, before release.
+
+Reach
+~~~~~
+
+The reach is the distance from a standard cell to the nearest cluster's centre.
+
+===========  =============  ======  ===========  ===============
+Level        Region         Cells   Worst (um)   95% within (um)
+===========  =============  ======  ===========  ===============
+Chip         Band           3,882   199          143
+Chip         Channel        3,941   193          150
+Chip         Logic          22,885  293          227
+Codec block  SRAM pin edge  847     173          151
+Codec block  Logic          13,364  253          144
+===========  =============  ======  ===========  ===============
+
+The chip's figures come from its routed layout and the codec block's from its
+final one, both built with the flow's changes uncommitted on top of commit 9491fa6
+and ``BUILD=build/spares/<level>``, from netlists synthesized before the 2.0 RTL
+and its revision cells. The placed layouts differ by a few um.
+
 Port budgets of the codec block
 -------------------------------
 

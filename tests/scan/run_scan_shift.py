@@ -141,7 +141,7 @@ def show_chain(chain, out):
 
 def compare_with_stitch(level, chains, results, log=None):
     """Lengths traced against the lengths that the stitch stage printed."""
-    log = log or ROOT / "build" / level / "globalplace.log"
+    log = log or BUILD.parent / level / "globalplace.log"
     reported, latches = scan_chains.stitch_report(log)
     if reported is None:
         results.record(f"{level} stitch report", False, f"no chain lengths in {log.relative_to(ROOT)}")
@@ -240,17 +240,15 @@ def main():
     parser.add_argument("--make", action="store_true", help="build the netlists of that stage first")
     parser.add_argument("--level", choices=["fmx_fec", "fmx_chip"], action="append",
                         help="check this level only (repeatable)")
-    parser.add_argument("--eco", metavar="NAME",
-                        help="check the chip of this ECO instead (build/NAME/final.v, with the block's final netlist "
-                             "and the chain lengths that the ECO printed in build/NAME/eco_apply.log)")
+    parser.add_argument("--build", default="build",
+                        help="folder that holds each level's build folder, and the runs' own in scan/ (default build)")
     arguments = parser.parse_args()
+    global BUILD
+    builds = ROOT / arguments.build
+    BUILD = builds / "scan"
     levels = arguments.level or ["fmx_fec", "fmx_chip"]
-    fec_netlist = ROOT / "build" / "fmx_fec" / f"{arguments.stage}.v"
-    chip_netlist = ROOT / "build" / "fmx_chip" / f"{arguments.stage}.v"
-    if arguments.eco:
-        levels = ["fmx_chip"]
-        fec_netlist = ROOT / "build" / "fmx_fec" / f"{arguments.stage}.v"
-        chip_netlist = ROOT / "build" / arguments.eco / "final.v"
+    fec_netlist = builds / "fmx_fec" / f"{arguments.stage}.v"
+    chip_netlist = builds / "fmx_chip" / f"{arguments.stage}.v"
     results = Results()
     started = time.time()
 
@@ -258,7 +256,8 @@ def main():
     if arguments.make:
         for level in levels:
             progress(f"make {arguments.stage} LEVEL={level}")
-            done = subprocess.run(["make", "--no-print-directory", arguments.stage, f"LEVEL={level}"], cwd=ROOT)
+            done = subprocess.run(["make", "--no-print-directory", arguments.stage, f"LEVEL={level}",
+                                   f"BUILD={arguments.build}/{level}"], cwd=ROOT)
             if done.returncode != 0:
                 results.record(f"{level} {arguments.stage} netlist", False, f"make {arguments.stage} failed")
     needed = [fec_netlist] + ([chip_netlist] if "fmx_chip" in levels else [])
@@ -272,10 +271,7 @@ def main():
         try:
             if "fmx_fec" in levels:
                 check_fec(results, fec_netlist)
-            if arguments.eco:
-                check_chip(results, chip_netlist, fec_netlist, arguments.eco,
-                           ROOT / "build" / arguments.eco / "eco_apply.log")
-            elif "fmx_chip" in levels:
+            if "fmx_chip" in levels:
                 check_chip(results, chip_netlist, fec_netlist)
         except ValueError as problem:
             results.record("chain trace", False, str(problem))
