@@ -111,7 +111,8 @@ FLOORPLAN_SCRIPTS := flow/common.tcl flow/read_constraints.tcl flow/floorplan.tc
                      $(if $(filter fmx_chip,$(LEVEL)),flow/pads.py flow/padring.tcl)
 
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v $(EXTRA_LEFS) FORCE
-	$(call checksum,$(BUILD)/synth.v $(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(EXTRA_LEFS),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(DIE_SIDE) $(BAND) $(CHANNEL) $(SCAN_ENABLE))
+	$(call checksum,$(BUILD)/synth.v $(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(EXTRA_LEFS),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(DIE_SIDE) $(BAND) $(CHANNEL) $(SCAN_ENABLE) \
+	    $(OUTLINE) $(CORE_MAX_UTILIZATION) $(SPARE_MIX) $(SPARE_PITCH) $(SPARE_CHANNEL) $(SPARE_SRAM) $(SPARE_UNITS) $(SPARE_LOGIC))
 
 $(BUILD)/floorplan.def: $(BUILD)/floorplan.sum
 	python3 flow/floorplan.py $(LEVEL) $(BUILD)
@@ -121,7 +122,7 @@ $(BUILD)/floorplan.def: $(BUILD)/floorplan.sum
 # Global placement and scan stitching
 $(BUILD)/globalplace.sum: $(BUILD)/floorplan.def FORCE
 	$(call checksum,$(BUILD)/floorplan.def flow/common.tcl flow/read_constraints.tcl flow/rc.tcl flow/globalplace.tcl \
-	    flow/scan_stitch.tcl flow/$(LEVEL)/scan.tcl $(SDC_FILES),$(PLACE_DENSITY) $(SCAN_CHAINS))
+	    flow/spares.tcl flow/scan_stitch.tcl flow/$(LEVEL)/scan.tcl $(SDC_FILES),$(PLACE_DENSITY) $(SCAN_CHAINS) $(SPARE_MIX) $(SPARE_ROWS))
 
 $(BUILD)/globalplace.def: $(BUILD)/globalplace.sum
 	$(PNR) -log $(BUILD)/globalplace.log flow/globalplace.tcl
@@ -129,7 +130,7 @@ $(BUILD)/globalplace.def: $(BUILD)/globalplace.sum
 
 # Legal placement and placed timing
 $(BUILD)/place.sum: $(BUILD)/globalplace.def FORCE
-	$(call checksum,$(BUILD)/globalplace.def flow/common.tcl flow/read_constraints.tcl flow/place.tcl flow/rc.tcl \
+	$(call checksum,$(BUILD)/globalplace.def flow/common.tcl flow/read_constraints.tcl flow/place.tcl flow/share_ties.tcl flow/rc.tcl \
 	    $(SDC_FILES),$(DONT_USE) $(BUFFER_PORTS))
 
 $(BUILD)/place.def: $(BUILD)/place.sum
@@ -314,8 +315,8 @@ ring-drc: $(RING)/ring_trial.gds
 	    --topcell=fmx_ring_trial --mp=$(THREADS) --density_thr=1 --run_dir=$(RING)/drc 2>&1 | tee $(RING)/drc.log
 
 # Continuous integration: each step on its own, then the count
-CI_STEPS := ci-model ci-signoff-fec ci-signoff-chip ci-signoff-eco ci-units ci-xcheck ci-flow-fec ci-equiv-fec ci-floorplan-fec \
-            ci-floorplan-bad ci-early-fec ci-early-chip ci-scan-shift
+CI_STEPS := ci-model ci-signoff-fec ci-signoff-chip ci-units ci-xcheck ci-flow-fec ci-equiv-fec ci-netlist-patch ci-floorplan-fec \
+            ci-floorplan-bad ci-floorplan-spares ci-early-fec ci-early-chip ci-scan-shift
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -344,11 +345,6 @@ ci-signoff-fec:
 ci-signoff-chip:
 	signoff run signoff/fmx_chip.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/signoff_chip
 
-# The release 1.1 chip's bench on the patched RTL and testbench
-ci-signoff-eco:
-	$(MAKE) --no-print-directory LEVEL=fmx_chip eco-src
-	signoff run signoff/fmx_chip_eco1.toml --only lock,design,bench -j $(CI_JOBS) --out build/ci/signoff_eco
-
 ci-units:
 	bash tests/top/run.sh
 	bash tests/link/run.sh
@@ -371,12 +367,36 @@ ci-flow-fec:
 ci-equiv-fec:
 	$(MAKE) --no-print-directory LEVEL=fmx_fec equiv
 
+# The netlist comparison that a functional change starts from: the codec block's
+# netlist against itself gives an empty patch, and against a copy with one gate
+# changed it must find changed registers
+NETLIST_PATCH = python3 flow/eco_patch.py $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --layout build/fmx_fec/globalplace.v
+
+ci-netlist-patch:
+	$(MAKE) --no-print-directory LEVEL=fmx_fec globalplace
+	@mkdir -p build/ci/netlist_patch
+	$(NETLIST_PATCH) --old build/fmx_fec/synth.v --new build/fmx_fec/synth.v --out build/ci/netlist_patch/same.tcl \
+	    | tee build/ci/netlist_patch/same.log
+	grep -q "^eco_patch: 0 changed endpoints, 0 new registers, 0 gates to copy" build/ci/netlist_patch/same.log
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' build/fmx_fec/synth.v > build/ci/netlist_patch/changed.v
+	$(NETLIST_PATCH) --old build/fmx_fec/synth.v --new build/ci/netlist_patch/changed.v \
+	    --out build/ci/netlist_patch/changed.tcl > build/ci/netlist_patch/changed.log
+	grep -q "^eco_patch: changed " build/ci/netlist_patch/changed.log
+	@echo "netlist patch: empty for the same netlist, $$(grep -c '^eco_patch: changed ' build/ci/netlist_patch/changed.log) changed endpoints for one changed gate"
+
 ci-floorplan-fec:
 	$(MAKE) --no-print-directory LEVEL=fmx_fec place
 	python3 tests/check_floorplan.py --level fmx_fec --def build/fmx_fec/place.def
 
 ci-floorplan-bad:
 	python3 tests/check_floorplan.py --level fmx_fec --def tests/cases/floorplan_bad.def --expect-fail
+
+# The spare check on the placed codec block, then on a copy with the cluster at the
+# SRAM's pin edge taken out, which it must fail
+ci-floorplan-spares:
+	$(MAKE) --no-print-directory LEVEL=fmx_fec place
+	python3 tests/check_spares.py --level fmx_fec --def $(BUILD)/place.def
+	python3 tests/check_spares.py --level fmx_fec --def $(BUILD)/place.def --drop sram_0 --expect-fail
 
 ci-early-fec:
 	$(MAKE) --no-print-directory LEVEL=fmx_fec place
@@ -389,12 +409,10 @@ ci-early-chip:
 
 # Every level to GDS, then the sign-off command on each and the project's own checks.
 # Each step runs even after one fails, and the summary counts them. Give
-# SIGNOFF_FLAGS=--record for a run of record. make signoff signs off the codec block,
-# the release 1.0 chip and the release 1.1 chip that the ECO makes of it
+# SIGNOFF_FLAGS=--record for a run of record
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-fec targets-fec signoff-chip targets-chip scan-shift xcheck \
-                 eco-frozen signoff-eco targets-eco scan-shift-eco xcheck-eco
-SIGNOFF_LEVELS := fmx_fec fmx_chip fmx_chip_eco1
+SIGNOFF_STEPS := signoff-fec targets-fec signoff-chip targets-chip spares scan-shift xcheck
+SIGNOFF_LEVELS := fmx_fec fmx_chip
 .PHONY: signoff $(SIGNOFF_STEPS)
 
 signoff:
@@ -429,26 +447,15 @@ signoff-chip:
 targets-chip:
 	$(MAKE) --no-print-directory LEVEL=fmx_chip targets
 
-signoff-eco:
-	$(MAKE) --no-print-directory eco
-	signoff run signoff/fmx_chip_eco1.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/fmx_chip_eco1
-
-# The project's own checks on the release 1.1 chip, as on 1.0
-targets-eco:
-	python3 tests/targets/clock_report.py --level fmx_chip_eco1
-	python3 tests/targets/hold_area.py --level fmx_chip_eco1 --block build/signoff/fmx_fec/layout/final.def
-	python3 tests/targets/current_density.py --level fmx_chip_eco1
-	python3 tests/targets/flat_timing.py --level fmx_chip_eco1
-	python3 tests/layers/check_signal_layers.py --def build/fmx_chip_eco1/final.def
-
-scan-shift-eco:
-	$(MAKE) --no-print-directory eco
-	python3 tests/scan/run_scan_shift.py --eco fmx_chip_eco1
-
-xcheck-eco:
-	$(MAKE) --no-print-directory LEVEL=fmx_chip eco-src
-	sed 's#^-y rtl$$#-y $(ECO)/src/rtl#' tests/top/xcheck.f > $(ECO)/xcheck.f
-	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck XCHECK_LIST=$(ECO)/xcheck.f XCHECK_OUT=$(ECO)/xcheck
+# Spare clusters of both levels against their plans, placed and final, the chip's A
+# against the frozen die, and the check seen to fail without a port band's cluster
+spares:
+	$(MAKE) --no-print-directory LEVEL=fmx_chip final
+	python3 tests/check_spares.py --level fmx_fec --def build/fmx_fec/place.def
+	python3 tests/check_spares.py --level fmx_fec --def build/fmx_fec/final.def
+	python3 tests/check_spares.py --level fmx_chip --def build/fmx_chip/place.def --frozen-die
+	python3 tests/check_spares.py --level fmx_chip --def build/fmx_chip/final.def
+	python3 tests/check_spares.py --level fmx_chip --def build/fmx_chip/place.def --drop band_0 --expect-fail
 
 # Link protocol models, outside CI
 .PHONY: model xcheck scan-shift targets targets-clock targets-hold targets-current targets-flat targets-layers
@@ -484,143 +491,6 @@ targets-flat:
 targets-layers:
 	python3 tests/layers/check_signal_layers.py --def tests/cases/signal_layer_bad.def --expect-fail
 	python3 tests/layers/check_signal_layers.py --def $(BUILD)/final.def
-
-# Release 1.1: the lock-loss counter as a functional ECO on the released 1.0 chip.
-# The RTL and testbench patches of eco/lock_loss apply to a copy, whose synthesis
-# with the 1.0 settings is compared with the 1.0 netlist register by register, and
-# the change is made on the 1.0 database. Run with LEVEL=fmx_chip, or through eco
-ECO := build/fmx_chip_eco1
-ECO_PATCHES := eco/lock_loss
-ECO_START := build/fmx_chip/final.odb
-ECO_PREFIX := eco1_
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/src/rtl/%,$(RTL_FILES))
-ECO_APPLY_SCRIPTS := flow/common.tcl flow/read_constraints.tcl flow/rc.tcl flow/eco_apply.tcl flow/$(LEVEL)/scan.tcl
-ECO_REPAIR_SCRIPTS := flow/common.tcl flow/rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_judge.tcl flow/eco_repair.tcl \
-                      flow/write_def.tcl flow/eco_hold_released.tcl
-.PHONY: eco eco-src eco-synth eco-patch eco-apply eco-repair eco-final
-
-# The ECO's files are made from the chip's settings only. With another LEVEL they would
-# take that level's top and scripts and overwrite the ECO's netlist and record, so each
-# step of the ECO stops first
-define eco_level_check
-@test "$(LEVEL)" = fmx_chip || { echo "make: the ECO's files need LEVEL=fmx_chip, not $(LEVEL); run make eco"; exit 1; }
-endef
-
-eco:
-	$(MAKE) --no-print-directory LEVEL=fmx_chip final
-	$(MAKE) --no-print-directory LEVEL=fmx_chip eco-final
-
-# Patched copies of the RTL and the testbench
-eco-src: $(ECO)/src/done
-
-$(ECO)/src.sum: FORCE
-	$(call checksum,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(wildcard $(ECO_PATCHES)/*.patch),)
-
-$(ECO)/src/done: $(ECO)/src.sum
-	rm -rf $(ECO)/src
-	mkdir -p $(ECO)/src
-	cp -r rtl tb $(ECO)/src/
-	patch -p1 -d $(ECO)/src < $(ECO_PATCHES)/rtl.patch
-	$(if $(wildcard $(ECO_PATCHES)/tb.patch),patch -p1 -d $(ECO)/src < $(ECO_PATCHES)/tb.patch)
-	touch $@
-
-# Synthesis of the patched RTL with the 1.0 settings
-eco-synth: $(ECO)/synth.v
-
-$(ECO)/synth.sum: $(ECO)/src/done $(BLOCK_VIEWS) FORCE
-	$(eco_level_check)
-	$(call checksum,$(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl $(BLOCK_VIEWS),$(SYNTH_LIBS) $(DONT_USE) $(BLOCKS))
-
-$(ECO)/synth.v: $(ECO)/synth.sum
-	@mkdir -p $(ECO)/reports
-	SYNTH_TOP=$(LEVEL) SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
-	SYNTH_LIBS="$(SYNTH_LIBS) $(EXTRA_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS) $(filter %.lef,$(BLOCK_VIEWS))" \
-	SYNTH_BLACKBOXES="$(BLOCKS)" SYNTH_STAGES=$(ECO)/stages SYNTH_REPORTS=$(ECO)/reports \
-	SYNTH_OUT=$@ $(SYNTHESIZE) 2>&1 | tee $(ECO)/synth.log
-
-# The functional patch: registers whose next state changed, new registers, and the
-# gates that their inputs need beyond the logic that the 1.0 netlist has
-eco-patch: $(ECO)/patch.tcl
-
-$(ECO)/patch.sum: $(ECO)/synth.v $(BUILD)/synth.v $(BUILD)/final.v FORCE
-	$(eco_level_check)
-	$(call checksum,$(BUILD)/synth.v $(ECO)/synth.v $(BUILD)/final.v flow/eco_patch.py,$(SYNTH_LIBS) $(EXTRA_LIBS))
-
-$(ECO)/patch.tcl: $(ECO)/patch.sum
-	python3 flow/eco_patch.py --old $(BUILD)/synth.v --new $(ECO)/synth.v --layout $(BUILD)/final.v \
-	    $(foreach lib,$(SYNTH_LIBS) $(EXTRA_LIBS),--lib $(lib)) --out $@ --report $(ECO)/patch.json | tee $(ECO)/patch.log
-
-# The change on the 1.0 database: new cells placed among the locked 1.0 cells, the
-# dead gates removed, the clock leaves and the scan chains joined, routed incrementally
-eco-apply: $(ECO)/route.def
-
-$(ECO)/route.sum: $(ECO)/patch.tcl $(ECO_START) FORCE
-	$(eco_level_check)
-	$(call checksum,$(ECO)/patch.tcl $(ECO_START) $(ECO_APPLY_SCRIPTS) $(PNR_HOOK) $(SDC_FILES),$(ECO_PREFIX) $(LAYOUT_DONT_USE) \
-	    $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENTS) $(ANTENNA_DIODE) $(SCAN_CHAINS))
-
-$(ECO)/route.def: $(ECO)/route.sum
-	@mkdir -p $(ECO)/reports
-	ECO_START=$(ECO_START) ECO_PATCH=$(ECO)/patch.tcl ECO_PREFIX=$(ECO_PREFIX) ECO_BUILD=$(ECO) \
-	    $(PNR) -log $(ECO)/eco_apply.log flow/eco_apply.tcl
-	$(call constraints_matched,$(ECO)/eco_apply.log)
-
-# Repair what the change broke, in every mode at every corner as in the 1.0 ECO stage,
-# with every 1.0 cell held as it is. The hold margin is smaller than the flow's, so
-# that the repair mends the change's own misses and leaves released paths that meet
-# hold as they are
-eco-repair: $(ECO)/eco.def
-
-ECO_HOLD_SLACK_MARGIN := 0.03
-
-$(ECO)/eco.sum: $(ECO)/route.def FORCE
-	$(eco_level_check)
-	$(call checksum,$(ECO)/route.def $(ECO_REPAIR_SCRIPTS) $(PNR_HOOK) $(SDC_FILES),$(MODES) $(ECO_CORNERS) $(ECO_ROUNDS) \
-	    $(LAYOUT_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(RCX_RULES) $(ANTENNA_DIODE) $(SETUP_SLACK_MARGIN) $(ECO_HOLD_SLACK_MARGIN))
-
-$(ECO)/eco.def: $(ECO)/eco.sum
-	BUILD=$(ECO) ECO_BUILD=$(ECO) ECO_BASE_HOOK=$(PNR_HOOK) PNR_HOOK=flow/eco_hold_released.tcl HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) \
-	    PNR="$(PNR)" ECO_CORNERS="$(ECO_CORNERS)" ECO_ROUNDS=$(ECO_ROUNDS) $(PNR) -log $(ECO)/eco.log flow/eco.tcl
-
-# Fill cells around the new cells, the final database and the layout, as in 1.0
-eco-final: $(ECO)/final.gds
-
-$(ECO)/final.sum: $(ECO)/eco.def $(LEVEL_GDS) $(SEAL_RING) FORCE
-	$(eco_level_check)
-	$(call checksum,$(ECO)/eco.def flow/common.tcl flow/final.tcl flow/merge_gds.py flow/fill.py $(PNR_HOOK) \
-	    $(LAYOUT_LEFS) $(LAYOUT_GDS) $(LEVEL_GDS),$(FILL_CELLS) $(FILL_KEEP_OUT) $(FILL_KEEP_IN))
-
-$(ECO)/final.def: $(ECO)/final.sum $(LEVEL_GDS) $(SEAL_RING)
-	BUILD=$(ECO) $(PNR) -log $(ECO)/final.log flow/final.tcl
-	$(KLAYOUT) -r flow/merge_gds.py -rd design=$@ -rd output=$(ECO)/final_cells.gds \
-	    -rd lefs="$(LAYOUT_LEFS) $(EXTRA_LEFS)" -rd gds="$(LAYOUT_GDS) $(LEVEL_GDS)" \
-	    $(if $(SEAL_RING),-rd seal=$(SEAL_RING)) 2>&1 | tee $(ECO)/final_gds.log
-	$(KLAYOUT) -r flow/fill.py -rd input=$(ECO)/final_cells.gds -rd output=$(ECO)/final.gds \
-	    -rd macro_names="$(SRAMS) $(FILL_KEEP_OUT)" $(if $(FILL_KEEP_IN),-rd keep_in="$(FILL_KEEP_IN)") \
-	    2>&1 | tee -a $(ECO)/final_gds.log
-
-$(ECO)/final.gds: $(ECO)/final.def ;
-
-# Layout picture of the ECO'd chip, with the ECO's cells marked
-.PHONY: picture-eco
-picture-eco:
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory LEVEL=fmx_chip runs/fmx_chip_eco1_layout.png
-
-runs/fmx_chip_eco1_layout.png: $(ECO)/final.def flow/picture.py
-	PICTURE_DEF=$< PICTURE=$@ PICTURE_HIGHLIGHT=$(ECO)/eco_cells.txt klayout -zz -r flow/picture.py
-
-# The sign-off's [frozen] table from the ECO's record, against the committed copy
-.PHONY: eco-frozen
-eco-frozen:
-	$(MAKE) --no-print-directory LEVEL=fmx_chip eco-apply
-	$(MAKE) --no-print-directory LEVEL=fmx_chip eco-frozen-compare
-
-.PHONY: eco-frozen-compare
-eco-frozen-compare: $(ECO)/route.def
-	python3 flow/eco_frozen.py --changes $(ECO)/eco_apply.changes --start $(BUILD)/final.def \
-	    --keep "ports pins pin_order outline placement clock_tree" --out $(ECO)/frozen.toml
-	diff signoff/fmx_chip_eco1.frozen.toml $(ECO)/frozen.toml
 
 clean:
 	rm -rf $(BUILD)

@@ -172,9 +172,10 @@ $(1)_VIEWS := \
     $$($(1)_OUT)/clock_report.csv:$(HANDOFF_SIGNOFF)/$(1)/report.json:$$($(1)_LAYOUT)/final.def
 endef
 
-# Release 1.0 and release 1.1, the ECO'd chip. The documents give the current release
-CHIP_RELEASES := fmx_chip fmx_chip_eco1
-CURRENT := fmx_chip_eco1
+# The chip of the current release, which the documents describe. Releases 1.0 and 1.1
+# are rebuilt by make release-views
+CHIP_RELEASES := fmx_chip
+CURRENT := fmx_chip
 $(foreach release,$(CHIP_RELEASES),$(eval $(call chip_views,$(release))))
 
 doc/pad_list.rst: $($(CURRENT)_OUT)/pad_list.rst

@@ -50,7 +50,6 @@ LEVELS = {
         },
     },
 }
-LEVELS["fmx_chip_eco1"] = LEVELS["fmx_chip"]
 
 
 class Results:

@@ -70,7 +70,7 @@ run_bench() {
   fi
 }
 
-run_bench regs tests/top/regs_tb.sv rtl/fmx_regs.sv
+run_bench regs "$@" tests/top/regs_tb.sv rtl/fmx_regs.sv
 run_bench smoke "$@" tests/top/smoke_tb.sv rtl/fmx_chip.sv
 
 echo "$passed passed, $failed failed"
