@@ -32,6 +32,7 @@
     "rtl/fmx_regs.sv",
     "rtl/fmx_ret_rx.sv",
     "rtl/fmx_ret_tx.sv",
+    "rtl/fmx_revision.sv",
     "rtl/fmx_rs_chien.sv",
     "rtl/fmx_rs_correct.sv",
     "rtl/fmx_rs_forney.sv",

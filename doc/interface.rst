@@ -303,8 +303,8 @@ and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the 
    * - 0x00
      - ``ID``
      - RO
-     - 0x464D5802
-     - [7:0] revision: 0x01 in release 1.0, 0x02 from release 1.1
+     - 0x464D5803
+     - [7:0] revision: 0x01 in release 1.0, 0x02 in release 1.1, 0x03 in release 2.0. [31:8] read 0x464D58
    * - 0x01
      - ``CTRL``
      - RW
@@ -494,6 +494,12 @@ Resets
 ``rst_n`` is asynchronous and resets the whole chip at once. Each domain leaves reset through its own synchronizer,
 two edges of its own clock after the last of its reset conditions ends. A domain whose clock is stopped stays in
 reset.
+
+The clocks of the wide, return and pixel domains can stop and start again at any time, also around a reset of the
+core datapath. A domain keeps its state while its clock is stopped. When the clock returns, every buffer and link
+between that domain and the core datapath restarts by itself, with no register access, and the far receiver locks
+again. The outcome for each buffer and the bound for the transmit line are given in :doc:`specification` (Stopped
+clocks).
 
 .. list-table::
    :header-rows: 1

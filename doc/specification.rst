@@ -189,6 +189,11 @@ follows the writer within the block.
   cycles. The reader stays behind the line and ahead of the next block's writer for any core clock between the line
   clock and about 2.3 times it.
 
+The two sides work in sessions. A side that leaves reset, or whose far side has stopped, waits until the far side
+has ended its own session, and only then starts a new one with its count at 0. The transmit writer writes word 339 of
+a session's first block, the write that wraps its count, only once the reader has joined the session, so that the
+reader's view of the count has followed it before the first wrap.
+
 The two sides exchange their counts, which wrap at 340, in an offset Gray code. It is the 9-bit reflected Gray code
 of ``count + 86``, which changes one bit at the wrap because 86 + 425 = 511. In steady state the transmit writer runs
 ahead of the line's needs, so the line never waits. If a transmit word is not ready, the wide port sends idle words
@@ -321,6 +326,81 @@ return domains are also held in reset while ``CTRL.run`` is 0 or while their bit
 transfer while the logic behind it is in reset. In ``test_mode`` the synchronizers are bypassed by ``rst_n`` and the
 register requests are blocked.
 
+Stopped clocks
+~~~~~~~~~~~~~~
+
+Any clock but ``core_clk`` can stop and start again while the chip runs, for example when a cable is pulled
+(``pix_clk``, ``fiber_clk``, ``ret_clk``) or the serializer loses its reference (``line_ref_clk``). A domain whose clock
+is stopped keeps its state. A reset of that domain asserts at once and is released two edges after the clock returns.
+The other domains' resets are controlled from the core domain, so the core datapath is the only side that can go
+through a whole reset while the far side's clock is stopped, and the far side then never sees that reset through its
+synchronizer. Every session between the core datapath and another domain therefore restarts only after each side has
+seen the other leave the old session. Traffic resumes by itself, with no software action, whether the far clock stops
+before, during or after the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Session
+     - Clock
+     - After the clock returns
+   * - Interleaver, transmit (core writer, wide reader)
+     - ``line_ref_clk``
+     - The writer has written at most 339 words of its first block and waits for the reader. The reader ends its old
+       session, joins the new one and starts the line with the new superframe's marker.
+   * - Interleaver, receive (wide writer, core reader)
+     - ``fiber_clk``
+     - The writer ends its old session and starts again at the next marker position, as after a core datapath reset.
+       If the far end's markers have moved while the clock was stopped, the search loses lock after four missed
+       markers, counts the loss in ``CNT_LOCK_LOSS`` and locks again.
+   * - Video ingress (pixel writer, core reader)
+     - ``pix_clk``
+     - The core side plans no video after its reset until the pixel side has seen it down and cleared its pointers.
+       Capture then restarts with the next entry, about 10 pixel clocks and 6 core cycles after the clock returns,
+       and the line carries the video again. Until then the line carries superframes without video.
+   * - Egress buffer (core writer, pixel reader)
+     - ``vcxo_clk``
+     - The core side writes nothing after its reset until the pixel side has seen it down and emptied the buffer,
+       about 10 pixel clocks and 6 core cycles after the clock returns. Output then restarts when the fill reaches
+       the ``LOOP`` setpoint, as after a core datapath reset.
+   * - Return link (frames to and from the core)
+     - ``ret_clk`` (transmit), ``line_ref_clk`` (receive)
+     - The mailbox and event handshakes go on where they stopped. A message that crossed in the last three cycles
+       before the clock stopped can be delivered a second time after a core datapath reset.
+
+The bound is set by the transmit line, whose session needs the most work to restart. When the core datapath reset has
+ended before ``line_ref_clk`` returns, the first word of the new superframe leaves on ``fiber_data`` at most 300 core
+cycles and 20 line clocks after the first edge of ``line_ref_clk``, 2.74 us at the nominal clocks. The worst case is a
+clock that stopped before the wide side saw the reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Line clocks
+     - Core cycles
+   * - The reader sees the writer's run flag low, ends its session (DRAIN, WAIT) and drops its own run flag
+     - 4
+     -
+   * - The writer sees that flag low, and leaves WAIT and then IDLE after 8 cycles
+     -
+     - 12
+   * - The writer writes the 257 words that the reader needs for line word 0, and publishes its count
+     -
+     - 258
+   * - The reader synchronizes and decodes the count, reads word 0 and sends it through the RAM and the output
+       registers
+     - 10
+     -
+   * - Sum, one word a core cycle from the encoder
+     - 14
+     - 270
+
+The far receiver then locks by the rules of `Receive lock`_ and delivers from the superframe of its fifth marker,
+2,720 line words (27.2 us) after the first new marker.
+
 The top has four modes. In ``tx`` and ``rx`` the role bit is set by case analysis and ``test_mode`` is 0. In ``shift``
 ``test_mode`` and ``scan_en`` are 1 and ``clk_scan`` runs at 25 MHz. ``capture`` holds ``test_mode`` at 1 and
 ``scan_en`` at 0, so that ``clk_scan`` times the paths between domains, hold included. ``fmx_fec`` has ``func`` and
@@ -431,12 +511,32 @@ Changes after the freeze
        crossed from ``clk_pix`` to ``clk_core`` in the function modes, where the top's view of the block hid it. With
        the gate, case analysis on ``test_mode`` makes the inputs constant in tx and rx
    * - From release 1.1, ``CNT_LOCK_LOSS`` at 0x19 counts each step of the marker search from LOCKED to SEARCH, and
-       ``ID`` reads 0x464D5802, whose low byte is the revision. The change is a functional ECO on the release 1.0
-       layout (``eco/lock_loss``), and the RTL of release 1.0 stays as it is
+       ``ID`` reads 0x464D5802, whose low byte is the revision. Release 1.1 made the change as a functional ECO on the
+       release 1.0 layout, and release 2.0 holds it in the RTL
      - ``STATUS.locked`` is a synchronized level, so a loss of lock that recovers between two reads of ``STATUS``
        cannot be seen. ``CNT_MARKER_MISS`` and ``CNT_UNCORRECTABLE`` also count isolated errors that never lose lock,
        and lock is also lost on ``lock_fail`` and ``line_overrun``. A receiver could not count how often its video
        was cut
+
+   * - From release 2.0, every session restarts by itself when the far side's clock stops and starts again around a
+       core datapath reset (`Stopped clocks`_). The transmit writer of the interleaver waits for the reader before
+       the write that wraps its count
+     - The chip testbench's run ``line_stop`` failed on releases 1.0 and 1.1. After ``RESET.core_dp`` with
+       ``line_ref_clk`` stopped, the writer filled its whole first block and wrapped its count before the reader,
+       which had no clock, could follow it. Both sides then waited for each other, and the line carried idle words
+       until the next reset
+   * - From release 2.0, the video ingress and egress buffers no longer take the core datapath reset through a
+       synchronizer. The core side holds ``core_up`` low from its reset until the pixel side reports that it has seen
+       it low and cleared its pointers, and moves no video until then (`Stopped clocks`_)
+     - The chip testbench's run ``restart_tx_pix`` failed in its order 1, as it does on releases 1.0 and 1.1. With ``pix_clk`` stopped through the whole reset, the pixel side never saw it and kept its pointers
+       and records, while the core side planned from them at 0. The line carried a superframe whose headers did not
+       match its words, and the line video did not come back. In the run ``restart_rx_pix``, order 1, the egress
+       pixel side likewise kept its read pointer and sent video from before the reset
+   * - From release 2.0, ``CNT_LOCK_LOSS`` is part of the RTL, and ``ID`` reads 0x464D5803. ``ID[7:0]`` comes from
+       ``fmx_revision``, which places a tie-high and a tie-low cell for each bit, so that a later release can set
+       any revision with a change of Metal1 and vias alone
+     - Release 2.0 is a new base for every mask. The counter of release 1.1 existed only as an ECO, and a metal-only
+       release must be told apart by software
 
 Verification
 ------------

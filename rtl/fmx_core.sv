@@ -113,6 +113,7 @@ module fmx_core (
   logic        cnt_ingress_overflow;
   logic        cnt_usb_drop;
   logic        cnt_line_underrun;
+  logic        cnt_lock_loss;
   logic [11:0] stat_fill;
 
   // Video to multiplexer
@@ -224,6 +225,8 @@ module fmx_core (
   logic [2:0]  gpio_drive;
 
   // Video ingress crossing
+  logic        vid_core_up;
+  logic        vid_core_down_seen;
   logic [9:0]  vid_wr_gray;
   logic [9:0]  vid_rd_gray;
   logic [87:0] vid_segments;
@@ -232,6 +235,8 @@ module fmx_core (
   logic [1:0]  vid_overflow_gray;
 
   // Video egress crossing
+  logic        egress_core_up;
+  logic        egress_core_down_seen;
   logic        egress_written_req;
   logic [10:0] egress_written_items;
   logic [16:0] egress_written_clocks;
@@ -364,6 +369,7 @@ module fmx_core (
     .cnt_ingress_overflow (cnt_ingress_overflow),
     .cnt_usb_drop         (cnt_usb_drop),
     .cnt_line_underrun    (cnt_line_underrun),
+    .cnt_lock_loss        (cnt_lock_loss),
     .stat_fill            (stat_fill)
   );
 
@@ -371,7 +377,8 @@ module fmx_core (
   fmx_vid_in u_vid_in (
     .clk             (clk_pix),
     .rst_n           (rst_pix_n),
-    .core_rst_n      (rst_dp_n),
+    .core_up         (vid_core_up),
+    .core_down_seen  (vid_core_down_seen),
     .role            (ctrl_role),
     .pix_data_i      (pix_data_i),
     .pix_hs_i        (pix_hs_i),
@@ -392,6 +399,8 @@ module fmx_core (
     .clk                  (clk_core),
     .rst_n                (rst_dp_n),
     .pix_rst_n            (rst_pix_n),
+    .core_up              (vid_core_up),
+    .core_down_seen       (vid_core_down_seen),
     .ram_rd_en            (vid_ram_rd_en),
     .ram_rd_addr          (vid_ram_rd_addr),
     .ram_rd_data          (vid_ram_rd_data[23:0]),
@@ -436,6 +445,8 @@ module fmx_core (
     .clk                  (clk_core),
     .rst_n                (rst_dp_n),
     .pix_rst_n            (rst_pix_n),
+    .core_up              (egress_core_up),
+    .core_down_seen       (egress_core_down_seen),
     .rx_vid_word          (rx_vid_word),
     .rx_vid_is_run        (rx_vid_is_run),
     .rx_vid_valid         (rx_vid_valid),
@@ -458,7 +469,8 @@ module fmx_core (
   fmx_vid_out u_vid_out (
     .clk            (clk_pix),
     .rst_n          (rst_pix_n),
-    .core_rst_n     (rst_dp_n),
+    .core_up        (egress_core_up),
+    .core_down_seen (egress_core_down_seen),
     .role           (ctrl_role),
     .oe_pix         (oe_pix),
     .ram0_rd_en     (egress_ram0_rd_en),
@@ -760,6 +772,7 @@ module fmx_core (
     .role            (ctrl_role),
     .clk_core        (clk_core),
     .rst_core_n      (rst_dp_n),
+    .rst_count_n     (rst_core_n),
     .fiber_data      (fiber_data_i),
     .line_word       (wide_rx_word),
     .line_run        (wide_rx_run),
@@ -769,7 +782,8 @@ module fmx_core (
     .lock_fail       (lock_fail),
     .stat_locked     (stat_locked),
     .stat_searching  (stat_searching),
-    .cnt_marker_miss (cnt_marker_miss)
+    .cnt_marker_miss (cnt_marker_miss),
+    .cnt_lock_loss   (cnt_lock_loss)
   );
 
   // Parse codeword payloads

@@ -88,6 +88,7 @@ module fmx_demux (
   logic [2:0]  audio_count;
   logic        audio_ok;
   logic        deliver;
+  logic [23:0] payload;
 
   // Lock state
   lock_state_t lock_state;
@@ -255,26 +256,20 @@ module fmx_demux (
   // Route payload words to the streams
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_vid_word <= '0;
+      payload <= '0;
       rx_vid_is_run <= 1'b0;
       rx_vid_valid <= 1'b0;
-      rx_aud_word <= '0;
       rx_aud_channel <= '0;
       rx_aud_valid <= 1'b0;
-      usb_in_msg <= '0;
       usb_in_valid <= 1'b0;
-      gpio_remote <= '0;
       gpio_remote_valid <= 1'b0;
     end else begin
       rx_vid_valid <= 1'b0;
       rx_aud_valid <= 1'b0;
       usb_in_valid <= 1'b0;
       gpio_remote_valid <= 1'b0;
-      rx_vid_word <= plain;
-      rx_aud_word <= plain;
+      payload <= plain;
       rx_aud_channel <= audio_count;
-      usb_in_msg <= plain[18:0];
-      gpio_remote <= plain[22:20];
       rx_vid_is_run <= (left_pix_a == 7'd0) & (left_run != 7'd0);
 
       if (plain_valid && is_body && deliver) begin
@@ -289,6 +284,11 @@ module fmx_demux (
       end
     end
   end
+
+  assign rx_vid_word = payload;
+  assign rx_aud_word = payload;
+  assign usb_in_msg = payload[18:0];
+  assign gpio_remote = payload[22:20];
 
   // Confirm lock on a clean superframe and fail on four lost codewords in a row
   always_ff @(posedge clk or negedge rst_n) begin

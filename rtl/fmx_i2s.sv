@@ -35,7 +35,6 @@ module fmx_i2s (
   logic        ws_sync;
   logic [3:0]  sd_sync;
   logic        sck_last;
-  logic        ws_last;
   logic        sck_rise;
   logic [4:0]  bit_count;
   logic        slot_side;
@@ -66,7 +65,7 @@ module fmx_i2s (
   logic        fetch_issue;
   logic        read_issue;
   logic [7:0]  read_addr;
-  logic [2:0]  read_pipe;
+  logic [1:0]  read_pipe;
   logic [1:0]  lane_pipe [3];
   logic [2:0]  credits;
   logic        pop;
@@ -80,6 +79,7 @@ module fmx_i2s (
 
   logic [23:0] phase;
   logic [23:0] rate;
+  logic [19:0] rate_coarse;
   logic        half_tick;
   logic        falling;
   logic [5:0]  bit_pos;
@@ -110,7 +110,6 @@ module fmx_i2s (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sck_last  <= 1'b0;
-      ws_last   <= 1'b0;
       bit_count <= 5'd24;
       slot_side <= 1'b0;
       word_done <= 1'b0;
@@ -120,8 +119,7 @@ module fmx_i2s (
     end else begin
       sck_last  <= sck_sync;
       word_done <= 1'b0;
-      if (sck_rise && ws_sync != ws_last) begin
-        ws_last   <= ws_sync;
+      if (sck_rise && ws_sync != slot_side) begin
         slot_side <= ws_sync;
         bit_count <= '0;
       end else if (sck_rise && bit_count != 5'd24) begin
@@ -238,7 +236,7 @@ module fmx_i2s (
     end else begin
       ram_rd_en    <= read_issue;
       ram_rd_addr  <= read_addr;
-      read_pipe    <= {read_pipe[1:0], read_issue};
+      read_pipe    <= {read_pipe[0], ram_rd_en};
       lane_pipe[0] <= fetch_lane;
       lane_pipe[1] <= lane_pipe[0];
       lane_pipe[2] <= lane_pipe[1];
@@ -265,16 +263,16 @@ module fmx_i2s (
         for (int i = 0; i < 4; i++) begin
           word_slot[i] <= '0;
         end
-      end else if (read_pipe[2]) begin
+      end else if (read_pipe[1]) begin
         word_slot[slot_load] <= ram_rd_data;
       end
-      if (read_pipe[2] && !role) begin
+      if (read_pipe[1] && !role) begin
         slot_wr_idx <= slot_wr_idx + 2'd1;
       end
       if (pop) begin
         slot_rd_idx <= slot_rd_idx + 2'd1;
       end
-      slot_count <= slot_count + 3'(read_pipe[2] && !role) - 3'(pop);
+      slot_count <= slot_count + 3'(read_pipe[1] && !role) - 3'(pop);
     end
   end
 
@@ -294,12 +292,15 @@ module fmx_i2s (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_average <= '0;
-      rate         <= RATE_NOMINAL;
+      rate_coarse  <= RATE_NOMINAL[23:4];
     end else if (falling && next_pos == '0) begin
       fill_average <= 15'($signed({1'b0, fill_average}) + (average_step >>> 6));
-      rate         <= RATE_NOMINAL + (24'(fill_error) <<< 4);
+      rate_coarse  <= RATE_NOMINAL[23:4] + 20'(fill_error);
     end
   end
+
+  // The trim moves the rate in steps of 16, so the low bits stay nominal
+  assign rate = {rate_coarse, RATE_NOMINAL[3:0]};
 
   // Step the phase accumulator, two carries a bit clock
   always_ff @(posedge clk or negedge rst_n) begin

@@ -79,6 +79,7 @@ module fmx_ilv (
   logic [2:0]  core_valid_pipe;
   logic [2:0]  core_first_pipe;
   logic [2:0]  core_sf_pipe;
+  logic [23:0] ram_a_word;
 
   // Wide side
   side_state_t wide_state;
@@ -107,6 +108,7 @@ module fmx_ilv (
   logic        wide_underrun;
   logic        wide_underrun_last;
   logic [2:0]  wide_valid_pipe;
+  logic [23:0] ram_b_word;
 
   assign core_writer = ~role;
   assign wide_writer = role;
@@ -212,12 +214,14 @@ module fmx_ilv (
   );
 
   // Write encoder words from the first superframe start on
-  // Ready is registered, so it is computed for the word after the current one. A block ends only after the reader
-  // has joined the session, so that its tracker has seen the count before the first wrap.
+  // Ready is registered, so it must also hold for the word after the current one. Word 339 wraps the count, so from
+  // index 338 on the writer waits until the reader has joined, or a reader whose clock was stopped never sees the wrap.
   always_comb begin
     if (core_index == 9'd339) begin
       core_write_ok_next = core_saw_ack && ((core_far_block == core_block + 2'd1)
                                             || ((core_far_block == core_block) && (core_far_index != 9'd0)));
+    end else if (core_index == 9'd338) begin
+      core_write_ok_next = core_saw_ack && (core_far_block == core_block);
     end else begin
       core_write_ok_next = (core_far_block == core_block)
                            || ((core_far_block == core_block - 2'd1) && (core_far_index > core_index + 9'd1));
@@ -274,15 +278,16 @@ module fmx_ilv (
       ram_a_en <= 1'b0;
       ram_a_we <= 1'b0;
       ram_a_addr <= '0;
-      ram_a_wdata <= '0;
+      ram_a_word <= '0;
     end else begin
       ram_a_en <= core_access;
       ram_a_we <= core_write;
       ram_a_addr <= core_address;
-      ram_a_wdata <= {8'h00, enc_out_word};
+      ram_a_word <= enc_out_word;
     end
   end
 
+  assign ram_a_wdata = {8'h00, ram_a_word};
   assign ram_a_bm = 32'h00FF_FFFF;
 
   // Hand read words to the decoder
@@ -425,15 +430,16 @@ module fmx_ilv (
       ram_b_en <= 1'b0;
       ram_b_we <= 1'b0;
       ram_b_addr <= '0;
-      ram_b_wdata <= '0;
+      ram_b_word <= '0;
     end else begin
       ram_b_en <= wide_access;
       ram_b_we <= wide_write;
       ram_b_addr <= wide_address;
-      ram_b_wdata <= {8'h00, wide_rx_word};
+      ram_b_word <= wide_rx_word;
     end
   end
 
+  assign ram_b_wdata = {8'h00, ram_b_word};
   assign ram_b_bm = 32'h00FF_FFFF;
 
   // Send read words to the line, idle words in every gap

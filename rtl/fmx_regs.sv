@@ -41,10 +41,12 @@ module fmx_regs (
   input  logic        cnt_ingress_overflow,
   input  logic        cnt_usb_drop,
   input  logic        cnt_line_underrun,
+  input  logic        cnt_lock_loss,
   input  logic [11:0] stat_fill
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h464D_5801;
+  localparam logic [23:0] ID_PART = 24'h464D58;
+  localparam logic [7:0] REVISION = 8'h03;
 
   localparam logic [6:0] ADDR_ID = 7'h00;
   localparam logic [6:0] ADDR_CTRL = 7'h01;
@@ -64,8 +66,9 @@ module fmx_regs (
   localparam logic [6:0] ADDR_CNT_INGRESS = 7'h16;
   localparam logic [6:0] ADDR_CNT_USB_DROP = 7'h17;
   localparam logic [6:0] ADDR_CNT_LINE_UNDERRUN = 7'h18;
+  localparam logic [6:0] ADDR_CNT_LOCK_LOSS = 7'h19;
 
-  localparam int COUNTERS = 10;
+  localparam int COUNTERS = 11;
   localparam int CORRECTED = 0;
   localparam int UNCORRECTABLE = 1;
   localparam int HEADER_FAULT = 2;
@@ -76,6 +79,7 @@ module fmx_regs (
   localparam int INGRESS_OVERFLOW = 7;
   localparam int USB_DROP = 8;
   localparam int LINE_UNDERRUN = 9;
+  localparam int LOCK_LOSS = 10;
 
   logic        write_ctrl;
   logic [15:0] count_q [COUNTERS];
@@ -85,6 +89,7 @@ module fmx_regs (
   logic [15:0] count_base [COUNTERS];
   logic [16:0] count_sum [COUNTERS];
   logic [31:0] read_value;
+  logic [7:0]  revision;
 
   // Write control registers
   // Role and pixel source take only a write that leaves run at 0, so that no clock multiplexer switches under a
@@ -174,6 +179,7 @@ module fmx_regs (
   assign count_step[INGRESS_OVERFLOW] = {4'd0, cnt_ingress_overflow};
   assign count_step[USB_DROP] = {4'd0, cnt_usb_drop};
   assign count_step[LINE_UNDERRUN] = {4'd0, cnt_line_underrun};
+  assign count_step[LOCK_LOSS] = {4'd0, cnt_lock_loss};
 
   // Select counter for a completed read
   always_comb begin
@@ -196,6 +202,7 @@ module fmx_regs (
         ADDR_CNT_INGRESS: count_commit[INGRESS_OVERFLOW] = 1'b1;
         ADDR_CNT_USB_DROP: count_commit[USB_DROP] = 1'b1;
         ADDR_CNT_LINE_UNDERRUN: count_commit[LINE_UNDERRUN] = 1'b1;
+        ADDR_CNT_LOCK_LOSS: count_commit[LOCK_LOSS] = 1'b1;
         default: ;
       endcase
     end
@@ -223,11 +230,18 @@ module fmx_regs (
     end
   end
 
+  // Read the revision from its tie cells
+  fmx_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // Decode read address
   always_comb begin
     read_value = '0;
     case (reg_addr)
-      ADDR_ID: read_value = ID_VALUE;
+      ADDR_ID: read_value = {ID_PART, revision};
       ADDR_CTRL: read_value = {29'd0, ctrl_pix_src, ctrl_role, ctrl_run};
       ADDR_OE: read_value = {27'd0, oe_usb, oe_i2s, oe_ret, oe_fiber, oe_pix};
       ADDR_GPIO_DIR: read_value = {29'd0, gpio_dir};
@@ -245,6 +259,7 @@ module fmx_regs (
       ADDR_CNT_INGRESS: read_value = {16'd0, count_q[INGRESS_OVERFLOW]};
       ADDR_CNT_USB_DROP: read_value = {16'd0, count_q[USB_DROP]};
       ADDR_CNT_LINE_UNDERRUN: read_value = {16'd0, count_q[LINE_UNDERRUN]};
+      ADDR_CNT_LOCK_LOSS: read_value = {16'd0, count_q[LOCK_LOSS]};
       default: read_value = '0;
     endcase
   end

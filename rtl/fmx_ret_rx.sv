@@ -22,8 +22,6 @@ module fmx_ret_rx (
   logic [55:0] frame_early;
   logic        good_late;
   logic        good_early;
-  logic [23:0] aux_late;
-  logic [23:0] aux_early;
   logic        aligned;
   logic        candidate;
   logic        offset;
@@ -72,13 +70,9 @@ module fmx_ret_rx (
     if (!rst_n) begin
       good_late <= 1'b0;
       good_early <= 1'b0;
-      aux_late <= '0;
-      aux_early <= '0;
     end else begin
       good_late <= (frame_late[55:40] == SYNC) && (crc16(frame_late[39:16]) == frame_late[15:0]);
       good_early <= (frame_early[55:40] == SYNC) && (crc16(frame_early[39:16]) == frame_early[15:0]);
-      aux_late <= frame_late[39:16];
-      aux_early <= frame_early[39:16];
     end
   end
 
@@ -86,7 +80,8 @@ module fmx_ret_rx (
   assign active = ~role;
   assign frame_due = (timer == 5'd27);
   assign frame_good = offset ? good_early : good_late;
-  assign frame_aux = offset ? aux_early : aux_late;
+  // The history has shifted one pair since the checks, so the checked aux word now sits two bits higher
+  assign frame_aux = offset ? history[42:19] : history[41:18];
   assign deliver = active && frame_due && frame_good && (aligned || candidate);
   assign dropped = active && aligned && frame_due && !frame_good;
 

@@ -3,7 +3,8 @@
 module fmx_vid_in (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_rst_n,
+  input  logic        core_up,
+  output logic        core_down_seen,
   input  logic        role,
   input  logic [23:0] pix_data_i,
   input  logic        pix_hs_i,
@@ -21,6 +22,7 @@ module fmx_vid_in (
 );
 
   logic        core_alive;
+  logic        core_down_q;
   logic [9:0]  rd_gray_sync;
   logic [9:0]  rd_gray_q;
   logic [9:0]  rd_ptr;
@@ -66,11 +68,11 @@ module fmx_vid_in (
   logic        segment_open;
   logic        last_run;
 
-  // Synchronize the core reset and both read pointers
-  fmx_sync #(.WIDTH(1)) u_core_rst_sync (
+  // Synchronize the core state and both read pointers
+  fmx_sync #(.WIDTH(1)) u_core_up_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (core_rst_n),
+    .d     (core_up),
     .q     (core_alive)
   );
 
@@ -245,6 +247,17 @@ module fmx_vid_in (
       if (lost) begin
         overflow_gray <= {overflow_gray[0], !overflow_gray[1]};
       end
+    end
+  end
+
+  // Report the core down once the pointers cleared for it are published
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_down_q    <= 1'b0;
+      core_down_seen <= 1'b0;
+    end else begin
+      core_down_q    <= !core_alive;
+      core_down_seen <= core_down_q;
     end
   end
 

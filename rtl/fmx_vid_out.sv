@@ -3,7 +3,8 @@
 module fmx_vid_out (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_rst_n,
+  input  logic        core_up,
+  output logic        core_down_seen,
   input  logic        role,
   input  logic        oe_pix,
   output logic        ram0_rd_en,
@@ -31,6 +32,7 @@ module fmx_vid_out (
   localparam int ITEM_SLOTS = 4;
 
   logic        core_alive;
+  logic        core_down_q;
   logic        req_sync;
   logic        take_totals;
   logic [10:0] items_seen;
@@ -60,11 +62,11 @@ module fmx_vid_out (
   logic        last_hs;
   logic        last_vs;
 
-  // Synchronize the core reset and the write handshake
-  fmx_sync #(.WIDTH(1)) u_core_rst_sync (
+  // Synchronize the core state and the write handshake
+  fmx_sync #(.WIDTH(1)) u_core_up_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (core_rst_n),
+    .d     (core_up),
     .q     (core_alive)
   );
 
@@ -134,6 +136,17 @@ module fmx_vid_out (
       rd_gray <= '0;
     end else begin
       rd_gray <= rd_ptr ^ (rd_ptr >> 1);
+    end
+  end
+
+  // Report the core down once the pointer cleared for it is published
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_down_q    <= 1'b0;
+      core_down_seen <= 1'b0;
+    end else begin
+      core_down_q    <= !core_alive;
+      core_down_seen <= core_down_q;
     end
   end
 

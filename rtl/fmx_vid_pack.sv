@@ -4,6 +4,8 @@ module fmx_vid_pack (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pix_rst_n,
+  output logic        core_up,
+  input  logic        core_down_seen,
   output logic        ram_rd_en,
   output logic [8:0]  ram_rd_addr,
   input  logic [23:0] ram_rd_data,
@@ -27,6 +29,9 @@ module fmx_vid_pack (
   localparam int WORD_SLOTS = 4;
 
   logic        pix_alive;
+  logic        pix_up;
+  logic        down_seen_sync;
+  logic [1:0]  down_seen_q;
   logic [9:0]  wr_gray_sync;
   logic [9:0]  wr_gray_q;
   logic [9:0]  wr_gray_qq;
@@ -102,8 +107,31 @@ module fmx_vid_pack (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (pix_rst_n),
-    .q     (pix_alive)
+    .q     (pix_up)
   );
+
+  // Come up only after the pixel side has seen this side down
+  // The pixel side misses a whole core reset while its clock is stopped and still publishes its old pointers. Its
+  // report is high for seen, because the synchronizer clears to 0 and must read as not seen after this side's reset.
+  // The cleared write pointer crosses two cycles later than the report, so it is trusted three cycles after it.
+  fmx_sync #(.WIDTH(1)) u_down_seen_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_down_seen),
+    .q     (down_seen_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      down_seen_q <= '0;
+      core_up     <= 1'b0;
+    end else begin
+      down_seen_q <= {down_seen_q[0], down_seen_sync};
+      core_up     <= core_up || down_seen_q[1];
+    end
+  end
+
+  assign pix_alive = pix_up && core_up;
 
   fmx_sync #(.WIDTH(10)) u_wr_sync (
     .clk   (clk),
@@ -264,8 +292,10 @@ module fmx_vid_pack (
   end
 
   // Read the head segment record and the three after it
-  assign known    = copied_wr - segment_rd;
-  assign written  = wr_ptr - plan_ptr;
+  // Plan nothing until the pixel side is up, because the pointers and records it published before a missed core
+  // reset are still crossing.
+  assign known    = pix_alive ? copied_wr - segment_rd : 4'd0;
+  assign written  = pix_alive ? wr_ptr - plan_ptr : 10'd0;
   assign planning = plan_req_q || stage_b || stage_c;
 
   always_comb begin

@@ -4,6 +4,8 @@ module fmx_vid_unpack (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pix_rst_n,
+  output logic        core_up,
+  input  logic        core_down_seen,
   input  logic [23:0] rx_vid_word,
   input  logic        rx_vid_is_run,
   input  logic        rx_vid_valid,
@@ -24,6 +26,9 @@ module fmx_vid_unpack (
 );
 
   logic        pix_alive;
+  logic        pix_up;
+  logic        down_seen_sync;
+  logic [1:0]  down_seen_q;
   logic        ack_sync;
   logic [10:0] rd_gray_sync;
   logic [10:0] rd_gray_q;
@@ -44,8 +49,31 @@ module fmx_vid_unpack (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (pix_rst_n),
-    .q     (pix_alive)
+    .q     (pix_up)
   );
+
+  // Come up only after the pixel side has seen this side down
+  // The pixel side misses a whole core reset while its clock is stopped and still publishes its old read pointer.
+  // Its report is high for seen, because the synchronizer clears to 0 and must read as not seen after this side's
+  // reset. The cleared read pointer crosses one cycle later than the report, so it is trusted three cycles after it.
+  fmx_sync #(.WIDTH(1)) u_down_seen_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_down_seen),
+    .q     (down_seen_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      down_seen_q <= '0;
+      core_up     <= 1'b0;
+    end else begin
+      down_seen_q <= {down_seen_q[0], down_seen_sync};
+      core_up     <= core_up || down_seen_q[1];
+    end
+  end
+
+  assign pix_alive = pix_up && core_up;
 
   fmx_sync #(.WIDTH(1)) u_ack_sync (
     .clk   (clk),

@@ -6,6 +6,7 @@ module fmx_wide_rx (
   input  logic        role,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        rst_count_n,
   input  logic [23:0] fiber_data,
   output logic [23:0] line_word,
   output logic        line_run,
@@ -15,7 +16,8 @@ module fmx_wide_rx (
   input  logic        lock_fail,
   output logic        stat_locked,
   output logic        stat_searching,
-  output logic        cnt_marker_miss
+  output logic        cnt_marker_miss,
+  output logic        cnt_lock_loss
 );
 
   localparam logic [23:0] MARKER = 24'hD29C35;
@@ -49,6 +51,8 @@ module fmx_wide_rx (
   logic        abort;
   logic        locked_wide;
   logic        searching_wide;
+  logic        loss;
+  logic [1:0]  loss_delay;
 
   // Sample the pads and compare with the marker
   always_ff @(posedge clk or negedge rst_n) begin
@@ -192,6 +196,28 @@ module fmx_wide_rx (
     .rst_n (rst_core_n),
     .d     ({locked_wide, searching_wide}),
     .q     ({stat_locked, stat_searching})
+  );
+
+  // Count a loss of lock once it has outlived the core datapath's reset
+  // A core datapath reset can end a lock through the interleaver's overrun one cycle before this unit sees the reset,
+  // so the loss waits two cycles and is dropped if the core reset has arrived by then.
+  assign loss = (state == FIND_LOCKED) && (abort || lost) && role;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loss_delay <= '0;
+    end else begin
+      loss_delay <= {loss_delay[0] && core_up, loss && core_up};
+    end
+  end
+
+  fmx_event_cross u_loss_cross (
+    .src_clk   (clk),
+    .src_rst_n (rst_n),
+    .src_event (loss_delay[1] && core_up),
+    .dst_clk   (clk_core),
+    .dst_rst_n (rst_count_n),
+    .dst_pulse (cnt_lock_loss)
   );
 
   fmx_event_cross u_miss_cross (

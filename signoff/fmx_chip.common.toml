@@ -235,3 +235,9 @@ from = ["pix_data", "pix_hs", "pix_vs", "pix_de"]
 to = ["u_core.u_vid_in.next_rgb", "u_core.u_vid_in.next_hs", "u_core.u_vid_in.next_vs", "u_core.u_vid_in.next_de"]
 modes = ["rx"]
 reason = "In the receive role the video pins are outputs and fmx_vid_in holds next_valid low, so nothing that its pin registers take is used."
+
+# Lock loss, counted in the core domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_wide_rx.u_loss_cross.request", "u_core.u_wide_rx.u_loss_cross.acknowledge"]
+reason = "Request and acknowledge levels of the lock-loss counter's fmx_event_cross. Each is a register that holds until the far side answers."

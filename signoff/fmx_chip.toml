@@ -1,4 +1,4 @@
-# Issoudun-FMX chip, release 1.0
+# Issoudun-FMX chip
 
 include = ["signoff/fmx_chip.limits.toml", "signoff/fmx_chip.common.toml"]
 design = "designs/fmx_chip.json"
@@ -8,3 +8,13 @@ synth = "build/fmx_chip/synth.v"
 def = "build/fmx_chip/final.def"
 gds = "build/fmx_chip/final.gds"
 
+
+# Session restarts with a stopped far clock, each in four orders around RESET.core_dp
+[[extra_bench]]
+top = "fmx_chip_tb"
+files = ["tb/fmx_tb_fiber_far_end.sv", "tb/fmx_tb_i2s_sink.sv", "tb/fmx_tb_i2s_source.sv", "tb/fmx_tb_ret_far_end.sv",
+         "tb/fmx_tb_spi_master.sv", "tb/fmx_tb_usb_model.sv", "tb/fmx_tb_vcxo.sv", "tb/fmx_tb_video_sink.sv",
+         "tb/fmx_tb_video_source.sv", "tb/fmx_chip_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=restart_tx_line_ref", "+test=restart_tx_ret", "+test=restart_tx_pix",
+            "+test=restart_rx_fiber", "+test=restart_rx_line_ref", "+test=restart_rx_pix"]

@@ -20,8 +20,9 @@ module fmx_chip_tb;
   localparam logic [6:0] CNT_INGRESS = 7'h16;
   localparam logic [6:0] CNT_USB_DROP = 7'h17;
   localparam logic [6:0] CNT_LINE_UNDERRUN = 7'h18;
+  localparam logic [6:0] CNT_LOCK_LOSS = 7'h19;
 
-  localparam logic [31:0] ID_VALUE = 32'h464D5801;
+  localparam logic [31:0] ID_VALUE = 32'h464D5803;
   localparam logic [31:0] LOOP_RESET = 32'h02000810;
 
   localparam logic [4:0] OE_PIX = 5'b00001;
@@ -1439,7 +1440,7 @@ module fmx_chip_tb;
     end
   endtask
 
-  task automatic run_resets_receive();
+  task automatic start_resets_receive();
     load_case("resets");
     power_on();
     start_receive_traffic();
@@ -1454,6 +1455,10 @@ module fmx_chip_tb;
     start_stream();
     wait_locked(80us, "resets");
     wait_video(0, 1000, 100us, "start");
+  endtask
+
+  task automatic run_resets_receive();
+    start_resets_receive();
     reset_receive_domain("pixel", 4'b0001);
     reset_receive_domain("return", 4'b0100);
     reset_receive_domain("wide", 4'b0010);
@@ -1483,6 +1488,12 @@ module fmx_chip_tb;
     superframes = u_fiber.superframes;
     samples = audio_checked;
     note($sformatf("reset %s", what));
+
+    // The GPIO pins, which the line samples, show 0 while the core datapath is in reset and then the return value again
+    if (bits == 4'b1000) begin
+      gpio_sent.push_back(3'b000);
+      gpio_sent.push_back(u_ret.gpio);
+    end
     if (bits == 4'b0000) begin
       gpio_dir = 3'b000;
       rst_n = 1'b0;
@@ -1628,15 +1639,226 @@ module fmx_chip_tb;
     reset_transmit_domain("core datapath", 4'b1000);
     reset_transmit_domain("rst_n", 4'b0000);
     run_slow_core();
+    reset_transmit_domain("core datapath with the line reference stopped", 4'b1000, 1);
     note($sformatf("%0d superframes, %0d framing losses, %0d entries, %0d gaps, %0d audio samples",
                    u_fiber.superframes, u_fiber.losses, u_video_check.checked, u_video_check.resyncs,
                    audio_checked));
   endtask
 
-  // Not in the sign-off list, since release 1.0 fails it (see the verification notes)
+  // The last step of resets_tx alone
   task automatic run_line_stop();
     start_resets_transmit();
     reset_transmit_domain("core datapath with the line reference stopped", 4'b1000, 1);
+  endtask
+
+  // Session restarts with a stopped far clock
+  localparam int LINE_RESTART_CORE_CYCLES = 300;
+  localparam int LINE_RESTART_LINE_CLOCKS = 20;
+
+  // Wait for the other returns, which the specification gives only as after a core datapath reset
+  localparam realtime RESUME_LIMIT = 60us;
+
+  localparam string RESTART_ORDER [4] = '{
+    "clock stops, reset, clock starts, release",
+    "clock stops, reset, release, clock starts",
+    "reset, clock stops, clock starts, release",
+    "reset, clock stops, release, clock starts"
+  };
+
+  task automatic set_far_clock(input string clock, input bit running);
+    case (clock)
+      "line_ref_clk": line_ref_on = running;
+      "fiber_clk": u_fiber.clock_on = running;
+      "ret_clk": u_ret.clock_on = running;
+      "pix_clk": begin
+        if (role == TRANSMIT) begin
+          u_video_source.active = running;
+        end else begin
+          u_vcxo.running = running;
+        end
+      end
+      default: error($sformatf("no far clock %s", clock));
+    endcase
+  endtask
+
+  // Counts before the restart, for the checks after it. A checker that is still searching needs no new gap.
+  int restart_resyncs;
+  int restart_samples;
+  int restart_frames;
+  int restart_changes;
+
+  // Return the time at which both the clock runs and the reset has ended
+  task automatic restart_session(input string clock, input int order, output realtime restarted);
+    note($sformatf("%s: %s", clock, RESTART_ORDER[order]));
+    if (role == TRANSMIT) begin
+      restart_resyncs = u_video_check.resyncs + (u_video_check.state == 1);
+      gpio_sent.push_back(3'b000);
+      gpio_sent.push_back(u_ret.gpio);
+    end else begin
+      restart_resyncs = u_video_sink.resyncs + (u_video_sink.state == 1);
+    end
+    restart_samples = audio_checked;
+    restart_frames = u_ret.frames_good;
+    restart_changes = gpio_changes;
+    if (order < 2) begin
+      set_far_clock(clock, 0);
+      #(2us);
+      write_reg(RESET, 32'h8);
+    end else begin
+      write_reg(RESET, 32'h8);
+      #(2us);
+      set_far_clock(clock, 0);
+    end
+    #(2us);
+    if (order % 2 == 0) begin
+      #(LINE_STOP);
+      set_far_clock(clock, 1);
+      #(2us);
+      write_reg(RESET, 32'd0);
+      restarted = $realtime;
+    end else begin
+      write_reg(RESET, 32'd0);
+      #(LINE_STOP);
+      set_far_clock(clock, 1);
+
+      // Time the line from the first edge of the returning reference
+      if (clock == "line_ref_clk") begin
+        @(posedge line_ref_clk);
+      end
+      restarted = $realtime;
+    end
+  endtask
+
+  task automatic check_resumed(input string what, input realtime restarted, input realtime resumed,
+                               input realtime limit);
+    if (resumed - restarted > limit) begin
+      error($sformatf("%s: back after %0.2f us, limit %0.2f us", what, (resumed - restarted) / 1us, limit / 1us));
+    end else begin
+      note($sformatf("%s: back after %0.2f us", what, (resumed - restarted) / 1us));
+    end
+  endtask
+
+  // First marker on the line
+  localparam logic [23:0] LINE_MARKER = 24'hD29C35;
+  bit      marker_watch = 0;
+  realtime marker_time = 0;
+
+  always @(negedge fiber_clk) begin
+    if (marker_watch && fiber_data === LINE_MARKER) begin
+      marker_time = $realtime;
+      marker_watch = 0;
+    end
+  end
+
+  // Transmit: the far receiver frames the line again, then video, audio and return GPIO follow
+  task automatic check_transmit_restart(input string what, input realtime restarted);
+    int superframes;
+    logic [2:0] value;
+    realtime start;
+
+    // The line samples the GPIO pins, which show the return link's value or 0 in reset
+    value = u_ret.gpio + 3'd1;
+    u_ret.gpio = value;
+    superframes = u_fiber.superframes;
+    start = $realtime;
+
+    // The new superframe's marker must leave within the line's restart bound
+    marker_watch = 1;
+    while (marker_watch && $realtime - start < RESUME_LIMIT) begin
+      #(10ns);
+    end
+    marker_watch = 0;
+    if (marker_time < start) begin
+      error($sformatf("%s: no marker within %0.1f us", what, RESUME_LIMIT / 1us));
+    end else if (clock_of_run == "line_ref_clk") begin
+      check_resumed({what, ", first marker"}, restarted, marker_time,
+                    LINE_RESTART_CORE_CYCLES * core_period + LINE_RESTART_LINE_CLOCKS * 10ns);
+    end else begin
+      note($sformatf("%s, first marker: after %0.2f us", what, (marker_time - restarted) / 1us));
+    end
+    while (u_fiber.superframes == superframes && $realtime - start < RESUME_LIMIT) begin
+      #(100ns);
+    end
+    if (u_fiber.superframes == superframes) begin
+      error($sformatf("%s: no superframe framed within %0.1f us", what, RESUME_LIMIT / 1us));
+    end else begin
+      check_resumed({what, ", first superframe framed"}, restarted, $realtime, RESUME_LIMIT);
+    end
+    while (gpio !== value && $realtime - start < RESUME_LIMIT) begin
+      #(20ns);
+    end
+    gpio_sent.push_back(value);
+    if (gpio !== value) begin
+      error($sformatf("%s: return GPIO not on the pins within %0.1f us", what, RESUME_LIMIT / 1us));
+    end else begin
+      check_resumed({what, ", return GPIO"}, restarted, $realtime, RESUME_LIMIT);
+    end
+    wait_line_video(restart_resyncs, 1000, 120us, what);
+    start = $realtime;
+    while (audio_checked < restart_samples + 16 && $realtime - start < 80us) begin
+      #(1us);
+    end
+    if (audio_checked < restart_samples + 16) begin
+      error($sformatf("%s: no audio on the line after the restart", what));
+    end
+  endtask
+
+  // Receive: lock returns, then video, return frames and GPIO follow
+  task automatic check_receive_restart(input string what, input realtime restarted);
+    int frames;
+    bit reached;
+    realtime start;
+    frames = u_ret.frames_good;
+    start = $realtime;
+    while (u_ret.frames_good < frames + 2 && $realtime - start < RESUME_LIMIT) begin
+      #(100ns);
+    end
+    if (u_ret.frames_good < frames + 2) begin
+      error($sformatf("%s: no return frames within %0.1f us", what, RESUME_LIMIT / 1us));
+    end else begin
+      check_resumed({what, ", return frames"}, restarted, $realtime, RESUME_LIMIT);
+    end
+    wait_status(2'b01, 2'b01, RESUME_LIMIT, reached);
+    if (!reached) begin
+      error($sformatf("%s: no relock within %0.1f us", what, RESUME_LIMIT / 1us));
+    end else begin
+      check_resumed({what, ", lock"}, restarted, $realtime, RESUME_LIMIT);
+    end
+    wait_video(restart_resyncs, 1000, 100us, what);
+    #(4us);
+    if (u_ret.frames_good < restart_frames + 10) begin
+      error($sformatf("%s: %0d return frames after the restart", what, u_ret.frames_good - restart_frames));
+    end
+    if (gpio_changes <= restart_changes) begin
+      error($sformatf("%s: no GPIO change after the restart", what));
+    end
+  endtask
+
+  string clock_of_run;
+
+  task automatic run_restart(input bit restart_role, input string clock);
+    realtime restarted;
+    string what;
+    clock_of_run = clock;
+    if (restart_role == TRANSMIT) begin
+      start_resets_transmit();
+    end else begin
+      // The first restart comes before audio frame 0 reaches the pins
+      u_i2s_sink.strict_start = 0;
+      start_resets_receive();
+    end
+    for (int order = 0; order < 4; order++) begin
+      what = $sformatf("%s order %0d", clock, order);
+      restart_session(clock, order, restarted);
+      if (restart_role == TRANSMIT) begin
+        check_transmit_restart(what, restarted);
+      end else begin
+        check_receive_restart(what, restarted);
+      end
+    end
+    if (restart_role == RECEIVE && u_fiber.position >= u_fiber.word_count) begin
+      error("restart: the stream ran out");
+    end
   endtask
 
   // Idle words inside the transmit line, counted by gap
@@ -2472,6 +2694,277 @@ module fmx_chip_tb;
     end
   endtask
 
+  // Loss of lock counter
+  //
+  // These checks end their runs on superframes that the far end builds itself, leaving out markers or spoiling
+  // codewords on request. Every loss of lock takes a new search, about 60 us of traffic.
+
+  task automatic stop_case_checks();
+    u_video_sink.sample_pins = 0;
+    u_i2s_sink.enable = 0;
+    gpio_watch = 0;
+  endtask
+
+  // Far end's own superframes
+  task automatic start_live_traffic();
+    stop_case_checks();
+    u_fiber.live_entries = '{64, 0, 0, 0, 440, 0, 0, 0};
+    u_fiber.live_gpio_step = 1;
+    u_fiber.live = 1;
+    start_receive_traffic();
+    u_fiber.playing = 1;
+  endtask
+
+  task automatic expect_lock_losses(input int count, input string what);
+    expect_reg(CNT_LOCK_LOSS, count, $sformatf("CNT_LOCK_LOSS %s", what));
+  endtask
+
+  task automatic wait_lock_lost(input string what);
+    bit reached;
+    wait_status(2'b01, 2'b00, 60us, reached);
+    if (!reached) begin
+      error($sformatf("%s: lock not lost", what));
+    end
+  endtask
+
+  // Four missed markers
+  task automatic miss_markers(output realtime fourth_sampled);
+    @(u_fiber.live_superframe);
+    u_fiber.live_missed_markers = 4;
+    fourth_sampled = $realtime + 4 * 680 * u_fiber.period + u_fiber.period - u_fiber.launch;
+  endtask
+
+  // Slow receive core
+  task automatic slow_core(input realtime length);
+    realtime nominal;
+    nominal = core_period;
+    core_period = 12ns;
+    #(length);
+    core_period = nominal;
+  endtask
+
+  // One loss, then the relock
+  task automatic lose_lock(input string cause, input realtime slow_length);
+    realtime fourth_sampled;
+    case (cause)
+      "markers": miss_markers(fourth_sampled);
+      "codewords": begin
+        @(u_fiber.live_superframe);
+        u_fiber.live_failed_codewords = 4;
+      end
+      "overrun": slow_core(slow_length);
+      default: error($sformatf("no loss of lock by %s", cause));
+    endcase
+    wait_lock_lost(cause);
+    wait_locked(100us, cause);
+  endtask
+
+  // Frames timed at the pins
+  task automatic wait_frame_start(input realtime edge_time, input int sclk_edge);
+    realtime start;
+    start = edge_time - sclk_edge * 2 * u_spi.half_period;
+    if (start < $realtime || u_spi.busy) begin
+      error($sformatf("no frame can put SCLK edge %0d at %0.3f ns", sclk_edge, edge_time / 1ns));
+    end else begin
+      #(start - $realtime);
+    end
+  endtask
+
+  task automatic check_frame_edge(input realtime edge_time, input int sclk_edge);
+    realtime seen;
+    seen = u_spi.last_edge - (40 - sclk_edge) * 2 * u_spi.half_period;
+    if (seen - edge_time > 0.01ns || edge_time - seen > 0.01ns) begin
+      error($sformatf("SCLK edge %0d at %0.3f ns, aimed at %0.3f ns", sclk_edge, seen / 1ns, edge_time / 1ns));
+    end
+  endtask
+
+  // Stretch one low phase, so that a rising core edge falls at a given time modulo the period
+  task automatic align_core_clock(input realtime edge_time);
+    realtime period;
+    realtime shift;
+    period = core_period;
+    @(posedge core_clk);
+    shift = edge_time - $realtime;
+    shift = shift - period * $floor(shift / period);
+    core_period = period + 2 * shift;
+    @(negedge core_clk);
+    core_period = period;
+  endtask
+
+  // Leave out four markers, and give the time at which an SCLK edge follows a core edge a number of core cycles after
+  // the chip samples the fourth. The core clock keeps one phase to the line in every such loss, so that the count
+  // crosses into the core in the same cycles each time. At this phase the core's acknowledge of the crossing rises
+  // just after a wide clock edge, so that a core reset in the next cycle can clear it before the wide side sees it
+  task automatic timed_loss(input int cycles, output realtime edge_time);
+    realtime fourth_sampled;
+    miss_markers(fourth_sampled);
+    align_core_clock(fourth_sampled + 1.45ns);
+    edge_time = fourth_sampled + 1.45ns + cycles * core_period + 1ns;
+  endtask
+
+  task automatic timed_read(input int cycles, input int sclk_edge, output logic [31:0] first,
+                            output logic [31:0] second);
+    realtime edge_time;
+    logic [31:0] status;
+    timed_loss(cycles, edge_time);
+    wait_frame_start(edge_time, sclk_edge);
+    read_reg(CNT_LOCK_LOSS, first);
+    check_frame_edge(edge_time, sclk_edge);
+    read_reg(CNT_LOCK_LOSS, second);
+    read_reg(STATUS, status);
+    note($sformatf("CNT_LOCK_LOSS: SCLK edge %0d at core cycle %0d after the fourth missed marker, reads %0d and %0d",
+                   sclk_edge, cycles, first, second));
+    if (first + second != 1 || status[0]) begin
+      error($sformatf("one loss of lock, CNT_LOCK_LOSS reads %0d and %0d, STATUS %08h", first, second, status));
+    end
+    wait_locked(100us, "after a timed read");
+  endtask
+
+  task automatic timed_reset(input int cycles, input logic [3:0] bits, output logic [31:0] value);
+    realtime edge_time;
+    timed_loss(cycles, edge_time);
+    wait_frame_start(edge_time, 40);
+    write_reg(RESET, {28'd0, bits});
+    check_frame_edge(edge_time, 40);
+    #(2us);
+    write_reg(RESET, 32'h0);
+    read_reg(CNT_LOCK_LOSS, value);
+    wait_locked(100us, "after a timed reset");
+  endtask
+
+  // Each cause once, then three times
+  task automatic run_lock_loss_causes();
+    string causes [3] = '{"markers", "codewords", "overrun"};
+
+    // The case loses lock at the fourth missed marker and at the fourth failed codeword, and once more as it ends
+    note("CNT_LOCK_LOSS: the lock case to the end of its stream");
+    stop_case_checks();
+    wait_lock_lost("end of the stream");
+    expect_lock_losses(3, "after the lock case");
+
+    // Onto the far end's superframes
+    start_live_traffic();
+    wait_locked(100us, "far end's superframes");
+    expect_lock_losses(0, "after the lock on the far end's superframes");
+
+    // The first slow core lasts 60 us, and every search under it ends in an overrun in HOLD, which is no loss of lock
+    foreach (causes[index]) begin
+      for (int losses = 1; losses <= 3; losses += 2) begin
+        note($sformatf("CNT_LOCK_LOSS: losses of lock by %s, %0d before a read", causes[index], losses));
+        repeat (losses) begin
+          lose_lock(causes[index], losses == 1 ? 60us : 10us);
+        end
+        expect_lock_losses(losses, $sformatf("after losses of lock by %s", causes[index]));
+        expect_lock_losses(0, $sformatf("read again after losses of lock by %s", causes[index]));
+      end
+    end
+  endtask
+
+  // Losses meeting reads and resets
+  task automatic run_lock_loss_reads();
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] unused;
+    realtime edge_time;
+    int low;
+    int high;
+    int middle;
+    string reset_names [3] = '{"RESET.core_dp", "RESET.core_dp", "RESET.wide"};
+    logic [3:0] reset_bits [3] = '{4'b1000, 4'b1000, 4'b0010};
+    int reset_cycles [3] = '{-2, 0, -2};
+
+    // Return far end quiet
+    note("CNT_LOCK_LOSS: receive link on the far end's superframes");
+    u_ret.sending = 0;
+    u_ret.clock_on = 0;
+    drive_ret = 0;
+
+    // Receive link
+    start_live_traffic();
+    start_chip(RECEIVE, OE_PIX | OE_RET | OE_I2S, 3'b111);
+    wait_locked(100us, "lock loss reads");
+    expect_lock_losses(0, "after the first lock");
+
+    // The specification puts the count 8 to 12 core cycles after the loss. Search a wider span for the capture cycle
+    // that meets it: a count before that cycle is read at once, a count in it or after it by the next read
+    note("CNT_LOCK_LOSS: reads whose capture cycle meets the loss");
+    low = -1;
+    high = 24;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      timed_read(middle, 8, first, second);
+      if (first == 0) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+    end
+    if (low < 0 || high > 23) begin
+      error($sformatf("CNT_LOCK_LOSS: no capture cycle met the loss within %0d core cycles", high));
+    end
+    note($sformatf("CNT_LOCK_LOSS: the count arrives in the capture cycle of SCLK edge 8 at core cycle %0d", low));
+
+    // Subtraction cycle
+    note("CNT_LOCK_LOSS: a read whose subtraction cycle meets the loss, then a cut read and a write");
+    timed_loss(low, edge_time);
+    wait_frame_start(edge_time, 40);
+    read_reg(CNT_LOCK_LOSS, first);
+    check_frame_edge(edge_time, 40);
+    u_spi.transfer(1'b1, CNT_LOCK_LOSS, 32'h0, unused, 30);
+    write_reg(CNT_LOCK_LOSS, 32'h0);
+    read_reg(CNT_LOCK_LOSS, second);
+    if (first != 0 || second != 1) begin
+      error($sformatf("one loss in the subtraction cycle, CNT_LOCK_LOSS reads %0d, then %0d", first, second));
+    end
+    wait_locked(100us, "after the subtraction");
+
+    // A core datapath reset two cycles before the count arrives and in the cycle in which it arrives counts it once.
+    // A wide reset may drop it
+    foreach (reset_cycles[index]) begin
+      note($sformatf("CNT_LOCK_LOSS: %s while the loss crosses into the core", reset_names[index]));
+      timed_reset(low + reset_cycles[index], reset_bits[index], first);
+      if (first > 1 || (first == 0 && reset_bits[index][3])) begin
+        error($sformatf("CNT_LOCK_LOSS reads %0d for a loss met by %s", first, reset_names[index]));
+      end
+    end
+    expect_lock_losses(0, "at the end");
+  endtask
+
+  // Resets while locked
+  task automatic run_lock_loss_resets();
+    string      names [5] = '{"RESET.wide", "RESET.core_dp", "RESET.core_dp", "RESET.core_dp", "CTRL.run at 0"};
+    logic [6:0] addresses [5] = '{RESET, RESET, RESET, RESET, CTRL};
+    logic [3:0] held [5] = '{4'b0010, 4'b1000, 4'b1000, 4'b1000, {1'b0, RECEIVE, RECEIVE, 1'b0}};
+    logic [3:0] released [5] = '{4'b0000, 4'b0000, 4'b0000, 4'b0000, {1'b0, RECEIVE, RECEIVE, 1'b1}};
+    realtime    delays [5] = '{1.1us, 0.3us, 1.5us, 2.8us, 4.1us};
+
+    // rst_n in mid-traffic
+    note("CNT_LOCK_LOSS: rst_n while locked, and a read in the core cycle in which rst_n rises");
+    gpio_dir = 3'b000;
+    rst_n = 1'b0;
+    start_live_traffic();
+    #(300ns);
+    @(posedge core_clk);
+    rst_n = 1'b1;
+    expect_lock_losses(0, "right after rst_n");
+    start_chip(RECEIVE, OE_PIX | OE_RET | OE_I2S, 3'b111);
+    wait_locked(100us, "after rst_n");
+
+    // Each reset in turn
+    foreach (names[index]) begin
+      expect_lock_losses(0, $sformatf("before %s", names[index]));
+      @(u_fiber.live_superframe);
+      #(delays[index]);
+      note($sformatf("CNT_LOCK_LOSS: %s while locked", names[index]));
+      write_reg(addresses[index], {28'd0, held[index]});
+      #(2us);
+      write_reg(addresses[index], {28'd0, released[index]});
+      expect_lock_losses(0, $sformatf("right after %s", names[index]));
+      wait_locked(100us, names[index]);
+    end
+    expect_lock_losses(0, "after the resets");
+  endtask
+
   task automatic finish();
     int total;
     total = errors + u_video_sink.errors + u_video_check.errors + u_i2s_sink.errors + u_fiber.errors + u_ret.errors + u_usb.errors;
@@ -2498,6 +2991,11 @@ module fmx_chip_tb;
       "usb_device": watchdog = 6.5ms;
       default: watchdog = 1ms;
     endcase
+
+    // Losses of lock end three runs
+    if (test == "registers" || test == "lock" || test == "resets_rx") begin
+      watchdog += 800us;
+    end
     $display("%t %s: start, core clock %0.3f ns", $realtime, test, core_period / 1ns);
     case (test)
       "registers": run_registers();
@@ -2508,12 +3006,26 @@ module fmx_chip_tb;
       "lock": run_lock();
       "resets_tx": run_resets_transmit();
       "line_stop": run_line_stop();
+      "restart_tx_line_ref": run_restart(TRANSMIT, "line_ref_clk");
+      "restart_tx_ret": run_restart(TRANSMIT, "ret_clk");
+      "restart_tx_pix": run_restart(TRANSMIT, "pix_clk");
+      "restart_rx_fiber": run_restart(RECEIVE, "fiber_clk");
+      "restart_rx_line_ref": run_restart(RECEIVE, "line_ref_clk");
+      "restart_rx_pix": run_restart(RECEIVE, "pix_clk");
       "resets_rx": run_resets_receive();
       "vcxo": run_vcxo();
       "ingress": run_ingress();
       "usb_host": run_usb_host();
       "usb_device": run_usb_device();
       default: error($sformatf("unknown test %s", test));
+    endcase
+
+    // Loss of lock checks
+    case (test)
+      "registers": run_lock_loss_reads();
+      "lock": run_lock_loss_causes();
+      "resets_rx": run_lock_loss_resets();
+      default: ;
     endcase
     finish();
   end

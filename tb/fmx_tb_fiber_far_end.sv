@@ -37,6 +37,11 @@ module fmx_tb_fiber_far_end (
   int          live_entries [8] = '{default: 0};
   bit          live_gpio_step = 0;
 
+  // Faults on request, superframe starts
+  int          live_missed_markers = 0;
+  int          live_failed_codewords = 0;
+  event        live_superframe;
+
   always begin
     if (!clock_on) begin
       wait (clock_on);
@@ -194,7 +199,21 @@ module fmx_tb_fiber_far_end (
         live_line[340 * (codeword / 4) + 4 * word + codeword % 4] = coded[word];
       end
     end
+
+    // A missed marker costs codeword 0 three symbols, which the decoder corrects. Twelve inverted words leave a
+    // codeword with 36 symbol errors, beyond what it can correct
+    if (live_missed_markers > 0) begin
+      live_line[0] = ~MARKER;
+      live_missed_markers--;
+    end
+    for (int codeword = 1; codeword <= live_failed_codewords && codeword < 8; codeword++) begin
+      for (int word = 8; word < 20; word++) begin
+        live_line[340 * (codeword / 4) + 4 * word + codeword % 4] ^= 24'hFFFFFF;
+      end
+    end
+    live_failed_codewords = 0;
     live_superframes++;
+    -> live_superframe;
   endtask
 
   function automatic logic [23:0] mask(input int codeword, input int word);

@@ -208,7 +208,21 @@ in reset has its run flag low.
      - Receive only. Finishes the codeword in progress, so that the decoder never gets part of one.
 
 A side tracks the far count only in RUN, and the far count is cleared in IDLE while this side waits. The waiting times
-make sure that the tracker never sees a cleared count as a wrap. After a reset the transmit writer discards encoder
+make sure that the tracker never sees a cleared count as a wrap.
+
+The tracker counts a block only when it sees the index fall, so it must see the count before the first wrap. The
+transmit writer's ready is registered and therefore decided a word ahead. From index 338 on it is given only when
+``core_saw_ack`` shows that the reader has entered RUN, so word 339, whose write wraps the count, waits for the reader.
+``core_saw_ack`` rises at least three core cycles after the reader's tracker has started to follow, so the tracker
+always loads a count of the first block before the wrap. This matters when ``line_ref_clk`` stops around a core
+datapath reset. The reader then joins late, and before release 2.0 the writer filled and wrapped its whole first block
+first, so that the reader saw index 0 of block 0, never saw the wrap, and both sides waited for each other.
+
+A side whose clock stops keeps its state, and the far side sees its run flag and reset net as they were. A writer
+or reader in RUN on a stopped clock therefore keeps the other side in WAIT, and when the clock returns it sees the far
+side's run flag low and ends its session. A reset of the far side that passes entirely while the clock is stopped is
+not seen as a reset, but the far side's run flag is low after it, which ends the session in the same way. The
+specification gives the resulting bound for the transmit line. After a reset the transmit writer discards encoder
 words until one arrives with ``enc_out_sf`` and ``enc_out_first``, which it writes as word 0 of block 0. The receive
 writer starts at the first line word with ``wide_rx_sf`` while ``wide_rx_run`` is high and stops when ``wide_rx_run``
 falls. When the receive reader leaves DRAIN it pulses ``rx_restart``, and the demultiplexer flushes the decoder.

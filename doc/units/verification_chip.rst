@@ -172,8 +172,10 @@ Runs
        other in mid-traffic. The line regains its framing, the rebuilt video follows the pins again, audio resumes,
        and a return reset leaves the line and video untouched. No GPIO state arrives while the return receiver is in
        reset, and the outputs follow the far end again after it. Then the core clock runs at 12 ns for 40 us, and
-       ``CNT_LINE_UNDERRUN`` must equal the number of gaps of idle words in the line.
-     - Review row 6, first access after each reset
+       ``CNT_LINE_UNDERRUN`` must equal the number of gaps of idle words in the line. Last, ``RESET.core_dp`` is
+       held for 2 us, ``line_ref_clk`` stops and the reset is released, and the clock returns 10 us later. The line
+       video, the superframes and audio must come back as after the other resets.
+     - Review row 6, first access after each reset, stopped line reference
    * - ``resets_rx``
      - Receive role, the same five resets. The pixel reset holds ``pix_de`` and ``vcxo_ctrl`` low and ``FILL`` at 0,
        and keeps lock. The wide and core datapath resets and ``rst_n`` relock the link. The return reset releases
@@ -195,14 +197,73 @@ Runs
 Traffic never pauses in the reset runs, so the first cycle after each reset always carries a pixel, a line word, an
 I2S bit or a return bit. After ``rst_n`` the next SPI frame starts in the core cycle in which ``rst_n`` rises.
 
-The bench also holds the run ``line_stop``, which is not in the sign-off list because release 1.0 fails it. It starts
-like ``resets_tx``, asserts ``RESET.core_dp`` for 2 us, then stops ``line_ref_clk`` and releases the reset, and starts
-the clock again 10 us later. The core side of the interleaver restarts and writes a whole block of 340 words before
-the line side, which has no clock, can join the session. The block count then wraps before the line side's tracker
-follows it, both sides wait for each other, and the line carries idle words until the next reset. The run fails
-because the line video does not come back. The specification does not say what the chip does when the line
-reference stops while the wide domain runs, so this is recorded here as an open question for the design rather than
-as a failed requirement. Start it as any other run, with ``+test=line_stop``.
+The chip bench is at the sign-off limit of twelve runs, so the stopped line reference is the last step of
+``resets_tx``. You can start that step alone with ``+test=line_stop``, which begins like ``resets_tx`` and skips the
+other resets. Releases 1.0 and 1.1 fail it. There the writer filled its whole first block while the reader had no
+clock, its count wrapped before the reader could follow, and the line carried idle words until the next reset.
+
+Session restarts
+----------------
+
+The restarts of the specification's section on stopped clocks run in a second bench, listed under
+``[[extra_bench]]`` in ``signoff/fmx_chip.toml``. It is the same top, ``fmx_chip_tb``, with the same files and six
+other plusargs. Sign-off runs it for coverage and mutants, but its bench check and a release run only the twelve
+runs of the chip bench.
+
+Each run stops one far clock four times around a 2 us ``RESET.core_dp``, in the orders below. The clock stays
+stopped for 10 us. The bench stops ``pix_clk`` in transmit by stopping the video source, and the VCXO clock, which
+the chip forwards on ``pix_clk``, in receive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Order
+     - Sequence
+   * - 0
+     - Clock stops, reset asserted 2 us later, clock returns during the reset, reset released 2 us later
+   * - 1
+     - Clock stops, reset asserted and released, clock returns 10 us after the release
+   * - 2
+     - Reset asserted, clock stops 2 us later, clock returns during the reset, reset released 2 us later
+   * - 3
+     - Reset asserted, clock stops 2 us later, reset released, clock returns 10 us after the release
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Run
+     - Clock
+     - Session under test
+   * - ``restart_tx_line_ref``
+     - ``line_ref_clk``
+     - Transmit interleaver
+   * - ``restart_tx_ret``
+     - ``ret_clk``
+     - Return receiver and its mailboxes
+   * - ``restart_tx_pix``
+     - ``pix_clk``
+     - Video ingress
+   * - ``restart_rx_fiber``
+     - ``fiber_clk``
+     - Receive interleaver
+   * - ``restart_rx_line_ref``
+     - ``line_ref_clk``
+     - Return framer and its mailboxes
+   * - ``restart_rx_pix``
+     - VCXO
+     - Egress buffer
+
+Times are taken from the later of the release and the clock's return, and for ``line_ref_clk`` from its first
+edge. The transmit runs start like ``resets_tx``. After each restart the new superframe's marker must appear on
+``fiber_data``, the far-end model must frame a whole superframe, and a new GPIO value from the return link must reach
+the pins. Then the rebuilt line video must follow the pins for 1,000 entries and 16 audio samples must arrive in
+order. In ``restart_tx_line_ref`` the marker must come within the bound of the specification, 300 core cycles and
+20 line clocks (2.74 us at the nominal clocks). The receive runs start like ``resets_rx`` with ``chip_resets.hex``.
+After each restart two return frames must arrive, the link must lock again, the video at the pins must follow the
+stream for 1,000 entries, and ten return frames and a GPIO step must follow. The specification bounds only the
+transmit line, so the other returns have a limit of 60 us, about twice what a core datapath reset alone takes.
 
 How the checks work
 -------------------
@@ -326,8 +387,9 @@ of the same bench, on a busier machine, took 18.9 s.
      - 336 us
      - Lock lost in superframes 21 and 33 and regained in 26 and 39, as read from ``STATUS``
    * - ``resets_tx``
-     - 371 us
-     - 37 superframes, 5 video gaps, 583 idle words in 10 gaps with the slow core, ``CNT_LINE_UNDERRUN`` 10
+     - 447 us
+     - 37 superframes, 5 video gaps, 583 idle words in 10 gaps with the slow core, ``CNT_LINE_UNDERRUN`` 10. Line
+       video back 14 us after ``line_ref_clk`` returns
    * - ``resets_rx``
      - 438 us
      - Video back 14 to 17 us after each reset, 4 gaps, 1,339 return frames
@@ -338,6 +400,66 @@ of the same bench, on a busier machine, took 18.9 s.
    * - ``ingress``
      - 51 us
      - 800 tokens sent, ``CNT_INGRESS`` 281, so 519 tokens were held
+
+The twelve runs also pass on the release 2.0 RTL as it stood when the restart runs were written. The stopped line
+reference adds 76 us to ``resets_tx``, which took 1.7 to 2.1 s of processor time in Verilator. The twelve runs took
+37 to 52 s of processor time together in four sign-off bench checks, on a machine that other runs shared, and the
+check notes every total above its aim of 40 s. The two USB runs take more than half of it.
+
+The restart runs were run with the sign-off check's Verilator build and with the simulator of the flow. The table
+gives the Verilator figures on that RTL. The marker times are those of ``restart_tx_line_ref`` for orders 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 10 44
+
+   * - Run
+     - Simulated
+     - Processor
+     - Result
+     - Figures
+   * - ``restart_tx_line_ref``
+     - 390 us
+     - 1.8 s
+     - Pass
+     - First marker 2.26, 2.41, 2.27 and 0.09 us after the restart, against 2.74 us. In order 3 the writer has its
+       first block ready when the clock returns
+   * - ``restart_tx_ret``
+     - 386 us
+     - 2.2 s
+     - Pass
+     - First marker 2.25 to 5.86 us after the restart
+   * - ``restart_tx_pix``
+     - 452 us
+     - About 2 s
+     - Fail
+     - Order 1: the far end finds a run word 0xD29C35 with its high bits set in the first superframe after the
+       restart, and the line video does not come back within 120 us. Orders 0, 2 and 3 pass
+   * - ``restart_rx_fiber``
+     - 376 us
+     - 1.9 s
+     - Pass
+     - Lock back 21.5 to 42.5 us after the restart, video 14 to 16 us later
+   * - ``restart_rx_line_ref``
+     - 335 us
+     - 1.8 s
+     - Pass
+     - Return frames back within 0.5 us, lock after 13.0 to 21.5 us, video 15 to 18 us later
+   * - ``restart_rx_pix``
+     - 335 us
+     - 1.5 s
+     - Pass
+     - Lock back after 13.0 to 21.4 us, video 14 to 18 us later
+
+On the release 1.1 RTL, ``resets_tx`` and ``line_stop`` fail at the stopped line reference, and so does order 3 of
+``restart_tx_line_ref``, with no marker within 60 us. ``restart_tx_pix`` fails in order 1 as on release 2.0. The other
+four restart runs pass on release 1.1, so they do not show the fault of the egress buffer that release 2.0 mends.
+
+Each new check was seen to fail on a broken copy of the RTL. A core datapath reset that is released 512 core cycles
+late puts the first marker of orders 0 and 2 at 6.6 us, against the bound of 2.74 us. A core datapath that never
+leaves reset once ``RESET.core_dp`` has been written fails ``restart_tx_ret`` by its marker, superframe, GPIO, video
+and audio checks, and the three receive runs by their lock, video and GPIO checks. With the return framer also held
+in that reset, ``restart_rx_line_ref`` fails by its return frame checks as well.
 
 Coverage and mutants
 --------------------
@@ -403,8 +525,8 @@ The run ``usb_host`` now catches three mutants that survived the earlier bench. 
      - The late OUT. The port has given up before the data packet starts and does not answer.
 
 Ten mutants survive, five in each draw. Eight of them are equivalent, because no input sequence within the
-specification makes any pin differ. One needs a long timer. Mutant 99 of the default draw is neither, as its row
-explains.
+specification makes any pin differ. One needs a long timer. Mutant 99 of the default draw was neither, and is now
+caught, as its row explains.
 
 .. list-table::
    :header-rows: 1
@@ -446,14 +568,14 @@ explains.
    * - Default
      - 99
      - ``core_index == 339`` stuck at 0 in the transmit writer's room test (``fmx_ilv``)
-     - Neither
-     - The writer then takes the first word of the next block as soon as the reader's tracked position enters the
-       current block, one line word earlier than the RTL allows. The tracked position lags the reader by about four
-       core cycles, so the reader has always read the word at that address by then. The line carries the same words
-       in the same order, but at some block ends the packing moves by one line clock, which the specification does
-       not bound. So the pins differ, yet no check of the specification can fail. The wait for the reader to join a
-       new session is lost as well, which matters only when the line reference stops (see ``line_stop`` under
-       `Runs`_), where the RTL fails too. A cycle-exact model of the transmit line would be needed to catch it.
+     - Caught
+     - The writer then takes the first word of the next block one line word earlier than the RTL allows, which no
+       check of the specification can see at the nominal clocks, and it no longer waits for the reader to join a new
+       session. Release 2.0 moves that wait to a test of its own at index 338. Both faults were made by hand in a copy
+       of the release 2.0 RTL, the compare with 339 stuck at 0 and the compare with 338 stuck at 0. Each fails the
+       last step of ``resets_tx`` (no line video, no superframe and no audio after ``line_ref_clk`` returns) and order
+       3 of ``restart_tx_line_ref`` (no marker within 60 us). The mutant run of sign-off has not been repeated on
+       the 2.0 RTL, so its draw there is not known.
    * - 2
      - 8
      - ``busy`` stuck at 1 as the condition that steps ``fmx_rs_chien``, in the logic of ``locator_term``
@@ -491,13 +613,12 @@ explains.
      - The counter then visits its values in another order, but it still reaches 128, the only value compared,
        after exactly 128 ticks, so the state messages keep their period.
 
-Release 1.1 checks
-------------------
+Lock-loss counter checks
+------------------------
 
-``eco/lock_loss/tb.patch`` adds the checks of ``CNT_LOCK_LOSS`` and of the new ``ID`` to three runs, and ``make eco``
-applies it to a copy of this bench with the RTL patch. The release 1.1 configuration
-(``signoff/fmx_chip_eco1.toml``) runs that copy. The far-end model builds its own superframes for these checks, so
-that it can leave out markers or spoil codewords on request.
+Release 1.1 added the checks of ``CNT_LOCK_LOSS`` to three runs, and they are part of this bench from release 2.0 on.
+The far-end model builds its own superframes for these checks, so that it can leave out markers or spoil codewords
+on request.
 
 .. list-table::
    :header-rows: 1
@@ -516,17 +637,16 @@ that it can leave out markers or spoil codewords on request.
        add up to one. A loss in the cycle of the subtraction survives a cut read and a write of 0, then reads 1.
        ``RESET.core_dp`` two cycles before the count arrives and in its cycle counts exactly one loss.
        ``RESET.wide`` in the same window counts 0 or 1, never 2. The core clock is set to a fixed phase against the
-       line, so that every trial crosses the same way. ``ID`` reads 0x464D5802.
+       line, so that every trial crosses the same way. ``ID`` reads 0x464D5802 (0x464D5803 from release 2.0).
    * - ``resets_rx``
      - ``rst_n``, ``RESET.wide``, ``RESET.core_dp`` at three points of the superframe and ``CTRL.run`` at 0, each held
        2 us while locked with traffic: the counter reads 0 before, in the first frame after the reset ends, and after
        lock returns. A read that starts in the core cycle in which ``rst_n`` rises reads 0.
 
-The registers, lock and resets_rx runs simulate 1,204, 1,200 and 737 us with the patch, against 468, 336 and 438 us
-without it. The sign-off bench check of release 1.1 took 30 to 34 s in the runs made while the patch was written,
-against 28 to 34 s without it, on a machine that other runs shared.
+The registers, lock and resets_rx runs simulate 1,204, 1,200 and 737 us with these checks, against 468, 336 and 438 us
+without them.
 
-Each check was seen to fail on a broken copy of the patched RTL: a counter that never counts, counts entries to HOLD,
+Each check was seen to fail on a broken copy of the release 1.1 RTL: a counter that never counts, counts entries to HOLD,
 counts a core datapath reset or the fall of ``STATUS.locked``, counts a loss twice when its crossing's core side is on
 the datapath reset, clears on read, loses a count in the capture or subtraction cycle, counts a wide domain leaving
 reset, counts only one of the three causes, or reads the old ``ID``. The exception is the two-cycle drop of a loss that
@@ -547,6 +667,12 @@ Limits
   (3.44 ms in 4.7 s).
 * The scan chains are not shifted here. ``test_mode`` is checked only for the pad directions.
 * Clock frequencies are nominal except for the 12 ns core clock of the underrun check. The VCXO moves by at most
-  100 ppm, and no run offsets the other clocks. Only ``line_stop``, outside the sign-off list, stops a clock while
-  its domain runs.
+  100 ppm, and no run offsets the other clocks. Only the last step of ``resets_tx`` and the session restart runs stop
+  a clock while the chip runs, always for 10 us and always around ``RESET.core_dp``.
+* The restart runs do not check that capture restarts with the next entry, nor the 8 pixel clocks and 6 core cycles
+  within which the video buffers restart. The video checkers align at line starts, so a few entries more or less
+  after a restart are not seen. Neither do they check duplicate return-link messages, which the specification
+  allows after a core datapath reset.
+* The far end never moves its markers while ``fiber_clk`` is stopped, so the loss of lock that this would cause is
+  not tested by a restart run.
 * No run reaches a fill above 4,095 pixel clocks or a counter at saturation.

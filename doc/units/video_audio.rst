@@ -211,6 +211,8 @@ Resets
 
 Each unit that shares a buffer with another domain learns of that domain's reset through a two-flop synchronizer of the reset net. While either side is in reset, the buffer reads empty on both sides. A reset must last at least three periods of the slower clock so that the other side sees it.
 
+A core datapath reset that falls wholly inside a stop of the pixel clock is never seen through such a synchronizer, and the pixel side keeps its pointers from before. The two video buffers therefore do not pass ``rst_dp_n`` across. The core side (``fmx_vid_pack``, ``fmx_vid_unpack``) sends ``core_up``, which is low from its reset until the pixel side (``fmx_vid_in``, ``fmx_vid_out``) reports ``core_down_seen``. The pixel side raises that report two pixel clocks after it sees ``core_up`` low, when the pointers it cleared are published. The core side trusts the pointers three core cycles after the report arrives and then raises ``core_up`` again. Until then ``fmx_vid_pack`` plans no video, so the line carries superframes without video words, and ``fmx_vid_unpack`` drops arriving words. The buffer restarts about 10 pixel clocks and 6 core cycles after the pixel clock returns, about 0.2 us at the nominal clocks. If the pixel clock never returns, that buffer stays empty and nothing else waits.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42
@@ -227,10 +229,11 @@ Each unit that shares a buffer with another domain learns of that domain's reset
        of 0. Output starts again when the fill reaches the setpoint.
    * - core datapath (``rst_dp_n``)
      - ``fmx_vid_pack`` and ``fmx_i2s`` reset with the multiplexer. ``fmx_vid_in`` clears its pointers and
-       writes nothing until release.
+       writes nothing until ``core_up`` rises again, also when ``pix_clk`` was stopped through the reset.
      - ``fmx_vid_unpack`` and ``fmx_i2s`` reset. ``fmx_vid_out`` drops its items, sends waiting entries and
-       waits for the setpoint. The loop holds its integral, so the VCXO keeps its frequency. The I2S pins are
-       low during the reset and send zeros until the setpoint is reached.
+       waits for the setpoint, also when ``vcxo_clk`` was stopped through the reset. The loop holds its integral,
+       so the VCXO keeps its frequency. The I2S pins are low during the reset and send zeros until the setpoint is
+       reached.
 
 Ports
 -----
@@ -241,7 +244,8 @@ Ports
 Port                Dir   Width  Description
 =================== ===== ====== ============================================================
 clk, rst_n          in    1      ``clk_pix``, ``rst_pix_n``
-core_rst_n          in    1      ``rst_dp_n``, synchronized inside
+core_up             in    1      ``fmx_vid_pack`` is up, synchronized inside
+core_down_seen      out   1      the core was seen down and the pointers are cleared
 role                in    1      ``CTRL.role`` (tokens in transmit only)
 pix_data_i          in    24     pixel data pads
 pix_hs_i, pix_vs_i  in    1      sync pads
@@ -264,6 +268,8 @@ Port                 Dir   Width  Description
 ==================== ===== ====== ============================================================
 clk, rst_n           in    1      ``clk_core``, ``rst_dp_n``
 pix_rst_n            in    1      ``rst_pix_n``, synchronized inside
+core_up              out   1      low from reset until ``fmx_vid_in`` reports the core seen down
+core_down_seen       in    1      from ``fmx_vid_in``, synchronized inside
 ram_rd_en            out   1      ``u_vid_ram`` ``b_en``
 ram_rd_addr          out   9      ``u_vid_ram`` ``b_addr``
 ram_rd_data          in    24     ``u_vid_ram`` ``b_rdata[23:0]``
@@ -291,6 +297,8 @@ Port                 Dir   Width  Description
 ==================== ===== ====== ============================================================
 clk, rst_n           in    1      ``clk_core``, ``rst_dp_n``
 pix_rst_n            in    1      ``rst_pix_n``, synchronized inside
+core_up              out   1      low from reset until ``fmx_vid_out`` reports the core seen down
+core_down_seen       in    1      from ``fmx_vid_out``, synchronized inside
 rx_vid_word          in    24     word from the demultiplexer
 rx_vid_is_run        in    1      1 for a run word
 rx_vid_valid         in    1      one word a cycle at most
@@ -316,7 +324,8 @@ cnt_egress_underflow out   1      count pulse for CNT_EGRESS[15:0]
 Port                Dir   Width  Description
 =================== ===== ====== ============================================================
 clk, rst_n          in    1      ``clk_pix``, ``rst_pix_n``
-core_rst_n          in    1      ``rst_dp_n``, synchronized inside
+core_up             in    1      ``fmx_vid_unpack`` is up, synchronized inside
+core_down_seen      out   1      the core was seen down and the read pointer is cleared
 role                in    1      ``CTRL.role`` (output in receive only)
 oe_pix              in    1      ``OE.pix``
 ram0_rd_en          out   1      ``u_egress_ram0`` ``b_en``
@@ -333,7 +342,7 @@ rd_gray             out   11     item read pointer, Gray code
 underflow_gray      out   2      underflows, Gray-coded count
 fill_reached        in    1      from ``fmx_pixclk_loop``
 fill                out   12     fill in pixel clocks
-running             out   1      output is sending items, low once a core reset is seen
+running             out   1      output is sending items, low once ``core_up`` is seen low
 pix_data_o          out   24     pixel data pads
 pix_hs_o, pix_vs_o  out   1      sync pads
 pix_de_o            out   1      data enable pad
@@ -403,6 +412,9 @@ The sign-off configuration needs these crossings.
      - Scheme
    * - ``rst_pix_n`` and ``rst_dp_n`` into the far unit
      - synchronizer
+   * - ``core_up`` from ``fmx_vid_pack`` and ``fmx_vid_unpack``, ``core_down_seen`` from ``fmx_vid_in`` and
+       ``fmx_vid_out``
+     - synchronizer (level handshake)
    * - ``fmx_vid_in``: ``wr_gray``, ``segment_wr_gray``, ``overflow_gray``
      - synchronizer (Gray counts)
    * - ``fmx_vid_pack``: ``rd_gray``, ``segment_rd_gray``

@@ -99,11 +99,18 @@ module link_tb;
   logic        pix_oe;
   logic        vcxo_ctrl;
 
+  // Video buffer handshakes
+  logic        tx_core_up;
+  logic        tx_core_down_seen;
+  logic        rx_core_up;
+  logic        rx_core_down_seen;
+
   // Transmit side
   fmx_vid_in u_vid_in (
     .clk           (clk_tx_pix),
     .rst_n         (rst_tx_pix_n),
-    .core_rst_n    (rst_tx_core_n),
+    .core_up       (tx_core_up),
+    .core_down_seen (tx_core_down_seen),
     .role          (1'b0),
     .pix_data_i    (pix_data_i),
     .pix_hs_i      (pix_hs_i),
@@ -143,6 +150,8 @@ module link_tb;
     .clk                  (clk_core),
     .rst_n                (rst_tx_core_n),
     .pix_rst_n            (rst_tx_pix_n),
+    .core_up              (tx_core_up),
+    .core_down_seen       (tx_core_down_seen),
     .ram_rd_en            (in_rd_en),
     .ram_rd_addr          (in_rd_addr),
     .ram_rd_data          (in_rd_data[23:0]),
@@ -168,6 +177,8 @@ module link_tb;
     .clk                  (clk_core),
     .rst_n                (rst_rx_core_n),
     .pix_rst_n            (rst_rx_pix_n),
+    .core_up              (rx_core_up),
+    .core_down_seen       (rx_core_down_seen),
     .rx_vid_word          (rx_vid_word),
     .rx_vid_is_run        (rx_vid_is_run),
     .rx_vid_valid         (rx_vid_valid),
@@ -228,7 +239,8 @@ module link_tb;
   fmx_vid_out u_vid_out (
     .clk            (clk_rx_pix),
     .rst_n          (rst_rx_pix_n),
-    .core_rst_n     (rst_rx_core_n),
+    .core_up        (rx_core_up),
+    .core_down_seen (rx_core_down_seen),
     .role           (1'b1),
     .oe_pix         (1'b1),
     .ram0_rd_en     (eg_rd_en0),
