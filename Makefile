@@ -278,8 +278,10 @@ runs/$(LEVEL)_routed.png: $(BUILD)/route.def flow/picture.tcl
 runs/$(LEVEL)_final.png: $(BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl
 
+# The spare cells are marked in red
 runs/$(LEVEL)_layout.png: $(BUILD)/final.def flow/picture.py
-	PICTURE_DEF=$< PICTURE=$@ klayout -zz -r flow/picture.py
+	awk '$$1 == "-" && $$2 ~ /^spare_/ { print $$2 }' $< > $(BUILD)/spare_cells.txt
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_HIGHLIGHT=$(BUILD)/spare_cells.txt klayout -zz -r flow/picture.py
 
 # Equivalence of the globally placed netlist with the RTL, scan held off
 equiv: $(BUILD)/globalplace.def

@@ -8,7 +8,9 @@ requirements, in which nothing was run. Rows 17 to 20 come from a review of thre
 implementation: video tokens formed on the pixel side, interleaver reads that follow the writer within a block, and
 the egress fill counted in pixel clocks with its setpoint at 512. That review worked cases by hand and in simulation
 and found the interleaver rules sound at every reset order and at 118 and 100 MHz with 100 ppm at each end. Rows 21
-to 25 come from the review of release 1.1, the lock-loss counter made as an ECO on the release 1.0 layout.
+to 25 come from the review of release 1.1, the lock-loss counter made as an ECO on the release 1.0 layout. Rows 26
+to 30 come from the review of the release 2.0 plan: the counter in the RTL, the restart fix, the metal-programmable
+revision and spare cells at both levels.
 
 At commit 3c91524 the test or run named in every row passes: the testbench runs and unit tests in CI, the scan shift
 check, the floorplan check, the trial ring, and the chip's run of record (``runs/run_of_record.rst``), whose output
@@ -156,7 +158,7 @@ at most in the test modes).
        two wide cycles ahead of any overrun, and the wide domain also drops a loss that the reset follows within two
        cycles, as a guard that no test reaches.
      - Release 1.1 chip testbench runs ``lock`` (one and three losses for each cause) and ``resets_rx`` (no count on
-       ``rst_n``, ``RESET.wide``, ``RESET.core_dp`` or ``CTRL.run`` at 0), from ``eco/lock_loss/tb.patch``
+       ``rst_n``, ``RESET.wide``, ``RESET.core_dp`` or ``CTRL.run`` at 0)
    * - 22
      - With the crossing's core side on the datapath reset, as the other counters' crossings are, a ``RESET.core_dp``
        that asserts after the core side has counted a loss but before the acknowledge returns clears the acknowledge.
@@ -189,3 +191,42 @@ at most in the test modes).
        release 1.0's survivors into ``usb_host``. No run was added.
      - Sign-off ``bench`` of both chip configurations (12 runs each, wall time recorded in
        :doc:`units/verification_chip`)
+   * - 26
+     - The spares and the counter overrun the die's margin. At the freeze *A* was 1.834 mm² against the 1.844 mm² that
+       a 2,560 um die allows at 54%. Spares at 3% of the top's 0.536 mm² add 16,100 um² and the counter about
+       5,300 um², so a core at 54% would need 2,566 um. ``floorplan.py`` counted only the synthesized netlist, so the
+       overrun would have passed unseen.
+     - High
+     - Everything that release 2.0 adds stays within 1.844 mm². The spares take what is left, with area recovered
+       elsewhere on a report's evidence. ``floorplan.py`` counts the spares.
+     - ``floorplan.py`` on the 2.0 netlist with the spares, and *A* of the placed chip in ``runs/release_2_0.rst``
+   * - 27
+     - A single 200 um grid of spares can't give 200 um of reach. Band clusters 400 um apart leave a port register
+       250 um from the nearest one, ``u_aud_ram`` sits under the north band, and the west column's two channels,
+       299.8 um apart, can't both lie near one grid's rows.
+     - Medium
+     - Clusters are placed by region: each SRAM channel, the port bands at most 300 um apart on their centre line,
+       and the logic regions weighted to the control units. The reach is measured and stated for each region.
+     - The spare check's reach report on the placed and the final layout of both levels
+   * - 28
+     - The spare cluster could not serve a metal-only change. The 1.1 change needed delay cells for hold on its
+       crossing in the test modes, and the flow's only antenna repair is a diode. The 1.1 scripts create, remove and
+       buffer cells, which a metal-only change may not.
+     - Medium
+     - Each cluster holds one ``sg13g2_dlygate4sd3_1`` and one antenna diode. The step that maps a change onto
+       ``spare_*`` cells and repairs only with spares and wires belongs to the next metal-only change.
+     - The mix in ``runs/release_2_0.rst``
+   * - 29
+     - Old releases signed off inside ``build/`` have no locked limits beside them, so their lock check can't run and
+       fails, and a ``make signoff`` that signed them off could never pass.
+     - Medium
+     - ``make release-views`` rebuilds 1.0 and 1.1 as far as their views and compares the checksums. Their verdicts
+       stay those of their release records.
+     - One run of ``make release-views RELEASE=1.1``, recorded in ``runs/release_rebuild.rst``
+   * - 30
+     - A reach check can't fail when one interior cluster is taken out, because on a grid its four neighbours still
+       reach every point, and one cluster in 60 moves the area share less than "about 3%" resolves.
+     - Low
+     - The check compares the placed clusters with the flow's list of planned positions and bounds the share from
+       below. The bad case removes a band or a channel cluster.
+     - The spare check seen to fail on that layout (``make ci-spares-bad``)

@@ -241,3 +241,9 @@ reason = "In the receive role the video pins are outputs and fmx_vid_in holds ne
 scheme = "synchroniser"
 from = ["u_core.u_wide_rx.u_loss_cross.request", "u_core.u_wide_rx.u_loss_cross.acknowledge"]
 reason = "Request and acknowledge levels of the lock-loss counter's fmx_event_cross. Each is a register that holds until the far side answers."
+
+# Video buffer restart handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_vid_pack.core_up", "u_core.u_vid_unpack.core_up", "u_core.u_vid_in.core_down_seen", "u_core.u_vid_out.core_down_seen"]
+reason = "Levels of the video buffers' restart handshake. core_up falls with the core datapath reset and rises only after the pixel side has answered with core_down_seen, so each holds until the far side has seen it, and a stopped pixel clock only delays the answer."

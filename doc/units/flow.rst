@@ -420,25 +420,41 @@ cluster at the SRAM, which must fail.
 Budget
 ~~~~~~
 
-``floorplan.py`` counts the spares in *A* and prints *A* with and without them and
-the core-limited side, and stops if the side passes 2,560 um. The codec block's
-outline is frozen at 773.76 x 778.68 um (``OUTLINE``), and the floorplan stops if
-its cells, spares and SRAM fill more than 55% of the core.
+The die is frozen at 2,560 um, so *A*, the placed standard cells and all macros,
+may not pass 1,844,156 um², a core of 1,848 um at 54%. At the freeze *A* was
+1.834 mm², and the 1.1 counter took about 5,300 um² of the rest. ``floorplan.py``
+counts the spares in *A*, prints *A* with and without them and the core-limited
+side, and stops if the side passes 2,560 um. It counts the synthesized netlist,
+which lies about 20,000 um² under the placed one, so ``tests/check_spares.py
+--frozen-die`` measures *A* again on the placed chip, as the freeze did, and fails
+over the bound. The codec block's outline is frozen at 773.76 x 778.68 um
+(``OUTLINE``), so its spares don't change *A*, and its floorplan stops if cells,
+spares and SRAM fill more than 55% of its core.
 
-==============================================  ==============  ==============
-Figure                                          Without spares  With spares
-==============================================  ==============  ==============
-Chip *A*, synthesized netlist                   1,813,698 um²   1,828,387 um²
-Chip core-limited side                          2,544.7 um      2,552.1 um
-Chip *A*, placed cells and macros               1,842,194 um²   1,856,883 um²
-Codec block, share of the frozen core           53.8%           54.5%
-==============================================  ==============  ==============
+The chip's 44 clusters take 14,689 um². Measured on the placed layout of the 2.0
+netlist before any recovery, they passed the bound by about 12,700 um². Two steps
+recovered the area, each on the evidence of a report:
 
-The frozen die allows 1,844,156 um² at 54%. On the synthesized netlist the full
-plan fits, with 15,769 um² to spare. Counted as the freeze counted *A*, from the
-legal placement with its scan flops and repair buffers, the chip's 44 clusters
-(14,689 um²) overrun it by 12,727 um², and only about 1,960 um² remain. The plan
-therefore needs area recovered elsewhere, or fewer clusters, before release.
+* Placement's repair gave every constant pin a tie cell of its own, 1,279 of them
+  (RSZ-9912 in ``place.log``), 1,200 on the SRAMs' test, byte-mask and unused data
+  pins. ``flow/share_ties.tcl`` lets up to eight neighbouring pins within 30 um
+  share one again, within the kit's fanout limit, and holds the shared nets from
+  later repairs. It removes 1,077 of 1,292 tie cells on the chip, about 7,800 um².
+* Synthesis without ``set_keep_registers`` dropped 141 registers that are constant
+  or copy another register. 116 of them were plain duplicates in the RTL (the return
+  receiver's aux windows, the demultiplexer's stream registers, the interleaver's
+  constant write-data byte and three in the I2S unit) and were removed there, about
+  7,300 um² of scan flops. The synchronizer stages and the USB registers that are
+  constant only by reachability stay.
+
+==============================================  ==============
+Figure, chip, 2.0 netlist                       Area
+==============================================  ==============
+*A*, synthesized netlist, without spares        1,807,155 um²
+*A*, synthesized netlist, with spares           1,821,845 um²
+*A*, placed, with spares and shared ties        1,841,943 um²
+Bound of the frozen die                         1,844,156 um²
+==============================================  ==============
 
 Reach
 ~~~~~
