@@ -136,8 +136,9 @@ Wide domain latest arrival and skew (tx)       1.739 ns, 0.090 ns      1.750 ns,
 Ret domain arrival (tx, slow)                  1.288 to 1.359 ns       1.298 to 1.370 ns
 =============================================  ======================  ======================
 
-The ret domain's arrival moved by 0.011 ns although no cell of its tree changed. Its cause was not traced; wires of
-that tree may be among the neighbours that the router rerouted. Every clock figure stays within the targets.
+The ret domain's arrival moved by 0.011 ns although no cell of its tree changed. No wire of that tree was rerouted
+either, as `Clock nets that the router moved`_ shows, so its cause is still not traced. Every clock figure stays
+within the targets.
 
 The ECO stage was run once more on the same build after the sign-off, from the patch step on: it wrote a
 ``route.def`` with the same SHA-256 as before, and the final DEF, GDS and netlist were unchanged.

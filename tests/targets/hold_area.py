@@ -49,6 +49,8 @@ def is_cell(kind):
 
 
 def is_hold(name, master):
+    if name.startswith("spare_"):
+        return False
     return bool(HOLD_NAME.match(name) or DELAY_CELL.match(master))
 
 
