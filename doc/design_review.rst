@@ -17,6 +17,12 @@ check, the floorplan check, the trial ring, and the chip's run of record (``runs
 setup and hold items (row 9) and capture mode (row 16) pass, with the clock report of its parasitics (row 11, 2.59 ns
 at most in the test modes).
 
+Rows 21 to 25 pass in the release 1.1 run of record at commit 58341e9 (``runs/release_1_1.rst``). Rows 26 to 30 pass
+in the release 2.0 run of record at commit 37a0978 (``runs/release_2_0.rst``): *A* of the placed chip, the spare
+check's reach on the placed and final layouts of both levels and its failure without ``band_0``, and, for row 29, the
+run of ``make release-views RELEASE=1.1`` in ``runs/release_rebuild.rst``. The cluster mix of row 28 is in the
+release record, and its metal-only mapping step is still to be written.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 30 18
@@ -229,4 +235,5 @@ at most in the test modes).
      - Low
      - The check compares the placed clusters with the flow's list of planned positions and bounds the share from
        below. The bad case removes a band or a channel cluster.
-     - The spare check seen to fail on that layout (``make ci-spares-bad``)
+     - The spare check seen to fail without ``band_0`` on the chip (``make signoff``, step ``spares``) and without
+       the SRAM cluster on the codec block (``make ci-floorplan-spares``)

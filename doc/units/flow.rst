@@ -447,6 +447,8 @@ recovered the area, each on the evidence of a report:
   7,300 um² of scan flops. The synchronizer stages and the USB registers that are
   constant only by reachability stay.
 
+The figures are from the run of record of release 2.0 (commit 37a0978).
+
 ==============================================  ==============
 Figure, chip, 2.0 netlist                       Area
 ==============================================  ==============
@@ -459,22 +461,19 @@ Bound of the frozen die                         1,844,156 um²
 Reach
 ~~~~~
 
-The reach is the distance from a standard cell to the nearest cluster's centre.
+The reach is the distance from a standard cell to the nearest cluster's centre,
+measured on the final layouts of the run of record of release 2.0 (commit 37a0978,
+``runs/release_2_0.rst``).
 
 ===========  =============  ======  ===========  ===============
 Level        Region         Cells   Worst (um)   95% within (um)
 ===========  =============  ======  ===========  ===============
-Chip         Band           3,882   199          143
-Chip         Channel        3,941   193          150
-Chip         Logic          22,885  293          227
-Codec block  SRAM pin edge  847     173          151
-Codec block  Logic          13,364  253          144
+Chip         Band           3,633   199          142
+Chip         Channel        3,249   191          147
+Chip         Logic          22,817  305          225
+Codec block  SRAM pin edge  630     172          149
+Codec block  Logic          13,400  253          144
 ===========  =============  ======  ===========  ===============
-
-The chip's figures come from its routed layout and the codec block's from its
-final one, both built with the flow's changes uncommitted on top of commit 9491fa6
-and ``BUILD=build/spares/<level>``, from netlists synthesized before the 2.0 RTL
-and its revision cells. The placed layouts differ by a few um.
 
 Port budgets of the codec block
 -------------------------------
