@@ -18,7 +18,8 @@ Sign-off of ``fmx_chip``, run of record        SIGNOFF OPEN, 27 checks passed; o
 Own checks of ``make signoff``                 7 of 7 steps passed (targets of both levels, spare check, scan
                                                shift, four-state check)
 ``signoff run --release``, ``fmx_fec``         SIGNOFF PASS, 30 checks passed (``record`` compared)
-``signoff run --release``, ``fmx_chip``        Still running at the commit of this record
+``signoff run --release``, ``fmx_chip``        SIGNOFF FAIL, 28 checks passed (``record`` compared); failed:
+                                               routing, electrical, sdc, on the open rows only
 =============================================  ============================================================
 
 **The chip is not signed off.** Its open items are the 12 pad-load rows (39 bidirectional 16 mA pads at 10.29 pF
@@ -32,7 +33,17 @@ signoff 1.6d. They read as on release 1.0 and 1.1:
    7 passed, failed: none
 
 The release runs read the build of the run of record and wrote their reports to their own folders
-(``--out build/release_runs/LEVEL``).
+(``--out build/release_runs/LEVEL``). The release bars allow no open item, so the chip fails them on exactly the open
+rows, as releases 1.0 and 1.1 did:
+
+.. code-block:: text
+
+   SIGNOFF PASS fmx_fec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed
+   FAIL  electrical   25 of 37 items passed
+   FAIL  routing      5 of 6 items passed
+   FAIL  sdc          45 of 47 items passed
+   SIGNOFF FAIL fmx_chip (not signed off): 28 passed; failed: routing, electrical, sdc; not applicable: frozen, rebuilt, faults
 
 Spare cells
 -----------
@@ -149,4 +160,6 @@ Not run
 -------
 
 Back-annotated simulation and dynamic IR drop were not run, as in the earlier releases. The sign-off command's own
-mutant draw on 2.0 caught 90% of the chip's mutants; the survivors were not classified again for this release.
+mutant draw on 2.0 caught 27 of the chip's 30 mutants and 20 of 20 in control logic. The three survivors, numbers 3,
+9 and 22 of the default draw, are the ones that ``doc/units/verification_chip.rst`` classifies for release 1.0, with
+the same changes at the same places, so no new survivor came with 2.0.

@@ -108,3 +108,4 @@ release_views_1_1,fmx_chip_eco1,make release-views RELEASE=1.1: the 1.0 and 1.1 
 fmx_fec_record_2_0,fmx_fec,run of record of release 2.0 (make signoff from a clean clone: SIGNOFF PASS; 29 passed; 12 spare clusters),1.802,,0.031,,0,227861,37a0978
 fmx_chip_record_2_0,fmx_chip,run of record of release 2.0 (SIGNOFF OPEN; 27 passed; pad load and two tool rows open; 44 spare clusters),0.065,,0.032,,0,578962,37a0978
 fmx_fec_release_2_0,fmx_fec,signoff run --release on the run of record's build: SIGNOFF PASS; 30 passed,1.802,,0.031,,0,227861,37a0978
+fmx_chip_release_2_0,fmx_chip,signoff run --release on the run of record's build: SIGNOFF FAIL on the open items only; 28 passed,0.065,,0.032,,0,578962,37a0978
