@@ -20,3 +20,6 @@ SIMULATE = poppy sim
 
 # Router warnings that mean a constraint matched nothing
 UNMATCHED_CONSTRAINT = \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+# Mapping of a small patch onto the cell types of a spare cluster
+MAP_SPARES = gatesyn tools/map_spares.tcl
