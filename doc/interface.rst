@@ -303,8 +303,9 @@ and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the 
    * - 0x00
      - ``ID``
      - RO
-     - 0x464D5803
-     - [7:0] revision: 0x01 in release 1.0, 0x02 in release 1.1, 0x03 in release 2.0. [31:8] read 0x464D58
+     - 0x464D5803 in release 2.0, 0x464D5804 from release 2.1
+     - [7:0] revision: 0x01 in release 1.0, 0x02 in release 1.1, 0x03 in release 2.0, 0x04 from release 2.1.
+       [31:8] read 0x464D58
    * - 0x01
      - ``CTRL``
      - RW
@@ -327,9 +328,9 @@ and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the 
      - [0] ``pix``, [1] ``wide``, [2] ``ret``, [3] ``core_dp``
    * - 0x05
      - ``STATUS``
-     - RO
+     - RO, and from release 2.1 [2] is write 1 to clear
      - 0 after ``rst_n``
-     - [0] ``locked``, [1] ``searching``
+     - [0] ``locked``, [1] ``searching``, [2] ``lock_lost`` (from release 2.1, see `Status`_)
    * - 0x06
      - ``LOOP``
      - RW
@@ -449,7 +450,8 @@ Loss of lock
 From release 1.1, ``CNT_LOCK_LOSS`` counts each time the receiver's marker search leaves LOCKED for SEARCH. In release
 1.0 a loss that recovered between two reads of ``STATUS`` could not be seen, and ``CNT_MARKER_MISS`` and
 ``CNT_UNCORRECTABLE`` also count isolated errors that never lose lock, so software could not count the cuts in its
-video. Lock is lost for three causes, and each counts one:
+video. From release 2.1 every loss that the counter counts also sets ``STATUS.lock_lost`` (`Status`_). Lock is lost
+for three causes, and each counts one:
 
 - the fourth missed marker in a row
 - a rising ``lock_fail``, which the demultiplexer raises after four uncorrectable codewords in a row while locked
@@ -477,8 +479,9 @@ while a loss is crossing therefore does not reset the crossing, and the loss is 
 domain within about ten cycles after a loss can drop that loss but never counts it twice.
 
 If ``fiber_clk`` stops while the receiver is LOCKED, the wide domain has no clock and the search freezes. ``STATUS.locked``
-stays 1 and ``CNT_LOCK_LOSS`` does not count the cut. Software can watch the egress instead: ``FILL`` falls towards 0 as
-the egress buffer drains, and ``CNT_EGRESS[15:0]`` counts an underflow once the buffer is empty.
+stays 1, ``CNT_LOCK_LOSS`` does not count the cut and ``STATUS.lock_lost`` is not set. Software can watch the egress
+instead: ``FILL`` falls towards 0 as the egress buffer drains, and ``CNT_EGRESS[15:0]`` counts an underflow once the
+buffer is empty.
 
 Status
 ~~~~~~
@@ -487,6 +490,22 @@ Status
 confirmation of lock until lock is lost. Both are 0 in transmit and while the receiving domains are in reset.
 ``FILL`` reads the egress buffer's fill in pixel clocks, as the pixel-clock loop sees it. Status values cross into the
 core domain through synchronizers, so a read shows them a few cycles late.
+
+From release 2.1, ``STATUS.lock_lost`` shows that lock was lost at least once since software last cleared it. Because
+``CNT_LOCK_LOSS`` clears on read, a statistics task and a link monitor that both read the counter would each miss the
+losses that the other had read. The monitor can poll ``lock_lost`` instead and clear it after each loss that it
+handles, and leave the counter to the statistics task. The flag is a register of the core domain and follows these
+rules:
+
+- Every loss that reaches ``CNT_LOCK_LOSS`` sets the flag in the same core cycle as the count, also one that the
+  counter drops because it stands at 0xFFFF. The events that `Loss of lock`_ lists as not counted do not set it.
+- A write to ``STATUS`` with bit 2 at 1 clears the flag. A write with bit 2 at 0 leaves it as it is. Bits 1:0 ignore
+  writes.
+- Only ``rst_n`` resets the flag, to 0. ``RESET.core_dp``, ``RESET.wide`` and ``CTRL.run`` at 0 neither set nor clear
+  it, and neither does a read of ``STATUS`` or ``CNT_LOCK_LOSS``.
+
+In release 2.0, ``STATUS[2]`` reads 0 and a write to ``STATUS`` is ignored. The flag's outcomes when a loss meets a read
+or a write, and in the first core cycle after reset, are given in `Requests that meet`_.
 
 Resets
 ------
@@ -586,6 +605,17 @@ The table gives the outcome wherever two requests can meet on one register or re
      - The count stays in the counter after the read.
    * - A read frame of a counter is cut short
      - The counter keeps every count.
+   * - From release 2.1, a loss of lock is counted in the cycle of a write to ``STATUS`` with bit 2 at 1
+     - ``STATUS.lock_lost`` is 1 after the write, so the loss is not cleared. ``CNT_LOCK_LOSS`` counts it as in any
+       other cycle.
+   * - From release 2.1, ``STATUS`` is read in the cycle in which a loss sets ``lock_lost``
+     - The value read holds ``lock_lost`` as it was before the loss. The flag is 1 from the next cycle, so the next
+       read returns it.
+   * - From release 2.1, ``STATUS`` is read, or written with bit 2 at 1, in the first core cycle after the core
+       domain leaves the reset of ``rst_n``
+     - ``lock_lost`` is 0 from the reset. The read returns bit 2 at 0, and the write clears nothing. A loss counted in
+       that cycle leaves the flag at 1 after it. Only the register file's own ports can meet this cycle, because the
+       SPI slave leaves reset with it and needs a whole frame.
    * - ``CTRL`` is written while ``run`` is 1
      - ``run`` takes the written value. ``role`` and ``pix_src`` keep their values, whatever the write holds. A write
        of 0 to ``run`` with a new role therefore stops the chip in the old role.

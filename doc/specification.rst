@@ -537,6 +537,12 @@ Changes after the freeze
        any revision with a change of Metal1 and vias alone
      - Release 2.0 is a new base for every mask. The counter of release 1.1 existed only as an ECO, and a metal-only
        release must be told apart by software
+   * - From release 2.1, ``STATUS[2]`` (``lock_lost``) is set by every loss that ``CNT_LOCK_LOSS`` counts and cleared
+       by a write to ``STATUS`` with bit 2 at 1 (:doc:`interface`, Status), and ``ID`` reads 0x464D5804. Release 2.1
+       is a metal-only change made with spare cells on the release 2.0 layout, and the tie cells of revision bits 0 to
+       2 swap
+     - ``CNT_LOCK_LOSS`` clears on read, so a statistics task and a link monitor that both read it cannot both see a
+       loss. The flag is cleared only by the link monitor's write and leaves the counter to the statistics task
 
 Verification
 ------------

@@ -275,7 +275,114 @@ def test_lock_loss_count():
     search.lock_losses.value = registers.COUNTER_MAX
     search.lock_losses.count()
     assert search.lock_losses.read() == registers.COUNTER_MAX
-    assert registers.ID == 0x464D5802
+    assert registers.IDS["1.1"] == 0x464D5802
+
+
+def test_release_ids():
+    assert registers.IDS["2.0"] == 0x464D5803
+    assert registers.IDS["2.1"] == 0x464D5804
+    assert registers.RELEASE == "2.0" and registers.ID == registers.IDS["2.0"]
+
+
+def test_lock_lost_rules():
+    status = registers.Status("2.1")
+    lost = registers.STATUS_LOCK_LOST
+
+    # A loss sets the flag, and idle cycles keep it
+    assert status.read() == 0
+    status.clock(loss=True)
+    for _ in range(3):
+        status.clock()
+    assert status.read() == lost
+
+    # A write with bit 2 at 0 leaves it, and bits 1:0 follow their inputs only
+    status.clock(write=0xFFFFFFFB)
+    assert status.read() == lost
+    assert status.read(locked=True) == lost | 1
+    assert status.read(searching=True) == lost | 2
+
+    # A write with bit 2 at 1 clears it
+    status.clock(write=lost)
+    assert status.read() == 0
+
+    # A loss in the cycle of a clearing write wins
+    status.clock(loss=True, write=0xFFFFFFFF)
+    assert status.read() == lost
+
+    # A read in the cycle of the loss returns the value from before it
+    status.clock(write=lost)
+    value = status.read()
+    status.clock(loss=True)
+    assert value == 0 and status.read() == lost
+
+    # Only rst_n resets it
+    status.reset()
+    assert status.read() == 0
+
+
+def test_lock_lost_after_reset():
+    status = registers.Status("2.1")
+    lost = registers.STATUS_LOCK_LOST
+
+    # First cycle: a read returns 0 and a clearing write finds nothing
+    status.clock(loss=True)
+    status.reset()
+    assert status.read() == 0
+    status.clock(write=lost)
+    assert status.read() == 0
+
+    # First cycle: a loss with a clearing write leaves the flag set
+    status.reset()
+    value = status.read()
+    status.clock(loss=True, write=lost)
+    assert value == 0 and status.read() == lost
+
+
+def test_lock_lost_follows_count():
+    rng = random.Random(SEED_MODEL_TEST + 6)
+    stream = []
+    for count in range(16):
+        stream += line.superframe_line(line.build_superframe(count, random_payloads(rng)))
+    for superframe in (3, 4, 5, 6, 11, 12, 13, 14):
+        stream[680 * superframe] ^= 1
+
+    # Set the flag in the cycle of every count, and clear it on the monitor's poll
+    search = lock.MarkerLock()
+    status = registers.Status("2.1")
+    seen = 0
+    for word in stream:
+        before = search.lock_losses.value
+        search.push(word)
+        status.clock(loss=search.lock_losses.value != before)
+        if status.read() & registers.STATUS_LOCK_LOST:
+            seen += 1
+            status.clock(write=registers.STATUS_LOCK_LOST)
+    assert seen == 2 and search.lock_losses.value == 2
+
+    # A read of the counter does not clear the flag
+    status.clock(loss=True)
+    assert search.lock_losses.read() == 2
+    assert status.read() == registers.STATUS_LOCK_LOST
+
+    # Domain resets and uncounted failures neither set nor clear it
+    search.reset()
+    search.abort()
+    status.clock(loss=search.lock_losses.value != 0)
+    assert status.read() == registers.STATUS_LOCK_LOST
+    status.clock(write=registers.STATUS_LOCK_LOST)
+    search.reset()
+    search.abort()
+    status.clock(loss=search.lock_losses.value != 0)
+    assert status.read() == 0
+
+
+def test_release_2_0_status():
+    for status in (registers.Status(), registers.Status("2.0")):
+        status.clock(loss=True)
+        assert status.read() == 0
+        status.clock(loss=True, write=0xFFFFFFFF)
+        assert status.read() == 0
+        assert status.read(locked=True, searching=True) == 3
 
 
 def test_video_round_trip():
