@@ -494,9 +494,12 @@ targets-layers:
 	python3 tests/layers/check_signal_layers.py --def tests/cases/signal_layer_bad.def --expect-fail
 	python3 tests/layers/check_signal_layers.py --def $(BUILD)/final.def
 
+
 clean:
 	rm -rf $(BUILD)
 
 include flow/handoff.mk
 
 include flow/releases.mk
+
+include flow/eco2.mk
