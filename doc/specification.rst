@@ -369,10 +369,45 @@ before, during or after the reset.
      - The mailbox and event handshakes go on where they stopped. A message that crossed in the last three cycles
        before the clock stopped can be delivered a second time after a core datapath reset.
 
-The bound is set by the transmit line, whose session needs the most work to restart. When the core datapath reset has
-ended before ``line_ref_clk`` returns, the first word of the new superframe leaves on ``fiber_data`` at most 300 core
-cycles and 20 line clocks after the first edge of ``line_ref_clk``, 2.74 us at the nominal clocks. The worst case is a
-clock that stopped before the wide side saw the reset:
+Each restart is counted from the later of two events: the first edge of the returning clock at its pin, and the 40th
+rising SCLK edge of the write that releases ``RESET.core_dp``. It ends with the event in the third column. Where the
+far end or the video sets part of the time, the bound takes the worst case that the last column names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 30 40
+
+   * - Session
+     - Clock
+     - Restart ends with
+     - Bound at the nominal clocks
+   * - Interleaver, transmit
+     - ``line_ref_clk``
+     - The new superframe's first word on ``fiber_data``
+     - 300 core cycles and 20 line clocks, 2.74 us
+   * - Interleaver, receive
+     - ``fiber_clk``
+     - ``STATUS.locked`` set again
+     - 640 core cycles and 1,360 line clocks, 19.02 us, while the far end keeps its marker position
+   * - Video ingress
+     - ``pix_clk``
+     - The first video word on ``fiber_data``
+     - 80 pixel clocks, 20 core cycles and 530 line clocks, 6.55 us
+   * - Egress buffer
+     - ``vcxo_clk``
+     - The first active pixel on ``pix_data`` with ``pix_de`` high
+     - 600 pixel clocks, 300 core cycles and 2,150 line clocks, 32.12 us, at the reset ``LOOP`` setpoint and for
+       video that the far end sends as it comes, plus the blanking ahead of the next active pixel
+   * - Return link, transmit
+     - ``ret_clk``
+     - The GPIO state of a frame that the far end starts after the restart, on the ``gpio`` pins
+     - 180 return clocks and 10 core cycles, 1.88 us, wherever the far end's frames start again
+   * - Return link, receive
+     - ``line_ref_clk``
+     - The first whole return frame at the far end
+     - 30 line clocks, 0.30 us
+
+For the transmit interleaver the worst case is a clock that stopped before the wide side saw the reset:
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +435,154 @@ clock that stopped before the wide side saw the reset:
 
 The far receiver then locks by the rules of `Receive lock`_ and delivers from the superframe of its fifth marker,
 2,720 line words (27.2 us) after the first new marker.
+
+The receive interleaver restarts at the far end's next marker. Its bound holds while the far end keeps its marker
+position, as it does when its data stops with its clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Line clocks
+     - Core cycles
+   * - The writer sees the core side's run flag low, ends its session and stays 8 clocks in each of WAIT and IDLE
+     - 18
+     -
+   * - It starts at the far end's next marker, at most one superframe later
+     - 680
+     -
+   * - It writes line word 640, the 300th of block 1, and publishes its count
+     - 641
+     -
+   * - The reader synchronizes and decodes the count and reads block 1, whose last 85 words are codeword 7
+     -
+     - 344
+   * - Codeword 7 passes the RAM and the decoder, and the demultiplexer's check of it confirms the lock
+     -
+     - 260
+   * - The wide side synchronizes the confirmation and enters LOCKED, and the core synchronizes the status
+     - 5
+     - 3
+   * - Sum
+     - 1,344
+     - 607
+
+The video ingress takes longest when the reset has ended before ``pix_clk`` returns and the pixel side has not seen it.
+The multiplexer plans each codeword at the start of the one before it, under the line's back-pressure, so a token
+that just misses a plan goes into the codeword after the next. The line reaches that codeword's first video word
+latest when the missed plan is the one for the last codeword of a block, which the multiplexer makes while the line
+reads word 170 of the block before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - Pixel clocks
+     - Core cycles
+     - Line clocks
+   * - The pixel side sees the core side's reset, clears its pointers and reports it
+     - 4
+     -
+     -
+   * - The core side synchronizes the report and comes up
+     -
+     - 6
+     -
+   * - The pixel side sees it up and takes the next entry. It writes the entry's token, which a blanking run holds
+       back for at most 63 more entries, and publishes its pointers
+     - 70
+     -
+     -
+   * - The planner synchronizes the pointers
+     -
+     - 5
+     -
+   * - The token misses the plan and goes into the first codeword of the next block but one, whose first video
+       word the line reads 518 words after the missed plan
+     -
+     -
+     - 518
+   * - The word passes the RAM and the output registers
+     -
+     -
+     - 6
+   * - Sum
+     - 74
+     - 11
+     - 524
+
+When the reset ends last, the multiplexer restarts with it and is still in the new superframe's first block when the
+token reaches the planner, so the first video word follows the new marker within that block.
+
+The egress output waits for the lock, because the core datapath reset also restarts the receive interleaver, and then
+for the fill. The sum leaves out the blanking ahead of the next active pixel, which the video's frame timing sets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - Pixel clocks
+     - Core cycles
+     - Line clocks
+   * - The pixel side sees the core side's reset, empties the buffer and reports it, and the core side comes up
+     - 4
+     - 6
+     -
+   * - The receive interleaver restarts at the far end's next marker, as above
+     -
+     -
+     - 698
+   * - The writer writes the superframe that confirms the lock and 300 words of the next one
+     -
+     -
+     - 981
+   * - The reader reads codeword 0 of that superframe, and the decoder and the demultiplexer pass it to the buffer
+     -
+     - 270
+     -
+   * - The far end's video fills the buffer to the ``LOOP`` setpoint, 512 pixel clocks at reset. Sent as it comes,
+       with runs held back for at most 64 entries, it gets there within 64 more pixel clocks and a block and a
+       codeword of line words, because the receiver delivers it a block at a time
+     - 576
+     -
+     - 425
+   * - The written totals cross, the loop compares the fill, and the first entry leaves
+     - 13
+     - 4
+     -
+   * - Sum
+     - 593
+     - 280
+     - 2,104
+
+In transmit the far end's frames start again at any position, so the return receiver slips:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Return clocks
+     - Core cycles
+   * - The receiver checks its old frame position when the next frame is due, at most 28 clocks later, and keeps it
+       through four failed frames
+     - 112
+     -
+   * - It hunts, takes the next good frame as a candidate and delivers the frame after it
+     - 58
+     -
+   * - The mailbox passes the frame to the core, and the GPIO unit drives the pins
+     - 1
+     - 5
+   * - Sum
+     - 171
+     - 5
+
+In receive the return framer and the far receiver share the stopped clock, so the frame in progress goes on and the far
+end has a whole frame at most 28 line clocks after the restart.
 
 The top has four modes. In ``tx`` and ``rx`` the role bit is set by case analysis and ``test_mode`` is 0. In ``shift``
 ``test_mode`` and ``scan_en`` are 1 and ``clk_scan`` runs at 25 MHz. ``capture`` holds ``test_mode`` at 1 and

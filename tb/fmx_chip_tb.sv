@@ -1652,10 +1652,32 @@ module fmx_chip_tb;
   endtask
 
   // Session restarts with a stopped far clock
+
+  // Restart bounds of the specification, section Stopped clocks. Each counts from the later of the first edge of the
+  // returning clock at its pin and the last SCLK edge of the write that releases RESET.core_dp.
   localparam int LINE_RESTART_CORE_CYCLES = 300;
   localparam int LINE_RESTART_LINE_CLOCKS = 20;
+  localparam int LOCK_RESTART_CORE_CYCLES = 640;
+  localparam int LOCK_RESTART_LINE_CLOCKS = 1360;
+  localparam int INGRESS_RESTART_PIXEL_CLOCKS = 80;
+  localparam int INGRESS_RESTART_CORE_CYCLES = 20;
+  localparam int INGRESS_RESTART_LINE_CLOCKS = 530;
+  localparam int EGRESS_RESTART_PIXEL_CLOCKS = 600;
+  localparam int EGRESS_RESTART_CORE_CYCLES = 300;
+  localparam int EGRESS_RESTART_LINE_CLOCKS = 2150;
+  localparam int RETURN_RESTART_RET_CLOCKS = 180;
+  localparam int RETURN_RESTART_CORE_CYCLES = 10;
+  localparam int FRAME_RESTART_LINE_CLOCKS = 30;
 
-  // Wait for the other returns, which the specification gives only as after a core datapath reset
+  // The egress bound leaves out the blanking ahead of the next active pixel. The resets case has lines of 416 pixel
+  // clocks, 96 of them blanking, and three blanking lines a frame.
+  localparam int STREAM_BLANKING_PIXEL_CLOCKS = 3 * 416 + 96;
+
+  localparam realtime LINE_PERIOD = 10ns;
+
+  string clock_of_run;
+
+  // Limit for the returns outside the run's own session
   localparam realtime RESUME_LIMIT = 60us;
 
   localparam string RESTART_ORDER [4] = '{
@@ -1665,13 +1687,47 @@ module fmx_chip_tb;
     "reset, clock stops, release, clock starts"
   };
 
+  function automatic realtime session_bound(input string clock);
+    case (clock)
+      "line_ref_clk": begin
+        if (role == TRANSMIT) begin
+          return LINE_RESTART_CORE_CYCLES * core_period + LINE_RESTART_LINE_CLOCKS * LINE_PERIOD;
+        end
+        return FRAME_RESTART_LINE_CLOCKS * LINE_PERIOD;
+      end
+      "fiber_clk": return LOCK_RESTART_CORE_CYCLES * core_period + LOCK_RESTART_LINE_CLOCKS * LINE_PERIOD;
+      "ret_clk": return RETURN_RESTART_RET_CLOCKS * u_ret.period + RETURN_RESTART_CORE_CYCLES * core_period;
+      default: begin
+        if (role == TRANSMIT) begin
+          return INGRESS_RESTART_PIXEL_CLOCKS * u_video_source.period + INGRESS_RESTART_CORE_CYCLES * core_period
+                 + INGRESS_RESTART_LINE_CLOCKS * LINE_PERIOD;
+        end
+        return (EGRESS_RESTART_PIXEL_CLOCKS + STREAM_BLANKING_PIXEL_CLOCKS) * u_vcxo.nominal
+               + EGRESS_RESTART_CORE_CYCLES * core_period + EGRESS_RESTART_LINE_CLOCKS * LINE_PERIOD;
+      end
+    endcase
+  endfunction
+
+  // Stop a far end that sends data only once it has launched the word for its next edge, 3 ns after a rising edge.
+  // Stopped earlier, the fiber far end would launch a word that no edge takes, which moves its markers, and the video
+  // source would show one entry on two edges.
   task automatic set_far_clock(input string clock, input bit running);
     case (clock)
       "line_ref_clk": line_ref_on = running;
-      "fiber_clk": u_fiber.clock_on = running;
+      "fiber_clk": begin
+        if (!running) begin
+          @(posedge fiber_clk);
+          #(3ns);
+        end
+        u_fiber.clock_on = running;
+      end
       "ret_clk": u_ret.clock_on = running;
       "pix_clk": begin
         if (role == TRANSMIT) begin
+          if (!running) begin
+            @(posedge pix_clk);
+            #(3ns);
+          end
           u_video_source.active = running;
         end else begin
           u_vcxo.running = running;
@@ -1681,14 +1737,126 @@ module fmx_chip_tb;
     endcase
   endtask
 
+  // In receive the pixel domain runs on vcxo_clk, because the pixel source is the VCXO
+  task automatic wait_far_edge(input string clock, output realtime returned);
+    case (clock)
+      "line_ref_clk": @(posedge line_ref_clk);
+      "fiber_clk": @(posedge fiber_clk);
+      "ret_clk": @(posedge ret_clk);
+      default: begin
+        if (role == TRANSMIT) begin
+          @(posedge pix_clk);
+        end else begin
+          @(posedge vcxo_clk);
+        end
+      end
+    endcase
+    returned = $realtime;
+  endtask
+
   // Counts before the restart, for the checks after it. A checker that is still searching needs no new gap.
   int restart_resyncs;
   int restart_samples;
   int restart_frames;
   int restart_changes;
 
-  // Return the time at which both the clock runs and the reset has ended
+  // Times of the first events after a restart
+  bit         marker_watch = 0;
+  realtime    marker_time = 0;
+  bit         return_watch = 0;
+  logic [2:0] return_value = 3'b000;
+  realtime    return_time = 0;
+  bit         video_watch = 0;
+  realtime    video_from = 0;
+  realtime    video_time = 0;
+  bit         frame_watch = 0;
+  realtime    frame_time = 0;
+  bit         pixel_watch = 0;
+  int         pixel_skip = 0;
+  realtime    pixel_time = 0;
+
+  localparam logic [23:0] LINE_MARKER = 24'hD29C35;
+
+  always @(negedge fiber_clk) begin
+    if (marker_watch && fiber_data === LINE_MARKER) begin
+      marker_time = $realtime;
+      marker_watch = 0;
+    end
+  end
+
+  always @(gpio) begin
+    if (return_watch && gpio === return_value) begin
+      return_time = $realtime;
+      return_watch = 0;
+    end
+  end
+
+  // Line word p of a superframe was sampled 680 - p words before the next marker, on which the far end parses it
+  always @(u_fiber.parsed) begin
+    logic [23:0] header;
+    int slot;
+    int position;
+    realtime sampled;
+    for (int codeword = 0; codeword < 8 && video_watch; codeword++) begin
+      slot = codeword == 0 ? 1 : 0;
+      header = u_fiber.frame[340 * (codeword / 4) + 4 * slot + codeword % 4] ^ u_fiber.mask(codeword, slot);
+      if (header[23:17] + header[16:10] + header[9:3] != 0) begin
+        position = 340 * (codeword / 4) + 4 * (slot + 1) + codeword % 4;
+        sampled = $realtime - (680 - position) * LINE_PERIOD;
+        if (sampled > video_from && (video_time <= video_from || sampled < video_time)) begin
+          video_time = sampled;
+        end
+      end
+    end
+    if (video_watch && video_time > video_from) begin
+      video_watch = 0;
+    end
+  end
+
+  always @(u_ret.frame_received) begin
+    if (frame_watch) begin
+      frame_time = $realtime;
+      frame_watch = 0;
+    end
+  end
+
+  // Skip three clocks, because the pixel side sends what it holds for two clocks after vcxo_clk returns, until it sees
+  // the reset
+  always @(negedge pix_clk) begin
+    if (pixel_watch) begin
+      if (pixel_skip > 0) begin
+        pixel_skip--;
+      end else if (pix_de === 1'b1) begin
+        pixel_time = $realtime;
+        pixel_watch = 0;
+      end
+    end
+  end
+
+  // Give the far end a new return GPIO value from the restart on, so that every frame it starts later carries it
+  task automatic step_return_gpio();
+    if (role == TRANSMIT) begin
+      return_value = u_ret.gpio + 3'd1;
+      u_ret.gpio = return_value;
+      gpio_sent.push_back(return_value);
+      return_watch = 1;
+    end
+  endtask
+
+  task automatic start_watches();
+    marker_watch = role == TRANSMIT;
+    video_watch = role == TRANSMIT;
+    video_from = $realtime;
+    video_time = 0;
+    frame_watch = role == RECEIVE;
+    pixel_watch = role == RECEIVE;
+    pixel_skip = 3;
+    step_return_gpio();
+  endtask
+
+  // Return the later of the first edge of the returning clock and the release of the core datapath reset
   task automatic restart_session(input string clock, input int order, output realtime restarted);
+    realtime returned;
     note($sformatf("%s: %s", clock, RESTART_ORDER[order]));
     if (role == TRANSMIT) begin
       restart_resyncs = u_video_check.resyncs + (u_video_check.state == 1);
@@ -1713,70 +1881,99 @@ module fmx_chip_tb;
     if (order % 2 == 0) begin
       #(LINE_STOP);
       set_far_clock(clock, 1);
+      wait_far_edge(clock, returned);
       #(2us);
+
+      // The chip takes the write on its 40th rising SCLK edge
+      fork
+        begin
+          repeat (40) @(posedge spi_sclk);
+          start_watches();
+        end
+      join_none
       write_reg(RESET, 32'd0);
-      restarted = $realtime;
+      restarted = u_spi.last_edge;
     end else begin
       write_reg(RESET, 32'd0);
       #(LINE_STOP);
       set_far_clock(clock, 1);
-
-      // Time the line from the first edge of the returning reference
-      if (clock == "line_ref_clk") begin
-        @(posedge line_ref_clk);
-      end
-      restarted = $realtime;
+      wait_far_edge(clock, returned);
+      start_watches();
+      restarted = returned;
     end
   endtask
 
+  // Delays round to the bench's 1 ps precision, so a read timed onto the bound may land a fraction of it late
   task automatic check_resumed(input string what, input realtime restarted, input realtime resumed,
                                input realtime limit);
-    if (resumed - restarted > limit) begin
+    if (resumed - restarted > limit + 1ps) begin
       error($sformatf("%s: back after %0.2f us, limit %0.2f us", what, (resumed - restarted) / 1us, limit / 1us));
     end else begin
       note($sformatf("%s: back after %0.2f us", what, (resumed - restarted) / 1us));
     end
   endtask
 
-  // First marker on the line
-  localparam logic [23:0] LINE_MARKER = 24'hD29C35;
-  bit      marker_watch = 0;
-  realtime marker_time = 0;
-
-  always @(negedge fiber_clk) begin
-    if (marker_watch && fiber_data === LINE_MARKER) begin
-      marker_time = $realtime;
-      marker_watch = 0;
+  // Print the session's figure, then check it against the bound
+  task automatic report_restart(input string what, input int order, input bit seen, input realtime restarted,
+                                input realtime resumed, input realtime bound);
+    if (!seen) begin
+      note($sformatf("FIGURE %s_order%0d_us none", test, order));
+      error($sformatf("%s: not back within %0.1f us", what, RESUME_LIMIT / 1us));
+    end else begin
+      note($sformatf("FIGURE %s_order%0d_us %0.2f", test, order, (resumed - restarted) / 1us));
+      check_resumed(what, restarted, resumed, bound);
     end
-  end
+  endtask
+
+  // Poll STATUS back to back so that one read takes the lock at the bound, and give the first read that shows it.
+  // The chip takes STATUS within five core cycles of the eighth rising SCLK edge, 16 half periods into a frame of 84.
+  task automatic poll_lock(input realtime restarted, input realtime bound, output bit locked, output realtime seen,
+                           output realtime missed);
+    logic [31:0] status;
+    realtime frame;
+    realtime start;
+    realtime sample;
+    frame = 84 * u_spi.half_period;
+    sample = 16 * u_spi.half_period + 5 * core_period;
+    start = restarted + bound - sample;
+    start -= frame * $floor((start - $realtime) / frame);
+    locked = 0;
+    missed = restarted;
+    while (start + sample - restarted <= RESUME_LIMIT) begin
+      #(start - $realtime);
+      read_reg(STATUS, status);
+      if (status[0]) begin
+        locked = 1;
+        seen = start + sample;
+        return;
+      end
+      missed = start + sample;
+      start += frame;
+    end
+  endtask
 
   // Transmit: the far receiver frames the line again, then video, audio and return GPIO follow
-  task automatic check_transmit_restart(input string what, input realtime restarted);
+  task automatic check_transmit_restart(input string what, input int order, input realtime restarted);
     int superframes;
-    logic [2:0] value;
+    realtime bound;
     realtime start;
-
-    // The line samples the GPIO pins, which show the return link's value or 0 in reset
-    value = u_ret.gpio + 3'd1;
-    u_ret.gpio = value;
+    bound = session_bound(clock_of_run);
     superframes = u_fiber.superframes;
-    start = $realtime;
 
-    // The new superframe's marker must leave within the line's restart bound
-    marker_watch = 1;
-    while (marker_watch && $realtime - start < RESUME_LIMIT) begin
+    // The new superframe's marker
+    while (marker_watch && $realtime - restarted < RESUME_LIMIT) begin
       #(10ns);
     end
-    marker_watch = 0;
-    if (marker_time < start) begin
+    if (clock_of_run == "line_ref_clk") begin
+      report_restart({what, ", first marker"}, order, !marker_watch, restarted, marker_time, bound);
+    end else if (marker_watch) begin
       error($sformatf("%s: no marker within %0.1f us", what, RESUME_LIMIT / 1us));
-    end else if (clock_of_run == "line_ref_clk") begin
-      check_resumed({what, ", first marker"}, restarted, marker_time,
-                    LINE_RESTART_CORE_CYCLES * core_period + LINE_RESTART_LINE_CLOCKS * 10ns);
     end else begin
       note($sformatf("%s, first marker: after %0.2f us", what, (marker_time - restarted) / 1us));
     end
-    while (u_fiber.superframes == superframes && $realtime - start < RESUME_LIMIT) begin
+    marker_watch = 0;
+
+    while (u_fiber.superframes == superframes && $realtime - restarted < RESUME_LIMIT) begin
       #(100ns);
     end
     if (u_fiber.superframes == superframes) begin
@@ -1784,15 +1981,31 @@ module fmx_chip_tb;
     end else begin
       check_resumed({what, ", first superframe framed"}, restarted, $realtime, RESUME_LIMIT);
     end
-    while (gpio !== value && $realtime - start < RESUME_LIMIT) begin
+
+    // The line samples the GPIO pins, which show the return link's value or 0 in reset
+    while (return_watch && $realtime - restarted < RESUME_LIMIT) begin
       #(20ns);
     end
-    gpio_sent.push_back(value);
-    if (gpio !== value) begin
+    if (clock_of_run == "ret_clk") begin
+      report_restart({what, ", return GPIO"}, order, !return_watch, restarted, return_time, bound);
+    end else if (return_watch) begin
       error($sformatf("%s: return GPIO not on the pins within %0.1f us", what, RESUME_LIMIT / 1us));
     end else begin
-      check_resumed({what, ", return GPIO"}, restarted, $realtime, RESUME_LIMIT);
+      check_resumed({what, ", return GPIO"}, restarted, return_time, RESUME_LIMIT);
     end
+    return_watch = 0;
+
+    // Video on the line
+    while (video_watch && $realtime - restarted < RESUME_LIMIT) begin
+      #(100ns);
+    end
+    if (clock_of_run == "pix_clk") begin
+      report_restart({what, ", first video word on the line"}, order, !video_watch, restarted, video_time, bound);
+    end else if (!video_watch) begin
+      note($sformatf("%s, first video word on the line: after %0.2f us", what, (video_time - restarted) / 1us));
+    end
+    video_watch = 0;
+
     wait_line_video(restart_resyncs, 1000, 120us, what);
     start = $realtime;
     while (audio_checked < restart_samples + 16 && $realtime - start < 80us) begin
@@ -1804,26 +2017,59 @@ module fmx_chip_tb;
   endtask
 
   // Receive: lock returns, then video, return frames and GPIO follow
-  task automatic check_receive_restart(input string what, input realtime restarted);
-    int frames;
+  task automatic check_receive_restart(input string what, input int order, input realtime restarted);
     bit reached;
-    realtime start;
-    frames = u_ret.frames_good;
-    start = $realtime;
-    while (u_ret.frames_good < frames + 2 && $realtime - start < RESUME_LIMIT) begin
+    bit locked;
+    realtime seen;
+    realtime missed;
+    realtime bound;
+    bound = session_bound(clock_of_run);
+
+    // Lock
+    if (clock_of_run == "fiber_clk") begin
+      poll_lock(restarted, bound, locked, seen, missed);
+
+      // The first read comes within 5 us, before the link can lock again, so a lock that it shows is left over from
+      // before the reset
+      if (locked && missed == restarted) begin
+        error($sformatf("%s: STATUS shows a lock at the first read, %0.2f us after the restart", what,
+                        (seen - restarted) / 1us));
+      end
+      note($sformatf("%s: STATUS shows no lock %0.2f us after the restart", what, (missed - restarted) / 1us));
+      report_restart({what, ", lock"}, order, locked, restarted, seen, bound);
+    end else begin
+      wait_status(2'b01, 2'b01, RESUME_LIMIT, reached);
+      if (!reached) begin
+        error($sformatf("%s: no relock within %0.1f us", what, RESUME_LIMIT / 1us));
+      end else begin
+        check_resumed({what, ", lock"}, restarted, $realtime, RESUME_LIMIT);
+      end
+    end
+
+    // First return frame at the far end
+    while (frame_watch && $realtime - restarted < RESUME_LIMIT) begin
       #(100ns);
     end
-    if (u_ret.frames_good < frames + 2) begin
+    if (clock_of_run == "line_ref_clk") begin
+      report_restart({what, ", first return frame"}, order, !frame_watch, restarted, frame_time, bound);
+    end else if (frame_watch) begin
       error($sformatf("%s: no return frames within %0.1f us", what, RESUME_LIMIT / 1us));
     end else begin
-      check_resumed({what, ", return frames"}, restarted, $realtime, RESUME_LIMIT);
+      check_resumed({what, ", first return frame"}, restarted, frame_time, RESUME_LIMIT);
     end
-    wait_status(2'b01, 2'b01, RESUME_LIMIT, reached);
-    if (!reached) begin
-      error($sformatf("%s: no relock within %0.1f us", what, RESUME_LIMIT / 1us));
-    end else begin
-      check_resumed({what, ", lock"}, restarted, $realtime, RESUME_LIMIT);
+    frame_watch = 0;
+
+    // First active pixel at the pins
+    while (pixel_watch && $realtime - restarted < RESUME_LIMIT) begin
+      #(100ns);
     end
+    if (clock_of_run == "pix_clk") begin
+      report_restart({what, ", first pixel"}, order, !pixel_watch, restarted, pixel_time, bound);
+    end else if (!pixel_watch) begin
+      note($sformatf("%s, first pixel: after %0.2f us", what, (pixel_time - restarted) / 1us));
+    end
+    pixel_watch = 0;
+
     wait_video(restart_resyncs, 1000, 100us, what);
     #(4us);
     if (u_ret.frames_good < restart_frames + 10) begin
@@ -1833,8 +2079,6 @@ module fmx_chip_tb;
       error($sformatf("%s: no GPIO change after the restart", what));
     end
   endtask
-
-  string clock_of_run;
 
   task automatic run_restart(input bit restart_role, input string clock);
     realtime restarted;
@@ -1847,13 +2091,14 @@ module fmx_chip_tb;
       u_i2s_sink.strict_start = 0;
       start_resets_receive();
     end
+    note($sformatf("restart bound %0.2f us", session_bound(clock) / 1us));
     for (int order = 0; order < 4; order++) begin
       what = $sformatf("%s order %0d", clock, order);
       restart_session(clock, order, restarted);
       if (restart_role == TRANSMIT) begin
-        check_transmit_restart(what, restarted);
+        check_transmit_restart(what, order, restarted);
       end else begin
-        check_receive_restart(what, restarted);
+        check_receive_restart(what, order, restarted);
       end
     end
     if (restart_role == RECEIVE && u_fiber.position >= u_fiber.word_count) begin
