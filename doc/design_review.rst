@@ -10,7 +10,8 @@ the egress fill counted in pixel clocks with its setpoint at 512. That review wo
 and found the interleaver rules sound at every reset order and at 118 and 100 MHz with 100 ppm at each end. Rows 21
 to 25 come from the review of release 1.1, the lock-loss counter made as an ECO on the release 1.0 layout. Rows 26
 to 30 come from the review of the release 2.0 plan: the counter in the RTL, the restart fix, the metal-programmable
-revision and spare cells at both levels.
+revision and spare cells at both levels. Rows 31 to 34 come from the review of the release 2.1 plan: the
+``lock_lost`` flag and revision 0x04 as a metal-only change on the released 2.0 layout, made with its spare cells.
 
 At commit 3c91524 the test or run named in every row passes: the testbench runs and unit tests in CI, the scan shift
 check, the floorplan check, the trial ring, and the chip's run of record (``runs/run_of_record.rst``), whose output
@@ -21,7 +22,8 @@ Rows 21 to 25 pass in the release 1.1 run of record at commit 58341e9 (``runs/re
 in the release 2.0 run of record at commit 37a0978 (``runs/release_2_0.rst``): *A* of the placed chip, the spare
 check's reach on the placed and final layouts of both levels and its failure without ``band_0``, and, for row 29, the
 run of ``make release-views RELEASE=1.1`` in ``runs/release_rebuild.rst``. The cluster mix of row 28 is in the
-release record, and its metal-only mapping step is still to be written.
+release record, and its metal-only mapping step is still to be written. Rows 31 to 34 name checks of the release 2.1
+change, which has no run of record yet.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +239,44 @@ release record, and its metal-only mapping step is still to be written.
        below. The bad case removes a band or a channel cluster.
      - The spare check seen to fail without ``band_0`` on the chip (``make signoff``, step ``spares``) and without
        the SRAM cluster on the codec block (``make ci-floorplan-spares``)
+   * - 31
+     - The netlist comparison does not give the plan's one flop and ten gates. It shares only register, macro, pad
+       and port nets and copies a cone whole, so the new bit 2 of the read data brings its whole read multiplexer
+       and 7-bit decode, and the new ``ID`` brings bits 0 and 1 as well, with the revision's tie cells copied as new
+       gates. In 1.1 the read path took about 12 cells a bit, six of them AOI22, and cell types that no cluster
+       holds. 60 to 80 gates would spread over ten clusters, beyond the logic reach of 305 um, and the tie swap
+       would act on dead gates.
+     - High
+     - A minimal exact patch for the spares: an OR at the D pin of read data bit 2, which reads 0 in 2.0, and new
+       logic fed only from outputs of 2.0 registers. The revision's ties are leaves of the comparison. The patch is
+       mapped onto the clusters' cell types and counted against the free spares before assignment, about 16 gates
+       and a flop in two or three clusters.
+     - The assignment table in the change's record (``runs/eco_lock_lost.rst``), equivalence of the ECO'd netlist
+       with the patched RTL, and the chip testbench's ``ID`` and ``STATUS`` checks on the ECO'd netlist
+   * - 32
+     - A ``nets_rerouted`` goal at the assignment table's row count fails by construction. The minimal patch of about
+       17 cells changes the pins of about 40 nets: its own outputs, 11 existing nets that gain a load, the old D net,
+       two reset nets, tie nets that lose pins and six revision nets.
+     - Medium
+     - The assignment step writes the list of every net whose pins change, and the goal bounds ``nets_rerouted`` by
+       its count.
+     - Sign-off's ``goals`` on the ECO configuration (``signoff/fmx_chip_eco2.toml``), with the list committed in
+       the record
+   * - 33
+     - ``[frozen]`` compared with a 2.0 rebuilt in the same run can't see a drifted base. If a script that 2.0's
+       stages read is edited after 37a0978, the run rebuilds a different 2.0, and the change is made, compared and
+       its masks listed against it, all passing, while the held wafers carry the released 2.0.
+       ``make release-views`` builds from the release commit and stays green.
+     - Medium
+     - ``make signoff`` compares the rebuilt 2.0 views with the SHA-256 of the 2.0 release record before the change
+       step and stops on a difference. ``[frozen]`` starts from 2.0's ``final.def``, since in 1.1 sign-off's reader
+       could not open the newer ``final.odb``. The mask list is compared with the released GDS.
+     - The checksum step of ``make signoff``, seen to stop once on a changed 2.0 view
+   * - 34
+     - "No layer above Metal3" is not enforced. ``clock_tree`` covers the tree's cells, places and sinks but not its
+       wires, and the router moves neighbours and clock trunks (Metal4 and Metal5) whatever their wire type. A moved
+       trunk would add four masks, seen only afterwards in the GDS comparison.
+     - Low
+     - The ``[frozen]`` layers keep Via3 and every layer above it, so only Metal1 to Metal3, Via1 and Via2 may
+       differ.
+     - Sign-off's ``frozen`` check on the ECO configuration, and the record's mask list

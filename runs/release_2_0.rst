@@ -105,8 +105,10 @@ Coverage, lines and branches (chip)            94.72%, 91.67%          94.75%, 9
 Mutants caught (chip), all and control         26 and 19 of 30 and 20  27 and 20 of 30 and 20
 =============================================  ======================  ======================
 
-The rx worst setup path runs from the core datapath reset's synchronizer to the interleaver RAM's read register, a
-reset recovery inside the core domain, and it is met at every corner. The codec block's hold slack fell from
+The rx worst setup path is the forwarded output ``ret_data[0]`` against ``clk_ret_fwd``, and it is met at every
+corner. This record first named the reset recovery from the core datapath reset's synchronizer to the interleaver
+RAM's read register, which is the first path of sign-off's ``setup.rpt`` but has +2.124 ns. The trace of the fall
+from 1.1 and the fix for the next base are in ``runs/rx_setup_margin.rst``. The codec block's hold slack fell from
 0.144 to 0.031 ns at the fast corner, still positive, with its 24 spare flops on the tree. The wire length grew by
 1.2%, with the spare nets and the clusters' places.
 
