@@ -413,9 +413,11 @@ ci-early-chip:
 # Each step runs even after one fails, and the summary counts them. Give
 # SIGNOFF_FLAGS=--record for a run of record
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-fec targets-fec signoff-chip targets-chip spares scan-shift xcheck
-SIGNOFF_LEVELS := fmx_fec fmx_chip
+SIGNOFF_STEPS := signoff-fec targets-fec signoff-chip targets-chip base-check signoff-eco2 targets-eco2 masks \
+                 spares scan-shift xcheck eco2-tests
+SIGNOFF_LEVELS := fmx_fec fmx_chip fmx_chip_eco2
 .PHONY: signoff $(SIGNOFF_STEPS)
+.PHONY: signoff-eco2 targets-eco2 base-check masks eco2-tests
 
 signoff:
 	@passed=0; failed=""; \
@@ -448,6 +450,19 @@ signoff-chip:
 
 targets-chip:
 	$(MAKE) --no-print-directory LEVEL=fmx_chip targets
+
+# Release 2.1: the rebuilt 2.0 views against the 2.0 record, then the change on the
+# 2.0 layout and its sign-off
+base-check:
+	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-base eco2-base-bad
+
+signoff-eco2:
+	$(MAKE) --no-print-directory eco2
+	signoff run signoff/fmx_chip_eco2.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/fmx_chip_eco2
+
+masks:
+	$(MAKE) --no-print-directory eco2
+	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-masks
 
 # Spare clusters of both levels against their plans, placed and final, the chip's A
 # against the frozen die, and the check seen to fail without a port band's cluster
@@ -493,7 +508,6 @@ targets-flat:
 targets-layers:
 	python3 tests/layers/check_signal_layers.py --def tests/cases/signal_layer_bad.def --expect-fail
 	python3 tests/layers/check_signal_layers.py --def $(BUILD)/final.def
-
 
 clean:
 	rm -rf $(BUILD)

@@ -27,7 +27,7 @@ ECO2_CORNERS := slow typ fast
 # The released chip, then the change on its final database
 eco2:
 	$(MAKE) --no-print-directory LEVEL=fmx_chip final
-	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-final
+	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-synth eco2-final
 
 # Patched copies of the RTL and the testbench
 eco2-src: $(ECO2)/src/done
@@ -175,6 +175,7 @@ $(ECO2)/final.def: $(ECO2)/reports/paths.csv $(ECO2_RELEASED)/final.gds flow/mer
                    $(LEVEL_GDS) $(SEAL_RING)
 	cp $(ECO2)/route.def $@
 	cp $(ECO2)/route.odb $(ECO2)/final.odb
+	cp $(ECO2)/route.v $(ECO2)/final.v
 	$(KLAYOUT) -r flow/merge_gds.py -rd design=$@ -rd output=$(ECO2)/final_cells.gds \
 	    -rd lefs="$(LAYOUT_LEFS) $(EXTRA_LEFS)" -rd gds="$(LAYOUT_GDS) $(LEVEL_GDS)" \
 	    $(if $(SEAL_RING),-rd seal=$(SEAL_RING)) 2>&1 | tee $(ECO2)/final_gds.log
@@ -183,3 +184,18 @@ $(ECO2)/final.def: $(ECO2)/reports/paths.csv $(ECO2_RELEASED)/final.gds flow/mer
 	    -rd output=$(ECO2)/final.gds 2>&1 | tee -a $(ECO2)/final_gds.log
 
 $(ECO2)/final.gds: $(ECO2)/final.def ;
+
+# Masks that release 2.1 changes against the released GDS, after a copy with one Activ
+# shape added has failed the same comparison
+eco2-masks: $(ECO2)/masks.rst
+
+$(ECO2)/masks.rst: $(ECO2)/final.gds $(ECO2_RELEASED)/final.gds flow/mask_diff.py flow/add_shape.py
+	$(KLAYOUT) -r flow/add_shape.py -rd input=$(ECO2_RELEASED)/final.gds -rd output=$(ECO2)/masks_bad.gds
+	if $(KLAYOUT) -r flow/mask_diff.py -rd released=$(ECO2_RELEASED)/final.gds -rd changed=$(ECO2)/masks_bad.gds \
+	    -rd report=$(ECO2)/masks_bad.rst > $(ECO2)/masks_bad.log 2>&1; then \
+	    echo "eco2-masks: a base-layer shape passed the mask comparison"; exit 1; fi
+	grep -E '^Activ +1/0 .*fail, base layer$$' $(ECO2)/masks_bad.rst
+	rm -f $(ECO2)/masks_bad.gds
+	$(KLAYOUT) -r flow/mask_diff.py -rd released=$(ECO2_RELEASED)/final.gds -rd changed=$< \
+	    -rd allowed="$(ECO2_NEW_LAYERS)" -rd report=$@.new 2>&1 | tee $(ECO2)/masks.log
+	mv $@.new $@

@@ -1,6 +1,8 @@
 # Stream a DEF to GDS with the cells' layouts
 
 import os
+import sys
+
 import pya
 
 technology = pya.Technology.technology_by_name("sg13g2")
@@ -36,7 +38,9 @@ layout.cleanup()
 
 missing = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
 if missing:
-    raise SystemExit(f"merge_gds.py: no layout for {', '.join(sorted(missing))}")
+    # KLayout ends a script that raises SystemExit with status 0, so exit with 1 instead
+    print(f"merge_gds.py: no layout for {', '.join(sorted(missing))}", file=sys.stderr)
+    sys.exit(1)
 
 # Write no time stamps, so that the same layout gives the same file
 options = pya.SaveLayoutOptions()

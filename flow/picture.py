@@ -2,6 +2,7 @@
 
 import os
 import re
+import sys
 
 import pya
 
@@ -214,5 +215,7 @@ if os.path.exists(picture):
 view.save_image_with_options(picture, WIDTH, round(WIDTH * die.height() / die.width()), 0, 1, 0,
                              die.enlarged(margin, margin).to_dtype(dbu), False)
 if not os.path.exists(picture):
-    raise SystemExit(f"picture: {picture} was not written")
+    # KLayout ends a script that raises SystemExit with status 0, so exit with 1 instead
+    print(f"picture: {picture} was not written", file=sys.stderr)
+    sys.exit(1)
 print(f"picture: wrote {picture}")
