@@ -18,6 +18,9 @@ EQUIV = eqcheck --config
 # Simulation
 SIMULATE = poppy sim
 
+# One bench run on one simulation thread and one build thread
+SIMULATE_ONE = $(SIMULATE) --threads 1 --build-threads 1
+
 # Router warnings that mean a constraint matched nothing
 UNMATCHED_CONSTRAINT = \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 
