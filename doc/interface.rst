@@ -517,8 +517,8 @@ reset.
 The clocks of the wide, return and pixel domains can stop and start again at any time, also around a reset of the
 core datapath. A domain keeps its state while its clock is stopped. When the clock returns, every buffer and link
 between that domain and the core datapath restarts by itself, with no register access, and the far receiver locks
-again. The outcome for each buffer and the bound for the transmit line are given in :doc:`specification` (Stopped
-clocks).
+again. The outcome for each buffer and the bound within which each session restarts are given in
+:doc:`specification` (Stopped clocks).
 
 .. list-table::
    :header-rows: 1

@@ -2080,9 +2080,23 @@ module fmx_chip_tb;
     end
   endtask
 
+  // Run the orders that +orders= lists, as digits in the order given, or all four
   task automatic run_restart(input bit restart_role, input string clock);
     realtime restarted;
     string what;
+    string orders = "0123";
+    int order;
+    void'($value$plusargs("orders=%s", orders));
+    if (orders.len() == 0) begin
+      error("restart: no orders to run");
+      return;
+    end
+    for (int index = 0; index < orders.len(); index++) begin
+      if (orders[index] < "0" || orders[index] > "3") begin
+        error($sformatf("restart: no order %s in %s", orders.substr(index, index), orders));
+        return;
+      end
+    end
     clock_of_run = clock;
     if (restart_role == TRANSMIT) begin
       start_resets_transmit();
@@ -2091,8 +2105,9 @@ module fmx_chip_tb;
       u_i2s_sink.strict_start = 0;
       start_resets_receive();
     end
-    note($sformatf("restart bound %0.2f us", session_bound(clock) / 1us));
-    for (int order = 0; order < 4; order++) begin
+    note($sformatf("restart bound %0.2f us, orders %s", session_bound(clock) / 1us, orders));
+    for (int index = 0; index < orders.len(); index++) begin
+      order = orders[index] - "0";
       what = $sformatf("%s order %0d", clock, order);
       restart_session(clock, order, restarted);
       if (restart_role == TRANSMIT) begin
