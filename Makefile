@@ -414,10 +414,10 @@ ci-early-chip:
 # SIGNOFF_FLAGS=--record for a run of record
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-fec targets-fec signoff-chip targets-chip base-check signoff-eco2 targets-eco2 masks \
-                 spares scan-shift xcheck eco2-tests
+                 spares scan-shift xcheck eco2-tests restart-bounds
 SIGNOFF_LEVELS := fmx_fec fmx_chip fmx_chip_eco2
 .PHONY: signoff $(SIGNOFF_STEPS)
-.PHONY: signoff-eco2 targets-eco2 base-check masks eco2-tests
+.PHONY: signoff-eco2 targets-eco2 base-check masks eco2-tests restart-bounds
 
 signoff:
 	@passed=0; failed=""; \
@@ -464,8 +464,21 @@ masks:
 	$(MAKE) --no-print-directory eco2
 	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-masks
 
+# The project's own checks on the release 2.1 chip, as on 2.0
+targets-eco2:
+	python3 tests/targets/clock_report.py --level fmx_chip_eco2
+	python3 tests/targets/hold_area.py --level fmx_chip_eco2 --run build/signoff/fmx_chip_eco2 \
+	    $(foreach block,$(BLOCKS_fmx_chip),--block build/signoff/$(block)/layout/final.def)
+	python3 tests/targets/current_density.py --level fmx_chip_eco2
+	python3 tests/targets/flat_timing.py --level fmx_chip_eco2
+	python3 tests/layers/check_signal_layers.py --def tests/cases/signal_layer_bad.def --expect-fail
+	python3 tests/layers/check_signal_layers.py --def $(ECO2)/final.def
+	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-nets
+
 # Spare clusters of both levels against their plans, placed and final, the chip's A
-# against the frozen die, and the check seen to fail without a port band's cluster
+# against the frozen die, and the check seen to fail without a port band's cluster.
+# On the 2.1 chip the used cells must be the change's list, and the check must fail
+# with one name left out
 spares:
 	$(MAKE) --no-print-directory LEVEL=fmx_chip final
 	python3 tests/check_spares.py --level fmx_fec --def build/fmx_fec/place.def
@@ -473,21 +486,46 @@ spares:
 	python3 tests/check_spares.py --level fmx_chip --def build/fmx_chip/place.def --frozen-die
 	python3 tests/check_spares.py --level fmx_chip --def build/fmx_chip/final.def
 	python3 tests/check_spares.py --level fmx_chip --def build/fmx_chip/place.def --drop band_0 --expect-fail
+	$(MAKE) --no-print-directory eco2
+	python3 tests/check_spares.py --level fmx_chip --def $(ECO2)/final.def --plan $(ECO2_RELEASED)/spares_plan.csv \
+	    --used $(ECO2)/assign/used.txt
+	sed 1d $(ECO2)/assign/used.txt > $(ECO2)/used_short.txt
+	python3 tests/check_spares.py --level fmx_chip --def $(ECO2)/final.def --plan $(ECO2_RELEASED)/spares_plan.csv \
+	    --used $(ECO2)/used_short.txt --expect-fail
 
 # Link protocol models, outside CI
 .PHONY: model xcheck scan-shift targets targets-clock targets-hold targets-current targets-flat targets-layers
 model:
 	bash model/protocol/run_models.sh
 
-# Four-state check after reset
+# Four-state check after reset, on the 2.0 RTL and on the patched 2.1 copy
 xcheck:
 	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck
+	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-src
+	sed 's#^-y rtl$$#-y $(ECO2)/src/rtl#' tests/top/xcheck.f > $(ECO2)/xcheck.f
+	grep -qx -- '-y $(ECO2)/src/rtl' $(ECO2)/xcheck.f
+	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck XCHECK_LIST=$(ECO2)/xcheck.f XCHECK_OUT=$(ECO2)/xcheck
 
-# Scan shift through every chain of both placed levels
+# Restart bounds of every session in all four orders, on rtl/ and tb/ and on the 2.1
+# copy. Order 1 of restart_rx_fiber misses its bound on both, a listed miss
+restart-bounds:
+	SIMULATE="$(SIMULATE)" python3 tests/top/restart_bounds.py --source . --out build/restart_bounds/fmx_chip
+	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-src
+	SIMULATE="$(SIMULATE)" python3 tests/top/restart_bounds.py --source $(ECO2)/src --out build/restart_bounds/fmx_chip_eco2
+
+# The 2.1 patch's checks, each seen to fail on its broken copy of the register file
+eco2-tests:
+	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-src
+	SIMULATE="$(SIMULATE_ONE)" python3 tests/eco/run_broken.py --jobs 2
+
+# Scan shift through every chain of both placed levels, and of the 2.1 chip, whose
+# used spare flop still shifts through its scan input
 scan-shift:
 	$(MAKE) --no-print-directory LEVEL=fmx_fec place
 	$(MAKE) --no-print-directory LEVEL=fmx_chip place
 	python3 tests/scan/run_scan_shift.py
+	$(MAKE) --no-print-directory eco2
+	python3 tests/scan/run_scan_shift.py --eco fmx_chip_eco2
 
 # Targets that sign-off does not judge, on the level's whole sign-off run
 targets: targets-clock targets-hold targets-current targets-flat targets-layers

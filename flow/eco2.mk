@@ -22,7 +22,7 @@ ECO2_LEFS := $(LAYOUT_LEFS) $(EXTRA_LEFS)
 ECO2_CORNERS := slow typ fast
 
 .PHONY: eco2 eco2-src eco2-synth eco2-base eco2-base-bad eco2-map eco2-assign eco2-connect eco2-route eco2-paths \
-        eco2-final eco2-masks
+        eco2-final eco2-masks eco2-nets
 
 # The released chip, then the change on its final database
 eco2:
@@ -199,3 +199,16 @@ $(ECO2)/masks.rst: $(ECO2)/final.gds $(ECO2_RELEASED)/final.gds flow/mask_diff.p
 	$(KLAYOUT) -r flow/mask_diff.py -rd released=$(ECO2_RELEASED)/final.gds -rd changed=$< \
 	    -rd allowed="$(ECO2_NEW_LAYERS)" -rd report=$@.new 2>&1 | tee $(ECO2)/masks.log
 	mv $@.new $@
+
+# The net list's count must be the bound on nets_rerouted in the 2.1 sign-off
+# configuration, and the comparison must fail on a count one off
+ECO2_NETS_GOAL = python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+    goal = re.search(r"figure = \"nets_rerouted\"\nmax = (\d+)", text); \
+    rows = sum(1 for line in open(sys.argv[2])) - 1 + int(sys.argv[3]); \
+    sys.exit(0 if goal and int(goal.group(1)) == rows else f"eco2-nets: the goal is {goal and goal.group(1)}, the list has {rows} nets")'
+
+eco2-nets: $(ECO2)/assign/edits.txt
+	$(ECO2_NETS_GOAL) signoff/fmx_chip_eco2.toml $(ECO2)/assign/nets.csv 0
+	if $(ECO2_NETS_GOAL) signoff/fmx_chip_eco2.toml $(ECO2)/assign/nets.csv 1 2> /dev/null; then \
+	    echo "eco2-nets: a count one off passed"; exit 1; fi
+	@echo "eco2-nets: nets_rerouted bound at the list's $$(($$(wc -l < $(ECO2)/assign/nets.csv) - 1)) nets"

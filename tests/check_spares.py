@@ -59,6 +59,77 @@ def connections(pins):
     return sorted((instance, pin) for instance, pin in pins if not re.match(r"^[-\d*]", instance))
 
 
+def pin_directions():
+    """Direction of every signal pin of the standard cells, by master."""
+    path = os.path.join(check_floorplan.KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
+    found = {}
+    master = pin = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) < 2:
+                continue
+            if words[0] == "MACRO":
+                master = words[1]
+                found[master] = {}
+            elif words[0] == "PIN" and master:
+                pin = words[1]
+                found[master][pin] = None
+            elif words[0] == "DIRECTION" and pin:
+                found[master][pin] = words[1]
+            elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
+                del found[master][pin]
+                pin = None
+            elif words[0] == "END" and words[1] == pin:
+                pin = None
+    return found
+
+
+def spare_use(clusters, nets, directions):
+    """Spares that a change put to use, each with its cluster and the pins that show it.
+    A flop is used when its D has left the tie-low net, a gate when an input has left it
+    or its output drives a net, and the tie-low cell when its net reaches past the
+    cluster. A used cell with an input on no net is a fault."""
+    spare_pins = {}
+    for net, pins in nets.items():
+        for instance, pin in connections(pins):
+            if instance.startswith("spare_"):
+                spare_pins[(instance, pin)] = net
+    used = {}
+    faults = []
+    for cluster, cells in clusters.items():
+        tie = f"spare_{cluster}_lo"
+        for name, master, *_ in cells:
+            pins = directions.get(master, {})
+            if master.startswith("sg13g2_sdf"):
+                net = spare_pins.get((name, "D"))
+                if net != tie:
+                    used[name] = (cluster, f"D on {net or 'no net'}")
+                if net is None:
+                    faults.append(f"spare {name} is used with input D on no net")
+                continue
+            if master == "sg13g2_tielo":
+                net = spare_pins.get((name, "L_LO"))
+                outside = [instance for instance, _ in connections(nets.get(tie, []))
+                           if not instance.startswith(f"spare_{cluster}_")]
+                if net != tie:
+                    used[name] = (cluster, f"L_LO on {net or 'no net'}")
+                elif outside:
+                    used[name] = (cluster, f"{tie} reaches {len(outside)} pins outside the cluster")
+                continue
+            moved = [f"{pin} on {spare_pins[(name, pin)]}" for pin, direction in sorted(pins.items())
+                     if direction == "INPUT" and spare_pins.get((name, pin), tie) != tie]
+            driven = [f"{pin} drives {spare_pins[(name, pin)]}" for pin, direction in sorted(pins.items())
+                      if direction == "OUTPUT" and (name, pin) in spare_pins]
+            if moved or driven:
+                used[name] = (cluster, ", ".join(moved + driven))
+                floating = [pin for pin, direction in sorted(pins.items())
+                            if direction == "INPUT" and (name, pin) not in spare_pins]
+                if floating and not master.startswith("sg13g2_antenna"):
+                    faults.append(f"spare {name} is used with input {', '.join(floating)} on no net")
+    return used, faults
+
+
 def mix(config):
     words = config.get("SPARE_MIX", "").replace("\\", " ").split()
     return sorted(master for master, count in zip(words[::2], words[1::2]) for _ in range(int(count)))
@@ -77,7 +148,7 @@ def settings(level):
     return values
 
 
-def check(level, path, design=None, fault=None, plan_path=None, area_bound=None):
+def check(level, path, design=None, fault=None, plan_path=None, area_bound=None, used_list=None):
     faults = []
     if fault is None:
         def fault(text):
@@ -114,6 +185,7 @@ def check(level, path, design=None, fault=None, plan_path=None, area_bound=None)
             clusters.setdefault(found.group(1), []).append((name, master, status, x / unit, y / unit))
         elif name.startswith("spare_"):
             fault(f"{name} is a spare that no cluster names")
+    spares = {cluster: list(cells) for cluster, cells in clusters.items()}
     wanted = mix(config)
     centres = []
     for row in plan:
@@ -138,7 +210,30 @@ def check(level, path, design=None, fault=None, plan_path=None, area_bound=None)
     for name in clusters:
         fault(f"cluster {name} is not in the plan")
 
-    # Every spare net as the flow made it: no buffer, no new load, no pin taken off
+    # Used and free cells of each cluster, against the list of the change that used them
+    directions = pin_directions()
+    used, problems = spare_use(spares, design["nets"], directions)
+    for problem in problems:
+        fault(problem)
+    for cluster, cells in sorted(spares.items()):
+        names = sorted(name for name, *_ in cells if name in used)
+        print(f"check_spares: cluster {cluster}: {len(names)} used, {len(cells) - len(names)} free"
+              + "".join(f"\n    {name}: {used[name][1]}" for name in names))
+    total = sum(len(cells) for cells in spares.values())
+    print(f"check_spares: {len(used)} used and {total - len(used)} free spare cells in {len(spares)} clusters")
+    listed = set()
+    if used_list:
+        with open(used_list) as text:
+            listed = {line.strip() for line in text if line.strip() and not line.startswith("#")}
+    for name in sorted(set(used) - listed):
+        fault(f"{name} is used ({used[name][1]}) but not listed{' in ' + used_list if used_list else ''}")
+    for name in sorted(listed - set(used)):
+        fault(f"{name} is listed in {used_list} but is {'free' if name in placed else 'no spare of the layout'}")
+    if used_list and listed == set(used):
+        print(f"check_spares: the {len(used)} used cells are those listed in {used_list}")
+
+    # Every spare net as the flow made it: no buffer, no new load, no pin taken off. A
+    # used cell's inputs may leave the tie-low net, and its output may take new loads
     components = design["components"]
     baseline_path = os.path.join(os.path.dirname(plan_path), "globalplace.def")
     if not os.path.exists(baseline_path):
@@ -147,15 +242,32 @@ def check(level, path, design=None, fault=None, plan_path=None, area_bound=None)
         baseline = check_floorplan.read_def(baseline_path)["nets"] if baseline_path != path else design["nets"]
         made = {net: connections(pins) for net, pins in baseline.items() if net.startswith("spare_")}
         now = {net: connections(pins) for net, pins in design["nets"].items() if net.startswith("spare_")}
+        changed = 0
         for net in sorted(set(made) | set(now)):
             if net not in now:
                 fault(f"spare net {net} is gone")
-            elif net not in made:
+                continue
+            if net not in made:
                 fault(f"spare net {net} was added after the spares were placed")
-            elif now[net] != made[net]:
-                added = [f"{instance}/{pin}" for instance, pin in now[net] if (instance, pin) not in made[net]]
-                fault(f"spare net {net} has changed pins{', such as ' + added[0] if added else ''}")
-        print(f"check_spares: {len(now)} spare nets against {len(made)} in {baseline_path}")
+                continue
+            if now[net] == made[net]:
+                continue
+            drivers = [(instance, pin) for instance, pin in made[net]
+                       if directions.get(components.get(instance, ("",))[0], {}).get(pin) == "OUTPUT"]
+            taken = [(instance, pin) for instance, pin in made[net] if (instance, pin) not in now[net]]
+            added = [(instance, pin) for instance, pin in now[net] if (instance, pin) not in made[net]]
+            cluster = net[len("spare_"):-len("_lo")] if net.endswith("_lo") else None
+            wrong = [f"{instance}/{pin} taken off" for instance, pin in taken
+                     if not (instance in used and used[instance][0] == cluster and
+                             directions[components[instance][0]].get(pin) == "INPUT")]
+            if not any(instance in used for instance, _ in drivers):
+                wrong += [f"{instance}/{pin} added" for instance, pin in added]
+            if wrong:
+                fault(f"spare net {net} has changed pins, such as {wrong[0]}")
+            else:
+                changed += 1
+        print(f"check_spares: {len(now)} spare nets against {len(made)} in {baseline_path}, "
+              f"{changed} of them changed by used cells alone")
 
         # Every spare cell where the flow put it, of the same master
         first = {name: place for name, place in placements(baseline_path).items() if name.startswith("spare_")}
@@ -263,6 +375,8 @@ def main():
     parser.add_argument("--plan", help="planned clusters (default: spares_plan.csv beside the layout)")
     parser.add_argument("--drop", metavar="CLUSTER", help="check a copy of the layout without this cluster")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the layout breaks a rule")
+    parser.add_argument("--used", metavar="LIST",
+                        help="the spares that a change used, one a line (default: none may be used)")
     parser.add_argument("--frozen-die", action="store_true",
                         help="bound A, the placed cells and macros, by the frozen die at the core utilization")
     args = parser.parse_args()
@@ -279,7 +393,10 @@ def main():
         config = settings(args.level)
         side = float(config["DIE_SIDE"]) - 2 * (pads.RING_DEPTH + float(config["CORE_MARGIN"]))
         area_bound = side * side * float(config["CORE_UTILIZATION"])
-    faults = check(args.level, path, plan_path=plan, area_bound=area_bound)
+    if args.used and not os.path.exists(args.used):
+        print(f"check_spares: FAIL no list of used spares at {args.used}")
+        return 1
+    faults = check(args.level, path, plan_path=plan, area_bound=area_bound, used_list=args.used)
     if args.expect_fail:
         if faults:
             print(f"check_spares: the bad layout was caught ({len(faults)} faults)")

@@ -198,7 +198,7 @@ def check_chip(results, chip_netlist, fec_netlist, name="fmx_chip", stitch_log=N
     folder.mkdir(parents=True, exist_ok=True)
 
     # Trace the chip's chains through the block
-    progress(f"fmx_chip: tracing {chip_netlist.relative_to(ROOT)} with the block's {fec_netlist.relative_to(ROOT)}")
+    progress(f"{name}: tracing {chip_netlist.relative_to(ROOT)} with the block's {fec_netlist.relative_to(ROOT)}")
     netlist, chains = scan_chains.trace_chip(chip_netlist, fec_netlist)
     total, problems = scan_chains.check_coverage(netlist, chains)
     for chain in chains:
@@ -217,7 +217,7 @@ def check_chip(results, chip_netlist, fec_netlist, name="fmx_chip", stitch_log=N
 
     # Drive a pad's enable from a chain flop in a copy: the enable check must fail on it
     pad = scan_chains.pad_instance(netlist, BAD_PAD)
-    progress(f"fmx_chip: copy with the enable of {pad} on flop {BAD_POSITION} of chain {BAD_CHAIN}")
+    progress(f"{name}: copy with the enable of {pad} on flop {BAD_POSITION} of chain {BAD_CHAIN}")
     bad_folder = BUILD / f"{name}_enable"
     bad_folder.mkdir(parents=True, exist_ok=True)
     bad_netlist = bad_folder / "place.v"
@@ -242,13 +242,22 @@ def main():
                         help="check this level only (repeatable)")
     parser.add_argument("--build", default="build",
                         help="folder that holds each level's build folder, and the runs' own in scan/ (default build)")
+    parser.add_argument("--eco", metavar="NAME",
+                        help="check the chip of this metal-only change instead: NAME/final.v with the block's "
+                             "final.v, against the chain lengths that the released chip's stitch printed")
     arguments = parser.parse_args()
+    if arguments.eco and (arguments.make or arguments.level):
+        parser.error("--eco checks the changed chip alone, built by its own make target")
     global BUILD
     builds = ROOT / arguments.build
     BUILD = builds / "scan"
     levels = arguments.level or ["fmx_fec", "fmx_chip"]
     fec_netlist = builds / "fmx_fec" / f"{arguments.stage}.v"
     chip_netlist = builds / "fmx_chip" / f"{arguments.stage}.v"
+    if arguments.eco:
+        levels = ["fmx_chip"]
+        fec_netlist = builds / "fmx_fec" / "final.v"
+        chip_netlist = builds / arguments.eco / "final.v"
     results = Results()
     started = time.time()
 
@@ -263,7 +272,8 @@ def main():
     needed = [fec_netlist] + ([chip_netlist] if "fmx_chip" in levels else [])
     missing = [path for path in needed if not path.exists()]
     for path in missing:
-        results.record(f"{path.relative_to(ROOT)}", False, f"missing, run make {arguments.stage} first")
+        results.record(f"{path.relative_to(ROOT)}", False, "missing, run the change's make target first"
+                       if arguments.eco else f"missing, run make {arguments.stage} first")
     if not missing:
         for path in needed:
             stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(path.stat().st_mtime))
@@ -271,7 +281,9 @@ def main():
         try:
             if "fmx_fec" in levels:
                 check_fec(results, fec_netlist)
-            if "fmx_chip" in levels:
+            if arguments.eco:
+                check_chip(results, chip_netlist, fec_netlist, arguments.eco, builds / "fmx_chip" / "globalplace.log")
+            elif "fmx_chip" in levels:
                 check_chip(results, chip_netlist, fec_netlist)
         except ValueError as problem:
             results.record("chain trace", False, str(problem))

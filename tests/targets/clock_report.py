@@ -8,7 +8,7 @@ from collections import defaultdict
 from pathlib import Path
 
 from targets import (CORNERS, LEVELS, ROOT, Results, fail_unreadable, layout_views, level_inputs, missing,
-                     progress, run_sessions, signoff_modes, write_session)
+                     progress, require_run, run_sessions, signoff_modes, write_session)
 
 TAG = "clock"
 INSERTION_LIMIT = 3.5
@@ -278,6 +278,8 @@ def main():
     out = (args.out or ROOT / "build" / "targets" / args.level).resolve()
     level = LEVELS[args.level]
     results = Results(TAG)
+    if not args.def_file:
+        require_run(results, run)
 
     # Name a session for every mode and corner of the level
     sessions = []

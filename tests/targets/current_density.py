@@ -9,7 +9,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from targets import CELL_LEF, KIT, ROOT, SRAMS, TECH_LEF, Results, fail_unreadable, progress
+from targets import CELL_LEF, KIT, ROOT, SRAMS, TECH_LEF, Results, fail_unreadable, progress, require_run
 
 TAG = "current"
 LIMIT = 1.0
@@ -383,6 +383,7 @@ def main():
     run = (args.run or ROOT / "build" / "signoff" / args.level).resolve()
     out = (args.out or ROOT / "build" / "targets" / args.level).resolve()
     results = Results(TAG)
+    require_run(results, run)
 
     # Find the solved nets and the layout they were solved on
     def_file = run / "layout" / "final.def"

@@ -6,8 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-from targets import (JUDGED_CORNERS, LEVELS, ROOT, Results, fail_unreadable, level_inputs, missing, progress, run_sessions,
-                     signoff_modes, write_session)
+from targets import (JUDGED_CORNERS, LEVELS, ROOT, Results, fail_unreadable, level_inputs, missing, progress,
+                     require_run, run_sessions, signoff_modes, write_session)
 
 TAG = "flat"
 BAD_NETS = 100
@@ -51,6 +51,8 @@ def main():
     out = (args.out or ROOT / "build" / "targets" / args.level).resolve()
     level = LEVELS[args.level]
     results = Results(TAG)
+    if not (args.netlist and args.unrouted):
+        require_run(results, run)
 
     # Name a session for every mode at the slow and fast corners
     sessions = []

@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from targets import CELL_LEF, KIT, ROOT, SRAMS, Results, fail_unreadable, progress
+from targets import CELL_LEF, KIT, LEVELS, ROOT, SRAMS, Results, fail_unreadable, progress, require_run
 
 TAG = "hold"
 LIMIT_PCT = 8.0
@@ -103,15 +103,18 @@ def write_bad_def(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", default="fmx_fec")
+    parser.add_argument("--run", type=Path, help="sign-off run of the level, whose layout is read")
     parser.add_argument("--def", dest="def_file", type=Path,
                         help="layout (default the sign-off run's, else the level's latest stage)")
     parser.add_argument("--block", type=Path, action="append", default=[],
                         help="a hardened block's final DEF, added to the level's total")
     parser.add_argument("--out", type=Path, help="report folder (default build/targets/LEVEL)")
     args = parser.parse_args()
-    def_file = (args.def_file or latest_def(args.level)).resolve()
     out = (args.out or ROOT / "build" / "targets" / args.level).resolve()
     results = Results(TAG)
+    if args.run:
+        require_run(results, args.run)
+    def_file = (args.def_file or (args.run / "layout" / "final.def" if args.run else latest_def(args.level))).resolve()
 
     # Read the abstracts of every cell the levels can place
     lefs = [CELL_LEF, KIT / "sg13g2_io" / "lef" / "sg13g2_io.lef"]
@@ -134,14 +137,14 @@ def main():
             results.record(f"{label} layout", False, str(error))
             continue
         judge(results, f"{label} ({layout.stem})", figures)
-        lines.append(f"{label:10} {layout.stem:6} {len(figures['holds']):6} {figures['hold_area']:10.0f} "
+        lines.append(f"{label:13} {layout.stem:6} {len(figures['holds']):6} {figures['hold_area']:10.0f} "
                      f"{figures['cell_area']:12.0f} {share(figures):7.2f}")
         for key in totals:
             totals[key] += figures[key]
 
         # Every counted cell must be new since global placement, before which nothing
         # is repaired, or have been resized into a delay cell since
-        unrepaired = ROOT / "build" / label / "globalplace.def"
+        unrepaired = ROOT / "build" / LEVELS.get(label, {}).get("placed", label) / "globalplace.def"
         if unrepaired.is_file():
             before = dict(read_components(unrepaired))
             older = [name for name, master in figures["holds"] if before.get(name) == master]
@@ -151,12 +154,12 @@ def main():
                            f"since {unrepaired.name}, {len(older)} unchanged")
     if args.block and len(lines) == 1 + len(args.block):
         judge(results, f"{args.level} with its blocks", totals)
-        lines.append(f"{'total':10} {'':6} {len(totals['holds']):6} {totals['hold_area']:10.0f} "
+        lines.append(f"{'total':13} {'':6} {len(totals['holds']):6} {totals['hold_area']:10.0f} "
                      f"{totals['cell_area']:12.0f} {share(totals):7.2f}")
 
     # Write the table
     out.mkdir(parents=True, exist_ok=True)
-    header = f"{'level':10} {'stage':6} {'holds':>6} {'hold um2':>10} {'cell um2':>12} {'share %':>7}"
+    header = f"{'level':13} {'stage':6} {'holds':>6} {'hold um2':>10} {'cell um2':>12} {'share %':>7}"
     (out / "hold_area.txt").write_text("\n".join([header] + lines) + "\n")
     print("\n".join([header] + lines))
 

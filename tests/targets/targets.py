@@ -51,6 +51,10 @@ LEVELS = {
     },
 }
 
+# Release 2.1 changes only metal on the 2.0 chip. Its top, block, clocks and placed
+# cells are those of fmx_chip
+LEVELS["fmx_chip_eco2"] = {**LEVELS["fmx_chip"], "placed": "fmx_chip"}
+
 
 class Results:
     def __init__(self, tag):
@@ -158,6 +162,12 @@ def run_sessions(tag, sessions):
 
 def missing(paths):
     return [str(path) for path in paths if not Path(path).is_file()]
+
+
+def require_run(results, run):
+    if not Path(run).is_dir():
+        results.record("sign-off run", False, f"no sign-off run at {run}")
+        sys.exit(results.finish())
 
 
 def fail_unreadable(results, name, paths):
