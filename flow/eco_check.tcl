@@ -18,6 +18,7 @@ set antennas [check_antennas -report_file $::env(ECO_BUILD)/reports/eco_antenna.
 puts "eco_check: $antennas nets break the antenna rules"
 
 write_db $::env(ECO_BUILD)/route.odb
+write_verilog $::env(ECO_BUILD)/route.v
 if {$faults || $markers || $antennas} {
     error "eco_check: the spliced layout has $faults wiring faults, $markers rule violations and $antennas antenna nets"
 }

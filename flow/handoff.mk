@@ -172,10 +172,11 @@ $(1)_VIEWS := \
     $$($(1)_OUT)/clock_report.csv:$(HANDOFF_SIGNOFF)/$(1)/report.json:$$($(1)_LAYOUT)/final.def
 endef
 
-# The chip of the current release, which the documents describe. Releases 1.0 and 1.1
-# are rebuilt by make release-views
-CHIP_RELEASES := fmx_chip
-CURRENT := fmx_chip
+# The chips of release 2.0 and of release 2.1, its metal-only change, which is the
+# current release that the documents describe. Releases 1.0 and 1.1 are rebuilt by
+# make release-views
+CHIP_RELEASES := fmx_chip fmx_chip_eco2
+CURRENT := fmx_chip_eco2
 $(foreach release,$(CHIP_RELEASES),$(eval $(call chip_views,$(release))))
 
 doc/pad_list.rst: $($(CURRENT)_OUT)/pad_list.rst
