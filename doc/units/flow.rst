@@ -772,6 +772,61 @@ found nothing left to repair. On the codec block's routed database of the same
 sign-off, a clean run took 10 s, and with four hold cells taken out the stage added
 one cell, resized three and took 33 s.
 
+Metal-only change (release 2.1)
+-------------------------------
+
+Release 2.1 adds ``STATUS.lock_lost`` and revision 0x04 to the released 2.0 chip with its spare cells, so that
+wafers held before Metal1 can take it. ``flow/eco2.mk`` holds its steps under ``build/fmx_chip_eco2``. Run them all
+with ``make eco2``, which builds 2.0 first. Each step reruns when the checksum of its inputs changes.
+
+=====================  ==================================================================================
+Make target            What the step does
+=====================  ==================================================================================
+``eco2-src``           Copies ``rtl/`` and ``tb/`` and applies ``eco/lock_lost/rtl.patch`` and ``tb.patch``
+``eco2-synth``         Synthesizes the patched RTL with the 2.0 settings, the netlist that sign-off's
+                       equivalence check reads
+``eco2-base``          Makes the 2.0 hand-off views from the rebuilt layout and compares them with the
+                       SHA-256 of ``runs/release_2_0.rst``. Any difference stops the change
+``eco2-map``           Maps the spares' patch (``eco/lock_lost/spare_patch.sv``) onto a cluster's logic
+                       types alone
+``eco2-assign``        Counts the patch's types against the free spares near it, assigns each gate to the
+                       nearest free spare, and writes the assignment table and the list of changed nets
+``eco2-connect``       Makes the connections on the 2.0 database and stops if a cell was added, removed,
+                       moved or resized
+``eco2-route``         Routes the listed nets alone in a scratch layout, splices their wires into the 2.0
+                       DEF and checks the result
+``eco2-paths``         Times every path through the change in every mode at every corner
+``eco2-final``         Streams the layout and keeps the released metal fill
+``eco2-masks``         Lists the masks that differ from the released GDS
+=====================  ==================================================================================
+
+The patch is not a netlist comparison of the two RTL versions, which would copy the whole read multiplexer and
+address decode. It holds only what the flag adds: the register's next state, the write decode of ``STATUS`` and an
+OR at the D pin of read data bit 2, which is exact because that bit reads 0 in 2.0. It reads only outputs of 2.0
+registers, which ``eco/lock_lost/ports.csv`` names. The revision's tie cells are left out of it, and their swap is
+the only change of ``ID``.
+
+The assignment takes the clusters whose centre lies within the logic reach of 305 um of the patch and stops if they
+hold fewer free cells of a type than the patch needs. A spare is free while every input is on its cluster's
+tie-low cell and its output is open. Gates are first placed one by one at the free spare nearest their
+neighbours, then swapped while the estimated wire length falls. The flop is the free spare flop nearest the patch
+whose clock traces back to the same root as the register file's. Its reset is checked the same way and moved to the
+register file's reset only if it traces elsewhere. Its clock pin and scan pins stay as they are.
+
+A net that gains a load keeps its 2.0 wires if they reach above Metal3, and gets a branch that taps its own Metal2
+or Metal3 wire at the point nearest the new loads. Every other changed net is routed anew. In the scratch layout,
+read from the DEF, every other net is a special net whose wires are held as rectangles and vias, each tap is a pin
+of its branch, and the router may use Metal1 to Metal3 alone. The splice writes the routed nets into the 2.0 DEF
+and adds each branch's wires to its net, so every other line of the DEF stays as released. The scratch route ends
+with a few violations between each branch and the held wire of its own net, which the splice joins. The check that
+counts is the one on the spliced layout: the wiring check finds no open, the router's rule check of the area around
+the change and the antenna check find nothing, and the splice stops if a new wire lies outside Metal1 to Metal3.
+
+The metal fill of 2.0 is kept, and a fill shape is removed only where a new wire or pin comes closer than the
+fill's space. ``flow/mask_diff.py`` then compares the released GDS with the new one mask by mask and fails if a
+base layer or a supply layer (TopVia1 to TopMetal2) differs. It is seen to fail once on a copy of the released GDS
+with one Activ shape added.
+
 Views of the codec block
 ------------------------
 
