@@ -296,7 +296,8 @@ domain stays in reset because ``CTRL.run`` is 0.
 
 Then program the chip in this order:
 
-1. Read ``ID`` and check that it holds 0x464D5803 (0x464D5801 on release 1.0 and 0x464D5802 on release 1.1).
+1. Read ``ID`` and check that it holds 0x464D5804 (0x464D5801 on release 1.0, 0x464D5802 on release 1.1 and
+   0x464D5803 on release 2.0).
 2. Write ``CTRL`` with the role and the pixel source and with ``run`` at 0, which is 0x0 for transmit and 0x6 for
    receive.
 3. In receive, write ``LOOP`` if the reset value does not suit your VCXO. The reset value sets the fill setpoint to 512
@@ -307,7 +308,9 @@ Then program the chip in this order:
 6. Write ``OE`` with the groups that the role drives. In transmit these are fiber and USB (0x12). In receive they are
    pixel, return link, I2S and USB (0x1D).
 7. In receive, poll ``STATUS`` until ``locked`` is 1. From release 1.1, read ``CNT_LOCK_LOSS`` now and then to count
-   the cuts in the video, which ``STATUS`` can miss between two reads.
+   the cuts in the video, which ``STATUS.locked`` can miss between two reads. From release 2.1, a link monitor can
+   watch ``STATUS.lock_lost`` instead and clear it by writing ``STATUS`` with bit 2 at 1, which leaves the counter to
+   a statistics task.
 
 Write ``CTRL`` twice, as in steps 2 and 5, rather than once. The role selects the clocks of the wide, return and pixel
 domains, and a multiplexer that switches in the same cycle as the reset request lifts can give the domain's reset

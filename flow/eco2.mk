@@ -212,3 +212,10 @@ eco2-nets: $(ECO2)/assign/edits.txt
 	if $(ECO2_NETS_GOAL) signoff/fmx_chip_eco2.toml $(ECO2)/assign/nets.csv 1 2> /dev/null; then \
 	    echo "eco2-nets: a count one off passed"; exit 1; fi
 	@echo "eco2-nets: nets_rerouted bound at the list's $$(($$(wc -l < $(ECO2)/assign/nets.csv) - 1)) nets"
+
+# Layout picture of the 2.1 chip with the used spares marked
+.PHONY: picture-eco2
+picture-eco2: runs/fmx_chip_eco2_layout.png
+
+runs/fmx_chip_eco2_layout.png: $(ECO2)/final.def flow/picture.py
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_HIGHLIGHT=$(ECO2)/assign/used.txt klayout -zz -r flow/picture.py
