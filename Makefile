@@ -317,7 +317,7 @@ ring-drc: $(RING)/ring_trial.gds
 	    --topcell=fmx_ring_trial --mp=$(THREADS) --density_thr=1 --run_dir=$(RING)/drc 2>&1 | tee $(RING)/drc.log
 
 # Continuous integration: each step on its own, then the count
-CI_STEPS := ci-model ci-signoff-fec ci-signoff-chip ci-signoff-eco2 ci-units ci-xcheck ci-flow-fec ci-equiv-fec ci-netlist-patch ci-floorplan-fec \
+CI_STEPS := ci-model ci-signoff-fec ci-signoff-chip ci-units ci-xcheck ci-flow-fec ci-equiv-fec ci-netlist-patch ci-floorplan-fec \
             ci-floorplan-bad ci-floorplan-spares ci-early-fec ci-early-chip ci-scan-shift
 .PHONY: ci $(CI_STEPS)
 
@@ -344,13 +344,18 @@ ci-model:
 ci-signoff-fec:
 	signoff run signoff/fmx_fec.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/signoff_fec
 
+# The chip of release 2.0 and the copy of release 2.1 with its patches applied, side by
+# side, each with half the share
 ci-signoff-chip:
-	signoff run signoff/fmx_chip.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/signoff_chip
-
-# The release 2.1 copy of the RTL and testbench, with its patches applied
-ci-signoff-eco2:
 	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-src
-	signoff run signoff/fmx_chip_eco2.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/signoff_eco2
+	@mkdir -p build/ci
+	signoff run signoff/fmx_chip.toml --only lock,design,bench,coverage,mutants -j $$(($(CI_JOBS) / 2)) \
+	    --out build/ci/signoff_chip > build/ci/signoff_chip.log 2>&1 & chip=$$!; \
+	signoff run signoff/fmx_chip_eco2.toml --only lock,design,bench,coverage,mutants -j $$(($(CI_JOBS) / 2)) \
+	    --out build/ci/signoff_eco2 > build/ci/signoff_eco2.log 2>&1 & eco2=$$!; \
+	chip_status=0; wait $$chip || chip_status=$$?; eco2_status=0; wait $$eco2 || eco2_status=$$?; \
+	cat build/ci/signoff_chip.log build/ci/signoff_eco2.log; \
+	test $$chip_status -eq 0 -a $$eco2_status -eq 0
 
 ci-units:
 	bash tests/top/run.sh
