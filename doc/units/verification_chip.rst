@@ -735,6 +735,42 @@ search first. The double-count check depends on the core clock phase that the be
 handshake's timing. If the crossing's timing changes, the check still requires exactly one count but may no longer
 hit that window.
 
+Lock-lost flag checks (release 2.1)
+-----------------------------------
+
+Release 2.1 adds ``STATUS.lock_lost``, and its checks are part of ``eco/lock_lost/tb.patch``, which applies to the
+copy of this bench under ``build/fmx_chip_eco2/src``. The bench on main stays that of release 2.0. Every run of the
+copy reads ``ID`` as 0x464D5804.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Checks added
+   * - ``lock``
+     - The flag is 0 at the first lock and 1 after each loss, by every cause, and stays 1 through many reads of
+       ``STATUS`` and a read of ``CNT_LOCK_LOSS``. Writes of 0 and of every bit but bit 2 leave it, and a write of
+       0x4 clears it. While locked, writes of 0, 0xFFFFFFFA and 0xFFFFFFFF leave ``STATUS`` reading 0x1.
+   * - ``registers``
+     - A clearing write is timed into the core cycle of a count, and the flag stays 1. The same write one cycle later
+       clears it. A read in the count's cycle returns bit 2 at 0, and the next read returns 1.
+   * - ``resets_rx``
+     - With the flag at 1, ``RESET.wide``, ``RESET.core_dp`` and ``CTRL.run`` at 0 each leave it at 1, and ``rst_n``
+       clears it. The flag also follows the count when a reset meets a loss on its way.
+
+No access over SPI can reach the first core cycle after ``rst_n``, so a testbench of ``fmx_regs`` alone
+(``tb/fmx_regs_tb.sv`` of the patch) drives the register file's ports there. A read in that cycle returns bit 2 at 0,
+a clearing write in it clears nothing, a loss in it leaves the flag at 1, and a loss in the last cycle of reset is
+dropped. The registers, lock and resets_rx runs of the copy simulate 1,487, 1,324 and 1,123 us.
+
+Each check was seen to fail on its broken copy of the 2.1 register file (``eco/lock_lost/faults``, 14 copies): the
+flag cleared by a read of ``STATUS`` or of the counter, by every write, by a core datapath reset, a wide reset or
+``CTRL.run`` at 0, set by a core datapath reset, kept through ``rst_n``, a clearing write that wins over a loss, the
+flag set a cycle late or read a cycle early, writable bits 1:0, a first-cycle reset fault and the old ``ID``.
+``make eco2-tests`` runs them all and requires the unbroken copy to pass. Not checked: a loss that the counter drops
+at 0xFFFF still sets the flag (that needs 65,535 losses), and a stopped ``fiber_clk`` leaves it clear.
+
 Limits
 ------
 
