@@ -164,6 +164,21 @@ A record that does not exist                                 the file is named  
 A rebuilt view that is missing                               ``missing``                                     1
 ===========================================================  ==============================================  ====
 
+Release 2.0
+-----------
+
+``make release-views RELEASE=2.0`` ran from 03:21 to 03:29 UTC on 2026-12-23, from commit 37a0978 at main's commit
+3233436, beside a sign-off run. It built the codec block and the chip of that commit to their final stages in an
+empty folder, made the views with that commit's hand-off rules and compared them with ``runs/release_2_0.rst``:
+
+.. code-block:: text
+
+   PASS: 31 same, 4 not rebuilt
+
+The four views not rebuilt are the clock reports, which need a sign-off run. Main's base check of release 2.1
+(``make eco2-base``) compares the same 31 views, made from the 2.0 layout that main's own stages rebuild, before the
+change is made.
+
 Not checked
 -----------
 
