@@ -167,8 +167,8 @@ A rebuilt view that is missing                               ``missing``        
 Release 2.0
 -----------
 
-``make release-views RELEASE=2.0`` ran from 03:21 to 03:29 UTC on 2026-12-23, from commit 37a0978 at main's commit
-3233436, beside a sign-off run. It built the codec block and the chip of that commit to their final stages in an
+``make release-views RELEASE=2.0`` ran from 03:21 to 03:29 UTC on 2026-12-23, from commit 37a0978, with the release rules of
+the commit that adds this section, beside a sign-off run. It built the codec block and the chip of that commit to their final stages in an
 empty folder, made the views with that commit's hand-off rules and compared them with ``runs/release_2_0.rst``:
 
 .. code-block:: text
