@@ -519,9 +519,12 @@ xcheck:
 # Restart bounds of every session in all four orders, on rtl/ and tb/ and on the 2.1
 # copy. Order 1 of restart_rx_fiber misses its bound on both, a listed miss
 restart-bounds:
-	SIMULATE="$(SIMULATE)" python3 tests/top/restart_bounds.py --source . --out build/restart_bounds/fmx_chip
 	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-src
-	SIMULATE="$(SIMULATE)" python3 tests/top/restart_bounds.py --source $(ECO2)/src --out build/restart_bounds/fmx_chip_eco2
+	status=0; \
+	SIMULATE="$(SIMULATE)" python3 tests/top/restart_bounds.py --source . --out build/restart_bounds/fmx_chip || status=1; \
+	SIMULATE="$(SIMULATE)" python3 tests/top/restart_bounds.py --source $(ECO2)/src \
+	    --out build/restart_bounds/fmx_chip_eco2 || status=1; \
+	exit $$status
 
 # The 2.1 patch's checks, each seen to fail on its broken copy of the register file
 eco2-tests:
