@@ -33,6 +33,23 @@ fmx_chip_eco1,setup_slack_ns,0.194996
 fmx_chip_eco1,synth_cells,24291
 fmx_chip_eco1,timed_endpoints,66131
 fmx_chip_eco1,wire_length_um,1.574e+06
+fmx_chip_eco2,bench_cycles,38164
+fmx_chip_eco2,bench_usb_answer_bits,3
+fmx_chip_eco2,bench_vcxo_latency_clocks,5
+fmx_chip_eco2,bench_vcxo_write_clocks,10
+fmx_chip_eco2,cell_area_um2,578962
+fmx_chip_eco2,core_area_um2,3.40103e+06
+fmx_chip_eco2,die_area_um2,6.5536e+06
+fmx_chip_eco2,excepted_endpoints,3356
+fmx_chip_eco2,exceptions,17
+fmx_chip_eco2,hold_slack_ns,0.032725
+fmx_chip_eco2,max_delays_ns,8.474
+fmx_chip_eco2,period_ns,8.474
+fmx_chip_eco2,power_mw,231.45
+fmx_chip_eco2,setup_slack_ns,0.065454
+fmx_chip_eco2,synth_cells,24178
+fmx_chip_eco2,timed_endpoints,65615
+fmx_chip_eco2,wire_length_um,1.59588e+06
 fmx_fec,bench_cycles_per_codeword,85
 fmx_fec,cell_area_um2,227861
 fmx_fec,core_area_um2,569722
