@@ -22,8 +22,10 @@ Rows 21 to 25 pass in the release 1.1 run of record at commit 58341e9 (``runs/re
 in the release 2.0 run of record at commit 37a0978 (``runs/release_2_0.rst``): *A* of the placed chip, the spare
 check's reach on the placed and final layouts of both levels and its failure without ``band_0``, and, for row 29, the
 run of ``make release-views RELEASE=1.1`` in ``runs/release_rebuild.rst``. The cluster mix of row 28 is in the
-release record, and its metal-only mapping step is still to be written. Rows 31 to 34 name checks of the release 2.1
-change, which has no run of record yet.
+release record, and release 2.1 wrote its metal-only mapping step (``flow/eco_assign.py``). Rows 31 to 34 pass in
+the release 2.1 run of record at commit 3233436 (``runs/eco_lock_lost.rst``): the assignment table, equivalence and
+gate-level simulation of the 2.1 netlist, sign-off's ``goals`` and ``frozen``, the base check and its stop on a
+changed view, and the mask list.
 
 .. list-table::
    :header-rows: 1

@@ -297,6 +297,9 @@ What failed or went unchecked
 -----------------------------
 
 - The revision bits changed Metal2 and Metal3 as well as Metal1 and Via1 (see above).
+- In the run of record ``make restart-bounds`` stopped after the 2.0 runs failed and never ran the 2.1 copy's. The
+  copy's 24 restarts were run with the same script on the run of record's build right after it, at 04:21 UTC, and
+  gave the same figures and the same one failure. The step now runs both and fails at the end.
 - ``make restart-bounds`` fails on order 1 of ``restart_rx_fiber``, on 2.0 and on 2.1 alike: the receive lock comes
   back after 35.82 us against the specification's 19.02 us. The receive reader leaves its wait on the reset value of
   the run-flag synchronizer, rejoins the stopped writer's old session and reads a block that was never written. A

@@ -827,6 +827,11 @@ fill's space. ``flow/mask_diff.py`` then compares the released GDS with the new 
 base layer or a supply layer (TopVia1 to TopMetal2) differs. It is seen to fail once on a copy of the released GDS
 with one Activ shape added.
 
+In the release 2.1 run of record at commit 3233436 the change took four minutes from the base check to the final
+layout. The assignment used 16 gates and a flop in three clusters, the splice changed 38 nets, and the final
+layout's masks differ from 2.0's in Metal1 to Metal3, Via1 and Via2 alone. Every path through the change met setup
+by 4.177 ns and hold by 0.232 ns at worst (``runs/eco_lock_lost.rst``).
+
 Views of the codec block
 ------------------------
 
