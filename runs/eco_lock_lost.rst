@@ -19,7 +19,9 @@ Sign-off of ``fmx_chip``, release 2.0 rebuilt  SIGNOFF OPEN, 27 checks passed; o
 Sign-off of ``fmx_chip_eco2``, release 2.1     SIGNOFF OPEN, 28 checks passed; open: routing, electrical, sdc
 Own checks of ``make signoff``                 12 of 13 steps passed; ``restart-bounds`` failed on its listed
                                                miss (see below)
-``signoff run --release``                      running at the time of this commit
+``signoff run --release``, ``fmx_fec``         SIGNOFF PASS, 30 checks passed (``record`` compared)
+``signoff run --release``, ``fmx_chip_eco2``   SIGNOFF FAIL, 29 checks passed (``record`` compared); failed:
+                                               routing, electrical, sdc, on the open rows only
 =============================================  ============================================================
 
 **Neither chip is signed off.** Both are open only on the 12 pad-load rows and the three ``tool:`` rows of
@@ -32,6 +34,19 @@ lines of the run:
    SIGNOFF OPEN fmx_chip (not signed off): 27 passed; open: routing, electrical, sdc; not applicable: frozen, rebuilt, faults, record
    SIGNOFF OPEN fmx_chip_eco2 (not signed off): 28 passed; open: routing, electrical, sdc; not applicable: rebuilt, faults, record
    12 passed, failed: restart-bounds
+
+The release runs read the run of record's build after it and wrote their reports to their own folders
+(``--out build/release_runs/LEVEL``). The release bars allow no open item, so the 2.1 chip fails them on exactly the
+open rows, as releases 1.0, 1.1 and 2.0 did:
+
+.. code-block:: text
+
+   SIGNOFF PASS fmx_fec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  electrical   25 of 37 items passed
+   FAIL  routing      5 of 6 items passed
+   FAIL  sdc          45 of 47 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL fmx_chip_eco2 (not signed off): 29 passed; failed: routing, electrical, sdc; not applicable: rebuilt, faults
 
 The 2.1 sign-off ran its ``frozen`` check against 2.0's ``final.def`` (15 of 15 items: base layers, placement, clock
 tree, ports, pins, pin order, outline and the layers from Via3 to TopMetal2) and its ``goals`` (cells added, removed,

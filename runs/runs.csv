@@ -112,3 +112,5 @@ fmx_chip_release_2_0,fmx_chip,signoff run --release on the run of record's build
 fmx_fec_record_2_1,fmx_fec,run of record of release 2.1 (SIGNOFF PASS; 29 passed),1.802,,0.031,,0,227861,3233436
 fmx_chip_record_2_1_base,fmx_chip,release 2.0 rebuilt in the run of record of release 2.1 (SIGNOFF OPEN; 27 passed; 31 hand-off views at the 2.0 record's SHA-256),0.065,,0.032,,0,578962,3233436
 fmx_chip_eco2_record_2_1,fmx_chip_eco2,run of record of release 2.1: lock_lost on 17 spares in Metal1 to Metal3 (SIGNOFF OPEN; 28 passed; pad load and tool rows open; 38 nets changed; 0 cells added or moved),0.065,,0.033,,0,578962,3233436
+fmx_fec_release_2_1,fmx_fec,signoff run --release on the run of record's build: SIGNOFF PASS; 30 passed,1.802,,0.031,,0,227861,3233436
+fmx_chip_eco2_release_2_1,fmx_chip_eco2,signoff run --release on the run of record's build: SIGNOFF FAIL on the open items only; 29 passed,0.065,,0.033,,0,578962,3233436
