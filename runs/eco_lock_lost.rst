@@ -5,8 +5,8 @@ Release 2.1 adds ``STATUS[2]`` (``lock_lost``) and moves ``ID`` to 0x464D5804 on
 spare cells and in Metal1 to Metal3 alone, so that wafers held before Metal1 can take it. Every base layer, every
 cell and its place, the clock tree, the ports and the masks from Via3 up stay as released. The figures below come
 from the run of record, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 3233436 with an empty
-``build`` folder. It ran from 01:57 to 04:17 UTC on 2026-12-23 on 15 cores, 140 minutes, most of them in the sign-offs of the two
-chips. CI ran beside it for 34 of them.
+``build`` folder. It ran from 01:57 to 04:17 UTC on 2026-12-23 on 15 cores, 140 minutes, most of them in the
+sign-offs of the two chips. CI ran beside it for 34 of them.
 
 Verdicts
 --------
