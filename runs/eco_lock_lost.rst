@@ -120,9 +120,9 @@ The assignment lists every net whose pins change: 38. Sign-off's ``goals`` bound
 (``signoff/fmx_chip_eco2.toml``, compared with the list by ``make eco2-nets``), and it measured 35, since the
 three tie-cell outputs that change pins have no wires.
 
-===========================================  =======================================  =========================================================================================================================
+===========================================  =======================================  ================================================================================
 Net                                          Wires                                    Change
-===========================================  =======================================  =========================================================================================================================
+===========================================  =======================================  ================================================================================
 ``eco2_15``                                  routed anew                              new
 ``eco2_16``                                  routed anew                              new
 ``eco2_17``                                  routed anew                              new
@@ -155,13 +155,13 @@ Net                                          Wires                              
 ``u_core.u_spi.reg_write``                   kept, branch added (Metal4 held)         gains spare_unit_0_12_nand2_1/A
 ``u_core.u_spi.shift_q[2]``                  kept, branch added (Metal4 held)         gains spare_unit_0_12_nand2_1/B
 ``u_core.u_wide_rx.u_loss_cross.dst_pulse``  kept, branch added (Metal4 Metal5 held)  gains spare_unit_1_11_a21oi_1/B1
-``_15469_``                                  routed anew                              revision bit 0: driver u_core.u_regs.u_revision.g_bit[0].u_tie_hi/L_HI to u_core.u_regs.u_revision.g_bit[0].u_tie_lo/L_LO
-``_19465_``                                  routed anew                              revision bit 0: driver u_core.u_regs.u_revision.g_bit[0].u_tie_lo/L_LO to u_core.u_regs.u_revision.g_bit[0].u_tie_hi/L_HI
-``_15494_``                                  routed anew                              revision bit 1: driver u_core.u_regs.u_revision.g_bit[1].u_tie_hi/L_HI to u_core.u_regs.u_revision.g_bit[1].u_tie_lo/L_LO
-``_19466_``                                  routed anew                              revision bit 1: driver u_core.u_regs.u_revision.g_bit[1].u_tie_lo/L_LO to u_core.u_regs.u_revision.g_bit[1].u_tie_hi/L_HI
-``_19459_``                                  routed anew                              revision bit 2: driver u_core.u_regs.u_revision.g_bit[2].u_tie_hi/L_HI to u_core.u_regs.u_revision.g_bit[2].u_tie_lo/L_LO
-``_15520_``                                  routed anew                              revision bit 2: driver u_core.u_regs.u_revision.g_bit[2].u_tie_lo/L_LO to u_core.u_regs.u_revision.g_bit[2].u_tie_hi/L_HI
-===========================================  =======================================  =========================================================================================================================
+``_15469_``                                  routed anew                              bit 0 of the revision: driver u_tie_hi to u_tie_lo
+``_19465_``                                  routed anew                              bit 0 of the revision: driver u_tie_lo to u_tie_hi
+``_15494_``                                  routed anew                              bit 1 of the revision: driver u_tie_hi to u_tie_lo
+``_19466_``                                  routed anew                              bit 1 of the revision: driver u_tie_lo to u_tie_hi
+``_19459_``                                  routed anew                              bit 2 of the revision: driver u_tie_hi to u_tie_lo
+``_15520_``                                  routed anew                              bit 2 of the revision: driver u_tie_lo to u_tie_hi
+===========================================  =======================================  ================================================================================
 
 Seven nets that gain a load reach Metal4 or Metal5 in 2.0. They keep every 2.0 wire, and each gets a branch from its
 new load that taps its own Metal2 or Metal3 wire at the point nearest that load, 42 to 191 um from it. Every other
