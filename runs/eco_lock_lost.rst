@@ -11,18 +11,18 @@ sign-offs of the two chips. CI ran beside it for 34 of them.
 Verdicts
 --------
 
-===============================================  ============================================================  ==
+=============================================  =====================================================================
 Run                                            Verdict
-=============================================  ============================================================  ==
+=============================================  =====================================================================
 Sign-off of ``fmx_fec``                        SIGNOFF PASS, 29 checks passed
-Sign-off of ``fmx_chip``, release 2.0 rebuilt  SIGNOFF OPEN, 27 checks passed; open: routing, electrical, s  dc
-Sign-off of ``fmx_chip_eco2``, release 2.1     SIGNOFF OPEN, 28 checks passed; open: routing, electrical, s  dc
-Own checks of ``make signoff``                 12 of 13 steps passed; ``restart-bounds`` failed on its list  ed
-                                               miss (see below)
+Sign-off of ``fmx_chip``, release 2.0 rebuilt  SIGNOFF OPEN, 27 checks passed; open: routing, electrical, sdc
+Sign-off of ``fmx_chip_eco2``, release 2.1     SIGNOFF OPEN, 28 checks passed; open: routing, electrical, sdc
+Own checks of ``make signoff``                 12 of 13 steps passed; ``restart-bounds`` failed on its listed miss
+                                               (see below)
 ``signoff run --release``, ``fmx_fec``         SIGNOFF PASS, 30 checks passed (``record`` compared)
-``signoff run --release``, ``fmx_chip_eco2``   SIGNOFF FAIL, 29 checks passed (``record`` compared); failed  :
+``signoff run --release``, ``fmx_chip_eco2``   SIGNOFF FAIL, 29 checks passed (``record`` compared); failed:
                                                routing, electrical, sdc, on the open rows only
-=============================================  ============================================================  ==
+=============================================  =====================================================================
 
 **Neither chip is signed off.** Both are open only on the 12 pad-load rows and the three ``tool:`` rows of
 ``signoff/pending``, each tried again on its own layout with signoff 1.6d and reading as on release 2.0. The last
