@@ -303,8 +303,9 @@ and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the 
    * - 0x00
      - ``ID``
      - RO
-     - 0x464D5803 in release 2.0, 0x464D5804 from release 2.1
-     - [7:0] revision: 0x01 in release 1.0, 0x02 in release 1.1, 0x03 in release 2.0, 0x04 from release 2.1.
+     - 0x464D5803 in release 2.0, 0x464D5804 in release 2.1, 0x464D5805 from release 3.0
+     - [7:0] revision: 0x01 in release 1.0, 0x02 in release 1.1, 0x03 in release 2.0, 0x04 in release 2.1, 0x05 from
+       release 3.0.
        [31:8] read 0x464D58
    * - 0x01
      - ``CTRL``
@@ -469,7 +470,10 @@ These do not count:
   without a transition
 - a reset of the core datapath (``CTRL.run`` at 0, ``RESET.core_dp``), which takes LOCKED back to HOLD. The
   interleaver's line side sees the reset two wide cycles before it sees the core's read position return to its
-  start, so an overrun that the restart could raise comes after the search has left LOCKED. As a guard against a
+  start, so an overrun that the restart could raise comes after the search has left LOCKED. From release 3.0 the
+  search also leaves LOCKED for HOLD when the line side sees the core side leave the session by its run flag, and
+  the line side sees a core datapath reset that passed entirely while ``fiber_clk`` was stopped as soon as the clock
+  returns. Leaving for HOLD takes precedence over an overrun in the same cycles. As a guard against a
   synchronizer that resolves a cycle late, a loss is still dropped if the wide domain sees the core datapath reset
   within two wide cycles of it. No test reaches this guard
 - ``CTRL.run`` going to 0, which resets both
@@ -479,7 +483,8 @@ while a loss is crossing therefore does not reset the crossing, and the loss is 
 domain within about ten cycles after a loss can drop that loss but never counts it twice.
 
 If ``fiber_clk`` stops while the receiver is LOCKED, the wide domain has no clock and the search freezes. ``STATUS.locked``
-stays 1, ``CNT_LOCK_LOSS`` does not count the cut and ``STATUS.lock_lost`` is not set. Software can watch the egress
+stays 1, ``CNT_LOCK_LOSS`` does not count the cut and ``STATUS.lock_lost`` is not set. A core datapath reset in the
+stop changes this from release 3.0, as `Status`_ describes. Software can watch the egress
 instead: ``FILL`` falls towards 0 as the egress buffer drains, and ``CNT_EGRESS[15:0]`` counts an underflow once the
 buffer is empty.
 
@@ -490,6 +495,13 @@ Status
 confirmation of lock until lock is lost. Both are 0 in transmit and while the receiving domains are in reset.
 ``FILL`` reads the egress buffer's fill in pixel clocks, as the pixel-clock loop sees it. Status values cross into the
 core domain through synchronizers, so a read shows them a few cycles late.
+
+From release 3.0, ``STATUS.locked`` reads 0 from the first core cycle of a core datapath reset (``RESET.core_dp``,
+``CTRL.run`` at 0) until the search locks in a session that began after that reset, whatever ``fiber_clk`` does in
+between. The core takes the search's status as locked only after it has sampled it at 0 at least two core cycles
+after the reset ends, so neither the synchronizer's reset value nor a status frozen by a stopped ``fiber_clk`` can
+show lock. In releases 2.0 and 2.1, a core datapath reset that passed while ``fiber_clk`` was stopped left
+``STATUS.locked`` at 1 for about 10 us after its release, while the receive path delivered nothing.
 
 From release 2.1, ``STATUS.lock_lost`` shows that lock was lost at least once since software last cleared it. Because
 ``CNT_LOCK_LOSS`` clears on read, a statistics task and a link monitor that both read the counter would each miss the

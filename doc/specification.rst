@@ -338,6 +338,23 @@ synchronizer. Every session between the core datapath and another domain therefo
 seen the other leave the old session. Traffic resumes by itself, with no software action, whether the far clock stops
 before, during or after the reset.
 
+From release 3.0 the sessions that use a run-flag handshake (the interleaver in both roles, video ingress and the
+egress buffer) follow these rules, which the model in :doc:`units/session_model` checks:
+
+- A side leaves WAIT only on a far-side report made after the far side saw this side's latest reset, or on one that
+  shows the far side still cleared and unused since its clear. A synchronizer's reset value is never taken as a
+  report.
+- No block or entry written before the reader's last reset or clear is read.
+- The marker search leaves LOCKED for HOLD, with no count and without setting ``STATUS.lock_lost``, when the
+  interleaver's line side sees the core side leave the session (the writer leaves RUN on the reader's run flag or
+  reset net). This exit takes precedence over an overrun in the same cycles.
+- The core shows ``STATUS.locked`` only after it has sampled the search's status at 0 at least two core cycles after
+  the core datapath reset ends. ``STATUS.locked`` therefore reads 0 from the first core cycle of ``RESET.core_dp``
+  until the search locks in a session that began after that reset, whatever the far clocks do.
+- A stopped ``fiber_clk`` with no reset keeps the behaviour of release 2.0, and ``STATUS.locked`` stays 1.
+
+The video handshakes keep their release 2.0 rules, which meet these.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 14 64
@@ -726,6 +743,17 @@ Changes after the freeze
        2 swap
      - ``CNT_LOCK_LOSS`` clears on read, so a statistics task and a link monitor that both read it cannot both see a
        loss. The flag is cleared only by the link monitor's write and leaves the counter to the statistics task
+   * - From release 3.0, ``STATUS[2]`` is part of the RTL, ``ID`` reads 0x464D5805, and the sessions follow the rules
+       of `Stopped clocks`_: a side leaves WAIT only on a far-side report made after the far side saw its latest
+       reset, or on one that shows the far side cleared and unused since its clear, the search leaves LOCKED for
+       HOLD when the line side sees the core side leave, and ``STATUS.locked`` waits for a status sampled at 0 after
+       the core datapath reset
+     - The chip testbench's run ``restart_rx_fiber`` failed in its order 1 on releases 2.0 and 2.1. With
+       ``fiber_clk`` stopped through the whole ``RESET.core_dp``, the core-side reader left WAIT on its
+       synchronizer's reset value, joined the stopped writer's old session when the stale run flag reached it, and
+       read a block that was never written. Lock came back after 35.82 us against the bound of 19.02 us, and
+       ``STATUS.locked`` read 1 for about 10 us after the reset while the receive path delivered nothing. The model
+       of the handshake showed that the handshake rule alone leaves the stale status
 
 Verification
 ------------
