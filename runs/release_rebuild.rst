@@ -179,6 +179,29 @@ The four views not rebuilt are the clock reports, which need a sign-off run. Mai
 (``make eco2-base``) compares the same 31 views, made from the 2.0 layout that main's own stages rebuild, before the
 change is made.
 
+Release 2.1
+-----------
+
+``make release-views RELEASE=2.1`` ran once, from 06:53:28 to 07:06:59 UTC on 2026-12-23 (13 min 31 s), from main at
+commit 3f88da6, which adds the 2.1 entries of ``flow/releases.mk`` and ``runs/release_2_1.rst``. It extracted commit
+3233436, the 2.1 run of record's, ran its ``make eco2``, which builds the codec block and the 2.0 chip and then makes
+the metal-only change on the 2.0 final database, and made the views of both chips with that commit's hand-off rules.
+The check read ``runs/release_2_0.rst`` (37 views) and ``runs/release_2_1.rst`` (21 views):
+
+.. code-block:: text
+
+   release-views: release 2.1 from 3233436dafc31ae5503293172d374bafd434d11c, started 2026-12-23 06:53:28 UTC
+   release-views: layouts, make eco2
+   release-views: layouts done 2026-12-23 07:05:01 UTC
+   release-views: hand-off views
+   release-views: hand-off done 2026-12-23 07:06:55 UTC
+   PASS: 50 same, 6 not rebuilt
+   release-views: finished 2026-12-23 07:06:59 UTC
+
+The 50 views are the codec block's 14, the 2.0 chip's 18 and the 2.1 chip's 18, each with its record's SHA-256. The
+six not rebuilt are the clock reports of the codec block and of both chips. Other work ran on the machine at the same
+time, in other folders.
+
 Not checked
 -----------
 
