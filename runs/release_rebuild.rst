@@ -198,7 +198,7 @@ The check read ``runs/release_2_0.rst`` (37 views) and ``runs/release_2_1.rst`` 
    PASS: 50 same, 6 not rebuilt
    release-views: finished 2026-12-23 07:06:59 UTC
 
-The 50 views are the codec block's 14, the 2.0 chip's 18 and the 2.1 chip's 18, each with its record's SHA-256. The
+The 50 views are the codec block's 12, the 2.0 chip's 19 and the 2.1 chip's 19, each with its record's SHA-256. The
 six not rebuilt are the clock reports of the codec block and of both chips. Other work ran on the machine at the same
 time, in other folders.
 
