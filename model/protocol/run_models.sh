@@ -1,8 +1,8 @@
 #!/bin/bash
-# Link protocol model checks
+# Protocol model checks
 set -u
 cd "$(dirname "$0")/../.."
-out=build/model
+out=${MODEL_BUILD:-build/model}
 mkdir -p "$out"
 passed=0
 failed=0
@@ -23,14 +23,16 @@ variant() {
 }
 
 # Generate, compile and run one model. An empty expectation means the check must pass, otherwise the
-# verifier must stop on an error that contains it.
+# verifier must stop on an error that contains it. A run that expects an error, or a small one, can take one thread,
+# which makes the search breadth first, so that it stops on a shortest trace and on the same error every time.
 check() {
   local name=$1
   local model=$2
   local expect=$3
+  local threads=${4:-4}
   local log="$out/$name.log"
   echo "model $name: generate"
-  if ! rumur --threads 4 --deadlock-detection stuttering --output "$out/$name.c" "$model" > "$log" 2>&1; then
+  if ! rumur --threads "$threads" --deadlock-detection stuttering --output "$out/$name.c" "$model" > "$log" 2>&1; then
     echo "FAIL  $name does not generate (see $log)"
     failed=$((failed + 1))
     return
@@ -46,7 +48,8 @@ check() {
   echo "model $name: check"
   local start=$SECONDS
   timeout 300 "$out/$name" 2>&1 | tee -a "$log" \
-    | awk '/states explored/ && $3 % 500000 == 0 { print "model '"$name"': " $3 " states"; fflush() }'
+    | awk 'match($0, /[0-9]+ states explored/) && substr($0, RSTART, RLENGTH) % 500000 == 0 {
+             print "model '"$name"': " substr($0, RSTART, RLENGTH); fflush() }'
   local status=${PIPESTATUS[0]}
   local seconds=$((SECONDS - start))
   local states
@@ -54,6 +57,9 @@ check() {
   local error
   error=$(grep -A3 "error trace for the error" "$log" | grep -v -e "error trace" -e "^[[:space:]]*$" | head -1 \
           | sed 's/^[[:space:]]*//')
+  if [ -z "$error" ]; then
+    error=$(grep -m1 "^[[:space:]]*liveness property .* violated" "$log" | sed 's/^[[:space:]]*//; s/:$//')
+  fi
   if [ "$status" -eq 124 ]; then
     echo "FAIL  $name runs past five minutes"
     failed=$((failed + 1))
@@ -114,6 +120,49 @@ for guard in SENT BUFFER; do
     failed=$((failed + 1))
   fi
 done
+
+# Session handshakes: copy a model with some constants changed, then check it
+session() {
+  local name=$1
+  local model=$2
+  local expect=$3
+  local threads=$4
+  shift 4
+  if variant "$model" "$out/$name.m" "$@"; then
+    check "$name" "$out/$name.m" "$expect" "$threads"
+  else
+    failed=$((failed + 1))
+  fi
+}
+
+interleaver=model/protocol/interleaver_session.m
+release_2_0="RULES: [A-Z_0-9]*=RULES: RELEASE_2_0"
+handshake_fix="RULES: [A-Z_0-9]*=RULES: HANDSHAKE_FIX"
+transmit="ROLE: [A-Z]*=ROLE: TRANSMIT"
+locked_from_state="LOCKED_FROM_NEXT_STATE: [a-z]*=LOCKED_FROM_NEXT_STATE: false"
+
+# Release 2.0 reads a block of the stopped writer's old session, and the handshake fix alone still shows the frozen
+# lock after the reset
+session interleaver_receive_2_0 "$interleaver" "did not join at its start" 1 "$release_2_0"
+session interleaver_receive_handshake_fix "$interleaver" "locked status comes from a session" 1 "$handshake_fix"
+
+# Release 3.0 must pass in both roles. In receive it shows an old lock again when locked_wide follows the search's
+# state rather than its next state
+check interleaver_receive_3_0 "$interleaver" "" 4
+session interleaver_transmit_3_0 "$interleaver" "" 1 "$transmit"
+session interleaver_receive_3_0_locked_from_state "$interleaver" "locked status comes from a session" 1 "$locked_from_state"
+
+# Release 2.0 also loses the transmit session after a core reset while line_ref_clk stops and starts
+session interleaver_transmit_2_0 "$interleaver" "deadlock" 1 "$transmit" "$release_2_0"
+
+# The video sessions pass with the pixel side's report cleared by the core datapath reset. With their release 2.0
+# handshakes they take data of an old session after two resets in one stop of the pixel clock
+report_kept="REPORT_CLEARED: [a-z]*=REPORT_CLEARED: false"
+for direction in ingress egress; do
+  check "video_${direction}" "model/protocol/video_${direction}_session.m" "" 1
+done
+session video_ingress_2_0 model/protocol/video_ingress_session.m "entry that its session has not written" 1 "$report_kept"
+session video_egress_2_0 model/protocol/video_egress_session.m "overwrites an entry that was not read" 1 "$report_kept"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
