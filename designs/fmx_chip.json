@@ -8,6 +8,7 @@
     "rtl/fmx_core.sv",
     "rtl/fmx_demux.sv",
     "rtl/fmx_event_cross.sv",
+    "rtl/fmx_far_up.sv",
     "rtl/fmx_fec.sv",
     "rtl/fmx_gf_cmul.sv",
     "rtl/fmx_gf_inv.sv",

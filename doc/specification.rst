@@ -353,7 +353,12 @@ egress buffer) follow these rules, which the model in :doc:`units/session_model`
   until the search locks in a session that began after that reset, whatever the far clocks do.
 - A stopped ``fiber_clk`` with no reset keeps the behaviour of release 2.0, and ``STATUS.locked`` stays 1.
 
-The video handshakes keep their release 2.0 rules, which meet these.
+The video handshakes keep their release 2.0 steps, but from release 3.0 the core datapath reset also clears the
+pixel side's report (``core_down_seen`` of ``fmx_vid_in`` and ``fmx_vid_out``) at once, so that the core never comes
+up on a report from before its latest reset. With the 2.0 handshake, a pixel clock that stopped within two pixel
+clocks after the pixel side saw ``core_up`` rise, and returned within about five core cycles after the release of
+``RESET.core_dp``, let the core take an entry that its session never wrote (ingress) or overwrite one that the pixel
+side had not read (egress).
 
 .. list-table::
    :header-rows: 1

@@ -193,6 +193,7 @@ module fmx_core (
   logic        wide_rx_run;
   logic        wide_rx_sf;
   logic        wide_rx_overrun;
+  logic        wide_rx_reader_left;
   logic        rx_restart;
   logic [23:0] wide_data_out;
   logic [23:0] wide_data_drive;
@@ -377,6 +378,7 @@ module fmx_core (
   fmx_vid_in u_vid_in (
     .clk             (clk_pix),
     .rst_n           (rst_pix_n),
+    .rst_core_n      (rst_dp_n),
     .core_up         (vid_core_up),
     .core_down_seen  (vid_core_down_seen),
     .role            (ctrl_role),
@@ -469,6 +471,7 @@ module fmx_core (
   fmx_vid_out u_vid_out (
     .clk            (clk_pix),
     .rst_n          (rst_pix_n),
+    .rst_core_n     (rst_dp_n),
     .core_up        (egress_core_up),
     .core_down_seen (egress_core_down_seen),
     .role           (ctrl_role),
@@ -700,39 +703,40 @@ module fmx_core (
 
   // Interleave through the SRAM
   fmx_ilv u_ilv (
-    .clk_core          (clk_core),
-    .rst_core_n        (rst_dp_n),
-    .clk_wide          (clk_wide),
-    .rst_wide_n        (rst_wide_n),
-    .role              (ctrl_role),
-    .enc_out_word      (enc_out_word),
-    .enc_out_valid     (enc_out_valid),
-    .enc_out_first     (enc_out_first),
-    .enc_out_sf        (enc_out_sf),
-    .enc_out_ready     (enc_out_ready),
-    .dec_in_word       (dec_in_word),
-    .dec_in_valid      (dec_in_valid),
-    .dec_in_first      (dec_in_first),
-    .dec_in_sf         (dec_in_sf),
-    .rx_restart        (rx_restart),
-    .cnt_line_underrun (cnt_line_underrun),
-    .wide_tx_word      (wide_tx_word),
-    .wide_rx_word      (wide_rx_word),
-    .wide_rx_run       (wide_rx_run),
-    .wide_rx_sf        (wide_rx_sf),
-    .wide_rx_overrun   (wide_rx_overrun),
-    .ram_a_en          (ilv_ram_a_en),
-    .ram_a_we          (ilv_ram_a_we),
-    .ram_a_addr        (ilv_ram_a_addr),
-    .ram_a_wdata       (ilv_ram_a_wdata),
-    .ram_a_bm          (ilv_ram_a_bm),
-    .ram_a_rdata       (ilv_ram_a_rdata),
-    .ram_b_en          (ilv_ram_b_en),
-    .ram_b_we          (ilv_ram_b_we),
-    .ram_b_addr        (ilv_ram_b_addr),
-    .ram_b_wdata       (ilv_ram_b_wdata),
-    .ram_b_bm          (ilv_ram_b_bm),
-    .ram_b_rdata       (ilv_ram_b_rdata)
+    .clk_core            (clk_core),
+    .rst_core_n          (rst_dp_n),
+    .clk_wide            (clk_wide),
+    .rst_wide_n          (rst_wide_n),
+    .role                (ctrl_role),
+    .enc_out_word        (enc_out_word),
+    .enc_out_valid       (enc_out_valid),
+    .enc_out_first       (enc_out_first),
+    .enc_out_sf          (enc_out_sf),
+    .enc_out_ready       (enc_out_ready),
+    .dec_in_word         (dec_in_word),
+    .dec_in_valid        (dec_in_valid),
+    .dec_in_first        (dec_in_first),
+    .dec_in_sf           (dec_in_sf),
+    .rx_restart          (rx_restart),
+    .cnt_line_underrun   (cnt_line_underrun),
+    .wide_tx_word        (wide_tx_word),
+    .wide_rx_word        (wide_rx_word),
+    .wide_rx_run         (wide_rx_run),
+    .wide_rx_sf          (wide_rx_sf),
+    .wide_rx_overrun     (wide_rx_overrun),
+    .wide_rx_reader_left (wide_rx_reader_left),
+    .ram_a_en            (ilv_ram_a_en),
+    .ram_a_we            (ilv_ram_a_we),
+    .ram_a_addr          (ilv_ram_a_addr),
+    .ram_a_wdata         (ilv_ram_a_wdata),
+    .ram_a_bm            (ilv_ram_a_bm),
+    .ram_a_rdata         (ilv_ram_a_rdata),
+    .ram_b_en            (ilv_ram_b_en),
+    .ram_b_we            (ilv_ram_b_we),
+    .ram_b_addr          (ilv_ram_b_addr),
+    .ram_b_wdata         (ilv_ram_b_wdata),
+    .ram_b_bm            (ilv_ram_b_bm),
+    .ram_b_rdata         (ilv_ram_b_rdata)
   );
 
   fmx_ram_512x32 u_ilv_ram (
@@ -767,23 +771,24 @@ module fmx_core (
   );
 
   fmx_wide_rx u_wide_rx (
-    .clk             (clk_wide),
-    .rst_n           (rst_wide_n),
-    .role            (ctrl_role),
-    .clk_core        (clk_core),
-    .rst_core_n      (rst_dp_n),
-    .rst_count_n     (rst_core_n),
-    .fiber_data      (fiber_data_i),
-    .line_word       (wide_rx_word),
-    .line_run        (wide_rx_run),
-    .line_sf         (wide_rx_sf),
-    .line_overrun    (wide_rx_overrun),
-    .lock_confirm    (lock_confirm),
-    .lock_fail       (lock_fail),
-    .stat_locked     (stat_locked),
-    .stat_searching  (stat_searching),
-    .cnt_marker_miss (cnt_marker_miss),
-    .cnt_lock_loss   (cnt_lock_loss)
+    .clk              (clk_wide),
+    .rst_n            (rst_wide_n),
+    .role             (ctrl_role),
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_dp_n),
+    .rst_count_n      (rst_core_n),
+    .fiber_data       (fiber_data_i),
+    .line_word        (wide_rx_word),
+    .line_run         (wide_rx_run),
+    .line_sf          (wide_rx_sf),
+    .line_overrun     (wide_rx_overrun),
+    .line_reader_left (wide_rx_reader_left),
+    .lock_confirm     (lock_confirm),
+    .lock_fail        (lock_fail),
+    .stat_locked      (stat_locked),
+    .stat_searching   (stat_searching),
+    .cnt_marker_miss  (cnt_marker_miss),
+    .cnt_lock_loss    (cnt_lock_loss)
   );
 
   // Parse codeword payloads

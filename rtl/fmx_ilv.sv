@@ -22,6 +22,7 @@ module fmx_ilv (
   input  logic        wide_rx_run,
   input  logic        wide_rx_sf,
   output logic        wide_rx_overrun,
+  output logic        wide_rx_reader_left,
   output logic        ram_a_en,
   output logic        ram_a_we,
   output logic [8:0]  ram_a_addr,
@@ -55,9 +56,14 @@ module fmx_ilv (
   side_state_t core_next;
   logic        core_run;
   logic        core_saw_ack;
+  logic        core_saw_read;
   logic [2:0]  core_arm;
   logic        wide_up_core;
   logic        wide_run_core;
+  logic        core_up_echo;
+  logic        core_cleared;
+  logic        wide_cleared_core;
+  logic        core_far_clear;
   logic        core_clear;
   logic        core_access;
   logic [1:0]  core_block;
@@ -89,6 +95,11 @@ module fmx_ilv (
   logic [2:0]  wide_arm;
   logic        core_up_wide;
   logic        core_run_wide;
+  logic        wide_up_echo;
+  logic        wide_cleared;
+  logic        core_cleared_wide;
+  logic        wide_far_clear;
+  logic        wide_reader_left;
   logic        wide_clear;
   logic        wide_access;
   logic [1:0]  wide_block;
@@ -114,23 +125,45 @@ module fmx_ilv (
   assign wide_writer = role;
 
   // Learn of the far side's reset and session
-  fmx_sync #(
-    .WIDTH (2)
-  ) u_wide_sync (
-    .clk   (clk_core),
-    .rst_n (rst_core_n),
-    .d     ({rst_wide_n, wide_run}),
-    .q     ({wide_up_core, wide_run_core})
+  fmx_far_up u_wide_up (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .far_rst_n (rst_wide_n),
+    .up        (wide_up_core)
   );
 
   fmx_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
+  ) u_wide_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     ({core_up_wide, wide_cleared, wide_run}),
+    .q     ({core_up_echo, wide_cleared_core, wide_run_core})
+  );
+
+  fmx_far_up u_core_up (
+    .clk       (clk_wide),
+    .rst_n     (rst_wide_n),
+    .far_rst_n (rst_core_n),
+    .up        (core_up_wide)
+  );
+
+  fmx_sync #(
+    .WIDTH (3)
   ) u_core_sync (
     .clk   (clk_wide),
     .rst_n (rst_wide_n),
-    .d     ({rst_core_n, core_run}),
-    .q     ({core_up_wide, core_run_wide})
+    .d     ({wide_up_core, core_cleared, core_run}),
+    .q     ({wide_up_echo, core_cleared_wide, core_run_wide})
   );
+
+  // Take the far run flag only once the echo shows that the far side has seen this side's latest reset
+  // A writer also waits until the reader reports IDLE with its published count cleared, so that the writer's tracker
+  // never takes a count that a reader whose clock stops has not yet cleared. A far side whose reset this side sees is
+  // held in WAIT with its count cleared, since its own echo stays low, so a reader may also leave WAIT on that reset.
+  // The view counts only two cycles after this side's reset, when it is no longer the synchronizer's reset value.
+  assign core_far_clear = wide_up_core ? (core_up_echo && !wide_run_core && (!core_writer || wide_cleared_core))
+                                       : (!core_writer && core_arm >= 3'd2);
 
   // Follow the core side sequence
   // A writer stays eight cycles in each of WAIT and IDLE. The first lets a late view of the last session settle before
@@ -139,8 +172,7 @@ module fmx_ilv (
     core_next = core_state;
     case (core_state)
       SIDE_WAIT: begin
-        if (core_writer ? (wide_up_core && !wide_run_core && core_arm == 3'd7)
-                        : (!wide_run_core && core_valid_pipe == 3'd0 && !dec_in_valid)) begin
+        if (core_far_clear && (core_writer ? (core_arm == 3'd7) : (core_valid_pipe == 3'd0 && !dec_in_valid))) begin
           core_next = SIDE_IDLE;
         end
       end
@@ -177,12 +209,16 @@ module fmx_ilv (
       core_state <= SIDE_WAIT;
       core_run <= 1'b0;
       core_saw_ack <= 1'b0;
+      core_saw_read <= 1'b0;
+      core_cleared <= 1'b0;
       core_arm <= '0;
       rx_restart <= 1'b0;
     end else begin
       core_state <= core_next;
       core_run <= (core_next == SIDE_RUN) || (core_next == SIDE_DRAIN);
       core_saw_ack <= (core_state == SIDE_RUN) && (core_saw_ack || wide_run_core);
+      core_saw_read <= (core_state == SIDE_RUN) && (core_saw_read || core_far_index != 9'd0 || core_far_block != 2'd0);
+      core_cleared <= !core_writer && (core_state == SIDE_IDLE) && (core_index == 9'd0);
       core_arm <= (core_next != core_state) ? 3'd0 : (core_arm == 3'd7) ? core_arm : core_arm + 3'd1;
       rx_restart <= !core_writer && (core_state == SIDE_WAIT) && (core_next == SIDE_IDLE);
     end
@@ -215,13 +251,14 @@ module fmx_ilv (
 
   // Write encoder words from the first superframe start on
   // Ready is registered, so it must also hold for the word after the current one. Word 339 wraps the count, so from
-  // index 338 on the writer waits until the reader has joined, or a reader whose clock was stopped never sees the wrap.
+  // index 338 on the writer waits until the reader has read a word of the session. A reader that has only joined may
+  // have taken a count of 0 before its clock stopped, and would then never see the wrap.
   always_comb begin
     if (core_index == 9'd339) begin
       core_write_ok_next = core_saw_ack && ((core_far_block == core_block + 2'd1)
                                             || ((core_far_block == core_block) && (core_far_index != 9'd0)));
     end else if (core_index == 9'd338) begin
-      core_write_ok_next = core_saw_ack && (core_far_block == core_block);
+      core_write_ok_next = core_saw_ack && core_saw_read && (core_far_block == core_block);
     end else begin
       core_write_ok_next = (core_far_block == core_block)
                            || ((core_far_block == core_block - 2'd1) && (core_far_index > core_index + 9'd1));
@@ -312,11 +349,14 @@ module fmx_ilv (
   end
 
   // Follow the wide side sequence
+  assign wide_far_clear = core_up_wide ? (wide_up_echo && !core_run_wide && (!wide_writer || core_cleared_wide))
+                                       : (!wide_writer && wide_arm >= 3'd2);
+
   always_comb begin
     wide_next = wide_state;
     case (wide_state)
       SIDE_WAIT: begin
-        if (wide_writer ? (core_up_wide && !core_run_wide && wide_arm == 3'd7) : !core_run_wide) begin
+        if (wide_far_clear && (!wide_writer || wide_arm == 3'd7)) begin
           wide_next = SIDE_IDLE;
         end
       end
@@ -333,7 +373,7 @@ module fmx_ilv (
       end
       SIDE_RUN: begin
         if (wide_writer) begin
-          if (!core_up_wide || (wide_saw_ack && !core_run_wide) || !wide_rx_run || wide_overrun) begin
+          if (wide_reader_left || !wide_rx_run || wide_overrun) begin
             wide_next = SIDE_WAIT;
           end
         end else if (!core_up_wide || !core_run_wide) begin
@@ -351,14 +391,18 @@ module fmx_ilv (
       wide_state <= SIDE_WAIT;
       wide_run <= 1'b0;
       wide_saw_ack <= 1'b0;
+      wide_cleared <= 1'b0;
       wide_arm <= '0;
       wide_rx_overrun <= 1'b0;
+      wide_rx_reader_left <= 1'b0;
     end else begin
       wide_state <= wide_next;
       wide_run <= (wide_next == SIDE_RUN) || (wide_next == SIDE_DRAIN);
       wide_saw_ack <= (wide_state == SIDE_RUN) && (wide_saw_ack || core_run_wide);
+      wide_cleared <= !wide_writer && (wide_state == SIDE_IDLE) && (wide_index == 9'd0);
       wide_arm <= (wide_next != wide_state) ? 3'd0 : (wide_arm == 3'd7) ? wide_arm : wide_arm + 3'd1;
       wide_rx_overrun <= wide_overrun;
+      wide_rx_reader_left <= wide_reader_left;
     end
   end
 
@@ -388,12 +432,16 @@ module fmx_ilv (
   );
 
   // Write every line word from a superframe start on
-  // The line cannot wait, so a word that would pass the reader ends the session and the search starts again.
+  // The line cannot wait, so a word that would pass the reader ends the session and the search starts again. When
+  // the reader leaves, the session ends without an overrun, so that the search keeps its position.
   assign wide_write_ok = (wide_far_block == wide_block)
                          || ((wide_far_block == wide_block - 2'd1) && (wide_far_index > wide_index));
   assign wide_start = wide_writer && (wide_state == SIDE_IDLE) && (wide_arm == 3'd7) && core_up_wide
                       && !core_run_wide && wide_rx_run && wide_rx_sf;
-  assign wide_overrun = wide_writer && (wide_state == SIDE_RUN) && wide_rx_run && !wide_write_ok;
+  assign wide_reader_left = wide_writer && (wide_state == SIDE_RUN)
+                            && (!core_up_wide || (wide_saw_ack && !core_run_wide));
+  assign wide_overrun = wide_writer && (wide_state == SIDE_RUN) && wide_rx_run && !wide_write_ok
+                        && !wide_reader_left;
   assign wide_write = wide_start || (wide_writer && (wide_state == SIDE_RUN) && wide_rx_run && wide_write_ok);
 
   // Read in line order, never ahead of the words written

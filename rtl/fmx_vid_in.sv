@@ -3,6 +3,7 @@
 module fmx_vid_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_core_n,
   input  logic        core_up,
   output logic        core_down_seen,
   input  logic        role,
@@ -23,6 +24,7 @@ module fmx_vid_in (
 
   logic        core_alive;
   logic        core_down_q;
+  logic        report_clear_n;
   logic [9:0]  rd_gray_sync;
   logic [9:0]  rd_gray_q;
   logic [9:0]  rd_ptr;
@@ -251,8 +253,12 @@ module fmx_vid_in (
   end
 
   // Report the core down once the pointers cleared for it are published
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The core datapath reset also clears the report at once, so that a report from before a reset that passes while
+  // this clock is stopped is never taken as seen after it.
+  assign report_clear_n = rst_n & rst_core_n;
+
+  always_ff @(posedge clk or negedge report_clear_n) begin
+    if (!report_clear_n) begin
       core_down_q    <= 1'b0;
       core_down_seen <= 1'b0;
     end else begin

@@ -3,6 +3,7 @@
 module fmx_vid_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_core_n,
   input  logic        core_up,
   output logic        core_down_seen,
   input  logic        role,
@@ -33,6 +34,7 @@ module fmx_vid_out (
 
   logic        core_alive;
   logic        core_down_q;
+  logic        report_clear_n;
   logic        req_sync;
   logic        take_totals;
   logic [10:0] items_seen;
@@ -140,8 +142,12 @@ module fmx_vid_out (
   end
 
   // Report the core down once the pointer cleared for it is published
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The core datapath reset also clears the report at once, so that a report from before a reset that passes while
+  // this clock is stopped is never taken as seen after it.
+  assign report_clear_n = rst_n & rst_core_n;
+
+  always_ff @(posedge clk or negedge report_clear_n) begin
+    if (!report_clear_n) begin
       core_down_q    <= 1'b0;
       core_down_seen <= 1'b0;
     end else begin

@@ -12,6 +12,7 @@ module fmx_wide_rx (
   output logic        line_run,
   output logic        line_sf,
   input  logic        line_overrun,
+  input  logic        line_reader_left,
   input  logic        lock_confirm,
   input  logic        lock_fail,
   output logic        stat_locked,
@@ -44,6 +45,7 @@ module fmx_wide_rx (
   logic        lost;
   logic        run_now;
   logic        core_up;
+  logic        core_left;
   logic        confirm_synced;
   logic        fail_synced;
   logic        fail_last;
@@ -53,6 +55,9 @@ module fmx_wide_rx (
   logic        searching_wide;
   logic        loss;
   logic [1:0]  loss_delay;
+  logic        locked_synced;
+  logic [1:0]  status_settle;
+  logic        unlock_seen;
 
   // Sample the pads and compare with the marker
   always_ff @(posedge clk or negedge rst_n) begin
@@ -68,17 +73,27 @@ module fmx_wide_rx (
   end
 
   // Take lock results and the core reset
+  fmx_far_up u_core_up (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .far_rst_n (rst_core_n),
+    .up        (core_up)
+  );
+
   fmx_sync #(
-    .WIDTH (3)
+    .WIDTH (2)
   ) u_core_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({rst_core_n, lock_confirm, lock_fail}),
-    .q     ({core_up, confirm_synced, fail_synced})
+    .d     ({lock_confirm, lock_fail}),
+    .q     ({confirm_synced, fail_synced})
   );
 
   // Find the marker position
+  // The core side leaving the session takes LOCKED back to HOLD ahead of any abort in the same cycle, so that a
+  // restart of the core datapath neither counts a loss nor moves the position.
   assign at_marker = (phase == 10'd0);
+  assign core_left = !core_up || line_reader_left;
   assign abort = line_overrun || (fail_synced && !fail_last);
   assign miss = at_marker && !match
                 && ((state == FIND_ARMED) || (state == FIND_HOLD) || (state == FIND_LOCKED));
@@ -109,15 +124,15 @@ module fmx_wide_rx (
       FIND_HOLD: begin
         if (abort || lost) begin
           state_next = FIND_SEARCH;
-        end else if (confirm_armed && confirm_synced) begin
+        end else if (confirm_armed && confirm_synced && !core_left) begin
           state_next = FIND_LOCKED;
         end
       end
       default: begin
-        if (abort || lost) begin
-          state_next = FIND_SEARCH;
-        end else if (!core_up) begin
+        if (core_left) begin
           state_next = FIND_HOLD;
+        end else if (abort || lost) begin
+          state_next = FIND_SEARCH;
         end
       end
     endcase
@@ -158,8 +173,8 @@ module fmx_wide_rx (
         misses <= misses + 2'd1;
       end
 
-      // Accept a confirmation only after it has been seen low in this hold
-      confirm_armed <= (state == FIND_HOLD) && (confirm_armed || !confirm_synced);
+      // Accept a confirmation only after it has been seen low in this hold and session
+      confirm_armed <= (state == FIND_HOLD) && !core_left && (confirm_armed || !confirm_synced);
     end
   end
 
@@ -184,7 +199,7 @@ module fmx_wide_rx (
       locked_wide <= 1'b0;
       searching_wide <= 1'b0;
     end else begin
-      locked_wide <= (state == FIND_LOCKED);
+      locked_wide <= (state_next == FIND_LOCKED);
       searching_wide <= role && (state == FIND_SEARCH || state == FIND_CHECK);
     end
   end
@@ -195,13 +210,28 @@ module fmx_wide_rx (
     .clk   (clk_core),
     .rst_n (rst_core_n),
     .d     ({locked_wide, searching_wide}),
-    .q     ({stat_locked, stat_searching})
+    .q     ({locked_synced, stat_searching})
   );
 
+  // Show lock only after it has been seen low since the core reset
+  // The synchronizer holds its reset value for two cycles, and a search whose clock stopped through the reset still
+  // reports the old lock, so the status must first be sampled low from the third cycle on.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      status_settle <= '0;
+      unlock_seen <= 1'b0;
+    end else begin
+      status_settle <= {status_settle[0], 1'b1};
+      unlock_seen <= unlock_seen || (status_settle[1] && !locked_synced);
+    end
+  end
+
+  assign stat_locked = locked_synced && unlock_seen;
+
   // Count a loss of lock once it has outlived the core datapath's reset
-  // A core datapath reset can end a lock through the interleaver's overrun one cycle before this unit sees the reset,
-  // so the loss waits two cycles and is dropped if the core reset has arrived by then.
-  assign loss = (state == FIND_LOCKED) && (abort || lost) && role;
+  // The interleaver and this unit each clear their own view of the core reset, so the loss waits two cycles and is
+  // dropped if the core reset has arrived by then, in case the two views part by a cycle.
+  assign loss = (state == FIND_LOCKED) && !core_left && (abort || lost) && role;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -131,8 +131,20 @@ modes = ["tx", "rx"]
 reason = "CTRL.run and the RESET bits of the wide, return and pixel domains reach only the asynchronous reset of those domains' fmx_rst_sync."
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core.u_clk_rst.u_rst_dp.stage2_q", "u_core.u_clk_rst.u_rst_wide.stage2_q"]
+to = ["u_core.u_ilv.u_core_up.stage1_q", "u_core.u_ilv.u_core_up.stage2_q", "u_core.u_ilv.u_wide_up.stage1_q", "u_core.u_ilv.u_wide_up.stage2_q", "u_core.u_wide_rx.u_core_up.stage1_q", "u_core.u_wide_rx.u_core_up.stage2_q"]
+reason = "The interleaver and the marker search see the far domain's reset through fmx_far_up, whose two stages the far reset net clears at once, also while the near clock is stopped. The stages take a constant 1 and rise two edges of the near clock after both resets end, so the far reset reaches only the reset pins of this chain."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clk_rst.u_rst_dp.stage2_q"]
+to = ["u_core.u_vid_in.core_down_q", "u_core.u_vid_in.core_down_seen", "u_core.u_vid_out.core_down_q", "u_core.u_vid_out.core_down_seen"]
+reason = "The core datapath reset clears the video units' report of having seen the core down at once, also while the pixel clock is stopped, so that the core never comes up on a report from before its latest reset. The report is 0 for the whole reset and takes !core_alive again from the pixel edges after it ends, a value that it can take anyway, so the release needs no synchronizer of its own."
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_clk_rst.u_rst_dp.stage2_q", "u_core.u_clk_rst.u_rst_wide.stage2_q", "u_core.u_clk_rst.u_rst_ret.stage2_q", "u_core.u_clk_rst.u_rst_pix.stage2_q"]
+from = ["u_core.u_clk_rst.u_rst_dp.stage2_q", "u_core.u_clk_rst.u_rst_ret.stage2_q", "u_core.u_clk_rst.u_rst_pix.stage2_q"]
 reason = "A unit that shares a buffer with another domain learns of that domain's reset by synchronizing the reset net through fmx_sync in its own clock."
 
 # Link
@@ -146,6 +158,16 @@ reason = "Interleaver indices in the offset Gray code (index + 86), which is cyc
 scheme = "synchroniser"
 from = ["u_core.u_ilv.core_run", "u_core.u_ilv.wide_run"]
 reason = "Session run flags of the interleaver, each a register."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ilv.u_core_up.stage2_q", "u_core.u_ilv.u_wide_up.stage2_q"]
+reason = "Each interleaver side's view of the far side's reset, the last stage of its fmx_far_up, taken back to the far side through fmx_sync, so that a side knows that the far side has seen its latest reset."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ilv.core_cleared", "u_core.u_ilv.wide_cleared"]
+reason = "Report of the interleaver's reader that it waits in IDLE with its published count cleared, a register, for the writer's WAIT."
 
 [[crossing]]
 scheme = "synchroniser"
