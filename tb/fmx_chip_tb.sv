@@ -22,8 +22,9 @@ module fmx_chip_tb;
   localparam logic [6:0] CNT_LINE_UNDERRUN = 7'h18;
   localparam logic [6:0] CNT_LOCK_LOSS = 7'h19;
 
-  localparam logic [31:0] ID_VALUE = 32'h464D5803;
+  localparam logic [31:0] ID_VALUE = 32'h464D5805;
   localparam logic [31:0] LOOP_RESET = 32'h02000810;
+  localparam logic [31:0] LOCK_LOST = 32'h00000004;
 
   localparam logic [4:0] OE_PIX = 5'b00001;
   localparam logic [4:0] OE_FIBER = 5'b00010;
@@ -1266,6 +1267,7 @@ module fmx_chip_tb;
     start_receive_checks();
     start_stream();
     wait_locked(80us, "lock");
+    expect_lock_lost(0, "at the first lock");
     clear_counters();
     locked = 1;
     window_misses = '{0, 0};
@@ -1440,7 +1442,28 @@ module fmx_chip_tb;
     end
   endtask
 
-  task automatic start_resets_receive();
+  // The resets case has no symbol errors, and the far end keeps its markers through a stopped fiber_clk, so a
+  // restart of the receive interleaver decodes nothing but whole codewords of the stream
+  localparam logic [6:0] CLEAN_COUNTERS [5] = '{CNT_CORRECTED, CNT_UNCORRECTABLE, CNT_HEADER_FAULT, CNT_MARKER_MISS,
+                                               CNT_LOCK_LOSS};
+  localparam string CLEAN_COUNTER_NAMES [5] = '{"CNT_CORRECTED", "CNT_UNCORRECTABLE", "CNT_HEADER_FAULT",
+                                                "CNT_MARKER_MISS", "CNT_LOCK_LOSS"};
+
+  bit clean_counters_read = 1;
+
+  // Read the counters, each at 0 unless only clearing them
+  task automatic read_clean_counters(input string what, input bit clearing);
+    logic [31:0] value;
+    foreach (CLEAN_COUNTERS[index]) begin
+      read_reg(CLEAN_COUNTERS[index], value);
+      if (!clearing && value != 0) begin
+        error($sformatf("%s: %s reads %0d after the restart, expected 0", what, CLEAN_COUNTER_NAMES[index], value));
+      end
+    end
+    clean_counters_read = 1;
+  endtask
+
+  task automatic start_resets_receive(input bit clear_clean_counters = 0);
     load_case("resets");
     power_on();
     start_receive_traffic();
@@ -1454,7 +1477,16 @@ module fmx_chip_tb;
     start_receive_checks();
     start_stream();
     wait_locked(80us, "resets");
+
+    // Clear the counters that the restarts check while the first video arrives
+    if (clear_clean_counters) begin
+      clean_counters_read = 0;
+      fork
+        read_clean_counters("start", 1);
+      join_none
+    end
     wait_video(0, 1000, 100us, "start");
+    wait (clean_counters_read);
   endtask
 
   task automatic run_resets_receive();
@@ -1854,9 +1886,35 @@ module fmx_chip_tb;
     step_return_gpio();
   endtask
 
+  // A block that the reader started before fiber_clk stopped is read on, words that the writer never wrote
+  // included, so its codewords may count as uncorrectable until the reset flushes the decoder. Clear that count
+  // once the reset has taken effect, so that the restart's own check starts from the release.
+  task automatic clear_cut_codewords();
+    logic [31:0] value;
+    read_reg(CNT_UNCORRECTABLE, value);
+  endtask
+
+  // The wide side has not seen the reset while its clock is stopped, so only the core side can clear the old
+  // session's lock here
+  task automatic expect_unlocked_while_stopped(input string what, input realtime release_edge);
+    logic [31:0] status;
+    realtime sampled;
+    sampled = $realtime + 16 * u_spi.half_period;
+    read_reg(STATUS, status);
+    if (status[0] !== 1'b0) begin
+      error($sformatf("%s: STATUS reads %08h %0.2f us after the release of RESET.core_dp with %s stopped, %s",
+                      what, status, (sampled - release_edge) / 1us, clock_of_run, "expected locked at 0"));
+    end else begin
+      note($sformatf("%s: STATUS reads %08h %0.2f us after the release of RESET.core_dp with %s stopped", what,
+                     status, (sampled - release_edge) / 1us, clock_of_run));
+    end
+  endtask
+
   // Return the later of the first edge of the returning clock and the release of the core datapath reset
   task automatic restart_session(input string clock, input int order, output realtime restarted);
     realtime returned;
+    realtime released;
+    realtime release_edge;
     note($sformatf("%s: %s", clock, RESTART_ORDER[order]));
     if (role == TRANSMIT) begin
       restart_resyncs = u_video_check.resyncs + (u_video_check.state == 1);
@@ -1879,6 +1937,11 @@ module fmx_chip_tb;
     end
     #(2us);
     if (order % 2 == 0) begin
+      if (clock == "fiber_clk") begin
+        fork
+          clear_cut_codewords();
+        join_none
+      end
       #(LINE_STOP);
       set_far_clock(clock, 1);
       wait_far_edge(clock, returned);
@@ -1895,7 +1958,19 @@ module fmx_chip_tb;
       restarted = u_spi.last_edge;
     end else begin
       write_reg(RESET, 32'd0);
-      #(LINE_STOP);
+      released = $realtime;
+      release_edge = u_spi.last_edge;
+
+      // Both reads take place inside the stop, which keeps its length
+      if (clock == "fiber_clk") begin
+        clear_cut_codewords();
+        expect_unlocked_while_stopped($sformatf("%s order %0d", clock, order), release_edge);
+      end
+      if ($realtime > released + LINE_STOP) begin
+        error($sformatf("%s order %0d: the reads outlast the stop", clock, order));
+      end else begin
+        #(released + LINE_STOP - $realtime);
+      end
       set_far_clock(clock, 1);
       wait_far_edge(clock, returned);
       start_watches();
@@ -2037,6 +2112,12 @@ module fmx_chip_tb;
       end
       note($sformatf("%s: STATUS shows no lock %0.2f us after the restart", what, (missed - restarted) / 1us));
       report_restart({what, ", lock"}, order, locked, restarted, seen, bound);
+
+      // Read the counters while the video returns, when the SPI port is free
+      clean_counters_read = 0;
+      fork
+        read_clean_counters(what, 0);
+      join_none
     end else begin
       wait_status(2'b01, 2'b01, RESUME_LIMIT, reached);
       if (!reached) begin
@@ -2071,6 +2152,12 @@ module fmx_chip_tb;
     pixel_watch = 0;
 
     wait_video(restart_resyncs, 1000, 100us, what);
+
+    // One gap for the reset, so that nothing but the stream reaches the pins in between
+    if (clock_of_run == "fiber_clk" && u_video_sink.resyncs != restart_resyncs) begin
+      error($sformatf("%s: %0d video gaps since the restart, expected 1", what,
+                      u_video_sink.resyncs - restart_resyncs + 1));
+    end
     #(4us);
     if (u_ret.frames_good < restart_frames + 10) begin
       error($sformatf("%s: %0d return frames after the restart", what, u_ret.frames_good - restart_frames));
@@ -2078,6 +2165,7 @@ module fmx_chip_tb;
     if (gpio_changes <= restart_changes) begin
       error($sformatf("%s: no GPIO change after the restart", what));
     end
+    wait (clean_counters_read);
   endtask
 
   // Run the orders that +orders= lists, as digits in the order given, or all four
@@ -2103,7 +2191,7 @@ module fmx_chip_tb;
     end else begin
       // The first restart comes before audio frame 0 reaches the pins
       u_i2s_sink.strict_start = 0;
-      start_resets_receive();
+      start_resets_receive(clock == "fiber_clk");
     end
     note($sformatf("restart bound %0.2f us, orders %s", session_bound(clock) / 1us, orders));
     for (int index = 0; index < orders.len(); index++) begin
@@ -2987,6 +3075,19 @@ module fmx_chip_tb;
     end
   endtask
 
+  task automatic expect_lock_lost(input bit value, input string what);
+    logic [31:0] status;
+    read_reg(STATUS, status);
+    if (status[2] !== value) begin
+      error($sformatf("STATUS.lock_lost %s: STATUS reads %08h, expected bit 2 at %0d", what, status, value));
+    end
+  endtask
+
+  task automatic clear_lock_lost(input string what);
+    write_reg(STATUS, LOCK_LOST);
+    expect_lock_lost(0, what);
+  endtask
+
   // Four missed markers
   task automatic miss_markers(output realtime fourth_sampled);
     @(u_fiber.live_superframe);
@@ -3092,6 +3193,8 @@ module fmx_chip_tb;
     wait_locked(100us, "after a timed reset");
   endtask
 
+  localparam logic [31:0] STATUS_PATTERNS [3] = '{32'h00000000, 32'hFFFFFFFA, 32'hFFFFFFFF};
+
   // Each cause once, then three times
   task automatic run_lock_loss_causes();
     string causes [3] = '{"markers", "codewords", "overrun"};
@@ -3102,10 +3205,27 @@ module fmx_chip_tb;
     wait_lock_lost("end of the stream");
     expect_lock_losses(3, "after the lock case");
 
+    // The flag has held through the case's reads of STATUS and the read of the counter
+    note("STATUS.lock_lost: set by the case's losses, then writes of 0 and of 1 to bit 2");
+    expect_lock_lost(1, "after the lock case and a read of CNT_LOCK_LOSS");
+    write_reg(STATUS, 32'h0);
+    expect_lock_lost(1, "after a write of 0");
+    write_reg(STATUS, ~LOCK_LOST);
+    expect_lock_lost(1, "after a write of 0 to bit 2 alone");
+    clear_lock_lost("after a write of 1");
+
     // Onto the far end's superframes
     start_live_traffic();
     wait_locked(100us, "far end's superframes");
     expect_lock_losses(0, "after the lock on the far end's superframes");
+
+    // Neither clear locked nor set searching by a write
+    note("STATUS: bits 1:0 ignore writes while locked");
+    foreach (STATUS_PATTERNS[index]) begin
+      write_reg(STATUS, STATUS_PATTERNS[index]);
+      expect_reg(STATUS, 32'h1, $sformatf("STATUS bits 1:0 after a write of %08h while locked",
+                                          STATUS_PATTERNS[index]));
+    end
 
     // The first slow core lasts 60 us, and every search under it ends in an overrun in HOLD, which is no loss of lock
     foreach (causes[index]) begin
@@ -3115,7 +3235,9 @@ module fmx_chip_tb;
           lose_lock(causes[index], losses == 1 ? 60us : 10us);
         end
         expect_lock_losses(losses, $sformatf("after losses of lock by %s", causes[index]));
+        expect_lock_lost(1, $sformatf("after losses of lock by %s and a read of CNT_LOCK_LOSS", causes[index]));
         expect_lock_losses(0, $sformatf("read again after losses of lock by %s", causes[index]));
+        clear_lock_lost($sformatf("cleared after losses of lock by %s", causes[index]));
       end
     end
   endtask
@@ -3178,25 +3300,73 @@ module fmx_chip_tb;
     end
     wait_locked(100us, "after the subtraction");
 
+    // A read of STATUS in the cycle of the count returns the flag as it was, and the next read returns it set
+    note("STATUS.lock_lost: a read of STATUS whose capture cycle meets the count");
+    clear_lock_lost("before a timed read of STATUS");
+    timed_loss(low, edge_time);
+    wait_frame_start(edge_time, 8);
+    read_reg(STATUS, first);
+    check_frame_edge(edge_time, 8);
+    read_reg(STATUS, second);
+    if (first[2] !== 1'b0 || second[2] !== 1'b1) begin
+      error($sformatf("STATUS.lock_lost: reads in and after the count's cycle give bit 2 at %b and %b, expected 0, 1",
+                      first[2], second[2]));
+    end
+    expect_lock_losses(1, "after a timed read of STATUS");
+    wait_locked(100us, "after a timed read of STATUS");
+
+    // A clearing write in the cycle of the count leaves the flag set, and one a cycle later clears it
+    for (int offset = 0; offset < 2; offset++) begin
+      note($sformatf("STATUS.lock_lost: a clearing write %0d core cycles after the count's", offset));
+      clear_lock_lost("before a timed clearing write");
+      timed_loss(low + offset, edge_time);
+      wait_frame_start(edge_time, 40);
+      write_reg(STATUS, LOCK_LOST);
+      check_frame_edge(edge_time, 40);
+      expect_lock_lost(offset == 0, offset == 0 ? "after a clearing write in the cycle of the count" :
+                                                  "after a clearing write in the cycle after the count");
+      expect_lock_losses(1, "after a timed clearing write");
+      wait_locked(100us, "after a timed clearing write");
+    end
+
     // A core datapath reset two cycles before the count arrives and in the cycle in which it arrives counts it once.
     // A wide reset may drop it
+    // The flag follows the count, also where the wide reset drops the loss
     foreach (reset_cycles[index]) begin
       note($sformatf("CNT_LOCK_LOSS: %s while the loss crosses into the core", reset_names[index]));
+      clear_lock_lost($sformatf("before %s", reset_names[index]));
       timed_reset(low + reset_cycles[index], reset_bits[index], first);
       if (first > 1 || (first == 0 && reset_bits[index][3])) begin
         error($sformatf("CNT_LOCK_LOSS reads %0d for a loss met by %s", first, reset_names[index]));
       end
+      expect_lock_lost(first != 0, $sformatf("after a loss met by %s, counted %0d times", reset_names[index],
+                                             first));
     end
     expect_lock_losses(0, "at the end");
   endtask
 
   // Resets while locked
+  task automatic reset_while_locked(input string name, input logic [6:0] address, input logic [3:0] held,
+                                    input logic [3:0] released, input realtime delay, input bit lock_lost);
+    expect_lock_losses(0, $sformatf("before %s", name));
+    @(u_fiber.live_superframe);
+    #(delay);
+    note($sformatf("CNT_LOCK_LOSS: %s while locked, lock_lost at %0d", name, lock_lost));
+    write_reg(address, {28'd0, held});
+    #(2us);
+    write_reg(address, {28'd0, released});
+    expect_lock_losses(0, $sformatf("right after %s", name));
+    expect_lock_lost(lock_lost, $sformatf("right after %s", name));
+    wait_locked(100us, name);
+  endtask
+
   task automatic run_lock_loss_resets();
     string      names [5] = '{"RESET.wide", "RESET.core_dp", "RESET.core_dp", "RESET.core_dp", "CTRL.run at 0"};
     logic [6:0] addresses [5] = '{RESET, RESET, RESET, RESET, CTRL};
     logic [3:0] held [5] = '{4'b0010, 4'b1000, 4'b1000, 4'b1000, {1'b0, RECEIVE, RECEIVE, 1'b0}};
     logic [3:0] released [5] = '{4'b0000, 4'b0000, 4'b0000, 4'b0000, {1'b0, RECEIVE, RECEIVE, 1'b1}};
     realtime    delays [5] = '{1.1us, 0.3us, 1.5us, 2.8us, 4.1us};
+    int         again [3] = '{0, 1, 4};
 
     // rst_n in mid-traffic
     note("CNT_LOCK_LOSS: rst_n while locked, and a read in the core cycle in which rst_n rises");
@@ -3212,17 +3382,29 @@ module fmx_chip_tb;
 
     // Each reset in turn
     foreach (names[index]) begin
-      expect_lock_losses(0, $sformatf("before %s", names[index]));
-      @(u_fiber.live_superframe);
-      #(delays[index]);
-      note($sformatf("CNT_LOCK_LOSS: %s while locked", names[index]));
-      write_reg(addresses[index], {28'd0, held[index]});
-      #(2us);
-      write_reg(addresses[index], {28'd0, released[index]});
-      expect_lock_losses(0, $sformatf("right after %s", names[index]));
-      wait_locked(100us, names[index]);
+      reset_while_locked(names[index], addresses[index], held[index], released[index], delays[index], 0);
     end
     expect_lock_losses(0, "after the resets");
+
+    // The same kinds of reset with the flag set
+    note("STATUS.lock_lost: one loss of lock, then resets with the flag set");
+    lose_lock("markers", 0);
+    expect_lock_losses(1, "after the loss before the resets");
+    foreach (again[step]) begin
+      reset_while_locked(names[again[step]], addresses[again[step]], held[again[step]], released[again[step]],
+                         delays[again[step]], 1);
+    end
+
+    // rst_n with the flag set
+    note("STATUS.lock_lost: rst_n with the flag set");
+    gpio_dir = 3'b000;
+    rst_n = 1'b0;
+    #(300ns);
+    @(posedge core_clk);
+    rst_n = 1'b1;
+    expect_lock_lost(0, "right after rst_n");
+    start_chip(RECEIVE, OE_PIX | OE_RET | OE_I2S, 3'b111);
+    wait_locked(100us, "after rst_n with the flag set");
   endtask
 
   task automatic finish();
@@ -3245,7 +3427,7 @@ module fmx_chip_tb;
     case (test)
       "workload": watchdog = 600us;
       "transmit": watchdog = 400us;
-      "registers": watchdog = 800us;
+      "registers": watchdog = 1000us;
       "pads": watchdog = 200us;
       "usb_host": watchdog = 4.5ms;
       "usb_device": watchdog = 6.5ms;

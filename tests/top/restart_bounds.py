@@ -110,7 +110,8 @@ def judge(run, text, code, log):
         else:
             verdict = "pass"
         rows.append({"run": run, "order": order, "figure": figure or "none", "bound": bound or "none",
-                     "verdict": verdict, "log": os.path.relpath(log, ROOT)})
+                     "errors": str(len(errors.get(order, []))), "verdict": verdict,
+                     "log": os.path.relpath(log, ROOT)})
         for error in errors.get(order, []):
             progress(f"  {run} order {order}: {error}")
 
@@ -132,7 +133,7 @@ def judge(run, text, code, log):
 
 
 def write_tables(rows, out):
-    columns = ["run", "order", "figure", "bound", "verdict", "log"]
+    columns = ["run", "order", "figure", "bound", "errors", "verdict", "log"]
     with (out / "restart_bounds.csv").open("w", newline="") as table:
         writer = csv.DictWriter(table, fieldnames=columns)
         writer.writeheader()

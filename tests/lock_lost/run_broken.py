@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Broken register files of release 2.1 against the chip bench and the register file's own bench
+# Broken register files against the lock_lost checks
 
 import argparse
 import json
@@ -14,9 +14,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-SOURCE = ROOT / "build" / "fmx_chip_eco2" / "src"
-FAULTS = ROOT / "eco" / "lock_lost" / "faults"
-BUILD = ROOT / "build" / "eco2_broken"
+FAULTS = ROOT / "tests" / "cases" / "lock_lost_faults"
+BUILD = ROOT / "build" / "lock_lost_faults"
 DESIGN = ROOT / "designs" / "fmx_chip.json"
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 
@@ -32,9 +31,9 @@ MODELS = [
 # A hung run ends here and counts as a run that could not judge
 RUN_LIMIT_SECONDS = 600
 
-# Unit benches, run as unit:TOP, with their files in the copy
+# Unit benches, run as unit:TOP. The simulator finds the modules below the design under test in the copy's rtl/
 UNIT_BENCHES = {
-    "fmx_regs_tb": ["rtl/fmx_revision.sv", "rtl/fmx_regs.sv", "tb/fmx_regs_tb.sv"],
+    "fmx_regs_tb": ["rtl/fmx_regs.sv", "tb/fmx_regs_tb.sv"],
 }
 
 # Runs of the unbroken copy that no fault needs to name
@@ -43,7 +42,7 @@ CLEAN_RUNS = ["unit:fmx_regs_tb"]
 
 def progress(text):
     # Write each line at once, since the runs report from several threads
-    print(f"eco2-broken: {text}\n", end="", flush=True)
+    print(f"lock-lost-faults: {text}\n", end="", flush=True)
 
 
 class Fault:
@@ -89,17 +88,17 @@ def simulate(simulator, design, copy, run, folder):
     """One bench run from the project's root; return the log's text, the exit code and the seconds."""
     name = run.replace(":", "_")
     period = design["clocks"][0]["period_ns"]
+    lines = [f"-v {model}" for model in MODELS]
     if run.startswith("unit:"):
         top = run[len("unit:"):]
-        files = [copy / path for path in UNIT_BENCHES[top]]
+        lines += [f"-y {copy / 'rtl'}", "+libext+.sv"]
+        lines += [str(copy / path) for path in UNIT_BENCHES[top]]
         plusargs = [f"+period_ns={period}"]
     else:
         top = design["bench"]["top"]
-        files = bench_files(design, copy)
+        lines += [str(path) for path in bench_files(design, copy)]
         plusargs = [f"+test={run}", f"+period_ns={period}"]
     listing = folder / f"{name}.f"
-    lines = [f"-v {model}" for model in MODELS]
-    lines += [str(path) for path in files]
     listing.write_text("\n".join(lines) + "\n")
     command = simulator + ["-f", str(listing), "--top", top, "--timescale", design["bench"]["timescale"]] + plusargs
     log = folder / f"{name}.log"
@@ -125,13 +124,15 @@ def verdict_of(text):
     return None
 
 
-def prepare(name, fault=None):
-    """A fresh copy of the patched sources, with the fault applied; return the copy or the reason for none."""
-    folder = BUILD / name
+def prepare(source, build, name, fault=None):
+    """A fresh copy of rtl/ and tb/ with the fault applied; return the folder, the copy or None, and the problem."""
+    folder = build / name
     if folder.exists():
         shutil.rmtree(folder)
     copy = folder / "src"
-    shutil.copytree(SOURCE, copy)
+    copy.mkdir(parents=True)
+    for part in ("rtl", "tb"):
+        shutil.copytree(source / part, copy / part)
     if fault is not None:
         done = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", str(copy), "-i", str(fault.path)],
                               capture_output=True, text=True)
@@ -141,11 +142,11 @@ def prepare(name, fault=None):
     return folder, copy, None
 
 
-def check_fault(simulator, design, fault):
+def check_fault(simulator, design, source, build, fault):
     """The fault's runs must fail, and one of them with the expected message."""
     if fault.problem:
         return False, fault.problem, []
-    folder, copy, problem = prepare(fault.name, fault)
+    folder, copy, problem = prepare(source, build, fault.name, fault)
     if problem:
         return False, problem, []
     pattern = re.compile(fault.expect)
@@ -160,7 +161,7 @@ def check_fault(simulator, design, fault):
         if code is None:
             return False, f"{run} hung past {RUN_LIMIT_SECONDS} s", times
         if verdict is None:
-            log = folder.relative_to(ROOT) / f"{run.replace(':', '_')}.log"
+            log = os.path.relpath(folder / f"{run.replace(':', '_')}.log", ROOT)
             return False, f"{run} gave no verdict (exit {code}), see {log}", times
         if verdict == "FAIL":
             failed.append(run)
@@ -185,14 +186,20 @@ def check_unbroken(simulator, design, copy, run):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Apply each fault of eco/lock_lost/faults to a copy of the "
-                                     "release 2.1 sources and require that its bench run fails as expected, "
-                                     "and that every run passes on the unbroken copy.")
+    parser = argparse.ArgumentParser(description="Apply each fault patch to a copy of rtl/ and tb/ and require that "
+                                     "its bench run fails with the message that its header gives, and that every "
+                                     "run passes on the unbroken copy.")
+    parser.add_argument("--source", type=Path, default=ROOT,
+                        help="folder whose rtl/ and tb/ are copied (default the project's root)")
+    parser.add_argument("--out", type=Path, default=BUILD,
+                        help="folder of the copies and logs (default build/lock_lost_faults)")
     parser.add_argument("--jobs", type=int, default=2, help="faults simulated at once, at most 4 (default 2)")
     parser.add_argument("--fault", action="append", help="this fault only, by file name without .patch (repeatable)")
     parser.add_argument("--faults", type=Path, default=FAULTS, help="folder of the fault patches")
     arguments = parser.parse_args()
     jobs = max(1, min(arguments.jobs, 4))
+    source = Path(os.path.abspath(arguments.source))
+    build = Path(os.path.abspath(arguments.out))
 
     # Simulator from the environment, as make sets it
     simulator = shlex.split(os.environ.get("SIMULATE", ""))
@@ -200,11 +207,15 @@ def main():
         progress("SIMULATE is not set; run this through make")
         print("0 passed, 1 failed")
         return 1
-    if not (SOURCE / "done").exists():
-        progress(f"{SOURCE.relative_to(ROOT)} is missing; run make LEVEL=fmx_chip eco2-src first")
-        print("0 passed, 1 failed")
-        return 1
     design = json.loads(DESIGN.read_text())
+    unit_files = {path for paths in UNIT_BENCHES.values() for path in paths}
+    missing = [path for path in bench_files(design, source) + [source / path for path in unit_files]
+               if not path.exists()]
+    for path in missing:
+        progress(f"missing {path}")
+    if missing:
+        print(f"0 passed, {len(missing)} failed")
+        return 1
 
     faults = [Fault(path) for path in sorted(arguments.faults.resolve().glob("*.patch"))]
     if arguments.fault:
@@ -214,15 +225,16 @@ def main():
         print("0 passed, 1 failed")
         return 1
     runs = sorted({run for fault in faults if not fault.problem for run in fault.runs} | set(CLEAN_RUNS))
-    progress(f"{len(faults)} faults, runs {', '.join(runs)}, {jobs} at once, simulator '{' '.join(simulator)}'")
-    BUILD.mkdir(parents=True, exist_ok=True)
+    progress(f"{len(faults)} faults, runs {', '.join(runs)}, {jobs} at once, rtl/ and tb/ of {source}, "
+             f"simulator '{' '.join(simulator)}'")
+    build.mkdir(parents=True, exist_ok=True)
     started = time.time()
 
     # Unbroken copy first, then the faults
-    _, unbroken_copy, _ = prepare("unbroken")
+    _, unbroken_copy, _ = prepare(source, build, "unbroken")
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         unbroken = {run: pool.submit(check_unbroken, simulator, design, unbroken_copy, run) for run in runs}
-        checks = {fault.name: pool.submit(check_fault, simulator, design, fault) for fault in faults}
+        checks = {fault.name: pool.submit(check_fault, simulator, design, source, build, fault) for fault in faults}
         passed = 0
         failed = 0
         for run in runs:
@@ -238,7 +250,7 @@ def main():
             progress(f"{'pass' if ok else 'FAIL'} {fault.name} ({fault.what}): {detail}"
                      f"{' (' + spent + ')' if spent else ''}")
 
-    progress(f"done in {time.time() - started:.0f} s, logs in {BUILD.relative_to(ROOT)}")
+    progress(f"done in {time.time() - started:.0f} s, logs in {build}")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
