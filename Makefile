@@ -119,13 +119,20 @@ $(BUILD)/floorplan.def: $(BUILD)/floorplan.sum
 	$(PNR) -log $(BUILD)/floorplan.log flow/floorplan.tcl
 	$(call constraints_matched,$(BUILD)/floorplan.log)
 
-# Global placement and scan stitching
+# Global placement and scan stitching, after each forwarded mode has named the launch
+# flops of its forwarded outputs, which the stage fixes in front of their pads
+LAUNCH_FLOPS := $(foreach mode,$(FORWARD_MODES_$(LEVEL)),$(BUILD)/reports/launch_flops_$(mode).txt)
+
 $(BUILD)/globalplace.sum: $(BUILD)/floorplan.def FORCE
 	$(call checksum,$(BUILD)/floorplan.def flow/common.tcl flow/read_constraints.tcl flow/rc.tcl flow/globalplace.tcl \
-	    flow/spares.tcl flow/scan_stitch.tcl flow/$(LEVEL)/scan.tcl $(SDC_FILES),$(PLACE_DENSITY) $(SCAN_CHAINS) $(SPARE_MIX) $(SPARE_ROWS))
+	    flow/fix_launch_flops.tcl $(wildcard flow/$(LEVEL)/launch_flops.tcl) flow/spares.tcl flow/scan_stitch.tcl \
+	    flow/$(LEVEL)/scan.tcl $(SDC_FILES),$(PLACE_DENSITY) $(SCAN_CHAINS) $(SPARE_MIX) $(SPARE_ROWS))
 
 $(BUILD)/globalplace.def: $(BUILD)/globalplace.sum
-	$(PNR) -log $(BUILD)/globalplace.log flow/globalplace.tcl
+	for mode in $(FORWARD_MODES_$(LEVEL)); do \
+	    MODE=$$mode $(PNR) -log $(BUILD)/launch_flops_$$mode.log flow/$(LEVEL)/launch_flops.tcl; \
+	done
+	LAUNCH_FLOPS="$(LAUNCH_FLOPS)" $(PNR) -log $(BUILD)/globalplace.log flow/globalplace.tcl
 	$(call constraints_matched,$(BUILD)/globalplace.log)
 
 # Legal placement and placed timing
@@ -167,7 +174,7 @@ $(BUILD)/cts.def: $(BUILD)/cts.sum
 grt: $(BUILD)/grt.def
 
 $(BUILD)/grt.sum: $(BUILD)/cts.def FORCE
-	$(call checksum,$(BUILD)/cts.def flow/common.tcl flow/read_constraints.tcl flow/rc.tcl flow/grt.tcl \
+	$(call checksum,$(BUILD)/cts.def flow/common.tcl flow/read_constraints.tcl flow/rc.tcl flow/grt.tcl flow/revision_taps.tcl \
 	    $(wildcard flow/$(LEVEL)/route.tcl) $(PNR_HOOK) $(SDC_FILES),$(LAYOUT_DONT_USE) $(ROUTING_ADJUSTMENTS) $(ROUTE_SETUP_LIMIT) \
 	    $(ANTENNA_DIODE) $(ANTENNA_MARGIN) $(REPAIR_CORNERS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
 
@@ -179,7 +186,7 @@ $(BUILD)/grt.def: $(BUILD)/grt.sum
 route: $(BUILD)/route.def
 
 $(BUILD)/route.sum: $(BUILD)/grt.def FORCE
-	$(call checksum,$(BUILD)/grt.def flow/common.tcl flow/read_constraints.tcl flow/rc.tcl flow/route.tcl \
+	$(call checksum,$(BUILD)/grt.def flow/common.tcl flow/read_constraints.tcl flow/rc.tcl flow/route.tcl flow/revision_taps.tcl \
 	    $(if $(FORWARD_MODES_$(LEVEL)),flow/$(LEVEL)/route_chains.tcl flow/extract.tcl) $(PNR_HOOK) $(SDC_FILES),$(LAYOUT_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(RCX_RULES) \
 	    $(REPAIR_CORNERS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
 
@@ -224,9 +231,44 @@ $(BUILD)/final.def: $(BUILD)/final.sum $(LEVEL_GDS) $(SEAL_RING)
 
 $(BUILD)/final.gds: $(BUILD)/final.def ;
 
+# Revision trial: every revision bit swapped on a copy of the final layout by an edit
+# of its jumper, with the DEFs compared net by net, the copy's GDS written with the
+# final metal fill kept, and its masks compared with the final GDS, where only Metal1
+# and Via1 may differ. A copy whose swaps also move each tap's via, and with it a
+# Metal2 shape, must fail that comparison first
+.PHONY: revision-trial
+TRIAL := $(BUILD)/revision_trial
+TRIAL_SWAP = python3 flow/revision_trial.py --def $(BUILD)/final.def --taps $(BUILD)/reports/revision_taps.txt
+TRIAL_CELLS = $(KLAYOUT) -r flow/merge_gds.py -rd design=$(TRIAL)/$(1).def -rd output=$(TRIAL)/$(1)_cells.gds \
+    -rd lefs="$(LAYOUT_LEFS) $(EXTRA_LEFS)" -rd gds="$(LAYOUT_GDS) $(LEVEL_GDS)" $(if $(SEAL_RING),-rd seal=$(SEAL_RING))
+TRIAL_FILL = $(KLAYOUT) -r flow/eco_fill.py -rd released=$(BUILD)/final.gds -rd released_cells=$(BUILD)/final_cells.gds \
+    -rd input=$(TRIAL)/$(1)_cells.gds -rd output=$(TRIAL)/$(1).gds
+TRIAL_MASKS = $(KLAYOUT) -r flow/mask_diff.py -rd released=$(BUILD)/final.gds -rd changed=$(TRIAL)/$(1).gds \
+    -rd allowed="Metal1 Via1" -rd report=$(TRIAL)/$(1)_masks.rst
+
+revision-trial: $(TRIAL)/masks.rst
+
+$(TRIAL)/masks.rst: $(BUILD)/final.gds flow/revision_trial.py flow/merge_gds.py flow/eco_fill.py flow/mask_diff.py
+	rm -rf $(TRIAL)
+	mkdir -p $(TRIAL)
+	$(TRIAL_SWAP) --move-via --out $(TRIAL)/moved.def
+	$(call TRIAL_CELLS,moved) > $(TRIAL)/moved_gds.log 2>&1
+	$(call TRIAL_FILL,moved) >> $(TRIAL)/moved_gds.log 2>&1
+	if $(call TRIAL_MASKS,moved) > $(TRIAL)/moved_masks.log 2>&1; then \
+	    echo "revision-trial: a swap that moves Metal2 passed the mask comparison"; exit 1; fi
+	grep -E '^Metal2 .*fail, not allowed$$' $(TRIAL)/moved_masks.rst
+	rm -f $(TRIAL)/moved.gds $(TRIAL)/moved_cells.gds
+	$(TRIAL_SWAP) --out $(TRIAL)/swapped.def
+	$(call TRIAL_CELLS,swapped) 2>&1 | tee $(TRIAL)/swapped_gds.log
+	$(call TRIAL_FILL,swapped) 2>&1 | tee -a $(TRIAL)/swapped_gds.log
+	$(call TRIAL_MASKS,swapped) 2>&1 | tee $(TRIAL)/swapped_masks.log
+	cp $(TRIAL)/swapped_masks.rst $@
+
 # Timing of every mode after a stage, the slow corner at placement and both corners
 # from the tree on. The outputs of the forwarded clocks are timed at both corners, one
-# corner a session, at placement with each clock pad as a tree leaf
+# corner a session, at placement with each clock pad as a tree leaf. On the routed
+# layout their check reads the wires as extracted and scaled to the corner, and the
+# summary keeps both figures
 STAGE ?= place
 TIMING_CORNERS := $(if $(filter place,$(STAGE)),slow,slow fast)
 FORWARD_SCRIPT := $(if $(filter place,$(STAGE)),flow/forwarded.tcl,flow/$(LEVEL)/forwarded_check.tcl)
@@ -244,6 +286,9 @@ timing: $(BUILD)/$(STAGE).def
 	            $(PNR) -log $(BUILD)/forwarded_$(STAGE)_$${mode}_$$corner.log $(FORWARD_SCRIPT); \
 	    done; \
 	done
+	$(if $(FORWARD_MODES_$(LEVEL)),grep -h '^forwarded:' $(foreach mode,$(FORWARD_MODES_$(LEVEL)),\
+	    $(BUILD)/forwarded_$(STAGE)_$(mode)_slow.log $(BUILD)/forwarded_$(STAGE)_$(mode)_fast.log) \
+	    | tee $(BUILD)/reports/$(STAGE)_forwarded_summary.txt)
 
 # Views of a hardened block for the level above, one corner a session
 views: $(BUILD)/views/$(LEVEL).lef
@@ -316,27 +361,46 @@ ring-drc: $(RING)/ring_trial.gds
 	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$< \
 	    --topcell=fmx_ring_trial --mp=$(THREADS) --density_thr=1 --run_dir=$(RING)/drc 2>&1 | tee $(RING)/drc.log
 
-# Continuous integration: each step on its own, then the count
-CI_STEPS := ci-model ci-signoff-fec ci-signoff-chip ci-units ci-xcheck ci-flow-fec ci-equiv-fec ci-netlist-patch ci-floorplan-fec \
-            ci-floorplan-bad ci-floorplan-spares ci-early-fec ci-early-chip ci-scan-shift
-.PHONY: ci $(CI_STEPS)
+# Continuous integration in two lanes side by side: sign-off's function checks, with a
+# share of the machine of their own, and every other step. Each step runs even after
+# one fails, and the summary counts them
+CI_FUNCTION_STEPS := ci-signoff-fec ci-signoff-chip
+CI_STEPS := ci-model ci-units ci-xcheck ci-flow-fec ci-equiv-fec ci-netlist-patch ci-floorplan-fec ci-floorplan-bad \
+            ci-floorplan-spares ci-early-fec ci-early-chip ci-scan-shift
+CI_JOBS ?= 8
+.PHONY: ci $(CI_FUNCTION_STEPS) $(CI_STEPS)
 
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
+define ci_lane
+	passed=0; failed=0; \
+	for step in $(1); do \
+	    echo "ci: $$step started $$(date -u '+%T')"; \
 	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	        passed=$$((passed + 1)); echo "ci: $$step passed $$(date -u '+%T')"; \
 	    else \
-	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED $$(date -u '+%T')"; \
 	    fi; \
 	done; \
-	mkdir -p build/ci; \
+	echo "$$passed $$failed" > $(2)
+endef
+
+ci:
+	@mkdir -p build/ci; rm -f build/ci/function.count build/ci/other.count; \
+	echo "ci: function checks run beside the other steps, log in build/ci/function.log"; \
+	( $(call ci_lane,$(CI_FUNCTION_STEPS),build/ci/function.count) ) > build/ci/function.log 2>&1 & function=$$!; \
+	$(call ci_lane,$(CI_STEPS),build/ci/other.count); \
+	wait $$function || true; \
+	cat build/ci/function.log; \
+	passed=0; failed=0; \
+	for lane in function other; do \
+	    if [ -f build/ci/$$lane.count ]; then \
+	        read lane_passed lane_failed < build/ci/$$lane.count; \
+	        passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
+	    else \
+	        echo "ci: the $$lane lane left no count"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
 	echo "$$passed passed, $$failed failed" | tee build/ci/summary.txt; \
 	test $$failed -eq 0
-
-# Sign-off's function checks take a share of the machine of their own
-CI_JOBS ?= 12
 
 ci-model:
 	python3 tests/test_model.py
@@ -344,18 +408,8 @@ ci-model:
 ci-signoff-fec:
 	signoff run signoff/fmx_fec.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/signoff_fec
 
-# The chip of release 2.0 and the copy of release 2.1 with its patches applied, side by
-# side, each with half the share
 ci-signoff-chip:
-	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-src
-	@mkdir -p build/ci
-	signoff run signoff/fmx_chip.toml --only lock,design,bench,coverage,mutants -j $$(($(CI_JOBS) / 2)) \
-	    --out build/ci/signoff_chip > build/ci/signoff_chip.log 2>&1 & chip=$$!; \
-	signoff run signoff/fmx_chip_eco2.toml --only lock,design,bench,coverage,mutants -j $$(($(CI_JOBS) / 2)) \
-	    --out build/ci/signoff_eco2 > build/ci/signoff_eco2.log 2>&1 & eco2=$$!; \
-	chip_status=0; wait $$chip || chip_status=$$?; eco2_status=0; wait $$eco2 || eco2_status=$$?; \
-	cat build/ci/signoff_chip.log build/ci/signoff_eco2.log; \
-	test $$chip_status -eq 0 -a $$eco2_status -eq 0
+	signoff run signoff/fmx_chip.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/signoff_chip
 
 ci-units:
 	bash tests/top/run.sh
@@ -366,7 +420,7 @@ ci-units:
 	python3 tests/layers/check_signal_layers.py --def tests/cases/signal_layer_bad.def --expect-fail
 
 ci-xcheck:
-	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck
+	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck xcheck-fault
 
 ci-scan-shift:
 	$(MAKE) --no-print-directory LEVEL=fmx_fec place
@@ -423,11 +477,11 @@ ci-early-chip:
 # Each step runs even after one fails, and the summary counts them. Give
 # SIGNOFF_FLAGS=--record for a run of record
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-fec targets-fec signoff-chip targets-chip base-check signoff-eco2 targets-eco2 masks \
-                 spares scan-shift xcheck eco2-tests restart-bounds
-SIGNOFF_LEVELS := fmx_fec fmx_chip fmx_chip_eco2
+SIGNOFF_STEPS := signoff-fec targets-fec signoff-chip targets-chip spares revision-trial-chip scan-shift xcheck \
+                 lock-lost-faults restart-bounds model
+SIGNOFF_LEVELS := fmx_fec fmx_chip
 .PHONY: signoff $(SIGNOFF_STEPS)
-.PHONY: signoff-eco2 targets-eco2 base-check masks eco2-tests restart-bounds
+.PHONY: revision-trial-chip lock-lost-faults restart-bounds
 
 signoff:
 	@passed=0; failed=""; \
@@ -461,34 +515,13 @@ signoff-chip:
 targets-chip:
 	$(MAKE) --no-print-directory LEVEL=fmx_chip targets
 
-# Release 2.1: the rebuilt 2.0 views against the 2.0 record, then the change on the
-# 2.0 layout and its sign-off
-base-check:
-	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-base eco2-base-bad
-
-signoff-eco2:
-	$(MAKE) --no-print-directory eco2
-	signoff run signoff/fmx_chip_eco2.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/fmx_chip_eco2
-
-masks:
-	$(MAKE) --no-print-directory eco2
-	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-masks
-
-# The project's own checks on the release 2.1 chip, as on 2.0
-targets-eco2:
-	python3 tests/targets/clock_report.py --level fmx_chip_eco2
-	python3 tests/targets/hold_area.py --level fmx_chip_eco2 --run build/signoff/fmx_chip_eco2 \
-	    $(foreach block,$(BLOCKS_fmx_chip),--block build/signoff/$(block)/layout/final.def)
-	python3 tests/targets/current_density.py --level fmx_chip_eco2
-	python3 tests/targets/flat_timing.py --level fmx_chip_eco2
-	python3 tests/layers/check_signal_layers.py --def tests/cases/signal_layer_bad.def --expect-fail
-	python3 tests/layers/check_signal_layers.py --def $(ECO2)/final.def
-	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-nets
+# Every revision bit of the final chip swapped by its Metal1 jumper alone, on a copy
+revision-trial-chip:
+	$(MAKE) --no-print-directory LEVEL=fmx_chip final revision-trial
 
 # Spare clusters of both levels against their plans, placed and final, the chip's A
-# against the frozen die, and the check seen to fail without a port band's cluster.
-# On the 2.1 chip the used cells must be the change's list, and the check must fail
-# with one name left out
+# against the frozen die, and the check seen to fail without a port band's cluster and
+# with one tie cell driving 9 inputs
 spares:
 	$(MAKE) --no-print-directory LEVEL=fmx_chip final
 	python3 tests/check_spares.py --level fmx_fec --def build/fmx_fec/place.def
@@ -496,49 +529,30 @@ spares:
 	python3 tests/check_spares.py --level fmx_chip --def build/fmx_chip/place.def --frozen-die
 	python3 tests/check_spares.py --level fmx_chip --def build/fmx_chip/final.def
 	python3 tests/check_spares.py --level fmx_chip --def build/fmx_chip/place.def --drop band_0 --expect-fail
-	$(MAKE) --no-print-directory eco2
-	python3 tests/check_spares.py --level fmx_chip --def $(ECO2)/final.def --plan $(ECO2_RELEASED)/spares_plan.csv \
-	    --used $(ECO2)/assign/used.txt
-	sed 1d $(ECO2)/assign/used.txt > $(ECO2)/used_short.txt
-	python3 tests/check_spares.py --level fmx_chip --def $(ECO2)/final.def --plan $(ECO2_RELEASED)/spares_plan.csv \
-	    --used $(ECO2)/used_short.txt --expect-fail
+	python3 tests/check_spares.py --level fmx_chip --def build/fmx_chip/final.def --fault band_0 --expect-fail
 
 # Link protocol models, outside CI
 .PHONY: model xcheck scan-shift targets targets-clock targets-hold targets-current targets-flat targets-layers
 model:
 	bash model/protocol/run_models.sh
 
-# Four-state check after reset, on the 2.0 RTL and on the patched 2.1 copy
+# Four-state check after reset, then seen to fail on a copy without the reset of lock_lost
 xcheck:
-	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck
-	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-src
-	sed 's#^-y rtl$$#-y $(ECO2)/src/rtl#' tests/top/xcheck.f > $(ECO2)/xcheck.f
-	grep -qx -- '-y $(ECO2)/src/rtl' $(ECO2)/xcheck.f
-	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck XCHECK_LIST=$(ECO2)/xcheck.f XCHECK_OUT=$(ECO2)/xcheck
+	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck xcheck-fault
 
-# Restart bounds of every session in all four orders, on rtl/ and tb/ and on the 2.1
-# copy. Order 1 of restart_rx_fiber misses its bound on both, a listed miss
+# Restart bounds of every session in all four orders
 restart-bounds:
-	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-src
-	status=0; \
-	SIMULATE="$(SIMULATE)" python3 tests/top/restart_bounds.py --source . --out build/restart_bounds/fmx_chip || status=1; \
-	SIMULATE="$(SIMULATE)" python3 tests/top/restart_bounds.py --source $(ECO2)/src \
-	    --out build/restart_bounds/fmx_chip_eco2 || status=1; \
-	exit $$status
+	SIMULATE="$(SIMULATE)" python3 tests/top/restart_bounds.py --out build/restart_bounds
 
-# The 2.1 patch's checks, each seen to fail on its broken copy of the register file
-eco2-tests:
-	$(MAKE) --no-print-directory LEVEL=fmx_chip eco2-src
-	SIMULATE="$(SIMULATE_ONE)" python3 tests/eco/run_broken.py --jobs 2
+# The lock_lost and ID checks, each seen to fail on its broken copy of the register file
+lock-lost-faults:
+	SIMULATE="$(SIMULATE_ONE)" python3 tests/lock_lost/run_broken.py --jobs 2
 
-# Scan shift through every chain of both placed levels, and of the 2.1 chip, whose
-# used spare flop still shifts through its scan input
+# Scan shift through every chain of both placed levels
 scan-shift:
 	$(MAKE) --no-print-directory LEVEL=fmx_fec place
 	$(MAKE) --no-print-directory LEVEL=fmx_chip place
 	python3 tests/scan/run_scan_shift.py
-	$(MAKE) --no-print-directory eco2
-	python3 tests/scan/run_scan_shift.py --eco fmx_chip_eco2
 
 # Targets that sign-off does not judge, on the level's whole sign-off run
 targets: targets-clock targets-hold targets-current targets-flat targets-layers
@@ -567,4 +581,3 @@ include flow/handoff.mk
 
 include flow/releases.mk
 
-include flow/eco2.mk

@@ -59,8 +59,10 @@ LAYOUT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/l
 LAYOUT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
               $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
 
-# Spare cells: masters and counts of one cluster, and the rows it spans
+# Spare cells: masters and counts of one cluster, and the rows it spans. The 38 inputs
+# of a cluster take five tie-low cells, since no tie cell drives more than 8 inputs,
+# as the shared ties of the logic keep
 export SPARE_MIX := sg13g2_sdfrbp_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_a21oi_1 2 \
                     sg13g2_a22oi_1 2 sg13g2_mux2_1 2 sg13g2_xor2_1 2 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1 \
-                    sg13g2_antennanp 1 sg13g2_tielo 1 sg13g2_tiehi 1
+                    sg13g2_antennanp 1 sg13g2_tielo 5 sg13g2_tiehi 1
 export SPARE_ROWS := 3

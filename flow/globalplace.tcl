@@ -11,7 +11,16 @@ source flow/rc.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Fix the forwarded outputs' launch flops in front of their pads first, so that the
+# placer gathers their fan-in around them and the spares keep clear of them
+if {[info exists ::env(LAUNCH_FLOPS)] && [llength $::env(LAUNCH_FLOPS)]} {
+    source flow/fix_launch_flops.tcl
+}
+
+# Weight nets by timing, but keep the netlist as synthesized. The placer's own repair
+# buffers and sizes on rough places (GPL-0107, some 31,000 um2 at overflow 0.3) more
+# than the repair of the placement stage needs on legal ones, and A is short of room
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
 
 # Put in the spare clusters, fixed and held, so that their flops join the chains
 source flow/spares.tcl

@@ -20,6 +20,10 @@ if {[file exists $level_script]} {
     global_connect
 }
 
+# End each revision bit's net on its tap between the two tie cells
+source flow/revision_taps.tcl
+open_revision_taps
+
 # Hold back part of each layer's capacity. Pin access crowds Metal2 and Metal3 most,
 # and detailed routing takes far longer where the global route filled them
 foreach {layer share} $::env(ROUTING_ADJUSTMENTS) {

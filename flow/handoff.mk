@@ -172,11 +172,10 @@ $(1)_VIEWS := \
     $$($(1)_OUT)/clock_report.csv:$(HANDOFF_SIGNOFF)/$(1)/report.json:$$($(1)_LAYOUT)/final.def
 endef
 
-# The chips of release 2.0 and of release 2.1, its metal-only change, which is the
-# current release that the documents describe. Releases 1.0 and 1.1 are rebuilt by
-# make release-views
-CHIP_RELEASES := fmx_chip fmx_chip_eco2
-CURRENT := fmx_chip_eco2
+# The chip of release 3.0, the current release that the documents describe. Releases
+# 1.0 to 2.1 are rebuilt by make release-views
+CHIP_RELEASES := fmx_chip
+CURRENT := fmx_chip
 $(foreach release,$(CHIP_RELEASES),$(eval $(call chip_views,$(release))))
 
 doc/pad_list.rst: $($(CURRENT)_OUT)/pad_list.rst

@@ -19,13 +19,17 @@ set row_height [$site getHeight]
 set origin_x [[[lindex [$block getRows] 0] getBBox] xMin]
 set origin_y [lindex [lsort -integer [dict keys $rows]] 0]
 
-# Collect what a spare may not overlap: macros with their halos, and blockages
+# Collect what a spare may not overlap: macros with their halos, blockages and the
+# cells fixed before it, such as the launch flops in the port bands
 set obstacles {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    if {[[$inst getMaster] isBlock]} {
+        lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    } elseif {[[$inst getMaster] isCore] && [$inst getPlacementStatus] in {FIRM LOCKED}} {
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
 }
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -87,10 +91,15 @@ proc find_spot {x y width height} {
     return {}
 }
 
-# Set an instance down on its row, fixed (FIRM is what the database calls DEF's FIXED)
-proc put {inst x y} {
+# Set an instance down on its row, fixed (FIRM is what the database calls DEF's FIXED),
+# or mirrored left to right
+proc put {inst x y {mirror 0}} {
     global rows
-    $inst setOrient [lindex [dict get $rows $y] 0 2]
+    set orient [lindex [dict get $rows $y] 0 2]
+    if {$mirror} {
+        set orient [dict get {R0 MY MX R180} $orient]
+    }
+    $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
 }
@@ -127,6 +136,33 @@ foreach cell [lsort -integer -decreasing -index 1 $mix] {
 set cluster_width [tcl::mathfunc::max {*}$lengths]
 set cluster_height [expr {$::env(SPARE_ROWS) * $row_height}]
 
+# Count the inputs that a cluster ties low: every gate input and each flop's D. No tie
+# cell drives more than the kit's fanout of 8, so the mix needs a tie-low cell for
+# each 8 of them
+set tie_fanout 8
+set tied_inputs 0
+set tie_lows 0
+foreach cell $layout {
+    set master [lindex $cell 1]
+    set name [$master getName]
+    if {$name eq "sg13g2_tielo"} {
+        incr tie_lows
+    } elseif {[string match sg13g2_sdf* $name]} {
+        incr tied_inputs
+    } elseif {![regexp {^sg13g2_(tie|antenna)} $name]} {
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                incr tied_inputs
+            }
+        }
+    }
+}
+set needed [expr {($tied_inputs + $tie_fanout - 1) / $tie_fanout}]
+if {$tie_lows != $needed} {
+    error "spares: a cluster ties $tied_inputs inputs low, which need $needed tie-low cells of $tie_fanout loads, and SPARE_MIX has $tie_lows"
+}
+puts "spares: $tied_inputs inputs a cluster on $tie_lows tie-low cells"
+
 # Flops of the level with their clock roots, centres and resets
 proc centre {inst} {
     set box [$inst getBBox]
@@ -159,9 +195,11 @@ proc tied {net} {
     expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
 }
 
+# Flops fixed before the spares stand alone in front of their pads. A spare that took
+# the clock of one would join a chain far from the rest of its domain
 set flops {}
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
     set reset [$inst findITerm RESET_B]
     set reset_net [expr {$reset eq "NULL" ? "NULL" : [$reset getNet]}]
     lappend flops [list $inst [clock_net $inst] [tied $reset_net] $reset_net {*}[centre $inst]]
@@ -192,11 +230,12 @@ if {[regexp {^(.*)/([^/]+)$} $::env(SCAN_ENABLE) -> driver pin]} {
     set scan_enable [$block findNet $::env(SCAN_ENABLE)]
 }
 
-# Build a cluster at a spot: inputs on its tie-low cell, outputs open, and flops on
-# the clock and reset of their nearest neighbour
+# Build a cluster at a spot: inputs on its tie-low cells, outputs open, and flops on
+# the clock and reset of their nearest neighbour. The first tie-low net keeps the
+# name spare_<cluster>_lo, and the others are numbered after it
 proc build_cluster {name x y} {
-    global block layout row_height scan_enable
-    set tie_low ""
+    global block layout row_height scan_enable tie_fanout
+    set ties {}
     set cells {}
     foreach cell $layout {
         lassign $cell index master row offset
@@ -205,10 +244,15 @@ proc build_cluster {name x y} {
         put $inst [expr {$x + $offset}] [expr {$y + $row * $row_height}]
         lappend cells $inst
         if {[$master getName] eq "sg13g2_tielo"} {
-            set tie_low [odb::dbNet_create $block spare_${name}_lo]
-            [$inst findITerm L_LO] connect $tie_low
+            set suffix [expr {[llength $ties] ? "_[llength $ties]" : ""}]
+            set net [odb::dbNet_create $block spare_${name}_lo$suffix]
+            [$inst findITerm L_LO] connect $net
+            lappend ties [list $net {*}[centre $inst]]
         }
     }
+
+    # Collect the inputs to tie, with the flops' clocks and resets taken on the way
+    set inputs {}
     foreach inst $cells {
         set master [[$inst getMaster] getName]
         if {[regexp {^sg13g2_(tie|antenna)} $master]} continue
@@ -223,14 +267,36 @@ proc build_cluster {name x y} {
             [$inst findITerm CLK] connect $clock
             [$inst findITerm RESET_B] connect [lindex $reset 3]
             [$inst findITerm SCE] connect $scan_enable
-            [$inst findITerm D] connect $tie_low
+            lappend inputs [list [$inst findITerm D] {*}[centre $inst]]
             continue
         }
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "INPUT"} {
-                $iterm connect $tie_low
+                lappend inputs [list $iterm {*}[centre $inst]]
             }
         }
+    }
+
+    # Put each input on the nearest tie-low cell that has room, from the west
+    set loads [lrepeat [llength $ties] 0]
+    foreach input [lsort -integer -index 1 $inputs] {
+        lassign $input iterm ix iy
+        set best -1
+        set distance Inf
+        for {set t 0} {$t < [llength $ties]} {incr t} {
+            if {[lindex $loads $t] >= $tie_fanout} continue
+            lassign [lindex $ties $t] net tx ty
+            set d [expr {abs($tx - $ix) + abs($ty - $iy)}]
+            if {$d < $distance} {
+                set distance $d
+                set best $t
+            }
+        }
+        if {$best < 0} {
+            error "spares: cluster $name has no tie-low cell with room for [[$iterm getInst] getName]"
+        }
+        $iterm connect [lindex $ties $best 0]
+        lset loads $best [expr {[lindex $loads $best] + 1}]
     }
 }
 
@@ -341,8 +407,10 @@ foreach record $records {
 }
 close $plan
 
-# Revision bits: each bit's two tie cells side by side next to the load of the one
-# in use, so that a change of Metal1 and via alone swaps them
+# Revision bits: each bit's two tie cells abut next to the load of the one in use,
+# the one on the east mirrored, so that both outputs face the seam between them. The
+# routed bit ends on a tap at the seam, from which a Metal1 jumper reaches either
+# output (flow/revision_taps.tcl)
 set revision [dict create]
 foreach inst [$block getInsts] {
     if {![string match *u_revision* [$inst getName]]} continue
@@ -393,7 +461,7 @@ dict for {bit pair} $revision {
     }
     lassign $spot sx sy
     put $used $sx $sy
-    put $other [expr {$sx + [[$used getMaster] getWidth]}] $sy
+    put $other [expr {$sx + [[$used getMaster] getWidth]}] $sy 1
     foreach inst $pair {
         $inst setDoNotTouch 1
     }

@@ -16,6 +16,5 @@ files = ["tb/fmx_tb_fiber_far_end.sv", "tb/fmx_tb_i2s_sink.sv", "tb/fmx_tb_i2s_s
          "tb/fmx_tb_spi_master.sv", "tb/fmx_tb_usb_model.sv", "tb/fmx_tb_vcxo.sv", "tb/fmx_tb_video_sink.sv",
          "tb/fmx_tb_video_source.sv", "tb/fmx_chip_tb.sv"]
 timescale = "1ns/1ps"
-# Order 1 of restart_rx_fiber misses its bound on release 2.0 and fails in make restart-bounds, as mutants need passing runs
 plusargs = ["+test=restart_tx_line_ref", "+test=restart_tx_ret", "+test=restart_tx_pix",
-            "+test=restart_rx_fiber +orders=023", "+test=restart_rx_line_ref", "+test=restart_rx_pix"]
+            "+test=restart_rx_fiber", "+test=restart_rx_line_ref", "+test=restart_rx_pix"]

@@ -22,6 +22,11 @@ import pads  # noqa: E402
 # use the margin that the frozen outline leaves over the 1.0 netlist
 SHARE_BOUNDS = {"fmx_fec": (0.015, 0.033), "fmx_chip": (0.015, 0.059)}
 SPARE_NAME = re.compile(r"^spare_([a-z]+_\d+)_(\d+)_(\w+)$")
+TIE_NET = re.compile(r"^spare_([a-z]+_\d+)_lo(?:_\d+)?$")
+
+# Loads that one tie cell may drive, the kit's fanout limit, which the flow keeps for
+# every tie
+TIE_FANOUT = 8
 OUTSIDE = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "sg13g2_fill", "sg13g2_decap", "bondpad")
 
 
@@ -87,38 +92,43 @@ def pin_directions():
 
 def spare_use(clusters, nets, directions):
     """Spares that a change put to use, each with its cluster and the pins that show it.
-    A flop is used when its D has left the tie-low net, a gate when an input has left it
-    or its output drives a net, and the tie-low cell when its net reaches past the
-    cluster. A used cell with an input on no net is a fault."""
+    A flop is used when its D has left the cluster's tie-low nets, a gate when an input
+    has left them or its output drives a net, and a tie-low cell when its net reaches
+    past the cluster. A used cell with an input on no net is a fault."""
     spare_pins = {}
     for net, pins in nets.items():
         for instance, pin in connections(pins):
             if instance.startswith("spare_"):
                 spare_pins[(instance, pin)] = net
+    ties = {}
+    for net in nets:
+        found = TIE_NET.match(net)
+        if found:
+            ties.setdefault(found.group(1), set()).add(net)
     used = {}
     faults = []
     for cluster, cells in clusters.items():
-        tie = f"spare_{cluster}_lo"
+        tied = ties.get(cluster, set())
         for name, master, *_ in cells:
             pins = directions.get(master, {})
             if master.startswith("sg13g2_sdf"):
                 net = spare_pins.get((name, "D"))
-                if net != tie:
+                if net not in tied:
                     used[name] = (cluster, f"D on {net or 'no net'}")
                 if net is None:
                     faults.append(f"spare {name} is used with input D on no net")
                 continue
             if master == "sg13g2_tielo":
                 net = spare_pins.get((name, "L_LO"))
-                outside = [instance for instance, _ in connections(nets.get(tie, []))
+                outside = [instance for instance, _ in connections(nets.get(net, []))
                            if not instance.startswith(f"spare_{cluster}_")]
-                if net != tie:
+                if net not in tied:
                     used[name] = (cluster, f"L_LO on {net or 'no net'}")
                 elif outside:
-                    used[name] = (cluster, f"{tie} reaches {len(outside)} pins outside the cluster")
+                    used[name] = (cluster, f"{net} reaches {len(outside)} pins outside the cluster")
                 continue
             moved = [f"{pin} on {spare_pins[(name, pin)]}" for pin, direction in sorted(pins.items())
-                     if direction == "INPUT" and spare_pins.get((name, pin), tie) != tie]
+                     if direction == "INPUT" and spare_pins.get((name, pin), next(iter(tied), None)) not in tied]
             driven = [f"{pin} drives {spare_pins[(name, pin)]}" for pin, direction in sorted(pins.items())
                       if direction == "OUTPUT" and (name, pin) in spare_pins]
             if moved or driven:
@@ -128,6 +138,21 @@ def spare_use(clusters, nets, directions):
                 if floating and not master.startswith("sg13g2_antenna"):
                     faults.append(f"spare {name} is used with input {', '.join(floating)} on no net")
     return used, faults
+
+
+def tie_loads(design, directions):
+    """Every tie cell of the layout with the count of input pins on its net."""
+    components = design["components"]
+    found = {}
+    for net, pins in design["nets"].items():
+        pins = connections(pins)
+        drivers = [(instance, pin) for instance, pin in pins
+                   if components.get(instance, ("",))[0] in ("sg13g2_tielo", "sg13g2_tiehi")
+                   and directions.get(components[instance][0], {}).get(pin) == "OUTPUT"]
+        for instance, pin in drivers:
+            loads = [(other, name) for other, name in pins if (other, name) != (instance, pin)]
+            found[instance] = (net, len(loads))
+    return found
 
 
 def mix(config):
@@ -221,6 +246,16 @@ def check(level, path, design=None, fault=None, plan_path=None, area_bound=None,
               + "".join(f"\n    {name}: {used[name][1]}" for name in names))
     total = sum(len(cells) for cells in spares.values())
     print(f"check_spares: {len(used)} used and {total - len(used)} free spare cells in {len(spares)} clusters")
+
+    # No tie cell drives more than the fanout limit, in a cluster or elsewhere
+    loads = tie_loads(design, directions)
+    over = {name: value for name, value in loads.items() if value[1] > TIE_FANOUT}
+    for name, (net, count) in sorted(over.items()):
+        fault(f"tie cell {name} drives {count} inputs on {net}, over the limit of {TIE_FANOUT}")
+    spare_ties = {name: value for name, value in loads.items() if name.startswith("spare_")}
+    counts = sorted({count for _, count in spare_ties.values()})
+    print(f"check_spares: {len(loads)} tie cells, {len(over)} over {TIE_FANOUT} loads; the {len(spare_ties)} "
+          f"tie cells of the clusters drive {', '.join(str(count) for count in counts) or 'no'} inputs each")
     listed = set()
     if used_list:
         with open(used_list) as text:
@@ -256,7 +291,7 @@ def check(level, path, design=None, fault=None, plan_path=None, area_bound=None,
                        if directions.get(components.get(instance, ("",))[0], {}).get(pin) == "OUTPUT"]
             taken = [(instance, pin) for instance, pin in made[net] if (instance, pin) not in now[net]]
             added = [(instance, pin) for instance, pin in now[net] if (instance, pin) not in made[net]]
-            cluster = net[len("spare_"):-len("_lo")] if net.endswith("_lo") else None
+            cluster = TIE_NET.match(net).group(1) if TIE_NET.match(net) else None
             wrong = [f"{instance}/{pin} taken off" for instance, pin in taken
                      if not (instance in used and used[instance][0] == cluster and
                              directions[components[instance][0]].get(pin) == "INPUT")]
@@ -368,12 +403,40 @@ def drop_cluster(path, cluster, out):
     return dropped
 
 
+def overload_tie(path, cluster, out):
+    """A copy of a layout in which one input of the cluster moves from its second tie-low
+    net to its first, so that the first tie cell drives one input more."""
+    first = f"spare_{cluster}_lo"
+    second = f"spare_{cluster}_lo_1"
+    with open(path) as source:
+        text = source.read()
+    blocks = {}
+    for name in (first, second):
+        found = re.search(r"(?m)^\s*- " + re.escape(name) + r" (.*?);", text, re.S)
+        if not found:
+            sys.exit(f"check_spares: no net {name} in {path}")
+        blocks[name] = found
+    moved = re.search(r"\( (spare_\S+) (?!L_LO )(\w+) \)", blocks[second].group(1))
+    if not moved:
+        sys.exit(f"check_spares: net {second} has no spare input to move")
+    pin = moved.group(0)
+    changed = {second: blocks[second].group(0).replace(pin + " ", "", 1),
+               first: blocks[first].group(0).replace(f"- {first} ", f"- {first} {pin} ", 1)}
+    for name, block in changed.items():
+        text = text.replace(blocks[name].group(0), block, 1)
+    with open(out, "w") as copy:
+        copy.write(text)
+    return pin
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="path", required=True)
     parser.add_argument("--plan", help="planned clusters (default: spares_plan.csv beside the layout)")
     parser.add_argument("--drop", metavar="CLUSTER", help="check a copy of the layout without this cluster")
+    parser.add_argument("--fault", metavar="CLUSTER",
+                        help="check a copy of the layout in which the cluster's first tie-low cell takes one more input")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the layout breaks a rule")
     parser.add_argument("--used", metavar="LIST",
                         help="the spares that a change used, one a line (default: none may be used)")
@@ -387,6 +450,10 @@ def main():
         path = os.path.join(os.path.dirname(args.path), f"spares_without_{args.drop}.def")
         dropped = drop_cluster(args.path, args.drop, path)
         print(f"check_spares: {path} has cluster {args.drop} taken out ({dropped} cells)")
+    if args.fault:
+        path = os.path.join(os.path.dirname(args.path), f"spares_overloaded_{args.fault}.def")
+        pin = overload_tie(args.path, args.fault, path)
+        print(f"check_spares: {path} has {pin} moved onto spare_{args.fault}_lo")
     print(f"check_spares: {args.level} from {path}")
     area_bound = None
     if args.frozen_die:
@@ -398,6 +465,9 @@ def main():
         return 1
     faults = check(args.level, path, plan_path=plan, area_bound=area_bound, used_list=args.used)
     if args.expect_fail:
+        if args.fault and not any(f"on spare_{args.fault}_lo, over the limit" in text for text in faults):
+            print(f"check_spares: FAIL the overloaded tie cell of cluster {args.fault} was not caught")
+            return 1
         if faults:
             print(f"check_spares: the bad layout was caught ({len(faults)} faults)")
             return 0

@@ -51,10 +51,6 @@ LEVELS = {
     },
 }
 
-# Release 2.1 changes only metal on the 2.0 chip. Its top, block, clocks and placed
-# cells are those of fmx_chip
-LEVELS["fmx_chip_eco2"] = {**LEVELS["fmx_chip"], "placed": "fmx_chip"}
-
 
 class Results:
     def __init__(self, tag):

@@ -1,14 +1,0 @@
-# Deliberate fault for a test: CTRL.run at 0 clears the flag
-# run: resets_rx
-# expect: STATUS\.lock_lost right after CTRL\.run at 0: .*expected bit 2 at 1
---- a/rtl/fmx_regs.sv
-+++ b/rtl/fmx_regs.sv
-@@ -237,7 +237,7 @@
-     if (!rst_n) begin
-       lock_lost <= 1'b0;
-     end else begin
--      lock_lost <= cnt_lock_loss | (lock_lost & ~(reg_write & (reg_addr == ADDR_STATUS) & reg_wdata[2]));
-+      lock_lost <= cnt_lock_loss | (lock_lost & ~(reg_write & (reg_addr == ADDR_STATUS) & reg_wdata[2]) & ctrl_run);
-     end
-   end
- 
