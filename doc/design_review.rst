@@ -12,6 +12,9 @@ to 25 come from the review of release 1.1, the lock-loss counter made as an ECO 
 to 30 come from the review of the release 2.0 plan: the counter in the RTL, the restart fix, the metal-programmable
 revision and spare cells at both levels. Rows 31 to 34 come from the review of the release 2.1 plan: the
 ``lock_lost`` flag and revision 0x04 as a metal-only change on the released 2.0 layout, made with its spare cells.
+Rows 35 to 38 come from the review of the release 3.0 plan: the 2.1 flag in the RTL, the receive restart fix, the
+forwarded outputs' launch flops in the port bands, a Metal1 revision swap and the spare ties' fanout. That review
+found the area budget sound and could not show that the moved launch flops break a scan chain.
 
 At commit 3c91524 the test or run named in every row passes: the testbench runs and unit tests in CI, the scan shift
 check, the floorplan check, the trial ring, and the chip's run of record (``runs/run_of_record.rst``), whose output
@@ -282,3 +285,49 @@ changed view, and the mask list.
      - The ``[frozen]`` layers keep Via3 and every layer above it, so only Metal1 to Metal3, Via1 and Via2 may
        differ.
      - Sign-off's ``frozen`` check on the ECO configuration, and the record's mask list
+   * - 35
+     - The handshake fix alone cannot meet the ``STATUS.locked`` rule. In order 1 the status synchronizer, reset with
+       the core datapath, passes the frozen ``locked_wide`` = 1 two cycles after the release, so ``STATUS.locked``
+       reads 1 through the stop. When the clock returns the wide side never sees the reset (``core_up`` does not
+       fall), the search stays LOCKED, and with no unwritten block read there is no ``lock_fail``, so the new
+       session never locks and ``STATUS`` stays 1. A model of states and run flags alone shows none of this, and the
+       bench reads nothing during the stop.
+     - High
+     - The search leaves LOCKED for HOLD, uncounted, when the line side sees the core side leave the session, ahead
+       of an overrun. The core shows ``locked`` only after sampling the search's status at 0 at least two core
+       cycles after the reset ends. The model holds the search's HOLD and LOCKED, the confirmation crossing and the
+       status synchronizer, and gives the stale-status counterexample with the handshake fix alone.
+     - The model's counterexamples and its clean run (``make model``); ``restart_rx_fiber`` in all four orders in
+       sign-off's extra bench, reading ``STATUS`` between the release and the clock's return in orders 1 and 3
+   * - 36
+     - "Both sides enter RUN only in a session that began after the last reset of either side" fails on the unchanged
+       video handshakes. ``pix_clk`` stops in the two pixel clocks after the pixel side has joined session 1 while
+       ``core_down_seen`` is still 1. A second ``RESET.core_dp`` during the stop samples that frozen 1 after its own
+       reset, and the core runs session 2 against the pixel side's session 1. Nothing was written, so no run can
+       fail, and the obvious RTL change ("see the report low first") deadlocks in ordinary operation.
+     - Medium
+     - The rule is stated on what the far side's report proves: a side leaves WAIT on a report made after the far
+       side saw its latest reset, or on one that shows the far side still cleared and unused since its clear. The
+       data check is that nothing written before the reader's last reset or clear is read. The video handshakes stay
+       as they are.
+     - The model of both video sessions with two resets in one stop (``make model``). It showed a data fault on
+       the 2.0 video handshakes, an entry taken that its session never wrote (ingress) and one overwritten before it
+       was read (egress), so release 3.0 clears the pixel side's report with the core datapath reset, and the model
+       passes with it
+   * - 37
+     - Session numbers in a model are unbounded. Either side can reset any number of times in one stop, so a
+       wrapping number lets two resets give back the stopped writer's number and hides the stale join, a saturating
+       one makes every side equal at its maximum, and a plain range stops the model checker with an out-of-range
+       error.
+     - Low
+     - One relation bit for each pair of sides, which either reset clears and only a joint start sets, and a
+       "written in the current session" bit for each block or entry.
+     - The model's runs in ``make model``, with the state count and time in :doc:`units/session_model`
+   * - 38
+     - The sign-off bench stays over its time and the plan adds to it. The chip bench's twelve runs take 49 s against
+       sign-off's 40 s, order 1 of ``restart_rx_fiber`` adds 3 to 4 s to every mutant pass, and the new reads during
+       the stop add more. CI is at 29 minutes against its 20.
+     - Low
+     - Twelve chip runs at 40 s or less, recovered from the two USB runs without dropping a check. The record states
+       what the added orders and reads cost in the extra bench.
+     - Sign-off's bench timing and CI's time on a clean clone, in ``runs/release_3_0.rst``

@@ -484,7 +484,9 @@ domain within about ten cycles after a loss can drop that loss but never counts 
 
 If ``fiber_clk`` stops while the receiver is LOCKED, the wide domain has no clock and the search freezes. ``STATUS.locked``
 stays 1, ``CNT_LOCK_LOSS`` does not count the cut and ``STATUS.lock_lost`` is not set. A core datapath reset in the
-stop changes this from release 3.0, as `Status`_ describes. Software can watch the egress
+stop changes this from release 3.0, as `Status`_ describes. A block that the core side had begun to read when
+``fiber_clk`` stopped is read to its end, so a stop in the middle of a block can count up to four codewords in
+``CNT_UNCORRECTABLE``. Software can watch the egress
 instead: ``FILL`` falls towards 0 as the egress buffer drains, and ``CNT_EGRESS[15:0]`` counts an underflow once the
 buffer is empty.
 
