@@ -2209,6 +2209,98 @@ module fmx_chip_tb;
     end
   endtask
 
+  // Restarts after two core datapath resets in one stop
+
+  // Let exactly count rising edges of line_ref_clk through, then hold it low again
+  task automatic pass_line_edges(input int count);
+    if (count > 0) begin
+      line_ref_on = 1;
+      repeat (count) @(posedge line_ref_clk);
+      line_ref_on = 0;
+    end
+  endtask
+
+  // Each try stops line_ref_clk this many edges after the chip takes the write that releases RESET.wide. The wide
+  // side then leaves reset with its run flag synchronizer at its reset value, before the writer starts its session.
+  localparam int TWICE_STOP_EDGES [8] = '{2, 3, 4, 5, 6, 8, 10, 12};
+
+  task automatic restart_line_twice(input int stop_edges, output realtime restarted);
+    realtime returned;
+    restart_resyncs = u_video_check.resyncs + (u_video_check.state == 1);
+    restart_samples = audio_checked;
+    gpio_sent.push_back(3'b000);
+    gpio_sent.push_back(u_ret.gpio);
+
+    // Wide reset, stopped a few edges after its release
+    write_reg(RESET, 32'h2);
+    #(1us);
+    fork
+      begin
+        repeat (40) @(posedge spi_sclk);
+        repeat (stop_edges) @(posedge line_ref_clk);
+        line_ref_on = 0;
+      end
+    join_none
+    write_reg(RESET, 32'd0);
+    #(1us);
+
+    // One edge, then a core datapath reset with one more edge inside it
+    pass_line_edges(1);
+    write_reg(RESET, 32'h8);
+    #(1us);
+    pass_line_edges(1);
+    write_reg(RESET, 32'd0);
+    #(1us);
+
+    // Three edges after the writer's new session, then the second reset with the clock stopped
+    pass_line_edges(3);
+    #(1us);
+    pulse_reset(4'b1000, 1us);
+    #(1us);
+    line_ref_on = 1;
+    wait_far_edge("line_ref_clk", returned);
+    start_watches();
+    restarted = returned;
+  endtask
+
+  // The new superframe's marker within the bound and a superframe framed, which keeps a try short
+  task automatic check_first_marker(input string what, input int order, input realtime restarted);
+    int superframes;
+    superframes = u_fiber.superframes;
+    while (marker_watch && $realtime - restarted < RESUME_LIMIT) begin
+      #(10ns);
+    end
+    report_restart({what, ", first marker"}, order, !marker_watch, restarted, marker_time,
+                   session_bound(clock_of_run));
+    marker_watch = 0;
+    video_watch = 0;
+    return_watch = 0;
+    while (u_fiber.superframes == superframes && $realtime - restarted < RESUME_LIMIT) begin
+      #(100ns);
+    end
+    if (u_fiber.superframes == superframes) begin
+      error($sformatf("%s: no superframe framed within %0.1f us", what, RESUME_LIMIT / 1us));
+    end
+  endtask
+
+  task automatic run_line_twice();
+    realtime restarted;
+    string what;
+    clock_of_run = "line_ref_clk";
+    start_resets_transmit();
+    note($sformatf("restart bound %0.2f us, %0d tries", session_bound(clock_of_run) / 1us, $size(TWICE_STOP_EDGES)));
+    foreach (TWICE_STOP_EDGES[index]) begin
+      what = $sformatf("line_ref_clk stopped %0d edges after the wide release, two resets", TWICE_STOP_EDGES[index]);
+      note(what);
+      restart_line_twice(TWICE_STOP_EDGES[index], restarted);
+      if (index == $size(TWICE_STOP_EDGES) - 1) begin
+        check_transmit_restart(what, index, restarted);
+      end else begin
+        check_first_marker(what, index, restarted);
+      end
+    end
+  endtask
+
   // Idle words inside the transmit line, counted by gap
   bit      line_gaps_on = 0;
   bit      line_in_gap = 0;
@@ -3454,6 +3546,7 @@ module fmx_chip_tb;
       "restart_rx_fiber": run_restart(RECEIVE, "fiber_clk");
       "restart_rx_line_ref": run_restart(RECEIVE, "line_ref_clk");
       "restart_rx_pix": run_restart(RECEIVE, "pix_clk");
+      "restart_tx_line_ref_twice": run_line_twice();
       "resets_rx": run_resets_receive();
       "vcxo": run_vcxo();
       "ingress": run_ingress();
