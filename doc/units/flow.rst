@@ -13,15 +13,17 @@ Make target        What the stage does
 ``synth``          synthesis at the slow corner, with the level's function-mode
                    constraints
 ``floorplan``      die and core, pad ring, macros, pins, scan flops, power grid
-``globalplace``    global placement, scan chains stitched by place
+``globalplace``    launch flops of the forwarded outputs fixed, global
+                   placement, spare clusters, scan chains stitched by place
 ``place``          port buffers of a block, repair of slew, load and fanout,
                    setup repair, legal placement
 ``cts``            clock trunks and trees, setup and hold repair at the slow and
                    fast corners in every mode, delay chains of forwarded outputs
-``grt``            diodes at a hardened block's edges, global routing, repair on
-                   its wires, antenna repair
-``route``          detailed routing, repair on extracted wires, routing again,
-                   delay chains lengthened on the extracted wires
+``grt``            diodes at a hardened block's edges, revision taps, global
+                   routing, repair on its wires, antenna repair
+``route``          detailed routing, revision jumpers, repair on extracted wires,
+                   routing again, antenna mending on held nets, delay chains
+                   lengthened on the extracted wires
 ``eco``            every mode judged at every corner as sign-off times it,
                    repair of what misses and routing of the touched nets
 ``final``          fill cells on the ECO's database, the final database, DEF
@@ -292,11 +294,29 @@ the extracted layout at the fast corner once more and lengthens each chain whose
 output is under 0.02 ns (``flow/fmx_chip/route_chains.tcl``), and ``make timing``
 checks the outputs at both corners (``flow/fmx_chip/forwarded_check.tcl``).
 
-In the run of record (``make signoff SIGNOFF_FLAGS=--record`` on commit 3c91524,
-``runs/run_of_record.rst``) every forwarded output came out of detailed routing
-under 0.02 ns of hold, so the route stage lengthened every chain. Sign-off then
-timed the outputs as below. The delay cells are those that the tree and route
-stages added in each mode, 375 in the final layout.
+On the routed layout the check times each output twice, on the extracted wires as
+they are and with their capacitance scaled to the corner as sign-off scales it
+(1.12 at the slow corner, 0.88 at the fast one). The scaled figure is the one that
+counts. ``make timing`` collects the worst of both for each mode and corner in
+``build/<level>/reports/<stage>_forwarded_summary.txt``, and each output's own
+figures stand in ``reports/<stage>_<mode>_<corner>_forwarded.txt``. On the trial
+layout of release 3.0 (``build/lay3``, see `Launch flops`_) the slow corner read:
+
+=======  =====================  ===============  =============
+Mode     Scaled to the corner   As extracted     Sign-off
+=======  =====================  ===============  =============
+tx       +0.358 ns              +0.411 ns        +0.436 ns
+rx       +0.434 ns              +0.473 ns        +0.511 ns
+=======  =====================  ===============  =============
+
+The scaled figure reads about 0.08 ns under sign-off in both modes, so the check
+errs on the safe side.
+
+In the run of record of release 1.0 (``make signoff SIGNOFF_FLAGS=--record`` on
+commit 3c91524, ``runs/run_of_record.rst``) every forwarded output came out of
+detailed routing under 0.02 ns of hold, so the route stage lengthened every chain.
+Sign-off then timed the outputs as below. The delay cells are those that the tree
+and route stages added in each mode, 375 in the final layout.
 
 =========  =======  ===============================  ===============================  ===========================
 Mode       Outputs  Setup, slow                      Hold, fast                       Delay cells (tree, route)
@@ -308,6 +328,46 @@ rx         29       +0.384 ns (``ret_data[0]``)      +0.027 ns (``pix_data[1]``)
 Every forwarded output meets its window at the slow, typical and fast corners.
 ``ret_data[1]``, which missed setup by 0.058 ns in run
 ``fmx_chip_route_4_forwarded_rx``, has +0.437 ns at the slow corner.
+
+Launch flops
+~~~~~~~~~~~~
+
+The wire from a forwarded output's launch flop to its pad grows from the fast corner
+to the slow one faster than the delay chain and the clock tree do, because the flop's
+output is weak, and a long one eats the window at the slow corner. In the run of
+record of release 2.0 (``runs/release_2_0.rst``) ``ret_data[0]`` was left with
++0.065 ns of setup there. The flow therefore fixes the launch flops in front of their
+pads before global placement.
+
+Each forwarded mode of the level (``FORWARD_MODES_<level>``, tx and rx at the chip)
+first finds its launch flops by a timing query (``flow/fmx_chip/launch_flops.tcl``).
+It takes every output that a forwarded clock times and traces it back from the
+``c2p`` pin of the output's pad. The query stops if an output starts at more than one
+register or at a cell that is not a flop, and it writes the flops to
+``reports/launch_flops_<mode>.txt``. At the chip it finds 53 flops: 24 for
+``fiber_data`` in tx, and 27 for the video port and 2 for ``ret_data`` in rx.
+
+``flow/fix_launch_flops.tcl`` then fixes each flop (FIRM) 10 um inside the core, in
+the port band in front of its pad's ``c2p`` pin. Where an earlier flop already stands,
+the flop moves along the edge one site or row at a time, up to 20 either way. The step
+stops if one flop launches two outputs or finds no room. Global placement then gathers
+each flop's fan-in around it. The spares, which are placed next, treat the fixed flops
+as obstacles and take no clock from them, and the scan stitch comes last.
+
+The figures below come from a trial layout of an early state of the release 3.0 RTL
+(``build/lay3``), timed by sign-off. They are trial figures, not those of the run of
+record, which ``runs/release_3_0.rst`` gives.
+
+==========================================  =====================  ==================
+Figure                                      2.0, run of record     3.0, trial
+==========================================  =====================  ==================
+Launch flop to its pad's ``c2p`` pin        not fixed              57 to 78 um
+Setup, slow, ``ret_data[0]``                +0.065 ns              +0.511 ns
+Setup, slow, ``fiber_data``                 +0.216 ns              +0.436 ns
+Setup, slow, video port                     +2.140 ns              +2.254 ns
+Hold of the forwarded outputs, fast         +0.040 ns              +0.040 ns
+Delay cells in the chains                   373                    408
+==========================================  =====================  ==================
 
 Scan
 ----
@@ -347,11 +407,12 @@ AOI21, AOI22, MUX2, XOR2        2 each  decodes, counters and compares
 ``sg13g2_buf_4``                1       drive for a long new wire
 ``sg13g2_dlygate4sd3_1``        1       hold delay on a crossing in the test modes
 ``sg13g2_antennanp``            1       antenna repair, which metal alone can't add
-``sg13g2_tielo``, ``tiehi``     1 each  input tie, and a constant for the fix
+``sg13g2_tielo``                5       input ties, at most 8 inputs each
+``sg13g2_tiehi``                1       a constant for the fix
 ==============================  ======  ==========================================
 
-A cluster is 21 cells, 333.85 um², laid out on three rows (29.8 x 11.3 um). The
-mix is ``SPARE_MIX`` in ``flow/config.mk``.
+A cluster is 25 cells, 362.88 um² by the kit's LEF, laid out on three rows
+(32.6 x 11.3 um). The mix is ``SPARE_MIX`` in ``flow/config.mk``.
 
 Regions and counts
 ~~~~~~~~~~~~~~~~~~
@@ -380,22 +441,27 @@ keeps off macros with their halos and every blockage. The placer's rows already 
 inside the core ring.
 
 The two tie cells of each revision bit (``u_revision``) are found by name and set
-down side by side next to the load of the one in use, fixed and held. While the
-netlist has none, the script says so and goes on. It stops if a bit lacks one of
-its pair or if no free row lies within 150 um of the load.
+down next to the load of the one in use, fixed and held. They abut, and the east one
+is mirrored, so that both outputs face the seam between them (see `Revision bits`_).
+While the netlist has none, the script says so and goes on. It stops if a bit lacks
+one of its pair or if no free row lies within 150 um of the load.
 
 Connections
 ~~~~~~~~~~~
 
-Every gate input of a cluster, and the D pin of each flop, is on the cluster's
-tie-low cell (``spare_<cluster>_lo``). Outputs, the diode's pin and the tie-high
-cell's output stay open. A spare flop takes its clock from its nearest flop, traced
-back through buffers and clock gates to the ungated net, and its reset from the
-nearest flop on that clock whose reset comes from logic. The tree stage then makes
-it a leaf. Its scan enable is the level's, and the stitcher puts it into the chains
-of its domain like any other flop, but never at a chain's head, since placement puts
-a buffer behind each scan-in pin and can't reconnect a held pin. The chip's
-stitch still needs its 13 lockup latches.
+A cluster ties 38 inputs low: every gate input and the D pin of each flop. No tie
+cell may drive more than 8 inputs, the kit's fanout limit, which the shared ties of
+the logic keep as well. Each input therefore goes to the nearest of the cluster's
+five tie-low cells that still has room, taken from the west. Their nets are
+``spare_<cluster>_lo`` and ``spare_<cluster>_lo_1`` to ``_lo_4``. The step counts
+the inputs of the mix and stops if ``SPARE_MIX`` holds fewer tie-low cells than they
+need. Outputs, the diode's pin and the tie-high cell's output stay open. A spare
+flop takes its clock from its nearest flop, traced back through buffers and clock
+gates to the ungated net, and its reset from the nearest flop on that clock whose
+reset comes from logic. The tree stage then makes it a leaf. Its scan enable is the
+level's, and the stitcher puts it into the chains of its domain like any other flop,
+but never at a chain's head, since placement puts a buffer behind each scan-in pin
+and can't reconnect a held pin. The chip's stitch still needs its 13 lockup latches.
 
 Protection
 ~~~~~~~~~~
@@ -409,13 +475,18 @@ before repair. Fill goes around them as around any fixed cell.
 ``tests/check_spares.py``, which ``tests/check_floorplan.py`` calls, compares a
 layout with the plan and with the globally placed layout of the same build: every
 planned cluster present with the mix, every spare cell fixed, of its master and in
-its place, and every spare net with the pins it had. It also bounds the spares'
-share of the standard-cell area. The lower bound, 1.5%, is half of the 3% that the
-plan was sized from, and catches a plan that has lost whole regions. The upper
-bound is what the frozen outline leaves over the netlist: 5.9% on the chip, from
-the die's margin at 54%, and 3.3% on the codec block, from its 55% limit. ``make
-ci-floorplan-spares`` runs it on the placed codec block and on a copy without the
-cluster at the SRAM, which must fail.
+its place, and every spare net with the pins it had. It faults any tie cell of the
+layout, in a cluster or not, that drives more than 8 inputs. It also bounds the
+spares' share of the standard-cell area. The lower bound, 1.5%, is half of the 3%
+that the plan was sized from, and catches a plan that has lost whole regions. The
+upper bound is what the frozen outline leaves over the netlist: 5.9% on the chip,
+from the die's margin at 54%, and 3.3% on the codec block, from its 55% limit.
+``make ci-floorplan-spares`` runs it on the placed codec block and on a copy without
+the cluster at the SRAM, which must fail. ``make spares`` runs it on both levels,
+placed and final, and twice with ``--expect-fail``: on a copy without a port band's
+cluster (``--drop``), and with ``--fault CLUSTER``, which moves one input of that
+cluster onto its first tie-low cell in a copy of the final layout, so that the cell
+drives 9.
 
 Budget
 ~~~~~~
@@ -431,9 +502,9 @@ over the bound. The codec block's outline is frozen at 773.76 x 778.68 um
 (``OUTLINE``), so its spares don't change *A*, and its floorplan stops if cells,
 spares and SRAM fill more than 55% of its core.
 
-The chip's 44 clusters take 14,689 um². Measured on the placed layout of the 2.0
-netlist before any recovery, they passed the bound by about 12,700 um². Two steps
-recovered the area, each on the evidence of a report:
+In release 2.0 the chip's 44 clusters took 14,689 um². Measured on the placed layout
+of the 2.0 netlist before any recovery, they passed the bound by about 12,700 um².
+Two steps recovered the area, each on the evidence of a report:
 
 * Placement's repair gave every constant pin a tie cell of its own, 1,279 of them
   (RSZ-9912 in ``place.log``), 1,200 on the SRAMs' test, byte-mask and unused data
@@ -457,6 +528,11 @@ Figure, chip, 2.0 netlist                       Area
 *A*, placed, with spares and shared ties        1,841,943 um²
 Bound of the frozen die                         1,844,156 um²
 ==============================================  ==============
+
+In release 3.0 the four more tie-low cells of each cluster add 29.03 um² a cluster by
+the kit's LEF, 1,277 um² over the chip's 44 clusters, which now take 15,967 um². *A*
+must still stay within 1,844,156 um². ``runs/release_3_0.rst`` gives *A* of the 3.0
+chip and what each change of release 3.0 added to it.
 
 Reach
 ~~~~~
@@ -609,6 +685,13 @@ margin. In the run of record the same repair on the codec block found no hold
 violation and added 110 hold buffers at 104 endpoints that met hold too narrowly
 for the router.
 
+After the last detailed route, ``flow/route.tcl`` checks the antenna rules once more.
+What still breaks them on held nets is mended first with bridges, by the router's
+antenna repair, and then with a diode beside the first gate that still breaks the
+rules. A spare's net or a revision bit's net never takes a diode, because the spare's
+pins must stay as its cluster was built and the bit's wire must end on its jumper
+(see `Revision bits`_).
+
 The ``final`` stage reads the database of the ``eco`` stage and fills the rows with fill cells alone, since the kit's decap
 cells break its Metal1 spacing rule beside some cells, and writes the database, the
 DEF and the netlist. The DEF is then streamed with the cells' and macros' own
@@ -653,6 +736,45 @@ TopMetal1          15.7%        9.7%
 
 The chip's sign-off ran the kit's DRC deck with its density rules and found no
 violation. The codec block's own sign-off does not judge density.
+
+Revision bits
+-------------
+
+The revision in ``ID`` is held by eight bits, each a pair of tie cells in
+``u_revision`` of which one drives the bit. A later metal-only change swaps a bit in
+Metal1 alone, and the flow prepares that swap in three steps:
+
+==============================================  ==============================================================
+Step                                            What it does
+==============================================  ==============================================================
+Spares (``flow/spares.tcl``)                    places each pair abutted, the east cell mirrored, so that both
+                                                outputs face the seam between them
+``grt`` (``flow/revision_taps.tcl``)            before global routing, ends each bit's net on a Metal1 pin at
+                                                the seam, the tap, in place of the output of the cell in use
+``route`` (``flow/revision_taps.tcl``)          after the first detailed route, replaces the pin by a Metal1
+                                                jumper from the router's Via1 at the tap to the output in use
+==============================================  ==============================================================
+
+The tap lies on a Metal1 track at the seam, and both jumpers, the one laid and the one
+that a swap would lay, run along the seam to a track across their own output. Each
+is checked to keep the Metal1 spacing from every shape of both cells but its own
+output, so the place of the other jumper stays clear. The route stage writes each
+bit's net, cells, tap and the two jumpers to ``reports/revision_taps.txt`` and stops
+if a bit has no wire to its tap or no place for its jumpers.
+
+``make revision-trial LEVEL=fmx_chip``, which ``make signoff`` runs as
+``revision-trial-chip``, swaps all eight bits on a copy of ``final.def``.
+``flow/revision_trial.py`` moves each bit's net and jumper to the other cell, and
+checks net by net that only the 16 revision nets (the eight bits' own and the eight
+nets of the unused tie cells) differ and that nothing outside the nets does. The copy is
+streamed to GDS with the final metal fill kept (``flow/eco_fill.py``), and
+``flow/mask_diff.py`` compares its masks with those of ``final.gds`` and allows Metal1
+and Via1 alone. The trial first builds a copy whose swaps also move each tap's via by
+one track, with a Metal2 wire to it (``--move-via``), and it must fail on Metal2.
+
+On the trial layout of release 3.0 (``build/lay3``) the swap changed the 16 nets in
+48 lines of the DEF, the masks differed in Metal1 alone (16 shapes added and 16
+removed), and no fill shape was removed.
 
 ECO stage
 ---------
@@ -775,57 +897,54 @@ one cell, resized three and took 33 s.
 Metal-only change (release 2.1)
 -------------------------------
 
-Release 2.1 adds ``STATUS.lock_lost`` and revision 0x04 to the released 2.0 chip with its spare cells, so that
-wafers held before Metal1 can take it. ``flow/eco2.mk`` holds its steps under ``build/fmx_chip_eco2``. Run them all
-with ``make eco2``, which builds 2.0 first. Each step reruns when the checksum of its inputs changes.
+Release 2.1 added ``STATUS.lock_lost`` and revision 0x04 to the released 2.0 chip with its spare cells, so that
+wafers held before Metal1 could take it. Its make rules (``flow/eco2.mk``), its patches and its sign-off configuration
+have left main. ``make release-views RELEASE=2.1`` rebuilds 2.0 and 2.1 from commit 3233436 and compares the views
+with their records (``runs/release_rebuild.rst``). The scripts that a later metal-only change can use again stay in
+``flow/``:
 
-=====================  ==================================================================================
-Make target            What the step does
-=====================  ==================================================================================
-``eco2-src``           Copies ``rtl/`` and ``tb/`` and applies ``eco/lock_lost/rtl.patch`` and ``tb.patch``
-``eco2-synth``         Synthesizes the patched RTL with the 2.0 settings, the netlist that sign-off's
-                       equivalence check reads
-``eco2-base``          Makes the 2.0 hand-off views from the rebuilt layout and compares them with the
-                       SHA-256 of ``runs/release_2_0.rst``. Any difference stops the change
-``eco2-map``           Maps the spares' patch (``eco/lock_lost/spare_patch.sv``) onto a cluster's logic
-                       types alone
-``eco2-assign``        Counts the patch's types against the free spares near it, assigns each gate to the
-                       nearest free spare, and writes the assignment table and the list of changed nets
-``eco2-connect``       Makes the connections on the 2.0 database and stops if a cell was added, removed,
-                       moved or resized
-``eco2-route``         Routes the listed nets alone in a scratch layout, splices their wires into the 2.0
-                       DEF and checks the result
-``eco2-paths``         Times every path through the change in every mode at every corner
-``eco2-final``         Streams the layout and keeps the released metal fill
-``eco2-masks``         Lists the masks that differ from the released GDS
-=====================  ==================================================================================
+====================================  ==================================================================================
+Script                                What it does
+====================================  ==================================================================================
+``eco_def.py``                        Reads the DEF and LEF for the other scripts
+``eco_assign.py``                     Counts a patch's cell types against the free spares near it, assigns each gate to
+                                      the nearest free spare, and writes the assignment table and the changed nets
+``eco_connect.tcl``                   Makes the connections on the released database, and stops if a cell was added,
+                                      removed, moved or resized
+``eco_route.py``, ``eco_route.tcl``   Routes the changed nets alone in a scratch layout and splices their wires into the
+                                      released DEF
+``eco_check.tcl``                     Checks the spliced layout: wiring, the router's rule check around the change, and
+                                      antennas
+``eco_paths.tcl``                     Times every path through the change in one mode at one corner
+``eco_fill.py``                       Keeps the released metal fill, and removes a fill shape only where a new wire or
+                                      pin comes closer than the fill's space
+``mask_diff.py``                      Compares two layouts mask by mask, and fails if a base or supply layer, or a mask
+                                      outside the allowed list, differs
+``add_shape.py``                      Writes a copy of a layout with one rectangle added, the bad input of
+                                      ``mask_diff.py``
+====================================  ==================================================================================
 
-The patch is not a netlist comparison of the two RTL versions, which would copy the whole read multiplexer and
-address decode. It holds only what the flag adds: the register's next state, the write decode of ``STATUS`` and an
-OR at the D pin of read data bit 2, which is exact because that bit reads 0 in 2.0. It reads only outputs of 2.0
-registers, which ``eco/lock_lost/ports.csv`` names. The revision's tie cells are left out of it, and their swap is
-the only change of ``ID``.
+``eco_assign.py`` takes a spare as free only while every input is on ``spare_<cluster>_lo``. Since release 3.0 a
+cluster ties its inputs to five nets, so a later change must first teach it the nets ``_lo_1`` to ``_lo_4``. Until
+then it counts a spare with an input on one of them as used. This is an open item.
 
-The assignment takes the clusters whose centre lies within the logic reach of 305 um of the patch and stops if they
-hold fewer free cells of a type than the patch needs. A spare is free while every input is on its cluster's
-tie-low cell and its output is open. Gates are first placed one by one at the free spare nearest their
-neighbours, then swapped while the estimated wire length falls. The flop is the free spare flop nearest the patch
-whose clock traces back to the same root as the register file's. Its reset is checked the same way and moved to the
-register file's reset only if it traces elsewhere. Its clock pin and scan pins stay as they are.
+The 2.1 patch was not a netlist comparison of the two RTL versions, which would have copied the whole read
+multiplexer and address decode. It held only what the flag adds: the register's next state, the write decode of
+``STATUS`` and an OR at the D pin of read data bit 2, which was exact because that bit reads 0 in 2.0. The swap of the
+revision's tie cells was the only change of ``ID``.
 
-A net that gains a load keeps its 2.0 wires if they reach above Metal3, and gets a branch that taps its own Metal2
-or Metal3 wire at the point nearest the new loads. Every other changed net is routed anew. In the scratch layout,
-read from the DEF, every other net is a special net whose wires are held as rectangles and vias, each tap is a pin
-of its branch, and the router may use Metal1 to Metal3 alone. The splice writes the routed nets into the 2.0 DEF
-and adds each branch's wires to its net, so every other line of the DEF stays as released. The scratch route ends
-with a few violations between each branch and the held wire of its own net, which the splice joins. The check that
-counts is the one on the spliced layout: the wiring check finds no open, the router's rule check of the area around
-the change and the antenna check find nothing, and the splice stops if a new wire lies outside Metal1 to Metal3.
+The assignment took the clusters whose centre lay within the logic reach of 305 um of the patch. A spare was free
+while every input was on its cluster's tie-low cell and its output was open. Gates were first placed one by one at the
+free spare nearest their neighbours, then swapped while the estimated wire length fell. The flop was the free spare
+flop nearest the patch whose clock traced back to the same root as the register file's.
 
-The metal fill of 2.0 is kept, and a fill shape is removed only where a new wire or pin comes closer than the
-fill's space. ``flow/mask_diff.py`` then compares the released GDS with the new one mask by mask and fails if a
-base layer or a supply layer (TopVia1 to TopMetal2) differs. It is seen to fail once on a copy of the released GDS
-with one Activ shape added.
+A net that gained a load kept its 2.0 wires if they reached above Metal3, and got a branch that tapped its own Metal2
+or Metal3 wire at the point nearest the new loads. Every other changed net was routed anew in the scratch layout, in
+which every other net was held as rectangles and vias and the router could use Metal1 to Metal3 alone. The splice
+wrote the routed nets into the 2.0 DEF, so every other line of the DEF stayed as released. The check that counted
+was the one on the spliced layout, which found no open, no rule violation around the change and no antenna break.
+The released metal fill was kept, and ``mask_diff.py`` failed on a base layer or a supply layer (TopVia1 to
+TopMetal2). It was seen to fail once on a copy of the released GDS with one Activ shape added.
 
 In the release 2.1 run of record at commit 3233436 the change took four minutes from the base check to the final
 layout. The assignment used 16 gates and a flop in three clusters, the splice changed 38 nets, and the final
@@ -844,10 +963,10 @@ clocks and without the drivers of the level above.
 What has been run
 -----------------
 
-The run of record is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 3c91524 with an empty
-build folder (``runs/run_of_record.rst``, rows ``fmx_fec_record`` and ``fmx_chip_record`` of ``runs/runs.csv``).
-It took both levels through every stage above, the ECO stage included, signed them off and ran the target checks.
-Its figures:
+The run of record of release 1.0 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 3c91524 with an
+empty build folder (``runs/run_of_record.rst``, rows ``fmx_fec_record`` and ``fmx_chip_record`` of ``runs/runs.csv``).
+It took both levels through every stage above, the ECO stage included, signed them off and ran the target checks. Its
+figures:
 
 =====================================  =============================  ========================================
 Figure                                 Codec block                    Chip
@@ -871,3 +990,6 @@ The chip stays open on the 12 pad-load rows and the two ``tool:`` rows of ``sign
 stage left no violation at either level. CI runs the codec block's flow to its legal placement on every landing.
 The runs that led here, from the first placements to the first whole sign-off of the chip, are the earlier rows
 of ``runs/runs.csv`` and the records in ``runs/``.
+
+The figures above are those of release 1.0. The run of record of release 3.0, with its figures for the forwarded
+outputs and *A*, is ``runs/release_3_0.rst``.

@@ -206,9 +206,10 @@ Session restarts
 ----------------
 
 The restarts of the specification's section on stopped clocks run in a second bench, listed under
-``[[extra_bench]]`` in ``signoff/fmx_chip.toml``. It is the same top, ``fmx_chip_tb``, with the same files and six
-other plusargs. Sign-off runs it for coverage and mutants, but its bench check and a release run only the twelve
-runs of the chip bench.
+``[[extra_bench]]`` in ``signoff/fmx_chip.toml``. It is the same top, ``fmx_chip_tb``, with the same files and seven
+other plusargs: the six restart runs below, each in all four orders, and ``restart_tx_line_ref_twice`` (see `Two core
+datapath resets in one stop`_). Sign-off runs it for coverage and mutants, but its bench check and a release run
+only the twelve runs of the chip bench.
 
 Each run stops one far clock around a 2 us ``RESET.core_dp``, once in each of the orders below. The clock stays
 stopped for 10 us. The bench stops ``pix_clk`` in transmit by stopping the video source, and the VCXO clock, which
@@ -274,15 +275,24 @@ The lock can only be read, so ``restart_rx_fiber`` polls ``STATUS`` back to back
 them takes the register exactly at the bound. The chip takes ``STATUS`` within five core cycles of the eighth rising
 SCLK edge, 16 half periods into a frame of 84. The time of the lock is that of the first read that shows it, and it
 therefore steps by one frame (4.2 us). The first read comes within 5 us of the restart, before the link can lock again,
-so a lock that it shows is left over from before the reset and fails the run. The egress bound leaves out the blanking
-ahead of the next active pixel, so ``restart_rx_pix`` adds the most that the resets case holds, three blanking lines of
-416 pixel clocks and the 96 of one line.
+so a lock that it shows is left over from before the reset and fails the run. In orders 1 and 3 the run also reads
+``STATUS`` once while ``fiber_clk`` is still stopped, 5.20 us after the release of ``RESET.core_dp``, and
+``STATUS.locked`` must read 0 there.
+
+``restart_rx_fiber`` also checks that the restart decodes nothing but whole codewords of the stream, which the resets
+case sends without errors. After the restart of every order ``CNT_CORRECTED``, ``CNT_UNCORRECTABLE``,
+``CNT_HEADER_FAULT``, ``CNT_MARKER_MISS`` and ``CNT_LOCK_LOSS`` must read 0, and the video at the pins must show
+exactly one gap. A block that the reader began before the clock stopped is read to its end, words that were never
+written included, so ``CNT_UNCORRECTABLE`` is cleared by a read once the reset has taken effect.
+
+The egress bound leaves out the blanking ahead of the next active pixel, so ``restart_rx_pix`` adds the most that the
+resets case holds, three blanking lines of 416 pixel clocks and the 96 of one line.
 
 Each order prints its time in microseconds as a figure line, or ``none`` when the event has not come within 60 us:
 
 .. code-block:: text
 
-   FIGURE restart_rx_fiber_order1_us 35.82
+   FIGURE restart_rx_fiber_order1_us 19.02
 
 A time above the bound, or none, fails the run. The transmit runs start like ``resets_tx``. After each restart the new
 superframe's marker must appear on ``fiber_data``, the far-end model must frame a whole superframe, and a new GPIO value
@@ -295,26 +305,60 @@ datapath reset alone, and must come within 60 us, about twice what that reset ta
 You can select the orders of a run with ``+orders=``, as digits 0 to 3 in the order in which they run
 (``+orders=023``). Without it a run takes all four. An empty list or another character fails the run at its start.
 Each order starts from the state that the orders before it leave, so a run of fewer orders can time its later orders
-differently. Order 1 of ``restart_rx_fiber`` run alone, for example, shows a lock at its first read.
+differently. On release 2.0, for example, order 1 of ``restart_rx_fiber`` run alone showed a lock at its first read.
 
-Sign-off runs ``restart_rx_fiber`` with ``+orders=023``. Order 1 misses its bound on release 2.0, with the lock read
-35.82 us after the restart against 19.02 us, because the receive reader of ``fmx_ilv`` leaves WAIT on a reset value of
-the run-flag synchronizer. The fix needs a new base, so release 2.1 keeps the miss. The mutant check of sign-off needs
-every run to pass on the design without a mutant, and one failing run would stop the mutant count of the whole chip.
-The order therefore stays out of sign-off and is checked by ``make restart-bounds``, where it fails.
+Order 1 of ``restart_rx_fiber`` fails on release 2.0, because the receive reader of ``fmx_ilv`` leaves WAIT on a
+reset value of the run-flag synchronizer and reads a block of the session before the reset. After the restart
+``CNT_UNCORRECTABLE`` reads 4 and ``CNT_LOCK_LOSS`` 1, and the run reports:
+
+.. code-block:: text
+
+   STATUS reads 00000001 5.20 us after the release of RESET.core_dp with fiber_clk stopped, expected locked at 0
+   lock: back after 35.82 us, limit 19.02 us
+
+Releases 2.0 and 2.1 kept the order out of sign-off, since the mutant check needs every run to pass on the design
+without a mutant. Release 3.0 mends the session rules (:doc:`session_model`), and sign-off's extra bench runs all four
+orders.
 
 ``make restart-bounds`` runs the six runs in all four orders with the simulator, four at a time and each on one
 processor, with the files, top and timescale of the extra bench and the RTL of ``designs/fmx_chip.json``. It prints
-each run's figures as it ends and writes a table with the run, order, figure, bound, verdict and log of every
-order to ``build/restart_bounds/restart_bounds.rst`` and ``restart_bounds.csv``. It fails when a figure is above its
-bound or missing, or when a run fails or gives no verdict. For release 2.1, make the patched copy of ``rtl/`` and
-``tb/`` and give it as the source:
+each run's figures as it ends and writes a table with the run, order, figure, bound, error count, verdict and log of
+every order to ``build/restart_bounds/restart_bounds.rst`` and ``restart_bounds.csv``. It fails when a figure is above
+its bound or missing, or when a run fails or gives no verdict. ``make signoff`` runs it as one of its steps.
 
-.. code-block:: sh
+Two core datapath resets in one stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-   make restart-bounds
-   make LEVEL=fmx_chip eco2-src
-   make restart-bounds RESTART_SOURCE=build/fmx_chip_eco2/src RESTART_OUT=build/restart_bounds/fmx_chip_eco2
+``restart_tx_line_ref_twice`` follows the model's transmit deadlock of release 2.0 (:doc:`session_model`). It makes
+eight tries, with ``line_ref_clk`` stopped 2, 3, 4, 5, 6, 8, 10 and 12 edges after the release of ``RESET.wide``.
+In each try the clock then gives one edge, ``RESET.core_dp`` is written and released with one more edge inside it,
+the clock gives three edges, a second ``RESET.core_dp`` is written and released with the clock stopped, and the clock
+returns. The new superframe's marker must appear within 2.74 us, the bound of ``restart_tx_line_ref``, and the far
+end must frame a superframe. After the last try the run checks the whole transmit restart, as the other transmit
+runs do.
+
+On release 2.0 the session deadlocks from the try of 5 edges on, and no later try restarts (``first marker: not back
+within 60.0 us``). On release 3.0 every try restarts in 2.38 us. The run simulates 428 us in 7.1 s.
+
+Interleaver stress bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/link/ilv_stress_tb.sv`` puts ``fmx_ilv`` alone under random disturbances: the wide clock stops and starts and
+the resets of both sides come at random times, 120 events a case. It checks that reads resume within 60 us of every
+disturbance and that no reader takes a word written before its own clear. ``tests/link/run.sh``, which CI runs,
+runs four named cases, given as role, core half period in ns and seed:
+
+================  ========================  ============
+Case              Release 2.0               Release 3.0
+================  ========================  ============
+``tx:2.2:11``     fails, transmit stall     passes
+``tx:4.237:12``   fails, transmit stall     passes
+``rx:2.2:12``     fails, stale read         passes
+``rx:4.237:11``   fails, stale read         passes
+================  ========================  ============
+
+The transmit cases stop with ``no reads within 60 us after disturbance``, and the receive cases with ``receive reader
+read ... written before its clear``.
 
 How the checks work
 -------------------
@@ -396,10 +440,12 @@ Each run's log is ``build/chipbench/so/bench/run.test=NAME.log``. Coverage and m
 Results
 -------
 
-All twelve runs pass on the RTL. Together they simulate 11.7 ms. In the first sign-off run under `Coverage and
-mutants`_ they took 16.4 s of wall time together, eight at a time, against the 40 s that sign-off allows a bench. The
-two USB runs took 4.7 s (``usb_host``) and 6.4 s (``usb_device``), and no other run took more than 0.8 s. Another run
-of the same bench, on a busier machine, took 18.9 s.
+Sign-off allows a bench 40 s of wall time. ``runs/release_3_0.rst`` gives the verdicts and the simulated and wall
+times of the twelve runs and of the extra bench on release 3.0.
+
+The figures below are those of the twelve runs as first written, on release 1.0, before the lock-loss, lock-lost and
+stopped-line checks lengthened ``registers``, ``lock``, ``resets_rx`` and ``resets_tx``. Together the runs simulated
+11.7 ms then.
 
 .. list-table::
    :header-rows: 1
@@ -452,20 +498,15 @@ of the same bench, on a busier machine, took 18.9 s.
      - 51 us
      - 800 tokens sent, ``CNT_INGRESS`` 281, so 519 tokens were held
 
-The twelve runs also pass on the release 2.0 RTL as it stood when the restart runs were written. The stopped line
-reference adds 76 us to ``resets_tx``, which took 1.7 to 2.1 s of processor time in Verilator. The twelve runs took
-37 to 52 s of processor time together in four sign-off bench checks, on a machine that other runs shared, and the
-check notes every total above its aim of 40 s. The two USB runs take more than half of it.
+The stopped line reference added 76 us to ``resets_tx`` on release 2.0.
 
-``make restart-bounds`` gives the figures below on the release 2.0 RTL, in microseconds after the restart. The six
-runs took 25 s of wall time, four at a time, and 72 s of processor time, 11 to 15 s each. Every order restarts within
-its bound except order 1 of ``restart_rx_fiber``, so the step fails on that order alone. In order 3 of
-``restart_tx_line_ref`` the writer has its first block ready when the clock returns. The patched copy of release 2.1
-gives the same figures.
+``make restart-bounds`` gives the figures below on release 3.0, in microseconds after the restart (run of 2026-12-23
+09:09 UTC on the RTL and bench that commit d2ff9fa holds, ``build/restart_bounds/restart_bounds.rst``). All 24 restarts pass. Where
+release 2.0 differed by more than 0.05 us, its figure is given in parentheses.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 10 10 10 10 12 14
+   :widths: 24 10 12 18 14 14
 
    * - Run
      - Bound
@@ -473,62 +514,50 @@ gives the same figures.
      - Order 1
      - Order 2
      - Order 3
-     - Simulated
-     - Wall time
    * - ``restart_tx_line_ref``
      - 2.74
      - 2.46
-     - 2.40
+     - 2.42
      - 2.46
-     - 0.09
-     - 390 us
-     - 12.8 s
+     - 2.38 (0.09)
    * - ``restart_tx_ret``
      - 1.88
      - 0.50
      - 1.46
      - 0.50
      - 1.46
-     - 386 us
-     - 13.4 s
    * - ``restart_tx_pix``
      - 6.55
      - 2.52
      - 2.51
      - 2.52
      - 5.91
-     - 386 us
-     - 15.1 s
    * - ``restart_rx_fiber``
      - 19.02
      - 19.02
-     - 35.82 (fails)
+     - 19.02 (35.82, fails)
+     - 14.82 (19.02)
      - 19.02
-     - 19.02
-     - 376 us
-     - 13.3 s
    * - ``restart_rx_line_ref``
      - 0.30
      - 0.07
      - 0.15
      - 0.28
      - 0.12
-     - 335 us
-     - 11.0 s
    * - ``restart_rx_pix``
      - 50.22
-     - 21.31
+     - 21.33
      - 15.16
-     - 25.24
-     - 15.06
-     - 335 us
-     - 11.2 s
+     - 25.25
+     - 15.02
 
-The Verilator build of the sign-off check gives the same verdicts, and the same figures within one line clock:
-2.41 and 2.47 us in orders 1 and 2 of ``restart_tx_line_ref``, 0.08 and 0.16 us in orders 0 and 1 of
-``restart_rx_line_ref``. ``restart_rx_fiber`` with ``+orders=023`` passes in both simulators, with 19.02 us in each
-order. The step was seen to fail on a copy of the bench whose figure lines had another name, with the four figures
-of ``restart_tx_ret`` missing.
+Order 3 of ``restart_tx_line_ref`` now takes 2.38 us against its bound of 2.74 us, where 2.0 had its first block
+ready when the clock returned, because the writer of release 3.0 writes nothing while ``line_ref_clk`` is stopped.
+``make restart-bounds`` no longer runs the patched copy of release 2.1, which has left main.
+
+On release 2.0 the Verilator build of the sign-off check gave the same verdicts, and the same figures within one line
+clock. The step was seen to fail on a copy of the bench whose figure lines had another name, with the four figures of
+``restart_tx_ret`` missing.
 
 On the release 1.1 RTL, with a limit of 60 us for every return, ``resets_tx`` and ``line_stop`` fail at the stopped
 line reference, and so does order 3 of ``restart_tx_line_ref``, with no marker within 60 us. ``restart_tx_pix``
@@ -717,7 +746,7 @@ on request.
        add up to one. A loss in the cycle of the subtraction survives a cut read and a write of 0, then reads 1.
        ``RESET.core_dp`` two cycles before the count arrives and in its cycle counts exactly one loss.
        ``RESET.wide`` in the same window counts 0 or 1, never 2. The core clock is set to a fixed phase against the
-       line, so that every trial crosses the same way. ``ID`` reads 0x464D5802 (0x464D5803 from release 2.0).
+       line, so that every trial crosses the same way. ``ID`` reads the release's value (see `Lock-lost flag checks`_).
    * - ``resets_rx``
      - ``rst_n``, ``RESET.wide``, ``RESET.core_dp`` at three points of the superframe and ``CTRL.run`` at 0, each held
        2 us while locked with traffic: the counter reads 0 before, in the first frame after the reset ends, and after
@@ -735,12 +764,12 @@ search first. The double-count check depends on the core clock phase that the be
 handshake's timing. If the crossing's timing changes, the check still requires exactly one count but may no longer
 hit that window.
 
-Lock-lost flag checks (release 2.1)
------------------------------------
+Lock-lost flag checks
+---------------------
 
-Release 2.1 adds ``STATUS.lock_lost``, and its checks are part of ``eco/lock_lost/tb.patch``, which applies to the
-copy of this bench under ``build/fmx_chip_eco2/src``. The bench on main stays that of release 2.0. Every run of the
-copy reads ``ID`` as 0x464D5804.
+``STATUS.lock_lost`` is part of the RTL from release 3.0 on, and its checks are part of the chip bench and of
+``tb/fmx_regs_tb.sv``. Every run reads ``ID`` as 0x464D5805. Release 2.1 carried the same checks as a patch to a copy
+of this bench, which has left main with the rest of the 2.1 copy.
 
 .. list-table::
    :header-rows: 1
@@ -760,16 +789,21 @@ copy reads ``ID`` as 0x464D5804.
        clears it. The flag also follows the count when a reset meets a loss on its way.
 
 No access over SPI can reach the first core cycle after ``rst_n``, so a testbench of ``fmx_regs`` alone
-(``tb/fmx_regs_tb.sv`` of the patch) drives the register file's ports there. A read in that cycle returns bit 2 at 0,
-a clearing write in it clears nothing, a loss in it leaves the flag at 1, and a loss in the last cycle of reset is
-dropped. The registers, lock and resets_rx runs of the copy simulate 1,487, 1,324 and 1,123 us.
+(``tb/fmx_regs_tb.sv``) drives the register file's ports there. A read in that cycle returns bit 2 at 0, a clearing
+write in it clears nothing, a loss in it leaves the flag at 1, and a loss in the last cycle of reset is dropped.
 
-Each check was seen to fail on its broken copy of the 2.1 register file (``eco/lock_lost/faults``, 14 copies): the
-flag cleared by a read of ``STATUS`` or of the counter, by every write, by a core datapath reset, a wide reset or
-``CTRL.run`` at 0, set by a core datapath reset, kept through ``rst_n``, a clearing write that wins over a loss, the
-flag set a cycle late or read a cycle early, writable bits 1:0, a first-cycle reset fault and the old ``ID``.
-``make eco2-tests`` runs them all and requires the unbroken copy to pass. Not checked: a loss that the counter drops
-at 0xFFFF still sets the flag (that needs 65,535 losses), and a stopped ``fiber_clk`` leaves it clear.
+Each check must fail on a broken copy of the register file. The 14 patches in ``tests/cases/lock_lost_faults`` break
+it one way each: the flag cleared by a read of ``STATUS`` or of the counter, by every write, by a core datapath reset,
+a wide reset or ``CTRL.run`` at 0, set by a core datapath reset, kept through ``rst_n``, a clearing write that wins
+over a loss, the flag set a cycle late or read a cycle early, writable bits 1:0, a first-cycle reset fault, and
+``ID`` left at the value of release 2.1 (fault g). ``make lock-lost-faults``, which ``make signoff`` runs, applies
+each patch to a copy of ``rtl/`` and ``tb/`` with ``tests/lock_lost/run_broken.py`` and runs the runs that it names.
+Each fault must fail one of them with its expected message, and each named run must pass on the unbroken copy. On
+release 3.0 the step gave 18 passed, the 4 unbroken runs and the 14 faults caught, in 146 s at 2 jobs (run of
+2026-12-23 09:11 UTC on the RTL and bench that commit d2ff9fa holds).
+
+Not checked: a loss that the counter drops at 0xFFFF still sets the flag (that needs 65,535 losses), and a stopped
+``fiber_clk`` leaves it clear.
 
 Limits
 ------
@@ -784,7 +818,8 @@ Limits
 * The scan chains are not shifted here. ``test_mode`` is checked only for the pad directions.
 * Clock frequencies are nominal except for the 12 ns core clock of the underrun check. The VCXO moves by at most
   100 ppm, and no run offsets the other clocks. Only the last step of ``resets_tx`` and the session restart runs stop
-  a clock while the chip runs, always for 10 us and always around ``RESET.core_dp``.
+  a clock while the chip runs, always around ``RESET.core_dp``. The six restart runs stop it for 10 us, and
+  ``restart_tx_line_ref_twice`` lets it give single edges between two resets.
 * The restart runs do not check that capture restarts with the next entry, nor the 8 pixel clocks and 6 core cycles
   within which the video buffers restart. The video checkers align at line starts, so a few entries more or less
   after a restart are not seen. Neither do they check duplicate return-link messages, which the specification
@@ -792,3 +827,6 @@ Limits
 * The far end never moves its markers while ``fiber_clk`` is stopped, so the loss of lock that this would cause is
   not tested by a restart run.
 * No run reaches a fill above 4,095 pixel clocks or a counter at saturation.
+* Listed miss: the model's two video counterexamples of release 2.0 (:doc:`session_model`) have no bench check
+  that fails on 2.0. A sweep of 12 stop offsets of ``pix_clk`` and ``vcxo_clk`` around the second release did not hit
+  them, and the line's video checker cannot tell the two resets apart. The model's own check stands for them.
