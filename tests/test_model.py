@@ -281,7 +281,8 @@ def test_lock_loss_count():
 def test_release_ids():
     assert registers.IDS["2.0"] == 0x464D5803
     assert registers.IDS["2.1"] == 0x464D5804
-    assert registers.RELEASE == "2.0" and registers.ID == registers.IDS["2.0"]
+    assert registers.IDS["3.0"] == 0x464D5805
+    assert registers.RELEASE == "3.0" and registers.ID == registers.IDS["3.0"]
 
 
 def test_lock_lost_rules():
@@ -377,12 +378,18 @@ def test_lock_lost_follows_count():
 
 
 def test_release_2_0_status():
-    for status in (registers.Status(), registers.Status("2.0")):
+    for status in (registers.Status("2.0"),):
         status.clock(loss=True)
         assert status.read() == 0
         status.clock(loss=True, write=0xFFFFFFFF)
         assert status.read() == 0
         assert status.read(locked=True, searching=True) == 3
+
+
+def test_release_3_0_status():
+    status = registers.Status()
+    status.clock(loss=True)
+    assert status.read() == registers.STATUS_LOCK_LOST
 
 
 def test_video_round_trip():
