@@ -142,16 +142,21 @@ module xcheck_tb;
     end
   endtask
 
-  // Write one register over SPI, mode 0 at 10 MHz
-  task automatic spi_write(input logic [6:0] addr, input logic [31:0] data);
+  // One SPI frame, mode 0 at 10 MHz, MISO sampled at each rising SCLK edge of the data bits
+  task automatic spi_frame(input logic read, input logic [6:0] addr, input logic [31:0] wdata,
+                           output logic [31:0] rdata);
     logic [39:0] frame;
-    frame = {1'b0, addr, data};
+    frame = {read, addr, wdata};
+    rdata = 'x;
     spi_cs_n = 1'b0;
     #50;
     for (int i = 39; i >= 0; i--) begin
       spi_mosi = frame[i];
       #50;
       spi_sclk = 1'b1;
+      if (i < 32) begin
+        rdata[i] = spi_miso;
+      end
       #50;
       spi_sclk = 1'b0;
     end
@@ -159,6 +164,29 @@ module xcheck_tb;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     #100;
+  endtask
+
+  task automatic spi_write(input logic [6:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    spi_frame(1'b0, addr, data, unused);
+  endtask
+
+  task automatic spi_read(input logic [6:0] addr, output logic [31:0] data);
+    spi_frame(1'b1, addr, 32'd0, data);
+  endtask
+
+  // Read STATUS: every bit known, lock_lost cleared by rst_n
+  task automatic check_status(input string when);
+    logic [31:0] status;
+    $display("xcheck: reading STATUS %s", when);
+    spi_read(7'h05, status);
+    check_no_x("STATUS", 64'(status), 32);
+    if (status[2] === 1'b0) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("xcheck: FAIL STATUS.lock_lost reads %b %s, expected 0", status[2], when);
+    end
   endtask
 
   task automatic check_resets(input string when, input logic [4:0] want);
@@ -253,6 +281,7 @@ module xcheck_tb;
     check_all("1 us after reset");
     #4000;
     check_all("5 us after reset");
+    check_status("after reset");
 
     $display("xcheck: receive role running");
     board_on = 1'b1;
