@@ -314,11 +314,19 @@ module fmx_chip_tb;
 
   bit line_ref_on = 1;
 
+  // Sleep while the reference is off, and come back on its 5 ns grid
   initial begin
+    realtime phase;
     #(4.1ns);
     forever begin
       #(5ns);
       line_ref_clk = line_ref_on ? ~line_ref_clk : 1'b0;
+      if (!line_ref_on) begin
+        wait (line_ref_on);
+        phase = ($realtime - 4.1ns) - 5ns * $floor(($realtime - 4.1ns) / 5ns);
+        #(5ns - phase);
+        line_ref_clk = line_ref_on ? ~line_ref_clk : 1'b0;
+      end
     end
   end
 
@@ -2707,6 +2715,14 @@ module fmx_chip_tb;
   localparam int LATE_DATA_BITS = 16;
   localparam realtime DETACH_WATCH = 150us;
 
+  // Shortest down time and attach debounce of the ports, and how long before either ends the return link starts
+  localparam realtime DOWN_TIME = 2ms;
+  localparam realtime ATTACH_TIME = 4ms;
+  localparam realtime LINK_LEAD = 100us;
+
+  // Pause between a host's polls of an IN endpoint
+  localparam realtime POLL_GAP = 5us;
+
   real usb_worst_answer = 0;
   real usb_first_answer = 16.0;
   int  usb_answers = 0;
@@ -2799,24 +2815,29 @@ module fmx_chip_tb;
     line_ref_on = 0;
     gpio_sent.push_back(gpio_in);
     power_on();
-    u_ret.clock_on = 1;
     u_ret.sending = 1;
     drive_ret = 1;
     usb_transceiver = 1;
-    usb_beacon_message = 19'h04001;
-    usb_beacon = 1;
-    u_ret.usb_queue.push_back(19'h04001);
     long_packet(8'h01, far_report);
     far_port = 1;
     write_reg(CTRL, 32'h0);
     write_reg(OE, {27'd0, OE_FIBER | OE_USB});
     write_reg(CTRL, 32'h1);
+    start = u_spi.last_edge;
     #(100ns);
     u_fiber.capture = 1;
 
-    // The port holds SE0 until the far end reports a device and it has been down long enough
-    start = $realtime;
+    // The port holds SE0 until the far end reports a device and it has been down long enough. The far end's
+    // return clock slows the simulation, so it starts only shortly before the shortest down time ends, and
+    // Attached still arrives while the port must be down.
     while (!(usb_oe_n === 1'b1 && bus_dp === 1'b1) && $realtime - start < 4ms) begin
+      if (!u_ret.clock_on && $realtime - start >= DOWN_TIME - LINK_LEAD) begin
+        note("far end: return link starts and reports Attached");
+        u_ret.clock_on = 1;
+        usb_beacon_message = 19'h04001;
+        usb_beacon = 1;
+        u_ret.usb_queue.push_back(19'h04001);
+      end
       if (!(bus_dp === 1'b0 && bus_dm === 1'b0) && $realtime - start > 1us) begin
         error("usb: the bus is not held in SE0 before the attach");
         break;
@@ -2828,8 +2849,10 @@ module fmx_chip_tb;
       return;
     end
     note($sformatf("the upstream port releases SE0 %0.2f ms after run", ($realtime - start) / 1ms));
+    if ($realtime - start < DOWN_TIME) begin
+      error($sformatf("usb: the upstream port was down for only %0.2f ms", ($realtime - start) / 1ms));
+    end
     line_ref_on = 1;
-    #(10us);
 
     note("IN to an interrupt endpoint: NAK until the device's 64 bytes have come back");
     u_usb.send_sof(11'd1);
@@ -2850,7 +2873,7 @@ module fmx_chip_tb;
       end else if (got) begin
         error($sformatf("usb: IN answered with %s", u_usb.show(bytes)));
       end
-      #(15us);
+      #(POLL_GAP);
     end
     if (!found || naks == 0) begin
       error($sformatf("usb: %0d NAKs, data %s", naks, found ? "delivered" : "never delivered"));
@@ -2864,7 +2887,7 @@ module fmx_chip_tb;
     if (got && bytes[0] != u_usb.PID_NAK) begin
       error($sformatf("usb: IN after the ACK answered with %s", u_usb.show(bytes)));
     end
-    #(15us);
+    #(POLL_GAP);
 
     note("SETUP is acknowledged at once and forwarded");
     data = '{8'h80, 8'h06, 8'h00, 8'h01, 8'h00, 8'h00, 8'h40, 8'h00};
@@ -3006,26 +3029,38 @@ module fmx_chip_tb;
     realtime start;
     int outs;
 
-    // Start the line only once the port has attached, since the debounce needs only the core and return domains
+    // Start the line only once the port has attached, since the debounce needs only the core clock. The line
+    // reference, which clocks the return link, starts shortly before the shortest debounce ends.
     note("receive chip: downstream port facing the device model");
     u_vcxo.running = 0;
+    line_ref_on = 0;
     power_on();
     usb_transceiver = 1;
     usb_device_pullup = 1;
     u_usb.device_on = 1;
     u_usb.nak_in = 1;
     long_packet(8'h12, u_usb.in_data);
-    start_chip(RECEIVE, OE_RET | OE_USB, 3'b000);
+    role = RECEIVE;
+    write_reg(CTRL, {29'd0, RECEIVE, RECEIVE, 1'b0});
+    set_gpio_dir(3'b000);
+    write_reg(OE, {27'd0, OE_RET | OE_USB});
+    write_reg(CTRL, {29'd0, RECEIVE, RECEIVE, 1'b1});
+    start = u_spi.last_edge;
     u_ret.capture = 1;
-    start = $realtime;
+    #(start + ATTACH_TIME - LINK_LEAD - $realtime);
+    note("line reference starts the return link");
+    line_ref_on = 1;
     while (far_state !== 3'd1 && $realtime - start < 6ms) begin
-      #(10us);
+      #(1us);
     end
     if (far_state !== 3'd1) begin
       error($sformatf("usb: the downstream port never reported Attached (state %0d)", far_state));
       return;
     end
     note($sformatf("the downstream port reports Attached %0.2f ms after run", ($realtime - start) / 1ms));
+    if ($realtime - start < ATTACH_TIME) begin
+      error($sformatf("usb: Attached reported %0.2f ms after run, within the debounce", ($realtime - start) / 1ms));
+    end
 
     u_fiber.live = 1;
     usb_beacon_message = 19'h04009;
