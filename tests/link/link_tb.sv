@@ -578,6 +578,7 @@ module link_tb;
   logic        rx_line_run;
   logic        rx_line_sf;
   logic        rx_line_overrun;
+  logic        rx_line_reader_left;
   logic        lock_confirm;
   logic        lock_fail;
   logic        stat_locked;
@@ -641,6 +642,7 @@ module link_tb;
     .line_run        (rx_line_run),
     .line_sf         (rx_line_sf),
     .line_overrun    (rx_line_overrun),
+    .line_reader_left (rx_line_reader_left),
     .lock_confirm    (lock_confirm),
     .lock_fail       (lock_fail),
     .stat_locked     (stat_locked),
@@ -670,6 +672,7 @@ module link_tb;
     .wide_rx_run       (rx_line_run),
     .wide_rx_sf        (rx_line_sf),
     .wide_rx_overrun   (rx_line_overrun),
+    .wide_rx_reader_left (rx_line_reader_left),
     .ram_a_en          (rx_ram_a_en),
     .ram_a_we          (rx_ram_a_we),
     .ram_a_addr        (rx_ram_a_addr),
@@ -1167,8 +1170,8 @@ module link_tb;
   fmx_wide_rx u_idle_wide_rx (
     .clk (clk_line_tx), .rst_n (rst_tx_wide_n), .role (1'b0), .clk_core (clk_core_tx), .rst_core_n (rst_tx_dp_n),
     .fiber_data (fiber_tx), .line_word (), .line_run (idle_line_run), .line_sf (), .line_overrun (1'b0),
-    .lock_confirm (1'b1), .lock_fail (1'b0), .stat_locked (idle_locked), .stat_searching (idle_searching),
-    .cnt_marker_miss (idle_miss)
+    .line_reader_left (1'b0), .lock_confirm (1'b1), .lock_fail (1'b0), .stat_locked (idle_locked),
+    .stat_searching (idle_searching), .cnt_marker_miss (idle_miss)
   );
 
   fmx_ret_tx u_idle_ret_tx (

@@ -109,6 +109,7 @@ module link_tb;
   fmx_vid_in u_vid_in (
     .clk           (clk_tx_pix),
     .rst_n         (rst_tx_pix_n),
+    .rst_core_n    (rst_tx_core_n),
     .core_up       (tx_core_up),
     .core_down_seen (tx_core_down_seen),
     .role          (1'b0),
@@ -239,6 +240,7 @@ module link_tb;
   fmx_vid_out u_vid_out (
     .clk            (clk_rx_pix),
     .rst_n          (rst_rx_pix_n),
+    .rst_core_n     (rst_rx_core_n),
     .core_up        (rx_core_up),
     .core_down_seen (rx_core_down_seen),
     .role           (1'b1),
