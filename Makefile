@@ -361,14 +361,15 @@ ring-drc: $(RING)/ring_trial.gds
 	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$< \
 	    --topcell=fmx_ring_trial --mp=$(THREADS) --density_thr=1 --run_dir=$(RING)/drc 2>&1 | tee $(RING)/drc.log
 
-# Continuous integration in two lanes side by side: sign-off's function checks, with a
-# share of the machine of their own, and every other step. Each step runs even after
-# one fails, and the summary counts them
-CI_FUNCTION_STEPS := ci-signoff-fec ci-signoff-chip
+# Continuous integration in three lanes side by side: the chip's mutants, the rest of
+# sign-off's function checks, and every other step, each sign-off run with a share of
+# the machine of its own. Each step runs even after one fails, and the summary counts them
+CI_MUTANT_STEPS := ci-mutants-chip
+CI_FUNCTION_STEPS := ci-signoff-chip ci-signoff-fec
 CI_STEPS := ci-model ci-units ci-xcheck ci-flow-fec ci-equiv-fec ci-netlist-patch ci-floorplan-fec ci-floorplan-bad \
             ci-floorplan-spares ci-early-fec ci-early-chip ci-scan-shift
-CI_JOBS ?= 8
-.PHONY: ci $(CI_FUNCTION_STEPS) $(CI_STEPS)
+CI_JOBS ?= 6
+.PHONY: ci $(CI_MUTANT_STEPS) $(CI_FUNCTION_STEPS) $(CI_STEPS)
 
 define ci_lane
 	passed=0; failed=0; \
@@ -384,14 +385,15 @@ define ci_lane
 endef
 
 ci:
-	@mkdir -p build/ci; rm -f build/ci/function.count build/ci/other.count; \
-	echo "ci: function checks run beside the other steps, log in build/ci/function.log"; \
+	@mkdir -p build/ci; rm -f build/ci/*.count; \
+	echo "ci: mutants and function checks run beside the other steps, logs in build/ci/mutants.log and function.log"; \
+	( $(call ci_lane,$(CI_MUTANT_STEPS),build/ci/mutants.count) ) > build/ci/mutants.log 2>&1 & mutants=$$!; \
 	( $(call ci_lane,$(CI_FUNCTION_STEPS),build/ci/function.count) ) > build/ci/function.log 2>&1 & function=$$!; \
 	$(call ci_lane,$(CI_STEPS),build/ci/other.count); \
-	wait $$function || true; \
-	cat build/ci/function.log; \
+	wait $$function || true; wait $$mutants || true; \
+	cat build/ci/function.log build/ci/mutants.log; \
 	passed=0; failed=0; \
-	for lane in function other; do \
+	for lane in mutants function other; do \
 	    if [ -f build/ci/$$lane.count ]; then \
 	        read lane_passed lane_failed < build/ci/$$lane.count; \
 	        passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
@@ -409,7 +411,10 @@ ci-signoff-fec:
 	signoff run signoff/fmx_fec.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/signoff_fec
 
 ci-signoff-chip:
-	signoff run signoff/fmx_chip.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/signoff_chip
+	signoff run signoff/fmx_chip.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out build/ci/signoff_chip
+
+ci-mutants-chip:
+	signoff run signoff/fmx_chip.toml --only mutants -j $(CI_JOBS) --out build/ci/mutants_chip
 
 ci-units:
 	bash tests/top/run.sh
