@@ -58,6 +58,12 @@ report_checks -path_delay min -group_path_count 10 -format end > $target_output.
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $target_output.setup.txt
 report_checks -path_delay min -fields {slew cap fanout} -digits 3 > $target_output.hold.txt
 
+# Keep the worst slack of each output, the forwarded ones among them
+report_checks -to [all_outputs] -path_delay max -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint \
+    -format end -digits 3 > $target_output.outputs_setup.txt
+report_checks -to [all_outputs] -path_delay min -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint \
+    -format end -digits 3 > $target_output.outputs_hold.txt
+
 # Write the figures
 set file [open $target_output.figures w]
 puts $file "setup_ns $setup"
