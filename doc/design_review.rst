@@ -30,6 +30,11 @@ the release 2.1 run of record at commit 3233436 (``runs/eco_lock_lost.rst``): th
 gate-level simulation of the 2.1 netlist, sign-off's ``goals`` and ``frozen``, the base check and its stop on a
 changed view, and the mask list.
 
+Rows 35 to 37 pass in the release 3.0 run of record at commit b63bdc3 (``runs/release_3_0.rst``): the model's runs
+in ``make model`` and ``restart_rx_fiber`` in all four orders in sign-off's extra bench, with its reads of ``STATUS``
+during the stop. Row 38 passes only in part: CI passed in 18 minutes, but the chip bench's twelve runs took 45 to
+47 s, still over the 40 s that sign-off advises.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 30 18

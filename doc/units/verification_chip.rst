@@ -150,7 +150,9 @@ Runs
        an OUT whose data packet starts 16 bit times after the token. A result cut short by the next header counts once
        in ``CNT_USB_DROP``. Every answer to an IN or OUT starts 2.5 to 3 bit times after the host's EOP. When the far
        end reports Detached, the port holds SE0 within 20 us and keeps it, and its state messages report Down in a new
-       session.
+       session. The port must not release SE0 sooner than 2 ms after ``run``. The far end's return clock starts
+       shortly before that time, since the port needs only the core clock until then, and the host polls IN every
+       5 us.
      - Review rows 1 and 14
    * - ``usb_device``
      - Receive role with the device model. After Attached, an IN command gives a NAK result, the next one a DATA1
@@ -158,7 +160,8 @@ Runs
        byte for byte and return ACK results with the command's session, sequence bit, address and endpoint. An ACK
        with trailing bytes makes the port send the OUT again, three of them give a no-answer result and one count in
        ``CNT_USB_DROP``. A device unplugged while the bus is suspended is reported Detached, and the port never drives
-       the bus.
+       the bus. Attached must not be reported sooner than 4 ms after ``run``. The line reference, which clocks the
+       return link, starts shortly before that time, and the run polls for Attached every 1 us.
      - Review rows 1 and 14
    * - ``lock``
      - Lock holds through three missed markers and three uncorrectable codewords without a video gap from the
@@ -440,8 +443,13 @@ Each run's log is ``build/chipbench/so/bench/run.test=NAME.log``. Coverage and m
 Results
 -------
 
-Sign-off allows a bench 40 s of wall time. ``runs/release_3_0.rst`` gives the verdicts and the simulated and wall
-times of the twelve runs and of the extra bench on release 3.0.
+Sign-off advises 40 s of wall time for the twelve runs together. On release 3.0 they took 47 s in sign-off's bench
+(run of 2026-12-23 09:59 UTC on the RTL and bench of commit 3ec2622), 45 s in CI's run of commit b63bdc3, still
+over that time. The lock-lost checks lengthened ``registers``, ``lock`` and ``resets_rx``, and the time was
+recovered from the two USB runs only in part: ``usb_host`` runs 20% and ``usb_device`` 9% fewer instructions, with
+every check kept. Each of them waits out a timer of the port (2 ms down, 4 ms debounce) at the core clock, which
+the bench can neither shorten nor skip. The line reference's clock sleeps while it is stopped. ``runs/release_3_0.rst``
+gives the times of the run of record.
 
 The figures below are those of the twelve runs as first written, on release 1.0, before the lock-loss, lock-lost and
 stopped-line checks lengthened ``registers``, ``lock``, ``resets_rx`` and ``resets_tx``. Together the runs simulated
