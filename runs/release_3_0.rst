@@ -265,4 +265,8 @@ What failed or went unchecked
 * The model's two video counterexamples have no chip bench check that fails on release 2.0.
 * The chip's ``signoff run --release`` ran beside the run of record from 11:20 UTC, against the rule of one whole
   sign-off run at a time, so that it ended in this session. The codec block's ran beside the chip's layout stages.
+* The restart steps changed a little in 3.0 (the transmit reader's first step takes 5 line clocks where it took 4,
+  the transmit writer writes nothing while ``line_ref_clk`` is stopped, and the receive writer waits for the
+  reader's cleared report), but the specification's restart bounds were not derived again. Every restart meets the
+  present bounds in ``make restart-bounds``.
 * Back-annotated simulation and dynamic IR drop were not run, as in the earlier releases.
