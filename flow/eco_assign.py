@@ -171,7 +171,8 @@ def main():
             clusters[found.group(1)].append(instance)
     free = collections.defaultdict(list)
     for cluster, cells in clusters.items():
-        tie = f"spare_{cluster}_lo"
+        # A cluster has a tie-low net for each 8 inputs: spare_<cluster>_lo, then _lo_1 on
+        tie = re.compile(rf"^spare_{cluster}_lo(_\d+)?$")
         for instance in cells:
             master = design.master(instance)
             directions = lef.directions[master]
@@ -180,7 +181,7 @@ def main():
             outputs = [pin for pin, direction in directions.items() if direction == "OUTPUT"]
             if not inputs or master in ("sg13g2_tielo", "sg13g2_tiehi"):
                 continue
-            if any(design.net_of.get((instance, pin)) != tie for pin in inputs):
+            if any(not tie.match(design.net_of.get((instance, pin)) or "") for pin in inputs):
                 continue
             if master.startswith("sg13g2_sdf"):
                 free[(master, cluster)].append(instance)
