@@ -76,22 +76,56 @@ dict for {name pin} $breaks {
         lappend diode_nets $net $pin
     }
 }
+
+# A shared tie net already at the kit's fanout limit of 8 takes no diode. Its breaking
+# pin moves to a tie cell of its own beside it instead, whose diffusion guards the gate
+proc tie_at_limit {net} {
+    set inputs 0
+    set tie {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && [lsearch -exact {sg13g2_tiehi sg13g2_tielo} [$master getName]] >= 0} {
+            set tie $master
+        } elseif {[$iterm isInputSignal]} {
+            incr inputs
+        }
+    }
+    return [expr {$tie ne {} && $inputs >= 8 ? $tie : {}}]
+}
+
 if {[llength $diode_nets]} {
     global_route -start_incremental
     set count 0
+    set split 0
     foreach {net pin} $diode_nets {
-        set box [[$block findITerm $pin] getBBox]
-        set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ANTENNA_DIODE)] antenna_held_$count]
-        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        $diode setPlacementStatus PLACED
+        set iterm [$block findITerm $pin]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set touch [$net isDoNotTouch]
+        set tie [tie_at_limit $net]
         $net setDoNotTouch 0
-        [$diode findITerm A] connect $net
+        if {$tie ne {}} {
+            set cell [odb::dbInst_create $block $tie antenna_tie_$split]
+            set own [odb::dbNet_create $block antenna_tie_net_$split]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            $iterm disconnect
+            $iterm connect $own
+            [$cell findITerm [expr {[$tie getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] connect $own
+            $own setDoNotTouch $touch
+            incr split
+        } else {
+            set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ANTENNA_DIODE)] antenna_held_$count]
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr count
+        }
         $net setDoNotTouch $touch
         odb::dbWire_destroy [$net getWire]
-        incr count
     }
-    puts "route: $count diodes on held nets that bridges did not mend"
+    puts "route: $count diodes and $split tie cells of their own on held nets that bridges did not mend"
     detailed_placement
     check_placement -verbose
     global_connect
