@@ -369,11 +369,13 @@ side had not read (egress).
      - After the clock returns
    * - Interleaver, transmit (core writer, wide reader)
      - ``line_ref_clk``
-     - The writer has written at most 339 words of its first block and waits for the reader. The reader ends its old
-       session, joins the new one and starts the line with the new superframe's marker.
+     - From release 3.0 the writer has written nothing, because it starts a session only once the reader has seen the
+       reset and reports its count cleared. The reader ends its old session, clears its count, joins the new session
+       and starts the line with the new superframe's marker.
    * - Interleaver, receive (wide writer, core reader)
      - ``fiber_clk``
-     - The writer ends its old session and starts again at the next marker position, as after a core datapath reset.
+     - The writer ends its old session and, from release 3.0, waits until the reader reports its count cleared. It
+       starts again at the next marker position, as after a core datapath reset.
        If the far end's markers have moved while the clock was stopped, the search loses lock after four missed
        markers, counts the loss in ``CNT_LOCK_LOSS`` and locks again.
    * - Video ingress (pixel writer, core reader)
@@ -429,7 +431,9 @@ far end or the video sets part of the time, the bound takes the worst case that 
      - The first whole return frame at the far end
      - 30 line clocks, 0.30 us
 
-For the transmit interleaver the worst case is a clock that stopped before the wide side saw the reset:
+For the transmit interleaver the table takes a clock that stopped while the reader was in RUN and returns after the
+reset has ended. From release 3.0 the reader's view of the core datapath reset is cleared at once, also while its
+clock is stopped, and the writer leaves WAIT only on the reader's report that its count is cleared:
 
 .. list-table::
    :header-rows: 1
@@ -438,10 +442,11 @@ For the transmit interleaver the worst case is a clock that stopped before the w
    * - Step
      - Line clocks
      - Core cycles
-   * - The reader sees the writer's run flag low, ends its session (DRAIN, WAIT) and drops its own run flag
-     - 4
+   * - The reader sees the reset in its view, ends its session (DRAIN, WAIT), enters IDLE, clears its count and
+       reports it cleared. From release 3.0 this takes 5 line clocks, where dropping the run flag took 4
+     - 5
      -
-   * - The writer sees that flag low, and leaves WAIT and then IDLE after 8 cycles
+   * - The writer synchronizes that report, and leaves WAIT and then IDLE after 8 cycles
      -
      - 12
    * - The writer writes the 257 words that the reader needs for line word 0, and publishes its count
@@ -451,15 +456,26 @@ For the transmit interleaver the worst case is a clock that stopped before the w
        registers
      - 10
      -
-   * - Sum, one word a core cycle from the encoder
-     - 14
+   * - Sum, one word a core cycle from the encoder (14 line clocks before release 3.0)
+     - 15
      - 270
+
+When the reset ends last, the reader has ended its session and cleared its count during the reset. The release reaches
+the core datapath up to 7 core cycles after the 40th SCLK edge. From release 3.0 the writer then also waits for the
+reader's echo of the release, 3 line clocks and 3 core cycles later, or for the end of its own 8 cycles in WAIT if that
+comes later. The first two steps then take 3 line clocks and 19 core cycles, or 23 core cycles, and the sums are 13
+line clocks and 277 core cycles, or 10 line clocks and 281 core cycles.
+
+Because the writer of release 3.0 writes nothing while ``line_ref_clk`` is stopped, every order takes the writer's
+steps after the restart, where release 2.0 could have its first block ready when the clock returned. The worst case
+took them already. Every sum stays within 20 line clocks and 300 core cycles, so the bound does not change.
 
 The far receiver then locks by the rules of `Receive lock`_ and delivers from the superframe of its fifth marker,
 2,720 line words (27.2 us) after the first new marker.
 
 The receive interleaver restarts at the far end's next marker. Its bound holds while the far end keeps its marker
-position, as it does when its data stops with its clock:
+position, as it does when its data stops with its clock. The table takes a ``fiber_clk`` that stopped through the whole
+reset:
 
 .. list-table::
    :header-rows: 1
@@ -468,8 +484,17 @@ position, as it does when its data stops with its clock:
    * - Step
      - Line clocks
      - Core cycles
-   * - The writer sees the core side's run flag low, ends its session and stays 8 clocks in each of WAIT and IDLE
-     - 18
+   * - From release 3.0 the writer's view of the core datapath reset is cleared at once, so the writer leaves RUN for
+       WAIT on the first edge. The view rises again on the second edge
+     - 2
+     -
+   * - The reader synchronizes the writer's echo of that view, leaves WAIT and reports its count cleared (from
+       release 3.0)
+     -
+     - 5
+   * - The writer synchronizes the report, leaves WAIT and stays 8 clocks in IDLE. Its own 8 clocks in WAIT end on
+       the eighth edge, before the report at the nominal clocks
+     - 11
      -
    * - It starts at the far end's next marker, at most one superframe later
      - 680
@@ -483,12 +508,22 @@ position, as it does when its data stops with its clock:
    * - Codeword 7 passes the RAM and the decoder, and the demultiplexer's check of it confirms the lock
      -
      - 260
-   * - The wide side synchronizes the confirmation and enters LOCKED, and the core synchronizes the status
-     - 5
+   * - The wide side synchronizes the confirmation and enters LOCKED, and the core synchronizes the status. From
+       release 3.0 ``locked_wide`` follows the search's next state, one line clock earlier than before
+     - 4
      - 3
-   * - Sum
-     - 1,344
-     - 607
+   * - Sum (1,344 line clocks and 607 core cycles before release 3.0)
+     - 1,338
+     - 612
+
+When the reset ends last, the writer has left RUN during the reset and counted its 8 clocks in WAIT there. The release
+reaches the core datapath up to 7 core cycles after the 40th SCLK edge, and the writer's view rises up to 3 line clocks
+after it. The first two steps then take 3 line clocks and 12 core cycles, and the sum is 1,339 line clocks and 619
+core cycles.
+
+From release 3.0 ``STATUS.locked`` also waits for a status sampled at 0 after the reset. ``locked_wide`` falls on the
+first edge of ``fiber_clk`` after the reset, long before the lock, so the wait adds nothing. Both sums stay within
+1,360 line clocks and 640 core cycles, so the bound does not change.
 
 The video ingress takes longest when the reset has ended before ``pix_clk`` returns and the pixel side has not seen it.
 The multiplexer plans each codeword at the start of the one before it, under the line's back-pressure, so a token
@@ -538,6 +573,11 @@ reads word 170 of the block before:
 When the reset ends last, the multiplexer restarts with it and is still in the new superframe's first block when the
 token reaches the planner, so the first video word follows the new marker within that block.
 
+From release 3.0 the core datapath reset clears the pixel side's report at once. When the clock returns after the
+reset, the report rises on the fourth pixel clock, as the first step already counts, so the change does not reach
+this bound. When the reset ends last, the report rises up to 3 pixel clocks after the release instead of being
+ready, and the token still reaches the planner within the new superframe's first block.
+
 The egress output waits for the lock, because the core datapath reset also restarts the receive interleaver, and then
 for the fill. The sum leaves out the blanking ahead of the next active pixel, which the video's frame timing sets:
 
@@ -553,10 +593,11 @@ for the fill. The sum leaves out the blanking ahead of the next active pixel, wh
      - 4
      - 6
      -
-   * - The receive interleaver restarts at the far end's next marker, as above
+   * - The receive interleaver restarts at the far end's next marker, as above for a reset that ends last. From
+       release 3.0 this takes 12 core cycles and 694 line clocks, where it took 698 line clocks
      -
-     -
-     - 698
+     - 12
+     - 694
    * - The writer writes the superframe that confirms the lock and 300 words of the next one
      -
      -
@@ -575,10 +616,14 @@ for the fill. The sum leaves out the blanking ahead of the next active pixel, wh
      - 13
      - 4
      -
-   * - Sum
+   * - Sum (280 core cycles and 2,104 line clocks before release 3.0)
      - 593
-     - 280
-     - 2,104
+     - 292
+     - 2,100
+
+The pixel side's report, which the core datapath reset clears from release 3.0, rises on the fourth pixel clock after
+the clock returns, as before, so the first step does not change. The sum stays within 600 pixel clocks, 300 core
+cycles and 2,150 line clocks, so the bound does not change.
 
 In transmit the far end's frames start again at any position, so the return receiver slips:
 
@@ -605,6 +650,9 @@ In transmit the far end's frames start again at any position, so the return rece
 
 In receive the return framer and the far receiver share the stopped clock, so the frame in progress goes on and the far
 end has a whole frame at most 28 line clocks after the restart.
+
+The return link's units and crossings are those of release 2.0, and neither return session passes the interleaver or
+the video handshakes, so the changes of release 3.0 do not reach these two bounds.
 
 The top has four modes. In ``tx`` and ``rx`` the role bit is set by case analysis and ``test_mode`` is 0. In ``shift``
 ``test_mode`` and ``scan_en`` are 1 and ``clk_scan`` runs at 25 MHz. ``capture`` holds ``test_mode`` at 1 and
