@@ -489,6 +489,11 @@ The smoke tests are run with ``python3 tests/video/run.py``, which lints each un
    * - range, range_720p
      - line rate, setpoints 162 and 908, the usable limits moved by a 100 ppm source step, four starts each
      - lowest fill 71, highest 991 (1080p), 88 and 991 (720p), no overflow or underflow
+   * - egress_stop, ingress_stop
+     - the pixel clock stopped 1 to 4 pixel clocks after ``core_up`` rises, a core datapath reset inside the
+       stop, and the clock back 0 to 6 core cycles after it, 16 tries each
+     - the core side comes up, writes, reads and hands over totals only on a report made after its reset, no
+       egress entry written again before it is read, reads back within 3 us. Release 2.0 fails 11 tries of each
    * - tx
      - I2S frames to the multiplexer
      - 143 frames in order, none lost

@@ -289,11 +289,18 @@ module link_tb;
     end
   end
 
+  // A held pixel clock stays low and rises again at the release of its hold
+  logic        tx_pix_hold;
+  logic        rx_pix_hold;
+
   initial begin
     clk_tx_pix = 1'b0;
     #1.3;
     forever begin
       #(tx_period / 2.0);
+      if (!clk_tx_pix && tx_pix_hold) begin
+        wait (!tx_pix_hold);
+      end
       clk_tx_pix = !clk_tx_pix;
     end
   end
@@ -303,6 +310,9 @@ module link_tb;
     #2.9;
     forever begin
       #(rx_period / 2.0);
+      if (!clk_rx_pix && rx_pix_hold) begin
+        wait (!rx_pix_hold);
+      end
       clk_rx_pix = !clk_rx_pix;
     end
   end
@@ -927,6 +937,148 @@ module link_tb;
     end
   end
 
+  // Judge each pixel side's report against the latest reset of its core side
+  link_tb_report u_rx_report (
+    .clk_pix        (clk_rx_pix),
+    .rst_core_n     (rst_rx_core_n),
+    .core_up        (rx_core_up),
+    .core_down_seen (rx_core_down_seen)
+  );
+
+  link_tb_report u_tx_report (
+    .clk_pix        (clk_tx_pix),
+    .rst_core_n     (rst_tx_core_n),
+    .core_up        (tx_core_up),
+    .core_down_seen (tx_core_down_seen)
+  );
+
+  // Check the egress core side against its report, and that no entry is written again before it is read
+  // The flops seen here changed at the last core edge, so a report that the writer could have used is at least
+  // three core cycles old. Pending entries are dropped when the core side comes up and at the end of a pixel reset,
+  // because the pixel side never reads them after that.
+
+  logic        core_up_before;
+  logic        written_req_before;
+  logic        entry_pending [1024];
+  int          stale_ups;
+  int          stale_writes;
+  int          stale_handovers;
+  int          stale_shown;
+  int          overwrites;
+  int          egress_writes;
+  int          egress_reads;
+
+  always @(negedge rst_rx_core_n) begin
+    stale_shown = 0;
+  end
+
+  always @(posedge rst_rx_pix_n) begin
+    entry_pending = '{default: 1'b0};
+  end
+
+  always @(posedge clk_core) begin
+    logic reported;
+    reported = u_rx_report.fresh && $realtime - u_rx_report.fresh_at >= 3.0 * CORE_NS;
+
+    // Core side up, writes and totals
+    if (rx_core_up && !core_up_before) begin
+      entry_pending = '{default: 1'b0};
+      if (!reported) begin
+        stale_ups++;
+        errors++;
+        $display("ERROR [%0t] egress core side up on a report from before its reset", $realtime);
+      end
+    end
+    if ((eg_wr_en0 || eg_wr_en1) && !reported) begin
+      stale_writes++;
+      errors++;
+      if (stale_shown++ == 0) begin
+        $display("ERROR [%0t] egress entry %0d written before a report made after the reset", $realtime,
+                 {eg_wr_en1, eg_wr_addr});
+      end
+    end
+    if (rst_rx_core_n && written_req != written_req_before && !reported) begin
+      stale_handovers++;
+      errors++;
+      if (stale_shown++ == 0) begin
+        $display("ERROR [%0t] egress total of %0d items handed over before a report made after the reset",
+                 $realtime, written_items);
+      end
+    end
+
+    // Entries written and not yet read
+    if (eg_wr_en0 || eg_wr_en1) begin
+      egress_writes++;
+      if (entry_pending[{eg_wr_en1, eg_wr_addr}]) begin
+        overwrites++;
+        errors++;
+        if (overwrites < 5) begin
+          $display("ERROR [%0t] egress entry %0d written again before it was read", $realtime,
+                   {eg_wr_en1, eg_wr_addr});
+        end
+      end
+      entry_pending[{eg_wr_en1, eg_wr_addr}] = 1'b1;
+    end
+
+    core_up_before     = rx_core_up;
+    written_req_before = written_req;
+  end
+
+  always @(posedge clk_rx_pix) begin
+    if (eg_rd_en0 || eg_rd_en1) begin
+      egress_reads++;
+      entry_pending[{eg_rd_en1, eg_rd_addr}] = 1'b0;
+    end
+  end
+
+  // Check that the ingress core side comes up and reads only on a report made after its reset
+
+  logic        tx_core_up_before;
+  int          ingress_stale_ups;
+  int          ingress_stale_reads;
+  int          ingress_reads;
+  int          ingress_shown;
+
+  always @(negedge rst_tx_core_n) begin
+    ingress_shown = 0;
+  end
+
+  always @(posedge clk_core) begin
+    logic reported;
+    reported = u_tx_report.fresh && $realtime - u_tx_report.fresh_at >= 3.0 * CORE_NS;
+    if (tx_core_up && !tx_core_up_before && !reported) begin
+      ingress_stale_ups++;
+      errors++;
+      $display("ERROR [%0t] ingress core side up on a report from before its reset", $realtime);
+    end
+    if (in_rd_en) begin
+      ingress_reads++;
+      if (!reported) begin
+        ingress_stale_reads++;
+        errors++;
+        if (ingress_shown++ == 0) begin
+          $display("ERROR [%0t] ingress entry %0d read before a report made after the reset", $realtime,
+                   in_rd_addr);
+        end
+      end
+    end
+    tx_core_up_before = tx_core_up;
+  end
+
+  // Offer the egress writer an item every core cycle
+  logic        streaming;
+  int          stream_count;
+
+  always @(posedge clk_core) begin
+    if (streaming && direct_items.size() < 4) begin
+      item_t item;
+      item.is_run = 1'b0;
+      item.word   = {1'b1, 23'(stream_count)};
+      stream_count++;
+      direct_items.push_back(item);
+    end
+  end
+
   // Run a scenario
 
   task automatic wait_frames(input int count);
@@ -987,8 +1139,73 @@ module link_tb;
              ingress_overflows, egress_overflows, egress_underflows);
   endtask
 
+  // Stop a pixel clock just after its core side comes up and reset the core side inside the stop
+  task automatic stop_around_reset(input logic egress, input int stop, input int back, output logic fault);
+    int errors_before;
+    int reads_before;
+
+    // Restart the core side with the pixel clock running
+    @(posedge clk_core);
+    #1;
+    set_core_reset(egress, 1'b0);
+    #1us;
+    @(posedge clk_core);
+    #1;
+    set_core_reset(egress, 1'b1);
+    wait (egress ? rx_core_up : tx_core_up);
+
+    // Stop the pixel clock a few edges after the core side comes up
+    repeat (stop) begin
+      if (egress) begin
+        @(posedge clk_rx_pix);
+      end else begin
+        @(posedge clk_tx_pix);
+      end
+    end
+    rx_pix_hold = egress;
+    tx_pix_hold = !egress;
+    errors_before = errors;
+
+    // Reset the core side while the pixel clock is stopped
+    repeat (3) begin
+      @(posedge clk_core);
+    end
+    #1;
+    set_core_reset(egress, 1'b0);
+    repeat (8) begin
+      @(posedge clk_core);
+    end
+    #1;
+    set_core_reset(egress, 1'b1);
+
+    // Start the pixel clock again between core edges and wait for reads
+    #(back * CORE_NS + CORE_NS / 2.0 - 1.0);
+    rx_pix_hold = 1'b0;
+    tx_pix_hold = 1'b0;
+    reads_before = egress ? egress_reads : ingress_reads;
+    #3us;
+    if (egress) begin
+      check("egress reads did not resume", rx_core_up && egress_reads > reads_before);
+    end else begin
+      check("ingress reads did not resume", tx_core_up && ingress_reads > reads_before);
+    end
+    fault = errors != errors_before;
+    $display("  stop %0d pixel clocks after core_up, return %0d core cycles after the reset: %s", stop, back,
+             fault ? "fault" : "clean");
+  endtask
+
+  task automatic set_core_reset(input logic egress, input logic level);
+    if (egress) begin
+      rst_rx_core_n = level;
+    end else begin
+      rst_tx_core_n = level;
+    end
+  endtask
+
   int setpoint_arg;
   int range_setpoints [2] = '{162, 908};
+  int stop_edges [4] = '{1, 2, 3, 4};
+  int return_cycles [4] = '{0, 1, 2, 6};
 
   initial begin
     errors = 0;
@@ -1009,6 +1226,9 @@ module link_tb;
     direct_rx = 1'b0;
     allow_replaced = 1'b0;
     feeding = 1'b0;
+    streaming = 1'b0;
+    tx_pix_hold = 1'b0;
+    rx_pix_hold = 1'b0;
     feed_phase = 0.0;
     feed_skip = 0;
     burst_armed = 1'b0;
@@ -1307,6 +1527,40 @@ module link_tb;
       check("egress write to vcxo_ctrl outside 6 to 11 pixel clocks", write_to_pin_min >= 6 && write_to_pin_max <= 11);
       check("egress underflow or overflow", egress_overflows + egress_underflows == 0);
       check("loop output differs from the model", model_errors == 0);
+    end else if (test_name == "egress_stop" || test_name == "ingress_stop") begin
+      logic  egress;
+      string side;
+      int    faults;
+      egress = test_name == "egress_stop";
+      direct_rx = egress;
+      streaming = egress;
+      check_state = SEARCH;
+      search_from = 1.0e12;
+      faults = 0;
+      #1us;
+      side = egress ? "receive" : "transmit";
+      $display("[%0t] %s pixel clock stopped after the pixel side sees the core up, core reset", $realtime, side);
+      foreach (stop_edges[stop]) begin
+        foreach (return_cycles[back]) begin
+          logic fault;
+          stop_around_reset(egress, stop_edges[stop], return_cycles[back], fault);
+          faults += int'(fault);
+        end
+      end
+      $display("[%0t] %0d of %0d cases fault", $realtime, faults, $size(stop_edges) * $size(return_cycles));
+      if (egress) begin
+        $display("  stale: core side up %0d, writes %0d, totals %0d; entries written %0d, read %0d, overwritten %0d",
+                 stale_ups, stale_writes, stale_handovers, egress_writes, egress_reads, overwrites);
+        check("egress core side up on a report from before its reset", stale_ups == 0);
+        check("egress written or totals handed over before a report made after the reset",
+              stale_writes + stale_handovers == 0);
+        check("egress entries written again before they were read", overwrites == 0);
+      end else begin
+        $display("  stale: core side up %0d, reads %0d; entries read %0d", ingress_stale_ups, ingress_stale_reads,
+                 ingress_reads);
+        check("ingress core side up on a report from before its reset", ingress_stale_ups == 0);
+        check("ingress read before a report made after the reset", ingress_stale_reads == 0);
+      end
     end else begin
       check("unknown test", 1'b0);
     end
@@ -1325,6 +1579,50 @@ module link_tb;
     #20ms;
     $display("TEST %s FAIL (watchdog)", test_name);
     $finish;
+  end
+
+endmodule
+
+// Pixel side's report as the core side may use it
+// The report counts once core_down_seen rises after the core reset, or once it reads 1 after four pixel clocks that
+// sampled core_up low since the reset, so that it passed the pixel side's synchronizer and both report flops.
+
+module link_tb_report (
+  input logic clk_pix,
+  input logic rst_core_n,
+  input logic core_up,
+  input logic core_down_seen
+);
+
+  logic    fresh = 1'b0;
+  realtime fresh_at;
+  logic    low = 1'b1;
+  int      low_edges;
+
+  always @(negedge rst_core_n) begin
+    fresh     = 1'b0;
+    low       = !core_down_seen;
+    low_edges = 0;
+  end
+
+  always @(core_down_seen) begin
+    if (!core_down_seen) begin
+      low = 1'b1;
+    end else if (low && !fresh) begin
+      fresh    = 1'b1;
+      fresh_at = $realtime;
+    end
+  end
+
+  always @(posedge clk_pix) begin
+    low_edges += int'(!core_up);
+  end
+
+  always @(negedge clk_pix) begin
+    if (core_down_seen && low_edges >= 4 && !fresh) begin
+      fresh    = 1'b1;
+      fresh_at = $realtime;
+    end
   end
 
 endmodule

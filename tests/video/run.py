@@ -20,7 +20,7 @@ KIT_MODELS = [
 ]
 BENCHES = {
     "link_tb": ["round_trip", "loop", "stress", "resets", "core_resets", "overload", "saturate", "glitch", "latency",
-                "range", "range_720p"],
+                "range", "range_720p", "egress_stop", "ingress_stop"],
     "i2s_tb": ["tx", "tx_full", "rx"],
 }
 
