@@ -322,7 +322,9 @@ module fmx_chip_tb;
       #(5ns);
       line_ref_clk = line_ref_on ? ~line_ref_clk : 1'b0;
       if (!line_ref_on) begin
-        wait (line_ref_on);
+        while (!line_ref_on) begin
+          @(line_ref_on);
+        end
         phase = ($realtime - 4.1ns) - 5ns * $floor(($realtime - 4.1ns) / 5ns);
         #(5ns - phase);
         line_ref_clk = line_ref_on ? ~line_ref_clk : 1'b0;
@@ -1065,7 +1067,9 @@ module fmx_chip_tb;
     write_reg(CTRL, 32'h1);
     #(100ns);
     u_fiber.capture = 1;
-    wait (u_video_source.line_key >= 2 && u_video_source.y == 0);
+    while (!(u_video_source.line_key >= 2 && u_video_source.y == 0)) begin
+      @(u_video_source.line_key or u_video_source.y);
+    end
     #(20us);
     expect_reg(CNT_INGRESS, 32'h0, "CNT_INGRESS");
     expect_reg(CNT_USB_DROP, 32'h0, "CNT_USB_DROP");
@@ -1143,7 +1147,9 @@ module fmx_chip_tb;
     target = u_ret.corrupted_sent + count;
     u_ret.gpio = dropped_value;
     u_ret.corrupt_frames = count;
-    wait (u_ret.corrupted_sent >= target);
+    while (u_ret.corrupted_sent < target) begin
+      @(u_ret.corrupted_sent);
+    end
     u_ret.gpio = next_value;
   endtask
 
@@ -1152,7 +1158,9 @@ module fmx_chip_tb;
     for (int frame = 0; frame < 24; frame++) begin
       u_ret.usb_queue.push_back(19'(frame * 32'h2F3A5 ^ 32'h1B7C3));
     end
-    wait (u_ret.usb_queue.size() == 0);
+    while (u_ret.usb_queue.size() != 0) begin
+      @(u_ret.frame_started);
+    end
     #(1us);
     expect_reg(CNT_RET_CRC, 32'h0, what);
   endtask
@@ -1494,7 +1502,9 @@ module fmx_chip_tb;
       join_none
     end
     wait_video(0, 1000, 100us, "start");
-    wait (clean_counters_read);
+    while (!clean_counters_read) begin
+      @(clean_counters_read);
+    end
   endtask
 
   task automatic run_resets_receive();
@@ -1631,7 +1641,9 @@ module fmx_chip_tb;
     token_counting = 1;
     drive_pix = 1;
     u_video_source.active = 1;
-    wait (source_tokens >= 800);
+    while (source_tokens < 800) begin
+      @(source_tokens);
+    end
     u_video_source.active = 0;
     #(2us);
 
@@ -2306,6 +2318,206 @@ module fmx_chip_tb;
       end else begin
         check_first_marker(what, index, restarted);
       end
+    end
+  endtask
+
+  // Restarts with line_ref_clk stopped as the transmit session starts
+
+  // Each try stops line_ref_clk this many edges after the chip takes the write that releases RESET.core_dp. The
+  // reader joins the new session within the first few edges, and reads its first word only once the writer has
+  // written 257 words, about 200 edges later. The writer fills its first block meanwhile.
+  localparam int START_STOP_EDGES [3] = '{8, 40, 150};
+
+  // Long enough for the writer to reach word 339 of its first block
+  localparam realtime START_STOP = 5us;
+
+  task automatic restart_line_start(input int stop_edges, output realtime restarted);
+    realtime returned;
+    bit stopped;
+    restart_resyncs = u_video_check.resyncs + (u_video_check.state == 1);
+    restart_samples = audio_checked;
+    gpio_sent.push_back(3'b000);
+    gpio_sent.push_back(u_ret.gpio);
+    write_reg(RESET, 32'h8);
+    #(1us);
+
+    // Count the edges from the release on
+    stopped = 0;
+    fork
+      begin
+        repeat (40) @(posedge spi_sclk);
+        repeat (stop_edges) @(posedge line_ref_clk);
+        line_ref_on = 0;
+        stopped = 1;
+      end
+    join_none
+    write_reg(RESET, 32'd0);
+    while (!stopped) begin
+      @(stopped);
+    end
+    #(START_STOP);
+    line_ref_on = 1;
+    wait_far_edge("line_ref_clk", returned);
+    start_watches();
+    restarted = returned;
+  endtask
+
+  task automatic run_line_start();
+    realtime restarted;
+    string what;
+    clock_of_run = "line_ref_clk";
+    start_resets_transmit();
+    note($sformatf("restart bound %0.2f us, %0d tries", session_bound(clock_of_run) / 1us, $size(START_STOP_EDGES)));
+    foreach (START_STOP_EDGES[index]) begin
+      what = $sformatf("line_ref_clk stopped %0d edges after the release", START_STOP_EDGES[index]);
+      note(what);
+      restart_line_start(START_STOP_EDGES[index], restarted);
+      if (index == $size(START_STOP_EDGES) - 1) begin
+        check_transmit_restart(what, index, restarted);
+      end else begin
+        check_first_marker(what, index, restarted);
+      end
+    end
+  endtask
+
+  // Restarts after two core datapath resets with pix_clk stopped between them
+
+  // Each try stops pix_clk this many edges after the chip takes the write that releases the first RESET.core_dp. One
+  // of them stops it within the two pixel clocks after the pixel side has seen the core come up, while its report
+  // still shows the core down, so that the second reset finds a frozen report.
+  localparam int TWICE_PIXEL_STOP_EDGES [3] = '{8, 9, 10};
+
+  // pix_clk returns this long after the chip takes the write that releases the second RESET.core_dp. That is after
+  // the core side's first sample of the report and before a core side that took the frozen report comes up, so that
+  // the pixel side still writes one entry before it sees the reset.
+  localparam realtime TWICE_PIXEL_RETURN = 60ns;
+
+  // The stop falls near this column of an active line, so that the entry in flight is a pixel and forms a token
+  localparam int TWICE_PIXEL_COLUMN = 160;
+
+  // Wait for the edge after which the source reaches the column in about lead
+  task automatic wait_source_column(input int column, input realtime lead);
+    int line_length;
+    int wanted;
+    line_length = u_video_source.h_active + u_video_source.h_front + u_video_source.h_sync + u_video_source.h_back;
+    wanted = column - int'(lead / u_video_source.period);
+    wanted = ((wanted % line_length) + line_length) % line_length;
+    do begin
+      @(posedge pix_clk);
+    end while (u_video_source.x != wanted);
+  endtask
+
+  // Entries on the line since its last gap that do not continue back from the newest in the source's order. Pixels
+  // ahead of the first blanking after a gap carry the far end's syncs from before it, so only their colour counts.
+  function automatic int foreign_line_entries();
+    logic [26:0] seen;
+    logic [26:0] sent;
+    int matched;
+    matched = 0;
+    while (matched < u_video_check.history_count && matched < $size(u_video_check.history)
+           && u_video_check.index - 1 - matched >= 0) begin
+      seen = u_video_check.history[(u_video_check.history_count - 1 - matched) % $size(u_video_check.history)];
+      sent = u_video_check.expected[u_video_check.index - 1 - matched];
+      if (seen[26] != sent[26] || (seen[26] ? seen[23:0] != sent[23:0] : seen[25:24] != sent[25:24])) begin
+        break;
+      end
+      matched++;
+    end
+    return u_video_check.history_count - matched;
+  endfunction
+
+  task automatic restart_pixel_twice(input int stop_edges, output realtime restarted);
+    realtime returned;
+    realtime start;
+    realtime lead;
+    bit stopped;
+    restart_resyncs = u_video_check.resyncs + (u_video_check.state == 1);
+    restart_samples = audio_checked;
+    gpio_sent.push_back(3'b000);
+    gpio_sent.push_back(u_ret.gpio);
+
+    // Time the write up to the edge on which the chip takes it
+    start = $realtime;
+    fork
+      begin
+        repeat (40) @(posedge spi_sclk);
+        lead = $realtime - start;
+      end
+    join_none
+    write_reg(RESET, 32'h8);
+    #(1us);
+
+    // Release the first reset and stop pix_clk as the pixel side sees the core come up
+    wait_source_column(TWICE_PIXEL_COLUMN, lead + stop_edges * u_video_source.period);
+    stopped = 0;
+    fork
+      begin
+        repeat (40) @(posedge spi_sclk);
+        repeat (stop_edges) @(posedge pix_clk);
+        #(3ns);
+        u_video_source.active = 0;
+        stopped = 1;
+      end
+    join_none
+    write_reg(RESET, 32'd0);
+    while (!stopped) begin
+      @(stopped);
+    end
+    #(1us);
+
+    // Second reset inside the stop, with pix_clk back just after its release
+    gpio_sent.push_back(3'b000);
+    gpio_sent.push_back(u_ret.gpio);
+    write_reg(RESET, 32'h8);
+    #(1us);
+    fork
+      begin
+        repeat (40) @(posedge spi_sclk);
+        #(TWICE_PIXEL_RETURN);
+        u_video_source.active = 1;
+      end
+    join_none
+    write_reg(RESET, 32'd0);
+    wait_far_edge("pix_clk", returned);
+    start_watches();
+    restarted = returned;
+  endtask
+
+  // The line's video from the gap on, then the restart's bound
+  task automatic check_pixel_twice(input string what, input int order, input realtime restarted, input bit full);
+    int foreign;
+    wait_line_video(restart_resyncs, 100, RESUME_LIMIT, what);
+    foreign = foreign_line_entries();
+    if (foreign != 0) begin
+      error($sformatf("%s: %0d entries on the line after the gap that the source did not send in that order", what,
+                      foreign));
+    end else begin
+      note($sformatf("%s: %0d entries on the line since the gap, all the source's own", what,
+                     u_video_check.history_count));
+    end
+    if (full) begin
+      check_transmit_restart(what, order, restarted);
+    end else begin
+      report_restart({what, ", first video word on the line"}, order, !video_watch, restarted, video_time,
+                     session_bound(clock_of_run));
+      marker_watch = 0;
+      video_watch = 0;
+      return_watch = 0;
+    end
+  endtask
+
+  task automatic run_pixel_twice();
+    realtime restarted;
+    string what;
+    clock_of_run = "pix_clk";
+    start_resets_transmit();
+    note($sformatf("restart bound %0.2f us, %0d tries", session_bound(clock_of_run) / 1us,
+                   $size(TWICE_PIXEL_STOP_EDGES)));
+    foreach (TWICE_PIXEL_STOP_EDGES[index]) begin
+      what = $sformatf("pix_clk stopped %0d edges after the first release, two resets", TWICE_PIXEL_STOP_EDGES[index]);
+      note(what);
+      restart_pixel_twice(TWICE_PIXEL_STOP_EDGES[index], restarted);
+      check_pixel_twice(what, index, restarted, index == $size(TWICE_PIXEL_STOP_EDGES) - 1);
     end
   endtask
 
@@ -3582,6 +3794,8 @@ module fmx_chip_tb;
       "restart_rx_line_ref": run_restart(RECEIVE, "line_ref_clk");
       "restart_rx_pix": run_restart(RECEIVE, "pix_clk");
       "restart_tx_line_ref_twice": run_line_twice();
+      "restart_tx_line_ref_start": run_line_start();
+      "restart_tx_pix_twice": run_pixel_twice();
       "resets_rx": run_resets_receive();
       "vcxo": run_vcxo();
       "ingress": run_ingress();

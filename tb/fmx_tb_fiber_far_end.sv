@@ -43,8 +43,8 @@ module fmx_tb_fiber_far_end (
   event        live_superframe;
 
   always begin
-    if (!clock_on) begin
-      wait (clock_on);
+    while (!clock_on) begin
+      @(clock_on);
     end
     #(period / 2.0);
     clk_out = clock_on;

@@ -30,8 +30,8 @@ module fmx_tb_i2s_source (
   // Shift on the falling edge, word select one bit ahead of the MSB
   always begin
     int slot_bit;
-    if (!active) begin
-      wait (active);
+    while (!active) begin
+      @(active);
     end
     #(period / 2.0);
     sck = 1'b1;

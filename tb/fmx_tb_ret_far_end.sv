@@ -71,7 +71,9 @@ module fmx_tb_ret_far_end (
   always begin
     if (!clock_on) begin
       bits.delete();
-      wait (clock_on);
+      while (!clock_on) begin
+        @(clock_on);
+      end
     end
     #(period / 2.0);
     clk_out = clock_on;

@@ -167,6 +167,25 @@ module fmx_tb_usb_model (
     send_packet(bytes);
   endtask
 
+  // Wait for a change on the bus, or until the given time. A change is read 1 ps later, once both lines have settled.
+  task automatic wait_bus(input realtime limit);
+    if (limit <= $realtime) begin
+      return;
+    end
+    fork
+      begin
+        fork
+          @(bus_dp or bus_dm);
+          #(limit - $realtime);
+        join_any
+        disable fork;
+      end
+    join
+    if ($realtime < limit) begin
+      #(1ps);
+    end
+  endtask
+
   // Receive one packet: sample mid-bit, realign on every edge, end at SE0
   task automatic receive_packet(input realtime timeout, output logic [7:0] bytes [$], output bit got,
                                 output realtime sync_time);
@@ -182,10 +201,10 @@ module fmx_tb_usb_model (
     bytes.delete();
     sync_time = 0;
     while (!is_k()) begin
-      #(1ns);
       if ($realtime - start > timeout) begin
         return;
       end
+      wait_bus(start + timeout + 1ns);
     end
     sync_time = $realtime;
     previous_j = 1'b1;
@@ -193,7 +212,7 @@ module fmx_tb_usb_model (
     next_sample = $realtime + bit_time / 2.0;
     ones = 0;
     forever begin
-      #(1ns);
+      wait_bus(next_sample);
       if (!is_se0() && is_j() != last_j) begin
         last_j = is_j();
         next_sample = $realtime + bit_time / 2.0;
@@ -240,7 +259,7 @@ module fmx_tb_usb_model (
     end
     start = $realtime;
     while (!is_j() && $realtime - start < 4 * bit_time) begin
-      #(1ns);
+      wait_bus(start + 4 * bit_time);
     end
     eop_end = $realtime;
     got = 1;
@@ -288,7 +307,9 @@ module fmx_tb_usb_model (
     bit got;
     realtime sync_time;
     logic [7:0] data [$];
-    wait (device_on);
+    while (!device_on) begin
+      @(device_on);
+    end
     while (!is_k()) begin
       @(bus_dp or bus_dm);
     end

@@ -18,8 +18,8 @@ module fmx_tb_vcxo (
   // Pull the frequency with the filtered control voltage
   always begin
     realtime period;
-    if (!running) begin
-      wait (running);
+    while (!running) begin
+      @(running);
     end
     period = nominal / (1.0 + pull_ppm * 1.0e-6 * (2.0 * level - 1.0));
     #(period / 2.0);

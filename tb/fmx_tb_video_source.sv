@@ -83,8 +83,8 @@ module fmx_tb_video_source (
     int frame_lines;
     bit in_active_line;
     logic [26:0] entry;
-    if (!active) begin
-      wait (active);
+    while (!active) begin
+      @(active);
     end
     #(period / 2.0);
     clk = 1'b1;

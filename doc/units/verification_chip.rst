@@ -209,10 +209,11 @@ Session restarts
 ----------------
 
 The restarts of the specification's section on stopped clocks run in a second bench, listed under
-``[[extra_bench]]`` in ``signoff/fmx_chip.toml``. It is the same top, ``fmx_chip_tb``, with the same files and seven
-other plusargs: the six restart runs below, each in all four orders, and ``restart_tx_line_ref_twice`` (see `Two core
-datapath resets in one stop`_). Sign-off runs it for coverage and mutants, but its bench check and a release run
-only the twelve runs of the chip bench.
+``[[extra_bench]]`` in ``signoff/fmx_chip.toml``. It is the same top, ``fmx_chip_tb``, with the same files and nine
+other plusargs: the six restart runs below, each in all four orders, and ``restart_tx_line_ref_twice``,
+``restart_tx_line_ref_start`` and ``restart_tx_pix_twice`` (see `Two core datapath resets in one stop`_ and the
+sections after it). Sign-off runs it for coverage and mutants, but its bench check and a release run only the twelve
+runs of the chip bench.
 
 Each run stops one far clock around a 2 us ``RESET.core_dp``, once in each of the orders below. The clock stays
 stopped for 10 us. The bench stops ``pix_clk`` in transmit by stopping the video source, and the VCXO clock, which
@@ -343,6 +344,106 @@ runs do.
 On release 2.0 the session deadlocks from the try of 5 edges on, and no later try restarts (``first marker: not back
 within 60.0 us``). On release 3.0 every try restarts in 2.38 us. The run simulates 428 us in 7.1 s.
 
+Line reference stopped as the transmit session starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``restart_tx_line_ref_start`` stops ``line_ref_clk`` after the reader has joined the new session and before it has
+read a word. It makes three tries, with the clock stopped 8, 40 and 150 edges after the chip takes the write that
+releases ``RESET.core_dp``. The reader joins within the first few edges and reads its first word only when the writer
+has written 257 words, about 200 edges later. The clock stays stopped for 5 us, so that the writer fills its first
+block and must wait at word 339 for a read of the session. The restart counts from the clock's return, and the new
+superframe's marker must appear within 2.74 us. After the last try the run checks the whole transmit restart, and
+the far end checks every superframe throughout.
+
+The run answers mutant 101 of sign-off's control draw, the condition ``core_index == 9'd339`` of the transmit
+writer's ready rule in ``fmx_ilv`` stuck at 0, which the other runs leave alive. With it the writer wraps its count
+while the stopped reader has taken a count of 0, and either the reader misses the wrap and the session deadlocks, or
+word 0 of the block, the marker, is overwritten before it is read:
+
+.. code-block:: text
+
+   line_ref_clk stopped 8 edges after the release, first marker: not back within 60.0 us
+   line_ref_clk stopped 40 edges after the release, first marker: back after 6.88 us, limit 2.74 us
+
+On release 3.0 every try restarts in 0.09 us. The run simulates 156 us in about 8 s.
+
+Two core datapath resets around a pixel clock stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``restart_tx_pix_twice`` follows the model's video ingress fault of release 2.0 (:doc:`session_model`). Each try
+releases a first ``RESET.core_dp`` with ``pix_clk`` running and stops the video source 8, 9 or 10 pixel clocks after
+the chip takes that write, near column 160 of an active line. One of the three tries stops it within the two pixel
+clocks after the pixel side has seen the core come up, while its report still shows the core down. A second
+``RESET.core_dp`` is then written and released inside the stop, and ``pix_clk`` returns 60 ns after the chip takes
+the release. That is after the core side's first sample of the frozen report and before a core side that took it
+would come up, so the pixel side still writes one entry before it sees the reset.
+
+After each try the line video must follow the pins again, and every entry on the line since the gap must continue
+back from the newest in the order in which the source sent it. Pixels ahead of the first blanking after a gap carry
+the far end's syncs from before the gap, so only their colour is compared. The first video word must also come within
+6.55 us, and after the last try the run checks the whole transmit restart.
+
+On release 2.0 the try of 9 clocks fails. The core comes up on the frozen report, takes the one entry and three
+entries that its session never wrote, and the line carries them ahead of the new stream:
+
+.. code-block:: text
+
+   pix_clk stopped 9 edges after the first release, two resets: 4 entries on the line after the gap that the source
+   did not send in that order
+
+On release 3.0 every try shows only the source's own entries and restarts in 2.32 us. The run simulates 197 us in
+about 10 s.
+
+The model's egress fault has no chip run, because the chip cannot reach it. Its trace needs the core side to write
+an entry as it comes up after the reset. In the chip every ``RESET.core_dp`` also restarts the receive interleaver,
+so the egress buffer gets nothing until the link locks again, at least about 19 us later. A receive version of the
+run above on release 2.0 shows the core side coming up on the frozen report with the buffer empty, and the restart
+passes in 25.7 us.
+
+The trace is run instead in the video unit bench, ``tests/video/link_tb.sv``, as ``egress_stop``, with
+``ingress_stop`` as its ingress counterpart (both in ``tests/video/run.py``). ``egress_stop`` drives
+``fmx_vid_unpack`` and ``fmx_vid_out`` alone and offers the writer an item every core cycle, so the core side writes
+as soon as it comes up. It makes 16 tries. Each try restarts the core side with ``vcxo_clk`` running, stops
+``vcxo_clk`` 1, 2, 3 or 4 pixel clocks after ``core_up`` rises, and asserts ``rst_core_n`` for 8 core cycles inside
+the stop. The clock returns 0, 1, 2 or 6 core cycles after the release, half a core cycle off the core edges, and
+egress reads must resume within 3 us. ``ingress_stop`` makes the same tries with ``pix_clk`` on ``fmx_vid_in`` and
+``fmx_vid_pack``.
+
+Two checks watch the ports of the egress pair in every run of the bench, and the first also watches the ingress pair:
+
+- The core side may raise ``core_up``, write an entry or hand over a written total (in ingress, read an entry) only
+  on a report made after its latest reset. The bench counts a report when ``core_down_seen`` rises after the reset,
+  or when it reads 1 after four pixel clocks that sampled ``core_up`` low since the reset. The report must be at
+  least three core cycles old.
+- No entry may be written again before the pixel side has read it. Pending entries are dropped when the core side
+  comes up and at the end of a pixel reset.
+
+===============================  ==========================================  ===========
+Run                              Release 2.0                                 Release 3.0
+===============================  ==========================================  ===========
+``egress_stop``                  11 of 16 tries fail, core side up on the    passes
+                                 old report
+``ingress_stop``                 11 of 16 tries fail, core side up on the    passes
+                                 old report
+``egress_stop`` with 2 entries   3 of 16 tries overwrite an unread entry     passes
+===============================  ==========================================  ===========
+
+On release 2.0 a try fails when ``vcxo_clk`` stops 1 or 2 pixel clocks after ``core_up`` rises, and when it stops
+after 3 and returns 1 core cycle or more after the release. A stop after 4 never fails, because the report already
+reads 0. Each failing try reports:
+
+.. code-block:: text
+
+   ERROR [2.4 us] egress core side up on a report from before its reset
+   ERROR [2.4 us] egress entry 0 written before a report made after the reset
+
+The overwrite is not reached with the RTL's 1,024 entries. The old read pointer stays in the writer's synchronizer for
+only a few core cycles, and the writer needs 1,024 writes before it reaches an unread entry again. With both units cut
+to the model's two entries (one address bit, a copy outside ``rtl/``), release 2.0 overwrites entry 0 or 1 in the
+tries that stop after 3 pixel clocks and return 1, 2 or 6 core cycles after the release, and release 3.0 passes. To
+run the bench on release 2.0, you add ``rst_core_n`` as an unused input to copies of ``fmx_vid_in`` and
+``fmx_vid_out``. Each run simulates 68 us in about 0.1 s.
+
 Interleaver stress bench
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -443,13 +544,15 @@ Each run's log is ``build/chipbench/so/bench/run.test=NAME.log``. Coverage and m
 Results
 -------
 
-Sign-off advises 40 s of wall time for the twelve runs together. On release 3.0 they took 47 s in sign-off's bench
-(run of 2026-12-23 09:59 UTC on the RTL and bench of commit 3ec2622), 45 s in CI's run of commit b63bdc3, still
-over that time. The lock-lost checks lengthened ``registers``, ``lock`` and ``resets_rx``, and the time was
-recovered from the two USB runs only in part: ``usb_host`` runs 20% and ``usb_device`` 9% fewer instructions, with
-every check kept. Each of them waits out a timer of the port (2 ms down, 4 ms debounce) at the core clock, which
-the bench can neither shorten nor skip. The line reference's clock sleeps while it is stopped. ``runs/release_3_0.rst``
-gives the times of the run of record.
+Sign-off advises 40 s of wall time for the twelve runs together. They took 31.3 s in sign-off's bench (run of
+2026-12-23 14:06 UTC, ``signoff run signoff/fmx_chip.toml --only bench``, machine load about 4), against 41 to 47 s
+before the bench's waits were made event-driven. Most of the time went into the simulator's scheduling, since a
+level-sensitive ``wait`` is evaluated again at every time step, and the stopped clock generators and models were each
+woken twice a step. The stop waits of the models, the line reference and six of the bench's waits now loop on
+``@`` of the signals they wait for, and the USB model's packet receiver wakes on a bus change or at the next mid-bit
+sample instead of every nanosecond. No check or stimulus changed, and every figure that the runs print is the same.
+``usb_device`` (9.4 s) and ``usb_host`` (4.5 s) still take the longest, since each waits out a timer of the port
+(4 ms debounce, 2 ms down) at the core clock. ``runs/release_3_0.rst`` gives the times of the run of record.
 
 The figures below are those of the twelve runs as first written, on release 1.0, before the lock-loss, lock-lost and
 stopped-line checks lengthened ``registers``, ``lock``, ``resets_rx`` and ``resets_tx``. Together the runs simulated
