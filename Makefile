@@ -553,6 +553,22 @@ restart-bounds:
 lock-lost-faults:
 	SIMULATE="$(SIMULATE_ONE)" python3 tests/lock_lost/run_broken.py --jobs 2
 
+# Antennas of the merged chip with a stricter copy of the kit's deck, which counts a
+# diode only once the layers up to each one join it, so that nets across the codec
+# block's edge are judged. The bad case runs first and must fail. Outside make signoff,
+# since the chip's run takes about an hour
+PYTHON_EXE ?= python3
+ANTENNA_STRICT := build/antenna_strict
+
+.PHONY: antenna-strict
+antenna-strict:
+	$(PYTHON_EXE) tests/cases/make_antenna_bad.py --output $(ANTENNA_STRICT)/antenna_bad.gds
+	$(PYTHON_EXE) tests/layers/antenna_strict.py --gds $(ANTENNA_STRICT)/antenna_bad.gds --top antenna_bad \
+	    --out $(ANTENNA_STRICT)/bad --expect-fail
+	$(MAKE) --no-print-directory LEVEL=fmx_chip final
+	$(PYTHON_EXE) tests/layers/antenna_strict.py --gds build/fmx_chip/final.gds --top fmx_chip --block fmx_fec \
+	    --out $(ANTENNA_STRICT)/fmx_chip --threads 2
+
 # Scan shift through every chain of both placed levels
 scan-shift:
 	$(MAKE) --no-print-directory LEVEL=fmx_fec place

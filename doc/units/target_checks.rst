@@ -166,6 +166,24 @@ not judged, so the run fails::
 
    python3 tests/targets/flat_timing.py --level fmx_chip --netlist build/fmx_chip/place.v --unrouted
 
+Strict antenna check
+--------------------
+
+The router's antenna check sees the codec block only through its abstract, which has no antenna values, and the
+kit's antenna deck counts a gate as protected once any diode reaches its net, also a diode that only a higher metal
+joins. Neither can show a rule break on a net that crosses the block's edge. ``make antenna-strict`` checks the
+merged chip layout (``build/fmx_chip/final.gds``) with a stricter copy of the kit's deck, which
+``tests/layers/antenna_strict.py`` writes into ``build/antenna_strict`` at run time and prints line by line. In that
+copy a layer's ratio reads 0 only when the net, as joined up to that layer, already holds more than 0.16 um2 of
+diode, and every other gate is held to the limit for gates without a diode. The script first checks that the
+``fmx_fec`` cell holds the block's transistors, not an empty abstract. Every marker fails the run, as do a missing
+report, a KLayout error and a time-out.
+
+The bad case runs first: ``tests/cases/make_antenna_bad.py`` builds a small layout at test time with a 500 um Metal2
+wire on an inverter's input, once bare and once with a diode joined only through Metal3, and the run must fail on
+``Ant.b_Metal2``. The chip's run takes about an hour on two threads, so ``make antenna-strict`` stands outside
+``make signoff``. ``runs/release_3_0.rst`` gives its result.
+
 Results on the codec block
 --------------------------
 
