@@ -3,7 +3,7 @@ fmx_chip,bench_cycles,38164
 fmx_chip,bench_usb_answer_bits,3
 fmx_chip,bench_vcxo_latency_clocks,5
 fmx_chip,bench_vcxo_write_clocks,10
-fmx_chip,cell_area_um2,581218
+fmx_chip,cell_area_um2,581219
 fmx_chip,core_area_um2,3.40103e+06
 fmx_chip,die_area_um2,6.5536e+06
 fmx_chip,excepted_endpoints,3398
