@@ -318,7 +318,9 @@ during the stop. Row 38 passes only in part: CI passed in 18 minutes, but the ch
      - The model of both video sessions with two resets in one stop (``make model``). It showed a data fault on
        the 2.0 video handshakes, an entry taken that its session never wrote (ingress) and one overwritten before it
        was read (egress), so release 3.0 clears the pixel side's report with the core datapath reset, and the model
-       passes with it
+       passes with it. The chip bench's ``restart_tx_pix_twice`` and the video unit bench's ``egress_stop`` and
+       ``ingress_stop`` follow the traces and fail on 2.0; the egress overwrite itself needs the model's two
+       entries and is not reached with the RTL's 1,024
    * - 37
      - Session numbers in a model are unbounded. Either side can reset any number of times in one stop, so a
        wrapping number lets two resets give back the stopped writer's number and hides the stale join, a saturating
@@ -335,4 +337,6 @@ during the stop. Row 38 passes only in part: CI passed in 18 minutes, but the ch
      - Low
      - Twelve chip runs at 40 s or less, recovered from the two USB runs without dropping a check. The record states
        what the added orders and reads cost in the extra bench.
-     - Sign-off's bench timing and CI's time on a clean clone, in ``runs/release_3_0.rst``
+     - Sign-off's bench timing and CI's time on a clean clone, in ``runs/release_3_0.rst``: 38.1 s in the run of
+       record of 5535a89 after the bench's waits became event-driven (31.3 s on a lightly loaded machine), and CI
+       in 16 minutes

@@ -4,8 +4,9 @@ Release 3.0
 Release 3.0 is the next base for every mask after releases 2.0 and 2.1, which stay on the held wafers. It holds the
 ``lock_lost`` flag of 2.1 in the RTL, reads ``ID`` 0x464D5805, fixes the receive restart fault that 2.0 and 2.1
 carry, and takes the layout fixes that the 2.x records name. Its run of record is one ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean clone of commit b63bdc3 with an empty ``build`` folder, run from 10:38 to 12:29 UTC on
-2026-12-23 on 15 cores, 111 minutes. CI ran on another clean clone of the same commit beside its first 18 minutes.
+SIGNOFF_FLAGS=--record`` on a clean clone of commit 5535a89 with an empty ``build`` folder, run from 14:58 to 16:43 UTC on
+2026-12-23 on 15 cores, 105 minutes. CI ran on another clean clone of the same commit beside its first 16 minutes. A
+first run of record, of commit b63bdc3, failed the spare check (see the last section).
 
 Verdicts
 --------
@@ -15,12 +16,48 @@ Run                                            Verdict
 =============================================  =====================================================================
 Sign-off of ``fmx_fec``, run of record         SIGNOFF PASS, 29 checks passed
 Sign-off of ``fmx_chip``, run of record        SIGNOFF OPEN, 27 checks passed; open: routing, electrical, sdc
-Own checks of ``make signoff``                 10 of 11 steps passed; ``spares`` failed on one tie cell driving 9
-                                               inputs (below)
-``signoff run --release``, ``fmx_fec``         SIGNOFF PASS, 30 checks passed (``record`` compared)
+Own checks of ``make signoff``                 11 of 11 steps passed
+``signoff run --release``, ``fmx_fec``         SIGNOFF PASS, 30 checks passed (``record`` compared), 16:46 to 16:52
 ``signoff run --release``, ``fmx_chip``        SIGNOFF FAIL, 28 checks passed (``record`` compared); failed:
-                                               routing, electrical, sdc, on the open rows only
+                                               routing, electrical, sdc, on the open rows only, 16:52 to 17:37
 =============================================  =====================================================================
+
+The chip's sign-off in the run of record printed these lines (``build/signoff/fmx_chip``; the open items'
+detail is in ``signoff/pending``):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  structure    7 of 7 items passed, 33 s
+   PASS  equiv        7 of 7 items passed, 100 s
+   PASS  placement    3 of 3 items passed, 478 s
+   PASS  antenna      1 of 1 items passed, 599 s
+   OPEN  routing      5 of 6 items passed, 719 s
+   PASS  grid         11 of 11 items passed, 1102 s
+   PASS  crossings    38 of 38 items passed, 1250 s
+   PASS  lvs          22 of 22 items passed, 1294 s
+   PASS  power        8 of 8 items passed, 1956 s
+   PASS  bench        20 of 20 items passed, 1969 s
+   PASS  ir           2 of 2 items passed, 2322 s
+   PASS  coverage     3 of 3 items passed, 2381 s
+   PASS  rtl          8 of 8 items passed, 2481 s
+   PASS  parasitics   3 of 3 items passed, 2509 s
+   OPEN  electrical   25 of 37 items passed, 2510 s
+   PASS  corners      18 of 18 items passed, 2513 s
+   PASS  slack        96 of 96 items passed, 2513 s
+   PASS  macros       15 of 15 items passed, 2668 s
+   PASS  exceptions   3 of 3 items passed, 2716 s
+   PASS  clocks       35 of 35 items passed, 2716 s
+   PASS  constrained  33 of 33 items passed, 2716 s
+   OPEN  sdc          45 of 47 items passed, 2717 s
+   PASS  gatesim      24 of 24 items passed, 2733 s
+   PASS  mutants      2 of 2 items passed, 3330 s
+   PASS  drc          3 of 3 items passed, 4006 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF OPEN fmx_chip (not signed off): 27 passed; open: routing, electrical, sdc; not applicable: frozen,
+   rebuilt, faults, record
 
 **The chip is not signed off.** It is open on the 12 pad-load rows and the three ``tool:`` rows of
 ``signoff/pending``, each tried again on this layout, as on every earlier release.
@@ -47,8 +84,28 @@ The chip bench reads ``STATUS`` while ``fiber_clk`` is still stopped after the r
 ``restart_rx_fiber``, checks that no restart decodes garbage, and runs ``restart_tx_line_ref_twice``. On release 2.0
 these fail ("STATUS reads 00000001 5.20 us after the release of RESET.core_dp with fiber_clk stopped, expected
 locked at 0", "lock: back after 35.82 us, limit 19.02 us", "line_ref_clk stopped 5 edges after the wide release, two
-resets, first marker: not back within 60.0 us"), and on 3.0 they pass. The model's two video counterexamples have no
-bench check that fails on 2.0, since a sweep of 12 stop offsets did not hit them; the model stands for them.
+resets, first marker: not back within 60.0 us"), and on 3.0 they pass.
+
+The model's video ingress trace became the extra-bench run ``restart_tx_pix_twice``: ``pix_clk`` stops 8, 9 or 10
+pixel clocks after the first release of ``RESET.core_dp``, a second reset is written and released inside the stop,
+and the clock returns 60 ns after that release. On 2.0 the 9-clock try fails ("pix_clk stopped 9 edges after the
+first release, two resets: 4 entries on the line after the gap that the source did not send in that order"). An
+earlier sweep of 12 stop offsets with one reset had missed it, since it brought the clock back before the core's
+internal release. The egress trace cannot be reached at the chip, where every core datapath reset also restarts the
+receive interleaver and leaves the egress buffer empty for about 19 us. It runs in the video unit bench instead
+(``egress_stop``, with ``ingress_stop`` beside it), whose checks fail 11 of 16 tries of each on 2.0 ("egress core
+side up on a report from before its reset"). The overwrite itself needs the model's two-entry buffer, and shows on
+2.0 only in a copy of the units cut to two entries.
+
+The new extra-bench run ``restart_tx_line_ref_start`` stops ``line_ref_clk`` 8, 40 or 150 edges after the release,
+before the transmit reader's first word, for 5 us. It catches control mutant 101 of sign-off's draw
+(``core_index == 9'd339`` stuck at 0 in ``fmx_ilv``), which survived the first 3.0 run: with the mutant the session
+deadlocks or the marker is overwritten ("first marker: back after 6.88 us, limit 2.74 us").
+
+The specification's restart bounds were derived again for the changed steps of 3.0 (the transmit reader's first
+step of 5 line clocks, the writers' wait for the cleared report, ``locked_wide`` a line clock earlier, and the orders
+in which the reset ends last). Every sum stays within its 2.0 bound, so no bound changed, and ``make restart-bounds``
+passes all 24 restarts against them.
 
 Layout
 ------
@@ -137,8 +194,11 @@ Each revision bit's tie pair abuts, and its route ends on a via at the seam with
 the final layout's 1,253,046 fill shapes, and the masks differ in Metal1 alone (16 shapes added, 16 removed). The
 same trial with each tap's via moved as well failed first, as it must, on Metal2 (16 shapes added, 8 removed).
 
-Each spare cluster has five tie-low cells, so no tie cell drives more than 8 inputs. The spare check counts this on
-the final layout and failed, as it must, on a copy in which one tie drives 9.
+Each spare cluster has five tie-low cells, so no tie cell drives more than 8 inputs. Placement's shared ties hold
+8 loads at most, and where the route stage must mend an antenna on such a net it now moves the breaking pin to a tie
+cell of its own instead of adding a diode (one in this layout, on a test-address pin of the interleaver RAM). The
+spare check counts 454 tie cells on the final layout, none over 8 loads, and failed, as it must, on a copy in which
+one tie drives 9.
 
 *A*, the placed cells and macros, is 1,842,251 um² against the frozen die's 1,844,156 um². Against 2.0's
 1,841,943 um², the four extra tie-low cells of each of the 44 clusters added 1,277 um², and 16 more scan flops of the
@@ -177,28 +237,38 @@ Insertion from the pad, at most                2.63 ns, 3.15 ns (USB)  2.63 ns, 
 Spare cells of the chip                        924 in 44 clusters,     17 used, 907 free       1,100 in 44 clusters,
                                                14,689 um²                                      15,967 um², all free
 Coverage, lines and branches (chip)            94.8%, 91.8%            94.8%, 91.8%            94.8%, 91.9%
-Mutants caught (chip), all and control         27 and 20 of 30 and 20  26 and 20 of 30 and 20  27 and 19 of 30 and 20
-Sign-off's bench time, twelve runs             38.9 s                  40.2 s                  43.5 s
+Mutants caught (chip), all and control         27 and 20 of 30 and 20  26 and 20 of 30 and 20  27 and 20 of 30 and 20
+Sign-off's bench time, twelve runs             38.9 s                  40.2 s                  38.1 s
 =============================================  ======================  ======================  ======================
 
 The wire length grew by 3.3% and the clock power by 1.2 mW. The launch flops now stand at the pads, away from
-their fan-in, which is the likely cause, but it was not traced. Mutant 101 of the control draw survives the chip
-bench (below).
+their fan-in, which is the likely cause, but it was not traced.
 
 Bench and CI
 ------------
 
-The chip bench's twelve runs took 45 s in CI's run of commit b63bdc3 and 47 s in a sign-off bench run of the same
-RTL and bench, against 49 s on 2.1 and the 40 s that sign-off advises. The USB runs now run 20% (``usb_host``) and 9%
-(``usb_device``) fewer instructions, with every check kept, but the lock-lost checks lengthened ``registers``,
-``lock`` and ``resets_rx``. The extra bench now runs ``restart_rx_fiber`` in all four orders with its reads of
-``STATUS``, 358 us of simulated time against 292 us for the three orders of 2.1 (2.0 to 2.9 s of wall time), and
-``restart_tx_line_ref_twice``, 428 us and about 7 s.
+The chip bench's twelve runs took 38.1 s in the run of record, which shared the machine with the rest of sign-off,
+and 31.3 s in a sign-off bench run at a load of about 4, against 49 s on 2.1 and the 40 s that sign-off advises. The
+bench's waits became event-driven: a level-sensitive ``wait`` is evaluated again at every time step, and the stopped
+clock generators and models were each woken twice a step. The USB model's receiver also wakes on a bus change or at
+the next mid-bit sample instead of every nanosecond. Every check and every printed figure stayed the same.
 
-CI (``.ci/run``) passed all 15 steps in 18 minutes (10:38:58 to 10:57:07 UTC) on a clean clone of b63bdc3 with an
+The extra bench now runs ``restart_rx_fiber`` in all four orders with its reads of ``STATUS``, 358 us of simulated
+time against 292 us for the three orders of 2.1 (2.0 to 2.9 s of wall time), ``restart_tx_line_ref_twice`` (428 us,
+about 7 s), ``restart_tx_line_ref_start`` (156 us, about 8 s) and ``restart_tx_pix_twice`` (197 us, about 10 s).
+
+CI (``.ci/run``) passed all 15 steps in 16 minutes (14:58:59 to 15:14:33 UTC) on a clean clone of 5535a89 with an
 empty home folder, beside the run of record. The chip's mutants, the other function checks and the remaining steps
-run in three lanes side by side. An earlier CI run on commit 3ec2622 with two lanes took 26 minutes alone and failed
-on the video unit bench, which did not yet feed the new reset input.
+run in three lanes side by side.
+
+Strict antenna check
+--------------------
+
+``make antenna-strict`` is not part of ``make signoff``. Its script ran on the run of record's merged chip layout
+(SHA-256 of ``build/fmx_chip/final.gds`` as in that build) with a stricter copy of the kit's antenna deck, which
+counts a diode only once the layers up to each one join it. It found no marker in 31 rule categories, in 48 minutes
+on two threads (15:24 to 16:12 UTC). Its bad case, a 500 um Metal2 wire on an inverter's input, failed first as it
+must (24 markers, ``Ant.b_Metal2`` to ``Ant.b_TopMetal2``). The codec block's own layout gave no marker either.
 
 Hand-off views of release 3.0
 -----------------------------
@@ -209,25 +279,25 @@ Hand-off views of release 3.0
 =================================  ===========  ================================================================
 View                                     Bytes  SHA-256
 =================================  ===========  ================================================================
-``fmx_chip/clock_report.csv``           19,357  d8c047aef183541e629030c9e65ad0115f35fd8dca158d4adb3599a2bd5839f3
-``fmx_chip/clock_report.rst``           26,837  326bbd781bebaf820deebfb3e51ba5ed3b74957261e54104c74b566e388f2f08
-``fmx_chip/fmx_chip.gds``          194,940,056  8fd56d74318090b2a89f49450fde257940acc3e7a5b4ff90d70892cd16ae97a0
+``fmx_chip/clock_report.csv``           19,357  86cbc0b576d1183819c6277be32fc25f03ff6d067682bb8b35617ce39fa4065b
+``fmx_chip/clock_report.rst``           26,837  44d576b02a59ee75f30682cf2d99ee40c5bf3d67075377b47ece82d2e6dda14d
+``fmx_chip/fmx_chip.gds``          194,939,938  97050b53723fbd0af02eb14d398c340b53f96cbca1d58bf818de3eb1ebe429c7
 ``fmx_chip/fmx_chip.lef``               23,404  a24e6fbdbb2c03684df69d89966f9f04c59ee920b50c72820e338f6efe64217d
-``fmx_chip/fmx_chip.v``              4,393,534  feb68a22cdf7cd43a84d5176e7bf5bc6409be746185163bcbaa50cf09417bdca
+``fmx_chip/fmx_chip.v``              4,393,624  b671bd4b4fa2cd65cad008499ad4c8ca46f267f747a8fa401cb47c1364fb9a98
 ``fmx_chip/fmx_chip_capture.sdc``       38,979  99689f7675739227546faf8003e30cb517ff0fe3d4130736a9c80224509721f6
-``fmx_chip/fmx_chip_fast.spef``     45,784,479  e9d56fc8e42502fff3af22b4a96fb199388807859a8c702cb346e21eb46c65aa
-``fmx_chip/fmx_chip_physical.v``    11,789,031  0ba64f1653afbce6835bf93f98852ab1b90361c9a7b2153412ac9301e033e056
+``fmx_chip/fmx_chip_fast.spef``     45,785,312  8f92faef16d4974c0ed71441c770d920514d64d25839ba7ef05b9f517009a49e
+``fmx_chip/fmx_chip_physical.v``    11,789,013  acbb7f97628bab0d19c81694975f68e1bf3f715fb041014cc43ab8eea0da2ff0
 ``fmx_chip/fmx_chip_rx.sdc``            41,402  7d8fc3362e072484a52d61be367fd645b2009e60ae43e3ccc76c5fa1c35c8a19
-``fmx_chip/fmx_chip_rx_fast.lib``      338,696  97e6bcb379bfd26efee9d50dccc88876b1d31e5d64179efaabf6bbd76254022f
-``fmx_chip/fmx_chip_rx_slow.lib``      339,530  7908b671962ede0c6c86239dd43eb764b318b0714b7d1e1bf71c791fb7e08a9c
-``fmx_chip/fmx_chip_rx_typ.lib``       329,565  7f003b4044c60b911ee283072bad66437832db1bb822919acad44a04d59f7467
+``fmx_chip/fmx_chip_rx_fast.lib``      338,698  62ad93c4022cf6d9de6696c5aac07809da8d2b4e1366bd9b509b783e32c5e86f
+``fmx_chip/fmx_chip_rx_slow.lib``      339,530  924130d4cb907c75f94de32e55f2a7c1633eff24c0201b435c2c7a1452e8ad7c
+``fmx_chip/fmx_chip_rx_typ.lib``       329,566  79e2385645d7c71a43dba073fc28ac26cbad0df27489d2efd62bab68e523776a
 ``fmx_chip/fmx_chip_shift.sdc``         38,979  69e5509b67f11b9d329b3b8d64f66d4ea2e599481c370da3240db839220930a9
-``fmx_chip/fmx_chip_slow.spef``     45,784,479  83ad6c86dddbb1ac234dc21dfd769ebbd10866b3beb6da9a39a1b6465588b72e
+``fmx_chip/fmx_chip_slow.spef``     45,785,312  8bf4330f7276d085bf5290414f56b37097ad5e15ae91473ff614a9f0231d6263
 ``fmx_chip/fmx_chip_tx.sdc``            41,176  ce85afde24ff158f4af174fbe4cb5cb4784097270b49a2d72362e54ed73b0221
-``fmx_chip/fmx_chip_tx_fast.lib``      348,261  04a5f6f3a2bee52ff4bffb9a35fb7a75eef372464ebb7c979d7783e85ea73b73
-``fmx_chip/fmx_chip_tx_slow.lib``      348,132  8722215c8262d41ed366c28d9c70e3713df638d5a3a9bbf9f4e09fa86af4b917
-``fmx_chip/fmx_chip_tx_typ.lib``       342,820  1ca188c7c5e2c1ece2376873c866c4cb2ada0a6c2d2488bce32a05636e2da9cb
-``fmx_chip/fmx_chip_typ.spef``      45,784,478  5367302c6784f2f184e757f3ff06ef33587ed743a12e69bbf815d98e7854aa2d
+``fmx_chip/fmx_chip_tx_fast.lib``      348,263  23eba0bb623d74a405b1f4e96ee59a0974944b95f0950ed8accabddba47fc1a7
+``fmx_chip/fmx_chip_tx_slow.lib``      348,131  8f7be8e0bd6a7def8cf256ea4a448590b5b369ef0fcc3e581174367c7e1c9a04
+``fmx_chip/fmx_chip_tx_typ.lib``       342,821  1344370bd569dd1bae7ba99d181cad57f5f4bd5ccba3d25af373ae516270a912
+``fmx_chip/fmx_chip_typ.spef``      45,785,311  b20c49d2f68818794ffd5ffa02e585a0424db8c2dcef295c2f6ca17ec2383830
 ``fmx_chip/pad_list.rst``               21,809  65d790da041e13c1852f6c79541cd5ca6ba82cfbfe8b2a973a42a9c8d66a3562
 ``fmx_chip/pads.csv``                   14,042  eb022b5e86fa013b1e323131795a3239e528dc3c0fe491fa2df592a4dee91b00
 ``fmx_fec/clock_report.csv``             1,747  ab8a33ab8c29d4b85424a9f2fda31b265327d58114dbdd29d1a2f10293bbe4cf
@@ -250,23 +320,12 @@ View                                     Bytes  SHA-256
 What failed or went unchecked
 -----------------------------
 
-* ``make spares`` failed on the final chip: the tie cell ``u_core.u_ilv_ram.u_sram_18781`` drives 9 inputs on
-  ``net18781``. Placement's shared ties give it eight test-address pins of the interleaver RAM, and the route
-  stage's antenna repair added the diode ``antenna_held_0`` to that held net. Every other tie cell, the 220 of the
-  spare clusters among them, drives 8 or fewer, and the placed checks passed. The step stopped at that line, so its
-  two bad-input runs did not run in the record (``--drop band_0`` and ``--fault band_0``, each seen to fail as
-  they must on the trial layouts). The row ``spares`` of ``signoff/pending`` holds it. The route stage should mend
-  such a net with a bridge or a diode on another net, or the tie should keep room for the diode.
-* The chip bench's twelve runs take 43.5 s in sign-off's run of record, over its advised 40 s.
-* Control mutant 101 (``core_index == 9'd339`` stuck at 0 in ``fmx_ilv``) survives the chip bench. The interleaver
-  stress bench in ``tests/link`` fails on it in two of its four cases, but sign-off mutates only the chip's instance
-  of ``fmx_ilv``, so a bench of the unit alone, tried as an extra bench, cannot catch it there. A chip bench run that
-  stops ``line_ref_clk`` as the reader starts a block is not written yet.
-* The model's two video counterexamples have no chip bench check that fails on release 2.0.
-* The chip's ``signoff run --release`` ran beside the run of record from 11:20 UTC, against the rule of one whole
-  sign-off run at a time, so that it ended in this session. The codec block's ran beside the chip's layout stages.
-* The restart steps changed a little in 3.0 (the transmit reader's first step takes 5 line clocks where it took 4,
-  the transmit writer writes nothing while ``line_ref_clk`` is stopped, and the receive writer waits for the
-  reader's cleared report), but the specification's restart bounds were not derived again. Every restart meets the
-  present bounds in ``make restart-bounds``.
+* The first run of record of 3.0, on commit b63bdc3 (10:38 to 12:29 UTC, 111 minutes), failed ``make spares``:
+  the tie cell ``u_core.u_ilv_ram.u_sram_18781`` drove 9 inputs, eight test-address pins of the interleaver RAM
+  and an antenna diode that the route stage had added to that held net. The route stage now gives the breaking pin
+  a tie cell of its own when the tie net already has 8 loads, and the run above passes the step. The first run's
+  other results matched this one's within the figures of the table (``ret_data[0]`` +0.518 ns, *A*
+  1,842,251 um²), and its ``--release`` runs overlapped other sign-off runs.
+* The model's egress overwrite is not reached with the RTL's 1,024 entries, at the chip or in the unit bench (see
+  Function).
 * Back-annotated simulation and dynamic IR drop were not run, as in the earlier releases.

@@ -116,7 +116,11 @@ fmx_fec_release_2_1,fmx_fec,signoff run --release on the run of record's build: 
 fmx_chip_eco2_release_2_1,fmx_chip_eco2,signoff run --release on the run of record's build: SIGNOFF FAIL on the open items only; 29 passed,0.065,,0.033,,0,578962,3233436
 fmx_chip_lay3_trial,fmx_chip,trial layout of the 3.0 RTL and layout changes (launch flops in the bands; five tie-lows a cluster; revision jumpers): A 1849215 over the frozen die's 1844156,0.436,0.000,0.040,0,0,1849215,uncommitted
 fmx_chip_main_3_0_trial,fmx_chip,trial of the 3.0 flow with the placement area recovery: sign-off timing crossings grid antenna clocks passed; revision trial Metal1 only,0.231,0.000,0.045,0,0,1842251,98287f0
-fmx_fec_record_3_0,fmx_fec,run of record of release 3.0 (SIGNOFF PASS; 29 passed),0.540,,0.079,,0,226588,b63bdc3
-fmx_chip_record_3_0,fmx_chip,run of record of release 3.0 (SIGNOFF OPEN; 27 passed; pad load and tool rows open; A 1842251; spare check failed on one tie driving 9 inputs),0.231,,0.045,,0,581218,b63bdc3
-fmx_fec_release_3_0,fmx_fec,signoff run --release on the run of record's build: SIGNOFF PASS; 30 passed,0.540,,0.079,,0,226588,b63bdc3
-fmx_chip_release_3_0,fmx_chip,signoff run --release on the run of record's build: SIGNOFF FAIL on the open items only; 28 passed,0.231,,0.045,,0,581218,b63bdc3
+fmx_fec_record_3_0_first,fmx_fec,run of record of release 3.0 (SIGNOFF PASS; 29 passed),0.540,,0.079,,0,226588,b63bdc3
+fmx_chip_record_3_0_first,fmx_chip,run of record of release 3.0 (SIGNOFF OPEN; 27 passed; pad load and tool rows open; A 1842251; spare check failed on one tie driving 9 inputs),0.231,,0.045,,0,581218,b63bdc3
+fmx_fec_release_3_0_first,fmx_fec,signoff run --release on the run of record's build: SIGNOFF PASS; 30 passed,0.540,,0.079,,0,226588,b63bdc3
+fmx_chip_release_3_0_first,fmx_chip,signoff run --release on the run of record's build: SIGNOFF FAIL on the open items only; 28 passed,0.231,,0.045,,0,581218,b63bdc3
+fmx_fec_record_3_0,fmx_fec,run of record of release 3.0 (SIGNOFF PASS; 29 passed),0.540,,0.079,,0,226588,5535a89
+fmx_chip_record_3_0,fmx_chip,run of record of release 3.0 (SIGNOFF OPEN; 27 passed; pad load and tool rows open; A 1842251; every own check passed),0.231,,0.045,,0,581219,5535a89
+fmx_fec_release_3_0,fmx_fec,signoff run --release on the run of record's build: SIGNOFF PASS; 30 passed,0.540,,0.079,,0,226588,5535a89
+fmx_chip_release_3_0,fmx_chip,signoff run --release on the run of record's build: SIGNOFF FAIL on the open items only; 28 passed,0.231,,0.045,,0,581219,5535a89
