@@ -316,6 +316,9 @@ View                                     Bytes  SHA-256
 ``fmx_fec/fmx_fec_typ.spef``        21,756,645  679847f91f5476f486ce65d33ebd401ac8eb9708b7e5f8fd280b8bd602e5aead
 =================================  ===========  ================================================================
 
+``make release-views RELEASE=3.0`` rebuilt commit 5535a89 in an empty folder on 2026-12-23, 18:09 to 18:19 UTC, and
+gave all 31 views that need no sign-off run with the SHA-256 above (``PASS: 31 same, 4 not rebuilt``, the four being
+the clock reports, see ``runs/release_rebuild.rst``).
 
 What failed or went unchecked
 -----------------------------

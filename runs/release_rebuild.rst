@@ -202,6 +202,27 @@ The 50 views are the codec block's 12, the 2.0 chip's 19 and the 2.1 chip's 19, 
 six not rebuilt are the clock reports of the codec block and of both chips. Other work ran on the machine at the same
 time, in other folders.
 
+Release 3.0
+-----------
+
+``make release-views RELEASE=3.0`` ran once, from 18:09:40 to 18:18:49 UTC on 2026-12-23 (9 min 9 s), from main at
+commit 0d262fb. It extracted commit 5535a89, the 3.0 run of record's, ran its ``make LEVEL=fmx_chip final``, which
+builds the codec block and the 3.0 chip in an empty folder, and made the views with that commit's hand-off rules. The
+check read ``runs/release_3_0.rst``:
+
+.. code-block:: text
+
+   release-views: release 3.0 from 5535a89ee2bf823d1f55f394c53d8ea8c3920d5a, started 2026-12-23 18:09:40 UTC
+   release-views: layouts, make LEVEL=fmx_chip final
+   release-views: layouts done 2026-12-23 18:17:50 UTC
+   release-views: hand-off views
+   release-views: hand-off done 2026-12-23 18:18:46 UTC
+   PASS: 31 same, 4 not rebuilt
+   release-views: finished 2026-12-23 18:18:49 UTC
+
+The 31 views are the codec block's 12 and the 3.0 chip's 19, each with the SHA-256 of the 3.0 record. The four not
+rebuilt are the clock reports of both levels.
+
 Not checked
 -----------
 
