@@ -419,6 +419,7 @@ ci-mutants-chip:
 ci-units:
 	bash tests/top/run.sh
 	bash tests/link/run.sh
+	sh tests/link/wide_rx.sh
 	python3 tests/video/run.py
 	bash tests/usb/run.sh
 	python3 tests/fec/test_solver_cycles.py

@@ -5,6 +5,7 @@ module fmx_regs_tb;
   localparam logic [6:0] STATUS = 7'h05;
   localparam logic [6:0] CNT_LOCK_LOSS = 7'h19;
   localparam logic [31:0] LOCK_LOST = 32'h00000004;
+  localparam int COUNT_LIMIT = 65535;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -17,6 +18,7 @@ module fmx_regs_tb;
   logic        cnt_lock_loss = 1'b0;
   realtime     period = 8.474ns;
   int          errors = 0;
+  string       group = "first_cycle";
 
   fmx_regs dut (
     .clk                  (clk),
@@ -78,7 +80,7 @@ module fmx_regs_tb;
   endtask
 
   task automatic note(input string text);
-    $display("%t first_cycle: %s", $realtime, text);
+    $display("%t %s: %s", $realtime, group, text);
   endtask
 
   // Drive the ports a step after each edge
@@ -104,6 +106,15 @@ module fmx_regs_tb;
     if (got !== value) begin
       error($sformatf("%s: register 0x%02h reads %08h, expected %08h", what, address, got, value));
     end
+  endtask
+
+  task automatic write_reg(input logic [6:0] address, input logic [31:0] value);
+    reg_addr = address;
+    reg_write = 1'b1;
+    reg_wdata = value;
+    next_cycle();
+    reg_write = 1'b0;
+    reg_wdata = '0;
   endtask
 
   task automatic lose_lock();
@@ -175,7 +186,25 @@ module fmx_regs_tb;
                "STATUS.lock_lost after a clearing write and a loss in the first core cycle after rst_n");
     expect_reg(CNT_LOCK_LOSS, 32'd1, "CNT_LOCK_LOSS after a loss in the first core cycle after rst_n");
 
-    $display("%t first_cycle: %0d errors", $realtime, errors);
+    // Saturate the counter, then lose lock once more
+    // The crossing delivers one-cycle pulses with at least a cycle between them, so the losses come every other
+    // cycle. The counter is not read on the way, since a read subtracts what it returns.
+    group = "saturation";
+    note($sformatf("%0d losses bring CNT_LOCK_LOSS to 0xFFFF", COUNT_LIMIT));
+    for (int loss = 0; loss < COUNT_LIMIT; loss++) begin
+      lose_lock();
+      next_cycle();
+    end
+    write_reg(STATUS, LOCK_LOST);
+    expect_reg(STATUS, 32'h0, "STATUS.lock_lost after a clearing write with CNT_LOCK_LOSS at 0xFFFF");
+
+    note("one more loss, which the counter drops, still sets the flag");
+    lose_lock();
+    next_cycle();
+    expect_reg(STATUS, LOCK_LOST, "STATUS.lock_lost after a loss that CNT_LOCK_LOSS drops at 0xFFFF");
+    expect_reg(CNT_LOCK_LOSS, 32'h0000FFFF, "CNT_LOCK_LOSS after 65,536 losses, saturated rather than wrapped");
+
+    $display("%t fmx_regs_tb: %0d errors", $realtime, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -186,8 +215,8 @@ module fmx_regs_tb;
   end
 
   initial begin
-    #(100us);
-    error("watchdog expired after 100 us");
+    #(2ms);
+    error("watchdog expired after 2 ms");
     $display("BENCH FAIL");
     $fatal(1, "watchdog");
   end

@@ -737,3 +737,105 @@ The runs use the nominal clocks, a receive core clock of 147 MHz and a transmit 
 3.1 us and of 12 ns.
 ``tests/link/check_line.py`` rebuilds six captured superframes of the transmit line with the reference model from
 their own payloads and compares them word for word, which checks scrambling, tails, parity and interleaving.
+
+Wide receiver testbench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the chip a core datapath reset clears the search's ``core_up`` before the interleaver can show the reset on
+``line_reader_left`` or ``line_overrun``, so no chip run reaches the two-cycle drop in ``loss_delay``.
+``tests/link/wide_rx_tb.sv`` tests ``fmx_wide_rx`` alone and drives its ports directly, with a core clock of 8.474 ns
+and a wide clock of 10 ns in the receive role:
+
+* ``fiber_data`` carries the marker every 680 words and a payload sequence that never equals it.
+* ``line_overrun`` and ``line_reader_left`` are pulses of one wide cycle, as the interleaver registers them.
+* A demultiplexer stand-in raises ``lock_confirm`` at the second superframe start of a line session and drops it
+  when the session ends or the core datapath resets. It raises ``lock_fail`` when a case asks for it and drops it in
+  the same way.
+* ``rst_core_n`` is the datapath reset and asserts 0.2 ns after a core edge, as it leaves its synchronizer.
+  ``rst_count_n`` stays high, as the core reset does in ``fmx_core``.
+
+``fmx_far_up`` clears ``core_up`` asynchronously, so the search sees the reset from the wide cycle in which it asserts.
+Each case shows the search a cause of loss at wide edge *k* and asserts the reset so that the search first sees it
+at edge *k* + *n*, the lead. A lead of 0 puts both into the same cycle. For the missed markers and ``lock_fail``, which
+pass through the search's own pipeline, edge *k* is the one at which ``line_run`` falls. Every case counts
+``cnt_lock_loss`` pulses from its start until the search has locked again, and each message gives the rule it checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 12 36
+
+   * - Case
+     - Stimulus
+     - Count
+     - Rule
+   * - a
+     - ``line_overrun``, a rising ``lock_fail`` and four missed markers in a row, each while locked and with no reset
+     - 1 each
+     - Each loss of lock counts one, and ``stat_locked`` falls and returns
+   * - a
+     - Three missed markers in a row
+     - 0
+     - Only the fourth missed marker loses lock, so ``stat_locked`` stays 1
+   * - b
+     - ``line_overrun`` from the reset at leads 0, 1 and 2
+     - 0
+     - A core datapath reset is not a loss of lock
+   * - b
+     - ``line_reader_left`` from the reset at leads 0, 1 and 2
+     - 0
+     - A core datapath reset is not a loss of lock
+   * - c
+     - The fourth missed marker and a rising ``lock_fail`` at leads 1 and 2
+     - 0
+     - A loss is dropped if the search sees the reset within two wide cycles of it
+   * - c
+     - The fourth missed marker, a rising ``lock_fail`` and ``line_overrun`` at lead 3
+     - 1
+     - A loss outside the two cycles counts one
+   * - c
+     - ``line_overrun`` at lead 4, while the loss crosses into the core domain
+     - 1
+     - The reset does not reset the crossing, so the loss counts once
+   * - c
+     - ``line_overrun`` at leads 1 and 2 with a reset of one core cycle
+     - 0
+     - ``core_up`` rises only at the second wide edge after the release, so a reset that has already ended still
+       drops the loss
+   * - c
+     - ``line_overrun`` after all the resets
+     - 1
+     - The drop holds nothing back once the resets are over
+
+Every case with a reset also checks that ``stat_locked`` reads 0 from the first core cycle of the reset until the
+stand-in confirms a session that began after it, and that lock returns within 200 us. ``line_overrun`` at lead 0
+and ``line_reader_left`` at every lead take LOCKED to HOLD through ``core_left``, so they count nothing even without
+the drop. ``line_overrun`` at leads 1 and 2 is the case that the drop is there for.
+
+To run the testbench, you call ``sh tests/link/wide_rx.sh``. It builds the testbench with Verilator on ``rtl/`` and
+runs it at core clock phases of 2.5, 0, 4.1 and 6.3 ns against the wide clock. It then builds a copy of ``rtl/`` with
+``tests/cases/wide_rx_no_drop_guard.patch``, which takes ``loss_delay`` without its ``core_up`` terms, and requires
+each phase of that copy to fail case b with ``b: line_overrun from the reset, the search sees RESET.core_dp 1 wide
+cycle later: cnt_lock_loss pulsed 1 times, expected 0``. The script builds into ``build/wide_rx`` unless
+``WIDE_RX_OUT`` names another folder, and ends with ``N passed, M failed``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Copy
+     - Each of the 4 phases
+     - Failed checks
+   * - ``rtl/``
+     - 42 passed, 0 failed
+     - None
+   * - Without the drop
+     - 34 passed, 8 failed
+     - b: ``line_overrun`` at leads 1 and 2. c: the fourth missed marker and ``lock_fail`` at leads 1 and 2, and the
+       one-cycle reset at leads 1 and 2
+
+The script gave 10 passed, 0 failed in 15 s with 4 build jobs. The phase changed no result. Each check of the testbench
+was also seen to fail on a broken copy of the unit: a loss never counted, lock lost at the third missed marker, a drop
+window of three cycles, ``stat_locked`` synchronized on the wide reset without its settling, ``stat_locked`` stuck at 1,
+and a search that never locks. A crossing whose core side is on the datapath reset is not caught here, since the held
+request still delivers one count after the reset at these alignments. The chip testbench's ``registers`` run checks that
+case.

@@ -866,14 +866,15 @@ on request.
 The registers, lock and resets_rx runs simulate 1,204, 1,200 and 737 us with these checks, against 468, 336 and 438 us
 without them.
 
-Each check was seen to fail on a broken copy of the release 1.1 RTL: a counter that never counts, counts entries to HOLD,
-counts a core datapath reset or the fall of ``STATUS.locked``, counts a loss twice when its crossing's core side is on
-the datapath reset, clears on read, loses a count in the capture or subtraction cycle, counts a wide domain leaving
-reset, counts only one of the three causes, or reads the old ``ID``. The exception is the two-cycle drop of a loss that
-the core datapath reset follows: removing it changes nothing that a run can see, because the reset always reaches the
-search first. The double-count check depends on the core clock phase that the bench sets, which was chosen from the
-handshake's timing. If the crossing's timing changes, the check still requires exactly one count but may no longer
-hit that window.
+Each check was seen to fail on a broken copy of the release 1.1 RTL: a counter that never counts, counts entries to
+HOLD, counts a core datapath reset or the fall of ``STATUS.locked``, counts a loss twice when its crossing's core side
+is on the datapath reset, clears on read, loses a count in the capture or subtraction cycle, counts a wide domain
+leaving reset, counts only one of the three causes, or reads the old ``ID``. The exception is the two-cycle drop of a
+loss that the core datapath reset follows: removing it changes nothing that a chip run can see, because the reset always
+reaches the search first. The unit testbench of ``fmx_wide_rx`` reaches it by driving the interleaver's outputs itself,
+and a copy without the drop fails there (:doc:`link`, Wide receiver testbench). The double-count check depends on the
+core clock phase that the bench sets, which was chosen from the handshake's timing. If the crossing's timing changes,
+the check still requires exactly one count but may no longer hit that window.
 
 Lock-lost flag checks
 ---------------------
@@ -903,18 +904,26 @@ No access over SPI can reach the first core cycle after ``rst_n``, so a testbenc
 (``tb/fmx_regs_tb.sv``) drives the register file's ports there. A read in that cycle returns bit 2 at 0, a clearing
 write in it clears nothing, a loss in it leaves the flag at 1, and a loss in the last cycle of reset is dropped.
 
-Each check must fail on a broken copy of the register file. The 14 patches in ``tests/cases/lock_lost_faults`` break
+The same testbench saturates the counter, which no chip run can do in reasonable time. It drives 65,535 losses on
+``cnt_lock_loss``, each one core cycle long with one idle cycle after it as the crossing delivers them, and reads
+nothing on the way, since a read subtracts what it returns. A write of 0x4 then clears the flag, and ``STATUS`` reads
+0. One more loss, which the counter drops, sets the flag again (``STATUS`` reads 0x4), and ``CNT_LOCK_LOSS`` reads
+0xFFFF rather than a wrapped 0. The testbench simulates 1.11 ms in about 0.2 s.
+
+Each check must fail on a broken copy of the register file. The 15 patches in ``tests/cases/lock_lost_faults`` break
 it one way each: the flag cleared by a read of ``STATUS`` or of the counter, by every write, by a core datapath reset,
 a wide reset or ``CTRL.run`` at 0, set by a core datapath reset, kept through ``rst_n``, a clearing write that wins
-over a loss, the flag set a cycle late or read a cycle early, writable bits 1:0, a first-cycle reset fault, and
-``ID`` left at the value of release 2.1 (fault g). ``make lock-lost-faults``, which ``make signoff`` runs, applies
+over a loss, the flag set a cycle late or read a cycle early, writable bits 1:0, a first-cycle reset fault, ``ID``
+left at the value of release 2.1 (fault g), and the flag set only by a loss that the counter takes, so not by one
+that it drops at 0xFFFF (fault h). ``make lock-lost-faults``, which ``make signoff`` runs, applies
 each patch to a copy of ``rtl/`` and ``tb/`` with ``tests/lock_lost/run_broken.py`` and runs the runs that it names.
 Each fault must fail one of them with its expected message, and each named run must pass on the unbroken copy. On
-release 3.0 the step gave 18 passed, the 4 unbroken runs and the 14 faults caught, in 146 s at 2 jobs (run of
-2026-12-23 09:11 UTC on the RTL and bench that commit d2ff9fa holds).
+release 3.0 the step gave 19 passed, the 4 unbroken runs and the 15 faults caught, in 127 s at 2 jobs (run of
+2026-12-23 18:29 UTC on the RTL of commit 21b6421 with the saturation checks in ``tb/fmx_regs_tb.sv``). Fault h
+fails with ``STATUS.lock_lost after a loss that CNT_LOCK_LOSS drops at 0xFFFF: register 0x05 reads 00000000,
+expected 00000004``.
 
-Not checked: a loss that the counter drops at 0xFFFF still sets the flag (that needs 65,535 losses), and a stopped
-``fiber_clk`` leaves it clear.
+Not checked: a stopped ``fiber_clk`` leaves the flag clear.
 
 Limits
 ------
@@ -937,7 +946,9 @@ Limits
   allows after a core datapath reset.
 * The far end never moves its markers while ``fiber_clk`` is stopped, so the loss of lock that this would cause is
   not tested by a restart run.
-* No run reaches a fill above 4,095 pixel clocks or a counter at saturation.
-* Listed miss: the model's two video counterexamples of release 2.0 (:doc:`session_model`) have no bench check
-  that fails on 2.0. A sweep of 12 stop offsets of ``pix_clk`` and ``vcxo_clk`` around the second release did not hit
-  them, and the line's video checker cannot tell the two resets apart. The model's own check stands for them.
+* No chip run reaches a fill above 4,095 pixel clocks or a counter at saturation. ``tb/fmx_regs_tb.sv`` saturates
+  ``CNT_LOCK_LOSS`` alone (`Lock-lost flag checks`_).
+* Listed miss: of the model's two video counterexamples of release 2.0 (:doc:`session_model`), the ingress one fails
+  on 2.0 in ``restart_tx_pix_twice``, but the egress one has no chip run (see `Two core datapath resets around a pixel
+  clock stop`_). The video unit bench's ``egress_stop`` reaches the first half of its trace and fails on 2.0 there.
+  The overwrite at its end is not reached with the RTL's 1,024 entries, and the model's own check stands for it.
