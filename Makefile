@@ -484,10 +484,10 @@ ci-early-chip:
 # SIGNOFF_FLAGS=--record for a run of record
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-fec targets-fec signoff-chip targets-chip spares revision-trial-chip scan-shift xcheck \
-                 lock-lost-faults restart-bounds model
+                 lock-lost-faults restart-bounds model ret-cross
 SIGNOFF_LEVELS := fmx_fec fmx_chip
 .PHONY: signoff $(SIGNOFF_STEPS)
-.PHONY: revision-trial-chip lock-lost-faults restart-bounds
+.PHONY: revision-trial-chip lock-lost-faults restart-bounds ret-cross
 
 signoff:
 	@passed=0; failed=""; \
@@ -549,6 +549,11 @@ xcheck:
 # Restart bounds of every session in all four orders
 restart-bounds:
 	SIMULATE="$(SIMULATE)" python3 tests/top/restart_bounds.py --out build/restart_bounds
+
+# The return link's crossings swept against a stopped clock and core datapath resets,
+# then seen to fail on a copy without the mailbox's once-per-request guard
+ret-cross:
+	sh tests/link/ret_cross.sh
 
 # The lock_lost and ID checks, each seen to fail on its broken copy of the register file
 lock-lost-faults:

@@ -30,10 +30,14 @@ the release 2.1 run of record at commit 3233436 (``runs/eco_lock_lost.rst``): th
 gate-level simulation of the 2.1 netlist, sign-off's ``goals`` and ``frozen``, the base check and its stop on a
 changed view, and the mask list.
 
-Rows 35 to 37 pass in the release 3.0 run of record at commit b63bdc3 (``runs/release_3_0.rst``): the model's runs
-in ``make model`` and ``restart_rx_fiber`` in all four orders in sign-off's extra bench, with its reads of ``STATUS``
-during the stop. Row 38 passes only in part: CI passed in 18 minutes, but the chip bench's twelve runs took 45 to
-47 s, still over the 40 s that sign-off advises.
+Rows 35 to 38 pass in the release 3.0 run of record at commit 5535a89 (``runs/release_3_0.rst``): the model's runs
+in ``make model``, ``restart_rx_fiber`` in all four orders in sign-off's extra bench, with its reads of ``STATUS``
+during the stop, and for row 38 the chip bench's twelve runs in 38.1 s and CI in 16 minutes.
+
+Rows 39 to 41 come from a model and a unit testbench of the return link's crossings, both added after the release
+3.0 run of record, since the session model had left the return link out. They are open. Release 3.0 carries no fix,
+and ``make model`` and ``make ret-cross`` fail on them, each with its row in ``signoff/pending``. The fixes below are
+proposed for the next base and are not yet tested.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +344,30 @@ during the stop. Row 38 passes only in part: CI passed in 18 minutes, but the ch
      - Sign-off's bench timing and CI's time on a clean clone, in ``runs/release_3_0.rst``: 38.1 s in the run of
        record of 5535a89 after the bench's waits became event-driven (31.3 s on a lightly loaded machine), and CI
        in 16 minutes
+   * - 39
+     - In receive, a core datapath reset clears the mailbox's ``request`` and ``held`` of ``fmx_ret_tx`` at once,
+       while the return side's synchronizer still shows the old request and the core as up for two ``line_ref_clk``
+       cycles, or for as long as that clock is stopped. A framer that becomes ready then takes ``held`` at its reset
+       value and sends one frame with GPIO 000 and no USB message, in about 1 reset in 14 with the clock running. With
+       the clock stopped, the first message after the reset can also be lost, because the stale acknowledge ends its
+       request before the return side has seen it.
+     - Medium
+     - Proposed: ``held`` keeps its word through the source's reset, so a stale take gets a word that the core did
+       offer, and after its reset the source offers only once it has sampled the acknowledge at 0 from the third
+       cycle after the reset on, the rule of row 35.
+     - ``return_link_receive`` in ``make model``, the receive sweeps of ``make ret-cross`` (fail on 3.0)
+   * - 40
+     - In transmit, each core datapath reset during one stop of ``ret_clk`` delivers the last return-link message
+       once more, so two resets in one stop deliver it three times. The specification allows a second delivery only.
+     - Low
+     - To decide with the fix: either the specification allows one more delivery for each reset in the stop, or the
+       core side, after its reset, acknowledges a request that it already sees without delivering it, which drops a
+       message that the stop had held back.
+     - ``return_link_transmit_messages`` in ``make model``, the two-reset sweep of ``make ret-cross`` (fail on 3.0)
+   * - 41
+     - A dropped-frame event that the core has counted is counted again after a core datapath reset when the return
+       side has not yet seen the acknowledge, because the event crossing's core side is on the datapath reset while
+       ``CNT_RET_CRC`` is not.
+     - Low
+     - Proposed: the crossing's core side on the counter's own reset, as the lock-loss crossing already is.
+     - ``return_link_transmit`` in ``make model``, the event sweep of ``make ret-cross`` (fail on 3.0)

@@ -474,3 +474,16 @@ corners.
        on the pad pins, the check counts from the registers' mean clock arrival instead
      - Sign-off's ``output_setup`` and ``output_hold`` items against the clocks on the pad pins, which pass
        (`Timing at the pins`_)
+
+Release 3.0 also has three open faults in the return link's crossings, found after its run of record by a model and a
+unit testbench (:doc:`design_review`, rows 39 to 41). They matter to software that writes ``RESET.core_dp`` while
+the link runs:
+
+* In the receive role, a core datapath reset can send one return frame with GPIO 000 and no USB message, in about 1
+  reset in 14, so the far end receives GPIO 000 in that frame. With ``line_ref_clk`` stopped, the first
+  return-link message after the reset can also be lost.
+* In the transmit role, each core datapath reset while ``ret_clk`` is stopped can deliver the last return-link
+  message once more.
+* A dropped return frame can be counted twice in ``CNT_RET_CRC`` across a core datapath reset.
+
+No software workaround has been checked for them.

@@ -738,6 +738,92 @@ The runs use the nominal clocks, a receive core clock of 147 MHz and a transmit 
 ``tests/link/check_line.py`` rebuilds six captured superframes of the transmit line with the reference model from
 their own payloads and compares them word for word, which checks scrambling, tails, parity and interleaving.
 
+Return link crossing testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/link/ret_cross_tb.sv`` checks ``fmx_mailbox`` and ``fmx_event_cross`` at the chip's clocks, 118 MHz for the
+core (8.474 ns) and 100 MHz for ``ret_clk`` and ``line_ref_clk`` (10 ns), in the two ways that the return units use
+them. In the transmit runs the return side offers a frame, or raises a dropped-frame event, every 28 return clocks,
+and the core takes every word. In the receive runs the core offers on every cycle, and a stand-in of the framer of
+``fmx_ret_tx`` takes one word a frame while ``box_new`` is low. Each word carries its number, so the testbench counts
+the deliveries of every number.
+
+Each case resets both sides, lets three numbers cross and stops the return clock *k* return edges after number 4
+has crossed. A negative *k* stops it before the crossing. The core datapath reset asserts 25.3 ns after the stop,
+lasts 101.7 ns and is released on a core edge. The return clock returns 40 ns before the release, or 0.7 to 22.4 ns
+or 300 ns after it, and the case runs on for 2.5 us. *k* runs from -4 to 8 in transmit and from -24 to 8 in
+receive, where a word can wait most of a frame in the synchronizer for the framer. Two more runs repeat the transmit
+messages with two resets in one stop, and the receive messages with the reset asserted 0.4 to 9.4 ns after a return
+edge while the clock runs on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Rule
+     - Check
+   * - Once without a reset
+     - In a reference run without a stop, each message and event is delivered once
+   * - No third delivery
+     - No message is delivered three times, and no event is counted twice
+   * - Second delivery
+     - Only the transmit core takes a message again, only the one that crossed last, and only if the return clock
+       stopped less than three return clocks after the crossing (*k* of 2 or less)
+   * - Offered words
+     - The receive framer takes no word that the core did not offer
+   * - Loss
+     - Every message and event is delivered, except one that the reset discards. In receive that is a word that the
+       core had offered and the return side had not taken, in transmit a word or pulse on its way to the core
+   * - New traffic
+     - At least four numbers taken after the restart are delivered
+
+The log prints a table for each run with a row for each *k* and a column for each restart. An entry gives the
+deliveries of number 4, followed by ``z`` for a word that was never offered, ``d`` for another number delivered
+twice, ``l`` for a loss, ``s`` for no new traffic and ``*`` for a failed rule. The results on release 3.0 are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Run
+     - Cases
+     - Result
+   * - Transmit messages
+     - 130
+     - Two deliveries at *k* from -1 to 2, and one elsewhere. At 1 and 2 the second delivery needs a return after
+       the release. Every rule passes
+   * - Transmit events
+     - 130
+     - Counted twice at *k* from -1 to 2 (38 cases), which fails
+   * - Receive messages
+     - 330
+     - At *k* of -2 and -1 the framer takes the reset value 0 of the word (11 cases), and in 9 of them the first
+       message after the reset is lost. Both fail
+   * - Transmit messages, two resets
+     - 130
+     - Three deliveries at *k* from -1 to 2 (38 cases), which fails
+   * - Receive messages, clock running
+     - 330
+     - The reset value at *k* of -2 and -1 for every phase of the reset (20 cases), which fails
+
+The three cycles of the specification are therefore cycles of the stopped return clock. A message is taken again
+only if the core took it within the last three ``ret_clk`` cycles before the clock stopped, or while it was stopped,
+because the return side drops its request on the third edge after the take. The rule holds for one reset in a stop
+but not for two, since each core datapath reset in the stop delivers the message once more. The event crossing
+repeats its pulse in the same window, and ``CNT_RET_CRC`` counts the dropped frame twice. In receive the return side
+keeps the old request and the old view of the core's reset net in its synchronizer for two return clocks after a
+core datapath reset, or for as long as ``line_ref_clk`` is stopped, and takes the cleared word if the framer becomes
+ready in that time. :doc:`session_model` gives the same findings from the model.
+
+To run the testbench, you call ``sh tests/link/ret_cross.sh``. It builds the testbench with Verilator on ``rtl/``
+and runs it. It then builds a copy of ``rtl/`` with ``tests/cases/mailbox_no_once_guard.patch``, which lets the
+destination take the held word on every cycle of a request, and requires that copy to fail with ``ret_cross: FAIL
+transmit messages: each message once without a reset``. The script builds into ``build/ret_cross`` unless
+``RET_CROSS_OUT`` names another folder, and ends with ``N passed, M failed``. On release 3.0 it gives 1 passed,
+1 failed in 31 s with 4 build jobs. The RTL fails 5 of its 26 rules, and the broken copy fails 14, with the expected
+message among them. Each rule was seen to fail. The second-delivery rule fails on the broken copy, and the new
+traffic rule on a copy whose source never drops its request. The others fail on the RTL.
+
 Wide receiver testbench
 ~~~~~~~~~~~~~~~~~~~~~~~
 

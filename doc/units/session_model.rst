@@ -25,6 +25,9 @@ The models follow the RTL of release 3.0 by default. Constants select the rules 
 fix alone instead, and the RTL changes that the models found necessary (`RTL changes`_). The video sessions of
 release 3.0 keep the handshakes of release 2.0.
 
+A fourth model, ``return_link_session.m``, checks the mailbox and event crossings of the return link, which hand
+over one word or event at a time and have no sessions. It is described in `Return link model`_.
+
 Sides and registers
 -------------------
 
@@ -236,7 +239,7 @@ What the models leave out
   timing of CHECK and ARMED. SEARCH ends on any marker edge.
 * ``CNT_LOCK_LOSS``, ``STATUS.lock_lost`` and ``loss_delay``. The model does not check that the search's exit to
   HOLD when the core side leaves is not counted as a loss.
-* The event crossings, the return link, audio and USB.
+* Audio, USB, and the event crossings outside the return link.
 * The video segment records, overflow and underflow counts, the planner and the fill loop.
 * Metastability beyond taking either the old or the new value of a signal that changes at a sampling edge.
 
@@ -308,7 +311,7 @@ document. The receive run of release 3.0 uses four threads, every other run one.
      - Overwrites an entry that was not read, as expected
      - 26,221, under 1 s
 
-With the USB models the script ends with 17 passed, 0 failed. The run ``interleaver_receive_3_0_locked_from_state``
+With the USB models these runs give 17 passed, 0 failed, and the return link runs follow in `Return link model`_. The run ``interleaver_receive_3_0_locked_from_state``
 keeps ``locked_wide`` on the search's state and shows why the RTL takes the next state. The number of states at
 which a four-thread run stops on an error depends on the scheduling of its threads. Most of the time of
 ``interleaver_receive_3_0`` goes into the two liveness properties.
@@ -477,3 +480,281 @@ These decisions were made for the model, and the specification should state them
   reset ended. A later start of the count does not help, because the frozen 0 stays for as long as the clock is
   stopped.
 * The demultiplexer's confirmation falls one edge after the restart pulse, one edge earlier than in the RTL.
+
+Return link model
+-----------------
+
+The return link passes single words and events between the core datapath and the return domain. ``fmx_mailbox``
+holds a word from its request until the acknowledge returns, and ``fmx_event_cross`` turns an event into a request
+level that the far side answers. The return clock is ``ret_clk`` in transmit and ``line_ref_clk`` in receive, and it
+can stop at any time. ``return_link_session.m`` checks both crossings as the two return units use them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - ``ROLE``
+     - Unit
+     - Source
+     - Destination
+   * - ``TRANSMIT``
+     - ``fmx_ret_rx``, mailbox and ``u_fail_cross``
+     - Return side, one good frame or one dropped-frame event at most every 28 return clocks
+     - Core, always ready, and the counter of ``CNT_RET_CRC``
+   * - ``RECEIVE``
+     - ``fmx_ret_tx``, mailbox
+     - Core, which offers on every cycle because ``src_valid`` is the role bit
+     - Return framer, ready whenever ``box_new`` is low
+
+Registers and observers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Model
+     - RTL
+     - Use
+   * - ``source.request``, ``source.held``
+     - ``request``, ``held``
+     - Request, and the held word as a message number or its reset value
+   * - ``source.up_first``, ``source.up``
+     - ``u_src_sync``, ``dst_up``
+     - Source's view of the destination's reset net
+   * - ``source.ack_first``, ``source.ack``
+     - ``u_src_sync``, ``acknowledge_synced``
+     - Source's view of the acknowledge
+   * - ``destination.up_first``, ``destination.up``
+     - ``u_dst_sync``, ``src_up``
+     - Destination's view of the source's reset net
+   * - ``destination.request_first``, ``destination.request``
+     - ``u_dst_sync``, ``request_synced``
+     - Destination's view of the request
+   * - ``destination.acknowledge``, ``.valid``, ``.data``
+     - ``acknowledge``, ``dst_valid``, ``dst_data``
+     - The take of a word, once a request
+   * - ``event_source``, ``event_destination``
+     - ``u_fail_cross``
+     - Request, acknowledge, their synchronizers and ``dst_pulse``
+   * - ``since_frame``
+     - ``timer`` of ``fmx_ret_rx``
+     - Return edges since the last frame, up to 27
+
+Clocks and resets are those of `Clocks, resets and stops`_. The return clock takes at most one edge between two core
+edges, and a stopped clock is a side that takes no edge for any time. The core datapath reset asserts at any time
+and ends at any later time. A return reset lasts at least five core edges and ends on a return edge. Each run allows
+two resets (``RESETS``). A word reaches its consumer on the destination's edge after the take, because ``dst_valid``
+is registered. The counter of ``CNT_RET_CRC`` is on ``rst_n`` alone, so it counts every ``dst_pulse`` that it sees,
+before and after a core datapath reset.
+
+Messages carry a number modulo 3 (``MESSAGES``), and the reset value of ``held`` is a number of its own that no
+source offers. The observers hold, for each number, whether it has been delivered once or twice and whether a
+second delivery is allowed, and for the latest event whether it has been counted. No observer counts sessions or
+resets.
+
+Properties
+~~~~~~~~~~
+
+The specification says that the mailbox and event handshakes go on where they stopped, and that a message that
+crossed in the last three cycles before the clock stopped can be delivered a second time after a core datapath
+reset. The model takes a message as crossed when the destination takes it, and as delivered when the consumer takes
+``dst_valid`` one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Property
+     - Check
+   * - Repeat
+     - No message is delivered a third time. A second delivery is allowed once, for the message delivered last, after
+       a reset of the destination. That is the core datapath reset in transmit and the return reset in receive.
+   * - Offered word
+     - The return framer takes only words that the core offered. In transmit a word without bit 23, such as the
+       reset value of ``held``, is no delivery, because ``fmx_ret_rx`` passes a word on only with that bit set.
+   * - Loss
+     - A message that the source has taken is delivered, unless the source resets before the destination takes it
+       or the destination resets while the word is on its way to the consumer. In receive the first case is the core
+       datapath reset, which discards what the core had not yet sent. In transmit it is the return reset, which
+       loses the frames in flight. The second case is a message that the return side had already taken.
+   * - Events
+     - No event is counted twice. An event may be lost only when it meets a handshake in progress, which the rule
+       of eight cycles between events excludes in use, or when either side resets while it is in flight, because a
+       reset of either side empties the crossing.
+   * - Progress
+     - From every state, a message taken after the resets can still be delivered and, in transmit, an event taken
+       after the resets can still be counted. Both are liveness properties.
+
+The model has no time, so it checks the qualitative rule and not the window of three cycles. The window is measured
+by ``tests/link/ret_cross.sh`` (:doc:`link`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Constant
+     - Default
+     - Meaning
+   * - ``ROLE``
+     - ``TRANSMIT``
+     - ``TRANSMIT`` (``fmx_ret_rx``) or ``RECEIVE`` (``fmx_ret_tx``)
+   * - ``RESETS``, ``HOLD_EDGES``
+     - 2, 5
+     - Resets in a run, core edges of a return reset
+   * - ``FRAME_EDGES``
+     - 28
+     - Return edges from one transmit frame to the next at the least
+   * - ``MESSAGES``
+     - 3
+     - Message numbers
+   * - ``EVENTS``
+     - true
+     - The event crossing in transmit
+   * - ``SAFETY``
+     - true
+     - False leaves only the progress properties, so that a run can check them past a safety error
+   * - ``ONCE_GUARD``, ``EVENT_GUARD``
+     - true, true
+     - The destination takes a word only while ``acknowledge`` is 0, and pulses only on a new request. False removes
+       the guard
+
+Results
+~~~~~~~
+
+``run_models.sh`` runs the model ten times. The first three runs must pass and fail on release 3.0, so ``make
+model`` fails until the RTL or the specification changes. The progress runs use four threads and the others one.
+The figures come from one run of the script on 2026-12-23, which ended with 24 passed, 3 failed in 4 minutes 25 s.
+The return link runs took about 50 s of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 32 18
+
+   * - Run
+     - Expected
+     - Result
+     - States, time
+   * - ``return_link_transmit``
+     - No error
+     - An event is counted twice
+     - 2,522, under 1 s
+   * - ``return_link_transmit_messages`` (no events)
+     - No error
+     - A message is delivered a third time
+     - 7,083, under 1 s
+   * - ``return_link_receive``
+     - No error
+     - The destination delivers a word that was never offered
+     - 507, under 1 s
+   * - ``return_link_transmit_one_reset`` (no events, one reset)
+     - No error
+     - No error
+     - 54,620, 1 s
+   * - ``return_link_transmit_progress``
+     - No error
+     - No error
+     - 1,539,691, 44 s
+   * - ``return_link_receive_progress``
+     - No error
+     - No error
+     - 39,710, under 1 s
+   * - ``return_link_no_resets``
+     - No error
+     - No error
+     - 8,815, under 1 s
+   * - ``return_link_no_once_guard`` (no resets)
+     - Repeat error
+     - Delivered again without a reset, as expected
+     - 444, under 1 s
+   * - ``return_link_no_event_guard`` (no resets)
+     - Event error
+     - Counted twice, as expected
+     - 187, under 1 s
+   * - ``return_link_any_offer`` (no events, one reset, a frame on any edge)
+     - Repeat error
+     - Delivered again without a reset, as expected
+     - 939, under 1 s
+
+So the specification's rule holds for the transmit messages with one reset in a stop, and the handshakes go on in
+both roles. It does not hold for a second core datapath reset in the same stop, for the events, or in receive. A
+copy of the model without the core datapath reset, and with two return resets, passes every property in both roles.
+
+Each property was seen to fail on a copy of the model. The loss check fails on a source that drops its request
+while it sees the destination in reset, and the event loss check on an event crossing whose core side never samples
+the request while its source drops it after one edge. Both progress properties fail on a source that never clears
+its request. The repeat and event checks fail on the runs above.
+
+Findings on release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trace is the shortest that the model finds. ``tests/link/ret_cross.sh`` shows the first three in the RTL.
+
+Transmit, an event counted twice:
+
+#. The return side raises a dropped-frame event while the core datapath is still in reset, and ``ret_clk`` gives
+   no further edge.
+#. The core leaves reset, synchronizes the request and counts the event. The stopped return side never sees the
+   acknowledge and keeps its request.
+#. ``RESET.core_dp`` is written and released. The core synchronizes the same request again and counts the event a
+   second time in ``CNT_RET_CRC``.
+
+Transmit, a message delivered three times:
+
+#. The return side offers message 0, and ``ret_clk`` stops before it sees the acknowledge.
+#. The core takes message 0 and delivers it.
+#. ``RESET.core_dp`` is written and released, and the core takes message 0 again on the request that is still high.
+#. A second core datapath reset in the same stop gives a third delivery. Every further reset in the stop gives one
+   more.
+
+Receive, the reset value of the word taken by the framer:
+
+#. The core offers message 0. The return side takes the request into the first stage of its synchronizer, and the
+   framer waits with ``box_new`` set.
+#. ``RESET.core_dp`` clears ``request`` and ``held`` at once.
+#. On the next ``line_ref_clk`` edge the second stages take the old request and the old view of the core's reset
+   net, both 1.
+#. On the edge after, the framer is ready and takes ``held`` at its reset value 0. The next frame sends GPIO 000
+   with ``usb_valid`` low, where :doc:`../interface` says that the framer keeps the last GPIO state. The return clock
+   does not stop in this trace. A reset that asserts within the two return clocks before the framer takes its next
+   word is enough, about 1 in 14 resets.
+
+The receive run also gives two further faults by hand. With the word check off it stops on a lost message, because
+the acknowledge of the reset word clears the first message after the reset before the return side takes it. With
+the loss check off as well, it takes the first message after the reset twice, when ``line_ref_clk`` is stopped for
+the reset and returns within three core cycles after its release. Its synchronizer then shows the request as 1, 0
+and 1. In transmit, the message run with two resets and the third-delivery check off takes the message after the
+last one twice in the same way, when a frame is due as ``ret_clk`` returns. ``return_link_any_offer`` shows this
+with one reset for a source that may offer on any edge, which ``fmx_ret_rx`` does not do.
+
+All of these come from one cause. A side whose clock is stopped, or which is still synchronizing, keeps its view of
+the far request and of the far reset net from before a reset of the far side. The specification would need to say,
+for the return link:
+
+* that each core datapath reset in one stop of ``ret_clk`` can deliver the last message once more, not only a
+  second time, and which clock's cycles count (those of the stopped return clock)
+* whether a dropped frame may be counted twice in ``CNT_RET_CRC`` after a core datapath reset
+* that in receive a core datapath reset can send one frame with GPIO 000 and no USB message, and lose or repeat the
+  first message after the reset, whether ``line_ref_clk`` stops or not
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Time. The model cannot check the three-cycle window, the exact frame period, or the eight cycles between events.
+* The bits of a word. A take on the edge on which the source loads a new word takes the old or the new word whole.
+  The RTL captures ``held`` without a synchronizer and relies on it being stable from the request to the
+  acknowledge, which a reset of the source breaks.
+* The framer's use of a word, the receiver's alignment and CRC checks, ``oe_ret``, and the USB protocol's own
+  handling of a repeated or lost message.
+* More than two resets in a run, and metastability beyond taking the old or the new value.
+
+Decisions
+~~~~~~~~~
+
+* A message crosses when the destination takes it and is delivered when the consumer takes ``dst_valid``.
+* The second delivery is allowed for the message that crossed last and after a reset of the destination. In receive
+  that is the return reset, which the specification does not name.
+* The specification's sentence names messages only, so an event counted twice is an error.
+* A transmit frame comes at least 28 return edges after the one before, and may come at any later edge. The first
+  frame after a reset may come at once, although the receiver needs two frames to align.
+* In receive the core offers on every edge, and the framer may be ready on any edge.

@@ -943,7 +943,8 @@ Limits
 * The restart runs do not check that capture restarts with the next entry, nor the 8 pixel clocks and 6 core cycles
   within which the video buffers restart. The video checkers align at line starts, so a few entries more or less
   after a restart are not seen. Neither do they check duplicate return-link messages, which the specification
-  allows after a core datapath reset.
+  allows after a core datapath reset. The return link's crossings are swept in a unit testbench instead
+  (:doc:`link`, Return link crossing testbench), which fails on release 3.0.
 * The far end never moves its markers while ``fiber_clk`` is stopped, so the loss of lock that this would cause is
   not tested by a restart run.
 * No chip run reaches a fill above 4,095 pixel clocks or a counter at saturation. ``tb/fmx_regs_tb.sv`` saturates

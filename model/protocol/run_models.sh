@@ -164,5 +164,31 @@ done
 session video_ingress_2_0 model/protocol/video_ingress_session.m "entry that its session has not written" 1 "$report_kept"
 session video_egress_2_0 model/protocol/video_egress_session.m "overwrites an entry that was not read" 1 "$report_kept"
 
+# Return link crossings. These three runs must pass. On release 3.0 the transmit runs stop on a dropped frame
+# counted twice and on a third delivery after two core datapath resets in one stop of ret_clk, and the receive run
+# on the reset value of the held word taken by the return framer.
+return_link=model/protocol/return_link_session.m
+no_events="EVENTS: [a-z]*=EVENTS: false"
+receive="ROLE: [A-Z]*=ROLE: RECEIVE"
+no_safety="SAFETY: [a-z]*=SAFETY: false"
+check return_link_transmit "$return_link" "" 1
+session return_link_transmit_messages "$return_link" "" 1 "$no_events"
+session return_link_receive "$return_link" "" 1 "$receive"
+
+# With one reset the transmit messages keep the specification's rule, and in both roles the handshakes go on
+session return_link_transmit_one_reset "$return_link" "" 1 "$no_events" "RESETS: [0-9]*=RESETS: 1"
+session return_link_transmit_progress "$return_link" "" 4 "$no_safety"
+session return_link_receive_progress "$return_link" "" 4 "$receive" "$no_safety"
+
+# Without resets each message and event crosses once, because of the destination's guards. A source that offers on
+# any edge rather than once a frame has its next message taken twice after one reset.
+no_resets="RESETS: [0-9]*=RESETS: 0"
+session return_link_no_resets "$return_link" "" 1 "$no_resets"
+session return_link_no_once_guard "$return_link" "delivered again without a reset" 1 "$no_resets" \
+  "ONCE_GUARD: [a-z]*=ONCE_GUARD: false"
+session return_link_no_event_guard "$return_link" "counted twice" 1 "$no_resets" "EVENT_GUARD: [a-z]*=EVENT_GUARD: false"
+session return_link_any_offer "$return_link" "delivered again without a reset" 1 "$no_events" \
+  "RESETS: [0-9]*=RESETS: 1" "FRAME_EDGES: [0-9]*=FRAME_EDGES: 1"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
