@@ -559,6 +559,12 @@ ret-cross:
 lock-lost-faults:
 	SIMULATE="$(SIMULATE_ONE)" python3 tests/lock_lost/run_broken.py --jobs 2
 
+# Back-annotated simulation of the codec block's hand-off views at each corner, outside
+# make signoff, since it reads the views that make handoff writes
+.PHONY: sdf-sim
+sdf-sim:
+	$(MAKE) --no-print-directory -f tools/sdf_sim.mk sdf-sim
+
 # Antennas of the merged chip with a stricter copy of the kit's deck, which counts a
 # diode only once the layers up to each one join it, so that nets across the codec
 # block's edge are judged. The bad case runs first and must fail. Outside make signoff,

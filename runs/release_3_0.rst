@@ -331,4 +331,7 @@ What failed or went unchecked
   1,842,251 um²), and its ``--release`` runs overlapped other sign-off runs.
 * The model's egress overwrite is not reached with the RTL's 1,024 entries, at the chip or in the unit bench (see
   Function).
-* Back-annotated simulation and dynamic IR drop were not run, as in the earlier releases.
+* Dynamic IR drop was not run, as in the earlier releases. Back-annotated simulation was not run in the run of
+  record. Afterwards ``make sdf-sim`` simulated the codec block's 3.0 hand-off views (rebuilt at the record's
+  SHA-256) with the SDF of each corner, and all 12 runs passed (``doc/units/verification_fec.rst``); the chip has no
+  back-annotated run.

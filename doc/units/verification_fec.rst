@@ -309,3 +309,154 @@ in ``mutants/mutants.csv`` of the sign-off output.
      - The step then moves from group 0 to group 2 rather than 1. The operands follow ``group_hot``, which still
        moves to group 1, and group 2 counts 12 products. A step has at most 8, so it still ends after its second
        cycle, and its end resets the count.
+
+Back-annotated simulation
+-------------------------
+
+Sign-off simulates the layout netlist with zero delay. ``make sdf-sim`` runs the same testbench on the routed
+netlist of the hand-off views with the delays of each corner annotated, as a check of its own outside ``make
+signoff``. It reads ``fmx_fec.v``, ``fmx_fec_{slow,typ,fast}.spef`` and ``fmx_fec_func.sdc`` from
+``build/handoff/fmx_fec``, so you run ``make handoff`` first, or give another folder of the same views::
+
+   make sdf-sim SDF_SIM_VIEWS=build/release/3.0/tree/build/handoff/fmx_fec
+
+For each corner, OpenSTA (``sta``) reads the corner's Liberty of the standard cells (the open flow's copy that the
+flow and sign-off read) and of the SRAM, the netlist, the SPEF and the function SDC, and writes the SDF with
+``tests/gatesim/write_sdf.tcl``. The simulator then runs ``tests/gatesim/fmx_fec_sdf_tb.sv``, which instantiates
+``fmx_fec_tb`` unchanged, with the kit's cell and SRAM models and their specify blocks, and annotates the SDF onto
+the bench's ``dut``. The SDF holds the corner's delays without the SDC's 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Liberty
+     - Delays taken from the SDF
+   * - slow
+     - ``slow_1p08V_125C`` (cells and SRAM)
+     - Greatest
+   * - typ
+     - ``typ_1p20V_25C`` (cells and SRAM)
+     - Typical
+   * - fast
+     - ``fast_1p32V_m40C`` (cells), ``fast_1p32V_m55C`` (SRAM)
+     - Least
+
+Cells whose arcs differ by their side inputs get one IOPATH in the SDF with the least and the greatest delay of
+those arcs. The slow corner takes the greatest, for setup, and the fast corner the least, for hold.
+
+Four of the five runs are simulated at every corner: ``workload``, ``encoder``, ``gaps`` and ``framing``. Together
+they cover the encoder with back-pressure and cut codewords, the decoder with 0 to 8 corrections, 13 uncorrectable
+codewords, flushes and framing faults. The ``reset`` run is left out. It asserts ``rst_n`` in mid-traffic and checks
+the outputs 1.06 ns later, which is shorter than the reset tree's delay, so it fails with real delays by design of
+the testbench and not of the block. For the same reason the wrapper holds the block in reset from power-up until
+the testbench asserts its own reset, so that the flops are cleared before the first check.
+
+The testbench drives the inputs on the falling edge and samples the outputs a quarter period later (6.355 ns after
+the rising edge at the port). The inputs thus arrive 2.8 to 3.0 ns after the clock reaches the registers (1.2 to
+1.5 ns of insertion delay at the slow corner), inside the SDC's input budget of 3.39 ns. The wrapper measures when
+the outputs move after each rising edge, and a run fails unless they all move between 0 ns and the sampling point.
+No offset is added to the testbench's timing, since every output settles at least 2.1 ns before it is sampled.
+
+A run passes when all of the following hold:
+
+* The testbench ends with ``BENCH PASS`` within 900 s.
+* No more SDF entries are left unapplied than the SRAM's conditional timing checks (see below).
+* No timing check fails after the testbench first releases reset. Violations before that come from the flops
+  settling from their unknown power-up state while they are held in reset, and they are counted but not judged.
+* The outputs move between 0 ns and 6.355 ns after the clock edge.
+
+The timer's log must hold no warning other than the SPEF's references to the 77 antenna diodes
+(``input_diode_*``), which stand in the physical netlist alone. A missing view, model or case file fails the run
+before anything starts.
+
+Broken inputs
+~~~~~~~~~~~~~
+
+``tests/cases/make_sdf_bad.py`` writes broken copies of the slow corner's SDF and SPEF, and ``make sdf-sim`` runs
+each of them after the corners. Each must fail, and for its own reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Run
+     - Must fail on
+   * - The buffer that drives ``dec_out_valid`` delayed to 25 ns, about three clock periods
+     - ``workload``
+     - The testbench's checks
+   * - The same buffer delayed to 5 ns
+     - ``framing``
+     - An output moving after the sampling point
+   * - Setup limit of ``u_rsenc.parity[18]`` raised to 8 ns
+     - ``encoder``
+     - Timing checks
+   * - The buffer that drives ``dec_out_valid`` renamed
+     - ``framing``
+     - An SDF entry left unapplied
+   * - One net of the SPEF renamed
+     - ``framing``
+     - The timer's warning
+
+What it does not check
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The SRAM's model has delay paths from each clock to its data outputs, and these are annotated (5.3 ns at the
+  slow corner). Its timing checks are not. The SDF states them bit by bit with the access condition on the data
+  edge, while the model states them for each bus with the condition on the clock, so 1,183 of its entries (1,184
+  at the typical and fast corners) find no check to take them. The model then keeps its own limits of 1 ns. The
+  runner judges each SRAM violation against the largest setup or hold limit that the SDF gives the SRAM at that
+  corner (0.529 ns of hold at the typical corner, 0.403 ns at the fast corner) and counts those within it. A
+  margin between the model's 1 ns and the SDF's largest hold at the slow corner (1.054 ns) would go unseen, and
+  static timing covers it.
+* The SRAM's array is behavioral, so its internal timing and its ``A_DLY`` and ``B_DLY`` settings are not
+  simulated.
+* The clock's uncertainty, the SDC's derate and crosstalk are not in the SDF. The runs use one clock period
+  (8.474 ns) and the function mode. Scan shift and the ``reset`` run are not simulated with delays.
+* Glitches shorter than a cell's delay are filtered by the simulator's inertial delays and are not reported.
+
+Results
+~~~~~~~
+
+The run of 2026-12-23 at 19:12 UTC read the views of release 3.0 rebuilt in ``build/release/3.0`` (from commit
+5535a89, at the SHA-256 of its record) with the scripts of commit 37ed975. It took 77 s on four processors, with
+the broken inputs. Every corner passed, and every broken input failed for its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SDF entries
+     - Applied
+     - Setup and hold slack of the timer
+     - Outputs move after the edge
+     - Time (timer)
+     - Runs
+   * - slow
+     - 127,916
+     - 126,733
+     - +0.483 ns, +0.274 ns
+     - 1.987 to 4.258 ns
+     - 17.5 s (5.0 s)
+     - 4 passed
+   * - typ
+     - 127,917
+     - 126,733
+     - +2.573 ns, +0.150 ns
+     - 1.236 to 2.610 ns
+     - 19.7 s (4.6 s)
+     - 4 passed
+   * - fast
+     - 127,917
+     - 126,733
+     - +3.391 ns, +0.079 ns
+     - 0.815 to 1.672 ns
+     - 20.0 s (5.8 s)
+     - 4 passed
+
+Each SDF holds 63,905 IOPATH and 36,085 INTERCONNECT entries and 27,926 timing checks (27,927 at the typical and
+fast corners). Every entry was applied except the SRAM's conditional checks. Two setup checks of encoder parity
+flops failed at the slow corner on the first clock edge, 5.6 ns after power-up and with reset held, and no check failed after reset. All
+SRAM violations at the typical and fast corners, up to 164,240 in the fast ``workload`` run, fall within the
+SDF's limits, with a least hold margin of 0.681 ns at the typical corner and 0.451 ns at the fast corner. The
+slack figures come from the timer with the SDC's derate and differ slightly from sign-off's.
