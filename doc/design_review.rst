@@ -37,7 +37,9 @@ during the stop, and for row 38 the chip bench's twelve runs in 38.1 s and CI in
 Rows 39 to 41 come from a model and a unit testbench of the return link's crossings, both added after the release
 3.0 run of record, since the session model had left the return link out. They are open. Release 3.0 carries no fix,
 and ``make model`` and ``make ret-cross`` fail on them, each with its row in ``signoff/pending``. The fixes below are
-proposed for the next base and are not yet tested.
+proposed for the next base. Each was tried on a copy of the RTL, outside the repository, with the sweep, the model
+behind new constants, the link unit tests, the four-state check and the restart runs that stop ``ret_clk`` or
+``line_ref_clk``. No synthesis, layout or sign-off has seen them.
 
 .. list-table::
    :header-rows: 1
@@ -352,22 +354,28 @@ proposed for the next base and are not yet tested.
        the clock stopped, the first message after the reset can also be lost, because the stale acknowledge ends its
        request before the return side has seen it.
      - Medium
-     - Proposed: ``held`` keeps its word through the source's reset, so a stale take gets a word that the core did
-       offer, and after its reset the source offers only once it has sampled the acknowledge at 0 from the third
-       cycle after the reset on, the rule of row 35.
+     - Proposed: the source half of ``fmx_ret_tx``'s mailbox on the core reset rather than the core datapath
+       reset, so that a core datapath reset no longer clears a request that the return side may still take. On the
+       copy it passes all 12 receive rules of the sweep and both receive runs of the model (8,433 states). The first
+       idea, ``held`` kept through the source's reset and an offer only after the acknowledge is sampled low from the
+       third cycle on, removes the word that was never offered but still loses the first message after a reset when
+       ``line_ref_clk`` returns 0.7 to 22.4 ns after the release (10 of 331 cases, and in the model).
      - ``return_link_receive`` in ``make model``, the receive sweeps of ``make ret-cross`` (fail on 3.0)
    * - 40
      - In transmit, each core datapath reset during one stop of ``ret_clk`` delivers the last return-link message
        once more, so two resets in one stop deliver it three times. The specification allows a second delivery only.
      - Low
-     - To decide with the fix: either the specification allows one more delivery for each reset in the stop, or the
-       core side, after its reset, acknowledges a request that it already sees without delivering it, which drops a
-       message that the stop had held back.
+     - Open. Allowing one more delivery for each reset is not enough, since the model then takes the next message
+       twice as well. A core side that, after its reset, acknowledges without delivering a request that it has not
+       yet seen low removes the third delivery on the copy, but drops a message that the stop held back (2 of 131
+       cases in the sweep, and with the clock running in the model), so the specification would have to allow that
+       loss.
      - ``return_link_transmit_messages`` in ``make model``, the two-reset sweep of ``make ret-cross`` (fail on 3.0)
    * - 41
      - A dropped-frame event that the core has counted is counted again after a core datapath reset when the return
        side has not yet seen the acknowledge, because the event crossing's core side is on the datapath reset while
        ``CNT_RET_CRC`` is not.
      - Low
-     - Proposed: the crossing's core side on the counter's own reset, as the lock-loss crossing already is.
+     - Proposed: the crossing's core side on the counter's own reset, as the lock-loss crossing already is. On the
+       copy the sweep's event rules pass, and the model's transmit run with one reset shows no error (163,144 states).
      - ``return_link_transmit`` in ``make model``, the event sweep of ``make ret-cross`` (fail on 3.0)
