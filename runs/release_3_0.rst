@@ -329,6 +329,11 @@ What failed or went unchecked
   a tie cell of its own when the tie net already has 8 loads, and the run above passes the step. The first run's
   other results matched this one's within the figures of the table (``ret_data[0]`` +0.518 ns, *A*
   1,842,251 um²), and its ``--release`` runs overlapped other sign-off runs.
+* After the run of record, a model and a unit sweep of the return link's crossings, which no earlier check covered,
+  found three faults in this release (``doc/design_review.rst`` rows 39 to 41): a return frame with GPIO 000 after a
+  core datapath reset in receive, a third delivery of a return-link message after two resets in one stop of
+  ``ret_clk``, and a dropped frame counted twice in ``CNT_RET_CRC``. ``make model`` (24 passed, 3 failed) and ``make
+  ret-cross`` (1 passed, 1 failed) fail on them, with rows in ``signoff/pending``. Release 3.0 carries no fix.
 * The model's egress overwrite is not reached with the RTL's 1,024 entries, at the chip or in the unit bench (see
   Function).
 * Dynamic IR drop was not run, as in the earlier releases. Back-annotated simulation was not run in the run of
