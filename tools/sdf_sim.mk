@@ -36,3 +36,19 @@ sdf-sim:
 	python3 tests/cases/make_sdf_bad.py spef-net --views $(SDF_SIM_VIEWS) --output $(SDF_SIM_BAD)/views
 	python3 tests/gatesim/sdf_sim.py $(SDF_SIM_BAD)/views --out $(SDF_SIM_BAD)/spef_net --corner slow \
 	    --run framing --expect-fail sta
+
+# Back-annotated simulation of the chip
+
+SDF_CHIP_VIEWS ?= build/handoff
+SDF_CHIP_OUT ?= build/sdf_chip
+SDF_CHIP_BAD := $(SDF_CHIP_OUT)/bad
+
+# The transmit and receive runs at each corner, then the fast corner's transmit SDF with the
+# driver of fiber_data[3] delayed to 25 ns, which the transmit run must fail
+.PHONY: sdf-sim-chip
+sdf-sim-chip:
+	python3 tests/gatesim/sdf_sim_chip.py $(SDF_CHIP_VIEWS) --out $(SDF_CHIP_OUT)
+	python3 tests/cases/make_sdf_bad.py slow-driver --sdf $(SDF_CHIP_OUT)/fast/fmx_chip_tx_fast.sdf \
+	    --pin 'fiber_data[3]' --output $(SDF_CHIP_BAD)/fiber_data_driver.sdf
+	python3 tests/gatesim/sdf_sim_chip.py $(SDF_CHIP_VIEWS) --out $(SDF_CHIP_BAD)/fiber_data_driver --corner fast \
+	    --run transmit --sdf $(SDF_CHIP_BAD)/fiber_data_driver.sdf --expect-fail bench
