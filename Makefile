@@ -565,6 +565,12 @@ lock-lost-faults:
 sdf-sim:
 	$(MAKE) --no-print-directory -f tools/sdf_sim.mk sdf-sim
 
+# Back-annotated simulation of two chip bench runs on the chip's hand-off views, outside
+# make signoff
+.PHONY: sdf-sim-chip
+sdf-sim-chip:
+	$(MAKE) --no-print-directory -f tools/sdf_sim.mk sdf-sim-chip
+
 # Antennas of the merged chip with a stricter copy of the kit's deck, which counts a
 # diode only once the layers up to each one join it, so that nets across the codec
 # block's edge are judged. The bad case runs first and must fail. Outside make signoff,

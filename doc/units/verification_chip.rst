@@ -925,6 +925,165 @@ expected 00000004``.
 
 Not checked: a stopped ``fiber_clk`` leaves the flag clear.
 
+Back-annotated simulation
+-------------------------
+
+``make sdf-sim-chip`` runs chip bench runs on the routed netlist of the hand-off views with the delays of a corner
+annotated, as the codec block's ``make sdf-sim`` does for the block (:doc:`verification_fec`). It stands outside
+``make signoff`` and reads ``fmx_chip.v``, ``fmx_chip_{slow,typ,fast}.spef`` and ``fmx_chip_{tx,rx}.sdc`` from
+``build/handoff/fmx_chip`` and ``fmx_fec.v`` and its SPEF from ``build/handoff/fmx_fec``. You run ``make handoff``
+first, or name another folder that holds both::
+
+   make sdf-sim-chip SDF_CHIP_VIEWS=build/release/3.0/tree/build/handoff
+
+For each corner and role, OpenSTA links the chip and the codec block as one design and reads the chip's SPEF and the
+block's under ``u_core.u_fec``, with the corner's Liberty of the standard cells, the pads (``sg13g2_io``) and the
+SRAMs. It then reads the role's SDC, which sets the board loads and the clock selects, and writes one SDF with
+``tests/gatesim/write_sdf_chip.tcl``. The simulator runs ``tests/gatesim/fmx_chip_sdf_tb.sv``, which instantiates
+``fmx_chip_tb`` unchanged, with the kit's cell, pad and SRAM models and their specify blocks. The slow corner takes
+the greatest delays of the SDF and the fast corner the least, as for the codec block. The typical corner can be run
+with ``--corner typ``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Role and SDC
+     - What it covers with delays
+   * - ``transmit``
+     - ``tx``
+     - The encoder and interleaver out to ``fiber_data`` and the forwarded ``fiber_clk``, 177 us
+   * - ``workload``
+     - ``rx``
+     - The decoder with 1,596 corrections, video, audio and the return link, 424 us
+
+These two are among the shortest runs that carry traffic through the codec block in each direction (0.9 s and
+2.1 s in sign-off's bench run of the RTL). ``pads`` is shorter but checks the pads 1 ns after ``rst_n`` falls,
+sooner than the reset tree and the pad enables can act, so it fails with real delays by design of the testbench.
+
+A run passes when all of the following hold:
+
+* The testbench ends with ``BENCH PASS`` within 30 minutes.
+* No more SDF entries are left unapplied than the SRAMs' conditional checks and the pads' enable paths. The SRAM
+  models state their checks for each bus, as in the codec block. The pad models have no path from ``c2p_en`` to
+  ``pad``, so the 67 enable delays of the SDF find no place.
+* No judged timing check fails. The timer's log holds no warning other than those listed below.
+
+Each row of the simulator's table of timing-check violations is sorted in this order, and only the last class is
+judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Rule
+     - Why it is not judged
+   * - Power-up
+     - Before the testbench first releases ``rst_n``
+     - The flops settle from their unknown state while held in reset
+   * - First stage of a synchronizer
+     - A flop named ``*.stage1_q*`` (``fmx_sync``, ``fmx_rst_sync`` and ``fmx_far_up``, 149 flops in the 3.0
+       netlists), listed from the netlists at the start of the run
+     - Its input is asynchronous to its clock by design
+   * - Own line
+     - ``u_core.u_wide_rx.captured`` in the transmit role
+     - The wide receiver samples the chip's own line outputs back through the bidirectional pads, and the role holds
+       its search, so the values are never used
+   * - Scan data
+     - The row's limit matches only the ``SCD`` or ``SCE`` limit of that flop in the SDF
+     - The kit's flop model checks ``SCD`` also while ``scan_en`` is 0, and the chains join flops of different
+       domains. A limit that a data pin shares stays judged
+   * - SRAM
+     - An SRAM's setup or hold with a margin at or above the largest limit that the SDF gives an SRAM
+     - As in the codec block, the SRAM models keep their own limits
+   * - Judged
+     - Every other row
+     -
+
+The timer's accepted warnings are the SPEF's references to cells of the physical netlists alone (antenna diodes
+``block_diode_*``, ``input_diode_*`` and ``ANTENNA_*``, and the bond pads ``IO_BOND_*``) and one warning for each
+``c2p_en`` pin that the hand-off SDC limits, which the timer takes for no endpoint (1,847 in all).
+
+``tests/cases/make_sdf_bad.py`` then delays the pad that drives ``fiber_data[3]`` to 25 ns in a copy of the fast
+corner's transmit SDF, and the ``transmit`` run must fail on the testbench's checks.
+
+Results
+~~~~~~~
+
+The run of 2026-12-23 at 20:30 UTC read the views of release 3.0 rebuilt in ``build/release/3.0`` (from commit
+5535a89, at the SHA-256 of its record) with the scripts of commit c0d9472 and the files of this section. It took
+4 min 20 s on four processors, the timer 18 to 24 s for each SDF. No run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Run
+     - Time
+     - Rows: power-up, first stage, own line, scan, SRAM
+     - Judged failures
+     - Result
+   * - slow
+     - ``transmit``
+     - 47.8 s
+     - 391, 516, 7,841, 101, 0
+     - 0
+     - Failed: no superframe on the line
+   * - slow
+     - ``workload``
+     - 163.6 s
+     - 391, 2,583, 0, 92, 0
+     - 5
+     - Failed: no return frame, USB message or audio sample
+   * - fast
+     - ``transmit``
+     - 52.1 s
+     - 33, 147, 0, 37, 334,480
+     - 592
+     - Failed: SRAM hold of ``u_vid_ram``; the testbench passed
+   * - fast
+     - ``workload``
+     - 162.9 s
+     - 33, 406, 0, 27, 1,371,972
+     - 0
+     - Failed: 0 of 136 audio samples
+
+Each SDF holds 422,975 entries at the slow corner (180,292 IOPATH, 117,388 INTERCONNECT, 125,295 timing checks) and
+422,979 at the fast corner. All were applied except the 7,230 (slow) and 7,235 (fast) that the SRAM and pad models
+can't take. The timer gave a worst slack of +0.226 ns setup and +0.273 ns hold in ``tx`` at the slow corner and
++0.047 ns hold in ``tx`` at the fast corner. The broken copy failed as it must, with nonzero syndromes in every
+codeword of the first superframe.
+
+The failures, as far as they were followed:
+
+* At the slow corner the forwarded 100 MHz clocks never toggle. The input pad's fall delay (1.29 ns against 0.15 ns
+  rising, at the SDC's 1 ns input transition) leaves ``line_ref_clk`` a low phase of 3.82 ns at the ``c2p`` pin of
+  ``fiber_clk``'s pad, whose fall delay is 3.88 ns. The simulator's path delays are inertial and reject any pulse
+  shorter than the delay, and it honours no pulse limit (``PATHPULSE`` in the SDF and ``PATHPULSE$`` specparams
+  were tried). The pad's delay is mostly internal (2.9 ns at 1 pF), so a pad that passes a pulse as wide as its
+  delay minus its output slew would toggle the pin, but no model here shows that, and the margin is thin. Static
+  timing reads the forwarded clocks' duty cycle at the pins (:doc:`../integration`, Timing at the pins). ``ret_clk`` in receive takes the same path, so the return link is lost there. Neither run can be
+  judged at the slow corner until this is modelled.
+* The five judged setup failures at the slow corner are two ``u_wide_tx.fiber_data`` flops at 12.6 us, as the
+  role is programmed, and three on ``u_usb.u_tx.negedge_q[0]``, a falling-edge flop of the core clock, whose high
+  phase the same pad shortens. Neither was followed further.
+* The fast corner's SRAM rows are holds of ``u_vid_ram`` with margins of 0.402 to 0.884 ns, judged against the
+  largest hold limit that the SDF gives any SRAM bit. The rule is pessimistic, and the bit's own limit was not
+  compared.
+* Audio plays no sample at either corner, while video (23,100 entries), 1,423 return frames and the counters pass
+  at the fast corner. The chip drives ``i2s_sck`` and the lanes. The cause was not found.
+
+What it does not check
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Only two of the twelve runs are simulated, and no run that stops a clock or resets a domain in mid-traffic.
+* The clocks' uncertainty, the SDC's derate and crosstalk are not in the SDF. The board models drive and sample the
+  pins with zero delay.
+* Scan shift is not simulated with delays. The scan pins' checks are counted but not judged in function mode.
+* The SRAMs' conditional checks are not applied, as in the codec block.
+* Glitches and pulses shorter than a path's delay are swallowed, which is what hides the slow corner's forwarded
+  clocks.
+
 Limits
 ------
 
