@@ -197,9 +197,10 @@ data. Each forwarded clock is defined on its pad cell's pad pin, so its timing i
 asynchronous pins (SPI, I2S, USB, GPIO, ``rst_n`` and ``vcxo_ctrl``) are synchronized on chip in two flops and need no
 board timing beyond the SPI limits of :doc:`interface`. On chip they are bounded to one core period (8.474 ns).
 
-The slack is that of the chip's run of record (see `Supplies`_), read from its timing reports at every corner
-(``timing/MODE/CORNER/`` in the run's folder, where ``sta.tsv`` holds the slack of each endpoint) and from the
-``slack`` items of its ``report.json``. Each slack is given with the worst pin and the corner (slow, typ or fast) at
+The slack of the three forwarded-output rows is that of the release 3.0 run of record (commit 5535a89), timed flat
+from its sign-off netlists and parasitics, whose worst output in each mode equals sign-off's own
+(``runs/release_3_0.rst``, Layout). The other rows are still those of the release 1.0 run of record, read from its
+timing reports and the ``slack`` items of its ``report.json``, and were not read again for 3.0. Each slack is given with the worst pin and the corner (slow, typ or fast) at
 which it was found. Sign-off's ``output_setup`` and ``output_hold`` items cover all output pins, and the table gives
 the forwarded outputs apart from the pins that the role leaves idle. Times are in ns.
 
@@ -228,9 +229,9 @@ those of the specification's budgets.
    * - Pixel outputs against ``clk_pix_fwd`` on ``pix_clk``
      - rx
      - The board's flops need 6.0 ns setup and 1.0 ns hold, 10 pF
-     - +2.137 (``pix_data[3]``, slow)
-     - +0.027 (``pix_data[1]``, fast)
-     - 1.08 to 4.93, budget 1.05 to 7.07
+     - +2.307 (``pix_data[17]``, slow)
+     - +0.046 (``pix_data[20]``, fast)
+     - 1.10 to 4.76, budget 1.05 to 7.07
    * - Fiber inputs (``fiber_data[23:0]``) against ``fiber_clk``
      - rx
      - Valid from 4.5 ns after the rising edge to 1.0 ns after the next
@@ -240,9 +241,9 @@ those of the specification's budgets.
    * - Fiber outputs against ``clk_fiber_fwd`` on ``fiber_clk``
      - tx
      - The board's flops need 4.5 ns setup and 1.0 ns hold, 8 pF
-     - +0.195 (``fiber_data[0]``, slow)
-     - +0.046 (``fiber_data[22]``, fast)
-     - 1.10 to 5.01, budget 1.05 to 5.2
+     - +0.231 (``fiber_data[10]``, slow)
+     - +0.045 (``fiber_data[23]``, fast)
+     - 1.10 to 4.97, budget 1.05 to 5.2
    * - Return-link inputs (``ret_data[1:0]``) against ``ret_clk``
      - tx
      - Valid from 4.5 ns after the rising edge to 1.0 ns after the next
@@ -252,9 +253,9 @@ those of the specification's budgets.
    * - Return-link outputs against ``clk_ret_fwd`` on ``ret_clk``
      - rx
      - The board's flops need 4.5 ns setup and 1.0 ns hold, 8 pF
-     - +0.384 (``ret_data[0]``, slow)
-     - +0.089 (``ret_data[1]``, fast)
-     - 1.14 to 4.82, budget 1.05 to 5.2
+     - +0.518 (``ret_data[0]``, slow)
+     - +0.103 (``ret_data[0]``, fast)
+     - 1.15 to 4.68, budget 1.05 to 5.2
    * - Asynchronous pins
      - tx, rx
      - Bounded on chip to one core period
@@ -285,6 +286,43 @@ those of the specification's budgets.
      - +22.343 (``rst_n``, slow)
      - +0.274 (``gpio[2]``, slow)
      -
+
+Each forwarded clock reaches its pin with the duty cycle that the pads give it. The input pad of the source clock
+is much slower to fall than to rise at the 1 ns input transition that the SDC assumes for the board's clocks (1.351
+against 0.162 ns at the slow corner), so the high phase at the forwarded pin is longer than half the period. The
+figures below come from the hand-off views of release 3.0 with each mode's SDC, read by
+``tests/gatesim/forwarded_duty.py`` (OpenSTA, each edge timed from the source pin to the forwarded pin), run on
+2026-12-23. The data windows above are timed from the rising edge alone, so a board that samples on the rising
+edge is not affected. A board part with a minimum low time or a duty-cycle limit on its clock input must accept
+these figures, and a faster edge on the source clock reduces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Forwarded clock (mode), from
+     - Period
+     - High time, slow
+     - High time, typ
+     - High time, fast
+   * - ``fiber_clk`` (tx), from ``line_ref_clk``
+     - 10.0 ns
+     - 6.10 ns (61.0%)
+     - 5.76 ns (57.6%)
+     - 5.58 ns (55.8%)
+   * - ``ret_clk`` (rx), from ``line_ref_clk``
+     - 10.0 ns
+     - 6.10 ns (61.0%)
+     - 5.76 ns (57.6%)
+     - 5.59 ns (55.8%)
+   * - ``pix_clk`` (rx), from ``vcxo_clk``
+     - 13.468 ns
+     - 7.80 ns (57.9%)
+     - 7.49 ns (55.6%)
+     - 7.34 ns (54.5%)
+
+The same skew shortens the low phase of ``core_clk`` inside the chip, which static timing of the falling-edge flops
+includes.
 
 Power-up
 --------
