@@ -944,6 +944,17 @@ SRAMs. It then reads the role's SDC, which sets the board loads and the clock se
 the greatest delays of the SDF and the fast corner the least, as for the codec block. The typical corner can be run
 with ``--corner typ``.
 
+The wrapper does two things beside the annotation:
+
+* At the first release of ``rst_n`` it replaces an unknown last word select in the idle audio sink with the value of
+  ``i2s_ws`` at that time, and says so in the log. The I2S pads drive X for about 3 ns at power-up, until the reset
+  reaches their enables. ``i2s_sck`` leaves X a few ps before ``i2s_ws`` does, and the sink counts the X-to-1 change
+  as a rising edge and keeps the X. It then never sees a change of word select, so no sample is ever played. In the
+  RTL the pins take the pull-ups' 1 at once.
+* It names every SRAM data, address, mask and enable bit that changes within the hold window after its port's
+  clock edge (``SDF SRAM <instance> <bit> at <ps>``). The runner sets the window to the largest SRAM hold limit of
+  the SDF, rounded up to the next ps, with ``+sram_hold_window``.
+
 .. list-table::
    :header-rows: 1
 
@@ -996,6 +1007,10 @@ judged:
    * - SRAM
      - An SRAM's setup or hold with a margin at or above the largest limit that the SDF gives an SRAM
      - As in the codec block, the SRAM models keep their own limits
+   * - SRAM bit
+     - An SRAM hold below that limit whose margin is at or above the SDF's hold limit of each bit that the wrapper
+       saw change at the row's time. The larger limit of the two edges is taken
+     - The model's 1 ns limit is not the bit's. A row with no bit named stays judged
    * - Judged
      - Every other row
      -
@@ -1010,9 +1025,10 @@ corner's transmit SDF, and the ``transmit`` run must fail on the testbench's che
 Results
 ~~~~~~~
 
-The run of 2026-12-23 at 20:30 UTC read the views of release 3.0 rebuilt in ``build/release/3.0`` (from commit
-5535a89, at the SHA-256 of its record) with the scripts of commit c0d9472 and the files of this section. It took
-4 min 20 s on four processors, the timer 18 to 24 s for each SDF. No run passed.
+The run of 2026-12-23 at 21:11 UTC read the views of release 3.0 rebuilt in ``build/release/3.0`` (from commit
+5535a89, at the SHA-256 of its record) with the scripts of commit a1d9fa3 and the files of this section as they stand
+now. It took 3 min 44 s on four processors, the timer 15 to 17 s for each SDF. Both runs pass at the fast corner, and
+neither passes at the slow one.
 
 .. list-table::
    :header-rows: 1
@@ -1020,58 +1036,87 @@ The run of 2026-12-23 at 20:30 UTC read the views of release 3.0 rebuilt in ``bu
    * - Corner
      - Run
      - Time
-     - Rows: power-up, first stage, own line, scan, SRAM
+     - Rows: power-up, first stage, own line, scan, SRAM, SRAM bit
      - Judged failures
      - Result
    * - slow
      - ``transmit``
-     - 47.8 s
-     - 391, 516, 7,841, 101, 0
+     - 47.0 s
+     - 391, 516, 7,841, 101, 0, 0
      - 0
      - Failed: no superframe on the line
    * - slow
      - ``workload``
-     - 163.6 s
-     - 391, 2,583, 0, 92, 0
+     - 148.2 s
+     - 391, 2,583, 0, 92, 0, 0
      - 5
-     - Failed: no return frame, USB message or audio sample
+     - Failed: no return frame or USB state message
    * - fast
      - ``transmit``
-     - 52.1 s
-     - 33, 147, 0, 37, 334,480
-     - 592
-     - Failed: SRAM hold of ``u_vid_ram``; the testbench passed
+     - 45.1 s
+     - 33, 147, 0, 37, 334,480, 592
+     - 0
+     - Passed
    * - fast
      - ``workload``
-     - 162.9 s
-     - 33, 406, 0, 27, 1,371,972
+     - 141.3 s
+     - 33, 406, 0, 27, 1,371,972, 0
      - 0
-     - Failed: 0 of 136 audio samples
+     - Passed
 
 Each SDF holds 422,975 entries at the slow corner (180,292 IOPATH, 117,388 INTERCONNECT, 125,295 timing checks) and
 422,979 at the fast corner. All were applied except the 7,230 (slow) and 7,235 (fast) that the SRAM and pad models
 can't take. The timer gave a worst slack of +0.226 ns setup and +0.273 ns hold in ``tx`` at the slow corner and
 +0.047 ns hold in ``tx`` at the fast corner. The broken copy failed as it must, with nonzero syndromes in every
-codeword of the first superframe.
+codeword of the first superframe. The make target stops when the slow runs fail, so the broken copy was run with the
+target's own two commands.
 
-The failures, as far as they were followed:
+The first run of the same day (20:30 UTC) failed all four runs. Its three causes were followed in this order.
 
-* At the slow corner the forwarded 100 MHz clocks never toggle. The input pad's fall delay (1.29 ns against 0.15 ns
-  rising, at the SDC's 1 ns input transition) leaves ``line_ref_clk`` a low phase of 3.82 ns at the ``c2p`` pin of
-  ``fiber_clk``'s pad, whose fall delay is 3.88 ns. The simulator's path delays are inertial and reject any pulse
-  shorter than the delay, and it honours no pulse limit (``PATHPULSE`` in the SDF and ``PATHPULSE$`` specparams
-  were tried). The pad's delay is mostly internal (2.9 ns at 1 pF), so a pad that passes a pulse as wide as its
-  delay minus its output slew would toggle the pin, but no model here shows that, and the margin is thin. Static
-  timing reads the forwarded clocks' duty cycle at the pins (:doc:`../integration`, Timing at the pins). ``ret_clk`` in receive takes the same path, so the return link is lost there. Neither run can be
-  judged at the slow corner until this is modelled.
-* The five judged setup failures at the slow corner are two ``u_wide_tx.fiber_data`` flops at 12.6 us, as the
-  role is programmed, and three on ``u_usb.u_tx.negedge_q[0]``, a falling-edge flop of the core clock, whose high
-  phase the same pad shortens. Neither was followed further.
-* The fast corner's SRAM rows are holds of ``u_vid_ram`` with margins of 0.402 to 0.884 ns, judged against the
-  largest hold limit that the SDF gives any SRAM bit. The rule is pessimistic, and the bit's own limit was not
-  compared.
-* Audio plays no sample at either corner, while video (23,100 entries), 1,423 return frames and the counters pass
-  at the fast corner. The chip drives ``i2s_sck`` and the lanes. The cause was not found.
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - First run
+     - This run
+   * - Audio samples played in ``workload`` (136 in the case, 96 needed)
+     - 0 at both corners
+     - 104 at both corners, as in the RTL run
+   * - Judged SRAM hold rows at fast (``u_vid_ram``)
+     - 592
+     - 0
+   * - Forwarded clocks at slow
+     - Lost
+     - Lost, listed miss
+
+Audio was lost in the testbench, not in the chip. The audio sink took an unknown word select at power-up, as
+described above, and never left it (``ws_last`` stayed X through the run, so ``ws != ws_last`` was never true). The
+pins were not the cause. At 150 us at the fast corner ``i2s_sck`` falls at the pin 1.64 ns after the chip's own
+edge, and the lanes change 0.3 ns after that, about 160 ns before the rising edge on which the sink samples. The
+word select and lanes change on the chip's falling edge of ``i2s_sck``, and the RTL run shows the same order. So no
+board delay was added. ``constraints/fmx_chip_function.sdc`` gives these pins none either. It lists them as
+asynchronous ports, bounded by one core period (8.474 ns in ``constraints/fmx_chip.sdc``) with no hold check. With the wrapper's fix the sink aligns at frame 0 at 167.13 us (fast) and
+167.14 us (slow), as it does at 167.13 us in the RTL run, and plays 104 samples, the same as the RTL.
+
+All 592 SRAM rows below the largest SRAM hold limit (0.4037 ns, on ``u_egress_ram0``'s ``B_BM[31]``) are at a margin
+of 0.402 ns. Each is the fall of ``B_MEN`` and ``B_REN`` of ``u_vid_ram`` together after a ``B_CLK`` edge, whose own
+hold limits are 0.132 ns and 0.143 ns at the fast corner. None remains. Without the wrapper's list of changed bits
+(the first run's log), all 592 rows fail again, and so does a row whose bit has a limit above its margin.
+
+At the slow corner the forwarded 100 MHz clocks still never toggle. The input pad's fall delay (1.29 ns against
+0.15 ns rising, at the SDC's 1 ns input transition) leaves ``line_ref_clk`` a low phase of 3.82 ns at the ``c2p`` pin
+of ``fiber_clk``'s pad, whose fall delay is 3.88 ns. The simulator's path delays are inertial and reject any pulse
+shorter than the delay. It honours no pulse limit (``PATHPULSE`` in the SDF and ``PATHPULSE$`` specparams were
+tried), and its options offer neither transport path delays nor pulse limits (``tools/README.rst``). So the slow
+corner stays a listed miss. The pad's delay is mostly internal (2.9 ns at 1 pF), so a pad that passes a pulse as
+wide as its delay minus its output slew would toggle the pin, but no model here shows that, and the margin is thin.
+Static timing reads the forwarded clocks' duty cycle at the pins (:doc:`../integration`, Timing at the pins).
+``ret_clk`` in receive takes the same path, so the return link and the USB state messages that it carries are lost
+there.
+
+The five judged setup failures at the slow corner are two ``u_wide_tx.fiber_data`` flops at 12.6 us, as the role is
+programmed, and three on ``u_usb.u_tx.negedge_q[0]``, a falling-edge flop of the core clock, whose high phase the
+same pad shortens. Neither was followed further.
 
 What it does not check
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1082,7 +1127,9 @@ What it does not check
 * Scan shift is not simulated with delays. The scan pins' checks are counted but not judged in function mode.
 * The SRAMs' conditional checks are not applied, as in the codec block.
 * Glitches and pulses shorter than a path's delay are swallowed, which is what hides the slow corner's forwarded
-  clocks.
+  clocks. Neither slow run is judged.
+* SRAM setup rows are still judged against the largest setup limit of any SRAM, and only hold rows against their
+  bits' own limits. No setup row fell below that limit in this run.
 
 Limits
 ------

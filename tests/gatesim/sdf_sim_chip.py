@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import queue
 import re
@@ -97,6 +98,14 @@ def count_entries(text, delays):
             for check in sram_limits:
                 for value in re.findall(rf"\({check} .*\(([-0-9.]+):[-0-9.]*:[-0-9.]*\)\)", block):
                     sram_limits[check] = max(sram_limits[check], float(value))
+
+            # Each bit's hold limit in ps, the larger of its two edges
+            bits = {}
+            for pin, values in re.findall(r"\(HOLD (?:\(COND \w+ )?\((?:posedge|negedge) (\w+(?:\[\d+\])?)\)\)? "
+                                          r"(?:\(COND \w+ )?\(posedge \w+\)\)? \(([-0-9.:]+)\)", block):
+                value = round(float(values.split(":")[index]) * 1000)
+                bits[pin] = max(bits.get(pin, value), value)
+            pins[unescape(instance)] = {"sram_hold": bits}
         elif kind.startswith("sg13g2_IOPad"):
             counts["pad_enable"] += len(re.findall(r"\(IOPATH c2p_en ", block))
         elif "TIMINGCHECK" in block:
@@ -173,14 +182,14 @@ def write_sdf(views, corner, mode, sdf, log, processors):
     return problems, seconds
 
 
-def simulate(simulator, processors, listing, corner, sdf, run, out):
+def simulate(simulator, processors, listing, corner, sdf, run, out, window):
     """One bench run; return the log's text, the exit code (None after the limit), the seconds and the checks table."""
     processor = processors.get()
     checks = out / f"{run}.checks.tsv"
     checks.unlink(missing_ok=True)
     command = ["taskset", "-c", str(processor)] + [word.replace("{checks}", str(checks)) for word in simulator] + [
         "-f", str(listing), "--top", TOP, "--timescale", "1ns/1ps",
-        f"+test={run}", f"+sdf={sdf}", f"+sdf_mtm={CORNERS[corner]['delays']}"]
+        f"+test={run}", f"+sdf={sdf}", f"+sdf_mtm={CORNERS[corner]['delays']}", f"+sram_hold_window={window}"]
     log = out / f"{run}.log"
     started = time.time()
     try:
@@ -199,7 +208,7 @@ def judge(text, code, checks, counts, sram_limits, pins, stages, mode, unapplied
     """Problems of one run, each with its kind, and the figures for its report line."""
     problems = []
     figures = {"simulated": None, "unapplied": 0, "rows": 0, "powerup": 0, "first_stage": 0, "own_line": 0,
-               "scan": 0, "sram": 0, "judged": 0}
+               "scan": 0, "sram": 0, "sram_own": 0, "judged": 0}
     if code is None:
         problems.append(("timeout", f"still running after {RUN_LIMIT_SECONDS} s"))
     elif code != 0:
@@ -220,6 +229,11 @@ def judge(text, code, checks, counts, sram_limits, pins, stages, mode, unapplied
     released = re.search(r"^SDF reset released at (\d+) ps$", text, re.M)
     if not released:
         problems.append(("bench", "no release of reset seen"))
+
+    # SRAM input bits that the wrapper saw change within the hold window of their port's clock
+    changed = {}
+    for found in re.finditer(r"^SDF SRAM (\S+) (\w+(?:\[\d+\])?) at (\d+)$", text, re.M):
+        changed.setdefault((found.group(1), int(found.group(3))), set()).add(found.group(2))
 
     # Entries that found no place, against those that the models can't take
     for found in re.finditer(unapplied_pattern, text):
@@ -257,12 +271,21 @@ def judge(text, code, checks, counts, sram_limits, pins, stages, mode, unapplied
         name = instance.replace(".u_fec.", ".u_fec/", 1) if instance.startswith(f"{BLOCK_INSTANCE}.") else instance
 
         # The SRAMs' models keep their own 1 ns limits, so their rows are judged against the
-        # largest limit that the SDF gives an SRAM
+        # largest limit that the SDF gives an SRAM. A hold row below it is judged against the
+        # own limits of the bits that changed at its time, the largest of them where several did
         if instance.endswith("u_sram") and check in ("$setup", "$hold"):
             if margin >= sram_limits["SETUP" if check == "$setup" else "HOLD"]:
                 figures["sram"] += 1
-            else:
-                failures.setdefault((instance, check), []).append(at)
+                continue
+            if check == "$hold":
+                event = int(fields[column["t_event"]])
+                bits = changed.get((instance, event), set())
+                limits = pins.get(name, {}).get("sram_hold", {})
+                if bits and all(bit in limits for bit in bits) and \
+                        round(margin * 1000) >= max(limits[bit] for bit in bits):
+                    figures["sram_own"] += 1
+                    continue
+            failures.setdefault((instance, check), []).append(at)
             continue
 
         # Pins whose limit in the SDF is the row's, within the rounding; a row is a scan pin's
@@ -397,11 +420,12 @@ def main():
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         results = {}
         for corner, run in jobs_list:
-            sdf, sta_problems, _, counts, _, _ = sdfs[(corner, RUNS[run])]
+            sdf, sta_problems, _, counts, sram_limits, _ = sdfs[(corner, RUNS[run])]
             if counts is None:
                 continue
+            window = math.ceil(sram_limits["HOLD"] * 1000)
             results[(corner, run)] = pool.submit(simulate, simulator, processors, listing, corner, sdf, run,
-                                                 out / corner)
+                                                 out / corner, window)
         for corner, run in jobs_list:
             mode = RUNS[run]
             sdf, sta_problems, sta_seconds, counts, sram_limits, pins = sdfs[(corner, mode)]
@@ -418,8 +442,8 @@ def main():
                          f"applied, {figures['unapplied']} not, {figures['rows']} timing check rows: "
                          f"{figures['powerup']} before reset's release, {figures['first_stage']} on first "
                          f"stages, {figures['own_line']} on the own line's capture, {figures['scan']} on scan "
-                         f"pins, {figures['sram']} SRAM rows within the SDF's limits, {figures['judged']} judged "
-                         f"failures")
+                         f"pins, {figures['sram']} SRAM rows within the SDF's limits, {figures['sram_own']} within "
+                         f"their bits' own hold limits, {figures['judged']} judged failures")
             for kind, problem in problems[:12]:
                 progress(f"  {corner} {run}: {kind}: {problem}")
             if len(problems) > 12:
