@@ -323,8 +323,8 @@ uncertainty is 3% of each period and hold uncertainty 50 ps.
 ``rst_n`` is asynchronous. Each domain has its own synchronizer, which asserts at once and releases after two edges of
 the domain's clock. The SPI slave and the register file are reset only by ``rst_n``. The core datapath, pixel, wide and
 return domains are also held in reset while ``CTRL.run`` is 0 or while their bit in ``RESET`` is set. No port accepts a
-transfer while the logic behind it is in reset. In ``test_mode`` the synchronizers are bypassed by ``rst_n`` and the
-register requests are blocked.
+transfer while the logic behind it is in reset. In ``test_mode`` the synchronizers are bypassed by ``rst_n``. Register
+writes are stored, but ``OE``, ``GPIO_DIR``, ``CTRL.run`` and ``RESET`` act only once ``test_mode`` is 0.
 
 Stopped clocks
 ~~~~~~~~~~~~~~
@@ -370,8 +370,9 @@ side had not read (egress).
    * - Interleaver, transmit (core writer, wide reader)
      - ``line_ref_clk``
      - From release 3.0 the writer has written nothing, because it starts a session only once the reader has seen the
-       reset and reports its count cleared. The reader ends its old session, clears its count, joins the new session
-       and starts the line with the new superframe's marker.
+       reset and reports its count cleared. The reader ends its old session, clears its count and joins the new
+       session. Up to five words that the line side had read before its clock stopped leave first, then idle words
+       and the new superframe, which starts with its marker.
    * - Interleaver, receive (wide writer, core reader)
      - ``fiber_clk``
      - The writer ends its old session and, from release 3.0, waits until the reader reports its count cleared. It

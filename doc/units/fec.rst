@@ -94,7 +94,8 @@ The two buffers keep ``enc_in_ready`` on registers and let ``enc_out_ready`` dri
 so that no path runs from an input port to an output port. With continuous input and
 ``enc_out_ready`` high, you see one output word every cycle and successive codewords start 85 cycles apart.
 ``enc_out_first`` and ``enc_out_sf`` come out with word 0, as they went in. A word flagged first always opens a new
-codeword, and a codeword cut short by it is dropped. ``enc_in_ready`` is low in reset and in the first cycle after it.
+codeword. The words of a codeword cut short by it pass unchanged, and no parity follows them. ``enc_in_ready`` is low
+in reset and in the first cycle after it.
 
 Decoder
 -------
@@ -256,7 +257,8 @@ Flush
 ~~~~~
 
 A ``dec_flush`` pulse clears the word count, the slot timers and the read of the ring. Every codeword that is partly
-received or in a slot is dropped, and so is a codeword whose output has begun. The next word flagged first starts a
+received or in a slot is dropped, and ``dec_out_valid`` is 0 from the cycle after the pulse until a new codeword comes
+out. A word offered in the cycle of the pulse is dropped, even one flagged first. The next word flagged first starts a
 codeword as after reset. The ring pointer keeps running, which does no harm because each codeword carries its own
 start address.
 

@@ -109,10 +109,11 @@ keep the addresses that the host gives them. Its answer starts about 3 bit times
 
 The port keeps one command in flight to the downstream port and one more in a queue, in the order in which the host
 sent them. When no command is in flight or queued and the cache is empty, the port sends an IN command for the wanted
-endpoint. Only one endpoint is noted at a time, and a later IN to another endpoint is NAKed without being noted. After
-the host has taken IN data from an endpoint other than 0, the port asks for that endpoint again at once, so that an
-interrupt endpoint has its next report ready at the next poll. Endpoint 0 is asked only when the host polls it, since
-an extra IN would break the status stage of a control read.
+endpoint. Only one endpoint is noted at a time, and a later IN to another endpoint is NAKed without being noted. The
+note is cleared when the port sends its IN command, so another endpoint can be noted while that command is on its way.
+After the host has taken IN data from an endpoint other than 0, the port asks for that endpoint again at once, unless
+another endpoint is noted. An interrupt endpoint then has its next report ready at the next poll. Endpoint 0 is asked
+only when the host polls it, since an extra IN would break the status stage of a control read.
 
 A SETUP to an endpoint drops cached data of that endpoint and discards an IN result for it that is still on its way,
 because the host has started a new control transfer. Cached data that the host has not fetched for 512 ms gives way
@@ -230,10 +231,11 @@ stops answering, can still lose it.
 
 The session number changes at every bus reset on the host's side and whenever the upstream port goes down. The
 downstream port forgets its last command and drops a command that waits for its next attempt when a state message
-carries another session, during a bus reset, when the upstream port reports that it is down, and when no state
-message has come for 16 ms. This keeps an old sequence bit from matching a new command after either end has been
-reset. The two-bit session is enough because a session lasts at least 2 ms, while a state message leaves every 128 us
-and crosses the link in about 6 to 13 us, so the downstream port hears of each session before the next one begins.
+carries another session, during a bus reset and when the upstream port reports that it is down. It does the same when
+no state message has come for 16 ms, and sends no SOF until a state message arrives. This keeps an old sequence bit
+from matching a new command after either end has been reset. The two-bit session is enough because a session lasts at
+least 2 ms, while a state message leaves every 128 us and crosses the link in about 6 to 13 us, so the downstream port
+hears of each session before the next one begins.
 
 Port states
 -----------
@@ -296,12 +298,13 @@ The ports act on these states as follows.
   device suspends 3 ms later. A packet from the host on the suspended bus returns the port to Running, and the
   downstream port then resumes the device's bus as below.
 * **Resume.** The upstream port reports Resuming while the host drives K. The downstream port drives K for at least
-  20 ms and for as long as the state stays Resuming, then ends with 1.33 us of SE0 and one bit of J, and sends SOF
-  again.
+  20 ms and for as long as the state stays Resuming, then ends with 1.33 us of SE0 and one full-speed bit of J, and
+  sends SOF again.
 * **Remote wakeup.** The downstream port sees K from the suspended device for 2.5 us, drives K itself for 20 ms and
-  reports Wakeup meanwhile. The upstream port then drives K on the host's bus for 2 to 3 ms. The host answers with
-  resume signalling, which reaches the device side as Resuming after the device is already awake. The
-  downstream port keeps sending SOF until the upstream port leaves Suspended or 20 ms have passed.
+  reports Wakeup meanwhile. A Resuming state that arrives during this K does not lengthen it. The upstream port then
+  drives K on the host's bus for 2 to 3 ms. The host answers with resume signalling, which reaches the device side as
+  Resuming after the device is already awake. The downstream port keeps sending SOF until the upstream port leaves
+  Suspended or 20 ms have passed.
 
 The pull-up on D+ at the host's side is fixed, because the pad list has no pin for a switched pull-up and no GPIO is
 used for it (the resistors are given in :doc:`../integration`). The upstream port signals a detach by holding SE0
@@ -438,7 +441,8 @@ Limits
   case is neither shown nor excluded.
 
 ``cnt_usb_drop`` gives one pulse for each packet lost for good: a link packet discarded as incomplete, damaged or of an
-unknown kind, a command that ended without an answer, and cached data that aged out.
+unknown kind, a command that ended without an answer, and cached data that aged out. Commands dropped before they run
+are not counted.
 
 Ports
 -----

@@ -120,8 +120,8 @@ with a reset and offers its first word in the first cycle after the reset ends.
 The flushes of ``gaps`` come 1, 2, 4, 101 and 181 cycles after the last word of a codeword, 40 words into a codeword,
 10 words into the second of two codewords while the first (with 8 errors) is being solved, and with nothing in flight.
 ``dec_in_valid`` is low in the flush cycle, and the last three flushes are followed by traffic that must decode
-normally. A codeword whose output has already started when ``dec_flush`` is sampled may either finish or stop at once,
-and the testbench accepts both. A codeword whose output has not started must never appear.
+normally. A codeword whose output has already started when ``dec_flush`` is sampled stops at once. The testbench
+also accepts such a codeword if it finishes, and fails if a codeword whose output has not started appears.
 
 Common checks
 -------------

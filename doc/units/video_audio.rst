@@ -38,7 +38,7 @@ Tokens of one kind in a row form a segment. At every change of kind, ``fmx_vid_i
 Segments and DE
 ~~~~~~~~~~~~~~~
 
-A codeword carries at most three groups (pixels, runs, pixels), and in the long run the multiplexer completes one pixel segment and one blanking segment a codeword. A codeword lasts 850 ns, or 63 pixel clocks at 74.25 MHz. A DE segment of any length, down to one pixel clock, is carried exactly as long as DE changes no more than twice in 63 pixel clocks on average. The records absorb a burst of about four extra changes. In the testbench's 1,920-pixel lines, a one-clock DE gap every 60 pixels is still carried exactly, while a gap every 58 pixels is not.
+A codeword carries at most three groups (pixels, runs, pixels), and in the long run the multiplexer completes one pixel segment and one blanking segment a codeword. A codeword lasts 850 ns, or 63 pixel clocks at 74.25 MHz. A DE segment of any length, down to one pixel clock, is carried exactly as long as DE changes no more than twice in any 63 consecutive pixel clocks. An average over a longer window is not enough. In 1080p lines (2,200 pixel clocks, 1,920 active), a one-clock DE gap after every 61 pixels is carried exactly, and one after every 60 pixels is not.
 
 When DE changes faster, an entry that would open a segment without a spare record is sent as the kind of the open segment. Blanking then becomes black pixels with DE high, and pixels become blanking entries with RGB 0 and the HS and VS that the receiver shows at that point. Blanking that keeps HS and VS opens a segment only while three records are free, and pixels only while two are free, so blanking that changes HS or VS always finds a record. Line length, HS and VS timing and the fill are therefore kept, and only DE and RGB of the replaced entries are lost. CNT_INGRESS counts one for each pixel clock in which an entry is replaced or a token is dropped because the buffer is full.
 
