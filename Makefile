@@ -484,10 +484,10 @@ ci-early-chip:
 # SIGNOFF_FLAGS=--record for a run of record
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-fec targets-fec signoff-chip targets-chip spares revision-trial-chip scan-shift xcheck \
-                 lock-lost-faults restart-bounds model ret-cross
+                 lock-lost-faults restart-bounds model ret-cross fault-cases
 SIGNOFF_LEVELS := fmx_fec fmx_chip
 .PHONY: signoff $(SIGNOFF_STEPS)
-.PHONY: revision-trial-chip lock-lost-faults restart-bounds ret-cross
+.PHONY: revision-trial-chip lock-lost-faults restart-bounds ret-cross fault-cases
 
 signoff:
 	@passed=0; failed=""; \
@@ -538,7 +538,7 @@ spares:
 	python3 tests/check_spares.py --level fmx_chip --def build/fmx_chip/final.def --fault band_0 --expect-fail
 
 # Link protocol models, outside CI
-.PHONY: model xcheck scan-shift targets targets-clock targets-hold targets-current targets-flat targets-layers
+.PHONY: model xcheck scan-shift targets targets-clock targets-hold targets-current targets-flat targets-layers targets-usb
 model:
 	bash model/protocol/run_models.sh
 
@@ -554,6 +554,11 @@ restart-bounds:
 # then seen to fail on a copy without the mailbox's once-per-request guard
 ret-cross:
 	sh tests/link/ret_cross.sh
+
+# The bench's runs of the faults mended after release 3.0, each passing on the project's
+# RTL and failing on release 3.0's
+fault-cases:
+	SIMULATE="$(SIMULATE_ONE)" python3 tests/top/fault_cases.py --out build/fault_cases
 
 # The lock_lost and ID checks, each seen to fail on its broken copy of the register file
 lock-lost-faults:
@@ -594,7 +599,7 @@ scan-shift:
 	python3 tests/scan/run_scan_shift.py
 
 # Targets that sign-off does not judge, on the level's whole sign-off run
-targets: targets-clock targets-hold targets-current targets-flat targets-layers
+targets: targets-clock targets-hold targets-current targets-flat targets-layers targets-usb
 
 targets-clock:
 	python3 tests/targets/clock_report.py --level $(LEVEL)
@@ -607,6 +612,11 @@ targets-current:
 
 targets-flat:
 	python3 tests/targets/flat_timing.py --level $(LEVEL)
+
+# USB edges at the pins against the full-speed source jitter limits, from the chip's
+# sign-off timing, after the check is seen to fail on a pair whose falling half is late
+targets-usb:
+	$(if $(filter fmx_chip,$(LEVEL)),python3 tests/targets/usb_edges.py,@echo "targets-usb: $(LEVEL) has no USB pins")
 
 # Signal wires on Metal1 to Metal5 only, the pads' own pins aside
 targets-layers:

@@ -48,7 +48,7 @@ if {$mode eq "tx"} {
 # and the wide port's receiver, which hears only the chip's own outputs; in receive,
 # the video pins, the wide port's outputs and the return link's receiver
 set async_inputs [get_ports {spi_sclk spi_cs_n spi_mosi usb_rcv usb_dp usb_dm gpio[*] i2s_sck i2s_ws i2s_sd[*] rst_n}]
-set async_outputs [get_ports {spi_miso usb_oe_n usb_dp usb_dm gpio[*] i2s_sck i2s_ws i2s_sd[*] vcxo_ctrl}]
+set async_outputs [get_ports {spi_miso usb_oe_n gpio[*] i2s_sck i2s_ws i2s_sd[*] vcxo_ctrl}]
 if {$mode eq "tx"} {
     lappend async_outputs {*}$video_ports {*}$return_ports
     lappend async_inputs {*}$wide_ports
@@ -70,6 +70,38 @@ set_max_delay -ignore_clock_latency $core_period -from $async_inputs
 set_false_path -hold -from $async_inputs ;# a synchronizer's first stage has no hold to meet
 set_max_delay -ignore_clock_latency $core_period -to $async_outputs
 set_false_path -hold -to $async_outputs ;# the far end does not sample these pins on our clock
+
+# USB output pairs. Each line is the XOR of a rising-edge and a falling-edge flop, and
+# the bus sees the time from an edge of one half to the next edge of the other, so the
+# halves are compared where they meet, each from its own edge at the core_clk pin,
+# latency included
+set usb_lines [get_ports {usb_dp usb_dm}]
+
+# The halves may reach the XOR 0.45 ns apart, on top of half a period: the 3.5 ns that
+# USB 2.0 allows consecutive transitions, less 2.82 ns of the half-cycle grid, 0.06 ns
+# of the clock's frequency error over seven bits and 0.17 ns of its duty-cycle error.
+# The check also takes the clock's setup uncertainty and the 5% derates, which come to
+# about 0.5 ns at the slow corner on the paths that the halves do not share, less the
+# 0.2 ns that it gives back for the shared tree, so both are added to the bound
+set usb_skew [expr {0.45 + ceil(30.0 * $core_period) / 1000.0 + 0.3}]
+set usb_halves {}
+foreach line {dp dm} {
+    set rise_half [get_pins u_core?u_usb?u_tx?u_pair_$line?u_xor/A]
+    set fall_half [get_pins u_core?u_usb?u_tx?u_pair_$line?u_xor/B]
+    lappend usb_halves {*}$rise_half {*}$fall_half
+    set_data_check -from $rise_half -to $fall_half -setup [expr {$core_period / 2 - $usb_skew}]
+    set_data_check -from $fall_half -to $rise_half -setup [expr {$core_period / 2 - $usb_skew}]
+}
+
+# A data check pairs each change with the other half's change before it: pair it with
+# the one after, half a period later, as the line's edges follow each other
+set_multicycle_path -setup 1 -to $usb_halves
+
+# The whole way to the pins within one core period, as every asynchronous output. With
+# the clock's latency this would not fit at the slow corner, where the pad alone takes
+# 4.7 ns, and the part that both halves share does not move one edge against the other
+set_max_delay -ignore_clock_latency $core_period -to $usb_lines
+set_false_path -hold -to $usb_lines ;# the transceiver does not sample these pins on our clock
 
 # A bidirectional asynchronous pin is read back through its synchronizer while the
 # chip drives it, as the GPIO sample does: that loop through the pad is bounded too

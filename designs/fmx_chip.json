@@ -49,6 +49,7 @@
     "rtl/fmx_usb_downstream.sv",
     "rtl/fmx_usb_link_rx.sv",
     "rtl/fmx_usb_link_tx.sv",
+    "rtl/fmx_usb_pair.sv",
     "rtl/fmx_usb_rx.sv",
     "rtl/fmx_usb_tx.sv",
     "rtl/fmx_usb_upstream.sv",

@@ -35,11 +35,8 @@ in ``make model``, ``restart_rx_fiber`` in all four orders in sign-off's extra b
 during the stop, and for row 38 the chip bench's twelve runs in 38.1 s and CI in 16 minutes.
 
 Rows 39 to 41 come from a model and a unit testbench of the return link's crossings, both added after the release
-3.0 run of record, since the session model had left the return link out. They are open. Release 3.0 carries no fix,
-and ``make model`` and ``make ret-cross`` fail on them, each with its row in ``signoff/pending``. The fixes below are
-proposed for the next base. Each was tried on a copy of the RTL, outside the repository, with the sweep, the model
-behind new constants, the link unit tests, the four-state check and the restart runs that stop ``ret_clk`` or
-``line_ref_clk``. No synthesis, layout or sign-off has seen them.
+3.0 run of record, since the session model had left the return link out. Rows 39 and 41 are fixed in the RTL. Row 40
+stays open, and ``make model`` and ``make ret-cross`` still fail on it, each with its row in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -350,17 +347,19 @@ behind new constants, the link unit tests, the four-state check and the restart 
      - In receive, a core datapath reset clears the mailbox's ``request`` and ``held`` of ``fmx_ret_tx`` at once,
        while the return side's synchronizer still shows the old request and the core as up for two ``line_ref_clk``
        cycles, or for as long as that clock is stopped. A framer that becomes ready then takes ``held`` at its reset
-       value and sends one frame with GPIO 000 and no USB message, in about 1 reset in 14 with the clock running. With
-       the clock stopped, the first message after the reset can also be lost, because the stale acknowledge ends its
-       request before the return side has seen it.
+       value and keeps GPIO 000 as the last state, so every frame until the core offers again after the reset carries
+       GPIO 000 and no USB message, in about one reset in nine with the clock running. With the clock stopped, the
+       first message after the reset can also be lost, because the stale acknowledge ends its request before the
+       return side has seen it.
      - Medium
-     - Proposed: the source half of ``fmx_ret_tx``'s mailbox on the core reset rather than the core datapath
-       reset, so that a core datapath reset no longer clears a request that the return side may still take. On the
-       copy it passes all 12 receive rules of the sweep and both receive runs of the model (8,433 states). The first
-       idea, ``held`` kept through the source's reset and an offer only after the acknowledge is sampled low from the
-       third cycle on, removes the word that was never offered but still loses the first message after a reset when
-       ``line_ref_clk`` returns 0.7 to 22.4 ns after the release (10 of 331 cases, and in the model).
-     - ``return_link_receive`` in ``make model``, the receive sweeps of ``make ret-cross`` (fail on 3.0)
+     - The source's reset also clears the destination's view of the request and of the source's reset net at once,
+       as ``fmx_far_up`` does, so the return side never takes the cleared word, and a stale acknowledge falls before
+       the source can offer again. Both mailboxes carry the fix. The source half stays on the core datapath reset,
+       which still discards a word that the return side has not taken. With the source half on the core reset
+       instead, the mailbox would offer the sample of ``fmx_gpio``, which is in reset, and every frame of the reset
+       would carry GPIO 000.
+     - ``return_link_receive`` in ``make model``, the receive sweeps of ``make ret-cross``, and the chip bench run
+       ``ret_gpio_reset`` in ``make fault-cases`` (each fails on 3.0)
    * - 40
      - In transmit, each core datapath reset during one stop of ``ret_clk`` delivers the last return-link message
        once more, so two resets in one stop deliver it three times. The specification allows a second delivery only.
@@ -370,12 +369,14 @@ behind new constants, the link unit tests, the four-state check and the restart 
        yet seen low removes the third delivery on the copy, but drops a message that the stop held back (2 of 131
        cases in the sweep, and with the clock running in the model), so the specification would have to allow that
        loss.
-     - ``return_link_transmit_messages`` in ``make model``, the two-reset sweep of ``make ret-cross`` (fail on 3.0)
+     - ``return_link_transmit_messages`` and ``return_link_transmit`` in ``make model``, the two-reset sweep of
+       ``make ret-cross`` (fail)
    * - 41
      - A dropped-frame event that the core has counted is counted again after a core datapath reset when the return
        side has not yet seen the acknowledge, because the event crossing's core side is on the datapath reset while
-       ``CNT_RET_CRC`` is not.
+       ``CNT_RET_CRC`` is not. The crossings of ``CNT_MARKER_MISS`` and ``CNT_LINE_UNDERRUN`` have the same fault.
      - Low
-     - Proposed: the crossing's core side on the counter's own reset, as the lock-loss crossing already is. On the
-       copy the sweep's event rules pass, and the model's transmit run with one reset shows no error (163,144 states).
-     - ``return_link_transmit`` in ``make model``, the event sweep of ``make ret-cross`` (fail on 3.0)
+     - The core side of every counter's event crossing is reset by ``rst_n`` alone, with the register file, as the
+       lock-loss crossing already was.
+     - The event sweep of ``make ret-cross``, and the chip bench runs ``count_once_ret_crc`` and
+       ``count_once_marker_miss`` in ``make fault-cases`` (each fails on 3.0)

@@ -147,8 +147,9 @@ Pull ``usb_oe_n`` high on the board as well, so that the transceiver does not dr
 
 The USB bus needs a 1.5 kohm pull-up from D+ to 3.3 V at the transmit end, which faces the host, and 15 kohm
 pull-downs on D+ and D- at the receive end, which faces the device. No pin switches the pull-up, so until ``OE.usb``
-is set the host sees a device that does not answer. Keep ``core_clk`` within 500 ppm of 118 MHz, because the USB bit
-rate and frame period are taken from it and full speed allows the 1 ms frame a tolerance of 0.05%.
+is set the host sees a device that does not answer. Keep ``core_clk`` within 100 ppm of 118 MHz and high for 48% to
+52% of each period, with edges of about 1 ns, because the USB bit rate, frame period and edge spacing are taken from
+both of its edges (:doc:`units/usb_gpio`, Bus interface).
 
 The pixel, fiber and return-link outputs are timed against a forwarded clock at the chip's pins, so route each
 forwarded clock with its data group and match their lengths. The same holds for the received clocks and their inputs.
@@ -334,8 +335,8 @@ domain stays in reset because ``CTRL.run`` is 0.
 
 Then program the chip in this order:
 
-1. Read ``ID`` and check that it holds 0x464D5805 (0x464D5801 on release 1.0, 0x464D5802 on release 1.1,
-   0x464D5803 on release 2.0 and 0x464D5804 on release 2.1).
+1. Read ``ID`` and check that it holds 0x464D5806 (0x464D5801 on release 1.0, 0x464D5802 on release 1.1,
+   0x464D5803 on release 2.0, 0x464D5804 on release 2.1 and 0x464D5805 on release 3.0).
 2. Write ``CTRL`` with the role and the pixel source and with ``run`` at 0, which is 0x0 for transmit and 0x6 for
    receive.
 3. In receive, write ``LOOP`` if the reset value does not suit your VCXO. The reset value sets the fill setpoint to 512
@@ -513,15 +514,7 @@ corners.
      - Sign-off's ``output_setup`` and ``output_hold`` items against the clocks on the pad pins, which pass
        (`Timing at the pins`_)
 
-Release 3.0 also has three open faults in the return link's crossings, found after its run of record by a model and a
-unit testbench (:doc:`design_review`, rows 39 to 41). They matter to software that writes ``RESET.core_dp`` while
-the link runs:
-
-* In the receive role, a core datapath reset can send one return frame with GPIO 000 and no USB message, in about 1
-  reset in 14, so the far end receives GPIO 000 in that frame. With ``line_ref_clk`` stopped, the first
-  return-link message after the reset can also be lost.
-* In the transmit role, each core datapath reset while ``ret_clk`` is stopped can deliver the last return-link
-  message once more.
-* A dropped return frame can be counted twice in ``CNT_RET_CRC`` across a core datapath reset.
-
-No software workaround has been checked for them.
+One fault of the return link's crossings is open (:doc:`design_review`, row 40). In the transmit role, each core
+datapath reset while ``ret_clk`` is stopped can deliver the last return-link message once more, so two resets in one
+stop deliver it three times. It matters to software that writes ``RESET.core_dp`` more than once while the return
+clock is stopped. No software workaround has been checked for it.

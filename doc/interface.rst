@@ -283,7 +283,10 @@ edge 2 to 3 core cycles after the pin. These limits follow from that.
 
 A write takes effect when the chip sees the 40th rising edge, about 4 core cycles after the pin. A read takes its
 value when the chip sees the eighth rising edge. A frame in which ``spi_cs_n`` rises before the 40th rising edge is
-ignored. Only one register is accessed a frame, and bits after the 40th are ignored until ``spi_cs_n`` rises.
+ignored. Only one register is accessed a frame, and bits after the 40th are ignored until ``spi_cs_n`` rises. After
+``rst_n`` the slave waits for ``spi_cs_n`` to be high, so a frame whose ``spi_cs_n`` fell 20 ns or more before
+``rst_n`` rose is ignored until ``spi_cs_n`` rises. A frame whose ``spi_cs_n`` falls 10 ns or more after ``rst_n``
+rises is taken.
 
 Registers
 ---------
@@ -303,9 +306,9 @@ and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the 
    * - 0x00
      - ``ID``
      - RO
-     - 0x464D5803 in release 2.0, 0x464D5804 in release 2.1, 0x464D5805 from release 3.0
-     - [7:0] revision: 0x01 in release 1.0, 0x02 in release 1.1, 0x03 in release 2.0, 0x04 in release 2.1, 0x05 from
-       release 3.0.
+     - 0x464D5803 in release 2.0, 0x464D5804 in release 2.1, 0x464D5805 in release 3.0, 0x464D5806 from release 3.1
+     - [7:0] revision: 0x01 in release 1.0, 0x02 in release 1.1, 0x03 in release 2.0, 0x04 in release 2.1, 0x05 in
+       release 3.0, 0x06 from release 3.1.
        [31:8] read 0x464D58
    * - 0x01
      - ``CTRL``
@@ -484,9 +487,10 @@ domain within about ten cycles after a loss can drop that loss but never counts 
 
 If ``fiber_clk`` stops while the receiver is LOCKED, the wide domain has no clock and the search freezes. ``STATUS.locked``
 stays 1, ``CNT_LOCK_LOSS`` does not count the cut and ``STATUS.lock_lost`` is not set. A core datapath reset in the
-stop changes this from release 3.0, as `Status`_ describes. A block that the core side had begun to read when
-``fiber_clk`` stopped is read to its end, so a stop in the middle of a block can count up to four codewords in
-``CNT_UNCORRECTABLE``. Software can watch the egress
+stop changes this from release 3.0, as `Status`_ describes. If the stop falls in the middle of a block, the core
+side reads at most the block's first codeword past the stopped writer and reads the rest of the block after the clock
+returns. That codeword counts once in ``CNT_UNCORRECTABLE`` if it can't be corrected, and it is not delivered. Lock
+is kept whatever word of the block the stop falls on. Software can watch the egress
 instead: ``FILL`` falls towards 0 as the egress buffer drains, and ``CNT_EGRESS[15:0]`` counts an underflow once the
 buffer is empty.
 
@@ -543,7 +547,7 @@ again. The outcome for each buffer and the bound within which each session resta
      - Contents
    * - Core
      - ``rst_n``
-     - SPI slave and register file
+     - SPI slave, register file and the core side of the counters' event crossings
    * - Core datapath
      - ``rst_n``, ``CTRL.run`` 0, ``RESET.core_dp``
      - Multiplexer, demultiplexer, codec partition, video packer and unpacker, I2S, USB and GPIO units, and the core

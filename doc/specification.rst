@@ -49,10 +49,10 @@ in line order at 100 MHz.
 In the receive role, the wide port searches the line for the superframe marker and writes the blocks into the
 interleaver SRAM. The core domain starts to read a block in codeword order once 300 of its 340 line words are written
 and feeds the decoder, which corrects up to eight symbols a codeword and passes the data on in 80 words a codeword.
-The demultiplexer descrambles each payload, checks its header and sends pixel and run words to the egress buffer,
-audio samples to the alignment buffer and auxiliary words to the USB and GPIO units. The pixel side expands run items
-into one entry a pixel clock, and the egress buffer's fill level, counted in pixel clocks, steers the VCXO through a
-PI loop and a sigma-delta modulator.
+The demultiplexer descrambles each payload, checks its header and tail before it delivers any word of the codeword,
+and sends pixel and run words to the egress buffer, audio samples to the alignment buffer and auxiliary words to the
+USB and GPIO units. The pixel side expands run items into one entry a pixel clock, and the egress buffer's fill level,
+counted in pixel clocks, steers the VCXO through a PI loop and a sigma-delta modulator.
 
 The return link runs the other way at all times. The receive end sends a frame with its USB messages and GPIO inputs
 every 28 clocks of 100 MHz, and the transmit end checks each frame's CRC-16.
@@ -179,15 +179,15 @@ In receive, block 0 is written from a marker at addresses 0 to 339 in line order
 ``i`` at ``t(n) i mod 339`` (339 at 339), with ``t(0) = 4`` and ``t(n+1) = 4 t(n) mod 339``, and the writer of block
 ``n + 1`` puts line word ``j`` where block ``n``'s stream word ``j`` was read.
 
-A word is read only after it is written, and the writer never passes the reader. A block cannot wait until it is
-complete, because its last address is freed only when the previous block's last word is read. The reader therefore
-follows the writer within the block.
+While the line clock runs, a word is read only after it is written, and the writer never passes the reader. A block
+cannot wait until it is complete, because its last address is freed only when the previous block's last word is read.
+The reader therefore follows the writer within the block.
 
 - In transmit, line word ``j`` is read once ``min(257 + j div 4, 340)`` words of its block are written, which covers
   stream word ``85 (j mod 4) + j div 4`` and every word before it.
-- In receive, a block is started once 300 of its line words are written and is then read on 340 consecutive core
-  cycles. The reader stays behind the line and ahead of the next block's writer for any core clock between the line
-  clock and about 2.3 times it.
+- In receive, a block is started once 300 of its line words are written. Each codeword is read on 85 consecutive
+  core cycles, and codewords 1 to 3 start only once the whole block is written. Codeword 0 stays behind the line and
+  ahead of the next block's writer for any core clock between the line clock and about 2.3 times it.
 
 The two sides work in sessions. A side that leaves reset, or whose far side has stopped, waits until the far side
 has ended its own session, and only then starts a new one with its count at 0. The transmit writer writes word 339 of
@@ -351,7 +351,10 @@ egress buffer) follow these rules, which the model in :doc:`units/session_model`
 - The core shows ``STATUS.locked`` only after it has sampled the search's status at 0 at least two core cycles after
   the core datapath reset ends. ``STATUS.locked`` therefore reads 0 from the first core cycle of ``RESET.core_dp``
   until the search locks in a session that began after that reset, whatever the far clocks do.
-- A stopped ``fiber_clk`` with no reset keeps the behaviour of release 2.0, and ``STATUS.locked`` stays 1.
+- A stopped ``fiber_clk`` with no reset ends no session. The core side reads at most the first codeword of the
+  current block past the stopped writer, and that codeword counts once in ``CNT_UNCORRECTABLE`` if it can't be
+  corrected. ``STATUS.locked`` stays 1, ``CNT_LOCK_LOSS`` does not count and ``STATUS.lock_lost`` stays clear,
+  whatever word of the block the stop falls on.
 
 The video handshakes keep their release 2.0 steps, but from release 3.0 the core datapath reset also clears the
 pixel side's report (``core_down_seen`` of ``fmx_vid_in`` and ``fmx_vid_out``) at once, so that the core never comes
@@ -808,6 +811,20 @@ Changes after the freeze
        read a block that was never written. Lock came back after 35.82 us against the bound of 19.02 us, and
        ``STATUS.locked`` read 1 for about 10 us after the reset while the receive path delivered nothing. The model
        of the handshake showed that the handshake rule alone leaves the stale status
+   * - From release 3.1, ``ID`` reads 0x464D5806, and nine faults of release 3.0 are mended at their causes: a
+       mailbox source's reset also clears the destination's view, the counters' event crossings are on ``rst_n``,
+       the SPI slave leaves reset closed until ``spi_cs_n`` is high, the upstream port keeps an OUT endpoint's STALL
+       and ends an IN command on a result that a SETUP discards, the demultiplexer checks each codeword's tail before
+       it delivers, the receive reader starts codewords 1 to 3 only on a whole block, ``fmx_i2s`` keeps the LSB that
+       comes with the change of word select, and each USB output line delays its rising-edge half to match the
+       falling-edge half
+     - Each fault has a chip or unit testbench run in ``make fault-cases`` that fails on release 3.0 and passes on
+       3.1 (:doc:`units/verification_chip`): a receive return frame carried GPIO 000 through a whole core datapath
+       reset, ``CNT_RET_CRC`` and ``CNT_MARKER_MISS`` counted one event twice across such a reset, an SPI write
+       survived an ``rst_n`` pulse, a stalled OUT endpoint was never reported, a SETUP that met an IN result was
+       never sent, shifted codewords delivered pixels that the far end never sent, a ``fiber_clk`` stop late in a
+       block lost lock, 24-bit I2S slots carried no audio, and the USB edges missed the full-speed source jitter
+       limit at the pins by up to 0.86 ns
 
 Verification
 ------------

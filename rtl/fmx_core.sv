@@ -183,6 +183,7 @@ module fmx_core (
   logic        dec_out_sf;
   logic        dec_out_fail;
   logic [3:0]  dec_out_nerr;
+  logic [15:0] dec_out_tail;
   logic        dec_flush;
   logic [3:0]  fec_scan_in;
   logic [3:0]  fec_scan_out;
@@ -698,6 +699,7 @@ module fmx_core (
     .dec_out_sf    (dec_out_sf),
     .dec_out_fail  (dec_out_fail),
     .dec_out_nerr  (dec_out_nerr),
+    .dec_out_tail  (dec_out_tail),
     .dec_flush     (dec_flush)
   );
 
@@ -705,6 +707,7 @@ module fmx_core (
   fmx_ilv u_ilv (
     .clk_core            (clk_core),
     .rst_core_n          (rst_dp_n),
+    .rst_count_n         (rst_core_n),
     .clk_wide            (clk_wide),
     .rst_wide_n          (rst_wide_n),
     .role                (ctrl_role),
@@ -803,6 +806,7 @@ module fmx_core (
     .dec_out_sf         (dec_out_sf),
     .dec_out_fail       (dec_out_fail),
     .dec_out_nerr       (dec_out_nerr),
+    .dec_out_tail       (dec_out_tail),
     .dec_flush          (dec_flush),
     .rx_restart         (rx_restart),
     .lock_confirm       (lock_confirm),
@@ -846,6 +850,7 @@ module fmx_core (
     .role              (ctrl_role),
     .clk_core          (clk_core),
     .rst_core_n        (rst_dp_n),
+    .rst_count_n       (rst_core_n),
     .ret_data          (ret_data_i),
     .usb_in_msg        (ret_rx_usb_msg),
     .usb_in_valid      (ret_rx_usb_valid),

@@ -11,6 +11,7 @@ module fmx_demux (
   input  logic        dec_out_sf,
   input  logic        dec_out_fail,
   input  logic [3:0]  dec_out_nerr,
+  input  logic [15:0] dec_out_tail,
   output logic        dec_flush,
   input  logic        rx_restart,
   output logic        lock_confirm,
@@ -33,6 +34,27 @@ module fmx_demux (
 
   localparam logic [23:0] MARKER = 24'hD29C35;
   localparam logic [22:0] PRBS_SEED = '1;
+
+  // Scrambler mask of each codeword's tail, bits [23:8] of slot 80 k + 79 counted from the superframe start
+  function automatic logic [7:0][15:0] tail_masks();
+    logic [7:0][15:0] masks;
+    logic [22:0]      state;
+    logic             bit_out;
+    masks = '0;
+    state = PRBS_SEED;
+    for (int slot = 0; slot < 640; slot++) begin
+      for (int i = 23; i >= 0; i--) begin
+        bit_out = state[22] ^ state[17];
+        state = {state[21:0], bit_out};
+        if (slot % 80 == 79 && i >= 8) begin
+          masks[slot / 80][i - 8] = bit_out;
+        end
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [7:0][15:0] TAIL_MASK = tail_masks();
 
   typedef enum logic [1:0] {
     LOCK_WAIT,
@@ -58,6 +80,8 @@ module fmx_demux (
   logic [6:0]  in_word_index;
   logic [2:0]  in_codeword;
   logic [23:0] in_scramble;
+  logic [15:0] in_tail;
+  logic        in_tail_ok;
 
   // Descrambled stage
   logic [23:0] plain;
@@ -135,16 +159,8 @@ module fmx_demux (
     end
   end
 
-  // Leave the marker and the parity byte of word 79 as they are
-  always_comb begin
-    if (in_codeword == 3'd0 && in_word_index == 7'd0) begin
-      in_scramble = 24'h000000;
-    end else if (in_word_index == 7'd79) begin
-      in_scramble = {prbs_mask[23:8], 8'h00};
-    end else begin
-      in_scramble = prbs_mask;
-    end
-  end
+  // Leave the marker as it is
+  assign in_scramble = (in_codeword == 3'd0 && in_word_index == 7'd0) ? 24'h000000 : prbs_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,6 +171,24 @@ module fmx_demux (
       next_word <= in_word_index + 7'd1;
       last_codeword <= in_codeword;
       prbs_state <= prbs_mask[22:0];
+    end
+  end
+
+  // Check the tail before the codeword's first word is delivered
+  // The decoder hands out the corrected tail with word 0, and the scrambler restarts at every superframe, so the
+  // tail's mask depends on the codeword index alone.
+  assign in_tail = dec_out_tail ^ TAIL_MASK[in_codeword];
+  assign in_tail_ok = (in_tail[2:0] == in_codeword) & (in_codeword == 3'd0 || in_tail[15:3] == superframe_count);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_ok <= 1'b0;
+      superframe_count <= '0;
+    end else if (in_valid && in_first) begin
+      tail_ok <= in_tail_ok;
+      if (in_codeword == 3'd0) begin
+        superframe_count <= in_tail[15:3];
+      end
     end
   end
 
@@ -192,10 +226,9 @@ module fmx_demux (
                         + {7'd0, plain[0]};
   assign header_valid = (header_total <= ((plain_codeword == 3'd0) ? 8'd77 : 8'd78))
                         & (plain_codeword != 3'd0 || plain[0]);
-  assign tail_ok = (plain[10:8] == plain_codeword) & (plain_codeword == 3'd0 || plain[23:11] == superframe_count);
 
   assign codeword_good = ~plain_fail & header_ok & marker_ok & tail_ok;
-  assign deliver = (lock_state == LOCK_DONE) & ~lock_fail & ~plain_fail & header_ok;
+  assign deliver = (lock_state == LOCK_DONE) & ~lock_fail & codeword_good;
 
   // Count the payload sections down
   always_ff @(posedge clk or negedge rst_n) begin
@@ -207,7 +240,6 @@ module fmx_demux (
       left_pix_b <= '0;
       left_audio <= '0;
       left_aux <= 1'b0;
-      superframe_count <= '0;
       audio_count <= '0;
       audio_ok <= 1'b0;
     end else if (plain_valid) begin
@@ -237,17 +269,12 @@ module fmx_demux (
         end
       end
 
-      if (is_tail && plain_codeword == 3'd0) begin
-        superframe_count <= plain[23:11];
-      end
-
-      // Drop the rest of the superframe's audio after a lost codeword, since its channel order is then unknown
+      // Drop the rest of the superframe's audio after a codeword that is not good, since its channel order is then
+      // unknown
       if (plain_first && plain_sf) begin
         audio_count <= '0;
-        audio_ok <= ~plain_fail;
-      end else if (plain_first && plain_fail) begin
-        audio_ok <= 1'b0;
-      end else if (is_header && !header_valid) begin
+        audio_ok <= 1'b1;
+      end else if (plain_last && !codeword_good) begin
         audio_ok <= 1'b0;
       end
     end

@@ -31,6 +31,7 @@ module fmx_fec #(
   output logic        dec_out_sf,
   output logic        dec_out_fail,
   output logic [3:0]  dec_out_nerr,
+  output logic [15:0] dec_out_tail,
   input  logic        dec_flush
 );
 
@@ -93,6 +94,7 @@ module fmx_fec #(
     .dec_out_sf        (dec_out_sf),
     .dec_out_fail      (dec_out_fail),
     .dec_out_nerr      (dec_out_nerr),
+    .dec_out_tail      (dec_out_tail),
     .dec_flush         (dec_flush),
     .ram_write_enable  (ram_write_enable),
     .ram_write_address (ram_write_address),

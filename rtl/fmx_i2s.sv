@@ -40,6 +40,7 @@ module fmx_i2s (
   logic        slot_side;
   logic [23:0] lane_shift [4];
   logic        word_done;
+  logic        word_side;
 
   logic        store_busy;
   logic [1:0]  store_lane;
@@ -119,18 +120,26 @@ module fmx_i2s (
     end else begin
       sck_last  <= sck_sync;
       word_done <= 1'b0;
-      if (sck_rise && ws_sync != slot_side) begin
-        slot_side <= ws_sync;
-        bit_count <= '0;
-      end else if (sck_rise && bit_count != 5'd24) begin
+
+      // Take the bit sampled at a word-select edge as well. In a slot as long as the word it is the LSB.
+      if (sck_rise && bit_count != 5'd24) begin
         for (int i = 0; i < 4; i++) begin
           lane_shift[i] <= {lane_shift[i][22:0], sd_sync[i]};
         end
         bit_count <= bit_count + 5'd1;
         word_done <= bit_count == 5'd23;
       end
+
+      // Restart the count for the new side
+      if (sck_rise && ws_sync != slot_side) begin
+        slot_side <= ws_sync;
+        bit_count <= '0;
+      end
     end
   end
+
+  // Flip the side of a word that ended on a word-select edge, because the count and side have moved on already
+  assign word_side = slot_side ^ (bit_count == 5'd0);
 
   // Count buffered frames
   assign done_frames = role ? rd_count[8:3] : pop_count[8:3];
@@ -143,10 +152,10 @@ module fmx_i2s (
       store_busy <= 1'b0;
       store_lane <= '0;
       store_side <= 1'b0;
-    end else if (word_done && (!slot_side || frame_open)) begin
+    end else if (word_done && (!word_side || frame_open)) begin
       store_busy <= 1'b1;
       store_lane <= '0;
-      store_side <= slot_side;
+      store_side <= word_side;
     end else if (store_busy) begin
       store_lane <= store_lane + 2'd1;
       store_busy <= store_lane != 2'd3;
@@ -177,7 +186,7 @@ module fmx_i2s (
     end else if (role && rx_aud_valid) begin
       frame_open     <= write_en && !frame_closed;
       expect_channel <= rx_aud_channel + 3'd1;
-    end else if (!role && word_done && !slot_side) begin
+    end else if (!role && word_done && !word_side) begin
       frame_open <= frame_room;
     end else if (frame_closed) begin
       frame_open <= 1'b0;

@@ -3,6 +3,7 @@
 module fmx_ilv (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        rst_count_n,
   input  logic        clk_wide,
   input  logic        rst_wide_n,
   input  logic        role,
@@ -81,6 +82,7 @@ module fmx_ilv (
   logic [6:0]  core_word;
   logic [1:0]  core_codeword;
   logic        core_drained;
+  logic        core_block_done;
   logic        core_read_start_ok;
   logic [2:0]  core_valid_pipe;
   logic [2:0]  core_first_pipe;
@@ -280,12 +282,14 @@ module fmx_ilv (
   end
 
   // Read whole blocks in stream order for the decoder
-  // A block is started once 300 of its line words are in. The reader then stays behind the line and ahead of the next
-  // block's writer for any core clock between the line clock and about 2.3 times it.
-  assign core_read_start_ok = (core_far_block == core_block + 2'd1)
-                              || ((core_far_block == core_block) && (core_far_index >= RX_READ_START));
+  // A block is started once 300 of its line words are in. Codeword 0 then stays behind the line and ahead of the next
+  // block's writer for any core clock between the line clock and about 2.3 times it. Codewords 1 to 3 wait until the
+  // whole block is in, which at the nominal clocks it already is. A writer whose clock stops in mid-block is then
+  // passed by codeword 0 at most, and never finds the reader in the next block when its clock returns.
+  assign core_block_done = (core_far_block == core_block + 2'd1);
+  assign core_read_start_ok = core_block_done || ((core_far_block == core_block) && (core_far_index >= RX_READ_START));
   assign core_read = !core_writer
-                     && (core_in_block ? ((core_state == SIDE_RUN) || (core_word != 7'd0))
+                     && (core_in_block ? (((core_state == SIDE_RUN) && core_block_done) || (core_word != 7'd0))
                                        : ((core_state == SIDE_RUN) && core_read_start_ok));
   assign core_drained = core_writer || !core_in_block || (core_word == 7'd0);
 
@@ -468,7 +472,7 @@ module fmx_ilv (
     .src_rst_n (rst_wide_n),
     .src_event (wide_underrun && !wide_underrun_last),
     .dst_clk   (clk_core),
-    .dst_rst_n (rst_core_n),
+    .dst_rst_n (rst_count_n),
     .dst_pulse (cnt_line_underrun)
   );
 

@@ -19,6 +19,7 @@ module fmx_mailbox #(
   logic [WIDTH-1:0] held;
   logic             dst_up;
   logic             acknowledge_synced;
+  logic             dst_clear_n;
   logic             src_up;
   logic             request_synced;
   logic             acknowledge;
@@ -51,11 +52,15 @@ module fmx_mailbox #(
 
   // Take the data once per request
   // The held word is stable from the request until the acknowledge returns, so it is captured without a synchronizer.
+  // A source reset clears held at once, so it also clears the view of the request and of the source at once, even
+  // while dst_clk is stopped. A view that lagged behind the reset would take the cleared word.
+  assign dst_clear_n = dst_rst_n & src_rst_n;
+
   fmx_sync #(
     .WIDTH (2)
   ) u_dst_sync (
     .clk   (dst_clk),
-    .rst_n (dst_rst_n),
+    .rst_n (dst_clear_n),
     .d     ({src_rst_n, request}),
     .q     ({src_up, request_synced})
   );

@@ -6,6 +6,7 @@ module fmx_ret_rx (
   input  logic        role,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        rst_count_n,
   input  logic [1:0]  ret_data,
   output logic [18:0] usb_in_msg,
   output logic        usb_in_valid,
@@ -150,7 +151,7 @@ module fmx_ret_rx (
     .src_rst_n (rst_n),
     .src_event (dropped),
     .dst_clk   (clk_core),
-    .dst_rst_n (rst_core_n),
+    .dst_rst_n (rst_count_n),
     .dst_pulse (cnt_ret_crc_fail)
   );
 

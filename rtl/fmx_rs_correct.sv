@@ -22,14 +22,19 @@ module fmx_rs_correct (
   output logic            dec_out_last,
   output logic            dec_out_sf,
   output logic            dec_out_fail,
-  output logic [3:0]      dec_out_nerr
+  output logic [3:0]      dec_out_nerr,
+  output logic [15:0]     dec_out_tail
 );
 
   logic            reading;
+  logic            read_tail;
   logic [6:0]      read_index;
+  logic [7:0]      tail_address;
   logic            fetch_valid;
+  logic            fetch_tail;
   logic [6:0]      fetch_index;
   logic            data_valid;
+  logic            data_tail;
   logic [6:0]      data_index;
 
   logic [7:0]      fix_enable;
@@ -46,16 +51,26 @@ module fmx_rs_correct (
 
   assign ram_read_enable = reading;
 
-  // Read words 0..79 of the codeword from the ring
+  // Word 79 lies 79 places after word 0 in the ring of 255
+  assign tail_address = (read_base >= 8'd176) ? read_base - 8'd176 : read_base + 8'd79;
+
+  // Read word 79 once for the tail, then words 0..79 of the codeword from the ring
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading          <= 1'b0;
+      read_tail        <= 1'b0;
       read_index       <= '0;
       ram_read_address <= '0;
     end else if (flush) begin
-      reading <= 1'b0;
+      reading   <= 1'b0;
+      read_tail <= 1'b0;
     end else if (read_start) begin
       reading          <= 1'b1;
+      read_tail        <= 1'b1;
+      read_index       <= 7'd79;
+      ram_read_address <= tail_address;
+    end else if (read_tail) begin
+      read_tail        <= 1'b0;
       read_index       <= '0;
       ram_read_address <= read_base;
     end else if (reading) begin
@@ -69,18 +84,22 @@ module fmx_rs_correct (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
+      fetch_tail  <= 1'b0;
       fetch_index <= '0;
       data_valid  <= 1'b0;
+      data_tail   <= 1'b0;
       data_index  <= '0;
     end else begin
-      fetch_valid <= reading && !flush;
+      fetch_valid <= reading && !read_tail && !flush;
+      fetch_tail  <= read_tail && !flush;
       fetch_index <= read_index;
       data_valid  <= fetch_valid && !flush;
+      data_tail   <= fetch_tail && !flush;
       data_index  <= fetch_index;
     end
   end
 
-  // Take the error list when the codeword's first word comes back
+  // Take the error list just before the codeword's tail comes back
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fix_enable  <= '0;
@@ -132,6 +151,7 @@ module fmx_rs_correct (
       dec_out_sf    <= 1'b0;
       dec_out_fail  <= 1'b0;
       dec_out_nerr  <= '0;
+      dec_out_tail  <= '0;
     end else begin
       dec_out_valid <= deliver;
       dec_out_first <= deliver && (data_index == 7'd0);
@@ -141,6 +161,9 @@ module fmx_rs_correct (
         dec_out_word  <= fixed_word;
         dec_out_fail  <= fail;
         dec_out_nerr  <= corrected;
+      end
+      if (data_tail) begin
+        dec_out_tail  <= fixed_word[23:8];
       end
     end
   end

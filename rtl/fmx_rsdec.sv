@@ -17,6 +17,7 @@ module fmx_rsdec #(
   output logic        dec_out_sf,
   output logic        dec_out_fail,
   output logic [3:0]  dec_out_nerr,
+  output logic [15:0] dec_out_tail,
   input  logic        dec_flush,
   output logic        ram_write_enable,
   output logic [7:0]  ram_write_address,
@@ -26,11 +27,13 @@ module fmx_rsdec #(
   input  logic [23:0] ram_read_data
 );
 
-  // Slot events, counted from the load that opens each slot. Reading starts two cycles
-  // before the slot ends, so word 0 leaves the wrapper's read register as the error
-  // list is handed over.
+  // Slot events, counted from the load that opens each slot. Reading starts three cycles
+  // before the slot ends with one read of word 79, and the error list is handed over
+  // before that word comes back, so that the corrected tail leaves a cycle ahead of
+  // word 0. Word 0 is still read two cycles before the slot ends.
   localparam logic [6:0] SLOT_LAST  = 7'd84;
-  localparam logic [6:0] READ_START = 7'd82;
+  localparam logic [6:0] READ_START = 7'd81;
+  localparam logic [6:0] HANDOFF    = 7'd83;
 
   logic [6:0]       word_count;
   logic             accept;
@@ -211,7 +214,7 @@ module fmx_rsdec #(
       handoff     <= 1'b0;
     end else begin
       read_start <= search_slot && !search_start && (search_timer == READ_START - 7'd1);
-      handoff    <= search_slot && !search_start && (search_timer == SLOT_LAST - 7'd1);
+      handoff    <= search_slot && !search_start && (search_timer == HANDOFF - 7'd1);
       if (search_start) begin
         search_slot   <= 1'b1;
         search_timer  <= '0;
@@ -291,7 +294,8 @@ module fmx_rsdec #(
     .dec_out_last     (dec_out_last),
     .dec_out_sf       (dec_out_sf),
     .dec_out_fail     (dec_out_fail),
-    .dec_out_nerr     (dec_out_nerr)
+    .dec_out_nerr     (dec_out_nerr),
+    .dec_out_tail     (dec_out_tail)
   );
 
 endmodule

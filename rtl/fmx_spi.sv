@@ -19,6 +19,7 @@ module fmx_spi (
   localparam logic [5:0] HEADER_BITS = 6'd8;
 
   logic        select_s;
+  logic        select_q;
   logic        sclk_s;
   logic        mosi_s;
   logic        sclk_prev_q;
@@ -34,15 +35,21 @@ module fmx_spi (
   logic        data_phase;
 
   // Synchronize pins
-  // Select is inverted ahead of the synchronizer so that its reset value means idle.
+  // The synchronizer and the select stage after it have no reset, so that they still sample spi_cs_n while the
+  // slave is in reset. The slave leaves reset two core edges after rst_n rises, and select_q then still shows the
+  // pin as it was on the edge on which rst_n rose.
   fmx_sync #(
     .WIDTH (3)
   ) u_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     ({~spi_cs_n, spi_sclk, spi_mosi}),
     .q     ({select_s, sclk_s, mosi_s})
   );
+
+  always_ff @(posedge clk) begin
+    select_q <= select_s;
+  end
 
   // Detect clock edges
   always_ff @(posedge clk or negedge rst_n) begin
@@ -57,14 +64,16 @@ module fmx_spi (
   assign sclk_fall = select_s & ~sclk_s & sclk_prev_q;
 
   // Count bits of the frame
+  // The count leaves reset closed and opens only on an idle select, so that a frame that rst_n cut short is ignored
+  // until spi_cs_n rises.
   assign frame_open = bit_count_q != FRAME_BITS;
   assign header_done = sclk_rise & (bit_count_q == HEADER_BITS - 6'd1);
   assign frame_done = sclk_rise & (bit_count_q == FRAME_BITS - 6'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bit_count_q <= '0;
-    end else if (!select_s) begin
+      bit_count_q <= FRAME_BITS;
+    end else if (!select_q) begin
       bit_count_q <= '0;
     end else if (sclk_rise && frame_open) begin
       bit_count_q <= bit_count_q + 6'd1;

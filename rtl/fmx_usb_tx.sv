@@ -264,8 +264,19 @@ module fmx_usb_tx (
     end
   end
 
-  assign line_dp = posedge_q[1] ^ negedge_q[1];
-  assign line_dm = posedge_q[0] ^ negedge_q[0];
+  // Join each pair, with the rising-edge half delayed to match the falling-edge half
+  fmx_usb_pair u_pair_dp (
+    .rise_q (posedge_q[1]),
+    .fall_q (negedge_q[1]),
+    .line   (line_dp)
+  );
+
+  fmx_usb_pair u_pair_dm (
+    .rise_q (posedge_q[0]),
+    .fall_q (negedge_q[0]),
+    .line   (line_dm)
+  );
+
   assign busy = (state != IDLE);
 
 endmodule

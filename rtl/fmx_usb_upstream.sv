@@ -227,6 +227,7 @@ module fmx_usb_upstream #(
   logic        data_ok;
   logic        cache_hit;
   logic        setup_hit;
+  logic        halt_hit;
 
   // Device side as reported over the link
   assign device_present = enable && (silence_ms != 5'(SILENCE_MS))
@@ -393,6 +394,10 @@ module fmx_usb_upstream #(
   assign cache_hit = (cache_addr == token_addr_in) && (cache_endpoint == token_endpoint_in);
   assign setup_hit = (cache_addr == token_addr) && (cache_endpoint == token_endpoint);
 
+  // A free queue slot of kind STALL holds the last OUT endpoint that the device halted
+  assign halt_hit = !pending_valid && (pending_kind == KIND_STALL)
+                    && (pending_addr == token_addr) && (pending_endpoint == token_endpoint);
+
   // Result from the device side for the command in flight
   assign result_match = enable && link_packet_end && link_header_in[17] && inflight_valid && inflight_sent
                         && (link_header_in[13:12] == session) && (link_header_in[11] == sequence_bit)
@@ -451,6 +456,7 @@ module fmx_usb_upstream #(
       exchange_next = IDLE;
       inflight_valid_next = 1'b0;
       pending_valid_next = 1'b0;
+      pending_kind_next = '0;
       cache_state_next = EMPTY;
       want_valid_next = 1'b0;
       sequence_bit_next = 1'b0;
@@ -462,10 +468,11 @@ module fmx_usb_upstream #(
         if (inflight_kind == KIND_IN) begin
           case (link_header_in[17:14])
             KIND_DATA0, KIND_DATA1: begin
-              if (!link_packet_ok) begin
-                result_done = 1'b0;
-              end else if (cache_void) begin
+              // Data after a SETUP are not stored and so never reported good, but they still end the IN.
+              if (cache_void) begin
                 cache_state_next = EMPTY;
+              end else if (!link_packet_ok) begin
+                result_done = 1'b0;
               end else begin
                 cache_state_next = FULL;
                 cache_kind_next = link_header_in[17:14];
@@ -482,6 +489,12 @@ module fmx_usb_upstream #(
           endcase
         end else if (link_header_in[17:14] == KIND_SILENT) begin
           drop = 1'b1;
+        end else if ((link_header_in[17:14] == KIND_STALL) && !(pending_valid && (pending_kind == KIND_SETUP))) begin
+          // Note the halted OUT endpoint in the slot that the move below frees. Skip it when a SETUP waits behind
+          // the OUT, since that SETUP can be the request that clears the halt. Every SETUP ends the note.
+          pending_kind_next = KIND_STALL;
+          pending_addr_next = inflight_addr;
+          pending_endpoint_next = inflight_endpoint;
         end
       end
 
@@ -561,12 +574,17 @@ module fmx_usb_upstream #(
                 if ((want_addr == token_addr) && (want_endpoint == token_endpoint)) begin
                   want_valid_next = 1'b0;
                 end
+
+                // End a halt note. The slot is free, since the SETUP was taken with room in the queue.
+                pending_kind_next = '0;
               end
             end else if (data_ok && (rx_length <= 7'(PACKET_BYTES))) begin
               tx_start = 1'b1;
               exchange_next = HANDSHAKE_SENT;
               new_kind = (rx_pid == PID_DATA1) ? KIND_OUT1 : KIND_OUT0;
-              if ((rx_length == 7'd2) && accept_queue) begin
+              if (halt_hit) begin
+                tx_pid = PID_STALL;
+              end else if ((rx_length == 7'd2) && accept_queue) begin
                 tx_pid = PID_ACK;
                 new_command = 1'b1;
                 new_zero = 1'b1;

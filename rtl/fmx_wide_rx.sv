@@ -255,7 +255,7 @@ module fmx_wide_rx (
     .src_rst_n (rst_n),
     .src_event (miss),
     .dst_clk   (clk_core),
-    .dst_rst_n (rst_core_n),
+    .dst_rst_n (rst_count_n),
     .dst_pulse (cnt_marker_miss)
   );
 

@@ -22,7 +22,7 @@ module fmx_chip_tb;
   localparam logic [6:0] CNT_LINE_UNDERRUN = 7'h18;
   localparam logic [6:0] CNT_LOCK_LOSS = 7'h19;
 
-  localparam logic [31:0] ID_VALUE = 32'h464D5805;
+  localparam logic [31:0] ID_VALUE = 32'h464D5806;
   localparam logic [31:0] LOOP_RESET = 32'h02000810;
   localparam logic [31:0] LOCK_LOST = 32'h00000004;
 
@@ -605,6 +605,7 @@ module fmx_chip_tb;
   // GPIO outputs follow the far end's values in superframe order
   bit  gpio_watch = 0;
   bit  gpio_allow_skip = 0;
+  bit  gpio_sent_bound = 0;
   int  gpio_index = -1;
   int  gpio_changes = 0;
   int  gpio_errors = 0;
@@ -614,7 +615,26 @@ module fmx_chip_tb;
     int found;
     #(1ns);
     value = gpio;
-    if (gpio_watch && gpio_dir == 3'b111) begin
+    if (gpio_watch && gpio_dir == 3'b111 && gpio_sent_bound) begin
+      // Take the latest superframe that the far end has begun, because the values repeat every eight superframes
+      found = -1;
+      for (int index = u_fiber.position / 680; index > gpio_index; index--) begin
+        if (index < expected_gpio.size() && expected_gpio[index] == value) begin
+          found = index;
+          break;
+        end
+      end
+      if (found < 0) begin
+        gpio_errors++;
+        if (gpio_errors <= 4) begin
+          error($sformatf("gpio shows %03b, which no superframe from %0d to %0d carries", value, gpio_index + 1,
+                          u_fiber.position / 680));
+        end
+      end else begin
+        gpio_index = found;
+        gpio_changes++;
+      end
+    end else if (gpio_watch && gpio_dir == 3'b111) begin
       found = -1;
       for (int index = gpio_index + 1; index < expected_gpio.size(); index++) begin
         if (expected_gpio[index] == value) begin
@@ -670,6 +690,7 @@ module fmx_chip_tb;
   // Feed the transmit checkers from the line
   bit transmit_checks = 0;
   int audio_index = -1;
+  int audio_first_frame = -1;
   int audio_checked = 0;
   bit audio_allow_resync = 0;
   logic [2:0] gpio_sent [$];
@@ -702,6 +723,9 @@ module fmx_chip_tb;
         if (audio_index < 0) begin
           error($sformatf("audio word %06h is not the start of a sent frame", sample));
           continue;
+        end
+        if (audio_first_frame < 0) begin
+          audio_first_frame = audio_index / 8;
         end
         note($sformatf("audio aligned at frame %0d", audio_index / 8));
       end
@@ -3746,6 +3770,597 @@ module fmx_chip_tb;
     wait_locked(100us, "after rst_n with the flag set");
   endtask
 
+  // Codewords shifted by idle words
+
+  // Idle words sent ahead of a superframe, one count a try
+  localparam int SHIFT_WORDS [5] = '{1, 3, 4, 6, 8};
+
+  // Active pixels at the pins, each looked up among the case's pixels
+  bit pixel_sent_only = 0;
+  bit case_pixels [logic [23:0]];
+  int unsent_pixels = 0;
+
+  always @(negedge pix_clk) begin
+    if (pixel_sent_only && pix_de === 1'b1 && ($isunknown(pix_data) || !case_pixels.exists(pix_data))) begin
+      unsent_pixels++;
+      if (unsent_pixels <= 6) begin
+        error($sformatf("pix_data shows %06h, a pixel that the far end never sent", pix_data));
+      end
+    end
+  end
+
+  task automatic take_case_pixels();
+    case_pixels.delete();
+    for (int index = 0; index < u_video_sink.expected_count; index++) begin
+      if (u_video_sink.expected[index][26]) begin
+        case_pixels[u_video_sink.expected[index][23:0]] = 1;
+      end
+    end
+    note($sformatf("%0d pixel values in the case", case_pixels.num()));
+  endtask
+
+  // The resets case sends no USB message, so the downstream port has no command to answer
+  task automatic expect_no_usb_results(input string what);
+    if (packet_header.size() != 0) begin
+      error($sformatf("%s: the return link carries %0d USB results, first %05h, and the far end sent no command", what,
+                      packet_header.size(), packet_header[0]));
+      packet_header.delete();
+      packet_bytes.delete();
+    end
+  endtask
+
+  task automatic shift_codewords(input int words);
+    int superframe;
+    int resyncs;
+    int pixels;
+    string what;
+    what = $sformatf("%0d idle words", words);
+    resyncs = u_video_sink.resyncs + (u_video_sink.state == 1);
+    pixels = unsent_pixels;
+    superframe = u_fiber.position / 680 + 1;
+    u_fiber.gap_position = 680 * superframe;
+    u_fiber.gap_words = words;
+    note($sformatf("%s ahead of superframe %0d", what, superframe));
+
+    // Four markers are missed at the old position, so lock may be lost and taken again
+    while (u_fiber.position < 680 * (superframe + 5)) begin
+      #(1us);
+    end
+    wait_locked(100us, what);
+    wait_video(resyncs, 500, 100us, what);
+    expect_no_usb_results(what);
+    if (unsent_pixels != pixels) begin
+      error($sformatf("%s: %0d pixels that the far end never sent reached pix_data", what, unsent_pixels - pixels));
+    end
+  endtask
+
+  task automatic run_shifted_codewords();
+    start_resets_receive();
+    take_case_pixels();
+    pixel_sent_only = 1;
+    u_i2s_sink.sent_only = 1;
+    gpio_sent_bound = 1;
+    expect_no_usb_results("before the idle words");
+    foreach (SHIFT_WORDS[index]) begin
+      shift_codewords(SHIFT_WORDS[index]);
+    end
+    if (u_fiber.position >= u_fiber.word_count) begin
+      error("shifted codewords: the stream ran out");
+    end
+    note($sformatf("video: %0d entries, %0d gaps; audio: %0d samples, %0d gaps, %0d never sent; %0d GPIO changes",
+                   u_video_sink.checked, u_video_sink.resyncs, u_i2s_sink.checked, u_i2s_sink.resyncs,
+                   u_i2s_sink.unsent, gpio_changes));
+  endtask
+
+  // fiber_clk stopped in a block
+
+  // Stop lengths, one a try in turn
+  localparam realtime FIBER_STOP_LENGTHS [6] = '{8us, 10us, 12us, 14us, 16us, 18us};
+
+  // Poll STATUS this long after fiber_clk returns, which covers a loss at the return and the search after it
+  localparam realtime FIBER_STOP_WATCH = 20us;
+
+  // Stop fiber_clk after the rising edge that takes the given word of a block, with the far end's data held. The far
+  // end launches each word 2.5 ns after a rising edge, so an edge takes the word before live_index.
+  task automatic stop_fiber_after(input int word, input bit high, input realtime length);
+    u_fiber.stop_high = high;
+    do begin
+      @(posedge fiber_clk);
+    end while ((u_fiber.live_index + 339) % 340 != word);
+    #(3ns);
+    u_fiber.clock_on = 0;
+    #(length);
+    u_fiber.clock_on = 1;
+    u_fiber.stop_high = 0;
+  endtask
+
+  task automatic fiber_stop_try(input int word, input bit high, input realtime length, output bit kept);
+    logic [31:0] status;
+    logic [31:0] losses;
+    logic [31:0] failures;
+    realtime start;
+    string level;
+    string what;
+    level = "low";
+    if (high) begin
+      level = "high";
+    end
+    what = $sformatf("fiber_clk stopped %s after word %0d for %0.0f us", level, word, length / 1us);
+    read_reg(CNT_UNCORRECTABLE, failures);
+    read_reg(CNT_LOCK_LOSS, losses);
+    read_reg(STATUS, status);
+    if (status[2:0] != 3'b001 || losses != 0) begin
+      error($sformatf("%s: STATUS %08h and CNT_LOCK_LOSS %0d before the stop", what, status, losses));
+    end
+    note(what);
+    stop_fiber_after(word, high, length);
+
+    // Every read after the return must show the lock kept
+    kept = 1;
+    start = $realtime;
+    while ($realtime - start < FIBER_STOP_WATCH) begin
+      read_reg(STATUS, status);
+      if (kept && (status[0] !== 1'b1 || status[2] !== 1'b0)) begin
+        error($sformatf("%s: STATUS reads %08h %0.2f us after the return, expected locked and no lock_lost", what,
+                        status, ($realtime - start) / 1us));
+        kept = 0;
+      end
+    end
+    read_reg(CNT_LOCK_LOSS, losses);
+    if (losses != 0) begin
+      error($sformatf("%s: CNT_LOCK_LOSS reads %0d, expected 0", what, losses));
+      kept = 0;
+    end
+
+    // A stop in mid-block may cost up to four uncorrectable codewords, so their count is only shown
+    read_reg(CNT_UNCORRECTABLE, failures);
+    if (kept) begin
+      note($sformatf("%s: lock kept, nothing counted, %0d uncorrectable codewords", what, failures));
+      return;
+    end
+    note($sformatf("%s: lock lost, %0d uncorrectable codewords", what, failures));
+
+    // Lock again for the next try
+    wait_locked(100us, what);
+    clear_lock_lost(what);
+    read_reg(CNT_LOCK_LOSS, losses);
+  endtask
+
+  // Each word of the range, stopped low and stopped high
+  task automatic run_fiber_stop(input int first_word, input int last_word, input int step);
+    int tries;
+    int lost;
+    bit kept;
+    power_on();
+    write_reg(LOOP, receive_loop);
+    start_live_traffic();
+    start_chip(RECEIVE, OE_PIX | OE_RET | OE_I2S, 3'b111);
+    wait_locked(100us, "far end's superframes");
+    expect_lock_losses(0, "after the first lock");
+    expect_lock_lost(0, "after the first lock");
+    tries = 0;
+    lost = 0;
+    for (int word = first_word; word <= last_word; word += step) begin
+      for (int high = 0; high < 2; high++) begin
+        fiber_stop_try(word, high, FIBER_STOP_LENGTHS[(tries + 3 * high) % $size(FIBER_STOP_LENGTHS)], kept);
+        tries++;
+        lost += !kept;
+      end
+    end
+    note($sformatf("fiber_clk stops after words %0d to %0d: lock lost in %0d of %0d tries", first_word, last_word,
+                   lost, tries));
+  endtask
+
+  // I2S with 24-bit slots
+
+  // Frames sent at each rate
+  localparam int SLOT_FRAMES = 12;
+
+  // A frame waits for the next superframe and is parsed at that superframe's end, under 18 us in practice
+  localparam realtime AUDIO_LATENCY = 30us;
+
+  // Every frame that the source completed before the latency must have reached the line
+  task automatic expect_frames_carried(input string what);
+    int due;
+    due = u_i2s_source.frame;
+    #(AUDIO_LATENCY);
+    if (audio_index < 0) begin
+      error($sformatf("%s: no audio frame on the line, the source had sent %0d frames %0.0f us earlier", what, due,
+                      AUDIO_LATENCY / 1us));
+    end else if (audio_index / 8 < due) begin
+      error($sformatf("%s: the line carried audio up to frame %0d, the source had sent %0d frames %0.0f us earlier",
+                      what, audio_index / 8 - 1, due, AUDIO_LATENCY / 1us));
+    end else begin
+      note($sformatf("%s: frames %0d to %0d carried in order, %0d due", what, audio_first_frame, audio_index / 8 - 1,
+                     due));
+    end
+  endtask
+
+  task automatic run_i2s_slots();
+    int slot_bits;
+    int first;
+    int switched;
+    slot_bits = 24;
+    void'($value$plusargs("slot_bits=%d", slot_bits));
+    u_i2s_source.slot_bits = slot_bits;
+    u_i2s_source.period = 1s / (48000.0 * 2 * slot_bits);
+    note($sformatf("%0d-bit slots, bit clock %0.3f MHz at 48 kHz", slot_bits, 1us / u_i2s_source.period));
+    power_on();
+    gpio_sent.push_back(gpio_in);
+    u_i2s_source.active = 1;
+    drive_i2s = 1;
+    write_reg(CTRL, 32'h0);
+    write_reg(OE, {27'd0, OE_FIBER});
+    write_reg(CTRL, 32'h1);
+    #(100ns);
+    u_fiber.capture = 1;
+
+    // The first frame that begins after the write, or the one after it, opens the audio on the line
+    first = u_i2s_source.frame + 2;
+    while (u_i2s_source.frame < first + SLOT_FRAMES) begin
+      @(u_i2s_source.frame_sent);
+    end
+    expect_frames_carried("48 kHz");
+    if (audio_first_frame > first) begin
+      error($sformatf("i2s slots: the first frame on the line is %0d, expected %0d or earlier", audio_first_frame,
+                      first));
+    end
+
+    // Double the rate at a frame boundary
+    @(u_i2s_source.frame_sent);
+    u_i2s_source.period = u_i2s_source.period / 2.0;
+    switched = u_i2s_source.frame;
+    note($sformatf("bit clock %0.3f MHz at 96 kHz from frame %0d", 1us / u_i2s_source.period, switched));
+    while (u_i2s_source.frame < switched + SLOT_FRAMES) begin
+      @(u_i2s_source.frame_sent);
+    end
+    expect_frames_carried("96 kHz");
+    note($sformatf("%0d superframes, %0d audio samples checked", u_fiber.superframes, audio_checked));
+  endtask
+
+  // Random phases from a fixed seed
+  logic [31:0] random_state = 32'h2545F491;
+
+  function automatic realtime random_time(input realtime low, input realtime high);
+    int unsigned steps;
+    steps = int'((high - low) / 1ps) + 1;
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return low + (random_state % steps) * 1ps;
+  endfunction
+
+  // Core datapath resets under the return framer
+  bit frame_check = 0;
+  bit frame_wrong = 0;
+  int checked_frames = 0;
+  int wrong_frames = 0;
+  int port_states = 0;
+
+  // With no USB device and no commands, the downstream port sends nothing but its state
+  function automatic bit downstream_state(input logic [18:0] message);
+    return message[18:14] == 5'b00001 && message[13:3] == '0 && message[2:0] <= 3'd2;
+  endfunction
+
+  // Report the first frame of each run of wrong ones
+  always @(u_ret.frame_received) begin
+    logic [23:0] aux;
+    if (frame_check) begin
+      aux = u_ret.received[$];
+      checked_frames++;
+      if (!aux[23] || aux[22:20] != 3'b111) begin
+        wrong_frames++;
+        if (!frame_wrong) begin
+          error($sformatf("return frames from here carry aux %06h (GPIO valid %b, GPIO %03b) with the pins at 111",
+                          aux, aux[23], aux[22:20]));
+        end
+        frame_wrong = 1;
+      end else begin
+        frame_wrong = 0;
+      end
+      if (aux[19]) begin
+        if (downstream_state(aux[18:0])) begin
+          port_states++;
+        end else begin
+          error($sformatf("return frame carries USB message %05h, which the chip never sent", aux[18:0]));
+        end
+      end
+    end
+  end
+
+  // Return frames of 28 line_ref_clk cycles in receive
+  localparam realtime RETURN_CLOCK = 10ns;
+
+  task automatic run_ret_gpio_reset();
+    realtime asserted;
+    realtime held;
+    int frames;
+    int wrong;
+
+    // Receive link locked, gpio inputs at 111
+    power_on();
+    gpio_in = 3'b111;
+    start_live_traffic();
+    write_reg(LOOP, receive_loop);
+    start_chip(RECEIVE, OE_RET, 3'b000);
+    u_ret.capture = 1;
+    wait_locked(100us, "first lock");
+    frame_check = 1;
+
+    // Reset k falls in clock k of a return frame, at a random point of it, and lasts 5 to 8 us between the 40th
+    // SCLK edges of the two writes
+    for (int reset = 0; reset < 28; reset++) begin
+      @(u_ret.frame_received);
+      asserted = $realtime + (15 * 28 + reset) * RETURN_CLOCK + random_time(0ns, RETURN_CLOCK);
+      frames = checked_frames;
+      wrong = wrong_frames;
+      wait_frame_start(asserted, 40);
+      write_reg(RESET, 32'h8);
+      check_frame_edge(asserted, 40);
+      held = random_time(5us, 8us);
+      wait_frame_start(asserted + held, 40);
+      write_reg(RESET, 32'h0);
+      check_frame_edge(asserted + held, 40);
+      wait_locked(100us, $sformatf("reset %0d", reset));
+      note($sformatf("reset %0d of %0.3f us: %0d return frames, %0d without GPIO 111", reset, held / 1us,
+                     checked_frames - frames, wrong_frames - wrong));
+    end
+    frame_check = 0;
+
+    // Totals
+    if (checked_frames < 28 * 30 || u_ret.frames_bad != 0) begin
+      error($sformatf("%0d return frames checked, %0d failed at the far end", checked_frames, u_ret.frames_bad));
+    end
+    if (wrong_frames != 0) begin
+      error($sformatf("%0d of %0d return frames across the resets without GPIO 111", wrong_frames, checked_frames));
+    end
+    note($sformatf("%0d return frames checked, %0d without GPIO 111, %0d USB state messages", checked_frames,
+                   wrong_frames, port_states));
+  endtask
+
+  // One event counted once across a core datapath reset
+  //
+  // Each round spoils one return frame or one marker and sets the core clock's phase to the far clock edge that
+  // samples it, so that the count crosses into the core in the same cycles every round. Timed reads find the core
+  // cycle in which the count arrives. The 40th SCLK edge of the write that sets RESET.core_dp then falls 30 to 150 ns
+  // either side of the count, and near it the core clock's phase steps by 0.5 ns over a whole far clock period, with
+  // the SCLK edge 1 ns after the core edge of the count's cycle or of the cycle before. The count is double only in a
+  // few of these phases.
+  localparam int SPOIL_LEAD = 16;
+  localparam realtime PHASE_STEP = 0.5ns;
+  localparam int PHASES = 20;
+
+  // Spoil the return frame that starts SPOIL_LEAD frames after the next, and give the clock edge after its last bits
+  task automatic spoil_frame(output realtime sampled);
+    realtime spoiled_start;
+    @(u_ret.frame_started);
+    spoiled_start = $realtime + SPOIL_LEAD * 28 * u_ret.period;
+    sampled = spoiled_start + 28 * u_ret.period - u_ret.launch;
+    fork
+      begin
+        repeat (SPOIL_LEAD - 1) begin
+          @(u_ret.frame_started);
+        end
+        u_ret.corrupt_frames = 1;
+        @(u_ret.frame_started);
+        if ($realtime - spoiled_start > 0.01ns || spoiled_start - $realtime > 0.01ns || u_ret.corrupt_frames != 0) begin
+          error($sformatf("spoiled return frame started at %0.3f ns, planned for %0.3f ns", $realtime / 1ns,
+                          spoiled_start / 1ns));
+        end
+      end
+    join_none
+  endtask
+
+  // Spoil the marker of the superframe after the next, and give the clock edge on which the chip samples it
+  task automatic spoil_marker(output realtime sampled);
+    @(u_fiber.live_superframe);
+    u_fiber.live_missed_markers = 1;
+    sampled = $realtime + 680 * u_fiber.period + u_fiber.period - u_fiber.launch;
+  endtask
+
+  // Phases sit a quarter step off the far clock's 5 ns grid, so that no core edge of the crossing meets a far edge
+  task automatic spoil_event(input logic [6:0] counter, input int phase, output realtime aligned);
+    realtime sampled;
+    if (counter == CNT_RET_CRC) begin
+      spoil_frame(sampled);
+    end else begin
+      spoil_marker(sampled);
+    end
+    aligned = sampled + (phase + 0.5) * PHASE_STEP;
+    align_core_clock(aligned);
+  endtask
+
+  function automatic string counter_name(input logic [6:0] counter);
+    return counter == CNT_RET_CRC ? "CNT_RET_CRC" : "CNT_MARKER_MISS";
+  endfunction
+
+  // Find the core cycle whose capture meets the count
+  task automatic find_count_cycle(input logic [6:0] counter, output int cycle);
+    realtime aligned;
+    realtime edge_time;
+    logic [31:0] first;
+    logic [31:0] second;
+    int low;
+    int high;
+    int middle;
+    low = -4;
+    high = 28;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      spoil_event(counter, 0, aligned);
+      edge_time = aligned + middle * core_period + 1ns;
+      wait_frame_start(edge_time, 8);
+      read_reg(counter, first);
+      check_frame_edge(edge_time, 8);
+      read_reg(counter, second);
+      note($sformatf("%s: SCLK edge 8 at core cycle %0d after the event, reads %0d and %0d", counter_name(counter),
+                     middle, first, second));
+      if (first + second != 1) begin
+        error($sformatf("%s: one event, reads of %0d and %0d", counter_name(counter), first, second));
+      end
+      if (first == 0) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+    end
+    if (low < -3 || high > 27) begin
+      error($sformatf("%s: no capture cycle met the count", counter_name(counter)));
+    end
+    cycle = low;
+  endtask
+
+  task automatic count_once(input logic [6:0] counter);
+    realtime aligned;
+    realtime edge_time;
+    realtime offset;
+    logic [31:0] value;
+    int cycle;
+    int phase;
+    int rounds;
+    int total;
+    int wrong;
+
+    // Count's cycle at phase 0
+    find_count_cycle(counter, cycle);
+    note($sformatf("%s: the count arrives in the capture cycle of SCLK edge 8 at core cycle %0d", counter_name(counter),
+                   cycle));
+    rounds = 6 + 2 * PHASES;
+    total = 0;
+    wrong = 0;
+    // Coarse offsets, then two cycles of phases
+    for (int round = 0; round < rounds; round++) begin
+      if (round < 6) begin
+        phase = 0;
+        offset = (round * 60 - 150) * 1ns;
+      end else begin
+        phase = (round - 6) % PHASES;
+        offset = phase * PHASE_STEP - ((round - 6) / PHASES) * core_period;
+      end
+      // Offset is from the count at phase 0
+      spoil_event(counter, phase, aligned);
+      edge_time = aligned + cycle * core_period + 1ns + offset - phase * PHASE_STEP;
+      wait_frame_start(edge_time, 40);
+      write_reg(RESET, 32'h8);
+      check_frame_edge(edge_time, 40);
+      #(random_time(2us, 5us));
+      write_reg(RESET, 32'h0);
+      read_reg(counter, value);
+      total += value;
+      if (value != 1) begin
+        wrong++;
+        error($sformatf("%s reads %0d for one event, reset's SCLK edge 40 at %0.2f ns from the count, phase %0.2f ns",
+                        counter_name(counter), value, offset / 1ns, (phase + 0.5) * PHASE_STEP / 1ns));
+      end else begin
+        note($sformatf("round %0d: %s reads 1, reset's SCLK edge 40 at %0.2f ns from the count, phase %0.2f ns", round,
+                       counter_name(counter), offset / 1ns, (phase + 0.5) * PHASE_STEP / 1ns));
+      end
+      if (counter == CNT_MARKER_MISS) begin
+        wait_locked(100us, $sformatf("round %0d", round));
+      end
+    end
+    note($sformatf("%s: %0d counted for %0d events, %0d rounds read other than 1", counter_name(counter), total,
+                   rounds, wrong));
+  endtask
+
+  task automatic run_count_once_ret_crc();
+    power_on();
+    u_ret.clock_on = 1;
+    u_ret.sending = 1;
+    drive_ret = 1;
+    start_chip(TRANSMIT, 5'b00000, 3'b000);
+    #(3us);
+    expect_reg(CNT_RET_CRC, 32'h0, "CNT_RET_CRC with good frames");
+    count_once(CNT_RET_CRC);
+  endtask
+
+  task automatic run_count_once_marker_miss();
+    power_on();
+    start_live_traffic();
+    write_reg(LOOP, receive_loop);
+    start_chip(RECEIVE, OE_RET, 3'b000);
+    wait_locked(100us, "first lock");
+    expect_reg(CNT_MARKER_MISS, 32'h0, "CNT_MARKER_MISS with every marker");
+    count_once(CNT_MARKER_MISS);
+  endtask
+
+  // rst_n during an SPI frame
+  localparam logic [31:0] LOOP_SHIFTED = 32'h0B0B9D1E;
+
+  task automatic expect_reset_values(input string what);
+    expect_reg(CTRL, 32'h0, $sformatf("CTRL %s", what));
+    expect_reg(OE, 32'h0, $sformatf("OE %s", what));
+    expect_reg(GPIO_DIR, 32'h0, $sformatf("GPIO_DIR %s", what));
+    expect_reg(RESET, 32'h0, $sformatf("RESET %s", what));
+    expect_reg(LOOP, LOOP_RESET, $sformatf("LOOP %s", what));
+    expect_reg(AUDIO, 32'h20, $sformatf("AUDIO %s", what));
+  endtask
+
+  task automatic pulse_rst_n(input realtime low);
+    rst_n = 1'b0;
+    #(low);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic run_spi_reset_frame();
+    realtime fall;
+    realtime low;
+    realtime first_edge;
+
+    // Input clocks of the transmit role running
+    power_on();
+    u_ret.clock_on = 1;
+    drive_ret = 1;
+    u_video_source.active = 1;
+    drive_pix = 1;
+
+    note("rst_n pulse after spi_cs_n falls, then a whole write of 0x1F to OE");
+    for (int round = 0; round < 16; round++) begin
+      fall = random_time(5ns, 65ns);
+      low = random_time(100ns, 200ns);
+      first_edge = random_time(30ns, 230ns);
+      u_spi.select_lead = fall + low + first_edge - 2 * u_spi.half_period;
+      fork
+        u_spi.write(OE, 32'h1F);
+        begin
+          wait (spi_cs_n === 1'b0);
+          #(fall);
+          pulse_rst_n(low);
+        end
+      join
+      u_spi.select_lead = 0;
+      note($sformatf("round %0d: rst_n low %0.1f ns after spi_cs_n for %0.1f ns, first SCLK edge %0.1f ns later", round,
+                     fall / 1ns, low / 1ns, first_edge / 1ns));
+      expect_reg(OE, 32'h0, $sformatf("OE after a frame begun before rst_n (round %0d)", round));
+    end
+    write_reg(OE, 32'h0);
+
+    // A frame taken from SCLK edge 10 on writes LOOP_SHIFTED to LOOP, and one taken from edge 9 on writes 7 to
+    // GPIO_DIR, so the gpio pins are left to their pull-ups
+    note("rst_n pulse between SCLK edges 8 and 9 of a 56-bit write to AUDIO");
+    drive_gpio = 3'b000;
+    u_spi.extra_bits = 16;
+    u_spi.extra_data = {16'd0, LOOP_SHIFTED[8:0], 7'd0};
+    for (int round = 0; round < 8; round++) begin
+      fall = random_time(45ns, 55ns);
+      low = random_time(100ns, 140ns);
+      fork
+        u_spi.write(AUDIO, {1'b0, 7'h03, 1'b0, LOOP_SHIFTED[31:9]});
+        begin
+          wait (spi_cs_n === 1'b0);
+          repeat (8) begin
+            @(posedge spi_sclk);
+          end
+          #(fall);
+          pulse_rst_n(low);
+        end
+      join
+      note($sformatf("round %0d: rst_n low %0.1f ns after SCLK edge 8 for %0.1f ns", round, fall / 1ns, low / 1ns));
+      expect_reset_values($sformatf("after a 56-bit frame cut by rst_n (round %0d)", round));
+    end
+    u_spi.extra_bits = 0;
+  endtask
+
   task automatic finish();
     int total;
     total = errors + u_video_sink.errors + u_video_check.errors + u_i2s_sink.errors + u_fiber.errors + u_ret.errors + u_usb.errors;
@@ -3763,6 +4378,9 @@ module fmx_chip_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test));
+    if ($value$plusargs("seed=%d", random_state) && random_state == 0) begin
+      random_state = 32'h2545F491;
+    end
     case (test)
       "workload": watchdog = 600us;
       "transmit": watchdog = 400us;
@@ -3770,6 +4388,11 @@ module fmx_chip_tb;
       "pads": watchdog = 200us;
       "usb_host": watchdog = 4.5ms;
       "usb_device": watchdog = 6.5ms;
+      "fiber_stop_late": watchdog = 2ms;
+      "fiber_stop_mid": watchdog = 2ms;
+      "ret_gpio_reset": watchdog = 2ms;
+      "count_once_ret_crc": watchdog = 2ms;
+      "count_once_marker_miss": watchdog = 3ms;
       default: watchdog = 1ms;
     endcase
 
@@ -3801,6 +4424,14 @@ module fmx_chip_tb;
       "ingress": run_ingress();
       "usb_host": run_usb_host();
       "usb_device": run_usb_device();
+      "rx_shifted_codewords": run_shifted_codewords();
+      "fiber_stop_late": run_fiber_stop(334, 339, 1);
+      "fiber_stop_mid": run_fiber_stop(303, 333, 5);
+      "i2s_24bit_slots": run_i2s_slots();
+      "ret_gpio_reset": run_ret_gpio_reset();
+      "count_once_ret_crc": run_count_once_ret_crc();
+      "count_once_marker_miss": run_count_once_marker_miss();
+      "spi_reset_frame": run_spi_reset_frame();
       default: error($sformatf("unknown test %s", test));
     endcase
 

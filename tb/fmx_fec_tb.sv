@@ -52,6 +52,8 @@ module fmx_fec_tb;
   logic        dec_out_sf;
   logic        dec_out_fail;
   logic [3:0]  dec_out_nerr;
+  logic [15:0] dec_out_tail;
+  int          tails_checked = 0;
 
   fmx_fec dut (
     .clk           (clk),
@@ -82,6 +84,7 @@ module fmx_fec_tb;
     .dec_out_sf    (dec_out_sf),
     .dec_out_fail  (dec_out_fail),
     .dec_out_nerr  (dec_out_nerr),
+    .dec_out_tail  (dec_out_tail),
     .dec_flush     (dec_flush)
   );
 
@@ -138,6 +141,7 @@ module fmx_fec_tb;
   endfunction
 
   task automatic finish_bench();
+    $display("tails checked: %0d codewords", tails_checked);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -351,6 +355,7 @@ module fmx_fec_tb;
   // Check the decoder output
   task automatic check_decoder();
     logic [7:0]  status;
+    logic [15:0] tail;
     logic [23:0] expected;
     logic [23:0] mask;
     int          spacing;
@@ -411,6 +416,14 @@ module fmx_fec_tb;
       if (dec_out_sf !== (dec_word == 0 && status[5])) begin
         mismatch($sformatf("decoder codeword %0d word %0d: sf expected %b got %b",
                            dec_current, dec_word, dec_word == 0 && status[5], dec_out_sf));
+      end
+      // Check the tail, which stands for the whole codeword
+      tail = dec_out_mem[dec_current * WORDS_IN + WORDS_IN - 1][23:8];
+      if (dec_out_tail !== tail) begin
+        mismatch($sformatf("decoder codeword %0d word %0d: tail expected %04h got %04h", dec_current, dec_word, tail,
+                           dec_out_tail));
+      end else if (dec_word == WORDS_IN - 1) begin
+        tails_checked++;
       end
       if (dec_out_fail !== status[4] || dec_out_nerr !== status[3:0]) begin
         mismatch($sformatf("decoder codeword %0d word %0d: expected fail %b nerr %0d, got fail %b nerr %0d",

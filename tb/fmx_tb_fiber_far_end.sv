@@ -22,6 +22,13 @@ module fmx_tb_fiber_far_end (
   bit      playing = 0;
   bit      clock_on = 0;
 
+  // Idle words sent ahead of word gap_position, which then follows as usual
+  int      gap_words = 0;
+  int      gap_position = -1;
+
+  // A clock turned off while high stays high until it is turned on again
+  bit      stop_high = 0;
+
   initial begin
     clk_out = 1'b0;
     data_out = IDLE;
@@ -49,7 +56,10 @@ module fmx_tb_fiber_far_end (
     #(period / 2.0);
     clk_out = clock_on;
     #(launch);
-    if (playing && live) begin
+    if (playing && gap_words > 0 && position == gap_position) begin
+      data_out = IDLE;
+      gap_words--;
+    end else if (playing && live) begin
       if (live_index == 0) begin
         build_superframe();
       end
@@ -63,6 +73,9 @@ module fmx_tb_fiber_far_end (
       data_out = IDLE;
     end
     #(period / 2.0 - launch);
+    while (stop_high && !clock_on) begin
+      @(clock_on);
+    end
     clk_out = 1'b0;
   end
 

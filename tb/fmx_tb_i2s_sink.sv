@@ -11,6 +11,9 @@ module fmx_tb_i2s_sink (
   bit          allow_resync = 0;
   bit          strict_start = 1;
 
+  // Report each played sample that is not in the expected list, zeros apart, also while searching
+  bit          sent_only = 0;
+
   logic [23:0] expected [$];
   int          check_limit = -1;
 
@@ -28,7 +31,11 @@ module fmx_tb_i2s_sink (
   int          checked_since_sync = 0;
   int          errors = 0;
   int          resyncs = 0;
+  int          unsent = 0;
   realtime     aligned_time = 0;
+
+  bit          known [logic [23:0]];
+  int          known_size = 0;
 
   task automatic report_error(input string text);
     errors++;
@@ -37,9 +44,29 @@ module fmx_tb_i2s_sink (
     end
   endtask
 
+  // Look a frame's samples up among the expected ones, zeros apart
+  task automatic check_sent(input logic [23:0] frame [8]);
+    if (known_size != expected.size()) begin
+      known.delete();
+      foreach (expected[index]) begin
+        known[expected[index]] = 1;
+      end
+      known_size = expected.size();
+    end
+    for (int channel = 0; channel < 8; channel++) begin
+      if (frame[channel] != 24'h000000 && !known.exists(frame[channel])) begin
+        unsent++;
+        report_error($sformatf("channel %0d played %06h, a sample that was never sent", channel, frame[channel]));
+      end
+    end
+  endtask
+
   // Compare one frame of eight samples with the expected list
   task automatic check_frame(input logic [23:0] frame [8]);
     int found;
+    if (sent_only) begin
+      check_sent(frame);
+    end
     if (state == 2) begin
       return;
     end

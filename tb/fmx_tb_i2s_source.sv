@@ -7,6 +7,10 @@ module fmx_tb_i2s_source (
 );
 
   realtime period = 325.52ns;
+
+  // Bit clocks a slot, 24 for slots as long as the word
+  int      slot_bits = 32;
+
   bit      active = 0;
   int      frame = 0;
   int      bit_count = 0;
@@ -43,13 +47,13 @@ module fmx_tb_i2s_source (
           current[channel] = sample(frame, channel);
         end
       end
-      slot_bit = bit_count % 32;
+      slot_bit = bit_count % slot_bits;
       for (int lane = 0; lane < 4; lane++) begin
-        sd[lane] = slot_bit < 24 ? current[2 * lane + (bit_count / 32)][23 - slot_bit] : 1'b0;
+        sd[lane] = slot_bit < 24 ? current[2 * lane + (bit_count / slot_bits)][23 - slot_bit] : 1'b0;
       end
-      ws = bit_count >= 31 && bit_count < 63;
+      ws = bit_count >= slot_bits - 1 && bit_count < 2 * slot_bits - 1;
       bit_count++;
-      if (bit_count == 64) begin
+      if (bit_count == 2 * slot_bits) begin
         bit_count = 0;
         for (int channel = 0; channel < 8; channel++) begin
           sent.push_back(current[channel]);

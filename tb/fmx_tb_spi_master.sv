@@ -11,6 +11,11 @@ module fmx_tb_spi_master (
   int      frames = 0;
   bit      busy = 0;
 
+  // Frame shape options: a later first SCLK edge, and bits sent after the 40th
+  realtime     select_lead = 0;
+  int          extra_bits = 0;
+  logic [31:0] extra_data = '0;
+
   initial begin
     sclk = 1'b0;
     cs_n = 1'b1;
@@ -28,6 +33,9 @@ module fmx_tb_spi_master (
     shift_out = {read, address, wdata};
     rdata = '0;
     cs_n = 1'b0;
+    if (select_lead > 0) begin
+      #(select_lead);
+    end
     #(half_period);
     for (int i = 39; i >= 40 - bits; i--) begin
       mosi = shift_out[i];
@@ -36,6 +44,13 @@ module fmx_tb_spi_master (
       if (i < 32) begin
         rdata[i] = miso;
       end
+      #(half_period);
+      sclk = 1'b0;
+    end
+    for (int i = extra_bits - 1; i >= 0; i--) begin
+      mosi = extra_data[i];
+      #(half_period);
+      sclk = 1'b1;
       #(half_period);
       sclk = 1'b0;
     end

@@ -67,6 +67,10 @@ Ports
      - out
      - 1, 4
      - Uncorrectable flag and corrected symbol count, held with every word of the codeword
+   * - ``dec_out_tail``
+     - out
+     - 16
+     - Bits [23:8] of word 79, corrected, from the cycle before ``dec_out_first`` until the next codeword's tail
    * - ``dec_flush``
      - in
      - 1
@@ -123,18 +127,23 @@ Cycle ``T + n`` is the ``n``-th rising edge after that one.
      - ``T + 86``
    * - Chien search loads the locator and evaluator (slot 3 opens)
      - ``T + 171``
+   * - Ring read of word 79 for the tail
+     - ``T + 254``
    * - Ring read of word ``i`` (address taken by the SRAM)
      - ``T + 255 + i``
    * - Word ``i`` of the third codeword after it written into the same place, at the earliest
      - ``T + 256 + i``
    * - Error list handed to the output stage
+     - ``T + 255``
+   * - Corrected tail on ``dec_out_tail``
      - ``T + 256``
    * - Output word ``i`` on ``dec_out_word``
      - ``T + 257 + i``
 
 The ring pointer steps through addresses 0 to 254 and wraps, so three codewords fill the ring exactly and word ``i``
 of a codeword is overwritten by word ``i`` of the third codeword after it. Each word is read one cycle before that
-write, which is the latest the ring allows, and the two SRAM ports never meet at one address. The read data are
+write, which is the latest the ring allows, and the two SRAM ports never meet at one address. Word 79 is read once
+more at ``T + 254``, in one of the five cycles of each slot in which the read port is free. The read data are
 registered in the SRAM wrapper, so a read taken at cycle ``c`` is corrected and registered on ``dec_out_word`` at
 ``c + 2``. With continuous input the first words of successive output codewords are exactly 85 cycles apart. Output
 word 0 appears on the port 258 cycles after the cycle in which input word 0 is offered.
@@ -242,8 +251,9 @@ inversions and the last product.
 Output and failures
 ~~~~~~~~~~~~~~~~~~~
 
-The output stage reads words 0 to 79 of the codeword from the ring, XORs in the error values that fall in each word
-and delivers 80 words on consecutive cycles. ``dec_out_first`` marks word 0, ``dec_out_last`` word 79 and
+The output stage first reads word 79 of the codeword, corrects it and holds its bits [23:8] on ``dec_out_tail``, so
+that the next unit can check the tail before any word of the codeword arrives. It then reads words 0 to 79, XORs in
+the error values that fall in each word and delivers 80 words on consecutive cycles. ``dec_out_first`` marks word 0, ``dec_out_last`` word 79 and
 ``dec_out_sf`` word 0 of a codeword whose first input word carried ``dec_in_sf``. Word 79 carries the last two data
 symbols in bits [23:8], and bits [7:0] are 0.
 

@@ -171,15 +171,17 @@ is always the safe side. The rules that use it are these:
 * The transmit reader reads line word ``j`` of a block when at least ``257 + j div 4`` words of that block are written,
   or the whole block when ``j div 4`` is 83 or more. This covers stream word ``85 (j mod 4) + j div 4`` and every
   word before it.
-* The receive reader starts a block when at least 300 of its line words are written and then reads all 340 words on
-  consecutive cycles.
+* The receive reader starts a block when at least 300 of its line words are written and reads each codeword on 85
+  consecutive cycles. It starts codewords 1 to 3 only once the whole block is written.
 
 A block is not waited for until it is complete. In transmit the writer can finish block ``n + 1`` only after the reader
 has read address 339 of block ``n``, so a reader that waited for the whole block would leave a gap in the line at every
 block boundary. In receive the line cannot wait, and the writer of block ``n + 1`` overwrites word 0 of block ``n`` in
-the cycle after block ``n`` is complete. The receive reader therefore relies on the clock ratio. It reads one word a
-core cycle, so it stays behind the line and ahead of the next block's writer for any core clock between the line clock
-and about 2.3 times the line clock.
+the cycle after block ``n`` is complete. The receive reader therefore relies on the clock ratio for codeword 0. It
+reads one word a core cycle, so codeword 0 stays behind the line and ahead of the next block's writer for any core
+clock between the line clock and about 2.3 times the line clock, and at these clocks the block is complete before
+codeword 1 starts. If ``fiber_clk`` stops in mid-block, only codeword 0 can be read past the stopped writer, and the
+reader never reaches the next block first, so no overrun follows when the clock returns.
 
 Sessions
 ~~~~~~~~
@@ -475,9 +477,11 @@ are delivered one a cycle at most, in the order of the header, with no back-pres
 ``gpio_remote`` when their valid bits are set.
 
 A codeword is good when it decodes, its header is valid, codeword 0 starts with the marker and its tail holds the
-codeword index and the superframe count of codeword 0. Only good headers deliver words. After a codeword that fails or
-has an invalid header, the remaining audio samples of the superframe are dropped, because their channels are no longer
-known.
+codeword index and the superframe count of codeword 0. Only good codewords deliver words. The tail is the last word,
+so the decoder hands out its corrected bits [23:8] on ``dec_out_tail`` with word 0, and the tail is checked before
+the header. The scrambler restarts at every superframe, so the tail's mask depends on the codeword index alone. After
+a codeword that is not good, the remaining audio samples of the superframe are dropped, because their channels are no
+longer known.
 
 After a restart the demultiplexer waits for a superframe start and checks whole superframes. When all eight codewords
 of one superframe are good, it raises ``lock_confirm`` and delivers from the next codeword on. Four failed codewords in
@@ -507,6 +511,10 @@ also produces the one-cycle ``dec_flush``.
      - in
      - 1, 4
      - Decoder result, valid from the first word
+   * - ``dec_out_tail``
+     - in
+     - 16
+     - Corrected bits [23:8] of word 79, from the cycle before ``dec_out_first`` until ``dec_out_last``
    * - ``dec_flush``
      - out
      - 1
@@ -779,7 +787,7 @@ edge while the clock runs on.
 
 The log prints a table for each run with a row for each *k* and a column for each restart. An entry gives the
 deliveries of number 4, followed by ``z`` for a word that was never offered, ``d`` for another number delivered
-twice, ``l`` for a loss, ``s`` for no new traffic and ``*`` for a failed rule. The results on release 3.0 are:
+twice, ``l`` for a loss, ``s`` for no new traffic and ``*`` for a failed rule. The results are:
 
 .. list-table::
    :header-rows: 1
@@ -794,35 +802,35 @@ twice, ``l`` for a loss, ``s`` for no new traffic and ``*`` for a failed rule. T
        the release. Every rule passes
    * - Transmit events
      - 130
-     - Counted twice at *k* from -1 to 2 (38 cases), which fails
+     - Each event counted once. Every rule passes
    * - Receive messages
      - 330
-     - At *k* of -2 and -1 the framer takes the reset value 0 of the word (11 cases), and in 9 of them the first
-       message after the reset is lost. Both fail
+     - The framer takes no word that the core did not offer, and only a word that the reset discards is lost. Every
+       rule passes
    * - Transmit messages, two resets
      - 130
-     - Three deliveries at *k* from -1 to 2 (38 cases), which fails
+     - Three deliveries at *k* from -1 to 2 (35 cases), which fails
    * - Receive messages, clock running
      - 330
-     - The reset value at *k* of -2 and -1 for every phase of the reset (20 cases), which fails
+     - Every rule passes, for every phase of the reset
 
 The three cycles of the specification are therefore cycles of the stopped return clock. A message is taken again
 only if the core took it within the last three ``ret_clk`` cycles before the clock stopped, or while it was stopped,
 because the return side drops its request on the third edge after the take. The rule holds for one reset in a stop
-but not for two, since each core datapath reset in the stop delivers the message once more. The event crossing
-repeats its pulse in the same window, and ``CNT_RET_CRC`` counts the dropped frame twice. In receive the return side
-keeps the old request and the old view of the core's reset net in its synchronizer for two return clocks after a
-core datapath reset, or for as long as ``line_ref_clk`` is stopped, and takes the cleared word if the framer becomes
-ready in that time. :doc:`session_model` gives the same findings from the model.
+but not for two, since each core datapath reset in the stop delivers the message once more. The event crossing's
+core side is reset with the counters, so a core datapath reset can't make it pulse again. In receive a core datapath
+reset also clears the return side's view of the request and of the core's reset net at once, even while
+``line_ref_clk`` is stopped, so the framer never takes the cleared word. :doc:`session_model` gives the same findings
+from the model.
 
 To run the testbench, you call ``sh tests/link/ret_cross.sh``. It builds the testbench with Verilator on ``rtl/``
 and runs it. It then builds a copy of ``rtl/`` with ``tests/cases/mailbox_no_once_guard.patch``, which lets the
 destination take the held word on every cycle of a request, and requires that copy to fail with ``ret_cross: FAIL
 transmit messages: each message once without a reset``. The script builds into ``build/ret_cross`` unless
-``RET_CROSS_OUT`` names another folder, and ends with ``N passed, M failed``. On release 3.0 it gives 1 passed,
-1 failed in 31 s with 4 build jobs. The RTL fails 5 of its 26 rules, and the broken copy fails 14, with the expected
-message among them. Each rule was seen to fail. The second-delivery rule fails on the broken copy, and the new
-traffic rule on a copy whose source never drops its request. The others fail on the RTL.
+``RET_CROSS_OUT`` names another folder, and ends with ``N passed, M failed``. It gives 1 passed, 1 failed. The RTL
+fails 1 of its 26 rules (the third delivery after two resets), and the broken copy fails 10, with the expected
+message among them. Each rule was seen to fail. The second-delivery rule fails on the broken copy, the new traffic
+rule on a copy whose source never drops its request, and the others on the RTL of release 3.0.
 
 Wide receiver testbench
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -545,8 +545,8 @@ Clocks and resets are those of `Clocks, resets and stops`_. The return clock tak
 edges, and a stopped clock is a side that takes no edge for any time. The core datapath reset asserts at any time
 and ends at any later time. A return reset lasts at least five core edges and ends on a return edge. Each run allows
 two resets (``RESETS``). A word reaches its consumer on the destination's edge after the take, because ``dst_valid``
-is registered. The counter of ``CNT_RET_CRC`` is on ``rst_n`` alone, so it counts every ``dst_pulse`` that it sees,
-before and after a core datapath reset.
+is registered. The counter of ``CNT_RET_CRC`` and the core side of ``u_fail_cross`` are on ``rst_n`` alone, so the
+counter counts every ``dst_pulse`` that it sees, before and after a core datapath reset.
 
 Messages carry a number modulo 3 (``MESSAGES``), and the reset value of ``held`` is a number of its own that no
 source offers. The observers hold, for each number, whether it has been delivered once or twice and whether a
@@ -622,10 +622,8 @@ by ``tests/link/ret_cross.sh`` (:doc:`link`).
 Results
 ~~~~~~~
 
-``run_models.sh`` runs the model ten times. The first three runs must pass and fail on release 3.0, so ``make
-model`` fails until the RTL or the specification changes. The progress runs use four threads and the others one.
-The figures come from one run of the script on 2026-12-23, which ended with 24 passed, 3 failed in 4 minutes 25 s.
-The return link runs took about 50 s of it.
+``run_models.sh`` runs the model ten times. The progress runs use four threads and the others one. The figures come
+from one run of the script on 2026-12-24, which ended with 25 passed, 2 failed in about 4 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -637,67 +635,61 @@ The return link runs took about 50 s of it.
      - States, time
    * - ``return_link_transmit``
      - No error
-     - An event is counted twice
-     - 2,522, under 1 s
+     - A message is delivered a third time
+     - 11,631, under 1 s
    * - ``return_link_transmit_messages`` (no events)
      - No error
      - A message is delivered a third time
-     - 7,083, under 1 s
+     - 6,721, under 1 s
    * - ``return_link_receive``
      - No error
-     - The destination delivers a word that was never offered
-     - 507, under 1 s
+     - No error
+     - 6,423, under 1 s
    * - ``return_link_transmit_one_reset`` (no events, one reset)
      - No error
      - No error
-     - 54,620, 1 s
+     - 53,801, 2 s
    * - ``return_link_transmit_progress``
      - No error
      - No error
-     - 1,539,691, 44 s
+     - 1,012,846, 50 s
    * - ``return_link_receive_progress``
      - No error
      - No error
-     - 39,710, under 1 s
+     - 6,423, under 1 s
    * - ``return_link_no_resets``
      - No error
      - No error
-     - 8,815, under 1 s
+     - 7,595, under 1 s
    * - ``return_link_no_once_guard`` (no resets)
      - Repeat error
      - Delivered again without a reset, as expected
-     - 444, under 1 s
+     - 568, under 1 s
    * - ``return_link_no_event_guard`` (no resets)
      - Event error
      - Counted twice, as expected
-     - 187, under 1 s
+     - 145, under 1 s
    * - ``return_link_any_offer`` (no events, one reset, a frame on any edge)
      - Repeat error
      - Delivered again without a reset, as expected
-     - 939, under 1 s
+     - 924, under 1 s
 
-So the specification's rule holds for the transmit messages with one reset in a stop, and the handshakes go on in
-both roles. It does not hold for a second core datapath reset in the same stop, for the events, or in receive. A
-copy of the model without the core datapath reset, and with two return resets, passes every property in both roles.
+So the specification's rule holds for the transmit messages with one reset in a stop, for the events and in
+receive, and the handshakes go on in both roles. It does not hold for a second core datapath reset in the same stop,
+so ``make model`` fails on the first two runs. A copy of the model without the core datapath reset, and with two
+return resets, passes every property in both roles.
 
 Each property was seen to fail on a copy of the model. The loss check fails on a source that drops its request
 while it sees the destination in reset, and the event loss check on an event crossing whose core side never samples
 the request while its source drops it after one edge. Both progress properties fail on a source that never clears
-its request. The repeat and event checks fail on the runs above.
+its request. The repeat and event checks fail on the guard runs above, and the event and offered-word checks failed
+on release 3.0, whose event crossing was reset by the core datapath reset and whose destination kept its view of the
+source through a source reset.
 
-Findings on release 3.0
-~~~~~~~~~~~~~~~~~~~~~~~
+Findings
+~~~~~~~~
 
-Each trace is the shortest that the model finds. ``tests/link/ret_cross.sh`` shows the first three in the RTL.
-
-Transmit, an event counted twice:
-
-#. The return side raises a dropped-frame event while the core datapath is still in reset, and ``ret_clk`` gives
-   no further edge.
-#. The core leaves reset, synchronizes the request and counts the event. The stopped return side never sees the
-   acknowledge and keeps its request.
-#. ``RESET.core_dp`` is written and released. The core synchronizes the same request again and counts the event a
-   second time in ``CNT_RET_CRC``.
+Each trace is the shortest that the model finds. ``tests/link/ret_cross.sh`` shows it in the RTL.
 
 Transmit, a message delivered three times:
 
@@ -707,35 +699,17 @@ Transmit, a message delivered three times:
 #. A second core datapath reset in the same stop gives a third delivery. Every further reset in the stop gives one
    more.
 
-Receive, the reset value of the word taken by the framer:
+The cause is that the stopped return side keeps its request from before the core datapath reset, and the core side
+sees it as new after each reset. The specification allows a second delivery only, so this is open. In transmit, the
+message run with two resets and the third-delivery check off also takes the message after the last one twice, when a
+frame is due as ``ret_clk`` returns. ``return_link_any_offer`` shows this with one reset for a source that may offer
+on any edge, which ``fmx_ret_rx`` does not do.
 
-#. The core offers message 0. The return side takes the request into the first stage of its synchronizer, and the
-   framer waits with ``box_new`` set.
-#. ``RESET.core_dp`` clears ``request`` and ``held`` at once.
-#. On the next ``line_ref_clk`` edge the second stages take the old request and the old view of the core's reset
-   net, both 1.
-#. On the edge after, the framer is ready and takes ``held`` at its reset value 0. The next frame sends GPIO 000
-   with ``usb_valid`` low, where :doc:`../interface` says that the framer keeps the last GPIO state. The return clock
-   does not stop in this trace. A reset that asserts within the two return clocks before the framer takes its next
-   word is enough, about 1 in 14 resets.
-
-The receive run also gives two further faults by hand. With the word check off it stops on a lost message, because
-the acknowledge of the reset word clears the first message after the reset before the return side takes it. With
-the loss check off as well, it takes the first message after the reset twice, when ``line_ref_clk`` is stopped for
-the reset and returns within three core cycles after its release. Its synchronizer then shows the request as 1, 0
-and 1. In transmit, the message run with two resets and the third-delivery check off takes the message after the
-last one twice in the same way, when a frame is due as ``ret_clk`` returns. ``return_link_any_offer`` shows this
-with one reset for a source that may offer on any edge, which ``fmx_ret_rx`` does not do.
-
-All of these come from one cause. A side whose clock is stopped, or which is still synchronizing, keeps its view of
-the far request and of the far reset net from before a reset of the far side. The specification would need to say,
-for the return link:
-
-* that each core datapath reset in one stop of ``ret_clk`` can deliver the last message once more, not only a
-  second time, and which clock's cycles count (those of the stopped return clock)
-* whether a dropped frame may be counted twice in ``CNT_RET_CRC`` after a core datapath reset
-* that in receive a core datapath reset can send one frame with GPIO 000 and no USB message, and lose or repeat the
-  first message after the reset, whether ``line_ref_clk`` stops or not
+The model follows the RTL in two places that decide the other properties. The core side of ``u_fail_cross`` is on
+the counters' reset, so a core datapath reset does not clear its acknowledge and a request that is still high is
+not counted again. A reset of a mailbox's source also clears the destination's view of the request and of the
+source's reset net at once, so the return framer never takes the cleared word, even while ``line_ref_clk`` is
+stopped.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -58,8 +58,17 @@ forced edges.
 The transmitter places bit edges on a grid of half core cycles. A bit is 59 sixths of a core cycle, and each edge goes
 to the nearer rising or falling clock edge. Each of ``usb_dp_o`` and ``usb_dm_o`` is the XOR of a flop on the rising
 edge and a flop on the falling edge. Only one flop of a pair changes at each clock edge, so the output cannot glitch.
-An edge lies at most a sixth of a cycle (1.41 ns) from its ideal place, and the spacing of two edges is off by at most
-2.82 ns. The full-speed limit for the source is 3.5 ns for consecutive transitions and 4.0 ns for paired ones.
+An edge lies at most a sixth of a cycle (1.41 ns) from its ideal place, and the grid alone puts the spacing of two
+edges off by at most 2.82 ns at the clock. The full-speed limit for the source is 3.5 ns for consecutive transitions
+and 4.0 ns for paired ones (USB 2.0, Table 7-9), at the pins.
+
+The falling-edge flops see the clock about 1 ns late against the rising-edge flops, mostly because the ``core_clk``
+input pad falls much more slowly than it rises. Each line's XOR therefore sits in ``fmx_usb_pair`` with the
+rising-edge half behind a chain of kit delay cells that matches that lateness, and the layout keeps these cells as
+placed. The budget for consecutive transitions is the grid's 2.82 ns, 0.06 ns for a ``core_clk`` within 100 ppm over
+seven bits, 0.17 ns for a duty cycle within 48% to 52%, and at most 0.45 ns between the two halves where they meet.
+The constraints bound that last term, and ``make targets-usb`` reads both launches and the paths to the pins from
+sign-off's timing at every corner and fails past either limit.
 
 A packet starts with one bit time in which the unit does not drive, then one driven J bit, the SYNC, the PID, the
 payload, two SE0 bits and one driven J bit. The undriven bit keeps the unit off the bus while the other side still
@@ -96,7 +105,8 @@ keep the addresses that the host gives them. Its answer starts about 3 bit times
        answer, so that the host sends the SETUP again. A device may not NAK a SETUP.
    * - OUT with DATA0 or DATA1
      - ACK if the queue has room and the data fits, and the OUT becomes a command. NAK if the queue or the uplink buffer
-       is busy. A zero-length OUT needs no buffer.
+       is busy. STALL if the device has stalled the last OUT to that address and endpoint (below). A zero-length OUT
+       needs no buffer.
    * - IN for the endpoint in the cache, with data
      - The cached DATA0 or DATA1 packet. The cache is freed by the host's ACK. Without an ACK the packet stays and is
        sent again at the next IN.
@@ -116,8 +126,15 @@ another endpoint is noted. An interrupt endpoint then has its next report ready 
 only when the host polls it, since an extra IN would break the status stage of a control read.
 
 A SETUP to an endpoint drops cached data of that endpoint and discards an IN result for it that is still on its way,
-because the host has started a new control transfer. Cached data that the host has not fetched for 512 ms gives way
+because the host has started a new control transfer. The discarded result still ends the IN command, so the SETUP is
+sent next. Cached data that the host has not fetched for 512 ms gives way
 to a wanted endpoint and is counted as dropped. This frees the cache when the host has stopped polling an endpoint.
+
+When the device answers an OUT with STALL, the port notes the address and endpoint in its free queue slot and answers
+STALL to every later OUT to that endpoint, as a halted endpoint does (USB 2.0, 8.4.5). The note ends with the next
+SETUP, a bus reset, a command that waits behind another one in flight, or the STALL of another OUT endpoint, because
+only one is kept. No note is made while a SETUP waits behind the stalled OUT, since that SETUP can be the request that
+clears the halt. An IN with the same endpoint number addresses another endpoint and is not affected.
 
 The data toggles are passed through. The port sends the DATA0 or DATA1 PID that the device sent and forwards the PID
 that the host sent. A packet sent twice on either bus therefore keeps its toggle and the receiving side discards the
@@ -427,8 +444,9 @@ Limits
 
 * Low-speed devices are not carried. A device that idles in K is not reported as attached. A hub at the device's end
   can connect several full-speed devices, but not low-speed devices behind it, because PRE packets are not forwarded.
-* A STALL on an OUT is reported to the host only through the next transaction on that endpoint. On a control endpoint
-  the device stalls the status stage as well, so the host sees it there.
+* A STALL on an OUT reaches the host only through the next OUT to that endpoint, or on a control endpoint through the
+  status stage, which the device stalls as well. If the note ends before that OUT, the port acknowledges one more OUT,
+  and the device's next STALL is noted again.
 * An OUT or SETUP that the device does not answer three times has already been acknowledged to the host. It is lost
   and counted in ``cnt_usb_drop``.
 * While a device NAKs an OUT for a long time, the uplink buffer stays busy. A SETUP on another endpoint then gets no
@@ -591,10 +609,18 @@ control stage once.
      - 64-byte buffers and the chip's timer values, no loss
    * - ``directed64``
      - 64-byte buffers, the attach and then the four link cases of the section Protocol model
+   * - ``out_stall``
+     - 64-byte buffers, the testbench answering as the far port. An OUT to address 4, endpoint 1 gets a STALL result.
+       The next OUT to that endpoint must be answered STALL and send no command, while IN endpoint 1, IN endpoint 2
+       and OUT endpoint 2 work as before
+   * - ``setup_meets_in``
+     - 64-byte buffers, the testbench answering as the far port. A SETUP to address 6, endpoint 0 is taken while the
+       result of an IN to that endpoint is on its way, arriving 13 to 500 us after the SETUP token in five trials.
+       The result must end the IN command, its data must never reach the host, and the SETUP must go out next
    * - ``gpio``
      - Sampling, output strobe and reset of ``fmx_gpio``
 
-Each USB run except ``directed64`` checks attach, bus reset, enumeration (device and configuration descriptors,
+Each USB run except ``directed64``, ``out_stall`` and ``setup_meets_in`` checks attach, bus reset, enumeration (device and configuration descriptors,
 SET_ADDRESS, SET_CONFIGURATION), a control write, twelve interrupt reports delivered once and in order, suspend,
 resume and remote wakeup. It then resets each end alone while the host polls, and checks that the host sees a detach,
 enumerates the device again and receives its next report. The run ends with a detach. Throughout the run the testbench
@@ -609,7 +635,7 @@ drive K in resume signalling.
    * - Result
      - Value
    * - Checks, lint included
-     - 131 passed, 0 failed
+     - 173 passed, 0 failed
    * - Longest answer to a host token
      - 2.79 bit times
    * - Transition spacing error, upstream and downstream

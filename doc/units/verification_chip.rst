@@ -464,6 +464,65 @@ Case              Release 2.0               Release 3.0
 The transmit cases stop with ``no reads within 60 us after disturbance``, and the receive cases with ``receive reader
 read ... written before its clear``.
 
+Fault runs
+~~~~~~~~~~
+
+Ten runs reproduce, at the pins, faults that release 3.0 carries. Eight are chip bench runs selected with ``+test``,
+and two are runs of the USB unit bench (:doc:`usb_gpio`, Unit tests). ``make fault-cases`` runs all ten on the
+project's RTL, where each must pass, and then on the RTL of release 3.0, taken from git, where each must fail. Each
+chip run takes 6 to 32 s on one processor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Run
+     - Input and check
+     - Release 3.0
+   * - ``ret_gpio_reset``
+     - Receive, locked, ``gpio`` pins at 111 as inputs. ``RESET.core_dp`` is set and cleared 28 times, each reset
+       lasting 5 to 8 us and starting in another clock of the 280 ns return frame. Every frame that the far end
+       receives must carry GPIO 111
+     - 28 of 3,151 frames carry GPIO 000
+   * - ``count_once_ret_crc``
+     - Transmit, return link aligned. 46 rounds each spoil one return frame and set ``RESET.core_dp`` with its 40th
+       SCLK edge from 150 ns before to 150 ns after the count, then in 0.5 ns steps of the core clock's phase across
+       a 10 ns ``ret_clk`` period. ``CNT_RET_CRC`` must read 1 after each round
+     - 4 rounds read 2
+   * - ``count_once_marker_miss``
+     - Receive, locked. The same sweep with one corrupted marker a round, read in ``CNT_MARKER_MISS``
+     - 3 rounds read 2
+   * - ``spi_reset_frame``
+     - 16 writes of 0x1F to ``OE`` whose ``spi_cs_n`` fell 5 to 65 ns before an ``rst_n`` pulse of 100 to 200 ns, and
+       8 frames of 56 bits to ``AUDIO`` cut by ``rst_n`` between SCLK edges 8 and 9. Every register that a frame could
+       reach must keep its reset value
+     - ``OE`` reads 0x1F, ``LOOP`` takes the frame shifted by nine bits
+   * - ``rx_shifted_codewords``
+     - Receive, locked. The far end sends 1, 3, 4, 6 and 8 idle words before a superframe. No pixel, sample, GPIO
+       value or USB message that the far end did not send may reach the pins, and video must come back
+     - 60 to 333 pixels that the far end never sent, in each try
+   * - ``fiber_stop_late``
+     - Receive, locked. ``fiber_clk`` stops, low and high, after word 334 to 339 of a block for 8 to 18 us, the far
+       end's data stopping with it. ``STATUS.locked`` must stay 1, ``lock_lost`` clear and ``CNT_LOCK_LOSS`` at 0
+     - Lock lost and counted after words 334 to 337
+   * - ``fiber_stop_mid``
+     - The same checks for stops after words 303 to 333
+     - Lock lost and counted in 14 of 14 tries
+   * - ``i2s_24bit_slots``
+     - Transmit, four lanes of 24-bit samples in 24-bit slots, 12 frames at 48 kHz and 12 at 96 kHz. Every frame must
+       reach the line in order
+     - No audio frame on the line
+   * - ``out_stall`` (USB unit bench)
+     - An OUT whose result is STALL, then the next OUT to that endpoint must get STALL and send no command
+     - ACK, and a new OUT command
+   * - ``setup_meets_in`` (USB unit bench)
+     - A SETUP taken while an IN result to the same endpoint is on its way must go out next, and the result must end
+       the IN command
+     - The IN command repeats, the SETUP never leaves
+
+The USB edge timing at the pins is a fault of the layout as much as of the RTL, so it is checked on sign-off's timing
+by ``make targets-usb`` (:doc:`usb_gpio`, Bus interface), not by a bench run.
+
 How the checks work
 -------------------
 

@@ -185,7 +185,7 @@ Audio
 Receiver
 ~~~~~~~~
 
-In the transmit role ``fmx_i2s`` samples ``i2s_sck``, ``i2s_ws`` and ``i2s_sd[3:0]`` through a two-flop synchronizer at the core clock and acts on each rising edge of the synchronized bit clock. After each change of word select, it shifts in 24 bits on each lane and ignores the rest of the slot. The sample of lane *n* in the slot with word select *w* is channel 2\ *n* + *w*. The receiver needs at least four core cycles a bit clock, so it works up to a bit clock of about 29 MHz.
+In the transmit role ``fmx_i2s`` samples ``i2s_sck``, ``i2s_ws`` and ``i2s_sd[3:0]`` through a two-flop synchronizer at the core clock and acts on each rising edge of the synchronized bit clock. After each change of word select, it shifts in 24 bits on each lane and ignores the rest of the slot. The slot can be as long as the word, and the bit sampled at the next change of word select is then the LSB. The sample of lane *n* in the slot with word select *w* is channel 2\ *n* + *w*. The receiver needs at least four core cycles a bit clock, or five when the slot is as long as the word, so it works up to a bit clock of about 29 MHz, or 23 MHz with 24-bit slots.
 
 ``u_aud_ram`` serves as the sample buffer. A frame of eight samples lies at addresses 8 × frame + channel, and the RAM holds 32 frames. The left samples open a frame only if a frame slot is free. Otherwise the whole frame is dropped, so the channel order is never broken. A frame is complete when its right samples are written.
 

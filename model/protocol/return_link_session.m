@@ -130,6 +130,14 @@ begin
   d.data := MESSAGES;
 end;
 
+procedure clear_view(var d: destination_t);
+begin
+  d.up_first := false;
+  d.up := false;
+  d.request_first := false;
+  d.request := false;
+end;
+
 procedure clear_event_source(var s: event_source_t);
 begin
   s.request := false;
@@ -340,12 +348,12 @@ begin
   if reset[FAR] & far_reset_edges < HOLD_EDGES then
     far_reset_edges := far_reset_edges + 1;
   endif;
+  if events() then
+    event_destination_edge();
+  endif;
   if !reset[CORE] then
     if ROLE = TRANSMIT then
       destination_edge(true);
-      if events() then
-        event_destination_edge();
-      endif;
     else
       source_edge(true);
     endif;
@@ -415,13 +423,12 @@ begin
       pending := false;
     endif;
     clear_destination(destination);
-    clear_event_destination(event_destination);
-    event_pending := false;
     if last_delivered != MESSAGES then
       repeatable[last_delivered] := true;
     endif;
   else
     clear_source(source);
+    clear_view(destination);
     pending := false;
   endif;
 end;
@@ -444,6 +451,7 @@ begin
   far_reset_edges := 0;
   if ROLE = TRANSMIT then
     clear_source(source);
+    clear_view(destination);
     pending := false;
     clear_event_source(event_source);
     event_pending := false;

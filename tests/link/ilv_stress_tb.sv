@@ -46,6 +46,9 @@ module ilv_stress_tb;
 
   fmx_rst_sync u_rst_core (.clk(clk_core), .rst_in_n(rst_pad_n & ~hold_core), .test_mode(1'b0),
                            .rst_n_pad(rst_pad_n), .rst_out_n(rst_core_n));
+  logic rst_count_n;
+  fmx_rst_sync u_rst_count (.clk(clk_core), .rst_in_n(rst_pad_n), .test_mode(1'b0),
+                            .rst_n_pad(rst_pad_n), .rst_out_n(rst_count_n));
   fmx_rst_sync u_rst_wide (.clk(clk_wide), .rst_in_n(rst_pad_n & ~hold_wide), .test_mode(1'b0),
                            .rst_n_pad(rst_pad_n), .rst_out_n(rst_wide_n));
 
@@ -86,7 +89,8 @@ module ilv_stress_tb;
 
   // Design and its RAM
   fmx_ilv u_ilv (
-    .clk_core (clk_core), .rst_core_n (rst_core_n), .clk_wide (clk_wide), .rst_wide_n (rst_wide_n), .role (role),
+    .clk_core (clk_core), .rst_core_n (rst_core_n), .rst_count_n (rst_count_n), .clk_wide (clk_wide),
+    .rst_wide_n (rst_wide_n), .role (role),
     .enc_out_word (core_sequence), .enc_out_valid (!role), .enc_out_first (core_position % 85 == 0),
     .enc_out_sf (core_position == 10'd0), .enc_out_ready (enc_out_ready),
     .dec_in_word (dec_in_word), .dec_in_valid (dec_in_valid), .dec_in_first (dec_in_first), .dec_in_sf (dec_in_sf),

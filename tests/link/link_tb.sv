@@ -49,6 +49,8 @@ module link_tb;
   logic rst_rx_dp_n;
   logic rst_rx_wide_n;
   logic rst_rx_ret_n;
+  logic rst_tx_count_n;
+  logic rst_rx_count_n;
 
   fmx_rst_sync u_rst_tx_dp (.clk(clk_core_tx), .rst_in_n(rst_pad_n & ~hold_tx_dp), .test_mode(1'b0),
                             .rst_n_pad(rst_pad_n), .rst_out_n(rst_tx_dp_n));
@@ -62,6 +64,12 @@ module link_tb;
                               .rst_n_pad(rst_pad_n), .rst_out_n(rst_rx_wide_n));
   fmx_rst_sync u_rst_rx_ret (.clk(clk_line_rx), .rst_in_n(rst_pad_n & ~hold_rx_ret), .test_mode(1'b0),
                              .rst_n_pad(rst_pad_n), .rst_out_n(rst_rx_ret_n));
+
+  // Counters stay on the pad reset, as the register file
+  fmx_rst_sync u_rst_tx_count (.clk(clk_core_tx), .rst_in_n(rst_pad_n), .test_mode(1'b0),
+                               .rst_n_pad(rst_pad_n), .rst_out_n(rst_tx_count_n));
+  fmx_rst_sync u_rst_rx_count (.clk(clk_core_rx), .rst_in_n(rst_pad_n), .test_mode(1'b0),
+                               .rst_n_pad(rst_pad_n), .rst_out_n(rst_rx_count_n));
 
   // Count results
   int  passed = 0;
@@ -196,6 +204,7 @@ module link_tb;
   fmx_ilv u_tx_ilv (
     .clk_core          (clk_core_tx),
     .rst_core_n        (rst_tx_dp_n),
+    .rst_count_n       (rst_tx_count_n),
     .clk_wide          (clk_line_tx),
     .rst_wide_n        (rst_tx_wide_n),
     .role              (1'b0),
@@ -265,6 +274,7 @@ module link_tb;
     .role              (1'b0),
     .clk_core          (clk_core_tx),
     .rst_core_n        (rst_tx_dp_n),
+    .rst_count_n       (rst_tx_count_n),
     .ret_data          (ret_line),
     .usb_in_msg        (tx_ret_usb_msg),
     .usb_in_valid      (tx_ret_usb_valid),
@@ -482,6 +492,7 @@ module link_tb;
     .dec_out_sf    (),
     .dec_out_fail  (),
     .dec_out_nerr  (),
+    .dec_out_tail  (),
     .dec_flush     (1'b0)
   );
 `else
@@ -596,6 +607,7 @@ module link_tb;
   logic        dec_out_sf;
   logic        dec_out_fail;
   logic [3:0]  dec_out_nerr;
+  logic [15:0] dec_out_tail;
   logic        dec_flush;
   logic [23:0] rx_vid_word;
   logic        rx_vid_is_run;
@@ -637,6 +649,7 @@ module link_tb;
     .role            (1'b1),
     .clk_core        (clk_core_rx),
     .rst_core_n      (rst_rx_dp_n),
+    .rst_count_n     (rst_rx_count_n),
     .fiber_data      (fiber_rx),
     .line_word       (rx_line_word),
     .line_run        (rx_line_run),
@@ -653,6 +666,7 @@ module link_tb;
   fmx_ilv u_rx_ilv (
     .clk_core          (clk_core_rx),
     .rst_core_n        (rst_rx_dp_n),
+    .rst_count_n       (rst_rx_count_n),
     .clk_wide          (clk_wide_rx),
     .rst_wide_n        (rst_rx_wide_n),
     .role              (1'b1),
@@ -717,6 +731,7 @@ module link_tb;
     .dec_out_sf         (dec_out_sf),
     .dec_out_fail       (dec_out_fail),
     .dec_out_nerr       (dec_out_nerr),
+    .dec_out_tail       (dec_out_tail),
     .dec_flush          (dec_flush),
     .rx_restart         (rx_restart),
     .lock_confirm       (lock_confirm),
@@ -783,6 +798,7 @@ module link_tb;
     .dec_out_sf    (dec_out_sf),
     .dec_out_fail  (dec_out_fail),
     .dec_out_nerr  (dec_out_nerr),
+    .dec_out_tail  (dec_out_tail),
     .dec_flush     (dec_flush)
   );
 `else
@@ -871,6 +887,9 @@ module link_tb;
         dec_out_first <= (dec_out_index == 0);
         dec_out_last <= (dec_out_index == 79);
         dec_out_sf <= dec_current.sf && (dec_out_index == 0);
+        if (dec_out_index == 0) begin
+          dec_out_tail <= dec_current.words[79][23:8];
+        end
         dec_out_fail <= dec_current.fail;
         dec_out_nerr <= '0;
         dec_out_index = (dec_out_index == 79) ? -1 : dec_out_index + 1;
@@ -1151,7 +1170,7 @@ module link_tb;
   fmx_demux u_idle_demux (
     .clk (clk_core_tx), .rst_n (rst_tx_dp_n), .role (1'b0),
     .dec_out_word (enc_out_word), .dec_out_valid (enc_out_valid), .dec_out_first (enc_out_first),
-    .dec_out_last (1'b0), .dec_out_sf (enc_out_sf), .dec_out_fail (1'b0), .dec_out_nerr (4'd3),
+    .dec_out_last (1'b0), .dec_out_sf (enc_out_sf), .dec_out_fail (1'b0), .dec_out_nerr (4'd3), .dec_out_tail ('0),
     .dec_flush (), .rx_restart (1'b0), .lock_confirm (idle_demux_outputs[0]), .lock_fail (idle_demux_outputs[1]),
     .rx_vid_word (), .rx_vid_is_run (), .rx_vid_valid (idle_demux_outputs[2]), .rx_aud_word (),
     .rx_aud_channel (), .rx_aud_valid (idle_demux_outputs[3]), .usb_in_msg (), .usb_in_valid (idle_demux_outputs[4]),
@@ -1169,7 +1188,8 @@ module link_tb;
 
   fmx_wide_rx u_idle_wide_rx (
     .clk (clk_line_tx), .rst_n (rst_tx_wide_n), .role (1'b0), .clk_core (clk_core_tx), .rst_core_n (rst_tx_dp_n),
-    .fiber_data (fiber_tx), .line_word (), .line_run (idle_line_run), .line_sf (), .line_overrun (1'b0),
+    .rst_count_n (rst_tx_count_n), .fiber_data (fiber_tx), .line_word (), .line_run (idle_line_run), .line_sf (),
+    .line_overrun (1'b0),
     .line_reader_left (1'b0), .lock_confirm (1'b1), .lock_fail (1'b0), .stat_locked (idle_locked),
     .stat_searching (idle_searching), .cnt_marker_miss (idle_miss)
   );
@@ -1182,7 +1202,8 @@ module link_tb;
 
   fmx_ret_rx u_idle_ret_rx (
     .clk (clk_line_rx), .rst_n (rst_rx_ret_n), .role (1'b1), .clk_core (clk_core_rx), .rst_core_n (rst_rx_dp_n),
-    .ret_data (ret_line), .usb_in_msg (), .usb_in_valid (idle_ret_usb_valid), .gpio_remote (),
+    .rst_count_n (rst_rx_count_n), .ret_data (ret_line), .usb_in_msg (), .usb_in_valid (idle_ret_usb_valid),
+    .gpio_remote (),
     .gpio_remote_valid (idle_ret_gpio_valid), .cnt_ret_crc_fail (idle_ret_fail)
   );
 

@@ -100,6 +100,7 @@ module ret_cross_tb;
   end
 
   logic  core_rst_n = 1'b0;
+  logic  count_rst_n = 1'b0;
   logic  far_rst_n = 1'b0;
   role_t role = TRANSMIT_MESSAGES;
 
@@ -146,7 +147,7 @@ module ret_cross_tb;
     .src_rst_n (far_rst_n),
     .src_event (tx_event),
     .dst_clk   (core_clk),
-    .dst_rst_n (core_rst_n),
+    .dst_rst_n (count_rst_n),
     .dst_pulse (tx_pulse)
   );
 
@@ -330,6 +331,7 @@ module ret_cross_tb;
   task automatic start_case(role_t r);
     far_run = 1'b0;
     core_rst_n = 1'b0;
+    count_rst_n = 1'b0;
     far_rst_n = 1'b0;
     #(4 * FAR_HALF);
     role = r;
@@ -348,6 +350,7 @@ module ret_cross_tb;
       begin
         repeat (2) @(posedge core_clk);
         core_rst_n <= 1'b1;
+        count_rst_n <= 1'b1;
       end
     join
   endtask

@@ -5,8 +5,9 @@ cd "$(dirname "$0")/../.."
 out=build/usb
 mkdir -p "$out"
 cells="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
-usb_rtl="rtl/fmx_usb.sv rtl/fmx_usb_rx.sv rtl/fmx_usb_tx.sv rtl/fmx_usb_buffer.sv rtl/fmx_usb_link_tx.sv
-         rtl/fmx_usb_link_rx.sv rtl/fmx_usb_upstream.sv rtl/fmx_usb_downstream.sv rtl/fmx_sync.sv"
+usb_rtl="rtl/fmx_usb.sv rtl/fmx_usb_rx.sv rtl/fmx_usb_tx.sv rtl/fmx_usb_pair.sv rtl/fmx_usb_buffer.sv
+         rtl/fmx_usb_link_tx.sv rtl/fmx_usb_link_rx.sv rtl/fmx_usb_upstream.sv rtl/fmx_usb_downstream.sv rtl/fmx_sync.sv
+         -v $cells/sg13g2_udp.v -v $cells/sg13g2_stdcell.v"
 models="tests/usb/usb_model_pkg.sv tests/usb/usb_line_model.sv tests/usb/usb_host_model.sv
         tests/usb/usb_device_model.sv"
 passed=0
@@ -49,6 +50,8 @@ declare -A runs=(
   [loss64]="usb64/Vusb_tb +loss=30 +verilator+seed+7"
   [chiptimers]="usbchip/Vusb_tb"
   [directed64]="usb64/Vusb_tb +directed"
+  [out_stall]="usb64/Vusb_tb +test=out_stall"
+  [setup_meets_in]="usb64/Vusb_tb +test=setup_meets_in"
   [gpio]="gpio/Vgpio_tb"
 )
 for name in "${!runs[@]}"; do

@@ -127,6 +127,37 @@ module usb_tb;
   bit          aligned;
   bit          align_done;
 
+  // Far port answered by the bench
+  localparam logic [18:0] FAR_ATTACHED = {1'b0, 4'd1, 14'd1};
+  localparam logic [3:0] KIND_SETUP = 4'd2;
+  localparam logic [3:0] KIND_OUT0 = 4'd3;
+  localparam logic [3:0] KIND_OUT1 = 4'd4;
+  localparam logic [3:0] KIND_IN = 4'd5;
+  localparam logic [3:0] KIND_ACK = 4'd8;
+  localparam logic [3:0] KIND_NAK = 4'd9;
+  localparam logic [3:0] KIND_STALL = 4'd10;
+  localparam logic [3:0] KIND_DATA1 = 4'd13;
+
+  string       test_name;
+  bit          far;
+  logic [18:0] far_header;
+  bit          far_in_packet;
+  logic [1:0]  far_session;
+  logic [17:0] far_last;
+  bit          far_last_valid;
+  logic [18:0] far_kept[$];
+  bit          far_kept_valid;
+  int          far_repeats;
+  logic [10:0] far_halted;
+  bit          far_halt_valid;
+  logic [10:0] far_held;
+  bit          far_hold_valid;
+  logic [10:0] far_in_target;
+  bytes_t      far_in_data;
+  bit          far_in_valid;
+  logic [18:0] return_log[$];
+  realtime     return_log_time[$];
+
   // Clocks of two separate chips
   initial begin
     clk_up = 1'b0;
@@ -320,11 +351,13 @@ module usb_tb;
   task automatic take_forward(input logic [18:0] message);
     up_out_pop <= 1'b1;
     messages_forward++;
-    if (directed) begin
+    if (directed || far) begin
       forward_log.push_back(message);
       forward_log_time.push_back($realtime);
     end
-    if (drop_forward(message)) begin
+    if (far) begin
+      far_take(message);
+    end else if (drop_forward(message)) begin
       messages_lost++;
       targeted_drops++;
     end else if (($urandom_range(999) < loss_per_mille) || ($realtime < outage_until)) begin
@@ -427,8 +460,118 @@ module usb_tb;
       inject_time = $realtime;
     end else if ((return_due.size() != 0) && (return_due[0] <= $realtime)) begin
       up_in_valid <= 1'b1;
-      up_in_msg <= return_msg.pop_front();
+      up_in_msg <= return_msg[0];
+      if (far) begin
+        return_log.push_back(return_msg[0]);
+        return_log_time.push_back($realtime);
+      end
+      void'(return_msg.pop_front());
       void'(return_due.pop_front());
+    end
+  end
+
+  // Far port: a downstream port with an attached device, answered by the bench. A result goes into the return
+  // queue by its due time, and the messages of one packet share that time so that nothing comes between them.
+  function automatic void far_send(input logic [18:0] message, input realtime due);
+    int index;
+    index = return_due.size();
+    while ((index > 0) && (return_due[index - 1] > due)) begin
+      index--;
+    end
+    return_msg.insert(index, message);
+    return_due.insert(index, due);
+  endfunction
+
+  // Send a result for a command and keep it for the repeats
+  function automatic void far_answer(input logic [17:0] command, input logic [3:0] kind, input bytes_t payload,
+                                     input realtime due);
+    bytes_t packet;
+    far_kept = {};
+    far_kept.push_back({1'b0, kind, command[13:0]});
+    if (kind >= 4'd12) begin
+      packet = data_packet(PID_DATA0, payload);
+      void'(packet.pop_front());
+      for (int i = 0; i < packet.size(); i += 2) begin
+        if (i + 1 == packet.size()) begin
+          far_kept.push_back({1'b1, 1'b1, 1'b1, packet[i], 8'h00});
+        end else begin
+          far_kept.push_back({1'b1, (i + 2 == packet.size()), 1'b0, packet[i], packet[i + 1]});
+        end
+      end
+    end
+    far_kept_valid = 1'b1;
+    foreach (far_kept[i]) begin
+      far_send(far_kept[i], due);
+    end
+  endfunction
+
+  // Run a new command, or answer a repeat with the kept result
+  function automatic void far_command(input logic [17:0] command);
+    bytes_t nothing;
+    realtime due;
+    due = $realtime + 2.0 * LINK_DELAY_NS;
+    if (far_last_valid && (command[13:11] == far_last[13:11])) begin
+      far_repeats++;
+      if (far_kept_valid) begin
+        foreach (far_kept[i]) begin
+          far_send(far_kept[i], due);
+        end
+      end
+      return;
+    end
+    far_last = command;
+    far_last_valid = 1'b1;
+    far_kept = {};
+    far_kept_valid = 1'b0;
+    if (far_halt_valid && (command[10:0] == far_halted)) begin
+      far_answer(command, KIND_STALL, nothing, due);
+    end else if (command[17:14] != KIND_IN) begin
+      far_answer(command, KIND_ACK, nothing, due);
+    end else if (far_hold_valid && (command[10:0] == far_held)) begin
+      return;
+    end else if (far_in_valid && (command[10:0] == far_in_target)) begin
+      far_answer(command, KIND_DATA1, far_in_data, due);
+    end else begin
+      far_answer(command, KIND_NAK, nothing, due);
+    end
+  endfunction
+
+  // Take a forward message. A new session, a bus reset or a port that is down clears the history.
+  function automatic void far_take(input logic [18:0] message);
+    if (message[18]) begin
+      if (far_in_packet && message[17]) begin
+        far_in_packet = 1'b0;
+        far_command(far_header[17:0]);
+      end
+      return;
+    end
+    far_in_packet = 1'b0;
+    case (message[17:14])
+      4'd1: begin
+        if ((message[4:3] != far_session) || (message[2:0] == 3'd0) || (message[2:0] == 3'd2)) begin
+          far_last_valid = 1'b0;
+        end
+        far_session = message[4:3];
+      end
+      KIND_SETUP, KIND_OUT0, KIND_OUT1: begin
+        far_header = message;
+        far_in_packet = 1'b1;
+      end
+      KIND_IN: begin
+        far_command(message[17:0]);
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // Report an attached device every 128 us
+  initial begin
+    forever begin
+      #(128_000.0);
+      if (far) begin
+        far_send(FAR_ATTACHED, $realtime);
+      end
     end
   end
 
@@ -798,6 +941,292 @@ module usb_tb;
                     u_device.reports_sent - reports_before));
   endtask
 
+  // Host side tasks of the far port cases
+  function automatic string answer_name(input answer_t result);
+    case (result)
+      ANSWER_NAK: return "NAK";
+      ANSWER_STALL: return "STALL";
+      ANSWER_ACK: return "ACK";
+      ANSWER_DATA: return "data";
+      ANSWER_DUPLICATE: return "repeated data";
+      default: return "no answer";
+    endcase
+  endfunction
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) begin
+      #(moment - $realtime);
+    end
+  endtask
+
+  // Repeat an OUT or SETUP while it is NAKed, as a host does
+  task automatic host_out(input byte unsigned token_pid, input int address, input int endpoint,
+                          input byte unsigned data_pid, input bytes_t payload, output answer_t result,
+                          output string answers);
+    answers = "";
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      u_host.out_transaction(token_pid, address, endpoint, data_pid, payload, result);
+      answers = {answers, (attempt > 0) ? ", " : "", answer_name(result)};
+      if (result != ANSWER_NAK) begin
+        return;
+      end
+      #(10_000.0);
+    end
+  endtask
+
+  // Reset the bus briefly, which opens a new session
+  task automatic host_bus_reset();
+    u_host.bus_reset(100_000.0);
+    #(50_000.0);
+  endtask
+
+  // Commands and results seen by the far port
+  function automatic int find_command(input logic [3:0] kind, input logic [10:0] target, input realtime after);
+    foreach (forward_log[i]) begin
+      if (!forward_log[i][18] && (forward_log[i][17:14] == kind) && (forward_log[i][10:0] == target)
+          && (forward_log_time[i] >= after)) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_command(input logic [3:0] kind, input logic [10:0] target, input realtime after,
+                              input real timeout_ns, output int index);
+    realtime deadline;
+    deadline = $realtime + timeout_ns;
+    index = find_command(kind, target, after);
+    while ((index < 0) && ($realtime < deadline)) begin
+      #(1000.0);
+      index = find_command(kind, target, after);
+    end
+  endtask
+
+  function automatic bytes_t command_bytes(input int index);
+    bytes_t data;
+    for (int i = index + 1; (i < forward_log.size()) && forward_log[i][18]; i++) begin
+      data.push_back(forward_log[i][15:8]);
+      if (!forward_log[i][16]) begin
+        data.push_back(forward_log[i][7:0]);
+      end
+      if (forward_log[i][17]) begin
+        break;
+      end
+    end
+    return data;
+  endfunction
+
+  // Link bytes of a data packet, CRC included
+  function automatic bytes_t packet_bytes(input bytes_t payload);
+    bytes_t packet;
+    packet = data_packet(PID_DATA0, payload);
+    void'(packet.pop_front());
+    return packet;
+  endfunction
+
+  task automatic wait_result(input logic [18:0] header, input realtime after, input real timeout_ns,
+                             output realtime arrival);
+    realtime deadline;
+    deadline = $realtime + timeout_ns;
+    arrival = 0.0;
+    while ((arrival == 0.0) && ($realtime < deadline)) begin
+      #(1000.0);
+      foreach (return_log[i]) begin
+        if ((return_log[i] == header) && (return_log_time[i] >= after)) begin
+          arrival = return_log_time[i];
+          break;
+        end
+      end
+    end
+  endtask
+
+  // An OUT that the device STALLs, then the next transactions on that endpoint and on another one
+  task automatic case_out_stall();
+    logic [10:0] halted;
+    logic [10:0] other;
+    bytes_t payload;
+    bytes_t data;
+    answer_t result;
+    string answers;
+    realtime start;
+    realtime stalled;
+    int command;
+    int extra;
+    halted = {7'd4, 4'd1};
+    other = {7'd4, 4'd2};
+    far_halted = halted;
+    far_halt_valid = 1'b1;
+    host_bus_reset();
+    start = $realtime;
+
+    // Send the first OUT and STALL its command
+    note("OUT to address 4, endpoint 1, which the device STALLs");
+    payload = '{8'h41, 8'h42};
+    host_out(PID_OUT, 4, 1, PID_DATA0, payload, result, answers);
+    check("OUT acknowledged", result == ANSWER_ACK, answers);
+    wait_command(KIND_OUT0, halted, start, 200_000.0, command);
+    check("OUT command sent with its data", (command >= 0) && (command_bytes(command) == packet_bytes(payload)),
+          (command >= 0) ? $sformatf("header %05x, data %s", forward_log[command],
+                                     hex_string(command_bytes(command))) : "none");
+    if (command < 0) begin
+      return;
+    end
+    wait_result({1'b0, KIND_STALL, forward_log[command][13:0]}, forward_log_time[command], 100_000.0, stalled);
+    check("STALL result reaches the port", stalled > 0.0,
+          $sformatf("at %0.1f us", stalled / 1000.0));
+    if (stalled == 0.0) begin
+      return;
+    end
+
+    // Poll another endpoint during the halt
+    note("IN to endpoint 2 during the halt");
+    wait_until(stalled + 5_000.0);
+    u_host.in_transaction(4, 2, result, data);
+    check("IN to another endpoint NAKed", result == ANSWER_NAK, answer_name(result));
+
+    // Try the halted endpoint, then the IN endpoint of the same number
+    // The direction is part of the endpoint (USB 2.0, 5.3.1), so IN 1 is not halted and is NAKed as usual.
+    note("next OUT to endpoint 1, then an IN to endpoint 1");
+    wait_until(stalled + 30_000.0);
+    host_out(PID_OUT, 4, 1, PID_DATA1, '{8'h43, 8'h44}, result, answers);
+    check("next OUT to the halted endpoint STALLed", result == ANSWER_STALL, answers);
+    #(10_000.0);
+    u_host.in_transaction(4, 1, result, data);
+    check("IN to endpoint 1, another endpoint, NAKed", result == ANSWER_NAK, answer_name(result));
+    #(100_000.0);
+
+    // Look for a command that the STALL should have stopped
+    extra = 0;
+    foreach (forward_log[i]) begin
+      if (!forward_log[i][18] && ((forward_log[i][17:14] == KIND_OUT0) || (forward_log[i][17:14] == KIND_OUT1))
+          && (forward_log[i][10:0] == halted) && (forward_log_time[i] > stalled)) begin
+        extra++;
+      end
+    end
+    check("no OUT command after the STALL", extra == 0, $sformatf("%0d sent", extra));
+
+    // Write to another endpoint
+    note("OUT to endpoint 2");
+    start = $realtime;
+    payload = '{8'h51, 8'h52};
+    host_out(PID_OUT, 4, 2, PID_DATA0, payload, result, answers);
+    wait_command(KIND_OUT0, other, start, 200_000.0, command);
+    check("OUT to another endpoint acknowledged and sent", (result == ANSWER_ACK) && (command >= 0)
+          && (command_bytes(command) == packet_bytes(payload)), {answers, (command >= 0) ? ", sent" : ", not sent"});
+    #(50_000.0);
+  endtask
+
+  // A SETUP taken while the result of an IN to the same endpoint is on its way, the result arriving a given time
+  // after the SETUP token
+  task automatic trial_setup_meets_in(input real delay_us, input int trial);
+    logic [10:0] target;
+    logic [17:0] in_header;
+    bytes_t setup;
+    bytes_t dropped;
+    bytes_t fresh;
+    bytes_t data;
+    answer_t result;
+    string label;
+    string answers;
+    realtime start;
+    realtime token;
+    realtime data_end;
+    realtime arrival;
+    int in_command;
+    int next;
+    int repeats;
+    bit got_fresh;
+    bit got_dropped;
+    target = {7'd6, 4'd0};
+    setup = request(8'h80, 8'h06, 16'h0100, 0, 18);
+    dropped = '{8'hD0, 8'hD1, 8'hD2, 8'hD3, 8'hD4, 8'hD5, 8'hD6, 8'(trial)};
+    fresh = '{8'h12, 8'h01, 8'h00, 8'h02, 8'h00, 8'h00, 8'h00, 8'h40};
+    label = $sformatf("%0.1f us", delay_us);
+    note({"IN result ", label, " after the SETUP token"});
+    far_held = target;
+    far_hold_valid = 1'b1;
+    far_in_valid = 1'b0;
+    host_bus_reset();
+    start = $realtime;
+
+    // Poll endpoint 0 and hold back the result of its IN command
+    u_host.in_transaction(6, 0, result, data);
+    wait_command(KIND_IN, target, start, 200_000.0, in_command);
+    check({label, ": IN NAKed and forwarded"}, (result == ANSWER_NAK) && (in_command >= 0), answer_name(result));
+    if (in_command < 0) begin
+      return;
+    end
+    in_header = forward_log[in_command][17:0];
+    #(20_000.0);
+
+    // Take the bus so that the SETUP token starts now, and time the result from it. The SETUP retries of
+    // a host are left out, since the result has to be due before the first answer ends.
+    u_host.acquire();
+    token = $realtime;
+    far_answer(in_header, KIND_DATA1, dropped, token + delay_us * 1000.0);
+    u_host.busy = 1'b0;
+    u_host.out_transaction(PID_SETUP, 6, 0, PID_DATA0, setup, result);
+    data_end = u_host.line.sent_eop_end;
+    u_host.toggle[6 * 16] = 1'b1;
+    check({label, ": SETUP acknowledged"}, result == ANSWER_ACK, answer_name(result));
+    wait_result({1'b0, KIND_DATA1, in_header[13:0]}, token, delay_us * 1000.0 + 50_000.0, arrival);
+    check({label, ": result after the SETUP data"}, (arrival > data_end),
+          $sformatf("%0.1f us after the token, %0.1f us after the data", (arrival - token) / 1000.0,
+                    (arrival - data_end) / 1000.0));
+    if (arrival == 0.0) begin
+      return;
+    end
+
+    // Collect the commands of 2.2 ms after the result, which covers a repeat
+    wait_until(arrival + 2_200_000.0);
+    next = -1;
+    repeats = 0;
+    for (int i = in_command + 1; i < forward_log.size(); i++) begin
+      if (forward_log[i][18] || (forward_log[i][17:14] == 4'd1)) begin
+        continue;
+      end
+      if (forward_log[i][17:0] == in_header) begin
+        repeats += (forward_log_time[i] > arrival);
+      end else begin
+        next = i;
+        break;
+      end
+    end
+    check({label, ": IN command ended by its result"}, repeats == 0, $sformatf("%0d repeats", repeats));
+    check({label, ": SETUP sent as the next command"}, (next >= 0) && (forward_log[next][17:14] == KIND_SETUP)
+          && (forward_log[next][10:0] == target) && (forward_log_time[next] > arrival)
+          && (command_bytes(next) == packet_bytes(setup)),
+          (next >= 0) ? $sformatf("header %05x at %0.1f us after the result", forward_log[next],
+                                  (forward_log_time[next] - arrival) / 1000.0) : "none");
+
+    // Run the data stage of the new transfer
+    far_hold_valid = 1'b0;
+    far_in_target = target;
+    far_in_data = fresh;
+    far_in_valid = 1'b1;
+    got_fresh = 1'b0;
+    got_dropped = 1'b0;
+    answers = "";
+    for (int poll = 0; (poll < 8) && !got_fresh && !got_dropped; poll++) begin
+      u_host.in_transaction(6, 0, result, data);
+      answers = {answers, (poll > 0) ? ", " : "", answer_name(result)};
+      got_fresh = (result == ANSWER_DATA) && (data == fresh);
+      got_dropped = (result == ANSWER_DATA) && (data == dropped);
+      #(20_000.0);
+    end
+    check({label, ": host gets new data, not the dropped"}, got_fresh && !got_dropped,
+          got_dropped ? {answers, " of the dropped result"} : answers);
+  endtask
+
+  // Sweep the result from just after the SETUP's ACK to 500 us
+  task automatic case_setup_meets_in();
+    real delays[$];
+    delays = '{13.0, 37.3, 101.7, 263.9, 500.0};
+    foreach (delays[i]) begin
+      trial_setup_meets_in(delays[i], i);
+    end
+  endtask
+
   initial begin
     bytes_t data;
     bytes_t expected;
@@ -831,6 +1260,18 @@ module usb_tb;
     end
     targeted = $test$plusargs("targeted");
     directed = $test$plusargs("directed");
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    far = (test_name != "");
+    far_in_packet = 1'b0;
+    far_session = '0;
+    far_last_valid = 1'b0;
+    far_kept_valid = 1'b0;
+    far_repeats = 0;
+    far_halt_valid = 1'b0;
+    far_hold_valid = 1'b0;
+    far_in_valid = 1'b0;
     result_filter = 0;
     held_valid = 1'b0;
     messages_hidden = 0;
@@ -850,10 +1291,13 @@ module usb_tb;
     $display("USB forwarding test: EP0 max packet %0d, buffers %0d bytes, %s timers, link loss %0d per mille%s",
              EP0_SIZE, MAX_PACKET, FAST_TIMERS ? "short" : "chip", loss_per_mille,
              targeted ? ", first message of each kind dropped" : "");
+    if (far) begin
+      $display("Far port answered by the bench, test %s", test_name);
+    end
 
     // Reset both ends
     rst_up_n = 1'b1;
-    rst_down_n = 1'b1;
+    rst_down_n = !far;
     rst_n = 1'b0;
     #(200.0);
     rst_n = 1'b1;
@@ -862,11 +1306,27 @@ module usb_tb;
     check("host end holds SE0 without a device", (host_dp == 1'b0) && (host_dm == 1'b0) && up_dp_oe, "");
 
     // Attach
-    device_attached = 1'b1;
-    note("device attached");
+    device_attached = !far;
+    note(far ? "far port reports a device" : "device attached");
     u_host.wait_connect(20.0e6, connected);
     note("host sees the device");
     check("attach reaches the host", connected, $sformatf("at %0.1f us", $realtime / 1000.0));
+
+    // Upstream port alone against the bench
+    if (far) begin
+      u_host.sof_enable = 1'b1;
+      if (test_name == "out_stall") begin
+        case_out_stall();
+      end else if (test_name == "setup_meets_in") begin
+        case_setup_meets_in();
+      end else begin
+        check("known test", 1'b0, test_name);
+      end
+      $display("link: %0d forward, %0d return, %0d repeats answered from the kept result", messages_forward,
+               return_log.size(), far_repeats);
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     // Directed link cases instead of the full run
     if (directed) begin
