@@ -125,8 +125,8 @@ LAUNCH_FLOPS := $(foreach mode,$(FORWARD_MODES_$(LEVEL)),$(BUILD)/reports/launch
 
 $(BUILD)/globalplace.sum: $(BUILD)/floorplan.def FORCE
 	$(call checksum,$(BUILD)/floorplan.def flow/common.tcl flow/read_constraints.tcl flow/rc.tcl flow/globalplace.tcl \
-	    flow/fix_launch_flops.tcl $(wildcard flow/$(LEVEL)/launch_flops.tcl) flow/spares.tcl flow/scan_stitch.tcl \
-	    flow/$(LEVEL)/scan.tcl $(SDC_FILES),$(PLACE_DENSITY) $(SCAN_CHAINS) $(SPARE_MIX) $(SPARE_ROWS))
+	    flow/fix_launch_flops.tcl $(wildcard flow/$(LEVEL)/launch_flops.tcl) $(wildcard flow/$(LEVEL)/usb_pairs.tcl) \
+	    flow/spares.tcl flow/scan_stitch.tcl flow/$(LEVEL)/scan.tcl $(SDC_FILES),$(PLACE_DENSITY) $(SCAN_CHAINS) $(SPARE_MIX) $(SPARE_ROWS))
 
 $(BUILD)/globalplace.def: $(BUILD)/globalplace.sum
 	for mode in $(FORWARD_MODES_$(LEVEL)); do \

@@ -17,6 +17,12 @@ if {[info exists ::env(LAUNCH_FLOPS)] && [llength $::env(LAUNCH_FLOPS)]} {
     source flow/fix_launch_flops.tcl
 }
 
+# Fix the chip's USB output pairs under their pads too, for the same reason and
+# because their two halves must match
+if {[file exists flow/$::env(LEVEL)/usb_pairs.tcl]} {
+    source flow/$::env(LEVEL)/usb_pairs.tcl
+}
+
 # Weight nets by timing, but keep the netlist as synthesized. The placer's own repair
 # buffers and sizes on rough places (GPL-0107, some 31,000 um2 at overflow 0.3) more
 # than the repair of the placement stage needs on legal ones, and A is short of room

@@ -232,7 +232,13 @@ for {set k 0} {$k < $chains} {incr k} {
             $pin disconnect
         }
         $pin connect $previous
-        set previous [output_net $block $inst Q]
+
+        # Continue from the flop's own scan buffer where the level gives it one
+        if {[info exists scan_outputs] && [dict exists $scan_outputs [$inst getName]]} {
+            set previous [dict get $scan_outputs [$inst getName]]
+        } else {
+            set previous [output_net $block $inst Q]
+        }
         set previous_root $root
         set previous_inst $inst
     }

@@ -6,7 +6,7 @@ module fmx_usb_pair (
   output logic line
 );
 
-  logic [3:0] rise_late;
+  logic [2:0] rise_late;
 
   // Delay the rising-edge half by the falling-edge half's extra clock latency. Most
   // of that is the core_clk pad's slow fall, which grows less from the fast corner to
@@ -24,21 +24,15 @@ module fmx_usb_pair (
   );
 
   (* keep *)
-  sg13g2_dlygate4sd2_1 u_delay_2 (
+  sg13g2_dlygate4sd1_1 u_delay_2 (
     .A (rise_late[1]),
     .X (rise_late[2])
-  );
-
-  (* keep *)
-  sg13g2_dlygate4sd1_1 u_delay_3 (
-    .A (rise_late[2]),
-    .X (rise_late[3])
   );
 
   // Join the halves in one gate
   (* keep *)
   sg13g2_xor2_1 u_xor (
-    .A (rise_late[3]),
+    .A (rise_late[2]),
     .B (fall_q),
     .X (line)
   );

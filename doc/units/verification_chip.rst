@@ -452,14 +452,14 @@ the resets of both sides come at random times, 120 events a case. It checks that
 disturbance and that no reader takes a word written before its own clear. ``tests/link/run.sh``, which CI runs,
 runs four named cases, given as role, core half period in ns and seed:
 
-================  ========================  ============
-Case              Release 2.0               Release 3.0
-================  ========================  ============
+================  ========================  ================
+Case              Release 2.0               Release 3.0, 3.1
+================  ========================  ================
 ``tx:2.2:11``     fails, transmit stall     passes
 ``tx:4.237:12``   fails, transmit stall     passes
 ``rx:2.2:12``     fails, stale read         passes
 ``rx:4.237:11``   fails, stale read         passes
-================  ========================  ============
+================  ========================  ================
 
 The transmit cases stop with ``no reads within 60 us after disturbance``, and the receive cases with ``receive reader
 read ... written before its clear``.

@@ -133,7 +133,8 @@ the input's word 0 carried ``dec_in_sf`` and low on the other words. The input c
 ``dec_out_fail`` and ``dec_out_nerr`` are compared on every word. A corrected codeword must equal the sent data, and
 ``dec_out_nerr`` the count of symbol errors, parity symbols included. An uncorrectable codeword must be flagged, with
 ``dec_out_nerr`` 0 and the received words passed on unchanged. Only bits [23:8] of word 79 are compared, since [7:0]
-carries no data.
+carries no data. ``dec_out_tail`` must equal those bits of the expected word 79 on every word of the codeword, so
+the tail is known from word 0 on.
 
 On every encoder output word it checks the word, ``enc_out_first``, and ``enc_out_sf``, which must be high only on
 word 0 of a superframe's first codeword. The inputs carry random values whenever their valid is low, and an output

@@ -29,7 +29,7 @@ foreach mouth $channel_mouths {
 # Hold the USB output pairs' delay cells and XOR as the RTL places them: their delay
 # matches the falling-edge halves, and repair would trade it for setup or power
 set usb_pairs [get_cells u_core.u_usb.u_tx.u_pair_*]
-if {[llength $usb_pairs] != 10} {
-    error "floorplan: [llength $usb_pairs] cells in the USB output pairs, 10 expected"
+if {[llength $usb_pairs] != 8} {
+    error "floorplan: [llength $usb_pairs] cells in the USB output pairs, 8 expected"
 }
 set_dont_touch $usb_pairs

@@ -171,6 +171,9 @@ def measure(launches, duty=DUTY_TOLERANCE, frequency=FREQUENCY_TOLERANCE):
             figures[(port, edge)] = {"clock": launch["clock"], "rise": (min(launch["rise"]), max(launch["rise"])),
                                      "fall": (min(launch["fall"]), max(launch["fall"]))}
     figures["fall_late"] = max(launches[port]["fall"]["clock"] - launches[port]["rise"]["clock"] for port in PORTS)
+    apart = [sum(launches[port]["fall"][pin]) / 2 - sum(launches[port]["rise"][pin]) / 2
+             for port in PORTS for pin in ("rise", "fall")]
+    figures["halves_apart"] = (min(apart), max(apart))
     return figures
 
 
@@ -187,11 +190,12 @@ def report_lines(measured):
                 launch = figures[(port, edge)]
                 lines.append([mode, corner, port, edge, f"{launch['clock']:.3f}", span(launch["rise"]),
                               span(launch["fall"])])
-    summary_header = ["Mode", "Corner", "Fall late", "Consecutive", "Paired", "Grid alone"]
+    summary_header = ["Mode", "Corner", "Fall late", "Halves apart", "Consecutive", "Paired", "Grid alone"]
     summary = []
     for (mode, corner), figures in measured.items():
         consecutive, paired = figures["worst"]["consecutive"], figures["worst"]["paired"]
         summary.append([mode, corner, f"{figures['fall_late']:+.3f}",
+                        "{:+.3f} to {:+.3f}".format(*figures["halves_apart"]),
                         f"{consecutive[0]:+.3f} (edge {consecutive[1]}, {consecutive[2]} bits)",
                         f"{paired[0]:+.3f} (edge {paired[1]}, {paired[2]} bits)",
                         f"{figures['grid']['consecutive']:.3f}"])
