@@ -124,3 +124,11 @@ fmx_fec_record_3_0,fmx_fec,run of record of release 3.0 (SIGNOFF PASS; 29 passed
 fmx_chip_record_3_0,fmx_chip,run of record of release 3.0 (SIGNOFF OPEN; 27 passed; pad load and tool rows open; A 1842251; every own check passed),0.231,,0.045,,0,581219,5535a89
 fmx_fec_release_3_0,fmx_fec,signoff run --release on the run of record's build: SIGNOFF PASS; 30 passed,0.540,,0.079,,0,226588,5535a89
 fmx_chip_release_3_0,fmx_chip,signoff run --release on the run of record's build: SIGNOFF FAIL on the open items only; 28 passed,0.231,,0.045,,0,581219,5535a89
+fmx_chip_3_1_pairs_first,fmx_chip,final and sign-off slack; USB pairs with a four-cell chain placed freely (consecutive transitions -3.54 ns at slow; data check -0.075 ns),,,,,0,,uncommitted
+fmx_chip_3_1_trial_1,fmx_chip,final and sign-off slack of the mended RTL with the four-cell chain (data check of u_pair_dp -0.051 ns at slow; USB consecutive -3.584 ns at slow; A 1844145),-0.051,,0.038,,0,,3d23d94
+fmx_chip_3_1_pairs_fixed_a,fmx_chip,final and sign-off slack; pairs fixed under the pads with scan buffers and the same chain (lines matched to 0.01 ns; consecutive -3.666 ns at slow; data check -0.072 ns),,,,,0,,uncommitted
+fmx_chip_3_1_pairs_fixed_b,fmx_chip,final and sign-off slack; pairs fixed and the chain cut to three cells (consecutive -3.365 slow; -3.200 typ; -3.350 fast; data checks met),,,,,0,,uncommitted
+fmx_chip_3_1_trial_2,fmx_chip,final and sign-off slack of the release 3.1 tree (96 of 96 slack items; USB 19 of 19; scan shift 8 of 8; A 1845818 over the frozen die's 1844156),0.151,,0.043,,0,,d3d5f09
+fmx_chip_3_1_area_margin,fmx_chip,place only; area recovery on paths with more than 0.3 ns instead of 0.4 ns (A 1845263; not adopted),,,,,,,uncommitted
+fmx_chip_3_1_area_spend_slack,fmx_chip,place only; the router's slack-for-area option on the 3d23d94 tree (A 1844147 against 1844145 without it; not adopted),,,,,,,uncommitted
+fmx_chip_record_3_1,fmx_chip,run of record of release 3.1 (SIGNOFF FAIL; 25 passed; mutants 25 of 30 and unlisted mailbox crossings failed; pad load and tool rows open; A 1845818),,,,,0,,d3d5f09

@@ -138,6 +138,12 @@ reason = "The interleaver and the marker search see the far domain's reset throu
 
 [[crossing]]
 scheme = "reset"
+from = ["u_core.u_clk_rst.u_rst_dp.stage2_q", "u_core.u_clk_rst.u_rst_ret.stage2_q"]
+to = ["u_core.u_ret_tx.u_box.u_dst_sync.stage1_q", "u_core.u_ret_tx.u_box.u_dst_sync.stage2_q", "u_core.u_ret_rx.u_box.u_dst_sync.stage1_q", "u_core.u_ret_rx.u_box.u_dst_sync.stage2_q"]
+reason = "A mailbox source's reset clears the destination's view of the request and of the source at once, also while the destination clock is stopped, so that the destination never takes the word that the reset cleared. The view is 0 for the whole reset and takes the synchronized request and source state again from the destination edges after it ends, values that it can take anyway, so the release needs no synchronizer of its own."
+
+[[crossing]]
+scheme = "reset"
 from = ["u_core.u_clk_rst.u_rst_dp.stage2_q"]
 to = ["u_core.u_vid_in.core_down_q", "u_core.u_vid_in.core_down_seen", "u_core.u_vid_out.core_down_q", "u_core.u_vid_out.core_down_seen"]
 reason = "The core datapath reset clears the video units' report of having seen the core down at once, also while the pixel clock is stopped, so that the core never comes up on a report from before its latest reset. The report is 0 for the whole reset and takes !core_alive again from the pixel edges after it ends, a value that it can take anyway, so the release needs no synchronizer of its own."
