@@ -87,9 +87,12 @@ Hold-buffer area
 ``tests/targets/hold_area.py`` reads the components of a DEF and the sizes of their masters from the PDK's LEFs.
 The standard-cell area counts every core cell except fill and decap cells, as sign-off does. A cell counts as a
 hold buffer when its name is ``hold`` and a number, which is how the repair names the buffers that it inserts for
-hold, or when its master is one of the delay cells (``sg13g2_dlygate*``). Synthesis never uses the delay cells,
-so each of them was put in by repair. This also counts a buffer that the hold repair later resized into a delay
-cell.
+hold, or when its master is one of the delay cells (``sg13g2_dlygate*``). Synthesis maps no logic to the delay
+cells, so each of them was put in by repair, except those that the RTL instances by name (the delay chains of the
+USB output pairs). The script reads those from the level's synthesized netlist (``build/LEVEL/synth.v``, or
+``--netlist``) and leaves them out. This also counts a buffer that the hold repair later resized into a delay cell.
+The bad input places three hold buffers and a delay cell that its netlist does not hold among 20 NAND gates, and
+must fail with the delay cell counted.
 
 As a check of that rule the script compares the layout with the level's ``globalplace.def``, from before any
 repair. Every cell that it counts must be new since then, or have been resized into a delay cell. Note that

@@ -12,10 +12,12 @@ TAG = "hold"
 LIMIT_PCT = 8.0
 STAGES = ["final", "route", "grt", "cts", "place"]
 
-# The repair names each buffer it inserts for hold holdN. Synthesis never uses the
-# delay cells, so every one in the layout was put in by the flow for hold too
+# The repair names each buffer it inserts for hold holdN. Synthesis maps no logic to
+# the delay cells, so a delay cell is a hold cell unless the RTL instances it by name
+# (the USB output pairs' delay chains), which the synthesized netlist shows
 HOLD_NAME = re.compile(r"^hold\d+$")
 DELAY_CELL = re.compile(r"^sg13g2_dlygate")
+NETLIST_DELAY = re.compile(r"^\s*(sg13g2_dlygate\S*)\s+\\?(\S+)\s*\(", re.M)
 
 
 def read_masters(lefs):
@@ -48,23 +50,29 @@ def is_cell(kind):
     return kind[0] == "CORE" and "SPACER" not in kind
 
 
-def is_hold(name, master):
-    if name.startswith("spare_"):
+def read_rtl_delays(netlist):
+    """{instance: master} of the delay cells that a synthesized netlist already holds."""
+    return {name: master for master, name in NETLIST_DELAY.findall(Path(netlist).read_text())}
+
+
+def is_hold(name, master, rtl_delays):
+    if name.startswith("spare_") or rtl_delays.get(name) == master:
         return False
     return bool(HOLD_NAME.match(name) or DELAY_CELL.match(master))
 
 
-def measure(def_file, masters):
+def measure(def_file, masters, rtl_delays):
     components = read_components(def_file)
     unknown = sorted({master for _, master in components if master not in masters})
     if unknown:
         raise ValueError(f"{def_file} places masters without a LEF: {', '.join(unknown[:5])}")
     cells = [(name, master) for name, master in components if is_cell(masters[master][0])]
-    holds = [(name, master) for name, master in cells if is_hold(name, master)]
+    holds = [(name, master) for name, master in cells if is_hold(name, master, rtl_delays)]
     cell_area = sum(masters[master][1] for _, master in cells)
     hold_area = sum(masters[master][1] for _, master in holds)
     return {"cells": len(cells), "cell_area": cell_area, "holds": holds, "hold_area": hold_area,
-            "delay_cells": sum(1 for _, master in holds if DELAY_CELL.match(master))}
+            "delay_cells": sum(1 for _, master in holds if DELAY_CELL.match(master)),
+            "rtl_delays": sum(1 for name, master in cells if rtl_delays.get(name) == master)}
 
 
 def share(figures):
@@ -87,14 +95,17 @@ def judge(results, label, figures):
     percent = share(figures)
     results.record(f"{label} hold share", percent is not None and percent < LIMIT_PCT,
                    "no standard cells" if percent is None else
-                   f"{len(figures['holds'])} hold cells ({figures['delay_cells']} delay cells), "
+                   f"{len(figures['holds'])} hold cells ({figures['delay_cells']} delay cells; "
+                   f"{figures['rtl_delays']} delay cells of the RTL not counted), "
                    f"{figures['hold_area']:.0f} of {figures['cell_area']:.0f} um2, {percent:.2f}%, "
                    f"limit under {LIMIT_PCT}%")
 
 
 def write_bad_def(path):
-    """A small placed block whose hold buffers take a fifth of the area."""
-    rows = [f"    - hold{index} sg13g2_buf_1 + PLACED ( {index * 960} 0 ) N ;" for index in range(4)]
+    """A small placed block whose hold cells take a fifth of the area, one of them a delay
+    cell named like one of the RTL's but not in its netlist."""
+    rows = [f"    - hold{index} sg13g2_buf_1 + PLACED ( {index * 960} 0 ) N ;" for index in range(3)]
+    rows += ["    - u_pair.u_delay_9 sg13g2_dlygate4sd3_1 + PLACED ( 2880 0 ) N ;"]
     rows += [f"    - _{index}_ sg13g2_nand2_1 + PLACED ( {index * 960} 3780 ) N ;" for index in range(20)]
     path.write_text("VERSION 5.8 ;\nDESIGN hold_heavy ;\nUNITS DISTANCE MICRONS 1000 ;\n"
                     f"COMPONENTS {len(rows)} ;\n" + "\n".join(rows) + "\nEND COMPONENTS\nEND DESIGN\n")
@@ -108,6 +119,8 @@ def main():
                         help="layout (default the sign-off run's, else the level's latest stage)")
     parser.add_argument("--block", type=Path, action="append", default=[],
                         help="a hardened block's final DEF, added to the level's total")
+    parser.add_argument("--netlist", type=Path,
+                        help="the level's synthesized netlist (default build/LEVEL/synth.v)")
     parser.add_argument("--out", type=Path, help="report folder (default build/targets/LEVEL)")
     args = parser.parse_args()
     out = (args.out or ROOT / "build" / "targets" / args.level).resolve()
@@ -120,19 +133,23 @@ def main():
     lefs = [CELL_LEF, KIT / "sg13g2_io" / "lef" / "sg13g2_io.lef"]
     lefs += [KIT / "sg13g2_sram" / "lef" / f"{sram}.lef" for sram in SRAMS]
     lefs += sorted((ROOT / "build").glob("*/views/*.lef")) + sorted((ROOT / "build" / "kit").glob("*.lef"))
-    fail_unreadable(results, "inputs", lefs + [def_file] + args.block)
+    netlists = {args.level: (args.netlist or ROOT / "build" / args.level / "synth.v").resolve()}
+    for block in args.block:
+        label = block.resolve().parts[-3] if block.parent.name == "layout" else block.parent.name
+        netlists[label] = ROOT / "build" / label / "synth.v"
+    fail_unreadable(results, "inputs", lefs + [def_file] + args.block + list(netlists.values()))
     masters = read_masters(lefs)
     progress(TAG, f"{len(masters)} masters read")
 
     # Measure the level, then each block and the total
-    totals = {"cells": 0, "cell_area": 0.0, "holds": [], "hold_area": 0.0, "delay_cells": 0}
+    totals = {"cells": 0, "cell_area": 0.0, "holds": [], "hold_area": 0.0, "delay_cells": 0, "rtl_delays": 0}
     lines = []
     blocks = [(block.resolve().parts[-3] if block.parent.name == "layout" else block.parent.name, block.resolve())
               for block in args.block]
     for label, layout in [(args.level, def_file)] + blocks:
         progress(TAG, f"reading {layout}")
         try:
-            figures = measure(layout, masters)
+            figures = measure(layout, masters, read_rtl_delays(netlists[label]))
         except (OSError, ValueError) as error:
             results.record(f"{label} layout", False, str(error))
             continue
@@ -166,10 +183,11 @@ def main():
     # A layout made of hold buffers must fail
     bad = out / "hold_heavy.def"
     write_bad_def(bad)
-    figures = measure(bad, masters)
+    figures = measure(bad, masters, {"u_pair.u_delay_0": "sg13g2_dlygate4sd3_1"})
     percent = share(figures)
-    results.record("bad input rejected", percent >= LIMIT_PCT,
-                   f"{bad.name}: {percent:.2f}% of the cell area in hold buffers")
+    results.record("bad input rejected", percent >= LIMIT_PCT and figures["delay_cells"] == 1,
+                   f"{bad.name}: {percent:.2f}% of the cell area in hold cells, "
+                   f"{figures['delay_cells']} delay cell absent from the netlist counted")
     return results.finish()
 
 
