@@ -622,8 +622,10 @@ control stage once.
 
 Each USB run except ``directed64``, ``out_stall`` and ``setup_meets_in`` checks attach, bus reset, enumeration (device and configuration descriptors,
 SET_ADDRESS, SET_CONFIGURATION), a control write, twelve interrupt reports delivered once and in order, suspend,
-resume and remote wakeup. It then resets each end alone while the host polls, and checks that the host sees a detach,
-enumerates the device again and receives its next report. The run ends with a detach. Throughout the run the testbench
+resume with 3 ms and with ``RESUME_MS`` + 3 ms of K from the host (the K on the device's bus must last at least
+``RESUME_MS`` and end 6 to 144 us after the host's, unless its own minimum ends later) and remote wakeup. It then
+resets each end alone while the host polls, and checks that the host sees a detach, enumerates the device again and
+receives its next report. The run ends with a detach. Throughout the run the testbench
 checks that each IN is answered within 16 bit times, that transition spacing stays within 3.5 ns (consecutive) and
 4.0 ns (paired) on both buses, that SOF comes every millisecond, and that two drivers meet on a bus only while both
 drive K in resume signalling.
@@ -635,13 +637,13 @@ drive K in resume signalling.
    * - Result
      - Value
    * - Checks, lint included
-     - 173 passed, 0 failed
+     - 201 passed, 0 failed
    * - Longest answer to a host token
-     - 2.79 bit times
+     - 2.80 bit times
    * - Transition spacing error, upstream and downstream
      - 2.82 and 2.83 ns, consecutive and paired
    * - Messages lost and recovered
-     - 10 (``targeted8``), 58 (``loss64``)
+     - 10 (``targeted8``), 67 (``loss64``)
 
 Protocol model
 --------------

@@ -5,9 +5,13 @@ cd "$(dirname "$0")/../.."
 out=build/usb
 mkdir -p "$out"
 cells="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
-usb_rtl="rtl/fmx_usb.sv rtl/fmx_usb_rx.sv rtl/fmx_usb_tx.sv rtl/fmx_usb_pair.sv rtl/fmx_usb_buffer.sv
-         rtl/fmx_usb_link_tx.sv rtl/fmx_usb_link_rx.sv rtl/fmx_usb_upstream.sv rtl/fmx_usb_downstream.sv rtl/fmx_sync.sv
-         -v $cells/sg13g2_udp.v -v $cells/sg13g2_stdcell.v"
+
+# Take the RTL from another folder with USB_RTL, for a fault case
+rtl="${USB_RTL:-rtl}"
+echo "RTL from $rtl"
+usb_rtl="$rtl/fmx_usb.sv $rtl/fmx_usb_rx.sv $rtl/fmx_usb_tx.sv $rtl/fmx_usb_pair.sv $rtl/fmx_usb_buffer.sv
+         $rtl/fmx_usb_link_tx.sv $rtl/fmx_usb_link_rx.sv $rtl/fmx_usb_upstream.sv $rtl/fmx_usb_downstream.sv
+         $rtl/fmx_sync.sv -v $cells/sg13g2_udp.v -v $cells/sg13g2_stdcell.v"
 models="tests/usb/usb_model_pkg.sv tests/usb/usb_line_model.sv tests/usb/usb_host_model.sv
         tests/usb/usb_device_model.sv"
 passed=0
@@ -16,7 +20,7 @@ failed=0
 # Lint both units against the cell library, whose own warnings are waived
 for top in fmx_usb fmx_gpio; do
   echo "lint $top"
-  if verilator --lint-only -Wall --timescale 1ns/1ps tests/usb/cells.vlt --top-module "$top" $usb_rtl rtl/fmx_gpio.sv \
+  if verilator --lint-only -Wall --timescale 1ns/1ps tests/usb/cells.vlt --top-module "$top" $usb_rtl $rtl/fmx_gpio.sv \
        -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" > "$out/lint_$top.log" 2>&1; then
     echo "PASS  lint $top"
     passed=$((passed + 1))
@@ -41,7 +45,7 @@ build() {
 build usb64 --top-module usb_tb -GEP0_SIZE=64 $models tests/usb/usb_tb.sv $usb_rtl
 build usb8 --top-module usb_tb -GEP0_SIZE=8 -GMAX_PACKET=8 $models tests/usb/usb_tb.sv $usb_rtl
 build usbchip --top-module usb_tb -GFAST_TIMERS=0 $models tests/usb/usb_tb.sv $usb_rtl
-build gpio --top-module gpio_tb tests/usb/gpio_tb.sv rtl/fmx_gpio.sv rtl/fmx_sync.sv
+build gpio --top-module gpio_tb tests/usb/gpio_tb.sv $rtl/fmx_gpio.sv $rtl/fmx_sync.sv
 
 # Run the cases, four at a time
 declare -A runs=(

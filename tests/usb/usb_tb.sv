@@ -24,6 +24,13 @@ module usb_tb;
   localparam int  RETURN_SPACING = 33;
   localparam int  REPORTS = 12;
 
+  // Resume K on the device's bus, timed from the end of the host's K. The Running state that ends it comes the link
+  // delay later at the earliest, and one state period more if the message is lost, plus the host's EOP and a few
+  // forward slots.
+  localparam real STATE_PERIOD_NS = 128_000.0;
+  localparam real RESUME_LAG_MIN_NS = LINK_DELAY_NS;
+  localparam real RESUME_LAG_MAX_NS = LINK_DELAY_NS + STATE_PERIOD_NS + 10_000.0;
+
   logic        clk_up;
   logic        clk_down;
   logic        rst_n;
@@ -92,6 +99,12 @@ module usb_tb;
   int          host_se0_seen;
   realtime     host_k_start;
   realtime     host_se0_start;
+  realtime     host_resume_from;
+  realtime     host_resume_start;
+  realtime     host_resume_end;
+  realtime     device_k_from;
+  realtime     device_k_start;
+  realtime     device_k_end;
 
   // Directed link cases
   localparam int SLOW_SPACING = 4720;
@@ -623,6 +636,35 @@ module usb_tb;
     end
   end
 
+  // Long K driven by the host, and long K on the device's bus
+  always @(host_oe or host_drive_dp or host_drive_dm) begin
+    if (host_oe && !host_drive_dp && host_drive_dm) begin
+      if (host_resume_from == 0.0) begin
+        host_resume_from = $realtime;
+      end
+    end else if (host_resume_from > 0.0) begin
+      if ($realtime - host_resume_from > 2500.0) begin
+        host_resume_start = host_resume_from;
+        host_resume_end = $realtime;
+      end
+      host_resume_from = 0.0;
+    end
+  end
+
+  always @(device_dp or device_dm) begin
+    if (!device_dp && device_dm) begin
+      if (device_k_from == 0.0) begin
+        device_k_from = $realtime;
+      end
+    end else if (device_k_from > 0.0) begin
+      if ($realtime - device_k_from > 2500.0) begin
+        device_k_start = device_k_from;
+        device_k_end = $realtime;
+      end
+      device_k_from = 0.0;
+    end
+  end
+
   task automatic check(input string name, input bit condition, input string detail);
     if (condition) begin
       passed++;
@@ -642,6 +684,30 @@ module usb_tb;
     setup = '{request_type, code, 8'(value), 8'(value >> 8), 8'(index), 8'(index >> 8), 8'(length), 8'(length >> 8)};
     return setup;
   endfunction
+
+  // Time the device's K of the last host resume against the host's own K
+  task automatic check_resume_length(input string label);
+    bit seen;
+    real length_ms;
+    real lag_us;
+    realtime latest;
+    string figures;
+    seen = device_k_start > host_resume_start;
+    length_ms = (device_k_end - device_k_start) / 1.0e6;
+    lag_us = (device_k_end - host_resume_end) / 1000.0;
+    latest = device_k_start + (RESUME_MS + 1) * 1.0e6;
+    if (latest < host_resume_end) begin
+      latest = host_resume_end;
+    end
+    latest += RESUME_LAG_MAX_NS;
+    figures = $sformatf("host K %0.3f ms, device K %0.3f ms from %0.1f us",
+                        (host_resume_end - host_resume_start) / 1.0e6, length_ms, device_k_start / 1000.0);
+    check($sformatf("%s: device K at least %0d ms", label, RESUME_MS), seen && (length_ms >= RESUME_MS), figures);
+    check({label, ": device K outlasts the host's"}, seen && (device_k_end >= host_resume_end + RESUME_LAG_MIN_NS),
+          $sformatf("ends %0.1f us after the host's, at least %0.1f us", lag_us, RESUME_LAG_MIN_NS / 1000.0));
+    check({label, ": device K ends in time"}, seen && (device_k_end <= latest),
+          $sformatf("ends %0.1f us after the host's, at most %0.1f us", lag_us, (latest - host_resume_end) / 1000.0));
+  endtask
 
   // Reset one end alone between two host transactions
   task automatic reset_end(input bit downstream);
@@ -1252,6 +1318,12 @@ module usb_tb;
     host_k_seen = 0;
     host_k_start = 0.0;
     host_se0_start = 0.0;
+    host_resume_from = 0.0;
+    host_resume_start = 0.0;
+    host_resume_end = 0.0;
+    device_k_from = 0.0;
+    device_k_start = 0.0;
+    device_k_end = 0.0;
     forward_wait = 0;
     return_wait = 0;
     device_attached = 1'b0;
@@ -1410,6 +1482,20 @@ module usb_tb;
     #((RESUME_MS + 2) * 1.0e6);
     check("resume reaches the device", (u_device.k_seen >= 1) && (u_device.sofs > sofs_before),
           $sformatf("K %0d, SOF %0d after", u_device.k_seen, u_device.sofs - sofs_before));
+    check_resume_length("resume");
+
+    // Resume for longer than the port's own K, which must then follow the Resuming state
+    note("suspend again");
+    u_host.sof_enable = 1'b0;
+    #(6.0e6);
+    note("long resume");
+    sofs_before = u_device.sofs;
+    u_host.resume((RESUME_MS + 3) * 1.0e6);
+    u_host.sof_enable = 1'b1;
+    #(2.0e6);
+    check("long resume reaches the device", u_device.sofs > sofs_before,
+          $sformatf("SOF %0d after", u_device.sofs - sofs_before));
+    check_resume_length("long resume");
 
     // Remote wakeup from the device
     note("remote wakeup");
