@@ -823,7 +823,9 @@ caught, as its row explains.
      - The port then ends its resume after 20 to 21 ms (``RESUME_MS`` in millisecond ticks) even while the far end
        still reports Resuming. A run can put the port into Resuming at once with state messages, but must then hold
        it for more than 21 ms. At the pace of ``usb_device`` (5.49 ms in 6.4 s) that adds at least 24 s, and the
-       twelve runs would take more than 40 s, the most that sign-off allows. The USB unit's testbench covers resume.
+       twelve runs would take more than 40 s, the most that sign-off allows. The USB unit's testbench times the K on
+       the device's bus against the host's, with one host resume of ``RESUME_MS`` + 3 ms, and fails on this change
+       in each of its four runs that resume.
    * - Default
      - 9
      - ``device_code`` of ``fmx_usb_upstream`` not reset
@@ -891,6 +893,32 @@ caught, as its row explains.
      - Equivalent
      - The counter then visits its values in another order, but it still reaches 128, the only value compared,
        after exactly 128 ticks, so the state messages keep their period.
+
+Release 3.1's run of record draws the same default mutants 3, 9, 17 and 22 as the table above, all four surviving
+with the reasons given there, and a new survivor in the decoder's tail read. Sign-off replaces a mutant that its proof
+shows to change no output, but a proof still open after about a minute leaves it a survivor, so equivalent mutants
+of the chip's large state space stay in the count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 12 42
+
+   * - Seed
+     - Mutant
+     - Change
+     - Class
+     - Reason
+   * - Default
+     - 27
+     - Bit 4 of ``read_base`` stuck at 0 in ``read_base - 176``, the tail address of ``fmx_rs_correct`` for a ring
+       base of 176 or more
+     - Equivalent in the chip
+     - The decoder's ring pointer advances by one for each accepted word and each codeword has 85 words, so a ring
+       base of 176 or more needs a codeword cut short. In the chip the interleaver hands over whole codewords only
+       and raises ``rx_restart``, and with it the decoder's flush, only once its reader has drained the codeword in
+       progress and its pipe is empty. The core datapath reset clears both. Every ring base is then 0, 85 or 170,
+       and the branch that the mutant changes is never taken. The coverage reports of both levels list it as not
+       reached, with the wrap of the read address after 254, which a base of 170 never needs either.
 
 Lock-loss counter checks
 ------------------------
