@@ -419,9 +419,10 @@ What it does not check
 Results
 ~~~~~~~
 
-The run of 2026-12-23 at 19:12 UTC read the views of release 3.0 rebuilt in ``build/release/3.0`` (from commit
-5535a89, at the SHA-256 of its record) with the scripts of commit 37ed975. It took 77 s on four processors, with
-the broken inputs. Every corner passed, and every broken input failed for its reason.
+The run of 2026-12-24 at 17:13 UTC read the hand-off views of release 3.1 that ``make handoff`` wrote from its run
+of record (commit b3a7f07, the SHA-256 of ``runs/release_3_1.rst``) with the scripts of the commit that adds
+``dec_out_tail`` to the outputs that the wrapper times. It took 113 s on four processors, with the broken inputs.
+Every corner passed, and every broken input failed for its reason.
 
 .. list-table::
    :header-rows: 1
@@ -434,30 +435,30 @@ the broken inputs. Every corner passed, and every broken input failed for its re
      - Time (timer)
      - Runs
    * - slow
-     - 127,916
-     - 126,733
-     - +0.483 ns, +0.274 ns
-     - 1.987 to 4.258 ns
-     - 17.5 s (5.0 s)
+     - 129,423
+     - 128,240
+     - +0.318 ns, +0.226 ns
+     - 1.935 to 2.432 ns
+     - 23.9 s (8.9 s)
      - 4 passed
    * - typ
-     - 127,917
-     - 126,733
-     - +2.573 ns, +0.150 ns
-     - 1.236 to 2.610 ns
-     - 19.7 s (4.6 s)
+     - 129,424
+     - 128,240
+     - +2.593 ns, +0.111 ns
+     - 1.195 to 1.485 ns
+     - 28.8 s (9.4 s)
      - 4 passed
    * - fast
-     - 127,917
-     - 126,733
-     - +3.391 ns, +0.079 ns
-     - 0.815 to 1.672 ns
-     - 20.0 s (5.8 s)
+     - 129,424
+     - 128,240
+     - +3.389 ns, +0.045 ns
+     - 0.783 to 0.951 ns
+     - 31.4 s (8.8 s)
      - 4 passed
 
-Each SDF holds 63,905 IOPATH and 36,085 INTERCONNECT entries and 27,926 timing checks (27,927 at the typical and
-fast corners). Every entry was applied except the SRAM's conditional checks. Two setup checks of encoder parity
-flops failed at the slow corner on the first clock edge, 5.6 ns after power-up and with reset held, and no check failed after reset. All
-SRAM violations at the typical and fast corners, up to 164,240 in the fast ``workload`` run, fall within the
-SDF's limits, with a least hold margin of 0.681 ns at the typical corner and 0.451 ns at the fast corner. The
-slack figures come from the timer with the SDC's derate and differ slightly from sign-off's.
+Each SDF holds 64,817 IOPATH and 36,357 INTERCONNECT entries and 28,249 timing checks (28,250 at the typical and
+fast corners). Every entry was applied except the SRAM's conditional checks. No check failed, in power-up reset or
+after it. All SRAM violations at the typical and fast corners, up to 163,678 in the fast ``workload`` run, fall
+within the SDF's limits, with a least hold margin of 0.642 ns at the typical corner and 0.421 ns at the fast corner.
+The slack figures come from the timer with the SDC's derate and differ slightly from sign-off's. The views of release
+3.0 (run of 2026-12-23) passed the same way.

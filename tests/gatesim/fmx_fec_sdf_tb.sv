@@ -35,11 +35,11 @@ module fmx_fec_sdf_tb;
   end
 
   // Measure when the outputs move after each rising clock edge at the port
-  wire [70:0] outputs = {bench.dut.scan_out, bench.dut.enc_in_ready, bench.dut.enc_out_word,
+  wire [80:0] outputs = {bench.dut.scan_out, bench.dut.enc_in_ready, bench.dut.enc_out_word,
                          bench.dut.enc_out_valid, bench.dut.enc_out_first, bench.dut.enc_out_sf,
                          bench.dut.dec_out_word, bench.dut.dec_out_valid, bench.dut.dec_out_first,
                          bench.dut.dec_out_last, bench.dut.dec_out_sf, bench.dut.dec_out_fail,
-                         bench.dut.dec_out_nerr};
+                         bench.dut.dec_out_nerr, bench.dut.dec_out_tail};
   realtime edge_time = -1.0;
   realtime delay_min = 1.0e9;
   realtime delay_max = -1.0;
