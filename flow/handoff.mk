@@ -172,8 +172,8 @@ $(1)_VIEWS := \
     $$($(1)_OUT)/clock_report.csv:$(HANDOFF_SIGNOFF)/$(1)/report.json:$$($(1)_LAYOUT)/final.def
 endef
 
-# The chip of release 3.0, the current release that the documents describe. Releases
-# 1.0 to 2.1 are rebuilt by make release-views
+# The chip of release 3.1, the current release that the documents describe. Releases
+# 1.0 to 3.0 are rebuilt by make release-views
 CHIP_RELEASES := fmx_chip
 CURRENT := fmx_chip
 $(foreach release,$(CHIP_RELEASES),$(eval $(call chip_views,$(release))))

@@ -3,19 +3,20 @@ fmx_chip,bench_cycles,38164
 fmx_chip,bench_usb_answer_bits,3
 fmx_chip,bench_vcxo_latency_clocks,5
 fmx_chip,bench_vcxo_write_clocks,10
-fmx_chip,cell_area_um2,581219
+fmx_chip,cell_area_um2,584543
 fmx_chip,core_area_um2,3.40103e+06
 fmx_chip,die_area_um2,6.5536e+06
-fmx_chip,excepted_endpoints,3398
-fmx_chip,exceptions,17
-fmx_chip,hold_slack_ns,0.04457
+fmx_chip,excepted_endpoints,3432
+fmx_chip,exceptions,20
+fmx_chip,hold_slack_ns,0.043423
 fmx_chip,max_delays_ns,8.474
+fmx_chip,multicycles,1
 fmx_chip,period_ns,8.474
-fmx_chip,power_mw,232.761
-fmx_chip,setup_slack_ns,0.231053
-fmx_chip,synth_cells,24272
-fmx_chip,timed_endpoints,65782
-fmx_chip,wire_length_um,1.64563e+06
+fmx_chip,power_mw,233.028
+fmx_chip,setup_slack_ns,0.151088
+fmx_chip,synth_cells,24415
+fmx_chip,timed_endpoints,65785
+fmx_chip,wire_length_um,1.67455e+06
 fmx_chip_eco1,bench_cycles,38164
 fmx_chip_eco1,bench_usb_answer_bits,3
 fmx_chip_eco1,bench_vcxo_latency_clocks,5
@@ -51,15 +52,15 @@ fmx_chip_eco2,synth_cells,24178
 fmx_chip_eco2,timed_endpoints,65615
 fmx_chip_eco2,wire_length_um,1.59588e+06
 fmx_fec,bench_cycles_per_codeword,85
-fmx_fec,cell_area_um2,226588
+fmx_fec,cell_area_um2,228585
 fmx_fec,core_area_um2,569722
 fmx_fec,die_area_um2,602511
 fmx_fec,excepted_endpoints,0
 fmx_fec,exceptions,1
-fmx_fec,hold_slack_ns,0.078909
+fmx_fec,hold_slack_ns,0.044652
 fmx_fec,period_ns,8.474
-fmx_fec,power_mw,18.4444
-fmx_fec,setup_slack_ns,0.539759
-fmx_fec,synth_cells,12464
-fmx_fec,timed_endpoints,9602
-fmx_fec,wire_length_um,634892
+fmx_fec,power_mw,18.6438
+fmx_fec,setup_slack_ns,0.392233
+fmx_fec,synth_cells,12510
+fmx_fec,timed_endpoints,9748
+fmx_fec,wire_length_um,637805
