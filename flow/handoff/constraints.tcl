@@ -22,27 +22,6 @@ write_sdc -no_timestamp -digits 6 $sdc
 set handle [open $sdc]
 set text [regsub -all {(set_driving_cell) -library \S+} [read $handle] {\1}]
 close $handle
-
-# Move the data checks ahead of the exceptions. The timer writes them last, and a reader
-# then finds the USB pairs' multicycle aimed at pins that are not yet endpoints
-set checks {}
-set lines {}
-foreach line [split $text "\n"] {
-    if {[string match "set_data_check *" $line]} {
-        if {[string index $line end] eq "\\"} {
-            error "handoff: a data check runs over several lines in $sdc"
-        }
-        lappend checks $line
-    } else {
-        lappend lines $line
-    }
-}
-set first [lsearch -regexp $lines {^set_(multicycle_path|false_path|max_delay|min_delay)\M}]
-if {[llength $checks] && $first >= 0} {
-    set lines [linsert $lines $first {*}$checks]
-} else {
-    set lines [concat $lines $checks]
-}
 set handle [open $sdc w]
-puts -nonewline $handle [join $lines "\n"]
+puts -nonewline $handle $text
 close $handle
