@@ -8,7 +8,7 @@ RELEASE_COMMIT_1.1 := 58341e96f4c535f63ac82cfd07b2c922558d1dc9
 RELEASE_COMMIT_2.0 := 37a097810bde61d30aeb8abdca5c2fa49063ef66
 RELEASE_COMMIT_2.1 := 3233436dafc31ae5503293172d374bafd434d11c
 RELEASE_COMMIT_3.0 := 5535a89ee2bf823d1f55f394c53d8ea8c3920d5a
-RELEASE_COMMIT_3.1 := c67641c779d1a5ac0b6c1b95c19c84098ba983e7
+RELEASE_COMMIT_3.1 := b3a7f07ada100a1170b6e0f71274be105111a7b7
 
 # Layout goals of each release's own make, as far as its hand-off needs. The 1.1
 # goal builds the codec block and the 1.0 chip on its way to the ECO, and the 2.1

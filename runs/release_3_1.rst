@@ -4,8 +4,7 @@ Release 3.1
 Release 3.1 mends nine faults of release 3.0 in one new layout and reads ``ID`` 0x464D5806. Its run of record is one
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit b3a7f07 with an empty ``build`` folder, from 15:12
 to 17:28 UTC on 2026-12-24 on 15 cores (136 minutes), with the strict antenna check and the hand-off beside it and CI
-on another clean clone after it. The release commit is c67641c, which differs from b3a7f07 in tests, documents and
-the hand-off's constraint step alone, so it builds the same layout.
+on another clean clone after it. The release commit is b3a7f07.
 
 Verdicts
 --------
@@ -100,7 +99,7 @@ rule categories (3,759 s in KLayout). Its bad case failed first as it must (24 m
 Hand-off views of release 3.1
 -----------------------------
 
-``make handoff`` wrote them under ``build/handoff`` from the run of record's build, with the scripts of c67641c.
+``make handoff`` wrote them under ``build/handoff`` from the run of record's build.
 ``doc/pad_list.rst`` and ``doc/clock_report.rst`` are committed from this run. Sizes in bytes, SHA-256:
 
 =================================  ===========  ================================================================
@@ -114,13 +113,13 @@ View                                     Bytes  SHA-256
 ``fmx_chip/fmx_chip_capture.sdc``       38,979  99689f7675739227546faf8003e30cb517ff0fe3d4130736a9c80224509721f6
 ``fmx_chip/fmx_chip_fast.spef``     46,067,922  8c8baa8221e46a4fb8fe7ee4deb010a1f861872e914f66247e062afe48498303
 ``fmx_chip/fmx_chip_physical.v``    11,851,449  0d1fb8f0d7e89ae033393e530caaae656bc9e009f62ac7eeaeec1606d2d6096b
-``fmx_chip/fmx_chip_rx.sdc``            42,284  9bea4dbda87185ff357bc63e7a0c5afce7695d9922c9c2724be6b3ccb9d2cec9
+``fmx_chip/fmx_chip_rx.sdc``            42,284  00eb872700ddf0bfeeacbe8188c30b6607ef734c977d016be0c2a8d10fd35b9a
 ``fmx_chip/fmx_chip_rx_fast.lib``      337,130  233dfebd10ec30412222a8fe40c29743a54b66028fb69848e799395e35ed82d1
 ``fmx_chip/fmx_chip_rx_slow.lib``      337,475  a34dd52bc56b1e1b2125a325efd38034c14b87a6418a127bf445cd78c802124f
 ``fmx_chip/fmx_chip_rx_typ.lib``       326,452  a0d0cc5199fced85fb0e4e618b12266a0b2261a63b91103921821bd09e98ea38
 ``fmx_chip/fmx_chip_shift.sdc``         38,979  69e5509b67f11b9d329b3b8d64f66d4ea2e599481c370da3240db839220930a9
 ``fmx_chip/fmx_chip_slow.spef``     46,067,922  e693b059c9541a356856983b0617e3c71f5d2e14964068af65db00484e91d5b6
-``fmx_chip/fmx_chip_tx.sdc``            42,058  90535ad72ba2e96ab532b92c60d04c3911d5034ac2c12811b53ccda6d239ca1c
+``fmx_chip/fmx_chip_tx.sdc``            42,058  0b09892dbf7a52f1dc1729bc150ee5344f7d63c5dc5e4c87678b4b4e0288df23
 ``fmx_chip/fmx_chip_tx_fast.lib``      347,040  91d15c8ccbbae5df70b3e8313b1e7d0f4a2501f09a48c14b4d31b6cac007e453
 ``fmx_chip/fmx_chip_tx_slow.lib``      346,055  b236c46260aa8ef3cfbaf90f268decdcb226b16372da887363cf6b3bc131c8de
 ``fmx_chip/fmx_chip_tx_typ.lib``       340,055  95f4de98ecafdc5ce4320f049f820419a2956ed591e580f38495e1eb8127bf73

@@ -1158,6 +1158,15 @@ can't take. The timer gave a worst slack of +0.226 ns setup and +0.273 ns hold i
 codeword of the first superframe. The make target stops when the slow runs fail, so the broken copy was run with the
 target's own two commands.
 
+The run of 2026-12-24 at 17:13 UTC read the hand-off views of release 3.1 from its run of record (commit b3a7f07,
+at the SHA-256 of ``runs/release_3_1.rst``). No run passed. The slow corner fails as on 3.0, ``workload`` with 8
+judged setup failures of ``u_core.u_vid_ram.b_rdata[0]``. At the fast corner ``transmit`` has no judged failure and
+fails only on four timer warnings that the runner does not accept (STA-1551, no path can end at the XOR pins of the
+USB output pairs, which release 3.1's multicycle exception names and which the flow's timer reports too), and
+``workload`` fails on one setup check of ``u_core.u_vid_ram.b_rdata[0]``. The timer gave +0.146 ns setup and
++0.226 ns hold in ``tx`` at the slow corner and +0.045 ns hold at the fast corner. Neither finding was followed
+further.
+
 The first run of the same day (20:30 UTC) failed all four runs. Its three causes were followed in this order.
 
 .. list-table::
