@@ -17,11 +17,15 @@ Sign-off of ``fmx_chip``, run of record        SIGNOFF FAIL, 25 checks passed; f
                                                that was no longer needed, see below); open: mutants, routing,
                                                electrical, sdc
 Own checks of ``make signoff``                 9 of 13 steps passed; failed: signoff-chip, spares, model, ret-cross
+``signoff run --release``, ``fmx_fec``         SIGNOFF PASS, 30 checks passed (``record`` compared), 17:32 to 17:40
+CI, clean clone of c67641c                     15 of 15 steps passed, 17:29 to 17:57 UTC; ``ci-mutants-chip`` with the
+                                               mutants item open on its pending row (25 of 30)
 =============================================  =====================================================================
 
 Every item of the chip's crossings check passed. The check failed on its pending row alone, which listed the
 mailbox fix's reset crossings of the first run (``nothing fails under the pending row fmx_chip:crossings:unlisted:
-remove the row``). The row was removed after the run. ``signoff run --release`` was not run.
+remove the row``). The row was removed after the run. CI ran on c67641c, the same tree with the USB unit bench's
+resume check and the hand-off step that a later commit reverted.
 
 ================================================  =================================================================
 Figure                                            Value
@@ -142,6 +146,10 @@ View                                     Bytes  SHA-256
 ``fmx_fec/fmx_fec_typ.spef``        21,841,636  e08326b0e221301b731e8419b7b5a8cca80112a21a44c15a44b5bab93e89a27a
 =================================  ===========  ================================================================
 
+``make release-views RELEASE=3.1`` rebuilt commit b3a7f07 in an empty folder on 2026-12-24, 17:57 to 18:07 UTC,
+and gave all 31 views that need no sign-off run with the SHA-256 above (``PASS: 31 same, 4 not rebuilt``, the four
+being the clock reports).
+
 ``make sdf-sim`` passed 12 of 12 runs on the codec block's views (``doc/units/verification_fec.rst``). ``make
 sdf-sim-chip`` on the chip's views is in ``signoff/pending``.
 
@@ -155,4 +163,3 @@ What failed or went unchecked
 * The rows of release 3.0 stay open: pad load (10.29 pF against the pads' 10 pF tables), and the tool rows on
   ``routing:top_layer`` (80 bond-pad ports on TopMetal2) and ``sdc:output_delay`` (the forwarded clocks defined on
   their pad pins), each tried again in this run with the same outcome.
-* ``signoff run --release`` was not run on this build.
