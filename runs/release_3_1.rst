@@ -24,7 +24,9 @@ CI, clean clone of c67641c                     15 of 15 steps passed, 17:29 to 1
 
 Every item of the chip's crossings check passed. The check failed on its pending row alone, which listed the
 mailbox fix's reset crossings of the first run (``nothing fails under the pending row fmx_chip:crossings:unlisted:
-remove the row``). The row was removed after the run. CI ran on c67641c, the same tree with the USB unit bench's
+remove the row``). The row was removed after the run, and ``signoff run --only crossings`` on the same build then
+passed 39 of 39 items (18:17 UTC), so the chip's only failing check is gone and its other checks are open on their
+rows. CI ran on c67641c, the same tree with the USB unit bench's
 resume check and the hand-off step that a later commit reverted.
 
 ================================================  =================================================================
