@@ -18,6 +18,9 @@ Sign-off of ``fmx_chip``, run of record        SIGNOFF FAIL, 25 checks passed; f
                                                electrical, sdc
 Own checks of ``make signoff``                 9 of 13 steps passed; failed: signoff-chip, spares, model, ret-cross
 ``signoff run --release``, ``fmx_fec``         SIGNOFF PASS, 30 checks passed (``record`` compared), 17:32 to 17:40
+``signoff run --release``, ``fmx_chip``        SIGNOFF FAIL, 27 checks passed (``record`` and ``crossings`` among them);
+                                               failed: mutants (25 of 30), routing, electrical, sdc, on the open rows
+                                               only, 17:42 to 19:01
 CI, clean clone of c67641c                     15 of 15 steps passed, 17:29 to 17:57 UTC; ``ci-mutants-chip`` with the
                                                mutants item open on its pending row (25 of 30)
 =============================================  =====================================================================
