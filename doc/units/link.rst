@@ -477,7 +477,8 @@ are delivered one a cycle at most, in the order of the header, with no back-pres
 ``gpio_remote`` when their valid bits are set.
 
 A codeword is good when it decodes, its header is valid, codeword 0 starts with the marker and its tail holds the
-codeword index and the superframe count of codeword 0. Only good codewords deliver words. The tail is the last word,
+codeword index and the superframe count of codeword 0. When codeword 0 is uncorrectable, the count in its tail as
+received is used. Only good codewords deliver words. The tail is the last word,
 so the decoder hands out its corrected bits [23:8] on ``dec_out_tail`` with word 0, and the tail is checked before
 the header. The scrambler restarts at every superframe, so the tail's mask depends on the codeword index alone. After
 a codeword that is not good, the remaining audio samples of the superframe are dropped, because their channels are no
