@@ -459,8 +459,9 @@ Limits
   case is neither shown nor excluded.
 
 ``cnt_usb_drop`` gives one pulse for each packet lost for good: a link packet discarded as incomplete, damaged or of an
-unknown kind, a command that ended without an answer, and cached data that aged out. Commands dropped before they run
-are not counted.
+unknown kind, a command that ended without an answer, and cached data that aged out. Commands that the downstream port
+drops on a new session, a bus reset, a Down state or 16 ms without a state message are not counted, whether or not
+they have been tried.
 
 Ports
 -----
