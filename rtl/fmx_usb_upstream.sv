@@ -10,7 +10,8 @@ module fmx_usb_upstream #(
   parameter int WAKEUP_MS = 2,
   parameter int CACHE_AGE_MS = 512,
   parameter int SE0_CYCLES = 295,
-  parameter int RESPONSE_CYCLES = 180
+  parameter int RESPONSE_CYCLES = 180,
+  parameter int HALT_NOTES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -228,6 +229,18 @@ module fmx_usb_upstream #(
   logic        cache_hit;
   logic        setup_hit;
   logic        halt_hit;
+  logic        halt_note;
+  logic        halt_clear;
+
+  // Halted OUT endpoints
+  logic [HALT_NOTES-1:0]      halt_valid;
+  logic [HALT_NOTES-1:0][6:0] halt_addr;
+  logic [HALT_NOTES-1:0][3:0] halt_endpoint;
+  logic [HALT_NOTES-1:0]      halt_match;
+  logic [HALT_NOTES-1:0]      halt_kept;
+  logic                       halt_seen;
+  logic [$clog2(HALT_NOTES)-1:0] halt_place;
+  logic [$clog2(HALT_NOTES)-1:0] halt_victim;
 
   // Device side as reported over the link
   assign device_present = enable && (silence_ms != 5'(SILENCE_MS))
@@ -394,9 +407,15 @@ module fmx_usb_upstream #(
   assign cache_hit = (cache_addr == token_addr_in) && (cache_endpoint == token_endpoint_in);
   assign setup_hit = (cache_addr == token_addr) && (cache_endpoint == token_endpoint);
 
-  // A free queue slot of kind STALL holds the last OUT endpoint that the device halted
-  assign halt_hit = !pending_valid && (pending_kind == KIND_STALL)
-                    && (pending_addr == token_addr) && (pending_endpoint == token_endpoint);
+  // OUT endpoints that the device has halted
+  always_comb begin
+    for (int note = 0; note < HALT_NOTES; note++) begin
+      halt_match[note] = halt_valid[note] && (halt_addr[note] == token_addr)
+                         && (halt_endpoint[note] == token_endpoint);
+    end
+  end
+
+  assign halt_hit = |halt_match;
 
   // Result from the device side for the command in flight
   assign result_match = enable && link_packet_end && link_header_in[17] && inflight_valid && inflight_sent
@@ -450,13 +469,14 @@ module fmx_usb_upstream #(
     new_buffer = 1'b1;
     result_done = 1'b0;
     drop = 1'b0;
+    halt_note = 1'b0;
+    halt_clear = 1'b0;
 
     if (flush) begin
       // Drop everything and open a new session
       exchange_next = IDLE;
       inflight_valid_next = 1'b0;
       pending_valid_next = 1'b0;
-      pending_kind_next = '0;
       cache_state_next = EMPTY;
       want_valid_next = 1'b0;
       sequence_bit_next = 1'b0;
@@ -489,12 +509,10 @@ module fmx_usb_upstream #(
           endcase
         end else if (link_header_in[17:14] == KIND_SILENT) begin
           drop = 1'b1;
-        end else if ((link_header_in[17:14] == KIND_STALL) && !(pending_valid && (pending_kind == KIND_SETUP))) begin
-          // Note the halted OUT endpoint in the slot that the move below frees. Skip it when a SETUP waits behind
-          // the OUT, since that SETUP can be the request that clears the halt. Every SETUP ends the note.
-          pending_kind_next = KIND_STALL;
-          pending_addr_next = inflight_addr;
-          pending_endpoint_next = inflight_endpoint;
+        end else if (link_header_in[17:14] == KIND_STALL) begin
+          // Skip the note when a SETUP to the same device waits behind the OUT, since that SETUP can be the
+          // request that clears the halt
+          halt_note = !(pending_valid && (pending_kind == KIND_SETUP) && (pending_addr == inflight_addr));
         end
       end
 
@@ -575,8 +593,7 @@ module fmx_usb_upstream #(
                   want_valid_next = 1'b0;
                 end
 
-                // End a halt note. The slot is free, since the SETUP was taken with room in the queue.
-                pending_kind_next = '0;
+                halt_clear = 1'b1;
               end
             end else if (data_ok && (rx_length <= 7'(PACKET_BYTES))) begin
               tx_start = 1'b1;
@@ -782,6 +799,50 @@ module fmx_usb_upstream #(
       want_valid <= want_valid_next;
       want_addr <= want_addr_next;
       want_endpoint <= want_endpoint_next;
+    end
+  end
+
+  // Keep the halt notes. A SETUP ends the notes of its device, and it wins over the result of an OUT that
+  // arrives with it, because the port took it after that OUT. A note goes to a free place, or else in place of
+  // the notes in turn.
+  always_comb begin
+    halt_kept = halt_valid;
+    halt_seen = 1'b0;
+    for (int note = 0; note < HALT_NOTES; note++) begin
+      if (halt_clear && (halt_addr[note] == token_addr)) begin
+        halt_kept[note] = 1'b0;
+      end
+      if (halt_valid[note] && (halt_addr[note] == inflight_addr) && (halt_endpoint[note] == inflight_endpoint)) begin
+        halt_seen = 1'b1;
+      end
+    end
+
+    halt_place = halt_victim;
+    for (int note = HALT_NOTES - 1; note >= 0; note--) begin
+      if (!halt_kept[note]) begin
+        halt_place = $clog2(HALT_NOTES)'(note);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halt_valid <= '0;
+      halt_addr <= '0;
+      halt_endpoint <= '0;
+      halt_victim <= '0;
+    end else if (flush) begin
+      halt_valid <= '0;
+    end else begin
+      halt_valid <= halt_kept;
+      if (halt_note && !halt_seen && !(halt_clear && (token_addr == inflight_addr))) begin
+        halt_valid[halt_place] <= 1'b1;
+        halt_addr[halt_place] <= inflight_addr;
+        halt_endpoint[halt_place] <= inflight_endpoint;
+        if (&halt_kept) begin
+          halt_victim <= halt_victim + 1'b1;
+        end
+      end
     end
   end
 

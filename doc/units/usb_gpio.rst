@@ -105,7 +105,7 @@ keep the addresses that the host gives them. Its answer starts about 3 bit times
        answer, so that the host sends the SETUP again. A device may not NAK a SETUP.
    * - OUT with DATA0 or DATA1
      - ACK if the queue has room and the data fits, and the OUT becomes a command. NAK if the queue or the uplink buffer
-       is busy. STALL if the device has stalled the last OUT to that address and endpoint (below). A zero-length OUT
+       is busy. STALL if the device has halted that address and endpoint (below). A zero-length OUT
        needs no buffer.
    * - IN for the endpoint in the cache, with data
      - The cached DATA0 or DATA1 packet. The cache is freed by the host's ACK. Without an ACK the packet stays and is
@@ -130,11 +130,13 @@ because the host has started a new control transfer. The discarded result still 
 sent next. Cached data that the host has not fetched for 512 ms gives way
 to a wanted endpoint and is counted as dropped. This frees the cache when the host has stopped polling an endpoint.
 
-When the device answers an OUT with STALL, the port notes the address and endpoint in its free queue slot and answers
-STALL to every later OUT to that endpoint, as a halted endpoint does (USB 2.0, 8.4.5). The note ends with the next
-SETUP, a bus reset, a command that waits behind another one in flight, or the STALL of another OUT endpoint, because
-only one is kept. No note is made while a SETUP waits behind the stalled OUT, since that SETUP can be the request that
-clears the halt. An IN with the same endpoint number addresses another endpoint and is not affected.
+When the device answers an OUT with STALL, the port notes the address and endpoint and answers STALL to every later
+OUT to that endpoint, without a command, as a halted endpoint does (USB 2.0, 8.4.5). A note ends only with an event
+that can clear the halt: a SETUP to that address, which the port has acknowledged, a bus reset, or a Down state of
+the port. Other commands, SETUPs to other addresses and the halts of other endpoints leave it. No note is made while a
+SETUP to the same address waits behind the stalled OUT, since that SETUP can be the request that clears the halt. The
+port holds four notes. A fifth halted endpoint takes the place of one of them, in turn. An IN with the same endpoint
+number addresses another endpoint and is not affected.
 
 The data toggles are passed through. The port sends the DATA0 or DATA1 PID that the device sent and forwards the PID
 that the host sent. A packet sent twice on either bus therefore keeps its toggle and the receiving side discards the
@@ -445,8 +447,9 @@ Limits
 * Low-speed devices are not carried. A device that idles in K is not reported as attached. A hub at the device's end
   can connect several full-speed devices, but not low-speed devices behind it, because PRE packets are not forwarded.
 * A STALL on an OUT reaches the host only through the next OUT to that endpoint, or on a control endpoint through the
-  status stage, which the device stalls as well. If the note ends before that OUT, the port acknowledges one more OUT,
-  and the device's next STALL is noted again.
+  status stage, which the device stalls as well. The only OUT that the port acknowledges to a halted endpoint is the
+  first one, which it takes before the device has answered. With more than four OUT endpoints halted at a time, the
+  port acknowledges one more OUT to the endpoint whose note gave way, and that OUT's data are lost.
 * An OUT or SETUP that the device does not answer three times has already been acknowledged to the host. It is lost
   and counted in ``cnt_usb_drop``.
 * While a device NAKs an OUT for a long time, the uplink buffer stays busy. A SETUP on another endpoint then gets no
@@ -614,6 +617,17 @@ control stage once.
      - 64-byte buffers, the testbench answering as the far port. An OUT to address 4, endpoint 1 gets a STALL result.
        The next OUT to that endpoint must be answered STALL and send no command, while IN endpoint 1, IN endpoint 2
        and OUT endpoint 2 work as before
+   * - ``out_stall_queue``
+     - As ``out_stall`` up to the STALL result. An IN to endpoint 2 is then held in flight while a zero-length OUT to
+       endpoint 3 is queued behind it. Once both results are in, the next OUT to endpoint 1 must be answered STALL
+       and send no command
+   * - ``out_stall_other_setup``
+     - As ``out_stall`` up to the STALL result. A SETUP to address 5 is then taken and answered ACK. The next OUT to
+       address 4, endpoint 1 must be answered STALL and send no command
+   * - ``out_stall_two``
+     - As ``out_stall`` up to the STALL result, then an OUT to address 4, endpoint 2 gets a STALL result as well. The
+       next OUT to each endpoint must be answered STALL and send no command. A SET_CONFIGURATION to address 4 ends
+       both halts, after which an OUT to each endpoint is acknowledged and sent
    * - ``setup_meets_in``
      - 64-byte buffers, the testbench answering as the far port. A SETUP to address 6, endpoint 0 is taken while the
        result of an IN to that endpoint is on its way, arriving 13 to 500 us after the SETUP token in five trials.
@@ -621,8 +635,9 @@ control stage once.
    * - ``gpio``
      - Sampling, output strobe and reset of ``fmx_gpio``
 
-Each USB run except ``directed64``, ``out_stall`` and ``setup_meets_in`` checks attach, bus reset, enumeration (device and configuration descriptors,
-SET_ADDRESS, SET_CONFIGURATION), a control write, twelve interrupt reports delivered once and in order, suspend,
+Each USB run except ``directed64``, ``setup_meets_in`` and the ``out_stall`` runs checks attach, bus reset,
+enumeration (device and configuration descriptors, SET_ADDRESS, SET_CONFIGURATION), a control write, twelve interrupt
+reports delivered once and in order, suspend,
 resume with 3 ms and with ``RESUME_MS`` + 3 ms of K from the host (the K on the device's bus must last at least
 ``RESUME_MS`` and end 6 to 144 us after the host's, unless its own minimum ends later) and remote wakeup. It then
 resets each end alone while the host polls, and checks that the host sees a detach, enumerates the device again and
@@ -638,7 +653,7 @@ drive K in resume signalling.
    * - Result
      - Value
    * - Checks, lint included
-     - 201 passed, 0 failed
+     - 233 passed, 0 failed
    * - Longest answer to a host token
      - 2.80 bit times
    * - Transition spacing error, upstream and downstream

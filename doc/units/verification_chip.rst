@@ -467,10 +467,11 @@ read ... written before its clear``.
 Fault runs
 ~~~~~~~~~~
 
-Ten runs reproduce, at the pins, faults that release 3.0 carries. Eight are chip bench runs selected with ``+test``,
-and two are runs of the USB unit bench (:doc:`usb_gpio`, Unit tests). ``make fault-cases`` runs all ten on the
-project's RTL, where each must pass, and then on the RTL of release 3.0, taken from git, where each must fail. Each
-chip run takes 6 to 32 s on one processor.
+Thirteen runs reproduce, at the pins, faults of earlier releases: ten that release 3.0 carries and three that release
+3.1 carries. Eight are chip bench runs selected with ``+test``, and five are runs of the USB unit bench
+(:doc:`usb_gpio`, Unit tests). ``make fault-cases`` runs all thirteen on the project's RTL, where each must pass, and
+then each on the RTL of the release that carries its fault, taken from git, where it must fail. Each chip run takes
+6 to 32 s on one processor.
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +479,7 @@ chip run takes 6 to 32 s on one processor.
 
    * - Run
      - Input and check
-     - Release 3.0
+     - Seen on the release with the fault (3.0 unless named)
    * - ``ret_gpio_reset``
      - Receive, locked, ``gpio`` pins at 111 as inputs. ``RESET.core_dp`` is set and cleared 28 times, each reset
        lasting 5 to 8 us and starting in another clock of the 280 ns return frame. Every frame that the far end
@@ -519,6 +520,17 @@ chip run takes 6 to 32 s on one processor.
      - A SETUP taken while an IN result to the same endpoint is on its way must go out next, and the result must end
        the IN command
      - The IN command repeats, the SETUP never leaves
+   * - ``out_stall_queue`` (USB unit bench)
+     - As ``out_stall``, with an IN command in flight and a zero-length OUT queued behind it between the STALL and
+       the next OUT
+     - 3.1: ACK, and a new OUT command
+   * - ``out_stall_other_setup`` (USB unit bench)
+     - As ``out_stall``, with a SETUP to another device between the STALL and the next OUT
+     - 3.1: ACK, and a new OUT command
+   * - ``out_stall_two`` (USB unit bench)
+     - Two endpoints of one device stalled in turn. The next OUT to each must get STALL until a SET_CONFIGURATION to
+       the device
+     - 3.1: ACK to both, and new OUT commands
 
 The USB edge timing at the pins is a fault of the layout as much as of the RTL, so it is checked on sign-off's timing
 by ``make targets-usb`` (:doc:`usb_gpio`, Bus interface), not by a bench run.

@@ -45,11 +45,16 @@ RUNS = {
 USB_RUNS = {
     "out_stall": "an OUT to an endpoint that the device has stalled is answered STALL",
     "setup_meets_in": "an IN result that meets a SETUP on its way ends the IN command",
+    "out_stall_queue": "a command queued behind another one keeps a halted endpoint's STALL",
+    "out_stall_other_setup": "a SETUP to another device keeps a halted endpoint's STALL",
+    "out_stall_two": "two halted endpoints of one device are both answered STALL",
 }
 USB_MODELS = ["usb_model_pkg.sv", "usb_line_model.sv", "usb_host_model.sv", "usb_device_model.sv"]
 
-# Release 3.0, whose RTL holds every fault
-OLD_RELEASE = "5535a89"
+# The release whose RTL holds each run's fault: 3.0, or 3.1 for the halted endpoints that
+# other traffic made the port forget
+RELEASES = {"3.0": "5535a89", "3.1": "b3a7f07"}
+RUN_RELEASE = {"out_stall_queue": "3.1", "out_stall_other_setup": "3.1", "out_stall_two": "3.1"}
 
 COUNT = re.compile(r"^(\d+) passed, (\d+) failed$")
 
@@ -155,8 +160,8 @@ def run_usb(program, processors, run, out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run the chip bench's fault runs on the project's RTL, where each "
-                                     "must pass, and on release 3.0's RTL, where each must fail.")
+    parser = argparse.ArgumentParser(description="Run the fault runs on the project's RTL, where each must pass, "
+                                     "and on the RTL of the release that held the fault, where each must fail.")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "fault_cases",
                         help="folder of the logs (default build/fault_cases)")
     parser.add_argument("--jobs", type=int, default=4, help="runs simulated at once, at most 8 (default 4)")
@@ -181,12 +186,17 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    # The two trees and the verdict each run must reach there
+    # The trees, the runs of each and the verdict each run must reach there
     trees = []
     if arguments.only != "release":
-        trees.append(("mended", ROOT, "pass"))
+        trees.append(("mended", ROOT, "pass", runs, usb_runs))
     if arguments.only != "mended":
-        trees.append(("release", extract_release(OLD_RELEASE, out / "release_3_0"), "fail"))
+        for release, commit in RELEASES.items():
+            held = [run for run in runs if RUN_RELEASE.get(run, "3.0") == release]
+            held_usb = [run for run in usb_runs if RUN_RELEASE.get(run, "3.0") == release]
+            if held or held_usb:
+                folder = out / f"release_{release.replace('.', '_')}"
+                trees.append((f"release {release}", extract_release(commit, folder), "fail", held, held_usb))
 
     processors = queue.Queue()
     for processor in sorted(os.sched_getaffinity(0))[-jobs:]:
@@ -194,8 +204,8 @@ def main():
     passed = 0
     failed = 0
     started = time.time()
-    for tree, source, expected in trees:
-        folder = out / tree
+    for tree, source, expected, runs, usb_runs in trees:
+        folder = out / tree.replace(" ", "_").replace(".", "_")
         folder.mkdir(parents=True, exist_ok=True)
         files, top, timescale, period, lacking = listing(source, folder)
         for path in lacking:
@@ -207,7 +217,7 @@ def main():
             failed += len(runs) + len(usb_runs)
             continue
         progress(f"{len(runs) + len(usb_runs)} runs on the RTL of "
-                 f"{'the project' if tree == 'mended' else 'release 3.0'}, each must {expected}, {jobs} at once")
+                 f"{'the project' if tree == 'mended' else tree}, each must {expected}, {jobs} at once")
         with ThreadPoolExecutor(max_workers=jobs) as pool:
             results = {run: pool.submit(simulate, simulator, processors, files, top, timescale, period, run, folder)
                        for run in runs}

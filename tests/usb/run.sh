@@ -56,6 +56,9 @@ declare -A runs=(
   [directed64]="usb64/Vusb_tb +directed"
   [out_stall]="usb64/Vusb_tb +test=out_stall"
   [setup_meets_in]="usb64/Vusb_tb +test=setup_meets_in"
+  [out_stall_queue]="usb64/Vusb_tb +test=out_stall_queue"
+  [out_stall_other_setup]="usb64/Vusb_tb +test=out_stall_other_setup"
+  [out_stall_two]="usb64/Vusb_tb +test=out_stall_two"
   [gpio]="gpio/Vgpio_tb"
 )
 for name in "${!runs[@]}"; do

@@ -149,6 +149,7 @@ module usb_tb;
   localparam logic [3:0] KIND_ACK = 4'd8;
   localparam logic [3:0] KIND_NAK = 4'd9;
   localparam logic [3:0] KIND_STALL = 4'd10;
+  localparam logic [3:0] KIND_DATA0 = 4'd12;
   localparam logic [3:0] KIND_DATA1 = 4'd13;
 
   string       test_name;
@@ -161,8 +162,7 @@ module usb_tb;
   logic [18:0] far_kept[$];
   bit          far_kept_valid;
   int          far_repeats;
-  logic [10:0] far_halted;
-  bit          far_halt_valid;
+  bit          far_halted[logic [10:0]];
   logic [10:0] far_held;
   bit          far_hold_valid;
   logic [10:0] far_in_target;
@@ -518,6 +518,20 @@ module usb_tb;
     end
   endfunction
 
+  // Clear every halt of a device. A SETUP to a halted device is SET_CONFIGURATION in these cases, which clears
+  // them all (USB 2.0, 9.4.5).
+  function automatic void far_clear_halts(input logic [6:0] address);
+    logic [10:0] targets[$];
+    foreach (far_halted[target]) begin
+      if (target[10:4] == address) begin
+        targets.push_back(target);
+      end
+    end
+    foreach (targets[i]) begin
+      far_halted.delete(targets[i]);
+    end
+  endfunction
+
   // Run a new command, or answer a repeat with the kept result
   function automatic void far_command(input logic [17:0] command);
     bytes_t nothing;
@@ -536,7 +550,10 @@ module usb_tb;
     far_last_valid = 1'b1;
     far_kept = {};
     far_kept_valid = 1'b0;
-    if (far_halt_valid && (command[10:0] == far_halted)) begin
+    if (command[17:14] == KIND_SETUP) begin
+      far_clear_halts(command[10:4]);
+    end
+    if (far_halted.exists(command[10:0])) begin
       far_answer(command, KIND_STALL, nothing, due);
     end else if (command[17:14] != KIND_IN) begin
       far_answer(command, KIND_ACK, nothing, due);
@@ -1120,8 +1137,7 @@ module usb_tb;
     int extra;
     halted = {7'd4, 4'd1};
     other = {7'd4, 4'd2};
-    far_halted = halted;
-    far_halt_valid = 1'b1;
+    far_halted[halted] = 1'b1;
     host_bus_reset();
     start = $realtime;
 
@@ -1180,6 +1196,248 @@ module usb_tb;
     check("OUT to another endpoint acknowledged and sent", (result == ANSWER_ACK) && (command >= 0)
           && (command_bytes(command) == packet_bytes(payload)), {answers, (command >= 0) ? ", sent" : ", not sent"});
     #(50_000.0);
+  endtask
+
+  // OUT commands to one address and endpoint since a given time
+  function automatic int out_commands(input logic [10:0] target, input realtime after);
+    int count;
+    count = 0;
+    foreach (forward_log[i]) begin
+      if (!forward_log[i][18] && ((forward_log[i][17:14] == KIND_OUT0) || (forward_log[i][17:14] == KIND_OUT1))
+          && (forward_log[i][10:0] == target) && (forward_log_time[i] > after)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Send an OUT to address 4 that the device STALLs, and wait for the result
+  task automatic halt_out(input int endpoint, input bytes_t payload, output realtime stalled);
+    logic [10:0] target;
+    answer_t result;
+    string answers;
+    string label;
+    realtime start;
+    int command;
+    target = {7'd4, 4'(endpoint)};
+    label = $sformatf("endpoint %0d", endpoint);
+    far_halted[target] = 1'b1;
+    stalled = 0.0;
+    start = $realtime;
+    note($sformatf("OUT to address 4, endpoint %0d, which the device STALLs", endpoint));
+    host_out(PID_OUT, 4, endpoint, PID_DATA0, payload, result, answers);
+    wait_command(KIND_OUT0, target, start, 200_000.0, command);
+    if (command >= 0) begin
+      wait_result({1'b0, KIND_STALL, forward_log[command][13:0]}, forward_log_time[command], 100_000.0, stalled);
+    end
+    check({label, ": OUT acknowledged and sent"}, (result == ANSWER_ACK) && (command >= 0)
+          && (command_bytes(command) == packet_bytes(payload)),
+          (command >= 0) ? $sformatf("%s, header %05x", answers, forward_log[command]) : {answers, ", not sent"});
+    if (command < 0) begin
+      return;
+    end
+    check({label, ": STALL result reaches the port"}, stalled > 0.0, $sformatf("at %0.1f us", stalled / 1000.0));
+  endtask
+
+  // Try a halted endpoint of address 4 again
+  task automatic out_to_halted(input int endpoint, input bytes_t payload);
+    answer_t result;
+    string answers;
+    note($sformatf("next OUT to endpoint %0d", endpoint));
+    host_out(PID_OUT, 4, endpoint, PID_DATA1, payload, result, answers);
+    check($sformatf("endpoint %0d: next OUT STALLed", endpoint), result == ANSWER_STALL, answers);
+  endtask
+
+  task automatic check_no_command(input int endpoint, input realtime stalled);
+    int extra;
+    extra = out_commands({7'd4, 4'(endpoint)}, stalled);
+    check($sformatf("endpoint %0d: no OUT command after the STALL", endpoint), extra == 0,
+          $sformatf("%0d sent", extra));
+  endtask
+
+  // Wait for the ACK result of a command, by which time all of its data has been logged
+  task automatic wait_ack(input int command, output realtime arrival);
+    arrival = 0.0;
+    if (command >= 0) begin
+      wait_result({1'b0, KIND_ACK, forward_log[command][13:0]}, forward_log_time[command], 100_000.0, arrival);
+    end
+  endtask
+
+  // A zero-length OUT queued behind an IN in flight during the halt
+  task automatic case_out_stall_queue();
+    logic [10:0] polled;
+    logic [10:0] queued;
+    logic [17:0] in_header;
+    bytes_t data;
+    bytes_t nothing;
+    answer_t result;
+    string answers;
+    realtime start;
+    realtime stalled;
+    realtime arrival;
+    realtime done;
+    int in_command;
+    int command;
+    bit sent_early;
+    polled = {7'd4, 4'd2};
+    queued = {7'd4, 4'd3};
+    host_bus_reset();
+    halt_out(1, '{8'h41, 8'h42}, stalled);
+    if (stalled == 0.0) begin
+      return;
+    end
+
+    // Poll endpoint 2 and hold back the result of its IN command
+    note("IN to endpoint 2, then a zero-length OUT to endpoint 3 behind it");
+    wait_until(stalled + 30_000.0);
+    far_held = polled;
+    far_hold_valid = 1'b1;
+    start = $realtime;
+    u_host.in_transaction(4, 2, result, data);
+    wait_command(KIND_IN, polled, start, 200_000.0, in_command);
+    check("IN to endpoint 2 NAKed and sent", (result == ANSWER_NAK) && (in_command >= 0), answer_name(result));
+    if (in_command < 0) begin
+      return;
+    end
+    in_header = forward_log[in_command][17:0];
+
+    host_out(PID_OUT, 4, 3, PID_DATA0, nothing, result, answers);
+    sent_early = find_command(KIND_OUT0, queued, start) >= 0;
+    check("OUT to endpoint 3 acknowledged and queued", (result == ANSWER_ACK) && !sent_early,
+          sent_early ? {answers, ", sent before the IN result"} : answers);
+
+    // Answer the IN, which lets the queued OUT go
+    far_hold_valid = 1'b0;
+    far_answer(in_header, KIND_DATA0, '{8'h61}, $realtime + LINK_DELAY_NS);
+    wait_result({1'b0, KIND_DATA0, in_header[13:0]}, start, 100_000.0, arrival);
+    wait_command(KIND_OUT0, queued, start, 200_000.0, command);
+    check("queued OUT sent after the IN result", (arrival > 0.0) && (command >= 0)
+          && (forward_log_time[command] >= arrival),
+          (command >= 0) ? $sformatf("%0.1f us after the result", (forward_log_time[command] - arrival) / 1000.0)
+                         : "not sent");
+    if (command < 0) begin
+      return;
+    end
+    wait_ack(command, done);
+    check("ACK result of the queued OUT reaches the port", done > 0.0, $sformatf("at %0.1f us", done / 1000.0));
+    if (done == 0.0) begin
+      return;
+    end
+
+    wait_until(done + 30_000.0);
+    out_to_halted(1, '{8'h43, 8'h44});
+    #(100_000.0);
+    check_no_command(1, stalled);
+  endtask
+
+  // A SETUP to another device during the halt
+  task automatic case_out_stall_other_setup();
+    logic [10:0] other;
+    bytes_t setup;
+    answer_t result;
+    string answers;
+    realtime start;
+    realtime stalled;
+    realtime done;
+    int command;
+    other = {7'd5, 4'd0};
+    setup = request(8'h80, 8'h06, 16'h0100, 0, 18);
+    host_bus_reset();
+    halt_out(1, '{8'h41, 8'h42}, stalled);
+    if (stalled == 0.0) begin
+      return;
+    end
+
+    // Ask address 5 for its device descriptor
+    note("SETUP to address 5, endpoint 0");
+    wait_until(stalled + 30_000.0);
+    start = $realtime;
+    host_out(PID_SETUP, 5, 0, PID_DATA0, setup, result, answers);
+    wait_command(KIND_SETUP, other, start, 200_000.0, command);
+    wait_ack(command, done);
+    check("SETUP to address 5 acknowledged and sent", (result == ANSWER_ACK) && (command >= 0)
+          && (command_bytes(command) == packet_bytes(setup)),
+          (command >= 0) ? {answers, ", data ", hex_string(command_bytes(command))} : {answers, ", not sent"});
+    if (command < 0) begin
+      return;
+    end
+    check("ACK result of the SETUP reaches the port", done > 0.0, $sformatf("at %0.1f us", done / 1000.0));
+    if (done == 0.0) begin
+      return;
+    end
+
+    wait_until(done + 30_000.0);
+    out_to_halted(1, '{8'h43, 8'h44});
+    #(100_000.0);
+    check_no_command(1, stalled);
+  endtask
+
+  // Two halted endpoints of one device, both cleared by a SETUP to that device
+  task automatic case_out_stall_two();
+    logic [10:0] control;
+    bytes_t configure;
+    bytes_t payload;
+    answer_t result;
+    string answers;
+    realtime start;
+    realtime first;
+    realtime second;
+    realtime done;
+    int command;
+    control = {7'd4, 4'd0};
+    configure = request(8'h00, 8'h09, 1, 0, 0);
+    host_bus_reset();
+    halt_out(1, '{8'h41, 8'h42}, first);
+    if (first == 0.0) begin
+      return;
+    end
+    wait_until(first + 30_000.0);
+    halt_out(2, '{8'h51, 8'h52}, second);
+    if (second == 0.0) begin
+      return;
+    end
+
+    // Try both halted endpoints
+    wait_until(second + 30_000.0);
+    out_to_halted(1, '{8'h43, 8'h44});
+    #(10_000.0);
+    out_to_halted(2, '{8'h53, 8'h54});
+    #(100_000.0);
+    check_no_command(1, first);
+    check_no_command(2, second);
+
+    // Configure the device, which clears both halts
+    note("SET_CONFIGURATION to address 4");
+    start = $realtime;
+    host_out(PID_SETUP, 4, 0, PID_DATA0, configure, result, answers);
+    wait_command(KIND_SETUP, control, start, 200_000.0, command);
+    wait_ack(command, done);
+    check("SETUP to address 4 acknowledged and sent", (result == ANSWER_ACK) && (command >= 0)
+          && (command_bytes(command) == packet_bytes(configure)),
+          (command >= 0) ? {answers, ", data ", hex_string(command_bytes(command))} : {answers, ", not sent"});
+    if (command < 0) begin
+      return;
+    end
+    check("ACK result of the SETUP reaches the port", done > 0.0, $sformatf("at %0.1f us", done / 1000.0));
+    if (done == 0.0) begin
+      return;
+    end
+
+    // Write to both endpoints again
+    for (int endpoint = 1; endpoint <= 2; endpoint++) begin
+      note($sformatf("OUT to endpoint %0d after the SETUP", endpoint));
+      wait_until(done + 30_000.0);
+      start = $realtime;
+      payload = '{8'(8'h05 + 16 * endpoint), 8'(8'h06 + 16 * endpoint)};
+      host_out(PID_OUT, 4, endpoint, PID_DATA0, payload, result, answers);
+      wait_command(KIND_OUT0, {7'd4, 4'(endpoint)}, start, 200_000.0, command);
+      wait_ack(command, done);
+      check($sformatf("endpoint %0d: OUT after the SETUP sent", endpoint), (result == ANSWER_ACK) && (command >= 0)
+            && (command_bytes(command) == packet_bytes(payload)), {answers, (command >= 0) ? ", sent" : ", not sent"});
+      if (command < 0) begin
+        return;
+      end
+    end
   endtask
 
   // A SETUP taken while the result of an IN to the same endpoint is on its way, the result arriving a given time
@@ -1341,7 +1599,7 @@ module usb_tb;
     far_last_valid = 1'b0;
     far_kept_valid = 1'b0;
     far_repeats = 0;
-    far_halt_valid = 1'b0;
+    far_halted.delete();
     far_hold_valid = 1'b0;
     far_in_valid = 1'b0;
     result_filter = 0;
@@ -1391,6 +1649,12 @@ module usb_tb;
         case_out_stall();
       end else if (test_name == "setup_meets_in") begin
         case_setup_meets_in();
+      end else if (test_name == "out_stall_queue") begin
+        case_out_stall_queue();
+      end else if (test_name == "out_stall_other_setup") begin
+        case_out_stall_other_setup();
+      end else if (test_name == "out_stall_two") begin
+        case_out_stall_two();
       end else begin
         check("known test", 1'b0, test_name);
       end
