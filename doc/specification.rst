@@ -825,6 +825,12 @@ Changes after the freeze
        never sent, shifted codewords delivered pixels that the far end never sent, a ``fiber_clk`` stop late in a
        block lost lock, 24-bit I2S slots carried no audio, and the USB edges missed the full-speed source jitter
        limit at the pins by up to 0.86 ns
+   * - From release 3.2, ``ID`` reads 0x464D5807, and the upstream port keeps a note of each halted OUT endpoint,
+       four at a time, until a SETUP to its device, a bus reset or a Down state
+     - In release 3.1 the port kept one note in its free queue slot. A command queued behind another one in flight,
+       a SETUP to another device or the halt of another endpoint ended it, and the port then acknowledged the next
+       OUT to the halted endpoint, whose data the device refused. The USB unit testbench's runs
+       ``out_stall_queue``, ``out_stall_other_setup`` and ``out_stall_two`` fail on release 3.1 and pass on 3.2
 
 Verification
 ------------
