@@ -1043,7 +1043,7 @@ SRAMs. It then reads the role's SDC, which sets the board loads and the clock se
 the greatest delays of the SDF and the fast corner the least, as for the codec block. The typical corner can be run
 with ``--corner typ``.
 
-The wrapper does two things beside the annotation:
+The wrapper does three things beside the annotation:
 
 * At the first release of ``rst_n`` it replaces an unknown last word select in the idle audio sink with the value of
   ``i2s_ws`` at that time, and says so in the log. The I2S pads drive X for about 3 ns at power-up, until the reset
@@ -1053,6 +1053,10 @@ The wrapper does two things beside the annotation:
 * It names every SRAM data, address, mask and enable bit that changes within the hold window after its port's
   clock edge (``SDF SRAM <instance> <bit> at <ps>``). The runner sets the window to the largest SRAM hold limit of
   the SDF, rounded up to the next ps, with ``+sram_hold_window``.
+* It names every change of ``D``, ``SCD`` or ``SCE`` of the flops that the runner lists, within the flop's largest
+  setup limit before a rising clock edge or its largest hold limit after it (``SDF FLOP <instance> <pin> at <ps>``).
+  The runner writes the list (``<run>_watch.sv``) only for a second run of a bench run, described below. Each
+  watched flop slows the simulator, so the first run watches none.
 
 .. list-table::
    :header-rows: 1
@@ -1102,7 +1106,13 @@ judged:
    * - Scan data
      - The row's limit matches only the ``SCD`` or ``SCE`` limit of that flop in the SDF
      - The kit's flop model checks ``SCD`` also while ``scan_en`` is 0, and the chains join flops of different
-       domains. A limit that a data pin shares stays judged
+       domains, through lockup latches where the domain changes
+   * - Scan data, named
+     - The row's limit matches the ``D`` limit and an ``SCD`` or ``SCE`` limit of that flop, and in the second run the
+       wrapper saw only ``SCD`` or ``SCE`` of that flop change at the row's time
+     - As for scan data. The table gives the limit in whole ps, so ``D`` and ``SCD`` of a flop often show the same
+       one (0.1297 ns and 0.1303 ns are both 130 ps). A row at which the wrapper saw ``D`` change, or no pin, stays
+       judged
    * - SRAM
      - An SRAM's setup or hold with a margin at or above the largest limit that the SDF gives an SRAM
      - As in the codec block, the SRAM models keep their own limits
@@ -1114,12 +1124,28 @@ judged:
      - Every other row
      -
 
-The timer's accepted warnings are the SPEF's references to cells of the physical netlists alone (antenna diodes
-``block_diode_*``, ``input_diode_*`` and ``ANTENNA_*``, and the bond pads ``IO_BOND_*``) and one warning for each
-``c2p_en`` pin that the hand-off SDC limits, which the timer takes for no endpoint (1,847 in all).
+When a run fails on judged timing rows alone, and some of them have a limit that ``D`` shares with a scan pin of the
+flop, the runner runs it again with the wrapper watching those flops. The second run's log (``<run>_watch.log``) and
+table then decide.
 
-``tests/cases/make_sdf_bad.py`` then delays the pad that drives ``fiber_data[3]`` to 25 ns in a copy of the fast
-corner's transmit SDF, and the ``transmit`` run must fail on the testbench's checks.
+The timer's accepted warnings are the following:
+
+* The SPEF's references to cells of the physical netlists alone (antenna diodes ``block_diode_*``, ``input_diode_*``
+  and ``ANTENNA_*``, and the bond pads ``IO_BOND_*``).
+* One STA-1551 warning for each ``c2p_en`` pin that the hand-off SDC limits, which the timer takes for no endpoint.
+* Four STA-1551 warnings in each role, one for each of the ``A`` and ``B`` pins of
+  ``u_core.u_usb.u_tx.u_pair_dp.u_xor`` and ``u_core.u_usb.u_tx.u_pair_dm.u_xor``, which the USB pairs' multicycle
+  exception names. The timer tests these pins when it reads the exception and does not count a data check as an
+  endpoint there, in the project's own constraints as in the hand-off SDC. The exception still acts on the data
+  checks at these pins. Without it their setup check moves back half a period and fails. An SDF holds no exception,
+  and it comes out the same with or without one.
+
+``tests/cases/make_sdf_bad.py`` then writes two broken copies of the fast corner's transmit SDF, and the ``transmit``
+run must fail on each:
+
+* The pad that drives ``fiber_data[3]`` is delayed to 25 ns. The run must fail on the testbench's checks.
+* ``D`` and ``SCD`` of ``u_core.u_fec/u_rsenc.parity[18]$_DFFE_PN0P_`` both get an 8 ns setup limit. The run must
+  fail on judged timing rows of that flop after its second run, in which the wrapper names ``D``.
 
 Results
 ~~~~~~~

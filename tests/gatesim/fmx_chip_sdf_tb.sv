@@ -91,6 +91,55 @@ module fmx_chip_sdf_sram_watch #(
 
 endmodule
 
+// Name every change of a scan flop's D, SCD or SCE within its setup window before the
+// clock's rising edge or its hold window after it. A row whose limit D shares with a scan
+// pin can then be given to its pin. Each watch slows the simulator, so the runner lists
+// only the flops of such rows, and only when it runs a bench run a second time
+module fmx_chip_sdf_flop_watch #(
+  parameter string NAME  = "",
+  parameter int    SETUP = 0,
+  parameter int    HOLD  = 0
+) (
+  input clk,
+  input d,
+  input scd,
+  input sce
+);
+
+  string   names [3] = '{"D", "SCD", "SCE"};
+  realtime clock_edge = -1.0e9;
+  realtime rise [3] = '{default: -1.0e9};
+  realtime fall [3] = '{default: -1.0e9};
+
+  function automatic void report(input int pin, input realtime at);
+    $display("SDF FLOP %s %s at %0d", NAME, names[pin], longint'(at * 1000.0));
+  endfunction
+
+  // Changes before the edge, the last rise and the last fall of each pin
+  always @(posedge clk) begin
+    clock_edge = $realtime;
+    for (int pin = 0; pin < 3; pin++) begin
+      if ((clock_edge - rise[pin]) * 1000.0 <= SETUP) report(pin, rise[pin]);
+      if ((clock_edge - fall[pin]) * 1000.0 <= SETUP) report(pin, fall[pin]);
+    end
+  end
+
+  // Changes after the edge
+  function automatic void changed(input int pin, input logic rising);
+    if (rising) rise[pin] = $realtime;
+    else fall[pin] = $realtime;
+    if (($realtime - clock_edge) * 1000.0 <= HOLD) report(pin, $realtime);
+  endfunction
+
+  always @(posedge d) changed(0, 1'b1);
+  always @(negedge d) changed(0, 1'b0);
+  always @(posedge scd) changed(1, 1'b1);
+  always @(negedge scd) changed(1, 1'b0);
+  always @(posedge sce) changed(2, 1'b1);
+  always @(negedge sce) changed(2, 1'b0);
+
+endmodule
+
 module fmx_chip_sdf_tb;
 
   fmx_chip_tb bench ();
@@ -125,6 +174,9 @@ module fmx_chip_sdf_tb;
   `FMX_SRAM_WATCH(watch_ilv, "u_core.u_ilv_ram.u_sram", 9, bench.dut.\u_core.u_ilv_ram.u_sram )
   `FMX_SRAM_WATCH(watch_vid, "u_core.u_vid_ram.u_sram", 9, bench.dut.\u_core.u_vid_ram.u_sram )
   `FMX_SRAM_WATCH(watch_delay, "u_core.u_fec.u_delay_ram.u_sram", 8, bench.dut.\u_core.u_fec .\u_delay_ram.u_sram )
+
+  // Watch the flops that the runner lists for this run, none in a first run
+  fmx_chip_sdf_flop_watches flop_watches ();
 
   // Report the first release of the pad reset, which ends the power-up phase
   initial begin
