@@ -43,8 +43,12 @@ SDF_CHIP_VIEWS ?= build/handoff
 SDF_CHIP_OUT ?= build/sdf_chip
 SDF_CHIP_BAD := $(SDF_CHIP_OUT)/bad
 
-# The transmit and receive runs at each corner, then the fast corner's transmit SDF with the
-# driver of fiber_data[3] delayed to 25 ns, which the transmit run must fail
+# The transmit and receive runs at each corner, then two broken copies of the fast corner's
+# transmit SDF, which the transmit run must fail: the driver of fiber_data[3] delayed to 25 ns,
+# and one encoder flop's D and SCD given the same 8 ns setup limit, so that only the wrapper's
+# watch can tell their rows apart
+PARITY_FLOP := u_core.u_fec/u_rsenc.parity[18]$$_DFFE_PN0P_
+
 .PHONY: sdf-sim-chip
 sdf-sim-chip:
 	python3 tests/gatesim/sdf_sim_chip.py $(SDF_CHIP_VIEWS) --out $(SDF_CHIP_OUT)
@@ -52,3 +56,9 @@ sdf-sim-chip:
 	    --pin 'fiber_data[3]' --output $(SDF_CHIP_BAD)/fiber_data_driver.sdf
 	python3 tests/gatesim/sdf_sim_chip.py $(SDF_CHIP_VIEWS) --out $(SDF_CHIP_BAD)/fiber_data_driver --corner fast \
 	    --run transmit --sdf $(SDF_CHIP_BAD)/fiber_data_driver.sdf --expect-fail bench
+	python3 tests/cases/make_sdf_bad.py setup-limit --sdf $(SDF_CHIP_OUT)/fast/fmx_chip_tx_fast.sdf \
+	    --pin '$(PARITY_FLOP)/D' --output $(SDF_CHIP_BAD)/shared_limit_data.sdf
+	python3 tests/cases/make_sdf_bad.py setup-limit --sdf $(SDF_CHIP_BAD)/shared_limit_data.sdf \
+	    --pin '$(PARITY_FLOP)/SCD' --output $(SDF_CHIP_BAD)/shared_limit.sdf
+	python3 tests/gatesim/sdf_sim_chip.py $(SDF_CHIP_VIEWS) --out $(SDF_CHIP_BAD)/shared_limit --corner fast \
+	    --run transmit --sdf $(SDF_CHIP_BAD)/shared_limit.sdf --expect-fail timing
