@@ -585,6 +585,7 @@ ANTENNA_STRICT := build/antenna_strict
 
 .PHONY: antenna-strict
 antenna-strict:
+	mkdir -p $(ANTENNA_STRICT)
 	$(PYTHON_EXE) tests/cases/make_antenna_bad.py --output $(ANTENNA_STRICT)/antenna_bad.gds
 	$(PYTHON_EXE) tests/layers/antenna_strict.py --gds $(ANTENNA_STRICT)/antenna_bad.gds --top antenna_bad \
 	    --out $(ANTENNA_STRICT)/bad --expect-fail
