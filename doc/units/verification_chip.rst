@@ -906,7 +906,7 @@ caught, as its row explains.
      - The counter then visits its values in another order, but it still reaches 128, the only value compared,
        after exactly 128 ticks, so the state messages keep their period.
 
-Release 3.1's run of record draws the same default mutants 3, 9, 17 and 22 as the table above, all four surviving
+The runs of record of releases 3.1 and 3.2 draw the same default mutants 3, 9, 17 and 22 as the table above, all four surviving
 with the reasons given there, and a new survivor in the decoder's tail read. Sign-off replaces a mutant that its proof
 shows to change no output, but a proof still open after about a minute leaves it a survivor, so equivalent mutants
 of the chip's large state space stay in the count.
@@ -1096,7 +1096,7 @@ judged:
      - Before the testbench first releases ``rst_n``
      - The flops settle from their unknown state while held in reset
    * - First stage of a synchronizer
-     - A flop named ``*.stage1_q*`` (``fmx_sync``, ``fmx_rst_sync`` and ``fmx_far_up``, 149 flops in the 3.0
+     - A flop named ``*.stage1_q*`` (``fmx_sync``, ``fmx_rst_sync`` and ``fmx_far_up``, 151 flops in the 3.2
        netlists), listed from the netlists at the start of the run
      - Its input is asynchronous to its clock by design
    * - Own line
@@ -1202,8 +1202,54 @@ judged setup failures of ``u_core.u_vid_ram.b_rdata[0]``. At the fast corner ``t
 fails only on four timer warnings that the runner does not accept (STA-1551, no path can end at the XOR pins of the
 USB output pairs, which release 3.1's multicycle exception names and which the flow's timer reports too), and
 ``workload`` fails on one setup check of ``u_core.u_vid_ram.b_rdata[0]``. The timer gave +0.146 ns setup and
-+0.226 ns hold in ``tx`` at the slow corner and +0.045 ns hold at the fast corner. Neither finding was followed
-further.
++0.226 ns hold in ``tx`` at the slow corner and +0.045 ns hold at the fast corner. Both fast-corner findings were
+faults of the runner. The exception still acts on the data checks at the XOR pins (+0.343 ns with it, -8.131 ns
+without, at the fast corner), so its warnings are now accepted, and the row of ``b_rdata[0]`` was the ``SCD`` row of
+the flop, fed by a lockup latch on the pixel clock, whose limit rounds to that of ``D`` (now the class Scan data,
+named). On the same 3.1 views both fast runs then passed.
+
+The run of 2026-12-25 at 01:20 UTC read the hand-off views of release 3.2 from its run of record (commit 758879a,
+at the SHA-256 of ``runs/release_3_2.rst``) with the scripts of commit 4478db9. Both runs pass at the fast corner,
+and neither passes at the slow one, for the cause above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Run
+     - Time
+     - Rows: power-up, first stage, own line, scan, SRAM, SRAM bit
+     - Judged failures
+     - Result
+   * - slow
+     - ``transmit``
+     - 96.1 s
+     - 522, 511, 4,159, 112, 0, 15
+     - 0
+     - Failed: no superframe on the line
+   * - slow
+     - ``workload``
+     - 263.9 s
+     - 522, 1,231, 0, 139, 0, 210
+     - 1 (setup of ``u_core.u_wide_tx.fiber_data[8]``, not followed further)
+     - Failed: no return frame or USB state message
+   * - fast
+     - ``transmit``
+     - 81.1 s
+     - 61, 147, 0, 42, 342,002, 15
+     - 0
+     - Passed
+   * - fast
+     - ``workload``
+     - 258.3 s
+     - 61, 369, 0, 47, 1,364,289, 210
+     - 0
+     - Passed
+
+No row needed the second run. Each SDF holds 429,044 entries at the slow corner and 429,050 at the fast corner, and
+all were applied except the 7,230 and 7,235 that the SRAM and pad models can't take. The timer gave +0.189 ns setup
+in ``tx`` at the slow corner and +0.045 ns hold at the fast corner, with 1,973 accepted warnings in each role. Both
+broken copies failed as they must.
 
 The first run of the same day (20:30 UTC) failed all four runs. Its three causes were followed in this order.
 
