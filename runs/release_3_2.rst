@@ -19,7 +19,9 @@ Sign-off of ``fmx_chip``, run of record        SIGNOFF OPEN, 26 checks passed; o
 Own checks of ``make signoff``                 9 of 13 steps passed; failed: spares, lock-lost-faults (mended
                                                since, see below), model, ret-cross
 ``signoff run --release``, ``fmx_fec``         SIGNOFF PASS, 30 checks passed (``record`` compared), 01:19 to 01:27
-``signoff run --release``, ``fmx_chip``        @CHIPREL@
+``signoff run --release``, ``fmx_chip``        SIGNOFF FAIL, 27 checks passed (``record`` among them); failed:
+                                               mutants (25 of 30), routing, electrical, sdc, on the open rows only,
+                                               01:19 to 02:21
 CI, clean clone of 4478db9                     15 of 15 steps passed, 00:26 to 00:57 UTC (31 minutes beside the last
                                                own checks of the run); ``ci-mutants-chip`` with the mutants item open
                                                on its pending row (25 of 30)
