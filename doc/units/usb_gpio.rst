@@ -447,9 +447,12 @@ Limits
 * Low-speed devices are not carried. A device that idles in K is not reported as attached. A hub at the device's end
   can connect several full-speed devices, but not low-speed devices behind it, because PRE packets are not forwarded.
 * A STALL on an OUT reaches the host only through the next OUT to that endpoint, or on a control endpoint through the
-  status stage, which the device stalls as well. The only OUT that the port acknowledges to a halted endpoint is the
-  first one, which it takes before the device has answered. With more than four OUT endpoints halted at a time, the
-  port acknowledges one more OUT to the endpoint whose note gave way, and that OUT's data are lost.
+  status stage, which the device stalls as well. Before the device's answer comes back, the port acknowledges the
+  first OUT to a halted endpoint and a zero-length OUT to that endpoint queued behind it, which needs no buffer. The
+  port does not decode requests, so any SETUP to the device ends its notes, one that clears no halt included
+  (GET_STATUS, for example), and the next OUT to a halted endpoint is then acknowledged and its data are lost. With
+  more than four OUT endpoints halted at a time, the port acknowledges one more OUT to the endpoint whose note gave
+  way, and that OUT's data are lost.
 * An OUT or SETUP that the device does not answer three times has already been acknowledged to the host. It is lost
   and counted in ``cnt_usb_drop``.
 * While a device NAKs an OUT for a long time, the uplink buffer stays busy. A SETUP on another endpoint then gets no
@@ -628,6 +631,15 @@ control stage once.
      - As ``out_stall`` up to the STALL result, then an OUT to address 4, endpoint 2 gets a STALL result as well. The
        next OUT to each endpoint must be answered STALL and send no command. A SET_CONFIGURATION to address 4 ends
        both halts, after which an OUT to each endpoint is acknowledged and sent
+   * - ``out_stall_own_setup``
+     - As ``out_stall`` with a zero-length OUT, whose STALL result is held back until a CLEAR_FEATURE to address 4 has
+       been taken and queued behind it. Once the SETUP has its ACK result, the next OUT to endpoint 1 must be
+       acknowledged and sent
+   * - ``out_stall_fifth``
+     - As ``out_stall`` up to the STALL result, for endpoints 1 to 5 of address 4 in turn. The next OUT to endpoints 2
+       to 5 must be answered STALL and send no command, while endpoint 1, whose note gave way to endpoint 5, is
+       acknowledged and sent, and then endpoint 2, whose note gave way to endpoint 1's new one. A SET_CONFIGURATION
+       to address 4 ends all halts, after which an OUT to each endpoint is acknowledged and sent
    * - ``setup_meets_in``
      - 64-byte buffers, the testbench answering as the far port. A SETUP to address 6, endpoint 0 is taken while the
        result of an IN to that endpoint is on its way, arriving 13 to 500 us after the SETUP token in five trials.
@@ -653,7 +665,7 @@ drive K in resume signalling.
    * - Result
      - Value
    * - Checks, lint included
-     - 233 passed, 0 failed
+     - 279 passed, 0 failed
    * - Longest answer to a host token
      - 2.80 bit times
    * - Transition spacing error, upstream and downstream

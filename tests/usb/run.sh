@@ -30,24 +30,7 @@ for top in fmx_usb fmx_gpio; do
   fi
 done
 
-# Build the benches
-build() {
-  local name=$1
-  shift
-  echo "build $name"
-  if ! verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
-       -Mdir "$out/$name" "$@" > "$out/build_$name.log" 2>&1; then
-    echo "FAIL  build $name (see $out/build_$name.log)"
-    failed=$((failed + 1))
-    return 1
-  fi
-}
-build usb64 --top-module usb_tb -GEP0_SIZE=64 $models tests/usb/usb_tb.sv $usb_rtl
-build usb8 --top-module usb_tb -GEP0_SIZE=8 -GMAX_PACKET=8 $models tests/usb/usb_tb.sv $usb_rtl
-build usbchip --top-module usb_tb -GFAST_TIMERS=0 $models tests/usb/usb_tb.sv $usb_rtl
-build gpio --top-module gpio_tb tests/usb/gpio_tb.sv $rtl/fmx_gpio.sv $rtl/fmx_sync.sv
-
-# Run the cases, four at a time
+# Cases and their benches
 declare -A runs=(
   [clean64]="usb64/Vusb_tb"
   [targeted8]="usb8/Vusb_tb +targeted"
@@ -59,9 +42,50 @@ declare -A runs=(
   [out_stall_queue]="usb64/Vusb_tb +test=out_stall_queue"
   [out_stall_other_setup]="usb64/Vusb_tb +test=out_stall_other_setup"
   [out_stall_two]="usb64/Vusb_tb +test=out_stall_two"
+  [out_stall_own_setup]="usb64/Vusb_tb +test=out_stall_own_setup"
+  [out_stall_fifth]="usb64/Vusb_tb +test=out_stall_fifth"
   [gpio]="gpio/Vgpio_tb"
 )
+
+# Keep only the cases named in USB_RUNS, if it is set
+if [ -n "${USB_RUNS:-}" ]; then
+  for name in $USB_RUNS; do
+    if [ -z "${runs[$name]:-}" ]; then
+      echo "FAIL  unknown run $name"
+      failed=$((failed + 1))
+    fi
+  done
+  for name in "${!runs[@]}"; do
+    if [[ " $USB_RUNS " != *" $name "* ]]; then
+      unset "runs[$name]"
+    fi
+  done
+fi
+
+# Build the benches that the cases use. A failed build leaves no binary, so that no older one runs.
+build() {
+  local name=$1
+  shift
+  if [[ " ${runs[*]} " != *" $name/"* ]]; then
+    return 0
+  fi
+  echo "build $name"
+  if ! verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+       -Mdir "$out/$name" "$@" > "$out/build_$name.log" 2>&1; then
+    echo "FAIL  build $name (see $out/build_$name.log)"
+    failed=$((failed + 1))
+    rm -f "$out/$name/Vusb_tb" "$out/$name/Vgpio_tb"
+    return 1
+  fi
+}
+build usb64 --top-module usb_tb -GEP0_SIZE=64 $models tests/usb/usb_tb.sv $usb_rtl
+build usb8 --top-module usb_tb -GEP0_SIZE=8 -GMAX_PACKET=8 $models tests/usb/usb_tb.sv $usb_rtl
+build usbchip --top-module usb_tb -GFAST_TIMERS=0 $models tests/usb/usb_tb.sv $usb_rtl
+build gpio --top-module gpio_tb tests/usb/gpio_tb.sv $rtl/fmx_gpio.sv $rtl/fmx_sync.sv
+
+# Run the cases, four at a time
 for name in "${!runs[@]}"; do
+  rm -f "$out/run_$name.log"
   set -- ${runs[$name]}
   if [ -x "$out/$1" ]; then
     echo "run $name"

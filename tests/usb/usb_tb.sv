@@ -165,6 +165,7 @@ module usb_tb;
   bit          far_halted[logic [10:0]];
   logic [10:0] far_held;
   bit          far_hold_valid;
+  bit          far_hold_any;
   logic [10:0] far_in_target;
   bytes_t      far_in_data;
   bit          far_in_valid;
@@ -519,7 +520,7 @@ module usb_tb;
   endfunction
 
   // Clear every halt of a device. A SETUP to a halted device is SET_CONFIGURATION in these cases, which clears
-  // them all (USB 2.0, 9.4.5).
+  // them all (USB 2.0, 9.4.5), or CLEAR_FEATURE for its only halted endpoint.
   function automatic void far_clear_halts(input logic [6:0] address);
     logic [10:0] targets[$];
     foreach (far_halted[target]) begin
@@ -552,6 +553,9 @@ module usb_tb;
     far_kept_valid = 1'b0;
     if (command[17:14] == KIND_SETUP) begin
       far_clear_halts(command[10:4]);
+    end
+    if (far_hold_any && (command[10:0] == far_held)) begin
+      return;
     end
     if (far_halted.exists(command[10:0])) begin
       far_answer(command, KIND_STALL, nothing, due);
@@ -1440,6 +1444,179 @@ module usb_tb;
     end
   endtask
 
+  // Send an OUT to address 4 that must be acknowledged and sent with its data, and wait for the device's answer
+  task automatic out_sent(input int endpoint, input byte unsigned data_pid, input bytes_t payload, input string label,
+                          output realtime done);
+    logic [3:0] answer;
+    answer_t result;
+    string answers;
+    realtime start;
+    int command;
+    start = $realtime;
+    done = 0.0;
+    host_out(PID_OUT, 4, endpoint, data_pid, payload, result, answers);
+    wait_command((data_pid == PID_DATA1) ? KIND_OUT1 : KIND_OUT0, {7'd4, 4'(endpoint)}, start, 200_000.0, command);
+    check({label, " acknowledged and sent"}, (result == ANSWER_ACK) && (command >= 0)
+          && (command_bytes(command) == packet_bytes(payload)),
+          (command >= 0) ? $sformatf("%s, header %05x", answers, forward_log[command]) : {answers, ", not sent"});
+    if (command < 0) begin
+      return;
+    end
+    answer = far_halted.exists({7'd4, 4'(endpoint)}) ? KIND_STALL : KIND_ACK;
+    wait_result({1'b0, answer, forward_log[command][13:0]}, forward_log_time[command], 100_000.0, done);
+    check({label, ": ", (answer == KIND_STALL) ? "STALL" : "ACK", " result reaches the port"}, done > 0.0,
+          $sformatf("at %0.1f us", done / 1000.0));
+  endtask
+
+  // A SETUP to the halted device queued behind the OUT that gets the STALL. The OUT is zero-length, because an
+  // OUT with data holds the uplink buffer until its result and the port cannot take a SETUP before then.
+  task automatic case_out_stall_own_setup();
+    logic [10:0] halted;
+    logic [10:0] control;
+    logic [17:0] out_header;
+    bytes_t clear;
+    bytes_t nothing;
+    answer_t result;
+    string answers;
+    realtime start;
+    realtime stalled;
+    realtime done;
+    int command;
+    int setup_command;
+    bit sent_early;
+    halted = {7'd4, 4'd1};
+    control = {7'd4, 4'd0};
+    clear = request(8'h02, 8'h01, 0, 1, 0);
+    host_bus_reset();
+
+    // Send the OUT and hold back its result
+    note("zero-length OUT to address 4, endpoint 1, its STALL result held back");
+    far_halted[halted] = 1'b1;
+    far_held = halted;
+    far_hold_any = 1'b1;
+    start = $realtime;
+    host_out(PID_OUT, 4, 1, PID_DATA0, nothing, result, answers);
+    wait_command(KIND_OUT0, halted, start, 200_000.0, command);
+    check("OUT acknowledged and sent", (result == ANSWER_ACK) && (command >= 0),
+          (command >= 0) ? $sformatf("%s, header %05x", answers, forward_log[command]) : {answers, ", not sent"});
+    if (command < 0) begin
+      return;
+    end
+    out_header = forward_log[command][17:0];
+
+    // Queue CLEAR_FEATURE for the endpoint behind it
+    note("CLEAR_FEATURE to address 4 while the OUT is on its way");
+    host_out(PID_SETUP, 4, 0, PID_DATA0, clear, result, answers);
+    sent_early = find_command(KIND_SETUP, control, start) >= 0;
+    check("SETUP acknowledged and queued", (result == ANSWER_ACK) && !sent_early,
+          sent_early ? {answers, ", sent before the OUT result"} : answers);
+
+    // Let the STALL go, which lets the SETUP go
+    far_hold_any = 1'b0;
+    far_answer(out_header, KIND_STALL, nothing, $realtime + LINK_DELAY_NS);
+    wait_result({1'b0, KIND_STALL, out_header[13:0]}, start, 100_000.0, stalled);
+    wait_command(KIND_SETUP, control, start, 200_000.0, setup_command);
+    wait_ack(setup_command, done);
+    check("SETUP sent after the STALL result", (stalled > 0.0) && (setup_command >= 0)
+          && (forward_log_time[setup_command] >= stalled) && (command_bytes(setup_command) == packet_bytes(clear)),
+          (setup_command >= 0) ? $sformatf("%0.1f us after the result, data %s",
+                                           (forward_log_time[setup_command] - stalled) / 1000.0,
+                                           hex_string(command_bytes(setup_command))) : "not sent");
+    if (setup_command < 0) begin
+      return;
+    end
+    check("ACK result of the SETUP reaches the port", done > 0.0, $sformatf("at %0.1f us", done / 1000.0));
+    if (done == 0.0) begin
+      return;
+    end
+
+    // Write to the endpoint again, from DATA0 after the cleared halt
+    note("next OUT to endpoint 1");
+    wait_until(done + 30_000.0);
+    out_sent(1, PID_DATA0, '{8'h43, 8'h44}, "next OUT to endpoint 1", done);
+  endtask
+
+  // Five halted endpoints of one device against four notes
+  task automatic case_out_stall_fifth();
+    bytes_t configure;
+    bytes_t payload;
+    answer_t result;
+    string answers;
+    realtime stalled[6];
+    realtime start;
+    realtime done;
+    int command;
+    configure = request(8'h00, 8'h09, 1, 0, 0);
+    host_bus_reset();
+
+    // Halt endpoints 1 to 5 in turn
+    for (int endpoint = 1; endpoint <= 5; endpoint++) begin
+      halt_out(endpoint, '{8'(8'h01 + 16 * endpoint), 8'(8'h02 + 16 * endpoint)}, stalled[endpoint]);
+      if (stalled[endpoint] == 0.0) begin
+        return;
+      end
+      wait_until(stalled[endpoint] + 30_000.0);
+    end
+
+    // Try the newest halt and the three kept notes
+    // Endpoints 1 to 4 fill notes 0 to 3, and halt_victim, which starts at 0, gives note 0 to endpoint 5. Endpoint
+    // 1 is tried last, because its next STALL result takes another note.
+    for (int endpoint = 5; endpoint >= 2; endpoint--) begin
+      out_to_halted(endpoint, '{8'(8'h03 + 16 * endpoint), 8'(8'h04 + 16 * endpoint)});
+      #(10_000.0);
+    end
+    #(100_000.0);
+    for (int endpoint = 2; endpoint <= 5; endpoint++) begin
+      check_no_command(endpoint, stalled[endpoint]);
+    end
+
+    // Write to endpoint 1, whose note gave way, and which the device STALLs again
+    note("next OUT to endpoint 1, whose note gave way");
+    out_sent(1, PID_DATA1, '{8'h13, 8'h14}, "endpoint 1: next OUT", done);
+    if (done == 0.0) begin
+      return;
+    end
+
+    // Note endpoint 1 in place of endpoint 2, the next in turn
+    wait_until(done + 30_000.0);
+    stalled[1] = done;
+    out_to_halted(1, '{8'h15, 8'h16});
+    #(10_000.0);
+    note("next OUT to endpoint 2, whose note gave way in turn");
+    out_sent(2, PID_DATA1, '{8'h23, 8'h24}, "endpoint 2: next OUT", done);
+    if (done == 0.0) begin
+      return;
+    end
+    #(100_000.0);
+    check_no_command(1, stalled[1]);
+
+    // Configure the device, which clears every halt
+    note("SET_CONFIGURATION to address 4");
+    wait_until(done + 30_000.0);
+    start = $realtime;
+    host_out(PID_SETUP, 4, 0, PID_DATA0, configure, result, answers);
+    wait_command(KIND_SETUP, {7'd4, 4'd0}, start, 200_000.0, command);
+    wait_ack(command, done);
+    check("SETUP to address 4 acknowledged and sent", (result == ANSWER_ACK) && (command >= 0)
+          && (command_bytes(command) == packet_bytes(configure)),
+          (command >= 0) ? {answers, ", data ", hex_string(command_bytes(command))} : {answers, ", not sent"});
+    if (command < 0) begin
+      return;
+    end
+    check("ACK result of the SETUP reaches the port", done > 0.0, $sformatf("at %0.1f us", done / 1000.0));
+    if (done == 0.0) begin
+      return;
+    end
+
+    // Write to all five endpoints again
+    for (int endpoint = 1; endpoint <= 5; endpoint++) begin
+      note($sformatf("OUT to endpoint %0d after the SETUP", endpoint));
+      wait_until(done + 30_000.0);
+      payload = '{8'(8'h05 + 16 * endpoint), 8'(8'h06 + 16 * endpoint)};
+      out_sent(endpoint, PID_DATA0, payload, $sformatf("endpoint %0d: OUT after the SETUP", endpoint), done);
+    end
+  endtask
+
   // A SETUP taken while the result of an IN to the same endpoint is on its way, the result arriving a given time
   // after the SETUP token
   task automatic trial_setup_meets_in(input real delay_us, input int trial);
@@ -1601,6 +1778,7 @@ module usb_tb;
     far_repeats = 0;
     far_halted.delete();
     far_hold_valid = 1'b0;
+    far_hold_any = 1'b0;
     far_in_valid = 1'b0;
     result_filter = 0;
     held_valid = 1'b0;
@@ -1655,6 +1833,10 @@ module usb_tb;
         case_out_stall_other_setup();
       end else if (test_name == "out_stall_two") begin
         case_out_stall_two();
+      end else if (test_name == "out_stall_own_setup") begin
+        case_out_stall_own_setup();
+      end else if (test_name == "out_stall_fifth") begin
+        case_out_stall_fifth();
       end else begin
         check("known test", 1'b0, test_name);
       end
