@@ -3405,6 +3405,112 @@ module fmx_chip_tb;
     end
   endtask
 
+  // Resume on the device's bus
+  //
+  // The downstream port drives K for at least RESUME_MS and for as long as the far end reports Resuming. The host
+  // here resumes for RESUME_MS + 3 ms, so the K must outlast the port's own minimum and end only after the state
+  // changes. This takes about 28 ms of simulated time, too long for the chip bench's twelve runs.
+  localparam realtime HOST_RESUME_TIME = 23ms;
+  localparam realtime RESUME_END_LIMIT = 300us;
+
+  task automatic run_usb_resume();
+    realtime start;
+    realtime k_start;
+    realtime k_end;
+    realtime se0_start;
+    realtime se0_end;
+
+    note("receive chip: downstream port resumes a suspended device");
+    u_vcxo.running = 0;
+    line_ref_on = 0;
+    power_on();
+    usb_transceiver = 1;
+    usb_device_pullup = 1;
+    role = RECEIVE;
+    write_reg(CTRL, {29'd0, RECEIVE, RECEIVE, 1'b0});
+    set_gpio_dir(3'b000);
+    write_reg(OE, {27'd0, OE_RET | OE_USB});
+    write_reg(CTRL, {29'd0, RECEIVE, RECEIVE, 1'b1});
+    start = u_spi.last_edge;
+    u_ret.capture = 1;
+    #(start + ATTACH_TIME - LINK_LEAD - $realtime);
+    line_ref_on = 1;
+    while (far_state !== 3'd1 && $realtime - start < 6ms) begin
+      #(1us);
+    end
+    if (far_state !== 3'd1) begin
+      error($sformatf("usb: the downstream port never reported Attached (state %0d)", far_state));
+      return;
+    end
+
+    // Suspended in session 1, as the upstream port reports it
+    u_fiber.live = 1;
+    usb_beacon_message = 19'h0400B;
+    usb_beacon = 1;
+    start_receive_traffic();
+    start_stream();
+    wait_locked(80us, "usb");
+    u_fiber.usb_send.push_back(19'h0400B);
+    #(200us);
+    if (usb_oe_n !== 1'b1) begin
+      error("usb: the port drives the suspended bus");
+    end
+
+    // Host resume
+    note($sformatf("the far end reports Resuming for %0.1f ms", HOST_RESUME_TIME / 1ms));
+    usb_beacon_message = 19'h0400C;
+    u_fiber.usb_send.push_back(19'h0400C);
+    start = $realtime;
+    while (!(usb_oe_n === 1'b0 && bus_dp === 1'b0 && bus_dm === 1'b1) && $realtime - start < 100us) begin
+      #(20ns);
+    end
+    if (!(usb_oe_n === 1'b0 && bus_dp === 1'b0 && bus_dm === 1'b1)) begin
+      error("usb: no K on the device's bus within 100 us of Resuming");
+      return;
+    end
+    k_start = $realtime;
+    note($sformatf("K on the device's bus %0.1f us after Resuming was sent", (k_start - start) / 1us));
+    while ($realtime - k_start < HOST_RESUME_TIME) begin
+      if (!(usb_oe_n === 1'b0 && bus_dp === 1'b0 && bus_dm === 1'b1)) begin
+        error($sformatf("usb: K ended after %0.3f ms while the far end still reports Resuming",
+                        ($realtime - k_start) / 1ms));
+        return;
+      end
+      #(1us);
+    end
+
+    // Host back to work: K ends with a low-speed EOP and one J bit
+    usb_beacon_message = 19'h04009;
+    u_fiber.usb_send.push_back(19'h04009);
+    start = $realtime;
+    while (usb_oe_n === 1'b0 && bus_dp === 1'b0 && bus_dm === 1'b1 && $realtime - start < RESUME_END_LIMIT) begin
+      #(5ns);
+    end
+    k_end = $realtime;
+    if (!(usb_oe_n === 1'b0 && bus_dp === 1'b0 && bus_dm === 1'b0)) begin
+      error($sformatf("usb: K not ended by SE0 within %0.0f us of the Run state (oe_n %b, bus %b%b)",
+                      RESUME_END_LIMIT / 1us, usb_oe_n, bus_dp, bus_dm));
+      return;
+    end
+    note($sformatf("K lasted %0.3f ms and ended %0.1f us after the Run state was sent", (k_end - k_start) / 1ms,
+                   (k_end - start) / 1us));
+    se0_start = $realtime;
+    while (usb_oe_n === 1'b0 && bus_dp === 1'b0 && bus_dm === 1'b0 && $realtime - se0_start < 5us) begin
+      #(5ns);
+    end
+    se0_end = $realtime;
+    if (se0_end - se0_start < 1.25us || se0_end - se0_start > 1.45us) begin
+      error($sformatf("usb: SE0 after the resume lasted %0.3f us, not 1.33 us", (se0_end - se0_start) / 1us));
+    end
+    if (!(bus_dp === 1'b1 && bus_dm === 1'b0)) begin
+      error($sformatf("usb: bus %b%b after the resume's SE0, not J", bus_dp, bus_dm));
+    end
+    #(20us);
+    if (usb_oe_n !== 1'b1) begin
+      error("usb: the port still drives the bus 20 us after its resume");
+    end
+  endtask
+
   // Loss of lock counter
   //
   // These checks end their runs on superframes that the far end builds itself, leaving out markers or spoiling
@@ -4388,6 +4494,7 @@ module fmx_chip_tb;
       "pads": watchdog = 200us;
       "usb_host": watchdog = 4.5ms;
       "usb_device": watchdog = 6.5ms;
+      "usb_resume": watchdog = 30ms;
       "fiber_stop_late": watchdog = 2ms;
       "fiber_stop_mid": watchdog = 2ms;
       "ret_gpio_reset": watchdog = 2ms;
@@ -4424,6 +4531,7 @@ module fmx_chip_tb;
       "ingress": run_ingress();
       "usb_host": run_usb_host();
       "usb_device": run_usb_device();
+      "usb_resume": run_usb_resume();
       "rx_shifted_codewords": run_shifted_codewords();
       "fiber_stop_late": run_fiber_stop(334, 339, 1);
       "fiber_stop_mid": run_fiber_stop(303, 333, 5);

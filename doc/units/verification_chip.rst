@@ -209,11 +209,11 @@ Session restarts
 ----------------
 
 The restarts of the specification's section on stopped clocks run in a second bench, listed under
-``[[extra_bench]]`` in ``signoff/fmx_chip.toml``. It is the same top, ``fmx_chip_tb``, with the same files and nine
-other plusargs: the six restart runs below, each in all four orders, and ``restart_tx_line_ref_twice``,
+``[[extra_bench]]`` in ``signoff/fmx_chip.toml``. It is the same top, ``fmx_chip_tb``, with the same files and ten
+other plusargs: the six restart runs below, each in all four orders, ``restart_tx_line_ref_twice``,
 ``restart_tx_line_ref_start`` and ``restart_tx_pix_twice`` (see `Two core datapath resets in one stop`_ and the
-sections after it). Sign-off runs it for coverage and mutants, but its bench check and a release run only the twelve
-runs of the chip bench.
+sections after it), and the long USB run ``usb_resume`` (`Host resume`_). Sign-off runs it for coverage and mutants,
+but its bench check and a release run only the twelve runs of the chip bench.
 
 Each run stops one far clock around a 2 us ``RESET.core_dp``, once in each of the orders below. The clock stays
 stopped for 10 us. The bench stops ``pix_clk`` in transmit by stopping the video source, and the VCXO clock, which
@@ -443,6 +443,17 @@ to the model's two entries (one address bit, a copy outside ``rtl/``), release 2
 tries that stop after 3 pixel clocks and return 1, 2 or 6 core cycles after the release, and release 3.0 passes. To
 run the bench on release 2.0, you add ``rst_core_n`` as an unused input to copies of ``fmx_vid_in`` and
 ``fmx_vid_out``. Each run simulates 68 us in about 0.1 s.
+
+Host resume
+~~~~~~~~~~~
+
+``usb_resume`` runs the downstream port in the receive role with a device attached. The far end reports Suspend, and
+then Resuming for 23 ms, 3 ms more than the port's own minimum of ``RESUME_MS`` (:doc:`usb_gpio`, Port states).
+The K on the device's bus must start within 100 us and hold for as long as Resuming is reported. Once the
+far end reports that the bus runs again, the K must end within 300 us with 1.25 to 1.45 us of SE0 followed by J, and
+the port must release the bus. The run takes 28 ms of simulated time, about 100 s on one core, so it stands in the
+second bench. On a copy of the RTL whose port ends the resume after ``RESUME_MS`` whatever the far end reports
+(mutant 3 of the default draw, below), the K ends after 20.740 ms and the run fails.
 
 Interleaver stress bench
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -815,8 +826,8 @@ The run ``usb_host`` now catches three mutants that survived the earlier bench. 
        (``fmx_usb_upstream``), so that the port gives up after 148 core cycles instead of 180
      - The late OUT. The port has given up before the data packet starts and does not answer.
 
-Ten mutants survive, five in each draw. Eight of them are equivalent, because no input sequence within the
-specification makes any pin differ. One needs a long timer. Mutant 99 of the default draw was neither, and is now
+Ten mutants survived the chip bench, five in each draw. Eight of them are equivalent, because no input sequence within
+the specification makes any pin differ. One needs a long timer, and the second bench now catches it. Mutant 99 of the default draw was neither, and is now
 caught, as its row explains.
 
 .. list-table::
@@ -831,13 +842,13 @@ caught, as its row explains.
    * - Default
      - 3
      - ``host_code != HOST_RESUME`` stuck at 1 where ``fmx_usb_downstream`` ends its resume signalling
-     - Long timer
+     - Long timer, caught by the second bench
      - The port then ends its resume after 20 to 21 ms (``RESUME_MS`` in millisecond ticks) even while the far end
-       still reports Resuming. A run can put the port into Resuming at once with state messages, but must then hold
-       it for more than 21 ms. At the pace of ``usb_device`` (5.49 ms in 6.4 s) that adds at least 24 s, and the
-       twelve runs would take more than 40 s, the most that sign-off allows. The USB unit's testbench times the K on
-       the device's bus against the host's, with one host resume of ``RESUME_MS`` + 3 ms, and fails on this change
-       in each of its four runs that resume.
+       still reports Resuming. A run must hold Resuming for more than 21 ms, which would take the twelve runs of the
+       chip bench past the 40 s that sign-off advises. ``usb_resume`` in the second bench does it (`Host resume`_)
+       and fails on this change. Sign-off counts that bench in its normal runs, but a release run counts the chip
+       bench alone, where the mutant survives. The USB unit's testbench also fails on this change in each of its
+       four runs that resume.
    * - Default
      - 9
      - ``device_code`` of ``fmx_usb_upstream`` not reset
