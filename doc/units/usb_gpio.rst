@@ -455,8 +455,8 @@ Limits
   way, and that OUT's data are lost.
 * An OUT or SETUP that the device does not answer three times has already been acknowledged to the host. It is lost
   and counted in ``cnt_usb_drop``.
-* While a device NAKs an OUT for a long time, the uplink buffer stays busy. A SETUP on another endpoint then gets no
-  answer and the host retries it.
+* An OUT with data holds the uplink buffer until its result has come back, at least one round trip of the link, and
+  for as long as the device NAKs it. A SETUP to any endpoint gets no answer meanwhile, and the host retries it.
 * Only one endpoint at a time has its IN data cached. Two busy interrupt endpoints share the cache, and one of them can
   wait up to the other's polling interval for its data.
 * Cached IN data that ages out (512 ms) are freed without regard to an exchange in progress. If the host polls the
