@@ -920,7 +920,9 @@ caught, as its row explains.
 The runs of record of releases 3.1 and 3.2 draw the same default mutants 3, 9, 17 and 22 as the table above, all four surviving
 with the reasons given there, and a new survivor in the decoder's tail read. Sign-off replaces a mutant that its proof
 shows to change no output, but a proof still open after about a minute leaves it a survivor, so equivalent mutants
-of the chip's large state space stay in the count.
+of the chip's large state space stay in the count. With ``usb_resume`` in the second bench, the whole sign-off run of
+commit c97f068 on the 3.2 layout catches 26 of 30 (86.7%, bar 85%), mutant 3 by ``usb_resume``, and 20 of 20 of the
+control draw. A release run counts the chip bench alone and still catches 25 of 30.
 
 .. list-table::
    :header-rows: 1
