@@ -70,7 +70,10 @@ Run                        Release 3.1 (b3a7f07)                     Release 3.2
 ``out_stall_two``          both endpoints ACK, 1 command each        STALL to both until the SET_CONFIGURATION
 =========================  ========================================  ============================================
 
-The USB unit testbench gives 233 passed, 0 failed on 3.2.
+The USB unit testbench gave 233 passed, 0 failed on 3.2. Commit b629e55 adds ``out_stall_fifth`` and
+``out_stall_own_setup`` for the two cases that no run covered, a fifth halted endpoint and a SETUP to the same device
+waiting behind the stalled OUT. Each failed on broken copies of the RTL, and the testbench then gave 279 passed, 0
+failed on the same RTL.
 
 Area
 ----
@@ -88,6 +91,45 @@ Mutants
 The chip's draw is that of release 3.1, with the same five survivors (3, 9, 17, 22 and 27), which
 ``doc/units/verification_chip.rst`` classifies. No mutant fell in the halt notes. The control draw caught 19 of 20,
 the twentieth (102, ``flush`` held at 0 in the logic of ``inflight_addr_next``) proved equivalent.
+
+Whole run of c97f068
+--------------------
+
+Commit c97f068 adds ``usb_resume`` to the chip's second bench, on the RTL, constraints and flow of 758879a, and drops
+the mutants row of ``signoff/pending``. ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of it with an
+empty ``build`` folder from 04:06 to 06:29 UTC on 2026-12-25 (143 minutes). Both levels' ``final.gds`` and the chip's
+``final.def`` have the SHA-256 of the run of record (``fmx_chip`` f02d3409...), and the 18 figures that sign-off
+wrote to ``runs/signoff.csv`` are the same.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 5350 s
+   all pass 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   3,all,caught,fmx_chip_tb.test=usb_resume,"rtl/fmx_usb_downstream.sv:306: 'host_code != HOST_RESUME' stuck at 1 ..."
+   SIGNOFF OPEN fmx_chip (not signed off): 27 passed; open: routing, electrical, sdc
+
+=================================  ================================  ==============================================
+Step                               758879a (run of record)           c97f068
+=================================  ================================  ==============================================
+Sign-off of ``fmx_fec``            SIGNOFF PASS, 29 passed           SIGNOFF PASS, 29 passed
+Sign-off of ``fmx_chip``           SIGNOFF OPEN, 26 passed; open:    SIGNOFF OPEN, 27 passed; open: routing,
+                                   mutants, routing, electrical,     electrical, sdc
+                                   sdc
+Mutants, general draw              25 of 30                          26 of 30, mutant 3 caught by ``usb_resume``;
+                                                                     25 by the chip bench alone
+Mutants, control draw              20 of 20, 19 by the chip bench    the same
+                                   alone
+Coverage, lines and branches       94.5%, 91.4%                      95.0%, 92.2% (94.5% and 91.4% by the chip
+                                                                     bench alone)
+Chip bench, twelve runs            40 s                              46 s, on the machine shared with the rest of
+                                                                     sign-off
+Own checks                         9 of 13                           10 of 13; failed: spares, model, ret-cross
+=================================  ================================  ==============================================
+
+``make lock-lost-faults`` passed 19 of 19 with the mended copy of the ID check. Spares, model and ret-cross fail as
+in the run of record, on *A* (1,853,716 um²) and design review row 40. No release run was made of c97f068. A
+release counts the chip bench alone, so its mutants item would stay at 25 of 30, and the chip's release run of
+758879a stands.
 
 Strict antenna check
 --------------------
@@ -158,7 +200,8 @@ failed as they must.
 What failed or went unchecked
 -----------------------------
 
-* Mutants: 25 of 30, with the five survivors above.
+* Mutants: 25 of 30, with the five survivors above. The whole run of c97f068 catches 26 of 30 with ``usb_resume``,
+  but a release run counts the chip bench alone, where 25 of 30 stand.
 * *A* is 1,853,716 um², 9,560 um² over the frozen die's.
 * ``make model`` and ``make ret-cross`` fail on design review row 40 alone, a third delivery of a return-link
   message after two core datapath resets in one stop of ``ret_clk``.
@@ -166,5 +209,5 @@ What failed or went unchecked
   ``routing:top_layer`` (80 bond-pad ports on TopMetal2) and ``sdc:output_delay`` (the forwarded clocks defined on
   their pad pins), each tried again in this run with the same outcome.
 * ``make sdf-sim-chip`` fails at the slow corner, as on 3.0 and 3.1.
-* No run covers a fifth halted endpoint, which takes the place of a note, or a SETUP to the same device that waits
-  behind the stalled OUT.
+* No run covered a fifth halted endpoint, which takes the place of a note, or a SETUP to the same device that waits
+  behind the stalled OUT. The USB unit testbench covers both since commit b629e55.
