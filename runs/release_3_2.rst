@@ -126,7 +126,9 @@ Chip bench, twelve runs            40 s                              46 s, on th
 Own checks                         9 of 13                           10 of 13; failed: spares, model, ret-cross
 =================================  ================================  ==============================================
 
-``make lock-lost-faults`` passed 19 of 19 with the mended copy of the ID check. Spares, model and ret-cross fail as
+The chip bench alone, ``signoff run signoff/fmx_chip.toml --only bench`` on the same clone with nothing else running
+(06:38 to 06:50 UTC), took 29.0 s for its twelve runs. ``make lock-lost-faults`` passed 19 of 19 with the mended copy
+of the ID check. Spares, model and ret-cross fail as
 in the run of record, on *A* (1,853,716 um²) and design review row 40. No release run was made of c97f068. A
 release counts the chip bench alone, so its mutants item would stay at 25 of 30, and the chip's release run of
 758879a stands.
