@@ -581,8 +581,8 @@ logic behind it is in reset. The table gives what you see.
    * - Core datapath
      - The multiplexer restarts at superframe 0, and the packer and the I2S unit restart with it. The wide port sends
        the idle word 0x555555 until a new superframe can be read. If ``line_ref_clk`` was stopped through the reset,
-       up to five words that the line side had read before its clock stopped leave first. The return receiver keeps
-       its alignment, and frames that arrive during the reset are not delivered.
+       up to six words of the old superframe leave first, the one on the pins when the clock stopped included. The
+       return receiver keeps its alignment, and frames that arrive during the reset are not delivered.
      - The marker search keeps its position, and the demultiplexer confirms lock again before it delivers video,
        audio and USB messages, so ``STATUS.locked`` is 0 until then. The pixel-clock loop holds its integral, and
        the I2S pins are low during the reset. The return framer keeps sending frames with the last GPIO state.

@@ -374,8 +374,8 @@ side had not read (egress).
      - ``line_ref_clk``
      - From release 3.0 the writer has written nothing, because it starts a session only once the reader has seen the
        reset and reports its count cleared. The reader ends its old session, clears its count and joins the new
-       session. Up to five words that the line side had read before its clock stopped leave first, then idle words
-       and the new superframe, which starts with its marker.
+       session. Up to six words of the old superframe leave first, the one on the pins when the clock stopped
+       included, then idle words and the new superframe, which starts with its marker.
    * - Interleaver, receive (wide writer, core reader)
      - ``fiber_clk``
      - The writer ends its old session and, from release 3.0, waits until the reader reports its count cleared. It
