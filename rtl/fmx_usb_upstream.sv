@@ -11,7 +11,8 @@ module fmx_usb_upstream #(
   parameter int CACHE_AGE_MS = 512,
   parameter int SE0_CYCLES = 295,
   parameter int RESPONSE_CYCLES = 180,
-  parameter int HALT_NOTES = 4
+  parameter int HALT_NOTES = 4,
+  parameter int HELD_AGE_MS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -115,6 +116,14 @@ module fmx_usb_upstream #(
     FULL
   } cache_t;
 
+  // An OUT sent before the host is answered, and the device's result
+  typedef enum logic [1:0] {
+    HELD_FREE,
+    HELD_WAIT,
+    HELD_ACK,
+    HELD_STALL
+  } held_t;
+
   // Port and device state
   logic        down;
   logic        down_q;
@@ -156,6 +165,7 @@ module fmx_usb_upstream #(
   logic        inflight_zero;
   logic        inflight_buffer;
   logic        inflight_sent;
+  logic        inflight_held;
   logic [10:0] retry_us;
   logic        pending_valid;
   logic [3:0]  pending_kind;
@@ -164,6 +174,7 @@ module fmx_usb_upstream #(
   logic [6:0]  pending_length;
   logic        pending_zero;
   logic        pending_buffer;
+  logic        pending_held;
   logic        sequence_bit;
   logic [1:0]  session;
   cache_t      cache_state;
@@ -176,6 +187,11 @@ module fmx_usb_upstream #(
   logic        want_valid;
   logic [6:0]  want_addr;
   logic [3:0]  want_endpoint;
+  held_t       held_state;
+  logic [6:0]  held_addr;
+  logic [3:0]  held_endpoint;
+  logic        held_data1;
+  logic [$clog2(HELD_AGE_MS+1)-1:0] held_age_ms;
 
   // Next-state values of the transaction group
   exchange_t   exchange_next;
@@ -193,6 +209,7 @@ module fmx_usb_upstream #(
   logic        inflight_zero_next;
   logic        inflight_buffer_next;
   logic        inflight_sent_next;
+  logic        inflight_held_next;
   logic [10:0] retry_us_next;
   logic        pending_valid_next;
   logic [3:0]  pending_kind_next;
@@ -201,6 +218,7 @@ module fmx_usb_upstream #(
   logic [6:0]  pending_length_next;
   logic        pending_zero_next;
   logic        pending_buffer_next;
+  logic        pending_held_next;
   logic        sequence_bit_next;
   logic [1:0]  session_next;
   cache_t      cache_state_next;
@@ -213,12 +231,19 @@ module fmx_usb_upstream #(
   logic        want_valid_next;
   logic [6:0]  want_addr_next;
   logic [3:0]  want_endpoint_next;
+  held_t       held_state_next;
+  logic [6:0]  held_addr_next;
+  logic [3:0]  held_endpoint_next;
+  logic        held_data1_next;
 
   logic        new_command;
   logic [3:0]  new_kind;
   logic [6:0]  new_length;
   logic        new_zero;
   logic        new_buffer;
+  logic        new_held;
+  logic        held_hit;
+  logic        held_stale;
   logic        result_match;
   logic        result_done;
   logic        result_done_q;
@@ -240,7 +265,11 @@ module fmx_usb_upstream #(
   logic [HALT_NOTES-1:0]      halt_kept;
   logic                       halt_seen;
   logic [$clog2(HALT_NOTES)-1:0] halt_place;
-  logic [$clog2(HALT_NOTES)-1:0] halt_victim;
+  logic                       halt_lost;
+  logic [6:0]                 lost_addr;
+  logic                       lost_several;
+  logic                       lost_set;
+  logic                       lost_cleared;
 
   // Device side as reported over the link
   assign device_present = enable && (silence_ms != 5'(SILENCE_MS))
@@ -417,6 +446,14 @@ module fmx_usb_upstream #(
 
   assign halt_hit = |halt_match;
 
+  // The OUT held for the host's retry: same address, endpoint and toggle
+  assign held_hit = (held_addr == token_addr) && (held_endpoint == token_endpoint)
+                    && (held_data1 == (rx_pid == PID_DATA1));
+
+  // An answer that the host has not fetched gives way to the next OUT to hold. A retry after that is sent again,
+  // and the device discards a copy whose data PID it has already taken.
+  assign held_stale = (held_age_ms == $bits(held_age_ms)'(HELD_AGE_MS));
+
   // Result from the device side for the command in flight
   assign result_match = enable && link_packet_end && link_header_in[17] && inflight_valid && inflight_sent
                         && (link_header_in[13:12] == session) && (link_header_in[11] == sequence_bit)
@@ -438,6 +475,7 @@ module fmx_usb_upstream #(
     inflight_zero_next = inflight_zero;
     inflight_buffer_next = inflight_buffer;
     inflight_sent_next = inflight_sent;
+    inflight_held_next = inflight_held;
     retry_us_next = retry_us;
     pending_valid_next = pending_valid;
     pending_kind_next = pending_kind;
@@ -446,6 +484,7 @@ module fmx_usb_upstream #(
     pending_length_next = pending_length;
     pending_zero_next = pending_zero;
     pending_buffer_next = pending_buffer;
+    pending_held_next = pending_held;
     sequence_bit_next = sequence_bit;
     session_next = session;
     cache_state_next = cache_state;
@@ -458,6 +497,10 @@ module fmx_usb_upstream #(
     want_valid_next = want_valid;
     want_addr_next = want_addr;
     want_endpoint_next = want_endpoint;
+    held_state_next = held_state;
+    held_addr_next = held_addr;
+    held_endpoint_next = held_endpoint;
+    held_data1_next = held_data1;
     tx_start = 1'b0;
     tx_mode = MODE_HANDSHAKE;
     tx_pid = PID_NAK;
@@ -467,6 +510,7 @@ module fmx_usb_upstream #(
     new_length = rx_length;
     new_zero = 1'b0;
     new_buffer = 1'b1;
+    new_held = 1'b0;
     result_done = 1'b0;
     drop = 1'b0;
     halt_note = 1'b0;
@@ -479,6 +523,7 @@ module fmx_usb_upstream #(
       pending_valid_next = 1'b0;
       cache_state_next = EMPTY;
       want_valid_next = 1'b0;
+      held_state_next = HELD_FREE;
       sequence_bit_next = 1'b0;
       session_next = session + 2'd1;
     end else begin
@@ -508,11 +553,21 @@ module fmx_usb_upstream #(
             end
           endcase
         end else if (link_header_in[17:14] == KIND_SILENT) begin
-          drop = 1'b1;
+          // A held OUT was never acknowledged, so the host's retry is sent again and nothing is lost
+          if (inflight_held) begin
+            held_state_next = HELD_FREE;
+          end else begin
+            drop = 1'b1;
+          end
         end else if (link_header_in[17:14] == KIND_STALL) begin
           // Skip the note when a SETUP to the same device waits behind the OUT, since that SETUP can be the
           // request that clears the halt
           halt_note = !(pending_valid && (pending_kind == KIND_SETUP) && (pending_addr == inflight_addr));
+          if (inflight_held) begin
+            held_state_next = halt_note ? HELD_STALL : HELD_FREE;
+          end
+        end else if (inflight_held) begin
+          held_state_next = HELD_ACK;
         end
       end
 
@@ -526,6 +581,7 @@ module fmx_usb_upstream #(
         inflight_length_next = pending_length;
         inflight_zero_next = pending_zero;
         inflight_buffer_next = pending_buffer;
+        inflight_held_next = pending_held;
         inflight_sent_next = 1'b0;
         pending_valid_next = 1'b0;
       end
@@ -594,6 +650,9 @@ module fmx_usb_upstream #(
                 end
 
                 halt_clear = 1'b1;
+                if ((held_state_next == HELD_STALL) && (held_addr == token_addr)) begin
+                  held_state_next = HELD_FREE;
+                end
               end
             end else if (data_ok && (rx_length <= 7'(PACKET_BYTES))) begin
               tx_start = 1'b1;
@@ -601,6 +660,27 @@ module fmx_usb_upstream #(
               new_kind = (rx_pid == PID_DATA1) ? KIND_OUT1 : KIND_OUT0;
               if (halt_hit) begin
                 tx_pid = PID_STALL;
+              end else if (held_hit && (held_state == HELD_ACK)) begin
+                // The device took the data of the held OUT
+                tx_pid = PID_ACK;
+                held_state_next = HELD_FREE;
+              end else if (held_hit && (held_state == HELD_STALL)) begin
+                tx_pid = PID_STALL;
+                held_state_next = HELD_FREE;
+              end else if (halt_lost || (held_state == HELD_WAIT)) begin
+                // A halt may stand that no note holds: NAK, and send the OUT to learn the device's answer
+                tx_pid = PID_NAK;
+                if (((held_state == HELD_FREE) || held_stale) && accept_queue
+                    && ((rx_length == 7'd2) || accept_store)) begin
+                  new_command = 1'b1;
+                  new_zero = (rx_length == 7'd2);
+                  new_buffer = (rx_length != 7'd2);
+                  new_held = 1'b1;
+                  held_state_next = HELD_WAIT;
+                  held_addr_next = token_addr;
+                  held_endpoint_next = token_endpoint;
+                  held_data1_next = (rx_pid == PID_DATA1);
+                end
               end else if ((rx_length == 7'd2) && accept_queue) begin
                 tx_pid = PID_ACK;
                 new_command = 1'b1;
@@ -664,6 +744,7 @@ module fmx_usb_upstream #(
           inflight_length_next = new_length;
           inflight_zero_next = new_zero;
           inflight_buffer_next = new_buffer;
+          inflight_held_next = new_held;
           inflight_sent_next = 1'b0;
         end else begin
           pending_valid_next = 1'b1;
@@ -673,6 +754,7 @@ module fmx_usb_upstream #(
           pending_length_next = new_length;
           pending_zero_next = new_zero;
           pending_buffer_next = new_buffer;
+          pending_held_next = new_held;
         end
       end
 
@@ -686,6 +768,7 @@ module fmx_usb_upstream #(
         inflight_length_next = '0;
         inflight_zero_next = 1'b0;
         inflight_buffer_next = 1'b0;
+        inflight_held_next = 1'b0;
         inflight_sent_next = 1'b0;
         cache_state_next = REQUESTED;
         cache_addr_next = want_addr_next;
@@ -726,6 +809,18 @@ module fmx_usb_upstream #(
     end
   end
 
+  // Age of a held answer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_age_ms <= '0;
+    end else if ((held_state_next != held_state) || (held_state_next == HELD_FREE)
+                 || (held_state_next == HELD_WAIT)) begin
+      held_age_ms <= '0;
+    end else if (ms_tick && !held_stale) begin
+      held_age_ms <= held_age_ms + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       exchange <= IDLE;
@@ -743,6 +838,7 @@ module fmx_usb_upstream #(
       inflight_zero <= 1'b0;
       inflight_buffer <= 1'b0;
       inflight_sent <= 1'b0;
+      inflight_held <= 1'b0;
       retry_us <= '0;
       pending_valid <= 1'b0;
       pending_kind <= '0;
@@ -751,6 +847,7 @@ module fmx_usb_upstream #(
       pending_length <= '0;
       pending_zero <= 1'b0;
       pending_buffer <= 1'b0;
+      pending_held <= 1'b0;
       sequence_bit <= 1'b0;
       session <= '0;
       cache_state <= EMPTY;
@@ -763,6 +860,10 @@ module fmx_usb_upstream #(
       want_valid <= 1'b0;
       want_addr <= '0;
       want_endpoint <= '0;
+      held_state <= HELD_FREE;
+      held_addr <= '0;
+      held_endpoint <= '0;
+      held_data1 <= 1'b0;
     end else begin
       exchange <= exchange_next;
       token_setup <= token_setup_next;
@@ -779,6 +880,7 @@ module fmx_usb_upstream #(
       inflight_zero <= inflight_zero_next;
       inflight_buffer <= inflight_buffer_next;
       inflight_sent <= inflight_sent_next;
+      inflight_held <= inflight_held_next;
       retry_us <= retry_us_next;
       pending_valid <= pending_valid_next;
       pending_kind <= pending_kind_next;
@@ -787,6 +889,7 @@ module fmx_usb_upstream #(
       pending_length <= pending_length_next;
       pending_zero <= pending_zero_next;
       pending_buffer <= pending_buffer_next;
+      pending_held <= pending_held_next;
       sequence_bit <= sequence_bit_next;
       session <= session_next;
       cache_state <= cache_state_next;
@@ -799,12 +902,17 @@ module fmx_usb_upstream #(
       want_valid <= want_valid_next;
       want_addr <= want_addr_next;
       want_endpoint <= want_endpoint_next;
+      held_state <= held_state_next;
+      held_addr <= held_addr_next;
+      held_endpoint <= held_endpoint_next;
+      held_data1 <= held_data1_next;
     end
   end
 
   // Keep the halt notes. A SETUP ends the notes of its device, and it wins over the result of an OUT that
-  // arrives with it, because the port took it after that OUT. A note goes to a free place, or else in place of
-  // the notes in turn.
+  // arrives with it, because the port took it after that OUT. A note goes to a free place. With none free the
+  // halt is lost: every OUT without a note is then held until the device has answered it (above), until a SETUP
+  // to the device of the lost halts, if they are all of one device, or a bus reset or Down state.
   always_comb begin
     halt_kept = halt_valid;
     halt_seen = 1'b0;
@@ -817,7 +925,7 @@ module fmx_usb_upstream #(
       end
     end
 
-    halt_place = halt_victim;
+    halt_place = '0;
     for (int note = HALT_NOTES - 1; note >= 0; note--) begin
       if (!halt_kept[note]) begin
         halt_place = $clog2(HALT_NOTES)'(note);
@@ -825,23 +933,38 @@ module fmx_usb_upstream #(
     end
   end
 
+  assign lost_set = halt_note && !halt_seen && !(halt_clear && (token_addr == inflight_addr)) && (&halt_kept);
+  assign lost_cleared = halt_clear && halt_lost && !lost_several && (token_addr == lost_addr);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       halt_valid <= '0;
       halt_addr <= '0;
       halt_endpoint <= '0;
-      halt_victim <= '0;
+      halt_lost <= 1'b0;
+      lost_addr <= '0;
+      lost_several <= 1'b0;
     end else if (flush) begin
       halt_valid <= '0;
+      halt_lost <= 1'b0;
+      lost_several <= 1'b0;
     end else begin
       halt_valid <= halt_kept;
-      if (halt_note && !halt_seen && !(halt_clear && (token_addr == inflight_addr))) begin
+      if (halt_note && !halt_seen && !(halt_clear && (token_addr == inflight_addr)) && !(&halt_kept)) begin
         halt_valid[halt_place] <= 1'b1;
         halt_addr[halt_place] <= inflight_addr;
         halt_endpoint[halt_place] <= inflight_endpoint;
-        if (&halt_kept) begin
-          halt_victim <= halt_victim + 1'b1;
+      end
+      if (lost_set) begin
+        if (!halt_lost || lost_cleared) begin
+          halt_lost <= 1'b1;
+          lost_addr <= inflight_addr;
+          lost_several <= 1'b0;
+        end else if (lost_addr != inflight_addr) begin
+          lost_several <= 1'b1;
         end
+      end else if (lost_cleared) begin
+        halt_lost <= 1'b0;
       end
     end
   end

@@ -106,7 +106,8 @@ keep the addresses that the host gives them. Its answer starts about 3 bit times
    * - OUT with DATA0 or DATA1
      - ACK if the queue has room and the data fits, and the OUT becomes a command. NAK if the queue or the uplink buffer
        is busy. STALL if the device has halted that address and endpoint (below). A zero-length OUT
-       needs no buffer.
+       needs no buffer. Once a halt has found no free note, NAK, and the OUT becomes a command whose answer is given
+       to the host's retry (below).
    * - IN for the endpoint in the cache, with data
      - The cached DATA0 or DATA1 packet. The cache is freed by the host's ACK. Without an ACK the packet stays and is
        sent again at the next IN.
@@ -134,9 +135,21 @@ When the device answers an OUT with STALL, the port notes the address and endpoi
 OUT to that endpoint, without a command, as a halted endpoint does (USB 2.0, 8.4.5). A note ends only with an event
 that can clear the halt: a SETUP to that address, which the port has acknowledged, a bus reset, or a Down state of
 the port. Other commands, SETUPs to other addresses and the halts of other endpoints leave it. No note is made while a
-SETUP to the same address waits behind the stalled OUT, since that SETUP can be the request that clears the halt. The
-port holds four notes. A fifth halted endpoint takes the place of one of them, in turn. An IN with the same endpoint
-number addresses another endpoint and is not affected.
+SETUP to the same address waits behind the stalled OUT, since that SETUP can be the request that clears the halt. An
+IN with the same endpoint number addresses another endpoint and is not affected.
+
+The port holds four notes. A STALL result that finds all four in use is kept in no note, so from then on the port
+acknowledges no OUT before the device has answered it. Every OUT to an endpoint without a note is held: the port
+answers NAK, sends the OUT as a command, and keeps the device's answer for the host's retry, the next OUT with the same
+address, endpoint and data PID. That retry is answered ACK or STALL, as the device answered, and sends no command. A
+STALL answer is also noted if a note has come free. The port holds one OUT at a time. While its answer is on the way,
+every other OUT without a note is answered NAK and sends no command, and an answer waits for its retry for 3 ms
+before it gives way to the next OUT to hold; a retry after that is sent again, and the device discards a copy whose
+data PID it has taken. A held STALL ends with a SETUP to its address. An OUT that the device did not answer is let
+go without being counted as dropped, since the host has not been told that it was delivered, and the host's retry is
+sent again. OUTs are held until a SETUP to the
+device whose halt found no note, which the port has acknowledged, or, when halts of more than one device found no
+note, until a bus reset or a Down state.
 
 The data toggles are passed through. The port sends the DATA0 or DATA1 PID that the device sent and forwards the PID
 that the host sent. A packet sent twice on either bus therefore keeps its toggle and the receiving side discards the
@@ -450,9 +463,10 @@ Limits
   status stage, which the device stalls as well. Before the device's answer comes back, the port acknowledges the
   first OUT to a halted endpoint and a zero-length OUT to that endpoint queued behind it, which needs no buffer. The
   port does not decode requests, so any SETUP to the device ends its notes, one that clears no halt included
-  (GET_STATUS, for example), and the next OUT to a halted endpoint is then acknowledged and its data are lost. With
-  more than four OUT endpoints halted at a time, the port acknowledges one more OUT to the endpoint whose note gave
-  way, and that OUT's data are lost.
+  (GET_STATUS, for example), and the next OUT to a halted endpoint is then acknowledged and its data are lost.
+* With more than four OUT endpoints halted at a time, each OUT to an endpoint without a note costs the host a NAK
+  and a retry, and the port holds one such OUT at a time, until the halts are cleared as the section Upstream port
+  says. The host loses no data, but OUT transfers are slower meanwhile.
 * An OUT or SETUP that the device does not answer three times has already been acknowledged to the host. It is lost
   and counted in ``cnt_usb_drop``.
 * An OUT with data holds the uplink buffer until its result has come back, at least one round trip of the link, and
