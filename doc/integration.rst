@@ -335,9 +335,9 @@ domain stays in reset because ``CTRL.run`` is 0.
 
 Then program the chip in this order:
 
-1. Read ``ID`` and check that it holds 0x464D5807 (0x464D5801 on release 1.0, 0x464D5802 on release 1.1,
-   0x464D5803 on release 2.0, 0x464D5804 on release 2.1, 0x464D5805 on release 3.0 and 0x464D5806 on release
-   3.1).
+1. Read ``ID`` and check that it holds 0x464D5808 (0x464D5801 on release 1.0, 0x464D5802 on release 1.1,
+   0x464D5803 on release 2.0, 0x464D5804 on release 2.1, 0x464D5805 on release 3.0, 0x464D5806 on release 3.1
+   and 0x464D5807 on release 3.2).
 2. Write ``CTRL`` with the role and the pixel source and with ``run`` at 0, which is 0x0 for transmit and 0x6 for
    receive.
 3. In receive, write ``LOOP`` if the reset value does not suit your VCXO. The reset value sets the fill setpoint to 512

@@ -307,9 +307,10 @@ and ignore writes, and so do the read-only registers. Only ``rst_n`` resets the 
      - ``ID``
      - RO
      - 0x464D5803 in release 2.0, 0x464D5804 in release 2.1, 0x464D5805 in release 3.0, 0x464D5806 in release 3.1,
-       0x464D5807 from release 3.2
+       0x464D5807 in release 3.2, 0x464D5808 from release 3.3
      - [7:0] revision: 0x01 in release 1.0, 0x02 in release 1.1, 0x03 in release 2.0, 0x04 in release 2.1, 0x05 in
-       release 3.0, 0x06 in release 3.1, 0x07 from release 3.2.
+       release 3.0, 0x06 in release 3.1, 0x07 in release 3.2, 0x08 from
+       release 3.3.
        [31:8] read 0x464D58
    * - 0x01
      - ``CTRL``

@@ -831,6 +831,12 @@ Changes after the freeze
        a SETUP to another device or the halt of another endpoint ended it, and the port then acknowledged the next
        OUT to the halted endpoint, whose data the device refused. The USB unit testbench's runs
        ``out_stall_queue``, ``out_stall_other_setup`` and ``out_stall_two`` fail on release 3.1 and pass on 3.2
+   * - From release 3.3, ``ID`` reads 0x464D5808, and a halt that finds the upstream port's four notes in use is
+       kept in no note: the port then acknowledges no OUT to an endpoint without a note before the device has
+       answered it (:doc:`units/usb_gpio`, Upstream port)
+     - In release 3.2 a fifth halted OUT endpoint took the place of a note, and the port acknowledged the next OUT
+       to the endpoint whose note gave way, whose data the device refused. The USB unit testbench's runs
+       ``out_stall_fifth`` and ``out_stall_two_devices`` fail on release 3.2 and pass on 3.3
 
 Verification
 ------------

@@ -46,7 +46,7 @@ module fmx_regs (
 );
 
   localparam logic [23:0] ID_PART = 24'h464D58;
-  localparam logic [7:0] REVISION = 8'h07;
+  localparam logic [7:0] REVISION = 8'h08;
 
   localparam logic [6:0] ADDR_ID = 7'h00;
   localparam logic [6:0] ADDR_CTRL = 7'h01;

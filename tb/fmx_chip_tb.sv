@@ -22,7 +22,7 @@ module fmx_chip_tb;
   localparam logic [6:0] CNT_LINE_UNDERRUN = 7'h18;
   localparam logic [6:0] CNT_LOCK_LOSS = 7'h19;
 
-  localparam logic [31:0] ID_VALUE = 32'h464D5807;
+  localparam logic [31:0] ID_VALUE = 32'h464D5808;
   localparam logic [31:0] LOOP_RESET = 32'h02000810;
   localparam logic [31:0] LOCK_LOST = 32'h00000004;
 

@@ -184,7 +184,7 @@ module smoke_tb;
     check("bidirectional pads undriven after reset", driven, 0);
 
     $display("smoke: reset values");
-    expect_reg("ID", 7'h00, 32'h464D_5807);
+    expect_reg("ID", 7'h00, 32'h464D_5808);
     expect_reg("CTRL reset", 7'h01, 32'h0000_0000);
     expect_reg("OE reset", 7'h02, 32'h0000_0000);
     expect_reg("GPIO_DIR reset", 7'h03, 32'h0000_0000);
@@ -209,7 +209,7 @@ module smoke_tb;
     reg_write(7'h07, 32'h1234_56AB);
     expect_reg("AUDIO write", 7'h07, 32'h0000_00AB);
     reg_write(7'h00, 32'h1234_5678);
-    expect_reg("ID ignores writes", 7'h00, 32'h464D_5807);
+    expect_reg("ID ignores writes", 7'h00, 32'h464D_5808);
     reg_write(7'h0C, 32'h0000_00FF);
     expect_reg("unmapped write ignored", 7'h0C, 32'h0000_0000);
 
@@ -244,7 +244,7 @@ module smoke_tb;
 
     $display("smoke: SCLK high and low for 40 ns");
     sclk_half = 40ns;
-    expect_reg("ID at 40 ns", 7'h00, 32'h464D_5807);
+    expect_reg("ID at 40 ns", 7'h00, 32'h464D_5808);
     reg_write(7'h06, 32'h0A5A_C3E1);
     expect_reg("LOOP at 40 ns", 7'h06, 32'h0A5A_C3E1);
 
