@@ -140,16 +140,17 @@ IN with the same endpoint number addresses another endpoint and is not affected.
 
 The port holds four notes. A STALL result that finds all four in use is kept in no note, so from then on the port
 acknowledges no OUT before the device has answered it. Every OUT to an endpoint without a note is held: the port
-answers NAK, sends the OUT as a command, and keeps the device's answer for the host's retry, the next OUT with the same
-address, endpoint and data PID. That retry is answered ACK or STALL, as the device answered, and sends no command. A
-STALL answer is also noted if a note has come free. The port holds one OUT at a time. While its answer is on the way,
-every other OUT without a note is answered NAK and sends no command, and an answer waits for its retry for 3 ms
-before it gives way to the next OUT to hold; a retry after that is sent again, and the device discards a copy whose
-data PID it has taken. A held STALL ends with a SETUP to its address. An OUT that the device did not answer is let
-go without being counted as dropped, since the host has not been told that it was delivered, and the host's retry is
-sent again. OUTs are held until a SETUP to the
-device whose halt found no note, which the port has acknowledged, or, when halts of more than one device found no
-note, until a bus reset or a Down state.
+answers NAK, sends the OUT as a command, and keeps the device's answer for the host's retry, the next OUT with the
+same address, endpoint and data PID. That retry is answered ACK or STALL, as the device answered, and sends no
+command. A STALL answer is also noted if a note has come free. The port holds one OUT at a time. While its answer is
+on the way, every other OUT without a note is answered NAK and sends no command, and an answer waits for its retry for
+2 to 3 ms before it gives way to the next OUT to hold; a retry after that is sent again, and the device discards a
+copy whose data PID it has taken. A held answer ends with the retry that fetches it, so the next OUT to a halted
+endpoint without a note is held again and the device's STALL fetched again. A held STALL also ends with a SETUP to its
+address. An OUT that the device did not answer is let go without being counted as dropped, since the host has not been
+told that it was delivered, and the host's retry is sent again. OUTs are held until a SETUP to the device whose halt
+found no note, which the port has acknowledged, or, when halts of more than one device found no note, until a bus
+reset or a Down state.
 
 The data toggles are passed through. The port sends the DATA0 or DATA1 PID that the device sent and forwards the PID
 that the host sent. A packet sent twice on either bus therefore keeps its toggle and the receiving side discards the
@@ -650,10 +651,26 @@ control stage once.
        been taken and queued behind it. Once the SETUP has its ACK result, the next OUT to endpoint 1 must be
        acknowledged and sent
    * - ``out_stall_fifth``
-     - As ``out_stall`` up to the STALL result, for endpoints 1 to 5 of address 4 in turn. The next OUT to endpoints 2
-       to 5 must be answered STALL and send no command, while endpoint 1, whose note gave way to endpoint 5, is
-       acknowledged and sent, and then endpoint 2, whose note gave way to endpoint 1's new one. A SET_CONFIGURATION
-       to address 4 ends all halts, after which an OUT to each endpoint is acknowledged and sent
+     - As ``out_stall`` up to the STALL result, for endpoints 1 to 5 of address 4 in turn, so that the fifth halt
+       finds no note. The next OUT to endpoint 5 must be answered NAK and sent, and its retry, after the STALL result,
+       answered STALL with no second command. The next OUT to endpoints 1 to 4 must be answered STALL and send no
+       command, and three rounds of OUTs to all five, each retried every 30 us while NAKed, must all end in STALL. A
+       SET_CONFIGURATION to address 4 ends the halts and the holding, after which the first OUT to each endpoint must
+       be acknowledged and sent
+   * - ``out_stall_two_devices``
+     - As ``out_stall`` up to the STALL result, for endpoints 1 to 3 of address 4 and then endpoints 1 and 2 of
+       address 5, so that the last halt finds no note. The host then sends three rounds of OUTs with DATA1 to all
+       five, 30 us apart and each retried every 30 us while NAKed, and the testbench STALLs every command. Every OUT
+       must end in STALL and none may be acknowledged, and the four noted endpoints must send no command
+   * - ``out_held``
+     - As ``out_stall_fifth`` up to the fifth STALL result. An OUT to endpoint 6 must be answered NAK and sent, while
+       its ACK result is held back. A zero-length OUT to endpoint 7 and an early retry to endpoint 6 must then be
+       answered NAK and send no command. Once the result is in, an OUT to endpoint 6 with DATA1 must be answered NAK
+       with no command, and the retry with DATA0 ACK with no second command. An answer for endpoint 7 that the host
+       does not fetch must give way 2 to 4 ms after it came, to an OUT to endpoint 8 sent every 200 us, and the retry
+       to endpoint 7 must be sent again. An OUT to endpoint 9 with a no-answer result must be sent again at its retry
+       and not be counted in ``cnt_usb_drop``. A halt of address 5 then finds no note as well, so a SET_CONFIGURATION
+       to address 4 must leave the holding, and a bus reset must end it
    * - ``setup_meets_in``
      - 64-byte buffers, the testbench answering as the far port. A SETUP to address 6, endpoint 0 is taken while the
        result of an IN to that endpoint is on its way, arriving 13 to 500 us after the SETUP token in five trials.
@@ -661,9 +678,9 @@ control stage once.
    * - ``gpio``
      - Sampling, output strobe and reset of ``fmx_gpio``
 
-Each USB run except ``directed64``, ``setup_meets_in`` and the ``out_stall`` runs checks attach, bus reset,
-enumeration (device and configuration descriptors, SET_ADDRESS, SET_CONFIGURATION), a control write, twelve interrupt
-reports delivered once and in order, suspend,
+Each USB run except ``directed64``, ``setup_meets_in``, ``out_held`` and the ``out_stall`` runs checks attach, bus
+reset, enumeration (device and configuration descriptors, SET_ADDRESS, SET_CONFIGURATION), a control write, twelve
+interrupt reports delivered once and in order, suspend,
 resume with 3 ms and with ``RESUME_MS`` + 3 ms of K from the host (the K on the device's bus must last at least
 ``RESUME_MS`` and end 6 to 144 us after the host's, unless its own minimum ends later) and remote wakeup. It then
 resets each end alone while the host polls, and checks that the host sees a detach, enumerates the device again and
@@ -679,7 +696,7 @@ drive K in resume signalling.
    * - Result
      - Value
    * - Checks, lint included
-     - 279 passed, 0 failed
+     - 353 passed, 0 failed
    * - Longest answer to a host token
      - 2.80 bit times
    * - Transition spacing error, upstream and downstream

@@ -48,13 +48,16 @@ USB_RUNS = {
     "out_stall_queue": "a command queued behind another one keeps a halted endpoint's STALL",
     "out_stall_other_setup": "a SETUP to another device keeps a halted endpoint's STALL",
     "out_stall_two": "two halted endpoints of one device are both answered STALL",
+    "out_stall_fifth": "a fifth halted endpoint of one device leaves every halt answered STALL",
+    "out_stall_two_devices": "five halted endpoints of two devices are answered STALL in every round",
 }
 USB_MODELS = ["usb_model_pkg.sv", "usb_line_model.sv", "usb_host_model.sv", "usb_device_model.sv"]
 
-# The release whose RTL holds each run's fault: 3.0, or 3.1 for the halted endpoints that
-# other traffic made the port forget
-RELEASES = {"3.0": "5535a89", "3.1": "b3a7f07"}
-RUN_RELEASE = {"out_stall_queue": "3.1", "out_stall_other_setup": "3.1", "out_stall_two": "3.1"}
+# The release whose RTL holds each run's fault: 3.0, 3.1 for the halted endpoints that other
+# traffic made the port forget, and 3.2 for a fifth halted endpoint that took a note's place
+RELEASES = {"3.0": "5535a89", "3.1": "b3a7f07", "3.2": "758879a"}
+RUN_RELEASE = {"out_stall_queue": "3.1", "out_stall_other_setup": "3.1", "out_stall_two": "3.1",
+               "out_stall_fifth": "3.2", "out_stall_two_devices": "3.2"}
 
 COUNT = re.compile(r"^(\d+) passed, (\d+) failed$")
 

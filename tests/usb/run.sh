@@ -44,6 +44,8 @@ declare -A runs=(
   [out_stall_two]="usb64/Vusb_tb +test=out_stall_two"
   [out_stall_own_setup]="usb64/Vusb_tb +test=out_stall_own_setup"
   [out_stall_fifth]="usb64/Vusb_tb +test=out_stall_fifth"
+  [out_stall_two_devices]="usb64/Vusb_tb +test=out_stall_two_devices"
+  [out_held]="usb64/Vusb_tb +test=out_held"
   [gpio]="gpio/Vgpio_tb"
 )
 

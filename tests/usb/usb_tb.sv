@@ -149,6 +149,7 @@ module usb_tb;
   localparam logic [3:0] KIND_ACK = 4'd8;
   localparam logic [3:0] KIND_NAK = 4'd9;
   localparam logic [3:0] KIND_STALL = 4'd10;
+  localparam logic [3:0] KIND_SILENT = 4'd11;
   localparam logic [3:0] KIND_DATA0 = 4'd12;
   localparam logic [3:0] KIND_DATA1 = 4'd13;
 
@@ -1215,21 +1216,30 @@ module usb_tb;
     return count;
   endfunction
 
-  // Send an OUT to address 4 that the device STALLs, and wait for the result
-  task automatic halt_out(input int endpoint, input bytes_t payload, output realtime stalled);
+  // Name of an endpoint in check labels, with its address unless it is 4
+  function automatic string endpoint_name(input int address, input int endpoint);
+    if (address == 4) begin
+      return $sformatf("endpoint %0d", endpoint);
+    end
+    return $sformatf("address %0d endpoint %0d", address, endpoint);
+  endfunction
+
+  // Send an OUT that the device STALLs, and wait for the result
+  task automatic halt_device_out(input int address, input int endpoint, input bytes_t payload,
+                                 output realtime stalled);
     logic [10:0] target;
     answer_t result;
     string answers;
     string label;
     realtime start;
     int command;
-    target = {7'd4, 4'(endpoint)};
-    label = $sformatf("endpoint %0d", endpoint);
+    target = {7'(address), 4'(endpoint)};
+    label = endpoint_name(address, endpoint);
     far_halted[target] = 1'b1;
     stalled = 0.0;
     start = $realtime;
-    note($sformatf("OUT to address 4, endpoint %0d, which the device STALLs", endpoint));
-    host_out(PID_OUT, 4, endpoint, PID_DATA0, payload, result, answers);
+    note($sformatf("OUT to address %0d, endpoint %0d, which the device STALLs", address, endpoint));
+    host_out(PID_OUT, address, endpoint, PID_DATA0, payload, result, answers);
     wait_command(KIND_OUT0, target, start, 200_000.0, command);
     if (command >= 0) begin
       wait_result({1'b0, KIND_STALL, forward_log[command][13:0]}, forward_log_time[command], 100_000.0, stalled);
@@ -1243,6 +1253,10 @@ module usb_tb;
     check({label, ": STALL result reaches the port"}, stalled > 0.0, $sformatf("at %0.1f us", stalled / 1000.0));
   endtask
 
+  task automatic halt_out(input int endpoint, input bytes_t payload, output realtime stalled);
+    halt_device_out(4, endpoint, payload, stalled);
+  endtask
+
   // Try a halted endpoint of address 4 again
   task automatic out_to_halted(input int endpoint, input bytes_t payload);
     answer_t result;
@@ -1253,9 +1267,13 @@ module usb_tb;
   endtask
 
   task automatic check_no_command(input int endpoint, input realtime stalled);
+    check_device_quiet(4, endpoint, stalled);
+  endtask
+
+  task automatic check_device_quiet(input int address, input int endpoint, input realtime stalled);
     int extra;
-    extra = out_commands({7'd4, 4'(endpoint)}, stalled);
-    check($sformatf("endpoint %0d: no OUT command after the STALL", endpoint), extra == 0,
+    extra = out_commands({7'(address), 4'(endpoint)}, stalled);
+    check({endpoint_name(address, endpoint), ": no OUT command after the STALL"}, extra == 0,
           $sformatf("%0d sent", extra));
   endtask
 
@@ -1444,9 +1462,10 @@ module usb_tb;
     end
   endtask
 
-  // Send an OUT to address 4 that must be acknowledged and sent with its data, and wait for the device's answer
+  // Send an OUT to address 4 that must be acknowledged and sent with its data, and wait for the device's answer.
+  // With at_once set, the first attempt must get the ACK.
   task automatic out_sent(input int endpoint, input byte unsigned data_pid, input bytes_t payload, input string label,
-                          output realtime done);
+                          output realtime done, input bit at_once = 1'b0);
     logic [3:0] answer;
     answer_t result;
     string answers;
@@ -1457,7 +1476,7 @@ module usb_tb;
     host_out(PID_OUT, 4, endpoint, data_pid, payload, result, answers);
     wait_command((data_pid == PID_DATA1) ? KIND_OUT1 : KIND_OUT0, {7'd4, 4'(endpoint)}, start, 200_000.0, command);
     check({label, " acknowledged and sent"}, (result == ANSWER_ACK) && (command >= 0)
-          && (command_bytes(command) == packet_bytes(payload)),
+          && (command_bytes(command) == packet_bytes(payload)) && (!at_once || (answers == "ACK")),
           (command >= 0) ? $sformatf("%s, header %05x", answers, forward_log[command]) : {answers, ", not sent"});
     if (command < 0) begin
       return;
@@ -1536,63 +1555,72 @@ module usb_tb;
     out_sent(1, PID_DATA0, '{8'h43, 8'h44}, "next OUT to endpoint 1", done);
   endtask
 
-  // Five halted endpoints of one device against four notes
-  task automatic case_out_stall_fifth();
-    bytes_t configure;
-    bytes_t payload;
-    answer_t result;
-    string answers;
-    realtime stalled[6];
-    realtime start;
-    realtime done;
-    int command;
-    configure = request(8'h00, 8'h09, 1, 0, 0);
-    host_bus_reset();
-
-    // Halt endpoints 1 to 5 in turn
-    for (int endpoint = 1; endpoint <= 5; endpoint++) begin
-      halt_out(endpoint, '{8'(8'h01 + 16 * endpoint), 8'(8'h02 + 16 * endpoint)}, stalled[endpoint]);
-      if (stalled[endpoint] == 0.0) begin
+  // Repeat an OUT every 30 us while it is NAKed, for at most 2 ms
+  task automatic host_retry(input int address, input int endpoint, input byte unsigned data_pid, input bytes_t payload,
+                            output answer_t result, output int naks);
+    naks = 0;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      u_host.out_transaction(PID_OUT, address, endpoint, data_pid, payload, result);
+      if (result != ANSWER_NAK) begin
         return;
       end
-      wait_until(stalled[endpoint] + 30_000.0);
+      naks++;
+      #(30_000.0);
     end
+  endtask
 
-    // Try the newest halt and the three kept notes
-    // Endpoints 1 to 4 fill notes 0 to 3, and halt_victim, which starts at 0, gives note 0 to endpoint 5. Endpoint
-    // 1 is tried last, because its next STALL result takes another note.
-    for (int endpoint = 5; endpoint >= 2; endpoint--) begin
-      out_to_halted(endpoint, '{8'(8'h03 + 16 * endpoint), 8'(8'h04 + 16 * endpoint)});
-      #(10_000.0);
+  // Send an OUT that the port must hold: NAK and one command with the data. The host's retry then gets the device's
+  // answer and sends no second command.
+  task automatic held_out(input int address, input int endpoint, input byte unsigned data_pid, input bytes_t payload,
+                          input string label, output realtime answered);
+    logic [10:0] target;
+    logic [3:0] kind;
+    answer_t result;
+    answer_t expected;
+    realtime start;
+    int command;
+    int count;
+    target = {7'(address), 4'(endpoint)};
+    kind = far_halted.exists(target) ? KIND_STALL : KIND_ACK;
+    expected = (kind == KIND_STALL) ? ANSWER_STALL : ANSWER_ACK;
+    answered = 0.0;
+    start = $realtime;
+    note($sformatf("OUT to address %0d, endpoint %0d, to be held", address, endpoint));
+    u_host.out_transaction(PID_OUT, address, endpoint, data_pid, payload, result);
+    wait_command((data_pid == PID_DATA1) ? KIND_OUT1 : KIND_OUT0, target, start, 200_000.0, command);
+    check({label, ": OUT NAKed and sent"}, (result == ANSWER_NAK) && (command >= 0)
+          && (command_bytes(command) == packet_bytes(payload)),
+          (command >= 0) ? $sformatf("%s, header %05x", answer_name(result), forward_log[command])
+                         : {answer_name(result), ", not sent"});
+    if (command < 0) begin
+      return;
     end
-    #(100_000.0);
-    for (int endpoint = 2; endpoint <= 5; endpoint++) begin
-      check_no_command(endpoint, stalled[endpoint]);
-    end
-
-    // Write to endpoint 1, whose note gave way, and which the device STALLs again
-    note("next OUT to endpoint 1, whose note gave way");
-    out_sent(1, PID_DATA1, '{8'h13, 8'h14}, "endpoint 1: next OUT", done);
-    if (done == 0.0) begin
+    wait_result({1'b0, kind, forward_log[command][13:0]}, forward_log_time[command], 100_000.0, answered);
+    check({label, ": ", answer_name(expected), " result reaches the port"}, answered > 0.0,
+          $sformatf("at %0.1f us", answered / 1000.0));
+    if (answered == 0.0) begin
       return;
     end
 
-    // Note endpoint 1 in place of endpoint 2, the next in turn
-    wait_until(done + 30_000.0);
-    stalled[1] = done;
-    out_to_halted(1, '{8'h15, 8'h16});
-    #(10_000.0);
-    note("next OUT to endpoint 2, whose note gave way in turn");
-    out_sent(2, PID_DATA1, '{8'h23, 8'h24}, "endpoint 2: next OUT", done);
-    if (done == 0.0) begin
-      return;
-    end
+    // Retry with the same data PID
+    wait_until(answered + 10_000.0);
+    u_host.out_transaction(PID_OUT, address, endpoint, data_pid, payload, result);
     #(100_000.0);
-    check_no_command(1, stalled[1]);
+    count = out_commands(target, start);
+    check({label, ": retry answered ", answer_name(expected), " with no command"},
+          (result == expected) && (count == 1), $sformatf("%s, %0d commands", answer_name(result), count));
+  endtask
 
-    // Configure the device, which clears every halt
+  // SET_CONFIGURATION to address 4, which clears every halt of the device
+  task automatic configure_device(output realtime done);
+    bytes_t configure;
+    answer_t result;
+    string answers;
+    realtime start;
+    int command;
+    configure = request(8'h00, 8'h09, 1, 0, 0);
+    done = 0.0;
     note("SET_CONFIGURATION to address 4");
-    wait_until(done + 30_000.0);
     start = $realtime;
     host_out(PID_SETUP, 4, 0, PID_DATA0, configure, result, answers);
     wait_command(KIND_SETUP, {7'd4, 4'd0}, start, 200_000.0, command);
@@ -1604,6 +1632,66 @@ module usb_tb;
       return;
     end
     check("ACK result of the SETUP reaches the port", done > 0.0, $sformatf("at %0.1f us", done / 1000.0));
+  endtask
+
+  // Five halted endpoints of one device against four notes
+  task automatic case_out_stall_fifth();
+    bytes_t payload;
+    answer_t result;
+    realtime stalled[6];
+    realtime answered;
+    realtime done;
+    int naks;
+    int acked;
+    int stalls;
+    string answers;
+    host_bus_reset();
+
+    // Halt endpoints 1 to 5 in turn
+    for (int endpoint = 1; endpoint <= 5; endpoint++) begin
+      halt_out(endpoint, '{8'(8'h01 + 16 * endpoint), 8'(8'h02 + 16 * endpoint)}, stalled[endpoint]);
+      if (stalled[endpoint] == 0.0) begin
+        return;
+      end
+      wait_until(stalled[endpoint] + 30_000.0);
+    end
+
+    // Hold the next OUT to endpoint 5, whose halt found no note
+    held_out(4, 5, PID_DATA1, '{8'h53, 8'h54}, "endpoint 5", answered);
+    if (answered == 0.0) begin
+      return;
+    end
+
+    // Try the four noted endpoints
+    wait_until(answered + 130_000.0);
+    for (int endpoint = 1; endpoint <= 4; endpoint++) begin
+      out_to_halted(endpoint, '{8'(8'h03 + 16 * endpoint), 8'(8'h04 + 16 * endpoint)});
+      #(10_000.0);
+    end
+    #(100_000.0);
+    for (int endpoint = 1; endpoint <= 4; endpoint++) begin
+      check_no_command(endpoint, stalled[endpoint]);
+    end
+
+    // Repeat OUTs to all five as a host does
+    note("three rounds of OUTs to endpoints 1 to 5");
+    acked = 0;
+    stalls = 0;
+    answers = "";
+    for (int round = 0; round < 3; round++) begin
+      for (int endpoint = 1; endpoint <= 5; endpoint++) begin
+        host_retry(4, endpoint, PID_DATA1, '{8'(8'h07 + 16 * endpoint), 8'(8'h08 + 16 * endpoint)}, result, naks);
+        acked += (result == ANSWER_ACK);
+        stalls += (result == ANSWER_STALL);
+        answers = {answers, (answers == "") ? "" : " ", $sformatf("%0d:%s", endpoint, answer_name(result))};
+        #(30_000.0);
+      end
+    end
+    check("no OUT acknowledged in three rounds", acked == 0, $sformatf("%0d acknowledged", acked));
+    check("every OUT of three rounds STALLed", stalls == 15, answers);
+
+    // Configure the device, which ends every halt and the holding
+    configure_device(done);
     if (done == 0.0) begin
       return;
     end
@@ -1613,8 +1701,262 @@ module usb_tb;
       note($sformatf("OUT to endpoint %0d after the SETUP", endpoint));
       wait_until(done + 30_000.0);
       payload = '{8'(8'h05 + 16 * endpoint), 8'(8'h06 + 16 * endpoint)};
-      out_sent(endpoint, PID_DATA0, payload, $sformatf("endpoint %0d: OUT after the SETUP", endpoint), done);
+      out_sent(endpoint, PID_DATA0, payload, $sformatf("endpoint %0d: OUT after the SETUP", endpoint), done, 1'b1);
+      if (done == 0.0) begin
+        return;
+      end
     end
+  endtask
+
+  // Five halts of two devices, the last without a note, then three rounds of OUTs to all five
+  task automatic case_out_stall_two_devices();
+    int addresses[5];
+    int endpoints[5];
+    realtime stalled[5];
+    answer_t result;
+    string label;
+    int naks;
+    int acked;
+    int commands;
+    addresses = '{4, 4, 4, 5, 5};
+    endpoints = '{1, 2, 3, 1, 2};
+    host_bus_reset();
+
+    // Halt the five endpoints in turn
+    for (int i = 0; i < 5; i++) begin
+      halt_device_out(addresses[i], endpoints[i], '{8'(8'h01 + 16 * i), 8'(8'h02 + 16 * i)}, stalled[i]);
+      if (stalled[i] == 0.0) begin
+        return;
+      end
+      wait_until(stalled[i] + 30_000.0);
+    end
+
+    // Write to each endpoint in three rounds, retrying every NAK
+    acked = 0;
+    for (int round = 1; round <= 3; round++) begin
+      note($sformatf("round %0d of OUTs to the five halted endpoints", round));
+      for (int i = 0; i < 5; i++) begin
+        label = endpoint_name(addresses[i], endpoints[i]);
+        host_retry(addresses[i], endpoints[i], PID_DATA1, '{8'(8'h03 + 16 * i), 8'(8'h04 + 16 * i)}, result, naks);
+        acked += (result == ANSWER_ACK);
+        check($sformatf("round %0d, %s: OUT STALLed", round, label), result == ANSWER_STALL,
+              $sformatf("%s after %0d NAKs", answer_name(result), naks));
+        #(30_000.0);
+      end
+    end
+    #(100_000.0);
+    check("no OUT acknowledged after the halts", acked == 0, $sformatf("%0d acknowledged", acked));
+
+    // The first four halts have notes
+    for (int i = 0; i < 4; i++) begin
+      check_device_quiet(addresses[i], endpoints[i], stalled[i]);
+    end
+    commands = out_commands({7'd5, 4'd2}, stalled[4]);
+    note($sformatf("%0d OUT commands to address 5, endpoint 2 after its halt", commands));
+  endtask
+
+  // The port's holding of OUTs once a halt has found no note
+  task automatic case_out_held();
+    logic [10:0] first;
+    logic [10:0] second;
+    logic [10:0] probe;
+    logic [10:0] silent;
+    logic [17:0] header;
+    bytes_t nothing;
+    bytes_t payload;
+    answer_t result;
+    answer_t other_pid;
+    answer_t waiting;
+    answer_t early;
+    answer_t unexpected;
+    realtime stalled;
+    realtime start;
+    realtime answered;
+    realtime arrival;
+    realtime gave_way;
+    realtime done;
+    int command;
+    int count;
+    int drops;
+    first = {7'd4, 4'd6};
+    second = {7'd4, 4'd7};
+    probe = {7'd4, 4'd8};
+    silent = {7'd4, 4'd9};
+    host_bus_reset();
+
+    // Fill the four notes and lose the fifth halt
+    for (int endpoint = 1; endpoint <= 5; endpoint++) begin
+      halt_out(endpoint, '{8'(8'h01 + 16 * endpoint), 8'(8'h02 + 16 * endpoint)}, stalled);
+      if (stalled == 0.0) begin
+        return;
+      end
+      wait_until(stalled + 30_000.0);
+    end
+    drops = drops_up;
+
+    // Hold an OUT to endpoint 6 and keep its ACK result back
+    note("OUT to endpoint 6, its ACK result kept back");
+    payload = '{8'h61, 8'h62};
+    far_held = first;
+    far_hold_any = 1'b1;
+    start = $realtime;
+    u_host.out_transaction(PID_OUT, 4, 6, PID_DATA0, payload, result);
+    wait_command(KIND_OUT0, first, start, 200_000.0, command);
+    check("endpoint 6: OUT NAKed and sent", (result == ANSWER_NAK) && (command >= 0)
+          && (command_bytes(command) == packet_bytes(payload)),
+          (command >= 0) ? $sformatf("%s, header %05x", answer_name(result), forward_log[command])
+                         : {answer_name(result), ", not sent"});
+    if (command < 0) begin
+      return;
+    end
+    header = forward_log[command][17:0];
+
+    // Try endpoint 7 and endpoint 6 again while the result is on its way. The OUT to endpoint 7 is zero-length,
+    // because one with data would be NAKed for want of the uplink buffer alone.
+    note("zero-length OUT to endpoint 7 and a retry to endpoint 6 while the result is on its way");
+    #(20_000.0);
+    u_host.out_transaction(PID_OUT, 4, 7, PID_DATA0, nothing, waiting);
+    #(10_000.0);
+    u_host.out_transaction(PID_OUT, 4, 6, PID_DATA0, payload, early);
+    #(100_000.0);
+    count = out_commands(first, start);
+    check("endpoint 6: early retry NAKed and not sent again", (early == ANSWER_NAK) && (count == 1),
+          $sformatf("%s, %0d commands", answer_name(early), count));
+
+    // Let the ACK go, then try the other data PID and the true retry
+    far_hold_any = 1'b0;
+    far_answer(header, KIND_ACK, nothing, $realtime + LINK_DELAY_NS);
+    wait_result({1'b0, KIND_ACK, header[13:0]}, start, 100_000.0, answered);
+    check("endpoint 6: ACK result reaches the port", answered > 0.0, $sformatf("at %0.1f us", answered / 1000.0));
+    if (answered == 0.0) begin
+      return;
+    end
+    wait_until(answered + 10_000.0);
+    note("OUT to endpoint 6 with DATA1, then the retry with DATA0");
+    u_host.out_transaction(PID_OUT, 4, 6, PID_DATA1, '{8'h63, 8'h64}, other_pid);
+    #(10_000.0);
+    u_host.out_transaction(PID_OUT, 4, 6, PID_DATA0, payload, result);
+    #(100_000.0);
+    count = out_commands(first, start);
+    check("endpoint 6: OUT with DATA1 is no retry, NAKed and not sent", (other_pid == ANSWER_NAK) && (count == 1),
+          $sformatf("%s, %0d commands", answer_name(other_pid), count));
+    check("endpoint 6: retry answered ACK with no second command", (result == ANSWER_ACK) && (count == 1),
+          $sformatf("%s, %0d commands", answer_name(result), count));
+    check("endpoint 6: data reached the device once", (count == 1) && (command_bytes(command) == packet_bytes(payload)),
+          $sformatf("%0d commands, data %s", count, hex_string(command_bytes(command))));
+
+    // A command taken for endpoint 7 would have left behind the result by now
+    count = out_commands(second, start);
+    check("endpoint 7: OUT while the result was on its way NAKed, never sent",
+          (waiting == ANSWER_NAK) && (count == 0), $sformatf("%s, %0d commands", answer_name(waiting), count));
+
+    // Leave the answer for endpoint 7 unfetched and probe with OUTs to endpoint 8 until one is held
+    note("OUT to endpoint 7, whose ACK is left unfetched");
+    start = $realtime;
+    u_host.out_transaction(PID_OUT, 4, 7, PID_DATA0, '{8'h71, 8'h72}, result);
+    wait_command(KIND_OUT0, second, start, 200_000.0, command);
+    check("endpoint 7: OUT NAKed and sent", (result == ANSWER_NAK) && (command >= 0),
+          (command >= 0) ? answer_name(result) : {answer_name(result), ", not sent"});
+    if (command < 0) begin
+      return;
+    end
+    wait_result({1'b0, KIND_ACK, forward_log[command][13:0]}, start, 100_000.0, arrival);
+    check("endpoint 7: ACK result reaches the port", arrival > 0.0, $sformatf("at %0.1f us", arrival / 1000.0));
+    if (arrival == 0.0) begin
+      return;
+    end
+    note("OUTs to endpoint 8 every 200 us from 1 ms after the result");
+    wait_until(arrival + 1.0e6);
+    gave_way = 0.0;
+    unexpected = ANSWER_NAK;
+    while ((gave_way == 0.0) && ($realtime < arrival + 5.0e6)) begin
+      start = $realtime;
+      u_host.out_transaction(PID_OUT, 4, 8, PID_DATA0, '{8'h81, 8'h82}, result);
+      if (result != ANSWER_NAK) begin
+        unexpected = result;
+      end
+      #(20_000.0);
+      if (find_command(KIND_OUT0, probe, start) >= 0) begin
+        gave_way = start - arrival;
+      end else begin
+        #(180_000.0);
+      end
+    end
+    check("endpoint 8: every probe NAKed", unexpected == ANSWER_NAK, answer_name(unexpected));
+    check("endpoint 7: unfetched answer gives way 2 to 4 ms after it came", (gave_way >= 2.0e6) && (gave_way <= 4.0e6),
+          (gave_way > 0.0) ? $sformatf("after %0.2f ms", gave_way / 1.0e6) : "not within 5 ms");
+    if (gave_way == 0.0) begin
+      return;
+    end
+
+    // Fetch endpoint 8, then retry endpoint 7, which must be sent again
+    command = find_command(KIND_OUT0, probe, start);
+    wait_result({1'b0, KIND_ACK, forward_log[command][13:0]}, start, 100_000.0, answered);
+    wait_until(answered + 10_000.0);
+    u_host.out_transaction(PID_OUT, 4, 8, PID_DATA0, '{8'h81, 8'h82}, result);
+    #(30_000.0);
+    count = out_commands(probe, arrival);
+    check("endpoint 8: retry answered ACK with no second command", (answered > 0.0) && (result == ANSWER_ACK)
+          && (count == 1), $sformatf("%s, %0d commands", answer_name(result), count));
+    held_out(4, 7, PID_DATA0, '{8'h71, 8'h72}, "endpoint 7 after giving way", answered);
+    if (answered == 0.0) begin
+      return;
+    end
+
+    // Hold an OUT to endpoint 9 that the device does not answer
+    note("OUT to endpoint 9, which the device does not answer");
+    wait_until(answered + 130_000.0);
+    far_held = silent;
+    far_hold_any = 1'b1;
+    start = $realtime;
+    u_host.out_transaction(PID_OUT, 4, 9, PID_DATA0, '{8'h91, 8'h92}, result);
+    wait_command(KIND_OUT0, silent, start, 200_000.0, command);
+    check("endpoint 9: OUT NAKed and sent", (result == ANSWER_NAK) && (command >= 0),
+          (command >= 0) ? answer_name(result) : {answer_name(result), ", not sent"});
+    if (command < 0) begin
+      return;
+    end
+    header = forward_log[command][17:0];
+    far_hold_any = 1'b0;
+    far_answer(header, KIND_SILENT, nothing, $realtime + LINK_DELAY_NS);
+    wait_result({1'b0, KIND_SILENT, header[13:0]}, start, 100_000.0, arrival);
+    check("endpoint 9: no-answer result reaches the port", arrival > 0.0, $sformatf("at %0.1f us", arrival / 1000.0));
+    if (arrival == 0.0) begin
+      return;
+    end
+    wait_until(arrival + 10_000.0);
+    held_out(4, 9, PID_DATA0, '{8'h91, 8'h92}, "endpoint 9 after no answer", answered);
+    check("endpoint 9: OUT without answer not counted as dropped", drops_up == drops,
+          $sformatf("%0d drops", drops_up - drops));
+    if (answered == 0.0) begin
+      return;
+    end
+
+    // Lose a halt of address 5 as well
+    wait_until(answered + 130_000.0);
+    far_halted[{7'd5, 4'd1}] = 1'b1;
+    held_out(5, 1, PID_DATA0, '{8'hA1, 8'hA2}, "address 5 endpoint 1", answered);
+    if (answered == 0.0) begin
+      return;
+    end
+
+    // A SETUP to address 4 leaves the holding, because address 5 has a lost halt too
+    wait_until(answered + 30_000.0);
+    configure_device(done);
+    if (done == 0.0) begin
+      return;
+    end
+    wait_until(done + 30_000.0);
+    held_out(4, 1, PID_DATA1, '{8'h13, 8'h14}, "endpoint 1 after the SETUP", answered);
+    if (answered == 0.0) begin
+      return;
+    end
+
+    // A bus reset ends it
+    note("bus reset");
+    wait_until(answered + 30_000.0);
+    host_bus_reset();
+    out_sent(2, PID_DATA0, '{8'h25, 8'h26}, "endpoint 2: OUT after the bus reset", done, 1'b1);
   endtask
 
   // A SETUP taken while the result of an IN to the same endpoint is on its way, the result arriving a given time
@@ -1837,6 +2179,10 @@ module usb_tb;
         case_out_stall_own_setup();
       end else if (test_name == "out_stall_fifth") begin
         case_out_stall_fifth();
+      end else if (test_name == "out_stall_two_devices") begin
+        case_out_stall_two_devices();
+      end else if (test_name == "out_held") begin
+        case_out_held();
       end else begin
         check("known test", 1'b0, test_name);
       end
