@@ -2799,6 +2799,7 @@ module fmx_chip_tb;
   localparam int KIND_IN = 5;
   localparam int KIND_ACK = 8;
   localparam int KIND_NAK = 9;
+  localparam int KIND_STALL = 10;
   localparam int KIND_SILENT = 11;
   localparam int KIND_DATA0 = 12;
   localparam int KIND_DATA1 = 13;
@@ -2996,6 +2997,11 @@ module fmx_chip_tb;
   logic [18:0] command_header [$];
   logic [7:0]  command_bytes [$][$];
 
+  // Halted endpoints answer OUT commands with STALL, and one IN result can be kept back until the run releases it
+  bit          far_halted [logic [10:0]];
+  bit          far_hold_in = 0;
+  logic [18:0] far_held [$];
+
   always @(u_fiber.parsed) begin
     logic [18:0] header;
     logic [18:0] messages [$];
@@ -3010,8 +3016,15 @@ module fmx_chip_tb;
         far_reports++;
       end else if (header[17:14] == KIND_IN) begin
         messages.push_back({1'b0, 4'(KIND_NAK), header[13:0]});
+      end else if (header[17:14] inside {KIND_OUT0, KIND_OUT1} && far_halted.exists(header[10:0])) begin
+        messages.push_back({1'b0, 4'(KIND_STALL), header[13:0]});
       end else begin
         messages.push_back({1'b0, 4'(KIND_ACK), header[13:0]});
+      end
+      if (far_hold_in && header[17:14] == KIND_IN) begin
+        far_held = messages;
+        far_hold_in = 0;
+        continue;
       end
       foreach (messages[index]) begin
         u_ret.usb_queue.push_back(messages[index]);
@@ -3036,13 +3049,8 @@ module fmx_chip_tb;
     end
   endtask
 
-  task automatic run_usb_host();
-    logic [7:0] bytes [$];
-    logic [7:0] data [$];
-    logic [18:0] header;
-    bit got;
-    bit found;
-    int naks;
+  // Start the transmit chip with the far port answering, and wait until the upstream port releases SE0
+  task automatic host_attach(output bit attached);
     realtime start;
 
     // Hold the line reference until the port attaches, since only the core and return domains take part
@@ -3082,6 +3090,7 @@ module fmx_chip_tb;
     end
     if (usb_oe_n !== 1'b1) begin
       error("usb: the upstream port never released SE0");
+      attached = 0;
       return;
     end
     note($sformatf("the upstream port releases SE0 %0.2f ms after run", ($realtime - start) / 1ms));
@@ -3089,6 +3098,22 @@ module fmx_chip_tb;
       error($sformatf("usb: the upstream port was down for only %0.2f ms", ($realtime - start) / 1ms));
     end
     line_ref_on = 1;
+    attached = 1;
+  endtask
+
+  task automatic run_usb_host();
+    logic [7:0] bytes [$];
+    logic [7:0] data [$];
+    logic [18:0] header;
+    bit got;
+    bit found;
+    int naks;
+    realtime start;
+
+    host_attach(got);
+    if (!got) begin
+      return;
+    end
 
     note("IN to an interrupt endpoint: NAK until the device's 64 bytes have come back");
     u_usb.send_sof(11'd1);
@@ -3254,6 +3279,179 @@ module fmx_chip_tb;
       note($sformatf("%0d Down messages, the port ran in session %0d and is down in session %0d", downs,
                      running_session, down_session));
     end
+  endtask
+
+  // Halts and held OUTs of the upstream port, all on one device
+  localparam logic [6:0] HALT_ADDRESS = 7'd4;
+  localparam realtime RESULT_WAIT = 30us;
+  localparam realtime IN_HOLD = 80us;
+
+  function automatic string handshake_name(input logic [7:0] pid);
+    if (pid == u_usb.PID_ACK) begin
+      return "ACK";
+    end else if (pid == u_usb.PID_NAK) begin
+      return "NAK";
+    end else if (pid == u_usb.PID_STALL) begin
+      return "STALL";
+    end
+    return $sformatf("PID %02h", pid);
+  endfunction
+
+  function automatic int out_commands(input logic [3:0] endpoint);
+    int count;
+    count = 0;
+    foreach (command_header[index]) begin
+      if (command_header[index][17:14] inside {KIND_OUT0, KIND_OUT1} &&
+          command_header[index][10:0] == {HALT_ADDRESS, endpoint}) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic host_out(input string what, input logic [3:0] endpoint, input logic [7:0] pid,
+                          input logic [7:0] data [$], output logic [7:0] answer);
+    logic [7:0] bytes [$];
+    bit got;
+    u_usb.send_token(u_usb.PID_OUT, HALT_ADDRESS, endpoint);
+    u_usb.send_data(pid, data);
+    host_expect_answer(what, bytes, got);
+    answer = got ? bytes[0] : 8'h00;
+  endtask
+
+  task automatic expect_out(input string what, input logic [3:0] endpoint, input logic [7:0] pid,
+                            input logic [7:0] data [$], input logic [7:0] expected);
+    logic [7:0] answer;
+    host_out(what, endpoint, pid, data, answer);
+    if (answer != 8'h00 && answer != expected) begin
+      error($sformatf("usb: %s answered %s, expected %s", what, handshake_name(answer), handshake_name(expected)));
+    end
+  endtask
+
+  // Wait until the count of OUT commands to an endpoint reaches the expected one, then check that it stays there
+  task automatic expect_out_commands(input string what, input logic [3:0] endpoint, input int expected,
+                                     input realtime limit);
+    realtime start;
+    start = $realtime;
+    while (out_commands(endpoint) < expected && $realtime - start < limit) begin
+      #(1us);
+    end
+    #(RESULT_WAIT);
+    if (out_commands(endpoint) != expected) begin
+      error($sformatf("usb: %s: %0d OUT commands to endpoint %0d, expected %0d", what, out_commands(endpoint),
+                      endpoint, expected));
+    end
+  endtask
+
+  task automatic expect_command_data(input string what, input int kind, input logic [3:0] endpoint,
+                                     input logic [7:0] data [$]);
+    logic [18:0] header;
+    logic [7:0] bytes [$];
+    bit found;
+    find_command(kind, {HALT_ADDRESS, endpoint}, 1us, header, bytes, found);
+    if (!found || !packet_ok(bytes, data)) begin
+      error($sformatf("usb: %s: command %s, data %s", what, found ? "wrong" : "missing", u_usb.show(bytes)));
+    end
+  endtask
+
+  task automatic run_usb_halt();
+    logic [7:0] data [$];
+    logic [7:0] empty [$];
+    logic [7:0] bytes [$];
+    logic [7:0] answer;
+    logic [18:0] header;
+    realtime held_start;
+    bit got;
+    bit found;
+
+    host_attach(got);
+    if (!got) begin
+      return;
+    end
+
+    // Halt endpoints 1 to 5, so that the fifth halt finds the four notes in use
+    note("OUT to endpoints 1 to 5 is acknowledged and sent, and the device answers STALL");
+    u_usb.send_sof(11'd1);
+    data = '{8'hA1, 8'h5E};
+    for (int endpoint = 1; endpoint <= 5; endpoint++) begin
+      far_halted[{HALT_ADDRESS, 4'(endpoint)}] = 1;
+      answer = 8'h00;
+      for (int attempt = 0; attempt < 6 && answer != u_usb.PID_ACK; attempt++) begin
+        host_out($sformatf("OUT to endpoint %0d", endpoint), 4'(endpoint), u_usb.PID_DATA0, data, answer);
+        if (answer == u_usb.PID_NAK) begin
+          #(20us);
+        end else if (answer != u_usb.PID_ACK) begin
+          error($sformatf("usb: OUT to endpoint %0d before its halt answered %s", endpoint,
+                          handshake_name(answer)));
+        end
+      end
+      expect_out_commands($sformatf("OUT to endpoint %0d", endpoint), 4'(endpoint), 1, 60us);
+    end
+
+    // Hold an OUT to the endpoint whose halt found no note
+    note("OUT to endpoint 5, which has no note, is NAKed and sent, and its retry fetches the STALL");
+    u_usb.send_sof(11'd2);
+    expect_out("held OUT to endpoint 5", 4'd5, u_usb.PID_DATA0, data, u_usb.PID_NAK);
+    expect_out_commands("held OUT to endpoint 5", 4'd5, 2, 60us);
+    expect_out("retry of the held OUT to endpoint 5", 4'd5, u_usb.PID_DATA0, data, u_usb.PID_STALL);
+    expect_out_commands("retry of the held OUT to endpoint 5", 4'd5, 2, 0us);
+
+    note("OUT to the noted endpoint 1 is answered STALL without a command");
+    expect_out("OUT to the noted endpoint 1", 4'd1, u_usb.PID_DATA0, data, u_usb.PID_STALL);
+    expect_out_commands("OUT to the noted endpoint 1", 4'd1, 1, 0us);
+
+    // Hold an OUT that goes into flight at once
+    note("OUT to endpoint 6, which is not halted, is NAKed and sent, and its retry fetches the ACK");
+    u_usb.send_sof(11'd3);
+    data = '{8'h3C, 8'hC3, 8'h7E};
+    expect_out("held OUT to endpoint 6", 4'd6, u_usb.PID_DATA1, data, u_usb.PID_NAK);
+    expect_out_commands("held OUT to endpoint 6", 4'd6, 1, 60us);
+    expect_command_data("held OUT to endpoint 6", KIND_OUT1, 4'd6, data);
+    expect_out("retry of the held OUT to endpoint 6", 4'd6, u_usb.PID_DATA1, data, u_usb.PID_ACK);
+    expect_out_commands("retry of the held OUT to endpoint 6", 4'd6, 1, 0us);
+
+    // Keep an IN command in flight, so that the held OUT waits in the queue
+    note($sformatf("IN to endpoint 1 is NAKed, and the far port keeps its result back for %0.0f us", IN_HOLD / 1us));
+    u_usb.send_sof(11'd4);
+    far_hold_in = 1;
+    u_usb.send_token(u_usb.PID_IN, HALT_ADDRESS, 4'd1);
+    host_expect_answer("IN to endpoint 1", bytes, got);
+    if (got && bytes[0] != u_usb.PID_NAK) begin
+      error($sformatf("usb: IN to endpoint 1 answered with %s", u_usb.show(bytes)));
+    end
+    find_command(KIND_IN, {HALT_ADDRESS, 4'd1}, 60us, header, bytes, found);
+    if (!found || far_held.size() == 0) begin
+      error("usb: no IN command to endpoint 1 after its NAK");
+    end
+    held_start = $realtime;
+
+    note("zero-length OUT to endpoint 7 is NAKed, and its command waits for the IN result");
+    expect_out("held OUT to endpoint 7", 4'd7, u_usb.PID_DATA0, empty, u_usb.PID_NAK);
+    expect_out_commands("held OUT to endpoint 7 while the IN is in flight", 4'd7, 0, 0us);
+    while ($realtime - held_start < IN_HOLD) begin
+      #(1us);
+    end
+    foreach (far_held[index]) begin
+      u_ret.usb_queue.push_back(far_held[index]);
+    end
+    far_held.delete();
+    expect_out_commands("held OUT to endpoint 7 after the IN result", 4'd7, 1, 60us);
+    expect_command_data("held OUT to endpoint 7", KIND_OUT0, 4'd7, empty);
+    expect_out("retry of the held OUT to endpoint 7", 4'd7, u_usb.PID_DATA0, empty, u_usb.PID_ACK);
+    expect_out_commands("retry of the held OUT to endpoint 7", 4'd7, 1, 0us);
+
+    note("the IN data that the far port kept back reaches the host");
+    u_usb.send_token(u_usb.PID_IN, HALT_ADDRESS, 4'd1);
+    host_expect_answer("IN to endpoint 1 after its result", bytes, got);
+    if (got && !(bytes[0] == u_usb.PID_DATA1 && u_usb.data_ok(bytes) &&
+                 same_bytes(u_usb.payload(bytes, 1), far_report))) begin
+      error($sformatf("usb: IN to endpoint 1 after its result answered with %s", u_usb.show(bytes)));
+    end else if (got) begin
+      #(2 * u_usb.bit_time);
+      u_usb.send_handshake(u_usb.PID_ACK);
+    end
+    note($sformatf("%0d answers after %0.2f to %0.2f bit times; %0d commands forwarded", usb_answers,
+                   usb_first_answer, usb_worst_answer, command_header.size()));
   endtask
 
   task automatic run_usb_device();
@@ -4495,6 +4693,7 @@ module fmx_chip_tb;
       "usb_host": watchdog = 4.5ms;
       "usb_device": watchdog = 6.5ms;
       "usb_resume": watchdog = 30ms;
+      "usb_halt": watchdog = 4.5ms;
       "fiber_stop_late": watchdog = 2ms;
       "fiber_stop_mid": watchdog = 2ms;
       "ret_gpio_reset": watchdog = 2ms;
@@ -4532,6 +4731,7 @@ module fmx_chip_tb;
       "usb_host": run_usb_host();
       "usb_device": run_usb_device();
       "usb_resume": run_usb_resume();
+      "usb_halt": run_usb_halt();
       "rx_shifted_codewords": run_shifted_codewords();
       "fiber_stop_late": run_fiber_stop(334, 339, 1);
       "fiber_stop_mid": run_fiber_stop(303, 333, 5);

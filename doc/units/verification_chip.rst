@@ -209,11 +209,11 @@ Session restarts
 ----------------
 
 The restarts of the specification's section on stopped clocks run in a second bench, listed under
-``[[extra_bench]]`` in ``signoff/fmx_chip.toml``. It is the same top, ``fmx_chip_tb``, with the same files and ten
+``[[extra_bench]]`` in ``signoff/fmx_chip.toml``. It is the same top, ``fmx_chip_tb``, with the same files and eleven
 other plusargs: the six restart runs below, each in all four orders, ``restart_tx_line_ref_twice``,
 ``restart_tx_line_ref_start`` and ``restart_tx_pix_twice`` (see `Two core datapath resets in one stop`_ and the
-sections after it), and the long USB run ``usb_resume`` (`Host resume`_). Sign-off runs it for coverage and mutants,
-but its bench check and a release run only the twelve runs of the chip bench.
+sections after it), the long USB run ``usb_resume`` (`Host resume`_) and ``usb_halt`` (`Held OUTs`_). Sign-off runs
+it for coverage and mutants, but its bench check and a release run only the twelve runs of the chip bench.
 
 Each run stops one far clock around a 2 us ``RESET.core_dp``, once in each of the orders below. The clock stays
 stopped for 10 us. The bench stops ``pix_clk`` in transmit by stopping the video source, and the VCXO clock, which
@@ -454,6 +454,58 @@ far end reports that the bus runs again, the K must end within 300 us with 1.25 
 the port must release the bus. The run takes 28 ms of simulated time, about 100 s on one core, so it stands in the
 second bench. On a copy of the RTL whose port ends the resume after ``RESUME_MS`` whatever the far end reports
 (mutant 3 of the default draw, below), the K ends after 20.740 ms and the run fails.
+
+Held OUTs
+~~~~~~~~~
+
+``usb_halt`` runs the upstream port in the transmit role with the host model on its bus. The bench acts as the far
+port and answers every OUT command to endpoints 1 to 5 of address 4 with STALL and every other OUT command with ACK.
+The host first sends 2 bytes of DATA0 to each of these five endpoints. Each OUT must be acknowledged and sent as a
+command. The port notes the first four halts, and the fifth finds no free note, so from then on the port must hold
+every OUT to an endpoint without a note (:doc:`usb_gpio`, Upstream port). All later traffic goes to address 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Host sends
+     - The run expects
+   * - OUT with DATA0 to endpoint 5, which has no note
+     - NAK and one command. The retry is answered STALL.
+   * - OUT to endpoint 1, which has a note
+     - STALL and no command
+   * - OUT with 3 bytes of DATA1 to endpoint 6, which is not halted, while no command is in flight
+     - NAK and one command with the host's data and toggle. The retry is answered ACK.
+   * - IN to endpoint 1
+     - NAK and an IN command. The far port keeps its DATA1 result back for 80 us.
+   * - Zero-length OUT with DATA0 to endpoint 7 while that IN command is in flight
+     - NAK. No command may leave before the IN result, and one must follow within 60 us of it. The retry is answered
+       ACK.
+   * - IN to endpoint 1
+     - The 64 bytes that the far port kept back, as DATA1
+
+A retry is the same OUT with the same data PID, sent 30 us after its command has reached the far port, so the
+device's answer has come back. No further OUT command to the endpoint may follow a retry or a STALL from a note within
+30 us. The third and fifth rows hold an OUT that goes straight into flight and one that waits behind a command in
+flight, so a port that keeps the answer in only one of these cases fails. Every answer must also start 2.5 to 3.0 bit
+times after the host's EOP, as in ``usb_host``. The run takes 3.7 ms of simulated time, of which 3 ms are the
+attach, in about 8 s. It stands in the second bench because the chip bench is at its limit of twelve runs.
+
+Three mutants of the held-OUT logic survived sign-off's mutant run, numbers 93, 101 and 111, and the run fails on a
+copy of the RTL with each of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Errors of the run
+   * - 93, the port never holds an OUT
+     - ``held OUT to endpoint 5 answered ACK, expected NAK``, and 6 more
+   * - 101, no answer kept for a held OUT that goes straight into flight
+     - ``retry of the held OUT to endpoint 5 answered NAK, expected STALL``, and no OUT to endpoints 6 and 7 is sent
+   * - 111, no answer kept for a held OUT that waits behind a command in flight
+     - ``retry of the held OUT to endpoint 7 answered NAK, expected ACK``, its only error
 
 Interleaver stress bench
 ~~~~~~~~~~~~~~~~~~~~~~~~
