@@ -3,20 +3,20 @@ fmx_chip,bench_cycles,38164
 fmx_chip,bench_usb_answer_bits,3
 fmx_chip,bench_vcxo_latency_clocks,5
 fmx_chip,bench_vcxo_write_clocks,10
-fmx_chip,cell_area_um2,589958
+fmx_chip,cell_area_um2,594613
 fmx_chip,core_area_um2,3.40103e+06
 fmx_chip,die_area_um2,6.5536e+06
-fmx_chip,excepted_endpoints,3466
+fmx_chip,excepted_endpoints,3452
 fmx_chip,exceptions,20
-fmx_chip,hold_slack_ns,0.0324
+fmx_chip,hold_slack_ns,0.049968
 fmx_chip,max_delays_ns,8.474
 fmx_chip,multicycles,1
 fmx_chip,period_ns,8.474
-fmx_chip,power_mw,232.566
-fmx_chip,setup_slack_ns,0.19998
-fmx_chip,synth_cells,24698
-fmx_chip,timed_endpoints,66396
-fmx_chip,wire_length_um,1.66868e+06
+fmx_chip,power_mw,233.843
+fmx_chip,setup_slack_ns,0.182121
+fmx_chip,synth_cells,24810
+fmx_chip,timed_endpoints,66693
+fmx_chip,wire_length_um,1.68285e+06
 fmx_chip_eco1,bench_cycles,38164
 fmx_chip_eco1,bench_usb_answer_bits,3
 fmx_chip_eco1,bench_vcxo_latency_clocks,5

@@ -491,8 +491,8 @@ flight, so a port that keeps the answer in only one of these cases fails. Every 
 times after the host's EOP, as in ``usb_host``. The run takes 3.7 ms of simulated time, of which 3 ms are the
 attach, in about 8 s. It stands in the second bench because the chip bench is at its limit of twelve runs.
 
-Three mutants of the held-OUT logic survived sign-off's mutant run, numbers 93, 101 and 111, and the run fails on a
-copy of the RTL with each of them:
+Three mutants of the held-OUT logic survived the control draw of the 3.3 run of record, numbers 93, 101 and 111, and
+the run fails on a copy of the RTL with each of them:
 
 .. list-table::
    :header-rows: 1
@@ -530,11 +530,11 @@ read ... written before its clear``.
 Fault runs
 ~~~~~~~~~~
 
-Thirteen runs reproduce, at the pins, faults of earlier releases: ten that release 3.0 carries and three that release
-3.1 carries. Eight are chip bench runs selected with ``+test``, and five are runs of the USB unit bench
-(:doc:`usb_gpio`, Unit tests). ``make fault-cases`` runs all thirteen on the project's RTL, where each must pass, and
-then each on the RTL of the release that carries its fault, taken from git, where it must fail. Each chip run takes
-6 to 32 s on one processor.
+Fifteen runs reproduce, at the pins, faults of earlier releases: ten that release 3.0 carries, three that release 3.1
+carries and two that release 3.2 carries. Eight are chip bench runs selected with ``+test``, and seven are runs of the
+USB unit bench (:doc:`usb_gpio`, Unit tests). ``make fault-cases`` runs all fifteen on the project's RTL, where each
+must pass, and then each on the RTL of the release that carries its fault, taken from git, where it must fail.
+Each chip run takes 6 to 32 s on one processor.
 
 .. list-table::
    :header-rows: 1
@@ -594,6 +594,14 @@ then each on the RTL of the release that carries its fault, taken from git, wher
      - Two endpoints of one device stalled in turn. The next OUT to each must get STALL until a SET_CONFIGURATION to
        the device
      - 3.1: ACK to both, and new OUT commands
+   * - ``out_stall_fifth`` (USB unit bench)
+     - Endpoints 1 to 5 of one device stalled in turn, so that the fifth halt finds the four notes in use. The next
+       OUT to endpoint 5 must get NAK, be sent, and its retry STALL; every later OUT to the five must end in STALL
+     - 3.2: ACK to endpoint 5, and a new OUT command
+   * - ``out_stall_two_devices`` (USB unit bench)
+     - Endpoints 1 to 3 of address 4 and 1 and 2 of address 5 stalled in turn, then three rounds of OUTs to all five,
+       each retried while NAKed. Every OUT must end in STALL, none acknowledged
+     - 3.2: 15 of 15 OUTs acknowledged, no STALL to the host
 
 The USB edge timing at the pins is a fault of the layout as much as of the RTL, so it is checked on sign-off's timing
 by ``make targets-usb`` (:doc:`usb_gpio`, Bus interface), not by a bench run.
@@ -1315,6 +1323,15 @@ No row needed the second run. Each SDF holds 429,044 entries at the slow corner 
 all were applied except the 7,230 and 7,235 that the SRAM and pad models can't take. The timer gave +0.189 ns setup
 in ``tx`` at the slow corner and +0.045 ns hold at the fast corner, with 1,973 accepted warnings in each role. Both
 broken copies failed as they must.
+
+The run of 2026-12-25 at 11:12 UTC read the hand-off views of release 3.3 from its run of record (commit 269465b, at
+the SHA-256 of ``runs/release_3_3.rst``) and gave the same outcome: ``transmit`` and ``workload`` passed at the fast
+corner (126.7 s and 281.5 s, no judged failure) and failed at the slow corner with no superframe and no return frame,
+``workload`` with one judged setup failure of ``u_core.u_wide_tx.fiber_data[16]``, not followed further. All entries
+were applied but the 7,230 and 7,235 that the SRAM and pad models can't take. The timer gave +0.193 ns setup in
+``tx`` at the slow corner and +0.045 ns hold at the fast corner, with 2,033 accepted warnings. The make stops at the
+first failure, so the two broken copies ran by hand with its commands on the same views, and both failed as they
+must.
 
 The first run of the same day (20:30 UTC) failed all four runs. Its three causes were followed in this order.
 
