@@ -39,6 +39,7 @@ RELEASE_VIEWS_2.1 := $(RELEASE_FEC_VIEWS) $(call release_chip_views,fmx_chip) $(
 RELEASE_VIEWS_3.0 := $(RELEASE_FEC_VIEWS) $(call release_chip_views,fmx_chip)
 RELEASE_VIEWS_3.1 := $(RELEASE_FEC_VIEWS) $(call release_chip_views,fmx_chip)
 RELEASE_VIEWS_3.2 := $(RELEASE_FEC_VIEWS) $(call release_chip_views,fmx_chip)
+RELEASE_VIEWS_3.3 := $(RELEASE_FEC_VIEWS) $(call release_chip_views,fmx_chip)
 
 # Views outside build/handoff. At 1.1 the committed pad list is of the 1.1 chip, so
 # only the 1.0 rebuild has one to compare with the 1.0 record
@@ -74,6 +75,7 @@ RELEASE_MAKE = env $(addprefix -u ,$(sort $(RELEASE_CLEARED))) nice -n 10 make -
 
 release-views:
 	$(if $(RELEASE_COMMIT_$(RELEASE)),,$(error RELEASE must be one of $(patsubst RELEASE_COMMIT_%,%,$(filter RELEASE_COMMIT_%,$(.VARIABLES)))))
+	$(if $(RELEASE_VIEWS_$(RELEASE)),,$(error release $(RELEASE) lists no hand-off views))
 	@echo "release-views: release $(RELEASE) from $(RELEASE_COMMIT_$(RELEASE)), started $$(date -u '+%F %T') UTC"
 
 # Extract the release's tree with an empty build folder of its own
