@@ -19,6 +19,10 @@ Sign-off of ``fmx_fec``, run of record         SIGNOFF PASS, 29 checks passed
 Sign-off of ``fmx_chip``, run of record        SIGNOFF OPEN, 27 checks passed; open: routing, electrical, sdc, each
                                                on its pending row; nothing failed
 Own checks of ``make signoff``                 10 of 13 steps passed; failed: spares, model, ret-cross
+``signoff run --release``, ``fmx_fec``         SIGNOFF PASS, 30 checks passed (``record`` compared), 11:12 to 11:22
+``signoff run --release``, ``fmx_chip``        SIGNOFF FAIL, 28 checks passed (``record`` and ``mutants`` among them);
+                                               failed: routing, electrical, sdc, on the open rows only, 11:08 to
+                                               12:20
 CI, clean clone of cdb159b                     15 of 15 steps passed, 10:30 to 11:10 UTC (40 minutes beside the last
                                                own checks of the run and the strict antenna check)
 =============================================  =====================================================================
@@ -155,6 +159,14 @@ both at the slow corner, as on 3.0 to 3.2, for the cause that ``signoff/pending`
 ``u_core.u_wide_tx.fiber_data[16]``. The make stops at that failure before its two broken copies, so their commands
 ran by hand on the same views after it (11:33 to 11:39 UTC), and both failed as they must. The codec block's views
 are those of 3.2, on which ``make sdf-sim`` passed 12 of 12 runs; it was not run again.
+
+Release runs
+------------
+
+``signoff run --release`` ran on the run of record's build, for each level with its own ``--out``. A release run
+allows no pending row, so the chip fails on its three open checks; every other check passed. It counts the chip
+bench alone for mutants and coverage: 26 of 30 of the general draw (86.7%, bar 85%), 16 of 20 of the control draw,
+93.6% of lines and 90.3% of branches. Every figure recorded in ``runs/signoff.csv`` matched.
 
 What failed or went unchecked
 -----------------------------
