@@ -97,6 +97,12 @@ in the run of record:
 * 101: a held OUT that goes straight into flight loses its held flag, so its answer is never kept.
 * 111: a held OUT queued behind a command in flight loses its held flag.
 
+Commit 2e03ba0 adds ``usb_halt`` to the second bench (``doc/units/verification_chip.rst``, Held OUTs). It fails on a
+copy of the RTL with each of the three. ``signoff run signoff/fmx_chip.toml --only bench,coverage,mutants`` with its
+own ``--out`` on that commit, from 11:35 to 12:54 UTC beside the release runs, caught 27 of 30 of the general draw,
+with the same three survivors, and 20 of 20 of the control draw, the three by ``usb_halt``. Coverage rose to 95.4% of
+lines and 92.4% of branches.
+
 Strict antenna check
 --------------------
 

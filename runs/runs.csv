@@ -140,3 +140,4 @@ fmx_fec_whole_c97f068,fmx_fec,whole sign-off run of c97f068 (SIGNOFF PASS; 29 ch
 fmx_chip_whole_c97f068,fmx_chip,whole sign-off run of c97f068 on the release 3.2 layout with usb_resume in the second bench (SIGNOFF OPEN; 27 passed; mutants 26 of 30; pad load and tool rows open; 96 of 96 slack items; A 1853716 over the frozen die's 1844156),0.200,0.000,0.032,,0,1853716,c97f068
 fmx_fec_record_3_3_269465b,fmx_fec,run of record of release 3.3 (SIGNOFF PASS; 29 checks passed; 42 of 42 slack items; the layout of 3.1),0.392,0.000,0.045,,0,,269465b
 fmx_chip_record_3_3_269465b,fmx_chip,run of record of release 3.3 (SIGNOFF OPEN; 27 passed; mutants 27 of 30 and control 17 of 20; pad load and tool rows open; 96 of 96 slack items; A 1856142 over the frozen die's 1844156),0.182,0.000,0.050,,0,1856142,269465b
+fmx_chip_mutants_2e03ba0,fmx_chip,sign-off bench coverage and mutants only with usb_halt in the second bench (SIGNOFF PARTIAL; mutants 27 of 30 and control 20 of 20; coverage 95.4% and 92.4%),,,,,,,2e03ba0

@@ -984,6 +984,13 @@ of the chip's large state space stay in the count. With ``usb_resume`` in the se
 commit c97f068 on the 3.2 layout catches 26 of 30 (86.7%, bar 85%), mutant 3 by ``usb_resume``, and 20 of 20 of the
 control draw. A release run counts the chip bench alone and still catches 25 of 30.
 
+On release 3.3 the run of record (commit 269465b) catches 27 of 30: mutant 17 is proved equivalent, and 9, 22 and 27
+survive as above. Its control draw catches 17 of 20; the three survivors, 93, 101 and 111, are in the upstream port's
+held OUT logic (`Held OUTs`_). With ``usb_halt`` in the second bench (commit 2e03ba0), ``signoff run
+signoff/fmx_chip.toml --only bench,coverage,mutants`` catches 27 of 30 and 20 of 20, the three by ``usb_halt``, and
+covers 95.4% of lines and 92.4% of branches. The release run of 3.3, which counts the chip bench alone, catches 26 of
+30 and 16 of 20.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 8 30 12 42
