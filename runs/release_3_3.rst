@@ -156,6 +156,15 @@ View                                     Bytes  SHA-256
 ``fmx_fec/fmx_fec_typ.spef``        21,841,636  e08326b0e221301b731e8419b7b5a8cca80112a21a44c15a44b5bab93e89a27a
 =================================  ===========  ================================================================
 
+Rebuilt views
+-------------
+
+``make release-views RELEASE=3.3`` (commit 3138fe7, which lists the release's views) rebuilt commit 269465b in an
+empty folder from 12:47 to 13:00 UTC and gave all 31 views that need no sign-off run with the SHA-256 above
+(``PASS: 31 same, 4 not rebuilt``, the four being the clock reports). The first try, on cf52f6a, built both layouts
+and then called the hand-off make with no goal, which called itself until it failed, since the release's list of
+views was missing.
+
 Back-annotated simulation
 -------------------------
 
