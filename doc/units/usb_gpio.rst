@@ -463,8 +463,9 @@ Limits
 * A STALL on an OUT reaches the host only through the next OUT to that endpoint, or on a control endpoint through the
   status stage, which the device stalls as well. Before the device's answer comes back, the port acknowledges the
   first OUT to a halted endpoint and a zero-length OUT to that endpoint queued behind it, which needs no buffer. The
-  port does not decode requests, so any SETUP to the device ends its notes, one that clears no halt included
-  (GET_STATUS, for example), and the next OUT to a halted endpoint is then acknowledged and its data are lost.
+  port does not decode requests, so any SETUP to the device ends its notes, and the holding that its halts without a
+  note started, one that clears no halt included (GET_STATUS, for example), and the next OUT to a halted endpoint is
+  then acknowledged and its data are lost.
 * With more than four OUT endpoints halted at a time, each OUT to an endpoint without a note costs the host a NAK
   and a retry, and the port holds one such OUT at a time, until the halts are cleared as the section Upstream port
   says. The host loses no data, but OUT transfers are slower meanwhile.
