@@ -25,6 +25,8 @@ Own checks of ``make signoff``                 10 of 13 steps passed; failed: sp
                                                12:20
 CI, clean clone of cdb159b                     15 of 15 steps passed, 10:30 to 11:10 UTC (40 minutes beside the last
                                                own checks of the run and the strict antenna check)
+CI, clean clone of 3ddd7d0                     15 of 15 steps passed, 12:47 to 13:32 UTC (46 minutes beside other
+                                               runs); ``ci-mutants-chip`` 27 of 30, control 20 of 20
 =============================================  =====================================================================
 
 ================================================  =================================================================
