@@ -42,7 +42,7 @@ if {[llength $ties]} {
     set_dont_touch $ties
 }
 
-synthesize -stages $::env(SYNTH_STAGES)
+synthesize {*}$::env(SYNTH_ARGS) -stages $::env(SYNTH_STAGES)
 
 # Reports and netlist
 set reports $::env(SYNTH_REPORTS)

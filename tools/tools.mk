@@ -6,6 +6,10 @@ THREADS := $(if $(filter fmx_chip,$(LEVEL)),8,4)
 # Synthesis reads its settings from the environment
 SYNTHESIZE = gatesyn tools/synth.tcl
 
+# The chip's area trial maps its logic at high effort, which also builds at the default
+# effort and keeps the better of the two
+SYNTH_ARGS := $(if $(AREA_TRIAL),-effort high)
+
 # Place and route takes OpenROAD's Tcl; the hook holds its own settings
 PNR = laypnr -exit -no_splash -threads $(THREADS)
 PNR_HOOK = tools/hooks/pnr_setup.tcl
