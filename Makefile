@@ -1,7 +1,10 @@
 # Issoudun-FMX build
 
 LEVEL ?= fmx_fec
-BUILD := build/$(LEVEL)
+
+# AREA_TRIAL=1 builds the chip's area trial as far as placement in a folder of its own
+# (make area-trial)
+BUILD := build/$(LEVEL)$(if $(AREA_TRIAL),_area_trial)
 
 include flow/config.mk
 include flow/$(LEVEL)/config.mk
@@ -96,11 +99,11 @@ KLAYOUT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 k
 
 # Synthesis, after the views of any hardened block that the level holds
 $(BUILD)/synth.sum: $(BLOCK_VIEWS) FORCE
-	$(call checksum,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(BLOCK_VIEWS),$(SYNTH_LIBS) $(DONT_USE) $(BLOCKS))
+	$(call checksum,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(BLOCK_VIEWS),$(SYNTH_LIBS) $(DONT_USE) $(BLOCKS)$(if $(SYNTH_ARGS), $(SYNTH_ARGS)))
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	@mkdir -p $(BUILD)/reports
-	SYNTH_TOP=$(LEVEL) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_TOP=$(LEVEL) SYNTH_ARGS="$(SYNTH_ARGS)" SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
 	SYNTH_LIBS="$(SYNTH_LIBS) $(EXTRA_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS) $(filter %.lef,$(BLOCK_VIEWS))" \
 	SYNTH_BLACKBOXES="$(BLOCKS)" SYNTH_STAGES=$(BUILD)/stages SYNTH_REPORTS=$(BUILD)/reports \
 	SYNTH_OUT=$@ $(SYNTHESIZE) 2>&1 | tee $(BUILD)/synth.log
@@ -138,10 +141,10 @@ $(BUILD)/globalplace.def: $(BUILD)/globalplace.sum
 # Legal placement and placed timing
 $(BUILD)/place.sum: $(BUILD)/globalplace.def FORCE
 	$(call checksum,$(BUILD)/globalplace.def flow/common.tcl flow/read_constraints.tcl flow/place.tcl flow/share_ties.tcl flow/rc.tcl \
-	    $(SDC_FILES),$(DONT_USE) $(BUFFER_PORTS))
+	    $(SDC_FILES) $(if $(AREA_TRIAL),flow/scan_enable_tree.tcl),$(DONT_USE) $(BUFFER_PORTS))
 
 $(BUILD)/place.def: $(BUILD)/place.sum
-	$(PNR) -log $(BUILD)/place.log flow/place.tcl
+	AREA_TRIAL=$(AREA_TRIAL) $(PNR) -log $(BUILD)/place.log flow/place.tcl
 	$(call constraints_matched,$(BUILD)/place.log)
 
 # Clock tree, and repair of setup and hold at the slow and fast corners
@@ -304,7 +307,7 @@ build/fmx_fec/views/fmx_fec_slow.lib build/fmx_fec/views/fmx_fec_typ.lib build/f
 # that only the chip has are cleared, or the block's checksums would change with them
 ifneq ($(LEVEL),fmx_fec)
 build/fmx_fec/views/fmx_fec.lef: FORCE
-	$(MAKE) --no-print-directory LEVEL=fmx_fec DIE_SIDE= BAND= CHANNEL= views
+	$(MAKE) --no-print-directory LEVEL=fmx_fec DIE_SIDE= BAND= CHANNEL= AREA_TRIAL= views
 endif
 
 # Pictures of the placed and the routed level, and the layout picture of the README
@@ -524,6 +527,15 @@ targets-chip:
 # Every revision bit of the final chip swapped by its Metal1 jumper alone, on a copy
 revision-trial-chip:
 	$(MAKE) --no-print-directory LEVEL=fmx_chip final revision-trial
+
+# Area trial, outside make signoff: the chip as far as placement, in its own folder, with
+# its logic mapped at high effort and the scan enable's tree built ahead of repair
+# (runs/area_trial.rst), then A on that placement. It fails while A passes the frozen
+# die's bound
+.PHONY: area-trial
+area-trial:
+	$(MAKE) --no-print-directory LEVEL=fmx_chip AREA_TRIAL=1 place
+	python3 tests/check_spares.py --level fmx_chip --def build/fmx_chip_area_trial/place.def --frozen-die
 
 # Spare clusters of both levels against their plans, placed and final, the chip's A
 # against the frozen die, and the check seen to fail without a port band's cluster and

@@ -17,6 +17,12 @@ if {$::env(BUFFER_PORTS)} {
     buffer_ports -inputs -outputs
 }
 
+# The area trial builds the scan enable's tree first (flow/scan_enable_tree.tcl)
+set area_trial [expr {[info exists ::env(AREA_TRIAL)] && $::env(AREA_TRIAL) ne ""}]
+if {$area_trial} {
+    source flow/scan_enable_tree.tcl
+}
+
 # Repair slew, load and fanout, scan enable among them, then legalise
 estimate_parasitics -placement
 repair_design
@@ -82,6 +88,23 @@ foreach name [lsort -unique $forwarded_nets] {
     }
 }
 puts "place: [llength $held] cells and nets of the forwarded outputs held"
+
+# The area trial holds the scan enable's tree through timing repair as well
+if {$area_trial} {
+    set tree_held 0
+    foreach inst [$block getInsts] {
+        if {![string match scan_enable_tree_* [$inst getName]] || [$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        lappend held $inst
+        set net [[$inst findITerm X] getNet]
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+        incr tree_held
+    }
+    puts "place: $tree_held buffers of the scan enable's tree held"
+}
 
 # Mend setup on the placed netlist
 repair_timing -setup -skip_pin_swap

@@ -534,6 +534,14 @@ the kit's LEF, 1,277 um² over the chip's 44 clusters, which now take 15,967 um�
 must still stay within 1,844,156 um². ``runs/release_3_0.rst`` gives *A* of the 3.0
 chip and what each change of release 3.0 added to it.
 
+From release 3.1 on, *A* passes the bound: 1,856,142 um² on the placed 3.3 chip.
+``make area-trial`` builds the chip as far as placement in ``build/fmx_chip_area_trial``
+with two changes that the release flow does not make: the logic mapped at high effort,
+and the scan enable's tree built by ``flow/scan_enable_tree.tcl`` ahead of
+repair_design (groups of at most eight loads by place, one buffer at each group's
+centre) and held through timing repair. It places 1,848,861 um², still 4,705 um²
+over, and fails on that. ``runs/area_trial.rst`` gives the steps and what each gained.
+
 Reach
 ~~~~~
 
