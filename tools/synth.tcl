@@ -17,12 +17,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the design, hardened blocks as boxes; modules missing from the list come from rtl/
+# Read the design, hardened blocks as boxes; modules missing from the list come from
+# the RTL folder
 set boxes {}
 foreach box $::env(SYNTH_BLACKBOXES) {
     lappend boxes -blackbox $box
 }
-read_rtl -top $top -library_dir rtl {*}$boxes {*}$::env(SYNTH_FILES)
+read_rtl -top $top -library_dir $::env(SYNTH_RTL_DIR) {*}$boxes {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Keep every clock gate that the RTL instantiates, and infer none
