@@ -22,6 +22,13 @@ ifeq ($(RTL_FILES),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
+# The area trial may read a patched copy of the RTL (make area-trial)
+RTL_DIR := rtl
+ifneq ($(AREA_TRIAL_RTL),)
+RTL_DIR := $(AREA_TRIAL_RTL)
+RTL_FILES := $(patsubst rtl/%,$(RTL_DIR)/%,$(RTL_FILES))
+endif
+
 # Modes: the first is the one that layout optimises
 MODES_fmx_fec := func shift
 MODES_fmx_chip := tx rx shift capture
@@ -103,7 +110,7 @@ $(BUILD)/synth.sum: $(BLOCK_VIEWS) FORCE
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	@mkdir -p $(BUILD)/reports
-	SYNTH_TOP=$(LEVEL) SYNTH_ARGS="$(SYNTH_ARGS)" SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_TOP=$(LEVEL) SYNTH_ARGS="$(SYNTH_ARGS)" SYNTH_RTL_DIR=$(RTL_DIR) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
 	SYNTH_LIBS="$(SYNTH_LIBS) $(EXTRA_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS) $(filter %.lef,$(BLOCK_VIEWS))" \
 	SYNTH_BLACKBOXES="$(BLOCKS)" SYNTH_STAGES=$(BUILD)/stages SYNTH_REPORTS=$(BUILD)/reports \
 	SYNTH_OUT=$@ $(SYNTHESIZE) 2>&1 | tee $(BUILD)/synth.log
@@ -307,7 +314,7 @@ build/fmx_fec/views/fmx_fec_slow.lib build/fmx_fec/views/fmx_fec_typ.lib build/f
 # that only the chip has are cleared, or the block's checksums would change with them
 ifneq ($(LEVEL),fmx_fec)
 build/fmx_fec/views/fmx_fec.lef: FORCE
-	$(MAKE) --no-print-directory LEVEL=fmx_fec DIE_SIDE= BAND= CHANNEL= AREA_TRIAL= views
+	$(MAKE) --no-print-directory LEVEL=fmx_fec DIE_SIDE= BAND= CHANNEL= AREA_TRIAL= AREA_TRIAL_RTL= views
 endif
 
 # Pictures of the placed and the routed level, and the layout picture of the README
@@ -530,11 +537,19 @@ revision-trial-chip:
 
 # Area trial, outside make signoff: the chip as far as placement, in its own folder, with
 # its logic mapped at high effort and the scan enable's tree built ahead of repair
-# (runs/area_trial.rst), then A on that placement. It fails while A passes the frozen
-# die's bound
+# (runs/area_trial.rst), then A on that placement. AREA_TRIAL_PATCHES names patches of
+# flow/area_trial/ that it applies, in order, to a copy of the RTL. It fails while A
+# passes the frozen die's bound
+AREA_TRIAL_PATCHES ?=
+AREA_TRIAL_COPY := build/area_trial_rtl
+
 .PHONY: area-trial
 area-trial:
-	$(MAKE) --no-print-directory LEVEL=fmx_chip AREA_TRIAL=1 place
+	rm -rf $(AREA_TRIAL_COPY)
+	mkdir -p $(AREA_TRIAL_COPY)
+	cp rtl/*.sv $(AREA_TRIAL_COPY)/
+	for patch in $(AREA_TRIAL_PATCHES); do patch -s -p2 -d $(AREA_TRIAL_COPY) < $$patch; done
+	$(MAKE) --no-print-directory LEVEL=fmx_chip AREA_TRIAL=1 AREA_TRIAL_RTL=$(AREA_TRIAL_COPY) place
 	python3 tests/check_spares.py --level fmx_chip --def build/fmx_chip_area_trial/place.def --frozen-die
 
 # Spare clusters of both levels against their plans, placed and final, the chip's A
