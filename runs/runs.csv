@@ -141,3 +141,11 @@ fmx_chip_whole_c97f068,fmx_chip,whole sign-off run of c97f068 on the release 3.2
 fmx_fec_record_3_3_269465b,fmx_fec,run of record of release 3.3 (SIGNOFF PASS; 29 checks passed; 42 of 42 slack items; the layout of 3.1),0.392,0.000,0.045,,0,,269465b
 fmx_chip_record_3_3_269465b,fmx_chip,run of record of release 3.3 (SIGNOFF OPEN; 27 passed; mutants 27 of 30 and control 17 of 20; pad load and tool rows open; 96 of 96 slack items; A 1856142 over the frozen die's 1844156),0.182,0.000,0.050,,0,1856142,269465b
 fmx_chip_mutants_2e03ba0,fmx_chip,sign-off bench coverage and mutants only with usb_halt in the second bench (SIGNOFF PARTIAL; mutants 27 of 30 and control 20 of 20; coverage 95.4% and 92.4%),,,,,,,2e03ba0
+area_trial_1_high_effort,fmx_chip,place (high-effort mapping; A 1849318 over the frozen die's 1844156),0.609,0.000,,,,1849318,uncommitted
+area_trial_2_trees,fmx_chip,place (step 1 with trees of eight for the scan enable and five resets; A 1849685),0.635,0.000,,,,1849685,uncommitted
+area_trial_3_trees_held,fmx_chip,place (step 2 with the trees held through timing repair; A 1852172),0.635,0.000,,,,1852172,uncommitted
+area_trial_4_scan_enable_tree,fmx_chip,place (make area-trial: step 1 with the scan enable's tree held; A 1848861),0.635,0.000,,,,1848861,7a13d75
+area_trial_5_recovery_0_3,fmx_chip,place (step 4 with area recovered from 0.3 ns; A 1848776),0.643,0.000,,,,1848776,uncommitted
+area_trial_6_patch_1,fmx_chip,place (make area-trial with patch 1 on a copy of the RTL; A 1844986 over the frozen die's 1844156),0.622,0.000,,,,1844986,c3199a8
+area_trial_7_patches_1_2,fmx_chip,place (make area-trial with patches 1 and 2; A 1849026),0.579,0.000,,,,1849026,c3199a8
+area_trial_8_patches_1_2_3,fmx_chip,place (make area-trial with patches 1 to 3; A 1845644),0.647,0.000,,,,1845644,c3199a8

@@ -540,7 +540,10 @@ with two changes that the release flow does not make: the logic mapped at high e
 and the scan enable's tree built by ``flow/scan_enable_tree.tcl`` ahead of
 repair_design (groups of at most eight loads by place, one buffer at each group's
 centre) and held through timing repair. It places 1,848,861 um², still 4,705 um²
-over, and fails on that. ``runs/area_trial.rst`` gives the steps and what each gained.
+over, and fails on that. With ``AREA_TRIAL_PATCHES`` it first applies patches of
+``flow/area_trial/`` to a copy of the RTL, which remove register bits that serve no
+function; the best of them places 1,844,986 um², 830 um² over. ``runs/area_trial.rst``
+gives the steps and what each gained.
 
 Reach
 ~~~~~
