@@ -46,7 +46,8 @@ SDF_CHIP_BAD := $(SDF_CHIP_OUT)/bad
 # The transmit and receive runs at each corner, then two broken copies of the fast corner's
 # transmit SDF, which the transmit run must fail: the driver of fiber_data[3] delayed to 25 ns,
 # and one encoder flop's D and SCD given the same 8 ns setup limit, so that only the wrapper's
-# watch can tell their rows apart
+# watch can tell their rows apart. Last, the slow corner's transmit SDF without the pads' pulse
+# limits, where the forwarded clocks never leave the chip
 PARITY_FLOP := u_core.u_fec/u_rsenc.parity[18]$$_DFFE_PN0P_
 
 .PHONY: sdf-sim-chip
@@ -62,3 +63,7 @@ sdf-sim-chip:
 	    --pin '$(PARITY_FLOP)/SCD' --output $(SDF_CHIP_BAD)/shared_limit.sdf
 	python3 tests/gatesim/sdf_sim_chip.py $(SDF_CHIP_VIEWS) --out $(SDF_CHIP_BAD)/shared_limit --corner fast \
 	    --run transmit --sdf $(SDF_CHIP_BAD)/shared_limit.sdf --expect-fail timing
+	python3 tests/cases/make_sdf_bad.py no-pulse-limits --sdf $(SDF_CHIP_OUT)/slow/fmx_chip_tx_slow.sdf \
+	    --output $(SDF_CHIP_BAD)/no_pulse_limits.sdf
+	python3 tests/gatesim/sdf_sim_chip.py $(SDF_CHIP_VIEWS) --out $(SDF_CHIP_BAD)/no_pulse_limits --corner slow \
+	    --run transmit --sdf $(SDF_CHIP_BAD)/no_pulse_limits.sdf --expect-fail bench
