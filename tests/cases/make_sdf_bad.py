@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Broken copies of the codec block's SDF and views
+# Broken copies of the SDF and views of the codec block and of the chip
 
 import argparse
 import os
@@ -76,6 +76,14 @@ def missing_instance(text, pin):
     return text.replace(f"(INSTANCE {driver})", f"(INSTANCE {renamed})", 1), note
 
 
+def no_pulse_limits(text):
+    """Take out every pulse limit, so that the simulator's paths reject pulses shorter than their delay."""
+    text, count = re.subn(r"  \(DELAY\n   \(PATHPULSEPERCENT [^\n]*\)\n  \)\n", "", text)
+    if count == 0:
+        sys.exit("make_sdf_bad: no pulse limit in the SDF")
+    return text, f"{count} pulse limits taken out"
+
+
 def spef_net(views, corner, output):
     """Link the views into output, with one net of the corner's SPEF renamed."""
     output.mkdir(parents=True, exist_ok=True)
@@ -95,7 +103,8 @@ def spef_net(views, corner, output):
 def main():
     parser = argparse.ArgumentParser(description="Write a broken copy of an SDF, or of the views' SPEF, that the "
                                      "back-annotated simulation must fail on.")
-    parser.add_argument("kind", choices=["slow-driver", "setup-limit", "missing-instance", "spef-net"])
+    parser.add_argument("kind", choices=["slow-driver", "setup-limit", "missing-instance", "spef-net",
+                                         "no-pulse-limits"])
     parser.add_argument("--sdf", type=Path, help="SDF to copy (all but spef-net)")
     parser.add_argument("--pin", help="port or instance/pin, as in the netlist, whose driver is changed")
     parser.add_argument("--delay", type=float, default=25.0, help="delay of every path of the driver in ns "
@@ -112,10 +121,12 @@ def main():
             parser.error("spef-net needs --views")
         note = spef_net(arguments.views, arguments.corner, arguments.output)
     else:
-        if not arguments.sdf or not arguments.pin:
+        if not arguments.sdf or (not arguments.pin and arguments.kind != "no-pulse-limits"):
             parser.error(f"{arguments.kind} needs --sdf and --pin")
         text = arguments.sdf.read_text()
-        if arguments.kind == "slow-driver":
+        if arguments.kind == "no-pulse-limits":
+            text, note = no_pulse_limits(text)
+        elif arguments.kind == "slow-driver":
             text, note = slow_driver(text, arguments.pin, arguments.delay)
         elif arguments.kind == "setup-limit":
             text, note = setup_limit(text, arguments.pin, arguments.limit)

@@ -92,9 +92,11 @@ module fmx_chip_sdf_sram_watch #(
 endmodule
 
 // Name every change of a scan flop's D, SCD or SCE within its setup window before the
-// clock's rising edge or its hold window after it. A row whose limit D shares with a scan
-// pin can then be given to its pin. Each watch slows the simulator, so the runner lists
-// only the flops of such rows, and only when it runs a bench run a second time
+// clock's rising edge or its hold window after it, and every rising edge at which the
+// flop's reset holds it. A row whose limit D shares with a scan pin can then be given to
+// its pin, and a row at an edge in reset has no effect on the flop. Each watch slows the
+// simulator, so the runner lists only the flops of such rows and of judged rows, and only
+// when it runs a bench run a second time
 module fmx_chip_sdf_flop_watch #(
   parameter string NAME  = "",
   parameter int    SETUP = 0,
@@ -103,7 +105,8 @@ module fmx_chip_sdf_flop_watch #(
   input clk,
   input d,
   input scd,
-  input sce
+  input sce,
+  input reset_b
 );
 
   string   names [3] = '{"D", "SCD", "SCE"};
@@ -118,6 +121,7 @@ module fmx_chip_sdf_flop_watch #(
   // Changes before the edge, the last rise and the last fall of each pin
   always @(posedge clk) begin
     clock_edge = $realtime;
+    if (reset_b === 1'b0) $display("SDF FLOP %s RESET at %0d", NAME, longint'(clock_edge * 1000.0));
     for (int pin = 0; pin < 3; pin++) begin
       if ((clock_edge - rise[pin]) * 1000.0 <= SETUP) report(pin, rise[pin]);
       if ((clock_edge - fall[pin]) * 1000.0 <= SETUP) report(pin, fall[pin]);
