@@ -177,6 +177,11 @@ both at the slow corner, as on 3.0 to 3.2, for the cause that ``signoff/pending`
 ran by hand on the same views after it (11:33 to 11:39 UTC), and both failed as they must. The codec block's views
 are those of 3.2, on which ``make sdf-sim`` passed 12 of 12 runs; it was not run again.
 
+After the release, ``make sdf-sim-chip`` gave the pads' paths a pulse limit of 0 and classed rows at clock edges in
+reset apart. On the same views (15:59 to 16:10 UTC) all four runs passed, the one row in reset being the
+``fiber_data[16]`` setup above, and its three broken copies failed as they must (``doc/units/verification_chip.rst``,
+Back-annotated simulation).
+
 Release runs
 ------------
 

@@ -1134,9 +1134,20 @@ The wrapper does three things beside the annotation:
   clock edge (``SDF SRAM <instance> <bit> at <ps>``). The runner sets the window to the largest SRAM hold limit of
   the SDF, rounded up to the next ps, with ``+sram_hold_window``.
 * It names every change of ``D``, ``SCD`` or ``SCE`` of the flops that the runner lists, within the flop's largest
-  setup limit before a rising clock edge or its largest hold limit after it (``SDF FLOP <instance> <pin> at <ps>``).
-  The runner writes the list (``<run>_watch.sv``) only for a second run of a bench run, described below. Each
-  watched flop slows the simulator, so the first run watches none.
+  setup limit before a rising clock edge or its largest hold limit after it (``SDF FLOP <instance> <pin> at <ps>``),
+  and every rising clock edge at which the flop's ``RESET_B`` is low (``SDF FLOP <instance> RESET at <ps>``). The
+  runner writes the list (``<run>_watch.sv``) only for a second run of a bench run, described below. Each watched
+  flop slows the simulator, so the first run watches none.
+
+The runner gives every pad cell of each SDF that it writes a pulse limit of 0 on its paths
+(``(PATHPULSEPERCENT (0) (0))``, after the cell's delays), and stops with a problem unless all 80 pad cells of the
+netlist have one. The simulator's path delays are inertial, as Verilog's are, and reject a pulse that is shorter
+than the path's delay. At the slow corner the input pad's late fall (1.30 ns against 0.17 ns rising, at the SDC's
+1 ns input transition) leaves ``line_ref_clk`` a low phase of 3.82 ns at the ``c2p`` pin of ``fiber_clk``'s pad,
+whose fall delay is 3.88 ns, so without the limit the forwarded clock never leaves the pin. The pad passes that
+pulse with both edges delayed, a low phase of about 3.95 ns at the pin, which is what the timer reads too
+(:doc:`../integration`, Timing at the pins). A limit written ahead of the cell's delays is set back by them, and the
+simulator then still rejects the pulse; written after them, it holds. Standard cells and SRAMs keep inertial delays.
 
 .. list-table::
    :header-rows: 1
@@ -1193,6 +1204,11 @@ judged:
      - As for scan data. The table gives the limit in whole ps, so ``D`` and ``SCD`` of a flop often show the same
        one (0.1297 ns and 0.1303 ns are both 130 ps). A row at which the wrapper saw ``D`` change, or no pin, stays
        judged
+   * - In reset
+     - In the second run, the wrapper saw the flop's ``RESET_B`` low at the row's clock edge
+     - The reset holds the flop's output, whatever its data pins do. ``CTRL.role`` changes only while ``CTRL.run``
+       is 0, which holds the wide, return and pixel domains in reset, and the wide transmitter's output flops take
+       the role into their data
    * - SRAM
      - An SRAM's setup or hold with a margin at or above the largest limit that the SDF gives an SRAM
      - As in the codec block, the SRAM models keep their own limits
@@ -1204,9 +1220,9 @@ judged:
      - Every other row
      -
 
-When a run fails on judged timing rows alone, and some of them have a limit that ``D`` shares with a scan pin of the
-flop, the runner runs it again with the wrapper watching those flops. The second run's log (``<run>_watch.log``) and
-table then decide.
+When a run fails on judged timing rows of scan flops alone, the runner runs it again with the wrapper watching those
+flops, among them any whose row has a limit that ``D`` shares with a scan pin. The second run's log
+(``<run>_watch.log``) and table then decide.
 
 The timer's accepted warnings are the following:
 
@@ -1220,12 +1236,15 @@ The timer's accepted warnings are the following:
   checks at these pins. Without it their setup check moves back half a period and fails. An SDF holds no exception,
   and it comes out the same with or without one.
 
-``tests/cases/make_sdf_bad.py`` then writes two broken copies of the fast corner's transmit SDF, and the ``transmit``
-run must fail on each:
+``tests/cases/make_sdf_bad.py`` then writes three broken copies, and the ``transmit`` run must fail on each:
 
-* The pad that drives ``fiber_data[3]`` is delayed to 25 ns. The run must fail on the testbench's checks.
-* ``D`` and ``SCD`` of ``u_core.u_fec/u_rsenc.parity[18]$_DFFE_PN0P_`` both get an 8 ns setup limit. The run must
-  fail on judged timing rows of that flop after its second run, in which the wrapper names ``D``.
+* The fast corner's SDF with the pad that drives ``fiber_data[3]`` delayed to 25 ns. The run must fail on the
+  testbench's checks.
+* The fast corner's SDF with ``D`` and ``SCD`` of ``u_core.u_fec/u_rsenc.parity[18]$_DFFE_PN0P_`` both at an 8 ns
+  setup limit. The run must fail on judged timing rows of that flop after its second run, in which the wrapper
+  names ``D`` and sees the flop out of reset.
+* The slow corner's SDF without the pads' pulse limits. The run must fail on the testbench's checks, since no
+  superframe leaves the chip.
 
 Results
 ~~~~~~~
@@ -1372,20 +1391,60 @@ of 0.402 ns. Each is the fall of ``B_MEN`` and ``B_REN`` of ``u_vid_ram`` togeth
 hold limits are 0.132 ns and 0.143 ns at the fast corner. None remains. Without the wrapper's list of changed bits
 (the first run's log), all 592 rows fail again, and so does a row whose bit has a limit above its margin.
 
-At the slow corner the forwarded 100 MHz clocks still never toggle. The input pad's fall delay (1.29 ns against
-0.15 ns rising, at the SDC's 1 ns input transition) leaves ``line_ref_clk`` a low phase of 3.82 ns at the ``c2p`` pin
-of ``fiber_clk``'s pad, whose fall delay is 3.88 ns. The simulator's path delays are inertial and reject any pulse
-shorter than the delay. It honours no pulse limit (``PATHPULSE`` in the SDF and ``PATHPULSE$`` specparams were
-tried), and its options offer neither transport path delays nor pulse limits (``tools/README.rst``). So the slow
-corner stays a listed miss. The pad's delay is mostly internal (2.9 ns at 1 pF), so a pad that passes a pulse as
-wide as its delay minus its output slew would toggle the pin, but no model here shows that, and the margin is thin.
-Static timing reads the forwarded clocks' duty cycle at the pins (:doc:`../integration`, Timing at the pins).
-``ret_clk`` in receive takes the same path, so the return link and the USB state messages that it carries are lost
-there.
+In these runs the forwarded 100 MHz clocks never toggled at the slow corner. The pulse limits that were tried then
+stood ahead of the pads' delays, which set them back, so the simulator kept rejecting the 3.82 ns low phase at the
+``c2p`` pin of ``fiber_clk``'s pad (fall delay 3.88 ns). ``ret_clk`` in receive takes the same path, so the return
+link and the USB state messages that it carries were lost there. The five judged setup failures of the 3.0 run at
+the slow corner were two ``u_wide_tx.fiber_data`` flops at 12.6 us, as the role is programmed, and three on
+``u_usb.u_tx.negedge_q[0]``, a falling-edge flop of the core clock, whose high phase the same pad shortens.
 
-The five judged setup failures at the slow corner are two ``u_wide_tx.fiber_data`` flops at 12.6 us, as the role is
-programmed, and three on ``u_usb.u_tx.negedge_q[0]``, a falling-edge flop of the core clock, whose high phase the
-same pad shortens. Neither was followed further.
+The run of 2026-12-25 at 15:59 UTC (``make sdf-sim-chip SDF_CHIP_VIEWS=...`` with the files of this section as they
+stand now) read the hand-off views of release 3.3 from its run of record (commit 269465b, at the SHA-256 of
+``runs/release_3_3.rst``), with the pads' pulse limits and the class In reset. All four runs passed, and the three
+broken copies failed as they must. The target took 10 min 34 s on four processors, broken copies included, the
+timer 18 to 20 s for each SDF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Run
+     - Time
+     - Rows: power-up, first stage, own line, scan, in reset, SRAM, SRAM bit
+     - Judged failures
+     - Result
+   * - slow
+     - ``transmit``
+     - 53.1 s
+     - 306, 752, 4,136, 115, 0, 0, 152
+     - 0
+     - Passed
+   * - slow
+     - ``workload``
+     - 328.7 s (two runs)
+     - 306, 3,744, 0, 23, 1, 0, 210
+     - 0
+     - Passed
+   * - fast
+     - ``transmit``
+     - 58.7 s
+     - 4, 150, 0, 39, 0, 337,835, 152
+     - 0
+     - Passed
+   * - fast
+     - ``workload``
+     - 167.2 s
+     - 4, 474, 0, 10, 0, 1,371,513, 210
+     - 0
+     - Passed
+
+The one row in reset is the setup of ``u_core.u_wide_tx.fiber_data[16]`` at 12.638 us. ``CTRL.role`` rises at
+12.635 us, the flop's data follows it 3 ns later, and its ``RESET_B`` is low from 7.6 ns to past 14 us. Each SDF
+holds 430,382 entries at the slow corner and 430,387 at the fast corner, all applied but the 7,230 and 7,235 that the
+SRAM and pad models can't take. The timer gave +0.193 ns setup in ``tx`` at the slow corner and +0.045 ns hold at the
+fast corner, with 2,033 accepted warnings in each role. The broken copies failed on the testbench's checks (a
+delayed ``fiber_data[3]``: nonzero syndromes in every codeword of the first superframe), on 19,388 judged setup rows
+of the parity flop after its second run, and on the testbench's checks without the pulse limits (no superframe).
 
 What it does not check
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1395,8 +1454,8 @@ What it does not check
   pins with zero delay.
 * Scan shift is not simulated with delays. The scan pins' checks are counted but not judged in function mode.
 * The SRAMs' conditional checks are not applied, as in the codec block.
-* Glitches and pulses shorter than a path's delay are swallowed, which is what hides the slow corner's forwarded
-  clocks. Neither slow run is judged.
+* Glitches and pulses shorter than a path's delay are swallowed in the standard cells and SRAMs, whose delays stay
+  inertial. Only the pads pass every pulse.
 * SRAM setup rows are still judged against the largest setup limit of any SRAM, and only hold rows against their
   bits' own limits. No setup row fell below that limit in this run.
 
