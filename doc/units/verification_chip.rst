@@ -1391,9 +1391,10 @@ of 0.402 ns. Each is the fall of ``B_MEN`` and ``B_REN`` of ``u_vid_ram`` togeth
 hold limits are 0.132 ns and 0.143 ns at the fast corner. None remains. Without the wrapper's list of changed bits
 (the first run's log), all 592 rows fail again, and so does a row whose bit has a limit above its margin.
 
-In these runs the forwarded 100 MHz clocks never toggled at the slow corner. The pulse limits that were tried then
-stood ahead of the pads' delays, which set them back, so the simulator kept rejecting the 3.82 ns low phase at the
-``c2p`` pin of ``fiber_clk``'s pad (fall delay 3.88 ns). ``ret_clk`` in receive takes the same path, so the return
+In these runs the forwarded 100 MHz clocks never toggled at the slow corner: the simulator rejected the 3.82 ns low
+phase at the ``c2p`` pin of ``fiber_clk``'s pad (fall delay 3.88 ns). The pulse limits that were tried then took no
+effect. A slow ``transmit`` run with a limit of 0 written ahead of each pad's delays still lost the clock; with the
+limit after the delays it passes. ``ret_clk`` in receive takes the same path, so the return
 link and the USB state messages that it carries were lost there. The five judged setup failures of the 3.0 run at
 the slow corner were two ``u_wide_tx.fiber_data`` flops at 12.6 us, as the role is programmed, and three on
 ``u_usb.u_tx.negedge_q[0]``, a falling-edge flop of the core clock, whose high phase the same pad shortens.
