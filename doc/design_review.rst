@@ -38,6 +38,9 @@ Rows 39 to 41 come from a model and a unit testbench of the return link's crossi
 3.0 run of record, since the session model had left the return link out. Rows 39 and 41 are fixed in the RTL. Row 40
 stays open, and ``make model`` and ``make ret-cross`` still fail on it, each with its row in ``signoff/pending``.
 
+Row 42 comes from the area trial after the release 3.3 run of record, which read synthesis's list of the registers
+that it would drop.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 30 18
@@ -380,3 +383,14 @@ stays open, and ``make model`` and ``make ret-cross`` still fail on it, each wit
        lock-loss crossing already was.
      - The event sweep of ``make ret-cross``, and the chip bench runs ``count_once_ret_crc`` and
        ``count_once_marker_miss`` in ``make fault-cases`` (each fails on 3.0)
+   * - 42
+     - Synthesis without its register keep lists 104 register bits of release 3.3 that serve no function, each a scan
+       flop in the layout: the unread high read-data bits of six SRAM ports and four unread SPI data bits (50), the
+       multiplexer's third queue entry, which is never written, the I2S rate's top nine bits and other bits that
+       keep their reset value (43), and 11 bits that copy other registers. Together about 6,600 um² of flops, while
+       *A* is over the frozen die's bound
+     - Low
+     - Open in release 3.3. Three patches in ``flow/area_trial/`` remove 92 of the bits on a copy of the RTL for the
+       area trial (``runs/area_trial.rst``); a later base can take them after its testbenches and sign-off. The 12
+       left need changes across module borders. The two synchronizer stages that copy others stay
+     - ``make area-trial AREA_TRIAL_PATCHES=...`` (placement only; no testbench has run on the patches)
