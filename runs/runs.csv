@@ -149,3 +149,4 @@ area_trial_5_recovery_0_3,fmx_chip,place (step 4 with area recovered from 0.3 ns
 area_trial_6_patch_1,fmx_chip,place (make area-trial with patch 1 on a copy of the RTL; A 1844986 over the frozen die's 1844156),0.622,0.000,,,,1844986,c3199a8
 area_trial_7_patches_1_2,fmx_chip,place (make area-trial with patches 1 and 2; A 1849026),0.579,0.000,,,,1849026,c3199a8
 area_trial_8_patches_1_2_3,fmx_chip,place (make area-trial with patches 1 to 3; A 1845644),0.647,0.000,,,,1845644,c3199a8
+ci_c990e34,fmx_chip,CI on a clean clone with an empty home folder (15 of 15 steps; mutants 27 of 30 and control 20 of 20),,,,,,,c990e34
