@@ -393,4 +393,5 @@ that it would drop.
      - Open in release 3.3. Three patches in ``flow/area_trial/`` remove 92 of the bits on a copy of the RTL for the
        area trial (``runs/area_trial.rst``); a later base can take them after its testbenches and sign-off. The 12
        left need changes across module borders. Two synchronizers that copy others (four bits) stay
-     - ``make area-trial AREA_TRIAL_PATCHES=...`` (placement only; no testbench has run on the patches)
+     - ``make area-trial AREA_TRIAL_PATCHES=...`` (placement only); the chip bench and the unit testbenches pass on
+       a copy of the RTL with the patches (``runs/area_trial.rst``)

@@ -109,8 +109,16 @@ the RTL; the 12 left (the I2S pop count's low bits, the video plan's capacity bi
 three USB registers that equal registers of other modules) need changes across module
 borders. ``make area-trial AREA_TRIAL_PATCHES="..."`` applies them in order
 to a copy of the RTL and places that; steps 6 to 8 below came again so, each to the
-same figure, with the files of commit c3199a8. No testbench, equivalence check or sign-off has run
-on the patched RTL; the trial measures area alone.
+same figure, with the files of commit c3199a8.
+
+On a copy of the RTL with all three patches (17:00 to 18:10 UTC), sign-off's chip bench
+(``signoff run signoff/fmx_chip.toml --only bench``, 20 of 20 items), the USB unit
+testbench (353 passed), the link unit tests (25 passed), the top-level tests (7
+passed), the wide receiver's sweep (10 passed, its broken copy failing as it must) and
+the video tests (24 passed) passed. The USB unit testbench's lint first failed on the
+third patch, whose command kind of the new command kept an unused fourth bit; the patch
+now narrows it too, and step 8 gives the same figure with it. No equivalence check,
+mutant draw or sign-off of the layout has run on the patched RTL.
 
 * ``1_unused_registers.patch``: the SRAM wrappers register only the read bits that
   their user reads (24 of 32 for the video, audio and interleaver RAMs, 25 for the two
