@@ -111,7 +111,7 @@ borders. ``make area-trial AREA_TRIAL_PATCHES="..."`` applies them in order
 to a copy of the RTL and places that; steps 6 to 8 below came again so, each to the
 same figure, with the files of commit c3199a8.
 
-On a copy of the RTL with all three patches (17:00 to 18:10 UTC), sign-off's chip bench
+On a copy of the RTL with all three patches (16:50 to 18:05 UTC), sign-off's chip bench
 (``signoff run signoff/fmx_chip.toml --only bench``, 20 of 20 items), the USB unit
 testbench (353 passed), the link unit tests (25 passed), the top-level tests (7
 passed), the wide receiver's sweep (10 passed, its broken copy failing as it must) and
