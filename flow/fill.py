@@ -19,8 +19,10 @@ TILE = 400.0
 THREADS = 4
 
 # Activ and GatPoly fill stays off every cell that holds Activ, GatPoly, Cont, nSD,
-# Passiv, pSD, TRANS, SalBlock, NWell, nBuLay, dfpad, ThickGateOx or PWell, with
-# 1.2 um to spare, which covers AFil.c, AFil.d, GFil.d and GFil.e (1.1 um)
+# Passiv, pSD, TRANS, SalBlock, NWell, nBuLay, dfpad, ThickGateOx or PWell, and off
+# every macro, with 1.2 um to spare, which covers AFil.c, AFil.d, GFil.d and GFil.e
+# (1.1 um). The SRAMs draw NWell up to their outline, so the 1.0 um that keeps metal
+# fill off a macro is too little for GatPoly fill
 DEVICE_LAYERS = {1, 5, 6, 7, 9, 14, 26, 28, 31, 32, 41, 44, 46}
 EDGE_SEAL = 39
 
@@ -103,8 +105,7 @@ for inst in top.each_inst():
         device_cells.insert(inst.bbox())
     if inst.cell_index in rows:
         row_bottoms[rows[inst.cell_index].transformed(inst.cell_inst.trans).bottom % um(ROW_HEIGHT)] += 1
-macros.size(um(EDGE))
-area -= macros
+area -= macros.sized(um(EDGE))
 row_origin = row_bottoms.most_common(1)[0][0] if row_bottoms else 0
 print(f"fill.py: rows at {row_origin * dbu:.3f} um modulo {ROW_HEIGHT} um")
 
@@ -125,7 +126,7 @@ def report(what, count, each):
 
 
 # Fill Activ and GatPoly
-blocked = device_cells
+blocked = device_cells + macros
 for index in device_layers:
     blocked += pya.Region(top.shapes(index))
 free = area - blocked.merged().sized(um(DEVICE_SPACE))

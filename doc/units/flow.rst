@@ -708,14 +708,16 @@ cells break its Metal1 spacing rule beside some cells, and writes the database, 
 DEF and the netlist. The DEF is then streamed with the cells' and macros' own
 layouts (``flow/merge_gds.py``), and ``flow/fill.py`` adds device and metal fill. The
 fill lies on one grid from the die origin, and each pass fills only what the one
-before left, so fill keeps its spacing to other fill by construction. It stays 1 um
-off the macros and the die edge, and each layer keeps its own space:
+before left, so fill keeps its spacing to other fill by construction. Metal fill stays
+1 um off the macros and the die edge. Device fill stays 1.2 um off the macros, since
+the SRAMs draw NWell up to their outline and GatPoly fill must keep 1.1 um from NWell
+(the kit's rule GFil.e). Each layer keeps its own space:
 
 =================  ==============================  ==================================================
 Layer              Space kept                      Fill, pass by pass
 =================  ==============================  ==================================================
-Activ, GatPoly     1.2 um from every cell with     Activ bars of 4.5 by 3.76 um under GatPoly bars in
-                   device layers                   every other column, then Activ squares of 4.5 um
+Activ, GatPoly     1.2 um from every macro and     Activ bars of 4.5 by 3.76 um under GatPoly bars in
+                   every cell with device layers   every other column, then Activ squares of 4.5 um
                                                    at a 5 um pitch and of 2.0 um at a 2.5 um pitch
 Metal1             0.5 um from metal and fill      squares of 4.5 um at a 5 um pitch, then bars of
                                                    3.0 by 2.2 um between the rails of each row
