@@ -377,7 +377,7 @@ ring-drc: $(RING)/ring_trial.gds
 CI_MUTANT_STEPS := ci-mutants-chip
 CI_FUNCTION_STEPS := ci-signoff-chip ci-signoff-fec
 CI_STEPS := ci-model ci-units ci-xcheck ci-flow-fec ci-equiv-fec ci-netlist-patch ci-floorplan-fec ci-floorplan-bad \
-            ci-floorplan-spares ci-early-fec ci-early-chip ci-scan-shift
+            ci-floorplan-spares ci-early-fec ci-early-chip ci-scan-shift ci-kit-drc-case
 CI_JOBS ?= 6
 .PHONY: ci $(CI_MUTANT_STEPS) $(CI_FUNCTION_STEPS) $(CI_STEPS)
 
@@ -434,6 +434,9 @@ ci-units:
 	bash tests/usb/run.sh
 	python3 tests/fec/test_solver_cycles.py
 	python3 tests/layers/check_signal_layers.py --def tests/cases/signal_layer_bad.def --expect-fail
+
+ci-kit-drc-case:
+	$(MAKE) --no-print-directory kit-drc-case
 
 ci-xcheck:
 	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck xcheck-fault
@@ -619,6 +622,42 @@ antenna-strict:
 	$(MAKE) --no-print-directory LEVEL=fmx_chip final
 	$(PYTHON_EXE) tests/layers/antenna_strict.py --gds build/fmx_chip/final.gds --top fmx_chip --block fmx_fec \
 	    --out $(ANTENNA_STRICT)/fmx_chip --threads 2
+
+# The kit's DRC runner with its main and its extra rules (sg13g2_maximal) on the whole
+# final layout of a level. Sign-off leaves the extra rules out at a release of over
+# 10,000 cells. The codec block is run without the global density rules, which hold
+# for the chip that it is part of. The runner's exit is not the verdict: the report
+# judges the run, and fails where a table did not finish. The case runs first: device
+# fill 1.0 um from an n-well must fail on GFil.e, and at 1.2 um, as fill.py keeps it,
+# pass
+KIT_DRC_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_DRC_NO_DENSITY_fmx_fec := 1
+KIT_DRC_NO_DENSITY := $(KIT_DRC_NO_DENSITY_$(LEVEL))
+KIT_DRC_CASE := build/kit_drc_case
+define kit_drc
+	rm -rf $(2)
+	$(PYTHON_EXE) $(KIT_DRC_RUNNER) --path $(1) --topcell $(3) --run_dir $(2) --mp $(4) $(if $(5),--no_density) \
+	    > $(2).log 2>&1 || echo "kit-drc: the runner exits with $$?; the report judges its run"
+	$(PYTHON_EXE) flow/kit_drc_report.py --run-dir $(2) --layout $(1) --report $(2).rst $(if $(5),--no-density) $(6)
+endef
+
+.PHONY: kit-drc kit-drc-case kit-drc-fec kit-drc-chip
+kit-drc-case:
+	mkdir -p $(KIT_DRC_CASE)
+	$(PYTHON_EXE) tests/cases/make_fill_bad.py --output $(KIT_DRC_CASE)/fill_bad.gds --space 1.0
+	$(call kit_drc,$(KIT_DRC_CASE)/fill_bad.gds,$(KIT_DRC_CASE)/bad,fill_bad,2,1,--expect GFil.e)
+	$(PYTHON_EXE) tests/cases/make_fill_bad.py --output $(KIT_DRC_CASE)/fill_good.gds --space 1.2
+	$(call kit_drc,$(KIT_DRC_CASE)/fill_good.gds,$(KIT_DRC_CASE)/good,fill_bad,2,1)
+
+kit-drc: kit-drc-case final
+	mkdir -p $(BUILD)/reports
+	$(call kit_drc,$(BUILD)/final.gds,$(BUILD)/kit_drc,$(LEVEL),$(THREADS),$(KIT_DRC_NO_DENSITY))
+
+kit-drc-fec:
+	$(MAKE) --no-print-directory LEVEL=fmx_fec kit-drc
+
+kit-drc-chip:
+	$(MAKE) --no-print-directory LEVEL=fmx_chip kit-drc
 
 # Scan shift through every chain of both placed levels
 scan-shift:

@@ -750,6 +750,20 @@ TopMetal1          15.7%        9.7%
 The chip's sign-off ran the kit's DRC deck with its density rules and found no
 violation. The codec block's own sign-off does not judge density.
 
+Sign-off leaves the kit's extra rules (``sg13g2_maximal``) out of a release run of a
+level with over 10,000 cells, which both levels have. ``make kit-drc LEVEL=...`` runs
+the kit's own DRC runner (``run_drc.py``) with its main and extra rules on the whole
+``final.gds`` of a level, the chip with its density rules and the codec block
+without the global density rules, which hold for the chip that the block is part of.
+``flow/kit_drc_report.py`` writes ``kit_drc.rst`` beside the run and fails on any
+marker, and also where the runner did not finish, a rule table did not complete, the
+extra or the density rules did not run or the results are not the runner's one merged
+database; the runner's own exit is not taken as the verdict. Its case runs first
+(``make kit-drc-case``, also part of CI): ``tests/cases/make_fill_bad.py`` draws an
+NWell box and a stack of device fill as ``fill.py`` draws it, with the GatPoly bar
+1.0 um from the well, which must fail on GFil.e, and 1.2 um from it, which must pass.
+``make kit-drc`` is not part of ``make signoff``.
+
 Revision bits
 -------------
 
