@@ -626,32 +626,48 @@ antenna-strict:
 # The kit's DRC runner with its main and its extra rules (sg13g2_maximal) on the whole
 # final layout of a level. Sign-off leaves the extra rules out at a release of over
 # 10,000 cells. The codec block is run without the global density rules, which hold
-# for the chip that it is part of. The runner's exit is not the verdict: the report
-# judges the run, and fails where a table did not finish. The case runs first: device
-# fill 1.0 um from an n-well must fail on GFil.e, and at 1.2 um, as fill.py keeps it,
-# pass
+# for the chip that it is part of. Each pad, corner and SRAM of the kit that the level
+# places is first run alone from the kit's layout, and the report lists the markers
+# that those cells give alone apart, at each of their places, and counts the rest. The
+# runner's exit is not the verdict: the report judges each run, and fails where one did
+# not finish. The case runs first: device fill 1.0 um from an n-well must fail on
+# GFil.e, and at 1.2 um, as fill.py keeps it, pass
 KIT_DRC_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_DRC_LIBRARIES := $(KIT)/sg13g2_io/gds/sg13g2_io.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
 KIT_DRC_NO_DENSITY_fmx_fec := 1
 KIT_DRC_NO_DENSITY := $(KIT_DRC_NO_DENSITY_$(LEVEL))
+KIT_DRC_CELLS := $(BUILD)/kit_drc_cells
 KIT_DRC_CASE := build/kit_drc_case
-define kit_drc
+# Runner: layout, run folder, top cell, processes, no density
+define kit_drc_run
 	rm -rf $(2)
 	$(PYTHON_EXE) $(KIT_DRC_RUNNER) --path $(1) --topcell $(3) --run_dir $(2) --mp $(4) $(if $(5),--no_density) \
-	    > $(2).log 2>&1 || echo "kit-drc: the runner exits with $$?; the report judges its run"
-	$(PYTHON_EXE) flow/kit_drc_report.py --run-dir $(2) --layout $(1) --report $(2).rst $(if $(5),--no-density) $(6)
+	    > $(2).log 2>&1 || echo "kit-drc: the runner exits with $$? on $(3); the report judges its run"
 endef
+KIT_DRC_REPORT = $(PYTHON_EXE) flow/kit_drc_report.py
 
 .PHONY: kit-drc kit-drc-case kit-drc-fec kit-drc-chip
 kit-drc-case:
 	mkdir -p $(KIT_DRC_CASE)
 	$(PYTHON_EXE) tests/cases/make_fill_bad.py --output $(KIT_DRC_CASE)/fill_bad.gds --space 1.0
-	$(call kit_drc,$(KIT_DRC_CASE)/fill_bad.gds,$(KIT_DRC_CASE)/bad,fill_bad,2,1,--expect GFil.e)
+	$(call kit_drc_run,$(KIT_DRC_CASE)/fill_bad.gds,$(KIT_DRC_CASE)/bad,fill_bad,2,1)
+	$(KIT_DRC_REPORT) --run-dir $(KIT_DRC_CASE)/bad --layout $(KIT_DRC_CASE)/fill_bad.gds \
+	    --report $(KIT_DRC_CASE)/bad.rst --no-density --expect GFil.e
 	$(PYTHON_EXE) tests/cases/make_fill_bad.py --output $(KIT_DRC_CASE)/fill_good.gds --space 1.2
-	$(call kit_drc,$(KIT_DRC_CASE)/fill_good.gds,$(KIT_DRC_CASE)/good,fill_bad,2,1)
+	$(call kit_drc_run,$(KIT_DRC_CASE)/fill_good.gds,$(KIT_DRC_CASE)/good,fill_bad,2,1)
+	$(KIT_DRC_REPORT) --run-dir $(KIT_DRC_CASE)/good --layout $(KIT_DRC_CASE)/fill_good.gds \
+	    --report $(KIT_DRC_CASE)/good.rst --no-density
 
 kit-drc: kit-drc-case final
-	mkdir -p $(BUILD)/reports
-	$(call kit_drc,$(BUILD)/final.gds,$(BUILD)/kit_drc,$(LEVEL),$(THREADS),$(KIT_DRC_NO_DENSITY))
+	rm -rf $(KIT_DRC_CELLS)
+	$(PYTHON_EXE) flow/kit_cells.py --layout $(BUILD)/final.gds $(foreach library,$(KIT_DRC_LIBRARIES),--library $(library)) \
+	    --out $(KIT_DRC_CELLS) > $(BUILD)/kit_drc_cells.txt
+	xargs -P 4 -I CELL sh -c '$(PYTHON_EXE) $(KIT_DRC_RUNNER) --path $(KIT_DRC_CELLS)/CELL.gds --topcell CELL \
+	    --run_dir $(KIT_DRC_CELLS)/CELL --mp 2 --no_density > $(KIT_DRC_CELLS)/CELL.log 2>&1 || true' < $(BUILD)/kit_drc_cells.txt
+	$(call kit_drc_run,$(BUILD)/final.gds,$(BUILD)/kit_drc,$(LEVEL),$(THREADS),$(KIT_DRC_NO_DENSITY))
+	$(KIT_DRC_REPORT) --run-dir $(BUILD)/kit_drc --layout $(BUILD)/final.gds --report $(BUILD)/kit_drc.rst \
+	    $(if $(KIT_DRC_NO_DENSITY),--no-density) \
+	    $$(sed 's|.*|--kit-cell &=$(KIT_DRC_CELLS)/&|' $(BUILD)/kit_drc_cells.txt)
 
 kit-drc-fec:
 	$(MAKE) --no-print-directory LEVEL=fmx_fec kit-drc

@@ -755,10 +755,15 @@ level with over 10,000 cells, which both levels have. ``make kit-drc LEVEL=...``
 the kit's own DRC runner (``run_drc.py``) with its main and extra rules on the whole
 ``final.gds`` of a level, the chip with its density rules and the codec block
 without the global density rules, which hold for the chip that the block is part of.
-``flow/kit_drc_report.py`` writes ``kit_drc.rst`` beside the run and fails on any
-marker, and also where the runner did not finish, a rule table did not complete, the
-extra or the density rules did not run or the results are not the runner's one merged
-database; the runner's own exit is not taken as the verdict. Its case runs first
+Each pad, corner and SRAM of the kit that the level places is first written alone
+from the kit's layout (``flow/kit_cells.py``) and run through the same runner without
+density rules. ``flow/kit_drc_report.py`` writes ``kit_drc.rst`` beside the run. A
+marker that a kit cell gives alone, found again at the same place moved by an
+instance of the cell, is the cell's own as the kit delivers it: the report lists
+those apart, cell by cell, and does not count them. Any other marker fails, and so
+does a run, the level's or a cell's, that did not finish, a rule table that did not
+complete, extra or density rules that did not run, or results that are not the
+runner's one merged database; the runner's own exit is not taken as the verdict. Its case runs first
 (``make kit-drc-case``, also part of CI): ``tests/cases/make_fill_bad.py`` draws an
 NWell box and a stack of device fill as ``fill.py`` draws it, with the GatPoly bar
 1.0 um from the well, which must fail on GFil.e, and 1.2 um from it, which must pass.
