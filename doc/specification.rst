@@ -837,6 +837,11 @@ Changes after the freeze
      - In release 3.2 a fifth halted OUT endpoint took the place of a note, and the port acknowledged the next OUT
        to the endpoint whose note gave way, whose data the device refused. The USB unit testbench's runs
        ``out_stall_fifth`` and ``out_stall_two_devices`` fail on release 3.2 and pass on 3.3
+   * - Release 3.4 keeps the RTL and ``ID`` of release 3.3, and its device fill keeps 1.2 um from the SRAMs in
+       both layouts
+     - In release 3.3 the Activ and GatPoly fill stood 1.0 um from the SRAMs, whose NWell reaches their outline,
+       against the 1.1 um of the kit's rule GFil.e, so its layouts could not be made. The change is in the fill
+       alone, and the two releases have the same function
 
 Verification
 ------------

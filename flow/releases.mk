@@ -11,6 +11,7 @@ RELEASE_COMMIT_3.0 := 5535a89ee2bf823d1f55f394c53d8ea8c3920d5a
 RELEASE_COMMIT_3.1 := b3a7f07ada100a1170b6e0f71274be105111a7b7
 RELEASE_COMMIT_3.2 := 758879ad5033c547767da89e75ab1f88fa980f4a
 RELEASE_COMMIT_3.3 := 269465bfa2c130b821cd74fb1517e19880464eee
+RELEASE_COMMIT_3.4 := 805ed518a57e39e70b5e3cd7b60c4078f4e1e6c0
 
 # Layout goals of each release's own make, as far as its hand-off needs. The 1.1
 # goal builds the codec block and the 1.0 chip on its way to the ECO, and the 2.1
@@ -23,6 +24,7 @@ RELEASE_LAYOUTS_3.0 := LEVEL=fmx_chip final
 RELEASE_LAYOUTS_3.1 := LEVEL=fmx_chip final
 RELEASE_LAYOUTS_3.2 := LEVEL=fmx_chip final
 RELEASE_LAYOUTS_3.3 := LEVEL=fmx_chip final
+RELEASE_LAYOUTS_3.4 := LEVEL=fmx_chip final
 
 # Hand-off views that need no sign-off run
 RELEASE_CORNERS := slow typ fast
@@ -40,6 +42,7 @@ RELEASE_VIEWS_3.0 := $(RELEASE_FEC_VIEWS) $(call release_chip_views,fmx_chip)
 RELEASE_VIEWS_3.1 := $(RELEASE_FEC_VIEWS) $(call release_chip_views,fmx_chip)
 RELEASE_VIEWS_3.2 := $(RELEASE_FEC_VIEWS) $(call release_chip_views,fmx_chip)
 RELEASE_VIEWS_3.3 := $(RELEASE_FEC_VIEWS) $(call release_chip_views,fmx_chip)
+RELEASE_VIEWS_3.4 := $(RELEASE_FEC_VIEWS) $(call release_chip_views,fmx_chip)
 
 # Views outside build/handoff. At 1.1 the committed pad list is of the 1.1 chip, so
 # only the 1.0 rebuild has one to compare with the 1.0 record
@@ -51,6 +54,7 @@ RELEASE_DOCS_3.0 :=
 RELEASE_DOCS_3.1 :=
 RELEASE_DOCS_3.2 :=
 RELEASE_DOCS_3.3 :=
+RELEASE_DOCS_3.4 :=
 
 # Release records that give the expected checksums, and the hand-off folder of
 # those whose table names its views without one
@@ -62,6 +66,7 @@ RELEASE_RECORDS_3.0 := runs/release_3_0.rst
 RELEASE_RECORDS_3.1 := runs/release_3_1.rst
 RELEASE_RECORDS_3.2 := runs/release_3_2.rst
 RELEASE_RECORDS_3.3 := runs/release_3_3.rst
+RELEASE_RECORDS_3.4 := runs/release_3_4.rst
 
 RELEASE_DIR = build/release/$(RELEASE)
 RELEASE_TREE = $(RELEASE_DIR)/tree
