@@ -150,3 +150,10 @@ area_trial_6_patch_1,fmx_chip,place (make area-trial with patch 1 on a copy of t
 area_trial_7_patches_1_2,fmx_chip,place (make area-trial with patches 1 and 2; A 1849026),0.579,0.000,,,,1849026,c3199a8
 area_trial_8_patches_1_2_3,fmx_chip,place (make area-trial with patches 1 to 3; A 1845644),0.647,0.000,,,,1845644,c3199a8
 ci_c990e34,fmx_chip,CI on a clean clone with an empty home folder (15 of 15 steps; mutants 27 of 30 and control 20 of 20),,,,,,,c990e34
+fmx_fec_record_3_4_805ed51,fmx_fec,run of record of release 3.4 (SIGNOFF PASS; 29 checks passed; 42 of 42 slack items; device fill 1.2 um off the SRAMs),0.392,0.000,0.045,,0,,805ed51
+fmx_chip_record_3_4_805ed51,fmx_chip,run of record of release 3.4 (SIGNOFF OPEN; 27 passed; mutants 27 of 30 and control 20 of 20; pad load and tool rows open; 96 of 96 slack items; A 1856142 over the frozen die's 1844156; device fill 1.2 um off the SRAMs),0.182,0.000,0.050,,0,1856142,805ed51
+fmx_fec_release_3_4,fmx_fec,signoff run --release on the run of record's build: SIGNOFF PASS; 30 passed,0.392,,0.045,,0,,805ed51
+fmx_chip_release_3_4,fmx_chip,signoff run --release on the run of record's build: SIGNOFF FAIL on the open items only; 28 passed; chip bench alone 26 of 30 and 16 of 20,0.182,,0.050,,0,1856142,805ed51
+fmx_fec_kit_drc_3_4,fmx_fec,make kit-drc: the kit's DRC runner with main and extra rules without global density on the 3.4 layout,,,,,0,,13b2420
+fmx_chip_kit_drc_3_4,fmx_chip,make kit-drc-chip: the kit's DRC runner with main extra and density rules on the 3.4 layout,,,,,0 outside the kit's cells; 336 metal1_pin_Offgrid in the kit's 28 bidirectional 30 mA pads,,13b2420
+ci_13b2420,fmx_chip,CI on a clean clone with an empty home folder (16 of 16 steps; mutants 27 of 30 and control 20 of 20),,,,,,,13b2420

@@ -732,23 +732,24 @@ At the chip the stream also takes the codec block's own layout, the bond pads an
 the PDK's seal ring at the die origin. Fill keeps off the codec block, which has
 its own, and fills the rest of the die up to 5 um inside the seal ring.
 
-In the run of record the fill covered these shares of each level's die, by the
-fill areas that ``fill.py`` logged:
+In the run of record of release 3.4 the fill covered these shares of each level's
+die, by the fill areas that ``fill.py`` logged:
 
 =================  ===========  ===========
 Layer              Codec block  Chip
 =================  ===========  ===========
 Activ              3.9%         8.1%
-Metal1             13.5%        25.9%
-Metal2             20.7%        40.7%
-Metal3             14.1%        18.9%
-Metal4             22.1%        20.4%
-Metal5             29.9%        22.4%
+Metal1             13.6%        25.8%
+Metal2             21.6%        40.3%
+Metal3             14.0%        18.7%
+Metal4             22.3%        20.0%
+Metal5             27.4%        21.9%
 TopMetal1          15.7%        9.7%
 =================  ===========  ===========
 
-The chip's sign-off ran the kit's DRC deck with its density rules and found no
-violation. The codec block's own sign-off does not judge density.
+In the run of record of release 3.4 the chip's sign-off ran the kit's DRC deck with
+its density rules, with the kit's pads, corners and SRAMs and the codec block as black
+boxes, and found no violation. The codec block's own sign-off does not judge density.
 
 Sign-off leaves the kit's extra rules (``sg13g2_maximal``) out of a release run of a
 level with over 10,000 cells, which both levels have. ``make kit-drc LEVEL=...`` runs
@@ -767,7 +768,8 @@ runner's one merged database; the runner's own exit is not taken as the verdict.
 (``make kit-drc-case``, also part of CI): ``tests/cases/make_fill_bad.py`` draws an
 NWell box and a stack of device fill as ``fill.py`` draws it, with the GatPoly bar
 1.0 um from the well, which must fail on GFil.e, and 1.2 um from it, which must pass.
-``make kit-drc`` is not part of ``make signoff``.
+``make kit-drc`` is not part of ``make signoff``. Its runs on the layouts of release
+3.4 are in ``runs/release_3_4.rst`` (Kit DRC).
 
 Revision bits
 -------------
