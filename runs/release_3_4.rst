@@ -36,6 +36,8 @@ Strict antenna check                           no marker; its bad case failed fi
 (``make antenna-strict``)
 CI, clean clone of 13b2420                     16 of 16 steps passed, 12:18 to 12:45 UTC (27 minutes beside the
                                                release runs and the kit's DRC); ``ci-mutants-chip`` 27 of 30, control 20 of 20
+CI, clean clone of 6722695                     16 of 16 steps passed, 14:36 to 15:01 UTC (25 minutes); the
+                                               same mutants
 =============================================  =====================================================================
 
 The sign-off figures are those of 3.3: chip slack setup +0.182 ns (tx, slow) and hold +0.050 ns (rx, fast) over 96

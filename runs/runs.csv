@@ -157,3 +157,4 @@ fmx_chip_release_3_4,fmx_chip,signoff run --release on the run of record's build
 fmx_fec_kit_drc_3_4,fmx_fec,make kit-drc: the kit's DRC runner with main and extra rules without global density on the 3.4 layout,,,,,0,,13b2420
 fmx_chip_kit_drc_3_4,fmx_chip,make kit-drc-chip: the kit's DRC runner with main extra and density rules on the 3.4 layout,,,,,0 outside the kit's cells; 336 metal1_pin_Offgrid in the kit's 28 bidirectional 30 mA pads,,13b2420
 ci_13b2420,fmx_chip,CI on a clean clone with an empty home folder (16 of 16 steps; mutants 27 of 30 and control 20 of 20),,,,,,,13b2420
+ci_6722695,fmx_chip,CI on a clean clone with an empty home folder (16 of 16 steps; mutants 27 of 30 and control 20 of 20),,,,,,,6722695
